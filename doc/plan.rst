@@ -1,0 +1,566 @@
+Trieste-MPS specification
+=========================
+
+Trieste-MPS is the media partition scheduler of one channel of a crosspoint
+memory-expansion controller. It accepts read and write requests from the
+transaction layer on a valid/ready link, keeps them in a read queue and a write
+queue of 64 entries each, and every core cycle picks at most one command that
+the media's partition rules allow. Commands leave on a 1:4 DFI-style media port
+with four command slots per ``clk_dfi`` cycle. Write lines are held in a write
+buffer until the media takes them, and read lines come back through a read
+buffer to the host link. The block is flat, in ASAP7, with the top module and
+sign-off level ``trieste_mps``.
+
+Ports, registers and every rule seen at them are given in the interface
+specification (doc/interface.rst is its file). This document gives the
+function, the clocking, the reset behaviour, the pipeline and the floorplan.
+
+Function
+--------
+
+Requests
+~~~~~~~~
+
+A host command is 64 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 5:0
+     - partition
+     - die (bits 5:4) and partition within the die (bits 3:0)
+   * - 31:6
+     - row
+     - line within the partition
+   * - 47:32
+     - tag
+     - returned with the read data
+   * - 49:48
+     - opcode
+     - 01 read, 10 write, 00 and 11 reserved
+   * - 63:50
+     - reserved
+     - ignored
+
+Bits 31:0 together are the line address. Two commands are to the same line
+when their line addresses are equal. A command with a reserved opcode is
+accepted, counted in ``OPCODE_ERROR_COUNT`` and discarded. It owes no write
+beats.
+
+The media has four dies of 16 partitions, 64 partitions in all. Partitions
+``2k`` and ``2k+1`` of one die form a tile pair, so there are 32 tile pairs,
+numbered by bits 5:1 of the line address.
+
+A write line follows its command as two 256-bit beats in command order. The
+first beat is bytes 0 to 31 of the line and the second, marked by
+``host_wdata_last``, bytes 32 to 63. A read line returns as two beats in the
+same order with the read's tag.
+
+Queues and buffers
+~~~~~~~~~~~~~~~~~~
+
+Each queue has 64 slots. A slot holds a 56-bit entry: the 16-bit tag
+(bits 15:0), the line address (bits 47:16) and eight bits of control
+(bit 48 is set for a write; bits 55:49 are zero). The entry is stored in two
+64x28 macros, low and high half. The line addresses of both queues are also
+kept in flops for line matching.
+
+A queue slot and its buffer line share one index. A write slot is the write
+buffer line that holds the write's data, and a read slot is the read buffer
+line that receives the media's data. The slot index is the tag on the media
+port.
+
+* A read slot is taken when the read is accepted and freed when the second
+  beat of its line has been handed to the host.
+* A write slot is taken when the write is accepted and freed when its line has
+  been sent on the media port and no forwarded read still has to read it.
+
+A new command takes the lowest-numbered free slot of its queue.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+A queued command is one that has been accepted and not yet picked. Every
+command is compared, when it is accepted, with all queued commands of both
+queues.
+
+* Read after write. A read to a line with a queued write is forwarded. It takes
+  its data from the youngest queued write to that line, waits until that
+  write's line is complete in the write buffer, and never enters the read
+  queue or reaches the media.
+* Write after read. A write is not picked while an older read to its line is
+  queued.
+* Write after write. A write is not picked while an older write to its line is
+  queued.
+* Read after read, and any two commands to different lines, may be reordered.
+
+So the media sees the commands to one line in the order of acceptance, less
+the forwarded reads, and every read returns the data of the last write to its
+line accepted before it.
+
+The dependencies are kept as links, so that no comparison is needed at pick
+time. A read that an accepted write has to wait for records that write as its
+successor, and a write records how many older reads it waits for. A queued
+write that a younger write has to wait for records it as its successor too.
+When a read is picked, the count of its successor goes down by one, and when a
+write is picked, its successor's write-after-write wait ends. A write has at
+most one predecessor write, the youngest queued write to its line, and a new
+write counts only the matching reads that have no successor yet, because a
+matching read that has one is waited for through that successor's chain.
+
+A forwarded read is placed in the forwarding queue (eight entries) with its
+tag and the write slot. The pending-forward count of that write slot rises by
+one and keeps the slot from being freed until the read has taken the line.
+
+Partition rules
+~~~~~~~~~~~~~~~
+
+Let the slot time of a command be its pick cycle plus five (see the pipeline
+below). The media sees these rules hold between slot times, and the picker
+enforces them between pick cycles, which is the same thing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - between
+     - least distance in core cycles
+   * - busy
+     - any command and the next command to the same tile pair
+     - ``T_READ`` after a read, ``T_WRITE`` after a write (0 acts as 1)
+   * - recovery
+     - a write and the next read of the same partition
+     - ``T_WRITE + T_WTR``
+   * - die writes
+     - writes to one die whose busy times overlap
+     - at most ``DIE_WRITE_LIMIT`` at any cycle
+
+A write counts against its die's limit from its pick until ``T_WRITE``
+cycles later.
+
+Media bus
+~~~~~~~~~
+
+The media's 64-bit bus at 1.8 GT/s carries one 64-byte line per ``clk_dfi``
+cycle in total, in either direction. A write's data leaves on
+``media_wrdata`` exactly two ``clk_dfi`` cycles after the cycle of its command.
+A read's data returns ``READ_LATENCY`` ``clk_dfi`` cycles after the cycle of
+its command. The data cycle of a command is that cycle. Two commands never
+have the same data cycle.
+
+The picker keeps a reservation ring of 32 future bus cycles, indexed by the
+``clk_dfi`` cycle count modulo 32. A pick claims its data cycle in the ring,
+and a cycle is released once it has passed.
+
+Picking
+~~~~~~~
+
+Each queue shows its oldest ``WINDOW_DEPTH`` entries (32) to the picker in a
+window of flops with an age matrix. Entries enter the window in order of
+acceptance and leave it when picked.
+
+A read in the window is eligible when
+
+* its tile pair is idle,
+* its partition has finished write-to-read recovery,
+* its data cycle is free in the ring, and
+* while the write queue is above the watermark, its data cycle is even.
+
+A write in the window is eligible when
+
+* both beats of its line are in the write buffer (the line is complete),
+* no older read or write to its line is queued,
+* its tile pair is idle,
+* its die is below ``DIE_WRITE_LIMIT`` writes in flight, and
+* its data cycle is free in the ring.
+
+A tile pair is reserved while a read to it has waited in the read window for
+more than ``READ_AGE_LIMIT`` x 16 core cycles. While a pair is reserved, every
+command to it other than the aged reads is ineligible. ``READ_AGE_LIMIT`` of 0
+turns aging off.
+
+The picker takes the oldest eligible read. It takes the oldest eligible write
+instead when no read is eligible, or when the write queue holds more queued
+writes than ``WRITE_WATERMARK``. It picks nothing when neither queue has an
+eligible entry.
+
+The even-cycle rule keeps reads from claiming every future bus cycle while the
+write queue is above the watermark. Without it, with a long read latency and a
+steady stream of reads, each write would find its data cycle already claimed
+by a read picked ``READ_LATENCY - 2`` cycles earlier, and the write queue would
+never drain. With it, half the bus cycles stay open to writes. The aging rule
+bounds how long a stream of writes to one partition can hold off a read of it,
+since each write restarts the partition's recovery time.
+
+Throughput
+~~~~~~~~~~
+
+The media bus moves one line per ``clk_dfi`` cycle, 64 bytes at 225 MHz,
+14.4 GB/s, and the block must keep it full under the sustained workload (two
+reads to one write, uniform over the 64 partitions, register defaults, a
+window of 32, the host offering traffic as fast as the block accepts it).
+
+With one command per ``clk_dfi`` cycle, a read holds its tile pair for
+``T_READ`` = 24 core cycles and a write for ``T_WRITE`` = 96, so on average
+(2 x 24 + 96) / 3 = 48 core cycles, 12 ``clk_dfi`` cycles. About 12 of the 32
+tile pairs are busy at any time. A queued read is then ineligible with a
+probability of about 12/32 for its pair plus a little for recovery, under 0.5,
+and all 32 reads of a full window are ineligible together with a probability
+below 0.5^32. Writes are limited by the die limit: 75 M writes/s of 107 ns
+each keep about 8 writes in flight, 2 per die, well under the default limit of
+4. An empty bus cycle with eligible work therefore needs a coincidence far
+rarer than once in the 4,000 measured cycles. The reference model confirms
+this with the bench's traffic (see the runs record).
+
+The write queue fills while reads take every bus cycle, until it passes the
+watermark of 40. Above it, writes take the odd bus cycles and the queue drains.
+The queue level settles near the watermark and stays below the 61 entries at
+which ``host_cmd_ready`` falls.
+
+Clocking
+--------
+
+One clock enters the block. A two-bit phase counter on ``clk_core`` drives the
+enables of two integrated clock gates. ``clk_h`` passes every second core
+pulse and ``clk_dfi`` every fourth, so every rising edge of a divided clock is
+a rising edge of ``clk_core`` delayed by one gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - insertion cap (SS)
+   * - ``clk_core``
+     - port ``clk_core``
+     - 1.111 ns
+     - 33 / 10 ps
+     - 350 ps
+   * - ``clk_h``
+     - gate ``u_clocks.u_gate_h``, core/2
+     - 2.222 ns
+     - 67 / 10 ps
+     - 420 ps
+   * - ``clk_dfi``
+     - gate ``u_clocks.u_gate_dfi``, core/4
+     - 4.444 ns
+     - 133 / 10 ps
+     - 420 ps
+
+The counter value after a core edge is the phase of the core cycle that
+follows. Phase 0 follows a ``clk_dfi`` edge, and phases 0 and 2 follow a
+``clk_h`` edge. The gate of ``clk_h`` is enabled in phases 1 and 3 and the
+gate of ``clk_dfi`` in phase 3, so each passes the next edge.
+
+A one-cycle pulse on ``div_sync`` loads phase 0 at the next core edge and, in
+parallel, enables both gates, so all three clocks rise together on the first
+core edge after the pulse. The pulse drives the enables directly, because the
+gates' enable latches must settle during the low phase before the edge they
+pass, and a registered pulse would align the clocks one core edge late. A pulse
+that finds the counter in phase 3 changes nothing. No functional reset clears
+the counter, so a reset of one domain never moves the divided clocks against
+the neighbours' clocks.
+
+``div_sync`` must be pulsed after power-up, while all three resets are
+asserted, and never again while any domain is out of reset unless the counter
+is already in phase 3. A pulse out of phase with traffic running shifts the
+divided clocks against the neighbours' clocks, so the port transfers of that
+moment are lost or corrupted. The block must then be reset in all three
+domains. The divided clocks are undefined until the first pulse.
+
+In the shift mode ``scan_mode`` forces both gates open, so the divided trees
+carry ``clk_core`` itself.
+
+Crossings between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three clocks are synchronous, and every path between them is timed as an
+ordinary single-cycle path: a core to ``clk_h`` or ``clk_dfi`` path, and the
+reverse, gets one core period, and a ``clk_h`` to ``clk_dfi`` path, and the
+reverse, one ``clk_h`` period, less the skew between the clocks. The logic
+makes those single cycles true by using the phase.
+
+* Core logic takes a value from a ``clk_h`` register only in phases 0 and 2,
+  and from a ``clk_dfi`` register only in phase 0, which are the first core
+  cycles after those registers change.
+* Core logic changes a register that a ``clk_h`` register reads only at the end
+  of phases 0 and 2, so each value is seen exactly once.
+* Core registers that ``clk_dfi`` logic reads are written at most once per
+  ``clk_dfi`` cycle and hold their value until the ``clk_dfi`` edge that reads
+  them (the slot registers below).
+* ``clk_h`` logic learns its own phase from the counter: a ``clk_h`` register
+  loaded with (counter = 3) at each ``clk_h`` edge is set in the ``clk_h``
+  cycle that starts at a ``clk_dfi`` edge (``clk_h`` phase 0) and clear in the
+  other (phase 1).
+
+No path needs a multicycle or false-path exception.
+
+Pipeline
+--------
+
+Command path
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - core cycle
+     - stage
+     - work
+   * - E (edge)
+     - port
+     - ``clk_h`` port register samples the command at ``clk_h`` edge E
+   * - E
+     - decode
+     - decode, slot allocation; register at E+1
+   * - E+1
+     - match
+     - line match against both queues, links, forwarding; register at E+2
+   * - E+2
+     - insert
+     - window insertion, or arrival list if the window is full
+   * - E+3
+     - pick
+     - eligibility, oldest eligible, grant
+   * - E+8
+     - slot
+     - the command's slot on the media port
+
+A read accepted at ``clk_h`` edge E, with an idle partition and empty queues,
+is therefore in the slot of core cycle E+8, 8 core cycles after the edge that
+sampled it, whatever the phase of arrival. The limit is 12.
+
+Commands reach the decode stage at most once per ``clk_h`` cycle, every second
+core cycle, so the line match always sees the previous command's entry in its
+flops.
+
+Pick to slot
+~~~~~~~~~~~~
+
+A pick in core cycle ``4m+3+k`` (k = 0 to 3, phases 3, 0, 1, 2) fills slot k
+of the ``clk_dfi`` cycle that starts at core edge ``4m+8``, five core cycles
+after the pick in slot time, since slot k stands for core phase k. The pick
+is registered straight into the slot register k, which the ``clk_dfi`` port
+register reads at edge ``4m+8``. The delay from pick to slot is the same at
+every phase, so the partition timers count from the pick.
+
+The picker loop
+~~~~~~~~~~~~~~~
+
+The picker is a one-cycle loop. The chosen command sets its tile pair busy and
+claims its bus cycle, and the next cycle's eligibility reads that state for all
+64 partitions. The loop is kept short as follows.
+
+* Per-pair busy bits, per-die limit bits and the two bus bits of the current
+  pick group (read data cycle free, write data cycle free) are flops, computed
+  one cycle ahead from the timers, the counts and the ring, and updated from
+  the grant alone.
+* Each window entry holds its tile pair decoded one-hot at insertion.
+* Each window has its own copy of the busy bits.
+* Recovery, write readiness (line complete, no older same-line command) and
+  the reserved pairs are registered one cycle ahead. They only change on
+  events that the busy bits already cover, so a cycle of delay is safe.
+
+Bookkeeping of a pick (timers, counts, ring, links, slot state) is done one
+cycle after the grant, from the registered pick. The line match of that cycle
+treats the entry being picked as no longer queued, so a link is never made to
+an entry whose pick has already been processed.
+
+Partition state
+~~~~~~~~~~~~~~~
+
+Each of the 64 partitions has a busy timer and a recovery timer, in core
+cycles. A pick of a read loads the busy timer of its partition with
+``T_READ - 1``, and a pick of a write loads it with ``T_WRITE - 1`` and the
+recovery timer with ``T_WRITE + T_WTR - 1``. A timer counts down to zero.
+A pair is busy while either partition's busy timer is non-zero, and a
+partition is recovered when its recovery timer is zero. Each die counts its
+writes whose busy timer is still running.
+
+Data path
+~~~~~~~~~
+
+Each line buffer is two ``fakeram7_64x256`` macros on ``clk_h``, the low half
+(beat 0) and the high half (beat 1) of each line. Each macro is single-ported,
+and the host side and the media side take alternate ``clk_h`` cycles on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - ``clk_h`` phase 0 edge
+     - ``clk_h`` phase 1 edge
+   * - low half
+     - media side
+     - host side
+   * - high half
+     - host side
+     - media side
+
+This sustains one line each way per ``clk_dfi`` cycle, twice what the media
+bus can use. Forwarded reads take host-side cycles of the write buffer.
+
+Write data. A write command leaves in ``clk_dfi`` cycle n. Its slot is passed
+to the write buffer, which reads the low half at the phase 0 edge one
+``clk_dfi`` cycle later and the high half at the next edge, and
+``media_wrdata`` carries the line in cycle n+2. The slot is then released to
+the write queue.
+
+Read data. The line sampled from ``media_rddata`` at the end of cycle n+RL is
+written to the read buffer line of its tag, high half first, and the slot is
+reported to the read queue, which reads the read's tag from its macro and hands
+slot and tag to the host link's return list. Read data whose tag has no issued
+read since the last reset is dropped and counted in ``DROP_COUNT``.
+
+Read return. The host link returns lines from its return list and from the
+forwarding queue, alternating when both wait. A line is read into a register in
+full before its first beat is offered, and its two beats go out on consecutive
+``clk_h`` cycles unless ``host_rdata_ready`` holds them. The order of returns is
+free.
+
+Host link credits
+~~~~~~~~~~~~~~~~~
+
+``host_cmd_ready`` is a register. It is set when each queue has at least three
+free slots and the forwarding queue at least three free entries, counted in the
+core and passed to the ``clk_h`` logic, and the block is out of reset and not
+flushing. The margin of three covers the commands between the port register and
+the slot allocation. A queue therefore holds at most 61 accepted commands.
+
+``host_wdata_ready`` is a register, set while write beats are owed for accepted
+commands and the beat staging has room. A beat is taken into the write buffer
+at the host-side edge of its half.
+
+Resets
+------
+
+Each clock domain has its own asynchronous active-low reset, ``rst_core_n``,
+``rst_h_n`` and ``rst_dfi_n``. Each goes through a two-flop synchronizer with
+asynchronous assertion into its domain and is used there as a synchronous
+reset, because ASAP7 has no scan flop with an asynchronous reset. The
+synchronized ``clk_core`` reset is stretched to at least four core cycles, so
+every domain sees even a short pulse for at least one ``clk_dfi`` cycle. The
+synchronized resets are ordinary timed paths between the clocks.
+
+Any reset starts the same sequence, counted in core cycles.
+
+#. Stop. The picker picks nothing from the cycle after the synchronized reset
+   asserts, and ``host_cmd_ready`` falls at the next ``clk_h`` edge.
+#. Drain. For 20 core cycles, every write already picked still sends its
+   data on ``media_wrdata`` in its data cycle. Read data that arrives is still
+   accepted.
+#. Flush. From the end of the drain until every reset has been released, and
+   for at least four core cycles, the request state of all three domains is
+   cleared: both queues and windows, the arrival lists, slot allocation, line
+   match entries and links, the forwarding queue and its counts, the line
+   complete bits, the issued bits of all tags, the return list, the ring, the
+   slot registers, the write data pipeline of the media port and write buffer,
+   and the slot list of owed write beats. Every busy timer is loaded with the larger of
+   ``T_READ - 1`` and ``T_WRITE - 1``, every recovery timer with
+   ``T_WRITE + T_WTR - 1``, and the die counts with zero.
+#. Hold. After the flush ends, the picker picks nothing for
+   ``4 x READ_LATENCY`` core cycles, so that no read data from before the reset
+   can still be in flight when a tag is reused. ``host_cmd_ready`` returns at
+   the first ``clk_h`` edge after the flush ends.
+
+Beyond that sequence:
+
+* ``rst_h_n`` also resets, at once, the host link on both sides (port
+  registers, owed-beat count, the line in progress on ``host_rdata``), the
+  AXI4-Lite slave and every register in ``mps_csr`` to its default. The
+  transaction layer's link logic shares ``rst_h_n``.
+* ``rst_core_n`` and ``rst_dfi_n`` leave the host link protocol state and all
+  registers as they are. Register contents survive a reset of the domains that
+  do not own them.
+* The host link keeps its count of owed write beats through a flush. Beats
+  owed for writes that the flush removed are accepted and discarded. Only
+  ``rst_h_n`` clears the count.
+* A read line whose first beat has been offered on ``host_rdata`` is finished,
+  with its own data, before the flush reaches the return path, however long
+  ``host_rdata_ready`` holds it. Only ``rst_h_n`` cuts it.
+* Requests accepted before the flush and not completed are lost. The chip must
+  reset the transaction layer's request tracking with any of the three resets.
+* The divider counter is never reset.
+
+Each port accepts nothing while the logic behind it is in reset.
+``host_cmd_ready`` is low from the stop to the end of the flush,
+``host_wdata_ready`` and the AXI4-Lite ready signals are low while ``rst_h_n``
+is asserted or its synchronized reset is active, and ``media_rddata`` is ignored
+during the flush.
+
+Test
+----
+
+Full scan uses 16 chains of about equal length, each within one clock tree,
+from ``scan_in[k]`` to ``scan_out[k]``, stitched by location after the first
+placement. The reset synchronizers' flops are not scanned. In the RTL,
+``scan_out`` is tied low and ``scan_in`` is unused. Clock gates have their test
+enable on ``scan_en``, except the two divider gates, whose enable ``scan_mode``
+forces.
+
+Line ordering is a main job of the block, so the message rules and the picker
+pipeline are model-checked (see the models' page).
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with the long edges north and south, sized at the
+first synthesis for 52% utilization of standard cells and macros. The figures
+below are the planning estimate. The measured ones are in the runs record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells, line matching included
+     - about 10,200
+   * - four 64x256 macros (33.25 x 46.80 um)
+     - 6,224
+   * - four 64x28 macros (14.63 x 6.00 um)
+     - 351
+   * - total at 52%
+     - about 32,300, a core of about 254 x 127 um
+
+The 64x256 macros stand upright (R0 or MY), because their pins are on M4 along
+one vertical edge and rotated pins would lose M4 access. The write buffer pair
+sits at the north-west corner and the read buffer pair at the north-east, each
+pair facing its pin edges across a channel of about 16 um that holds its data
+registers. The media command registers sit in the gap at the north centre. The
+host port registers line the south edge, with ``host_wdata`` under the write
+buffer half and ``host_rdata`` under the read buffer half. The queues, windows,
+line match and picker sit in the centre below the media command gap, with the
+64x28 macros beside them. The AXI4-Lite registers and the reset synchronizers
+sit at the west, and the divider gates at the centre at the end of the clock
+trunk. Media data pins are placed above the macro that holds their half of the
+line. Signals route on M1 to M7. M8 and M9 carry only the power mesh, which
+reaches the macros' M4 supply pins through M5 straps.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk_core`` pin is at the middle of the west edge. A buffered trunk
+carries it to the die centre, where the divider gates sit and all three trees
+start, so no sink is more than about 190 um of tree from the root. Clock
+buffers and gates are LVT or SLVT. The targets are about 320 ps of insertion at
+SS for all three clocks, at most 80 ps of skew within each clock and at most
+40 ps between the clocks' mean arrivals. Paths between clocks are budgeted with
+120 ps of skew, the sum of the two.
+
+After the 500 ps input delay of ``div_sync``, about 300 ps of the core period
+remain for the path from the pin to the gate enables, which bounds how far the
+divider gates may sit from the west pin.
+
+Picker loop budget
+~~~~~~~~~~~~~~~~~~
+
+At SS with scan flops (about 90 ps clock-to-output in LVT), 5% OCV, 33 ps of
+uncertainty and 80 ps of skew, about 800 ps of the 1,111 ps period remain for
+logic and wire. That allows at most 18 levels, of which at most 5 are buffers,
+in LVT or SLVT cells. RVT cells cannot close this loop. A window of 48 adds
+about two levels.
