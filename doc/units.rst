@@ -1,0 +1,211 @@
+Trieste-MPS units
+=================
+
+The block is one flat level. The top module ``trieste_mps`` instantiates the
+units below and holds no logic of its own. Each unit is one module in one file
+under ``rtl/``. ``WINDOW_DEPTH`` is a parameter of the top (32), passed to the
+windows and the picker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - domain
+     - function
+   * - ``u_clocks``
+     - ``mps_clocks``
+     - ``clk_core``
+     - phase counter, ``div_sync``, divider gates, reset synchronizers, reset
+       sequence
+   * - ``u_host_link``
+     - ``mps_host_link``
+     - ``clk_h``
+     - host port registers, command decode, owed write beats, forwarding
+       queue, return list, read return arbitration
+   * - ``u_line_match``
+     - ``mps_line_match``
+     - ``clk_core``
+     - decode stage, slot allocation, line match over all queued entries,
+       links, forwarding decision
+   * - ``u_read_queue``, ``u_write_queue``
+     - ``mps_cmd_queue``
+     - ``clk_core``
+     - 64 entries on two ``sram_64x28``, arrival list, window refill, tag
+       look-up
+   * - ``u_read_window``, ``u_write_window``
+     - ``mps_window``
+     - ``clk_core``
+     - the oldest ``WINDOW_DEPTH`` entries in flops with an age matrix
+   * - ``u_partition_state``
+     - ``mps_partition_state``
+     - ``clk_core``
+     - 64 busy timers, 64 recovery timers, pair busy bits, die write counts
+   * - ``u_picker``
+     - ``mps_picker``
+     - ``clk_core``
+     - eligibility, oldest eligible per queue, read or write choice, ring,
+       slot registers, issued bits, issue counters
+   * - ``u_media_port``
+     - ``mps_media_port``
+     - ``clk_dfi``
+     - media port registers, write fetch, read data check
+   * - ``u_write_buffer``, ``u_read_buffer``
+     - ``mps_line_buffer``
+     - ``clk_h``
+     - two ``sram_64x256`` each, two-phase schedule
+   * - ``u_csr``
+     - ``mps_csr``
+     - ``clk_h``
+     - AXI4-Lite slave, timing registers, counters, status
+
+Wrappers: ``sram_64x256`` and ``sram_64x28`` (the macro inside is ``u_macro``),
+``mps_clock_gate`` (the kit's integrated clock gate inside is ``u_icg``) and
+``mps_reset_sync`` (two flops with asynchronous clear). The project's own
+simulation models of ``fakeram7_64x256`` and ``fakeram7_64x28`` are in
+``rtl/macros/``.
+
+Signals between domains
+-----------------------
+
+Every signal below is a register of its source domain. An event is a one-cycle
+pulse of its source clock with its payload. A core register read by ``clk_h``
+logic changes only at the end of a phase 0 or phase 2 core cycle, and a core
+event bound for ``clk_h`` lasts two core cycles, so the ``clk_h`` logic sees it
+exactly once. Core logic samples a ``clk_h`` event only in phase 0 and phase 2
+cycles, and a ``clk_dfi`` register only in phase 0.
+
+Clocks and resets (``u_clocks``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - domain
+     - meaning
+   * - ``phase[1:0]``
+     - core
+     - phase of the current core cycle (0 follows a ``clk_dfi`` edge)
+   * - ``h_phase0``
+     - ``clk_h``
+     - high in the ``clk_h`` cycle that starts at a ``clk_dfi`` edge
+   * - ``h_reset``
+     - ``clk_h``
+     - synchronized ``rst_h_n``, active high
+   * - ``req_stop``
+     - core
+     - any reset active: pick nothing, accept no command
+   * - ``req_flush``
+     - core
+     - clear request state in every domain (at least four core cycles)
+   * - ``pick_hold``
+     - core
+     - stop, flush or the hold after it: pick nothing
+   * - ``resetting``
+     - core
+     - flush or hold, for ``QUEUE_STATUS``
+
+``u_clocks`` takes ``read_latency`` from ``u_csr`` for the hold.
+
+Host link and core
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - kind
+     - meaning
+   * - ``hl_cmd_valid``, ``hl_cmd_write``, ``hl_cmd_tag[15:0]``, ``hl_cmd_addr[31:0]``
+     - host link, line match
+     - event
+     - an accepted read or write (reserved opcodes stop in the host link)
+   * - ``core_accept_ok``
+     - line match, host link
+     - level
+     - three free slots in each queue and three free forwarding entries, not
+       stopped or flushing
+   * - ``wslot_alloc_valid``, ``wslot_alloc[5:0]``
+     - line match, host link
+     - event
+     - slot of an accepted write, in acceptance order, for its beats
+   * - ``fwd_push_valid``, ``fwd_push_tag[15:0]``, ``fwd_push_slot[5:0]``
+     - line match, host link
+     - event
+     - a forwarded read: its tag and the write slot to read
+   * - ``fwd_free[3:0]``
+     - host link, line match
+     - level
+     - free entries in the forwarding queue (eight entries)
+   * - ``fwd_done_valid``, ``fwd_done_slot[5:0]``
+     - host link, line match
+     - event
+     - a forwarded read's second beat was handed over
+   * - ``ret_push_valid``, ``ret_push_slot[5:0]``, ``ret_push_tag[15:0]``
+     - read queue, host link
+     - event
+     - a read line is in the read buffer, with its tag
+   * - ``ret_done_valid``, ``ret_done_slot[5:0]``
+     - host link, read queue
+     - event
+     - a read line's second beat was handed over: free the slot
+
+Line buffers, media port and core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - kind
+     - meaning
+   * - ``wb_complete_valid``, ``wb_complete_slot[5:0]``
+     - write buffer, line match
+     - event
+     - both beats of a write line are in the write buffer
+   * - ``wb_sent_valid``, ``wb_sent_slot[5:0]``
+     - write buffer, write queue
+     - event
+     - a write line has been handed to the media port
+   * - ``rb_arrived_valid``, ``rb_arrived_slot[5:0]``
+     - read buffer, read queue
+     - event
+     - a read line is written in the read buffer
+   * - ``slot_valid[3:0]``, ``slot_write[3:0]``, ``slot_addr[127:0]``, ``slot_tag[23:0]``
+     - picker, media port
+     - level
+     - the slot registers, read at each ``clk_dfi`` edge
+   * - ``read_issued[63:0]``
+     - picker, media port
+     - level
+     - read slots issued since the last flush and not yet returned
+   * - ``mp_wfetch_valid``, ``mp_wfetch_slot[5:0]``
+     - media port, write buffer
+     - ``clk_dfi`` level
+     - the write of the current ``clk_dfi`` cycle, whose line is due two
+       cycles later
+   * - ``wb_media_data[511:0]``
+     - write buffer, media port
+     - ``clk_h``
+     - the fetched line, sampled at the ``clk_dfi`` edge two cycles after the
+       command
+   * - ``mp_rd_valid``, ``mp_rd_slot[5:0]``, ``mp_rd_data[511:0]``
+     - media port, read buffer
+     - ``clk_dfi`` level
+     - a checked read line, for one ``clk_dfi`` cycle
+
+Registers and counters
+~~~~~~~~~~~~~~~~~~~~~~
+
+``u_csr`` drives ``t_read[7:0]``, ``t_write[7:0]``, ``t_wtr[7:0]``,
+``read_latency[4:0]``, ``die_write_limit[2:0]``, ``write_watermark[5:0]`` and
+``read_age_limit[7:0]`` to the core. The counters are kept where their events
+happen and read by ``u_csr`` as levels: ``read_count`` and ``write_count`` in
+the picker, ``forward_count`` in the line match, ``drop_count`` in the media
+port and ``opcode_error_count`` in the host link. All of them are cleared by
+``h_reset`` alone. ``u_csr`` also reads ``queued_reads[6:0]`` and
+``queued_writes[6:0]`` from the queues, ``fwd_entries[3:0]`` from the host link
+and ``resetting`` from ``u_clocks``.
