@@ -22,7 +22,10 @@ Ports
 -----
 
 All data and handshake ports are registered at the block boundary on their
-own clock. Budgets count from the mean clock arrival at the block's registers,
+own clock. An output payload is zero in every cycle in which its valid signal
+is low: ``media_cmd_write``, ``media_cmd_addr`` and ``media_cmd_tag`` of an
+empty slot, ``media_wrdata``, ``host_rdata``, ``host_rdata_tag`` and
+``host_rdata_last``, ``axil_bresp``, ``axil_rdata`` and ``axil_rresp``. Budgets count from the mean clock arrival at the block's registers,
 minimum delays are 0, every port is driven by ``BUFx4_ASAP7_75t_R`` and every
 output carries 5 fF.
 
