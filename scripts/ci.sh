@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Landing checks
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failed_names=()
+
+# Run one named step and count it
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "== $name: PASS ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_names+=("$name")
+    echo "== $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 30 "$log"
+  fi
+}
+
+step signoff_function signoff run signoff/trieste_mps.toml --only lock,design,bench,mutants --out build/ci/signoff_function
+step synthesis make synth
+step placement make place
+step equivalence make eqcheck
+step early_constraints make early
+step floorplan make check-floorplan
+step floorplan_selftest make check-floorplan-selftest
+step clock_phase make check-clock-phase
+
+echo "failed steps: ${failed_names[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
