@@ -4,6 +4,7 @@ module mps_clocks (
   input  logic       clk_core,
   input  logic       div_sync,
   input  logic       scan_mode,
+  input  logic       scan_en,
   input  logic       rst_core_n,
   input  logic       rst_h_n,
   input  logic       rst_dfi_n,
