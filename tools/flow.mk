@@ -1,0 +1,59 @@
+# Tool settings of the trieste_mps flow
+
+SYNTHESIS   := gatesyn
+LAYOUT_EXE  := /usr/local/bin/laypnr
+EQUIVALENCE := eqcheck
+NUM_CORES   ?= 8
+
+# Synthesis
+$(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	DESIGN_NAME=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT_DIR=$(abspath $(SYNTH_DIR)) \
+	SYNTH_THREADS=$(NUM_CORES) SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(FUNC_SDC)) \
+	$(SYNTHESIS) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack) ' $(SYNTH_DIR)/synth.log
+
+# Layout
+# The netlist comes from synthesis above, so the flow's own synthesis
+# steps are marked as done with -o.
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=base \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# Equivalence of the placed netlist with the RTL
+# The checker refuses paths through links and inputs in its own folder,
+# so it runs in the real build folder with the inputs one level down.
+EQ_DIR = $(realpath $(SYNTH_DIR))/equivalence
+
+equivalence: $(RESULTS)/3_place.v
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
+	cd $(EQ_DIR) && $(SYNTHESIS) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+	  --remove-port 'scan_out' -o inputs/reference.v $(abspath $(RTL_FILES)) > reference.log 2>&1 \
+	  || { tail -20 reference.log; exit 1; }
+	perl -0pe 's/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/\boutput (\[15:0\] )?scan_out;/wire $$1scan_out;/' \
+	  $(RESULTS)/3_place.v > $(EQ_DIR)/inputs/placed.v
+	cp -r $(realpath $(SYNTH_DIR))/stages $(EQ_DIR)/inputs/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+	  "  - ['inputs/placed.v', 'inputs/reference.v.boxes']" \
+	  "verilog_design1_top: '$(DESIGN)'" \
+	  "verilog_design2_top: '$(DESIGN)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk_core']" \
+	  "constants: {scan_en: 0, scan_mode: 0}" \
+	  "control_rule: off" \
+	  "hints: ['inputs/stages']" \
+	  "budget_wall_s: 1800" \
+	  "threads: $(NUM_CORES)" \
+	  "report_json: report.json" > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml > check.log 2>&1; status=$$?; tail -5 check.log; \
+	  test $$status -eq 0 || { echo "equivalence: exit $$status"; exit 1; }
