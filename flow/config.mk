@@ -1,0 +1,73 @@
+# Layout settings of trieste_mps
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME     = trieste_mps
+export DESIGN_NICKNAME = trieste_mps
+export PLATFORM        = asap7
+
+# Netlist and constraints come from the calling make
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE     ?= $(FUNC_SDC)
+
+# Libraries and corners
+# LVT comes first, so the flow takes its flops, ties and hold buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_NAMES      = fakeram7_64x256 fakeram7_64x28
+MACRO_LIB_FILES  = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+export ADDITIONAL_LIBS = $(MACRO_LIB_FILES)
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+
+# Floorplan
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)floorplan.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
+export POST_TAPCELL_TCL    = $(FLOW_DIR)clock_cells.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)write_floorplan_def.tcl
+export PDN_TCL             = $(FLOW_DIR)pdn.tcl
+export CORE_UTILIZATION_TARGET = 52
+export CORE_ASPECT             = 2
+export CORE_MARGIN_UM          = 2.16
+export MACRO_PLACE_HALO        = 2.16 2.16
+export MACRO_ROWS_HALO_X       = 1.08
+export MACRO_ROWS_HALO_Y       = 1.08
+export MACRO_CHANNEL_UM        = 16
+export SKIP_REPAIR_TIE_FANOUT  = 0
+
+# Routing layers
+# M8 and M9 carry the power mesh alone.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# Placement
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)write_place_def.tcl
+export TNS_END_PERCENT       = 100
+
+# Clock tree
+export PRE_CTS_TCL            = $(FLOW_DIR)cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 60 -repair_clock_nets -sink_clustering_enable
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+export FLOW_SDC_FILE          = $(SDC_FILE)
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_report.tcl
+
+# Repeatable runs
+export OR_SEED = 1
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)parasitics.tcl

@@ -1,0 +1,22 @@
+# Layout picture
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_64x256.lef
+read_lef $platform/lef/fakeram7_64x28.lef
+read_def $::env(LAYOUT_DEF)
+
+# Show cells and pins without the power grid and the signal wires
+set options {}
+foreach {control value} {
+  "Nets/Power" false "Nets/Ground" false "Nets/Signal" false "Nets/Clock" false
+  "Layers/M5" false "Layers/M6" false "Layers/M7" false "Layers/M8" false "Layers/M9" false
+  "Instances/Physical/*" false
+} {
+  lappend options -display_option [list $control $value]
+}
+save_image -resolution 0.2 {*}$options $::env(PICTURE)
+puts "Picture written to $::env(PICTURE)"

@@ -1,0 +1,174 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+set chain_count 16
+
+# Name the clock domain of a clock pin by tracing its net back to a
+# divider gate or to the clk_core port, through buffers, inverters and
+# other clock gates
+proc clock_domain { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $net != "NULL" && $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] == "clk_core" } {
+        return clk_core
+      }
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+        break
+      }
+    }
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    switch -- [$inst getName] {
+      u_clocks.u_gate_h.u_icg   { return clk_h }
+      u_clocks.u_gate_dfi.u_icg { return clk_dfi }
+    }
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Sort the scan flops into their domains
+set domains [dict create clk_core {} clk_h {} clk_dfi {}]
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set domain [clock_domain [$inst findITerm CLK]]
+  if { ![dict exists $domains $domain] } {
+    error "scan flop [$inst getName] has no known clock domain"
+  }
+  dict lappend domains $domain $inst
+}
+
+# Share the chains among the domains by flop count, at least one each
+set total 0
+dict for {domain flops} $domains {
+  incr total [llength $flops]
+}
+set shares {}
+set given 0
+dict for {domain flops} $domains {
+  set share [expr {max(1, int(round($chain_count * double([llength $flops]) / $total)))}]
+  dict set shares $domain $share
+  incr given $share
+}
+while { $given != $chain_count } {
+  set largest ""
+  set largest_length 0
+  dict for {domain share} $shares {
+    set length [expr {double([llength [dict get $domains $domain]]) / $share}]
+    if { $given < $chain_count ? $length > $largest_length : ($share > 1 && ($largest == "" || $length < $largest_length)) } {
+      set largest $domain
+      set largest_length $length
+    }
+  }
+  if { $given < $chain_count } {
+    dict incr shares $largest
+    incr given
+  } else {
+    dict incr shares $largest -1
+    incr given -1
+  }
+}
+
+proc location_x { inst } { return [lindex [$inst getLocation] 0] }
+proc location_y { inst } { return [lindex [$inst getLocation] 1] }
+
+# Cut each domain into vertical strips of equal count, and run a
+# serpentine through each strip from bottom to top
+set chains {}
+dict for {domain flops} $domains {
+  set share [dict get $shares $domain]
+  set flops [lsort -command {apply {{a b} {expr {[location_x $a] - [location_x $b]}}}} $flops]
+  set count [llength $flops]
+  for { set strip 0 } { $strip < $share } { incr strip } {
+    set first [expr {$strip * $count / $share}]
+    set last [expr {($strip + 1) * $count / $share - 1}]
+    set members [lsort -command {apply {{a b} {expr {[location_y $a] - [location_y $b]}}}} \
+      [lrange $flops $first $last]]
+    lappend chains [list $domain $members]
+  }
+}
+
+# Remove a net that drives nothing any more, with its tie cell
+proc drop_if_unloaded { net } {
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      return
+    }
+    set driver $iterm
+  }
+  if { [llength [$net getBTerms]] > 0 } {
+    return
+  }
+  if { $driver != "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]] } {
+    odb::dbInst_destroy [$driver getInst]
+  }
+  odb::dbNet_destroy $net
+}
+
+# Drive a scan output from a chain, through its port buffer if it has one
+proc drive_output { bterm net } {
+  set old [$bterm getNet]
+  set driver "NULL"
+  if { $old != "NULL" } {
+    foreach iterm [$old getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+  }
+  if { $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    set input [[$driver getInst] findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $net
+  } else {
+    $bterm disconnect
+    $bterm connect $net
+  }
+  if { $old != "NULL" } {
+    drop_if_unloaded $old
+  }
+}
+
+# Stitch scan_in[k], the chain, scan_out[k]
+set index 0
+foreach chain $chains {
+  lassign $chain domain members
+  set in_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  if { $in_net == "NULL" } {
+    set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    [$block findBTerm "scan_in\[$index\]"] connect $in_net
+  }
+  set previous $in_net
+  foreach inst $members {
+    set scan_pin [$inst findITerm SI]
+    $scan_pin disconnect
+    $scan_pin connect $previous
+    set out_net [[$inst findITerm QN] getNet]
+    if { $out_net == "NULL" } {
+      set out_net [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $out_net
+    }
+    set previous $out_net
+  }
+  drive_output [$block findBTerm "scan_out\[$index\]"] $previous
+  puts [format "Scan chain %2d: %-8s %5d flops" $index $domain [llength $members]]
+  incr index
+}
