@@ -1,0 +1,202 @@
+Timing constraints
+==================
+
+One clock, ``clk_core``, enters the block. In ``u_clocks`` two integrated
+clock gates pass every second and every fourth ``clk_core`` pulse, and their
+outputs are ``clk_h`` and ``clk_dfi``. Every edge of a divided clock is a
+``clk_core`` edge delayed by one gate, so the three clocks are one synchronous
+family. A path between two of them is timed from its launching edge to the
+next capturing edge, like any path inside one clock, in both modes. The
+constraints hold no false path, clock group or multicycle path between the
+clocks, and the RTL is written to need none.
+
+The constraints are in ps and fF, the units of the ASAP7 libraries. Each mode
+has one self-contained file, ``constraints/func.sdc`` and
+``constraints/shift.sdc``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - defined on
+     - period (ps)
+     - edges of ``clk_core``
+     - setup uncertainty (ps)
+     - hold uncertainty (ps)
+   * - ``clk_core``
+     - port ``clk_core``
+     - 1111
+     -
+     - 33
+     - 10
+   * - ``clk_h``
+     - ``u_clocks.u_gate_h.u_icg/GCLK``
+     - 2222
+     - {1 2 5}
+     - 67
+     - 10
+   * - ``clk_dfi``
+     - ``u_clocks.u_gate_dfi.u_icg/GCLK``
+     - 4444
+     - {1 2 9}
+     - 133
+     - 10
+
+``clk_h`` and ``clk_dfi`` are generated clocks with ``clk_core`` as master and
+the ``clk_core`` port as source. Their latency is traced from the port through
+the clock arc of the gate. The gate cell has no arc from ``ENA`` to ``GCLK``,
+so the timer never follows the enable back into the phase counter, and no
+combinational master clock is needed on the gate output. On a routed test
+netlist with the real clock unit, the propagated latency of each divided clock
+was the ``clk_core`` port, the gate and its own tree, and the hold check of a
+``clk_dfi`` to ``clk_h`` path compared the same ``clk_core`` edge on both
+sides.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - all three, as above
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk_core`` only, 10000 ps, 300 ps setup and 10 ps hold uncertainty
+
+In ``shift`` the divider gates have ``scan_mode`` on their test enable, and
+every other gate has ``scan_en``. All gates are open, so the ``clk_h`` and
+``clk_dfi`` trees carry ``clk_core`` itself and no generated clock is
+declared. The functional mode is the main mode of sign-off and the one that
+synthesis and layout read.
+
+The scan chains are timed in ``func`` too. A scan flop's ``SI`` checks do not
+depend on ``scan_en``, so the flow repairs hold on the chains while it works
+from ``constraints/func.sdc``, and it needs no scan file of its own. If you
+time ``shift`` in OpenROAD with the kit's Liberty, note that the registers
+behind the gates appear unclocked. A gate whose test enable is held at 1
+passes no rising edge there, because a conditional falling arc disables the
+default arc. Sign-off reads the gate without that condition and times those
+registers.
+
+Port budgets
+------------
+
+A budget is the time that the outside of the block takes, counted from the
+mean clock arrival at the block's registers. The files source the sign-off
+helper ``/opt/signoff/sdc.tcl`` and take the clock of each group of ports from
+``at_mean_arrival``. Before the clock tree exists this gives the plain clock.
+Once ``::clock_tree_built`` is 1 it also gives, as ``-reference_pin``, the
+clock pin of the register that lies nearest the mean arrival at every corner.
+The flow must therefore read the SDC again right after the clock tree is built,
+with ``::clock_tree_built`` set, before it repairs timing. Synthesis reads the
+same file and needs read access to ``/opt/signoff``.
+
+Clocks, case analysis, drivers, loads and derates are set before the port
+delays, because the mean arrival depends on all of them.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max (ps)
+     - output delay, max (ps)
+   * - ``media_*``
+     - ``clk_dfi``
+     - 1780
+     - 1780
+   * - ``host_*``
+     - ``clk_h``
+     - 1110
+     - 1110
+   * - ``axil_*``
+     - ``clk_h``
+     - 1220
+     - 1220
+   * - ``div_sync``
+     - ``clk_core``
+     - 500
+     -
+   * - ``scan_in[*]``, ``scan_out[*]``
+     - ``clk_core``
+     - 555
+     - 555
+
+Minimum delays are 0 on every port. Every input, ``clk_core`` included, is
+driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF. A port on a
+divided clock is timed against that clock, never against ``clk_core`` with a
+multicycle path.
+
+The scan ports carry nothing useful in ``func``, but after stitching they are
+wired to the ends of the chains, whose flops also hold functional state. They
+get half the ``clk_core`` period (555 ps), the same share as in ``shift``, so
+that they stay clocked and sign-off does not take them for asynchronous
+inputs. That leaves 523 ps, after the 33 ps uncertainty, for the
+clock-to-output of the last flop in a chain (about 90 ps at SS) and the
+buffers to the west edge.
+
+Scan shift budgets
+~~~~~~~~~~~~~~~~~~
+
+In ``shift`` every data port (``scan_in[*]``, ``scan_out[*]``, ``div_sync``,
+``axil_*``, ``host_*`` and ``media_*``) gets 5000 ps in and out against
+``clk_core``, half of the 10 ns shift period. The scan ports connect to pads
+or to the chains of other blocks, and the functional ports face neighbours
+that shift on the same clock. Two blocks that both keep to this rule can be
+joined port to port, since neither inside path then takes more than half the
+period. Inside the block 4700 ps remain after the 300 ps uncertainty, many
+times what a port path needs, because the data ports are registered at the
+boundary and ``div_sync`` drives only the divider gates. The sign-off
+configuration states these budgets, and the scan budgets of ``func``, as the
+project's own ``[[timing.port]]`` entries.
+
+Variation
+---------
+
+Every cell and net delay is derated by 5% early and late. The SRAM macros
+(``fakeram7_64x256`` and ``fakeram7_64x28``) have a typical view only, so their
+cell delays take 10% instead. Timing through them is an estimate.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - modes
+     - reason
+   * - ``set_case_analysis`` on ``scan_mode`` and ``scan_en``
+     - both
+     - They select the mode (0 and 0 in ``func``, 1 and 1 in ``shift``).
+   * - ``create_generated_clock`` on the two gate outputs
+     - ``func``
+     - Each gate passes whole ``clk_core`` pulses, so the divided clocks start
+       at the gate and not at the phase counter.
+   * - ``set_max_delay -ignore_clock_latency 1111 -from`` the three resets
+     - both
+     - ``rst_core_n``, ``rst_h_n`` and ``rst_dfi_n`` reach only the clear pins
+       of their two-flop synchronizers. The bound keeps each raw reset net
+       short and buffered, since the synchronizer accepts a release at any
+       time.
+   * - ``set_false_path -hold -from`` the three resets
+     - both
+     - A release next to a clock edge can only delay the synchronized reset by
+       one cycle, so removal is not checked.
+
+The synchronized resets are used as synchronous resets inside their domains
+and cross to the other domains as ordinary timed paths. Sign-off lists the raw
+resets as crossings of the reset scheme in ``func``. In ``shift`` they have an
+entry of their own, because the tester holds every reset released while it
+shifts and the synchronizer flops may be stitched into the chains.
