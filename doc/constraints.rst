@@ -197,6 +197,8 @@ Exceptions
 
 The synchronized resets are used as synchronous resets inside their domains
 and cross to the other domains as ordinary timed paths. Sign-off lists the raw
-resets as crossings of the reset scheme in ``func``. In ``shift`` they have an
-entry of their own, because the tester holds every reset released while it
-shifts and the synchronizer flops may be stitched into the chains.
+resets as crossings of the reset scheme in ``func``, and again in ``shift`` in
+an entry of its own. The synchronizers have no scan twin, so they stay out of
+the chains, and no test path bypasses them. If a later change adds a reset
+bypass for test, the ``shift`` entry must become an entry of the scheme
+``other`` with that reason.

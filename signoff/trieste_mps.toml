@@ -57,10 +57,10 @@ modes = ["func"]
 reason = "outside asynchronous resets, each released through its own two-flop synchronizer in u_clocks"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["rst_core_n", "rst_h_n", "rst_dfi_n"]
 modes = ["shift"]
-reason = "the tester holds every reset released while it shifts, and the synchronizer flops may be stitched into the chains"
+reason = "the same synchronizers take the resets in shift, since they stay out of the scan chains and no test path bypasses them"
 
 # IR drop in the functional mode, at the typical corner
 [power]
