@@ -13,6 +13,9 @@ $(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	$(SYNTHESIS) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack) ' $(SYNTH_DIR)/synth.log
+	awk '$$1 ~ /_ASAP7_75t_/ { total++; vt = $$1; sub(/.*_ASAP7_75t_/, "", vt); count[vt]++ } \
+	  END { for (vt in count) printf "threshold %-3s %6d cells %5.1f%%\n", vt, count[vt], 100 * count[vt] / total }' \
+	  $@ | sort | tee $(SYNTH_DIR)/thresholds.txt
 
 # Layout
 # The netlist comes from synthesis above, so the flow's own synthesis
