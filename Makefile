@@ -18,7 +18,8 @@ FUNC_SDC  ?= constraints/func.sdc
 LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
 MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_64x28.lib
 SLOW_LIBS   = $(sort $(wildcard $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*))))
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_* \
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL
 
 empty :=
 space := $(empty) $(empty)
@@ -35,7 +36,7 @@ synth: $(NETLIST)
 # content. Each stage keeps its database in $(RESULTS).
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macro_plan.tcl flow/macros.tcl \
   flow/scan_swap.tcl flow/clock_cells.tcl flow/pdn.tcl flow/write_floorplan_def.tcl flow/parasitics.tcl
-PLACE_INPUTS     := flow/scan_stitch.tcl flow/write_place_def.tcl
+PLACE_INPUTS     := flow/scan_stitch.tcl flow/write_place_def.tcl flow/clock_slack.tcl
 CTS_INPUTS       := flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_INPUTS     := flow/global_route.tcl
 FINAL_INPUTS     := flow/final_report.tcl

@@ -172,3 +172,7 @@ foreach chain $chains {
   puts [format "Scan chain %2d: %-8s %5d flops" $index $domain [llength $members]]
   incr index
 }
+
+# Report slack by clock after the first placement
+set clock_report_stage 3_3_place_gp
+source [file join [file dirname [info script]] clock_slack.tcl]
