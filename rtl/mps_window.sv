@@ -1,0 +1,205 @@
+// Pick window
+
+module mps_window #(
+  parameter int WINDOW_DEPTH = 32,
+  parameter bit READ_WINDOW = 1'b1
+) (
+  input  logic                               clk,
+  input  logic                               flush,
+
+  input  logic                               insert_valid,
+  input  logic [5:0]                         insert_slot,
+  input  logic [31:0]                        insert_addr,
+
+  input  logic [WINDOW_DEPTH-1:0]            grant_entry,
+
+  input  logic [31:0]                        busy_next,
+  input  logic [31:0]                        grant_pair,
+  input  logic [63:0]                        condition_next,
+  input  logic [31:0]                        reserved,
+
+  input  logic [7:0]                         read_age_limit,
+
+  output logic [WINDOW_DEPTH-1:0]            entry_valid,
+  output logic [WINDOW_DEPTH-1:0]            entry_ok,
+  output logic [WINDOW_DEPTH-1:0][31:0]      entry_pair,
+  output logic [WINDOW_DEPTH-1:0][3:0]       entry_die,
+  output logic [WINDOW_DEPTH-1:0][5:0]       entry_slot,
+  output logic [WINDOW_DEPTH-1:0][31:0]      entry_addr,
+  output logic [WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] entry_older,
+  output logic [31:0]                        busy,
+  output logic [31:0]                        reserved_pairs
+);
+
+  // Free entry for the insertion
+  logic [WINDOW_DEPTH-1:0] insert_here;
+  logic                    taken;
+
+  always_comb begin
+    insert_here = '0;
+    taken = 1'b0;
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      if (!entry_valid[i] && !taken) begin
+        insert_here[i] = insert_valid;
+        taken = 1'b1;
+      end
+    end
+  end
+
+  // Decode the new entry
+  logic [31:0] insert_pair;
+  logic [5:0]  insert_index;
+
+  always_comb begin
+    insert_pair = '0;
+    insert_pair[insert_addr[5:1]] = 1'b1;
+  end
+
+  // Reads index the recovered bits by partition, writes the ready bits by slot
+  assign insert_index = READ_WINDOW ? insert_addr[5:0] : insert_slot;
+
+  // Entry fields
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      if (flush) begin
+        entry_valid[i] <= 1'b0;
+      end else if (insert_here[i]) begin
+        entry_valid[i] <= 1'b1;
+      end else if (grant_entry[i]) begin
+        entry_valid[i] <= 1'b0;
+      end
+      if (insert_here[i]) begin
+        entry_pair[i] <= insert_pair;
+        entry_slot[i] <= insert_slot;
+        entry_addr[i] <= insert_addr;
+      end
+    end
+  end
+
+  // Die of each write
+  if (READ_WINDOW) begin : g_no_die
+    assign entry_die = '0;
+  end else begin : g_die
+    logic [3:0] insert_die;
+
+    always_comb begin
+      insert_die = '0;
+      insert_die[insert_addr[5:4]] = 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < WINDOW_DEPTH; i++) begin
+        if (insert_here[i]) begin
+          entry_die[i] <= insert_die;
+        end
+      end
+    end
+  end
+
+  // Age matrix
+  // Only the upper triangle is stored: entry i is older than entry j (i < j) when older_upper[i][j] is set.
+  logic [WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] older_upper;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      for (int j = i + 1; j < WINDOW_DEPTH; j++) begin
+        if (insert_here[j]) begin
+          older_upper[i][j] <= 1'b1;
+        end else if (insert_here[i]) begin
+          older_upper[i][j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      for (int j = 0; j < WINDOW_DEPTH; j++) begin
+        if (i < j) begin
+          entry_older[i][j] = older_upper[i][j];
+        end else if (i > j) begin
+          entry_older[i][j] = !older_upper[j][i];
+        end else begin
+          entry_older[i][j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Pair busy copy
+  always_ff @(posedge clk) begin
+    busy <= busy_next | grant_pair;
+  end
+
+  // Read aging
+  logic [WINDOW_DEPTH-1:0] entry_aged;
+
+  if (READ_WINDOW) begin : g_aging
+    logic [3:0]              prescale;
+    logic                    tick;
+    logic [WINDOW_DEPTH-1:0] age_done;
+    logic [7:0]              age_left [WINDOW_DEPTH];
+
+    always_ff @(posedge clk) begin
+      if (flush) begin
+        prescale <= 4'd0;
+      end else begin
+        prescale <= prescale + 4'd1;
+      end
+    end
+
+    assign tick = (prescale == 4'd15);
+
+    // Count down in steps of 16 cycles, then mark the entry aged at the next step
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < WINDOW_DEPTH; i++) begin
+        if (insert_here[i]) begin
+          age_left[i] <= read_age_limit;
+          age_done[i] <= 1'b0;
+        end else if (tick) begin
+          if (age_left[i] != 8'd0) begin
+            age_left[i] <= age_left[i] - 8'd1;
+          end else begin
+            age_done[i] <= 1'b1;
+          end
+        end
+      end
+    end
+
+    assign entry_aged = age_done & {WINDOW_DEPTH{read_age_limit != 8'd0}};
+
+    // Reserved pairs
+    always_ff @(posedge clk) begin
+      for (int q = 0; q < 32; q++) begin
+        logic hit;
+        hit = 1'b0;
+        for (int i = 0; i < WINDOW_DEPTH; i++) begin
+          hit = hit | (entry_valid[i] & entry_aged[i] & entry_pair[i][q]);
+        end
+        reserved_pairs[q] <= hit;
+      end
+    end
+  end else begin : g_no_aging
+    assign entry_aged = '0;
+    assign reserved_pairs = '0;
+  end
+
+  // Entry conditions, one cycle ahead
+  logic insert_condition;
+  logic insert_blocked;
+
+  assign insert_condition = condition_next[insert_index];
+  assign insert_blocked = |(insert_pair & reserved);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      if (insert_here[i]) begin
+        entry_ok[i] <= insert_condition & !insert_blocked;
+      end else begin
+        entry_ok[i] <= condition_next[READ_WINDOW ? entry_addr[i][5:0] : entry_slot[i]]
+                       & !(|(entry_pair[i] & reserved) & !entry_aged[i]);
+      end
+    end
+  end
+
+endmodule
