@@ -65,10 +65,12 @@ reason = "the same synchronizers take the resets in shift, since they stay out o
 # IR drop in the functional mode, at the typical corner
 [power]
 mode = "func"
-# Feed points stand for the package bumps, one for each rail every 40 um in x and y, with VSS 20 um to the
-# right of VDD. They are listed once the floorplan fixes the die (W by H um) and the M9 straps. For every
-# k and j with the point inside the die, VDD gets ["M9", XV + 40 k, 20 + 40 j] and VSS gets
-# ["M9", XV + 20 + 40 k, 20 + 40 j], where XV is the centre of the first VDD strap on M9.
-# Until then the drop is fed over the grid's pins, which understates it.
+# Feed points stand for the package bumps. They sit on the M9 straps of the power grid, on every second
+# strap pair, so 43.2 um apart in x and y. With the core's lower-left corner at (m, m), m = 2.16 um, they
+# are, for every k and j that keep the point inside the core:
+#   VDD  ["M9", m + 6.64 + 43.2 k, m + 6.64 + 43.2 j]
+#   VSS  ["M9", m + 4.00 + 43.2 k, m + 4.00 + 43.2 j]
+# The lists stay empty until the floorplan fixes the die. Until then the drop is fed over every M9 strap,
+# which understates it.
 sources.VDD = []
 sources.VSS = []
