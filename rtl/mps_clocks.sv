@@ -129,38 +129,41 @@ module mps_clocks (
   assign any_reset = core_reset_long | h_reset_seen_q | dfi_reset_seen_q;
 
   // The flush starts and ends only after a phase 0 or phase 2 cycle, so every clk_h register sees each change once.
+  // Every state names its next state, and an unknown state at power-up falls into the drain.
   always_comb begin
-    state_next = state_q;
-    count_next = count_q;
-    if (count_q != 7'd0) begin
-      count_next = count_q - 7'd1;
-    end
-
+    state_next = DRAIN;
+    count_next = DRAIN_CYCLES - 7'd1;
     case (state_q)
       RUN: begin
-        if (any_reset) begin
-          state_next = DRAIN;
-          count_next = DRAIN_CYCLES - 7'd1;
+        if (!any_reset) begin
+          state_next = RUN;
+          count_next = count_q;
         end
       end
       DRAIN: begin
         if (count_q == 7'd0 && !phase_q[0]) begin
           state_next = FLUSH;
           count_next = FLUSH_CYCLES - 7'd1;
+        end else begin
+          count_next = count_q - {6'd0, count_q != 7'd0};
         end
       end
       FLUSH: begin
         if (count_q == 7'd0 && !phase_q[0] && !any_reset) begin
           state_next = HOLD;
           count_next = {read_latency, 2'b00};
+        end else begin
+          state_next = FLUSH;
+          count_next = count_q - {6'd0, count_q != 7'd0};
         end
       end
       HOLD: begin
-        if (any_reset) begin
-          state_next = DRAIN;
-          count_next = DRAIN_CYCLES - 7'd1;
-        end else if (count_q <= 7'd1) begin
+        if (!any_reset && count_q > 7'd1) begin
+          state_next = HOLD;
+          count_next = count_q - 7'd1;
+        end else if (!any_reset) begin
           state_next = RUN;
+          count_next = count_q;
         end
       end
     endcase
