@@ -79,15 +79,18 @@ module mps_cmd_queue #(
   logic [5:0] lookup_slot;
   logic       lookup_issue;
   logic       lookup_arriving;
-  logic       refill_issue;
-  logic       refill_arriving;
-  logic [5:0] refill_slot;
+  logic        refill_issue;
+  logic        refill_arriving;
+  logic        refill_ready;
+  logic [5:0]  refill_slot;
+  logic [5:0]  refill_ready_slot;
+  logic [31:0] refill_addr;
   logic       direct;
   logic       append;
 
   assign lookup_issue = !WRITE_QUEUE && !h_edge && lookup_pending && !flush;
   assign refill_issue = !flush && !insert_mine && !lookup_issue && (list_count != 7'd0) && window_room;
-  assign direct = insert_mine && (list_count == 7'd0) && !refill_arriving && window_room;
+  assign direct = insert_mine && (list_count == 7'd0) && !refill_arriving && !refill_ready && window_room;
   assign append = insert_mine && !direct;
 
   logic        macro_enable_low;
@@ -135,6 +138,7 @@ module mps_cmd_queue #(
       list_tail <= 6'd0;
       list_count <= 7'd0;
       refill_arriving <= 1'b0;
+      refill_ready <= 1'b0;
     end else begin
       if (append) begin
         list_tail <= list_tail + 6'd1;
@@ -144,6 +148,7 @@ module mps_cmd_queue #(
       end
       list_count <= list_count + 7'(append) - 7'(refill_issue);
       refill_arriving <= refill_issue;
+      refill_ready <= refill_arriving;
     end
     if (append) begin
       list_slot[list_tail] <= insert_slot;
@@ -151,11 +156,14 @@ module mps_cmd_queue #(
     if (refill_issue) begin
       refill_slot <= list_slot[list_head];
     end
+    refill_ready_slot <= refill_slot;
+    refill_addr <= {read_high[19:0], read_low[27:16]};
   end
 
-  assign window_insert_valid = direct || refill_arriving;
-  assign window_insert_slot = direct ? insert_slot : refill_slot;
-  assign window_insert_addr = direct ? insert_addr : {read_high[19:0], read_low[27:16]};
+  // Register the refill line ahead of the window, to keep the macro's output delay off the window logic
+  assign window_insert_valid = direct || refill_ready;
+  assign window_insert_slot = direct ? insert_slot : refill_ready_slot;
+  assign window_insert_addr = direct ? insert_addr : refill_addr;
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -195,10 +203,8 @@ module mps_cmd_queue #(
   logic [63:0] used;
   logic [63:0] sent;
   logic [6:0]  used_count;
-  logic        free_first;
-  logic [5:0]  free_first_slot;
-  logic        free_second;
-  logic [5:0]  free_second_slot;
+  logic [63:0] free_first;
+  logic [63:0] free_second;
   logic        sent_check;
   logic [5:0]  sent_check_slot;
   logic        done_check;
@@ -213,17 +219,14 @@ module mps_cmd_queue #(
 
   // Reads free on the return and on a forward, writes once sent with no forward pending
   always_comb begin
-    if (WRITE_QUEUE) begin
-      free_first = sent_check && used[sent_check_slot] && forward_idle[sent_check_slot];
-      free_first_slot = sent_check_slot;
-      free_second = done_check && used[done_check_slot] && sent[done_check_slot]
-                    && forward_idle[done_check_slot];
-      free_second_slot = done_check_slot;
-    end else begin
-      free_first = h_edge && ret_done_valid && used[ret_done_slot];
-      free_first_slot = ret_done_slot;
-      free_second = release_valid && used[release_slot];
-      free_second_slot = release_slot;
+    for (int s = 0; s < 64; s++) begin
+      if (WRITE_QUEUE) begin
+        free_first[s] = sent_check && sent_check_slot == 6'(s) && used[s] && forward_idle[s];
+        free_second[s] = done_check && done_check_slot == 6'(s) && used[s] && sent[s] && forward_idle[s];
+      end else begin
+        free_first[s] = h_edge && ret_done_valid && ret_done_slot == 6'(s) && used[s];
+        free_second[s] = release_valid && release_slot == 6'(s) && used[s];
+      end
     end
   end
 
@@ -236,7 +239,7 @@ module mps_cmd_queue #(
         used[s] <= 1'b1;
         sent[s] <= 1'b0;
       end else begin
-        if ((free_first && free_first_slot == 6'(s)) || (free_second && free_second_slot == 6'(s))) begin
+        if (free_first[s] || free_second[s]) begin
           used[s] <= 1'b0;
           sent[s] <= 1'b0;
         end else if (sent_check && sent_check_slot == 6'(s)) begin
@@ -246,11 +249,19 @@ module mps_cmd_queue #(
     end
   end
 
+  // Count the frees a cycle late, which only makes the room check more careful
+  logic freed_first;
+  logic freed_second;
+
   always_ff @(posedge clk) begin
     if (flush) begin
       used_count <= 7'd0;
+      freed_first <= 1'b0;
+      freed_second <= 1'b0;
     end else begin
-      used_count <= used_count + 7'(alloc_mine) - 7'(free_first) - 7'(free_second);
+      used_count <= used_count + 7'(alloc_mine) - 7'(freed_first) - 7'(freed_second);
+      freed_first <= |free_first;
+      freed_second <= |free_second;
     end
   end
 

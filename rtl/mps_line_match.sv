@@ -57,20 +57,26 @@ module mps_line_match (
 
   // Decode stage
   logic        take;
-  logic [63:0] free;
+  logic [5:0]  read_free_slot;
+  logic [5:0]  write_free_slot;
   logic [5:0]  free_slot;
 
   assign take = h_edge && hl_cmd_valid && !req_flush;
-  assign free = hl_cmd_write ? write_free : read_free;
 
   always_comb begin
-    free_slot = 6'd0;
+    read_free_slot = 6'd0;
+    write_free_slot = 6'd0;
     for (int s = 63; s >= 0; s--) begin
-      if (free[s]) begin
-        free_slot = 6'(s);
+      if (read_free[s]) begin
+        read_free_slot = 6'(s);
+      end
+      if (write_free[s]) begin
+        write_free_slot = 6'(s);
       end
     end
   end
+
+  assign free_slot = hl_cmd_write ? write_free_slot : read_free_slot;
 
   logic [15:0] decode_tag;
   logic [31:0] decode_addr;
@@ -142,24 +148,26 @@ module mps_line_match (
   end
 
   // Bookkeeping of the registered pick
+  // The successor of a picked entry is looked up here and updated one cycle later, which only delays its readiness.
   logic       read_done;
   logic [5:0] read_done_target;
   logic       write_done;
   logic [5:0] write_done_target;
 
-  assign read_done = pick_valid && !pick_write && read_linked[pick_slot];
-  assign read_done_target = read_successor[pick_slot];
-  assign write_done = pick_valid && pick_write && write_linked[pick_slot];
-  assign write_done_target = write_successor[pick_slot];
+  always_ff @(posedge clk) begin
+    read_done <= pick_valid && !pick_write && read_linked[pick_slot] && !req_flush;
+    read_done_target <= read_successor[pick_slot];
+    write_done <= pick_valid && pick_write && write_linked[pick_slot] && !req_flush;
+    write_done_target <= write_successor[pick_slot];
+  end
 
   // Read entries
   always_ff @(posedge clk) begin
     for (int s = 0; s < 64; s++) begin
       if (req_flush) begin
         read_valid[s] <= 1'b0;
-        read_linked[s] <= 1'b0;
-      end else if (new_read && alloc_slot == 6'(s)) begin
-        read_valid[s] <= 1'b1;
+      end else if (match_valid && !alloc_write && alloc_slot == 6'(s)) begin
+        read_valid[s] <= new_read;
         read_linked[s] <= 1'b0;
       end else begin
         if (pick_valid && !pick_write && pick_slot == 6'(s)) begin
@@ -169,7 +177,7 @@ module mps_line_match (
           read_linked[s] <= 1'b1;
         end
       end
-      if (new_read && alloc_slot == 6'(s)) begin
+      if (match_valid && !alloc_write && alloc_slot == 6'(s)) begin
         read_addr[s] <= decode_addr;
       end
       if (new_write && read_link[s]) begin
@@ -183,8 +191,6 @@ module mps_line_match (
     for (int s = 0; s < 64; s++) begin
       if (req_flush) begin
         write_valid[s] <= 1'b0;
-        write_linked[s] <= 1'b0;
-        write_wait[s] <= 1'b0;
       end else if (new_write && alloc_slot == 6'(s)) begin
         write_valid[s] <= 1'b1;
         write_linked[s] <= 1'b0;
@@ -210,16 +216,15 @@ module mps_line_match (
   end
 
   // Read wait counts
-  // The count of linked reads takes two more cycles. A read picked meanwhile is subtracted from it.
+  // The count of linked reads takes two more cycles. A linked read picked meanwhile reaches its successor only in the load cycle, and is subtracted there.
   logic [63:0] count_vector;
   logic        count_first;
   logic        count_second;
   logic [5:0]  count_slot;
   logic [3:0]  count_part [8];
   logic [3:0]  count_part_next [8];
-  logic        count_early_done;
   logic [6:0]  count_total;
-  logic        count_late_done;
+  logic        count_done;
 
   always_ff @(posedge clk) begin
     if (req_flush) begin
@@ -234,7 +239,6 @@ module mps_line_match (
       count_slot <= alloc_slot;
     end
     count_part <= count_part_next;
-    count_early_done <= read_done && read_done_target == count_slot;
   end
 
   always_comb begin
@@ -253,14 +257,12 @@ module mps_line_match (
     end
   end
 
-  assign count_late_done = read_done && read_done_target == count_slot;
+  assign count_done = read_done && read_done_target == count_slot;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 64; s++) begin
-      if (req_flush) begin
-        read_wait[s] <= 7'd0;
-      end else if (count_second && count_slot == 6'(s)) begin
-        read_wait[s] <= count_total - 7'(count_early_done) - 7'(count_late_done);
+      if (count_second && count_slot == 6'(s)) begin
+        read_wait[s] <= count_total - 7'(count_done);
       end else if (read_done && read_done_target == 6'(s)) begin
         read_wait[s] <= read_wait[s] - 7'd1;
       end
@@ -270,16 +272,15 @@ module mps_line_match (
   // Line complete and pending forwards
   always_ff @(posedge clk) begin
     for (int s = 0; s < 64; s++) begin
-      if (req_flush) begin
+      if (new_write && alloc_slot == 6'(s)) begin
         complete[s] <= 1'b0;
+      end else if (h_edge && wb_complete_valid && wb_complete_slot == 6'(s)) begin
+        complete[s] <= 1'b1;
+      end
+      if (req_flush) begin
         pending[s] <= 4'd0;
       end else begin
-        if (new_write && alloc_slot == 6'(s)) begin
-          complete[s] <= 1'b0;
-        end else if (h_edge && wb_complete_valid && wb_complete_slot == 6'(s)) begin
-          complete[s] <= 1'b1;
-        end
-        if (forward && forward_source == 6'(s)) begin
+        if (forward && youngest[s]) begin
           pending[s] <= pending[s] + 4'd1;
         end else if (h_edge && fwd_done_valid && fwd_done_slot == 6'(s) && pending[s] != 4'd0) begin
           pending[s] <= pending[s] - 4'd1;

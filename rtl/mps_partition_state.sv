@@ -14,12 +14,11 @@ module mps_partition_state (
   input  logic        pick_write,
   input  logic [5:0]  pick_partition,
 
-  input  logic [3:0]  grant_write_die,
-
   output logic        read_sets_busy,
   output logic [31:0] busy_next,
   output logic [63:0] recovered_next,
-  output logic [3:0]  die_ready
+  output logic [3:0]  die_full_next,
+  output logic [3:0]  die_edge_next
 );
 
   // Timing settings
@@ -94,13 +93,10 @@ module mps_partition_state (
   end
 
   // State of the next cycle
+  // The flush is left out here to keep it off these paths. No pick follows a flush for four cycles or more, and the timers are right by then.
   always_comb begin
     for (int p = 0; p < 64; p++) begin
-      if (flush) begin
-        running_next[p] = (busy_load_flush != 8'd0);
-        recovered_next[p] = (recovery_load_flush == 9'd0);
-        write_running_next[p] = 1'b0;
-      end else if (load[p]) begin
+      if (load[p]) begin
         running_next[p] = pick_write ? (busy_load_write != 8'd0) : (busy_load_read != 8'd0);
         recovered_next[p] = pick_write ? (recovery_load == 9'd0) : (recovery_timer[p] <= 9'd1);
         write_running_next[p] = pick_write;
@@ -131,13 +127,11 @@ module mps_partition_state (
   end
 
   // Die limit bits
-  always_ff @(posedge clk) begin
+  // A die at the edge is full after one more write, which the write window adds from the grant.
+  always_comb begin
     for (int d = 0; d < 4; d++) begin
-      if (grant_write_die[d]) begin
-        die_ready[d] <= (die_count[d] < {1'b0, limit_less});
-      end else begin
-        die_ready[d] <= (die_count[d] < {1'b0, limit});
-      end
+      die_full_next[d] = (die_count[d] >= {1'b0, limit});
+      die_edge_next[d] = (die_count[d] >= {1'b0, limit_less});
     end
   end
 

@@ -30,7 +30,6 @@ module mps_picker #(
   input  logic [WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] write_older,
   input  logic [31:0]                               write_busy,
 
-  input  logic [3:0]                                die_ready,
   input  logic                                      read_sets_busy,
 
   input  logic                                      rb_arrived_valid,
@@ -90,8 +89,7 @@ module mps_picker #(
   always_comb begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
       read_eligible[i] = read_valid[i] & read_ok[i] & ~|(read_pair[i] & read_busy);
-      write_eligible[i] = write_valid[i] & write_ok[i] & ~|(write_pair[i] & write_busy)
-                          & |(write_die[i] & die_ready);
+      write_eligible[i] = write_valid[i] & write_ok[i] & ~|(write_pair[i] & write_busy);
     end
   end
 
@@ -233,8 +231,10 @@ module mps_picker #(
   end
 
   // The next group starts after phase 2 and fills the port cycle two on from the current one.
-  assign read_index = dfi_count + 5'd2 + latency;
-  assign write_index = dfi_count + 5'd4;
+  always_ff @(posedge clk) begin
+    read_index <= dfi_count + 5'd2 + latency;
+    write_index <= dfi_count + 5'd4;
+  end
   assign read_base = !ring[read_index] && !(pick_valid && claim_index == read_index)
                      && !(above_watermark && read_index[0]);
   assign write_base = !ring[write_index] && !(pick_valid && claim_index == write_index);

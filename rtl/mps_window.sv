@@ -15,6 +15,9 @@ module mps_window #(
 
   input  logic [31:0]                        busy_next,
   input  logic [31:0]                        grant_pair,
+  input  logic [3:0]                         die_full_next,
+  input  logic [3:0]                         die_edge_next,
+  input  logic [3:0]                         grant_write_die,
   input  logic [63:0]                        condition_next,
   input  logic [31:0]                        reserved,
 
@@ -32,6 +35,8 @@ module mps_window #(
 );
 
   // Free entry for the insertion
+  // entry_free is a copy of the inverted valid bits for the insertion side, which keeps that load off the picker loop.
+  logic [WINDOW_DEPTH-1:0] entry_free;
   logic [WINDOW_DEPTH-1:0] insert_here;
   logic                    taken;
 
@@ -39,7 +44,7 @@ module mps_window #(
     insert_here = '0;
     taken = 1'b0;
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      if (!entry_valid[i] && !taken) begin
+      if (entry_free[i] && !taken) begin
         insert_here[i] = insert_valid;
         taken = 1'b1;
       end
@@ -59,16 +64,20 @@ module mps_window #(
   assign insert_index = READ_WINDOW ? insert_addr[5:0] : insert_slot;
 
   // Entry fields
+  // An empty entry takes the insertion fields in every cycle, so only the valid bit and the age matrix wait for the late insert decision.
   always_ff @(posedge clk) begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
       if (flush) begin
         entry_valid[i] <= 1'b0;
+        entry_free[i] <= 1'b1;
       end else if (insert_here[i]) begin
         entry_valid[i] <= 1'b1;
+        entry_free[i] <= 1'b0;
       end else if (grant_entry[i]) begin
         entry_valid[i] <= 1'b0;
+        entry_free[i] <= 1'b1;
       end
-      if (insert_here[i]) begin
+      if (entry_free[i]) begin
         entry_pair[i] <= insert_pair;
         entry_slot[i] <= insert_slot;
         entry_addr[i] <= insert_addr;
@@ -89,7 +98,7 @@ module mps_window #(
 
     always_ff @(posedge clk) begin
       for (int i = 0; i < WINDOW_DEPTH; i++) begin
-        if (insert_here[i]) begin
+        if (entry_free[i]) begin
           entry_die[i] <= insert_die;
         end
       end
@@ -127,8 +136,18 @@ module mps_window #(
   end
 
   // Pair busy copy
-  always_ff @(posedge clk) begin
-    busy <= busy_next | grant_pair;
+  // The write copy also blocks the pairs of a die at its write limit, so write eligibility needs no die term.
+  if (READ_WINDOW) begin : g_read_busy
+    always_ff @(posedge clk) begin
+      busy <= busy_next | grant_pair;
+    end
+  end else begin : g_write_busy
+    always_ff @(posedge clk) begin
+      for (int q = 0; q < 32; q++) begin
+        busy[q] <= busy_next[q] | grant_pair[q] | die_full_next[q/8]
+                   | (grant_write_die[q/8] & die_edge_next[q/8]);
+      end
+    end
   end
 
   // Read aging
@@ -153,7 +172,7 @@ module mps_window #(
     // Count down in steps of 16 cycles, then mark the entry aged at the next step
     always_ff @(posedge clk) begin
       for (int i = 0; i < WINDOW_DEPTH; i++) begin
-        if (insert_here[i]) begin
+        if (entry_free[i]) begin
           age_left[i] <= read_age_limit;
           age_done[i] <= 1'b0;
         end else if (tick) begin
@@ -193,7 +212,7 @@ module mps_window #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      if (insert_here[i]) begin
+      if (entry_free[i]) begin
         entry_ok[i] <= insert_condition & !insert_blocked;
       end else begin
         entry_ok[i] <= condition_next[READ_WINDOW ? entry_addr[i][5:0] : entry_slot[i]]

@@ -1,0 +1,37 @@
+{
+  "top": "trieste_mps",
+  "files": [
+    "rtl/sram_64x256.sv",
+    "rtl/sram_64x28.sv",
+    "rtl/mps_clock_gate.sv",
+    "rtl/mps_reset_sync.sv",
+    "rtl/mps_clocks.sv",
+    "rtl/mps_host_link.sv",
+    "rtl/mps_line_match.sv",
+    "rtl/mps_cmd_queue.sv",
+    "rtl/mps_window.sv",
+    "rtl/mps_partition_state.sv",
+    "rtl/mps_picker.sv",
+    "rtl/mps_media_port.sv",
+    "rtl/mps_line_buffer.sv",
+    "rtl/mps_csr.sv",
+    "rtl/trieste_mps.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_h_n", "active": "low", "sync": false},
+    {"port": "rst_dfi_n", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": null,
+  "model": null,
+  "macros": ["fakeram7_64x256", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": null,
+  "goal": null,
+  "lineage": null
+}
