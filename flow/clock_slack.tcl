@@ -18,8 +18,8 @@ foreach clock {clk_core clk_h clk_dfi} {
   puts $report [format "%-10s %10s %12.1f %8d %10s" $clock $wns $tns [llength $failing] $hold_slack]
 }
 
-# Picker loop: the busy flops of the picker and the partition state, back to themselves
-set busy [get_cells -quiet {u_picker.*busy* u_partition_state.*busy*}]
+# Picker loop: the pair busy copies of the windows and the bus bits of the picker, back to themselves
+set busy [get_cells -quiet {u_read_window.busy* u_write_window.busy* u_picker.*bus_free*}]
 set busy_flops {}
 foreach cell $busy {
   if { [get_property $cell is_sequential] } {
