@@ -37,7 +37,7 @@ synth: $(NETLIST)
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macro_plan.tcl flow/macros.tcl \
   flow/scan_swap.tcl flow/clock_cells.tcl flow/pdn.tcl flow/write_floorplan_def.tcl flow/parasitics.tcl
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/write_place_def.tcl flow/clock_slack.tcl
-CTS_INPUTS       := flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS       := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_slack.tcl
 ROUTE_INPUTS     := flow/global_route.tcl
 FINAL_INPUTS     := flow/final_report.tcl
 

@@ -60,7 +60,9 @@ export PRE_CTS_TCL            = $(FLOW_DIR)cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 60 -repair_clock_nets -sink_clustering_enable
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 5
+export MACRO_CLOCK_BUFFER     = BUFx4_ASAP7_75t_L
+export MACRO_CLOCK_LEVELS     = 2
 export SETUP_SLACK_MARGIN     = 0
 export FLOW_SDC_FILE          = $(SDC_FILE)
 

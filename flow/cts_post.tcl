@@ -27,7 +27,11 @@ proc centre { box } {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Hang each memory clock pin on the leaf net of the nearest register of its clock
+# Give each memory a clock buffer of its own beside its clock pin, fed
+# from the net above the leaf of the nearest register of its clock. The
+# clock pin has 25 fF and sits at the top corner of the macro, so on a
+# shared leaf it lagged the registers by about 100 ps and hold repair
+# padded every memory input.
 set leaves {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
@@ -37,10 +41,15 @@ foreach inst [$block getInsts] {
   set net [$clock_pin getNet]
   dict lappend leaves [[clock_root $net] getName] [list $net {*}[centre [$inst getBBox]]]
 }
+
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set clearance [expr {int(1.5 * [$block getDbUnitsPerMicron])}]
 foreach entry $::macro_clocks {
   lassign $entry name root_name
   set inst [$block findInst $name]
-  lassign [centre [[$inst findITerm clk] getBBox]] pin_x pin_y
+  set clock_pin [$inst findITerm clk]
+  lassign [centre [$clock_pin getBBox]] pin_x pin_y
   if { ![dict exists $leaves $root_name] } {
     error "no register hangs from $root_name, the clock of $name"
   }
@@ -54,8 +63,35 @@ foreach entry $::macro_clocks {
       set best_distance $distance
     }
   }
-  [$inst findITerm clk] connect $best
-  puts [format "Clock tree: %s on %s" $name [$best getName]]
+
+  # Climb the tree from the leaf by the given number of buffers
+  set source $best
+  for { set level 0 } { $level < $::env(MACRO_CLOCK_LEVELS) } { incr level } {
+    set driver [$source getFirstOutput]
+    if { $driver == "NULL" || ![regexp {^(BUF|CKBUF)} [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set source [[[$driver getInst] findITerm A] getNet]
+  }
+
+  # Place the buffer in the channel beside the pin, clear of the keep-out
+  set label [string map {. _} $name]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$label]
+  set clock_net [odb::dbNet_create $block clknet_macro_$label]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $clock_net
+  $clock_pin connect $clock_net
+  set macro_box [$inst getBBox]
+  if { $pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2 } {
+    set x [expr {[$macro_box xMax] + $clearance}]
+  } else {
+    set x [expr {[$macro_box xMin] - $clearance - [$buffer_master getWidth]}]
+  }
+  set y [expr {$pin_y - 2 * $row_height}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock tree: %s on %s through %s" $name [$source getName] [$buffer getName]]
 }
 
 # Time with the built tree: the constraints then count from the clock arrival
@@ -68,3 +104,9 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Report the tree and slack by clock
+report_clock_latency -corner slow
+report_clock_skew -corner slow
+set clock_report_stage 4_1_cts
+source [file join [file dirname [info script]] clock_slack.tcl]
