@@ -209,3 +209,117 @@ port and ``opcode_error_count`` in the host link. All of them are cleared by
 ``h_reset`` alone. ``u_csr`` also reads ``queued_reads[6:0]`` and
 ``queued_writes[6:0]`` from the queues, ``fwd_entries[3:0]`` from the host link
 and ``resetting`` from ``u_clocks``.
+
+Scheduler core
+--------------
+
+The scheduler core is the line match, the two queues, the two windows, the
+partition state and the picker, all on ``clk_core``. A command moves through
+them in the stages of the specification (Pipeline): the line match decodes
+and allocates in cycle E and matches in E+1, the queue inserts in E+2, and
+the picker grants in E+3. The picker registers its grant as the registered
+pick, and every unit does its bookkeeping of a pick from that register one
+cycle after the grant.
+
+Command path
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``alloc_valid``, ``alloc_write``, ``alloc_slot[5:0]``
+     - line match, both queues
+     - the decode register: the slot taken by a command, set in use by its
+       queue
+   * - ``insert_valid``, ``insert_write``, ``insert_slot[5:0]``, ``insert_tag[15:0]``, ``insert_addr[31:0]``
+     - line match, both queues
+     - the match register of a command that enters its queue (a forwarded
+       read does not)
+   * - ``release_valid``, ``release_slot[5:0]``
+     - line match, read queue
+     - a forwarded read gives its read slot back
+   * - ``read_free[63:0]``, ``write_free[63:0]``
+     - queues, line match
+     - free slots, for the lowest-free allocation
+   * - ``read_room``, ``write_room``
+     - queues, line match
+     - at most 61 slots in use, for ``core_accept_ok``
+   * - ``write_ready[63:0]``
+     - line match, write window
+     - a queued write whose line is complete and which waits for no older
+       read or write, registered
+   * - ``forward_idle[63:0]``
+     - line match, write queue
+     - no forwarded read still has to read the write slot
+
+The queue's own window insertion (``window_insert_valid``, ``_slot``,
+``_addr``) goes to its window. A command goes straight into the window in
+E+2 when the window has room and the arrival list is empty. Otherwise it
+joins the arrival list, and a refill reads it back from the queue's macros
+and inserts it two cycles after the read.
+
+The two macros of a queue have one port. Entry writes take the cycles after
+phases 0 and 2, tag look-ups for ``ret_push`` the cycles after phases 1 and
+3, and refills take what is left.
+
+Picker loop
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``busy_next[31:0]``
+     - partition state, windows
+     - pair busy in the next cycle by the timers, the registered pick
+       included
+   * - ``die_full_next[3:0]``, ``die_edge_next[3:0]``
+     - partition state, write window
+     - a die at its write limit in the next cycle, or one write below it
+   * - ``recovered_next[63:0]``
+     - partition state, read window
+     - partition recovered in the next cycle
+   * - ``read_sets_busy``
+     - partition state, picker
+     - ``T_READ`` of 2 or more, so that a read grant sets its pair busy
+   * - ``grant_pair[31:0]``, ``grant_write_die[3:0]``
+     - picker, windows
+     - the pair and, for a write, the die of this cycle's grant
+   * - ``read_grant_entry``, ``write_grant_entry``
+     - picker, windows
+     - the granted entry, one-hot, which leaves its window
+   * - ``reserved_pairs[31:0]``
+     - read window, both windows
+     - pairs with an aged read, registered
+   * - ``pick_valid``, ``pick_write``, ``pick_slot[5:0]``, ``pick_partition[5:0]``
+     - picker, line match, queues, partition state
+     - the registered pick
+
+Each window holds per entry the valid bit, the slot, the line address, the
+tile pair one-hot, for writes the die one-hot, and one readiness bit
+(``entry_ok``) that is registered one cycle ahead. For a read it is the
+partition's recovered bit, and for a write its ``write_ready`` bit. Either is
+cleared while another command reserves the pair. The age matrix gives, for
+each pair of entries, which one came first.
+
+The loop state is the two busy copies, the window valid bits and the two bus
+bits of the pick group. Each busy copy is loaded from ``busy_next`` and the
+grant's pair, and the write window's copy also marks the pairs of a die that
+is full or that this grant fills. Write eligibility therefore needs no die
+term.
+
+Timing of the partition state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grant sets its pair busy for the next cycle, and the registered pick
+loads the timer with the value for the cycle after that, ``T - 2``. A write
+holds its pair for at least two cycles, so the recovered bits, which follow
+the registered pick, never let a read through in the cycle after a write.
+During the flush the timers take the flush values of the specification
+(Resets), and the next-cycle outputs ignore the flush, since no pick follows
+within four cycles.

@@ -280,7 +280,7 @@ module mps_line_match (
       if (req_flush) begin
         pending[s] <= 4'd0;
       end else begin
-        if (forward && youngest[s]) begin
+        if (match_valid && !alloc_write && youngest[s]) begin
           pending[s] <= pending[s] + 4'd1;
         end else if (h_edge && fwd_done_valid && fwd_done_slot == 6'(s) && pending[s] != 4'd0) begin
           pending[s] <= pending[s] - 4'd1;
