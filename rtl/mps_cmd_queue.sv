@@ -112,7 +112,7 @@ module mps_cmd_queue #(
     end
   end
 
-  // Entry halves: tag and address bits 11:0 low, address bits 31:12 and the write flag high
+  // Low half holds the tag and address bits 11:0, high half address bits 31:12 and the write flag
   sram_64x28 u_sram_low (
     .clk          (clk),
     .enable       (macro_enable_low),

@@ -106,7 +106,7 @@ module mps_window #(
   end
 
   // Age matrix
-  // Only the upper triangle is stored: entry i is older than entry j (i < j) when older_upper[i][j] is set.
+  // Only the upper triangle is stored. Entry i is older than entry j (i < j) when older_upper[i][j] is set.
   logic [WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] older_upper;
 
   always_ff @(posedge clk) begin
