@@ -431,7 +431,7 @@ The effect of each reset is given in the specification (Resets). At the ports:
      - media port
    * - ``rst_h_n``
      - all outputs low at once; owed beats cleared; ``host_cmd_ready`` low
-       until the first ``clk_h`` edge after the flush ends
+       until the flush ends, high again by the second ``clk_h`` edge after it
      - outputs low, registers to defaults, counters to 0
      - writes picked before it still send their data; nothing else is issued
        until the hold ends

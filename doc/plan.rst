@@ -130,7 +130,8 @@ enforces them between pick cycles, which is the same thing.
      - least distance in core cycles
    * - busy
      - any command and the next command to the same tile pair
-     - ``T_READ`` after a read, ``T_WRITE`` after a write (0 acts as 1)
+     - ``T_READ`` after a read (0 acts as 1), ``T_WRITE`` after a write (0
+       and 1 act as 2)
    * - recovery
      - a write and the next read of the same partition
      - ``T_WRITE + T_WTR``
@@ -465,8 +466,8 @@ Any reset starts the same sequence, counted in core cycles.
    ``T_WRITE + T_WTR - 1``, and the die counts with zero.
 #. Hold. After the flush ends, the picker picks nothing for
    ``4 x READ_LATENCY`` core cycles, so that no read data from before the reset
-   can still be in flight when a tag is reused. ``host_cmd_ready`` returns at
-   the first ``clk_h`` edge after the flush ends.
+   can still be in flight when a tag is reused. ``host_cmd_ready`` returns by
+   the second ``clk_h`` edge after the flush ends.
 
 Beyond that sequence:
 
