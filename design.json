@@ -26,7 +26,15 @@
     {"port": "rst_h_n", "active": "low", "sync": false},
     {"port": "rst_dfi_n", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "trieste_mps_tb",
+    "files": ["tb/mps_tb_pkg.sv", "tb/mps_host_driver.sv", "tb/mps_scoreboard.sv", "tb/mps_media_model.sv", "tb/mps_axil_driver.sv", "tb/trieste_mps_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 4,
+    "plusargs": ["+test=workload", "+test=latency", "+test=ordering", "+test=reset_core", "+test=reset_h", "+test=reset_dfi", "+test=watermark", "+test=media", "+test=aging", "+test=registers", "+test=random +seed=1", "+test=random +seed=2"],
+    "timescale": "1ns/1ps"
+  },
   "spec": null,
   "model": null,
   "macros": ["fakeram7_64x256", "fakeram7_64x28"],
