@@ -32,7 +32,7 @@
     "inc": [],
     "data": [],
     "seconds": 4,
-    "plusargs": ["+test=workload", "+test=latency", "+test=ordering", "+test=reset_core", "+test=reset_h", "+test=reset_dfi", "+test=watermark", "+test=media", "+test=aging", "+test=registers", "+test=random +seed=1", "+test=random +seed=2"],
+    "plusargs": ["+test=workload", "+test=latency", "+test=ordering", "+test=reset_core", "+test=reset_h", "+test=reset_dfi", "+test=watermark", "+test=media_rules", "+test=aging", "+test=registers", "+test=random_1 +seed=1", "+test=random_2 +seed=2"],
     "timescale": "1ns/1ps"
   },
   "spec": null,
