@@ -18,11 +18,14 @@ $(SIM_CELLS): $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
 	mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
 
-# File lists from design.json
-$(SIM_BUILD)/design.f $(SIM_BUILD)/runs.txt $(SIM_BUILD)/top.txt: $(SIM_ROOT)/design.json $(SIM_CELLS)
+# File lists from design.json, with the macro models that the sign-off configuration names
+SIM_SIGNOFF_CONFIG ?= signoff/trieste_mps.toml
+
+$(SIM_BUILD)/design.f $(SIM_BUILD)/runs.txt $(SIM_BUILD)/top.txt: $(SIM_ROOT)/design.json $(SIM_ROOT)/$(SIM_SIGNOFF_CONFIG) $(SIM_CELLS)
 	mkdir -p $(SIM_BUILD)
-	cd $(SIM_ROOT) && python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
-	  open("$(SIM_BUILD)/design.f", "w").write("\n".join(d["files"] + ["$(SIM_CELLS)"] + b["files"]) + "\n"); \
+	cd $(SIM_ROOT) && python3 -c 'import json, tomllib; d = json.load(open("design.json")); b = d["bench"]; \
+	  models = [f for m in tomllib.load(open("$(SIM_SIGNOFF_CONFIG)", "rb")).get("macro", []) for f in m.get("model", [])]; \
+	  open("$(SIM_BUILD)/design.f", "w").write("\n".join(d["files"] + models + ["$(SIM_CELLS)"] + b["files"]) + "\n"); \
 	  open("$(SIM_BUILD)/runs.txt", "w").write("\n".join(b["plusargs"]) + "\n"); \
 	  open("$(SIM_BUILD)/top.txt", "w").write(b["top"] + "\n")'
 
