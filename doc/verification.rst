@@ -84,7 +84,8 @@ the release of the power-up reset to the end of the run.
    * - write data in the second cycle after its command and in no other
        cycle, and equal to the host's data for that write
      - media model, scoreboard
-   * - a read tag not issued again before its data has returned
+   * - a read tag not issued again before its data has returned, and a write
+       tag not issued again before the data of its last write has left
      - media model
    * - every read line equal to the last write to its line accepted before it,
        else the media's initial content, with its tag, beat 0 first, the second
