@@ -196,17 +196,21 @@ module mps_picker #(
 
   assign slot_index = phase + 2'd1;
 
+  // Each slot is written under a constant index. A part-select with a variable base becomes a shift
+  // whose netlist form selects partly out of range, and some simulators then write zeros to slots 1 to 3.
   always_ff @(posedge clk) begin
-    if (flush) begin
-      slot_valid <= '0;
-      slot_write <= '0;
-      slot_addr <= '0;
-      slot_tag <= '0;
-    end else begin
-      slot_valid[slot_index] <= take_any;
-      slot_write[slot_index] <= take_write;
-      slot_addr[32*slot_index +: 32] <= pick_addr;
-      slot_tag[6*slot_index +: 6] <= pick_slot_next;
+    for (int k = 0; k < 4; k++) begin
+      if (flush) begin
+        slot_valid[k] <= 1'b0;
+        slot_write[k] <= 1'b0;
+        slot_addr[32*k +: 32] <= '0;
+        slot_tag[6*k +: 6] <= '0;
+      end else if (slot_index == 2'(k)) begin
+        slot_valid[k] <= take_any;
+        slot_write[k] <= take_write;
+        slot_addr[32*k +: 32] <= pick_addr;
+        slot_tag[6*k +: 6] <= pick_slot_next;
+      end
     end
   end
 
