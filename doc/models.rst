@@ -179,6 +179,10 @@ These figures come from ``make -C model model`` on four threads.
      - 20,069,254
      - 148 s
 
+The picker model was also run once with ``READ_LATENCY`` of 4 and a ring of 7
+cycles, outside the make target because it takes longer than its limit. It
+found no error and reached every cover in 42,893,695 states and 322 s.
+
 Self-test
 ---------
 
