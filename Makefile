@@ -103,3 +103,95 @@ picture:
 
 clean:
 	rm -rf $(WORK_HOME) $(SYNTH_DIR)
+
+# ---------------------------------------------------------------------------
+# Project sign-off scripts
+# Each check reads the newest layout in $(RESULTS), writes under $(OWN) and
+# exits non-zero on a miss or when it cannot run. Each *-selftest target
+# feeds its check bad inputs that it must reject.
+
+OWN          := $(BUILD)/own
+OWN_THREADS  := 4
+CLOCK_DEF    ?= $(RESULTS)/6_final.def
+VT_DESIGN    ?= $(firstword $(wildcard $(RESULTS)/6_final.v $(RESULTS)/3_place.v) $(NETLIST))
+SCAN_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(RESULTS)/3_place.v)
+OWN_CELLS    := $(OWN)/cells/asap7_cells.v
+SIMULATOR_THREADS := $(OWN_THREADS)
+
+include tools/scan.mk
+
+.PHONY: own-checks own-selftests clock-report clock-report-selftest vt-share vt-share-selftest \
+  scan-shift scan-shift-selftest xcheck xcheck-selftest
+
+own-checks: clock-report vt-share scan-shift xcheck
+
+own-selftests: clock-report-selftest vt-share-selftest scan-shift-selftest xcheck-selftest
+
+# Clock latency at SS and FF, one session each, side by side
+clock-report:
+	@mkdir -p $(OWN)
+	@echo "clock report on $(CLOCK_DEF)"
+	@pids=""; for corner in SS FF; do \
+	  CORNER=$$corner LAYOUT_DEF=$(CLOCK_DEF) FUNC_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PARASITICS_TCL=flow/parasitics.tcl CLOCK_REPORT=$(OWN)/clock_report_$$corner.txt \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/clock_report.tcl > $(OWN)/clock_report_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in SS FF; do \
+	  grep '^ERROR' $(OWN)/clock_report_$$corner.log; \
+	  cat $(OWN)/clock_report_$$corner.txt 2>/dev/null || status=1; echo; \
+	done; \
+	cat $(OWN)/clock_report_SS.txt $(OWN)/clock_report_FF.txt > $(OWN)/clock_report.txt 2>/dev/null || status=1; \
+	echo "clock report: written to $(OWN)/clock_report.txt"; \
+	exit $$status
+
+clock-report-selftest:
+	PLATFORM_DIR=$(PLATFORM_DIR) tests/cases/clock_report_cases.sh $(CLOCK_DEF) $(RESULTS)/3_place.def $(OWN)/clock_selftest
+
+# Threshold share of the standard cells
+vt-share:
+	@mkdir -p $(OWN)
+	python3 scripts/vt_share.py $(VT_DESIGN) --report $(OWN)/vt_share.txt
+
+vt-share-selftest:
+	tests/cases/vt_share_cases.sh $(VT_DESIGN) $(OWN)/vt_selftest
+
+# Cell models of every threshold for the simulator
+$(OWN_CELLS): scripts/scan_shift.py
+	python3 scripts/scan_shift.py cells --models $(PLATFORM_DIR)/verilog/stdcell --out $@
+
+# Scan shift through the 16 chains of the stitched netlist
+SCAN_MODELS := $(OWN_CELLS) rtl/macros/fakeram7_64x256.sv rtl/macros/fakeram7_64x28.sv
+
+scan-shift: $(OWN_CELLS)
+	@mkdir -p $(OWN)/scan
+	@printf '%s\n' $(SCAN_MODELS) $(SCAN_NETLIST) tb/scan/scan_shift_tb.sv > $(OWN)/scan/files.f
+	@python3 scripts/scan_shift.py trace $(SCAN_NETLIST) --out $(OWN)/scan/chains.txt; trace=$$?; \
+	echo "shift simulation of $(SCAN_NETLIST), log in $(OWN)/scan/shift.log"; \
+	$(SCAN_SHIFT_SIM) $(OWN)/scan/files.f +chains=$(OWN)/scan/chains.txt > $(OWN)/scan/shift.log 2>&1; shift=$$?; \
+	grep -E '^(shift mode|chain|scan shift)|ERROR' $(OWN)/scan/shift.log; \
+	test $$trace -eq 0 && test $$shift -eq 0 && grep -q '^scan shift: 16 passed, 0 failed' $(OWN)/scan/shift.log
+
+scan-shift-selftest: $(OWN_CELLS)
+	@mkdir -p $(OWN)/scan_selftest
+	@printf '%s\n' $(SCAN_MODELS) $(SCAN_NETLIST) tb/scan/scan_shift_tb.sv > $(OWN)/scan_selftest/files.f
+	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" tests/cases/scan_shift_cases.sh $(SCAN_NETLIST) $(OWN)/scan_selftest/files.f \
+	  $(OWN)/scan_selftest
+
+# Four-state run of the RTL through the reset sequence
+XCHECK_FILES := $(OWN)/xcheck/files.f
+
+$(XCHECK_FILES): design.json $(OWN_CELLS)
+	@mkdir -p $(@D)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+	printf '%s\n' rtl/macros/fakeram7_64x256.sv rtl/macros/fakeram7_64x28.sv $(OWN_CELLS) tb/xcheck/xcheck_tb.sv >> $@
+
+xcheck: $(XCHECK_FILES)
+	@echo "four-state run of the RTL, log in $(OWN)/xcheck/xcheck.log"
+	@$(XCHECK_SIM) $(XCHECK_FILES) > $(OWN)/xcheck/xcheck.log 2>&1; status=$$?; \
+	grep -v -i 'warning' $(OWN)/xcheck/xcheck.log; \
+	test $$status -eq 0 && grep -q '^xcheck: 13 passed, 0 failed' $(OWN)/xcheck/xcheck.log
+
+xcheck-selftest: $(XCHECK_FILES)
+	XCHECK_SIM="$(XCHECK_SIM)" tests/cases/xcheck_cases.sh $(XCHECK_FILES) $(OWN)/xcheck_selftest

@@ -1,0 +1,217 @@
+Project sign-off scripts
+========================
+
+The sign-off command leaves four properties of ``trieste_mps`` to the project:
+the latency of the three clocks against the specification's limits, the share
+of SLVT cells, the scan chains in the shift mode and the reset of the RTL in
+four states. The project checks them with its own scripts. Each one reads the newest layout or
+the RTL, prints what it read and what it measured, and writes its results
+under ``build/own``.
+
+A check exits with 0 when every figure is within its limit, with 1 on a miss
+and with 2 when it could not run (a missing or unreadable file, no clock, no
+register, a line it cannot parse). A check that could not run never passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - measures
+     - limit
+     - self-test target
+   * - ``clock-report``
+     - insertion delay, skew and mean arrival of ``clk_core``, ``clk_h`` and
+       ``clk_dfi`` at SS and FF
+     - see below
+     - ``clock-report-selftest``
+   * - ``vt-share``
+     - standard cells by threshold voltage
+     - at most 32% SLVT
+     - ``vt-share-selftest``
+   * - ``scan-shift``
+     - length and shift of each of the 16 scan chains
+     - every chain shifts its pattern
+     - ``scan-shift-selftest``
+   * - ``xcheck``
+     - unknown values on the control outputs after the reset
+     - none
+     - ``xcheck-selftest``
+
+``make own-checks`` runs the four checks and ``make own-selftests`` the four
+self-tests. By default the checks read
+``build/flow/results/asap7/trieste_mps/base/6_final.def`` and ``6_final.v``.
+You can point them at another layout with ``CLOCK_DEF``, ``VT_DESIGN`` and
+``SCAN_NETLIST``. The layout tool's ``.odb`` files cannot be read by OpenROAD,
+so the scripts read DEF and Verilog only. The simulator commands are in
+``tools/scan.mk`` (see tools/README.rst for the tools).
+
+Clock latency report
+--------------------
+
+``scripts/clock_report.tcl`` runs in OpenROAD on a layout after the clock
+tree. It reads the technology, cell and memory LEFs, the DEF, the Liberty
+files of one corner and the SPEF that has the DEF's name. Where there is no
+SPEF, the parasitics are estimated from the placement with the wire settings
+of ``flow/parasitics.tcl``. It then reads ``constraints/func.sdc`` with
+``::clock_tree_built`` set to 1 and propagates every clock. The SDC's derates
+are removed, and the arrival of each sink is taken as the mean of its early
+and late rising arrival.
+
+Each session loads one corner, so ``make clock-report`` starts one session for
+SS and one for FF, side by side with two threads each. Every register clock
+pin and every memory clock pin is sorted by the clock that reaches it. The
+report gives, for each clock, the least, mean and largest insertion delay from
+the ``clk_core`` port to the register clock pins, their spread (skew), the same
+for the memory clock pins separately, the earliest and latest pin, and the
+offset between the clocks' mean register arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - corner
+   * - insertion, ``clk_core`` registers
+     - 350 ps
+     - SS
+   * - insertion, ``clk_h`` and ``clk_dfi`` registers
+     - 420 ps
+     - SS
+   * - skew of the registers of one clock
+     - 80 ps
+     - SS and FF
+   * - skew of the memories of one clock
+     - 80 ps
+     - SS and FF
+   * - offset between two clocks' mean arrivals
+     - 40 ps
+     - SS and FF
+
+The insertion limits are the caps of the specification (Clocking), and the
+skew and offset limits its targets (Clock tree). You can tighten a limit for
+one run with ``INSERTION_LIMIT_CORE_PS``, ``INSERTION_LIMIT_DIVIDED_PS``,
+``SKEW_LIMIT_PS`` or ``OFFSET_LIMIT_PS``::
+
+    make clock-report SKEW_LIMIT_PS=60
+
+The report also fails when a clock reaches no register and when a clock pin has
+no clock or several. Before any timing, it checks that a buffer of the tree
+drives every register and memory clock pin. A pin that hangs straight from the
+``clk_core`` port or a clock gate means that the layout has no clock tree, and
+the report stops there with exit code 1. Both corners are written to
+``build/own/clock_report.txt``.
+
+The report does not check clock slew, the port budgets or any path between the
+clocks. Sign-off times those. It reads the functional mode only.
+
+Threshold share
+---------------
+
+``scripts/vt_share.py`` counts the ASAP7 standard cells of a Verilog netlist
+or a DEF by the suffix of their names (``_L``, ``_R``, ``_SL``). Fill, decap
+and tap cells and the memories are left out, so a netlist and the DEF of the
+same layout give the same counts. The SLVT cells may be at most 32% of the
+counted cells. You can give another limit on the command line::
+
+    python3 scripts/vt_share.py build/synth/trieste_mps.v --limit 25
+
+A cell that is neither an ASAP7 standard cell nor one of the two memories
+stops the count with exit code 2. The script does not weigh cells by area or
+leakage.
+
+Scan shift
+----------
+
+``make scan-shift`` first traces the chains in the netlist with
+``scripts/scan_shift.py trace``. Each chain starts at ``scan_in[k]`` and
+follows the ``SI`` and ``QN`` pins through buffers and inverters to
+``scan_out[k]``. The ASAP7 scan flop has only ``QN``, so every flop inverts,
+and the trace counts the inversions of the whole chain. A chain that splits,
+stops, ends on another port or passes a flop twice is reported, and so is a
+scan flop that is on no chain. The chain lengths and inversions go to
+``build/own/scan/chains.txt``.
+
+The testbench (``tb/scan``) then runs the netlist with the kit's Verilog cell
+models and the memory models of ``rtl/macros``. The kit ships models of its
+RVT cells only, so ``scripts/scan_shift.py cells`` writes a copy under every
+threshold's names into ``build/own/cells``. In that copy the flop outputs have
+a delay of 10 ps, so that no flop can see its neighbour's new value on the
+edge that made it, whatever order the simulator evaluates the zero-delay clock
+tree in.
+
+The testbench holds ``scan_mode`` and ``scan_en`` high and the resets low, and
+runs ``clk_core`` at 100 MHz. In the shift mode the divider gates are open, so
+every flop shifts on ``clk_core``. The testbench drives a pseudo-random stream
+into each ``scan_in[k]`` for the longest chain's length plus 64 cycles. From
+cycle L on, where L is the chain's length, each ``scan_out[k]`` must equal the
+input of L cycles earlier, inverted where the chain inverts. A chain passes
+when every one of these bits is known and right. Because the stream is random,
+a chain that is one flop longer or shorter than traced fails on about half of
+its bits.
+
+The shift check does not cover capture, the functional inputs of the scan
+flops, the memories or any timing. The gates switch in zero time.
+
+Four-state reset run
+--------------------
+
+``make xcheck`` runs the RTL in the simulator in four states. Every register
+starts unknown, with no random start values. The testbench (``tb/xcheck``)
+follows the reset sequence of the specification (Resets) and the integration
+notes:
+
+#. ``clk_core`` runs at 900 MHz with all three resets asserted.
+#. ``div_sync`` is pulsed for one core cycle.
+#. The resets are released together.
+#. The testbench waits for the flush and hold, until ``host_cmd_ready`` is
+   high at a ``clk_h`` edge, at most 400 core cycles.
+
+The reset counts as done at that edge. The testbench then sends a write, a
+forwarded read, two reads to the media and a command with a reserved opcode,
+writes one register and reads a mapped and an unmapped address. A small media
+model returns each read line eight ``clk_dfi`` cycles after its command, as
+``READ_LATENCY`` is 8 after the reset.
+
+These outputs are sampled in the middle of every core cycle:
+``host_cmd_ready``, ``host_wdata_ready``, ``host_rdata_valid``,
+``host_rdata_last``, ``axil_awready``, ``axil_wready``, ``axil_arready``,
+``axil_bvalid``, ``axil_rvalid``, ``media_cmd_valid``, ``media_cmd_write``,
+``media_wrdata_valid`` and ``scan_out``. For each one the run prints the time
+from which it stays known. Some are known before the ``div_sync`` pulse,
+because the simulator takes a change of a clock from 0 to unknown as a rising
+edge, and the synchronous resets act on it. It fails when an output is unknown after the reset,
+when one goes unknown later, when the reset does not end or when the traffic
+does not complete within 600 core cycles.
+
+The run does not check the data outputs (``host_rdata``, ``media_wrdata``,
+addresses and tags) for unknowns, nor the values that any output takes. The
+top-level testbench checks function.
+
+Self-tests
+----------
+
+Each self-test gives its check bad inputs, and passes only when the check fails
+on each of them with the expected message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bad inputs
+     - expected
+   * - ``clock-report-selftest``
+     - skew limit of 10 ps on the final layout; ``3_place.def``, which has no
+       clock tree; a missing DEF; a limit that is not a number
+     - exit 1, 1, 2, 2
+   * - ``vt-share-selftest``
+     - a netlist copy with every RVT cell renamed to SLVT; a limit of 0.1%; a
+       truncated netlist; a missing netlist
+     - exit 1, 1, 2, 2
+   * - ``scan-shift-selftest``
+     - a netlist copy in which the middle flop of chain 5 takes ``SI`` from a
+       constant (``tests/cases/cut_scan_chain.py``); a missing netlist
+     - the trace and the shift fail on chain 5 alone; exit 2
+   * - ``xcheck-selftest``
+     - a run that releases the resets without the ``div_sync`` pulse, so the
+       divided clocks stay unknown
+     - exit 1, ``host_cmd_ready`` never known
