@@ -231,8 +231,9 @@ write or a reserved opcode.
 
 Write beats. Each accepted write owes two beats, which come in command order,
 the second with ``host_wdata_last`` high. The first beat of a write may be
-transferred in the same ``clk_h`` cycle as its command or later, never before.
-``host_wdata_ready`` is high only while beats are owed. A beat whose
+transferred in the ``clk_h`` cycle after its command or later, never before,
+because ``host_wdata_ready`` is a register that is high only while beats are
+owed. A beat whose
 ``host_wdata_last`` does not match its position (first or second of its write)
 is taken in its position and the flag is ignored.
 
@@ -314,7 +315,8 @@ Registers
 ---------
 
 The registers are on ``clk_h``. Only ``rst_h_n`` resets them. Change timing
-registers only while no command is queued. A written value takes effect within
+registers only while no command is queued and no reset sequence runs
+(``QUEUE_STATUS`` bit 24 low). A written value takes effect within
 two core cycles.
 
 .. list-table::
@@ -371,11 +373,11 @@ two core cycles.
      - 40
      - writes take priority while more writes than this are queued
    * - 0x01C
-     - ``READ_AGE_LIMIT``
+     - ``AGE_LIMIT``
      - RW
      - 7:0
      - 64
-     - a read queued in the window for more than this many times 16 core
+     - a read or write in its window for more than this many times 16 core
        cycles reserves its tile pair; 0 turns aging off
    * - 0x020
      - ``QUEUE_STATUS``
@@ -443,6 +445,6 @@ The effect of each reset is given in the specification (Resets). At the ports:
      - as for ``rst_h_n``
 
 After any reset the block issues no media command until the hold has passed:
-``4 x READ_LATENCY`` core cycles after the flush ends. The first command that it
+96 core cycles after the flush ends. The first command that it
 then accepts may arrive in the first ``clk_h`` cycle in which ``host_cmd_ready``
 is high.

@@ -178,10 +178,13 @@ A write in the window is eligible when
 * its die is below ``DIE_WRITE_LIMIT`` writes in flight, and
 * its data cycle is free in the ring.
 
-A tile pair is reserved while a read to it has waited in the read window for
-more than ``READ_AGE_LIMIT`` x 16 core cycles. While a pair is reserved, every
-command to it other than the aged reads is ineligible. ``READ_AGE_LIMIT`` of 0
-turns aging off.
+A window entry ages in steps of 16 core cycles, counted by one free-running
+divider, so an entry counts as aged between ``AGE_LIMIT`` x 16 and
+(``AGE_LIMIT`` + 1) x 16 core cycles after it entered its window. A tile pair
+is reserved while an aged read or an aged write to it waits. While a pair is
+reserved, every command to it other than the aged ones is ineligible. Between
+aged commands of one pair the usual choice below holds. ``AGE_LIMIT`` of 0 turns
+aging off.
 
 The picker takes the oldest eligible read. It takes the oldest eligible write
 instead when no read is eligible, or when the write queue holds more queued
@@ -194,7 +197,24 @@ steady stream of reads, each write would find its data cycle already claimed
 by a read picked ``READ_LATENCY - 2`` cycles earlier, and the write queue would
 never drain. With it, half the bus cycles stay open to writes. The aging rule
 bounds how long a stream of writes to one partition can hold off a read of it,
-since each write restarts the partition's recovery time.
+since each write restarts the partition's recovery time. It also bounds how
+long a stream of reads to one tile pair can hold off a write to it. Below the
+watermark such reads win every cycle in which the pair is idle, and above it
+the pair may turn idle only in pick groups whose write data cycle the previous
+read has already claimed.
+
+The picker's decisions follow from its state as these rules define it in each
+cycle. In particular:
+
+* The watermark compares ``WRITE_WATERMARK`` with the writes queued in that
+  cycle, so a write pick that brings the count down to the watermark lets the
+  next pick of the same group take an odd data cycle for a read.
+* At the boundary between pick groups, a grant is compared with both data
+  cycles of the next group, so a read picked in phase 2 with a
+  ``READ_LATENCY`` of 3 claims the data cycle of a write picked in the next
+  phase 3.
+* The line match treats the command whose pick is processed in its cycle as no
+  longer queued, and every command granted later as still queued.
 
 Throughput
 ~~~~~~~~~~
@@ -376,12 +396,14 @@ Partition state
 ~~~~~~~~~~~~~~~
 
 Each of the 64 partitions has a busy timer and a recovery timer, in core
-cycles. A pick of a read loads the busy timer of its partition with
-``T_READ - 1``, and a pick of a write loads it with ``T_WRITE - 1`` and the
-recovery timer with ``T_WRITE + T_WTR - 1``. A timer counts down to zero.
-A pair is busy while either partition's busy timer is non-zero, and a
-partition is recovered when its recovery timer is zero. Each die counts its
-writes whose busy timer is still running.
+cycles, which count down to zero from values that the bookkeeping of a pick
+loads one cycle after the grant. The values are chosen so that the media sees
+the programmed times exactly: with nothing else in the way, the next command
+to a tile pair is picked exactly ``T_READ`` or ``T_WRITE`` cycles after the
+previous one, and a read exactly ``T_WRITE + T_WTR`` cycles after a write to
+its partition. A pair is busy while either partition's busy timer runs, and a
+partition is recovered when its recovery timer has run out. Each die counts
+its writes whose busy time is still running.
 
 Data path
 ~~~~~~~~~
@@ -431,7 +453,7 @@ Host link credits
 free slots and the forwarding queue at least three free entries, counted in the
 core and passed to the ``clk_h`` logic, and the block is out of reset and not
 flushing. The margin of three covers the commands between the port register and
-the slot allocation. A queue therefore holds at most 61 accepted commands.
+the slot allocation, so neither queue fills before ``host_cmd_ready`` falls.
 
 ``host_wdata_ready`` is a register, set while write beats are owed for accepted
 commands and the beat staging has room. A beat is taken into the write buffer
@@ -460,14 +482,16 @@ Any reset starts the same sequence, counted in core cycles.
    cleared: both queues and windows, the arrival lists, slot allocation, line
    match entries and links, the forwarding queue and its counts, the line
    complete bits, the issued bits of all tags, the return list, the ring, the
-   slot registers, the write data pipeline of the media port and write buffer,
-   and the slot list of owed write beats. Every busy timer is loaded with the larger of
-   ``T_READ - 1`` and ``T_WRITE - 1``, every recovery timer with
-   ``T_WRITE + T_WTR - 1``, and the die counts with zero.
-#. Hold. After the flush ends, the picker picks nothing for
-   ``4 x READ_LATENCY`` core cycles, so that no read data from before the reset
-   can still be in flight when a tag is reused. ``host_cmd_ready`` returns by
-   the second ``clk_h`` edge after the flush ends.
+   slot registers, the write data pipeline of the media port and write
+   buffer, and the slot list of owed write beats. Every busy timer is loaded
+   so that the pair stays busy for the larger of ``T_READ`` and ``T_WRITE``
+   after the flush, every recovery timer for ``T_WRITE + T_WTR``, and the die
+   counts with zero.
+#. Hold. After the flush ends, the picker picks nothing for 96 core cycles,
+   four times the longest read latency that ``READ_LATENCY`` can hold, so that
+   no read data from before the reset can still be in flight when a tag is
+   reused, whatever the register held before the reset. ``host_cmd_ready``
+   returns by the second ``clk_h`` edge after the flush ends.
 
 Beyond that sequence:
 
@@ -480,10 +504,19 @@ Beyond that sequence:
   do not own them.
 * The host link keeps its count of owed write beats through a flush. Beats
   owed for writes that the flush removed are accepted and discarded. Only
-  ``rst_h_n`` clears the count.
+  ``rst_h_n`` clears the count. The transaction layer must send every owed
+  beat after a reset of ``clk_core`` or ``clk_dfi`` alone.
 * A read line whose first beat has been offered on ``host_rdata`` is finished,
   with its own data, before the flush reaches the return path, however long
-  ``host_rdata_ready`` holds it. Only ``rst_h_n`` cuts it.
+  ``host_rdata_ready`` holds it. Only ``rst_h_n`` cuts it. A line finished so
+  reports no return to the queues, so its slot is never freed twice.
+* From the stop until the flush ends, the host link offers no new line on
+  ``host_rdata``, since the transaction layer forgets its requests at the
+  reset. Read data that arrives from the media in that time is dropped with the
+  rest.
+* Events between the units that are in flight when the flush starts land
+  during the flush and are dropped. The flush lasts at least four core cycles
+  for that reason.
 * Requests accepted before the flush and not completed are lost. The chip must
   reset the transaction layer's request tracking with any of the three resets.
 * The divider counter is never reset.
