@@ -36,9 +36,11 @@ synth: $(NETLIST)
 # content. Each stage keeps its database in $(RESULTS).
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macro_plan.tcl flow/macros.tcl \
   flow/scan_swap.tcl flow/clock_cells.tcl flow/pdn.tcl flow/write_floorplan_def.tcl flow/parasitics.tcl
-PLACE_INPUTS     := flow/scan_stitch.tcl flow/write_place_def.tcl flow/clock_slack.tcl
-CTS_INPUTS       := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_slack.tcl
-ROUTE_INPUTS     := flow/global_route.tcl
+PLACE_INPUTS     := flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl \
+  flow/write_place_def.tcl flow/clock_slack.tcl
+CTS_INPUTS       := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_slack.tcl flow/modes.tcl constraints/shift.sdc
+ROUTE_INPUTS     := flow/global_route.tcl flow/global_route_post.tcl flow/modes.tcl flow/mode_pins.tcl \
+  flow/port_buffers.tcl
 FINAL_INPUTS     := flow/final_report.tcl
 
 # Remove a stage's first database when the digest of its inputs changes
@@ -195,3 +197,27 @@ xcheck: $(XCHECK_FILES)
 
 xcheck-selftest: $(XCHECK_FILES)
 	XCHECK_SIM="$(XCHECK_SIM)" tests/cases/xcheck_cases.sh $(XCHECK_FILES) $(OWN)/xcheck_selftest
+
+# ---------------------------------------------------------------------------
+# Landing checks and models
+
+SIGNOFF_CONFIG := signoff/trieste_mps.toml
+
+.PHONY: ci early check-clock-phase model
+
+# The checks that CI runs on every landing
+ci:
+	bash scripts/ci.sh
+
+# Constraints and taps of the placed design, in every mode and corner
+early: $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early -j 4
+
+# Clocks in phase on the first core edge after the sync pulse
+check-clock-phase:
+	$(MAKE) -f tools/sim.mk clocks
+
+# Model checks and the reference model, outside CI
+model:
+	$(MAKE) -C model model
+	$(MAKE) -C model reference
