@@ -26,7 +26,7 @@ step() {
   fi
 }
 
-step signoff_function signoff run signoff/trieste_mps.toml --only lock,design,bench,mutants --out build/ci/signoff_function
+step signoff_function signoff run signoff/trieste_mps.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function -j 8
 step synthesis make synth
 step placement make place
 step equivalence make eqcheck
@@ -34,6 +34,11 @@ step early_constraints make early
 step floorplan make check-floorplan
 step floorplan_selftest make check-floorplan-selftest
 step clock_phase make check-clock-phase
+step four_state make xcheck
+step four_state_selftest make xcheck-selftest
+step scan_shift make scan-shift
+step scan_shift_selftest make scan-shift-selftest
+step threshold_share make vt-share
 
 echo "failed steps: ${failed_names[*]:-none}"
 echo "$passed passed, $failed failed"
