@@ -299,6 +299,10 @@ Picker loop
    * - ``pick_valid``, ``pick_write``, ``pick_slot[5:0]``, ``pick_partition[5:0]``
      - picker, line match, queues, partition state
      - the registered pick
+   * - ``write_queued_next[6:0]``
+     - write queue, picker
+     - queued writes in the next cycle, by the insertion and the registered
+       pick of this cycle
 
 Each window holds per entry the valid bit, the slot, the line address, the
 tile pair one-hot, for writes the die one-hot, and one readiness bit
@@ -307,11 +311,19 @@ partition's recovered bit, and for a write its ``write_ready`` bit. Either is
 cleared while another command reserves the pair. The age matrix gives, for
 each pair of entries, which one came first.
 
-The loop state is the two busy copies, the window valid bits and the two bus
-bits of the pick group. Each busy copy is loaded from ``busy_next`` and the
-grant's pair, and the write window's copy also marks the pairs of a die that
-is full or that this grant fills. Write eligibility therefore needs no die
-term.
+The loop state is the two busy copies, the window valid bits, the two bus
+bits of the pick group and the watermark flag. Each busy copy is loaded from
+``busy_next`` and the grant's pair, and the write window's copy also marks the
+pairs of a die that is full or that this grant fills. Write eligibility
+therefore needs no die term.
+
+The read bus bit only says that the group's read data cycle is free. The
+even-cycle rule is applied at the grant from a parity flag of that cycle,
+registered with the bus bits, and from the watermark flag. The watermark flag
+is registered every cycle from ``write_queued_next`` less this cycle's write
+grant, so it is exact in the cycle after a grant. A write that brings the
+queue down to the watermark thus lets the later picks of its group take a read
+for an odd data cycle.
 
 Timing of the partition state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

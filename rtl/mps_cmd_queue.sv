@@ -37,7 +37,7 @@ module mps_cmd_queue #(
 
   output logic [63:0] free_slots,
   output logic        room,
-  output logic [6:0]  queued,
+  output logic [6:0]  queued_next,
   output logic [6:0]  queued_status,
 
   output logic        window_insert_valid,
@@ -269,12 +269,12 @@ module mps_cmd_queue #(
   assign room = (used_count <= 7'd61);
 
   // Queued entries
+  logic [6:0] queued;
+
+  assign queued_next = flush ? 7'd0 : queued + 7'(insert_mine) - 7'(pick_mine);
+
   always_ff @(posedge clk) begin
-    if (flush) begin
-      queued <= 7'd0;
-    end else begin
-      queued <= queued + 7'(insert_mine) - 7'(pick_mine);
-    end
+    queued <= queued_next;
     if (h_edge) begin
       queued_status <= queued;
     end

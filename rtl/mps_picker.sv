@@ -11,7 +11,7 @@ module mps_picker #(
 
   input  logic [4:0]                                read_latency,
   input  logic [5:0]                                write_watermark,
-  input  logic [6:0]                                queued_writes,
+  input  logic [6:0]                                write_queued_next,
 
   input  logic [WINDOW_DEPTH-1:0]                   read_valid,
   input  logic [WINDOW_DEPTH-1:0]                   read_ok,
@@ -63,24 +63,22 @@ module mps_picker #(
   logic [4:0] latency;
   logic       latency_is_3;
   logic [5:0] watermark;
+  logic [6:0] watermark_above;
 
   always_ff @(posedge clk) begin
     if (h_edge) begin
       latency <= read_latency;
       latency_is_3 <= (read_latency == 5'd3);
       watermark <= write_watermark;
+      watermark_above <= {1'b0, write_watermark} + 7'd1;
     end
   end
 
-  logic above_watermark;
-
-  always_ff @(posedge clk) begin
-    above_watermark <= (queued_writes > {1'b0, watermark});
-  end
-
-  // Bus bits of the current pick group
+  // Bus bits and read parity of the current pick group
   logic read_bus_free;
   logic write_bus_free;
+  logic read_cycle_odd;
+  logic above_watermark;
 
   // Eligibility
   logic [WINDOW_DEPTH-1:0] read_eligible;
@@ -117,11 +115,24 @@ module mps_picker #(
   logic any_write;
   logic take_read;
   logic take_write;
+  logic read_allowed;
 
-  assign any_read = |read_eligible & read_bus_free & !pick_hold;
+  assign read_allowed = read_bus_free & !(above_watermark & read_cycle_odd) & !pick_hold;
+  assign any_read = |read_eligible & read_allowed;
   assign any_write = |write_eligible & write_bus_free & !pick_hold;
   assign take_write = any_write & (above_watermark | !any_read);
   assign take_read = any_read & !(any_write & above_watermark);
+
+  // Watermark flag of the next cycle
+  // The flag takes this cycle's grant off the queue count, so a write that brings the queue down to
+  // the watermark frees the odd read cycle for the later picks of its group.
+  always_ff @(posedge clk) begin
+    if (take_write) begin
+      above_watermark <= (write_queued_next > watermark_above);
+    end else begin
+      above_watermark <= (write_queued_next > {1'b0, watermark});
+    end
+  end
 
   assign read_grant_entry = read_select & {WINDOW_DEPTH{take_read}};
   assign write_grant_entry = write_select & {WINDOW_DEPTH{take_write}};
@@ -239,14 +250,14 @@ module mps_picker #(
     read_index <= dfi_count + 5'd2 + latency;
     write_index <= dfi_count + 5'd4;
   end
-  assign read_base = !ring[read_index] && !(pick_valid && claim_index == read_index)
-                     && !(above_watermark && read_index[0]);
+  assign read_base = !ring[read_index] && !(pick_valid && claim_index == read_index);
   assign write_base = !ring[write_index] && !(pick_valid && claim_index == write_index);
 
   // A read picked in this phase 2 cycle lands on the next group's write cycle when the latency is 3.
   always_ff @(posedge clk) begin
     if (phase == 2'd2) begin
       read_bus_free <= read_base;
+      read_cycle_odd <= read_index[0];
       write_bus_free <= write_base & !(latency_is_3 & take_read);
     end else begin
       read_bus_free <= read_bus_free & !take_read;

@@ -151,7 +151,7 @@ module trieste_mps #(
   logic [63:0] write_free;
   logic        read_room;
   logic        write_room;
-  logic [6:0]  write_queued;
+  logic [6:0]  write_queued_next;
 
   // Window insertion
   logic        read_insert_valid;
@@ -333,7 +333,7 @@ module trieste_mps #(
     .forward_idle        (forward_idle),
     .free_slots          (read_free),
     .room                (read_room),
-    .queued              (),
+    .queued_next         (),
     .queued_status       (queued_reads),
     .window_insert_valid (read_insert_valid),
     .window_insert_slot  (read_insert_slot),
@@ -373,7 +373,7 @@ module trieste_mps #(
     .forward_idle        (forward_idle),
     .free_slots          (write_free),
     .room                (write_room),
-    .queued              (write_queued),
+    .queued_next         (write_queued_next),
     .queued_status       (queued_writes),
     .window_insert_valid (write_insert_valid),
     .window_insert_slot  (write_insert_slot),
@@ -469,7 +469,7 @@ module trieste_mps #(
     .h_reset           (h_reset),
     .read_latency      (read_latency),
     .write_watermark   (write_watermark),
-    .queued_writes     (write_queued),
+    .write_queued_next (write_queued_next),
     .read_valid        (read_valid),
     .read_ok           (read_ok),
     .read_pair         (read_pair),
