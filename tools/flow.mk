@@ -19,14 +19,17 @@ $(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 
 # Layout
 # The netlist comes from synthesis above, so the flow's own synthesis
-# steps are marked as done with -o.
-LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# steps are marked as done with -o. The ECO stage is a variant of its own.
+layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
-  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=base \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(1) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+LAYOUT_MAKE = $(call layout_make,base)
+ECO_MAKE    = $(call layout_make,eco)
 
 # Equivalence of the placed netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder,
