@@ -122,29 +122,60 @@ proc drop_if_unloaded { net } {
   odb::dbNet_destroy $net
 }
 
-# Drive a scan output from a chain, through its port buffer if it has one
-proc drive_output { bterm net } {
+# Remove the cells that drove a scan output before stitching
+proc clear_output { bterm } {
   set old [$bterm getNet]
-  set driver "NULL"
-  if { $old != "NULL" } {
-    foreach iterm [$old getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver $iterm
-      }
+  if { $old == "NULL" } {
+    return
+  }
+  $bterm disconnect
+  set driver [$old getFirstOutput]
+  if { $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    if { $input != "NULL" } {
+      drop_if_unloaded $input
     }
   }
-  if { $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
-    set input [[$driver getInst] findITerm A]
-    set old [$input getNet]
-    $input disconnect
-    $input connect $net
-  } else {
-    $bterm disconnect
-    $bterm connect $net
+  drop_if_unloaded $old
+}
+
+# Drive a scan output from the end of its chain through an AND with
+# scan_mode and a port buffer. The interface holds scan_out low in the
+# functional mode, and the chain end is a functional flop.
+proc drive_output { bterm index chain_end } {
+  set block [ord::get_db_block]
+  set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  clear_output $bterm
+
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+  set gated [odb::dbNet_create $block scan_out_gated_$index]
+  [$gate findITerm A] connect $chain_end
+  [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+  [$gate findITerm Y] connect $gated
+
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+  set port_net [odb::dbNet_create $block scan_out_port_$index]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+
+  # Start both cells at the pin's height just inside the core
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - [$gate_master getHeight]))}]
+  set x [$core xMin]
+  foreach inst [list $buffer $gate] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
   }
-  if { $old != "NULL" } {
-    drop_if_unloaded $old
-  }
+}
+
+if { [[$block findBTerm scan_mode] getNet] == "NULL" } {
+  error "scan_mode has no net to gate the scan outputs with"
 }
 
 # Stitch scan_in[k], the chain, scan_out[k]
@@ -168,10 +199,17 @@ foreach chain $chains {
     }
     set previous $out_net
   }
-  drive_output [$block findBTerm "scan_out\[$index\]"] $previous
+  drive_output [$block findBTerm "scan_out\[$index\]"] $index $previous
   puts [format "Scan chain %2d: %-8s %5d flops" $index $domain [llength $members]]
   incr index
 }
+
+# Give scan_en a buffer tree of its own
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
+# Keep every port buffer through the repairs
+source [file join [file dirname [info script]] port_buffers.tcl]
+keep_port_buffers
 
 # Report slack by clock after the first placement
 set clock_report_stage 3_3_place_gp
