@@ -55,6 +55,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)write_place_def.tcl
 export TNS_END_PERCENT       = 100
 
+# Slew and load margins of every repair, in percent of the limit. Hold
+# buffers and resizing after the last repair of a stage, and detailed
+# routing, add up to 10% of slew on some nets.
+export SLEW_MARGIN = 10
+export CAP_MARGIN  = 10
+
 # Clock tree
 export PRE_CTS_TCL            = $(FLOW_DIR)cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)cts_post.tcl
@@ -65,10 +71,12 @@ export MACRO_CLOCK_BUFFER     = BUFx4_ASAP7_75t_L
 export MACRO_CLOCK_LEVELS     = 2
 export SETUP_SLACK_MARGIN     = 0
 export FLOW_SDC_FILE          = $(SDC_FILE)
+export SHIFT_SDC_FILE        ?= $(abspath $(FLOW_DIR)../constraints/shift.sdc)
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route.tcl
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_report.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_post.tcl
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)final_report.tcl
 
 # Repeatable runs
 export OR_SEED = 1

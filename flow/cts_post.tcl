@@ -94,10 +94,10 @@ foreach entry $::macro_clocks {
   puts [format "Clock tree: %s on %s through %s" $name [$source getName] [$buffer getName]]
 }
 
-# Time with the built tree: the constraints then count from the clock arrival
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
+# Time both modes with the built tree: the constraints then count from the
+# clock arrival, and the shift mode gets its own hold repair
+source [file join [file dirname [info script]] modes.tcl]
+time_both_modes
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -7,3 +7,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
+
+# Repair timing in both modes
+source [file join [file dirname [info script]] modes.tcl]
+time_both_modes
