@@ -25,7 +25,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: synth floorplan place cts route final gds eqcheck check-floorplan check-floorplan-selftest picture clean
+.PHONY: synth floorplan place cts route final gds eco eqcheck check-floorplan check-floorplan-selftest picture clean
 
 include tools/flow.mk
 
@@ -81,6 +81,16 @@ final gds: stage-inputs
 	$(LAYOUT_MAKE) finish
 
 $(RESULTS)/3_place.v $(RESULTS)/3_place.def: place
+
+# ECO on the routed design, as a variant of its own
+ECO_RESULTS     := $(WORK_HOME)/results/asap7/$(DESIGN)/eco
+ECO_SLEW_MARGIN := 5
+
+eco: final
+	$(ECO_MAKE) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
+	  ECO_SOURCE=$(RESULTS)/6_final.odb ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+	$(ECO_MAKE) do-6_report do-gds
+	@cat $(WORK_HOME)/reports/asap7/$(DESIGN)/eco/7_eco_before.rpt $(WORK_HOME)/reports/asap7/$(DESIGN)/eco/7_eco_after.rpt
 
 eqcheck: equivalence
 
