@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/trieste_mps.v"
-def = "build/flow/results/asap7/trieste_mps/base/6_final.def"
-gds = "build/flow/results/asap7/trieste_mps/base/6_final.gds"
+def = "build/flow/results/asap7/trieste_mps/eco/6_final.def"
+gds = "build/flow/results/asap7/trieste_mps/eco/6_final.gds"
 
 # Modes, the main one first
 [[mode]]
@@ -49,6 +49,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and the 16 chains are added in layout, and the RTL ties scan_out low"
 
+# Inputs that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "address bits 1:0 are ignored (Trieste-MPS interface, AXI4-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]",
+  "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]",
+  "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]",
+  "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]",
+]
+reason = "every writable register field lies in bits 7:0 and a write stores only its field's bits, so bytes 1 to 3 of the data and their strobes select nothing (Trieste-MPS interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "host_cmd[50]", "host_cmd[51]", "host_cmd[52]", "host_cmd[53]", "host_cmd[54]", "host_cmd[55]", "host_cmd[56]", "host_cmd[57]",
+  "host_cmd[58]", "host_cmd[59]", "host_cmd[60]", "host_cmd[61]", "host_cmd[62]", "host_cmd[63]",
+]
+reason = "host command bits 63:50 are reserved and ignored (Trieste-MPS specification, Requests)"
+
+[[allow]]
+what = "unread_input"
+names = ["host_wdata_last"]
+reason = "a beat is taken in its position within its write and the last flag is ignored (Trieste-MPS interface, Host link)"
+
 # Reset crossings
 [[crossing]]
 scheme = "reset"
@@ -70,7 +99,18 @@ mode = "func"
 # are, for every k and j that keep the point inside the core:
 #   VDD  ["M9", m + 6.64 + 43.2 k, m + 6.64 + 43.2 j]
 #   VSS  ["M9", m + 4.00 + 43.2 k, m + 4.00 + 43.2 j]
-# The lists stay empty until the floorplan fixes the die. Until then the drop is fed over every M9 strap,
-# which understates it.
-sources.VDD = []
-sources.VSS = []
+# The lists below are written by flow/feed_points.py from the final DEF, which also checks that every point
+# lies on a strap of its own net. Run it again whenever the floorplan changes the die.
+sources.VDD = [
+  ["M9", 8.8, 8.8], ["M9", 8.8, 52], ["M9", 8.8, 95.2], ["M9", 52, 8.8], ["M9", 52, 52], ["M9", 52, 95.2],
+  ["M9", 95.2, 8.8], ["M9", 95.2, 52], ["M9", 95.2, 95.2], ["M9", 138.4, 8.8], ["M9", 138.4, 52], ["M9", 138.4, 95.2],
+  ["M9", 181.6, 8.8], ["M9", 181.6, 52], ["M9", 181.6, 95.2], ["M9", 224.8, 8.8], ["M9", 224.8, 52], ["M9", 224.8, 95.2],
+  ["M9", 268, 8.8], ["M9", 268, 52], ["M9", 268, 95.2],
+]
+sources.VSS = [
+  ["M9", 6.16, 6.16], ["M9", 6.16, 49.36], ["M9", 6.16, 92.56], ["M9", 6.16, 135.76], ["M9", 49.36, 6.16], ["M9", 49.36, 49.36],
+  ["M9", 49.36, 92.56], ["M9", 49.36, 135.76], ["M9", 92.56, 6.16], ["M9", 92.56, 49.36], ["M9", 92.56, 92.56], ["M9", 92.56, 135.76],
+  ["M9", 135.76, 6.16], ["M9", 135.76, 49.36], ["M9", 135.76, 92.56], ["M9", 135.76, 135.76], ["M9", 178.96, 6.16], ["M9", 178.96, 49.36],
+  ["M9", 178.96, 92.56], ["M9", 178.96, 135.76], ["M9", 222.16, 6.16], ["M9", 222.16, 49.36], ["M9", 222.16, 92.56], ["M9", 222.16, 135.76],
+  ["M9", 265.36, 6.16], ["M9", 265.36, 49.36], ["M9", 265.36, 92.56], ["M9", 265.36, 135.76],
+]
