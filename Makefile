@@ -25,7 +25,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: synth floorplan place cts route final gds eco eqcheck check-floorplan check-floorplan-selftest picture clean
+.PHONY: synth floorplan place cts route final gds eco handoff signoff eqcheck check-floorplan check-floorplan-selftest picture clean
 
 include tools/flow.mk
 
@@ -84,13 +84,52 @@ $(RESULTS)/3_place.v $(RESULTS)/3_place.def: place
 
 # ECO on the routed design, as a variant of its own
 ECO_RESULTS     := $(WORK_HOME)/results/asap7/$(DESIGN)/eco
+ECO_REPORTS     := $(WORK_HOME)/reports/asap7/$(DESIGN)/eco
 ECO_SLEW_MARGIN := 5
+ECO_INPUTS      := eco/eco.tcl flow/modes.tcl flow/mode_pins.tcl flow/port_buffers.tcl
 
 eco: final
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_INPUTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
 	$(ECO_MAKE) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
 	  ECO_SOURCE=$(RESULTS)/6_final.odb ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 	$(ECO_MAKE) do-6_report do-gds
-	@cat $(WORK_HOME)/reports/asap7/$(DESIGN)/eco/7_eco_before.rpt $(WORK_HOME)/reports/asap7/$(DESIGN)/eco/7_eco_after.rpt
+	@cat $(ECO_REPORTS)/7_eco_before.rpt $(ECO_REPORTS)/7_eco_after.rpt
+
+# Views for integrating the block, each corner in a session of its own
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
+  _func.sdc _shift.sdc)
+
+handoff: eco
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work
+	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF)/work/func_model.sdc
+	for corner in slow fast; do \
+	  $(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=8_handoff_$$corner \
+	    CORNERS=$$corner HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SOURCE=$(ECO_RESULTS)/6_final.odb \
+	    HANDOFF_MODEL_SDC=$(abspath $(HANDOFF)/work/func_model.sdc) || exit 1; \
+	done
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	@for file in $(HANDOFF_FILES); do \
+	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
+	done
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+
+# Whole sign-off of the final layout, then the project's own checks
+OWN_CHECKS := clock-report vt-share scan-shift xcheck check-floorplan check-clock-phase
+
+signoff: eco
+	@status=0; \
+	signoff run signoff/trieste_mps.toml --out $(BUILD)/signoff/$(DESIGN) -j 8 || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: make $$check"; \
+	  $(MAKE) --no-print-directory $$check CLOCK_DEF=$(ECO_RESULTS)/6_final.def \
+	    VT_DESIGN=$(ECO_RESULTS)/6_final.v SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 eqcheck: equivalence
 
