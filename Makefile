@@ -25,7 +25,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: synth floorplan place cts route final gds eco handoff signoff eqcheck check-floorplan check-floorplan-selftest picture clean
+.PHONY: synth floorplan place cts route final gds eco feed-points handoff signoff eqcheck check-floorplan check-floorplan-selftest picture clean
 
 include tools/flow.mk
 
@@ -89,7 +89,7 @@ ECO_SLEW_MARGIN := 5
 ECO_INPUTS      := eco/eco.tcl flow/modes.tcl flow/mode_pins.tcl flow/port_buffers.tcl
 
 eco: final
-	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory feed-points
 
 $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_INPUTS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
@@ -97,6 +97,10 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_INPUTS)
 	  ECO_SOURCE=$(RESULTS)/6_final.odb ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 	$(ECO_MAKE) do-6_report do-gds
 	@cat $(ECO_REPORTS)/7_eco_before.rpt $(ECO_REPORTS)/7_eco_after.rpt
+
+# Hold the IR feed points of the sign-off to the straps of the final layout
+feed-points: $(ECO_RESULTS)/6_final.gds
+	python3 flow/feed_points.py $(ECO_RESULTS)/6_final.def --check signoff/trieste_mps.toml
 
 # Views for integrating the block, each corner in a session of its own
 HANDOFF       := $(BUILD)/handoff

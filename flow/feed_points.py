@@ -3,6 +3,7 @@
 
 import re
 import sys
+import tomllib
 
 MARGIN_UM = 2.16
 PITCH_UM = 43.2
@@ -64,11 +65,11 @@ def steps(low, high, offset):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: feed_points.py LAYOUT.def")
+    if len(sys.argv) not in (2, 4) or (len(sys.argv) == 4 and sys.argv[2] != "--check"):
+        sys.exit("usage: feed_points.py LAYOUT.def [--check CONFIG.toml]")
     scale, (x0, y0, x1, y1) = core_box(sys.argv[1])
     straps = m9_straps(sys.argv[1], scale)
-    print(f"# core {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} um")
+    sources = {}
     for net, offset in OFFSETS_UM.items():
         places = [(x, y) for x in steps(x0, x1, offset) for y in steps(y0, y1, offset)]
         if not places:
@@ -78,6 +79,21 @@ def main():
         for x, y in places:
             if not any(a <= x <= c and b <= y <= d for a, b, c, d in straps.get(net, [])):
                 sys.exit(f"feed_points: {net} point {x:g} {y:g} lies on no M9 strap of {net}")
+        sources[net] = places
+
+    # Compare with the lists of a configuration, or print them
+    if len(sys.argv) == 4:
+        with open(sys.argv[3], "rb") as handle:
+            listed = tomllib.load(handle).get("power", {}).get("sources", {})
+        for net, places in sources.items():
+            given = [(round(x, 3), round(y, 3)) for _, x, y in listed.get(net, [])]
+            if sorted(given) != sorted(places):
+                sys.exit(f"feed_points: the {net} points of {sys.argv[3]} differ from the straps of "
+                         f"{sys.argv[1]}; run flow/feed_points.py {sys.argv[1]} and paste its lists")
+        print(f"feed_points: {', '.join(f'{len(p)} {n}' for n, p in sources.items())} points match the straps")
+        return
+    print(f"# core {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} um")
+    for net, places in sources.items():
         points = [f'["M9", {x:g}, {y:g}]' for x, y in places]
         rows = [", ".join(points[i:i + 6]) for i in range(0, len(points), 6)]
         print(f"sources.{net} = [\n  " + ",\n  ".join(rows) + ",\n]")
