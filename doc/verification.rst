@@ -37,16 +37,19 @@ You build and run every run in both simulators with::
 
 Each run prints a pass or fail line with its time, and the make call ends with
 a count of passed and failed runs for each simulator. Logs go to
-``build/tb/logs``. To repeat one run by hand, give the built bench its
-plusargs, for example ``build/tb/verilator/bench +test=ordering +trace``.
-``+trace`` prints every accepted command, every media command and every media
-return. The runs, their plusargs and the bench files are listed under the
-``bench`` key of ``design.json``, which sign-off reads too. The tools page says
-which simulator runs each step.
+``build/tb/logs``. Verilator runs with the random seed that sign-off gives it
+(1), so its figures are the ones that sign-off judges. To repeat one run by
+hand, give the built bench its plusargs, for example
+``build/tb/verilator/bench +test=ordering +trace``. ``+trace`` prints every
+accepted command, every media command and every media return. The runs, their
+plusargs and the bench files are listed under the ``bench`` key of
+``design.json``, which sign-off reads too. The tools page says which simulator
+runs each step.
 
 Every run ends with ``BENCH PASS``, or with ``BENCH FAIL`` after its errors.
 An error line gives the time, the core edge and what was wrong. A watchdog
-ends a hung run with ``BENCH FAIL``.
+ends a hung run with ``BENCH FAIL``. Runs that fail on the RTL are listed in
+``tb/pending`` with the reason.
 
 How the bench keeps time
 ------------------------
@@ -62,7 +65,9 @@ edge after the pulse, ``clk_h`` then rises at every second core edge and
 Every port is sampled at the falling core edge before a rising edge of its
 clock, and driven at the falling edge after it. The bench numbers core edges,
 so a transfer is known by the edge at which it happens, and a media command by
-its slot time, the start of its ``clk_dfi`` cycle plus its slot index.
+its slot time, the start of its ``clk_dfi`` cycle plus its slot index. The pick
+phase of a command follows from its slot (slot k is picked in phase k - 1, slot
+0 in phase 3).
 
 Checks in every run
 -------------------
@@ -87,6 +92,9 @@ the release of the power-up reset to the end of the run.
    * - a read tag not issued again before its data has returned, and a write
        tag not issued again before the data of its last write has left
      - media model
+   * - no media command from 12 core cycles after a reset is asserted until the
+       hold after the flush has passed
+     - media model
    * - every read line equal to the last write to its line accepted before it,
        else the media's initial content, with its tag, beat 0 first, the second
        beat marked last and next after the first
@@ -99,19 +107,27 @@ the release of the power-up reset to the end of the run.
    * - zero payloads while valid is low, on every output of the block
      - scoreboard, AXI4-Lite driver, media model
    * - ``host_rdata_valid`` and the AXI4-Lite valids never fall or change
-       without a transfer (outside ``rst_h_n``), and ``host_wdata_ready`` high
-       only while write beats are owed
+       without a transfer (outside ``rst_h_n``)
      - scoreboard, AXI4-Lite driver
+   * - ``host_wdata_ready`` high only while write beats are owed, so the first
+       beat of a write is never taken with its own command
+     - scoreboard
+   * - no new read line offered on ``host_rdata`` from the stop of a reset
+       sequence until its flush has ended
+     - scoreboard
+   * - ``host_cmd_ready`` low from the stop to the end of the flush
+     - scoreboard
    * - ``scan_out`` low
      - top
 
 The media's initial content is a fixed function of the line address, so the
-scoreboard knows what a read of an unwritten line returns.
+scoreboard knows what a read of an unwritten line returns. The bench drives
+``scan_mode`` and ``scan_en`` low throughout, and ``scan_in`` with zeros.
 
 The runs
 --------
 
-There are twelve runs. Together they take about 1.2 s in Verilator and 3.6 s
+There are twelve runs. Together they take about 2.4 s in Verilator and 4.6 s
 in poppy. The last column names sections of the specification, or of the
 interface where it says so.
 
@@ -142,29 +158,43 @@ interface where it says so.
        Read back-pressure is random.
      - Ordering rules, forwarding
    * - ``+test=reset_core``, ``+test=reset_h``, ``+test=reset_dfi``
-     - One reset in each run. It is asserted between the two beats of a
-       write, between the two beats of a read line, right after a write
-       command has left on the media port, while the media holds back a read's
-       data (returned after the reset, and once also returned twice), after a
-       write and before a read of the same partition (a two-cycle pulse), and
-       three times in random traffic. A write and an AXI4-Lite access wait for
-       the first cycle after each reset.
-     - Resets, and interface Resets at the ports
+     - One reset in each run, asserted between the two beats of a write,
+       with all six beats of three writes owed, between the two beats of a
+       read return, while a read line and then a forwarded line is offered
+       and held by ``host_rdata_ready`` low, right after a write command has
+       left on the media port, while the media holds back a read's data
+       (returned after the reset, and once also returned twice), and after a
+       write and before a read of the same partition (a two-cycle pulse).
+       Further resets come with short partition times, so that the hold alone
+       keeps the first commands back, with reads of ``READ_LATENCY`` 24 in
+       flight (lowered to 3 just before the reset, or set to 3 once
+       ``QUEUE_STATUS`` bit 24 falls), at twelve times around the completion
+       of a write whose line a read waits for, and three times in random
+       traffic. New commands follow each reset at once, new reads and
+       forwarded reads follow a held line, and an idle block must give a read
+       and a write slot 0.
+     - Resets, and interface Resets at the ports and Host link
    * - ``+test=watermark``
      - ``READ_LATENCY`` of 20, 50 writes queued with their data held back,
        then only reads. The writes above the watermark must leave within
        3,000 core cycles of their data, and ``QUEUE_STATUS`` must then show
-       at most ``WRITE_WATERMARK`` queued writes.
-     - Picking (even data cycles)
+       at most ``WRITE_WATERMARK`` queued writes. Then 64 cases of a write
+       that brings the queue down to a watermark of 2 while a read of another
+       pair waits for an odd data cycle.
+     - Picking (even data cycles, the watermark within a pick group)
    * - ``+test=media_rules``
      - Six ready writes on each die with ``DIE_WRITE_LIMIT`` of 4, 2 and 1,
-       four reads to four tile pairs at once, two commands to one tile pair
-       at busy times of each residue mod 4 and both arrival phases, a write
-       and a read of one partition, and busy times of 0 and 1.
-     - Partition rules, Media bus, Pick to slot
+       four reads to four tile pairs at once, 72 chains of reads and writes
+       to one tile pair at busy and recovery times of each residue mod 4,
+       32 cases of a read and a write around the boundary of two pick groups
+       with ``READ_LATENCY`` 3, and busy times of 0 and 1.
+     - Partition rules, Partition state, Media bus, Pick to slot, Picking
    * - ``+test=aging``
-     - A read of partition P behind a stream of sixteen writes to P, with
-       ``READ_AGE_LIMIT`` of 2 and then 0.
+     - A write behind a stream of reads to its tile pair (reads of the other
+       partition on fresh rows, one offered per ``clk_h`` cycle) with
+       ``WRITE_WATERMARK`` 40 and ``T_READ`` 24, and with ``WRITE_WATERMARK``
+       0 and ``T_READ`` 23 and 24. A read of partition P behind a paced
+       stream of sixteen writes to P, with ``AGE_LIMIT`` of 8 and then 0.
      - Picking (aging)
    * - ``+test=registers``
      - Every default, field widths and unused bits, clamping, strobes, address
@@ -184,7 +214,8 @@ At the end of every run without a reset, the counters must match what the bench
 saw: ``READ_COUNT`` and ``WRITE_COUNT`` the media commands,
 ``FORWARD_COUNT`` the accepted reads less the media reads,
 ``OPCODE_ERROR_COUNT`` the reserved commands, and ``DROP_COUNT`` and
-``QUEUE_STATUS`` must be zero.
+``QUEUE_STATUS`` must be zero. In the reset runs ``DROP_COUNT`` must count the
+held, repeated and old reads that the media returns after the flush.
 
 Limits the runs derive
 ----------------------
@@ -192,33 +223,109 @@ Limits the runs derive
 Some checks need a number that the specification implies but does not state.
 Each is derived here once.
 
+Resets
+~~~~~~
+
 A reset asserted in core cycle a is seen by core logic within four core cycles
 (a ``clk_dfi`` register is read in phase 0 only). The stop follows one cycle
 later and ``host_cmd_ready`` falls at the next ``clk_h`` edge, so the bench
-requires it low from edge a + 10 while any reset is asserted. The drain takes
-20 core cycles and the flush at least four more, so ``host_cmd_ready`` must also
-stay low up to edge a + 26. A command picked before the stop reaches its slot
-five cycles after the pick, so no media command may have a slot time after
-a + 12 until the reset sequence ends.
+requires it low from edge a + 10 while any reset is asserted. The host link
+learns of the stop as ``host_cmd_ready`` does, so no new read line may appear
+on ``host_rdata`` from edge a + 10 either. The drain takes 20 core cycles and
+the flush at least four more, so ``host_cmd_ready`` must also stay low up to
+edge a + 26. A command picked before the stop reaches its slot five cycles
+after the pick, so no media command may have a slot time after a + 12 until
+the reset sequence ends.
 
-``host_cmd_ready`` returns at the first ``clk_h`` edge after the flush ends. The
-bench sees it high at the following ``clk_h`` edge E, so the flush ended no
-earlier than E - 4. The hold and the five cycles from pick to slot then allow
-no media command with a slot time before E + 4 x ``READ_LATENCY`` + 1.
+``host_cmd_ready`` returns by the second ``clk_h`` edge after the flush ends.
+The bench sees it high at the following ``clk_h`` edge E, so the register was
+set at E - 2 and the flush ended no earlier than E - 6. No new read line may be
+offered up to edge E - 6. The hold of 96 core cycles and the five cycles from
+pick to slot then allow no media command with a slot time before E + 95. The
+hold ends no earlier than E + 90, so ``QUEUE_STATUS`` bit 24 must read high for
+a read whose address is taken by E + 86, which leaves four cycles for the
+status to reach the register, and it must read low by E + 120.
 
-A tile pair becomes idle ``T`` core cycles after the pick that made it busy, and
-the oldest eligible command is picked in that cycle. When the second of two
-commands to one pair is already queued, its slot time must therefore follow
-the first by exactly ``T_READ``, ``T_WRITE`` or, for a read of a partition
-just written, ``T_WRITE + T_WTR``. A pick-to-slot delay that changed with the
-phase would break this at some phase.
+The flush ended before E - 2, so the hold ends by E + 94. A read and a write
+that wait at E are then picked within one pick group of the hold's end, or of
+the busy and recovery times that the flush loads if these are longer, and reach
+their slots five cycles later, one pick apart. The bench allows ten cycles
+past the hold or the longer timer.
 
-An aged read waits at most ``READ_AGE_LIMIT`` x 16 core cycles in the window,
-one more cycle for the reservation to take effect, the recovery of the last
-write to its partition (``T_WRITE + T_WTR``), the 8 cycles of an idle read and
-4 for a free data cycle. With a limit of 2 that bound is 173 core cycles from
-acceptance to slot time. With aging off, the read must wait until the writes
-to its partition have ended.
+Exact partition times
+~~~~~~~~~~~~~~~~~~~~~
+
+With nothing else in the way, a command reaches the media exactly ``T_READ``
+or ``T_WRITE`` after the command before it to its tile pair, and a read exactly
+``T_WRITE + T_WTR`` after a write to its partition. Each chain of
+``media_rules`` sends its commands to one tile pair, each once the one before
+it is on the media, which fixes their order. A write that follows a read goes
+with the read, so that its line is complete when the read's busy time ends,
+and the read is picked first. Every command must then reach the media at the
+first slot time that these rules allow after the commands before it, moved to
+the next pick group while its data cycle is taken. ``READ_LATENCY`` 12 keeps
+the data cycles of a chain apart.
+
+Over four rounds ``T_READ`` is 25, 26, 27 and 24, ``T_WRITE`` 96 to 99 and
+``T_WTR`` 33, so each time takes every residue mod 4. A read picked on an idle
+pair is always picked in phase 1 or 3, so in each round the chains start with
+one or two commands whose odd time moves the rest onto the even phases. The
+bench records the rule, the residue and the pick phase of every exact distance
+and fails if any of the 48 combinations was not reached.
+
+Pick groups
+~~~~~~~~~~~
+
+A read picked in phase 2 with ``READ_LATENCY`` 3 has the data cycle of a
+write picked in phase 3, the first pick of the next group. In each case of
+``media_rules`` a read waits ``T_READ`` (25 or 29) behind a read of its pair,
+and a write to another pair waits ``T_WRITE`` (3 to 10) behind a write, so that
+the write turns ready from a few cycles before the read to a few after. The
+reads go first when both are ready. The write must reach the first slot time
+from its pair's idle time that no read takes and whose data cycle is free. The
+bench counts the cases with the read in slot 3 and the write ready one cycle
+later, and fails if there is none.
+
+The even-cycle rule counts data cycles in the block's own numbering, which the
+bench does not see. The watermark run first sends eight reads while three
+incomplete writes keep the queue above a watermark of 2. All their data cycles
+must have one parity, which the bench then takes as even. In each case a read
+R waits ``T_READ`` (24 or 26) behind a read of its pair, a write W to another
+pair turns ready at a swept time, and two more writes stay incomplete. The
+bench walks R from the cycle in which its pair turns idle. W takes its own
+pick, before W three writes are queued and an odd data cycle must wait, and
+after W the queue is at the watermark and any free data cycle will do. R must
+reach the slot that the walk gives. The bench counts the cases in which W and
+R fall into one pick group with R on an odd data cycle, and fails if there is
+none.
+
+Aging
+~~~~~
+
+A window entry is visible to the picker three cycles after the edge that
+accepted it, and is aged at most (``AGE_LIMIT`` + 1) x 16 cycles after that.
+The reservation takes one more cycle, a command picked in that cycle holds the
+pair for its busy time, a free data cycle comes within one pick group, and the
+slot five cycles after the pick. A write behind reads to its pair must
+therefore reach its slot within (``AGE_LIMIT`` + 1) x 16 + ``T_READ`` + 13 core
+cycles of its acceptance, 1,077 with ``AGE_LIMIT`` 64 and ``T_READ`` 24. A read
+behind writes to its partition has the recovery of the last write in place of
+the busy time, 285 cycles with ``AGE_LIMIT`` 8.
+
+Aging bounds the wait only while the commands that hold the entry off do not
+age as well, because between aged commands the usual choice holds. The read
+window holds 32 reads of the pair, which leave it within 32 x ``T_READ`` core
+cycles, 768 at most, short of the 1,024 of ``AGE_LIMIT`` 64. The writes that
+hold a read off are sent one at a time, so each waits less than ``T_WRITE`` in
+its window, under the 128 of ``AGE_LIMIT`` 8.
+
+Below the watermark the reads win every cycle in which the pair turns idle.
+Above it, with ``T_READ`` 24 and ``READ_LATENCY`` 8, the pair turns idle in
+the group whose write data cycle the last read has claimed. The write's beats
+come 60 core cycles after it, once the reads have settled on even data cycles.
+With ``T_READ`` 24 the write must therefore not leave before it can have aged,
+``AGE_LIMIT`` x 16 + 7 core cycles after its acceptance. With ``T_READ`` 23 it
+may leave at once.
 
 With six ready writes per die, each die reaches exactly ``DIE_WRITE_LIMIT``
 writes in flight. Four ready reads to four idle pairs leave within five
@@ -235,8 +342,9 @@ Each case of the design review has a run that fails on the fault.
    * - case
      - run and check
    * - R1, one line per ``clk_dfi`` cycle on the shared bus
-     - ``media_rules`` (four-die write burst, four-read burst), ``workload``
-       and every run, through the media model's data cycle check
+     - ``media_rules`` (four-die write burst, four-read burst, the pick group
+       boundary), ``workload`` and every run, through the media model's data
+       cycle check
    * - R2, pick-to-slot delay the same at every phase
      - ``media_rules`` (exact distances at all four pick phases), ``latency``
        (same latency in both ``clk_h`` phases)
@@ -244,10 +352,12 @@ Each case of the design review has a run that fails on the fault.
      - ``ordering`` (write data 0 to 12 cycles late, data held back for 40
        writes), ``watermark``, the random runs
    * - R4, a reset between write beats and a started read line
-     - ``reset_core``, ``reset_h``, ``reset_dfi``
+     - ``reset_core``, ``reset_h``, ``reset_dfi`` (one beat and six beats
+       owed, a line started, a line offered and held)
    * - R5, old read data under a reused tag
      - ``reset_core``, ``reset_h``, ``reset_dfi`` (held-back and repeated
-       returns after the reset, then reads on the same tag)
+       returns after the reset, reads of latency 24 with the register lowered
+       before the reset, then reads on the same tags)
    * - R7, forwarded read under back-pressure
      - ``ordering`` (a media line holds ``host_rdata`` while four forwarded
        reads wait and 48 new writes take write slots)
@@ -261,9 +371,37 @@ Each case of the design review has a run that fails on the fault.
    * - S1, writes drain under a long read latency
      - ``watermark``
    * - S2, aging
-     - ``aging``
+     - ``aging`` (a read behind writes and a write behind reads)
    * - S3, a reset right after a write command
      - ``reset_core``, ``reset_h``, ``reset_dfi``
+
+The cases that the models found (Trieste-MPS models, Self-test and Reference
+model) are covered too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run and check
+   * - a line finished after the flush reports its return again
+       (``messages-fault1``)
+     - the reset runs (a line and a forwarded line held through the reset,
+       then new reads on the freed slots, and slot 0 at idle)
+   * - a line started between the stop and the end of the flush
+       (``messages-fault2``)
+     - the reset runs (a forwarded read whose write completes as the reset
+       comes), and every reset through the scoreboard
+   * - the hold ends while old read data is in flight (``messages-fault5``)
+     - the reset runs (``READ_LATENCY`` lowered from 24 before the reset)
+   * - the flush forgets the owed beats (``messages-fault6``)
+     - the reset runs (six beats owed through the reset)
+   * - a read grant at a group boundary leaves the next group's write bit
+       (``picker-fault2``)
+     - ``media_rules`` (pick group boundary)
+   * - the watermark compared once per pick group
+     - ``watermark`` (watermark within a pick group), ``workload``
+   * - a stream of reads holds off a write to its pair
+     - ``aging`` (write behind reads, ``T_READ`` 23 and 24)
 
 Figures
 -------
@@ -272,22 +410,28 @@ Figures
    :header-rows: 1
 
    * - figure
+     - run
      - value
      - limit
-   * - ``gbps`` (workload)
-     - 14.401 with the bench's own seed, 14.398 with sign-off's seed
+   * - ``gbps``
+     - ``workload``
+     - 14.401 in both simulators and with sign-off's seed
      - at least 14.4
-   * - ``idle_read_latency_cycles`` (latency)
+   * - ``idle_read_latency_cycles``
+     - ``latency``
      - 8
      - at most 12
 
 The most the bus can move is 64 bytes per 4.444 ns, 14.401 GB/s, so the
 workload passes only if every ``clk_dfi`` cycle of its window carries a line.
-With sign-off's seed, one cycle of the 4,000 stays empty and the run fails.
-That case is listed in ``tb/pending``. The empty cycle follows a write pick that
-brings the write queue down to the watermark, after which the rest of that
-pick group takes no read for the odd data cycle although reads with idle tile
-pairs wait. Twelve seeds gave one such cycle in one run.
+With a picker that compared the watermark once per pick group, sign-off's seed
+left one cycle of the 4,000 empty (14.398 GB/s), and the watermark cases of
+the ``watermark`` run failed on that picker in 8 of 64 cases.
+
+The new cases report what they reached. ``media_rules`` had the write turn
+ready on the pick after a read in the last pick of a group in 2 of 32 cases,
+and ``watermark`` had a read take an odd data cycle after a write of its pick
+group in 4 of 64 cases.
 
 Clock unit bench
 ----------------
@@ -309,21 +453,26 @@ Each simulator runs it twice. The plain run must print ``PASS``. The run with
 What is not checked
 -------------------
 
-* The block is never given a timing register change while commands are
-  queued, and the two core cycles in which a written value takes effect are
-  not measured.
+* Timing registers are changed only while no command is queued, as the
+  interface requires, and the two core cycles in which a written value takes
+  effect are not measured. ``READ_LATENCY`` is lowered once while reads are
+  in flight, just before a reset.
 * ``div_sync`` pulses with traffic running, the shift mode, the scan chains
   and ``scan_en`` are not exercised.
-* The lengths of the drain, the flush and the hold are only bounded, as
-  derived above, not measured.
+* The lengths of the drain and the flush are only bounded, as derived above.
+  The hold is bounded within a few cycles on both sides.
+* Slot allocation is checked only at idle, where a read and a write must take
+  slot 0.
+* Aging with a stream whose own commands age, where the specification gives no
+  bound, and an aged write against aged reads of its pair are not exercised.
 * The order of returns between the media and the forwarding queue, and
   whether the two beats of a line go out on consecutive ``clk_h`` cycles, are
   free or unchecked.
 * Forwarded reads are not told apart from media reads one by one. Only their
   total is checked, through ``FORWARD_COUNT``.
-* ``QUEUE_STATUS`` is checked when idle, during a reset and at two held
-  states, not under full traffic.
+* ``QUEUE_STATUS`` is checked when idle, during a reset, through a hold and at
+  two held states, not under full traffic.
 * Read data that the media returns during a flush is not sent, so its
-  dropping is not checked.
+  dropping is not checked. Data returned after the flush is counted.
 * Line coverage, branch coverage, mutants and the runs on netlists are judged
   by sign-off and are not part of these runs.
