@@ -30,7 +30,9 @@ $(SIM_BUILD)/design.f $(SIM_BUILD)/runs.txt $(SIM_BUILD)/top.txt: $(SIM_ROOT)/de
 	  open("$(SIM_BUILD)/top.txt", "w").write(b["top"] + "\n")'
 
 # Testbench in Verilator
-SIM_VERILATOR_DIR := $(SIM_BUILD)/verilator
+# Runs take the random seed that sign-off gives them, so a figure here is the one sign-off judges.
+SIM_VERILATOR_DIR  := $(SIM_BUILD)/verilator
+SIM_VERILATOR_SEED ?= 1
 
 $(SIM_VERILATOR_DIR)/bench: $(SIM_BUILD)/design.f $(wildcard $(SIM_ROOT)/rtl/*.sv $(SIM_ROOT)/rtl/*/*.sv $(SIM_ROOT)/tb/*.sv)
 	mkdir -p $(SIM_VERILATOR_DIR)
@@ -47,7 +49,7 @@ bench-verilator: $(SIM_VERILATOR_DIR)/bench
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  log=$(SIM_BUILD)/logs/$$name.verilator.log; \
 	  start=$$(date +%s.%N); \
-	  $(SIM_VERILATOR_DIR)/bench $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  $(SIM_VERILATOR_DIR)/bench +verilator+seed+$(SIM_VERILATOR_SEED) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  grep '^FIGURE' $$log; \
 	  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
