@@ -36,7 +36,8 @@ windows and the picker.
    * - ``u_read_window``, ``u_write_window``
      - ``mps_window``
      - ``clk_core``
-     - the oldest ``WINDOW_DEPTH`` entries in flops with an age matrix
+     - the oldest ``WINDOW_DEPTH`` entries in flops with an age matrix and
+       age counts
    * - ``u_partition_state``
      - ``mps_partition_state``
      - ``clk_core``
@@ -45,7 +46,7 @@ windows and the picker.
      - ``mps_picker``
      - ``clk_core``
      - eligibility, oldest eligible per queue, read or write choice, ring,
-       slot registers, issued bits, issue counters
+       slot registers, issued bits, issue counters, age step
    * - ``u_media_port``
      - ``mps_media_port``
      - ``clk_dfi``
@@ -202,7 +203,7 @@ Registers and counters
 
 ``u_csr`` drives ``t_read[7:0]``, ``t_write[7:0]``, ``t_wtr[7:0]``,
 ``read_latency[4:0]``, ``die_write_limit[2:0]``, ``write_watermark[5:0]`` and
-``read_age_limit[7:0]`` to the core. The counters are kept where their events
+``age_limit[7:0]`` to the core. The counters are kept where their events
 happen and read by ``u_csr`` as levels: ``read_count`` and ``write_count`` in
 the picker, ``forward_count`` in the line match, ``drop_count`` in the media
 port and ``opcode_error_count`` in the host link. All of them are cleared by
@@ -293,9 +294,12 @@ Picker loop
    * - ``read_grant_entry``, ``write_grant_entry``
      - picker, windows
      - the granted entry, one-hot, which leaves its window
-   * - ``reserved_pairs[31:0]``
-     - read window, both windows
-     - pairs with an aged read, registered
+   * - ``read_aged_pairs[31:0]``, ``write_aged_pairs[31:0]``
+     - each window, the other window
+     - pairs with an aged entry in the window, registered
+   * - ``age_step``
+     - picker, both windows
+     - one core cycle in 16, from the count of ``clk_dfi`` cycles
    * - ``pick_valid``, ``pick_write``, ``pick_slot[5:0]``, ``pick_partition[5:0]``
      - picker, line match, queues, partition state
      - the registered pick
@@ -305,11 +309,19 @@ Picker loop
        pick of this cycle
 
 Each window holds per entry the valid bit, the slot, the line address, the
-tile pair one-hot, for writes the die one-hot, and one readiness bit
-(``entry_ok``) that is registered one cycle ahead. For a read it is the
+tile pair one-hot, for writes the die one-hot, an age count and one readiness
+bit (``entry_ok``) that is registered one cycle ahead. For a read it is the
 partition's recovered bit, and for a write its ``write_ready`` bit. Either is
-cleared while another command reserves the pair. The age matrix gives, for
-each pair of entries, which one came first.
+cleared while the pair is reserved and the entry itself is not aged. The age
+matrix gives, for each pair of entries, which one came first.
+
+An entry's age count is loaded with ``AGE_LIMIT`` while the entry is free and
+counts down at each ``age_step``. The step after it reaches zero marks the
+entry aged, between ``AGE_LIMIT`` x 16 + 1 and (``AGE_LIMIT`` + 1) x 16 cycles
+after it entered. Each window registers the pairs of its valid aged entries,
+and a pair is reserved while either window has one. The reservation thus
+starts and ends two cycles after the aged entry ages or leaves, which only
+holds the other entries of the pair a little longer.
 
 The loop state is the two busy copies, the window valid bits, the two bus
 bits of the pick group and the watermark flag. Each busy copy is loaded from

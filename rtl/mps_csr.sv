@@ -28,7 +28,7 @@ module mps_csr (
   output logic [4:0]  read_latency,
   output logic [2:0]  die_write_limit,
   output logic [5:0]  write_watermark,
-  output logic [7:0]  read_age_limit,
+  output logic [7:0]  age_limit,
 
   input  logic [31:0] read_count,
   input  logic [31:0] write_count,
@@ -51,7 +51,7 @@ module mps_csr (
   localparam logic [9:0] ADDRESS_READ_LATENCY = 10'h004;
   localparam logic [9:0] ADDRESS_DIE_WRITE_LIMIT = 10'h005;
   localparam logic [9:0] ADDRESS_WRITE_WATERMARK = 10'h006;
-  localparam logic [9:0] ADDRESS_READ_AGE_LIMIT = 10'h007;
+  localparam logic [9:0] ADDRESS_AGE_LIMIT = 10'h007;
   localparam logic [9:0] ADDRESS_QUEUE_STATUS = 10'h008;
   localparam logic [9:0] ADDRESS_READ_COUNT = 10'h009;
   localparam logic [9:0] ADDRESS_WRITE_COUNT = 10'h00A;
@@ -135,7 +135,7 @@ module mps_csr (
       ADDRESS_READ_LATENCY,
       ADDRESS_DIE_WRITE_LIMIT,
       ADDRESS_WRITE_WATERMARK,
-      ADDRESS_READ_AGE_LIMIT: write_allowed = 1'b1;
+      ADDRESS_AGE_LIMIT: write_allowed = 1'b1;
       default: write_allowed = 1'b0;
     endcase
   end
@@ -168,7 +168,7 @@ module mps_csr (
       read_latency <= 5'd8;
       die_write_limit <= 3'd4;
       write_watermark <= 6'd40;
-      read_age_limit <= 8'd64;
+      age_limit <= 8'd64;
     end else if (write_store) begin
       case (write_address)
         ADDRESS_T_READ: t_read <= write_byte;
@@ -177,7 +177,7 @@ module mps_csr (
         ADDRESS_READ_LATENCY: read_latency <= latency_written;
         ADDRESS_DIE_WRITE_LIMIT: die_write_limit <= limit_written;
         ADDRESS_WRITE_WATERMARK: write_watermark <= write_byte[5:0];
-        ADDRESS_READ_AGE_LIMIT: read_age_limit <= write_byte;
+        ADDRESS_AGE_LIMIT: age_limit <= write_byte;
         default: ;
       endcase
     end
@@ -198,7 +198,7 @@ module mps_csr (
       ADDRESS_READ_LATENCY: read_value[4:0] = read_latency;
       ADDRESS_DIE_WRITE_LIMIT: read_value[2:0] = die_write_limit;
       ADDRESS_WRITE_WATERMARK: read_value[5:0] = write_watermark;
-      ADDRESS_READ_AGE_LIMIT: read_value[7:0] = read_age_limit;
+      ADDRESS_AGE_LIMIT: read_value[7:0] = age_limit;
       ADDRESS_QUEUE_STATUS: begin
         read_value[6:0] = queued_reads;
         read_value[14:8] = queued_writes;

@@ -45,6 +45,8 @@ module mps_picker #(
   output logic [5:0]                                pick_slot,
   output logic [5:0]                                pick_partition,
 
+  output logic                                      age_step,
+
   output logic [3:0]                                slot_valid,
   output logic [3:0]                                slot_write,
   output logic [127:0]                              slot_addr,
@@ -192,6 +194,11 @@ module mps_picker #(
   end
 
   assign pick_port_next = dfi_count + ((phase == 2'd3) ? 5'd2 : 5'd1);
+
+  // Age step of both windows, one cycle in 16
+  always_ff @(posedge clk) begin
+    age_step <= (phase == 2'd2) && (dfi_count[1:0] == 2'd3);
+  end
 
   // Registered pick
   always_ff @(posedge clk) begin

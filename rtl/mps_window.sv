@@ -19,9 +19,10 @@ module mps_window #(
   input  logic [3:0]                         die_edge_next,
   input  logic [3:0]                         grant_write_die,
   input  logic [63:0]                        condition_next,
-  input  logic [31:0]                        reserved,
 
-  input  logic [7:0]                         read_age_limit,
+  input  logic [7:0]                         age_limit,
+  input  logic                               age_step,
+  input  logic [31:0]                        other_aged_pairs,
 
   output logic [WINDOW_DEPTH-1:0]            entry_valid,
   output logic [WINDOW_DEPTH-1:0]            entry_ok,
@@ -31,7 +32,7 @@ module mps_window #(
   output logic [WINDOW_DEPTH-1:0][31:0]      entry_addr,
   output logic [WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] entry_older,
   output logic [31:0]                        busy,
-  output logic [31:0]                        reserved_pairs
+  output logic [31:0]                        aged_pairs
 );
 
   // Free entry for the insertion
@@ -150,58 +151,45 @@ module mps_window #(
     end
   end
 
-  // Read aging
+  // Aging
   logic [WINDOW_DEPTH-1:0] entry_aged;
+  logic [WINDOW_DEPTH-1:0] age_done;
+  logic [7:0]              age_left [WINDOW_DEPTH];
 
-  if (READ_WINDOW) begin : g_aging
-    logic [3:0]              prescale;
-    logic                    tick;
-    logic [WINDOW_DEPTH-1:0] age_done;
-    logic [7:0]              age_left [WINDOW_DEPTH];
-
-    always_ff @(posedge clk) begin
-      if (flush) begin
-        prescale <= 4'd0;
-      end else begin
-        prescale <= prescale + 4'd1;
-      end
-    end
-
-    assign tick = (prescale == 4'd15);
-
-    // Count down in steps of 16 cycles, then mark the entry aged at the next step
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < WINDOW_DEPTH; i++) begin
-        if (entry_free[i]) begin
-          age_left[i] <= read_age_limit;
-          age_done[i] <= 1'b0;
-        end else if (tick) begin
-          if (age_left[i] != 8'd0) begin
-            age_left[i] <= age_left[i] - 8'd1;
-          end else begin
-            age_done[i] <= 1'b1;
-          end
+  // Count down one per age step, then mark the entry aged at the next step
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      if (entry_free[i]) begin
+        age_left[i] <= age_limit;
+        age_done[i] <= 1'b0;
+      end else if (age_step) begin
+        if (age_left[i] != 8'd0) begin
+          age_left[i] <= age_left[i] - 8'd1;
+        end else begin
+          age_done[i] <= 1'b1;
         end
       end
     end
-
-    assign entry_aged = age_done & {WINDOW_DEPTH{read_age_limit != 8'd0}};
-
-    // Reserved pairs
-    always_ff @(posedge clk) begin
-      for (int q = 0; q < 32; q++) begin
-        logic hit;
-        hit = 1'b0;
-        for (int i = 0; i < WINDOW_DEPTH; i++) begin
-          hit = hit | (entry_valid[i] & entry_aged[i] & entry_pair[i][q]);
-        end
-        reserved_pairs[q] <= hit;
-      end
-    end
-  end else begin : g_no_aging
-    assign entry_aged = '0;
-    assign reserved_pairs = '0;
   end
+
+  assign entry_aged = age_done & {WINDOW_DEPTH{age_limit != 8'd0}};
+
+  // Pairs with an aged entry
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 32; q++) begin
+      logic hit;
+      hit = 1'b0;
+      for (int i = 0; i < WINDOW_DEPTH; i++) begin
+        hit = hit | (entry_valid[i] & entry_aged[i] & entry_pair[i][q]);
+      end
+      aged_pairs[q] <= hit;
+    end
+  end
+
+  // Pairs reserved by either window
+  logic [31:0] reserved;
+
+  assign reserved = aged_pairs | other_aged_pairs;
 
   // Entry conditions, one cycle ahead
   logic insert_condition;

@@ -73,7 +73,7 @@ module trieste_mps #(
   logic [4:0] read_latency;
   logic [2:0] die_write_limit;
   logic [5:0] write_watermark;
-  logic [7:0] read_age_limit;
+  logic [7:0] age_limit;
 
   // Host link and core
   logic        hl_cmd_valid;
@@ -177,7 +177,9 @@ module trieste_mps #(
   logic [WINDOW_DEPTH-1:0][31:0]             write_addr;
   logic [WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] write_older;
   logic [31:0]                               write_busy;
-  logic [31:0]                               reserved_pairs;
+  logic [31:0]                               read_aged_pairs;
+  logic [31:0]                               write_aged_pairs;
+  logic                                      age_step;
   logic [WINDOW_DEPTH-1:0]                   read_grant_entry;
   logic [WINDOW_DEPTH-1:0]                   write_grant_entry;
   logic [31:0]                               grant_pair;
@@ -387,58 +389,60 @@ module trieste_mps #(
     .WINDOW_DEPTH (WINDOW_DEPTH),
     .READ_WINDOW  (1'b1)
   ) u_read_window (
-    .clk             (clk_core),
-    .flush           (req_flush),
-    .insert_valid    (read_insert_valid),
-    .insert_slot     (read_insert_slot),
-    .insert_addr     (read_insert_addr),
-    .grant_entry     (read_grant_entry),
-    .busy_next       (busy_next),
-    .grant_pair      (grant_pair),
-    .die_full_next   (die_full_next),
-    .die_edge_next   (die_edge_next),
-    .grant_write_die (grant_write_die),
-    .condition_next  (recovered_next),
-    .reserved        (reserved_pairs),
-    .read_age_limit  (read_age_limit),
-    .entry_valid     (read_valid),
-    .entry_ok        (read_ok),
-    .entry_pair      (read_pair),
-    .entry_die       (),
-    .entry_slot      (read_slot),
-    .entry_addr      (read_addr),
-    .entry_older     (read_older),
-    .busy            (read_busy),
-    .reserved_pairs  (reserved_pairs)
+    .clk              (clk_core),
+    .flush            (req_flush),
+    .insert_valid     (read_insert_valid),
+    .insert_slot      (read_insert_slot),
+    .insert_addr      (read_insert_addr),
+    .grant_entry      (read_grant_entry),
+    .busy_next        (busy_next),
+    .grant_pair       (grant_pair),
+    .die_full_next    (die_full_next),
+    .die_edge_next    (die_edge_next),
+    .grant_write_die  (grant_write_die),
+    .condition_next   (recovered_next),
+    .age_limit        (age_limit),
+    .age_step         (age_step),
+    .other_aged_pairs (write_aged_pairs),
+    .entry_valid      (read_valid),
+    .entry_ok         (read_ok),
+    .entry_pair       (read_pair),
+    .entry_die        (),
+    .entry_slot       (read_slot),
+    .entry_addr       (read_addr),
+    .entry_older      (read_older),
+    .busy             (read_busy),
+    .aged_pairs       (read_aged_pairs)
   );
 
   mps_window #(
     .WINDOW_DEPTH (WINDOW_DEPTH),
     .READ_WINDOW  (1'b0)
   ) u_write_window (
-    .clk             (clk_core),
-    .flush           (req_flush),
-    .insert_valid    (write_insert_valid),
-    .insert_slot     (write_insert_slot),
-    .insert_addr     (write_insert_addr),
-    .grant_entry     (write_grant_entry),
-    .busy_next       (busy_next),
-    .grant_pair      (grant_pair),
-    .die_full_next   (die_full_next),
-    .die_edge_next   (die_edge_next),
-    .grant_write_die (grant_write_die),
-    .condition_next  (write_ready),
-    .reserved        (reserved_pairs),
-    .read_age_limit  (read_age_limit),
-    .entry_valid     (write_valid),
-    .entry_ok        (write_ok),
-    .entry_pair      (write_pair),
-    .entry_die       (write_die),
-    .entry_slot      (write_slot),
-    .entry_addr      (write_addr),
-    .entry_older     (write_older),
-    .busy            (write_busy),
-    .reserved_pairs  ()
+    .clk              (clk_core),
+    .flush            (req_flush),
+    .insert_valid     (write_insert_valid),
+    .insert_slot      (write_insert_slot),
+    .insert_addr      (write_insert_addr),
+    .grant_entry      (write_grant_entry),
+    .busy_next        (busy_next),
+    .grant_pair       (grant_pair),
+    .die_full_next    (die_full_next),
+    .die_edge_next    (die_edge_next),
+    .grant_write_die  (grant_write_die),
+    .condition_next   (write_ready),
+    .age_limit        (age_limit),
+    .age_step         (age_step),
+    .other_aged_pairs (read_aged_pairs),
+    .entry_valid      (write_valid),
+    .entry_ok         (write_ok),
+    .entry_pair       (write_pair),
+    .entry_die        (write_die),
+    .entry_slot       (write_slot),
+    .entry_addr       (write_addr),
+    .entry_older      (write_older),
+    .busy             (write_busy),
+    .aged_pairs       (write_aged_pairs)
   );
 
   mps_partition_state u_partition_state (
@@ -496,6 +500,7 @@ module trieste_mps #(
     .pick_write        (pick_write),
     .pick_slot         (pick_slot),
     .pick_partition    (pick_partition),
+    .age_step          (age_step),
     .slot_valid        (slot_valid),
     .slot_write        (slot_write),
     .slot_addr         (slot_addr),
@@ -609,7 +614,7 @@ module trieste_mps #(
     .read_latency       (read_latency),
     .die_write_limit    (die_write_limit),
     .write_watermark    (write_watermark),
-    .read_age_limit     (read_age_limit),
+    .age_limit          (age_limit),
     .read_count         (read_count),
     .write_count        (write_count),
     .forward_count      (forward_count),
