@@ -341,9 +341,16 @@ Timing of the partition state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grant sets its pair busy for the next cycle, and the registered pick
-loads the timer with the value for the cycle after that, ``T - 2``. A write
-holds its pair for at least two cycles, so the recovered bits, which follow
-the registered pick, never let a read through in the cycle after a write.
-During the flush the timers take the flush values of the specification
-(Resets), and the next-cycle outputs ignore the flush, since no pick follows
+loads the timer with the value for the cycle after that, ``T - 2``. The next
+command to the pair is therefore picked exactly ``T`` cycles after the
+previous one, and the recovery timer, loaded with ``T_WRITE + T_WTR - 2``,
+lets a read of the partition through exactly ``T_WRITE + T_WTR`` cycles after
+a write. A write holds its pair for at least two cycles, so the recovered
+bits, which follow the registered pick, never let a read through in the cycle
+after a write.
+
+During the flush every busy timer is loaded with the larger of ``T_READ`` and
+``T_WRITE`` and every recovery timer with ``T_WRITE + T_WTR``, so the pairs
+stay busy and the partitions unrecovered for that many cycles after the last
+flush cycle. The next-cycle outputs ignore the flush, since no pick follows
 within four cycles.

@@ -23,6 +23,7 @@ module mps_partition_state (
 
   // Timing settings
   // The loads hold the value two cycles after the grant, because the grant itself sets the busy bit for the first cycle and the registered pick loads the timer one cycle later.
+  // The flush loads the whole times, so a pair stays busy and a partition unrecovered for that many cycles after the last flush cycle.
   logic [7:0] busy_load_read;
   logic [7:0] busy_load_write;
   logic [8:0] recovery_load;
@@ -46,8 +47,8 @@ module mps_partition_state (
       busy_load_read <= (t_read > 8'd2) ? t_read - 8'd2 : 8'd0;
       busy_load_write <= t_write_busy - 8'd2;
       recovery_load <= (recovery_sum > 9'd2) ? recovery_sum - 9'd2 : 9'd0;
-      busy_load_flush <= (t_longest != 8'd0) ? t_longest - 8'd1 : 8'd0;
-      recovery_load_flush <= (recovery_sum != 9'd0) ? recovery_sum - 9'd1 : 9'd0;
+      busy_load_flush <= t_longest;
+      recovery_load_flush <= recovery_sum;
       limit <= die_write_limit;
       limit_less <= die_write_limit - 3'd1;
     end
