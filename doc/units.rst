@@ -107,7 +107,8 @@ Clocks and resets (``u_clocks``)
      - core
      - flush or hold, for ``QUEUE_STATUS``
 
-``u_clocks`` takes ``read_latency`` from ``u_csr`` for the hold.
+The hold lasts 96 core cycles whatever ``READ_LATENCY`` holds, so ``u_clocks``
+reads no register.
 
 Host link and core
 ~~~~~~~~~~~~~~~~~~

@@ -8,7 +8,6 @@ module mps_clocks (
   input  logic       rst_core_n,
   input  logic       rst_h_n,
   input  logic       rst_dfi_n,
-  input  logic [4:0] read_latency,
   output logic       clk_h,
   output logic       clk_dfi,
   output logic [1:0] phase,
@@ -22,6 +21,7 @@ module mps_clocks (
 
   localparam logic [6:0] DRAIN_CYCLES = 7'd20;
   localparam logic [6:0] FLUSH_CYCLES = 7'd4;
+  localparam logic [6:0] HOLD_CYCLES = 7'd96;
 
   typedef enum logic [1:0] {
     RUN,
@@ -151,7 +151,7 @@ module mps_clocks (
       FLUSH: begin
         if (count_q == 7'd0 && !phase_q[0] && !any_reset) begin
           state_next = HOLD;
-          count_next = {read_latency, 2'b00};
+          count_next = HOLD_CYCLES;
         end else begin
           state_next = FLUSH;
           count_next = count_q - {6'd0, count_q != 7'd0};

@@ -197,23 +197,22 @@ module trieste_mps #(
   logic [3:0]  die_edge_next;
 
   mps_clocks u_clocks (
-    .clk_core     (clk_core),
-    .div_sync     (div_sync),
-    .scan_mode    (scan_mode),
-    .scan_en      (scan_en),
-    .rst_core_n   (rst_core_n),
-    .rst_h_n      (rst_h_n),
-    .rst_dfi_n    (rst_dfi_n),
-    .read_latency (read_latency),
-    .clk_h        (clk_h),
-    .clk_dfi      (clk_dfi),
-    .phase        (phase),
-    .h_phase0     (h_phase0),
-    .h_reset      (h_reset),
-    .req_stop     (req_stop),
-    .req_flush    (req_flush),
-    .pick_hold    (pick_hold),
-    .resetting    (resetting)
+    .clk_core   (clk_core),
+    .div_sync   (div_sync),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
+    .rst_core_n (rst_core_n),
+    .rst_h_n    (rst_h_n),
+    .rst_dfi_n  (rst_dfi_n),
+    .clk_h      (clk_h),
+    .clk_dfi    (clk_dfi),
+    .phase      (phase),
+    .h_phase0   (h_phase0),
+    .h_reset    (h_reset),
+    .req_stop   (req_stop),
+    .req_flush  (req_flush),
+    .pick_hold  (pick_hold),
+    .resetting  (resetting)
   );
 
   mps_host_link u_host_link (
