@@ -96,7 +96,8 @@ Clocks and resets (``u_clocks``)
      - synchronized ``rst_h_n``, active high
    * - ``req_stop``
      - core
-     - any reset active: pick nothing, accept no command
+     - from the stop to the end of the flush: pick nothing, accept no
+       command, offer no new read line
    * - ``req_flush``
      - core
      - clear request state in every domain (at least four core cycles)
@@ -153,6 +154,12 @@ Host link and core
      - host link, read queue
      - event
      - a read line's second beat was handed over: free the slot
+
+The host link offers no new line on ``host_rdata`` while ``req_stop`` is high.
+A line chosen but not yet offered goes back to its list, which the flush then
+clears. A line offered before the stop finishes with its own data but sends no
+``fwd_done`` or ``ret_done``, because the flush frees its slot and a late event
+would free the slot again while a new command holds it.
 
 Line buffers, media port and core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

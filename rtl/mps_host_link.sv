@@ -4,6 +4,7 @@ module mps_host_link (
   input  logic         clk_h,
   input  logic         h_reset,
   input  logic         h_phase0,
+  input  logic         req_stop,
   input  logic         req_flush,
 
   input  logic         host_cmd_valid,
@@ -406,12 +407,12 @@ module mps_host_link (
   assign capture = h_phase0 & read_valid & (~hold_valid | hold_to_out);
   assign read_abort = h_phase0 & read_valid & ~capture & ~clear_requests;
 
-  // Low half at a phase 0 edge
+  // Low half at a phase 0 edge, never from the stop to the end of the flush
   assign out_free = ~host_rdata_valid | (host_rdata_last & host_rdata_ready);
-  assign launch = ~h_phase0 & hold_fresh & out_free & ~clear_requests;
-  assign hold_abort = ~h_phase0 & hold_fresh & ~out_free & ~clear_requests;
+  assign launch = ~h_phase0 & hold_fresh & out_free & ~req_stop & ~clear_requests;
+  assign hold_abort = ~h_phase0 & hold_fresh & (~out_free | req_stop) & ~clear_requests;
 
-  assign line_done = out_transfer & host_rdata_last & ~out_stale & ~req_flush;
+  assign line_done = out_transfer & host_rdata_last & ~out_stale & ~req_stop;
 
   assign high_half = read_forward ? wb_host_read_data[511:256] : rb_host_read_data[511:256];
   assign low_half = hold_forward ? wb_host_read_data[255:0] : rb_host_read_data[255:0];
@@ -472,7 +473,7 @@ module mps_host_link (
   end
 
   // Hold register for the second beat
-  // A flush drops only a line not yet offered. The second beat of an offered line stays.
+  // From the stop on, only a line not yet offered is dropped. The second beat of an offered line stays.
   always_ff @(posedge clk_h) begin
     if (h_reset) begin
       hold_valid <= 1'b0;
@@ -519,7 +520,7 @@ module mps_host_link (
         host_rdata_tag <= 16'd0;
         host_rdata_last <= 1'b0;
       end
-      if (req_flush & ~launch) begin
+      if (req_stop) begin
         out_stale <= 1'b1;
       end
     end
@@ -530,7 +531,8 @@ module mps_host_link (
   end
 
   // Done events
-  // A line finished after the flush frees nothing, because its slot was already cleared.
+  // A line that finishes after the stop reports nothing. The flush frees its slot, and a late event
+  // would free it again while a new command holds it.
   always_ff @(posedge clk_h) begin
     if (h_reset) begin
       fwd_done_valid <= 1'b0;

@@ -219,6 +219,7 @@ module trieste_mps #(
     .clk_h              (clk_h),
     .h_reset            (h_reset),
     .h_phase0           (h_phase0),
+    .req_stop           (req_stop),
     .req_flush          (req_flush),
     .host_cmd_valid     (host_cmd_valid),
     .host_cmd_ready     (host_cmd_ready),
