@@ -345,6 +345,12 @@ grant, so it is exact in the cycle after a grant. A write that brings the
 queue down to the watermark thus lets the later picks of its group take a read
 for an odd data cycle.
 
+The bus bits of the next group are loaded at the end of phase 2 from the ring
+and the registered pick. A read granted in that phase 2 cycle also clears the
+next group's write bit when ``READ_LATENCY`` is 3, because its data cycle is
+then that group's write data cycle. No other grant can reach a data cycle of
+the next group.
+
 Timing of the partition state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
