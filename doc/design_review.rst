@@ -128,3 +128,13 @@ of the plan and was settled in the specification before the RTL.
        every picked write still sends its data, and only then flushes.
      - ``reset_core``, ``reset_h``, ``reset_dfi`` (reset right after a write
        command); message model
+   * - S4
+     - A write to a tile pair that received a steady stream of reads to the
+       pair's other partition was never picked: below the watermark the reads
+       won every idle cycle, and above it the pair turned idle only in pick
+       groups whose write data cycle a read had already claimed. Found by the
+       reference model after S2 was settled.
+     - medium
+     - Writes age like reads, and an aged write reserves its tile pair
+       (``AGE_LIMIT``, renamed from ``READ_AGE_LIMIT``).
+     - ``aging`` (write behind a read stream)
