@@ -155,7 +155,10 @@ Host link and core
      - event
      - a read line's second beat was handed over: free the slot
 
-The host link offers no new line on ``host_rdata`` while ``req_stop`` is high.
+The host link clears ``host_cmd_ready`` at the first ``clk_h`` edge after
+``req_stop`` rises, since ``core_accept_ok`` follows the stop only after a
+phase 0 or phase 2 cycle. It offers no new line on ``host_rdata`` while
+``req_stop`` is high.
 A line chosen but not yet offered goes back to its list, which the flush then
 clears. A line offered before the stop finishes with its own data but sends no
 ``fwd_done`` or ``ret_done``, because the flush frees its slot and a late event

@@ -69,13 +69,15 @@ module mps_host_link (
   assign write_taken = command_taken & (opcode == OPCODE_WRITE);
 
   // Port register, reserved opcodes stop here
+  // The stop clears host_cmd_ready directly, because core_accept_ok follows it only after a phase 0 or 2
+  // cycle and would let the ready fall one clk_h edge late.
   always_ff @(posedge clk_h) begin
     if (h_reset) begin
       host_cmd_ready <= 1'b0;
       hl_cmd_valid <= 1'b0;
       opcode_error_q <= 1'b0;
     end else begin
-      host_cmd_ready <= core_accept_ok;
+      host_cmd_ready <= core_accept_ok & ~req_stop;
       hl_cmd_valid <= command_taken & (opcode[1] ^ opcode[0]);
       opcode_error_q <= command_taken & (opcode[1] ~^ opcode[0]);
     end
