@@ -127,8 +127,8 @@ scoreboard knows what a read of an unwritten line returns. The bench drives
 The runs
 --------
 
-There are twelve runs. Together they take about 2.4 s in Verilator and 4.6 s
-in poppy. The last column names sections of the specification, or of the
+There are twelve runs. Together they take about 1.7 s in Verilator (2.1 s
+under sign-off) and 3.7 s in poppy. The last column names sections of the specification, or of the
 interface where it says so.
 
 .. list-table::
@@ -169,10 +169,11 @@ interface where it says so.
        keeps the first commands back, with reads of ``READ_LATENCY`` 24 in
        flight (lowered to 3 just before the reset, or set to 3 once
        ``QUEUE_STATUS`` bit 24 falls), at twelve times around the completion
-       of a write whose line a read waits for, and three times in random
-       traffic. New commands follow each reset at once, new reads and
-       forwarded reads follow a held line, and an idle block must give a read
-       and a write slot 0.
+       of a write whose line a read waits for, together with a reset of
+       another domain that is held past the drain, again during the hold, and
+       three times in random traffic. New commands follow each reset at once,
+       new reads and forwarded reads follow a held line, and an idle block
+       must give a read and a write slot 0.
      - Resets, and interface Resets at the ports and Host link
    * - ``+test=watermark``
      - ``READ_LATENCY`` of 20, 50 writes queued with their data held back,
@@ -186,8 +187,10 @@ interface where it says so.
      - Six ready writes on each die with ``DIE_WRITE_LIMIT`` of 4, 2 and 1,
        four reads to four tile pairs at once, 72 chains of reads and writes
        to one tile pair at busy and recovery times of each residue mod 4,
-       32 cases of a read and a write around the boundary of two pick groups
-       with ``READ_LATENCY`` 3, and busy times of 0 and 1.
+       chains at the largest times (255, and a recovery of 510), 32 cases of
+       a read and a write around the boundary of two pick groups with
+       ``READ_LATENCY`` 3, and busy times of 0 and 1 with and without
+       write-to-read recovery.
      - Partition rules, Partition state, Media bus, Pick to slot, Picking
    * - ``+test=aging``
      - A write behind a stream of reads to its tile pair (reads of the other
@@ -198,7 +201,8 @@ interface where it says so.
      - Picking (aging)
    * - ``+test=registers``
      - Every default, field widths and unused bits, clamping, strobes, address
-       bits 1:0, SLVERR for unmapped addresses and read-only registers, the
+       bits 1:0, every word of the first 256 bytes read and written with no
+       strobe, SLVERR for unmapped addresses and read-only registers, the
        address before or after the data, slow ready signals, a read and a write
        together, ``QUEUE_STATUS`` with traffic held, and the counters.
      - interface Registers and AXI4-Lite
@@ -428,10 +432,41 @@ With a picker that compared the watermark once per pick group, sign-off's seed
 left one cycle of the 4,000 empty (14.398 GB/s), and the watermark cases of
 the ``watermark`` run failed on that picker in 8 of 64 cases.
 
-The new cases report what they reached. ``media_rules`` had the write turn
-ready on the pick after a read in the last pick of a group in 2 of 32 cases,
-and ``watermark`` had a read take an odd data cycle after a write of its pick
-group in 4 of 64 cases.
+Sign-off's coverage check over the twelve runs reached 99.7% of the RTL's
+lines (909 of 912) and 99.5% of its branches (378 of 380). A case default in
+the register block and one recovery timer branch in the partition state were
+not reached, although every word of the first 256 bytes is read and written
+and recovery times up to 510 are used.
+
+The runs also print what their cases reached, the same in both simulators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - result
+   * - ``aging``
+     - write behind reads, ``AGE_LIMIT`` 64
+     - issued 1,066 core cycles after acceptance with ``WRITE_WATERMARK`` 40
+       and ``T_READ`` 24, 77 with 0 and 23, 1,042 with 0 and 24 (bound
+       1,077)
+   * - ``aging``
+     - read behind paced writes
+     - issued 216 core cycles after acceptance with ``AGE_LIMIT`` 8 (bound
+       285), 1,272 with aging off
+   * - ``media_rules``
+     - pick group boundary
+     - the write turned ready on the pick after a read in the last pick of a
+       group in 2 of 32 cases
+   * - ``watermark``
+     - watermark within a pick group
+     - a read took an odd data cycle after a write of its pick group in 4 of
+       64 cases
+   * - ``reset_core``, ``reset_dfi``
+     - hold with short partition times
+     - first read 96 and first write 97 core cycles after ``host_cmd_ready``
+       returned (at least 95)
 
 Clock unit bench
 ----------------
