@@ -5,3 +5,26 @@ flow-5fd0dee-1,5fd0dee,place_dp,0.007,0.000,-0.014,,,21288
 flow-5fd0dee-1,5fd0dee,cts,0.025,0.000,0.005,,,
 flow-5fd0dee-1,5fd0dee,route,0.026,0.000,,1595,0,22003
 flow-5fd0dee-1,5fd0dee,final,0.056,0.000,0.005,,0,22003
+closure-625df70-1,625df70,synth,,,,,,18781.7
+closure-625df70-1,625df70,place_dp,-0.063,-0.218,-0.014,,,
+closure-625df70-1,625df70,cts,0.031,0.000,0.006,,,
+closure-625df70-1,625df70,route,,,,1294,0,21950
+closure-625df70-1,625df70,final,0.088,0.000,0.001,,0,21950
+closure-625df70-1,625df70,eco,0.088,0.000,0.006,,0,22075
+closure-625df70-1,625df70,signoff,0.101,0.000,0.006,,,22075
+closure-c8d5256-2,c8d5256,synth,-0.117,,,,,18782.2
+closure-c8d5256-2,c8d5256,place_gp,0.010,0.000,-0.014,,,21128
+closure-c8d5256-2,c8d5256,place_dp,0.061,0.000,-0.014,,,21174
+closure-c8d5256-2,c8d5256,cts,0.049,0.000,0.005,,,
+closure-c8d5256-2,c8d5256,route,,,,2002,0,22003
+closure-c8d5256-2,c8d5256,final,0.058,0.000,-0.003,,0,22009
+closure-c8d5256-2,c8d5256,eco,0.058,0.000,0.005,,0,22139
+closure-c8d5256-2,c8d5256,signoff,0.070,0.000,0.002,,0,22139
+closure-ea79ed0-3,ea79ed0,synth,-0.071,,,,,19065.3
+closure-ea79ed0-3,ea79ed0,place_gp,-0.105,-0.934,-0.016,,,21521
+closure-ea79ed0-3,ea79ed0,place_dp,-0.048,-0.232,-0.016,,,21571
+closure-ea79ed0-3,ea79ed0,cts,0.049,0.000,0.005,,,
+closure-ea79ed0-3,ea79ed0,route,,,,2277,0,22359
+closure-ea79ed0-3,ea79ed0,final,0.070,0.000,0.003,,0,22369
+closure-ea79ed0-3,ea79ed0,eco,0.070,0.000,0.008,,0,22504
+closure-ea79ed0-3,ea79ed0,signoff,0.086,0.000,0.008,,0,22504
