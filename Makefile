@@ -122,18 +122,23 @@ handoff: eco
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 
 # Whole sign-off of the final layout, then the project's own checks
-OWN_CHECKS := clock-report vt-share scan-shift xcheck check-floorplan check-clock-phase
+# The sign-off command stands on a line of its own, without $(MAKE), so
+# that make -n only prints it. A failure is noted in a file, and the last
+# line fails once every check has run.
+OWN_CHECKS      := clock-report vt-share scan-shift xcheck check-floorplan check-clock-phase
+SIGNOFF_FAILED  := $(BUILD)/signoff/$(DESIGN).failed
 
 signoff: eco
-	@status=0; \
-	signoff run signoff/trieste_mps.toml --out $(BUILD)/signoff/$(DESIGN) -j 8 || status=1; \
-	for check in $(OWN_CHECKS); do \
+	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/trieste_mps.toml --out $(BUILD)/signoff/$(DESIGN) -j 8 || echo sign-off >> $(SIGNOFF_FAILED)
+	@for check in $(OWN_CHECKS); do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check CLOCK_DEF=$(ECO_RESULTS)/6_final.def \
 	    VT_DESIGN=$(ECO_RESULTS)/6_final.v SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
-	    || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
-	exit $$status
+	    || echo $$check >> $(SIGNOFF_FAILED); \
+	done
+	@if test -e $(SIGNOFF_FAILED); then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: the sign-off and $(words $(OWN_CHECKS)) own checks passed"
 
 eqcheck: equivalence
 
