@@ -307,7 +307,8 @@ Picker loop
      - the granted entry, one-hot, which leaves its window
    * - ``read_aged_pairs[31:0]``, ``write_aged_pairs[31:0]``
      - each window, the other window
-     - pairs with an aged entry in the window, registered
+     - pairs with an aged read, or an aged write whose ``write_ready`` bit is
+       set, in the window, registered
    * - ``age_step``
      - picker, both windows
      - one core cycle in 16, from the count of ``clk_dfi`` cycles
@@ -322,17 +323,26 @@ Picker loop
 Each window holds per entry the valid bit, the slot, the line address, the
 tile pair one-hot, for writes the die one-hot, an age count and one readiness
 bit (``entry_ok``) that is registered one cycle ahead. For a read it is the
-partition's recovered bit, and for a write its ``write_ready`` bit. Either is
-cleared while the pair is reserved and the entry itself is not aged. The age
-matrix gives, for each pair of entries, which one came first.
+partition's recovered bit, and for a write its ``write_ready`` bit. A write's
+bit is cleared while the pair is reserved and the write itself is not aged. A
+read's bit is cleared while ``write_aged_pairs`` holds the pair, and while
+``read_aged_pairs`` holds it and the read itself is not aged. The age matrix
+gives, for each pair of entries, which one came first.
 
 An entry's age count is loaded with ``AGE_LIMIT`` while the entry is free and
 counts down at each ``age_step``. The step after it reaches zero marks the
 entry aged, between ``AGE_LIMIT`` x 16 + 1 and (``AGE_LIMIT`` + 1) x 16 cycles
 after it entered. Each window registers the pairs of its valid aged entries,
-and a pair is reserved while either window has one. The reservation thus
-starts and ends two cycles after the aged entry ages or leaves, which only
-holds the other entries of the pair a little longer.
+and a pair is reserved while either window has one. The write window counts
+an aged write only once its line is complete and no older command to its line
+is queued. An aged write that still waits for an older read of its line would
+otherwise close the pair to that read, and neither could ever be picked.
+
+The reservation starts and ends two cycles after the aged entry ages, becomes
+ready or leaves, which only holds the other entries of the pair a little
+longer. In those two cycles an aged read can still be picked ahead of a write
+that has just aged, and the write then waits for that read's busy time. Both
+masks are registered, so the picker loop does not see them.
 
 The loop state is the two busy copies, the window valid bits, the two bus
 bits of the pick group and the watermark flag. Each busy copy is loaded from

@@ -174,22 +174,41 @@ module mps_window #(
 
   assign entry_aged = age_done & {WINDOW_DEPTH{age_limit != 8'd0}};
 
-  // Pairs with an aged entry
+  // Look up the next condition of each entry
+  logic [WINDOW_DEPTH-1:0] entry_condition;
+
+  always_comb begin
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      entry_condition[i] = condition_next[READ_WINDOW ? entry_addr[i][5:0] : entry_slot[i]];
+    end
+  end
+
+  // Register the pairs of aged entries
+  // An aged write counts only once it is ready. One that still waits for an older read of its
+  // line would otherwise keep that read off its pair for good.
+  logic [WINDOW_DEPTH-1:0] entry_holds_pair;
+
+  assign entry_holds_pair = entry_valid & entry_aged
+                          & (READ_WINDOW ? {WINDOW_DEPTH{1'b1}} : entry_condition);
+
   always_ff @(posedge clk) begin
     for (int q = 0; q < 32; q++) begin
       logic hit;
       hit = 1'b0;
       for (int i = 0; i < WINDOW_DEPTH; i++) begin
-        hit = hit | (entry_valid[i] & entry_aged[i] & entry_pair[i][q]);
+        hit = hit | (entry_holds_pair[i] & entry_pair[i][q]);
       end
       aged_pairs[q] <= hit;
     end
   end
 
-  // Pairs reserved by either window
+  // Reserve and close pairs
+  // A pair with a waiting aged write is closed to every read, aged reads included.
   logic [31:0] reserved;
+  logic [31:0] closed;
 
   assign reserved = aged_pairs | other_aged_pairs;
+  assign closed = READ_WINDOW ? other_aged_pairs : 32'd0;
 
   // Entry conditions, one cycle ahead
   logic insert_condition;
@@ -203,7 +222,8 @@ module mps_window #(
       if (entry_free[i]) begin
         entry_ok[i] <= insert_condition & !insert_blocked;
       end else begin
-        entry_ok[i] <= condition_next[READ_WINDOW ? entry_addr[i][5:0] : entry_slot[i]]
+        entry_ok[i] <= entry_condition[i]
+                       & !(|(entry_pair[i] & closed))
                        & !(|(entry_pair[i] & reserved) & !entry_aged[i]);
       end
     end
