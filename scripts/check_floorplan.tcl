@@ -106,8 +106,30 @@ proc clock_domain { iterm } {
   return ""
 }
 
+# Tell whether a net comes from an input port through buffers only
+proc from_port { net name } {
+  for { set depth 0 } { $net != "NULL" && $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] == $name } {
+        return 1
+      }
+    }
+    set driver [driver_of $net]
+    if { $driver == "NULL" } {
+      return 0
+    }
+    set inst [$driver getInst]
+    if { ![is_buffer $inst] || [string match INV* [[$inst getMaster] getName]] } {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
 # Find where a scan signal goes next: the SI pin of a flop or a scan
-# output, through buffers only
+# output, through buffers and the AND gate that scan_mode opens at each
+# scan output
 proc scan_successor { net } {
   set found {}
   set queue [list $net]
@@ -130,6 +152,14 @@ proc scan_successor { net } {
           if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
             lappend queue [$output getNet]
           }
+        }
+      } elseif { [string match AND2* [[$inst getMaster] getName]] } {
+        set pin [[$iterm getMTerm] getName]
+        set other [$inst findITerm [expr {$pin == "A" ? "B" : "A"}]]
+        set output [$inst findITerm Y]
+        if { $other != "NULL" && [$other getNet] != "NULL" && [from_port [$other getNet] scan_mode]
+             && [$output getNet] != "NULL" } {
+          lappend queue [$output getNet]
         }
       }
     }

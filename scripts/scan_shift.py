@@ -11,6 +11,7 @@ CHAINS = 16
 FLAVOURS = ("R", "L", "SL")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
+AND_GATE = re.compile(r"^AND2\w*_ASAP7_75t_")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w*_ASAP7_75t_")
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
 NET_NAME = re.compile(r"\\(\S+)")
@@ -58,7 +59,7 @@ def read_netlist(path):
 def output_pin(master):
     if SCAN_FLOP.match(master):
         return "QN"
-    if BUFFER.match(master) or INVERTER.match(master):
+    if BUFFER.match(master) or INVERTER.match(master) or AND_GATE.match(master):
         return "Y"
     return None
 
@@ -98,7 +99,31 @@ class Netlist:
                     if following and following not in seen:
                         seen.add(following)
                         queue.append((following, inverted ^ bool(INVERTER.match(master))))
+                elif AND_GATE.match(master) and pin in ("A", "B"):
+                    # scan_mode opens the gate in front of each scan output
+                    other = pins.get("B" if pin == "A" else "A", "")
+                    following = pins.get("Y")
+                    if following and following not in seen and self.from_port(other, "scan_mode"):
+                        seen.add(following)
+                        queue.append((following, inverted))
         return found
+
+    def from_port(self, net, port):
+        """Whether a net comes from an input port through buffers only."""
+        for _ in range(64):
+            if net == port:
+                return True
+            if net in self.aliases:
+                net = self.aliases[net]
+                continue
+            driver = self.drivers.get(net)
+            if driver is None:
+                return False
+            master, pins = self.instances[driver[0]]
+            if not BUFFER.match(master):
+                return False
+            net = pins.get("A", "")
+        return False
 
     def predecessor(self, net):
         """The flop whose output reaches a net through buffers and inverters, with the inversion."""
@@ -115,7 +140,10 @@ class Netlist:
             if SCAN_FLOP.match(master):
                 return name, inverted, net
             inverted ^= bool(INVERTER.match(master))
-            net = pins.get("A", "")
+            if AND_GATE.match(master) and self.from_port(pins.get("A", ""), "scan_mode"):
+                net = pins.get("B", "")
+            else:
+                net = pins.get("A", "")
         return None, inverted, net
 
     def trace(self, index):

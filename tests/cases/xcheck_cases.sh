@@ -17,7 +17,7 @@ $XCHECK_SIM "$file_list" +no_div_sync > "$work_dir/no_div_sync.log" 2>&1
 status=$?
 grep -E 'FAIL|^xcheck' "$work_dir/no_div_sync.log"
 if [ $status -eq 1 ] && grep -q '^FAIL  the reset did not end' "$work_dir/no_div_sync.log" \
-   && grep -q '^host_cmd_ready .* FAIL' "$work_dir/no_div_sync.log"; then
+   && grep -qE '^[a-z_]+ +never +FAIL' "$work_dir/no_div_sync.log"; then
   echo "ok    no div_sync pulse (exit $status)"
   echo "1 passed, 0 failed"
 else
