@@ -116,8 +116,9 @@ of the plan and was settled in the specification before the RTL.
      - A stream of writes to partition P kept restarting P's recovery time, so
        a queued read of P never became eligible.
      - medium
-     - A read that has waited longer than ``READ_AGE_LIMIT`` x 16 core cycles
-       reserves its tile pair for the aged reads.
+     - A read that has waited longer than ``AGE_LIMIT`` x 16 core cycles
+       reserves its tile pair for the aged commands (``AGE_LIMIT`` was
+       ``READ_AGE_LIMIT`` before S4).
      - ``aging``; picker model
    * - S3
      - A reset one cycle after a write command had left on the media port
@@ -135,6 +136,10 @@ of the plan and was settled in the specification before the RTL.
        groups whose write data cycle a read had already claimed. Found by the
        reference model after S2 was settled.
      - medium
-     - Writes age like reads, and an aged write reserves its tile pair
-       (``AGE_LIMIT``, renamed from ``READ_AGE_LIMIT``).
-     - ``aging`` (write behind a read stream)
+     - Writes age like reads. A ready aged write reserves its tile pair and
+       goes before the pair's aged reads, which would otherwise age too under
+       a short ``AGE_LIMIT`` and keep winning. Writes held off by reads to
+       other pairs below the watermark remain bounded by the watermark only
+       (specification, Picking).
+     - ``aging`` (write behind a read stream, aged write against aged
+       reads)

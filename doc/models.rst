@@ -92,6 +92,11 @@ Reserved opcodes, the registers and the AXI4-Lite slave are not modelled.
 Picker model
 ------------
 
+The picker model and the reference model were written while aging applied to
+reads alone, and they still model it so. The later rule by which writes age
+too, and a ready aged write goes before the aged reads of its pair, is
+checked by the bench only (``aging`` run).
+
 ``model/picker.m`` runs one rule per core cycle. The environment may offer a
 command in phases 0 and 2 and may complete a write line or finish a forwarded
 read in the same phases. The model holds the read and write windows in age

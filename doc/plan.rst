@@ -181,13 +181,21 @@ A write in the window is eligible when
 A window entry ages in steps of 16 core cycles, counted by one free-running
 divider, so an entry counts as aged between ``AGE_LIMIT`` x 16 and
 (``AGE_LIMIT`` + 1) x 16 core cycles after it entered its window. A tile pair
-is reserved while an aged read or an aged write to it waits. While an aged
-write to a pair waits, only the aged writes to that pair are eligible. While
-only aged reads to a pair wait, only those reads are eligible. Aged writes go
-first because a stream of reads to a pair ages too when ``AGE_LIMIT`` is short,
-and would otherwise still win every cycle below the watermark. A read then
-waits at most for the aged writes of its pair, which the write window bounds.
-``AGE_LIMIT`` of 0 turns aging off.
+is reserved while an aged read or an aged write to it waits. An aged write
+counts only once it is ready (its line complete and no older command to its
+line queued), because an aged write that waits for an older read of its own
+line must not close the pair to that read. While a ready aged write to a pair
+waits, only the aged writes to that pair are eligible. While only aged reads to
+a pair wait, only those reads are eligible. Aged writes go first because a
+stream of reads to a pair ages too when ``AGE_LIMIT`` is short, and would
+otherwise still win every cycle below the watermark. ``AGE_LIMIT`` of 0 turns
+aging off.
+
+Aging orders the commands of one tile pair. It does not change the choice
+between reads and writes of different pairs. Below the watermark, a write can
+therefore wait for as long as reads to other pairs keep every bus cycle busy,
+and the reads of its pair wait with it once it has aged. The watermark, not
+aging, bounds the write queue in that case.
 
 The picker takes the oldest eligible read. It takes the oldest eligible write
 instead when no read is eligible, or when the write queue holds more queued
