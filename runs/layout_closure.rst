@@ -6,8 +6,8 @@ electrical, slack, power and IR. These runs took the committed RTL through
 the mended flow and the new ECO stage to sign-off's timing, logic and layout
 groups, and to its decks once. The RTL moved while they ran, so each run
 names the RTL commit it was built from: ``closure-625df70-1``,
-``closure-c8d5256-2`` and ``closure-ea79ed0-3`` in ``runs.csv``. You repeat
-the last one with ``make eco`` and
+``closure-c8d5256-2``, ``closure-ea79ed0-3`` and ``closure-b7ec81b-4`` in
+``runs.csv``. You repeat the last one with ``make eco`` and
 ``signoff run signoff/trieste_mps.toml --only timing,logic,layout,decks``.
 
 Causes and fixes
@@ -67,8 +67,9 @@ laid in, read 2.40% on VDD and 2.03% on VSS, and the sign-off of run 3::
 Results
 -------
 
-Run 3 passed all 21 checks of the timing, logic and layout groups and both
-decks. The table gives sign-off's figures, with setup and hold slack in ns.
+Runs 3 and 4 passed all 21 checks of the timing, logic and layout groups and
+both decks. The table gives sign-off's figures, with setup and hold slack in
+ns.
 
 .. list-table::
    :header-rows: 1
@@ -78,23 +79,28 @@ decks. The table gives sign-off's figures, with setup and hold slack in ns.
      - run 1 (625df70)
      - run 2 (c8d5256)
      - run 3 (ea79ed0)
+     - run 4 (b7ec81b)
    * - setup, func SS
      - 0.079
      - 0.101
      - 0.070
      - 0.086
+     - 0.142
    * - hold, func FF
      - passed
      - 0.008
      - 0.005
      - 0.008
+     - 0.009
    * - hold, shift FF
      - -0.004 (10 ends)
      - 0.006
      - 0.002
      - 0.008
+     - 0.009
    * - pins over the slew limit
      - 45
+     - 0
      - 0
      - 0
      - 0
@@ -103,8 +109,10 @@ decks. The table gives sign-off's figures, with setup and hold slack in ns.
      - 0
      - 0
      - 0
+     - 0
    * - unread inputs not listed
      - 46
+     - 0
      - 0
      - 0
      - 0
@@ -113,14 +121,17 @@ decks. The table gives sign-off's figures, with setup and hold slack in ns.
      - 14.398 GB/s, under 14.4
      - passed
      - passed
+     - passed
    * - IR drop, VDD
      - not run
      - not run
      - 5.45%
      - 2.62%
+     - 2.62%
    * - drc, lvs
      - passed (base layout)
      - not run
+     - passed
      - passed
      - passed
 
@@ -158,9 +169,11 @@ the 5 ps margin, and rerouted 3,696 nets with no router violation.
 Open and unchecked
 ------------------
 
-* The whole sign-off was not run, so the bench, coverage, mutants, gate-level
-  simulation and goals were not judged on these layouts, and ``make signoff``
-  was not tried as a whole. Run 1 missed the workload's throughput goal by
+* The whole sign-off was not run on run 4, so the bench, coverage, mutants,
+  gate-level simulation and goals were not judged on it, and ``make signoff``
+  was not tried as a whole. A whole sign-off of the run 3 layout passed every
+  check of the layout, and failed rtl on ``u_host_link.host_cmd_ready``
+  because the RTL had moved on since. Run 1 missed the workload's throughput goal by
   0.002 GB/s on the RTL of its commit, and later RTL met it.
 * The decks ran on 84 of the die's 420 windows, which sign-off draws at
   random.

@@ -28,3 +28,11 @@ closure-ea79ed0-3,ea79ed0,route,,,,2277,0,22359
 closure-ea79ed0-3,ea79ed0,final,0.070,0.000,0.003,,0,22369
 closure-ea79ed0-3,ea79ed0,eco,0.070,0.000,0.008,,0,22504
 closure-ea79ed0-3,ea79ed0,signoff,0.086,0.000,0.008,,0,22504
+closure-b7ec81b-4,b7ec81b,synth,-0.015,,,,,19067.3
+closure-b7ec81b-4,b7ec81b,place_gp,0.042,0.000,-0.014,,,21439
+closure-b7ec81b-4,b7ec81b,place_dp,0.063,0.000,-0.014,,,21486
+closure-b7ec81b-4,b7ec81b,cts,0.062,0.000,0.005,,,
+closure-b7ec81b-4,b7ec81b,route,,,,2118,0,22289
+closure-b7ec81b-4,b7ec81b,final,0.130,0.000,0.007,,0,22306
+closure-b7ec81b-4,b7ec81b,eco,0.130,0.000,0.010,,0,22389
+closure-b7ec81b-4,b7ec81b,signoff,0.142,0.000,0.009,,0,22389
