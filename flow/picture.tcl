@@ -18,5 +18,6 @@ foreach {control value} {
 } {
   lappend options -display_option [list $control $value]
 }
-save_image -resolution 0.2 {*}$options $::env(PICTURE)
+# Draw at 0.4 um a pixel, small enough for the README
+save_image -resolution 0.4 {*}$options $::env(PICTURE)
 puts "Picture written to $::env(PICTURE)"
