@@ -117,6 +117,9 @@ the release of the power-up reset to the end of the run.
      - scoreboard
    * - ``host_cmd_ready`` low from the stop to the end of the flush
      - scoreboard
+   * - ``host_cmd_ready`` high again within 37 core cycles of the assertion
+       of a reset, or within 16 of its last release if that comes later
+     - scoreboard
    * - ``scan_out`` low
      - top
 
@@ -127,9 +130,9 @@ scoreboard knows what a read of an unwritten line returns. The bench drives
 The runs
 --------
 
-There are twelve runs. Together they take about 1.7 s in Verilator (2.1 s
-under sign-off) and 3.7 s in poppy. The last column names sections of the specification, or of the
-interface where it says so.
+There are twelve runs. Together they take about 3.0 s in Verilator (3.6 s
+under sign-off) and 5.6 s in the other simulator. The last column names
+sections of the specification, or of the interface where it says so.
 
 .. list-table::
    :header-rows: 1
@@ -155,8 +158,13 @@ interface where it says so.
        read after two writes, write after read and write after write behind
        a busy tile pair, reads whose writes sit beyond the window, and
        forwarded reads under long back-pressure while 48 new writes arrive.
-       Read back-pressure is random.
-     - Ordering rules, forwarding
+       Read back-pressure is random. Then a write to the line of a read that
+       waits for its partition's recovery while another read is picked, with
+       the read in each of the read slots 0 to 59, forwarded reads of a
+       write in each of the write slots 0 to 59, two forwarded reads of a
+       write in slot 41 and in slot 60 with the slots below in use, and the
+       slot check.
+     - Ordering rules, forwarding, Queues and buffers
    * - ``+test=reset_core``, ``+test=reset_h``, ``+test=reset_dfi``
      - One reset in each run, asserted between the two beats of a write,
        with all six beats of three writes owed, between the two beats of a
@@ -172,8 +180,8 @@ interface where it says so.
        of a write whose line a read waits for, together with a reset of
        another domain that is held past the drain, again during the hold, and
        three times in random traffic. New commands follow each reset at once,
-       new reads and forwarded reads follow a held line, and an idle block
-       must give a read and a write slot 0.
+       new reads and forwarded reads follow a held line, an idle block must
+       give a read and a write slot 0, and the run ends with the slot check.
      - Resets, and interface Resets at the ports and Host link
    * - ``+test=watermark``
      - ``READ_LATENCY`` of 20, 50 writes queued with their data held back,
@@ -190,14 +198,22 @@ interface where it says so.
        chains at the largest times (255, and a recovery of 510), 32 cases of
        a read and a write around the boundary of two pick groups with
        ``READ_LATENCY`` 3, and busy times of 0 and 1 with and without
-       write-to-read recovery.
+       write-to-read recovery. Then 64 bursts of ``DIE_WRITE_LIMIT`` + 9
+       writes to one die, on every die with limits of 1 and 2 and ``T_WRITE``
+       of 20 to 23, and a chain of two reads, a write and a read on every
+       partition.
      - Partition rules, Partition state, Media bus, Pick to slot, Picking
    * - ``+test=aging``
      - A write behind a stream of reads to its tile pair (reads of the other
        partition on fresh rows, one offered per ``clk_h`` cycle) with
        ``WRITE_WATERMARK`` 40 and ``T_READ`` 24, and with ``WRITE_WATERMARK``
-       0 and ``T_READ`` 23 and 24. A read of partition P behind a paced
-       stream of sixteen writes to P, with ``AGE_LIMIT`` of 8 and then 0.
+       0 and ``T_READ`` 23 and 24, all with ``AGE_LIMIT`` 64, and once more
+       with ``AGE_LIMIT`` 8, ``WRITE_WATERMARK`` 40 and ``T_READ`` 24, where
+       the reads of the stream age as well. A read of partition P behind a
+       paced stream of sixteen writes to P, with ``AGE_LIMIT`` of 8 and then 0.
+       Then a read that has not aged waits for its partition's recovery in
+       each entry of the read window, twice one age step apart, while a
+       write to its tile pair must leave as soon as the pair is idle.
      - Picking (aging)
    * - ``+test=registers``
      - Every default, field widths and unused bits, clamping, strobes, address
@@ -211,7 +227,7 @@ interface where it says so.
        partitions, with random gaps, late write data, inverted
        ``host_wdata_last`` flags, junk in the reserved bits and random
        back-pressure with one long stall. ``random_2`` first writes random
-       values to every timing register.
+       values to every timing register. Both end with the slot check.
      - all of the above
 
 At the end of every run without a reset, the counters must match what the bench
@@ -256,6 +272,18 @@ the busy and recovery times that the flush loads if these are longer, and reach
 their slots five cycles later, one pick apart. The bench allows ten cycles
 past the hold or the longer timer.
 
+The same steps bound the return of ``host_cmd_ready``. The stop comes by
+a + 5 and the drain ends by a + 25. Core logic changes what ``clk_h`` logic
+reads only after phases 0 and 2, so the flush starts by a + 26 and, if every
+reset has been released by then, ends by a + 31. ``host_cmd_ready`` is set by
+the second ``clk_h`` edge after that, a + 35, and the bench sees it by E =
+a + 37. A later release holds the flush. A release at edge r passes its
+synchronizer within two edges of its own clock, at most eight core cycles for
+``clk_dfi``, and core logic reads it one cycle later, so the flush ends by
+r + 10 and the bench sees ``host_cmd_ready`` by r + 16. Every reset must meet
+the later of the two bounds. A reset asserted during the hold starts the same
+sequence, so it meets them as well.
+
 Exact partition times
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -276,6 +304,25 @@ pair is always picked in phase 1 or 3, so in each round the chains start with
 one or two commands whose odd time moves the rest onto the even phases. The
 bench records the rule, the residue and the pick phase of every exact distance
 and fails if any of the 48 combinations was not reached.
+
+A chain of two reads, a write and a read then runs on every partition, with
+``T_READ`` 25, ``T_WRITE`` 30 and ``T_WTR`` 11. The second read must follow the
+first after ``T_READ`` alone, since a read leaves the recovery of its partition
+as it found it.
+
+A write counts against its die from its pick until ``T_WRITE`` cycles later,
+so a write that waits only for its die reaches the media exactly ``T_WRITE``
+after the write whose place it takes, moved to the next pick group while its
+data cycle is taken. Each die burst queues ``DIE_WRITE_LIMIT`` + 9 writes to
+the eight pairs of one die with their data held back, so that all of them are
+in the window before the first pick. The first ``DIE_WRITE_LIMIT`` writes turn
+ready one by one and only fix the start. Every later write must reach the first
+slot time at which its pair is idle, fewer than ``DIE_WRITE_LIMIT`` writes of
+its die are in flight and the write data cycle is free. A write that fills the
+limit in the last pick of a group leaves its die full for the first pick of the
+next group, which the grant alone must see. The bench counts, for each die, the
+cases in which the next write of the die is ready then, and fails if a die has
+none.
 
 Pick groups
 ~~~~~~~~~~~
@@ -316,24 +363,71 @@ cycles of its acceptance, 1,077 with ``AGE_LIMIT`` 64 and ``T_READ`` 24. A read
 behind writes to its partition has the recovery of the last write in place of
 the busy time, 285 cycles with ``AGE_LIMIT`` 8.
 
-Aging bounds the wait only while the commands that hold the entry off do not
-age as well, because between aged commands the usual choice holds. The read
-window holds 32 reads of the pair, which leave it within 32 x ``T_READ`` core
-cycles, 768 at most, short of the 1,024 of ``AGE_LIMIT`` 64. The writes that
-hold a read off are sent one at a time, so each waits less than ``T_WRITE`` in
-its window, under the 128 of ``AGE_LIMIT`` 8.
+Aged writes of a pair go before its aged reads, so the bound of a write holds
+even when the reads that hold it off age as well. With ``AGE_LIMIT`` 64 they do
+not, because the read window holds 32 reads of the pair, which leave it within
+32 x ``T_READ`` core cycles, 768 at most, short of the 1,024 of ``AGE_LIMIT``
+64. With ``AGE_LIMIT`` 8 and ``T_READ`` 24 they do, and the write behind them
+must still leave within 181 core cycles of its acceptance. The bound of a read
+holds only while the writes that hold it off do not age, since an aged read
+also waits for the aged writes of its pair. Those writes are sent one at a
+time, so each waits less than ``T_WRITE`` in its window, under the 128 of
+``AGE_LIMIT`` 8.
 
 Below the watermark the reads win every cycle in which the pair turns idle.
 Above it, with ``T_READ`` 24 and ``READ_LATENCY`` 8, the pair turns idle in
 the group whose write data cycle the last read has claimed. The write's beats
 come 60 core cycles after it, once the reads have settled on even data cycles.
 With ``T_READ`` 24 the write must therefore not leave before it can have aged,
-``AGE_LIMIT`` x 16 + 7 core cycles after its acceptance. With ``T_READ`` 23 it
-may leave at once.
+``AGE_LIMIT`` x 16 + 7 core cycles after its acceptance, 135 with ``AGE_LIMIT``
+8. With ``T_READ`` 23 it may leave at once. Below the watermark the waiting
+reads of the pair, aged or not, must follow exactly ``T_WRITE`` after the
+write, at the first slot time whose data cycle is free.
+
+A read that has not aged reserves nothing. In each case of the window sweep,
+reads of other partitions, which wait for their recovery, fill the read window
+up to entry n, and a read R of partition P waits in entry n for the recovery
+after a write to P (``T_WRITE`` 200, ``T_WTR`` 40). A write to the other
+partition of P's pair, queued behind the write to P, must reach the media
+exactly ``T_WRITE`` after it. R is sent once, and once 16 core cycles later,
+so that the pair turns idle in either phase of R's age steps.
 
 With six ready writes per die, each die reaches exactly ``DIE_WRITE_LIMIT``
 writes in flight. Four ready reads to four idle pairs leave within five
 ``clk_dfi`` cycles.
+
+Slots
+~~~~~
+
+The slot of a command is its tag on the media port, and a new command takes the
+lowest free slot of its queue. In an idle block every slot is free, so the slot
+check sends 60 writes with their data held back and 60 reads whose lines
+``host_rdata_ready`` holds back, and the nth command of each kind must take
+slot n - 1. ``host_cmd_ready`` needs three free slots in each queue, so the
+check stops at slot 59.
+
+A read holds its slot until the second beat of its line has been taken. In the
+recovery cases of ``ordering`` the lines of the earlier rounds are held back,
+so the read of each round takes the next read slot, 0 to 59 over two passes.
+
+A write holds its slot from its acceptance until its data has left and every
+forwarded read of it has read the line. The specification does not say how
+soon after the data cycle the slot is free again. The bench counts it free 16
+core cycles after the end of the data cycle and does not judge a write
+accepted closer to that time. With this rule the forwarding cases check the
+slot of every write that they send.
+
+* Sixty writes to one tile pair, queued with their data held back, take slots
+  0 to 59 and leave one at a time, ``T_WRITE`` 64 apart. Each freed slot takes
+  a new write to the pair and a read of its line. The read is forwarded and
+  returns while its write waits its turn, with no new command for most of
+  ``T_WRITE``.
+* Writes to one pair hold slots 0 to 40, or 0 to 59, and a write W takes the
+  next slot. Two forwarded reads of W wait behind a line held on
+  ``host_rdata`` while W leaves. The bench then lets the held line and the
+  first forward go and holds the next line, a media read. Every freed slot is
+  taken again, and a last write must pass over W's slot, which the second
+  forward still needs. The second forward must return W's data.
 
 Review cases
 ------------
@@ -364,7 +458,9 @@ Each case of the design review has a run that fails on the fault.
        before the reset, then reads on the same tags)
    * - R7, forwarded read under back-pressure
      - ``ordering`` (a media line holds ``host_rdata`` while four forwarded
-       reads wait and 48 new writes take write slots)
+       reads wait and 48 new writes take write slots, and two forwarded reads
+       of a write in slot 41 and in slot 60 while new writes take every freed
+       slot)
    * - R8, recovery after a short core reset
      - ``reset_core`` (and the other two resets)
    * - R9, all three clocks in phase on the first core edge after the pulse
@@ -375,7 +471,8 @@ Each case of the design review has a run that fails on the fault.
    * - S1, writes drain under a long read latency
      - ``watermark``
    * - S2, aging
-     - ``aging`` (a read behind writes and a write behind reads)
+     - ``aging`` (a read behind writes, and a write behind reads that age or
+       do not)
    * - S3, a reset right after a write command
      - ``reset_core``, ``reset_h``, ``reset_dfi``
 
@@ -433,10 +530,16 @@ left one cycle of the 4,000 empty (14.398 GB/s), and the watermark cases of
 the ``watermark`` run failed on that picker in 8 of 64 cases.
 
 Sign-off's coverage check over the twelve runs reached 99.7% of the RTL's
-lines (909 of 912) and 99.5% of its branches (378 of 380). A case default in
+lines (913 of 916) and 99.5% of its branches (380 of 382). A case default in
 the register block and one recovery timer branch in the partition state were
 not reached, although every word of the first 256 bytes is read and written
-and recovery times up to 510 are used.
+and recovery times up to 510 are used. The branch counts down the recovery of
+a partition when a read of it is picked, and a read is picked only once its
+partition has recovered.
+
+Sign-off's mutant check caught 29 of the 30 mutants drawn over all modules and
+18 of the 20 in control logic. The three survivors are described under What is
+not checked.
 
 The runs also print what their cases reached, the same in both simulators.
 
@@ -452,6 +555,11 @@ The runs also print what their cases reached, the same in both simulators.
        and ``T_READ`` 24, 77 with 0 and 23, 1,042 with 0 and 24 (bound
        1,077)
    * - ``aging``
+     - write behind reads that age, ``AGE_LIMIT`` 8
+     - issued 154 core cycles after acceptance (bounds 135 and 181), the next
+       read of the pair 96 core cycles after the write, as with
+       ``AGE_LIMIT`` 64 and ``WRITE_WATERMARK`` 40
+   * - ``aging``
      - read behind paced writes
      - issued 216 core cycles after acceptance with ``AGE_LIMIT`` 8 (bound
        285), 1,272 with aging off
@@ -459,6 +567,19 @@ The runs also print what their cases reached, the same in both simulators.
      - pick group boundary
      - the write turned ready on the pick after a read in the last pick of a
        group in 2 of 32 cases
+   * - ``media_rules``
+     - die bursts
+     - a write filled the limit of its die in the last pick of a group with
+       the next write of the die ready 16 times on each die
+   * - ``ordering``
+     - forwarded reads and slots
+     - 120 writes' slots checked with forwards in every slot, 52 and 90 with
+       two forwards from slot 41 and from slot 60, where the last write took
+       slots 42 and 61
+   * - ``reset_core``, ``reset_h``, ``reset_dfi``
+     - return of ``host_cmd_ready``
+     - 30 to 35 core cycles after the assertion of a short reset (bound 37),
+       at most 16 after a later release (bound 16)
    * - ``watermark``
      - watermark within a pick group
      - a read took an odd data cycle after a write of its pick group in 4 of
@@ -496,10 +617,13 @@ What is not checked
   and ``scan_en`` are not exercised.
 * The lengths of the drain and the flush are only bounded, as derived above.
   The hold is bounded within a few cycles on both sides.
-* Slot allocation is checked only at idle, where a read and a write must take
-  slot 0.
-* Aging with a stream whose own commands age, where the specification gives no
-  bound, and an aged write against aged reads of its pair are not exercised.
+* Slot allocation is checked by the slot check and the forwarding and
+  recovery cases of ``ordering``, not in random traffic. Read slots above 60
+  and write slots above 61 are not checked.
+* In a stream of reads that age, the wait of each read is bounded only by the
+  window and is not checked. A read behind writes that age as well is not
+  exercised. That a write which has not aged leaves its tile pair open is not
+  checked entry by entry, as it is for reads.
 * The order of returns between the media and the forwarding queue, and
   whether the two beats of a line go out on consecutive ``clk_h`` cycles, are
   free or unchecked.
@@ -511,3 +635,12 @@ What is not checked
   dropping is not checked. Data returned after the flush is counted.
 * Line coverage, branch coverage, mutants and the runs on netlists are judged
   by sign-off and are not part of these runs.
+* Three mutants that sign-off draws change nothing that a run can see at the
+  ports. The host link's tag register of the line being read, inverted,
+  toggles once between the choice of a line and its capture, which always
+  comes two ``clk_h`` edges later, so the capture sees the right tag. Without
+  the flush term, the push to the owed-beat slot list only writes an entry
+  beyond the tail that the flush clears, and a later push writes it again
+  before it is read. A first count stage of the line match set during the
+  flush only loads the wait count of a slot that no write holds, and the next
+  write into that slot loads it afresh.
