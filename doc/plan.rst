@@ -504,6 +504,10 @@ Any reset starts the same sequence, counted in core cycles.
    reused, whatever the register held before the reset. ``host_cmd_ready``
    returns by the second ``clk_h`` edge after the flush ends.
 
+At power-up the sequence starts from whatever state its registers hold, so the
+first reset after power-up may drain for up to 128 core cycles before the
+flush. Every later reset follows the times above.
+
 Beyond that sequence:
 
 * ``rst_h_n`` also resets, at once, the host link on both sides (port
