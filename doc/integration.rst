@@ -27,10 +27,43 @@ unless the pulse is in phase with the counter (the core cycle before a
 to three core cycles against the neighbours, port transfers of that moment are
 lost, and the block must be reset in all three domains.
 
-The per-clock latency report gives, for each clock at the slow and fast
-corners, the insertion delay from the ``clk_core`` pin to the registers, the
-skew within the clock and the offset between the clocks' mean arrivals. Balance
-the neighbours' clocks to those figures.
+The per-clock latency report (``make clock-report``) gives, for each clock at
+the slow and fast corners, the insertion delay from the ``clk_core`` pin to the
+registers, the skew within the clock and the offset between the clocks' mean
+arrivals. Balance the neighbours' clocks to those figures. On the layout of the
+frozen RTL (a56d9e8, ECO variant, extracted parasitics) it reads, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - SS min / mean / max
+     - SS skew
+     - FF min / mean / max
+     - FF skew
+   * - ``clk_core``
+     - 15,614 and 4 SRAMs
+     - 261.4 / 269.5 / 278.0
+     - 16.6
+     - 156.8 / 162.3 / 168.5
+     - 11.6
+   * - ``clk_h``
+     - 3,396 and 4 SRAMs
+     - 260.9 / 280.0 / 297.7
+     - 36.8
+     - 156.2 / 167.5 / 179.2
+     - 23.1
+   * - ``clk_dfi``
+     - 1,235
+     - 269.1 / 278.7 / 293.9
+     - 24.8
+     - 162.0 / 170.7 / 183.1
+     - 21.1
+
+The mean arrivals of ``clk_h`` and ``clk_dfi`` lie 10.5 ps and 9.2 ps after
+that of ``clk_core`` at SS, and 5.2 ps and 8.4 ps at FF. The SRAM clock pins
+arrive at 241 to 246 ps (``clk_core``) and 280 to 283 ps (``clk_h``) at SS.
 
 Resets
 ------
@@ -73,7 +106,15 @@ Ports and budgets
      - west
      - ``clk_core``
      - 0.50 ns
-   * - clock, resets, scan
+   * - scan in ``shift``
+     - west
+     - ``clk_core``
+     - 5.0 ns (half the 10 ns period)
+   * - scan in ``func``
+     - west
+     - ``clk_core``
+     - 0.555 ns
+   * - clock, resets
      - west
      -
      -
