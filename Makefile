@@ -25,7 +25,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: synth floorplan place cts route final gds eco feed-points handoff signoff eqcheck check-floorplan check-floorplan-selftest picture clean
+.PHONY: synth floorplan place cts route final gds eco feed-points handoff signoff equivalence check-floorplan check-floorplan-selftest picture clean
 
 include tools/flow.mk
 
@@ -140,7 +140,6 @@ signoff: eco
 	@if test -e $(SIGNOFF_FAILED); then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: the sign-off and $(words $(OWN_CHECKS)) own checks passed"
 
-eqcheck: equivalence
 
 # Floorplan and scan targets on the placed design
 CHECK_ENV = DESIGN_DEF=$(RESULTS)/3_place.def SYNTH_NETLIST=$(abspath $(NETLIST)) \

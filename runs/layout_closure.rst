@@ -48,7 +48,7 @@ extracted design.
 
 ``scan_out`` in the functional mode. Each chain end now reaches its port
 through an AND with ``scan_mode`` and a port buffer. The workload no longer
-stops on ``scan_out``, and ``make eqcheck`` still passes.
+stops on ``scan_out``, and ``make equivalence`` still passes.
 
 IR drop. The feed points were empty. ``flow/feed_points.py`` writes 21 VDD
 and 28 VSS points on every second M9 strap pair and checks each against the

@@ -29,7 +29,7 @@ step() {
 step signoff_function signoff run signoff/trieste_mps.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function -j 8
 step synthesis make synth
 step placement make place
-step equivalence make eqcheck
+step equivalence make equivalence
 step early_constraints make early
 step floorplan make check-floorplan
 step floorplan_selftest make check-floorplan-selftest
