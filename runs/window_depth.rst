@@ -9,8 +9,9 @@ polarity, so about 20,000 inverters follow the flops, and each register with
 an enable takes a hold mux. The windows of 32 hold about 7,000 flops with
 their age matrices.
 
-A window of 16 would come nearest 50,000 instances, at an estimated 77,000
-cells. The reference model (``make -C model reference``, seeds 1 to 5, 8,000
+A window of 16 would come nearest 50,000 instances, though it was not
+synthesized and would still stay far above that figure, since the windows
+hold only about a third of the flops. The reference model (``make -C model reference``, seeds 1 to 5, 8,000
 measured ``clk_dfi`` cycles each) shows that it cannot carry the sustained
 workload:
 
