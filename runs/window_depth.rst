@@ -6,15 +6,14 @@ The first synthesis of the full RTL (run ``flow-5fd0dee-1``, commit 5fd0dee,
 plan's estimate of about 50,000 instances. Most of the difference is not in
 the windows: every flop of the kit gives only QN and registers keep their
 polarity, so about 20,000 inverters follow the flops, and each register with
-an enable takes a hold mux. By a count of their fields, the windows of 32
-hold about 7,000 flops with
-their age matrices.
+an enable takes a hold mux. By a count of their fields, the windows of 32 hold
+about 7,000 flops with their age matrices.
 
 A window of 16 would come nearest 50,000 instances, though it was not
-synthesized and would still stay far above that figure, since the windows
-hold only about a third of the flops. The reference model (``make -C model reference``, seeds 1 to 5, 8,000
-measured ``clk_dfi`` cycles each) shows that it cannot carry the sustained
-workload:
+synthesized and would still stay far above that figure, since the windows hold
+only about a third of the flops. The reference model (``make -C model
+reference``, seeds 1 to 5, 8,000 measured ``clk_dfi`` cycles each) shows that
+it cannot carry the sustained workload:
 
 .. list-table::
    :header-rows: 1
