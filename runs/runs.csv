@@ -36,3 +36,4 @@ closure-b7ec81b-4,b7ec81b,route,,,,2118,0,22289
 closure-b7ec81b-4,b7ec81b,final,0.130,0.000,0.007,,0,22306
 closure-b7ec81b-4,b7ec81b,eco,0.130,0.000,0.010,,0,22389
 closure-b7ec81b-4,b7ec81b,signoff,0.142,0.000,0.009,,0,22389
+signoff-08726ae,08726ae,signoff,0.057,0.000,0.008,,0,22414
