@@ -69,7 +69,7 @@ modes, and every project check passed on the same layout. Nothing stands in
 Open:
 
 - A write held off below the watermark by reads to other tile pairs is
-  bounded by the watermark only; aging orders the commands of one tile pair
+  bounded by the watermark only, since aging orders the commands of one tile pair
   (specification, Picking).
 - The picker model and the reference model still age reads only, so the
   aging of writes rests on the bench alone.
