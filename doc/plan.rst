@@ -168,7 +168,7 @@ A read in the window is eligible when
 * its tile pair is idle,
 * its partition has finished write-to-read recovery,
 * its data cycle is free in the ring, and
-* while the write queue is above the watermark, its data cycle is even.
+* while the picker is in write-first mode (below), its data cycle is even.
 
 A write in the window is eligible when
 
@@ -191,16 +191,34 @@ stream of reads to a pair ages too when ``AGE_LIMIT`` is short, and would
 otherwise still win every cycle below the watermark. ``AGE_LIMIT`` of 0 turns
 aging off.
 
-Aging orders the commands of one tile pair. It does not change the choice
-between reads and writes of different pairs. Below the watermark, a write can
-therefore wait for as long as reads to other pairs keep every bus cycle busy,
-and the reads of its pair wait with it once it has aged. The watermark, not
-aging, bounds the write queue in that case.
+Aging orders the commands of one tile pair, and a ready aged write also
+changes the choice between reads and writes. The picker is in write-first mode
+while the write queue holds more queued writes than ``WRITE_WATERMARK``, or
+while a ready aged write waits in the write window. The second condition is
+taken from the registered pairs of ready aged writes and acts one core cycle
+after them. Without it, below the watermark, reads to other tile pairs could
+keep every bus cycle busy and hold off a write for as long as they came.
 
 The picker takes the oldest eligible read. It takes the oldest eligible write
-instead when no read is eligible, or when the write queue holds more queued
-writes than ``WRITE_WATERMARK``. It picks nothing when neither queue has an
-eligible entry.
+instead when no read is eligible, or when it is in write-first mode. It picks
+nothing when neither queue has an eligible entry.
+
+Write wait bound. Let a write be ready and in its window from core cycle t,
+with ``AGE_LIMIT`` not 0 and no older write in the write window. It is picked
+no later than cycle
+
+   t + (``AGE_LIMIT`` + 1) x 16 + max(``T_READ``, ``T_WRITE``,
+   4 x ``READ_LATENCY``) + ``T_WRITE`` + 16,
+
+whatever reads are queued. It is aged by the first term. From then on its pair
+is reserved for it, so the pair turns idle within the larger of ``T_READ`` and
+``T_WRITE``; reads claim only even data cycles, and the data cycles that reads
+claimed before lie at most ``4 x READ_LATENCY`` core cycles ahead; writes to
+its die picked meanwhile free a place within ``T_WRITE``; and it is the oldest
+eligible write once these have passed. The last 16 cycles cover the registered
+aging bits, the mode register and two pick groups. Each older write in the
+window can add ``T_WRITE`` + 8 core cycles to the bound. With ``AGE_LIMIT``
+of 0, the watermark alone bounds the write queue.
 
 The even-cycle rule keeps reads from claiming every future bus cycle while the
 write queue is above the watermark. Without it, with a long read latency and a
@@ -495,9 +513,15 @@ Any reset starts the same sequence, counted in core cycles.
    complete bits, the issued bits of all tags, the return list, the ring, the
    slot registers, the write data pipeline of the media port and write
    buffer, and the slot list of owed write beats. Every busy timer is loaded
-   so that the pair stays busy for the larger of ``T_READ`` and ``T_WRITE``
-   after the flush, every recovery timer for ``T_WRITE + T_WTR``, and the die
-   counts with zero.
+   so that its pair stays busy for 255 core cycles after the flush, the
+   longest time that ``T_READ`` or ``T_WRITE`` can hold, every recovery timer
+   for 510 core cycles, the longest ``T_WRITE + T_WTR``, and the die counts
+   with zero. These loads are constants, not the registers' values: a reset
+   of ``clk_h`` returns every register to its default at once, while the
+   media keeps the times that it was programmed with, and a command picked
+   before the reset must still get those times. After any reset the first
+   command is therefore picked no earlier than 255 core cycles after the
+   flush ends, and the first read no earlier than 510.
 #. Hold. After the flush ends, the picker picks nothing for 96 core cycles,
    four times the longest read latency that ``READ_LATENCY`` can hold, so that
    no read data from before the reset can still be in flight when a tag is
