@@ -9,7 +9,7 @@ NUM_CORES   ?= 8
 $(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_NAME=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT_DIR=$(abspath $(SYNTH_DIR)) \
-	SYNTH_THREADS=$(NUM_CORES) SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(FUNC_SDC)) \
+	SYNTH_THREADS=$(NUM_CORES) SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(FUNC_SDC)) \
 	$(SYNTHESIS) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack) ' $(SYNTH_DIR)/synth.log
