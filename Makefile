@@ -38,8 +38,8 @@ FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macro_p
   flow/scan_swap.tcl flow/clock_cells.tcl flow/pdn.tcl flow/write_floorplan_def.tcl flow/parasitics.tcl
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl \
   flow/write_place_def.tcl flow/clock_slack.tcl
-CTS_INPUTS       := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_slack.tcl flow/modes.tcl constraints/shift.sdc
-ROUTE_INPUTS     := flow/global_route.tcl flow/global_route_post.tcl flow/modes.tcl flow/mode_pins.tcl \
+CTS_INPUTS       := flow/cts_pre.tcl flow/cts_post.tcl flow/hold_classes.tcl flow/clock_slack.tcl flow/modes.tcl constraints/shift.sdc
+ROUTE_INPUTS     := flow/global_route.tcl flow/hold_classes.tcl flow/global_route_post.tcl flow/modes.tcl flow/mode_pins.tcl \
   flow/port_buffers.tcl
 FINAL_INPUTS     := flow/final_report.tcl
 
@@ -86,7 +86,7 @@ $(RESULTS)/3_place.v $(RESULTS)/3_place.def: place
 ECO_RESULTS     := $(WORK_HOME)/results/asap7/$(DESIGN)/eco
 ECO_REPORTS     := $(WORK_HOME)/reports/asap7/$(DESIGN)/eco
 ECO_SLEW_MARGIN := 5
-ECO_INPUTS      := eco/eco.tcl flow/modes.tcl flow/mode_pins.tcl flow/port_buffers.tcl
+ECO_INPUTS      := eco/eco.tcl flow/hold_classes.tcl flow/modes.tcl flow/mode_pins.tcl flow/port_buffers.tcl
 
 eco: final
 	$(MAKE) --no-print-directory feed-points

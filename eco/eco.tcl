@@ -86,6 +86,10 @@ set held [free_mode_pins]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 hold_mode_pins $held
 
+# Class the hold ends on the extracted design
+source $flow_dir/hold_classes.tcl
+report_hold_classes 7_eco
+
 # Repair hold in both modes, then setup, without rebuilding logic, so
 # that only new and resized cells change
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning \

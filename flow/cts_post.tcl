@@ -100,6 +100,10 @@ source [file join [file dirname [info script]] modes.tcl]
 time_both_modes
 estimate_parasitics -placement
 
+# Class the hold ends before repair
+source [file join [file dirname [info script]] hold_classes.tcl]
+report_hold_classes 4_cts
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

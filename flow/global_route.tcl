@@ -11,3 +11,13 @@ set_global_routing_layer_adjustment M4-M7 0.2
 # Repair timing in both modes
 source [file join [file dirname [info script]] modes.tcl]
 time_both_modes
+
+# Class the hold ends ahead of the stage's timing repair
+source [file join [file dirname [info script]] hold_classes.tcl]
+if { [info commands stock_repair_timing_helper] eq "" } {
+  rename repair_timing_helper stock_repair_timing_helper
+  proc repair_timing_helper { args } {
+    report_hold_classes 5_1_grt
+    stock_repair_timing_helper {*}$args
+  }
+}
