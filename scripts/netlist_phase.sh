@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Netlist clock phase run and its verdict
+set -u
+
+file_list=$1
+sdf=$2
+log=$3
+
+for name in PHASE_SDF_SIM PHASE_ZERO_SIM PHASE_SDF_FAULTS PHASE_TIMING_TICKS; do
+  if [ -z "${!name:-}" ]; then
+    echo "ERROR: $name is not given"
+    exit 2
+  fi
+done
+mkdir -p "$(dirname "$log")"
+
+# Run with the routed delays, or with none
+if [ "$sdf" = none ]; then
+  echo "zero-delay run, log in $log"
+  $PHASE_ZERO_SIM "$file_list" > "$log" 2>&1
+  status=$?
+else
+  if [ ! -s "$sdf" ]; then
+    echo "ERROR: no SDF file $sdf"
+    exit 2
+  fi
+  echo "annotated run with $sdf, log in $log"
+  $PHASE_SDF_SIM "$file_list" +sdf="$sdf" > "$log" 2>&1
+  status=$?
+fi
+grep -E '^(delays|clk_core period|pulse|resets|clock |clk_(core|h|dfi) |observed|netlist clock phase|ERROR)' "$log"
+faults=0
+
+# Every SDF entry must find its cell and pin
+if [ "$sdf" != none ] && grep -E -q "$PHASE_SDF_FAULTS" "$log"; then
+  grep -E "$PHASE_SDF_FAULTS" "$log" | head -5
+  echo "FAIL  the SDF file was not applied whole"
+  faults=$((faults + 1))
+fi
+
+# Judge timing checks from the first sync pulse on
+# Before it the netlist settles from unknown values and the divided clocks are unknown, so
+# flops report setup failures there that say nothing about the clocks.
+if [ "$sdf" != none ]; then
+  from=$(sed -n 's/^timing checks judged from tick //p' "$log")
+  if [ -z "$from" ]; then
+    echo "FAIL  the testbench did not reach the first sync pulse"
+    faults=$((faults + 1))
+  else
+    ticks=$(eval "$PHASE_TIMING_TICKS \"\$log\"")
+    before=$(printf '%s\n' $ticks | awk -v from="$from" 'NF && $1 < from' | wc -l)
+    after=$(printf '%s\n' $ticks | awk -v from="$from" 'NF && $1 >= from' | wc -l)
+    echo "timing checks: $before failed before the first sync pulse at $from ps, $after after it"
+    if [ "$after" -gt 0 ]; then
+      echo "FAIL  $after timing checks failed after the first sync pulse"
+      faults=$((faults + 1))
+    fi
+  fi
+fi
+
+if [ $status -ne 0 ] || ! grep -q '^netlist clock phase: PASS' "$log"; then
+  faults=$((faults + 1))
+fi
+[ $faults -eq 0 ]
