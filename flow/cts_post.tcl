@@ -94,6 +94,9 @@ foreach entry $::macro_clocks {
   puts [format "Clock tree: %s on %s through %s" $name [$source getName] [$buffer getName]]
 }
 
+# Order the scan chains by clock leaf
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Time both modes with the built tree: the constraints then count from the
 # clock arrival, and the shift mode gets its own hold repair
 source [file join [file dirname [info script]] modes.tcl]

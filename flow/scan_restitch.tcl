@@ -1,0 +1,127 @@
+# Scan chain order by clock leaf
+
+# The chains were stitched by location before the tree existed, so
+# neighbours in a chain often hang from different leaves. The shift path
+# from QN to the next SI has no logic, and the skew between leaves then
+# took most of the hold buffers. Each chain keeps its flops and its ends,
+# and its flops are regrouped so that those of one leaf follow each other.
+
+set block [ord::get_db_block]
+
+# Find a load on the given pin behind a net, through buffers that repair
+# may have put on the chain
+proc load_behind { net pin_name { inst_name "" } } {
+  set nets [list $net]
+  for { set index 0 } { $index < [llength $nets] && $index < 64 } { incr index } {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      if { [[$iterm getMTerm] getName] == $pin_name
+           && ($inst_name eq "" || [[$iterm getInst] getName] eq $inst_name) } {
+        return $iterm
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if { [regexp {^(BUF|HB)} $master] } {
+        set output [[$iterm getInst] findITerm Y]
+        if { [$output getNet] != "NULL" } {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return "NULL"
+}
+
+# Remove buffers left driving nothing, and their nets
+proc drop_idle_buffers { names } {
+  set block [ord::get_db_block]
+  set dropped 0
+  foreach name $names {
+    set buffer [$block findInst $name]
+    if { $buffer == "NULL" } {
+      continue
+    }
+    set output [[$buffer findITerm Y] getNet]
+    if { $output != "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0 } {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr dropped
+    }
+  }
+  return $dropped
+}
+
+set chain_index 0
+set boundaries_before 0
+set boundaries_after 0
+while { [set in_term [$block findBTerm "scan_in\[$chain_index\]"]] != "NULL" } {
+  # Walk the chain from its input to the scan_mode gate
+  set members {}
+  set net [$in_term getNet]
+  while { [set scan_pin [load_behind $net SI]] != "NULL" } {
+    set inst [$scan_pin getInst]
+    lappend members $inst
+    set net [[$inst findITerm QN] getNet]
+    if { [llength $members] > 100000 } {
+      error "scan chain $chain_index does not end"
+    }
+  }
+  set end_gate [$block findInst scan_out_gate_$chain_index]
+  if { $end_gate == "NULL" || [load_behind $net A scan_out_gate_$chain_index] == "NULL" } {
+    error "scan chain $chain_index does not end at scan_out_gate_$chain_index"
+  }
+
+  # Group the flops by leaf, leaves in the order the chain first meets them
+  set leaves [dict create]
+  set previous_leaf ""
+  foreach inst $members {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend leaves $leaf $inst
+    if { $previous_leaf ne "" && $leaf ne $previous_leaf } {
+      incr boundaries_before
+    }
+    set previous_leaf $leaf
+  }
+  set order {}
+  dict for {leaf flops} $leaves {
+    lappend order {*}$flops
+  }
+  incr boundaries_after [expr {[dict size $leaves] - 1}]
+
+  # Note the buffers on the old links
+  set link_buffers {}
+  foreach inst [concat $members [list $end_gate]] {
+    set pin [expr {$inst == $end_gate ? "A" : "SI"}]
+    set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
+    while { $driver != "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] } {
+      lappend link_buffers [[$driver getInst] getName]
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+  }
+
+  # Connect each SI to the QN before it in the new order, the first to
+  # the scan input's own link
+  set previous [[[lindex $members 0] findITerm SI] getNet]
+  foreach inst $order {
+    set scan_pin [$inst findITerm SI]
+    $scan_pin disconnect
+    $scan_pin connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set gate_input [$end_gate findITerm A]
+  $gate_input disconnect
+  $gate_input connect $previous
+  set dropped 0
+  for { set round 0 } { $round < 8 } { incr round } {
+    set count [drop_idle_buffers $link_buffers]
+    if { $count == 0 } {
+      break
+    }
+    incr dropped $count
+  }
+  puts [format "Scan chain %2d: %5d flops on %3d leaves, %d link buffers dropped" $chain_index \
+    [llength $order] [dict size $leaves] $dropped]
+  incr chain_index
+}
+puts "Scan chains: leaf changes along the chains from $boundaries_before to $boundaries_after"
