@@ -12,5 +12,5 @@ PHASE_ZERO_SIM  = poppy sim $(PHASE_SIM_FLAGS) -nospecify -f
 
 # Messages that mean the SDF file was not read, or that some of its entries found no cell or pin
 PHASE_SDF_FAULTS = cannot read the SDF file|entr(y was|ies were) not applied
-# Print the time in ps of each failed timing check in a log
-PHASE_TIMING_TICKS = sed -n 's/.*timing check .* failed .* at tick \([0-9]*\) .*/\1/p'
+# Print the time in ps and the instance of each failed timing check in a log
+PHASE_TIMING_FAILS = sed -n 's/.*timing check .* failed in \([^ ]*\) at tick \([0-9]*\) .*/\2 \1/p'
