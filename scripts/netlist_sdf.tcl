@@ -116,6 +116,12 @@ proc run { } {
   puts $include "string probe_end \[PROBES\] = '{[join $ends {, }]};"
   puts $include "string probe_name \[PROBES\] = '{[join $pin_names {, }]};"
   puts $include "real probe_sta_ps \[PROBES\] = '{[join $times {, }]};"
+
+  # Port budgets count from the mean clk_core arrival at the registers
+  set core_times [dict values [dict get $arrivals clk_core]]
+  set core_mean [expr {[tcl::mathop::+ {*}$core_times] / double([llength $core_times])}]
+  puts $include [format "real core_arrival_ps = %.1f;" $core_mean]
+  puts [format "mean clk_core arrival at the registers %.1f ps" $core_mean]
   close $include
   close $table
   puts "wrote $::env(PROBE_TABLE) and $::env(PROBE_INCLUDE)"

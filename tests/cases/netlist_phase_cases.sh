@@ -51,6 +51,12 @@ run_case() {
 run_case dfi_open dfi 1 "^ERROR .* clk_dfi .* rose in core cycle 1 after the sync edge"
 run_case h_shut h 0 "^ERROR .* clk_h .* did not rise in core cycle 0 after the sync edge"
 
+# Pulse div_sync later than its input delay allows, so that the enable misses the gates
+echo "case  div_sync 0.8 ns after the mean clk_core arrival, against 0.5 ns allowed"
+scripts/netlist_phase.sh "$file_list" "$sdf" "$work_dir/late.log" +max_delay_ns=0.8 > "$work_dir/late.out" 2>&1
+expect_fail "late div_sync, annotated" $? "^ERROR .* clk_h .* did not rise in core cycle 0 after the sync edge" "$work_dir/late.log"
+grep -m 2 '^ERROR' "$work_dir/late.log"
+
 # Run without the SDF file
 echo "case  missing SDF file"
 scripts/netlist_phase.sh "$file_list" "$work_dir/no_such.sdf" "$work_dir/no_sdf.log" > "$work_dir/no_sdf.out" 2>&1
