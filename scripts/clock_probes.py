@@ -7,6 +7,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+# Import the netlist reader of the scan check without leaving a byte-code folder in scripts/
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_shift import Broken, read_netlist  # noqa: E402
 
