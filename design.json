@@ -28,7 +28,7 @@
   ],
   "bench": {
     "top": "trieste_mps_tb",
-    "files": ["tb/mps_tb_pkg.sv", "tb/mps_host_driver.sv", "tb/mps_scoreboard.sv", "tb/mps_media_model.sv", "tb/mps_axil_driver.sv", "tb/trieste_mps_tb.sv"],
+    "files": ["tb/mps_tb_pkg.sv", "tb/mps_host_driver.sv", "tb/mps_scoreboard.sv", "tb/mps_media_model.sv", "tb/mps_axil_driver.sv", "tb/mps_div_sync_check.sv", "tb/trieste_mps_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 4,
