@@ -260,7 +260,7 @@ xcheck-selftest: $(XCHECK_FILES)
 
 SIGNOFF_CONFIG := signoff/trieste_mps.toml
 
-.PHONY: ci early check-clock-phase model
+.PHONY: ci early check-clock-phase bench-selftest model
 
 # The checks that CI runs on every landing
 ci:
@@ -273,6 +273,11 @@ early: $(RESULTS)/3_place.def
 # Clocks in phase on the first core edge after the sync pulse
 check-clock-phase:
 	$(MAKE) -f tools/sim.mk clocks
+
+# Divider pulse checker of the testbench, fed a pulse out of phase
+bench-selftest:
+	$(MAKE) --no-print-directory -f tools/sim.mk $(abspath $(BUILD))/tb/verilator/bench
+	tests/cases/div_sync_cases.sh $(BUILD)/tb/verilator/bench $(BUILD)/tb/selftest
 
 # Model checks and the reference model, outside CI
 model:

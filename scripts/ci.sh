@@ -34,6 +34,7 @@ step early_constraints make early
 step floorplan make check-floorplan
 step floorplan_selftest make check-floorplan-selftest
 step clock_phase make check-clock-phase
+step bench_selftest make bench-selftest
 step four_state make xcheck
 step four_state_selftest make xcheck-selftest
 step scan_shift make scan-shift
