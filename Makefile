@@ -105,7 +105,7 @@ feed-points: $(ECO_RESULTS)/6_final.gds
 # Views for integrating the block, each corner in a session of its own
 HANDOFF       := $(BUILD)/handoff
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
-  _func.sdc _shift.sdc)
+  _func.sdc _shift.sdc _clock_latency.txt)
 
 handoff: eco
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work
@@ -116,6 +116,8 @@ handoff: eco
 	    HANDOFF_MODEL_SDC=$(abspath $(HANDOFF)/work/func_model.sdc) || exit 1; \
 	done
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO_RESULTS)/6_final.def OWN=$(HANDOFF)/work
+	cp $(HANDOFF)/work/clock_report.txt $(HANDOFF)/$(DESIGN)_clock_latency.txt
 	@for file in $(HANDOFF_FILES); do \
 	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done
