@@ -123,6 +123,29 @@ handoff: eco
 	done
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 
+# Port timing of the hand-off views under a top, against the block's own
+# timing with the sign-off's parasitics. Run it after handoff and signoff.
+TOP_CHECK         := $(BUILD)/top_check
+TOP_CHECK_NETLIST ?= $(ECO_RESULTS)/6_final.v
+TOP_CHECK_SPEF    ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+TOP_CHECK_THREADS ?= 2
+
+.PHONY: top-check top-check-selftest
+top-check:
+	@mkdir -p $(TOP_CHECK) && rm -f $(TOP_CHECK)/*.tsv
+	@status=0; for corner in SS FF; do for side in block top; do \
+	  echo "top check: $$side at $$corner, log in $(TOP_CHECK)/$${side}_$$corner.log"; \
+	  TOP_CHECK_SIDE=$$side CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF) \
+	  BLOCK_NETLIST=$(TOP_CHECK_NETLIST) BLOCK_SPEF=$(TOP_CHECK_SPEF)/$$corner.spef FUNC_SDC=$(FUNC_SDC) \
+	  TOP_CHECK_OUT=$(TOP_CHECK)/$${side}_$$corner.tsv \
+	    openroad -no_init -no_splash -threads $(TOP_CHECK_THREADS) -exit scripts/top_check.tcl \
+	    > $(TOP_CHECK)/$${side}_$$corner.log 2>&1 || { grep '^ERROR' $(TOP_CHECK)/$${side}_$$corner.log; status=1; }; \
+	done; done; \
+	python3 scripts/top_check_table.py $(TOP_CHECK) --report $(TOP_CHECK)/top_check.txt && test $$status -eq 0
+
+top-check-selftest:
+	PLATFORM_DIR=$(PLATFORM_DIR) tests/cases/top_check_cases.sh $(HANDOFF) $(TOP_CHECK) $(TOP_CHECK)/selftest
+
 # Whole sign-off of the final layout, then the project's own checks
 # The sign-off command stands on a line of its own, without $(MAKE), so
 # that make -n only prints it. A failure is noted in a file, and the last
