@@ -185,6 +185,16 @@ picture:
 	  PICTURE=$(abspath $(BUILD)/flow/picture/layout.png) \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
 
+# Picture of the placed cells by unit, with the SRAMs
+PLACEMENT_DEF  ?= $(RESULTS)/3_place.def
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: placement-picture
+placement-picture:
+	$(KLAYOUT_PYTHON) flow/placement_picture.py $(PLACEMENT_DEF) --out doc/placement.png \
+	  --lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+
 clean:
 	rm -rf $(WORK_HOME) $(SYNTH_DIR)
 
