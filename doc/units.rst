@@ -376,8 +376,20 @@ a write. A write holds its pair for at least two cycles, so the recovered
 bits, which follow the registered pick, never let a read through in the cycle
 after a write.
 
-During the flush every busy timer is loaded with the larger of ``T_READ`` and
-``T_WRITE`` and every recovery timer with ``T_WRITE + T_WTR``, so the pairs
-stay busy and the partitions unrecovered for that many cycles after the last
-flush cycle. The next-cycle outputs ignore the flush, since no pick follows
-within four cycles.
+During the flush every busy timer is loaded with 255 and every recovery timer
+with 510, the longest ``T_READ`` or ``T_WRITE`` and the longest
+``T_WRITE + T_WTR`` that the registers can hold. A pair therefore stays busy
+for the 255 cycles after the last flush cycle and a partition unrecovered for
+the 510 cycles after it, which outlasts the hold of 96 cycles. The loads are
+constants rather than the register values, because a reset of ``clk_h`` alone
+returns the registers to their defaults while the media keeps the times it was
+programmed with. The die counts start from zero. The next-cycle outputs ignore
+the flush, since no pick follows within four cycles.
+
+A write never shortens a recovery that is still running. When the partition's
+recovery timer, after its count in that cycle, still holds more than the
+write's load, the registered pick leaves it counting down. With fixed register
+values the running recovery is always the shorter one, so this acts only after
+a flush, where a write picked 255 cycles after it would otherwise let a read of
+its partition out before the 510 cycles have passed, and after ``T_WRITE`` or
+``T_WTR`` has been lowered.

@@ -23,23 +23,19 @@ module mps_partition_state (
 
   // Timing settings
   // The loads hold the value two cycles after the grant, because the grant itself sets the busy bit for the first cycle and the registered pick loads the timer one cycle later.
-  // The flush loads the whole times, so a pair stays busy and a partition unrecovered for that many cycles after the last flush cycle.
   logic [7:0] busy_load_read;
   logic [7:0] busy_load_write;
   logic [8:0] recovery_load;
-  logic [7:0] busy_load_flush;
-  logic [8:0] recovery_load_flush;
+  logic [8:0] recovery_load_above;
   logic [2:0] limit;
   logic [2:0] limit_less;
 
   logic [8:0] recovery_sum;
   logic [7:0] t_write_busy;
-  logic [7:0] t_longest;
 
   // Writes hold their pair for at least two cycles, so the recovered bits, one cycle late, never miss a write.
   assign t_write_busy = (t_write < 8'd2) ? 8'd2 : t_write;
   assign recovery_sum = {1'b0, t_write} + {1'b0, t_wtr};
-  assign t_longest = (t_read > t_write) ? t_read : t_write;
 
   always_ff @(posedge clk) begin
     if (phase == 2'd0 || phase == 2'd2) begin
@@ -47,36 +43,46 @@ module mps_partition_state (
       busy_load_read <= (t_read > 8'd2) ? t_read - 8'd2 : 8'd0;
       busy_load_write <= t_write_busy - 8'd2;
       recovery_load <= (recovery_sum > 9'd2) ? recovery_sum - 9'd2 : 9'd0;
-      busy_load_flush <= t_longest;
-      recovery_load_flush <= recovery_sum;
+      recovery_load_above <= (recovery_sum > 9'd2) ? recovery_sum - 9'd1 : 9'd1;
       limit <= die_write_limit;
       limit_less <= die_write_limit - 3'd1;
     end
   end
+
+  // Flush loads
+  // The flush loads the longest times that the registers can hold rather than their values, because a reset
+  // of clk_h alone returns the registers to their defaults while the media keeps its programmed times. A pair
+  // stays busy for 255 cycles after the last flush cycle, and a partition unrecovered for 510.
+  localparam logic [7:0] FLUSH_BUSY = 8'd255;
+  localparam logic [8:0] FLUSH_RECOVERY = 9'd510;
 
   // Partition timers
   logic [7:0]  busy_timer [64];
   logic [8:0]  recovery_timer [64];
   logic [63:0] write_running;
   logic [63:0] load;
+  logic [63:0] recovery_longer;
   logic [63:0] running_next;
   logic [63:0] write_running_next;
 
+  // A write keeps a longer recovery that still runs, such as the one the flush loads, so a write
+  // picked soon after a reset cannot let a read of its partition out early.
   always_comb begin
     for (int p = 0; p < 64; p++) begin
       load[p] = pick_valid && (pick_partition == 6'(p));
+      recovery_longer[p] = (recovery_timer[p] > recovery_load_above);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 64; p++) begin
       if (flush) begin
-        busy_timer[p] <= busy_load_flush;
-        recovery_timer[p] <= recovery_load_flush;
+        busy_timer[p] <= FLUSH_BUSY;
+        recovery_timer[p] <= FLUSH_RECOVERY;
         write_running[p] <= 1'b0;
       end else if (load[p]) begin
         busy_timer[p] <= pick_write ? busy_load_write : busy_load_read;
-        if (pick_write) begin
+        if (pick_write && !recovery_longer[p]) begin
           recovery_timer[p] <= recovery_load;
         end else if (recovery_timer[p] != 9'd0) begin
           recovery_timer[p] <= recovery_timer[p] - 9'd1;
@@ -99,7 +105,7 @@ module mps_partition_state (
     for (int p = 0; p < 64; p++) begin
       if (load[p]) begin
         running_next[p] = pick_write ? (busy_load_write != 8'd0) : (busy_load_read != 8'd0);
-        recovered_next[p] = pick_write ? (recovery_load == 9'd0) : (recovery_timer[p] <= 9'd1);
+        recovered_next[p] = (recovery_timer[p] <= 9'd1) & !(pick_write & (recovery_load != 9'd0));
         write_running_next[p] = pick_write;
       end else begin
         running_next[p] = (busy_timer[p] > 8'd1);
