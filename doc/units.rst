@@ -306,7 +306,8 @@ Picker loop
      - picker, windows
      - the granted entry, one-hot, which leaves its window
    * - ``read_aged_pairs[31:0]``, ``write_aged_pairs[31:0]``
-     - each window, the other window
+     - each window, the other window (``write_aged_pairs`` also to the
+       picker)
      - pairs with an aged read, or an aged write whose ``write_ready`` bit is
        set, in the window, registered
    * - ``age_step``
@@ -345,18 +346,29 @@ that has just aged, and the write then waits for that read's busy time. Both
 masks are registered, so the picker loop does not see them.
 
 The loop state is the two busy copies, the window valid bits, the two bus
-bits of the pick group and the watermark flag. Each busy copy is loaded from
+bits of the pick group and the write-first flag. Each busy copy is loaded from
 ``busy_next`` and the grant's pair, and the write window's copy also marks the
 pairs of a die that is full or that this grant fills. Write eligibility
 therefore needs no die term.
 
 The read bus bit only says that the group's read data cycle is free. The
 even-cycle rule is applied at the grant from a parity flag of that cycle,
-registered with the bus bits, and from the watermark flag. The watermark flag
-is registered every cycle from ``write_queued_next`` less this cycle's write
-grant, so it is exact in the cycle after a grant. A write that brings the
-queue down to the watermark thus lets the later picks of its group take a read
-for an odd data cycle.
+registered with the bus bits, and from the write-first flag. While the flag is
+set, the picker takes the oldest eligible write before any read, and reads
+may claim only even data cycles.
+
+The write-first flag is set while the write queue holds more writes than
+``WRITE_WATERMARK`` or while any bit of ``write_aged_pairs`` is set. It is
+registered every cycle from ``write_queued_next`` less this cycle's write
+grant, so the watermark part is exact in the cycle after a grant. A write that
+brings the queue down to the watermark thus lets the later picks of its group
+take a read for an odd data cycle, unless a ready aged write waits. The aged
+part acts one cycle after ``write_aged_pairs``, so the mode starts and ends
+together with the reservation of the write's pair. Without it, reads to other
+tile pairs below the watermark could take every bus cycle and hold off an aged
+write for as long as they came. The OR of ``write_aged_pairs`` is merged into
+both data inputs of the flag, so the grant still reaches the flag through a
+single select and the loop gains no level.
 
 The bus bits of the next group are loaded at the end of phase 2 from the ring
 and the registered pick. A read granted in that phase 2 cycle also clears the

@@ -29,6 +29,7 @@ module mps_picker #(
   input  logic [WINDOW_DEPTH-1:0][31:0]             write_addr,
   input  logic [WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] write_older,
   input  logic [31:0]                               write_busy,
+  input  logic [31:0]                               write_aged_pairs,
 
   input  logic                                      read_sets_busy,
 
@@ -80,7 +81,7 @@ module mps_picker #(
   logic read_bus_free;
   logic write_bus_free;
   logic read_cycle_odd;
-  logic above_watermark;
+  logic write_first;
 
   // Eligibility
   logic [WINDOW_DEPTH-1:0] read_eligible;
@@ -119,20 +120,29 @@ module mps_picker #(
   logic take_write;
   logic read_allowed;
 
-  assign read_allowed = read_bus_free & !(above_watermark & read_cycle_odd) & !pick_hold;
+  assign read_allowed = read_bus_free & !(write_first & read_cycle_odd) & !pick_hold;
   assign any_read = |read_eligible & read_allowed;
   assign any_write = |write_eligible & write_bus_free & !pick_hold;
-  assign take_write = any_write & (above_watermark | !any_read);
-  assign take_read = any_read & !(any_write & above_watermark);
+  assign take_write = any_write & (write_first | !any_read);
+  assign take_read = any_read & !(any_write & write_first);
 
-  // Watermark flag of the next cycle
-  // The flag takes this cycle's grant off the queue count, so a write that brings the queue down to
-  // the watermark frees the odd read cycle for the later picks of its group.
+  // Write-first mode of the next cycle
+  // The mode takes this cycle's grant off the queue count, so a write that brings the queue down to
+  // the watermark frees the odd read cycle for the later picks of its group. A waiting aged write
+  // enters both arms of the grant's select to keep the grant path to the mode flop one multiplexer long.
+  logic aged_write_waiting;
+  logic write_first_after_write;
+  logic write_first_otherwise;
+
+  assign aged_write_waiting = |write_aged_pairs;
+  assign write_first_after_write = (write_queued_next > watermark_above) | aged_write_waiting;
+  assign write_first_otherwise = (write_queued_next > {1'b0, watermark}) | aged_write_waiting;
+
   always_ff @(posedge clk) begin
     if (take_write) begin
-      above_watermark <= (write_queued_next > watermark_above);
+      write_first <= write_first_after_write;
     end else begin
-      above_watermark <= (write_queued_next > {1'b0, watermark});
+      write_first <= write_first_otherwise;
     end
   end
 

@@ -489,6 +489,7 @@ module trieste_mps #(
     .write_addr        (write_addr),
     .write_older       (write_older),
     .write_busy        (write_busy),
+    .write_aged_pairs  (write_aged_pairs),
     .read_sets_busy    (read_sets_busy),
     .rb_arrived_valid  (rb_arrived_valid),
     .rb_arrived_slot   (rb_arrived_slot),
