@@ -150,7 +150,8 @@ top-check-selftest:
 # The sign-off command stands on a line of its own, without $(MAKE), so
 # that make -n only prints it. A failure is noted in a file, and the last
 # line fails once every check has run.
-OWN_CHECKS      := clock-report vt-share scan-shift xcheck check-floorplan check-clock-phase
+OWN_CHECKS      := clock-report vt-share scan-shift xcheck check-floorplan check-clock-phase \
+  netlist-clock-phase
 SIGNOFF_FAILED  := $(BUILD)/signoff/$(DESIGN).failed
 
 signoff: eco
@@ -219,7 +220,8 @@ include tools/scan.mk
 
 own-checks: clock-report vt-share scan-shift xcheck
 
-own-selftests: clock-report-selftest vt-share-selftest scan-shift-selftest xcheck-selftest
+own-selftests: clock-report-selftest vt-share-selftest scan-shift-selftest xcheck-selftest \
+  netlist-clock-phase-selftest
 
 # Clock latency at SS and FF, one session each, side by side
 clock-report:
@@ -289,6 +291,43 @@ xcheck: $(XCHECK_FILES)
 
 xcheck-selftest: $(XCHECK_FILES)
 	XCHECK_SIM="$(XCHECK_SIM)" tests/cases/xcheck_cases.sh $(XCHECK_FILES) $(OWN)/xcheck_selftest
+
+# Clocks in phase at the tree ends of the final netlist, with the routed delays at SS
+PHASE         := $(BUILD)/phase
+PHASE_NETLIST ?= $(ECO_RESULTS)/6_final.v
+PHASE_DEF     ?= $(basename $(PHASE_NETLIST)).def
+PHASE_SPEF    ?= $(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef
+PHASE_SDF     := $(PHASE)/$(DESIGN)_SS.sdf
+PHASE_FILES   := $(PHASE)/files.f
+
+include tools/phase.mk
+
+PHASE_ENV = PHASE_SDF_SIM="$(PHASE_SDF_SIM)" PHASE_ZERO_SIM="$(PHASE_ZERO_SIM)" \
+  PHASE_SDF_FAULTS="$(PHASE_SDF_FAULTS)" PHASE_TIMING_FAILS="$(PHASE_TIMING_FAILS)"
+
+.PHONY: netlist-clock-phase netlist-clock-phase-selftest netlist-clock-phase-inputs
+
+netlist-clock-phase-inputs: $(OWN_CELLS)
+	@mkdir -p $(PHASE)
+	python3 scripts/clock_probes.py $(PHASE_NETLIST) $(PHASE_DEF) --out $(PHASE)/probes.txt
+	@echo "SDF at SS with $(PHASE_SPEF), log in $(PHASE)/sdf.log"
+	@PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS DESIGN=$(DESIGN) NETLIST=$(PHASE_NETLIST) FUNC_SDC=$(FUNC_SDC) \
+	  SPEF=$(PHASE_SPEF) SDF=$(PHASE_SDF) PROBES=$(PHASE)/probes.txt PROBE_TABLE=$(PHASE)/probe_table.txt \
+	  PROBE_INCLUDE=$(PHASE)/clock_probes.svh \
+	  sta -no_init -no_splash -threads $(PHASE_THREADS) -exit scripts/netlist_sdf.tcl > $(PHASE)/sdf.log 2>&1; \
+	status=$$?; sed -n '/^clock /,$$p' $(PHASE)/sdf.log; grep '^ERROR' $(PHASE)/sdf.log; \
+	test $$status -eq 0 && test -s $(PHASE_SDF)
+	@printf '%s\n' +incdir+$(PHASE) $(SCAN_MODELS) $(PHASE_NETLIST) tb/clocks/netlist_phase_tb.sv > $(PHASE_FILES)
+
+netlist-clock-phase: netlist-clock-phase-inputs
+	@$(PHASE_ENV) scripts/netlist_phase.sh $(PHASE_FILES) $(PHASE_SDF) $(PHASE)/annotated.log; annotated=$$?; \
+	$(PHASE_ENV) scripts/netlist_phase.sh $(PHASE_FILES) none $(PHASE)/zero_delay.log; zero=$$?; \
+	if [ $$annotated -eq 0 ] && [ $$zero -eq 0 ]; then echo "netlist clock phase: 2 passed, 0 failed"; \
+	else echo "netlist clock phase: FAIL (annotated exit $$annotated, zero-delay exit $$zero)"; exit 1; fi
+
+# Divider gates cut in copies of the netlist
+netlist-clock-phase-selftest: netlist-clock-phase-inputs
+	@$(PHASE_ENV) tests/cases/netlist_phase_cases.sh $(PHASE_NETLIST) $(PHASE_FILES) $(PHASE_SDF) $(PHASE)/selftest
 
 # ---------------------------------------------------------------------------
 # Landing checks and models

@@ -606,6 +606,153 @@ Each simulator runs it twice. The plain run must print ``PASS``. The run with
 ``+selftest`` expects ``clk_dfi`` one ``clk_h`` cycle late, so it must print
 ``FAIL`` and exit non-zero, which shows that the checks can fail.
 
+Clocks in phase on the final netlist
+------------------------------------
+
+On the final netlist each clock reaches its registers through a tree of its
+own, ``clk_core`` from the port and ``clk_h`` and ``clk_dfi`` from the two
+divider gates. ``tb/clocks/netlist_phase_tb.sv`` repeats the pulses of the
+clock unit bench on the whole block and watches register clock pins at the
+ends of the three trees by hierarchical reference. You run it after the
+sign-off, whose parasitics it reads, with::
+
+    make netlist-clock-phase
+
+It takes the ECO variant's netlist, the DEF beside it and the sign-off's SS
+parasitics. ``PHASE_NETLIST`` and ``PHASE_SPEF`` name others. ``make signoff``
+runs it among its own checks. The check takes about 70 s, most of it in static
+timing, and writes to ``build/phase``. It runs in three steps.
+
+#. ``scripts/clock_probes.py`` traces each tree from the ``clk_core`` port or
+   the divider gate through buffers and inverters. It fails if a tree reaches
+   a pin that is not a clock pin, or a register through an odd number of
+   inverters. From the DEF it picks, for each clock, the register clock pin
+   nearest to the root and the one farthest from it.
+#. ``scripts/netlist_sdf.tcl`` reads the SS libraries, the netlist, the
+   functional constraints and the parasitics in static timing, takes the
+   derates off and writes SDF. It adds the register clock pin of each clock
+   with the latest arrival, and writes the nine pins, their arrivals and the
+   mean ``clk_core`` arrival at the registers into an include file of the
+   testbench.
+#. The testbench runs twice. The annotated run takes the maximum delays of
+   the SDF and keeps the timing checks. The zero-delay run leaves out the
+   cells' specify blocks.
+
+``clk_core`` runs at 1.111 ns with all three resets asserted. ``div_sync`` is
+pulsed once, then in a core cycle of each of the four counter phases, first 0
+and then 500 ps after the mean ``clk_core`` arrival at the registers, the two
+input delays that the constraints allow. In the zero-delay run the ports change
+20 ps after the core edge, so that they do not race with it. The resets are
+then released and each domain is reset in turn, as in the clock unit bench.
+
+Every core cycle from the first core edge after a pulse is judged at the next
+core edge at the port. A ``clk_core`` pin must rise once in every cycle, a
+``clk_h`` pin once in every second cycle and a ``clk_dfi`` pin once in every
+fourth, counted from that edge, and never in the other cycles. No pin may rise
+twice in a cycle or be unknown at any time in it. A rise that slips past the
+next core edge falls into the wrong cycle, so it fails too. A run passes when
+the testbench prints ``PASS``. The annotated run must also apply every SDF
+entry, and no timing check of the divider gates or the phase counter may fail
+after the first pulse. Timing checks of other flops are counted but not
+judged, because they fail only in the first two core cycles, while the netlist
+settles from unknown values.
+
+On run signoff-08726ae both runs pass. In the annotated run the nine pins rise
+274 to 310 ps after the core edge at the port, within 36 ps of each other
+across the three clocks, and 150 timing checks of other flops fail before
+2 ns. The simulated arrivals are 7 to 9 ps above the static figures, because
+the run takes the maximum delay of each SDF entry and static timing the mean
+of early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - end
+     - register
+     - static timing (ps)
+     - annotated run (ps)
+   * - ``clk_core``
+     - near
+     - ``u_write_queue.queued_status[0]``
+     - 268.2
+     - 275
+   * - ``clk_core``
+     - far, 316 um
+     - ``u_line_match.read_addr[62][20]``
+     - 265.3
+     - 274
+   * - ``clk_core``
+     - latest
+     - ``u_write_window.entry_addr[132]``
+     - 278.3
+     - 286
+   * - ``clk_h``
+     - near
+     - ``u_write_buffer.wb_complete_slot[5]``
+     - 275.0
+     - 282
+   * - ``clk_h``
+     - far, 165 um
+     - ``u_write_buffer.g_write.fetch_low_q[246]``
+     - 297.9
+     - 305
+   * - ``clk_h``
+     - latest
+     - ``u_host_link.stage_a_data[68]``
+     - 302.1
+     - 310
+   * - ``clk_dfi``
+     - near
+     - ``u_media_port.drop_q``
+     - 272.4
+     - 279
+   * - ``clk_dfi``
+     - far, 168 um
+     - ``u_media_port.mp_rd_data[498]``
+     - 292.1
+     - 301
+   * - ``clk_dfi``
+     - latest
+     - ``u_media_port.mp_rd_data[119]``
+     - 294.8
+     - 303
+
+The divider gates see the core edge 85 ps after the port, and ``div_sync``
+takes 146 ps from the port to their enables. In the annotated run a pulse
+750 ps after the mean arrival still passes and one 800 ps after it fails,
+against the 500 ps that the constraints allow.
+
+``make netlist-clock-phase-selftest`` feeds the check the inputs below, each
+of which must fail. It needs the final netlist and the sign-off's parasitics,
+so CI does not run it. ``make own-selftests`` runs it with the other
+self-tests. On run signoff-08726ae all six cases fail as they must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - change
+     - failure seen
+   * - ``clk_dfi`` gate open
+     - the gate's ``ENA`` tied to 1 in a copy of the netlist
+     - ``clk_dfi`` pins rise one core cycle after the sync edge, in both runs
+   * - ``clk_h`` gate shut
+     - the gate's ``ENA`` tied to 0 in a copy of the netlist
+     - ``clk_h`` pins do not rise at the sync edge, in both runs
+   * - late ``div_sync``
+     - pulses 800 ps after the mean arrival (``+max_delay_ns=0.8``)
+     - the divided clocks are unknown and do not rise at the sync edge, in
+       the annotated run
+   * - no SDF
+     - a missing SDF file
+     - the check stops before the run
+
+The zero-delay run passes with the late pulse, which is why the annotated run
+is the one that judges the timing of ``div_sync``. The check watches nine of
+the 20,245 register clock pins, at SS only. The SRAMs' clock pins, the shift
+mode and ``div_sync`` pulses with traffic running are not part of it.
+
 What is not checked
 -------------------
 
