@@ -245,6 +245,25 @@ clock-report:
 clock-report-selftest:
 	PLATFORM_DIR=$(PLATFORM_DIR) tests/cases/clock_report_cases.sh $(CLOCK_DEF) $(RESULTS)/3_place.def $(OWN)/clock_selftest
 
+# Paths among the clocks in both modes at SS and FF, with the sign-off's parasitics
+CROSSING_NETLIST ?= $(ECO_RESULTS)/6_final.v
+CROSSING_SPEF    ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+CROSSING_TABLE   ?= $(BUILD)/crossings/crossing_table.txt
+CROSSING_THREADS ?= 2
+CROSSING_JOBS    ?= 2
+OWN_CHECKS       += crossing-table
+
+.PHONY: crossing-table crossing-table-selftest
+
+crossing-table:
+	CROSSING_THREADS=$(CROSSING_THREADS) CROSSING_JOBS=$(CROSSING_JOBS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FUNC_SDC=$(FUNC_SDC) scripts/crossing_table.sh $(CROSSING_NETLIST) $(CROSSING_SPEF) $(CROSSING_TABLE) \
+	  $(BUILD)/crossings/work
+
+crossing-table-selftest:
+	PLATFORM_DIR=$(PLATFORM_DIR) tests/cases/crossing_table_cases.sh $(CROSSING_NETLIST) $(CROSSING_SPEF) \
+	  $(BUILD)/crossings/selftest
+
 # Threshold share of the standard cells
 vt-share:
 	@mkdir -p $(OWN)
