@@ -202,3 +202,188 @@ an entry of its own. The synchronizers have no scan twin, so they stay out of
 the chains, and no test path bypasses them. If a later change adds a reset
 bypass for test, the ``shift`` entry must become an entry of the scheme
 ``other`` with that reason.
+
+Paths between the clocks
+------------------------
+
+Every path among ``clk_core``, ``clk_h`` and ``clk_dfi`` must be timed as a
+synchronous path in both modes, with no false path between two clocks and a
+written reason for each multicycle path. ``make crossing-table`` shows this on
+a routed layout. It reads the final netlist and the SPEF files that the
+sign-off extracted, and times each mode at SS and at FF in an OpenROAD session
+of its own, because generated clocks mix the latencies of corners that are
+loaded together. By default it reads the ECO layout's ``6_final.v`` and the
+``SS.spef`` and ``FF.spef`` of the sign-off in ``build/signoff/trieste_mps``.
+You can point it at another layout with ``CROSSING_NETLIST`` and
+``CROSSING_SPEF`` (the folder of the two SPEF files), and the table is written
+to ``CROSSING_TABLE``. Two sessions run at a time with two threads each
+(``CROSSING_JOBS`` and ``CROSSING_THREADS``). ``make signoff`` runs it among
+the project's own checks.
+
+Each session reads the constraints with the path exceptions and clock groups
+held back. It counts the endpoints of every ordered pair of clocks (launch,
+capture) for setup and for hold, and finds the endpoints and clock pairs that
+each exception would cover. It then applies the exceptions and reports, for
+each pair, the endpoints, the time from the launching to the capturing edge
+that the timer uses, and the worst setup and hold slack with its path. A
+session fails when:
+
+* an exception covers a path between two different clocks, or a clock group
+  names two clocks,
+* a pair has fewer endpoints once the exceptions are applied,
+* the endpoints of the pairs differ from those that the timer checks for each
+  capturing clock,
+* a register clock pin has no clock, or an endpoint has no check.
+
+It exits with 2 when it can't run, for example on a missing SPEF file, an
+unexpected set of clocks or a report it can't read.
+
+The sequential Liberty files are read through a copy that drops the condition
+on the clock gates' falling arc, as the sign-off reads them, so that the
+registers behind the gates stay clocked in ``shift`` (see Modes). The LEFs are
+read as well, because the port budgets can then tell the SRAMs from the
+registers. Read in OpenSTA without them, the budgets took another reference
+register, and a ``shift`` port path came out 1.8 ps better than in the
+sign-off.
+
+Case analysis and disabled arcs act while the constraints are read, so the
+count without exceptions keeps them. They are listed with their pins, but a
+constant on an inner pin that cut a crossing would not be caught. A multicycle
+path within one clock is listed, with the comment above it as its reason. Only
+one that spans two clocks fails. The worst path of a pair includes port paths,
+whose clock is that of the port's delay.
+
+Results of run signoff-08726ae
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from the signed-off layout of the frozen design (run
+``signoff-08726ae``). The timer uses one ``clk_core`` period (1111 ps) between
+``clk_core`` and either divided clock, in both directions, one ``clk_h`` period
+(2222 ps) between ``clk_h`` and ``clk_dfi``, and the clock's own period within
+one clock. Every hold check compares the same edge at launch and capture
+(0 ps). The endpoints of each pair are the same for setup and hold and at both
+corners.
+
+.. list-table:: Functional mode, slack in ps
+   :header-rows: 1
+
+   * - launch
+     - capture
+     - endpoints
+     - required (ps)
+     - setup, SS
+     - setup, FF
+     - hold, SS
+     - hold, FF
+   * - ``clk_core``
+     - ``clk_core``
+     - 31296
+     - 1111
+     - 79.4
+     - 344.3
+     - 31.3
+     - 9.7
+   * - ``clk_core``
+     - ``clk_h``
+     - 2666
+     - 1111
+     - 242.8
+     - 363.5
+     - 53.0
+     - 19.2
+   * - ``clk_core``
+     - ``clk_dfi``
+     - 684
+     - 1111
+     - 226.9
+     - 312.8
+     - 63.4
+     - 20.7
+   * - ``clk_h``
+     - ``clk_core``
+     - 1339
+     - 1111
+     - 57.2
+     - 566.3
+     - 46.6
+     - 18.2
+   * - ``clk_h``
+     - ``clk_h``
+     - 7640
+     - 2222
+     - 364.5
+     - 691.3
+     - 30.0
+     - 8.0
+   * - ``clk_h``
+     - ``clk_dfi``
+     - 545
+     - 2222
+     - 1571.6
+     - 1630.2
+     - 61.1
+     - 20.9
+   * - ``clk_dfi``
+     - ``clk_core``
+     - 1
+     - 1111
+     - 920.3
+     - 991.2
+     - 51.5
+     - 20.0
+   * - ``clk_dfi``
+     - ``clk_h``
+     - 579
+     - 2222
+     - 1555.0
+     - 1844.7
+     - 75.1
+     - 8.8
+   * - ``clk_dfi``
+     - ``clk_dfi``
+     - 2972
+     - 4444
+     - 1619.5
+     - 2094.2
+     - 30.8
+     - 8.3
+
+In ``shift`` the one clock ``clk_core`` carries all 42675 endpoints with
+10000 ps. Its worst setup slack is 3779.2 ps at SS and 4261.6 ps at FF, and its
+worst hold slack 30.0 ps at SS and 8.0 ps at FF.
+
+The worst setup path of the functional mode at SS is a crossing. It runs from
+``u_csr.age_limit[6]`` on ``clk_h`` to ``u_read_window.aged_pairs[13]`` on
+``clk_core`` with one core period and 57.2 ps to spare. The one ``clk_dfi`` to
+``clk_core`` endpoint is ``u_clocks.dfi_reset_seen_q``, behind the ``clk_dfi``
+reset synchronizer. The nine pairs hold 47722 endpoints against the 42659
+clocked endpoints of the timer, because 5063 endpoints are reached from more
+than one clock. The only path exceptions are the bound and the dropped removal
+check of the raw resets. Each covers the six clear pins of the reset
+synchronizers, which no clock launches, so no pair lost an endpoint to them.
+The report reads, at SS in ``func``:
+
+.. code-block:: text
+
+   setup: 42665 path ends = clk_core 31357 + clk_h 8162 + clk_dfi 3140 (by capturing clock) + 6 without a launching clock + 0 other
+          the pairs hold 47722, so 5063 endpoints are reached from more than one clock
+   registers: 20253 clock pins, 0 without a clock; 0 endpoints without a check
+     func.sdc:80  set_max_delay -ignore_clock_latency 1111 -from $resets
+         covers    6 endpoints (max), such as u_clocks.u_sync_core.first_q$_DFF_PN0_/RESETN
+         clocks    - -> - (6) (launch -> capture, - for none)
+         slack     setup 1102.2 ps
+         verdict   not between two clocks
+   func SS: PASS, 0 misses
+
+The worst slack of each capturing clock equals that of the sign-off's own
+setup and hold reports of the same run, to the reports' 0.1 ps, in both modes
+and at both corners. So does the slack of the reset bound (1102.2 ps at SS and
+1107.9 ps at FF).
+
+``make crossing-table-selftest`` times copies of ``constraints/func.sdc`` at
+FF, one with a false path from ``clk_h`` to ``clk_core`` and one with a setup
+and hold multicycle path from ``clk_h`` to ``clk_dfi``, and then a SPEF folder
+that does not exist. On this layout all three fail as they must. The false
+path covers the 1339 ``clk_h`` to ``clk_core`` endpoints and leaves all of them
+untimed, the multicycle paths cover the 545 ``clk_h`` to ``clk_dfi`` endpoints,
+and the missing SPEF stops the session with exit 2.
