@@ -430,7 +430,8 @@ loads one cycle after the grant. The values are chosen so that the media sees
 the programmed times exactly: with nothing else in the way, the next command
 to a tile pair is picked exactly ``T_READ`` or ``T_WRITE`` cycles after the
 previous one, and a read exactly ``T_WRITE + T_WTR`` cycles after a write to
-its partition. A pair is busy while either partition's busy timer runs, and a
+its partition. A write never shortens a recovery that still runs longer
+than its own. A pair is busy while either partition's busy timer runs, and a
 partition is recovered when its recovery timer has run out. Each die counts
 its writes whose busy time is still running.
 
@@ -519,9 +520,12 @@ Any reset starts the same sequence, counted in core cycles.
    with zero. These loads are constants, not the registers' values: a reset
    of ``clk_h`` returns every register to its default at once, while the
    media keeps the times that it was programmed with, and a command picked
-   before the reset must still get those times. After any reset the first
-   command is therefore picked no earlier than 255 core cycles after the
-   flush ends, and the first read no earlier than 510.
+   before the reset must still get those times. A write picked while its
+   partition's recovery still runs longer than the write's own recovery
+   leaves that recovery running. After any reset the first command is
+   therefore picked no earlier than 255 core cycles after the flush ends,
+   and the first read of any partition no earlier than 510, whatever is
+   picked in between.
 #. Hold. After the flush ends, the picker picks nothing for 96 core cycles,
    four times the longest read latency that ``READ_LATENCY`` can hold, so that
    no read data from before the reset can still be in flight when a tag is
