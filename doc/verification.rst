@@ -18,7 +18,8 @@ The bench is built from these files.
    * - ``tb/trieste_mps_tb.sv``
      - the top module with the clock, the resets, the watchdog and the runs
    * - ``tb/mps_tb_pkg.sv``
-     - register map, the timebase, register values in force, shared state
+     - register map, the timebase, register values in force, the media's own
+       partition times, shared state
    * - ``tb/mps_host_driver.sv``
      - host commands, write beats and read back-pressure
    * - ``tb/mps_axil_driver.sv``
@@ -27,6 +28,8 @@ The bench is built from these files.
      - the media, which takes commands and write data, returns reads and checks every media rule
    * - ``tb/mps_scoreboard.sv``
      - the host link monitor and the expected data of every line
+   * - ``tb/mps_div_sync_check.sv``
+     - the assertion on ``div_sync`` pulses
 
 Running the bench
 -----------------
@@ -81,7 +84,8 @@ the release of the power-up reset to the end of the run.
    * - rule
      - where it is checked
    * - busy per tile pair, recovery per partition and writes in flight per die,
-       between slot times, with the register values in force at each command
+       between slot times, with the times that the media was programmed with
+       at each command
      - media model
    * - one line on the media bus per ``clk_dfi`` cycle (a write's data cycle is
        two cycles after its command, a read's is ``READ_LATENCY`` after it)
@@ -93,7 +97,8 @@ the release of the power-up reset to the end of the run.
        tag not issued again before the data of its last write has left
      - media model
    * - no media command from 12 core cycles after a reset is asserted until the
-       hold after the flush has passed
+       busy times that the flush loads have run out, and no read until the
+       recovery times have
      - media model
    * - every read line equal to the last write to its line accepted before it,
        else the media's initial content, with its tag, beat 0 first, the second
@@ -122,17 +127,33 @@ the release of the power-up reset to the end of the run.
      - scoreboard
    * - ``scan_out`` low
      - top
+   * - ``div_sync`` pulsed only while all three resets are asserted, or in
+       counter phase 3
+     - ``div_sync`` assertion
 
 The media's initial content is a fixed function of the line address, so the
 scoreboard knows what a read of an unwritten line returns. The bench drives
 ``scan_mode`` and ``scan_en`` low throughout, and ``scan_in`` with zeros.
 
+The media keeps the partition times that the bench writes into ``T_READ``,
+``T_WRITE`` and ``T_WTR``. A reset of ``clk_h`` returns the registers to their
+defaults but not the media, so the media model goes on judging every command
+with the programmed times. A run that resets ``clk_h`` must program the
+registers again, once the reset sequence has ended, before it relies on them.
+
+The ``div_sync`` assertion follows the divider counter from the bench's own
+pulses. A pulse loads phase 0 for the next core cycle, and every core edge
+without one moves the phase on by one. A pulse is allowed while all three
+resets are asserted. At any other time it must find the counter in phase 3,
+where it changes nothing. The assertion fails the run with ``$error``.
+
 The runs
 --------
 
-There are twelve runs. Together they take about 3.0 s in Verilator (3.6 s
-under sign-off) and 5.6 s in the other simulator. The last column names
-sections of the specification, or of the interface where it says so.
+There are twelve runs, the most that sign-off allows, so a new case joins the
+run whose rules it checks. Together they take about 3.8 s in Verilator under
+sign-off and 6.8 s in the other simulator. The last column names sections of
+the specification, or of the interface where it says so.
 
 .. list-table::
    :header-rows: 1
@@ -173,15 +194,18 @@ sections of the specification, or of the interface where it says so.
        left on the media port, while the media holds back a read's data
        (returned after the reset, and once also returned twice), and after a
        write and before a read of the same partition (a two-cycle pulse).
-       Further resets come with short partition times, so that the hold alone
-       keeps the first commands back, with reads of ``READ_LATENCY`` 24 in
-       flight (lowered to 3 just before the reset, or set to 3 once
-       ``QUEUE_STATUS`` bit 24 falls), at twelve times around the completion
-       of a write whose line a read waits for, together with a reset of
-       another domain that is held past the drain, again during the hold, and
-       three times in random traffic. New commands follow each reset at once,
-       new reads and forwarded reads follow a held line, an idle block must
-       give a read and a write slot 0, and the run ends with the slot check.
+       Further resets come with short partition times, which must not let
+       the first commands out before the times that the flush loads, with
+       reads of ``READ_LATENCY`` 24 in flight (lowered to 3 just before the
+       reset, or set to 3 once ``QUEUE_STATUS`` bit 24 falls), at twelve
+       times around the completion of a write whose line a read waits for,
+       together with a reset of another domain that is held past the drain,
+       again during the hold, and three times in random traffic. A reset also comes right after a write
+       to partition P with ``T_WRITE`` and ``T_WTR`` of 255, followed by a
+       read of P and a write to P's tile pair. New commands follow each reset
+       at once, new reads and forwarded reads follow a held line, an idle
+       block must give a read and a write slot 0, and the run ends with the
+       slot check.
      - Resets, and interface Resets at the ports and Host link
    * - ``+test=watermark``
      - ``READ_LATENCY`` of 20, 50 writes queued with their data held back,
@@ -213,8 +237,12 @@ sections of the specification, or of the interface where it says so.
        paced stream of sixteen writes to P, with ``AGE_LIMIT`` of 8 and then 0.
        Then a read that has not aged waits for its partition's recovery in
        each entry of the read window, twice one age step apart, while a
-       write to its tile pair must leave as soon as the pair is idle.
-     - Picking (aging)
+       write to its tile pair must leave as soon as the pair is idle. Last, a
+       lone write below the watermark waits while reads to the other 31 tile
+       pairs take every bus cycle, with ``AGE_LIMIT`` 2 and ``READ_LATENCY``
+       8, then 4 and 20. It prints ``write wait: N core cycles (bound B)``
+       and must be picked within the bound.
+     - Picking (aging, write-first mode, write wait bound)
    * - ``+test=registers``
      - Every default, field widths and unused bits, clamping, strobes, address
        bits 1:0, every word of the first 256 bytes read and written with no
@@ -260,17 +288,28 @@ the reset sequence ends.
 ``host_cmd_ready`` returns by the second ``clk_h`` edge after the flush ends.
 The bench sees it high at the following ``clk_h`` edge E, so the register was
 set at E - 2 and the flush ended no earlier than E - 6. No new read line may be
-offered up to edge E - 6. The hold of 96 core cycles and the five cycles from
-pick to slot then allow no media command with a slot time before E + 95. The
-hold ends no earlier than E + 90, so ``QUEUE_STATUS`` bit 24 must read high for
-a read whose address is taken by E + 86, which leaves four cycles for the
-status to reach the register, and it must read low by E + 120.
+offered up to edge E - 6. The flush leaves every tile pair busy for 255 core
+cycles and every partition in recovery for 510, longer than the hold of 96.
+With the five cycles from pick to slot, no media command may have a slot time
+before E + 254 and no read before E + 509. The hold ends no earlier than
+E + 90, so ``QUEUE_STATUS`` bit 24 must read high for a read whose address is
+taken by E + 86, which leaves four cycles for the status to reach the
+register, and it must read low by E + 120.
 
-The flush ended before E - 2, so the hold ends by E + 94. A read and a write
-that wait at E are then picked within one pick group of the hold's end, or of
-the busy and recovery times that the flush loads if these are longer, and reach
-their slots five cycles later, one pick apart. The bench allows ten cycles
-past the hold or the longer timer.
+The flush ended before E - 2, so the busy times that it loads run out by
+E + 253 and the recovery times by E + 508. A read and a write that wait at E
+are then picked within one pick group and reach their slots five cycles
+later, one pick apart. The bench allows ten cycles past E + 255 for the write
+and past E + 510 for the read.
+
+These times hold whatever the registers hold after the reset. In the case
+with partition times of 255, the bench writes ``T_WRITE`` and ``T_WTR`` of 255,
+sends a write to partition P, and asserts the reset one core cycle after the
+write's slot. After a reset of ``clk_h`` it waits until ``QUEUE_STATUS`` bit 24
+is low and writes both registers again, as the interface allows only then.
+The read of P and the write to P's tile pair then come after the write before
+the reset by at least 255 core cycles for the pair and 510 for the partition,
+which the media model checks with the times it was programmed with.
 
 The same steps bound the return of ``host_cmd_ready``. The stop comes by
 a + 5 and the drain ends by a + 25. Core logic changes what ``clk_h`` logic
@@ -392,6 +431,30 @@ partition of P's pair, queued behind the write to P, must reach the media
 exactly ``T_WRITE`` after it. R is sent once, and once 16 core cycles later,
 so that the pair turns idle in either phase of R's age steps.
 
+Write wait bound
+~~~~~~~~~~~~~~~~
+
+The specification bounds the wait of a ready write with no older write in its
+window by (``AGE_LIMIT`` + 1) x 16 + max(``T_READ``, ``T_WRITE``,
+4 x ``READ_LATENCY``) + ``T_WRITE`` + 16 core cycles, counted from the cycle in
+which it is ready and in its window to its pick. The ports show the write
+ready no earlier than the edge that takes its second beat, and the write is in
+its window three cycles after the edge that takes its command, which comes at
+least two ``clk_h`` cycles before that beat. The bench therefore counts from
+the edge of the second beat to the slot time less five. This can only make
+the measured wait longer than the one the bound speaks of. With register
+defaults the bound is 256 core cycles for ``AGE_LIMIT`` 2 and ``READ_LATENCY``
+8, and 288 for 4 and 20.
+
+Reads to the other 31 tile pairs are offered as fast as the block takes them,
+and the write to partition 60 (die 3, partition 12) is sent once at least 32
+reads are queued, so that the read window is full. The reads must take every
+bus cycle for the first ``AGE_LIMIT`` x 16 core cycles after the second beat,
+before the write can have aged, or the case is a bench fault. The reads go on
+until the write is on the media, or for four bounds after its second beat if
+it is late, so a picker that never turns to the write shows how long it holds
+it off.
+
 With six ready writes per die, each die reaches exactly ``DIE_WRITE_LIMIT``
 writes in flight. Four ready reads to four idle pairs leave within five
 ``clk_dfi`` cycles.
@@ -504,6 +567,66 @@ model) are covered too.
    * - a stream of reads holds off a write to its pair
      - ``aging`` (write behind reads, ``T_READ`` 23 and 24)
 
+Changes of the specification after the freeze
+---------------------------------------------
+
+The specification changed after the RTL of commit a56d9e8 was frozen and
+signed off. The flush now loads fixed partition times, the picker turns to
+write-first mode while a ready aged write waits, and a write has a wait bound
+below the watermark. ``div_sync`` was already forbidden out of phase, and the
+bench now asserts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - run and check
+   * - a reset of ``clk_h`` alone after a write with ``T_WRITE`` and
+       ``T_WTR`` of 255
+     - ``reset_h`` (the case with partition times of 255), and every reset
+       through the media model's bounds from E + 254 and E + 509
+   * - write-first mode and the write wait bound
+     - ``aging`` (a lone write behind reads to the other tile pairs)
+   * - ``div_sync`` pulses out of phase
+     - every run through the ``div_sync`` assertion, and its self-test
+
+The bench was run on the frozen RTL to show that these checks fail there. The
+reset runs and ``aging`` fail, and every other run passes. With ``rst_h_n``
+alone, the frozen flush loads the registers' defaults, so the read of P and
+the write to its pair leave 168 and 196 core cycles after the write before the
+reset:
+
+.. code-block:: text
+
+   ERROR 5854.970 ns edge 5270: busy: read of line 000016d8 at slot time 5267 is 168 core cycles after the last command to tile pair 12, which needs 255
+   ERROR 5854.970 ns edge 5270: recovery: read of line 000016d8 at slot time 5267 is 168 core cycles after a write to partition 24, which needs 510
+   ERROR 5886.078 ns edge 5298: write of line 00001719 at slot time 5295, 158 core cycles after host_cmd_ready returned from the reset, before the busy time that the flush loads has run out (at least 254)
+
+The timers that the frozen flush loaded from the defaults, 96 and 128 core
+cycles, have run out by the time the bench has written the registers again,
+so both commands are picked at once, the read first. After ``rst_core_n`` and
+``rst_dfi_n`` the registers keep 255, and that case passes on the frozen RTL,
+but every reset of all three runs lets commands out after the hold alone, for
+example in ``reset_core``:
+
+.. code-block:: text
+
+   ERROR 7197.058 ns edge 6478: read of line 000005da at slot time 6477, 96 core cycles after host_cmd_ready returned from the reset, before the busy time that the flush loads has run out (at least 254)
+   ERROR 7197.058 ns edge 6478: write of line 000005ea at slot time 6478, 97 core cycles after host_cmd_ready returned from the reset, before the busy time that the flush loads has run out (at least 254)
+
+Below the watermark the frozen picker sends the write only when the reads
+stop, four bounds after its second beat:
+
+.. code-block:: text
+
+   ERROR 51458.187 ns edge 46317: write to partition 60 not picked within 256 core cycles of its second beat, while reads to other tile pairs took every bus cycle
+   write wait: 1231 core cycles (bound 256)
+   ERROR 53504.649 ns edge 48159: write to partition 60 not picked within 288 core cycles of its second beat, while reads to other tile pairs took every bus cycle
+   write wait: 1369 core cycles (bound 288)
+
+The ``div_sync`` assertion passes every run on the frozen RTL, since no run
+breaks the rule, and its self-test fails the run as it should.
+
 Figures
 -------
 
@@ -529,17 +652,15 @@ With a picker that compared the watermark once per pick group, sign-off's seed
 left one cycle of the 4,000 empty (14.398 GB/s), and the watermark cases of
 the ``watermark`` run failed on that picker in 8 of 64 cases.
 
-Sign-off's coverage check over the twelve runs reached 99.7% of the RTL's
-lines (913 of 916) and 99.5% of its branches (380 of 382). A case default in
-the register block and one recovery timer branch in the partition state were
-not reached, although every word of the first 256 bytes is read and written
-and recovery times up to 510 are used. The branch counts down the recovery of
-a partition when a read of it is picked, and a read is picked only once its
-partition has recovered.
+Sign-off's coverage check over the twelve runs, on the RTL that follows the
+changed specification (commit 2afaeeb), reached 99.9% of the RTL's lines (914
+of 915) and 99.7% of its branches (379 of 380). Only a case default in the
+register block was not reached, although every word of the first 256 bytes is
+read and written.
 
-Sign-off's mutant check caught 29 of the 30 mutants drawn over all modules and
-18 of the 20 in control logic. The three survivors are described under What is
-not checked.
+Sign-off's mutant check on the same RTL caught 29 of the 30 mutants drawn over
+all modules and 18 of the 20 in control logic, as on the frozen RTL. The three
+survivors are described under Surviving mutants.
 
 The runs also print what their cases reached, the same in both simulators.
 
@@ -584,10 +705,20 @@ The runs also print what their cases reached, the same in both simulators.
      - watermark within a pick group
      - a read took an odd data cycle after a write of its pick group in 4 of
        64 cases
-   * - ``reset_core``, ``reset_dfi``
-     - hold with short partition times
-     - first read 96 and first write 97 core cycles after ``host_cmd_ready``
-       returned (at least 95)
+   * - ``reset_core``, ``reset_h``, ``reset_dfi``
+     - short partition times through the reset (the defaults after
+       ``rst_h_n``)
+     - first read 510 and first write 255 core cycles after
+       ``host_cmd_ready`` returned (at least 509 and 254)
+   * - ``reset_core``, ``reset_h``, ``reset_dfi``
+     - partition times of 255 through the reset
+     - write to the tile pair 291 to 293 and read of the partition 546 to 548
+       core cycles after the write before the reset (255 and 510 needed)
+   * - ``aging``
+     - write below the watermark behind reads to other tile pairs
+     - ``write wait: 67 core cycles (bound 256)`` with ``AGE_LIMIT`` 2 and
+       ``READ_LATENCY`` 8, ``write wait: 145 core cycles (bound 288)`` with 4
+       and 20
 
 Clock unit bench
 ----------------
@@ -753,6 +884,20 @@ is the one that judges the timing of ``div_sync``. The check watches nine of
 the 20,245 register clock pins, at SS only. The SRAMs' clock pins, the shift
 mode and ``div_sync`` pulses with traffic running are not part of it.
 
+Self-test of the ``div_sync`` assertion
+---------------------------------------
+
+The bench run with ``+selftest=div_sync_out_of_phase``, which ``design.json``
+does not list, pulses ``div_sync`` in counter phase 3 between two reads and
+then in phase 1 with every reset released. The first pulse changes nothing and
+must pass. The second must stop the run with exactly one error, the
+assertion's. You run it with::
+
+    make bench-selftest
+
+which builds the bench as ``make -f tools/sim.mk bench`` does and runs
+``tests/cases/div_sync_cases.sh`` on it. CI runs it as a step of its own.
+
 What is not checked
 -------------------
 
@@ -760,8 +905,9 @@ What is not checked
   interface requires, and the two core cycles in which a written value takes
   effect are not measured. ``READ_LATENCY`` is lowered once while reads are
   in flight, just before a reset.
-* ``div_sync`` pulses with traffic running, the shift mode, the scan chains
-  and ``scan_en`` are not exercised.
+* The shift mode, the scan chains and ``scan_en`` are not exercised. A
+  ``div_sync`` pulse with the resets released is sent only by the assertion's
+  self-test.
 * The lengths of the drain and the flush are only bounded, as derived above.
   The hold is bounded within a few cycles on both sides.
 * Slot allocation is checked by the slot check and the forwarding and
@@ -782,12 +928,48 @@ What is not checked
   dropping is not checked. Data returned after the flush is counted.
 * Line coverage, branch coverage, mutants and the runs on netlists are judged
   by sign-off and are not part of these runs.
-* Three mutants that sign-off draws change nothing that a run can see at the
-  ports. The host link's tag register of the line being read, inverted,
-  toggles once between the choice of a line and its capture, which always
-  comes two ``clk_h`` edges later, so the capture sees the right tag. Without
-  the flush term, the push to the owed-beat slot list only writes an entry
-  beyond the tail that the flush clears, and a later push writes it again
-  before it is read. A first count stage of the line match set during the
-  flush only loads the wait count of a slot that no write holds, and the next
-  write into that slot loads it afresh.
+* The mutants listed under Surviving mutants change nothing that a run can see
+  at the ports.
+
+Surviving mutants
+-----------------
+
+Three mutants that sign-off draws survived every run on the frozen RTL, and
+the same three survive on the RTL that follows the changed specification. Each
+was looked at again for a behaviour that the specification requires and that
+the change would break. None was found, so each stays a survivor, for the
+reason given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant (sign-off's text)
+     - why no port sees it
+   * - ``rtl/mps_host_link.sv:450``, ``u_host_link.read_tag[3]`` inverted at
+       the register's output
+     - The inverted output feeds both the register's own hold path and the
+       hold register that takes the tag, so the stored bit toggles at every
+       ``clk_h`` edge that loads nothing and is read back inverted. The host
+       link chooses a line and captures it only at edges that ``h_phase0``
+       marks, which alternate, so the capture always comes exactly two
+       ``clk_h`` edges after the choice, and the tag it takes is right. Only
+       a ``div_sync`` pulse out of phase can put two unmarked edges between
+       them, and the specification forbids that pulse (the ``div_sync``
+       assertion fails such a run).
+   * - ``rtl/mps_host_link.sv:201``, ``clear_requests`` stuck at 0 in
+       ``~clear_requests`` of ``write_slot_push``
+     - A write slot allocated during a flush, or while ``rst_h_n`` is
+       asserted, is then still pushed onto the list of slots that owe write
+       beats. The same clear resets the list's head, tail and count in that
+       cycle, and the line complete bits take the clear first. The list is
+       then empty, and every entry that a beat reads later is written again
+       by a push after the clear.
+   * - ``rtl/mps_line_match.sv:230``, bit 0 of the constant inverted in
+       ``if (req_flush)``, which sets ``count_first`` during a flush
+     - Two cycles after the flush ends, the line match loads the read wait
+       count of the slot of the last write accepted before the flush, from
+       that write's old link vector, and it holds that slot's readiness low
+       meanwhile. After a flush no write holds any slot. A write that takes
+       the slot later is accepted at the earliest when ``host_cmd_ready``
+       returns, and loads its own count two cycles after its line match,
+       while its readiness is still held low.
