@@ -6,7 +6,10 @@ requirements and the plan. Each finding below is a case that failed on the
 plan, the fix that the specification now carries, and the bench run or layout
 run that covers it. Bench runs are named by their ``+test`` argument (see the
 verification page). A second set of cases (S1 to S3) came from a later reading
-of the plan and was settled in the specification before the RTL.
+of the plan and was settled in the specification before the RTL. A reading of
+the signed-off design (RTL a56d9e8) found S5 to S7, which changed the
+specification and the RTL after the freeze. Each got a test that failed on
+the frozen RTL and passes on the changed one.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +142,47 @@ of the plan and was settled in the specification before the RTL.
      - Writes age like reads. A ready aged write reserves its tile pair and
        goes before the pair's aged reads, which would otherwise age too under
        a short ``AGE_LIMIT`` and keep winning. Writes held off by reads to
-       other pairs below the watermark remain bounded by the watermark only
-       (specification, Picking).
+       other pairs below the watermark were left to the watermark, which S7
+       closes.
      - ``aging`` (write behind a read stream, aged write against aged
        reads)
+   * - S5
+     - The media's times were ``T_WRITE`` 255 and ``T_WTR`` 255, and the
+       registers were programmed so. A write to partition P left on the media
+       port and ``rst_h_n`` alone was pulsed one core cycle later. The reset
+       returned the registers to their defaults, the flush loaded the timers
+       from those defaults, and after the hold the block sent a read of P 168
+       core cycles after the write and a write to P's tile-pair neighbour
+       196 cycles after it, where the media needed 510 and 255.
+     - high
+     - The flush loads constants, the longest times that the registers can
+       hold: every pair stays busy for 255 core cycles after the flush and
+       every partition unrecovered for 510. A write leaves a longer running
+       recovery in place (specification, Resets and Partition state).
+     - ``reset_h`` (partition times of 255 through the reset; the media
+       model keeps the programmed times), every reset of ``reset_core``,
+       ``reset_h`` and ``reset_dfi`` (first write and first read no earlier
+       than 255 and 510 cycles after ``host_cmd_ready`` returns); message
+       model
+   * - S6
+     - The specification forbids a ``div_sync`` pulse out of phase while any
+       domain is out of reset, but nothing checked it. A pulse in phase 1
+       moved both divided clocks against the neighbours' and went unnoticed.
+     - medium
+     - An assertion at the block's ports in the testbench fails on a
+       ``div_sync`` pulse while any reset is released and the divider
+       counter is not in phase 3.
+     - every bench run; ``make bench-selftest`` (a pulse in phase 1 stops
+       the run with one error, a pulse in phase 3 passes)
+   * - S7
+     - One write to partition P was queued, the write queue stayed below
+       ``WRITE_WATERMARK``, and the host kept the read queue full with reads
+       to other tile pairs. Reads won every bus cycle, and an aged write
+       reserved only its own pair, so the write waited 1,231 core cycles, as
+       long as the reads came.
+     - medium
+     - While a ready aged write waits, the picker is in write-first mode:
+       writes go before reads and reads claim only even data cycles. The
+       specification states the write wait bound (Picking).
+     - ``aging`` (write wait 67 core cycles against a bound of 256, and 145
+       against 288); picker model
