@@ -1,10 +1,12 @@
 Project sign-off scripts
 ========================
 
-The sign-off command leaves four properties of ``trieste_mps`` to the project:
-the latency of the three clocks against the specification's limits, the share
-of SLVT cells, the scan chains in the shift mode and the reset of the RTL in
-four states. The project checks them with its own scripts. Each one reads the newest layout or
+The sign-off command leaves several properties of ``trieste_mps`` to the
+project: the latency of the three clocks against the specification's limits,
+the share of SLVT cells, the scan chains in the shift mode, the reset of the
+RTL in four states, the clocks' phase on the final netlist and the timing of
+every path among the three clocks. The project checks them with its own
+scripts. Each one reads the newest layout or
 the RTL, prints what it read and what it measured, and writes its results
 under ``build/own``.
 
@@ -36,9 +38,28 @@ register, a line it cannot parse). A check that could not run never passes.
      - unknown values on the control outputs after the reset
      - none
      - ``xcheck-selftest``
+   * - ``netlist-clock-phase``
+     - the clock pins at the near and far ends of the three trees of the
+       final netlist, with SDF delays at SS and with zero delay, after a
+       ``div_sync`` pulse at each counter phase (verification page, Clocks
+       in phase on the final netlist)
+     - all three clocks rise on the first core edge after the pulse
+     - ``netlist-clock-phase-selftest``
+   * - ``crossing-table``
+     - endpoints, required time and worst setup and hold slack of each pair
+       of ``clk_core``, ``clk_h`` and ``clk_dfi`` in both modes at SS and FF,
+       and the paths each exception touches (constraints page, Paths between
+       the clocks)
+     - no exception between two clocks, no pair losing endpoints
+     - ``crossing-table-selftest``
 
-``make own-checks`` runs the four checks and ``make own-selftests`` the four
-self-tests. By default the checks read
+``make signoff`` runs all of these after the sign-off command, with
+``check-floorplan`` and ``check-clock-phase``. ``make own-checks`` runs the
+first four alone, and ``make own-selftests`` the self-tests of the first
+five. The crossing table's self-test needs the sign-off's parasitics and runs
+on its own. ``make bench-selftest`` shows the testbench's ``div_sync``
+assertion failing on a pulse out of phase, and ``make top-check`` times the
+hand-off views under a top (integration notes). By default the checks read
 ``build/flow/results/asap7/trieste_mps/base/6_final.def`` and ``6_final.v``.
 You can point them at another layout with ``CLOCK_DEF``, ``VT_DESIGN`` and
 ``SCAN_NETLIST``. The layout tool's ``.odb`` files cannot be read by OpenROAD,
