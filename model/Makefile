@@ -10,7 +10,7 @@ RUMUR_FLAGS := --threads $(THREADS) --colour off --deadlock-detection stuck --se
 PYTHON := python3
 
 MODELS := messages picker
-MESSAGES_FAULTS := 1 2 3 4 5 6
+MESSAGES_FAULTS := 1 2 3 4 5 6 7
 PICKER_FAULTS := 1 2 3 4 5
 VARIANTS := $(MESSAGES_FAULTS:%=messages-fault%) $(PICKER_FAULTS:%=picker-fault%)
 

@@ -16,7 +16,17 @@ const
   --   4  a new write does not wait for older reads of its line
   --   5  the hold ends while read data from before the reset is in flight
   --   6  the flush forgets the beats owed for flushed writes
+  --   7  the flush loads the timers from the timing registers
   FAULT : 0;
+
+  -- Timing in ticks, both lines in one partition. The media keeps its programmed
+  -- times through every reset, and the registers start out holding them.
+  MEDIA_T_WRITE : 2;
+  MEDIA_T_WTR : 1;
+  DEFAULT_T_WRITE : 1;
+  DEFAULT_T_WTR : 0;
+  LONGEST_BUSY : 2;
+  LONGEST_RECOVERY : 3;
 
 type
   Line : 0..LINES - 1;
@@ -123,7 +133,14 @@ var
   forward_count : 0..FORWARD_ENTRIES;
   return_line : ReturnLine;
 
+  -- timing registers and the picker's timers
+  registers_default : boolean;
+  busy_timer : 0..LONGEST_BUSY;
+  recovery_timer : 0..LONGEST_RECOVERY;
+
   -- reference data
+  media_busy : 0..MEDIA_T_WRITE;
+  media_recovery : 0..MEDIA_T_WRITE + MEDIA_T_WTR;
   last_value : array [Line] of Value;
   mark_used : boolean;
   host_owed : 0..2 * WRITE_SLOTS;
@@ -275,6 +292,16 @@ begin
   return found;
 end;
 
+function register_t_write() : 0..LONGEST_BUSY;
+begin
+  return registers_default ? DEFAULT_T_WRITE : MEDIA_T_WRITE;
+end;
+
+function register_t_wtr() : 0..LONGEST_RECOVERY;
+begin
+  return registers_default ? DEFAULT_T_WTR : MEDIA_T_WTR;
+end;
+
 function media_idle() : boolean;
 begin
   return media_count = 0 & forall s : ReadSlot do isundefined(read_flight[s].value) endforall;
@@ -353,6 +380,11 @@ begin
   undefine return_line;
   mark_used := false;
   host_owed := 0;
+  registers_default := false;
+  busy_timer := 0;
+  recovery_timer := 0;
+  media_busy := 0;
+  media_recovery := 0;
 end;
 end;
 
@@ -360,7 +392,7 @@ end;
 
 ruleset l : Line do
   rule "accept read"
-    (phase = RUN | phase = HOLD) & has_free_read() & has_free_write()
+    (phase = RUN | phase = HOLD) & !registers_default & has_free_read() & has_free_write()
     & forward_count < FORWARD_ENTRIES
   ==>
   var source : -1..WRITE_SLOTS - 1;
@@ -389,7 +421,7 @@ end;
 
 ruleset l : Line; marked : boolean do
   rule "accept write"
-    (phase = RUN | phase = HOLD) & has_free_read() & has_free_write()
+    (phase = RUN | phase = HOLD) & !registers_default & has_free_read() & has_free_write()
     & forward_count < FORWARD_ENTRIES & (!marked | !mark_used)
     & owed_beats() + 2 <= 2 * WRITE_SLOTS
   ==>
@@ -479,9 +511,10 @@ end;
 
 ruleset s : ReadSlot do
   rule "pick read"
-    phase = RUN & reads[s].state = R_QUEUED
+    phase = RUN & reads[s].state = R_QUEUED & busy_timer = 0 & recovery_timer = 0
   ==>
   begin
+    assert media_busy = 0 & media_recovery = 0 "read sent before the media's programmed times have passed";
     order_pick(READ, s, reads[s].line);
     if !isundefined(reads[s].successor) then
       assert writes[reads[s].successor].read_waits > 0 "write-wait count underflow";
@@ -498,9 +531,14 @@ end;
 ruleset s : WriteSlot do
   rule "pick write"
     phase = RUN & writes[s].state = W_QUEUED & writes[s].complete
-    & writes[s].read_waits = 0 & !writes[s].write_wait
+    & writes[s].read_waits = 0 & !writes[s].write_wait & busy_timer = 0
   ==>
   begin
+    assert media_busy = 0 "write sent before the media's programmed busy time has passed";
+    busy_timer := register_t_write();
+    recovery_timer := register_t_write() + register_t_wtr();
+    media_busy := MEDIA_T_WRITE;
+    media_recovery := MEDIA_T_WRITE + MEDIA_T_WTR;
     order_pick(WRITE, s, writes[s].line);
     if !isundefined(writes[s].successor) then
       assert writes[writes[s].successor].write_wait "successor does not wait";
@@ -510,6 +548,20 @@ ruleset s : WriteSlot do
     writes[s].state := W_PICKED;
     media_push(WRITE, s, writes[s].line);
   end;
+end;
+
+-- Time
+
+-- Time is let pass only while a queued command waits for a timer. Ticks spent
+-- elsewhere would only shorten what the media still needs after a reset.
+rule "tick"
+  phase = RUN & order_count > 0 & (busy_timer > 0 | recovery_timer > 0)
+==>
+begin
+  if busy_timer > 0 then busy_timer := busy_timer - 1; end;
+  if recovery_timer > 0 then recovery_timer := recovery_timer - 1; end;
+  if media_busy > 0 then media_busy := media_busy - 1; end;
+  if media_recovery > 0 then media_recovery := media_recovery - 1; end;
 end;
 
 -- Media port and media
@@ -697,7 +749,8 @@ begin
   phase := STOP;
   forget_requests();
 
-  -- the host link and the transaction layer restart at once
+  -- the registers, the host link and the transaction layer restart at once
+  registers_default := true;
   host_owed := 0;
   beat_count := 0;
   head_beats := 0;
@@ -756,6 +809,23 @@ rule "flush ends"
 ==>
 begin
   phase := HOLD;
+
+  -- load the longest times, because the registers may have lost the media's
+  if FAULT = 7 then
+    busy_timer := register_t_write();
+    recovery_timer := register_t_write() + register_t_wtr();
+  else
+    busy_timer := LONGEST_BUSY;
+    recovery_timer := LONGEST_RECOVERY;
+  end;
+end;
+
+-- Software writes the timing registers again before it sends traffic after a host reset
+rule "program registers"
+  phase = RUN & registers_default & order_count = 0
+==>
+begin
+  registers_default := false;
 end;
 
 rule "hold ends"
@@ -814,6 +884,12 @@ cover "beats of flushed writes are discarded"
 
 cover "read data from before the reset arrives in the hold"
   phase = HOLD & exists s : ReadSlot do !isundefined(read_flight[s].value) & read_flight[s].stale endexists;
+
+cover "a host reset leaves a write holding its tile pair in the media"
+  phase = FLUSH & registers_default & media_busy > 0;
+
+cover "a command accepted in the hold finds a write picked before the reset in the media"
+  phase = HOLD & order_count > 0 & media_busy > 0;
 
 cover "a marked line is returned"
   !isundefined(return_line.kind) & return_line.value = 3;
