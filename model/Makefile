@@ -9,9 +9,9 @@ RUMUR := rumur
 RUMUR_FLAGS := --threads $(THREADS) --colour off --deadlock-detection stuck --set-capacity 268435456
 PYTHON := python3
 
-MODELS := messages picker
+MODELS := messages picker picker-pair
 MESSAGES_FAULTS := 1 2 3 4 5 6 7
-PICKER_FAULTS := 1 2 3 4 5
+PICKER_FAULTS := 1 2 3 4 5 6 7
 VARIANTS := $(MESSAGES_FAULTS:%=messages-fault%) $(PICKER_FAULTS:%=picker-fault%)
 
 .PHONY: model selftest reference clean
@@ -46,6 +46,11 @@ $(BUILD):
 $(BUILD)/messages-fault%.m: messages.m | $(BUILD)
 	sed 's/^  FAULT : 0;$$/  FAULT : $*;/' $< > $@
 	grep -q '^  FAULT : $*;$$' $@
+
+# The picker with both partitions of a tile pair in use
+$(BUILD)/picker-pair.m: picker.m | $(BUILD)
+	sed 's/^  SPLIT_PAIR : false;$$/  SPLIT_PAIR : true;/' $< > $@
+	grep -q '^  SPLIT_PAIR : true;$$' $@
 
 $(BUILD)/picker-fault%.m: picker.m | $(BUILD)
 	sed 's/^  FAULT : 0;$$/  FAULT : $*;/' $< > $@

@@ -1,9 +1,11 @@
 -- Trieste-MPS picker pipeline
 
 const
-  -- lines 0 and 1 share partition 0, which forms pair 0 with partition 1 (line 2),
-  -- partition 2 (line 3) is pair 1, and all are in one die
-  LINES : 4;
+  -- Lines 0 and 1 are in partition 0 and line 2 in partition 2, and partitions 0 and 1
+  -- form pair 0 and partition 2 pair 1, all in one die. SPLIT_PAIR moves line 1 to
+  -- partition 1, the other half of pair 0.
+  SPLIT_PAIR : false;
+  LINES : 3;
   PARTITIONS : 3;
   PAIRS : 2;
   READ_SLOTS : 2;
@@ -17,6 +19,8 @@ const
   --   3  the busy bits are computed without the bookkeeping of the registered pick
   --   4  the even-cycle rule is removed
   --   5  T_WRITE of 1, where the registered recovery bit lags the grant
+  --   6  a ready aged write below the watermark does not put the picker in write-first mode
+  --   7  an aged write reserves its tile pair before it is ready
   FAULT : 0;
 
   -- register values
@@ -26,8 +30,7 @@ const
   READ_LATENCY : 3;
   DIE_WRITE_LIMIT : 1;
   WRITE_WATERMARK : 1;
-  READ_AGE_LIMIT : 1;
-
+  AGE_LIMIT : 1;
 
   BUSY_READ : (T_READ = 0 ? 1 : T_READ);
   BUSY_WRITE : (T_WRITE = 0 ? 1 : T_WRITE);
@@ -36,6 +39,15 @@ const
   LONGEST_BUSY : (BUSY_READ > BUSY_WRITE ? BUSY_READ : BUSY_WRITE);
   STARVE_LIMIT : RING;
   IDLE_LIMIT : 4;
+
+  -- Write wait bound in core cycles, with an age step of one clk_dfi cycle in place of
+  -- 16 core cycles. The wait is counted in clk_dfi cycles, to within one of them.
+  AGE_STEP : 4;
+  LONGEST_CLAIM : 4 * READ_LATENCY;
+  WAIT_BOUND : (AGE_LIMIT + 1) * AGE_STEP
+               + (LONGEST_CLAIM > LONGEST_BUSY ? LONGEST_CLAIM : LONGEST_BUSY)
+               + T_WRITE + 16;
+  WAIT_EDGES : (WAIT_BOUND + 3) / 4;
 
 type
   Phase : 0..3;
@@ -56,7 +68,7 @@ type
     state : SlotState;
     line : Line;
     successor : WriteSlot;
-    age : 0..READ_AGE_LIMIT + 1;
+    age : 0..AGE_LIMIT + 1;
   end;
 
   WriteEntry : record
@@ -67,6 +79,7 @@ type
     write_wait : boolean;
     successor : WriteSlot;
     forwards : 0..FORWARD_ENTRIES;
+    age : 0..AGE_LIMIT + 1;
   end;
 
   Stage : record
@@ -103,7 +116,9 @@ var
   read_bus_free : boolean;
   write_bus_free : boolean;
   recovered : array [Partition] of boolean;
-  reserved : array [Pair] of boolean;
+  read_aged : array [Pair] of boolean;
+  write_aged : array [Pair] of boolean;
+  aged_write_waits : boolean;
   ready : array [WriteSlot] of boolean;
 
   -- queues, windows and links
@@ -129,12 +144,14 @@ var
   write_since : array [Partition] of WriteSince;
   starve : 0..STARVE_LIMIT;
   idle_wait : 0..IDLE_LIMIT;
+  head_wait : 0..WAIT_EDGES;
 
 -- Helpers
 
 function partition_of(l : Line) : Partition;
 begin
-  return (l = 0 ? 0 : l - 1);
+  if SPLIT_PAIR then return l; end;
+  return (l = 2 ? 2 : 0);
 end;
 
 function pair_of(p : Partition) : Pair;
@@ -150,6 +167,23 @@ end;
 function write_partition(w : WriteSlot) : Partition;
 begin
   return partition_of(writes[w].line);
+end;
+
+function read_is_aged(r : ReadSlot) : boolean;
+begin
+  return AGE_LIMIT != 0 & reads[r].age > AGE_LIMIT;
+end;
+
+function write_is_aged(w : WriteSlot) : boolean;
+begin
+  return AGE_LIMIT != 0 & writes[w].age > AGE_LIMIT;
+end;
+
+-- Line complete and no older command to its line queued
+function write_ready(w : WriteSlot) : boolean;
+begin
+  return writes[w].state = QUEUED & writes[w].complete
+         & writes[w].read_waits = 0 & !writes[w].write_wait;
 end;
 
 function decrement(t : Timer) : Timer;
@@ -281,7 +315,14 @@ begin
   end;
   undefine youngest_write;
   for i : Offset do ring[i] := false; bus_used[i] := false; end;
-  for q : Pair do busy[q] := false; reserved[q] := false; pair_since[q] := LONGEST_BUSY; pair_kind[q] := READ; end;
+  for q : Pair do
+    busy[q] := false;
+    read_aged[q] := false;
+    write_aged[q] := false;
+    pair_since[q] := LONGEST_BUSY;
+    pair_kind[q] := READ;
+  end;
+  aged_write_waits := false;
   die_full := false;
   read_bus_free := true;
   write_bus_free := true;
@@ -298,6 +339,7 @@ begin
   order_count := 0;
   starve := 0;
   idle_wait := 0;
+  head_wait := 0;
 end;
 
 -- One core cycle
@@ -322,6 +364,8 @@ rule "core cycle"
 var read_pick : -1..READ_SLOTS - 1;
 var write_pick : -1..WRITE_SLOTS - 1;
 var above : boolean;
+var write_first : boolean;
+var head_ready : boolean;
 var even : boolean;
 var eligible : boolean;
 var grant_kind : Kind;
@@ -352,13 +396,14 @@ begin
   for r : ReadSlot do read_was_free[r] := reads[r].state = FREE; end;
   for w : WriteSlot do
     write_was_free[w] := writes[w].state = FREE;
-    next_ready[w] := writes[w].state = QUEUED & writes[w].complete
-                     & writes[w].read_waits = 0 & !writes[w].write_wait;
+    next_ready[w] := write_ready(w);
   end;
+  head_ready := write_count > 0 & write_ready(write_list[0]);
 
   ---------------------------------------------------------------- pick
 
   above := queued_writes() > WRITE_WATERMARK;
+  write_first := above | aged_write_waits & FAULT != 6;
   even := ((parity + slot_offset(phase) + READ_LATENCY) % 2 = 0);
 
   -- oldest eligible read
@@ -369,8 +414,9 @@ begin
       eligible := !busy[pair_of(read_partition(slot))]
                   & recovered[read_partition(slot)]
                   & read_bus_free
-                  & (!above | even | FAULT = 4)
-                  & (!reserved[pair_of(read_partition(slot))] | reads[slot].age > READ_AGE_LIMIT);
+                  & (!write_first | even | FAULT = 4)
+                  & !write_aged[pair_of(read_partition(slot))]
+                  & (!read_aged[pair_of(read_partition(slot))] | read_is_aged(slot));
       if eligible then read_pick := slot; end;
     end;
   end;
@@ -384,13 +430,14 @@ begin
                   & !busy[pair_of(write_partition(slot))]
                   & !die_full
                   & write_bus_free
-                  & !reserved[pair_of(write_partition(slot))];
+                  & (!read_aged[pair_of(write_partition(slot))] & !write_aged[pair_of(write_partition(slot))]
+                     | write_is_aged(slot));
       if eligible then write_pick := slot; end;
     end;
   end;
 
   grant_slot := -1;
-  if write_pick >= 0 & (read_pick < 0 | above) then
+  if write_pick >= 0 & (read_pick < 0 | write_first) then
     grant_kind := WRITE;
     grant_slot := write_pick;
     grant_partition := write_partition(write_pick);
@@ -459,6 +506,14 @@ begin
     idle_wait := 0;
   end;
 
+  -- a ready write at the head of its window is picked within the bound, whatever reads come
+  if !head_ready | grant_slot >= 0 & grant_kind = WRITE & grant_slot = write_list[0] then
+    head_wait := 0;
+  elsif phase = 3 then
+    assert head_wait < WAIT_EDGES "ready write waits past the write wait bound";
+    head_wait := head_wait + 1;
+  end;
+
   ---------------------------------------------------------------- line match, from the state at the start of the cycle
 
   undefine matched;
@@ -522,6 +577,7 @@ begin
       else
         writes[slot].state := PICKED;
         undefine writes[slot].successor;
+        undefine writes[slot].age;
       end;
     end;
     assert !next_ring[registered_pick.offset] "ring cycle claimed twice";
@@ -570,10 +626,7 @@ begin
     if next_running[p] then running_count := running_count + 1; end;
   end;
 
-  for q : Pair do
-    busy[q] := false;
-    reserved[q] := false;
-  end;
+  for q : Pair do busy[q] := false; end;
   for p : Partition do
     if FAULT = 3 then
       if decrement(busy_timer[p]) != 0 then busy[pair_of(p)] := true; end;
@@ -585,10 +638,24 @@ begin
   if grant_slot >= 0 then busy[pair_of(grant_partition)] := true; end;
   die_full := running_count + (grant_slot >= 0 & grant_kind = WRITE ? 1 : 0) >= DIE_WRITE_LIMIT;
 
+  -- the mode follows the registered pairs of ready aged writes one cycle later
+  aged_write_waits := exists q : Pair do write_aged[q] endexists;
+
+  for q : Pair do
+    read_aged[q] := false;
+    write_aged[q] := false;
+  end;
   for i := 0 to READ_SLOTS - 1 do
     if i < read_count & i < WINDOW then
-      if reads[read_list[i]].age > READ_AGE_LIMIT then
-        reserved[pair_of(read_partition(read_list[i]))] := true;
+      if read_is_aged(read_list[i]) then
+        read_aged[pair_of(read_partition(read_list[i]))] := true;
+      end;
+    end;
+  end;
+  for i := 0 to WRITE_SLOTS - 1 do
+    if i < write_count & i < WINDOW then
+      if write_is_aged(write_list[i]) & (next_ready[write_list[i]] | FAULT = 7) then
+        write_aged[pair_of(write_partition(write_list[i]))] := true;
       end;
     end;
   end;
@@ -639,12 +706,19 @@ begin
     end;
   end;
 
-  -- age the reads in the window once per clk_dfi cycle
+  -- age both windows once per clk_dfi cycle
   if dfi_edge then
     for i := 0 to READ_SLOTS - 1 do
       if i < read_count & i < WINDOW then
-        if reads[read_list[i]].age <= READ_AGE_LIMIT then
+        if reads[read_list[i]].age <= AGE_LIMIT then
           reads[read_list[i]].age := reads[read_list[i]].age + 1;
+        end;
+      end;
+    end;
+    for i := 0 to WRITE_SLOTS - 1 do
+      if i < write_count & i < WINDOW then
+        if writes[write_list[i]].age <= AGE_LIMIT then
+          writes[write_list[i]].age := writes[write_list[i]].age + 1;
         end;
       end;
     end;
@@ -659,6 +733,7 @@ begin
     else
       write_list[write_count] := insert_stage.slot;
       write_count := write_count + 1;
+      writes[insert_stage.slot].age := 0;
     end;
   end;
   undefine insert_stage;
@@ -781,7 +856,24 @@ cover "a read is picked above the watermark"
   !isundefined(registered_pick.kind) & registered_pick.kind = READ & queued_writes() > WRITE_WATERMARK;
 
 cover "a tile pair is reserved for an aged read"
-  exists q : Pair do reserved[q] endexists;
+  exists q : Pair do read_aged[q] endexists;
+
+cover "a tile pair is reserved for a ready aged write"
+  exists q : Pair do write_aged[q] endexists;
+
+cover "an aged read and a ready aged write wait for one tile pair"
+  exists q : Pair do read_aged[q] & write_aged[q] endexists;
+
+cover "an aged write waits for an older read of its line"
+  exists i : 0..WRITE_SLOTS - 1 do
+    i < write_count & i < WINDOW & write_is_aged(write_list[i]) & writes[write_list[i]].read_waits > 0
+  endexists;
+
+cover "a ready aged write below the watermark holds reads to even data cycles"
+  aged_write_waits & queued_writes() <= WRITE_WATERMARK & read_count > 0 & read_bus_free
+  & (parity + slot_offset(phase) + READ_LATENCY) % 2 = 1
+  & !busy[pair_of(read_partition(read_list[0]))] & recovered[read_partition(read_list[0])]
+  & !write_aged[pair_of(read_partition(read_list[0]))];
 
 cover "the die limit holds back a ready write"
   die_full & exists w : WriteSlot do ready[w] endexists;
