@@ -16,6 +16,13 @@ AGE_TICK = 16
 LINE_BYTES = 64
 DFI_MHZ = 225
 
+# reset sequence in core cycles, and the flush loads for the longest register times
+DRAIN_CYCLES = 20
+FLUSH_CYCLES = 4
+HOLD_CYCLES = 96
+FLUSH_BUSY = 255
+FLUSH_RECOVERY = 510
+
 # host side latencies in core cycles, from the data path of the specification
 LINE_COMPLETE_DELAY = 4
 READ_RETURN_DELAY = 8
@@ -30,7 +37,7 @@ class Registers:
     read_latency: int = 8
     die_write_limit: int = 4
     write_watermark: int = 40
-    read_age_limit: int = 64
+    age_limit: int = 64
     window_depth: int = 32
 
     def busy_cycles(self, write):
@@ -60,9 +67,11 @@ class Entry:
 
 
 class Scheduler:
-    def __init__(self, registers, traffic):
+    def __init__(self, registers, traffic, aged_write_first=True, flush_loads="longest"):
         self.registers = registers
         self.traffic = traffic
+        self.aged_write_first = aged_write_first
+        self.flush_loads = flush_loads
         self.cycle = 0
 
         # queues, windows and arrival lists
@@ -85,12 +94,19 @@ class Scheduler:
         self.write_running = [False] * 64
         self.busy = [False] * 32
         self.recovered = [True] * 64
-        self.reserved = [False] * 32
+        self.read_aged = [False] * 32
+        self.write_aged = [False] * 32
+        self.aged_write_waits = False
         self.die_full = [False] * 4
         self.ready = [False] * QUEUE_SLOTS
         self.ring = [False] * RING_CYCLES
         self.read_bus_free = True
         self.write_bus_free = True
+
+        # reset sequence: stage and the core cycle at which it ends
+        self.reset_stage = None
+        self.reset_until = 0
+        self.flush_end = None
 
         # host link
         self.cmd_ready = False
@@ -139,26 +155,34 @@ class Scheduler:
 
     # Picker
 
-    def read_eligible(self, entry, above):
+    def aged(self, entry):
+        return bool(self.registers.age_limit) and entry.age > self.registers.age_limit
+
+    def read_eligible(self, entry, write_first):
         if self.busy[entry.pair] or not self.recovered[entry.partition]:
             return False
         if not self.read_bus_free:
             return False
-        if above and self.data_dfi(self.cycle, False) % 2:
+        if write_first and self.data_dfi(self.cycle, False) % 2:
             return False
-        aged = self.registers.read_age_limit and entry.age > self.registers.read_age_limit
-        return aged or not self.reserved[entry.pair]
+        if self.write_aged[entry.pair]:
+            return False
+        return self.aged(entry) or not self.read_aged[entry.pair]
 
     def write_eligible(self, entry):
+        reserved = self.read_aged[entry.pair] or self.write_aged[entry.pair]
         return (self.ready[entry.slot] and not self.busy[entry.pair]
                 and not self.die_full[entry.die] and self.write_bus_free
-                and not self.reserved[entry.pair])
+                and (self.aged(entry) or not reserved))
 
     def choose(self):
+        if self.reset_stage is not None:
+            return None
         above = self.queued_writes() > self.registers.write_watermark
-        read = next((entry for entry in self.read_window if self.read_eligible(entry, above)), None)
+        write_first = above or (self.aged_write_waits and self.aged_write_first)
+        read = next((entry for entry in self.read_window if self.read_eligible(entry, write_first)), None)
         write = next((entry for entry in self.write_window if self.write_eligible(entry)), None)
-        if write is not None and (read is None or above):
+        if write is not None and (read is None or write_first):
             return write
         return read
 
@@ -243,11 +267,16 @@ class Scheduler:
 
         self.recovered = [timer == 0 for timer in recovery]
 
-        self.reserved = [False] * 32
-        if registers.read_age_limit:
-            for entry in self.read_window:
-                if entry.age > registers.read_age_limit:
-                    self.reserved[entry.pair] = True
+        # the mode follows the registered pairs of ready aged writes one cycle later
+        self.aged_write_waits = any(self.write_aged)
+        self.read_aged = [False] * 32
+        self.write_aged = [False] * 32
+        for entry in self.read_window:
+            if self.aged(entry):
+                self.read_aged[entry.pair] = True
+        for entry in self.write_window:
+            if self.aged(entry) and ready[entry.slot]:
+                self.write_aged[entry.pair] = True
 
         self.ready = ready
 
@@ -306,7 +335,8 @@ class Scheduler:
                 self.serve_forward = True
 
         # ready registers for the next clk_h edge
-        self.cmd_ready = (self.free_count(self.read_slots) >= CREDIT_MARGIN
+        self.cmd_ready = (self.reset_stage in (None, "hold")
+                          and self.free_count(self.read_slots) >= CREDIT_MARGIN
                           and self.free_count(self.write_slots) >= CREDIT_MARGIN
                           and FORWARD_ENTRIES - len(self.forward_queue) >= CREDIT_MARGIN)
         self.wdata_ready = bool(self.owed_beats)
@@ -329,9 +359,68 @@ class Scheduler:
                 if argument.forwards == 0 and argument.sent:
                     self.write_slots[argument.slot] = None
 
+    # Resets
+
+    def reset(self, host):
+        """Assert a reset; the picker picks nothing from this cycle on."""
+        self.reset_stage = "drain"
+        self.reset_until = self.cycle + DRAIN_CYCLES
+        if host:
+            self.registers = Registers(window_depth=self.registers.window_depth)
+            self.owed_beats.clear()
+
+    def advance_reset(self):
+        if self.reset_stage is None or self.cycle < self.reset_until:
+            return
+        if self.reset_stage == "drain":
+            self.reset_stage = "flush"
+            self.reset_until = self.cycle + FLUSH_CYCLES
+        elif self.reset_stage == "flush":
+            self.reset_stage = "hold"
+            self.reset_until = self.cycle + HOLD_CYCLES
+            self.flush_end = self.cycle
+        else:
+            self.reset_stage = None
+
+    def flush(self):
+        """Clear the request state and load the partition timers, in every flush cycle."""
+        registers = self.registers
+        self.read_slots = [None] * QUEUE_SLOTS
+        self.write_slots = [None] * QUEUE_SLOTS
+        self.read_window = []
+        self.write_window = []
+        self.read_arrivals.clear()
+        self.write_arrivals.clear()
+        self.decode_stage = None
+        self.match_stage = None
+        self.insert_stage = None
+        self.registered_pick = None
+        self.forward_queue.clear()
+        self.return_list.clear()
+        self.events = []
+        self.ring = [False] * RING_CYCLES
+        self.ready = [False] * QUEUE_SLOTS
+        self.read_aged = [False] * 32
+        self.write_aged = [False] * 32
+        self.aged_write_waits = False
+
+        # the longest times, because a host reset leaves the registers at their defaults
+        if self.flush_loads == "longest":
+            busy, recovery = FLUSH_BUSY, FLUSH_RECOVERY
+        else:
+            busy = max(registers.busy_cycles(False), registers.busy_cycles(True))
+            recovery = registers.busy_cycles(True) + registers.t_wtr
+        self.busy_timer = [busy] * 64
+        self.recovery_timer = [recovery - 1] * 64
+        self.write_running = [False] * 64
+        self.busy = [True] * 32
+        self.recovered = [False] * 64
+        self.die_full = [False] * 4
+
     # One core cycle
 
     def step(self):
+        self.advance_reset()
         registers = self.registers
         if self.phase() in (0, 2):
             self.host_edge()
@@ -364,7 +453,7 @@ class Scheduler:
             while arrivals and len(window) < registers.window_depth:
                 window.append(arrivals.popleft())
         if self.cycle % AGE_TICK == AGE_TICK - 1:
-            for entry in self.read_window:
+            for entry in self.read_window + self.write_window:
                 entry.age += 1
 
         # insert the command matched last cycle
@@ -381,6 +470,8 @@ class Scheduler:
 
         self.run_events()
         self.registered_pick = grant
+        if self.reset_stage == "flush":
+            self.flush()
 
         # the ring releases the clk_dfi cycle that ends now
         if self.phase() == 3:
@@ -450,6 +541,39 @@ class HotPair:
         return False, (self.sent << 6) | 1
 
 
+class OtherPairs:
+    """Reads of tile pairs 1 to 31 in every clk_h cycle, with a write to partition 0 after the first 64."""
+
+    def __init__(self):
+        self.sent = 0
+
+    def offering(self, cycle):
+        return True
+
+    def take(self):
+        self.sent += 1
+        if self.sent == 65:
+            return True, 0x100
+        # partitions 2 to 63 in turn, on fresh rows
+        return False, (self.sent << 6) | (2 + self.sent % 62)
+
+
+class AfterReset:
+    """A write to partition 0; once resumed, a write to partition 1 and a read of partition 0."""
+
+    def __init__(self):
+        self.queue = [(True, 0x100)]
+
+    def offering(self, cycle):
+        return bool(self.queue)
+
+    def take(self):
+        return self.queue.pop(0)
+
+    def resume(self):
+        self.queue = [(True, 0x201), (False, 0x300)]
+
+
 def hot_pair(registers, cycles):
     """Core cycles until the write behind the read stream is picked, or None."""
     scheduler = Scheduler(registers, HotPair())
@@ -458,6 +582,53 @@ def hot_pair(registers, cycles):
         if any(entry.write for entry in scheduler.picks):
             return scheduler.cycle
     return None
+
+
+def write_bound(registers):
+    return ((registers.age_limit + 1) * AGE_TICK
+            + max(registers.t_read, registers.t_write, 4 * registers.read_latency)
+            + registers.t_write + 16)
+
+
+def write_behind_other_pairs(registers, cycles, aged_write_first=True):
+    """Core cycles from the write turning ready in its window to its pick, or None."""
+    scheduler = Scheduler(registers, OtherPairs(), aged_write_first=aged_write_first)
+    ready_at = None
+    while scheduler.cycle < cycles:
+        scheduler.step()
+        write = next((entry for entry in scheduler.picks if entry.write), None)
+        if write is not None:
+            return write.slot_time - 5 - ready_at
+        if ready_at is None:
+            for entry in scheduler.write_window:
+                if entry.complete and entry.read_waits == 0 and not entry.write_wait:
+                    ready_at = scheduler.cycle
+    return None
+
+
+def write_then_reset(media, host, flush_loads):
+    """A reset right after a write is picked, then commands to its tile pair.
+
+    Returns the pick cycles of the write, the flush end and the later commands, and
+    checks every pick against the media's programmed times.
+    """
+    traffic = AfterReset()
+    scheduler = Scheduler(media, traffic, flush_loads=flush_loads)
+    while not scheduler.picks:
+        scheduler.step()
+    written = scheduler.picks[0].slot_time - 5
+    scheduler.reset(host)
+    while scheduler.reset_stage is not None:
+        scheduler.step()
+
+    # software writes the registers again before it sends traffic
+    scheduler.registers = media
+    traffic.resume()
+    while len(scheduler.picks) < 3 and scheduler.cycle < written + 5000:
+        scheduler.step()
+    check_picks(scheduler.picks, media)
+    later = {("write" if entry.write else "read"): entry.slot_time - 5 for entry in scheduler.picks[1:]}
+    return written, scheduler.flush_end, later
 
 
 def check_picks(picks, registers):
@@ -551,6 +722,8 @@ def main():
     parser.add_argument("--warmup", type=int, default=1000, help="clk_dfi cycles after the queues fill")
     parser.add_argument("--measured", type=int, default=8000, help="clk_dfi cycles measured")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--flush-loads", choices=("longest", "registers"), default="longest",
+                        help="timer loads at the flush (registers is a broken variant)")
     for name, value in vars(Registers()).items():
         if name != "window_depth":
             parser.add_argument("--" + name.replace("_", "-"), type=int, default=value)
@@ -586,6 +759,32 @@ def main():
         cycle = hot_pair(replace(registers, t_read=t_read, write_watermark=watermark), 40000)
         outcome = f"picked at core cycle {cycle}" if cycle else "not picked in 40000 core cycles"
         print(f"write behind reads of its tile pair, T_READ={t_read}, WRITE_WATERMARK={watermark}: {outcome}")
+
+    # a write held off by reads to other tile pairs, below the watermark
+    print(f"write behind reads of other tile pairs, bound {write_bound(registers)} core cycles")
+    for label, rule in (("with", True), ("without", False)):
+        wait = write_behind_other_pairs(registers, 40000, aged_write_first=rule)
+        outcome = f"picked {wait} core cycles after it turned ready" if wait is not None \
+            else "not picked in 40000 core cycles"
+        print(f"  {label} write-first mode for a ready aged write: {outcome}")
+
+    # a reset right after a write, with media times that the defaults fall short of
+    media = replace(registers, t_write=200, t_wtr=40)
+    loads = "the longest times" if arguments.flush_loads == "longest" else "the register values"
+    print(f"reset after a write, media T_WRITE={media.t_write}, T_WTR={media.t_wtr}, flush loads {loads}")
+    failed = False
+    for label, host in (("core reset", False), ("host reset", True)):
+        try:
+            written, flush_end, later = write_then_reset(media, host, arguments.flush_loads)
+        except AssertionError as error:
+            print(f"  {label}: FAILED, {error}")
+            failed = True
+            continue
+        print(f"  {label}: flush ends {flush_end - written} core cycles after the write, then "
+              f"the write to its tile pair is picked {later['write'] - flush_end} and the read of its "
+              f"partition {later['read'] - flush_end} core cycles after the flush")
+    if failed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
