@@ -319,6 +319,11 @@ registers only while no command is queued and no reset sequence runs
 (``QUEUE_STATUS`` bit 24 low). A written value takes effect within
 two core cycles.
 
+After ``rst_h_n`` the registers hold their defaults while the media keeps the
+times that it was programmed with. Write ``T_READ``, ``T_WRITE`` and ``T_WTR``
+again, once ``QUEUE_STATUS`` bit 24 is low, before the first command after that
+reset. The block protects only the commands picked before the reset.
+
 .. list-table::
    :header-rows: 1
 
