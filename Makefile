@@ -102,45 +102,79 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_INPUTS)
 feed-points: $(ECO_RESULTS)/6_final.gds
 	python3 flow/feed_points.py $(ECO_RESULTS)/6_final.def --check signoff/trieste_mps.toml
 
-# Views for integrating the block, each corner in a session of its own
-HANDOFF       := $(BUILD)/handoff
-HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
-  _func.sdc _shift.sdc _clock_latency.txt)
+# Views for integrating the block, each corner in a session of its own.
+# The views and the hand-off SPEF carry the sign-off's parasitics, so run
+# handoff after signoff. The port reference report gives the clock
+# arrivals that the port budgets count from, in each mode and corner.
+HANDOFF          := $(BUILD)/handoff
+HANDOFF_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+HANDOFF_THREADS  ?= 2
+HANDOFF_FILES    := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
+  _func.sdc _shift.sdc _clock_latency.txt _port_reference.txt)
 
 handoff: eco
+	@for spef in SS FF; do \
+	  test -s $(HANDOFF_SPEF_DIR)/$$spef.spef || \
+	    { echo "handoff: no $(HANDOFF_SPEF_DIR)/$$spef.spef, run make signoff first"; exit 1; }; \
+	  test $(HANDOFF_SPEF_DIR)/$$spef.spef -nt $(ECO_RESULTS)/6_final.odb || \
+	    { echo "handoff: $(HANDOFF_SPEF_DIR)/$$spef.spef is older than the layout, run make signoff again"; exit 1; }; \
+	done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work
 	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF)/work/func_model.sdc
-	for corner in slow fast; do \
+	for view in slow:SS fast:FF; do \
+	  corner=$${view%:*}; spef=$${view#*:}; \
+	  cp $(HANDOFF_SPEF_DIR)/$$spef.spef $(HANDOFF)/$(DESIGN)_$$corner.spef || exit 1; \
 	  $(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=8_handoff_$$corner \
 	    CORNERS=$$corner HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SOURCE=$(ECO_RESULTS)/6_final.odb \
-	    HANDOFF_MODEL_SDC=$(abspath $(HANDOFF)/work/func_model.sdc) || exit 1; \
+	    HANDOFF_MODEL_SDC=$(abspath $(HANDOFF)/work/func_model.sdc) \
+	    HANDOFF_SPEF=$(abspath $(HANDOFF)/$(DESIGN)_$$corner.spef) || exit 1; \
 	done
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
 	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO_RESULTS)/6_final.def OWN=$(HANDOFF)/work
 	cp $(HANDOFF)/work/clock_report.txt $(HANDOFF)/$(DESIGN)_clock_latency.txt
+	@echo "handoff: port reference arrivals, logs in $(HANDOFF)/work"
+	@status=0; for mode in func shift; do for view in slow:SS fast:FF; do \
+	  corner=$${view#*:}; \
+	  MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  BLOCK_NETLIST=$(HANDOFF)/$(DESIGN).v BLOCK_SPEF=$(HANDOFF)/$(DESIGN)_$${view%:*}.spef \
+	  REFERENCE_OUT=$(HANDOFF)/work/reference_$${mode}_$$corner.txt \
+	    openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/port_reference.tcl \
+	    > $(HANDOFF)/work/reference_$${mode}_$$corner.log 2>&1 \
+	    || { grep '^ERROR' $(HANDOFF)/work/reference_$${mode}_$$corner.log; status=1; }; \
+	done; done; test $$status -eq 0
+	@{ echo "Port reference arrivals of $(DESIGN) in ps, from $(DESIGN).v and the hand-off SPEF"; echo; \
+	  printf '%-6s %-6s %-9s %10s %10s %10s %10s  %s\n' mode corner clock "input max" "input min" \
+	    "output max" "output min" register; \
+	  cat $(HANDOFF)/work/reference_func_SS.txt $(HANDOFF)/work/reference_func_FF.txt \
+	    $(HANDOFF)/work/reference_shift_SS.txt $(HANDOFF)/work/reference_shift_FF.txt; \
+	} > $(HANDOFF)/$(DESIGN)_port_reference.txt
+	@cat $(HANDOFF)/$(DESIGN)_port_reference.txt
 	@for file in $(HANDOFF_FILES); do \
 	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 
 # Port timing of the hand-off views under a top, against the block's own
-# timing with the sign-off's parasitics. Run it after handoff and signoff.
+# timing with the sign-off's parasitics, in each mode and corner. Run it
+# after handoff.
 TOP_CHECK         := $(BUILD)/top_check
 TOP_CHECK_NETLIST ?= $(ECO_RESULTS)/6_final.v
 TOP_CHECK_SPEF    ?= $(BUILD)/signoff/$(DESIGN)/parasitics
 TOP_CHECK_THREADS ?= 2
+SHIFT_SDC         ?= constraints/shift.sdc
 
 .PHONY: top-check top-check-selftest
 top-check:
 	@mkdir -p $(TOP_CHECK) && rm -f $(TOP_CHECK)/*.tsv
-	@status=0; for corner in SS FF; do for side in block top; do \
-	  echo "top check: $$side at $$corner, log in $(TOP_CHECK)/$${side}_$$corner.log"; \
-	  TOP_CHECK_SIDE=$$side CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF) \
-	  BLOCK_NETLIST=$(TOP_CHECK_NETLIST) BLOCK_SPEF=$(TOP_CHECK_SPEF)/$$corner.spef FUNC_SDC=$(FUNC_SDC) \
-	  TOP_CHECK_OUT=$(TOP_CHECK)/$${side}_$$corner.tsv \
+	@status=0; for corner in SS FF; do for mode in func shift; do for side in block top; do \
+	  run=$${side}_$${mode}_$$corner; \
+	  echo "top check: $$side in $$mode at $$corner, log in $(TOP_CHECK)/$$run.log"; \
+	  TOP_CHECK_SIDE=$$side TOP_CHECK_MODE=$$mode CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	  HANDOFF_DIR=$(HANDOFF) BLOCK_NETLIST=$(TOP_CHECK_NETLIST) BLOCK_SPEF=$(TOP_CHECK_SPEF)/$$corner.spef \
+	  FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) TOP_CHECK_OUT=$(TOP_CHECK)/$$run.tsv \
 	    openroad -no_init -no_splash -threads $(TOP_CHECK_THREADS) -exit scripts/top_check.tcl \
-	    > $(TOP_CHECK)/$${side}_$$corner.log 2>&1 || { grep '^ERROR' $(TOP_CHECK)/$${side}_$$corner.log; status=1; }; \
-	done; done; \
+	    > $(TOP_CHECK)/$$run.log 2>&1 || { grep '^ERROR' $(TOP_CHECK)/$$run.log; status=1; }; \
+	done; done; done; \
 	python3 scripts/top_check_table.py $(TOP_CHECK) --report $(TOP_CHECK)/top_check.txt && test $$status -eq 0
 
 top-check-selftest:

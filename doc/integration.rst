@@ -119,7 +119,8 @@ Ports and budgets
      -
      -
 
-Budgets count from the mean clock arrival at the block's registers. Minimum
+Budgets count from the clock arrival at one register of each clock, the one
+closest to the clock's mean arrival (see Port reference arrivals). Minimum
 delays are 0. The block's analysis assumes ``BUFx4_ASAP7_75t_R`` driving every
 input and 5 fF on every output. ``media_wrdata[255:0]`` and
 ``media_rddata[255:0]`` leave the north edge above the west macro of their
@@ -155,8 +156,14 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the GDS, the LEF abstract, a Liberty timing view for
-each corner, the routed netlist, the SPEF of each corner and the SDC of each
-mode into ``build/handoff``.
+each corner, the routed netlist, the SPEF of each corner, the SDC of each mode,
+the clock latency report and the port reference report into
+``build/handoff``. Run it after ``make signoff``, since the views are timed
+with the sign-off's extracted parasitics and the hand-off SPEF files are
+copies of them. ``HANDOFF_SPEF_DIR`` names their folder (by default
+``build/signoff/trieste_mps/parasitics``, with ``SS.spef`` for the slow view
+and ``FF.spef`` for the fast one). The target stops with a message when
+either file is missing or older than the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -181,10 +188,10 @@ mode into ``build/handoff``.
      - timing view of the functional mode
    * - ``trieste_mps_slow.spef``
      - SS
-     - routed parasitics
+     - the sign-off's parasitics of the routed layout
    * - ``trieste_mps_fast.spef``
      - FF
-     - routed parasitics, the same values as at SS
+     - the sign-off's parasitics, the same values as at SS
    * - ``trieste_mps_func.sdc``
      - all
      - functional constraints with the clocks propagated
@@ -194,14 +201,24 @@ mode into ``build/handoff``.
    * - ``trieste_mps_clock_latency.txt``
      - SS and FF
      - per-clock latency report (``make clock-report``)
+   * - ``trieste_mps_port_reference.txt``
+     - SS and FF
+     - clock arrivals that the port budgets count from, in both modes
 
 Each Liberty view is written in a session that loads only its own corner, from
 the functional constraints without ``set_driving_cell``. Your top then counts
-the driver of ``clk_core`` once, in its own timing. The views hold no shift-mode
-arcs, since the block's sign-off times the shift mode. ASAP7 has one set of
-extraction rules, so both SPEF files carry the same parasitics. The latency
-report of run ``signoff-08726ae`` reads exactly the figures given under Clock
-and divider alignment.
+the driver of ``clk_core`` once, in its own timing. The views hold no
+shift-mode arcs, since the block's sign-off times the shift mode. ASAP7 has one
+set of extraction rules, so both SPEF files carry the same parasitics. The
+latency report still comes from the layout tool's own extraction and gives the
+nominal arrivals of the table under Clock and divider alignment.
+
+The views carry the block's 5% derates in their setup and hold arcs, but give
+the clock-to-output arcs at nominal delay. Derate the block instance's cell
+delays at your top as the block's constraints do
+(``set_timing_derate -early -cell_delay 0.95`` and ``-late -cell_delay 1.05``
+on the instance), and set no check derate on it. Without that derate the top
+reads the output setup slack of the media port 32 ps too high at SS.
 
 The SRAMs (``fakeram7_64x256`` in the write and read buffers,
 ``fakeram7_64x28`` in the write and read queues) have a typical Liberty view
@@ -213,27 +230,100 @@ report and for the load of the SRAM clock pins on the tree. No port path passes
 through an SRAM, so the port arcs of the views rest on the SRAMs' view only
 through that load.
 
-Checking the views at a top
----------------------------
+Port reference arrivals
+-----------------------
 
-``make top-check`` places the block, as its LEF and Liberty views, under a top
-that wires every port straight through. It times the ports at SS with the slow
-view and at FF with the fast one, one corner a session. It then times the same
-port paths in the block alone, from the routed netlist with the sign-off's
-parasitics and the functional constraints, and compares the worst setup and
-hold slack of each port group. Run it after ``make handoff`` and ``make
-signoff``. ``TOP_CHECK_NETLIST``, ``TOP_CHECK_SPEF`` and ``HANDOFF`` point it
-at another layout. It fails when the top and the block differ by more than
-25 ps in any group, or when a slack at the top is negative.
-``make top-check-selftest`` shows it failing on the fast view read at SS and on
-a missing or incomplete latency report.
+The block's constraints count the budgets of each clock's ports from the clock
+arrival at one register of that clock, the one closest to the clock's mean
+arrival at every corner. The timer takes that arrival with the derates, late
+where an input launches for setup and early where it launches for hold. For
+the outputs of the divided clocks it takes an arrival between the two (early
+up to the divider gate and late after it for setup, the reverse for hold), so
+the report reads the output figures off the worst output path of each side.
+``clk_core`` has no output figure in the functional mode, since that mode
+holds ``scan_out`` low. ``make handoff`` times the hand-off netlist with the
+hand-off SPEF and the constraints of each mode, one session for each mode and
+corner. The report of run ``signoff-08726ae`` reads, in ps:
 
-The divided clocks can't be seen at the top. The top therefore declares
-``clk_h`` (2222 ps) and ``clk_dfi`` (4444 ps) as further clocks on the
-``clk_core`` port, which rise with ``clk_core`` at phase 0 and stay high for
-half a core period. They are logically exclusive groups, so each port group
-is judged against its own clock only. Each budget is then moved by the mean
-register arrival of its clock at the corner, taken from the latency report:
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - clock
+     - input max
+     - input min
+     - output max
+     - output min
+     - register
+   * - ``func``
+     - SS
+     - ``clk_core``
+     - 290.5
+     - 249.7
+     - \-
+     - \-
+     - ``u_read_queue.list_slot[60][3]$_DFFE_PP_``
+   * - ``func``
+     - SS
+     - ``clk_h``
+     - 298.6
+     - 260.8
+     - 282.1
+     - 277.2
+     - ``u_write_buffer.wb_sent_slot[2]$_DFF_P_``
+   * - ``func``
+     - SS
+     - ``clk_dfi``
+     - 301.5
+     - 258.7
+     - 283.9
+     - 276.3
+     - ``u_media_port.media_wrdata[201]$_DFF_P_``
+   * - ``func``
+     - FF
+     - ``clk_core``
+     - 175.1
+     - 152.1
+     - \-
+     - \-
+     - ``u_write_window.entry_addr[631]$_DFFE_PP_``
+   * - ``func``
+     - FF
+     - ``clk_h``
+     - 180.8
+     - 159.0
+     - 171.4
+     - 168.4
+     - ``u_write_buffer.wb_sent_slot[5]$_DFF_P_``
+   * - ``func``
+     - FF
+     - ``clk_dfi``
+     - 184.7
+     - 159.8
+     - 175.1
+     - 169.4
+     - ``u_media_port.media_cmd_write[3]$_DFF_P_``
+   * - ``shift``
+     - SS
+     - ``clk_core``
+     - 293.3
+     - 252.1
+     - 293.3
+     - 252.1
+     - ``u_write_window.entry_addr[211]$_DFFE_PP_``
+   * - ``shift``
+     - FF
+     - ``clk_core``
+     - 176.8
+     - 153.6
+     - 176.8
+     - 153.6
+     - ``u_read_window.entry_valid[8]$_DFFE_PP_``
+
+
+Set the port delays of your top from these figures and the budgets under
+Ports and budgets:
 
 .. list-table::
    :header-rows: 1
@@ -242,23 +332,70 @@ register arrival of its clock at the corner, taken from the latency report:
      - inputs
      - outputs
    * - maximum
-     - budget + mean arrival
-     - budget - mean arrival
+     - budget + input max
+     - budget - output max
    * - minimum
-     - mean arrival
-     - \- mean arrival
+     - input min
+     - \- output min
 
-At SS the media inputs, for example, get a maximum delay of 1780 + 278.7 =
-2058.7 ps. The top keeps the block's uncertainty, driving cell and load, and
-sets no derate, since the views already hold the block's.
+At SS the media inputs, for example, get a maximum delay of 1780 + 301.5 =
+2081.5 ps. The block also takes clock reconvergence credit on the clock path
+that the reference register shares with the capturing register, which a view
+can't carry. Your top therefore reads up to that credit less slack than the
+block (17.6 ps on ``clk_dfi`` and 16.4 ps on ``clk_h`` at SS, none on the
+``clk_core`` ports).
 
-On the layout of run ``signoff-08726ae`` the check reads, in ps (difference is
-top less block):
+Checking the views at a top
+---------------------------
+
+``make top-check`` places the block, as its LEF and Liberty views, under a top
+that wires every port straight through, and compares the worst setup and hold
+slack of each port group with the block's own. The top is timed at SS with the
+slow view and at FF with the fast one, one corner and mode a session. It counts
+the budgets from the port reference report, keeps the block's uncertainty,
+driving cell and load, and derates the view's delay arcs as described under
+Hand-off views. The block is timed from the routed netlist with the sign-off's
+parasitics and the constraints of the same mode. Run it after ``make
+handoff``. ``TOP_CHECK_NETLIST``, ``TOP_CHECK_SPEF`` and ``HANDOFF`` point it
+at another layout.
+
+The functional port groups are compared in the functional mode. The divided
+clocks can't be seen at the top, so the top declares ``clk_h`` (2222 ps) and
+``clk_dfi`` (4444 ps) as further clocks on the ``clk_core`` port, which rise
+with ``clk_core`` at phase 0 and stay high for half a core period. They are
+logically exclusive groups, so each port group is judged against its own clock
+only. The scan ports are compared in the shift mode, where every chain runs on
+``clk_core`` at 10 ns. The scan inputs reach the same scan flops in both modes,
+so the functional view times them in the shift mode too. The scan outputs are
+left out at the top, since the functional mode holds ``scan_out`` low and the
+view has no arc to it. The table still lists the block's slack for them, and
+the check prints the reason. It stops if the view ever gains such an arc, so
+that the group is compared again.
+
+In the shift mode the block's session reads the sequential Liberty files
+without the conditional clock arcs of the clock gates. With ``scan_mode`` and
+``scan_en`` held high the timer would otherwise pass only the falling edge
+through the divider gates, and would leave the registers on ``clk_h`` and
+``clk_dfi`` and scan chains 12 to 15 untimed. With that copy, the shift-mode
+reference registers and scan slacks are the sign-off's.
+
+The check fails when the top and the block differ by more than 25 ps in any
+group, or when a slack at the top is negative. The limit covers the clock
+reconvergence credit that the top can't take (up to 17.6 ps at SS) with about
+7 ps to spare for the view's own error. That error reads up to 5.8 ps beyond
+the credit (AXI4-Lite input hold at SS) and 5.4 ps on ``div_sync`` hold, where
+no credit applies. ``make top-check-selftest`` shows the check failing on
+the fast view read at SS, on a media input reference 50 ps late, and on a
+missing or incomplete latency or port reference report.
+
+On the layout of run ``signoff-08726ae`` the check passes and reads, in ps
+(difference is top less block):
 
 .. list-table::
    :header-rows: 1
 
    * - group
+     - mode
      - corner
      - top setup
      - block setup
@@ -267,163 +404,196 @@ top less block):
      - block hold
      - difference
    * - media inputs
+     - ``func``
      - SS
-     - 1594.2
+     - 1601.7
      - 1619.5
-     - -25.3
-     - 90.5
+     - -17.8
+     - 68.9
      - 84.9
-     - 5.6
+     - -15.9
    * - media outputs
+     - ``func``
      - SS
-     - 2167.4
+     - 2146.9
      - 2164.0
-     - 3.4
-     - 99.0
+     - -17.0
+     - 81.8
      - 99.1
-     - 0.0
+     - -17.3
    * - host inputs
+     - ``func``
      - SS
-     - 367.8
+     - 363.0
      - 364.5
-     - 3.3
-     - 93.4
+     - -1.5
+     - 71.3
      - 86.9
-     - 6.5
+     - -15.6
    * - host outputs
+     - ``func``
      - SS
-     - 734.2
+     - 719.5
      - 736.5
-     - -2.3
-     - 131.8
+     - -16.9
+     - 111.7
      - 128.0
-     - 3.7
+     - -16.4
    * - AXI4-Lite inputs
+     - ``func``
      - SS
-     - 512.5
+     - 500.6
      - 517.2
-     - -4.7
-     - 103.1
+     - -16.6
+     - 80.0
      - 102.2
-     - 0.9
+     - -22.2
    * - AXI4-Lite outputs
+     - ``func``
      - SS
-     - 745.3
+     - 724.6
      - 741.8
-     - 3.5
+     - -17.2
+     - 98.8
      - 114.7
-     - 114.7
-     - 0.1
+     - -15.9
    * - ``div_sync``
+     - ``func``
      - SS
-     - 173.4
+     - 157.7
      - 159.5
-     - 13.9
-     - 119.8
+     - -1.8
+     - 96.5
      - 91.1
-     - 28.7
-   * - scan
+     - 5.4
+   * - scan inputs
+     - ``shift``
      - SS
-     - 272.1
-     - 226.9
-     - 45.1
-     - 71.6
-     - 53.5
-     - 18.1
+     - 4432.1
+     - 4432.0
+     - 0.2
+     - 56.2
+     - 55.9
+     - 0.3
+   * - scan outputs
+     - ``shift``
+     - SS
+     - \-
+     - 4078.9
+     - \-
+     - \-
+     - 156.0
+     - \-
    * - media inputs
+     - ``func``
      - FF
-     - 2084.2
+     - 2084.6
      - 2094.2
-     - -10.0
-     - 32.2
+     - -9.7
+     - 17.9
      - 26.7
-     - 5.5
+     - -8.8
    * - media outputs
+     - ``func``
      - FF
-     - 2357.7
+     - 2346.6
      - 2356.0
-     - 1.7
-     - 43.5
+     - -9.4
+     - 34.6
      - 44.0
-     - -0.5
+     - -9.4
    * - host inputs
+     - ``func``
      - FF
-     - 693.7
+     - 687.9
      - 691.3
-     - 2.4
-     - 36.2
+     - -3.4
+     - 19.8
      - 28.2
-     - 8.0
+     - -8.4
    * - host outputs
+     - ``func``
      - FF
-     - 887.7
+     - 880.3
      - 889.7
-     - -2.1
-     - 63.0
+     - -9.4
+     - 51.0
      - 60.4
-     - 2.7
+     - -9.4
    * - AXI4-Lite inputs
+     - ``func``
      - FF
-     - 732.6
+     - 723.9
      - 733.4
-     - -0.8
-     - 39.6
+     - -9.5
+     - 27.3
      - 36.9
-     - 2.7
+     - -9.6
    * - AXI4-Lite outputs
+     - ``func``
      - FF
-     - 840.6
+     - 829.8
      - 839.4
-     - 1.2
-     - 55.1
+     - -9.6
+     - 44.9
      - 54.3
-     - 0.8
+     - -9.4
    * - ``div_sync``
+     - ``func``
      - FF
-     - 351.5
+     - 341.0
      - 344.3
-     - 7.3
-     - 54.3
+     - -3.2
+     - 42.0
      - 37.4
-     - 16.8
-   * - scan
+     - 4.5
+   * - scan inputs
+     - ``shift``
      - FF
-     - 389.6
-     - 312.8
+     - 4553.8
+     - 4553.7
+     - 0.0
+     - 20.8
+     - 20.7
+     - 0.1
+   * - scan outputs
+     - ``shift``
+     - FF
+     - \-
+     - 4390.2
+     - \-
+     - \-
+     - 76.5
+     - \-
+
+The largest difference is -22.2 ps, on the AXI4-Lite inputs' hold at SS. Every
+group with a divided clock reads 15 to 18 ps less slack at the top than in the
+block at SS, and 8 to 10 ps less at FF, which is the credit that the top
+can't take. Host input setup reads only 1.5 ps less, although the block takes
+16.4 ps of credit on its worst path, so the view's arc there is about 15 ps
+short of the block's path. The scan inputs agree within 0.3 ps. ``div_sync``
+has no credit, and its hold reads 5.4 ps more at the top than in the block at
+SS and 4.5 ps more at FF. Keep that margin on ``div_sync`` hold when you time
+the chip with these views.
+
+Before the views took the sign-off's parasitics and the budgets the derated
+reference arrivals, the same layout read four differences over 25 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before
+     - now
+   * - scan setup at SS (functional mode)
+     - 45.1
+     - scan inputs 0.2 (shift mode)
+   * - scan setup at FF (functional mode)
      - 76.8
-     - 34.7
-     - 19.2
-     - 15.4
-
-The largest difference is 76.8 ps, on the scan inputs' setup at FF. The check
-therefore fails on this layout, with four misses over 25 ps: scan setup at SS
-(45.1) and FF (76.8), ``div_sync`` hold at SS (28.7) and media input setup at SS
-(-25.3). The outputs agree within 3.5 ps. The differences have three causes.
-
-* The view relates every port to the ``clk_core`` pin. In the functional mode
-  ``scan_in[12]`` to ``scan_in[14]`` reach first flops on ``clk_h``, and
-  ``scan_in[15]`` one on ``clk_dfi`` (``u_media_port.drop_q``). The block
-  judges these with 67 and 133 ps of setup uncertainty, while the top can only
-  apply the 33 ps of ``clk_core``, and reads up to 111 ps more slack
-  (``scan_in[15]`` at FF). The other twelve scan inputs differ by 7 to 14 ps
-  at FF. Scan data is captured only in the shift mode, where every chain runs
-  on ``clk_core``, so no functional path hides behind this difference.
-* The block counts each budget from the clock arrival of one reference
-  register, taken late for setup and early for hold with the 5% derates of its
-  constraints. The top adds the report's nominal mean instead. For the media
-  inputs at SS the block launches at 301.5 ps against the mean of 278.7 ps, and
-  for ``div_sync`` hold at SS at 249.7 ps against 269.5 ps. The top therefore
-  reads more hold slack on every input group. On the other hand, the block
-  gives some port paths clock reconvergence credit between the reference
-  register and the capturing register (17.6 ps on ``media_rddata_tag[0]`` at
-  SS), which the view can't carry.
-* The views, like the hand-off SPEF, come from the layout tool's extraction,
-  while the block side reads the sign-off's parasitics. On the worst media
-  input path (``media_rddata_tag[0]`` to ``u_media_port.drop_q``) the two
-  differ by 29 ps at SS. Timed with the hand-off SPEF, the block reads
-  1590.2 ps of setup slack on the media inputs, 4.0 ps from the top, and
-  ``div_sync`` hold reads 24.6 ps from the top instead of 28.7 ps.
-
-Since the top reads more hold slack than the block on every input group, keep
-the hold differences of the table as margin when you time the chip with these
-views, up to 28.7 ps on ``div_sync`` at SS.
+     - scan inputs 0.0 (shift mode)
+   * - ``div_sync`` hold at SS
+     - 28.7
+     - 5.4
+   * - media input setup at SS
+     - -25.3
+     - -17.8

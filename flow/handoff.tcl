@@ -21,15 +21,12 @@ set_mode model
 read_sdc $::env(HANDOFF_MODEL_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/${design}_$view_corner.spef
-read_spef $out/${design}_$view_corner.spef
+# Read the sign-off's parasitics of this corner
+read_spef $::env(HANDOFF_SPEF)
 
 # Write the timing view of this corner
 write_timing_model -corner $view_corner -library_name ${design}_$view_corner $out/${design}_$view_corner.lib
-puts "Hand-off: ${design}_$view_corner.lib and ${design}_$view_corner.spef"
+puts "Hand-off: ${design}_$view_corner.lib with [file tail $::env(HANDOFF_SPEF)]"
 
 # Write the abstract, the netlist and the constraints of each mode once
 if { $view_corner == "slow" } {

@@ -1,34 +1,31 @@
 # Port timing of the block at the top
 
+source [file dirname [info script]]/block_timing.tcl
+
 set design trieste_mps
-set clocks {clk_core clk_h clk_dfi}
+set clocks {func {clk_core clk_h clk_dfi} shift {clk_core}}
 
-# Port groups as the functional constraints set them, with the clock and the budget in ps
+# Port groups with the mode they are compared in, the clock and the budget in ps.
+# The scan ports are compared in the shift mode only, where every chain runs
+# on clk_core. The other ports can't be compared there, since scan_en then
+# selects the chain input of every scan flop and the view holds the
+# functional paths.
 set groups {
-  media_inputs  clk_dfi  1780 {-from {input media_*}}
-  media_outputs clk_dfi  1780 {-to {output media_*}}
-  host_inputs   clk_h    1110 {-from {input host_*}}
-  host_outputs  clk_h    1110 {-to {output host_*}}
-  axil_inputs   clk_h    1220 {-from {input axil_*}}
-  axil_outputs  clk_h    1220 {-to {output axil_*}}
-  div_sync      clk_core 500  {-from {input div_sync}}
-  scan          clk_core 555  {-from {input scan_in*} -to {output scan_out*}}
+  media_inputs  func  clk_dfi  1780 {-from {input media_*}}
+  media_outputs func  clk_dfi  1780 {-to {output media_*}}
+  host_inputs   func  clk_h    1110 {-from {input host_*}}
+  host_outputs  func  clk_h    1110 {-to {output host_*}}
+  axil_inputs   func  clk_h    1220 {-from {input axil_*}}
+  axil_outputs  func  clk_h    1220 {-to {output axil_*}}
+  div_sync      func  clk_core 500  {-from {input div_sync}}
+  scan_inputs   shift clk_core 5000 {-from {input scan_in*}}
+  scan_outputs  shift clk_core 5000 {-to {output scan_out*}}
 }
 
-proc need_file { path } {
-  if { ![file readable $path] } {
-    error "cannot read $path"
-  }
-  puts "read  $path"
-  return $path
-}
-
-proc need_env { names } {
-  foreach name $names {
-    if { ![info exists ::env($name)] || $::env($name) == "" } {
-      error "$name is not given"
-    }
-  }
+# Groups that the top can't time from the view, with the reason. The top
+# must find no path in them, and the block's slack is still listed.
+set left_out {
+  scan_outputs "the functional view has no arc to scan_out, which the functional mode holds low"
 }
 
 proc group_ports { direction pattern } {
@@ -76,7 +73,7 @@ proc mean_arrivals { report corner } {
       dict set means $clock $mean
     }
   }
-  foreach clock $::clocks {
+  foreach clock [dict get $::clocks func] {
     if { ![dict exists $means $clock] || ![string is double -strict [dict get $means $clock]] } {
       error "no mean arrival of $clock at $corner in $report"
     }
@@ -84,40 +81,34 @@ proc mean_arrivals { report corner } {
   return $means
 }
 
-# The block alone, from its routed netlist and parasitics, with its own constraints
-proc load_block { corner } {
-  need_env {BLOCK_NETLIST BLOCK_SPEF FUNC_SDC}
-  set platform $::env(PLATFORM_DIR)
-  read_lef [need_file $platform/lef/asap7_tech_1x_201209.lef]
-  foreach vt {L R SL} {
-    read_lef [need_file $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef]
+# Reference arrivals of each clock in one mode and corner, from the hand-off reference report
+proc reference_arrivals { report mode corner } {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set references {}
+  foreach line [split $text "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    if { [llength $words] != 8 || [lindex $words 0] != $mode || [lindex $words 1] != $corner } {
+      continue
+    }
+    set figures [lrange $words 3 6]
+    if { [lsearch -not -regexp $figures {^(-|-?[0-9]+(\.[0-9]+)?)$}] >= 0 } {
+      continue
+    }
+    dict set references [lindex $words 2] [dict create register [lindex $words 7] \
+      {*}[concat {*}[lmap key {input_max input_min output_max output_min} value $figures { list $key $value }]]]
   }
-  foreach macro {fakeram7_64x256 fakeram7_64x28} {
-    read_lef [need_file $platform/lef/$macro.lef]
+  foreach clock [dict get $::clocks $mode] {
+    if { ![dict exists $references $clock] } {
+      error "no reference arrival of $clock in $mode at $corner in $report"
+    }
   }
-  set lib_dir $platform/lib/NLDM
-  foreach vt {L R SL} {
-    read_liberty [need_file $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz]
-    read_liberty [need_file $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz]
-    read_liberty [need_file $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz]
-    read_liberty [need_file $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz]
-    read_liberty [need_file $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib]
-  }
-  # The SRAMs have a typical view only, which serves both corners
-  foreach macro {fakeram7_64x256 fakeram7_64x28} {
-    read_liberty [need_file $lib_dir/$macro.lib]
-  }
-  read_verilog [need_file $::env(BLOCK_NETLIST)]
-  link_design $::design
-  read_spef [need_file $::env(BLOCK_SPEF)]
-
-  set ::clock_tree_built 1
-  read_sdc [need_file $::env(FUNC_SDC)]
-  set_propagated_clock [all_clocks]
+  return $references
 }
 
 # The block as a cell of its hand-off views, under a top that drives its ports
-proc load_top { corner work } {
+proc load_top { corner mode work } {
   need_env {HANDOFF_DIR}
   set view [dict get {SS slow FF fast} $corner]
   set handoff $::env(HANDOFF_DIR)
@@ -127,47 +118,71 @@ proc load_top { corner work } {
   read_liberty [need_file $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz]
   read_liberty [need_file $handoff/${::design}_$view.lib]
   set means [mean_arrivals [need_file $handoff/${::design}_clock_latency.txt] $corner]
+  set references [reference_arrivals [need_file $handoff/${::design}_port_reference.txt] $mode $corner]
   write_top [need_file $handoff/$::design.v] $work/${::design}_top.v
   read_verilog $work/${::design}_top.v
   link_design ${::design}_top
 
-  # Name the divided clocks at the clk_core port, with the edges that the
-  # block's dividers take from it. The view times every port against the
-  # clk_core pin, so a path between two of these names is an artefact of the
-  # view and is cut by the groups.
-  create_clock -name clk_core -period 1111 [get_ports clk_core]
-  create_clock -name clk_h -period 2222 -waveform {0 555.5} -add [get_ports clk_core]
-  create_clock -name clk_dfi -period 4444 -waveform {0 555.5} -add [get_ports clk_core]
-  set_clock_groups -logically_exclusive -group clk_core -group clk_h -group clk_dfi
+  if { $mode == "func" } {
+    # Name the divided clocks at the clk_core port, with the edges that the
+    # block's dividers take from it. The view times every port against the
+    # clk_core pin, so a path between two of these names is an artefact of
+    # the view and is cut by the groups.
+    create_clock -name clk_core -period 1111 [get_ports clk_core]
+    create_clock -name clk_h -period 2222 -waveform {0 555.5} -add [get_ports clk_core]
+    create_clock -name clk_dfi -period 4444 -waveform {0 555.5} -add [get_ports clk_core]
+    set_clock_groups -logically_exclusive -group clk_core -group clk_h -group clk_dfi
+    set_clock_uncertainty -setup 33 [get_clocks clk_core]
+    set_clock_uncertainty -setup 67 [get_clocks clk_h]
+    set_clock_uncertainty -setup 133 [get_clocks clk_dfi]
+    set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_h clk_dfi}]
+    set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  } else {
+    create_clock -name clk_core -period 10000 [get_ports clk_core]
+    set_clock_uncertainty -setup 300 [get_clocks clk_core]
+    set_clock_uncertainty -hold 10 [get_clocks clk_core]
+    set_case_analysis 1 [get_ports {scan_mode scan_en}]
+  }
   set_propagated_clock [all_clocks]
 
-  # Set the uncertainty, modes, drive and load as the block does
-  set_clock_uncertainty -setup 33 [get_clocks clk_core]
-  set_clock_uncertainty -setup 67 [get_clocks clk_h]
-  set_clock_uncertainty -setup 133 [get_clocks clk_dfi]
-  set_clock_uncertainty -hold 10 [get_clocks $::clocks]
-  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  # Set the drive and load as the block does
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
   set_load 5 [all_outputs]
 
-  # Shift each budget by its clock's mean register arrival in the block.
-  # The block counts its budgets from there, while the top's clock edge is
-  # the one at the clk_core port.
-  foreach {group clock budget selection} $::groups {
-    set mean [dict get $means $clock]
+  # Derate the view's delay arcs by the block's 5%. The view holds its
+  # setup and hold arcs with the derates already in, but its clock to
+  # output arcs at nominal delay.
+  set_timing_derate -early -cell_delay 0.95 [get_cells u_block]
+  set_timing_derate -late -cell_delay 1.05 [get_cells u_block]
+
+  # Count each budget from the block's reference arrival. The block counts
+  # from a register's clock arrival, while the top's clock edge is the one
+  # at the clk_core port.
+  foreach {group group_mode clock budget selection} $::groups {
+    if { $group_mode != $mode } {
+      continue
+    }
+    set reference [dict get $references $clock]
     foreach {option spec} $selection {
       set ports [group_ports {*}$spec]
+      set kind [expr {$option == "-from" ? "input" : "output"}]
+      if { [dict get $reference ${kind}_max] == "-" || [dict get $reference ${kind}_min] == "-" } {
+        error "no $kind reference arrival of $clock in $mode at $corner"
+      }
       if { $option == "-from" } {
-        set_input_delay -clock $clock -max [expr {$budget + $mean}] $ports
-        set_input_delay -clock $clock -min $mean $ports
+        set_input_delay -clock $clock -max [expr {$budget + [dict get $reference input_max]}] $ports
+        set_input_delay -clock $clock -min [dict get $reference input_min] $ports
       } else {
-        set_output_delay -clock $clock -max [expr {$budget - $mean}] $ports
-        set_output_delay -clock $clock -min [expr {-$mean}] $ports
+        set_output_delay -clock $clock -max [expr {$budget - [dict get $reference output_max]}] $ports
+        set_output_delay -clock $clock -min [expr {-[dict get $reference output_min]}] $ports
       }
     }
   }
-  dict for {clock mean} $means {
-    puts [format "mean arrival of %-8s %6.1f ps at %s" $clock $mean $corner]
+  puts [format "%-8s %-5s %-6s %9s %9s %10s %10s %9s" clock mode corner "input max" "input min" "output max" "output min" "mean"]
+  dict for {clock reference} $references {
+    set mean [expr {$mode == "func" ? [format %.1f [dict get $means $clock]] : "-"}]
+    puts [format "%-8s %-5s %-6s %9s %9s %10s %10s %9s" $clock $mode $corner \
+      {*}[lmap key {input_max input_min output_max output_min} { dict get $reference $key }] $mean]
   }
 }
 
@@ -192,25 +207,66 @@ proc group_slack { selection side } {
   return $worst
 }
 
+# Whether any path of a group is timed
+proc group_timed { selection } {
+  foreach {option spec} $selection {
+    set ports [group_ports {*}$spec]
+    if { [llength $ports] == 0 } {
+      error "no port matches $spec"
+    }
+    foreach side {max min} {
+      if { [llength [find_timing_paths $option $ports -path_delay $side]] > 0 } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc check { } {
-  need_env {TOP_CHECK_SIDE CORNER PLATFORM_DIR TOP_CHECK_OUT}
+  need_env {TOP_CHECK_SIDE TOP_CHECK_MODE CORNER PLATFORM_DIR TOP_CHECK_OUT}
   set side $::env(TOP_CHECK_SIDE)
+  set mode $::env(TOP_CHECK_MODE)
   set corner [string toupper $::env(CORNER)]
   if { [lsearch -exact {SS FF} $corner] < 0 } {
     error "CORNER must be SS or FF, not $corner"
   }
+  if { ![dict exists $::clocks $mode] } {
+    error "TOP_CHECK_MODE must be func or shift, not $mode"
+  }
   set out $::env(TOP_CHECK_OUT)
-  file mkdir [file dirname $out]
+  set work [file rootname $out]
+  file mkdir $work
   switch $side {
-    block { load_block $corner }
-    top { load_top $corner [file dirname $out] }
+    block {
+      set sdc_name [dict get {func FUNC_SDC shift SHIFT_SDC} $mode]
+      need_env $sdc_name
+      load_block $corner $::env($sdc_name) $mode $work
+      dict for {clock reference} [port_references] {
+        puts [format "reference of %-8s in %s at %s: input %s / %s, output %s / %s, %s" $clock $mode $corner \
+          {*}[lmap key {input_max input_min output_max output_min register} { dict get $reference $key }]]
+      }
+    }
+    top { load_top $corner $mode $work }
     default { error "TOP_CHECK_SIDE must be top or block, not $side" }
   }
 
-  # Measure each group
-  set lines [list "# $side $corner"]
+  # Measure each group of this mode
+  set lines [list "# $side $mode $corner"]
   puts [format "%-14s %10s %10s" group setup hold]
-  foreach {group clock budget selection} $::groups {
+  foreach {group group_mode clock budget selection} $::groups {
+    if { $group_mode != $mode } {
+      continue
+    }
+    if { $side == "top" && [dict exists $::left_out $group] } {
+      if { [group_timed $selection] } {
+        error "the view now times $group, so compare it"
+      }
+      set reason [dict get $::left_out $group]
+      puts [format "%-14s %10s %10s  left out, %s" $group - - $reason]
+      lappend lines "$group\t-\t-\t$reason"
+      continue
+    }
     set setup [group_slack $selection max]
     set hold [group_slack $selection min]
     puts [format "%-14s %10.1f %10.1f" $group $setup $hold]
@@ -219,7 +275,7 @@ proc check { } {
   set file [open $out w]
   puts $file [join $lines "\n"]
   close $file
-  puts "$side $corner: slacks written to $out"
+  puts "$side $mode $corner: slacks written to $out"
 }
 
 if { [catch { check } message] } {

@@ -10,9 +10,9 @@ failed=0
 passed=0
 
 run_top() {
-  local views=$1 log=$2
-  TOP_CHECK_SIDE=top CORNER=SS PLATFORM_DIR=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7} HANDOFF_DIR="$views" \
-    TOP_CHECK_OUT="$work_dir/top_SS.tsv" \
+  local views=$1 mode=$2 log=$3
+  TOP_CHECK_SIDE=top TOP_CHECK_MODE=$mode CORNER=SS PLATFORM_DIR=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7} \
+    HANDOFF_DIR="$views" TOP_CHECK_OUT="$work_dir/top_${mode}_SS.tsv" \
     openroad -no_init -no_splash -threads 2 -exit scripts/top_check.tcl > "$log" 2>&1
 }
 
@@ -36,7 +36,7 @@ link_views() {
   done
 }
 
-for file in block_SS.tsv block_FF.tsv top_FF.tsv; do
+for file in block_func_SS.tsv block_shift_SS.tsv block_func_FF.tsv block_shift_FF.tsv top_func_FF.tsv top_shift_FF.tsv; do
   if [ ! -s "$check_dir/$file" ]; then
     echo "ERROR: no $check_dir/$file, run make top-check first"
     exit 2
@@ -48,16 +48,29 @@ done
 echo "case  fast Liberty view read at SS"
 link_views "$work_dir/swapped"
 ln -sf "$(realpath "$handoff_dir/trieste_mps_fast.lib")" "$work_dir/swapped/trieste_mps_slow.lib"
-run_top "$work_dir/swapped" "$work_dir/swapped.log"
+run_top "$work_dir/swapped" func "$work_dir/swapped_func.log"
+run_top "$work_dir/swapped" shift "$work_dir/swapped_shift.log"
 python3 scripts/top_check_table.py "$work_dir" > "$work_dir/swapped_table.log" 2>&1
-expect "fast view at SS" $? 1 "^FAIL  media_outputs setup at SS" "$work_dir/swapped_table.log"
+expect "fast view at SS" $? 1 "^FAIL  media_outputs setup in func at SS" "$work_dir/swapped_table.log"
 grep '^FAIL' "$work_dir/swapped_table.log" | head -4
+
+# Move the media clock's launch reference 50 ps late, as a stale report would
+echo "case  media input reference 50 ps late at SS"
+link_views "$work_dir/late_reference"
+rm "$work_dir/late_reference/trieste_mps_port_reference.txt"
+awk '$1 == "func" && $2 == "SS" && $3 == "clk_dfi" { $4 = sprintf("%.1f", $4 + 50) } { print }' \
+  "$handoff_dir/trieste_mps_port_reference.txt" > "$work_dir/late_reference/trieste_mps_port_reference.txt"
+run_top "$work_dir/late_reference" func "$work_dir/late_reference_func.log"
+run_top "$work_dir/late_reference" shift "$work_dir/late_reference_shift.log"
+python3 scripts/top_check_table.py "$work_dir" > "$work_dir/late_reference_table.log" 2>&1
+expect "media input reference 50 ps late" $? 1 "^FAIL  media_inputs setup in func at SS" "$work_dir/late_reference_table.log"
+grep '^FAIL' "$work_dir/late_reference_table.log" | head -4
 
 # Leave out the latency report
 echo "case  no latency report"
 link_views "$work_dir/no_latency"
 rm "$work_dir/no_latency/trieste_mps_clock_latency.txt"
-run_top "$work_dir/no_latency" "$work_dir/no_latency.log"
+run_top "$work_dir/no_latency" func "$work_dir/no_latency.log"
 expect "no latency report" $? 2 "ERROR: cannot read .*trieste_mps_clock_latency.txt" "$work_dir/no_latency.log"
 
 # Drop the clk_dfi rows from the latency report
@@ -65,8 +78,24 @@ echo "case  latency report without clk_dfi at SS"
 link_views "$work_dir/short_latency"
 rm "$work_dir/short_latency/trieste_mps_clock_latency.txt"
 grep -v '^clk_dfi  registers' "$handoff_dir/trieste_mps_clock_latency.txt" > "$work_dir/short_latency/trieste_mps_clock_latency.txt"
-run_top "$work_dir/short_latency" "$work_dir/short_latency.log"
+run_top "$work_dir/short_latency" func "$work_dir/short_latency.log"
 expect "latency report without clk_dfi" $? 2 "ERROR: no mean arrival of clk_dfi at SS" "$work_dir/short_latency.log"
+
+# Leave out the port reference report
+echo "case  no port reference report"
+link_views "$work_dir/no_reference"
+rm "$work_dir/no_reference/trieste_mps_port_reference.txt"
+run_top "$work_dir/no_reference" func "$work_dir/no_reference.log"
+expect "no port reference report" $? 2 "ERROR: cannot read .*trieste_mps_port_reference.txt" "$work_dir/no_reference.log"
+
+# Drop the shift-mode rows from the port reference report
+echo "case  port reference report without the shift mode"
+link_views "$work_dir/no_shift_reference"
+rm "$work_dir/no_shift_reference/trieste_mps_port_reference.txt"
+grep -v '^shift ' "$handoff_dir/trieste_mps_port_reference.txt" > "$work_dir/no_shift_reference/trieste_mps_port_reference.txt"
+run_top "$work_dir/no_shift_reference" shift "$work_dir/no_shift_reference.log"
+expect "port reference report without the shift mode" $? 2 "ERROR: no reference arrival of clk_core in shift at SS" \
+  "$work_dir/no_shift_reference.log"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -98,7 +98,7 @@ signed off.
 | `make synth`, `make place`, `make final` | synthesis, layout through placement, layout to GDS |
 | `make eco` | the scripted ECO stage on the routed database |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off run and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, the sign-off's SPEF, SDC and the port reference arrivals in `build/handoff` |
 | `make model` | the two model checks and the reference model (needs rumur) |
 
 The test command, which CI runs, is `make ci`.
