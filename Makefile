@@ -187,10 +187,12 @@ top-check-selftest:
 OWN_CHECKS      := clock-report vt-share scan-shift xcheck check-floorplan check-clock-phase \
   netlist-clock-phase
 SIGNOFF_FAILED  := $(BUILD)/signoff/$(DESIGN).failed
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_ARGS    ?=
 
 signoff: eco
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/trieste_mps.toml --out $(BUILD)/signoff/$(DESIGN) -j 8 || echo sign-off >> $(SIGNOFF_FAILED)
+	signoff run signoff/trieste_mps.toml --out $(BUILD)/signoff/$(DESIGN) -j 8 $(SIGNOFF_ARGS) || echo sign-off >> $(SIGNOFF_FAILED)
 	@for check in $(OWN_CHECKS); do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check CLOCK_DEF=$(ECO_RESULTS)/6_final.def \

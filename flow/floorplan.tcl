@@ -38,6 +38,14 @@ set core_height [expr {sqrt($core_area / $aspect)}]
 set rows [expr {8 * int(round($core_height / $row_height / 8.0))}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(round($core_area / $core_height / $site_width))}]
+puts [format "Floorplan: the synthesized area asks for %d rows of %d sites" $rows $sites]
+
+# Keep the outline frozen with the RTL, when one is given
+if { [info exists ::env(CORE_ROWS)] && [info exists ::env(CORE_SITES)] } {
+  set rows $::env(CORE_ROWS)
+  set sites $::env(CORE_SITES)
+  set core_height [expr {$rows * $row_height}]
+}
 set core_width [expr {$sites * $site_width}]
 
 set margin $::env(CORE_MARGIN_UM)
