@@ -126,6 +126,99 @@ input and 5 fF on every output. ``media_wrdata[255:0]`` and
 ``media_rddata[255:0]`` leave the north edge above the west macro of their
 buffer pair and bits 511:256 above the east one.
 
+Pins
+----
+
+Signal pins sit on M4 and M6 along the west edge and on M5 and M7 along the
+north and south edges, at least two tracks apart. The east edge has no pin.
+Each group keeps to its span of the edge, so that the top's wiring to a
+neighbour stays short. Counts are of the final layout (DEF ``PINS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - span
+     - layers
+     - pins
+   * - ``media_wrdata[255:0]``, ``media_rddata[255:0]``
+     - north
+     - above the west SRAM of each buffer pair
+     - M5
+     - 512
+   * - ``media_wrdata[511:256]``, ``media_rddata[511:256]``
+     - north
+     - above the east SRAM of each buffer pair
+     - M5
+     - 512
+   * - ``media_cmd_*``, ``media_rddata_tag``, ``media_rddata_valid``,
+       ``media_wrdata_valid``
+     - north
+     - the gap between the buffer pairs
+     - M5, M7
+     - 168
+   * - ``host_wdata``, ``host_wdata_*``
+     - south
+     - under the write buffer half
+     - M5, M7
+     - 259
+   * - ``host_rdata``, ``host_rdata_*``
+     - south
+     - under the read buffer half
+     - M5, M7
+     - 275
+   * - ``host_cmd``, ``host_cmd_*``
+     - south
+     - the centre
+     - M5, M7
+     - 66
+   * - ``axil_*``
+     - west
+     - above the middle
+     - M4, M6
+     - 106
+   * - ``clk_core``, ``div_sync``
+     - west
+     - the middle, 1 um apart
+     - M4
+     - 2
+   * - ``rst_*``, ``scan_*``
+     - west
+     - below the middle
+     - M4, M6
+     - 37
+
+Power
+-----
+
+``VDD`` and ``VSS`` are M9 pins: vertical straps 1.6 um wide, one pair every
+21.6 um across the whole core height, ``VSS`` 2.64 um west of ``VDD``. Under
+them, M8 straps (1.6 um, every 10.8 um) and M7, M6 and M5 straps every 5.4 um
+carry the supply down to the M1 and M2 rails, and the SRAMs' M4 supply pins
+take M5 straps of their own (M5 and M6 every 1.35 and 1.08 um over the queue
+SRAMs). Connect the chip's supply to the M9 straps, by bumps or by the chip's
+own M9 straps in the same positions. The sign-off fed the grid at 21 ``VDD``
+and 28 ``VSS`` points on every second strap pair, 43.2 um apart, which stand
+for the bumps. Feed it at least that densely.
+
+The block's static IR-drop limit is 3% per rail, counted from those feed points
+at the typical corner with the specification's SRAM power. The chip's drop
+from its supply to the feed points adds to it, so the chip must keep its own
+share of the total outside these 3%. The whole sign-off of run
+``signoff-d1a0421`` read::
+
+   drop/VDD 2.6211 % (at most 3), 18.3 mV at u_read_queue.u_sram_low.u_macro (115.411, 80.592)
+   drop/VSS 2.0853 % (at most 3), 14.6 mV at u_read_queue.u_sram_high.u_macro (115.411, 66.192)
+
+Blockages
+---------
+
+The LEF abstract blocks M1 to M9 over the whole die. Signals use M1 to M7, and
+M8 and M9 carry the power grid, so the top may route nothing over the block.
+Route around it, and reach the pins from outside the die edge on the pins'
+layers.
+
 Floorplan
 ---------
 
@@ -597,3 +690,18 @@ reference arrivals, the same layout read four differences over 25 ps:
    * - media input setup at SS
      - -25.3
      - -17.8
+
+Not run or not checked
+----------------------
+
+* The design-rule deck ran on 84 of the die's 420 windows, which the sign-off
+  draws at random, and ASAP7 has no LVS deck: the GDS's metal and vias were
+  traced to the cells' pins, with no device extracted.
+* The SRAMs have typical views only. Every path at an SRAM, its clock pin's
+  load, its power and the latency report's SRAM rows are estimates.
+* No crosstalk, electromigration or dynamic IR-drop analysis was run.
+* The hand-off views hold no shift-mode arcs, so the scan outputs can't be
+  checked at a top. The top-level check compares port slacks at SS and FF in
+  the functional mode and the scan inputs in the shift mode.
+* The netlist clock phase check runs at SS only, on three registers of each
+  tree, with the resets asserted.
