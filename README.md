@@ -11,73 +11,91 @@ the oldest command that the media's partition rules allow.
 
 ## Targets and results
 
-Figures from the layout of the frozen RTL (commit a56d9e8), built from a clean
-checkout by `make eco` and judged, with the bench of commit 08726ae, by the
-whole `signoff run` recorded in [runs/signoff_final.rst](runs/signoff_final.rst)
-(run `signoff-08726ae`).
-SRAM timing and power rest on the macros' typical-only views, so figures that
-involve them are estimates.
+Figures of run `signoff-d1a0421`: the whole `make signoff` of commit d1a0421
+(RTL last changed at 2afaeeb), built from a clean clone (synthesis, the layout
+flow and the ECO stage), judged by `signoff run` and followed by the project's
+own checks on the same layout. The run is recorded in
+[runs/closure_changed_rtl.rst](runs/closure_changed_rtl.rst) and its figures in
+`runs/signoff.csv`. SRAM timing and power rest on the macros' typical-only
+views, so figures that involve them are estimates.
 
 | target | limit | measured | judged by |
 |---|---|---|---|
-| setup, `func` at SS (all three clocks) | >= 0 | +57 ps (+313 ps at FF) | sign-off slack |
-| hold, `func` and `shift` at SS, TT and FF | >= 0 | +8 ps (FF), +30 ps (SS) | sign-off slack |
+| setup, `func` at SS (all three clocks) | >= 0 | +91 ps (+314 ps at FF) | sign-off slack |
+| hold, `func` and `shift` at SS, TT and FF | >= 0 | +9.7 ps (FF), +33 ps (SS) | sign-off slack |
 | setup, `shift` at SS (100 MHz) | >= 0 | +1.10 ns | sign-off slack |
 | sustained workload | >= 14.4 GB/s | 14.401 GB/s | bench `workload` |
 | idle read latency | <= 12 core cycles | 8 | bench `latency` |
-| insertion delay at SS, `clk_core` | <= 350 ps | 278 ps (mean 270) | `make clock-report` |
-| insertion delay at SS, `clk_h` / `clk_dfi` | <= 420 ps | 298 / 294 ps | `make clock-report` |
-| skew within each clock at SS | <= 80 ps | 17 / 37 / 25 ps | `make clock-report` |
-| offset between mean arrivals at SS | <= 40 ps (plan) | 10.5 ps | `make clock-report` |
-| clocks in phase after `div_sync` | first core edge | yes, at all four phases | `make check-clock-phase` |
-| SLVT share of cells | <= 32% | 0.9% | `make vt-share` |
-| static IR drop per rail | <= 3% | 2.63% (18.4 mV) | sign-off ir |
-| utilization at the floorplan | 52% | 52.0%, core 273.1 x 136.1 um | `make check-floorplan` |
-| synthesized cells | <= 150,000 (1.5 x planned) | 90,344 (107,841 placed) | sign-off size |
+| insertion delay at SS, `clk_core` | <= 350 ps | 259 ps (mean 250) | `make clock-report` |
+| insertion delay at SS, `clk_h` / `clk_dfi` | <= 420 ps | 278 / 259 ps | `make clock-report` |
+| skew within each clock at SS | <= 80 ps | 17 / 28 / 16 ps | `make clock-report` |
+| offset between mean arrivals at SS | <= 40 ps (plan) | 11.7 ps | `make clock-report` |
+| clocks in phase after `div_sync` | first core edge | yes, at all four phases, in the RTL and on the final netlist with SDF delays | `make check-clock-phase`, `make netlist-clock-phase` |
+| every path among the three clocks timed | no exception between clocks | 9 pairs timed in `func`, one clock in `shift`, at SS and FF | `make crossing-table` |
+| SLVT share of cells | <= 32% | 1.0% | `make vt-share` |
+| static IR drop per rail | <= 3% | 2.62% (18.3 mV) | sign-off ir |
+| die area | <= 38,955 um2 | 38,954 um2 (277.452 x 140.4 um) | sign-off goals |
+| utilization at the floorplan | 52% | 52.2%, core 273.1 x 136.1 um | `make check-floorplan` |
+| synthesized cells | <= 150,000 (1.5 x planned) | 91,415 (105,003 placed) | sign-off size |
 | signal layers | M1 to M7 | M2 to M7, M8/M9 power only | sign-off routing |
 | DRC, LVS | clean | clean | sign-off drc, lvs |
 | scan | 16 chains, each in one clock tree | 16 chains of 1,131 to 1,301 flops | `make scan-shift` |
 | control outputs known after reset | no X | 13 of 13 known | `make xcheck` |
-| coverage | >= 90% lines and branches | 99.7% / 99.5% | sign-off coverage |
+| coverage | >= 90% lines and branches | 99.9% / 99.7% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
 
 ## Status
 
-The RTL is frozen at commit a56d9e8: a core of 273.1 x 136.1 um (37,168 um2)
-in a die of 277.5 x 140.4 um (38,954 um2) at 52.0% starting utilization,
-with 90,344 synthesized cells and 20,245 flops. Since the freeze only the
-bench, the documents and the scripts around them have changed.
+The RTL was frozen at commit a56d9e8 and signed off in run `signoff-08726ae`.
+A reading of that design found three faults (design review S5 to S7): partition
+times lost by a reset of `clk_h` alone, no check of a `div_sync` pulse out of
+phase, and a write held off for ever below the watermark by reads to other
+tile pairs. Each got a test that failed on the frozen RTL, the specification
+and the RTL were fixed (commits b6f50cc and 2afaeeb), and the models follow the
+new rules. The die keeps the freeze's outline: 277.452 x 140.4 um
+(38,954 um2) around a core of 273.132 x 136.08 um, at 52.2% utilization with
+91,415 synthesized cells and 20,237 flops. The scan chains are now ordered by
+clock leaf after the tree is built, which cut the hold buffers of the frozen
+RTL's layout from 8,133 to 4,847 ([runs/hold_classes.rst](runs/hold_classes.rst));
+the signed-off layout has 5,802.
 
 Closed:
 
 - Every rule of the specification at the ports, in 12 bench runs on the RTL
-  and on both netlists from random starts, with 99.7% line and 99.5% branch
-  coverage and 29 of 30 and 18 of 20 mutants caught.
+  and on both netlists from random starts, with 99.9% line and 99.7% branch
+  coverage and 29 of 30 and 18 of 20 mutants caught. A testbench assertion
+  fails any `div_sync` pulse out of phase, and `make bench-selftest` shows it
+  failing.
+- The message model, the picker model (with the write wait bound) and the
+  reference model follow the RTL's rules, with 14 broken variants caught.
 - Setup and hold in `func` and `shift` at SS, TT and FF on the extracted
   layout, port budgets, clock slew, electrical rules, crossings, equivalence
   of the final netlist with the RTL, placement, routing with no router
-  violation, the power grid, 2.63% static IR drop, DRC and LVS.
+  violation, the power grid, 2.62% static IR drop, the die-area goal, DRC and
+  LVS.
 - The project's own checks: clock insertion, skew and offsets per clock, the
-  clocks in phase after `div_sync`, SLVT share, the floorplan and scan
-  targets, a scan shift through all 16 chains and a four-state run with no
-  unknown control output after reset.
+  clocks in phase after `div_sync` in the RTL and on the final netlist, the
+  timing of every pair of clocks in both modes, SLVT share, the floorplan and
+  scan targets, a scan shift through all 16 chains and a four-state run with
+  no unknown control output after reset.
 
-The whole sign-off run `signoff-08726ae` gave **SIGNOFF PASS** in both
-modes, and every project check passed on the same layout. Nothing stands in
+The whole sign-off run `signoff-d1a0421` gave **SIGNOFF PASS** in both modes,
+and every project check passed on the same layout. Nothing stands in
 `signoff/pending` or `tb/pending`.
 
 Open:
 
-- A write held off below the watermark by reads to other tile pairs is
-  bounded by the watermark only, since aging orders the commands of one tile pair
-  (specification, Picking).
-- The picker model and the reference model still age reads only, so the
-  aging of writes rests on the bench alone.
 - The DRC deck ran on a fifth of the die's windows, drawn by the sign-off
   command, and the SRAM macros are black boxes with a typical timing view
   only, so their timing, power and DRC figures are estimates.
-- Three mutants survive: each changes state that no port can see, but no
-  proof has shown that.
+- Three mutants survive. The verification page gives, for each, the reason no
+  port sees it; none is proved.
+- The hand-off views' clock-to-output arcs carry no derate, so the top must
+  derate the block instance (integration notes), and the views hold no
+  shift-mode arcs.
+- Hold repair in the ECO stage inserted buffers with no end under its margin;
+  the cause is not known (hold classes record).
+- The picker model holds three lines to stay within its time limit.
 
 The whole sign-off command is `signoff run signoff/trieste_mps.toml`; `make
 signoff` rebuilds everything from a clean checkout first and then runs the
@@ -94,12 +112,13 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: bench, mutants, synthesis, placement, equivalence, early constraints, floorplan and clock-phase checks |
+| `make ci` | the landing checks: bench, mutants, synthesis, placement, equivalence, early constraints, floorplan, clock-phase and bench self-tests |
 | `make synth`, `make place`, `make final` | synthesis, layout through placement, layout to GDS |
 | `make eco` | the scripted ECO stage on the routed database |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off run and the project's own checks |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, the sign-off's SPEF, SDC and the port reference arrivals in `build/handoff` |
-| `make model` | the two model checks and the reference model (needs rumur) |
+| `make top-check` | after `make handoff`: the hand-off views timed under a top against the block's own timing |
+| `make model` | the model checks and the reference model (needs rumur) |
 
 The test command, which CI runs, is `make ci`.
 
@@ -110,7 +129,7 @@ The test command, which CI runs, is `make ci`.
 - [Units](doc/units.rst)
 - [Constraints](doc/constraints.rst)
 - [Verification](doc/verification.rst) and [models](doc/models.rst)
-- [Design review](doc/design_review.rst)
+- [Design review](doc/design_review.rst), with S5 to S7 found after the freeze
 - [Integration notes](doc/integration.rst)
 - [The project's own sign-off scripts](doc/signoff_scripts.rst)
 - Runs: [runs/](runs/)
