@@ -253,11 +253,11 @@ path within one clock is listed, with the comment above it as its reason. Only
 one that spans two clocks fails. The worst path of a pair includes port paths,
 whose clock is that of the port's delay.
 
-Results of run signoff-08726ae
+Results of run signoff-d1a0421
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from the signed-off layout of the frozen design (run
-``signoff-08726ae``). The timer uses one ``clk_core`` period (1111 ps) between
+These figures come from the signed-off layout of the changed RTL (run
+``signoff-d1a0421``). The timer uses one ``clk_core`` period (1111 ps) between
 ``clk_core`` and either divided clock, in both directions, one ``clk_h`` period
 (2222 ps) between ``clk_h`` and ``clk_dfi``, and the clock's own period within
 one clock. Every hold check compares the same edge at launch and capture
@@ -277,113 +277,116 @@ corners.
      - hold, FF
    * - ``clk_core``
      - ``clk_core``
-     - 31296
+     - 31280
      - 1111
-     - 79.4
-     - 344.3
-     - 31.3
-     - 9.7
+     - 90.9
+     - 343.5
+     - 33.0
+     - 10.4
    * - ``clk_core``
      - ``clk_h``
      - 2666
      - 1111
-     - 242.8
-     - 363.5
-     - 53.0
-     - 19.2
+     - 287.5
+     - 375.9
+     - 49.8
+     - 21.7
    * - ``clk_core``
      - ``clk_dfi``
      - 684
      - 1111
-     - 226.9
-     - 312.8
-     - 63.4
-     - 20.7
+     - 209.4
+     - 314.1
+     - 78.6
+     - 29.1
    * - ``clk_h``
      - ``clk_core``
-     - 1339
+     - 1331
      - 1111
-     - 57.2
-     - 566.3
-     - 46.6
-     - 18.2
+     - 184.5
+     - 588.6
+     - 54.7
+     - 21.4
    * - ``clk_h``
      - ``clk_h``
      - 7640
      - 2222
-     - 364.5
-     - 691.3
-     - 30.0
-     - 8.0
+     - 389.8
+     - 703.9
+     - 35.1
+     - 9.7
    * - ``clk_h``
      - ``clk_dfi``
      - 545
      - 2222
-     - 1571.6
-     - 1630.2
-     - 61.1
-     - 20.9
+     - 1476.1
+     - 1664.6
+     - 87.6
+     - 46.3
    * - ``clk_dfi``
      - ``clk_core``
      - 1
      - 1111
-     - 920.3
-     - 991.2
-     - 51.5
-     - 20.0
+     - 887.6
+     - 979.8
+     - 84.2
+     - 33.2
    * - ``clk_dfi``
      - ``clk_h``
      - 579
      - 2222
-     - 1555.0
-     - 1844.7
-     - 75.1
-     - 8.8
+     - 1686.6
+     - 1899.9
+     - 63.5
+     - 24.0
    * - ``clk_dfi``
      - ``clk_dfi``
      - 2972
      - 4444
-     - 1619.5
-     - 2094.2
-     - 30.8
-     - 8.3
+     - 1878.0
+     - 2214.9
+     - 36.5
+     - 11.1
 
-In ``shift`` the one clock ``clk_core`` carries all 42675 endpoints with
-10000 ps. Its worst setup slack is 3779.2 ps at SS and 4261.6 ps at FF, and its
-worst hold slack 30.0 ps at SS and 8.0 ps at FF.
+In ``shift`` the one clock ``clk_core`` carries all 42659 endpoints with
+10000 ps. Its worst setup slack is 4029.7 ps at SS and 4358.9 ps at FF, and its
+worst hold slack 33.0 ps at SS and 9.7 ps at FF.
 
-The worst setup path of the functional mode at SS is a crossing. It runs from
-``u_csr.age_limit[6]`` on ``clk_h`` to ``u_read_window.aged_pairs[13]`` on
-``clk_core`` with one core period and 57.2 ps to spare. The one ``clk_dfi`` to
-``clk_core`` endpoint is ``u_clocks.dfi_reset_seen_q``, behind the ``clk_dfi``
-reset synchronizer. The nine pairs hold 47722 endpoints against the 42659
-clocked endpoints of the timer, because 5063 endpoints are reached from more
-than one clock. The only path exceptions are the bound and the dropped removal
-check of the raw resets. Each covers the six clear pins of the reset
-synchronizers, which no clock launches, so no pair lost an endpoint to them.
-The report reads, at SS in ``func``:
+The worst setup path of the functional mode at SS stays within ``clk_core``,
+from ``u_write_window.busy[28]`` to ``u_write_window.busy[3]`` with 90.9 ps to
+spare. The worst crossing runs from ``u_csr.age_limit[0]`` on ``clk_h`` to
+``u_read_window.aged_pairs[16]`` on ``clk_core`` with one core period and
+184.5 ps to spare. The one ``clk_dfi`` to ``clk_core`` endpoint is
+``u_clocks.dfi_reset_seen_q``, behind the ``clk_dfi`` reset synchronizer. The
+nine pairs hold 47698 endpoints against the 42643 clocked endpoints of the
+timer, because 5055 endpoints are reached from more than one clock. The only
+path exceptions are the bound and the dropped removal check of the raw resets.
+Each covers the six clear pins of the reset synchronizers, which no clock
+launches, so no pair lost an endpoint to them. The report reads, at SS in
+``func``:
 
 .. code-block:: text
 
-   setup: 42665 path ends = clk_core 31357 + clk_h 8162 + clk_dfi 3140 (by capturing clock) + 6 without a launching clock + 0 other
-          the pairs hold 47722, so 5063 endpoints are reached from more than one clock
-   registers: 20253 clock pins, 0 without a clock; 0 endpoints without a check
+   setup: 42649 path ends = clk_core 31341 + clk_h 8162 + clk_dfi 3140 (by capturing clock) + 6 without a launching clock + 0 other
+          the pairs hold 47698, so 5055 endpoints are reached from more than one clock
+   registers: 20245 clock pins, 0 without a clock; 0 endpoints without a check
      func.sdc:80  set_max_delay -ignore_clock_latency 1111 -from $resets
-         covers    6 endpoints (max), such as u_clocks.u_sync_core.first_q$_DFF_PN0_/RESETN
+         covers    6 endpoints (max), such as u_clocks.u_sync_core.second_q$_DFF_PN0_/RESETN
          clocks    - -> - (6) (launch -> capture, - for none)
-         slack     setup 1102.2 ps
+         slack     setup 1102.3 ps
          verdict   not between two clocks
    func SS: PASS, 0 misses
 
 The worst slack of each capturing clock equals that of the sign-off's own
 setup and hold reports of the same run, to the reports' 0.1 ps, in both modes
-and at both corners. So does the slack of the reset bound (1102.2 ps at SS and
-1107.9 ps at FF).
+and at both corners. So does the slack of the reset bound (1102.3 ps at SS and
+1108.0 ps at FF).
 
 ``make crossing-table-selftest`` times copies of ``constraints/func.sdc`` at
 FF, one with a false path from ``clk_h`` to ``clk_core`` and one with a setup
 and hold multicycle path from ``clk_h`` to ``clk_dfi``, and then a SPEF folder
-that does not exist. On this layout all three fail as they must. The false
-path covers the 1339 ``clk_h`` to ``clk_core`` endpoints and leaves all of them
+that does not exist. It was last run on the layout of the frozen design (run
+``signoff-08726ae``), where all three fail as they must. The false path covers
+the 1339 ``clk_h`` to ``clk_core`` endpoints and leaves all of them
 untimed, the multicycle paths cover the 545 ``clk_h`` to ``clk_dfi`` endpoints,
 and the missing SPEF stops the session with exit 2.
