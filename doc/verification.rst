@@ -785,15 +785,16 @@ next core edge falls into the wrong cycle, so it fails too. A run passes when
 the testbench prints ``PASS``. The annotated run must also apply every SDF
 entry, and no timing check of the divider gates or the phase counter may fail
 after the first pulse. Timing checks of other flops are counted but not
-judged, because they fail only in the first two core cycles, while the netlist
+judged, because they can fail in the first two core cycles, while the netlist
 settles from unknown values.
 
-On run signoff-08726ae both runs pass. In the annotated run the nine pins rise
-274 to 310 ps after the core edge at the port, within 36 ps of each other
-across the three clocks, and 150 timing checks of other flops fail before
-2 ns. The simulated arrivals are 7 to 9 ps above the static figures, because
-the run takes the maximum delay of each SDF entry and static timing the mean
-of early and late.
+On run signoff-d1a0421 both runs pass. In the annotated run the nine pins rise
+256 to 291 ps after the core edge at the port, within 35 ps of each other
+across the three clocks, and no timing check fails. On the frozen layout (run
+signoff-08726ae) 150 timing checks of other flops failed before 2 ns. The
+simulated arrivals are 3 to 8 ps above the static figures, because the run
+takes the maximum delay of each SDF entry and static timing the mean of early
+and late.
 
 .. list-table::
    :header-rows: 1
@@ -805,59 +806,62 @@ of early and late.
      - annotated run (ps)
    * - ``clk_core``
      - near
-     - ``u_write_queue.queued_status[0]``
-     - 268.2
-     - 275
+     - ``u_line_match.forward_count[27]``
+     - 249.2
+     - 256
    * - ``clk_core``
-     - far, 316 um
-     - ``u_line_match.read_addr[62][20]``
-     - 265.3
-     - 274
+     - far, 299 um
+     - ``u_line_match.read_addr[28][12]``
+     - 252.4
+     - 259
    * - ``clk_core``
      - latest
-     - ``u_write_window.entry_addr[132]``
-     - 278.3
-     - 286
+     - ``u_write_window.older_upper[18]``
+     - 262.1
+     - 269
    * - ``clk_h``
      - near
-     - ``u_write_buffer.wb_complete_slot[5]``
-     - 275.0
-     - 282
+     - ``u_write_buffer.wb_sent_slot[5]``
+     - 259.3
+     - 267
    * - ``clk_h``
-     - far, 165 um
-     - ``u_write_buffer.g_write.fetch_low_q[246]``
-     - 297.9
-     - 305
+     - far, 184 um
+     - ``u_host_link.return_tag[60][6]``
+     - 260.9
+     - 269
    * - ``clk_h``
      - latest
-     - ``u_host_link.stage_a_data[68]``
-     - 302.1
-     - 310
+     - ``u_csr.write_address[4]``
+     - 283.9
+     - 291
    * - ``clk_dfi``
      - near
-     - ``u_media_port.drop_q``
-     - 272.4
-     - 279
+     - ``u_media_port.mp_rd_valid``
+     - 255.7
+     - 259
    * - ``clk_dfi``
-     - far, 168 um
-     - ``u_media_port.mp_rd_data[498]``
-     - 292.1
-     - 301
+     - far, 167 um
+     - ``u_media_port.mp_rd_data[488]``
+     - 255.2
+     - 262
    * - ``clk_dfi``
      - latest
-     - ``u_media_port.mp_rd_data[119]``
-     - 294.8
-     - 303
+     - ``u_media_port.mp_rd_data[404]``
+     - 263.2
+     - 269
 
-The divider gates see the core edge 85 ps after the port, and ``div_sync``
-takes 146 ps from the port to their enables. In the annotated run a pulse
-750 ps after the mean arrival still passes and one 800 ps after it fails,
-against the 500 ps that the constraints allow.
+In static timing at SS without derates the divider gates see the core edge
+72 ps after the port, and ``div_sync`` takes 163 ps (``clk_h`` gate) and
+166 ps (``clk_dfi`` gate) from the port to their enables. In the annotated run
+a pulse 700 ps after the mean arrival still passes and one 750 ps after it
+fails, against the 500 ps that the constraints allow. On the frozen layout
+(run signoff-08726ae) the pulse still passed at 750 ps.
 
 ``make netlist-clock-phase-selftest`` feeds the check the inputs below, each
 of which must fail. It needs the final netlist and the sign-off's parasitics,
 so CI does not run it. ``make own-selftests`` runs it with the other
-self-tests. On run signoff-08726ae all six cases fail as they must.
+self-tests. On the layout of run signoff-d1a0421 all six cases fail as they
+must.
 
 .. list-table::
    :header-rows: 1
