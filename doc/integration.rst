@@ -30,8 +30,8 @@ lost, and the block must be reset in all three domains.
 The per-clock latency report (``make clock-report``) gives, for each clock at
 the slow and fast corners, the insertion delay from the ``clk_core`` pin to the
 registers, the skew within the clock and the offset between the clocks' mean
-arrivals. Balance the neighbours' clocks to those figures. On the layout of the
-frozen RTL (a56d9e8, ECO variant, extracted parasitics) it reads, in ps:
+arrivals. Balance the neighbours' clocks to those figures. On the layout of
+run ``signoff-d1a0421`` (ECO variant, extracted parasitics) it reads, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -43,27 +43,27 @@ frozen RTL (a56d9e8, ECO variant, extracted parasitics) it reads, in ps:
      - FF min / mean / max
      - FF skew
    * - ``clk_core``
-     - 15,614 and 4 SRAMs
-     - 261.4 / 269.5 / 278.0
-     - 16.6
-     - 156.8 / 162.3 / 168.5
-     - 11.6
+     - 15,606 and 4 SRAMs
+     - 242.4 / 249.8 / 259.3
+     - 16.9
+     - 148.2 / 153.2 / 158.2
+     - 9.9
    * - ``clk_h``
      - 3,396 and 4 SRAMs
-     - 260.9 / 280.0 / 297.7
-     - 36.8
-     - 156.2 / 167.5 / 179.2
-     - 23.1
+     - 249.9 / 261.5 / 277.8
+     - 27.9
+     - 151.4 / 163.0 / 179.3
+     - 27.8
    * - ``clk_dfi``
      - 1,235
-     - 269.1 / 278.7 / 293.9
-     - 24.8
-     - 162.0 / 170.7 / 183.1
-     - 21.1
+     - 243.6 / 250.3 / 259.2
+     - 15.6
+     - 149.7 / 154.3 / 159.5
+     - 9.8
 
-The mean arrivals of ``clk_h`` and ``clk_dfi`` lie 10.5 ps and 9.2 ps after
-that of ``clk_core`` at SS, and 5.2 ps and 8.4 ps at FF. The SRAM clock pins
-arrive at 241 to 246 ps (``clk_core``) and 280 to 283 ps (``clk_h``) at SS.
+The mean arrivals of ``clk_h`` and ``clk_dfi`` lie 11.7 ps and 0.5 ps after
+that of ``clk_core`` at SS, and 9.8 ps and 1.1 ps at FF. The SRAM clock pins
+arrive at 237 to 242 ps (``clk_core``) and 264 to 273 ps (``clk_h``) at SS.
 
 Resets
 ------
@@ -225,14 +225,27 @@ Floorplan
 .. figure:: placement.png
    :alt: Placed standard cells of trieste_mps coloured by unit, with the eight SRAMs outlined
 
-   Placed cells of run ``signoff-08726ae`` by unit (``make placement-picture``)
+   Placed cells of run ``signoff-d1a0421`` by unit (``make placement-picture``)
 
-The floorplan follows the data flow from the south edge to the north edge. The
-host link sits along the south edge, the read window, the write window and the
-line match fill the core from west to east, and the media port runs along the
-north edge between the four SRAMs of the write and read buffers. The four small
-SRAMs of the write and read queues stand in the middle, next to the windows.
-The CSRs and the clock unit sit at the west edge beside the AXI4-Lite pins.
+The write and read buffers each put their pair of SRAMs in a north corner, the
+write buffer in the north-west and the read buffer in the north-east, and the
+media port fills the 16 um channel between each pair along the north edge. The
+write buffer's own logic sits at the south end of its channel. In the west
+half the write window lies north of the read window. It reaches from the north
+edge, east of the write buffer SRAMs, down to the middle of the die, and the
+read window fills the south-west part of the core along the south edge. The
+two read queue SRAMs stand at the east side of the write window, and the two
+write queue SRAMs at the west side of the line match, on either side of the
+die's centre. The line match fills most of the east half, from the north edge
+between the write window and the read buffer down to the host link, and under
+the read buffer SRAMs to the east edge. The host link sits along the
+south-east edge, in a strip beside the write buffer at the west end of the
+write window, and in a block at the south-west corner of the read buffer's low
+SRAM. The partition state takes the west edge south of the middle, and the
+CSRs, the picker and the clock unit sit in a small group above it, next to the
+AXI4-Lite pins. The write queue's logic lies between the two halves and in a
+patch inside the line match, and the read queue's logic at the south edge
+below the centre.
 Synthesis leaves most logic cells without a hierarchical name, so the picture
 gives each of them the unit that most of the cells on its nets belong to.
 
@@ -311,7 +324,8 @@ the clock-to-output arcs at nominal delay. Derate the block instance's cell
 delays at your top as the block's constraints do
 (``set_timing_derate -early -cell_delay 0.95`` and ``-late -cell_delay 1.05``
 on the instance), and set no check derate on it. Without that derate the top
-reads the output setup slack of the media port 32 ps too high at SS.
+read the output setup slack of the media port 32 ps too high at SS on the
+layout of run ``signoff-08726ae``.
 
 The SRAMs (``fakeram7_64x256`` in the write and read buffers,
 ``fakeram7_64x28`` in the write and read queues) have a typical Liberty view
@@ -336,7 +350,7 @@ the report reads the output figures off the worst output path of each side.
 ``clk_core`` has no output figure in the functional mode, since that mode
 holds ``scan_out`` low. ``make handoff`` times the hand-off netlist with the
 hand-off SPEF and the constraints of each mode, one session for each mode and
-corner. The report of run ``signoff-08726ae`` reads, in ps:
+corner. The report of run ``signoff-d1a0421`` reads, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -352,67 +366,67 @@ corner. The report of run ``signoff-08726ae`` reads, in ps:
    * - ``func``
      - SS
      - ``clk_core``
-     - 290.5
-     - 249.7
+     - 273.7
+     - 233.8
      - \-
      - \-
-     - ``u_read_queue.list_slot[60][3]$_DFFE_PP_``
+     - ``u_read_window.age_left[13][6]$_DFFE_PP_``
    * - ``func``
      - SS
      - ``clk_h``
-     - 298.6
-     - 260.8
-     - 282.1
-     - 277.2
-     - ``u_write_buffer.wb_sent_slot[2]$_DFF_P_``
+     - 287.0
+     - 246.7
+     - 271.0
+     - 262.8
+     - ``u_host_link.hold_data[46]$_DFFE_PP_``
    * - ``func``
      - SS
      - ``clk_dfi``
-     - 301.5
-     - 258.7
-     - 283.9
-     - 276.3
-     - ``u_media_port.media_wrdata[201]$_DFF_P_``
+     - 275.1
+     - 234.5
+     - 258.8
+     - 250.8
+     - ``u_media_port.media_wrdata[238]$_DFF_P_``
    * - ``func``
      - FF
      - ``clk_core``
-     - 175.1
-     - 152.1
+     - 167.8
+     - 145.1
      - \-
      - \-
-     - ``u_write_window.entry_addr[631]$_DFFE_PP_``
+     - ``u_line_match.read_successor[54][3]$_DFFE_PP_``
    * - ``func``
      - FF
      - ``clk_h``
-     - 180.8
-     - 159.0
-     - 171.4
-     - 168.4
-     - ``u_write_buffer.wb_sent_slot[5]$_DFF_P_``
+     - 179.3
+     - 155.4
+     - 170.1
+     - 164.7
+     - ``u_host_link.hold_data[196]$_DFFE_PP_``
    * - ``func``
      - FF
      - ``clk_dfi``
-     - 184.7
-     - 159.8
-     - 175.1
-     - 169.4
-     - ``u_media_port.media_cmd_write[3]$_DFF_P_``
+     - 169.8
+     - 146.7
+     - 160.6
+     - 155.9
+     - ``u_media_port.media_wrdata[254]$_DFF_P_``
    * - ``shift``
      - SS
      - ``clk_core``
-     - 293.3
-     - 252.1
-     - 293.3
-     - 252.1
-     - ``u_write_window.entry_addr[211]$_DFFE_PP_``
+     - 276.1
+     - 235.9
+     - 276.1
+     - 235.9
+     - ``u_line_match.write_addr[40][10]$_DFFE_PP_``
    * - ``shift``
      - FF
      - ``clk_core``
-     - 176.8
-     - 153.6
-     - 176.8
-     - 153.6
-     - ``u_read_window.entry_valid[8]$_DFFE_PP_``
+     - 170.0
+     - 146.8
+     - 170.0
+     - 146.8
+     - ``u_read_window.entry_pair[271]$_DFFE_PP_``
 
 
 Set the port delays of your top from these figures and the budgets under
@@ -431,11 +445,11 @@ Ports and budgets:
      - input min
      - \- output min
 
-At SS the media inputs, for example, get a maximum delay of 1780 + 301.5 =
-2081.5 ps. The block also takes clock reconvergence credit on the clock path
+At SS the media inputs, for example, get a maximum delay of 1780 + 275.1 =
+2055.1 ps. The block also takes clock reconvergence credit on the clock path
 that the reference register shares with the capturing register, which a view
 can't carry. Your top therefore reads up to that credit less slack than the
-block (17.6 ps on ``clk_dfi`` and 16.4 ps on ``clk_h`` at SS, none on the
+block (16.3 ps on ``clk_dfi`` and 16.0 ps on ``clk_h`` at SS, none on the
 ``clk_core`` ports).
 
 Checking the views at a top
@@ -474,14 +488,15 @@ reference registers and scan slacks are the sign-off's.
 
 The check fails when the top and the block differ by more than 25 ps in any
 group, or when a slack at the top is negative. The limit covers the clock
-reconvergence credit that the top can't take (up to 17.6 ps at SS) with about
-7 ps to spare for the view's own error. That error reads up to 5.8 ps beyond
-the credit (AXI4-Lite input hold at SS) and 5.4 ps on ``div_sync`` hold, where
-no credit applies. ``make top-check-selftest`` shows the check failing on
-the fast view read at SS, on a media input reference 50 ps late, and on a
-missing or incomplete latency or port reference report.
+reconvergence credit that the top can't take (up to 16.3 ps at SS on run
+``signoff-d1a0421``) with about 9 ps to spare for the view's own error. That
+error reads up to 3.3 ps beyond the credit (AXI4-Lite input hold at SS) and
+2.2 ps on ``div_sync`` hold, where no credit applies.
+``make top-check-selftest`` shows the check failing on the fast view read at
+SS, on a media input reference 50 ps late, and on a missing or incomplete
+latency or port reference report.
 
-On the layout of run ``signoff-08726ae`` the check passes and reads, in ps
+On the layout of run ``signoff-d1a0421`` the check passes and reads, in ps
 (difference is top less block):
 
 .. list-table::
@@ -499,185 +514,187 @@ On the layout of run ``signoff-08726ae`` the check passes and reads, in ps
    * - media inputs
      - ``func``
      - SS
-     - 1601.7
-     - 1619.5
-     - -17.8
-     - 68.9
-     - 84.9
-     - -15.9
+     - 1861.4
+     - 1878.0
+     - -16.6
+     - 48.6
+     - 63.5
+     - -14.9
    * - media outputs
      - ``func``
      - SS
-     - 2146.9
-     - 2164.0
-     - -17.0
-     - 81.8
-     - 99.1
-     - -17.3
+     - 2207.1
+     - 2223.6
+     - -16.5
+     - 85.3
+     - 101.2
+     - -15.9
    * - host inputs
      - ``func``
      - SS
-     - 363.0
-     - 364.5
-     - -1.5
-     - 71.3
-     - 86.9
+     - 373.7
+     - 389.8
+     - -16.1
+     - 67.6
+     - 83.2
      - -15.6
    * - host outputs
      - ``func``
      - SS
-     - 719.5
-     - 736.5
-     - -16.9
-     - 111.7
-     - 128.0
+     - 705.5
+     - 721.9
      - -16.4
+     - 83.4
+     - 99.0
+     - -15.6
    * - AXI4-Lite inputs
      - ``func``
      - SS
-     - 500.6
-     - 517.2
-     - -16.6
-     - 80.0
-     - 102.2
-     - -22.2
+     - 440.4
+     - 456.3
+     - -16.0
+     - 137.9
+     - 157.2
+     - -19.3
    * - AXI4-Lite outputs
      - ``func``
      - SS
-     - 724.6
-     - 741.8
-     - -17.2
-     - 98.8
-     - 114.7
-     - -15.9
+     - 729.7
+     - 746.3
+     - -16.6
+     - 104.2
+     - 119.8
+     - -15.7
    * - ``div_sync``
      - ``func``
      - SS
-     - 157.7
-     - 159.5
-     - -1.8
-     - 96.5
-     - 91.1
-     - 5.4
+     - 148.9
+     - 149.1
+     - -0.2
+     - 103.8
+     - 101.6
+     - 2.2
    * - scan inputs
      - ``shift``
      - SS
-     - 4432.1
-     - 4432.0
-     - 0.2
-     - 56.2
-     - 55.9
+     - 4431.3
+     - 4430.9
      - 0.3
+     - 52.0
+     - 51.9
+     - 0.1
    * - scan outputs
      - ``shift``
      - SS
      - \-
-     - 4078.9
+     - 4048.9
      - \-
      - \-
-     - 156.0
+     - 135.8
      - \-
    * - media inputs
      - ``func``
      - FF
-     - 2084.6
-     - 2094.2
-     - -9.7
-     - 17.9
-     - 26.7
-     - -8.8
+     - 2205.4
+     - 2214.9
+     - -9.5
+     - 12.7
+     - 21.0
+     - -8.3
    * - media outputs
      - ``func``
      - FF
-     - 2346.6
-     - 2356.0
+     - 2375.0
+     - 2384.4
      - -9.4
-     - 34.6
-     - 44.0
-     - -9.4
+     - 37.9
+     - 47.0
+     - -9.0
    * - host inputs
      - ``func``
      - FF
-     - 687.9
-     - 691.3
-     - -3.4
-     - 19.8
-     - 28.2
-     - -8.4
+     - 694.5
+     - 703.9
+     - -9.3
+     - 26.4
+     - 35.4
+     - -9.0
    * - host outputs
      - ``func``
      - FF
-     - 880.3
-     - 889.7
-     - -9.4
-     - 51.0
-     - 60.4
-     - -9.4
+     - 882.7
+     - 892.0
+     - -9.3
+     - 33.2
+     - 42.4
+     - -9.1
    * - AXI4-Lite inputs
      - ``func``
      - FF
-     - 723.9
-     - 733.4
-     - -9.5
-     - 27.3
-     - 36.9
-     - -9.6
+     - 698.2
+     - 707.4
+     - -9.2
+     - 46.3
+     - 55.6
+     - -9.2
    * - AXI4-Lite outputs
      - ``func``
      - FF
-     - 829.8
-     - 839.4
-     - -9.6
-     - 44.9
-     - 54.3
+     - 826.6
+     - 836.0
      - -9.4
+     - 54.2
+     - 63.4
+     - -9.2
    * - ``div_sync``
      - ``func``
      - FF
-     - 341.0
-     - 344.3
-     - -3.2
-     - 42.0
-     - 37.4
-     - 4.5
+     - 342.6
+     - 343.5
+     - -0.9
+     - 45.3
+     - 43.6
+     - 1.7
    * - scan inputs
      - ``shift``
      - FF
-     - 4553.8
-     - 4553.7
-     - 0.0
-     - 20.8
-     - 20.7
-     - 0.1
+     - 4551.5
+     - 4551.3
+     - 0.2
+     - 26.3
+     - 26.1
+     - 0.2
    * - scan outputs
      - ``shift``
      - FF
      - \-
-     - 4390.2
+     - 4382.2
      - \-
      - \-
-     - 76.5
+     - 66.0
      - \-
 
-The largest difference is -22.2 ps, on the AXI4-Lite inputs' hold at SS. Every
-group with a divided clock reads 15 to 18 ps less slack at the top than in the
-block at SS, and 8 to 10 ps less at FF, which is the credit that the top
-can't take. Host input setup reads only 1.5 ps less, although the block takes
-16.4 ps of credit on its worst path, so the view's arc there is about 15 ps
-short of the block's path. The scan inputs agree within 0.3 ps. ``div_sync``
-has no credit, and its hold reads 5.4 ps more at the top than in the block at
-SS and 4.5 ps more at FF. Keep that margin on ``div_sync`` hold when you time
-the chip with these views.
+The largest difference is -19.3 ps, on the AXI4-Lite inputs' hold at SS. The
+other figures of the groups with a divided clock read 15 to 17 ps less slack at
+the top than in the block at SS, and 8 to 10 ps less at FF, which is the credit
+that the top can't take. Host input setup reads 16.1 ps less, against
+16.0 ps of credit on the block's worst path. On run ``signoff-08726ae`` it read
+only 1.5 ps less, because the view's arc there was about 15 ps short of the
+block's path. The scan inputs agree within 0.3 ps. ``div_sync`` has no credit,
+and its hold reads 2.2 ps more at the top than in the block at SS and 1.7 ps
+more at FF. Keep that margin on ``div_sync`` hold when you time the chip with
+these views.
 
-Before the views took the sign-off's parasitics and the budgets the derated
-reference arrivals, the same layout read four differences over 25 ps:
+On the layout of run ``signoff-08726ae``, before the views took the sign-off's
+parasitics and the budgets the derated reference arrivals, the check read four
+differences over 25 ps. Both columns come from that run:
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - before
-     - now
+     - after
    * - scan setup at SS (functional mode)
      - 45.1
      - scan inputs 0.2 (shift mode)
