@@ -37,3 +37,15 @@ closure-b7ec81b-4,b7ec81b,final,0.130,0.000,0.007,,0,22306
 closure-b7ec81b-4,b7ec81b,eco,0.130,0.000,0.010,,0,22389
 closure-b7ec81b-4,b7ec81b,signoff,0.142,0.000,0.009,,0,22389
 signoff-08726ae,08726ae,signoff,0.057,0.000,0.008,,0,22414
+hold-0c3229e,0c3229e,synth,-0.026,-0.051,,,,19121.6
+hold-0c3229e,0c3229e,eco,0.036,,0.008,,0,
+hold-0e43a64,0e43a64,synth,-0.026,-0.051,,,,19121.6
+hold-0e43a64,0e43a64,eco,0.045,,0.011,,0,
+timing-2afaeeb,2afaeeb,synth,-0.106,-0.885,,,,19210.0
+timing-2afaeeb,2afaeeb,eco,0.049,,0.010,,0,
+timing-2afaeeb,2afaeeb,signoff,0.066,0.000,0.009,,0,
+closure-9f8c2d5,9f8c2d5,eco,0.049,,0.010,,0,
+closure-9f8c2d5,9f8c2d5,signoff,0.066,0.000,0.009,,0,
+signoff-d1a0421,d1a0421,synth,-0.106,-0.885,,,,19210.0
+signoff-d1a0421,d1a0421,eco,0.075,,0.010,,0,
+signoff-d1a0421,d1a0421,signoff,0.091,0.000,0.010,,0,
