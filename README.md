@@ -101,6 +101,17 @@ The whole sign-off command is `signoff run signoff/trieste_mps.toml`; `make
 signoff` rebuilds everything from a clean checkout first and then runs the
 project's own checks. The run records are in [runs/](runs/).
 
+## Floorplan
+
+![Placed cells of trieste_mps by unit, with the eight SRAMs](doc/placement.png)
+
+The placed cells of run `signoff-d1a0421`, coloured by unit (`make
+placement-picture`). The host link takes the south edge, the windows, line
+match and partition state fill the core between the queue SRAMs, and the
+media port sits along the north edge between the write and read buffer SRAMs
+above its data pins. The integration notes describe the pins, the power grid
+and the hand-off views.
+
 ## Using the repository
 
 You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), the
