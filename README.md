@@ -106,10 +106,11 @@ project's own checks. The run records are in [runs/](runs/).
 ![Placed cells of trieste_mps by unit, with the eight SRAMs](doc/placement.png)
 
 The placed cells of run `signoff-d1a0421`, coloured by unit (`make
-placement-picture`). The host link takes the south edge, the windows, line
-match and partition state fill the core between the queue SRAMs, and the
-media port sits along the north edge between the write and read buffer SRAMs
-above its data pins. The integration notes describe the pins, the power grid
+placement-picture`). The read window lies in the south-west with the write
+window above it, the line match fills most of the east half, the host link
+runs along the south-east edge and beside the write buffer, the partition
+state sits at the west edge, and the media port lies along the north edge
+beside the buffer SRAMs, under its data pins. The integration notes describe the pins, the power grid
 and the hand-off views.
 
 ## Using the repository
