@@ -9,6 +9,25 @@ the oldest command that the media's partition rules allow.
 
 ![Layout of trieste_mps](doc/layout.png)
 
+## Release 1.0
+
+Release 1.0 is commit c1446c0. A clean clone of it, with an empty build
+folder, ran `make signoff SIGNOFF_ARGS=--release`, `make handoff` and `make
+top-check` (run `release-c1446c0`, recorded in
+[runs/release_1.0.rst](runs/release_1.0.rst)): **SIGNOFF PASS** with the
+release bars, 29 checks passed in `func` and `shift` at SS, TT and FF, every
+project check passed on the same layout, and the hand-off views agreed with
+the block's own port timing within 19.3 ps. Every figure below equals the
+release run's. Later commits change documents and records only.
+
+- Signed off: the block `trieste_mps` from RTL to GDS at 900 MHz in both
+  modes, with the figures below.
+- Hand-off set (`make handoff`): GDS, LEF abstract, routed netlist, Liberty
+  at SS and FF, the sign-off's SPEF at both corners, the SDC of both modes,
+  the per-clock latency report and the port reference arrivals. The
+  [integration notes](doc/integration.rst) say how to use them.
+- Open: the items under Status below.
+
 ## Targets and results
 
 Figures of run `signoff-d1a0421`: the whole `make signoff` of commit d1a0421
