@@ -138,6 +138,7 @@ Open
 
 * The repair's surplus in the ECO stage (216 buffers with no end under the
   margin in run ``hold-0e43a64``) is unexplained.
-* Both runs are on the frozen RTL. The closure's layout of the changed RTL
-  repeats the class reports, and its figures are in the layout closure
-  record.
+* Both runs are on the frozen RTL. The signed-off layout of the changed RTL
+  (run ``signoff-d1a0421``) repeats the class reports, and its figures are in
+  the record Closure of the changed RTL: 5,802 hold buffers, 183 of them on
+  scan ``SI`` paths.
