@@ -385,8 +385,10 @@ and at both corners. So does the slack of the reset bound (1102.3 ps at SS and
 ``make crossing-table-selftest`` times copies of ``constraints/func.sdc`` at
 FF, one with a false path from ``clk_h`` to ``clk_core`` and one with a setup
 and hold multicycle path from ``clk_h`` to ``clk_dfi``, and then a SPEF folder
-that does not exist. It was last run on the layout of the frozen design (run
-``signoff-08726ae``), where all three fail as they must. The false path covers
-the 1339 ``clk_h`` to ``clk_core`` endpoints and leaves all of them
-untimed, the multicycle paths cover the 545 ``clk_h`` to ``clk_dfi`` endpoints,
-and the missing SPEF stops the session with exit 2.
+that does not exist. On the layout of the release run (``release-c1446c0``,
+the same layout as ``signoff-d1a0421``) every bad input fails as it must, and
+the self-test passes 4 of 4 cases, as it did on the frozen design's layout
+(run ``signoff-08726ae``).
+The false path covers every ``clk_h`` to ``clk_core`` endpoint and leaves
+them untimed, the multicycle paths cover the 545 ``clk_h`` to ``clk_dfi``
+endpoints, and the missing SPEF stops the session with exit 2.
