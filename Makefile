@@ -189,10 +189,14 @@ OWN_CHECKS      := clock-report vt-share scan-shift xcheck check-floorplan check
 SIGNOFF_FAILED  := $(BUILD)/signoff/$(DESIGN).failed
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS    ?=
+# Name of the run in the check times (build/signoff/check_times.txt)
+SIGNOFF_RUN     ?= signoff-$(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
 
 signoff: eco
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/trieste_mps.toml --out $(BUILD)/signoff/$(DESIGN) -j 8 $(SIGNOFF_ARGS) || echo sign-off >> $(SIGNOFF_FAILED)
+	@python3 scripts/check_times.py $(BUILD)/signoff/$(DESIGN)/report.json --run $(SIGNOFF_RUN) \
+	  > $(BUILD)/signoff/check_times.txt || echo check-times >> $(SIGNOFF_FAILED); cat $(BUILD)/signoff/check_times.txt
 	@for check in $(OWN_CHECKS); do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check CLOCK_DEF=$(ECO_RESULTS)/6_final.def \

@@ -1,6 +1,16 @@
 include = "signoff/trieste_mps.limits.toml"
 design = "design.json"
 
+# Time-outs: every tool's time-out is multiplied by 3. The timing audit of
+# each mode and corner runs in one thread and checks the block's 1,869 ports
+# one by one. In run release-c1446c0 the audit of func at SS took 25.9
+# minutes on this machine, about 0.83 s for each port, from start to end of
+# the audit. On a machine of the same kind that ran every
+# check about three times slower, it was still at media_rddata[475] after
+# the 60-minute time-out. Three times the time-out, 180 minutes, leaves that
+# machine's audit (about 78 minutes) more than twice its time.
+patience = 3
+
 [files]
 synth = "build/synth/trieste_mps.v"
 def = "build/flow/results/asap7/trieste_mps/eco/6_final.def"

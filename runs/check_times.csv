@@ -1,0 +1,69 @@
+run,check,status,seconds
+signoff-d1a0421,lock,pass,0.0
+signoff-d1a0421,frozen,n/a,0.0
+signoff-d1a0421,rebuilt,n/a,0.0
+signoff-d1a0421,levels,n/a,0.0
+signoff-d1a0421,goals,pass,0.0
+signoff-d1a0421,faults,n/a,0.0
+signoff-d1a0421,record,n/a,0.0
+signoff-d1a0421,antenna,n/a,19.2
+signoff-d1a0421,design,pass,32.2
+signoff-d1a0421,placement,pass,33.3
+signoff-d1a0421,size,pass,41.1
+signoff-d1a0421,structure,pass,51.3
+signoff-d1a0421,grid,pass,56.2
+signoff-d1a0421,equiv,pass,113.3
+signoff-d1a0421,crossings,pass,155.7
+signoff-d1a0421,lvs,pass,377.0
+signoff-d1a0421,bench,pass,402.3
+signoff-d1a0421,coverage,pass,441.8
+signoff-d1a0421,parasitics,pass,589.7
+signoff-d1a0421,electrical,pass,590.0
+signoff-d1a0421,corners,pass,591.5
+signoff-d1a0421,slack,pass,592.3
+signoff-d1a0421,macros,pass,782.0
+signoff-d1a0421,power,pass,872.6
+signoff-d1a0421,rtl,pass,888.0
+signoff-d1a0421,ir,pass,1032.1
+signoff-d1a0421,routing,pass,1051.0
+signoff-d1a0421,gatesim,pass,1095.2
+signoff-d1a0421,drc,pass,1100.0
+signoff-d1a0421,mutants,pass,1282.7
+signoff-d1a0421,exceptions,pass,1851.9
+signoff-d1a0421,clocks,pass,1852.3
+signoff-d1a0421,constrained,pass,1852.4
+signoff-d1a0421,sdc,pass,1853.5
+release-c1446c0,lock,pass,0.0
+release-c1446c0,frozen,n/a,0.0
+release-c1446c0,rebuilt,n/a,0.0
+release-c1446c0,levels,n/a,0.0
+release-c1446c0,goals,pass,0.0
+release-c1446c0,faults,n/a,0.0
+release-c1446c0,record,pass,0.0
+release-c1446c0,antenna,n/a,18.7
+release-c1446c0,placement,pass,34.1
+release-c1446c0,size,pass,35.3
+release-c1446c0,design,pass,36.0
+release-c1446c0,structure,pass,49.2
+release-c1446c0,grid,pass,54.1
+release-c1446c0,crossings,pass,123.8
+release-c1446c0,macros,pass,422.6
+release-c1446c0,lvs,pass,432.3
+release-c1446c0,equiv,pass,432.9
+release-c1446c0,coverage,pass,521.8
+release-c1446c0,electrical,pass,598.7
+release-c1446c0,parasitics,pass,603.3
+release-c1446c0,corners,pass,609.5
+release-c1446c0,slack,pass,611.5
+release-c1446c0,bench,pass,732.2
+release-c1446c0,rtl,pass,939.1
+release-c1446c0,routing,pass,989.3
+release-c1446c0,power,pass,1076.9
+release-c1446c0,gatesim,pass,1121.5
+release-c1446c0,ir,pass,1243.4
+release-c1446c0,drc,pass,1336.4
+release-c1446c0,mutants,pass,1511.5
+release-c1446c0,exceptions,pass,2150.6
+release-c1446c0,clocks,pass,2151.5
+release-c1446c0,constrained,pass,2151.7
+release-c1446c0,sdc,pass,2152.9
