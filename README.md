@@ -28,6 +28,29 @@ release run's. Later commits change documents and records only.
   [integration notes](doc/integration.rst) say how to use them.
 - Open: the items under Status below.
 
+Release 1.0 repeated on a second machine: a clean checkout of commit 84169fe
+(the same design and flow as c1446c0), built with an empty build folder on
+another machine of this kind, ran `make signoff SIGNOFF_ARGS=--release` and
+got **SIGNOFF FAIL**. Its layout equalled the release's to the last digit
+(setup 0.090927 ns, hold 0.009748 ns, 91,415 cells, 38,954 um2, 14.401 GB/s,
+75.05 mW), 24 checks and every own check passed, but the sign-off's timing
+audit of `func` at SS had not finished after its 60-minute time-out, so
+clocks, sdc, constrained and exceptions failed, and the record lacked four
+figures. That machine ran every check about three times slower than this one
+(mutants 3,439 s, against 1,069 s in run `signoff-08726ae` and 1,511 s in
+run `release-c1446c0`). That time-out was
+the only failure. Commit 1d1d8e3 sets the sign-off's patience for this design
+(each time-out three times as long, with the reason in the configuration), no
+check is relaxed, and `make signoff` now writes each check's time
+(`runs/check_times.csv` holds them for runs `signoff-d1a0421` and
+`release-c1446c0`).
+
+To rebuild release 1.0: `git checkout c1446c0`, link `build/` to an empty
+folder, then `make signoff SIGNOFF_ARGS=--release`, `make handoff` and `make
+top-check`. On a machine slower than this one, add the line `patience = 3`
+under `design = ...` in `signoff/trieste_mps.toml` first, as commit 1d1d8e3
+does.
+
 ## Targets and results
 
 Figures of run `signoff-d1a0421`: the whole `make signoff` of commit d1a0421
