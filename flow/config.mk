@@ -55,7 +55,10 @@ export IO_PLACER_V           = M5
 
 # Placement
 export PLACE_DENSITY         = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)global_place_post.tcl
+# Spare clusters lie on a lattice that keeps every point of the core
+# within this distance, in x plus y, of a cluster
+export SPARE_REACH_UM        = 30
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)write_place_def.tcl
 export TNS_END_PERCENT       = 100
 

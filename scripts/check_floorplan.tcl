@@ -424,8 +424,14 @@ proc check { } {
 
   # Scan chains
   set scan_flops {}
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if { [string match SDFH* [[$inst getMaster] getName]] } {
+    if { ![string match SDFH* [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { [string match spare_* [$inst getName]] } {
+      incr spare_flops
+    } else {
       dict set scan_flops [$inst getName] 0
     }
   }
@@ -492,7 +498,7 @@ proc check { } {
       incr unchained
     }
   }
-  result [expr {$unchained == 0}] "every scan flop on a chain" "$unchained left out"
+  result [expr {$unchained == 0}] "every scan flop on a chain" "$unchained left out, $spare_flops spare flops off the chains"
   if { [llength $lengths] > 0 } {
     set mean [expr {[tcl::mathop::+ {*}$lengths] / double([llength $lengths])}]
     set longest [tcl::mathfunc::max {*}$lengths]

@@ -13,6 +13,7 @@ BUFFER = re.compile(r"^(BUF|HB|CKBUF)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
 AND_GATE = re.compile(r"^AND2\w*_ASAP7_75t_")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w*_ASAP7_75t_")
+SPARE = re.compile(r"^spare_")
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
 NET_NAME = re.compile(r"\\(\S+)")
 
@@ -202,8 +203,10 @@ def trace(arguments):
     except (OSError, Broken) as error:
         print(f"ERROR: {error}")
         return 2
-    flops = sum(1 for master, _ in netlist.instances.values() if SCAN_FLOP.match(master))
-    print(f"{len(netlist.instances)} instances, {flops} scan flops")
+    spares = sum(1 for name, (master, _) in netlist.instances.items()
+                 if SCAN_FLOP.match(master) and SPARE.match(name))
+    flops = sum(1 for master, _ in netlist.instances.values() if SCAN_FLOP.match(master)) - spares
+    print(f"{len(netlist.instances)} instances, {flops} scan flops, {spares} spare flops off the chains")
     if flops == 0:
         print("ERROR: no scan flop in the netlist")
         return 2
