@@ -261,7 +261,7 @@ include tools/scan.mk
 own-checks: clock-report vt-share scan-shift xcheck
 
 own-selftests: clock-report-selftest vt-share-selftest scan-shift-selftest xcheck-selftest \
-  netlist-clock-phase-selftest
+  netlist-clock-phase-selftest spare-check-selftest
 
 # Clock latency at SS and FF, one session each, side by side
 clock-report:
@@ -303,6 +303,23 @@ crossing-table:
 crossing-table-selftest:
 	PLATFORM_DIR=$(PLATFORM_DIR) tests/cases/crossing_table_cases.sh $(CROSSING_NETLIST) $(CROSSING_SPEF) \
 	  $(BUILD)/crossings/selftest
+
+# Spare cells of the final layout by kind, their reach and their ties
+SPARE_DEF  ?= $(ECO_RESULTS)/6_final.def
+SPARE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+OWN_CHECKS += spare-check
+
+.PHONY: spare-check spare-check-selftest
+
+spare-check:
+	@mkdir -p $(OWN)
+	@python3 scripts/spare_check.py $(SPARE_DEF) --lef $(SPARE_LEFS) > $(OWN)/spare_check.txt; status=$$?; \
+	cat $(OWN)/spare_check.txt; exit $$status
+
+spare-check-selftest:
+	tests/cases/spare_check_cases.sh $(SPARE_DEF) $(OWN)/spare_selftest $(SPARE_LEFS)
 
 # Threshold share of the standard cells
 vt-share:

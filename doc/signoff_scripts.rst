@@ -52,11 +52,17 @@ register, a line it cannot parse). A check that could not run never passes.
        the clocks)
      - no exception between two clocks, no pair losing endpoints
      - ``crossing-table-selftest``
+   * - ``spare-check``
+     - spare cells by kind and cluster, their ties and open outputs, and the
+       distance from every register of the control units to the nearest
+       spare of each kind (specification, Spare cells)
+     - the planned population, nothing floating or loaded, at most 30 um
+     - ``spare-check-selftest``
 
 ``make signoff`` runs all of these after the sign-off command, with
 ``check-floorplan`` and ``check-clock-phase``. ``make own-checks`` runs the
 first four alone, and ``make own-selftests`` the self-tests of the first
-five. The crossing table's self-test needs the sign-off's parasitics and runs
+five and of the spare check. The crossing table's self-test needs the sign-off's parasitics and runs
 on its own. ``make bench-selftest`` shows the testbench's ``div_sync``
 assertion failing on a pulse out of phase, and ``make top-check`` times the
 hand-off views under a top (integration notes). By default the checks read
@@ -208,6 +214,32 @@ The run does not check the data outputs (``host_rdata``, ``media_wrdata``,
 addresses and tags) for unknowns, nor the values that any output takes. The
 top-level testbench checks function.
 
+Spare cells
+-----------
+
+``scripts/spare_check.py`` reads the final DEF of the ECO stage with the
+technology, cell and memory LEFs (``make spare-check``, or ``SPARE_DEF`` for
+another layout). Every instance named ``spare_*`` counts as a spare, and its
+name gives its cluster (``spare_r2c0_nand2_1`` is the second NAND of cluster
+``r2c0``). The check fails when:
+
+* a kind's total differs from its count per cluster times 46, a cluster lacks
+  a cell of the plan or holds one too many, or there are not 46 clusters,
+* a spare is unplaced or named outside that pattern,
+* a spare input is unconnected or on a net with no driver (a cell output or
+  an input port),
+* a spare output reaches any pin but the inputs of its own cluster's spares,
+  which only the tie-low cell may drive,
+* the largest distance, in x plus y between cell centres, from a register of
+  ``u_picker``, ``u_partition_state``, ``u_read_window``, ``u_write_window``,
+  ``u_csr``, ``u_host_link`` or ``u_media_port`` to the nearest spare of any
+  kind exceeds 30 um.
+
+It prints the counts by kind, and a table of the largest distance by unit and
+kind, into ``build/own/spare_check.txt``. The check does not judge whether a
+spare can be routed to in metal alone, and does not time a fix. It reads
+positions and connections only.
+
 Self-tests
 ----------
 
@@ -236,3 +268,10 @@ on each of them with the expected message.
      - a run that releases the resets without the ``div_sync`` pulse, so the
        divided clocks stay unknown
      - exit 1, ``host_cmd_ready`` never known
+   * - ``spare-check-selftest``
+     - copies of the final DEF (``tests/cases/spare_def_edit.py``) with a
+       spare NAND input taken off its tie, a cluster's tie-low output taken
+       off its net, a spare inverter output hung on a picker register's data
+       net, one AO22 removed, one spare flop removed, and every cluster of
+       the north half removed; a truncated DEF; a missing DEF
+     - exit 1 with the failing item named, six times; exit 2, 2
