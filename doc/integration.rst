@@ -258,6 +258,56 @@ block shifts on ``clk_core``. The 16 chains run from ``scan_in[k]`` to
 ``scan_out[k]``. Hold ``scan_mode`` and ``scan_en`` low in the functional
 mode.
 
+Spare cells
+-----------
+
+The block carries 598 spare cells in 46 clusters for fixes in metal alone.
+Every cluster holds the same 13 LVT cells: two ``INVx2``, two ``NAND2x1``, two
+``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``BUFx4`` and
+``SDFHx1``, a ``TIELOx1`` that ties all their inputs low and a spare
+``TIEHIx1``. The clusters lie on a lattice of 27.3 um, so every register of
+the control units has a spare of each kind within 30 um (x plus y). The
+specification (Floorplan, Spare cells) gives the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - clusters
+     - lies among
+     - spares
+   * - north, under the media port
+     - 16: ``r3c0`` to ``r3c9``, ``r4c1``, ``r4c3`` to ``r4c6``, ``r4c8``
+     - the media port in both buffer channels (``r3c1``, ``r4c1``,
+       ``r3c8``, ``r4c8``) and along the north edge, the write window and
+       the line match; four clusters stand just south of the line buffer
+       SRAMs
+     - 32 each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, 16 of each other
+       kind
+   * - centre, among the windows
+     - 20: ``r1c0`` to ``r2c9``
+     - the read and write windows in the west half, the partition state,
+       CSR and picker at the west edge (``r1c0``, ``r2c0``), the line match
+       in the east half, and two clusters between the queue memories
+     - 40 each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, 20 of each other
+       kind
+   * - south, by the host link
+     - 10: ``r0c0`` to ``r0c9``
+     - the read window and the partition state in the west, the queues'
+       logic at ``r0c5``, and the host link from ``r0c6`` to the east edge
+     - 20 each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, 10 of each other
+       kind
+
+A spare is named ``spare_<cluster>_<kind>_<index>``, such as
+``spare_r0c7_nand2_1``, and its cluster's tie net is
+``spare_<cluster>_low``. The routed netlist of the hand-off set holds every
+spare, with its inputs on the tie net and its outputs unconnected. The spare
+flop's clock pin hangs on a leaf of the ``clk_core`` tree, and its ``D``,
+``SI`` and ``SE`` are tied low. The spare flops are on no scan chain. Keep the
+spares through any flow at the top that removes unloaded cells, and leave
+them in its LVS netlist. A fix connects them in metal alone, after clearing
+``dont_touch`` on the cells and the tie net that it changes.
+
 Hand-off views
 --------------
 

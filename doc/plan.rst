@@ -641,3 +641,94 @@ uncertainty and 80 ps of skew, about 800 ps of the 1,111 ps period remain for
 logic and wire. That allows at most 18 levels, of which at most 5 are buffers,
 in LVT or SLVT cells. RVT cells cannot close this loop. A window of 48 adds
 about two levels.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells, so that a fix found after the base layers are
+frozen can be made in metal alone. The changes it is likely to need late are
+a gate or two in the control logic of the picker, the partition state, the
+windows, the CSR, the host link or the media port, a flop for a new state
+bit, and a buffer for a hold or slew fix. Each cluster holds a set for one
+such change, all in LVT like the rest of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - in the block
+     - serves
+   * - ``INVx2``
+     - 2
+     - 92
+     - an inversion, or a pair as a small delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 92 each
+     - a changed condition
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 46 each
+     - a term added to a condition
+   * - ``AO22x1``
+     - 1
+     - 46
+     - a 2:1 mux, with one of the inverters on its select
+   * - ``BUFx4``
+     - 1
+     - 46
+     - a hold or slew fix
+   * - ``SDFHx1``
+     - 1
+     - 46
+     - a new state bit
+   * - ``TIELOx1``
+     - 1
+     - 46
+     - ties the cluster's inputs low
+   * - ``TIEHIx1``
+     - 1
+     - 46
+     - a constant 1 for a fix, output open
+
+A cluster is 13 cells, 5.13 um of one row and 1.39 um2. The 46 clusters hold
+598 cells, about 0.6% of the placed cells and 0.4% of the standard-cell area.
+Only cells that the flow already uses are taken, so no ``*xp*`` or ``*x1p*``
+cell and no flop of another threshold.
+
+A fix at a distance d (in x plus y) from its spare adds about d of wire to
+reach the spare and d back to the loads, and one gate. With the signal wire
+of the parasitics settings (32 ohm and 0.173 fF per um) and an x1 gate at SS
+(about 5.1 ps per fF, 17 ps with a short load), the added delay is about
+
+   17 ps + 2 x 5.1 ps/fF x 0.173 fF/um x d + 0.032 x 0.173 ps/um2 x d^2,
+
+which is 75 ps at d = 30 um. The block met setup at the ECO stage of release
+1.0 by 75 ps, so a fix anywhere can count on that much, and the reach of the
+spares is set at 30 um (``SPARE_REACH_UM`` in the flow settings).
+
+The clusters lie on a regular lattice over the core, with the fewest columns
+and rows that keep every point of a lattice cell within the reach of its
+centre: 10 columns and 5 rows, a pitch of 27.31 x 27.22 um, so the farthest
+point of a cell is 27.3 um from its centre and 2.7 um are left for the
+legalizer. A cluster goes to the free row spot nearest its lattice point
+within its own lattice cell, clear of the SRAMs and their halos. Four lattice
+cells lie wholly on the line buffer SRAMs and get no cluster. Four clusters
+stand 7.4 um south of their lattice points, under the line buffers, and two
+stand 0.7 um off theirs, between the queue memories.
+
+Every input of a spare is tied to its cluster's ``TIELOx1``, and every output
+is left open. The spare flop has ``D``, ``SI`` and ``SE`` tied low and its
+clock pin on the register clock net of ``clk_core`` before the tree is built,
+so the tree builder balances it with the other registers and a fix needs data
+wiring only. A fix in ``clk_h`` or ``clk_dfi`` moves the clock pin to a leaf
+net of that clock. The spare gates, the tie cells and the tie nets are
+``dont_touch``, so no repair resizes, moves or removes them. The spare flops
+are not, because the tree builder must move their clock pins to a leaf, and it
+stops on a ``dont_touch`` flop.
+
+The spare flops stay out of the scan chains. A chain through a spare would
+change the lengths and order of the 16 chains, which are hand-off items, and
+a spare is later used as a functional flop whose scan connection is a choice
+of the ECO that uses it.

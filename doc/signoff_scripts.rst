@@ -273,5 +273,5 @@ on each of them with the expected message.
        spare NAND input taken off its tie, a cluster's tie-low output taken
        off its net, a spare inverter output hung on a picker register's data
        net, one AO22 removed, one spare flop removed, and every cluster of
-       the north half removed; a truncated DEF; a missing DEF
+       the two northern lattice rows removed; a truncated DEF; a missing DEF
      - exit 1 with the failing item named, six times; exit 2, 2
