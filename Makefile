@@ -100,7 +100,7 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_INPUTS)
 
 # Hold the IR feed points of the sign-off to the straps of the final layout
 feed-points: $(ECO_RESULTS)/6_final.gds
-	python3 flow/feed_points.py $(ECO_RESULTS)/6_final.def --check signoff/trieste_mps.toml
+	python3 flow/feed_points.py $(ECO_RESULTS)/6_final.def --check signoff/trieste_mps.common.toml
 
 # Views for integrating the block, each corner in a session of its own.
 # The views and the hand-off SPEF carry the sign-off's parasitics, so run
