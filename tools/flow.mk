@@ -28,8 +28,9 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-LAYOUT_MAKE = $(call layout_make,base)
-ECO_MAKE    = $(call layout_make,eco)
+LAYOUT_MAKE    = $(call layout_make,base)
+ECO_MAKE       = $(call layout_make,eco)
+METAL_ECO_MAKE = $(call layout_make,metal_eco)
 
 # Equivalence of the placed netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder,

@@ -19,7 +19,7 @@ $(SIM_CELLS): $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
 
 # File lists from design.json, with the macro models that the sign-off configuration names
-SIM_SIGNOFF_CONFIG ?= signoff/trieste_mps.toml
+SIM_SIGNOFF_CONFIG ?= signoff/trieste_mps.common.toml
 
 $(SIM_BUILD)/design.f $(SIM_BUILD)/runs.txt $(SIM_BUILD)/top.txt: $(SIM_ROOT)/design.json $(SIM_ROOT)/$(SIM_SIGNOFF_CONFIG) $(SIM_CELLS)
 	mkdir -p $(SIM_BUILD)
