@@ -25,7 +25,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: synth floorplan place cts route final gds eco feed-points handoff signoff equivalence check-floorplan check-floorplan-selftest picture clean
+.PHONY: synth floorplan place cts route final gds eco metal-eco feed-points handoff signoff equivalence check-floorplan check-floorplan-selftest picture clean
 
 include tools/flow.mk
 
@@ -97,6 +97,33 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_INPUTS)
 	  ECO_SOURCE=$(RESULTS)/6_final.odb ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 	$(ECO_MAKE) do-6_report do-gds
 	@cat $(ECO_REPORTS)/7_eco_before.rpt $(ECO_REPORTS)/7_eco_after.rpt
+
+# Metal-only ECO of the signed-off layout, as a variant of its own
+# The stage starts from the layout that make signoff judges and never
+# rebuilds it, so run make signoff first.
+METAL_ECO_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/metal_eco
+METAL_ECO_REPORTS := $(WORK_HOME)/reports/asap7/$(DESIGN)/metal_eco
+METAL_ECO_SOURCE  ?= $(ECO_RESULTS)/6_final.odb
+ECO_CHANGE        ?= eco/proof_spares.tcl
+
+.PHONY: metal-eco
+metal-eco:
+	@test -s $(METAL_ECO_SOURCE) || { echo "metal-eco: no $(METAL_ECO_SOURCE), run make signoff first"; exit 1; }
+	@test -s $(ECO_CHANGE) || { echo "metal-eco: no change file $(ECO_CHANGE)"; exit 1; }
+	rm -f $(METAL_ECO_RESULTS)/6_1_fill.* $(METAL_ECO_RESULTS)/6_final.*
+	@mkdir -p $(METAL_ECO_REPORTS) && date +%s > $(METAL_ECO_REPORTS)/7_metal_eco.start
+	$(METAL_ECO_MAKE) run RUN_SCRIPT=$(abspath eco/metal_eco.tcl) RUN_LOG_NAME_STEM=7_metal_eco \
+	  METAL_ECO_SOURCE=$(abspath $(METAL_ECO_SOURCE)) ECO_CHANGE=$(abspath $(ECO_CHANGE))
+	$(METAL_ECO_MAKE) do-6_report do-gds
+	@echo "Whole stage with the final report and the GDS: $$(( $$(date +%s) - $$(cat $(METAL_ECO_REPORTS)/7_metal_eco.start) )) s" \
+	  >> $(METAL_ECO_REPORTS)/7_metal_eco.rpt
+	@cat $(METAL_ECO_REPORTS)/7_metal_eco.rpt
+	@for file in odb def v gds; do test -s $(METAL_ECO_RESULTS)/6_final.$$file || { echo "metal-eco: no 6_final.$$file"; exit 1; }; done
+
+# The stage's own guards, fed bad change files
+.PHONY: metal-eco-selftest
+metal-eco-selftest:
+	tests/cases/metal_eco_cases.sh $(METAL_ECO_SOURCE) $(BUILD)/metal_eco_selftest
 
 # Hold the IR feed points of the sign-off to the straps of the final layout
 feed-points: $(ECO_RESULTS)/6_final.gds
