@@ -120,6 +120,23 @@ metal-eco:
 	@cat $(METAL_ECO_REPORTS)/7_metal_eco.rpt
 	@for file in odb def v gds; do test -s $(METAL_ECO_RESULTS)/6_final.$$file || { echo "metal-eco: no 6_final.$$file"; exit 1; }; done
 
+# Nets beside a spare cluster with slack to spare, for a change file
+SPARE_CLUSTER   ?= r0c0
+SPARE_RADIUS_UM ?= 10
+SPARE_SETUP_PS  ?= 150
+SPARE_HOLD_PS   ?= 30
+SPARE_NETS      ?= 20
+
+.PHONY: metal-eco-candidates
+metal-eco-candidates:
+	@mkdir -p $(METAL_ECO_REPORTS)
+	@$(METAL_ECO_MAKE) run RUN_SCRIPT=$(abspath eco/candidates.tcl) RUN_LOG_NAME_STEM=7_metal_eco_candidates \
+	  METAL_ECO_SOURCE=$(abspath $(METAL_ECO_SOURCE)) SPARE_CLUSTER=$(SPARE_CLUSTER) SPARE_RADIUS_UM=$(SPARE_RADIUS_UM) \
+	  SPARE_SETUP_PS=$(SPARE_SETUP_PS) SPARE_HOLD_PS=$(SPARE_HOLD_PS) SPARE_NETS=$(SPARE_NETS) \
+	  > $(METAL_ECO_REPORTS)/candidates_$(SPARE_CLUSTER).log 2>&1 \
+	  || { tail -20 $(METAL_ECO_REPORTS)/candidates_$(SPARE_CLUSTER).log; exit 1; }
+	@sed -n '/^Spares of cluster/,$$p' $(METAL_ECO_REPORTS)/candidates_$(SPARE_CLUSTER).log
+
 # The stage's own guards, fed bad change files
 .PHONY: metal-eco-selftest
 metal-eco-selftest:

@@ -1,0 +1,111 @@
+# Nets beside a spare cluster
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source [file normalize [file join [file dirname [info script]] .. flow modes.tcl]]
+
+# Load and extract the layout
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(METAL_ECO_SOURCE)
+source $::env(LAYER_PARASITICS_FILE)
+time_both_modes
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/candidates.spef
+write_spef $spef
+read_spef $spef
+file delete $spef
+
+set block [ord::get_db_block]
+set unit [$block getDefUnits]
+set cluster $::env(SPARE_CLUSTER)
+set radius [expr {$::env(SPARE_RADIUS_UM) * $unit}]
+
+proc pin_name { iterm } {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc worst { name delay } {
+  set worst ""
+  foreach scene [get_scenes] {
+    foreach path [find_timing_paths -through [get_nets $name] -path_delay $delay -scenes [get_name $scene]] {
+      set slack [get_property $path slack]
+      if { $worst == "" || $slack < $worst } {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# List the cluster's cells and what their pins hold
+set spares [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] spare_${cluster}_*]
+if { [llength $spares] == 0 } {
+  error "candidates: no spare of cluster $cluster"
+}
+set sum_x 0
+set sum_y 0
+puts "Spares of cluster $cluster:"
+foreach name $spares {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+  set pins [lmap iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} } { continue }
+    string cat [[$iterm getMTerm] getName] = [expr {[$iterm getNet] == "NULL" ? "open" : [[$iterm getNet] getName]}]
+  }]
+  puts [format "  %-28s %-22s %s" $name [[$inst getMaster] getName] [join $pins {, }]]
+}
+set centre_x [expr {$sum_x / [llength $spares]}]
+set centre_y [expr {$sum_y / [llength $spares]}]
+puts [format "Centre %.2f %.2f um" [expr {double($centre_x) / $unit}] [expr {double($centre_y) / $unit}]]
+
+# Keep the nets of nearby cells with slack to spare, nearest first
+set found {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  if { abs($x - $centre_x) > $radius || abs($y - $centre_y) > $radius || [string match spare_* [$inst getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? [pin_name $load] : [continue]} }]
+    if { [llength $loads] == 0 || [llength $loads] > 4 || [lsearch -regexp $loads {/(SI|CLK)$}] >= 0 } {
+      continue
+    }
+    set setup [worst [$net getName] max]
+    set hold [worst [$net getName] min]
+    if { $setup == "" || $hold == "" || $setup < $::env(SPARE_SETUP_PS) || $hold < $::env(SPARE_HOLD_PS) } {
+      continue
+    }
+    lappend found [list [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($unit)}] [$net getName] \
+      [[$inst getMaster] getName] $setup $hold $loads]
+  }
+}
+puts "Nets within $::env(SPARE_RADIUS_UM) um with $::env(SPARE_SETUP_PS) ps of setup and $::env(SPARE_HOLD_PS) ps of hold slack, nearest first:"
+foreach entry [lrange [lsort -real -index 0 $found] 0 [expr {$::env(SPARE_NETS) - 1}]] {
+  lassign $entry distance net master setup hold loads
+  puts [format "  %-24s %-22s setup %7.1f hold %6.1f at %5.1f um  %s" $net $master $setup $hold $distance $loads]
+}
+
+# Data nets of the flops that share each spare flop's clock net
+foreach name $spares {
+  set clock [[$block findInst $name] findITerm CLK]
+  if { $clock == "NULL" || [$clock getNet] == "NULL" } {
+    continue
+  }
+  puts "Data nets on the clock net [[$clock getNet] getName] of $name:"
+  set shown 0
+  foreach sink [[$clock getNet] getITerms] {
+    set flop [$sink getInst]
+    set data [$flop findITerm D]
+    if { [string match spare_* [$flop getName]] || $data == "NULL" || [$data getNet] == "NULL" || $shown >= 5 } {
+      continue
+    }
+    puts [format "  %-24s into %-44s hold %6.1f" [[$data getNet] getName] [$flop getName] [worst [[$data getNet] getName] min]]
+    incr shown
+  }
+}
