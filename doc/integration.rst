@@ -708,6 +708,41 @@ differences over 25 ps. Both columns come from that run:
      - -25.3
      - -17.8
 
+Metal-only ECOs
+---------------
+
+A fix found after the block's base layers are frozen, at your top or in the
+chip's verification, can go into the block with metal and via changes alone.
+It connects the block's spare cells, or cells that are already there, and
+leaves every cell, its place, the fill, the pins and the outline as they
+are. The base-layer masks and the LEF abstract therefore stay valid, and only
+the metal and vias and the views that rest on them change.
+
+To request such an ECO, give the block's team:
+
+* the release whose layout the fix applies to,
+* the change, as a change of the RTL or as gates and nets of that release's
+  routed netlist (``trieste_mps.v`` of the hand-off set), with the ports or
+  registers that it concerns,
+* the test that shows the fault, where your top or the chip's verification
+  found it.
+
+The team writes the change as a change file for the ECO stage (flow guide,
+Metal-only ECO) and runs ``make metal-eco`` on the signed-off layout. The
+stage connects the spares and cells that the file names, routes only the nets
+that changed and writes a variant of the layout beside the released one. It
+stops, and writes nothing, when the file would add, remove, move or resize a
+cell, leave a net with two drivers or none, or leave an input open.
+
+The variant is then signed off with its own configuration, which judges
+everything that the block's sign-off judges and in addition holds the variant
+to the signed-off layout: the same cells in the same places, fill included,
+and the same pins, ports and outline (the sign-off's ``frozen`` check). Its
+equivalence check proves the variant's netlist equal to the synthesized
+netlist of the changed RTL, or to the released one where the change is meant
+to be neutral. Only a variant whose sign-off gives SIGNOFF PASS is handed
+over.
+
 Not run or not checked
 ----------------------
 
@@ -722,3 +757,5 @@ Not run or not checked
   the functional mode and the scan inputs in the shift mode.
 * The netlist clock phase check runs at SS only, on three registers of each
   tree, with the resets asserted.
+* ``make handoff`` writes the views of the released layout only. The views of
+  a metal-only ECO variant are not yet made by a target of their own.
