@@ -209,6 +209,18 @@ proc eco_splice_inverter_pair { first second net args } {
   return [eco_splice_buffer $second $middle {*}$args]
 }
 
+# Note each net's wiring, to find the neighbours that the router moves too
+proc wire_signatures { } {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      dict set signatures [$net getName] [list [$wire getLength] [$wire length] [$wire count]]
+    }
+  }
+  return $signatures
+}
+
 # Note every cell as it stands, to hold them all unchanged
 proc cell_places { } {
   set places [dict create]
@@ -220,6 +232,7 @@ proc cell_places { } {
 }
 
 set cells_before [cell_places]
+set wires_before [wire_signatures]
 set report [open $::env(REPORTS_DIR)/7_metal_eco.rpt w]
 puts $report "Metal-only ECO of [file tail $::env(ECO_CHANGE)] on $::env(METAL_ECO_SOURCE)"
 puts $report ""
@@ -302,6 +315,13 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/7_metal_eco_drc.rpt -verbos
 append_env_var route_args OR_SEED -or_seed 1
 detailed_route {*}$route_args
 note_step detailed_route
+set neighbours {}
+dict for {name signature} [wire_signatures] {
+  if { ![dict exists $touched $name] && (![dict exists $wires_before $name]
+       || [dict get $wires_before $name] != $signature) } {
+    lappend neighbours $name
+  }
+}
 set file [open $::env(REPORTS_DIR)/7_metal_eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $file]]
 close $file
@@ -315,7 +335,11 @@ dict for {name pins} $connected {
   puts $report [format "  %-40s %s" $name [join [lmap {pin net} $pins { string cat $pin = $net }] {, }]]
 }
 puts $report ""
-puts $report "Nets rerouted: [llength $rerouted], router violations after detailed route: $violations"
+set line "Nets rerouted: [llength $rerouted] changed by the file, [llength $neighbours] moved by the router"
+if { [llength $neighbours] > 0 } {
+  append line " ([join $neighbours {, }])"
+}
+puts $report "$line; router violations: $violations"
 puts $report [format "  %-48s %10s %10s" net "setup ps" "hold ps"]
 foreach name $rerouted {
   puts $report [format "  %-48s %10s %10s" $name {*}[net_slack $name]]
