@@ -1,0 +1,153 @@
+Metal-only ECO proof of the spares
+==================================
+
+The proof connects spares of every kind in three regions of the layout with
+spares, with metal and vias alone, in a change that leaves the logic as it
+is. Equivalence must then prove the changed netlist equal to the synthesized
+one, and ``frozen`` must find the base layers, pins, ports and outline of the
+start layout unchanged. The proof layout is a check of the spares and is not
+released.
+
+The start layout was the ``eco`` variant of the spare-cell flow (46 clusters
+of 13 cells on a 27.3 um lattice), built from the spare-cell branch before it
+was merged, with the same synthesized netlist as release 1.0. You repeat the
+run with::
+
+   make metal-eco ECO_CHANGE=eco/proof_spares.tcl NUM_CORES=4
+   signoff run signoff/trieste_mps_metal_eco.toml --only frozen,equiv,routing,slack,electrical \
+     --out build/so_partial_proof -j 4
+
+The whole sign-off of the variant is not part of this record.
+
+Change
+------
+
+The change file ``eco/proof_spares.tcl`` uses the nets that ``make
+metal-eco-candidates`` listed beside each cluster. Every spliced net had at
+least 480 ps of setup and 46 ps of hold slack after the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cluster
+     - unit around it
+     - spares connected
+   * - north, under the media port
+     - ``r4c1``
+     - ``u_media_port`` (229 named cells within 12 um), ``u_write_buffer``
+     - 10
+   * - centre, among the windows
+     - ``r2c4``
+     - ``u_write_window``, ``u_read_queue``, ``u_read_window``, ``u_picker``
+     - 10
+   * - south, by the host link
+     - ``r0c8``
+     - ``u_host_link`` (366 named cells within 12 um)
+     - 10
+
+Each cluster gets the same five splices and a flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spares
+     - used as
+   * - ``BUFx4``
+     - a buffer spliced into a net
+   * - two ``INVx2``
+     - an inverter pair spliced into a net
+   * - ``NAND2x1`` (``B`` high), ``NOR2x1`` (``B`` low)
+     - an inverter pair
+   * - ``AOI21x1`` (``A2`` high, ``B`` low), ``OAI21x1`` (``A2`` low, ``B``
+       high)
+     - an inverter pair
+   * - ``AO22x1`` (``A2`` high, ``B1`` and ``B2`` low)
+     - a buffer
+   * - ``SDFHx1``
+     - clocked as placed, on its ``clk_core`` leaf, with ``D`` from the data
+       net of a flop on the same leaf, and ``QN`` open
+   * - ``TIEHIx1``, ``TIELOx1``
+     - the high and low inputs above
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells connected
+     - 52: 30 spares and 22 loads of the spliced nets
+   * - nets rerouted
+     - 48: 18 existing nets, 27 nets made by the stage, 3 tie nets; none
+       moved by the router beyond these
+   * - router violations
+     - 0
+   * - stage time (load, extraction, change, routing, timing)
+     - 19.3 s; 39 s with the final report and the GDS, on 4 threads
+   * - partial sign-off time
+     - 572 s with ``-j 4``
+
+From ``7_metal_eco.rpt`` and the partial sign-off::
+
+   Cells connected: 52
+   Nets rerouted: 48 changed by the file, 0 moved by the router; router violations: 0
+   Time taken: loaded 6.8 s, timed_start 12.5 s, changed 13.0 s, global_route 14.5 s, detailed_route 16.2 s, timed 19.3 s
+   PASS  frozen       4 of 4 items passed, 147 s
+   PASS  equiv        6 of 6 items passed, 301 s
+   PASS  electrical   13 of 13 items passed, 510 s
+   PASS  slack        42 of 42 items passed, 512 s
+   PASS  routing      5 of 5 items passed, 572 s
+   SIGNOFF PARTIAL trieste_mps-metal_eco (not signed off): 5 passed; not run: lock, design, bench, ...
+
+``frozen`` found 0 changes in each of ``base_layers``, ``pins``, ``outline``
+and ``ports``, and ``equiv`` proved 990 of 990 outputs, 20,238 registers'
+next states and 1,208 macro inputs equal to the synthesized netlist. The
+worst slack of the sign-off did not move. The start column is a partial
+sign-off of the same start layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure (ns)
+     - start layout
+     - after the ECO
+   * - setup, ``func`` at SS / TT / FF
+     - 0.157 / 0.262 / 0.305
+     - 0.157 / 0.262 / 0.305
+   * - hold, ``func`` at SS / TT / FF
+     - 0.033 / 0.019 / 0.010
+     - 0.033 / 0.019 / 0.010
+   * - setup, ``shift`` at SS / TT / FF
+     - 1.103 / 1.107 / 1.108
+     - 1.103 / 1.107 / 1.108
+   * - hold, ``shift`` at SS / TT / FF
+     - 0.033 / 0.017 / 0.006
+     - 0.033 / 0.017 / 0.006
+
+Development on release 1.0
+--------------------------
+
+The stage was first built on a scratch copy of release 1.0's layout with 33
+stand-in spares in three clusters. The same kind of change connected them,
+and the router moved one neighbour's wires (``_006722_``), which the stage's
+report and the sign-off's ``nets_rerouted`` of 49 both show. The same five
+checks passed on it. ``make metal-eco-selftest`` passed 6 of 6 cases on
+both layouts.
+
+Not checked
+-----------
+
+* The whole sign-off of the variant was not run here, so drc, lvs, antenna,
+  gatesim, structure, crossings, clocks, power, ir and the rest are open
+  until it runs.
+* ``record`` compares the figures with ``runs/signoff.csv`` by the
+  configuration's name, ``trieste_mps-metal_eco``, which has no rows yet.
+* ``frozen`` gives ``cells_added`` as 3 while ``base_layers`` finds no
+  change. The three spare ``TIEHIx1`` cells used had no net at the start, and
+  they are likely the cells counted. This was not traced further.
+* The start layout was the spare-cell branch's own build. If the released
+  1.1 layout differs, run the proof again: the change file stops on any
+  cell, pin or net that it no longer finds.
