@@ -1,9 +1,14 @@
 include = ["signoff/trieste_mps.limits.toml", "signoff/trieste_mps.common.toml"]
 name = "trieste_mps-metal_eco"
 
+# A functional fix is proved against the synthesized netlist of the changed
+# RTL: give it with -D eco_synth=PATH.
+[vars]
+eco_synth = "build/synth/trieste_mps.v"
+
 # Layout of the metal-only ECO stage (make metal-eco)
 [files]
-synth = "build/synth/trieste_mps.v"
+synth = "$eco_synth"
 def = "build/flow/results/asap7/trieste_mps/metal_eco/6_final.def"
 gds = "build/flow/results/asap7/trieste_mps/metal_eco/6_final.gds"
 
