@@ -102,6 +102,16 @@ From ``7_metal_eco.rpt`` and the partial sign-off::
    PASS  routing      5 of 5 items passed, 572 s
    SIGNOFF PARTIAL trieste_mps-metal_eco (not signed off): 5 passed; not run: lock, design, bench, ...
 
+A second partial run (``--only lock,size,structure,crossings,placement,goals,record``)
+passed lock, size, placement, structure and crossings on the same variant.
+Its goals failed only because that run measured no bench figures, and
+``record`` failed as described under Not checked::
+
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  crossings    4 of 4 items passed, 93 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for trieste_mps-metal_eco: run once with --record, and commit it
+
 ``frozen`` found 0 changes in each of ``base_layers``, ``pins``, ``outline``
 and ``ports``, and ``equiv`` proved 990 of 990 outputs, 20,238 registers'
 next states and 1,208 macro inputs equal to the synthesized netlist. The
@@ -141,10 +151,11 @@ Not checked
 -----------
 
 * The whole sign-off of the variant was not run here, so drc, lvs, antenna,
-  gatesim, structure, crossings, clocks, power, ir and the rest are open
-  until it runs.
+  gatesim, rtl, clocks, sdc, power, ir and the rest are open until it runs.
 * ``record`` compares the figures with ``runs/signoff.csv`` by the
-  configuration's name, ``trieste_mps-metal_eco``, which has no rows yet.
+  configuration's name, ``trieste_mps-metal_eco``, which has no rows yet, so
+  the variant's first whole sign-off must run with ``--record``, and the
+  renewed file be committed, or it fails on that check alone.
 * ``frozen`` gives ``cells_added`` as 3 while ``base_layers`` finds no
   change. The three spare ``TIEHIx1`` cells used had no net at the start, and
   they are likely the cells counted. This was not traced further.
