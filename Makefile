@@ -25,7 +25,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: synth floorplan place cts route final gds eco feed-points handoff signoff equivalence check-floorplan check-floorplan-selftest picture clean
+.PHONY: synth floorplan place cts route final gds eco metal-eco feed-points handoff signoff equivalence check-floorplan check-floorplan-selftest picture clean
 
 include tools/flow.mk
 
@@ -98,9 +98,53 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_INPUTS)
 	$(ECO_MAKE) do-6_report do-gds
 	@cat $(ECO_REPORTS)/7_eco_before.rpt $(ECO_REPORTS)/7_eco_after.rpt
 
+# Metal-only ECO of the signed-off layout, as a variant of its own
+# The stage starts from the layout that make signoff judges and never
+# rebuilds it, so run make signoff first.
+METAL_ECO_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/metal_eco
+METAL_ECO_REPORTS := $(WORK_HOME)/reports/asap7/$(DESIGN)/metal_eco
+METAL_ECO_SOURCE  ?= $(ECO_RESULTS)/6_final.odb
+ECO_CHANGE        ?= eco/proof_spares.tcl
+
+.PHONY: metal-eco
+metal-eco:
+	@test -s $(METAL_ECO_SOURCE) || { echo "metal-eco: no $(METAL_ECO_SOURCE), run make signoff first"; exit 1; }
+	@test -s $(ECO_CHANGE) || { echo "metal-eco: no change file $(ECO_CHANGE)"; exit 1; }
+	rm -f $(METAL_ECO_RESULTS)/6_1_fill.* $(METAL_ECO_RESULTS)/6_final.*
+	@mkdir -p $(METAL_ECO_REPORTS) && date +%s > $(METAL_ECO_REPORTS)/7_metal_eco.start
+	$(METAL_ECO_MAKE) run RUN_SCRIPT=$(abspath eco/metal_eco.tcl) RUN_LOG_NAME_STEM=7_metal_eco \
+	  METAL_ECO_SOURCE=$(abspath $(METAL_ECO_SOURCE)) ECO_CHANGE=$(abspath $(ECO_CHANGE))
+	$(METAL_ECO_MAKE) do-6_report do-gds
+	@echo "Whole stage with the final report and the GDS: $$(( $$(date +%s) - $$(cat $(METAL_ECO_REPORTS)/7_metal_eco.start) )) s" \
+	  >> $(METAL_ECO_REPORTS)/7_metal_eco.rpt
+	@cat $(METAL_ECO_REPORTS)/7_metal_eco.rpt
+	@for file in odb def v gds; do test -s $(METAL_ECO_RESULTS)/6_final.$$file || { echo "metal-eco: no 6_final.$$file"; exit 1; }; done
+
+# Nets beside a spare cluster with slack to spare, for a change file
+SPARE_CLUSTER   ?= r0c0
+SPARE_RADIUS_UM ?= 10
+SPARE_SETUP_PS  ?= 150
+SPARE_HOLD_PS   ?= 30
+SPARE_NETS      ?= 20
+
+.PHONY: metal-eco-candidates
+metal-eco-candidates:
+	@mkdir -p $(METAL_ECO_REPORTS)
+	@$(METAL_ECO_MAKE) run RUN_SCRIPT=$(abspath eco/candidates.tcl) RUN_LOG_NAME_STEM=7_metal_eco_candidates \
+	  METAL_ECO_SOURCE=$(abspath $(METAL_ECO_SOURCE)) SPARE_CLUSTER=$(SPARE_CLUSTER) SPARE_RADIUS_UM=$(SPARE_RADIUS_UM) \
+	  SPARE_SETUP_PS=$(SPARE_SETUP_PS) SPARE_HOLD_PS=$(SPARE_HOLD_PS) SPARE_NETS=$(SPARE_NETS) \
+	  > $(METAL_ECO_REPORTS)/candidates_$(SPARE_CLUSTER).log 2>&1 \
+	  || { tail -20 $(METAL_ECO_REPORTS)/candidates_$(SPARE_CLUSTER).log; exit 1; }
+	@sed -n '/^Spares of cluster/,$$p' $(METAL_ECO_REPORTS)/candidates_$(SPARE_CLUSTER).log
+
+# The stage's own guards, fed bad change files
+.PHONY: metal-eco-selftest
+metal-eco-selftest:
+	tests/cases/metal_eco_cases.sh $(METAL_ECO_SOURCE) $(BUILD)/metal_eco_selftest
+
 # Hold the IR feed points of the sign-off to the straps of the final layout
 feed-points: $(ECO_RESULTS)/6_final.gds
-	python3 flow/feed_points.py $(ECO_RESULTS)/6_final.def --check signoff/trieste_mps.toml
+	python3 flow/feed_points.py $(ECO_RESULTS)/6_final.def --check signoff/trieste_mps.common.toml
 
 # Views for integrating the block, each corner in a session of its own.
 # The views and the hand-off SPEF carry the sign-off's parasitics, so run
