@@ -11,9 +11,10 @@ REPORTS      := $(WORK_HOME)/reports/asap7/$(DESIGN)/base
 LOGS         := $(WORK_HOME)/logs/asap7/$(DESIGN)/base
 NETLIST      := $(SYNTH_DIR)/$(DESIGN).v
 
-# Sources from design.json, constraints of the functional mode
+# Sources from design.json, constraints of both modes
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FUNC_SDC  ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 
 LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
 MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_64x28.lib
@@ -102,15 +103,17 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_INPUTS)
 feed-points: $(ECO_RESULTS)/6_final.gds
 	python3 flow/feed_points.py $(ECO_RESULTS)/6_final.def --check signoff/trieste_mps.toml
 
-# Views for integrating the block, each corner in a session of its own.
-# The views and the hand-off SPEF carry the sign-off's parasitics, so run
-# handoff after signoff. The port reference report gives the clock
-# arrivals that the port budgets count from, in each mode and corner.
+# Views for integrating the block, each mode and corner in a session of
+# its own. The views, the latency report and the hand-off SPEF carry the
+# sign-off's parasitics, so run handoff after signoff. The port reference
+# report gives the clock arrivals that the port budgets count from, in each
+# mode and corner.
 HANDOFF          := $(BUILD)/handoff
 HANDOFF_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
 HANDOFF_THREADS  ?= 2
-HANDOFF_FILES    := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
-  _func.sdc _shift.sdc _clock_latency.txt _port_reference.txt)
+SCAN_CHAINS      := 16
+HANDOFF_FILES    := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _slow.lib _fast.lib _shift_slow.lib \
+  _shift_fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc _clock_latency.txt _port_reference.txt)
 
 handoff: eco
 	@for spef in SS FF; do \
@@ -120,17 +123,29 @@ handoff: eco
 	    { echo "handoff: $(HANDOFF_SPEF_DIR)/$$spef.spef is older than the layout, run make signoff again"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work
+	cp $(HANDOFF_SPEF_DIR)/SS.spef $(HANDOFF)/$(DESIGN)_slow.spef
+	cp $(HANDOFF_SPEF_DIR)/FF.spef $(HANDOFF)/$(DESIGN)_fast.spef
 	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF)/work/func_model.sdc
-	for view in slow:SS fast:FF; do \
-	  corner=$${view%:*}; spef=$${view#*:}; \
-	  cp $(HANDOFF_SPEF_DIR)/$$spef.spef $(HANDOFF)/$(DESIGN)_$$corner.spef || exit 1; \
-	  $(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=8_handoff_$$corner \
-	    CORNERS=$$corner HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SOURCE=$(ECO_RESULTS)/6_final.odb \
-	    HANDOFF_MODEL_SDC=$(abspath $(HANDOFF)/work/func_model.sdc) \
-	    HANDOFF_SPEF=$(abspath $(HANDOFF)/$(DESIGN)_$$corner.spef) || exit 1; \
+	grep -v set_driving_cell $(SHIFT_SDC) > $(HANDOFF)/work/shift_model.sdc
+	for mode in func shift; do for corner in slow fast; do \
+	  view=$(DESIGN)_$$corner.lib; test $$mode = func || view=$(DESIGN)_$${mode}_$$corner.lib; \
+	  $(ECO_MAKE) run NUM_CORES=$(HANDOFF_THREADS) RUN_SCRIPT=$(abspath flow/handoff.tcl) \
+	    RUN_LOG_NAME_STEM=8_handoff_$${mode}_$$corner CORNERS=$$corner HANDOFF_MODE=$$mode \
+	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SOURCE=$(ECO_RESULTS)/6_final.odb \
+	    HANDOFF_MODEL_SDC=$(abspath $(HANDOFF)/work/$${mode}_model.sdc) \
+	    HANDOFF_SPEF=$(abspath $(HANDOFF)/$(DESIGN)_$$corner.spef) \
+	    HANDOFF_VIEW=$(abspath $(HANDOFF))/$$view || exit 1; \
+	  test -s $(HANDOFF)/$$view || { echo "handoff: no $$view written"; exit 1; }; \
+	done; done
+	@for corner in slow fast; do \
+	  python3 scripts/view_arcs.py $(HANDOFF)/$(DESIGN)_shift_$$corner.lib \
+	    --require scan_in=$(SCAN_CHAINS) --require scan_out=$(SCAN_CHAINS) > $(HANDOFF)/work/arcs_shift_$$corner.txt; \
+	  status=$$?; tail -1 $(HANDOFF)/work/arcs_shift_$$corner.txt; \
+	  test $$status -eq 0 || { grep '^FAIL\|^ERROR' $(HANDOFF)/work/arcs_shift_$$corner.txt; exit 1; }; \
 	done
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
-	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO_RESULTS)/6_final.def OWN=$(HANDOFF)/work
+	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO_RESULTS)/6_final.def \
+	  CLOCK_SPEF_DIR=$(HANDOFF_SPEF_DIR) OWN=$(HANDOFF)/work
 	cp $(HANDOFF)/work/clock_report.txt $(HANDOFF)/$(DESIGN)_clock_latency.txt
 	@echo "handoff: port reference arrivals, logs in $(HANDOFF)/work"
 	@status=0; for mode in func shift; do for view in slow:SS fast:FF; do \
@@ -161,7 +176,6 @@ TOP_CHECK         := $(BUILD)/top_check
 TOP_CHECK_NETLIST ?= $(ECO_RESULTS)/6_final.v
 TOP_CHECK_SPEF    ?= $(BUILD)/signoff/$(DESIGN)/parasitics
 TOP_CHECK_THREADS ?= 2
-SHIFT_SDC         ?= constraints/shift.sdc
 
 .PHONY: top-check top-check-selftest
 top-check:
@@ -200,7 +214,7 @@ signoff: eco
 	@for check in $(OWN_CHECKS); do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check CLOCK_DEF=$(ECO_RESULTS)/6_final.def \
-	    VT_DESIGN=$(ECO_RESULTS)/6_final.v SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    CLOCK_SPEF_DIR=$(BUILD)/signoff/$(DESIGN)/parasitics VT_DESIGN=$(ECO_RESULTS)/6_final.v SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
 	    || echo $$check >> $(SIGNOFF_FAILED); \
 	done
 	@if test -e $(SIGNOFF_FAILED); then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
@@ -263,12 +277,18 @@ own-checks: clock-report vt-share scan-shift xcheck
 own-selftests: clock-report-selftest vt-share-selftest scan-shift-selftest xcheck-selftest \
   netlist-clock-phase-selftest
 
-# Clock latency at SS and FF, one session each, side by side
+# Clock latency at SS and FF, one session each, side by side. With
+# CLOCK_SPEF_DIR each corner reads the sign-off's SPEF of that corner, as
+# signoff and handoff do; without it the SPEF beside the DEF, or an
+# estimate from the placement.
+CLOCK_SPEF_DIR ?=
+
 clock-report:
 	@mkdir -p $(OWN)
-	@echo "clock report on $(CLOCK_DEF)"
+	@echo "clock report on $(CLOCK_DEF)$(if $(CLOCK_SPEF_DIR), with the SPEF in $(CLOCK_SPEF_DIR))"
 	@pids=""; for corner in SS FF; do \
 	  CORNER=$$corner LAYOUT_DEF=$(CLOCK_DEF) FUNC_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CLOCK_SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$$corner.spef) \
 	  PARASITICS_TCL=flow/parasitics.tcl CLOCK_REPORT=$(OWN)/clock_report_$$corner.txt \
 	    openroad -no_init -no_splash -threads 2 -exit scripts/clock_report.tcl > $(OWN)/clock_report_$$corner.log 2>&1 & \
 	  pids="$$pids $$!"; \
@@ -283,7 +303,8 @@ clock-report:
 	exit $$status
 
 clock-report-selftest:
-	PLATFORM_DIR=$(PLATFORM_DIR) tests/cases/clock_report_cases.sh $(CLOCK_DEF) $(RESULTS)/3_place.def $(OWN)/clock_selftest
+	PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+	  tests/cases/clock_report_cases.sh $(CLOCK_DEF) $(RESULTS)/3_place.def $(OWN)/clock_selftest
 
 # Paths among the clocks in both modes at SS and FF, with the sign-off's parasitics
 CROSSING_NETLIST ?= $(ECO_RESULTS)/6_final.v

@@ -140,10 +140,18 @@ proc report { } {
     return 1
   }
 
+  # Take the given SPEF, else the one beside the DEF, else estimate
   set spef [file rootname $::env(LAYOUT_DEF)].spef
-  if { [file exists $spef] } {
+  if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) != "" } {
+    set given [need_file $::env(CLOCK_SPEF)]
+    if { [file mtime $given] < [file mtime $::env(LAYOUT_DEF)] } {
+      error "$given is older than $::env(LAYOUT_DEF)"
+    }
+    read_spef $given
+    set parasitics "sign-off extraction ($given)"
+  } elseif { [file exists $spef] } {
     read_spef [need_file $spef]
-    set parasitics "extracted ([file tail $spef])"
+    set parasitics "layout tool extraction ([file tail $spef])"
   } else {
     source [need_file $::env(PARASITICS_TCL)]
     estimate_parasitics -placement

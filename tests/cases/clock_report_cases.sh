@@ -5,9 +5,16 @@ set -u
 final_def=$1
 placed_def=$2
 work_dir=$3
+spef_dir=${CLOCK_SPEF_DIR:-}
 mkdir -p "$work_dir"
 failed=0
 passed=0
+
+# Read the sign-off's SPEF of SS with the final layout, where it is given
+final_spef=
+if [ -n "$spef_dir" ]; then
+  final_spef=$spef_dir/SS.spef
+fi
 
 run_report() {
   local def=$1 log=$2
@@ -32,7 +39,7 @@ expect() {
 # Tighten the skew limit to 10 ps, and read a layout from before the clock tree, side by side
 echo "case  skew limit of 10 ps on $final_def"
 echo "case  layout without a clock tree, $placed_def"
-run_report "$final_def" "$work_dir/tight_skew.log" SKEW_LIMIT_PS=10 &
+run_report "$final_def" "$work_dir/tight_skew.log" SKEW_LIMIT_PS=10 CLOCK_SPEF="$final_spef" &
 tight=$!
 run_report "$placed_def" "$work_dir/no_tree.log" &
 no_tree=$!
@@ -44,6 +51,12 @@ wait $no_tree
 status=$?
 expect "no clock tree" $status 1 "^FAIL  no clock tree" "$work_dir/no_tree.log"
 grep '^FAIL' "$work_dir/no_tree.log"
+
+# Give a SPEF older than the layout, as a sign-off of an earlier layout would leave
+echo "case  SPEF older than $final_def"
+touch -d 2000-01-01 "$work_dir/stale.spef"
+run_report "$final_def" "$work_dir/stale_spef.log" CLOCK_SPEF="$work_dir/stale.spef"
+expect "SPEF older than the layout" $? 2 "ERROR: .*stale.spef is older than" "$work_dir/stale_spef.log"
 
 # Read a layout that does not exist
 echo "case  missing layout"
