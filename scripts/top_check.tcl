@@ -6,10 +6,8 @@ set design trieste_mps
 set clocks {func {clk_core clk_h clk_dfi} shift {clk_core}}
 
 # Port groups with the mode they are compared in, the clock and the budget in ps.
-# The scan ports are compared in the shift mode only, where every chain runs
-# on clk_core. The other ports can't be compared there, since scan_en then
-# selects the chain input of every scan flop and the view holds the
-# functional paths.
+# The scan ports are compared in the shift mode, where every chain runs on
+# clk_core, and the top reads the shift views there.
 set groups {
   media_inputs  func  clk_dfi  1780 {-from {input media_*}}
   media_outputs func  clk_dfi  1780 {-to {output media_*}}
@@ -20,12 +18,6 @@ set groups {
   div_sync      func  clk_core 500  {-from {input div_sync}}
   scan_inputs   shift clk_core 5000 {-from {input scan_in*}}
   scan_outputs  shift clk_core 5000 {-to {output scan_out*}}
-}
-
-# Groups that the top can't time from the view, with the reason. The top
-# must find no path in them, and the block's slack is still listed.
-set left_out {
-  scan_outputs "the functional view has no arc to scan_out, which the functional mode holds low"
 }
 
 proc group_ports { direction pattern } {
@@ -111,6 +103,9 @@ proc reference_arrivals { report mode corner } {
 proc load_top { corner mode work } {
   need_env {HANDOFF_DIR}
   set view [dict get {SS slow FF fast} $corner]
+  if { $mode == "shift" } {
+    set view shift_$view
+  }
   set handoff $::env(HANDOFF_DIR)
   set platform $::env(PLATFORM_DIR)
   read_lef [need_file $platform/lef/asap7_tech_1x_201209.lef]
@@ -207,22 +202,6 @@ proc group_slack { selection side } {
   return $worst
 }
 
-# Whether any path of a group is timed
-proc group_timed { selection } {
-  foreach {option spec} $selection {
-    set ports [group_ports {*}$spec]
-    if { [llength $ports] == 0 } {
-      error "no port matches $spec"
-    }
-    foreach side {max min} {
-      if { [llength [find_timing_paths $option $ports -path_delay $side]] > 0 } {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
 proc check { } {
   need_env {TOP_CHECK_SIDE TOP_CHECK_MODE CORNER PLATFORM_DIR TOP_CHECK_OUT}
   set side $::env(TOP_CHECK_SIDE)
@@ -256,15 +235,6 @@ proc check { } {
   puts [format "%-14s %10s %10s" group setup hold]
   foreach {group group_mode clock budget selection} $::groups {
     if { $group_mode != $mode } {
-      continue
-    }
-    if { $side == "top" && [dict exists $::left_out $group] } {
-      if { [group_timed $selection] } {
-        error "the view now times $group, so compare it"
-      }
-      set reason [dict get $::left_out $group]
-      puts [format "%-14s %10s %10s  left out, %s" $group - - $reason]
-      lappend lines "$group\t-\t-\t$reason"
       continue
     }
     set setup [group_slack $selection max]

@@ -54,6 +54,27 @@ python3 scripts/top_check_table.py "$work_dir" > "$work_dir/swapped_table.log" 2
 expect "fast view at SS" $? 1 "^FAIL  media_outputs setup in func at SS" "$work_dir/swapped_table.log"
 grep '^FAIL' "$work_dir/swapped_table.log" | head -4
 
+# Give the top the fast shift view at the slow corner
+echo "case  fast shift view read at SS"
+link_views "$work_dir/fast_shift"
+ln -sf "$(realpath "$handoff_dir/trieste_mps_shift_fast.lib")" "$work_dir/fast_shift/trieste_mps_shift_slow.lib"
+cp "$check_dir/top_func_SS.tsv" "$work_dir/"
+run_top "$work_dir/fast_shift" shift "$work_dir/fast_shift.log"
+python3 scripts/top_check_table.py "$work_dir" > "$work_dir/fast_shift_table.log" 2>&1
+expect "fast shift view at SS" $? 1 "^FAIL  scan_outputs setup in shift at SS" "$work_dir/fast_shift_table.log"
+grep '^FAIL' "$work_dir/fast_shift_table.log" | head -4
+
+# Give the functional view in place of the shift view, which has no arc to scan_out
+echo "case  functional view as the shift view at SS"
+link_views "$work_dir/func_as_shift"
+ln -sf "$(realpath "$handoff_dir/trieste_mps_slow.lib")" "$work_dir/func_as_shift/trieste_mps_shift_slow.lib"
+python3 scripts/view_arcs.py "$work_dir/func_as_shift/trieste_mps_shift_slow.lib" \
+  --require scan_in=16 --require scan_out=16 > "$work_dir/func_as_shift_arcs.log" 2>&1
+expect "view arcs of the functional view" $? 1 "^FAIL  scan_out: 0 of 16 ports" "$work_dir/func_as_shift_arcs.log"
+run_top "$work_dir/func_as_shift" shift "$work_dir/func_as_shift.log"
+expect "top check of the functional view in shift" $? 2 "ERROR: no timed path -to {output scan_out\*}" \
+  "$work_dir/func_as_shift.log"
+
 # Move the media clock's launch reference 50 ps late, as a stale report would
 echo "case  media input reference 50 ps late at SS"
 link_views "$work_dir/late_reference"
