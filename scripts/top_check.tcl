@@ -6,8 +6,9 @@ set design trieste_mps
 set clocks {func {clk_core clk_h clk_dfi} shift {clk_core}}
 
 # Port groups with the mode they are compared in, the clock and the budget in ps.
-# The scan ports are compared in the shift mode, where every chain runs on
-# clk_core, and the top reads the shift views there.
+# The scan ports are compared in the shift mode alone, where every chain runs
+# on clk_core, since the functional mode holds scan_out low. The top reads the
+# views of the mode that it times.
 set groups {
   media_inputs  func  clk_dfi  1780 {-from {input media_*}}
   media_outputs func  clk_dfi  1780 {-to {output media_*}}
@@ -18,6 +19,13 @@ set groups {
   div_sync      func  clk_core 500  {-from {input div_sync}}
   scan_inputs   shift clk_core 5000 {-from {input scan_in*}}
   scan_outputs  shift clk_core 5000 {-to {output scan_out*}}
+  media_inputs  shift clk_core 5000 {-from {input media_*}}
+  media_outputs shift clk_core 5000 {-to {output media_*}}
+  host_inputs   shift clk_core 5000 {-from {input host_*}}
+  host_outputs  shift clk_core 5000 {-to {output host_*}}
+  axil_inputs   shift clk_core 5000 {-from {input axil_*}}
+  axil_outputs  shift clk_core 5000 {-to {output axil_*}}
+  div_sync      shift clk_core 5000 {-from {input div_sync}}
 }
 
 proc group_ports { direction pattern } {
