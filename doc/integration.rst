@@ -27,11 +27,13 @@ unless the pulse is in phase with the counter (the core cycle before a
 to three core cycles against the neighbours, port transfers of that moment are
 lost, and the block must be reset in all three domains.
 
-The per-clock latency report (``make clock-report``) gives, for each clock at
-the slow and fast corners, the insertion delay from the ``clk_core`` pin to the
-registers, the skew within the clock and the offset between the clocks' mean
-arrivals. Balance the neighbours' clocks to those figures. On the layout of
-run ``signoff-d1a0421`` (ECO variant, extracted parasitics) it reads, in ps:
+The per-clock latency report (``trieste_mps_clock_latency.txt``) gives, for
+each clock at the slow and fast corners, the insertion delay from the
+``clk_core`` pin to the registers, the skew within the clock and the offset
+between the clocks' mean arrivals. Balance the neighbours' clocks to those
+figures. ``make handoff`` writes it with ``make clock-report`` from the final
+layout and the sign-off's SPEF of each corner, the parasitics that the timing
+views carry. On the layout of run ``release-c1446c0`` it reads, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -44,26 +46,28 @@ run ``signoff-d1a0421`` (ECO variant, extracted parasitics) it reads, in ps:
      - FF skew
    * - ``clk_core``
      - 15,606 and 4 SRAMs
-     - 242.4 / 249.8 / 259.3
-     - 16.9
-     - 148.2 / 153.2 / 158.2
-     - 9.9
+     - 247.0 / 253.4 / 262.1
+     - 15.1
+     - 151.2 / 156.3 / 160.7
+     - 9.5
    * - ``clk_h``
      - 3,396 and 4 SRAMs
-     - 249.9 / 261.5 / 277.8
-     - 27.9
-     - 151.4 / 163.0 / 179.3
-     - 27.8
+     - 254.1 / 266.5 / 283.9
+     - 29.8
+     - 154.9 / 167.2 / 184.6
+     - 29.6
    * - ``clk_dfi``
      - 1,235
-     - 243.6 / 250.3 / 259.2
+     - 247.6 / 254.5 / 263.2
      - 15.6
-     - 149.7 / 154.3 / 159.5
-     - 9.8
+     - 153.2 / 158.1 / 163.3
+     - 10.1
 
-The mean arrivals of ``clk_h`` and ``clk_dfi`` lie 11.7 ps and 0.5 ps after
-that of ``clk_core`` at SS, and 9.8 ps and 1.1 ps at FF. The SRAM clock pins
-arrive at 237 to 242 ps (``clk_core``) and 264 to 273 ps (``clk_h``) at SS.
+The mean arrivals of ``clk_h`` and ``clk_dfi`` lie 13.1 ps and 1.1 ps after
+that of ``clk_core`` at SS, and 10.9 ps and 1.8 ps at FF. The SRAM clock pins
+arrive at 243 to 247 ps (``clk_core``) and 271 to 280 ps (``clk_h``) at SS.
+The layout tool's own extraction, which release 1.0's report used, gave
+every arrival 2.5 to 7.2 ps earlier on the same layout.
 
 Resets
 ------
@@ -106,8 +110,8 @@ Ports and budgets
      - west
      - ``clk_core``
      - 0.50 ns
-   * - scan in ``shift``
-     - west
+   * - scan in and out, and every other data port, in ``shift``
+     - all
      - ``clk_core``
      - 5.0 ns (half the 10 ns period)
    * - scan in ``func``
@@ -256,68 +260,129 @@ In the shift mode, hold ``scan_mode`` and ``scan_en`` high and run
 ``clk_core`` at up to 100 MHz. The divider gates are then open, so the whole
 block shifts on ``clk_core``. The 16 chains run from ``scan_in[k]`` to
 ``scan_out[k]``. Hold ``scan_mode`` and ``scan_en`` low in the functional
-mode.
+mode. Time the shift mode at your top with the shift views (Hand-off views).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF abstract, a Liberty timing view for
-each corner, the routed netlist, the SPEF of each corner, the SDC of each mode,
-the clock latency report and the port reference report into
-``build/handoff``. Run it after ``make signoff``, since the views are timed
-with the sign-off's extracted parasitics and the hand-off SPEF files are
-copies of them. ``HANDOFF_SPEF_DIR`` names their folder (by default
-``build/signoff/trieste_mps/parasitics``, with ``SS.spef`` for the slow view
-and ``FF.spef`` for the fast one). The target stops with a message when
-either file is missing or older than the final layout.
+``make handoff`` writes the GDS, the LEF abstract, the routed netlist, a
+Liberty timing view for each mode and corner, the SPEF of each corner, the SDC
+of each mode, the clock latency report and the port reference report into
+``build/handoff``. Run it after ``make signoff``, since the views and both
+reports are timed with the sign-off's extracted parasitics and the hand-off
+SPEF files are copies of them. ``HANDOFF_SPEF_DIR`` names their folder (by
+default ``build/signoff/trieste_mps/parasitics``, with ``SS.spef`` for the
+slow corner and ``FF.spef`` for the fast one). The target stops with a
+message when either file is missing or older than the final layout.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - corner
+     - extraction
      - contents
    * - ``trieste_mps.gds``
      - all
+     - none
      - routed layout with the cells and SRAMs merged in
    * - ``trieste_mps.lef``
      - all
+     - none
      - abstract with the pins and the blockages of the occupied layers
    * - ``trieste_mps.v``
      - all
+     - none
      - routed netlist without the physical-only cells
    * - ``trieste_mps_slow.lib``
      - SS, 0.63 V, 100 C
+     - sign-off SPEF
      - timing view of the functional mode
    * - ``trieste_mps_fast.lib``
      - FF, 0.77 V, 0 C
+     - sign-off SPEF
      - timing view of the functional mode
+   * - ``trieste_mps_shift_slow.lib``
+     - SS, 0.63 V, 100 C
+     - sign-off SPEF
+     - timing view of the shift mode
+   * - ``trieste_mps_shift_fast.lib``
+     - FF, 0.77 V, 0 C
+     - sign-off SPEF
+     - timing view of the shift mode
    * - ``trieste_mps_slow.spef``
      - SS
+     - sign-off SPEF
      - the sign-off's parasitics of the routed layout
    * - ``trieste_mps_fast.spef``
      - FF
+     - sign-off SPEF
      - the sign-off's parasitics, the same values as at SS
    * - ``trieste_mps_func.sdc``
      - all
+     - none
      - functional constraints with the clocks propagated
    * - ``trieste_mps_shift.sdc``
      - all
+     - none
      - shift-mode constraints with the clocks propagated
    * - ``trieste_mps_clock_latency.txt``
      - SS and FF
-     - per-clock latency report (``make clock-report``)
+     - sign-off SPEF
+     - per-clock latency report
    * - ``trieste_mps_port_reference.txt``
      - SS and FF
+     - sign-off SPEF
      - clock arrivals that the port budgets count from, in both modes
 
-Each Liberty view is written in a session that loads only its own corner, from
-the functional constraints without ``set_driving_cell``. Your top then counts
-the driver of ``clk_core`` once, in its own timing. The views hold no
-shift-mode arcs, since the block's sign-off times the shift mode. ASAP7 has one
-set of extraction rules, so both SPEF files carry the same parasitics. The
-latency report still comes from the layout tool's own extraction and gives the
-nominal arrivals of the table under Clock and divider alignment.
+No hand-off file rests on the layout tool's own extraction. ASAP7 has one set
+of extraction rules, so both SPEF files carry the same parasitics.
+
+The functional views keep the names of release 1.0, so that a top which reads
+them needs no change, and the shift views add the mode to the name. Every
+view describes the same cell, ``trieste_mps``, so your top reads the view of
+the mode and corner that it times. Each view is written in a session of the
+layout tool that loads only its own corner and the constraints of its own
+mode without ``set_driving_cell``. Your top then counts the driver of
+``clk_core`` once, in its own timing.
+
+The shift views time the ports as ``constraints/shift.sdc`` does, with
+``scan_mode`` and ``scan_en`` held high and every data port on ``clk_core``
+with half the 10 ns period outside the block. ``make handoff`` checks with
+``scripts/view_arcs.py`` that every ``scan_in`` port has setup and hold arcs
+and every ``scan_out`` port a clock-to-output arc to ``clk_core`` in both
+shift views, and stops otherwise. On the layout of run ``release-c1446c0``
+the shift views hold these arcs (ports with arcs of all ports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arcs
+     - shift views
+     - functional views
+   * - ``scan_in[15:0]``
+     - setup and hold
+     - 16 of 16
+     - 16 of 16
+   * - ``scan_out[15:0]``
+     - clock to output
+     - 16 of 16
+     - none
+   * - other data inputs
+     - setup and hold
+     - 863 of 909
+     - 863 of 909
+   * - other data outputs
+     - clock to output
+     - 990 of 990
+     - 990 of 990
+
+No timed path starts at the 46 data inputs without an arc (bits of
+``axil_araddr``, ``axil_awaddr``, ``axil_wdata``, ``axil_wstrb`` and
+``host_cmd``, and ``host_wdata_last``) in either mode. The resets have a
+recovery arc only, and ``scan_mode`` and ``scan_en``, which each mode holds
+constant, have none.
 
 The views carry the block's 5% derates in their setup and hold arcs, but give
 the clock-to-output arcs at nominal delay. Derate the block instance's cell
@@ -329,9 +394,9 @@ layout of run ``signoff-08726ae``.
 
 The SRAMs (``fakeram7_64x256`` in the write and read buffers,
 ``fakeram7_64x28`` in the write and read queues) have a typical Liberty view
-only. Both block views and the latency report therefore use that typical view
-at SS and at FF, with the 10% early and late derates of the functional
-constraints in place of a corner view. That holds for the block's own timing of
+only. Every view and the latency report therefore use that typical view at
+SS and at FF, with the 10% early and late derates of the constraints in place
+of a corner view. That holds for the block's own timing of
 every path that starts or ends at an SRAM, for the SRAM rows of the latency
 report and for the load of the SRAM clock pins on the tree. No port path passes
 through an SRAM, so the port arcs of the views rest on the SRAMs' view only
@@ -458,7 +523,8 @@ Checking the views at a top
 ``make top-check`` places the block, as its LEF and Liberty views, under a top
 that wires every port straight through, and compares the worst setup and hold
 slack of each port group with the block's own. The top is timed at SS with the
-slow view and at FF with the fast one, one corner and mode a session. It counts
+slow views and at FF with the fast ones, one corner and mode a session, and
+reads the view of the mode that it times. It counts
 the budgets from the port reference report, keeps the block's uncertainty,
 driving cell and load, and derates the view's delay arcs as described under
 Hand-off views. The block is timed from the routed netlist with the sign-off's
@@ -471,13 +537,12 @@ clocks can't be seen at the top, so the top declares ``clk_h`` (2222 ps) and
 ``clk_dfi`` (4444 ps) as further clocks on the ``clk_core`` port, which rise
 with ``clk_core`` at phase 0 and stay high for half a core period. They are
 logically exclusive groups, so each port group is judged against its own clock
-only. The scan ports are compared in the shift mode, where every chain runs on
-``clk_core`` at 10 ns. The scan inputs reach the same scan flops in both modes,
-so the functional view times them in the shift mode too. The scan outputs are
-left out at the top, since the functional mode holds ``scan_out`` low and the
-view has no arc to it. The table still lists the block's slack for them, and
-the check prints the reason. It stops if the view ever gains such an arc, so
-that the group is compared again.
+only. In the shift mode every chain runs on ``clk_core`` at 10 ns, and the
+scan inputs and outputs and the functional port groups are compared there
+with the shift views and the 5 ns budget that the shift constraints give
+every data port. The scan ports are compared in the shift mode alone, since
+the functional mode holds ``scan_out`` low. No port group is left out, and a
+group in which the top finds no timed path stops the check.
 
 In the shift mode the block's session reads the sequential Liberty files
 without the conditional clock arcs of the clock gates. With ``scan_mode`` and
@@ -492,11 +557,13 @@ reconvergence credit that the top can't take (up to 16.3 ps at SS on run
 ``signoff-d1a0421``) with about 9 ps to spare for the view's own error. That
 error reads up to 3.3 ps beyond the credit (AXI4-Lite input hold at SS) and
 2.2 ps on ``div_sync`` hold, where no credit applies.
-``make top-check-selftest`` shows the check failing on the fast view read at
-SS, on a media input reference 50 ps late, and on a missing or incomplete
-latency or port reference report.
+``make top-check-selftest`` shows the check failing on the fast functional
+view read at SS, on the fast shift view read at SS (scan output setup), on the
+functional view given as the shift view (the view arc check and the top check
+both fail on ``scan_out``), on a media input reference 50 ps late, and on a
+missing or incomplete latency or port reference report.
 
-On the layout of run ``signoff-d1a0421`` the check passes and reads, in ps
+On the layout of run ``release-c1446c0`` the check passes and reads, in ps
 (difference is top less block):
 
 .. list-table::
@@ -574,24 +641,6 @@ On the layout of run ``signoff-d1a0421`` the check passes and reads, in ps
      - 103.8
      - 101.6
      - 2.2
-   * - scan inputs
-     - ``shift``
-     - SS
-     - 4431.3
-     - 4430.9
-     - 0.3
-     - 52.0
-     - 51.9
-     - 0.1
-   * - scan outputs
-     - ``shift``
-     - SS
-     - \-
-     - 4048.9
-     - \-
-     - \-
-     - 135.8
-     - \-
    * - media inputs
      - ``func``
      - FF
@@ -657,6 +706,87 @@ On the layout of run ``signoff-d1a0421`` the check passes and reads, in ps
      - 1.7
    * - scan inputs
      - ``shift``
+     - SS
+     - 4431.3
+     - 4430.9
+     - 0.3
+     - 52.0
+     - 51.9
+     - 0.1
+   * - scan outputs
+     - ``shift``
+     - SS
+     - 4049.2
+     - 4048.9
+     - 0.2
+     - 136.2
+     - 135.8
+     - 0.4
+   * - media inputs
+     - ``shift``
+     - SS
+     - 4029.4
+     - 4029.7
+     - -0.3
+     - 50.0
+     - 48.6
+     - 1.4
+   * - media outputs
+     - ``shift``
+     - SS
+     - 4393.4
+     - 4393.6
+     - -0.2
+     - 100.2
+     - 99.9
+     - 0.3
+   * - host inputs
+     - ``shift``
+     - SS
+     - 4039.6
+     - 4039.7
+     - -0.1
+     - 56.8
+     - 56.4
+     - 0.4
+   * - host outputs
+     - ``shift``
+     - SS
+     - 4365.6
+     - 4366.1
+     - -0.5
+     - 110.3
+     - 109.8
+     - 0.5
+   * - AXI4-Lite inputs
+     - ``shift``
+     - SS
+     - 4216.2
+     - 4216.2
+     - 0.1
+     - 127.2
+     - 130.4
+     - -3.2
+   * - AXI4-Lite outputs
+     - ``shift``
+     - SS
+     - 4499.8
+     - 4500.4
+     - -0.6
+     - 131.1
+     - 130.7
+     - 0.4
+   * - ``div_sync``
+     - ``shift``
+     - SS
+     - 4268.5
+     - 4268.6
+     - -0.2
+     - 105.9
+     - 103.8
+     - 2.1
+   * - scan inputs
+     - ``shift``
      - FF
      - 4551.5
      - 4551.3
@@ -667,23 +797,91 @@ On the layout of run ``signoff-d1a0421`` the check passes and reads, in ps
    * - scan outputs
      - ``shift``
      - FF
-     - \-
+     - 4382.3
      - 4382.2
-     - \-
-     - \-
+     - 0.1
+     - 66.1
      - 66.0
-     - \-
+     - 0.1
+   * - media inputs
+     - ``shift``
+     - FF
+     - 4374.2
+     - 4374.5
+     - -0.3
+     - 12.8
+     - 11.9
+     - 0.9
+   * - media outputs
+     - ``shift``
+     - FF
+     - 4553.4
+     - 4553.6
+     - -0.2
+     - 47.0
+     - 46.9
+     - 0.2
+   * - host inputs
+     - ``shift``
+     - FF
+     - 4358.9
+     - 4358.9
+     - -0.1
+     - 17.8
+     - 17.5
+     - 0.3
+   * - host outputs
+     - ``shift``
+     - FF
+     - 4537.6
+     - 4537.7
+     - -0.1
+     - 51.1
+     - 51.0
+     - 0.1
+   * - AXI4-Lite inputs
+     - ``shift``
+     - FF
+     - 4472.5
+     - 4472.5
+     - 0.0
+     - 37.7
+     - 37.7
+     - 0.1
+   * - AXI4-Lite outputs
+     - ``shift``
+     - FF
+     - 4591.5
+     - 4591.7
+     - -0.2
+     - 72.1
+     - 72.0
+     - 0.0
+   * - ``div_sync``
+     - ``shift``
+     - FF
+     - 4462.4
+     - 4463.3
+     - -0.9
+     - 47.0
+     - 45.3
+     - 1.7
 
-The largest difference is -19.3 ps, on the AXI4-Lite inputs' hold at SS. The
-other figures of the groups with a divided clock read 15 to 17 ps less slack at
+The functional rows equal those of run ``signoff-d1a0421``, whose layout this
+is. In the functional mode the largest difference is -19.3 ps, on the
+AXI4-Lite inputs' hold at SS. The other figures of the groups with a divided clock read 15 to 17 ps less slack at
 the top than in the block at SS, and 8 to 10 ps less at FF, which is the credit
 that the top can't take. Host input setup reads 16.1 ps less, against
 16.0 ps of credit on the block's worst path. On run ``signoff-08726ae`` it read
 only 1.5 ps less, because the view's arc there was about 15 ps short of the
-block's path. The scan inputs agree within 0.3 ps. ``div_sync`` has no credit,
-and its hold reads 2.2 ps more at the top than in the block at SS and 1.7 ps
-more at FF. Keep that margin on ``div_sync`` hold when you time the chip with
-these views.
+block's path. ``div_sync`` has no credit, and its hold reads 2.2 ps more at
+the top than in the block at SS and 1.7 ps more at FF. Keep that margin on
+``div_sync`` hold when you time the chip with these views.
+
+In the shift mode every port is on ``clk_core``, so the top loses no credit,
+and the shift views agree with the block within 3.2 ps (AXI4-Lite input hold
+at SS). The scan outputs agree within 0.4 ps and the scan inputs within
+0.3 ps.
 
 On the layout of run ``signoff-08726ae``, before the views took the sign-off's
 parasitics and the budgets the derated reference arrivals, the check read four
@@ -717,8 +915,8 @@ Not run or not checked
 * The SRAMs have typical views only. Every path at an SRAM, its clock pin's
   load, its power and the latency report's SRAM rows are estimates.
 * No crosstalk, electromigration or dynamic IR-drop analysis was run.
-* The hand-off views hold no shift-mode arcs, so the scan outputs can't be
-  checked at a top. The top-level check compares port slacks at SS and FF in
-  the functional mode and the scan inputs in the shift mode.
+* The top-level check compares the views with the block's timing in
+  OpenROAD from the sign-off's parasitics, not with the sign-off's own
+  timing report, and no other timer has read the views.
 * The netlist clock phase check runs at SS only, on three registers of each
   tree, with the resets asserted.

@@ -59,7 +59,11 @@ first four alone, and ``make own-selftests`` the self-tests of the first
 five. The crossing table's self-test needs the sign-off's parasitics and runs
 on its own. ``make bench-selftest`` shows the testbench's ``div_sync``
 assertion failing on a pulse out of phase, and ``make top-check`` times the
-hand-off views under a top (integration notes). By default the checks read
+hand-off views under a top (integration notes). ``make handoff`` checks the
+shift views with ``scripts/view_arcs.py``, which counts the ports of each group
+that have arcs to ``clk_core`` and fails when a ``scan_in`` port lacks its
+setup and hold arcs or a ``scan_out`` port its clock-to-output arc.
+``make top-check-selftest`` shows it failing on the functional view. By default the checks read
 ``build/flow/results/asap7/trieste_mps/base/6_final.def`` and ``6_final.v``.
 You can point them at another layout with ``CLOCK_DEF``, ``VT_DESIGN`` and
 ``SCAN_NETLIST``. The layout tool's ``.odb`` files cannot be read by OpenROAD,
@@ -71,9 +75,19 @@ Clock latency report
 
 ``scripts/clock_report.tcl`` runs in OpenROAD on a layout after the clock
 tree. It reads the technology, cell and memory LEFs, the DEF, the Liberty
-files of one corner and the SPEF that has the DEF's name. Where there is no
-SPEF, the parasitics are estimated from the placement with the wire settings
-of ``flow/parasitics.tcl``. It then reads ``constraints/func.sdc`` with
+files of one corner and the parasitics, from the first of these that exists:
+
+#. the SPEF that ``CLOCK_SPEF`` names, which must be newer than the DEF
+#. the SPEF that has the DEF's name, from the layout tool's extraction
+#. an estimate from the placement with the wire settings of
+   ``flow/parasitics.tcl``.
+
+``make clock-report`` gives each corner ``CLOCK_SPEF_DIR/SS.spef`` or
+``FF.spef`` when you set ``CLOCK_SPEF_DIR``. ``make signoff`` and ``make
+handoff`` set it to ``build/signoff/trieste_mps/parasitics``, so the report
+of the signed-off layout and the hand-off latency report rest on the
+sign-off's extraction, as the timing views do. The report's ``parasitics``
+line names the source it read. The script then reads ``constraints/func.sdc`` with
 ``::clock_tree_built`` set to 1 and propagates every clock. The SDC's derates
 are removed, and the arrival of each sink is taken as the mean of its early
 and late rising arrival.
@@ -221,9 +235,11 @@ on each of them with the expected message.
      - bad inputs
      - expected
    * - ``clock-report-selftest``
-     - skew limit of 10 ps on the final layout; ``3_place.def``, which has no
-       clock tree; a missing DEF; a limit that is not a number
-     - exit 1, 1, 2, 2
+     - skew limit of 10 ps on the final layout (with the SPEF of SS in
+       ``CLOCK_SPEF_DIR`` where given); ``3_place.def``, which has no clock
+       tree; a SPEF older than the DEF; a missing DEF; a limit that is not a
+       number
+     - exit 1, 1, 2, 2, 2
    * - ``vt-share-selftest``
      - a netlist copy with every RVT cell renamed to SLVT; a limit of 0.1%; a
        truncated netlist; a missing netlist

@@ -133,8 +133,9 @@ Open:
 - Three mutants survive. The verification page gives, for each, the reason no
   port sees it; none is proved.
 - The hand-off views' clock-to-output arcs carry no derate, so the top must
-  derate the block instance (integration notes), and the views hold no
-  shift-mode arcs.
+  derate the block instance (integration notes). Release 1.0's views hold no
+  shift-mode arcs, and `make handoff` now adds shift views
+  ([runs/handoff_views.rst](runs/handoff_views.rst)).
 - Hold repair in the ECO stage inserted buffers with no end under its margin;
   the cause is not known (hold classes record).
 - The picker model holds three lines to stay within its time limit.
@@ -170,7 +171,7 @@ signed off.
 | `make synth`, `make place`, `make final` | synthesis, layout through placement, layout to GDS |
 | `make eco` | the scripted ECO stage on the routed database |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off run and the project's own checks |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, the sign-off's SPEF, SDC and the port reference arrivals in `build/handoff` |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty per mode and corner, netlist, the sign-off's SPEF, SDC, the clock latency and the port reference arrivals in `build/handoff` |
 | `make top-check` | after `make handoff`: the hand-off views timed under a top against the block's own timing |
 | `make model` | the model checks and the reference model (needs rumur) |
 
