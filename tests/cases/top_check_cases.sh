@@ -36,7 +36,8 @@ link_views() {
   done
 }
 
-for file in block_func_SS.tsv block_shift_SS.tsv block_func_FF.tsv block_shift_FF.tsv top_func_FF.tsv top_shift_FF.tsv; do
+for file in block_func_SS.tsv block_shift_SS.tsv block_func_FF.tsv block_shift_FF.tsv top_func_SS.tsv top_func_FF.tsv \
+  top_shift_FF.tsv; do
   if [ ! -s "$check_dir/$file" ]; then
     echo "ERROR: no $check_dir/$file, run make top-check first"
     exit 2
