@@ -67,7 +67,8 @@ The mean arrivals of ``clk_h`` and ``clk_dfi`` lie 13.1 ps and 1.1 ps after
 that of ``clk_core`` at SS, and 10.9 ps and 1.8 ps at FF. The SRAM clock pins
 arrive at 243 to 247 ps (``clk_core``) and 271 to 280 ps (``clk_h``) at SS.
 The layout tool's own extraction, which release 1.0's report used, gave
-every arrival 2.5 to 7.2 ps earlier on the same layout.
+every least, mean and largest arrival 2.5 to 7.6 ps earlier on the same
+layout.
 
 Resets
 ------
