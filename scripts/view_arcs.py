@@ -11,7 +11,7 @@ OUTPUT_ARCS = {"rising_edge"}
 
 
 def read_pins(path):
-    """Return {pin: (direction, {(related pin, timing type)})} of the view's one cell."""
+    """Return {pin: [direction, {(related pin, timing type)}]} of the view's one cell."""
     pins = {}
     with open(path) as file:
         text = file.read()
