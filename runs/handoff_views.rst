@@ -23,6 +23,10 @@ results, so the layout was kept with ``-o eco``::
    make clock-report-selftest CLOCK_DEF=build/flow/results/asap7/trieste_mps/eco/6_final.def \
      CLOCK_SPEF_DIR=build/signoff/trieste_mps/parasitics
 
+A second run of ``make handoff`` and ``make top-check`` at commit 69c1ef5
+wrote the same four views, latency report, port reference report and
+top-check table, byte for byte, in 16 min 15 s.
+
 Hand-off set
 ------------
 
