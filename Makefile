@@ -2,6 +2,7 @@
 
 DESIGN       := trieste_mps
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD        := build
 SYNTH_DIR    := $(BUILD)/synth
