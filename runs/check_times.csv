@@ -67,3 +67,37 @@ release-c1446c0,exceptions,pass,2150.6
 release-c1446c0,clocks,pass,2151.5
 release-c1446c0,constrained,pass,2151.7
 release-c1446c0,sdc,pass,2152.9
+signoff-0bcd151,lock,pass,0.0
+signoff-0bcd151,frozen,n/a,0.0
+signoff-0bcd151,rebuilt,n/a,0.0
+signoff-0bcd151,levels,n/a,0.0
+signoff-0bcd151,goals,pass,0.0
+signoff-0bcd151,faults,n/a,0.0
+signoff-0bcd151,record,n/a,0.0
+signoff-0bcd151,antenna,n/a,20.5
+signoff-0bcd151,placement,pass,36.6
+signoff-0bcd151,design,pass,37.8
+signoff-0bcd151,size,pass,43.2
+signoff-0bcd151,structure,pass,56.8
+signoff-0bcd151,grid,pass,65.5
+signoff-0bcd151,equiv,pass,108.3
+signoff-0bcd151,crossings,pass,197.7
+signoff-0bcd151,lvs,pass,349.6
+signoff-0bcd151,bench,pass,393.1
+signoff-0bcd151,parasitics,pass,422.8
+signoff-0bcd151,electrical,pass,423.9
+signoff-0bcd151,corners,pass,426.8
+signoff-0bcd151,slack,pass,428.1
+signoff-0bcd151,coverage,pass,503.1
+signoff-0bcd151,macros,pass,731.9
+signoff-0bcd151,power,pass,981.8
+signoff-0bcd151,rtl,pass,1010.8
+signoff-0bcd151,ir,pass,1181.8
+signoff-0bcd151,gatesim,pass,1256.0
+signoff-0bcd151,routing,pass,1367.2
+signoff-0bcd151,drc,pass,1391.4
+signoff-0bcd151,mutants,pass,1596.3
+signoff-0bcd151,exceptions,pass,2062.4
+signoff-0bcd151,clocks,pass,2063.5
+signoff-0bcd151,constrained,pass,2063.6
+signoff-0bcd151,sdc,pass,2064.7

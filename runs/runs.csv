@@ -51,3 +51,5 @@ signoff-d1a0421,d1a0421,eco,0.075,,0.010,,0,
 signoff-d1a0421,d1a0421,signoff,0.091,0.000,0.010,,0,
 spares-b1a7fdc,b1a7fdc,eco,0.148,,0.009,,0,22210
 spares-b1a7fdc,b1a7fdc,signoff,0.157,0.000,0.006,,,
+signoff-0bcd151,0bcd151,eco,0.148,,0.009,,0,22210
+signoff-0bcd151,0bcd151,signoff,0.157,0.000,0.006,,0,

@@ -1,16 +1,16 @@
 name,figure,value
 trieste_mps,bench_gbps,14.401
 trieste_mps,bench_idle_read_latency_cycles,8
-trieste_mps,cell_area_um2,15575.7
+trieste_mps,cell_area_um2,15518.6
 trieste_mps,core_area_um2,37167.8
 trieste_mps,die_area_um2,38954.3
 trieste_mps,excepted_endpoints,24
 trieste_mps,exceptions,8
-trieste_mps,hold_slack_ns,0.009748
+trieste_mps,hold_slack_ns,0.005776
 trieste_mps,max_delays_ns,1.111
 trieste_mps,period_ns,1.111
-trieste_mps,power_mw,75.0495
-trieste_mps,setup_slack_ns,0.090927
+trieste_mps,power_mw,75.1591
+trieste_mps,setup_slack_ns,0.15744
 trieste_mps,synth_cells,91415
 trieste_mps,timed_endpoints,85314
-trieste_mps,wire_length_um,862396
+trieste_mps,wire_length_um,854958
