@@ -25,6 +25,8 @@ UNIT_COLOURS = [
     ("u_clocks", 0xbcbd22),
 ]
 OTHER_COLOUR = 0xc8c8c8
+SPARE_COLOUR = 0x000000
+SPARES = "spare cells"
 MACRO_COLOUR = 0x202020
 DIE_COLOUR = 0x808080
 
@@ -39,6 +41,8 @@ def unescape(name):
 
 def unit_of(name):
     name = unescape(name)
+    if name.startswith("spare_"):
+        return SPARES
     return name.split(".", 1)[0] if "." in name else None
 
 
@@ -126,7 +130,7 @@ def assign_units(components, nets, masters):
         for name, unit in units.items():
             if unit is not None:
                 continue
-            votes = collections.Counter(units[other] for other in neighbours[name] if units[other])
+            votes = collections.Counter(units[other] for other in neighbours[name] if units[other] and units[other] != SPARES)
             if votes:
                 found[name] = min(votes.items(), key=lambda item: (-item[1], item[0]))[0]
         if not found:
@@ -151,8 +155,9 @@ def draw(die, components, units, sizes, macros, out, width):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("placement")
-    names = [unit for unit, _ in UNIT_COLOURS] + ["other"]
+    names = [unit for unit, _ in UNIT_COLOURS] + ["other", SPARES]
     colours = dict(UNIT_COLOURS, other=OTHER_COLOUR)
+    colours[SPARES] = SPARE_COLOUR
     layers = {unit: layout.layer(number, 0) for number, unit in enumerate(names, start=1)}
     macro_layer = layout.layer(100, 0)
     backing_layer = layout.layer(101, 0)
@@ -185,7 +190,8 @@ def draw(die, components, units, sizes, macros, out, width):
         regions[unit].insert(cell_box(x, y, orientation, sizes[master]).to_itype(layout.dbu))
     grow = int(0.06 / layout.dbu)
     for unit, region in regions.items():
-        top.shapes(layers[unit]).insert(region.sized(grow))
+        # Spare clusters drawn larger, so that each shows as a mark
+        top.shapes(layers[unit]).insert(region.sized(grow * 10 if unit == SPARES else grow))
 
     # Outline and name the SRAMs, beside the narrow ones
     centre = (x1 + x2) / 2
