@@ -101,3 +101,37 @@ signoff-0bcd151,exceptions,pass,2062.4
 signoff-0bcd151,clocks,pass,2063.5
 signoff-0bcd151,constrained,pass,2063.6
 signoff-0bcd151,sdc,pass,2064.7
+metal-eco-0bcd151,lock,pass,0.0
+metal-eco-0bcd151,rebuilt,n/a,0.0
+metal-eco-0bcd151,levels,n/a,0.0
+metal-eco-0bcd151,goals,pass,0.0
+metal-eco-0bcd151,faults,n/a,0.0
+metal-eco-0bcd151,record,n/a,0.0
+metal-eco-0bcd151,antenna,n/a,28.7
+metal-eco-0bcd151,design,pass,49.3
+metal-eco-0bcd151,placement,pass,57.3
+metal-eco-0bcd151,size,pass,69.7
+metal-eco-0bcd151,grid,pass,78.7
+metal-eco-0bcd151,structure,pass,81.8
+metal-eco-0bcd151,equiv,pass,289.2
+metal-eco-0bcd151,crossings,pass,341.8
+metal-eco-0bcd151,frozen,pass,354.9
+metal-eco-0bcd151,lvs,pass,530.3
+metal-eco-0bcd151,macros,pass,549.7
+metal-eco-0bcd151,bench,pass,599.5
+metal-eco-0bcd151,parasitics,pass,621.6
+metal-eco-0bcd151,electrical,pass,622.1
+metal-eco-0bcd151,corners,pass,626.5
+metal-eco-0bcd151,slack,pass,626.5
+metal-eco-0bcd151,coverage,pass,658.2
+metal-eco-0bcd151,rtl,pass,1170.0
+metal-eco-0bcd151,gatesim,pass,1279.5
+metal-eco-0bcd151,power,pass,1306.6
+metal-eco-0bcd151,routing,pass,1414.1
+metal-eco-0bcd151,drc,pass,1453.2
+metal-eco-0bcd151,ir,pass,1513.1
+metal-eco-0bcd151,mutants,pass,1653.9
+metal-eco-0bcd151,exceptions,pass,2105.3
+metal-eco-0bcd151,clocks,pass,2106.0
+metal-eco-0bcd151,constrained,pass,2106.2
+metal-eco-0bcd151,sdc,pass,2107.0
