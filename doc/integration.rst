@@ -33,7 +33,7 @@ each clock at the slow and fast corners, the insertion delay from the
 between the clocks' mean arrivals. Balance the neighbours' clocks to those
 figures. ``make handoff`` writes it with ``make clock-report`` from the final
 layout and the sign-off's SPEF of each corner, the parasitics that the timing
-views carry. On the layout of run ``release-c1446c0`` it reads, in ps:
+views carry. On the layout of run ``signoff-0bcd151`` it reads, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -45,30 +45,38 @@ views carry. On the layout of run ``release-c1446c0`` it reads, in ps:
      - FF min / mean / max
      - FF skew
    * - ``clk_core``
-     - 15,606 and 4 SRAMs
-     - 247.0 / 253.4 / 262.1
-     - 15.1
-     - 151.2 / 156.3 / 160.7
-     - 9.5
+     - 15,652 and 4 SRAMs
+     - 249.9 / 257.1 / 266.8
+     - 16.9
+     - 153.6 / 159.0 / 167.1
+     - 13.4
    * - ``clk_h``
      - 3,396 and 4 SRAMs
-     - 254.1 / 266.5 / 283.9
-     - 29.8
-     - 154.9 / 167.2 / 184.6
-     - 29.6
+     - 250.5 / 260.7 / 278.0
+     - 27.5
+     - 152.8 / 158.5 / 168.9
+     - 16.0
    * - ``clk_dfi``
      - 1,235
-     - 247.6 / 254.5 / 263.2
-     - 15.6
-     - 153.2 / 158.1 / 163.3
-     - 10.1
+     - 260.0 / 266.9 / 272.1
+     - 12.2
+     - 158.0 / 166.0 / 171.0
+     - 13.0
 
-The mean arrivals of ``clk_h`` and ``clk_dfi`` lie 13.1 ps and 1.1 ps after
-that of ``clk_core`` at SS, and 10.9 ps and 1.8 ps at FF. The SRAM clock pins
-arrive at 243 to 247 ps (``clk_core``) and 271 to 280 ps (``clk_h``) at SS.
-The layout tool's own extraction, which release 1.0's report used, gave
-every least, mean and largest arrival 2.5 to 7.6 ps earlier on the same
-layout.
+The mean arrivals of ``clk_h`` and ``clk_dfi`` lie 3.6 ps and 9.8 ps after
+that of ``clk_core`` at SS. At FF ``clk_h`` lies 0.5 ps before it and
+``clk_dfi`` 7.0 ps after it. The ``clk_core`` registers include the 46 spare
+flops, and one of them (``spare_r4c1_flop_0``) is the latest ``clk_core``
+sink at both corners, so it sets that clock's largest arrival and skew. The
+SRAM clock pins arrive at 251.9 to 253.1 ps (``clk_core``) and 265.7 to
+269.6 ps (``clk_h``) at SS, and at 149.9 to 153.3 ps and 159.2 to 161.2 ps at
+FF.
+
+The offsets moved on the layout with spares. On release 1.0's layout they
+were 13.1 ps and 1.1 ps at SS with the sign-off's parasitics. Release 1.0's
+own report read the layout tool's extraction instead, which gave 11.7 ps and
+0.5 ps and put every arrival 2.5 to 7.6 ps earlier. Balance the neighbours
+again to the figures above when you take release 1.1.
 
 Resets
 ------
@@ -211,10 +219,10 @@ The block's static IR-drop limit is 3% per rail, counted from those feed points
 at the typical corner with the specification's SRAM power. The chip's drop
 from its supply to the feed points adds to it, so the chip must keep its own
 share of the total outside these 3%. The whole sign-off of run
-``signoff-d1a0421`` read::
+``signoff-0bcd151`` read::
 
-   drop/VDD 2.6211 % (at most 3), 18.3 mV at u_read_queue.u_sram_low.u_macro (115.411, 80.592)
-   drop/VSS 2.0853 % (at most 3), 14.6 mV at u_read_queue.u_sram_high.u_macro (115.411, 66.192)
+   drop/VDD 2.6226 % (at most 3), 18.4 mV at u_read_queue.u_sram_low.u_macro (115.411, 80.592)
+   drop/VSS 2.0884 % (at most 3), 14.6 mV at u_read_queue.u_sram_high.u_macro (115.411, 66.192)
 
 Blockages
 ---------
@@ -230,7 +238,8 @@ Floorplan
 .. figure:: placement.png
    :alt: Placed standard cells of trieste_mps coloured by unit, with the eight SRAMs outlined
 
-   Placed cells of run ``signoff-d1a0421`` by unit (``make placement-picture``)
+   Placed cells of run ``signoff-0bcd151`` by unit, with the spare clusters in
+   black (``make placement-picture``)
 
 The write and read buffers each put their pair of SRAMs in a north corner, the
 write buffer in the north-west and the read buffer in the north-east, and the
@@ -402,7 +411,7 @@ The shift views time the ports as ``constraints/shift.sdc`` does, with
 with half the 10 ns period outside the block. ``make handoff`` checks with
 ``scripts/view_arcs.py`` that every ``scan_in`` port has setup and hold arcs
 and every ``scan_out`` port a clock-to-output arc to ``clk_core`` in both
-shift views, and stops otherwise. On the layout of run ``release-c1446c0``
+shift views, and stops otherwise. On the layout of run ``signoff-0bcd151``
 the shift views hold these arcs (ports with arcs of all ports):
 
 .. list-table::
@@ -466,7 +475,7 @@ the report reads the output figures off the worst output path of each side.
 ``clk_core`` has no output figure in the functional mode, since that mode
 holds ``scan_out`` low. ``make handoff`` times the hand-off netlist with the
 hand-off SPEF and the constraints of each mode, one session for each mode and
-corner. The report of run ``signoff-d1a0421`` reads, in ps:
+corner. The report of run ``signoff-0bcd151`` reads, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -482,68 +491,67 @@ corner. The report of run ``signoff-d1a0421`` reads, in ps:
    * - ``func``
      - SS
      - ``clk_core``
-     - 273.7
-     - 233.8
+     - 278.0
+     - 237.0
      - \-
      - \-
-     - ``u_read_window.age_left[13][6]$_DFFE_PP_``
+     - ``u_write_queue.used[52]$_DFFE_PP_``
    * - ``func``
      - SS
      - ``clk_h``
-     - 287.0
-     - 246.7
-     - 271.0
-     - 262.8
-     - ``u_host_link.hold_data[46]$_DFFE_PP_``
+     - 281.0
+     - 241.1
+     - 264.2
+     - 257.8
+     - ``u_host_link.host_rdata[11]$_DFFE_PP_``
    * - ``func``
      - SS
      - ``clk_dfi``
-     - 275.1
-     - 234.5
-     - 258.8
-     - 250.8
-     - ``u_media_port.media_wrdata[238]$_DFF_P_``
+     - 288.0
+     - 246.4
+     - 270.5
+     - 263.9
+     - ``u_media_port.mp_rd_data[166]$_DFF_P_``
    * - ``func``
      - FF
      - ``clk_core``
-     - 167.8
-     - 145.1
+     - 170.8
+     - 147.6
      - \-
      - \-
-     - ``u_line_match.read_successor[54][3]$_DFFE_PP_``
+     - ``u_line_match.read_wait[41][1]$_DFFE_PP_``
    * - ``func``
      - FF
      - ``clk_h``
-     - 179.3
-     - 155.4
-     - 170.1
-     - 164.7
-     - ``u_host_link.hold_data[196]$_DFFE_PP_``
+     - 170.6
+     - 146.8
+     - 161.3
+     - 156.1
+     - ``u_host_link.write_slots[21][5]$_DFFE_PP_``
    * - ``func``
      - FF
      - ``clk_dfi``
-     - 169.8
-     - 146.7
-     - 160.6
-     - 155.9
-     - ``u_media_port.media_wrdata[254]$_DFF_P_``
+     - 178.0
+     - 154.4
+     - 167.9
+     - 164.5
+     - ``u_media_port.media_wrdata[36]$_DFF_P_``
    * - ``shift``
      - SS
      - ``clk_core``
-     - 276.1
-     - 235.9
-     - 276.1
-     - 235.9
-     - ``u_line_match.write_addr[40][10]$_DFFE_PP_``
+     - 279.1
+     - 238.3
+     - 279.1
+     - 238.3
+     - ``u_read_window.entry_addr[453]$_DFFE_PP_``
    * - ``shift``
      - FF
      - ``clk_core``
-     - 170.0
-     - 146.8
-     - 170.0
-     - 146.8
-     - ``u_read_window.entry_pair[271]$_DFFE_PP_``
-
+     - 171.2
+     - 147.9
+     - 171.2
+     - 147.9
+     - ``u_line_match.read_wait[1][1]$_DFFE_PP_``
 
 Set the port delays of your top from these figures and the budgets under
 Ports and budgets:
@@ -561,12 +569,13 @@ Ports and budgets:
      - input min
      - \- output min
 
-At SS the media inputs, for example, get a maximum delay of 1780 + 275.1 =
-2055.1 ps. The block also takes clock reconvergence credit on the clock path
+At SS the media inputs, for example, get a maximum delay of 1780 + 288.0 =
+2068.0 ps. The block also takes clock reconvergence credit on the clock path
 that the reference register shares with the capturing register, which a view
 can't carry. Your top therefore reads up to that credit less slack than the
-block (16.3 ps on ``clk_dfi`` and 16.0 ps on ``clk_h`` at SS, none on the
-``clk_core`` ports).
+block on the ports of ``clk_h`` and ``clk_dfi`` (about 16 to 18 ps at SS and
+9 to 10 ps at FF, see Checking the views at a top), and none on the
+``clk_core`` ports.
 
 Checking the views at a top
 ---------------------------
@@ -604,17 +613,17 @@ reference registers and scan slacks are the sign-off's.
 
 The check fails when the top and the block differ by more than 25 ps in any
 group, or when a slack at the top is negative. The limit covers the clock
-reconvergence credit that the top can't take (up to 16.3 ps at SS on run
-``signoff-d1a0421``) with about 9 ps to spare for the view's own error. That
-error reads up to 3.3 ps beyond the credit (AXI4-Lite input hold at SS) and
-2.2 ps on ``div_sync`` hold, where no credit applies.
+reconvergence credit that the top can't take and the view's own error. In the
+shift mode, where no credit applies, that error reads up to 7.0 ps (host input
+hold at SS). On run ``signoff-0bcd151`` the largest difference leaves 4.1 ps
+of the limit, against 5.7 ps on release 1.0's layout.
 ``make top-check-selftest`` shows the check failing on the fast functional
 view read at SS, on the fast shift view read at SS (scan output setup), on the
 functional view given as the shift view (the view arc check and the top check
 both fail on ``scan_out``), on a media input reference 50 ps late, and on a
 missing or incomplete latency or port reference report.
 
-On the layout of run ``release-c1446c0`` the check passes and reads, in ps
+On the layout of run ``signoff-0bcd151`` the check passes and reads, in ps
 (difference is top less block):
 
 .. list-table::
@@ -632,307 +641,311 @@ On the layout of run ``release-c1446c0`` the check passes and reads, in ps
    * - media inputs
      - ``func``
      - SS
-     - 1861.4
-     - 1878.0
-     - -16.6
-     - 48.6
-     - 63.5
-     - -14.9
+     - 1866.9
+     - 1884.7
+     - -17.8
+     - 50.9
+     - 66.4
+     - -15.6
    * - media outputs
      - ``func``
      - SS
-     - 2207.1
-     - 2223.6
-     - -16.5
-     - 85.3
-     - 101.2
-     - -15.9
+     - 2209.2
+     - 2227.0
+     - -17.7
+     - 88.1
+     - 105.2
+     - -17.1
    * - host inputs
      - ``func``
      - SS
-     - 373.7
-     - 389.8
-     - -16.1
-     - 67.6
-     - 83.2
-     - -15.6
+     - 372.7
+     - 393.6
+     - -20.9
+     - 57.9
+     - 67.7
+     - -9.8
    * - host outputs
      - ``func``
      - SS
-     - 705.5
-     - 721.9
+     - 772.5
+     - 789.5
+     - -17.0
+     - 86.3
+     - 102.7
      - -16.4
-     - 83.4
-     - 99.0
-     - -15.6
    * - AXI4-Lite inputs
      - ``func``
      - SS
-     - 440.4
-     - 456.3
-     - -16.0
-     - 137.9
-     - 157.2
-     - -19.3
+     - 550.7
+     - 567.4
+     - -16.7
+     - 62.2
+     - 78.8
+     - -16.6
    * - AXI4-Lite outputs
      - ``func``
      - SS
-     - 729.7
-     - 746.3
-     - -16.6
-     - 104.2
-     - 119.8
-     - -15.7
+     - 748.4
+     - 765.5
+     - -17.0
+     - 92.4
+     - 108.8
+     - -16.4
    * - ``div_sync``
      - ``func``
      - SS
-     - 148.9
-     - 149.1
-     - -0.2
-     - 103.8
-     - 101.6
-     - 2.2
+     - 193.4
+     - 192.9
+     - 0.6
+     - 62.3
+     - 61.1
+     - 1.2
    * - media inputs
      - ``func``
      - FF
-     - 2205.4
-     - 2214.9
-     - -9.5
-     - 12.7
-     - 21.0
-     - -8.3
+     - 2204.3
+     - 2214.7
+     - -10.4
+     - 13.7
+     - 22.3
+     - -8.7
    * - media outputs
      - ``func``
      - FF
-     - 2375.0
-     - 2384.4
-     - -9.4
-     - 37.9
-     - 47.0
-     - -9.0
+     - 2377.3
+     - 2387.4
+     - -10.2
+     - 39.8
+     - 49.8
+     - -10.0
    * - host inputs
      - ``func``
      - FF
-     - 694.5
-     - 703.9
-     - -9.3
-     - 26.4
-     - 35.4
-     - -9.0
+     - 708.5
+     - 717.7
+     - -9.2
+     - 12.1
+     - 21.6
+     - -9.5
    * - host outputs
      - ``func``
      - FF
-     - 882.7
-     - 892.0
-     - -9.3
-     - 33.2
-     - 42.4
-     - -9.1
+     - 918.3
+     - 927.7
+     - -9.4
+     - 38.9
+     - 48.1
+     - -9.2
    * - AXI4-Lite inputs
      - ``func``
      - FF
-     - 698.2
-     - 707.4
+     - 733.7
+     - 742.9
      - -9.2
-     - 46.3
-     - 55.6
-     - -9.2
+     - 24.3
+     - 33.6
+     - -9.3
    * - AXI4-Lite outputs
      - ``func``
      - FF
-     - 826.6
-     - 836.0
+     - 846.0
+     - 855.5
      - -9.4
-     - 54.2
-     - 63.4
+     - 39.5
+     - 48.7
      - -9.2
    * - ``div_sync``
      - ``func``
      - FF
-     - 342.6
-     - 343.5
-     - -0.9
-     - 45.3
-     - 43.6
-     - 1.7
+     - 362.6
+     - 362.5
+     - 0.1
+     - 20.8
+     - 20.1
+     - 0.8
    * - scan inputs
      - ``shift``
      - SS
-     - 4431.3
-     - 4430.9
+     - 4409.3
+     - 4409.0
      - 0.3
-     - 52.0
-     - 51.9
+     - 38.5
+     - 38.4
      - 0.1
    * - scan outputs
      - ``shift``
      - SS
-     - 4049.2
-     - 4048.9
-     - 0.2
-     - 136.2
-     - 135.8
+     - 4055.4
+     - 4055.3
+     - 0.1
+     - 144.8
+     - 144.4
      - 0.4
    * - media inputs
      - ``shift``
      - SS
-     - 4029.4
-     - 4029.7
+     - 4044.8
+     - 4045.2
      - -0.3
-     - 50.0
-     - 48.6
+     - 42.8
+     - 40.8
+     - 2.0
+   * - media outputs
+     - ``shift``
+     - SS
+     - 4386.9
+     - 4387.0
+     - -0.2
+     - 113.7
+     - 113.4
+     - 0.3
+   * - host inputs
+     - ``shift``
+     - SS
+     - 4029.6
+     - 4033.8
+     - -4.2
+     - 55.1
+     - 48.1
+     - 7.0
+   * - host outputs
+     - ``shift``
+     - SS
+     - 4442.4
+     - 4442.6
+     - -0.2
+     - 105.8
+     - 105.5
+     - 0.3
+   * - AXI4-Lite inputs
+     - ``shift``
+     - SS
+     - 4317.6
+     - 4317.6
+     - 0.0
+     - 59.4
+     - 59.3
+     - 0.1
+   * - AXI4-Lite outputs
+     - ``shift``
+     - SS
+     - 4528.3
+     - 4528.6
+     - -0.2
+     - 111.9
+     - 111.6
+     - 0.3
+   * - ``div_sync``
+     - ``shift``
+     - SS
+     - 4314.4
+     - 4313.8
+     - 0.6
+     - 63.6
+     - 62.3
+     - 1.3
+   * - scan inputs
+     - ``shift``
+     - FF
+     - 4550.5
+     - 4550.4
+     - 0.1
+     - 16.4
+     - 16.4
+     - 0.1
+   * - scan outputs
+     - ``shift``
+     - FF
+     - 4381.7
+     - 4381.6
+     - 0.1
+     - 72.4
+     - 72.2
+     - 0.2
+   * - media inputs
+     - ``shift``
+     - FF
+     - 4380.1
+     - 4380.4
+     - -0.3
+     - 7.2
+     - 5.8
      - 1.4
    * - media outputs
      - ``shift``
-     - SS
-     - 4393.4
-     - 4393.6
-     - -0.2
-     - 100.2
-     - 99.9
-     - 0.3
-   * - host inputs
-     - ``shift``
-     - SS
-     - 4039.6
-     - 4039.7
-     - -0.1
-     - 56.8
+     - FF
+     - 4549.6
+     - 4549.6
+     - 0.0
      - 56.4
-     - 0.4
-   * - host outputs
-     - ``shift``
-     - SS
-     - 4365.6
-     - 4366.1
-     - -0.5
-     - 110.3
-     - 109.8
-     - 0.5
-   * - AXI4-Lite inputs
-     - ``shift``
-     - SS
-     - 4216.2
-     - 4216.2
+     - 56.3
      - 0.1
-     - 127.2
-     - 130.4
-     - -3.2
-   * - AXI4-Lite outputs
-     - ``shift``
-     - SS
-     - 4499.8
-     - 4500.4
-     - -0.6
-     - 131.1
-     - 130.7
-     - 0.4
-   * - ``div_sync``
-     - ``shift``
-     - SS
-     - 4268.5
-     - 4268.6
-     - -0.2
-     - 105.9
-     - 103.8
-     - 2.1
-   * - scan inputs
-     - ``shift``
-     - FF
-     - 4551.5
-     - 4551.3
-     - 0.2
-     - 26.3
-     - 26.1
-     - 0.2
-   * - scan outputs
-     - ``shift``
-     - FF
-     - 4382.3
-     - 4382.2
-     - 0.1
-     - 66.1
-     - 66.0
-     - 0.1
-   * - media inputs
-     - ``shift``
-     - FF
-     - 4374.2
-     - 4374.5
-     - -0.3
-     - 12.8
-     - 11.9
-     - 0.9
-   * - media outputs
-     - ``shift``
-     - FF
-     - 4553.4
-     - 4553.6
-     - -0.2
-     - 47.0
-     - 46.9
-     - 0.2
    * - host inputs
      - ``shift``
      - FF
-     - 4358.9
-     - 4358.9
-     - -0.1
-     - 17.8
-     - 17.5
-     - 0.3
+     - 4362.9
+     - 4362.8
+     - 0.1
+     - 13.2
+     - 13.4
+     - -0.2
    * - host outputs
      - ``shift``
      - FF
-     - 4537.6
-     - 4537.7
+     - 4583.2
+     - 4583.2
      - -0.1
-     - 51.1
-     - 51.0
+     - 47.1
+     - 47.0
      - 0.1
    * - AXI4-Lite inputs
      - ``shift``
      - FF
-     - 4472.5
-     - 4472.5
-     - 0.0
-     - 37.7
-     - 37.7
+     - 4498.1
+     - 4498.1
      - 0.1
+     - 25.4
+     - 25.5
+     - 0.0
    * - AXI4-Lite outputs
      - ``shift``
      - FF
-     - 4591.5
-     - 4591.7
-     - -0.2
-     - 72.1
-     - 72.0
-     - 0.0
+     - 4620.9
+     - 4621.0
+     - -0.1
+     - 47.7
+     - 47.6
+     - 0.1
    * - ``div_sync``
      - ``shift``
      - FF
-     - 4462.4
-     - 4463.3
-     - -0.9
-     - 47.0
-     - 45.3
-     - 1.7
+     - 4484.2
+     - 4484.1
+     - 0.1
+     - 21.1
+     - 20.4
+     - 0.8
 
-The functional rows equal those of run ``signoff-d1a0421``, whose layout this
-is. In the functional mode the largest difference is -19.3 ps, on the
-AXI4-Lite inputs' hold at SS. The other figures of the groups with a divided clock read 15 to 17 ps less slack at
-the top than in the block at SS, and 8 to 10 ps less at FF, which is the credit
-that the top can't take. Host input setup reads 16.1 ps less, against
-16.0 ps of credit on the block's worst path. On run ``signoff-08726ae`` it read
-only 1.5 ps less, because the view's arc there was about 15 ps short of the
-block's path. ``div_sync`` has no credit, and its hold reads 2.2 ps more at
-the top than in the block at SS and 1.7 ps more at FF. Keep that margin on
-``div_sync`` hold when you time the chip with these views.
+In the functional mode the largest difference is -20.9 ps, on the host
+inputs' setup at SS (release 1.0 read -19.3 ps, on the AXI4-Lite inputs' hold
+at SS). The other figures of the groups with a divided clock read 15.6 to
+17.8 ps less slack at the top than in the block at SS, and 8.7 to 10.4 ps less
+at FF, which is the credit that the top can't take. The host inputs depart
+from it at SS in both directions, with 20.9 ps less slack for setup and only
+9.8 ps less for hold. The shift mode shows the same error of the host input
+view without any credit, 4.2 ps less setup slack and 7.0 ps more hold slack at
+the top than in the block at SS. At FF the host inputs agree within 0.2 ps in
+the shift mode. ``div_sync`` has no credit, and its hold reads 1.2 ps more at
+the top than in the block at SS and 0.8 ps more at FF (1.3 ps and 0.8 ps in
+the shift mode). Keep 7 ps of margin on host input hold at SS, and 1.3 ps on
+``div_sync`` hold, when you time the chip with these views.
 
-In the shift mode every port is on ``clk_core``, so the top loses no credit,
-and the shift views agree with the block within 3.2 ps (AXI4-Lite input hold
-at SS). The scan outputs agree within 0.4 ps and the scan inputs within
-0.3 ps.
+In the shift mode every port is on ``clk_core``, so the top loses no credit.
+The shift views agree with the block within 7.0 ps on the host inputs, as
+above, and within 2.0 ps on every other group (media input hold at SS). The
+scan outputs agree within 0.4 ps and the scan inputs within 0.3 ps. Release
+1.0 read at most 3.2 ps in this mode (AXI4-Lite input hold at SS).
 
 On the layout of run ``signoff-08726ae``, before the views took the sign-off's
 parasitics and the budgets the derated reference arrivals, the check read four
