@@ -253,15 +253,15 @@ path within one clock is listed, with the comment above it as its reason. Only
 one that spans two clocks fails. The worst path of a pair includes port paths,
 whose clock is that of the port's delay.
 
-Results of run signoff-d1a0421
+Results of run signoff-0bcd151
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from the signed-off layout of the changed RTL (run
-``signoff-d1a0421``). The timer uses one ``clk_core`` period (1111 ps) between
-``clk_core`` and either divided clock, in both directions, one ``clk_h`` period
-(2222 ps) between ``clk_h`` and ``clk_dfi``, and the clock's own period within
-one clock. Every hold check compares the same edge at launch and capture
-(0 ps). The endpoints of each pair are the same for setup and hold and at both
+These figures come from the signed-off layout with the spare cells (run
+``signoff-0bcd151``), as ``make signoff`` wrote them. The timer uses one
+``clk_core`` period (1111 ps) between ``clk_core`` and either divided clock,
+in both directions, one ``clk_h`` period (2222 ps) between ``clk_h`` and
+``clk_dfi``, and the clock's own period within one clock. Every hold check
+compares the same edge at launch and capture (0 ps). The endpoints of each pair are the same for setup and hold and at both
 corners.
 
 .. list-table:: Functional mode, slack in ps
@@ -279,84 +279,87 @@ corners.
      - ``clk_core``
      - 31280
      - 1111
-     - 90.9
-     - 343.5
-     - 33.0
-     - 10.4
+     - 157.4
+     - 362.5
+     - 33.2
+     - 10.2
    * - ``clk_core``
      - ``clk_h``
      - 2666
      - 1111
-     - 287.5
-     - 375.9
-     - 49.8
-     - 21.7
+     - 280.7
+     - 374.5
+     - 37.1
+     - 16.1
    * - ``clk_core``
      - ``clk_dfi``
      - 684
      - 1111
-     - 209.4
-     - 314.1
-     - 78.6
-     - 29.1
+     - 181.1
+     - 304.7
+     - 80.9
+     - 25.1
    * - ``clk_h``
      - ``clk_core``
      - 1331
      - 1111
-     - 184.5
-     - 588.6
-     - 54.7
-     - 21.4
+     - 214.0
+     - 635.1
+     - 54.1
+     - 21.1
    * - ``clk_h``
      - ``clk_h``
      - 7640
      - 2222
-     - 389.8
-     - 703.9
-     - 35.1
+     - 393.6
+     - 717.7
+     - 34.9
      - 9.7
    * - ``clk_h``
      - ``clk_dfi``
      - 545
      - 2222
-     - 1476.1
-     - 1664.6
-     - 87.6
-     - 46.3
+     - 1493.5
+     - 1736.5
+     - 66.3
+     - 22.3
    * - ``clk_dfi``
      - ``clk_core``
      - 1
      - 1111
-     - 887.6
-     - 979.8
-     - 84.2
-     - 33.2
+     - 868.2
+     - 970.0
+     - 99.4
+     - 40.5
    * - ``clk_dfi``
      - ``clk_h``
      - 579
      - 2222
-     - 1686.6
-     - 1899.9
-     - 63.5
-     - 24.0
+     - 1682.9
+     - 1890.9
+     - 65.8
+     - 21.1
    * - ``clk_dfi``
      - ``clk_dfi``
      - 2972
      - 4444
-     - 1878.0
-     - 2214.9
-     - 36.5
-     - 11.1
+     - 1884.7
+     - 2214.7
+     - 36.0
+     - 11.8
 
 In ``shift`` the one clock ``clk_core`` carries all 42659 endpoints with
-10000 ps. Its worst setup slack is 4029.7 ps at SS and 4358.9 ps at FF, and its
-worst hold slack 33.0 ps at SS and 9.7 ps at FF.
+10000 ps. Its worst setup slack is 4033.8 ps at SS and 4362.8 ps at FF, and its
+worst hold slack 33.2 ps at SS and 5.8 ps at FF.
 
 The worst setup path of the functional mode at SS stays within ``clk_core``,
-from ``u_write_window.busy[28]`` to ``u_write_window.busy[3]`` with 90.9 ps to
-spare. The worst crossing runs from ``u_csr.age_limit[0]`` on ``clk_h`` to
-``u_read_window.aged_pairs[16]`` on ``clk_core`` with one core period and
-184.5 ps to spare. The one ``clk_dfi`` to ``clk_core`` endpoint is
+from ``u_read_window.busy[8]`` to ``u_picker.slot_addr[119]`` with 157.4 ps to
+spare. The worst crossing is a port path, from ``scan_in[15]``, whose delay is
+on ``clk_core``, to the scan input of ``u_media_port.drop_count[29]`` on
+``clk_dfi``, with one core period and 181.1 ps to spare. Between registers the
+worst crossing runs from ``u_csr.t_wtr[0]`` on ``clk_h`` to
+``u_partition_state.recovery_load_above[7]`` on ``clk_core`` with 214.0 ps to
+spare. The one ``clk_dfi`` to ``clk_core`` endpoint is
 ``u_clocks.dfi_reset_seen_q``, behind the ``clk_dfi`` reset synchronizer. The
 nine pairs hold 47698 endpoints against the 42643 clocked endpoints of the
 timer, because 5055 endpoints are reached from more than one clock. The only
@@ -369,18 +372,18 @@ launches, so no pair lost an endpoint to them. The report reads, at SS in
 
    setup: 42649 path ends = clk_core 31341 + clk_h 8162 + clk_dfi 3140 (by capturing clock) + 6 without a launching clock + 0 other
           the pairs hold 47698, so 5055 endpoints are reached from more than one clock
-   registers: 20245 clock pins, 0 without a clock; 0 endpoints without a check
+   registers: 20291 clock pins, 0 without a clock; 0 endpoints without a check
      func.sdc:80  set_max_delay -ignore_clock_latency 1111 -from $resets
          covers    6 endpoints (max), such as u_clocks.u_sync_core.second_q$_DFF_PN0_/RESETN
          clocks    - -> - (6) (launch -> capture, - for none)
-         slack     setup 1102.3 ps
+         slack     setup 1102.6 ps
          verdict   not between two clocks
    func SS: PASS, 0 misses
 
 The worst slack of each capturing clock equals that of the sign-off's own
 setup and hold reports of the same run, to the reports' 0.1 ps, in both modes
-and at both corners. So does the slack of the reset bound (1102.3 ps at SS and
-1108.0 ps at FF).
+and at both corners. So does the slack of the reset bound (1102.6 ps at SS and
+1108.4 ps at FF).
 
 ``make crossing-table-selftest`` times copies of ``constraints/func.sdc`` at
 FF, one with a false path from ``clk_h`` to ``clk_core`` and one with a setup
@@ -391,4 +394,5 @@ the self-test passes 4 of 4 cases, as it did on the frozen design's layout
 (run ``signoff-08726ae``).
 The false path covers every ``clk_h`` to ``clk_core`` endpoint and leaves
 them untimed, the multicycle paths cover the 545 ``clk_h`` to ``clk_dfi``
-endpoints, and the missing SPEF stops the session with exit 2.
+endpoints, and the missing SPEF stops the session with exit 2. Run
+``signoff-0bcd151`` did not include the self-test.
