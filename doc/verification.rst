@@ -788,13 +788,16 @@ after the first pulse. Timing checks of other flops are counted but not
 judged, because they can fail in the first two core cycles, while the netlist
 settles from unknown values.
 
-On run signoff-d1a0421 both runs pass. In the annotated run the nine pins rise
-256 to 291 ps after the core edge at the port, within 35 ps of each other
-across the three clocks, and no timing check fails. On the frozen layout (run
-signoff-08726ae) 150 timing checks of other flops failed before 2 ns. The
-simulated arrivals are 3 to 8 ps above the static figures, because the run
-takes the maximum delay of each SDF entry and static timing the mean of early
-and late.
+On run signoff-0bcd151 both runs pass. In the annotated run the nine pins rise
+261 to 284 ps after the core edge at the port, within 23 ps of each other
+across the three clocks. One hold check of another flop
+(``u_host_link.host_rdata[46]``) failed at 834 ps, in the first core cycle,
+and none after it. Run signoff-d1a0421 had no failed timing check, and on the
+frozen layout (run signoff-08726ae) 150 checks of other flops failed before
+2 ns. The simulated arrivals are 5 to 9 ps above the static figures, because
+the run takes the maximum delay of each SDF entry and static timing the mean
+of early and late. The farthest and the latest ``clk_core`` pins are spare
+flops, which hang on leaves of the ``clk_core`` tree.
 
 .. list-table::
    :header-rows: 1
@@ -807,61 +810,63 @@ and late.
    * - ``clk_core``
      - near
      - ``u_line_match.forward_count[27]``
-     - 249.2
-     - 256
+     - 255.1
+     - 264
    * - ``clk_core``
-     - far, 299 um
-     - ``u_line_match.read_addr[28][12]``
-     - 252.4
-     - 259
+     - far, 317 um
+     - ``spare_r0c9_flop_0``
+     - 254.0
+     - 261
    * - ``clk_core``
      - latest
-     - ``u_write_window.older_upper[18]``
-     - 262.1
-     - 269
+     - ``spare_r4c1_flop_0``
+     - 266.8
+     - 275
    * - ``clk_h``
      - near
      - ``u_write_buffer.wb_sent_slot[5]``
-     - 259.3
-     - 267
+     - 265.9
+     - 271
    * - ``clk_h``
      - far, 184 um
      - ``u_host_link.return_tag[60][6]``
-     - 260.9
-     - 269
+     - 259.4
+     - 268
    * - ``clk_h``
      - latest
-     - ``u_csr.write_address[4]``
-     - 283.9
-     - 291
+     - ``u_write_buffer.wb_complete_valid``
+     - 278.0
+     - 284
    * - ``clk_dfi``
      - near
      - ``u_media_port.mp_rd_valid``
-     - 255.7
-     - 259
+     - 267.0
+     - 272
    * - ``clk_dfi``
-     - far, 167 um
-     - ``u_media_port.mp_rd_data[488]``
-     - 255.2
-     - 262
+     - far, 168 um
+     - ``u_media_port.mp_rd_data[496]``
+     - 267.4
+     - 275
    * - ``clk_dfi``
      - latest
-     - ``u_media_port.mp_rd_data[404]``
-     - 263.2
-     - 269
+     - ``u_media_port.mp_rd_data[57]``
+     - 272.1
+     - 279
 
-In static timing at SS without derates the divider gates see the core edge
-72 ps after the port, and ``div_sync`` takes 163 ps (``clk_h`` gate) and
-166 ps (``clk_dfi`` gate) from the port to their enables. In the annotated run
-a pulse 700 ps after the mean arrival still passes and one 750 ps after it
-fails, against the 500 ps that the constraints allow. On the frozen layout
-(run signoff-08726ae) the pulse still passed at 750 ps.
+On run signoff-d1a0421, in static timing at SS without derates, the divider
+gates see the core edge 72 ps after the port, and ``div_sync`` takes 163 ps
+(``clk_h`` gate) and 166 ps (``clk_dfi`` gate) from the port to their
+enables. In its annotated run a pulse 700 ps after the mean arrival still
+passes and one 750 ps after it fails, against the 500 ps that the constraints
+allow. On the frozen layout (run signoff-08726ae) the pulse still passed at
+750 ps. Neither the gate delays nor the pulse margin were measured again on
+run signoff-0bcd151.
 
 ``make netlist-clock-phase-selftest`` feeds the check the inputs below, each
 of which must fail. It needs the final netlist and the sign-off's parasitics,
 so CI does not run it. ``make own-selftests`` runs it with the other
 self-tests. On the layout of run signoff-d1a0421 all six cases fail as they
-must.
+must. Run signoff-0bcd151 did not include the self-test.
 
 .. list-table::
    :header-rows: 1
