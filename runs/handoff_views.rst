@@ -136,3 +136,96 @@ Not run
 * The views were compared with the block's timing in OpenROAD from the
   sign-off's parasitics, not with the sign-off's own timing report, and no
   other timer has read them.
+
+On the layout with spares (run signoff-0bcd151)
+-----------------------------------------------
+
+After the whole sign-off of run ``signoff-0bcd151`` (commit 0bcd151, SIGNOFF
+PASS with ``--record``), ``make handoff`` and ``make top-check`` ran once on
+the same build folder, so the views, both reports and the top check rest on
+the layout with spares and its sign-off SPEF. The log reads, in part::
+
+   Hand-off: trieste_mps_slow.lib in func at slow with trieste_mps_slow.spef
+   Hand-off: trieste_mps_fast.lib in func at fast with trieste_mps_fast.spef
+   Hand-off: trieste_mps_shift_slow.lib in shift at slow with trieste_mps_slow.spef
+   Hand-off: trieste_mps_shift_fast.lib in shift at fast with trieste_mps_fast.spef
+   view arcs: PASS, 2 groups required, 0 misses
+   view arcs: PASS, 2 groups required, 0 misses
+   handoff: 13 files in build/handoff
+   ...
+   largest difference in func -20.9 ps (host_inputs setup at SS), limit 25 ps
+   largest difference in shift 7.0 ps (host_inputs hold at SS), limit 25 ps
+   top check: PASS, 32 rows, 0 misses
+
+The arc tables of both shift views read 16 of 16 ``scan_in`` ports with setup
+and hold arcs and 16 of 16 ``scan_out`` ports with a clock-to-output arc. The
+other data ports have the same arcs as on release 1.0's layout (863 of 909
+inputs, 990 of 990 outputs). A read of the four Liberty files found the
+functional views equal to the shift views in the kinds of arc of every port
+except ``scan_out``, which has none in the functional views.
+
+The sign-off's own ``clock-report`` now ran inside a whole sign-off with the
+sign-off's SPEF, and its report equals the hand-off latency report byte for
+byte. Every figure is within its limit at both corners. In ps, both columns
+from the sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - ``signoff-0bcd151``
+   * - ``clk_core`` registers at SS, mean / max / skew
+     - 253.4 / 262.1 / 15.1
+     - 257.1 / 266.8 / 16.9
+   * - ``clk_h`` registers at SS, mean / max / skew
+     - 266.5 / 283.9 / 29.8
+     - 260.7 / 278.0 / 27.5
+   * - ``clk_dfi`` registers at SS, mean / max / skew
+     - 254.5 / 263.2 / 15.6
+     - 266.9 / 272.1 / 12.2
+   * - ``clk_core`` registers at FF, mean / max / skew
+     - 156.3 / 160.7 / 9.5
+     - 159.0 / 167.1 / 13.4
+   * - ``clk_h`` registers at FF, mean / max / skew
+     - 167.2 / 184.6 / 29.6
+     - 158.5 / 168.9 / 16.0
+   * - ``clk_dfi`` registers at FF, mean / max / skew
+     - 158.1 / 163.3 / 10.1
+     - 166.0 / 171.0 / 13.0
+   * - offset of ``clk_h`` and ``clk_dfi`` from ``clk_core`` at SS
+     - 13.1 / 1.1
+     - 3.6 / 9.8
+
+The ``clk_core`` registers are now 15,652, the 46 spare flops included, and
+the latest of them at both corners is ``spare_r4c1_flop_0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - groups compared
+     - largest difference
+     - release 1.0
+   * - ``func``
+     - 7 at SS and FF
+     - -20.9 ps, host input setup at SS
+     - -19.3 ps, AXI4-Lite input hold at SS
+   * - ``shift``
+     - 9 at SS and FF
+     - 7.0 ps, host input hold at SS
+     - -3.2 ps, AXI4-Lite input hold at SS
+
+The top check passes with every slack positive. The scan outputs read 0.1 ps
+(setup) and 0.4 ps (hold) more slack at the top than in the block at SS, and
+0.1 ps and 0.2 ps at FF. The host input view is the weak point of this
+layout. In the shift mode, without clock reconvergence credit, it reads 7.0 ps
+more hold slack and 4.2 ps less setup slack at the top than in the block at
+SS, and the same error shows in the functional mode on top of the credit. The
+functional mode's largest difference therefore leaves 4.1 ps of the 25 ps
+limit, against 5.7 ps on release 1.0's layout. The integration notes ask for
+7 ps of margin on host input hold at SS.
+
+Not run on this layout: ``make top-check-selftest`` and ``make
+clock-report-selftest``. The log records no time for the hand-off or the top
+check.
