@@ -103,3 +103,12 @@ Own checks on the same layout
      - 598 spares, 46 of 46 clusters, 0 floating inputs, 0 loaded outputs,
        largest distance from a control-unit register to a spare of any kind
        27.5 um (plan 30 um)
+
+Self-tests on the same layout
+-----------------------------
+
+After the run, in the same clone and build folder: ``make top-check-selftest``
+(9 of 9 bad views and reports rejected), ``make clock-report-selftest`` (5 of
+5), ``make spare-check-selftest`` (8 of 8: six bad DEF copies, a truncated and
+a missing DEF) and ``make metal-eco-selftest`` (6 of 6 bad change files stop
+the stage) all passed.
