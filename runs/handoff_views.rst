@@ -128,11 +128,10 @@ DEF.
 Not run
 -------
 
-* ``make signoff`` was not run. Its own ``clock-report`` now reads the
-  sign-off's SPEF with the same command that ``make handoff`` ran here, but
-  that path has not run inside a whole sign-off.
-* ``make ci`` was not run. None of its steps runs a target or script that
-  changed.
+* ``make signoff`` was not run on this layout. Its own ``clock-report``
+  reads the sign-off's SPEF with the same command that ``make handoff`` ran
+  here; that path ran inside a whole sign-off later, in run
+  ``signoff-0bcd151`` below.
 * The views were compared with the block's timing in OpenROAD from the
   sign-off's parasitics, not with the sign-off's own timing report, and no
   other timer has read them.
@@ -226,6 +225,6 @@ functional mode's largest difference therefore leaves 4.1 ps of the 25 ps
 limit, against 5.7 ps on release 1.0's layout. The integration notes ask for
 7 ps of margin on host input hold at SS.
 
-Not run on this layout: ``make top-check-selftest`` and ``make
-clock-report-selftest``. The log records no time for the hand-off or the top
-check.
+After this, ``make top-check-selftest`` (9 of 9) and ``make
+clock-report-selftest`` (5 of 5) passed on this layout in the same build
+folder. The log records no time for the hand-off or the top check.
