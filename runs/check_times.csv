@@ -135,3 +135,37 @@ metal-eco-0bcd151,exceptions,pass,2105.3
 metal-eco-0bcd151,clocks,pass,2106.0
 metal-eco-0bcd151,constrained,pass,2106.2
 metal-eco-0bcd151,sdc,pass,2107.0
+release-9b7e057,lock,pass,0.0
+release-9b7e057,frozen,n/a,0.0
+release-9b7e057,rebuilt,n/a,0.0
+release-9b7e057,levels,n/a,0.0
+release-9b7e057,goals,pass,0.0
+release-9b7e057,faults,n/a,0.0
+release-9b7e057,record,pass,0.0
+release-9b7e057,antenna,n/a,22.9
+release-9b7e057,design,pass,33.3
+release-9b7e057,placement,pass,51.3
+release-9b7e057,size,pass,51.8
+release-9b7e057,structure,pass,66.8
+release-9b7e057,grid,pass,74.0
+release-9b7e057,lvs,pass,242.2
+release-9b7e057,crossings,pass,323.3
+release-9b7e057,equiv,pass,473.9
+release-9b7e057,parasitics,pass,476.8
+release-9b7e057,electrical,pass,477.7
+release-9b7e057,slack,pass,481.2
+release-9b7e057,corners,pass,483.9
+release-9b7e057,bench,pass,606.7
+release-9b7e057,macros,pass,812.4
+release-9b7e057,power,pass,845.6
+release-9b7e057,ir,pass,1036.7
+release-9b7e057,coverage,pass,1082.9
+release-9b7e057,gatesim,pass,1112.2
+release-9b7e057,rtl,pass,1149.1
+release-9b7e057,drc,pass,1322.7
+release-9b7e057,routing,pass,1341.0
+release-9b7e057,mutants,pass,1562.9
+release-9b7e057,exceptions,pass,1842.5
+release-9b7e057,clocks,pass,1843.0
+release-9b7e057,constrained,pass,1843.4
+release-9b7e057,sdc,pass,1844.4

@@ -11,11 +11,21 @@ the oldest command that the media's partition rules allow.
 
 ## Release 1.1
 
+Release 1.1 is commit 9b7e057. A clean clone of it, with an empty build
+folder, ran `make signoff SIGNOFF_ARGS=--release`, `make handoff` and `make
+top-check` (run `release-9b7e057`, recorded in
+[runs/release_1.1.rst](runs/release_1.1.rst)): **SIGNOFF PASS** with the
+release bars, 29 checks passed in `func` and `shift` at SS, TT and FF (the
+record's 17 figures among them), all 9 project checks passed on the same
+layout, the hand-off set has 13 files, and the views agreed with the block's
+own port timing within 20.9 ps in `func` and 7.0 ps in `shift` (limit 25 ps).
+Every figure below equals the release run's. Later commits change documents
+and records only.
+
 Release 1.1 adds to release 1.0 what chip integration needs for tape-out:
 spare cells with a metal-only ECO stage, and hand-off views of both modes. The
 RTL, the specification's rules, the testbench, the locked limits and the die's
-outline are those of release 1.0. Its release run, from a clean checkout, is
-recorded in [runs/release_1.1.rst](runs/release_1.1.rst).
+outline are those of release 1.0.
 
 Changed since 1.0:
 
