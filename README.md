@@ -48,6 +48,10 @@ Changed since 1.0:
   ([runs/handoff_views.rst](runs/handoff_views.rst)).
 - The sign-off's patience is set for this design, and `make signoff` writes
   each check's time ([runs/check_times.csv](runs/check_times.csv)).
+- The layout moved around the spares, so the clock arrivals at the ports
+  moved too: at SS `clk_h` now lies 3.6 ps and `clk_dfi` 9.8 ps after
+  `clk_core` (13.1 and 1.1 ps in release 1.0's report from the sign-off's
+  parasitics). A top balanced to release 1.0 must take the new latency report.
 
 Signed off: the block `trieste_mps` from RTL to GDS at 900 MHz in both modes,
 with the spares, in run `signoff-0bcd151` (figures below), and the hand-off
@@ -184,7 +188,10 @@ Open:
 - Three mutants survive. The verification page gives, for each, the reason no
   port sees it; none is proved.
 - The hand-off views' clock-to-output arcs carry no derate, so the top must
-  derate the block instance (integration notes).
+  derate the block instance (integration notes). The host input view reads
+  about 7 ps more hold slack and 4 ps less setup slack at SS than the block's
+  own timing; the integration notes ask for 7 ps of hold margin on those
+  inputs at the top.
 - Hold repair in the ECO stage inserted buffers with no end under its margin;
   the cause is not known (hold classes record).
 - The picker model holds three lines to stay within its time limit.
