@@ -50,8 +50,10 @@ Changed since 1.0:
   each check's time ([runs/check_times.csv](runs/check_times.csv)).
 - The layout moved around the spares, so the clock arrivals at the ports
   moved too: at SS `clk_h` now lies 3.6 ps and `clk_dfi` 9.8 ps after
-  `clk_core` (13.1 and 1.1 ps in release 1.0's report from the sign-off's
-  parasitics). A top balanced to release 1.0 must take the new latency report.
+  `clk_core` (13.1 and 1.1 ps on release 1.0's layout timed with the
+  sign-off's parasitics; its own report, from the layout tool's extraction,
+  read 11.7 and 0.5 ps). A top balanced to release 1.0 must take the new
+  latency report.
 
 Signed off: the block `trieste_mps` from RTL to GDS at 900 MHz in both modes,
 with the spares, in run `signoff-0bcd151` (figures below), and the hand-off
