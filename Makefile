@@ -266,6 +266,26 @@ signoff: eco
 	@echo "signoff: the sign-off and $(words $(OWN_CHECKS)) own checks passed"
 
 
+# Release 1.1's synthesized netlist
+# The gated design is proved equal to it by the sign-off's equivalence
+# check, in a configuration of its own. The release's tree is taken from
+# git and synthesized by its own Makefile.
+RELEASE_1_1         := 9b7e057
+RELEASE_1_1_DIR     := $(BUILD)/release_1.1
+RELEASE_1_1_NETLIST := $(RELEASE_1_1_DIR)/build/synth/$(DESIGN).v
+
+.PHONY: release-1.1-netlist gating-proof
+
+release-1.1-netlist: $(RELEASE_1_1_NETLIST)
+
+$(RELEASE_1_1_NETLIST):
+	rm -rf $(RELEASE_1_1_DIR) && mkdir -p $(RELEASE_1_1_DIR)
+	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR) synth NUM_CORES=$(NUM_CORES)
+
+gating-proof: $(RELEASE_1_1_NETLIST)
+	signoff run signoff/trieste_mps_gating_proof.toml --only equiv --out $(BUILD)/signoff/gating_proof -j 4
+
 # Floorplan and scan targets on the placed design
 CHECK_ENV = DESIGN_DEF=$(RESULTS)/3_place.def SYNTH_NETLIST=$(abspath $(NETLIST)) \
   PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=$(abspath flow/config.mk)
