@@ -231,8 +231,48 @@ proc cell_places { } {
   return $places
 }
 
+# Note the cells with signal pins of which none is on a net, such as the
+# spare TIEHI cells, whose output the spare step leaves open. A change
+# that connects one adds no cell and moves none, yet the cell enters the
+# netlist's connections for the first time. The sign-off's frozen check
+# counted exactly these cells in cells_added in run metal-eco-0bcd151
+# (the three TIEHI spares used), with base_layers unchanged, so the
+# report names them and that figure can be explained cell by cell.
+proc open_cells { } {
+  set open {}
+  set signal_masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if { ![dict exists $signal_masters $master_name] } {
+      set count 0
+      foreach mterm [$master getMTerms] {
+        if { [$mterm getSigType] ni {POWER GROUND} } {
+          incr count
+        }
+      }
+      dict set signal_masters $master_name $count
+    }
+    if { [dict get $signal_masters $master_name] == 0 } {
+      continue
+    }
+    set wired 0
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] != "NULL" } {
+        set wired 1
+        break
+      }
+    }
+    if { !$wired } {
+      lappend open [$inst getName]
+    }
+  }
+  return $open
+}
+
 set cells_before [cell_places]
 set wires_before [wire_signatures]
+set open_before [open_cells]
 set report [open $::env(REPORTS_DIR)/7_metal_eco.rpt w]
 puts $report "Metal-only ECO of [file tail $::env(ECO_CHANGE)] on $::env(METAL_ECO_SOURCE)"
 puts $report ""
@@ -334,6 +374,18 @@ puts $report "Cells connected: [dict size $connected]"
 dict for {name pins} $connected {
   puts $report [format "  %-40s %s" $name [join [lmap {pin net} $pins { string cat $pin = $net }] {, }]]
 }
+set open_after [open_cells]
+set first_wired {}
+foreach name $open_before {
+  if { $name ni $open_after } {
+    lappend first_wired $name
+  }
+}
+set line "Cells with no net at the start and a net now: [llength $first_wired] of [llength $open_before]"
+if { [llength $first_wired] > 0 } {
+  append line " ([join $first_wired {, }]); same cells, kinds and places, first connections"
+}
+puts $report $line
 puts $report ""
 set line "Nets rerouted: [llength $rerouted] changed by the file, [llength $neighbours] moved by the router"
 if { [llength $neighbours] > 0 } {
