@@ -187,12 +187,65 @@ wire length grew from 854,958 to 855,112 um and the timed endpoints from
 ``runs/signoff.csv`` under ``trieste_mps-metal_eco`` and each check's time in
 ``runs/check_times.csv``. The proof layout is not released.
 
+Trace of ``cells_added`` = 3 in run ``metal-eco-0bcd151``
+---------------------------------------------------------
+
+In run ``metal-eco-0bcd151`` the ``frozen`` check passed with 0 changes in
+``base_layers``, ``pins``, ``outline`` and ``ports``, and gave the figures
+``cells_added`` 3, ``cells_removed`` 0, ``cells_resized`` 0,
+``cells_moved`` 0 and ``nets_rerouted`` 48. The check's folder of that run
+holds what it read of both layouts: a cell list (name, kind, place and
+orientation of each of the 226,586 components) and a netlist of each.
+
+* The two cell lists are byte-identical (228,568 lines each), and so are the
+  ``COMPONENTS`` sections of the start DEF and of the variant's DEF. No cell
+  was added, removed, renamed, resized or moved, and no fill, decap or tap
+  cell changed. The stage itself refuses any such change.
+* The two netlists hold the same 206,321 instances, each of the same kind.
+  Exactly three of them have no connection in the start netlist and one in
+  the variant's, and no instance goes the other way::
+
+     start:  TIEHIx1_ASAP7_75t_L spare_r4c1_tiehi_0 ();
+     final:  TIEHIx1_ASAP7_75t_L spare_r4c1_tiehi_0 (.H(eco_spare_r4c1_tiehi_0_H));
+
+  and the same for ``spare_r2c4_tiehi_0`` and ``spare_r0c8_tiehi_0``.
+
+The 3 cells counted are therefore ``spare_r4c1_tiehi_0``,
+``spare_r2c4_tiehi_0`` and ``spare_r0c8_tiehi_0``. A ``TIEHIx1`` has one
+signal pin, its output ``H``, and the spare step leaves it open, so in the
+start layout each spare TIEHI is a placed cell with no connection, like a
+fill or decap cell; ``eco_tie ... high`` gives its output the net
+``eco_<cell>_H``, and the netlist comparison counts it from then on. The
+spare ``TIELOx1`` cells drive their cluster's tie net from the start and the
+other spares have their inputs on it (the flop its clock too), so none of
+them is counted. This is how the check counts, not a fault of the stage: a
+metal-only change that uses a spare TIEHI for the first time gives one such
+count for each. ``[frozen]`` takes no ``except`` entry for it, since the
+check passes and fails on nothing here.
+
+The stage's report now names these cells. Repeated on branch ``frozen``
+from a copy of the same start layout (``make metal-eco
+ECO_CHANGE=eco/proof_spares.tcl NUM_CORES=4``; the variant's DEF equals
+run ``metal-eco-0bcd151``'s but for its header, the netlist byte for byte),
+``7_metal_eco.rpt`` says::
+
+   Cells with no net at the start and a net now: 3 of 46 (spare_r0c8_tiehi_0, spare_r2c4_tiehi_0, spare_r4c1_tiehi_0); same cells, kinds and places, first connections
+
+and ``signoff run signoff/trieste_mps_metal_eco.toml --only frozen --out
+build/signoff/frozen_trace -j 4`` on that variant gave the same result as
+the recorded run (``cells_added`` 3, ``cells_removed`` 0, ``cells_resized``
+0, ``cells_moved`` 0, ``nets_rerouted`` 48 in its ``report.json``), with the
+same three cells as the only netlist difference::
+
+   PASS  frozen       4 of 4 items passed, 124 s
+
+On a later proof, ``cells_added`` is expected to equal the count on this
+line of the stage's report; a difference, or any change in
+``base_layers``, is a finding to trace.
+
 Not checked
 -----------
 
-* ``frozen`` gives ``cells_added`` as 3 while ``base_layers`` finds no
-  change. The three spare ``TIEHIx1`` cells used had no net at the start, and
-  they are likely the cells counted. This was not traced further.
 * ``make handoff`` writes no views of the variant.
 * The stage repairs no timing and does not stop on lost slack; the change
   file's nets were chosen with slack to spare.
