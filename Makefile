@@ -36,7 +36,7 @@ synth: $(NETLIST)
 # Stages of the layout
 # A stage runs again when its netlist, constraints or settings change in
 # content. Each stage keeps its database in $(RESULTS).
-FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macro_plan.tcl flow/macros.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/outline.mk flow/floorplan.tcl flow/pins.tcl flow/macro_plan.tcl flow/macros.tcl \
   flow/scan_swap.tcl flow/clock_cells.tcl flow/pdn.tcl flow/write_floorplan_def.tcl flow/parasitics.tcl
 PLACE_INPUTS     := flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl \
   flow/spares.tcl flow/write_place_def.tcl flow/clock_slack.tcl
@@ -83,6 +83,18 @@ final gds: stage-inputs
 	$(LAYOUT_MAKE) finish
 
 $(RESULTS)/3_place.v $(RESULTS)/3_place.def: place
+
+# Outline by the floorplan rule for the current netlist: the floorplan
+# stage reports the rows and sites that the rule derives, and the generator
+# checks them against the locked die area and writes them into OUTLINE_MK.
+# With CORE_ROWS= CORE_SITES= on the command line the stages run on the
+# derived outline without writing it.
+OUTLINE_MK ?= flow/outline.mk
+
+.PHONY: outline
+outline: floorplan
+	python3 flow/outline.py $(REPORTS)/2_floorplan_size.rpt --limits signoff/trieste_mps.limits.toml \
+	  --write $(OUTLINE_MK)
 
 # ECO on the routed design, as a variant of its own
 ECO_RESULTS     := $(WORK_HOME)/results/asap7/$(DESIGN)/eco

@@ -35,10 +35,9 @@ export PDN_TCL             = $(FLOW_DIR)pdn.tcl
 export CORE_UTILIZATION_TARGET = 52
 export CORE_ASPECT             = 2
 export CORE_MARGIN_UM          = 2.16
-# Outline frozen with the RTL at a56d9e8: a 273.132 x 136.08 um core, and a
-# 277.452 x 140.4 um die, which the sign-off holds to 38,955 um2
-export CORE_ROWS               = 504
-export CORE_SITES              = 5058
+# CORE_ROWS and CORE_SITES freeze the outline; 'make outline' derives them
+# anew from the floorplan report of a new synthesis
+include $(FLOW_DIR)outline.mk
 export MACRO_PLACE_HALO        = 2.16 2.16
 export MACRO_ROWS_HALO_X       = 1.08
 export MACRO_ROWS_HALO_Y       = 1.08

@@ -38,13 +38,19 @@ set core_height [expr {sqrt($core_area / $aspect)}]
 set rows [expr {8 * int(round($core_height / $row_height / 8.0))}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(round($core_area / $core_height / $site_width))}]
+set derived_rows $rows
+set derived_sites $sites
 puts [format "Floorplan: the synthesized area asks for %d rows of %d sites" $rows $sites]
 
-# Keep the outline frozen with the RTL, when one is given
-if { [info exists ::env(CORE_ROWS)] && [info exists ::env(CORE_SITES)] } {
+# Keep the outline that flow/outline.mk holds, when one is given; an empty
+# value on make's command line lets the derived outline stand
+set frozen 0
+if { [info exists ::env(CORE_ROWS)] && [info exists ::env(CORE_SITES)]
+     && $::env(CORE_ROWS) ne "" && $::env(CORE_SITES) ne "" } {
   set rows $::env(CORE_ROWS)
   set sites $::env(CORE_SITES)
   set core_height [expr {$rows * $row_height}]
+  set frozen 1
 }
 set core_width [expr {$sites * $site_width}]
 
@@ -63,6 +69,14 @@ puts $report [format "macro_area_um2 %.3f" $macro_area]
 puts $report [format "target_utilization %.2f" $utilization]
 puts $report [format "core_um %.3f x %.3f (%d rows, %d sites)" $core_width $core_height $rows $sites]
 puts $report [format "die_um %.3f x %.3f" $die_width $die_height]
+puts $report [format "die_area_um2 %.1f" [expr {$die_width * $die_height}]]
+puts $report [format "outline %s" [expr {$frozen ? "given by CORE_ROWS and CORE_SITES" : "derived"}]]
+# The outline that the rule gives for this netlist, whatever was used; flow/outline.py reads these
+puts $report [format "derived_rows %d" $derived_rows]
+puts $report [format "derived_sites %d" $derived_sites]
+puts $report [format "row_height_um %.3f" $row_height]
+puts $report [format "site_width_um %.3f" $site_width]
+puts $report [format "core_margin_um %.3f" $margin]
 puts $report [format "utilization_at_floorplan %.4f" \
   [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $report
