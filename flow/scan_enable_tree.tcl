@@ -86,13 +86,13 @@ while { [llength $pending] > 0 } {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if { [regexp {^(BUF|INV|HB)} $master] } {
+    if { [regexp {^(BUF|INV|HB|CKINV)} $master] } {
       lappend repeaters $inst
-      set flip [string match INV* $master]
+      set flip [regexp {^(INV|CKINV)} $master]
       lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverted ^ $flip}]]
     } else {
       if { $inverted } {
-        error "[$inst getName]/[[$iterm getMTerm] getName] takes scan_en inverted"
+        error "[$inst getName]/[[$iterm getMTerm] getName] ($master) takes scan_en inverted"
       }
       lappend sinks $iterm
     }
