@@ -39,8 +39,9 @@ synth: $(NETLIST)
 FLOORPLAN_INPUTS := flow/config.mk flow/outline.mk flow/floorplan.tcl flow/pins.tcl flow/macro_plan.tcl flow/macros.tcl \
   flow/scan_swap.tcl flow/clock_cells.tcl flow/pdn.tcl flow/write_floorplan_def.tcl flow/parasitics.tcl
 PLACE_INPUTS     := flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl \
-  flow/spares.tcl flow/write_place_def.tcl flow/clock_slack.tcl
-CTS_INPUTS       := flow/cts_pre.tcl flow/cts_post.tcl flow/hold_classes.tcl flow/scan_restitch.tcl flow/clock_slack.tcl flow/modes.tcl constraints/shift.sdc
+  flow/spares.tcl flow/write_place_def.tcl flow/clock_slack.tcl flow/clock_gates.tcl
+CTS_INPUTS       := flow/cts_pre.tcl flow/cts_post.tcl flow/hold_classes.tcl flow/scan_restitch.tcl flow/clock_slack.tcl flow/modes.tcl constraints/shift.sdc \
+  flow/clock_gates.tcl
 ROUTE_INPUTS     := flow/global_route.tcl flow/hold_classes.tcl flow/global_route_post.tcl flow/modes.tcl flow/mode_pins.tcl \
   flow/port_buffers.tcl
 FINAL_INPUTS     := flow/final_report.tcl

@@ -72,6 +72,11 @@ export PRE_CTS_TCL            = $(FLOW_DIR)cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 60 -repair_clock_nets -sink_clustering_enable
+# Register clock gates are nodes of their clock's tree, which the tree
+# builder balances with the ungated sinks. Before the tree, a gate whose
+# flops span more than this, in x plus y, gets a copy for each part, so
+# that at most one level of buffers lies below a gate.
+export GATE_SPLIT_SPAN_UM     = 60
 export HOLD_SLACK_MARGIN      = 5
 export MACRO_CLOCK_BUFFER     = BUFx4_ASAP7_75t_L
 export MACRO_CLOCK_LEVELS     = 2

@@ -94,6 +94,10 @@ foreach entry $::macro_clocks {
   puts [format "Clock tree: %s on %s through %s" $name [$source getName] [$buffer getName]]
 }
 
+# Count the buffer levels that the tree put below each register clock gate
+source [file join [file dirname [info script]] clock_gates.tcl]
+report_gate_levels
+
 # Order the scan chains by clock leaf
 source [file join [file dirname [info script]] scan_restitch.tcl]
 

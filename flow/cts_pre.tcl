@@ -18,3 +18,8 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 puts "Clock tree: [llength $::macro_clocks] macro clock pins set aside"
+
+# Split register clock gates whose flops lie far apart, so that the tree
+# needs at most one level of buffers below each gate
+source [file join [file dirname [info script]] clock_gates.tcl]
+split_spread_gates $::env(GATE_SPLIT_SPAN_UM)
