@@ -8,6 +8,51 @@
 
 set block [ord::get_db_block]
 
+# Find the clock tree and the leaf of a flop's clock pin. The leaf of a
+# flop behind a register clock gate is the gate's output net, whether its
+# flops hang straight from the gate or from the one level of buffers below
+# it; the leaf of another flop is its own clock net. The tree is found by
+# climbing through the tree's buffers and inverters and through register
+# gates to the clk_core port or a divider gate.
+proc clock_leaf { iterm } {
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    return [list "" "" 0]
+  }
+  set leaf [$net getName]
+  set gated 0
+  for { set depth 0 } { $net != "NULL" && $depth < 128 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] == "clk_core" } {
+        return [list clk_core $leaf $gated]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    switch -- [$inst getName] {
+      u_clocks.u_gate_h.u_icg   { return [list clk_h $leaf $gated] }
+      u_clocks.u_gate_dfi.u_icg { return [list clk_dfi $leaf $gated] }
+    }
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      # The lowest register gate above the flop names its leaf
+      if { !$gated } {
+        set leaf [[[$inst findITerm GCLK] getNet] getName]
+        set gated 1
+      }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [list "" $leaf $gated]
+}
+
 # Find a load on the given pin behind a net, through buffers that repair
 # may have put on the chain
 proc load_behind { net pin_name { inst_name "" } } {
@@ -72,17 +117,28 @@ while { [set in_term [$block findBTerm "scan_in\[$chain_index\]"]] != "NULL" } {
     error "scan chain $chain_index does not end at scan_out_gate_$chain_index"
   }
 
-  # Group the flops by leaf, leaves in the order the chain first meets them
+  # Group the flops by leaf, leaves in the order the chain first meets them.
+  # A chain stays within one clock tree, through its gated and ungated leaves.
   set leaves [dict create]
+  set trees [dict create]
+  set gated_leaves [dict create]
   set previous_leaf ""
   foreach inst $members {
-    set leaf [[[$inst findITerm CLK] getNet] getName]
+    lassign [clock_leaf [$inst findITerm CLK]] tree leaf gated
+    dict incr trees [expr {$tree eq "" ? "unknown" : $tree}]
+    if { $gated } {
+      dict set gated_leaves $leaf 1
+    }
     dict lappend leaves $leaf $inst
     if { $previous_leaf ne "" && $leaf ne $previous_leaf } {
       incr boundaries_before
     }
     set previous_leaf $leaf
   }
+  if { [dict size $trees] != 1 || [dict exists $trees unknown] } {
+    error "scan chain $chain_index mixes clock trees: $trees"
+  }
+  set chain_tree [lindex [dict keys $trees] 0]
   set order {}
   dict for {leaf flops} $leaves {
     lappend order {*}$flops
@@ -120,8 +176,8 @@ while { [set in_term [$block findBTerm "scan_in\[$chain_index\]"]] != "NULL" } {
     }
     incr dropped $count
   }
-  puts [format "Scan chain %2d: %5d flops on %3d leaves, %d link buffers dropped" $chain_index \
-    [llength $order] [dict size $leaves] $dropped]
+  puts [format "Scan chain %2d: %-8s %5d flops on %3d leaves (%d behind register gates), %d link buffers dropped" \
+    $chain_index $chain_tree [llength $order] [dict size $leaves] [dict size $gated_leaves] $dropped]
   incr chain_index
 }
 puts "Scan chains: leaf changes along the chains from $boundaries_before to $boundaries_after"
