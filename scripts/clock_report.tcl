@@ -70,6 +70,70 @@ proc is_tree_cell { master } {
   return [regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]
 }
 
+# Register clock gates are the integrated clock gates other than the two
+# divider gates, which start the divided trees
+set divider_gates {u_clocks.u_gate_h.u_icg u_clocks.u_gate_dfi.u_icg}
+
+proc is_register_gate { inst } {
+  global divider_gates
+  return [expr {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $divider_gates [$inst getName]] < 0}]
+}
+
+# Mark every clock pin below a register gate, through the tree's
+# repeaters, with the name of its gate. Returns {pin_name gate_name}.
+proc gated_pins { } {
+  set gated [dict create]
+  foreach gate [[ord::get_db_block] getInsts] {
+    if { ![is_register_gate $gate] } {
+      continue
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set pending [list $net]
+    set seen [dict create [$net getName] 1]
+    while { [llength $pending] > 0 } {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [is_tree_cell [[$inst getMaster] getName]] } {
+          set output [$inst findITerm Y]
+          if { $output != "NULL" && [$output getNet] != "NULL" && ![dict exists $seen [[$output getNet] getName]] } {
+            dict set seen [[$output getNet] getName] 1
+            lappend pending [$output getNet]
+          }
+        } else {
+          # The database keeps the escapes of the DEF, the timer's names have none
+          dict set gated [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"] [$gate getName]
+        }
+      }
+    }
+  }
+  return $gated
+}
+
+# Name the driver of a register gate's clock input
+proc gate_clock_driver { gate_name } {
+  set gate [[ord::get_db_block] findInst $gate_name]
+  set net [[$gate findITerm CLK] getNet]
+  if { $net == "NULL" } {
+    return "nothing"
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return "port [$bterm getName]"
+  }
+  return "nothing"
+}
+
 proc report { } {
   global clocks
   set platform $::env(PLATFORM_DIR)
@@ -124,10 +188,21 @@ proc report { } {
   foreach pin [concat $register_pins [get_pins $macro_names]] {
     dict set pins [get_full_name $pin] $pin
   }
+  # A pin below a register gate, straight or through one level of the
+  # tree, is on the tree when the gate itself hangs from the tree
+  set gate_of [gated_pins]
+  set gates [lsort -unique [dict values $gate_of]]
   set untreed {}
   dict for {pin_name pin} $pins {
     set driver [clock_pin_driver $pin]
-    if { ![is_tree_cell $driver] } {
+    set pin_name [string map {\\ ""} $pin_name]
+    if { [dict exists $gate_of $pin_name] } {
+      set gate [dict get $gate_of $pin_name]
+      set driver [gate_clock_driver $gate]
+      if { ![is_tree_cell $driver] } {
+        lappend untreed "$pin_name (behind $gate, which hangs from $driver)"
+      }
+    } elseif { ![is_tree_cell $driver] } {
       lappend untreed "$pin_name ($driver)"
     }
   }
@@ -176,6 +251,8 @@ proc report { } {
   foreach name $clocks {
     dict set sinks $name registers {}
     dict set sinks $name macros {}
+    dict set sinks $name gated {}
+    dict set sinks $name ungated {}
   }
   set unclocked 0
   set mixed 0
@@ -199,8 +276,17 @@ proc report { } {
     if { ![string is double -strict $late] || ![string is double -strict $early] } {
       error "no clock arrival at [get_full_name $pin]"
     }
+    set entry [list $pin_name [ps [expr {($early + $late) / 2.0}]]]
     dict with sinks $clock {
-      lappend $kind [list $pin_name [ps [expr {($early + $late) / 2.0}]]]
+      lappend $kind $entry
+    }
+    # Registers behind a register gate are measured with the rest, and
+    # also shown apart
+    if { $kind == "registers" } {
+      set part [expr {[dict exists $gate_of [string map {\\ ""} $pin_name]] ? "gated" : "ungated"}]
+      dict with sinks $clock {
+        lappend $part $entry
+      }
     }
   }
 
@@ -210,6 +296,7 @@ proc report { } {
   line "parasitics  $parasitics"
   line "limits      insertion at SS [dict get $insertion_limit clk_core] ps on clk_core, [dict get $insertion_limit clk_h] ps on the divided clocks, skew $skew_limit ps, offset $offset_limit ps"
   line "pins        [expr {[dict size $pins] - [llength $macro_names]}] register clock pins, [llength $macro_names] memory clock pins, $unclocked without a clock, $mixed with several"
+  line "gated       [dict size $gate_of] register clock pins behind [llength $gates] register clock gates, measured with the rest"
   line ""
 
   set failures {}
@@ -254,6 +341,20 @@ proc report { } {
         }
       }
       line [format "%-8s %-9s %5d %8.1f %8.1f %8.1f %8.1f  %s" $name $kind [llength $times] $low $average $high $skew $verdict]
+
+      # Show the gated and ungated registers apart; the registers row,
+      # which holds both, is the one judged
+      if { $kind == "registers" } {
+        foreach part {ungated gated} {
+          set times [lsort -real [lmap entry [dict get $sinks $name $part] { lindex $entry 1 }]]
+          if { [llength $times] == 0 } {
+            line [format "%-8s  %-8s %5d %8s %8s %8s %8s" $name $part 0 - - - -]
+            continue
+          }
+          line [format "%-8s  %-8s %5d %8.1f %8.1f %8.1f %8.1f" $name $part [llength $times] [lindex $times 0] \
+            [mean $times] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+        }
+      }
     }
   }
   line ""

@@ -52,6 +52,19 @@ status=$?
 expect "no clock tree" $status 1 "^FAIL  no clock tree" "$work_dir/no_tree.log"
 grep '^FAIL' "$work_dir/no_tree.log"
 
+# Hang a register clock gate straight from the clk_core port, above the tree: its flops
+# are then off the tree, although a gate drives them
+echo "case  register clock gate on the clk_core port, in a copy of $final_def"
+if gate=$(python3 tests/cases/clock_def_edit.py "$final_def" "$work_dir/gate_on_port.def" gate-on-port); then
+  run_report "$work_dir/gate_on_port.def" "$work_dir/gate_on_port.log"
+  expect "register gate above the tree" $? 1 "^FAIL  no clock tree: .*behind $gate, which hangs from port clk_core" \
+    "$work_dir/gate_on_port.log"
+  grep '^FAIL' "$work_dir/gate_on_port.log"
+else
+  echo "wrong register gate above the tree: the copy could not be made (no register clock gate in $final_def?)"
+  failed=$((failed + 1))
+fi
+
 # Give a SPEF older than the layout, as a sign-off of an earlier layout would leave
 echo "case  SPEF older than $final_def"
 touch -d 2000-01-01 "$work_dir/stale.spef"
