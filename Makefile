@@ -333,7 +333,7 @@ include tools/scan.mk
 own-checks: clock-report vt-share scan-shift xcheck
 
 own-selftests: clock-report-selftest vt-share-selftest scan-shift-selftest xcheck-selftest \
-  netlist-clock-phase-selftest spare-check-selftest
+  netlist-clock-phase-selftest clock-probes-selftest spare-check-selftest
 
 # Clock latency at SS and FF, one session each, side by side. With
 # CLOCK_SPEF_DIR each corner reads the sign-off's SPEF of that corner, as
@@ -464,10 +464,11 @@ PHASE_ENV = PHASE_SDF_SIM="$(PHASE_SDF_SIM)" PHASE_ZERO_SIM="$(PHASE_ZERO_SIM)" 
 
 netlist-clock-phase-inputs: $(OWN_CELLS)
 	@mkdir -p $(PHASE)
-	python3 scripts/clock_probes.py $(PHASE_NETLIST) $(PHASE_DEF) --out $(PHASE)/probes.txt
+	python3 scripts/clock_probes.py $(PHASE_NETLIST) $(PHASE_DEF) --out $(PHASE)/probes.txt --ungated $(PHASE)/ungated.txt
 	@echo "SDF at SS with $(PHASE_SPEF), log in $(PHASE)/sdf.log"
 	@PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS DESIGN=$(DESIGN) NETLIST=$(PHASE_NETLIST) FUNC_SDC=$(FUNC_SDC) \
-	  SPEF=$(PHASE_SPEF) SDF=$(PHASE_SDF) PROBES=$(PHASE)/probes.txt PROBE_TABLE=$(PHASE)/probe_table.txt \
+	  SPEF=$(PHASE_SPEF) SDF=$(PHASE_SDF) PROBES=$(PHASE)/probes.txt PROBE_UNGATED=$(PHASE)/ungated.txt \
+	  PROBE_TABLE=$(PHASE)/probe_table.txt \
 	  PROBE_INCLUDE=$(PHASE)/clock_probes.svh \
 	  sta -no_init -no_splash -threads $(PHASE_THREADS) -exit scripts/netlist_sdf.tcl > $(PHASE)/sdf.log 2>&1; \
 	status=$$?; sed -n '/^clock /,$$p' $(PHASE)/sdf.log; grep '^ERROR' $(PHASE)/sdf.log; \
@@ -479,6 +480,12 @@ netlist-clock-phase: netlist-clock-phase-inputs
 	$(PHASE_ENV) scripts/netlist_phase.sh $(PHASE_FILES) none $(PHASE)/zero_delay.log; zero=$$?; \
 	if [ $$annotated -eq 0 ] && [ $$zero -eq 0 ]; then echo "netlist clock phase: 2 passed, 0 failed"; \
 	else echo "netlist clock phase: FAIL (annotated exit $$annotated, zero-delay exit $$zero)"; exit 1; fi
+
+# Probes forced onto a gated leaf and other bad inputs of the probe choice
+.PHONY: clock-probes-selftest
+clock-probes-selftest:
+	PLATFORM_DIR=$(PLATFORM_DIR) tests/cases/clock_probes_cases.sh $(PHASE_NETLIST) $(PHASE_DEF) $(PHASE_SPEF) \
+	  $(PHASE)/probes_selftest
 
 # Divider gates cut in copies of the netlist
 netlist-clock-phase-selftest: netlist-clock-phase-inputs

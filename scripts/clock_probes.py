@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Clock pins to observe at the near and far ends of each clock tree."""
+"""Clock pins to observe at the near and far ends of each clock tree.
+
+Probes stand on ungated leaves only: a register behind a register clock gate
+does not rise while its gate is closed, and the testbench expects a rise of
+each probe's clock on every edge. A probe forced onto a gated leaf is refused.
+"""
 
 import argparse
 import re
@@ -56,6 +61,25 @@ def read_placement(path, wanted, port):
     return places, port_place
 
 
+def gated_registers(instances, loads, gates):
+    """Register clock pins behind the given register clock gates, also behind gates below them: {pin: gate}."""
+    gated = {}
+    pending = list(gates)
+    seen = set()
+    while pending:
+        gate = pending.pop()
+        if gate in seen:
+            continue
+        seen.add(gate)
+        sinks, _ = trace_tree(instances, loads, instances[gate][1].get("GCLK"))
+        for name, pin, master, _, _ in sinks:
+            if CLOCK_GATE.match(master):
+                pending.append(name)
+            elif pin == "CLK":
+                gated[f"{name}/{pin}"] = gate
+    return gated
+
+
 def trace_tree(instances, loads, root_net):
     """Clock pins below a net through buffers and inverters, with their depth and inversion."""
     sinks = []
@@ -94,9 +118,13 @@ def pick(arguments):
             raise Broken(f"no divider gate {gate} in {arguments.netlist}")
         roots[clock] = (instances[gate][1].get("GCLK"), gate)
     trees = {}
+    gated = {}
     for clock, (net, gate) in roots.items():
         sinks, strays = trace_tree(instances, loads, net)
         registers = [sink for sink in sinks if not CLOCK_GATE.match(sink[2]) and sink[1] == "CLK"]
+        gates = [sink[0] for sink in sinks if CLOCK_GATE.match(sink[2]) and sink[0] not in GATES.values()]
+        behind = gated_registers(instances, loads, gates)
+        gated.update(behind)
         for stray in strays:
             faults.append(f"{clock} reaches {stray}")
         for name, _, _, _, inverted in registers:
@@ -105,7 +133,21 @@ def pick(arguments):
         if not registers:
             faults.append(f"{clock} reaches no register")
         trees[clock] = registers
-        print(f"{clock:8s} {len(registers):6d} register clock pins, at most {max((s[3] for s in registers), default=0)} tree cells deep")
+        print(f"{clock:8s} {len(registers):6d} register clock pins on ungated leaves, at most "
+              f"{max((s[3] for s in registers), default=0)} tree cells deep; {len(behind)} behind {len(gates)} "
+              f"register clock gates, never probed")
+
+    # Probes forced by name must stand on an ungated leaf of some tree
+    ungated = {f"{sink[0]}/{sink[1]}": clock for clock, registers in trees.items() for sink in registers}
+    forced = []
+    for pin in arguments.force or []:
+        if pin in gated:
+            faults.append(f"probe {pin} refused: it is behind the register clock gate {gated[pin]}, "
+                          f"which does not pass every edge")
+        elif pin not in ungated:
+            faults.append(f"probe {pin} refused: it is no register clock pin of a clock tree")
+        else:
+            forced.append((ungated[pin], pin))
 
     # Measure the distance from the gate, or from the port for clk_core
     wanted = {sink[0] for registers in trees.values() for sink in registers} | set(GATES.values())
@@ -113,6 +155,7 @@ def pick(arguments):
     if port_place is None:
         raise Broken(f"no clk_core pin in {arguments.def_file}")
     rows = []
+    measured_by_clock = {}
     for clock, registers in trees.items():
         gate = roots[clock][1]
         origin = places.get(gate) if gate else port_place
@@ -128,11 +171,20 @@ def pick(arguments):
         if not measured:
             continue
         measured.sort()
+        measured_by_clock[clock] = measured
         rows.append((clock, "near", measured[0]))
         rows.append((clock, "far", measured[-1]))
         deepest = max(measured, key=lambda entry: (entry[1], entry[0]))
         if deepest is not measured[-1]:
             rows.append((clock, "deep", deepest))
+
+    for clock, pin in forced:
+        name, pin_name = pin.rsplit("/", 1)
+        entry = next((entry for entry in measured_by_clock.get(clock, []) if entry[2] == name), None)
+        if entry is None:
+            faults.append(f"probe {pin} is not placed in {arguments.def_file}")
+        else:
+            rows.append((clock, "forced", entry))
 
     lines = [f"{clock} {role} {name}/{pin} {distance:.1f} {depth}" for clock, role, (distance, depth, name, pin) in rows]
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
@@ -140,10 +192,20 @@ def pick(arguments):
     print(f"{'clock':8s} {'end':5s} {'um':>7s} {'cells':>5s}  pin")
     for clock, role, (distance, depth, name, pin) in rows:
         print(f"{clock:8s} {role:5s} {distance:7.1f} {depth:5d}  {name}/{pin}")
+    # The ungated register clock pins, from which the timing side takes the
+    # latest pin of each clock
+    if arguments.ungated:
+        Path(arguments.ungated).write_text(
+            "".join(f"{clock} {sink[0]}/{sink[1]}\n" for clock, registers in trees.items() for sink in registers))
+        print(f"wrote {arguments.ungated}")
     for fault in faults[:20]:
         print(f"ERROR: {fault}")
+    if faults:
+        Path(arguments.out).unlink()
+        print(f"removed {arguments.out}: {len(faults)} faults")
+        return 1
     print(f"wrote {arguments.out}")
-    return 1 if faults else 0
+    return 0
 
 
 def main():
@@ -151,6 +213,9 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("def_file", metavar="def")
     parser.add_argument("--out", required=True, help="probe list: clock, end, pin, distance in um, tree cells")
+    parser.add_argument("--ungated", help="list of the register clock pins on ungated leaves: clock, pin")
+    parser.add_argument("--force", action="append", metavar="INST/CLK",
+                        help="add this register clock pin as a probe; refused behind a register clock gate")
     arguments = parser.parse_args()
     try:
         return pick(arguments)

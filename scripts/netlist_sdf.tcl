@@ -67,17 +67,37 @@ proc run { } {
     dict set arrivals [lindex $pin_clocks 0] [get_full_name $pin] [ps [expr {($early + $late) / 2.0}]]
   }
 
-  # Add the latest pin of each clock to the chosen ones
+  # Probes stand on ungated leaves only, since a register behind a clock
+  # gate does not rise while its gate is closed
+  set ungated {}
+  set file [open [need_file $::env(PROBE_UNGATED)]]
+  foreach row [split [string trim [read $file]] "\n"] {
+    lassign $row clock pin
+    dict set ungated $pin $clock
+  }
+  close $file
+
+  # Add the latest pin on an ungated leaf of each clock to the chosen ones
   set probes {}
   set file [open [need_file $::env(PROBES)]]
   foreach row [split [string trim [read $file]] "\n"] {
+    set pin [lindex $row 2]
+    if { ![dict exists $ungated $pin] || [dict get $ungated $pin] ne [lindex $row 0] } {
+      error "probe $pin is on no ungated leaf of [lindex $row 0]"
+    }
     lappend probes $row
   }
   close $file
   foreach name $clocks {
-    set entries [lsort -real -stride 2 -index 1 [dict get $arrivals $name]]
+    set entries {}
+    dict for {pin time} [dict get $arrivals $name] {
+      if { [dict exists $ungated $pin] } {
+        lappend entries $pin $time
+      }
+    }
+    set entries [lsort -real -stride 2 -index 1 $entries]
     if { [llength $entries] == 0 } {
-      error "$name reaches no register"
+      error "$name reaches no register on an ungated leaf"
     }
     set latest [lindex $entries end-1]
     if { [lsearch -index 2 $probes $latest] < 0 } {
