@@ -36,7 +36,7 @@ synth: $(NETLIST)
 # Stages of the layout
 # A stage runs again when its netlist, constraints or settings change in
 # content. Each stage keeps its database in $(RESULTS).
-FLOORPLAN_INPUTS := flow/config.mk flow/outline.mk flow/floorplan.tcl flow/pins.tcl flow/macro_plan.tcl flow/macros.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/outline.mk flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/macro_plan.tcl flow/macros.tcl \
   flow/scan_swap.tcl flow/clock_cells.tcl flow/pdn.tcl flow/write_floorplan_def.tcl flow/parasitics.tcl
 PLACE_INPUTS     := flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl \
   flow/spares.tcl flow/write_place_def.tcl flow/clock_slack.tcl flow/clock_gates.tcl

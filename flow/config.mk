@@ -27,6 +27,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
 # Floorplan
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)floorplan.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)pins.tcl
+# Order of the pins along each edge, which pins.tcl keeps on any die
+export PIN_ORDER           = $(FLOW_DIR)pin_order.txt
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
 export POST_TAPCELL_TCL    = $(FLOW_DIR)clock_cells.tcl
