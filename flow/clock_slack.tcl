@@ -18,6 +18,23 @@ foreach clock {clk_core clk_h clk_dfi} {
   puts $report [format "%-10s %10s %12.1f %8d %10s" $clock $wns $tns [llength $failing] $hold_slack]
 }
 
+# The shift mode, once the stage has defined it: clk_core alone, setup at
+# the slow corner and hold at the fast one
+set scene_names [lmap scene [get_scenes] { get_name $scene }]
+if { [lsearch -exact $scene_names shift_slow] >= 0 && [lsearch -exact $scene_names shift_fast] >= 0 } {
+  set worst [find_timing_paths -scenes shift_slow -path_delay max -group_path_count 1]
+  set failing [find_timing_paths -scenes shift_slow -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max 0]
+  set hold [find_timing_paths -scenes shift_fast -path_delay min -group_path_count 1]
+  set tns 0.0
+  foreach end $failing {
+    set tns [expr {$tns + [get_property $end slack]}]
+  }
+  puts $report [format "%-10s %10s %12.1f %8d %10s" "shift" \
+    [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}] $tns [llength $failing] \
+    [expr {[llength $hold] ? [format %.1f [get_property [lindex $hold 0] slack]] : "none"}]]
+}
+
 # Picker loop: the pair busy copies of the windows and the bus bits of the picker, back to themselves
 set busy [get_cells -quiet {u_read_window.busy* u_write_window.busy* u_picker.*bus_free*}]
 set busy_flops {}

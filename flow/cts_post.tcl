@@ -121,3 +121,9 @@ report_clock_latency -corner slow
 report_clock_skew -corner slow
 set clock_report_stage 4_1_cts
 source [file join [file dirname [info script]] clock_slack.tcl]
+
+# Power before routing, by cell group, at the slow corner with the default
+# activity (inputs 0.1 transitions a clock, propagated through the logic and
+# the clock gates), for comparing netlists at the same stage
+report_power -corner slow > $::env(REPORTS_DIR)/4_1_cts_power.rpt
+report_power -corner slow
