@@ -389,16 +389,21 @@ SPARE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 OWN_CHECKS += spare-check
+# The plan that flow/config.mk states, clusters on the outline and their
+# reach, unless make's command line gives it as it gives the flow
+SPARE_CLUSTERS ?= $(shell sed -n 's/^export SPARE_CLUSTERS *= *//p' flow/config.mk)
+SPARE_REACH_UM ?= $(shell sed -n 's/^export SPARE_REACH_UM *= *//p' flow/config.mk)
+SPARE_PLAN     := --clusters $(SPARE_CLUSTERS) --reach-um $(SPARE_REACH_UM)
 
 .PHONY: spare-check spare-check-selftest
 
 spare-check:
 	@mkdir -p $(OWN)
-	@python3 scripts/spare_check.py $(SPARE_DEF) --lef $(SPARE_LEFS) > $(OWN)/spare_check.txt; status=$$?; \
+	@python3 scripts/spare_check.py $(SPARE_DEF) --lef $(SPARE_LEFS) $(SPARE_PLAN) > $(OWN)/spare_check.txt; status=$$?; \
 	cat $(OWN)/spare_check.txt; exit $$status
 
 spare-check-selftest:
-	tests/cases/spare_check_cases.sh $(SPARE_DEF) $(OWN)/spare_selftest $(SPARE_LEFS)
+	SPARE_PLAN="$(SPARE_PLAN)" tests/cases/spare_check_cases.sh $(SPARE_DEF) $(OWN)/spare_selftest $(SPARE_LEFS)
 
 # Threshold share of the standard cells
 vt-share:

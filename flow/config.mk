@@ -60,6 +60,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)global_place_post.tcl
 # Spare clusters lie on a lattice that keeps every point of the core
 # within this distance, in x plus y, of a cluster
 export SPARE_REACH_UM        = 30
+# Clusters that the lattice lays on the outline, which the spare check holds
+# the layout to; the step stops if the lattice gives another count, so set
+# it anew with a new outline (release 1.1's 277.5 x 140.4 um die: 46)
+export SPARE_CLUSTERS        = 46
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)write_place_def.tcl
 export TNS_END_PERCENT       = 100
 

@@ -101,6 +101,12 @@ for { set row_index 0 } { $row_index < $lattice_rows } { incr row_index } {
   }
 }
 
+# Hold the lattice to the plan's cluster count
+if { [llength $clusters] != $::env(SPARE_CLUSTERS) } {
+  error [format "the spare lattice (%d x %d at %.2f x %.2f um) gives %d clusters, the plan SPARE_CLUSTERS %s; set the plan for this outline" \
+    $columns $lattice_rows [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}] [llength $clusters] $::env(SPARE_CLUSTERS)]
+}
+
 # Find the register clock net of clk_core
 set clock_net [[$block findBTerm clk_core] getNet]
 set clock_sinks 0

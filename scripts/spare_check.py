@@ -9,8 +9,8 @@ from pathlib import Path
 
 import numpy
 
-CLUSTERS = 46
-REACH_UM = 30.0
+# The plan's cluster count and reach come from the flow's settings
+# (SPARE_CLUSTERS, SPARE_REACH_UM), by --clusters and --reach-um
 PER_CLUSTER = {
     "INVx2_ASAP7_75t_L": 2,
     "NAND2x1_ASAP7_75t_L": 2,
@@ -162,16 +162,16 @@ def check(arguments):
     totals = Counter(master for master, *_ in spares.values())
     print(f"\n{'kind':<22} {'per cluster':>11} {'planned':>8} {'found':>6}")
     for master, count in PER_CLUSTER.items():
-        print(f"{master:<22} {count:>11} {count * CLUSTERS:>8} {totals.get(master, 0):>6}")
+        print(f"{master:<22} {count:>11} {count * arguments.clusters:>8} {totals.get(master, 0):>6}")
     for master in sorted(set(totals) - set(PER_CLUSTER)):
         print(f"{master:<22} {0:>11} {0:>8} {totals[master]:>6}")
     print()
     off_kinds = [master for master in set(PER_CLUSTER) | set(totals)
-                 if totals.get(master, 0) != PER_CLUSTER.get(master, 0) * CLUSTERS]
+                 if totals.get(master, 0) != PER_CLUSTER.get(master, 0) * arguments.clusters]
     result(not off_kinds, "spares by kind", f"{len(spares)} spares, off the plan: {', '.join(sorted(off_kinds)) or 'none'}")
     off_clusters = sorted(name for name, counts in clusters.items() if dict(counts) != PER_CLUSTER)
-    result(len(clusters) == CLUSTERS and not off_clusters, "clusters",
-           f"{len(clusters)} of {CLUSTERS}, incomplete: {', '.join(off_clusters) or 'none'}")
+    result(len(clusters) == arguments.clusters and not off_clusters, "clusters",
+           f"{len(clusters)} of {arguments.clusters}, incomplete: {', '.join(off_clusters) or 'none'}")
     result(not misnamed, "spare names", f"{len(misnamed)} not named spare_CLUSTER_KIND_INDEX "
            f"{' '.join(sorted(misnamed)[:5])}")
     result(not unplaced, "spares placed", f"{len(unplaced)} unplaced {' '.join(sorted(unplaced)[:5])}")
@@ -253,12 +253,12 @@ def check(arguments):
                 continue
             distance = numpy.abs(points[:, None, :] - places[None, :, :]).sum(axis=2).min(axis=1).max()
             worst = max(worst, distance)
-            if distance > REACH_UM:
+            if distance > arguments.reach_um:
                 far.append(f"{unit} to {master}: {distance:.1f} um")
             cells.append(f"{distance:>8.1f}")
         print(f"{unit:<18} {len(points):>9} " + " ".join(cells))
     print()
-    result(not far, "reach of the spares", f"largest {worst:.1f} um, plan {REACH_UM:.0f} um")
+    result(not far, "reach of the spares", f"largest {worst:.1f} um, plan {arguments.reach_um:g} um")
     for line in far[:10]:
         print(f"      {line}")
 
@@ -271,7 +271,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
+    parser.add_argument("--clusters", type=int, required=True, help="clusters of the plan (SPARE_CLUSTERS)")
+    parser.add_argument("--reach-um", type=float, required=True, help="reach of the plan in um (SPARE_REACH_UM)")
     arguments = parser.parse_args()
+    if arguments.clusters <= 0 or arguments.reach_um <= 0:
+        print("ERROR: the plan needs a cluster count and a reach above 0")
+        return 2
     return check(arguments)
 
 
