@@ -106,6 +106,13 @@ the ``clk_core`` port to the register clock pins, their spread (skew), the same
 for the memory clock pins separately, the earliest and latest pin, and the
 offset between the clocks' mean register arrivals.
 
+Registers behind a register clock gate (an integrated clock gate other than
+the two divider gates, straight or through the tree's buffers below it) are
+measured with the rest: the ``registers`` row of each clock, which holds
+them all, is the one judged. Below it the ``ungated`` and ``gated`` rows
+give the same figures for each part, and the ``gated`` line at the top says
+how many register clock pins stand behind how many gates.
+
 .. list-table::
    :header-rows: 1
 
@@ -137,9 +144,13 @@ one run with ``INSERTION_LIMIT_CORE_PS``, ``INSERTION_LIMIT_DIVIDED_PS``,
 
 The report also fails when a clock reaches no register and when a clock pin has
 no clock or several. Before any timing, it checks that a buffer of the tree
-drives every register and memory clock pin. A pin that hangs straight from the
-``clk_core`` port or a clock gate means that the layout has no clock tree, and
-the report stops there with exit code 1. Both corners are written to
+drives every register and memory clock pin, or a register clock gate that a
+buffer of the tree drives. A pin that hangs straight from the ``clk_core``
+port or a divider gate, or behind a register gate that does, means that the
+layout has no clock tree, and the report stops there with exit code 1.
+``make clock-report-selftest`` shows it on a copy of the DEF with one register
+gate hung on the ``clk_core`` port; a layout without register gates fails
+that case, since it cannot be made. Both corners are written to
 ``build/own/clock_report.txt``.
 
 The report does not check clock slew, the port budgets or any path between the

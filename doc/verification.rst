@@ -758,13 +758,18 @@ timing, and writes to ``build/phase``. It runs in three steps.
    the divider gate through buffers and inverters. It fails if a tree reaches
    a pin that is not a clock pin, or a register through an odd number of
    inverters. From the DEF it picks, for each clock, the register clock pin
-   nearest to the root and the one farthest from it.
+   nearest to the root and the one farthest from it. Probes stand on ungated
+   leaves only: a register behind a register clock gate does not rise while
+   its gate is closed, so the tree is not traced through those gates, their
+   registers are counted apart, and a probe forced onto one with ``--force``
+   is refused. It writes the ungated register clock pins beside the probes.
 #. ``scripts/netlist_sdf.tcl`` reads the SS libraries, the netlist, the
    functional constraints and the parasitics in static timing, takes the
-   derates off and writes SDF. It adds the register clock pin of each clock
-   with the latest arrival, and writes the nine pins, their arrivals and the
-   mean ``clk_core`` arrival at the registers into an include file of the
-   testbench.
+   derates off and writes SDF. It adds the register clock pin on an ungated
+   leaf of each clock with the latest arrival, refuses a probe that is not
+   on the list of ungated pins, and writes the probes, their arrivals and
+   the mean ``clk_core`` arrival at all the registers into an include file
+   of the testbench.
 #. The testbench runs twice. The annotated run takes the maximum delays of
    the SDF and keeps the timing checks. The zero-delay run leaves out the
    cells' specify blocks.
@@ -787,6 +792,11 @@ entry, and no timing check of the divider gates or the phase counter may fail
 after the first pulse. Timing checks of other flops are counted but not
 judged, because they can fail in the first two core cycles, while the netlist
 settles from unknown values.
+
+``make clock-probes-selftest`` feeds both sides bad inputs: a probe forced
+onto a gated leaf, a probe on a pin of no tree, a probe list with a gated pin
+at the timing side and a missing list of ungated pins. Each must fail; a
+netlist without register gates fails the cases that need one.
 
 On run signoff-0bcd151 both runs pass. In the annotated run the nine pins rise
 261 to 284 ps after the core edge at the port, within 23 ps of each other
