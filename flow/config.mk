@@ -83,6 +83,13 @@ export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 # flops span more than this, in x plus y, gets a copy for each part, so
 # that at most one level of buffers lies below a gate.
 export GATE_SPLIT_SPAN_UM     = 60
+# Order of the clock leaves along each scan chain after the tree: met (in
+# the order the chain first meets them) or arrival (latest clock first, so
+# no flop is clocked after the one that feeds it). On the gated stand-in,
+# arrival took the shift ends under the hold margin from 198 to 51 and the
+# hold buffers of the tree stage from 4,630 to 4,482, for 40% more chain
+# length (99 against 71 mm from flop to flop).
+export SCAN_LEAF_ORDER        = met
 export HOLD_SLACK_MARGIN      = 5
 export MACRO_CLOCK_BUFFER     = BUFx4_ASAP7_75t_L
 export MACRO_CLOCK_LEVELS     = 2

@@ -98,13 +98,14 @@ foreach entry $::macro_clocks {
 source [file join [file dirname [info script]] clock_gates.tcl]
 report_gate_levels
 
-# Order the scan chains by clock leaf
-source [file join [file dirname [info script]] scan_restitch.tcl]
-
 # Time both modes with the built tree: the constraints then count from the
 # clock arrival, and the shift mode gets its own hold repair
 source [file join [file dirname [info script]] modes.tcl]
 time_both_modes
+estimate_parasitics -placement
+
+# Order the scan chains by clock leaf, then estimate the new links
+source [file join [file dirname [info script]] scan_restitch.tcl]
 estimate_parasitics -placement
 
 # Class the hold ends before repair

@@ -53,6 +53,39 @@ proc clock_leaf { iterm } {
   return [list "" $leaf $gated]
 }
 
+# Mean clock arrival of a leaf's flops, from the timer
+proc leaf_arrival { flops } {
+  set total 0.0
+  foreach inst $flops {
+    # Escape the brackets of a name once, whether the database holds them escaped or not
+    set name [regsub -all {([][])} "[string map {\\ ""} [$inst getName]]/CLK" {\\\1}]
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] != 1 } {
+      error "no clock pin $name in the timer"
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $arrival] } {
+      error "no clock arrival at $name"
+    }
+    set total [expr {$total + $arrival}]
+  }
+  return [expr {$total / [llength $flops]}]
+}
+
+# Length of a chain from flop to flop, x plus y, in database units
+proc chain_length { flops } {
+  set length 0
+  set previous ""
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    if { $previous ne "" } {
+      incr length [expr {abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+    }
+    set previous [list $x $y]
+  }
+  return $length
+}
+
 # Find a load on the given pin behind a net, through buffers that repair
 # may have put on the chain
 proc load_behind { net pin_name { inst_name "" } } {
@@ -100,6 +133,9 @@ proc drop_idle_buffers { names } {
 set chain_index 0
 set boundaries_before 0
 set boundaries_after 0
+set length_before 0
+set length_met 0
+set length_after 0
 while { [set in_term [$block findBTerm "scan_in\[$chain_index\]"]] != "NULL" } {
   # Walk the chain from its input to the scan_mode gate
   set members {}
@@ -139,10 +175,29 @@ while { [set in_term [$block findBTerm "scan_in\[$chain_index\]"]] != "NULL" } {
     error "scan chain $chain_index mixes clock trees: $trees"
   }
   set chain_tree [lindex [dict keys $trees] 0]
-  set order {}
-  dict for {leaf flops} $leaves {
-    lappend order {*}$flops
+
+  # With SCAN_LEAF_ORDER = arrival the leaves follow each other from the
+  # latest clock arrival to the earliest, so that no flop of the chain is
+  # clocked later than the one that feeds it; with met, in the order the
+  # chain first meets them
+  set leaf_order [dict keys $leaves]
+  if { $::env(SCAN_LEAF_ORDER) ni {met arrival} } {
+    error "SCAN_LEAF_ORDER is $::env(SCAN_LEAF_ORDER), not met or arrival"
   }
+  if { $::env(SCAN_LEAF_ORDER) eq "arrival" } {
+    set timed {}
+    dict for {leaf flops} $leaves {
+      lappend timed [list $leaf [leaf_arrival $flops]]
+    }
+    set leaf_order [lmap entry [lsort -real -decreasing -index 1 $timed] { lindex $entry 0 }]
+  }
+  set order {}
+  foreach leaf $leaf_order {
+    lappend order {*}[dict get $leaves $leaf]
+  }
+  incr length_before [chain_length $members]
+  incr length_met [chain_length [concat {*}[dict values $leaves]]]
+  incr length_after [chain_length $order]
   incr boundaries_after [expr {[dict size $leaves] - 1}]
 
   # Note the buffers on the old links
@@ -181,3 +236,7 @@ while { [set in_term [$block findBTerm "scan_in\[$chain_index\]"]] != "NULL" } {
   incr chain_index
 }
 puts "Scan chains: leaf changes along the chains from $boundaries_before to $boundaries_after"
+set dbu [$block getDbUnitsPerMicron]
+puts [format "Scan chains: flop to flop %.0f um as stitched, %.0f um by leaves in the order met, %.0f um as ordered (%s)" \
+  [expr {double($length_before) / $dbu}] [expr {double($length_met) / $dbu}] [expr {double($length_after) / $dbu}] \
+  $::env(SCAN_LEAF_ORDER)]
