@@ -36,11 +36,12 @@ synth: $(NETLIST)
 # Stages of the layout
 # A stage runs again when its netlist, constraints or settings change in
 # content. Each stage keeps its database in $(RESULTS).
-FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macro_plan.tcl flow/macros.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/outline.mk flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/macro_plan.tcl flow/macros.tcl \
   flow/scan_swap.tcl flow/clock_cells.tcl flow/pdn.tcl flow/write_floorplan_def.tcl flow/parasitics.tcl
 PLACE_INPUTS     := flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl \
-  flow/spares.tcl flow/write_place_def.tcl flow/clock_slack.tcl
-CTS_INPUTS       := flow/cts_pre.tcl flow/cts_post.tcl flow/hold_classes.tcl flow/scan_restitch.tcl flow/clock_slack.tcl flow/modes.tcl constraints/shift.sdc
+  flow/spares.tcl flow/write_place_def.tcl flow/clock_slack.tcl flow/clock_gates.tcl
+CTS_INPUTS       := flow/cts_pre.tcl flow/cts_post.tcl flow/hold_classes.tcl flow/scan_restitch.tcl flow/clock_slack.tcl flow/modes.tcl constraints/shift.sdc \
+  flow/clock_gates.tcl
 ROUTE_INPUTS     := flow/global_route.tcl flow/hold_classes.tcl flow/global_route_post.tcl flow/modes.tcl flow/mode_pins.tcl \
   flow/port_buffers.tcl
 FINAL_INPUTS     := flow/final_report.tcl
@@ -83,6 +84,18 @@ final gds: stage-inputs
 	$(LAYOUT_MAKE) finish
 
 $(RESULTS)/3_place.v $(RESULTS)/3_place.def: place
+
+# Outline by the floorplan rule for the current netlist: the floorplan
+# stage reports the rows and sites that the rule derives, and the generator
+# checks them against the locked die area and writes them into OUTLINE_MK.
+# With CORE_ROWS= CORE_SITES= on the command line the stages run on the
+# derived outline without writing it.
+OUTLINE_MK ?= flow/outline.mk
+
+.PHONY: outline
+outline: floorplan
+	python3 flow/outline.py $(REPORTS)/2_floorplan_size.rpt --limits signoff/trieste_mps.limits.toml \
+	  --write $(OUTLINE_MK)
 
 # ECO on the routed design, as a variant of its own
 ECO_RESULTS     := $(WORK_HOME)/results/asap7/$(DESIGN)/eco
@@ -340,7 +353,7 @@ include tools/scan.mk
 own-checks: clock-report vt-share scan-shift xcheck
 
 own-selftests: clock-report-selftest vt-share-selftest scan-shift-selftest xcheck-selftest \
-  netlist-clock-phase-selftest spare-check-selftest
+  netlist-clock-phase-selftest clock-probes-selftest spare-check-selftest
 
 # Clock latency at SS and FF, one session each, side by side. With
 # CLOCK_SPEF_DIR each corner reads the sign-off's SPEF of that corner, as
@@ -396,16 +409,21 @@ SPARE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 OWN_CHECKS += spare-check
+# The plan that flow/config.mk states, clusters on the outline and their
+# reach, unless make's command line gives it as it gives the flow
+SPARE_CLUSTERS ?= $(shell sed -n 's/^export SPARE_CLUSTERS *= *//p' flow/config.mk)
+SPARE_REACH_UM ?= $(shell sed -n 's/^export SPARE_REACH_UM *= *//p' flow/config.mk)
+SPARE_PLAN     := --clusters $(SPARE_CLUSTERS) --reach-um $(SPARE_REACH_UM)
 
 .PHONY: spare-check spare-check-selftest
 
 spare-check:
 	@mkdir -p $(OWN)
-	@python3 scripts/spare_check.py $(SPARE_DEF) --lef $(SPARE_LEFS) > $(OWN)/spare_check.txt; status=$$?; \
+	@python3 scripts/spare_check.py $(SPARE_DEF) --lef $(SPARE_LEFS) $(SPARE_PLAN) > $(OWN)/spare_check.txt; status=$$?; \
 	cat $(OWN)/spare_check.txt; exit $$status
 
 spare-check-selftest:
-	tests/cases/spare_check_cases.sh $(SPARE_DEF) $(OWN)/spare_selftest $(SPARE_LEFS)
+	SPARE_PLAN="$(SPARE_PLAN)" tests/cases/spare_check_cases.sh $(SPARE_DEF) $(OWN)/spare_selftest $(SPARE_LEFS)
 
 # Threshold share of the standard cells
 vt-share:
@@ -471,10 +489,11 @@ PHASE_ENV = PHASE_SDF_SIM="$(PHASE_SDF_SIM)" PHASE_ZERO_SIM="$(PHASE_ZERO_SIM)" 
 
 netlist-clock-phase-inputs: $(OWN_CELLS)
 	@mkdir -p $(PHASE)
-	python3 scripts/clock_probes.py $(PHASE_NETLIST) $(PHASE_DEF) --out $(PHASE)/probes.txt
+	python3 scripts/clock_probes.py $(PHASE_NETLIST) $(PHASE_DEF) --out $(PHASE)/probes.txt --ungated $(PHASE)/ungated.txt
 	@echo "SDF at SS with $(PHASE_SPEF), log in $(PHASE)/sdf.log"
 	@PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS DESIGN=$(DESIGN) NETLIST=$(PHASE_NETLIST) FUNC_SDC=$(FUNC_SDC) \
-	  SPEF=$(PHASE_SPEF) SDF=$(PHASE_SDF) PROBES=$(PHASE)/probes.txt PROBE_TABLE=$(PHASE)/probe_table.txt \
+	  SPEF=$(PHASE_SPEF) SDF=$(PHASE_SDF) PROBES=$(PHASE)/probes.txt PROBE_UNGATED=$(PHASE)/ungated.txt \
+	  PROBE_TABLE=$(PHASE)/probe_table.txt \
 	  PROBE_INCLUDE=$(PHASE)/clock_probes.svh \
 	  sta -no_init -no_splash -threads $(PHASE_THREADS) -exit scripts/netlist_sdf.tcl > $(PHASE)/sdf.log 2>&1; \
 	status=$$?; sed -n '/^clock /,$$p' $(PHASE)/sdf.log; grep '^ERROR' $(PHASE)/sdf.log; \
@@ -486,6 +505,12 @@ netlist-clock-phase: netlist-clock-phase-inputs
 	$(PHASE_ENV) scripts/netlist_phase.sh $(PHASE_FILES) none $(PHASE)/zero_delay.log; zero=$$?; \
 	if [ $$annotated -eq 0 ] && [ $$zero -eq 0 ]; then echo "netlist clock phase: 2 passed, 0 failed"; \
 	else echo "netlist clock phase: FAIL (annotated exit $$annotated, zero-delay exit $$zero)"; exit 1; fi
+
+# Probes forced onto a gated leaf and other bad inputs of the probe choice
+.PHONY: clock-probes-selftest
+clock-probes-selftest:
+	PLATFORM_DIR=$(PLATFORM_DIR) tests/cases/clock_probes_cases.sh $(PHASE_NETLIST) $(PHASE_DEF) $(PHASE_SPEF) \
+	  $(PHASE)/probes_selftest
 
 # Divider gates cut in copies of the netlist
 netlist-clock-phase-selftest: netlist-clock-phase-inputs

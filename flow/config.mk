@@ -27,6 +27,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
 # Floorplan
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)floorplan.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)pins.tcl
+# Order of the pins along each edge, which pins.tcl keeps on any die
+export PIN_ORDER           = $(FLOW_DIR)pin_order.txt
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
 export POST_TAPCELL_TCL    = $(FLOW_DIR)clock_cells.tcl
@@ -35,10 +37,9 @@ export PDN_TCL             = $(FLOW_DIR)pdn.tcl
 export CORE_UTILIZATION_TARGET = 52
 export CORE_ASPECT             = 2
 export CORE_MARGIN_UM          = 2.16
-# Outline frozen with the RTL at a56d9e8: a 273.132 x 136.08 um core, and a
-# 277.452 x 140.4 um die, which the sign-off holds to 38,955 um2
-export CORE_ROWS               = 504
-export CORE_SITES              = 5058
+# CORE_ROWS and CORE_SITES freeze the outline; 'make outline' derives them
+# anew from the floorplan report of a new synthesis
+include $(FLOW_DIR)outline.mk
 export MACRO_PLACE_HALO        = 2.16 2.16
 export MACRO_ROWS_HALO_X       = 1.08
 export MACRO_ROWS_HALO_Y       = 1.08
@@ -59,6 +60,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)global_place_post.tcl
 # Spare clusters lie on a lattice that keeps every point of the core
 # within this distance, in x plus y, of a cluster
 export SPARE_REACH_UM        = 30
+# Clusters that the lattice lays on the outline, which the spare check holds
+# the layout to; the step stops if the lattice gives another count, so set
+# it anew with a new outline (release 1.1's 277.5 x 140.4 um die: 46)
+export SPARE_CLUSTERS        = 46
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)write_place_def.tcl
 export TNS_END_PERCENT       = 100
 
@@ -73,6 +78,18 @@ export PRE_CTS_TCL            = $(FLOW_DIR)cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 60 -repair_clock_nets -sink_clustering_enable
+# Register clock gates are nodes of their clock's tree, which the tree
+# builder balances with the ungated sinks. Before the tree, a gate whose
+# flops span more than this, in x plus y, gets a copy for each part, so
+# that at most one level of buffers lies below a gate.
+export GATE_SPLIT_SPAN_UM     = 60
+# Order of the clock leaves along each scan chain after the tree: met (in
+# the order the chain first meets them) or arrival (latest clock first, so
+# no flop is clocked after the one that feeds it). On the gated stand-in,
+# arrival took the shift ends under the hold margin from 198 to 51 and the
+# hold buffers of the tree stage from 4,630 to 4,482, for 40% more chain
+# length (99 against 71 mm from flop to flop).
+export SCAN_LEAF_ORDER        = met
 export HOLD_SLACK_MARGIN      = 5
 export MACRO_CLOCK_BUFFER     = BUFx4_ASAP7_75t_L
 export MACRO_CLOCK_LEVELS     = 2

@@ -94,13 +94,18 @@ foreach entry $::macro_clocks {
   puts [format "Clock tree: %s on %s through %s" $name [$source getName] [$buffer getName]]
 }
 
-# Order the scan chains by clock leaf
-source [file join [file dirname [info script]] scan_restitch.tcl]
+# Count the buffer levels that the tree put below each register clock gate
+source [file join [file dirname [info script]] clock_gates.tcl]
+report_gate_levels
 
 # Time both modes with the built tree: the constraints then count from the
 # clock arrival, and the shift mode gets its own hold repair
 source [file join [file dirname [info script]] modes.tcl]
 time_both_modes
+estimate_parasitics -placement
+
+# Order the scan chains by clock leaf, then estimate the new links
+source [file join [file dirname [info script]] scan_restitch.tcl]
 estimate_parasitics -placement
 
 # Class the hold ends before repair
@@ -117,3 +122,9 @@ report_clock_latency -corner slow
 report_clock_skew -corner slow
 set clock_report_stage 4_1_cts
 source [file join [file dirname [info script]] clock_slack.tcl]
+
+# Power before routing, by cell group, at the slow corner with the default
+# activity (inputs 0.1 transitions a clock, propagated through the logic and
+# the clock gates), for comparing netlists at the same stage
+report_power -corner slow > $::env(REPORTS_DIR)/4_1_cts_power.rpt
+report_power -corner slow
