@@ -3,6 +3,7 @@
 module mps_csr (
   input  logic        clk_h,
   input  logic        h_reset,
+  input  logic        scan_en,
 
   input  logic        axil_awvalid,
   output logic        axil_awready,
@@ -160,24 +161,92 @@ module mps_csr (
   end
 
   // Timing registers
-  always_ff @(posedge clk_h) begin
+  // t_read, t_write, t_wtr and age_limit, eight flops each, load through a clock gate of their own, open for
+  // the host reset or a stored write to their address. The narrower registers keep their hold mux.
+  logic store_t_read;
+  logic store_t_write;
+  logic store_t_wtr;
+  logic store_age_limit;
+  logic clk_t_read;
+  logic clk_t_write;
+  logic clk_t_wtr;
+  logic clk_age_limit;
+
+  assign store_t_read = write_store & (write_address == ADDRESS_T_READ);
+  assign store_t_write = write_store & (write_address == ADDRESS_T_WRITE);
+  assign store_t_wtr = write_store & (write_address == ADDRESS_T_WTR);
+  assign store_age_limit = write_store & (write_address == ADDRESS_AGE_LIMIT);
+
+  mps_clock_gate u_gate_t_read (
+    .clk         (clk_h),
+    .enable      (h_reset | store_t_read),
+    .test_enable (scan_en),
+    .gated_clk   (clk_t_read)
+  );
+
+  mps_clock_gate u_gate_t_write (
+    .clk         (clk_h),
+    .enable      (h_reset | store_t_write),
+    .test_enable (scan_en),
+    .gated_clk   (clk_t_write)
+  );
+
+  mps_clock_gate u_gate_t_wtr (
+    .clk         (clk_h),
+    .enable      (h_reset | store_t_wtr),
+    .test_enable (scan_en),
+    .gated_clk   (clk_t_wtr)
+  );
+
+  mps_clock_gate u_gate_age_limit (
+    .clk         (clk_h),
+    .enable      (h_reset | store_age_limit),
+    .test_enable (scan_en),
+    .gated_clk   (clk_age_limit)
+  );
+
+  always_ff @(posedge clk_t_read) begin
     if (h_reset) begin
       t_read <= 8'd24;
+    end else begin
+      t_read <= write_byte;
+    end
+  end
+
+  always_ff @(posedge clk_t_write) begin
+    if (h_reset) begin
       t_write <= 8'd96;
+    end else begin
+      t_write <= write_byte;
+    end
+  end
+
+  always_ff @(posedge clk_t_wtr) begin
+    if (h_reset) begin
       t_wtr <= 8'd32;
+    end else begin
+      t_wtr <= write_byte;
+    end
+  end
+
+  always_ff @(posedge clk_age_limit) begin
+    if (h_reset) begin
+      age_limit <= 8'd64;
+    end else begin
+      age_limit <= write_byte;
+    end
+  end
+
+  always_ff @(posedge clk_h) begin
+    if (h_reset) begin
       read_latency <= 5'd8;
       die_write_limit <= 3'd4;
       write_watermark <= 6'd40;
-      age_limit <= 8'd64;
     end else if (write_store) begin
       case (write_address)
-        ADDRESS_T_READ: t_read <= write_byte;
-        ADDRESS_T_WRITE: t_write <= write_byte;
-        ADDRESS_T_WTR: t_wtr <= write_byte;
         ADDRESS_READ_LATENCY: read_latency <= latency_written;
         ADDRESS_DIE_WRITE_LIMIT: die_write_limit <= limit_written;
         ADDRESS_WRITE_WATERMARK: write_watermark <= write_byte[5:0];
-        ADDRESS_AGE_LIMIT: age_limit <= write_byte;
         default: ;
       endcase
     end

@@ -592,6 +592,7 @@ module trieste_mps #(
   mps_csr u_csr (
     .clk_h              (clk_h),
     .h_reset            (h_reset),
+    .scan_en            (scan_en),
     .axil_awvalid       (axil_awvalid),
     .axil_awready       (axil_awready),
     .axil_awaddr        (axil_awaddr),
