@@ -3,6 +3,7 @@
 module mps_media_port (
   input  logic         clk_dfi,
   input  logic         h_reset,
+  input  logic         scan_en,
   input  logic         req_flush,
 
   input  logic [3:0]   slot_valid,
@@ -86,10 +87,21 @@ module mps_media_port (
   end
 
   // Dropped returns
-  always_ff @(posedge clk_dfi) begin
+  // The counter's clock gate opens for the host reset or a dropped return. h_reset is a clk_h register,
+  // so its path to the gate is a clk_h to clk_dfi crossing, timed as the counter's data was.
+  logic clk_drop_count;
+
+  mps_clock_gate u_gate_drop_count (
+    .clk         (clk_dfi),
+    .enable      (h_reset | drop_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_drop_count)
+  );
+
+  always_ff @(posedge clk_drop_count) begin
     if (h_reset) begin
       drop_count <= 32'd0;
-    end else if (drop_q) begin
+    end else begin
       drop_count <= drop_count + 32'd1;
     end
   end

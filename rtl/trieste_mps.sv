@@ -514,6 +514,7 @@ module trieste_mps #(
   mps_media_port u_media_port (
     .clk_dfi            (clk_dfi),
     .h_reset            (h_reset),
+    .scan_en            (scan_en),
     .req_flush          (req_flush),
     .slot_valid         (slot_valid),
     .slot_write         (slot_write),
