@@ -4,6 +4,7 @@ module mps_line_buffer #(
   parameter bit WRITE_BUFFER = 1'b1
 ) (
   input  logic         clk_h,
+  input  logic         scan_en,
   input  logic         h_phase0,
   input  logic         req_flush,
 
@@ -92,14 +93,27 @@ module mps_line_buffer #(
     assign media_high_slot = fetch_slot_q;
 
     // Low half at the phase 0 edge, high half one edge later
+    // The low half's staging register loads through its own clock gate, open at the end of the h_phase0
+    // cycle in which a fetch's low half stands on the macro outputs. Both terms of the enable are clk_h
+    // registers.
+    logic clk_fetch_low;
+
+    mps_clock_gate u_gate_fetch_low (
+      .clk         (clk_h),
+      .enable      (h_phase0 & fetch_valid_q),
+      .test_enable (scan_en),
+      .gated_clk   (clk_fetch_low)
+    );
+
     always_ff @(posedge clk_h) begin
       if (!h_phase0) begin
         fetch_valid_q <= mp_wfetch_valid & ~req_flush;
         fetch_slot_q <= mp_wfetch_slot;
       end
-      if (h_phase0 && fetch_valid_q) begin
-        fetch_low_q <= low_read_data;
-      end
+    end
+
+    always_ff @(posedge clk_fetch_low) begin
+      fetch_low_q <= low_read_data;
     end
 
     // The high half stays on the macro outputs until the media port samples it at the next clk_dfi edge.

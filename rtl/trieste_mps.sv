@@ -543,6 +543,7 @@ module trieste_mps #(
     .WRITE_BUFFER (1'b1)
   ) u_write_buffer (
     .clk_h             (clk_h),
+    .scan_en           (scan_en),
     .h_phase0          (h_phase0),
     .req_flush         (req_flush),
     .host_enable       (wb_host_enable),
@@ -569,6 +570,7 @@ module trieste_mps #(
     .WRITE_BUFFER (1'b0)
   ) u_read_buffer (
     .clk_h             (clk_h),
+    .scan_en           (scan_en),
     .h_phase0          (h_phase0),
     .req_flush         (req_flush),
     .host_enable       (rb_host_enable),
