@@ -3,6 +3,7 @@
 module mps_host_link (
   input  logic         clk_h,
   input  logic         h_reset,
+  input  logic         scan_en,
   input  logic         h_phase0,
   input  logic         req_stop,
   input  logic         req_flush,
@@ -89,10 +90,20 @@ module mps_host_link (
   end
 
   // Reserved opcodes
-  always_ff @(posedge clk_h) begin
+  // The counter's clock gate opens for the host reset or a reserved opcode seen at the last edge.
+  logic clk_opcode_error_count;
+
+  mps_clock_gate u_gate_opcode_error_count (
+    .clk         (clk_h),
+    .enable      (h_reset | opcode_error_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_opcode_error_count)
+  );
+
+  always_ff @(posedge clk_opcode_error_count) begin
     if (h_reset) begin
       opcode_error_count <= 32'd0;
-    end else if (opcode_error_q) begin
+    end else begin
       opcode_error_count <= opcode_error_count + 32'd1;
     end
   end
@@ -308,9 +319,24 @@ module mps_host_link (
       forward_count <= forward_count + {3'd0, forward_push} - {3'd0, forward_commit};
       fwd_free <= 4'd8 - (forward_count + {3'd0, forward_push} - {3'd0, forward_commit});
     end
-    if (forward_push) begin
-      forward_tag[forward_free_index] <= fwd_push_tag;
-      forward_slot[forward_free_index] <= fwd_push_slot;
+  end
+
+  // Tag and slot of each forwarding entry, 22 flops behind a clock gate of their own
+  // The gate opens when a push takes the entry: the push event is a core register and the free index
+  // a priority encoder on forward_used, so the enable path is a core to clk_h crossing, timed as data.
+  for (genvar i = 0; i < 8; i++) begin : g_forward_entry
+    logic clk_entry;
+
+    mps_clock_gate u_gate_entry (
+      .clk         (clk_h),
+      .enable      (forward_push & (forward_free_index == 3'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      forward_tag[i] <= fwd_push_tag;
+      forward_slot[i] <= fwd_push_slot;
     end
   end
 
@@ -358,8 +384,23 @@ module mps_host_link (
         return_waiting[return_abort_slot] <= 1'b1;
       end
     end
-    if (return_push) begin
-      return_tag[ret_push_slot] <= ret_push_tag;
+  end
+
+  // Tag of each return place, 16 flops behind a clock gate of their own
+  // The gate opens when a push names the place: the push event and its slot are read queue registers, so
+  // the enable path is a core to clk_h crossing, timed as data.
+  for (genvar i = 0; i < 64; i++) begin : g_return_tag
+    logic clk_place;
+
+    mps_clock_gate u_gate_place (
+      .clk         (clk_h),
+      .enable      (return_push & (ret_push_slot == 6'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (clk_place)
+    );
+
+    always_ff @(posedge clk_place) begin
+      return_tag[i] <= ret_push_tag;
     end
   end
 

@@ -218,6 +218,7 @@ module trieste_mps #(
   mps_host_link u_host_link (
     .clk_h              (clk_h),
     .h_reset            (h_reset),
+    .scan_en            (scan_en),
     .h_phase0           (h_phase0),
     .req_stop           (req_stop),
     .req_flush          (req_flush),
