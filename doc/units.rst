@@ -222,6 +222,283 @@ port and ``opcode_error_count`` in the host link. All of them are cleared by
 ``queued_writes[6:0]`` from the queues, ``fwd_entries[3:0]`` from the host link
 and ``resetting`` from ``u_clocks``.
 
+Register clock gating of the host link, CSR, media port and line buffers
+------------------------------------------------------------------------
+
+These units gate their registers by the rules of the Trieste-MPS
+specification (Register clock gating) and of the design review (G1). A gated
+group is at least 8 flops of one clock domain that load under one enable. It
+is clocked through its own ``mps_clock_gate`` in the unit that owns the
+registers, on the clock of its domain, with the top-level port ``scan_en`` as
+test enable, so every flop shifts in the shift mode. The enable is the
+group's load condition ORed with every synchronous reset that writes the
+group. Inside the gated ``always_ff`` the reset keeps its priority and the
+hold branch is gone, so each flop takes the value it took in release 1.1 at
+every edge, and synthesis drops its hold mux. Every enable comes from
+registers; none follows a port or an arbiter's choice of the same cycle. An
+enable launched on ``clk_core`` into a ``clk_h`` gate, or on ``clk_h`` into
+a ``clk_dfi`` gate, is a crossing and is timed as data, with no exception.
+
+In the tables, "levels" counts the cells on the longest path from a
+register to the gate's enable pin, the inverter behind a flop's ``QN`` output
+and fan-out buffers included, as ``scripts/enable_levels.py`` prints them for
+the synthesized netlist of commit ``b094f70`` (``make synth NUM_CORES=4``).
+The registers kept ungated fall in these classes:
+
+* port: the register captures from an input port or drives an output
+  port, whose budget counts from the mean clock arrival at ungated
+  registers;
+* port enable: the load follows an input port in the same cycle, so a gate
+  would move that port's budget onto its enable;
+* late enable: the load follows an arbiter's choice of the same cycle,
+  deeper than the few levels that the specification allows an enable;
+* small: fewer than 8 flops load under the enable;
+* every cycle: the register loads at every edge of its clock, or each flop
+  has an enable of its own.
+
+The five instances hold 4,626 flops, 1,552 of them (34%) behind 79 gates,
+which is 7.7% of the block's 20,237 flops.
+
+Host link (``u_host_link``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock gating. The host link has 73 gates on ``clk_h``: one for the
+reserved-opcode counter, one for each of the 8 forwarding entries and one for
+each of the 64 places of the return list. 1,232 of its 2,990 flops are
+behind them. The entry and place gates take their push event from core
+registers, the forwarding push from the line match and the return push from
+the read queue, so their enables are core to ``clk_h`` crossings with one
+core period. Their levels lie above the few that the specification expects,
+as synthesis builds the priority encoder and the slot decode for area, and
+their gating slack at placement is listed by unit. The flush and the host
+reset do not write the entries or places. They only block the push, so they
+stand in the enables inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (gate)
+     - flops
+     - enable
+     - source, levels
+     - reset or flush in the enable
+   * - ``opcode_error_count`` (``u_gate_opcode_error_count``)
+     - 32
+     - a reserved opcode was taken at the last edge, or the host reset
+     - flops ``opcode_error_q`` and ``h_reset``, 3
+     - ``h_reset``
+   * - ``forward_tag[i]``, ``forward_slot[i]``, i = 0 to 7
+       (``g_forward_entry[i].u_gate_entry``)
+     - 8 x 22 = 176
+     - a forwarded read is pushed and entry i is the lowest free one, outside
+       the host reset and the flush
+     - logic on flops ``fwd_push_valid`` (line match, core),
+       ``forward_used`` (priority encoder), ``req_flush`` (core) and
+       ``h_reset``, 5 to 8
+     - none; both block the push
+   * - ``return_tag[i]``, i = 0 to 63 (``g_return_tag[i].u_gate_place``)
+     - 64 x 16 = 1,024
+     - a read line's tag is pushed for read slot i, outside the host reset and
+       the flush
+     - logic on flops ``ret_push_valid`` and ``ret_push_slot`` (read queue,
+       core; a 6-bit decode), ``req_flush`` and ``h_reset``, 6 to 7
+     - none; both block the push
+
+Kept ungated, of the registers with a load condition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - class
+     - reason
+   * - ``hl_cmd_write``, ``hl_cmd_tag``, ``hl_cmd_addr``
+     - 49
+     - port
+     - capture ``host_cmd`` when ``host_cmd_valid`` is taken
+   * - ``stage_a_data``, ``stage_a_second``
+     - 257
+     - port
+     - the port register of ``host_wdata``
+   * - ``stage_b_data``, ``stage_b_second``
+     - 257
+     - port enable
+     - while entry B is empty it loads on a stored beat, which follows
+       ``host_wdata_valid`` in the same cycle
+   * - ``hold_data``, ``hold_forward``, ``hold_slot``, ``hold_tag``,
+       ``hold_index``
+     - 282
+     - port enable
+     - the capture waits for a free hold register, which follows
+       ``host_rdata_ready`` in the same cycle
+   * - ``host_rdata``, ``host_rdata_tag``, ``host_rdata_valid``,
+       ``host_rdata_last``
+     - 274
+     - port
+     - drive the read return port
+   * - ``read_forward``, ``read_slot``, ``read_tag``; ``read_index``
+     - 23; 3
+     - late enable; small
+     - load on the return arbiter's choice of the same cycle, whose valid
+       reads ``line_complete`` through a 64-to-1 select for each forwarding
+       entry; ``read_index`` loads on a forwarded choice only
+   * - ``write_slots[i]``, i = 0 to 63
+     - 64 x 6 = 384
+     - small
+     - each entry loads at its own tail position, 6 flops
+   * - ``write_slot_head``, ``write_slot_tail``, ``forward_pointer``,
+       ``return_pointer``, ``out_forward`` with ``out_slot``
+     - 6, 6, 3, 6, 7
+     - small
+     - fewer than 8 flops under each enable
+   * - ``flushed_beats``
+     - 8
+     - port enable
+     - a dropped beat follows ``host_wdata_valid``
+   * - ``line_complete``, ``return_waiting``, ``forward_used``,
+       ``forward_waiting``
+     - 64, 64, 8, 8
+     - every cycle
+     - each bit is set and cleared under its own index
+   * - ``owed_beats``, ``write_slot_count``, ``forward_count``, ``fwd_free``,
+       the done events, ``host_cmd_ready``, ``host_wdata_ready``,
+       ``hl_cmd_valid``, ``opcode_error_q``, ``ready_seen``
+     - 42
+     - every cycle
+     - load at every ``clk_h`` edge (the ready flags also drive ports)
+   * - ``stage_a_valid``, ``stage_b_valid``, ``read_valid``, ``hold_valid``,
+       ``hold_fresh``, ``last_forward``, ``out_stale``
+     - 7
+     - small
+     - one flop each
+
+CSR (``u_csr``)
+~~~~~~~~~~~~~~~
+
+Clock gating. The four timing registers of eight bits have a gate each on
+``clk_h``, 32 of the unit's 119 flops. A gate opens for the host reset, which
+loads the register's default, or for a stored write to its address (address
+and data both held, byte 0 strobed), which loads the written byte. The
+narrower ``READ_LATENCY``, ``DIE_WRITE_LIMIT`` and ``WRITE_WATERMARK`` keep
+their hold mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (gate)
+     - flops
+     - enable
+     - source, levels
+     - reset or flush in the enable
+   * - ``t_read`` (``u_gate_t_read``)
+     - 8
+     - host reset, or a stored write to ``T_READ``
+     - logic on flops ``write_address_held``, ``write_data_held``,
+       ``write_byte_enable``, ``write_address`` (decode of a 10-bit
+       constant) and ``h_reset``, 5
+     - ``h_reset``
+   * - ``t_write`` (``u_gate_t_write``)
+     - 8
+     - host reset, or a stored write to ``T_WRITE``
+     - as ``t_read``, 5
+     - ``h_reset``
+   * - ``t_wtr`` (``u_gate_t_wtr``)
+     - 8
+     - host reset, or a stored write to ``T_WTR``
+     - as ``t_read``, 5
+     - ``h_reset``
+   * - ``age_limit`` (``u_gate_age_limit``)
+     - 8
+     - host reset, or a stored write to ``AGE_LIMIT``
+     - as ``t_read``, 4
+     - ``h_reset``
+
+Kept ungated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - class
+     - reason
+   * - ``write_address``, ``write_byte``, ``write_byte_enable``,
+       ``read_address``
+     - 10, 8, 1, 10
+     - port
+     - capture ``axil_awaddr``, ``axil_wdata``, ``axil_wstrb`` and
+       ``axil_araddr`` on their handshakes
+   * - ``axil_rdata``, ``axil_rresp``, ``axil_rvalid``, ``axil_bresp``,
+       ``axil_bvalid`` and the ready flags
+     - 41
+     - port
+     - drive the AXI4-Lite outputs
+   * - ``read_latency``, ``die_write_limit``, ``write_watermark``
+     - 5, 3, 6
+     - small
+     - each loads under its own address, fewer than 8 flops
+   * - the three ``_held`` flags
+     - 3
+     - every cycle
+     - load at every ``clk_h`` edge
+
+Media port (``u_media_port``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock gating. One gate on ``clk_dfi`` clocks the dropped-return counter, 32
+of the unit's 1,233 flops. Its enable takes ``h_reset`` from ``clk_h``, a
+``clk_h`` to ``clk_dfi`` crossing timed as the counter's data was in release
+1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (gate)
+     - flops
+     - enable
+     - source, levels
+     - reset or flush in the enable
+   * - ``drop_count`` (``u_gate_drop_count``)
+     - 32
+     - a read return was dropped at the last edge, or the host reset
+     - flops ``drop_q`` and ``h_reset``, 3
+     - ``h_reset``
+
+Kept ungated: every other register of the unit loads at every ``clk_dfi``
+edge. ``media_cmd_*`` (160 flops) and ``media_wrdata`` with its valid (513)
+drive ports. ``mp_rd_data``, ``mp_rd_slot`` and ``mp_rd_valid`` (519)
+capture ``media_rddata`` and its tag. ``mp_wfetch_valid``, ``mp_wfetch_slot``,
+``write_due_q`` and ``drop_q`` (9) follow the slots every cycle.
+
+Line buffers (``u_write_buffer``, ``u_read_buffer``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock gating. In ``u_write_buffer`` one gate on ``clk_h`` clocks the staging
+register of a fetched line's low half, 256 of the instance's 277 flops. It
+opens at the end of the ``h_phase0`` cycle in which the low half stands on
+the macro's outputs. ``u_read_buffer`` has no group to gate. Both instances
+take ``scan_en``, which only the write buffer uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (gate)
+     - flops
+     - enable
+     - source, levels
+     - reset or flush in the enable
+   * - ``g_write.fetch_low_q`` (``g_write.u_gate_fetch_low``)
+     - 256
+     - ``h_phase0`` and a fetch in progress
+     - flops ``h_phase0`` and ``fetch_valid_q``, 1
+     - none; the flush clears ``fetch_valid_q`` and never writes the group
+
+Kept ungated: in ``u_write_buffer``, ``fetch_valid_q`` and ``fetch_slot_q``
+(7 flops, small) load while ``h_phase0`` is low. ``wb_sent_*`` and
+``wb_complete_*`` (14) load every cycle. In ``u_read_buffer``,
+``rb_arrived_valid`` and ``rb_arrived_slot`` (7) load every cycle.
+
 Scheduler core
 --------------
 
