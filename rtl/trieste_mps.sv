@@ -218,6 +218,7 @@ module trieste_mps #(
   mps_host_link u_host_link (
     .clk_h              (clk_h),
     .h_reset            (h_reset),
+    .scan_en            (scan_en),
     .h_phase0           (h_phase0),
     .req_stop           (req_stop),
     .req_flush          (req_flush),
@@ -514,6 +515,7 @@ module trieste_mps #(
   mps_media_port u_media_port (
     .clk_dfi            (clk_dfi),
     .h_reset            (h_reset),
+    .scan_en            (scan_en),
     .req_flush          (req_flush),
     .slot_valid         (slot_valid),
     .slot_write         (slot_write),
@@ -542,6 +544,7 @@ module trieste_mps #(
     .WRITE_BUFFER (1'b1)
   ) u_write_buffer (
     .clk_h             (clk_h),
+    .scan_en           (scan_en),
     .h_phase0          (h_phase0),
     .req_flush         (req_flush),
     .host_enable       (wb_host_enable),
@@ -568,6 +571,7 @@ module trieste_mps #(
     .WRITE_BUFFER (1'b0)
   ) u_read_buffer (
     .clk_h             (clk_h),
+    .scan_en           (scan_en),
     .h_phase0          (h_phase0),
     .req_flush         (req_flush),
     .host_enable       (rb_host_enable),
@@ -592,6 +596,7 @@ module trieste_mps #(
   mps_csr u_csr (
     .clk_h              (clk_h),
     .h_reset            (h_reset),
+    .scan_en            (scan_en),
     .axil_awvalid       (axil_awvalid),
     .axil_awready       (axil_awready),
     .axil_awaddr        (axil_awaddr),
