@@ -2,6 +2,7 @@
 
 module mps_line_match (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic [1:0]  phase,
   input  logic        req_stop,
   input  logic        req_flush,
@@ -89,11 +90,20 @@ module mps_line_match (
     decode_addr <= hl_cmd_addr;
   end
 
-  always_ff @(posedge clk) begin
-    if (h_edge) begin
-      wslot_alloc_valid <= take && hl_cmd_write;
-      wslot_alloc <= free_slot;
-    end
+  // Events and levels for the host link
+  // They load only in phase 0 and 2 cycles, so they share one gate on h_edge.
+  logic clk_host_events;
+
+  mps_clock_gate u_gate_host_events (
+    .clk         (clk),
+    .enable      (h_edge),
+    .test_enable (scan_en),
+    .gated_clk   (clk_host_events)
+  );
+
+  always_ff @(posedge clk_host_events) begin
+    wslot_alloc_valid <= take && hl_cmd_write;
+    wslot_alloc <= free_slot;
   end
 
   // Queued line addresses and links
@@ -177,9 +187,6 @@ module mps_line_match (
           read_linked[s] <= 1'b1;
         end
       end
-      if (match_valid && !alloc_write && alloc_slot == 6'(s)) begin
-        read_addr[s] <= decode_addr;
-      end
       if (new_write && read_link[s]) begin
         read_successor[s] <= alloc_slot;
       end
@@ -206,13 +213,55 @@ module mps_line_match (
           write_wait[s] <= 1'b0;
         end
       end
-      if (new_write && alloc_slot == 6'(s)) begin
-        write_addr[s] <= decode_addr;
-      end
       if (new_write && youngest[s]) begin
         write_successor[s] <= alloc_slot;
       end
     end
+  end
+
+  // Line addresses
+  // Each slot's address takes its own gate, open only in the cycle in which the slot takes a new command.
+  // The successor fields stay on clk, since they load on the match result of the same cycle.
+  logic [63:0] read_addr_load;
+  logic [63:0] write_addr_load;
+
+  always_comb begin
+    for (int s = 0; s < 64; s++) begin
+      read_addr_load[s] = match_valid && !alloc_write && alloc_slot == 6'(s);
+      write_addr_load[s] = new_write && alloc_slot == 6'(s);
+    end
+  end
+
+  for (genvar s = 0; s < 64; s++) begin : g_addr
+    logic        clk_read_addr;
+    logic        clk_write_addr;
+    logic [31:0] read_addr_q;
+    logic [31:0] write_addr_q;
+
+    mps_clock_gate u_gate_read_addr (
+      .clk         (clk),
+      .enable      (read_addr_load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_read_addr)
+    );
+
+    mps_clock_gate u_gate_write_addr (
+      .clk         (clk),
+      .enable      (write_addr_load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_write_addr)
+    );
+
+    always_ff @(posedge clk_read_addr) begin
+      read_addr_q <= decode_addr;
+    end
+
+    always_ff @(posedge clk_write_addr) begin
+      write_addr_q <= decode_addr;
+    end
+
+    assign read_addr[s] = read_addr_q;
+    assign write_addr[s] = write_addr_q;
   end
 
   // Read wait counts
@@ -226,6 +275,8 @@ module mps_line_match (
   logic [6:0]  count_total;
   logic        count_done;
 
+  logic        clk_count;
+
   always_ff @(posedge clk) begin
     if (req_flush) begin
       count_first <= 1'b0;
@@ -234,11 +285,20 @@ module mps_line_match (
       count_first <= new_write;
       count_second <= count_first;
     end
-    if (new_write) begin
-      count_vector <= read_link;
-      count_slot <= alloc_slot;
-    end
     count_part <= count_part_next;
+  end
+
+  // The new write's reads to count load on new_write, a decode of the decode register; the match result is their data only.
+  mps_clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (new_write),
+    .test_enable (scan_en),
+    .gated_clk   (clk_count)
+  );
+
+  always_ff @(posedge clk_count) begin
+    count_vector <= read_link;
+    count_slot <= alloc_slot;
   end
 
   always_comb begin
@@ -319,25 +379,34 @@ module mps_line_match (
     forwarded_source <= forward_source;
   end
 
-  // Events and levels for the host link
-  always_ff @(posedge clk) begin
-    if (h_edge) begin
-      fwd_push_valid <= forwarded && !req_flush;
-      fwd_push_tag <= insert_tag;
-      fwd_push_slot <= forwarded_source;
-      core_accept_ok <= read_room && write_room && !req_stop && !req_flush
-                        && ({1'b0, fwd_free} >= 5'd3 + 5'(forwarded));
-    end
+  // Events and levels for the host link, on the gate of the write slot events above
+  always_ff @(posedge clk_host_events) begin
+    fwd_push_valid <= forwarded && !req_flush;
+    fwd_push_tag <= insert_tag;
+    fwd_push_slot <= forwarded_source;
+    core_accept_ok <= read_room && write_room && !req_stop && !req_flush
+                      && ({1'b0, fwd_free} >= 5'd3 + 5'(forwarded));
   end
 
   // Forward counter
-  always_ff @(posedge clk) begin
-    if (h_edge) begin
-      if (h_reset) begin
-        forward_count <= '0;
-      end else if (forwarded) begin
-        forward_count <= forward_count + 32'd1;
-      end
+  // Its gate opens for a forward or for the reset, each in a phase 0 or 2 cycle.
+  logic forward_count_load;
+  logic clk_forward_count;
+
+  assign forward_count_load = h_edge && (h_reset || forwarded);
+
+  mps_clock_gate u_gate_forward_count (
+    .clk         (clk),
+    .enable      (forward_count_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_forward_count)
+  );
+
+  always_ff @(posedge clk_forward_count) begin
+    if (h_reset) begin
+      forward_count <= '0;
+    end else begin
+      forward_count <= forward_count + 32'd1;
     end
   end
 

@@ -264,6 +264,7 @@ module trieste_mps #(
 
   mps_line_match u_line_match (
     .clk               (clk_core),
+    .scan_en           (scan_en),
     .phase             (phase),
     .req_stop          (req_stop),
     .req_flush         (req_flush),
