@@ -5,6 +5,7 @@ module mps_window #(
   parameter bit READ_WINDOW = 1'b1
 ) (
   input  logic                               clk,
+  input  logic                               scan_en,
   input  logic                               flush,
 
   input  logic                               insert_valid,
@@ -64,8 +65,15 @@ module mps_window #(
   // Reads index the recovered bits by partition, writes the ready bits by slot
   assign insert_index = READ_WINDOW ? insert_addr[5:0] : insert_slot;
 
-  // Entry fields
-  // An empty entry takes the insertion fields in every cycle, so only the valid bit and the age matrix wait for the late insert decision.
+  // Die of each write
+  logic [3:0] insert_die;
+
+  always_comb begin
+    insert_die = '0;
+    insert_die[insert_addr[5:4]] = 1'b1;
+  end
+
+  // Entry valid and free bits, the picker loop's state, on clk
   always_ff @(posedge clk) begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
       if (flush) begin
@@ -78,31 +86,45 @@ module mps_window #(
         entry_valid[i] <= 1'b0;
         entry_free[i] <= 1'b1;
       end
-      if (entry_free[i]) begin
-        entry_pair[i] <= insert_pair;
-        entry_slot[i] <= insert_slot;
-        entry_addr[i] <= insert_addr;
-      end
     end
   end
 
-  // Die of each write
-  if (READ_WINDOW) begin : g_no_die
-    assign entry_die = '0;
-  end else begin : g_die
-    logic [3:0] insert_die;
+  // Entry fields
+  // An empty entry takes the insertion fields in every cycle, so only the valid bit and the age matrix wait for the late insert decision.
+  // Each entry's fields take a gate of their own, enabled by the entry's free flag, a flop; the grant reaches them only through that flag a cycle later.
+  for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_entry
+    logic        clk_fields;
+    logic [31:0] pair_q;
+    logic [5:0]  slot_q;
+    logic [31:0] addr_q;
 
-    always_comb begin
-      insert_die = '0;
-      insert_die[insert_addr[5:4]] = 1'b1;
+    mps_clock_gate u_gate_fields (
+      .clk         (clk),
+      .enable      (entry_free[i]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_fields)
+    );
+
+    always_ff @(posedge clk_fields) begin
+      pair_q <= insert_pair;
+      slot_q <= insert_slot;
+      addr_q <= insert_addr;
     end
 
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < WINDOW_DEPTH; i++) begin
-        if (entry_free[i]) begin
-          entry_die[i] <= insert_die;
-        end
+    assign entry_pair[i] = pair_q;
+    assign entry_slot[i] = slot_q;
+    assign entry_addr[i] = addr_q;
+
+    if (READ_WINDOW) begin : g_no_die
+      assign entry_die[i] = '0;
+    end else begin : g_die
+      logic [3:0] die_q;
+
+      always_ff @(posedge clk_fields) begin
+        die_q <= insert_die;
       end
+
+      assign entry_die[i] = die_q;
     end
   end
 
@@ -160,16 +182,38 @@ module mps_window #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
       if (entry_free[i]) begin
-        age_left[i] <= age_limit;
         age_done[i] <= 1'b0;
-      end else if (age_step) begin
-        if (age_left[i] != 8'd0) begin
-          age_left[i] <= age_left[i] - 8'd1;
-        end else begin
-          age_done[i] <= 1'b1;
-        end
+      end else if (age_step && age_left[i] == 8'd0) begin
+        age_done[i] <= 1'b1;
       end
     end
+  end
+
+  // Each entry's count takes a gate of its own, open while the entry is free and at each age step.
+  // At a step the count goes down by one unless it is zero, so it holds the value it would hold ungated.
+  for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_age
+    logic       age_load;
+    logic       clk_age;
+    logic [7:0] age_left_q;
+
+    assign age_load = entry_free[i] || age_step;
+
+    mps_clock_gate u_gate_age (
+      .clk         (clk),
+      .enable      (age_load),
+      .test_enable (scan_en),
+      .gated_clk   (clk_age)
+    );
+
+    always_ff @(posedge clk_age) begin
+      if (entry_free[i]) begin
+        age_left_q <= age_limit;
+      end else begin
+        age_left_q <= age_left_q - 8'(age_left_q != 8'd0);
+      end
+    end
+
+    assign age_left[i] = age_left_q;
   end
 
   assign entry_aged = age_done & {WINDOW_DEPTH{age_limit != 8'd0}};

@@ -391,6 +391,7 @@ module trieste_mps #(
     .READ_WINDOW  (1'b1)
   ) u_read_window (
     .clk              (clk_core),
+    .scan_en          (scan_en),
     .flush            (req_flush),
     .insert_valid     (read_insert_valid),
     .insert_slot      (read_insert_slot),
@@ -421,6 +422,7 @@ module trieste_mps #(
     .READ_WINDOW  (1'b0)
   ) u_write_window (
     .clk              (clk_core),
+    .scan_en          (scan_en),
     .flush            (req_flush),
     .insert_valid     (write_insert_valid),
     .insert_slot      (write_insert_slot),
