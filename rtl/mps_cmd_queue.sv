@@ -5,6 +5,7 @@ module mps_cmd_queue #(
   parameter int WINDOW_DEPTH = 32
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic [1:0]  phase,
   input  logic        flush,
 
@@ -190,11 +191,35 @@ module mps_cmd_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (h_edge) begin
+  // The return events and the queued count for the registers load in phase 0 and 2 cycles.
+  // The read queue clocks them through one gate on h_edge. The write queue's return events drive
+  // nothing, so only its 7 flops of queued count load there, too few for a gate.
+  logic [6:0] queued;
+
+  if (!WRITE_QUEUE) begin : g_status_gate
+    logic clk_status;
+
+    mps_clock_gate u_gate_status (
+      .clk         (clk),
+      .enable      (h_edge),
+      .test_enable (scan_en),
+      .gated_clk   (clk_status)
+    );
+
+    always_ff @(posedge clk_status) begin
       ret_push_valid <= lookup_arriving && !flush;
       ret_push_slot <= lookup_slot;
       ret_push_tag <= read_low[15:0];
+      queued_status <= queued;
+    end
+  end else begin : g_status_hold
+    always_ff @(posedge clk) begin
+      if (h_edge) begin
+        ret_push_valid <= lookup_arriving && !flush;
+        ret_push_slot <= lookup_slot;
+        ret_push_tag <= read_low[15:0];
+        queued_status <= queued;
+      end
     end
   end
 
@@ -269,15 +294,10 @@ module mps_cmd_queue #(
   assign room = (used_count <= 7'd61);
 
   // Queued entries
-  logic [6:0] queued;
-
   assign queued_next = flush ? 7'd0 : queued + 7'(insert_mine) - 7'(pick_mine);
 
   always_ff @(posedge clk) begin
     queued <= queued_next;
-    if (h_edge) begin
-      queued_status <= queued;
-    end
   end
 
 endmodule

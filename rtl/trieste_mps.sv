@@ -311,6 +311,7 @@ module trieste_mps #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_read_queue (
     .clk                 (clk_core),
+    .scan_en             (scan_en),
     .phase               (phase),
     .flush               (req_flush),
     .alloc_valid         (alloc_valid),
@@ -351,6 +352,7 @@ module trieste_mps #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_write_queue (
     .clk                 (clk_core),
+    .scan_en             (scan_en),
     .phase               (phase),
     .flush               (req_flush),
     .alloc_valid         (alloc_valid),
