@@ -235,8 +235,6 @@ module mps_line_match (
   for (genvar s = 0; s < 64; s++) begin : g_addr
     logic        clk_read_addr;
     logic        clk_write_addr;
-    logic [31:0] read_addr_q;
-    logic [31:0] write_addr_q;
 
     mps_clock_gate u_gate_read_addr (
       .clk         (clk),
@@ -253,15 +251,12 @@ module mps_line_match (
     );
 
     always_ff @(posedge clk_read_addr) begin
-      read_addr_q <= decode_addr;
+      read_addr[s] <= decode_addr;
     end
 
     always_ff @(posedge clk_write_addr) begin
-      write_addr_q <= decode_addr;
+      write_addr[s] <= decode_addr;
     end
-
-    assign read_addr[s] = read_addr_q;
-    assign write_addr[s] = write_addr_q;
   end
 
   // Read wait counts

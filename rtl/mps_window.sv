@@ -93,10 +93,7 @@ module mps_window #(
   // An empty entry takes the insertion fields in every cycle, so only the valid bit and the age matrix wait for the late insert decision.
   // Each entry's fields take a gate of their own, enabled by the entry's free flag, a flop; the grant reaches them only through that flag a cycle later.
   for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_entry
-    logic        clk_fields;
-    logic [31:0] pair_q;
-    logic [5:0]  slot_q;
-    logic [31:0] addr_q;
+    logic clk_fields;
 
     mps_clock_gate u_gate_fields (
       .clk         (clk),
@@ -106,25 +103,17 @@ module mps_window #(
     );
 
     always_ff @(posedge clk_fields) begin
-      pair_q <= insert_pair;
-      slot_q <= insert_slot;
-      addr_q <= insert_addr;
+      entry_pair[i] <= insert_pair;
+      entry_slot[i] <= insert_slot;
+      entry_addr[i] <= insert_addr;
     end
-
-    assign entry_pair[i] = pair_q;
-    assign entry_slot[i] = slot_q;
-    assign entry_addr[i] = addr_q;
 
     if (READ_WINDOW) begin : g_no_die
       assign entry_die[i] = '0;
     end else begin : g_die
-      logic [3:0] die_q;
-
       always_ff @(posedge clk_fields) begin
-        die_q <= insert_die;
+        entry_die[i] <= insert_die;
       end
-
-      assign entry_die[i] = die_q;
     end
   end
 
@@ -192,9 +181,8 @@ module mps_window #(
   // Each entry's count takes a gate of its own, open while the entry is free and at each age step.
   // At a step the count goes down by one unless it is zero, so it holds the value it would hold ungated.
   for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_age
-    logic       age_load;
-    logic       clk_age;
-    logic [7:0] age_left_q;
+    logic age_load;
+    logic clk_age;
 
     assign age_load = entry_free[i] || age_step;
 
@@ -207,13 +195,11 @@ module mps_window #(
 
     always_ff @(posedge clk_age) begin
       if (entry_free[i]) begin
-        age_left_q <= age_limit;
+        age_left[i] <= age_limit;
       end else begin
-        age_left_q <= age_left_q - 8'(age_left_q != 8'd0);
+        age_left[i] <= age_left[i] - 8'(age_left[i] != 8'd0);
       end
     end
-
-    assign age_left[i] = age_left_q;
   end
 
   assign entry_aged = age_done & {WINDOW_DEPTH{age_limit != 8'd0}};
