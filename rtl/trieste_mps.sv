@@ -265,6 +265,7 @@ module trieste_mps #(
 
   mps_line_match u_line_match (
     .clk               (clk_core),
+    .scan_en           (scan_en),
     .phase             (phase),
     .req_stop          (req_stop),
     .req_flush         (req_flush),
@@ -311,6 +312,7 @@ module trieste_mps #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_read_queue (
     .clk                 (clk_core),
+    .scan_en             (scan_en),
     .phase               (phase),
     .flush               (req_flush),
     .alloc_valid         (alloc_valid),
@@ -351,6 +353,7 @@ module trieste_mps #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_write_queue (
     .clk                 (clk_core),
+    .scan_en             (scan_en),
     .phase               (phase),
     .flush               (req_flush),
     .alloc_valid         (alloc_valid),
@@ -391,6 +394,7 @@ module trieste_mps #(
     .READ_WINDOW  (1'b1)
   ) u_read_window (
     .clk              (clk_core),
+    .scan_en          (scan_en),
     .flush            (req_flush),
     .insert_valid     (read_insert_valid),
     .insert_slot      (read_insert_slot),
@@ -421,6 +425,7 @@ module trieste_mps #(
     .READ_WINDOW  (1'b0)
   ) u_write_window (
     .clk              (clk_core),
+    .scan_en          (scan_en),
     .flush            (req_flush),
     .insert_valid     (write_insert_valid),
     .insert_slot      (write_insert_slot),
