@@ -28,6 +28,30 @@ set_propagated_clock [all_clocks]
 # Read the sign-off's parasitics of this corner
 read_spef $::env(HANDOFF_SPEF)
 
+# Take no early wire delay on the nets of the ports. A top charges the whole
+# capacitance of a port net, the view's pin capacitance, to its own driver,
+# and the wire then adds between nothing and its delay from an ideal ramp at
+# the pin, which is what the view would otherwise hold. The block's own
+# timing, with its driving cell on the wire's resistance, lies in between, so
+# the full wire delay made the hold arcs of the inputs with long port nets
+# (the host inputs) several ps optimistic. With no early wire delay the hold
+# arcs read no more slack than the block; the late wire delay stays, so the
+# setup arcs read no more slack either.
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [lsearch -exact {POWER GROUND} [$bterm getSigType]] >= 0 } {
+    continue
+  }
+  set name [[$bterm getNet] getName]
+  set net [get_nets -quiet $name]
+  if { [llength $net] != 1 || [get_full_name $net] != $name } {
+    error "no net $name of port [$bterm getName]"
+  }
+  lappend port_nets $net
+}
+set_timing_derate -early -net_delay 0.0 $port_nets
+puts "Hand-off: no early wire delay on [llength $port_nets] port nets"
+
 # Write the timing view of this mode and corner
 set view [file rootname [file tail $::env(HANDOFF_VIEW)]]
 write_timing_model -corner $view_corner -library_name $view $::env(HANDOFF_VIEW)
