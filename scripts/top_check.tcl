@@ -28,6 +28,12 @@ set groups {
   div_sync      shift clk_core 5000 {-from {input div_sync}}
 }
 
+# Hold margin in ps that the integration notes ask the top to add at every
+# output. The views' clock-to-output arcs are written at nominal delay from an
+# ideal ramp at the clock pin, which no derate of the hand-off reaches, and
+# they read a few tenths of a ps more hold at the top than the block does.
+set output_hold_margin 0.5
+
 proc group_ports { direction pattern } {
   return [get_ports -quiet -filter "direction == $direction" $pattern]
 }
@@ -152,11 +158,13 @@ proc load_top { corner mode work } {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
   set_load 5 [all_outputs]
 
-  # Derate the view's delay arcs by the block's 5%. The view holds its
-  # setup and hold arcs with the derates already in, but its clock to
-  # output arcs at nominal delay.
-  set_timing_derate -early -cell_delay 0.95 [get_cells u_block]
-  set_timing_derate -late -cell_delay 1.05 [get_cells u_block]
+  # Derate the top by the block's 5%, as the block's constraints derate the
+  # block. That reaches the view's delay arcs (the view holds its setup and
+  # hold arcs with the derates already in, but its clock to output arcs at
+  # nominal delay) and the driving cells at the ports, whose delay the
+  # block's own timing derates too.
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
 
   # Count each budget from the block's reference arrival. The block counts
   # from a register's clock arrival, while the top's clock edge is the one
@@ -177,7 +185,7 @@ proc load_top { corner mode work } {
         set_input_delay -clock $clock -min [dict get $reference input_min] $ports
       } else {
         set_output_delay -clock $clock -max [expr {$budget - [dict get $reference output_max]}] $ports
-        set_output_delay -clock $clock -min [expr {-[dict get $reference output_min]}] $ports
+        set_output_delay -clock $clock -min [expr {-[dict get $reference output_min] - $::output_hold_margin}] $ports
       }
     }
   }
@@ -208,6 +216,41 @@ proc group_slack { selection side } {
     error "no timed path $selection"
   }
   return $worst
+}
+
+# Number of cell pins that the net of an input port drives
+proc port_loads { port } {
+  set net [get_nets -quiet [get_full_name $port]]
+  if { [llength $net] != 1 } {
+    error "no net of port [get_full_name $port]"
+  }
+  return [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+}
+
+# Worst hold slack of each port of this mode's groups, in ps, as rows of group,
+# port and slack. A port without a timed hold path reads "-": at the top a
+# pin of the view without a hold arc, in the block an input that loads nothing.
+proc port_hold_slacks { mode side } {
+  set rows {}
+  foreach {group group_mode clock budget selection} $::groups {
+    if { $group_mode != $mode } {
+      continue
+    }
+    foreach {option spec} $selection {
+      foreach port [group_ports {*}$spec] {
+        set slack [get_property $port slack_min]
+        if { $side == "block" && [lindex $spec 0] == "input" && [port_loads $port] == 0 } {
+          set slack -
+        } elseif { ![string is double -strict $slack] || abs($slack) > 1e20 } {
+          set slack -
+        } else {
+          set slack [format %.3f $slack]
+        }
+        lappend rows [join [list $group [get_full_name $port] $slack] "\t"]
+      }
+    }
+  }
+  return $rows
 }
 
 proc check { } {
@@ -254,6 +297,20 @@ proc check { } {
   puts $file [join $lines "\n"]
   close $file
   puts "$side $mode $corner: slacks written to $out"
+
+  # Hold of each port. The block's credit for the clock path that the
+  # reference register shares with the capturing register is left out, since
+  # a view can't carry it, so that the view's own error shows port by port.
+  if { $side == "block" } {
+    sta::set_crpr_enabled 0
+  }
+  set rows [port_hold_slacks $mode $side]
+  set ports_out [file rootname $out]_ports.tsv
+  set file [open $ports_out w]
+  puts $file "# $side $mode $corner hold by port[expr {$side == "block" ? ", without clock reconvergence credit" : ""}]"
+  puts $file [join $rows "\n"]
+  close $file
+  puts "$side $mode $corner: hold of [llength $rows] ports written to $ports_out"
 }
 
 if { [catch { check } message] } {
