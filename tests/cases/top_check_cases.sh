@@ -37,7 +37,8 @@ link_views() {
 }
 
 for file in block_func_SS.tsv block_shift_SS.tsv block_func_FF.tsv block_shift_FF.tsv top_func_SS.tsv top_func_FF.tsv \
-  top_shift_FF.tsv; do
+  top_shift_FF.tsv block_func_SS_ports.tsv block_shift_SS_ports.tsv block_func_FF_ports.tsv block_shift_FF_ports.tsv \
+  top_shift_SS.tsv top_func_SS_ports.tsv top_func_FF_ports.tsv top_shift_SS_ports.tsv top_shift_FF_ports.tsv; do
   if [ ! -s "$check_dir/$file" ]; then
     echo "ERROR: no $check_dir/$file, run make top-check first"
     exit 2
@@ -59,7 +60,7 @@ grep '^FAIL' "$work_dir/swapped_table.log" | head -4
 echo "case  fast shift view read at SS"
 link_views "$work_dir/fast_shift"
 ln -sf "$(realpath "$handoff_dir/trieste_mps_shift_fast.lib")" "$work_dir/fast_shift/trieste_mps_shift_slow.lib"
-cp "$check_dir/top_func_SS.tsv" "$work_dir/"
+cp "$check_dir/top_func_SS.tsv" "$check_dir/top_func_SS_ports.tsv" "$work_dir/"
 run_top "$work_dir/fast_shift" shift "$work_dir/fast_shift.log"
 python3 scripts/top_check_table.py "$work_dir" > "$work_dir/fast_shift_table.log" 2>&1
 expect "fast shift view at SS" $? 1 "^FAIL  scan_outputs setup in shift at SS" "$work_dir/fast_shift_table.log"
@@ -87,6 +88,40 @@ run_top "$work_dir/late_reference" shift "$work_dir/late_reference_shift.log"
 python3 scripts/top_check_table.py "$work_dir" > "$work_dir/late_reference_table.log" 2>&1
 expect "media input reference 50 ps late" $? 1 "^FAIL  media_inputs setup in func at SS" "$work_dir/late_reference_table.log"
 grep '^FAIL' "$work_dir/late_reference_table.log" | head -4
+
+# Lower the hold arcs of the host inputs in the slow shift view by 2 ps, so
+# that the top reads more hold slack on them than the block has
+echo "case  host input hold arcs 2 ps low in the slow shift view"
+link_views "$work_dir/optimistic_host"
+rm "$work_dir/optimistic_host/trieste_mps_shift_slow.lib"
+python3 tests/cases/optimistic_view.py "$handoff_dir/trieste_mps_shift_slow.lib" \
+  "$work_dir/optimistic_host/trieste_mps_shift_slow.lib" --pins 'host_.*' --delta 2
+cp "$check_dir/top_func_SS.tsv" "$check_dir/top_func_SS_ports.tsv" "$work_dir/"
+run_top "$work_dir/optimistic_host" shift "$work_dir/optimistic_host.log"
+python3 scripts/top_check_table.py "$work_dir" > "$work_dir/optimistic_host_table.log" 2>&1
+expect "host input hold 2 ps optimistic in shift" $? 1 "^FAIL  host_inputs hold in shift at SS reads" \
+  "$work_dir/optimistic_host_table.log"
+grep '^FAIL' "$work_dir/optimistic_host_table.log" | head -4
+
+# Lower the hold arcs of the media inputs in the slow functional view by 5 ps.
+# The block's clock reconvergence credit, which the top can't take, hides
+# that in the comparison of the groups, but not port by port.
+echo "case  media input hold arcs 5 ps low in the slow functional view"
+link_views "$work_dir/optimistic_media"
+rm "$work_dir/optimistic_media/trieste_mps_slow.lib"
+python3 tests/cases/optimistic_view.py "$handoff_dir/trieste_mps_slow.lib" \
+  "$work_dir/optimistic_media/trieste_mps_slow.lib" --pins 'media_.*' --delta 5
+cp "$check_dir/top_shift_SS.tsv" "$check_dir/top_shift_SS_ports.tsv" "$work_dir/"
+run_top "$work_dir/optimistic_media" func "$work_dir/optimistic_media.log"
+python3 scripts/top_check_table.py "$work_dir" > "$work_dir/optimistic_media_table.log" 2>&1
+status=$?
+if grep -q '^FAIL  media_inputs hold in func at SS differs' "$work_dir/optimistic_media_table.log"; then
+  echo "note: the group comparison caught the optimistic media view too"
+fi
+expect "media input hold 5 ps optimistic in func" $status 1 "^FAIL  media_inputs hold in func at SS reads" \
+  "$work_dir/optimistic_media_table.log"
+grep '^FAIL' "$work_dir/optimistic_media_table.log" | head -4
+grep '^media_inputs   func   SS ' "$work_dir/optimistic_media_table.log"
 
 # Leave out the latency report
 echo "case  no latency report"
