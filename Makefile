@@ -215,8 +215,9 @@ handoff: eco
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 
 # Port timing of the hand-off views under a top, against the block's own
-# timing with the sign-off's parasitics, in each mode and corner. Run it
-# after handoff.
+# timing with the sign-off's parasitics, in each mode and corner: the worst
+# slack of each port group, and the hold of every port against the block's
+# without clock reconvergence credit. Run it after handoff.
 TOP_CHECK         := $(BUILD)/top_check
 TOP_CHECK_NETLIST ?= $(ECO_RESULTS)/6_final.v
 TOP_CHECK_SPEF    ?= $(BUILD)/signoff/$(DESIGN)/parasitics
