@@ -452,6 +452,21 @@ on the instance), and set no check derate on it. Without that derate the top
 read the output setup slack of the media port 32 ps too high at SS on the
 layout of run ``signoff-08726ae``.
 
+The views take no early wire delay on the nets of the ports. Your timer
+charges the whole capacitance of a port net, which the view gives as the
+pin's capacitance, to the driver at your top, and the wire inside the block
+then adds between nothing and its delay from an ideal ramp at the pin. The
+block's own timing, with its driving cell on the wire's resistance, lies in
+between. Release 1.1's views took the whole wire delay into their hold arcs,
+and read up to 6.1 ps more hold slack at a top than the block on the host
+inputs, whose port nets are the longest (Checking the views at a top, Hold of
+the views port by port). With no early wire delay the hold arcs read no more
+slack than the block, and the late wire delay stays in the setup arcs. The
+clock-to-output arcs are written at nominal delay, which no derate reaches,
+and read a few tenths of a ps more hold at a top than the block: add 0.5 ps of
+hold margin at every output, as the minimum output delays under Port
+reference arrivals do.
+
 The SRAMs (``fakeram7_64x256`` in the write and read buffers,
 ``fakeram7_64x28`` in the write and read queues) have a typical Liberty view
 only. Every view and the latency report therefore use that typical view at
@@ -567,10 +582,12 @@ Ports and budgets:
      - budget - output max
    * - minimum
      - input min
-     - \- output min
+     - \- output min - 0.5
 
 At SS the media inputs, for example, get a maximum delay of 1780 + 288.0 =
-2068.0 ps. The block also takes clock reconvergence credit on the clock path
+2068.0 ps, and the media outputs a minimum delay of -263.9 - 0.5 = -264.4 ps.
+The 0.5 ps is the hold margin that the views' clock-to-output arcs need (Hand-off
+views). The block also takes clock reconvergence credit on the clock path
 that the reference register shares with the capturing register, which a view
 can't carry. Your top therefore reads up to that credit less slack than the
 block on the ports of ``clk_h`` and ``clk_dfi`` (about 16 to 18 ps at SS and
@@ -585,10 +602,12 @@ that wires every port straight through, and compares the worst setup and hold
 slack of each port group with the block's own. The top is timed at SS with the
 slow views and at FF with the fast ones, one corner and mode a session, and
 reads the view of the mode that it times. It counts
-the budgets from the port reference report, keeps the block's uncertainty,
-driving cell and load, and derates the view's delay arcs as described under
-Hand-off views. The block is timed from the routed netlist with the sign-off's
-parasitics and the constraints of the same mode. Run it after ``make
+the budgets from the port reference report, with the 0.5 ps of hold margin at
+the outputs, keeps the block's uncertainty, driving cell and load, and derates
+the whole top by the block's 5%: the view's delay arcs as described under
+Hand-off views, and the driving cells at the ports, whose delay the block's
+own timing derates too. The block is timed from the routed netlist with the
+sign-off's parasitics and the constraints of the same mode. Run it after ``make
 handoff``. ``TOP_CHECK_NETLIST``, ``TOP_CHECK_SPEF`` and ``HANDOFF`` point it
 at another layout.
 
@@ -612,19 +631,29 @@ through the divider gates, and would leave the registers on ``clk_h`` and
 reference registers and scan slacks are the sign-off's.
 
 The check fails when the top and the block differ by more than 25 ps in any
-group, or when a slack at the top is negative. The limit covers the clock
-reconvergence credit that the top can't take and the view's own error. In the
-shift mode, where no credit applies, that error reads up to 7.0 ps (host input
-hold at SS). On run ``signoff-0bcd151`` the largest difference leaves 4.1 ps
-of the limit, against 5.7 ps on release 1.0's layout.
-``make top-check-selftest`` shows the check failing on the fast functional
-view read at SS, on the fast shift view read at SS (scan output setup), on the
-functional view given as the shift view (the view arc check and the top check
-both fail on ``scan_out``), on a media input reference 50 ps late, and on a
-missing or incomplete latency or port reference report.
+group, when a slack at the top is negative, or when any port reads more hold
+slack at the top than in the block timed without clock reconvergence credit.
+The 25 ps limit covers the credit that the top can't take and the view's own
+error. The port rule holds every data port of each mode and corner to the
+block, 7,476 comparisons in all. It leaves the credit out of the block, since
+the credit hides up to 17.5 ps of a view's error in the functional mode, and it
+compares port by port, since a group's worst port at the top need not be its
+worst in the block: at FF in the shift mode, release 1.1's view read 5.4 ps
+more hold on ``host_wdata[131]`` than the block, while the worst hold of the
+host inputs read 0.4 ps less. ``make top-check-selftest`` shows the check
+failing on the fast functional view read at SS, on the fast shift view read at
+SS (scan output setup), on the functional view given as the shift view (the
+view arc check and the top check both fail on ``scan_out``), on a media input
+reference 50 ps late, on the slow shift view with the hold arcs of the host
+inputs 2 ps low (the port rule, 1.88 ps at ``host_cmd[49]``), on the slow
+functional view with those of the media inputs 5 ps low, which the group
+comparison passes at -13.2 ps behind the credit while the port rule fails
+(4.92 ps at ``media_rddata[62]``), and on a missing or incomplete latency or
+port reference report.
 
-On the layout of run ``signoff-0bcd151`` the check passes and reads, in ps
-(difference is top less block):
+On the release 1.1 layout (the build of run ``release-9b7e057``), with the
+views of commit 906e11e, run ``views-906e11e`` passes and reads, in ps
+(difference is top less block, hold at the outputs with the 0.5 ps margin):
 
 .. list-table::
    :header-rows: 1
@@ -641,311 +670,302 @@ On the layout of run ``signoff-0bcd151`` the check passes and reads, in ps
    * - media inputs
      - ``func``
      - SS
-     - 1866.9
+     - 1866.3
      - 1884.7
-     - -17.8
-     - 50.9
+     - -18.4
+     - 48.3
      - 66.4
-     - -15.6
+     - -18.2
    * - media outputs
      - ``func``
      - SS
-     - 2209.2
+     - 2209.0
      - 2227.0
-     - -17.7
-     - 88.1
+     - -18.0
+     - 87.4
      - 105.2
-     - -17.1
+     - -17.8
    * - host inputs
      - ``func``
      - SS
-     - 372.7
+     - 372.3
      - 393.6
-     - -20.9
-     - 57.9
+     - -21.4
+     - 44.6
      - 67.7
-     - -9.8
+     - -23.1
    * - host outputs
      - ``func``
      - SS
-     - 772.5
+     - 772.2
      - 789.5
-     - -17.0
-     - 86.3
+     - -17.2
+     - 85.6
      - 102.7
-     - -16.4
+     - -17.1
    * - AXI4-Lite inputs
      - ``func``
      - SS
-     - 550.7
+     - 550.3
      - 567.4
-     - -16.7
-     - 62.2
+     - -17.1
+     - 61.8
      - 78.8
-     - -16.6
-   * - AXI4-Lite outputs
-     - ``func``
-     - SS
-     - 748.4
-     - 765.5
      - -17.0
-     - 92.4
+   * - AXI4-Lite outputs
+     - ``func``
+     - SS
+     - 748.2
+     - 765.5
+     - -17.3
+     - 91.7
      - 108.8
-     - -16.4
+     - -17.1
    * - ``div_sync``
      - ``func``
      - SS
-     - 193.4
+     - 192.3
      - 192.9
-     - 0.6
-     - 62.3
-     - 61.1
-     - 1.2
-   * - media inputs
-     - ``func``
-     - FF
-     - 2204.3
-     - 2214.7
-     - -10.4
-     - 13.7
-     - 22.3
-     - -8.7
-   * - media outputs
-     - ``func``
-     - FF
-     - 2377.3
-     - 2387.4
-     - -10.2
-     - 39.8
-     - 49.8
-     - -10.0
-   * - host inputs
-     - ``func``
-     - FF
-     - 708.5
-     - 717.7
-     - -9.2
-     - 12.1
-     - 21.6
-     - -9.5
-   * - host outputs
-     - ``func``
-     - FF
-     - 918.3
-     - 927.7
-     - -9.4
-     - 38.9
-     - 48.1
-     - -9.2
-   * - AXI4-Lite inputs
-     - ``func``
-     - FF
-     - 733.7
-     - 742.9
-     - -9.2
-     - 24.3
-     - 33.6
-     - -9.3
-   * - AXI4-Lite outputs
-     - ``func``
-     - FF
-     - 846.0
-     - 855.5
-     - -9.4
-     - 39.5
-     - 48.7
-     - -9.2
-   * - ``div_sync``
-     - ``func``
-     - FF
-     - 362.6
-     - 362.5
-     - 0.1
-     - 20.8
-     - 20.1
-     - 0.8
-   * - scan inputs
-     - ``shift``
-     - SS
-     - 4409.3
-     - 4409.0
-     - 0.3
-     - 38.5
-     - 38.4
-     - 0.1
-   * - scan outputs
-     - ``shift``
-     - SS
-     - 4055.4
-     - 4055.3
-     - 0.1
-     - 144.8
-     - 144.4
-     - 0.4
-   * - media inputs
-     - ``shift``
-     - SS
-     - 4044.8
-     - 4045.2
-     - -0.3
-     - 42.8
-     - 40.8
-     - 2.0
-   * - media outputs
-     - ``shift``
-     - SS
-     - 4386.9
-     - 4387.0
-     - -0.2
-     - 113.7
-     - 113.4
-     - 0.3
-   * - host inputs
-     - ``shift``
-     - SS
-     - 4029.6
-     - 4033.8
-     - -4.2
-     - 55.1
-     - 48.1
-     - 7.0
-   * - host outputs
-     - ``shift``
-     - SS
-     - 4442.4
-     - 4442.6
-     - -0.2
-     - 105.8
-     - 105.5
-     - 0.3
-   * - AXI4-Lite inputs
-     - ``shift``
-     - SS
-     - 4317.6
-     - 4317.6
-     - 0.0
-     - 59.4
+     - -0.5
      - 59.3
-     - 0.1
+     - 61.1
+     - -1.8
+   * - scan inputs
+     - ``shift``
+     - SS
+     - 4408.8
+     - 4409.0
+     - -0.2
+     - 38.1
+     - 38.4
+     - -0.3
+   * - scan outputs
+     - ``shift``
+     - SS
+     - 4055.2
+     - 4055.3
+     - -0.2
+     - 144.1
+     - 144.4
+     - -0.3
+   * - media inputs
+     - ``shift``
+     - SS
+     - 4044.2
+     - 4045.2
+     - -0.9
+     - 40.2
+     - 40.8
+     - -0.6
+   * - media outputs
+     - ``shift``
+     - SS
+     - 4386.6
+     - 4387.0
+     - -0.4
+     - 113.0
+     - 113.4
+     - -0.4
+   * - host inputs
+     - ``shift``
+     - SS
+     - 4029.2
+     - 4033.8
+     - -4.6
+     - 41.8
+     - 48.1
+     - -6.4
+   * - host outputs
+     - ``shift``
+     - SS
+     - 4442.1
+     - 4442.6
+     - -0.4
+     - 105.1
+     - 105.5
+     - -0.4
+   * - AXI4-Lite inputs
+     - ``shift``
+     - SS
+     - 4317.2
+     - 4317.6
+     - -0.4
+     - 59.0
+     - 59.3
+     - -0.2
    * - AXI4-Lite outputs
      - ``shift``
      - SS
-     - 4528.3
+     - 4528.1
      - 4528.6
-     - -0.2
-     - 111.9
+     - -0.5
+     - 111.2
      - 111.6
-     - 0.3
+     - -0.4
    * - ``div_sync``
      - ``shift``
      - SS
-     - 4314.4
+     - 4313.2
      - 4313.8
-     - 0.6
-     - 63.6
+     - -0.5
+     - 60.6
      - 62.3
-     - 1.3
+     - -1.7
+   * - media inputs
+     - ``func``
+     - FF
+     - 2203.9
+     - 2214.7
+     - -10.8
+     - 11.4
+     - 22.3
+     - -10.9
+   * - media outputs
+     - ``func``
+     - FF
+     - 2377.1
+     - 2387.4
+     - -10.3
+     - 39.2
+     - 49.8
+     - -10.6
+   * - host inputs
+     - ``func``
+     - FF
+     - 708.1
+     - 717.7
+     - -9.6
+     - 11.9
+     - 21.6
+     - -9.7
+   * - host outputs
+     - ``func``
+     - FF
+     - 918.1
+     - 927.7
+     - -9.6
+     - 38.3
+     - 48.1
+     - -9.8
+   * - AXI4-Lite inputs
+     - ``func``
+     - FF
+     - 733.4
+     - 742.9
+     - -9.5
+     - 24.1
+     - 33.6
+     - -9.5
+   * - AXI4-Lite outputs
+     - ``func``
+     - FF
+     - 845.9
+     - 855.5
+     - -9.6
+     - 38.9
+     - 48.7
+     - -9.8
+   * - ``div_sync``
+     - ``func``
+     - FF
+     - 361.9
+     - 362.5
+     - -0.5
+     - 18.3
+     - 20.1
+     - -1.8
    * - scan inputs
      - ``shift``
      - FF
-     - 4550.5
+     - 4550.2
      - 4550.4
-     - 0.1
+     - -0.2
+     - 16.2
      - 16.4
-     - 16.4
-     - 0.1
+     - -0.2
    * - scan outputs
      - ``shift``
      - FF
-     - 4381.7
      - 4381.6
-     - 0.1
-     - 72.4
+     - 4381.6
+     - 0.0
+     - 71.8
      - 72.2
-     - 0.2
+     - -0.4
    * - media inputs
      - ``shift``
      - FF
-     - 4380.1
+     - 4379.7
      - 4380.4
-     - -0.3
-     - 7.2
+     - -0.7
+     - 5.0
      - 5.8
-     - 1.4
+     - -0.8
    * - media outputs
      - ``shift``
      - FF
+     - 4549.4
      - 4549.6
-     - 4549.6
-     - 0.0
-     - 56.4
+     - -0.2
+     - 55.8
      - 56.3
-     - 0.1
+     - -0.5
    * - host inputs
      - ``shift``
      - FF
-     - 4362.9
+     - 4362.5
      - 4362.8
-     - 0.1
-     - 13.2
+     - -0.3
+     - 13.0
      - 13.4
-     - -0.2
+     - -0.4
    * - host outputs
      - ``shift``
      - FF
+     - 4583.0
      - 4583.2
-     - 4583.2
-     - -0.1
-     - 47.1
+     - -0.2
+     - 46.5
      - 47.0
-     - 0.1
+     - -0.5
    * - AXI4-Lite inputs
      - ``shift``
      - FF
+     - 4497.8
      - 4498.1
-     - 4498.1
-     - 0.1
-     - 25.4
+     - -0.2
+     - 25.2
      - 25.5
-     - 0.0
+     - -0.2
    * - AXI4-Lite outputs
      - ``shift``
      - FF
-     - 4620.9
+     - 4620.8
      - 4621.0
-     - -0.1
-     - 47.7
+     - -0.2
+     - 47.1
      - 47.6
-     - 0.1
+     - -0.5
    * - ``div_sync``
      - ``shift``
      - FF
-     - 4484.2
+     - 4483.5
      - 4484.1
-     - 0.1
-     - 21.1
+     - -0.5
+     - 18.6
      - 20.4
-     - 0.8
+     - -1.8
 
-In the functional mode the largest difference is -20.9 ps, on the host
-inputs' setup at SS (release 1.0 read -19.3 ps, on the AXI4-Lite inputs' hold
-at SS). The other figures of the groups with a divided clock read 15.6 to
-17.8 ps less slack at the top than in the block at SS, and 8.7 to 10.4 ps less
-at FF, which is the credit that the top can't take. The host inputs depart
-from it at SS in both directions, with 20.9 ps less slack for setup and only
-9.8 ps less for hold. The shift mode shows the same error of the host input
-view without any credit, 4.2 ps less setup slack and 7.0 ps more hold slack at
-the top than in the block at SS. At FF the host inputs agree within 0.2 ps in
-the shift mode. ``div_sync`` has no credit, and its hold reads 1.2 ps more at
-the top than in the block at SS and 0.8 ps more at FF (1.3 ps and 0.8 ps in
-the shift mode). Keep 7 ps of margin on host input hold at SS, and 1.3 ps on
-``div_sync`` hold, when you time the chip with these views.
-
-In the shift mode every port is on ``clk_core``, so the top loses no credit.
-The shift views agree with the block within 7.0 ps on the host inputs, as
-above, and within 2.0 ps on every other group (media input hold at SS). The
-scan outputs agree within 0.4 ps and the scan inputs within 0.3 ps. Release
-1.0 read at most 3.2 ps in this mode (AXI4-Lite input hold at SS).
+In the functional mode the largest difference is -23.1 ps, on the host
+inputs' hold at SS, and leaves 1.9 ps of the limit (release 1.1's views left
+4.1 ps, with -20.9 ps on the host inputs' setup at SS). Of it, 16 to 18 ps at
+SS and 9 to 11 ps at FF is the credit that the top can't take, as in the other
+groups of the divided clocks, and up to 6.4 ps is the pessimism that the views
+now keep on the hold of the host inputs (below). In the shift mode, without
+the credit, no group reads more setup or hold slack at the top than in the
+block: the host inputs read 6.4 ps less hold and 4.6 ps less setup at SS,
+``div_sync`` 1.7 to 1.8 ps less hold at both corners, and every other group
+agrees within 0.9 ps.
 
 On the layout of run ``signoff-08726ae``, before the views took the sign-off's
 parasitics and the budgets the derated reference arrivals, the check read four
@@ -969,6 +989,317 @@ differences over 25 ps. Both columns come from that run:
    * - media input setup at SS
      - -25.3
      - -17.8
+
+Hold of the views port by port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's views read about 7 ps more hold slack and 4 ps less setup slack
+at a top than the block's own timing on the host inputs at SS. The cause is
+the port net, not the clock. A view describes a port as a pin capacitance,
+the whole capacitance of the port net, and times the block from an ideal ramp
+at the pin, so its hold arcs took the net's wire delay as an ideal ramp sees
+it, and the slew that the wire makes of that ramp. The top's driver sees the
+same capacitance lumped at the pin. The block's own timing puts its driving
+cell on the net's resistance instead, which gives a delay between the two.
+For ``host_wdata[197]`` in the shift mode at SS (17.5 fF of wire from the
+south edge to its port buffer):
+
+* Block: the driving cell reaches the port buffer 35.9 ps after the input
+  delay, with a slew of 81.5 ps there and no further wire delay, the buffer
+  takes 46.8 ps and the register's input 27.8 ps more. The capturing clock
+  arrives 277.2 ps after the pin (late), hold and uncertainty add 18.1 ps, and
+  the hold slack is 48.1 ps, the sign-off's own figure for that register in
+  run ``release-9b7e057``.
+* Top with release 1.1's view: the driver into the lumped 17.9 fF takes
+  28.6 ps (27.2 ps with the block's derate), with a slew of 56.9 ps at the
+  pin, and the view's hold arc reads 196.6 ps there: within the table's
+  interpolation, a late clock of 277.7 ps from the pin and 8.1 ps of hold,
+  less 89.4 ps from the pin to the register, of which 11.9 ps is the wire
+  delay of the ideal ramp, which reaches the buffer with 96.5 ps of slew
+  (buffer 49.3 ps). The data thus arrives 7.3 ps later at the top than in
+  the block, and the top read 55.3 ps of hold slack, 7.2 ps more than the
+  block.
+
+The clock side agrees: the view's late clock from the pin is within 0.5 ps of
+the block's, both take the block's 5% derates into the hold arc, the view
+uses the late clock for hold as the block does, and no credit applies to an
+input in the shift mode. Of the 7.2 ps, 1.7 ps came from the top check itself,
+which derated the view but not its own driving cells, while the block's
+timing derates its driving cell. The error follows the length of the port
+net: ``host_wdata[131]`` (20.3 fF) read 7.9 ps more hold at the top,
+``host_wdata[3]`` (11.5 fF) 6.5 ps, ``media_rddata[486]`` (9.3 fF) 3.1 ps,
+``div_sync`` (7.6 fF) 1.3 ps and ``host_cmd[48]`` (2.3 fF) 0.6 ps.
+
+The hand-off now writes every view with no early wire delay on the port nets
+(Hand-off views), so the hold arcs take the least delay that the net can have
+behind the top's lumped driver, and the top check derates its driving cells.
+In the shift mode at SS, ``host_wdata[131]``, ``host_wdata[197]`` and
+``host_wdata[3]`` then read 68.4, 41.8 and 87.5 ps of hold at the top against
+72.7, 48.1 and 91.0 ps in the block, and ``host_cmd[48]`` 68.1 against
+68.3 ps. The outputs' clock-to-output arcs are written at nominal delay, which
+no derate of the hand-off reaches, and read 0.13 to 0.28 ps more hold at the
+top than the block (0.22 ps on the media outputs, 0.25 ps on the host
+outputs, 0.24 ps on the AXI4-Lite outputs and 0.28 ps on the scan outputs, at
+most over both modes and corners): that is the 0.5 ps of margin in the
+minimum output delays. The views have no TT corner, so none is checked.
+
+The table gives, for each group, mode and corner, the largest hold excess of
+a port (hold slack at the top less the block's without credit, port by port,
+with the output margin) and the group's hold difference of the table above.
+Both columns of release 1.1's views come from the same check, run on the
+hand-off set of run ``release-9b7e057`` (run ``views-906e11e-1.1``); the new
+views are those of run ``views-906e11e``. In ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mode
+     - corner
+     - port excess, release 1.1 views
+     - port excess, new views
+     - group hold difference, release 1.1 views
+     - group hold difference, new views
+   * - media inputs
+     - ``func``
+     - SS
+     - 2.01
+     - -0.08
+     - -16.4
+     - -18.2
+   * - media outputs
+     - ``func``
+     - SS
+     - -0.28
+     - -0.28
+     - -17.8
+     - -17.8
+   * - host inputs
+     - ``func``
+     - SS
+     - 6.06
+     - -0.13
+     - -11.3
+     - -23.1
+   * - host outputs
+     - ``func``
+     - SS
+     - -0.26
+     - -0.26
+     - -17.1
+     - -17.1
+   * - AXI4-Lite inputs
+     - ``func``
+     - SS
+     - -0.07
+     - -0.24
+     - -16.9
+     - -17.0
+   * - AXI4-Lite outputs
+     - ``func``
+     - SS
+     - -0.26
+     - -0.26
+     - -17.1
+     - -17.1
+   * - ``div_sync``
+     - ``func``
+     - SS
+     - 0.25
+     - -1.74
+     - 0.2
+     - -1.8
+   * - scan inputs
+     - ``shift``
+     - SS
+     - -0.01
+     - -0.07
+     - -0.2
+     - -0.3
+   * - scan outputs
+     - ``shift``
+     - SS
+     - -0.22
+     - -0.22
+     - -0.3
+     - -0.3
+   * - media inputs
+     - ``shift``
+     - SS
+     - 2.03
+     - -0.06
+     - 1.1
+     - -0.6
+   * - media outputs
+     - ``shift``
+     - SS
+     - -0.30
+     - -0.30
+     - -0.4
+     - -0.4
+   * - host inputs
+     - ``shift``
+     - SS
+     - 6.08
+     - -0.12
+     - 5.5
+     - -6.4
+   * - host outputs
+     - ``shift``
+     - SS
+     - -0.33
+     - -0.33
+     - -0.4
+     - -0.4
+   * - AXI4-Lite inputs
+     - ``shift``
+     - SS
+     - -0.05
+     - -0.23
+     - -0.2
+     - -0.2
+   * - AXI4-Lite outputs
+     - ``shift``
+     - SS
+     - -0.33
+     - -0.33
+     - -0.4
+     - -0.4
+   * - ``div_sync``
+     - ``shift``
+     - SS
+     - 0.26
+     - -1.73
+     - 0.3
+     - -1.7
+   * - media inputs
+     - ``func``
+     - FF
+     - 2.13
+     - -0.02
+     - -9.1
+     - -10.9
+   * - media outputs
+     - ``func``
+     - FF
+     - -0.37
+     - -0.37
+     - -10.6
+     - -10.6
+   * - host inputs
+     - ``func``
+     - FF
+     - 5.41
+     - -0.09
+     - -9.7
+     - -9.7
+   * - host outputs
+     - ``func``
+     - FF
+     - -0.26
+     - -0.26
+     - -9.8
+     - -9.8
+   * - AXI4-Lite inputs
+     - ``func``
+     - FF
+     - 0.01
+     - -0.19
+     - -9.5
+     - -9.5
+   * - AXI4-Lite outputs
+     - ``func``
+     - FF
+     - -0.32
+     - -0.32
+     - -9.8
+     - -9.8
+   * - ``div_sync``
+     - ``func``
+     - FF
+     - 0.29
+     - -1.76
+     - 0.3
+     - -1.8
+   * - scan inputs
+     - ``shift``
+     - FF
+     - -0.05
+     - -0.14
+     - -0.1
+     - -0.2
+   * - scan outputs
+     - ``shift``
+     - FF
+     - -0.33
+     - -0.33
+     - -0.4
+     - -0.4
+   * - media inputs
+     - ``shift``
+     - FF
+     - 2.11
+     - -0.04
+     - 1.0
+     - -0.8
+   * - media outputs
+     - ``shift``
+     - FF
+     - -0.33
+     - -0.33
+     - -0.5
+     - -0.5
+   * - host inputs
+     - ``shift``
+     - FF
+     - 5.37
+     - -0.13
+     - -0.4
+     - -0.4
+   * - host outputs
+     - ``shift``
+     - FF
+     - -0.25
+     - -0.25
+     - -0.5
+     - -0.5
+   * - AXI4-Lite inputs
+     - ``shift``
+     - FF
+     - -0.03
+     - -0.23
+     - -0.2
+     - -0.2
+   * - AXI4-Lite outputs
+     - ``shift``
+     - FF
+     - -0.31
+     - -0.31
+     - -0.5
+     - -0.5
+   * - ``div_sync``
+     - ``shift``
+     - FF
+     - 0.29
+     - -1.75
+     - 0.3
+     - -1.8
+
+On release 1.1's views the check fails on 13 rows, every input group but the
+scan inputs. With the new views the largest excess of a port is -0.02 ps
+(media inputs in the functional mode at FF), and no port reads more hold at
+the top than in the block. The bound costs hold at the top on the inputs with
+long port nets: the host inputs read up to 7.7 ps less hold there than in the
+block (``host_wdata[176]`` at FF), the media inputs 2.1 ps and ``div_sync``
+1.8 ps.
+Setup is unchanged on the inputs' data side, and the clock pin's net, which
+now takes no early wire delay either, costs the inputs' setup arcs up to
+0.2 ps.
+
+With release 1.1's own hand-off views, time your top with at least these
+margins on hold: 6.1 ps on the host inputs, 2.2 ps on the media inputs,
+0.3 ps on ``div_sync`` and 0.1 ps on the AXI4-Lite inputs, and 0.5 ps at
+every output, as the minimum output delays above.
 
 Metal-only ECOs
 ---------------
@@ -1021,3 +1352,10 @@ Not run or not checked
   tree, with the resets asserted.
 * ``make handoff`` writes the views of the released layout only. The views of
   a metal-only ECO variant are not yet made by a target of their own.
+* The views' hold arcs are bounds for a top whose timer charges a port net's
+  capacitance to its driver as one load, as OpenROAD does; the top check
+  compared them with the block under the block's own driver
+  (``BUFx4_ASAP7_75t_R``) at every input only. The wire's slew at the port
+  buffer still comes from an ideal ramp at the pin in the views, and the
+  clock-to-output arcs keep the clock pin's net at nominal delay, hence the
+  0.5 ps output margin.
