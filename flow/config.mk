@@ -62,8 +62,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)global_place_post.tcl
 export SPARE_REACH_UM        = 30
 # Clusters that the lattice lays on the outline, which the spare check holds
 # the layout to; the step stops if the lattice gives another count, so set
-# it anew with a new outline (release 1.1's 277.5 x 140.4 um die: 46)
-export SPARE_CLUSTERS        = 46
+# it anew with a new outline (release 1.1's 277.5 x 140.4 um die: 46,
+# release 1.2's 269.6 x 136.1 um die: 43)
+export SPARE_CLUSTERS        = 43
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)write_place_def.tcl
 export TNS_END_PERCENT       = 100
 
