@@ -9,7 +9,9 @@ verification page). A second set of cases (S1 to S3) came from a later reading
 of the plan and was settled in the specification before the RTL. A reading of
 the signed-off design (RTL a56d9e8) found S5 to S7, which changed the
 specification and the RTL after the freeze. Each got a test that failed on
-the frozen RTL and passes on the changed one.
+the frozen RTL and passes on the changed one. Register clock gating, added
+for release 1.2, was reviewed in the same way before its RTL was written, and
+gave G1 and G2.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +188,35 @@ the frozen RTL and passes on the changed one.
        specification states the write wait bound (Picking).
      - ``aging`` (write wait 67 core cycles against a bound of 256, and 145
        against 288); picker model
+   * - G1
+     - The read window is full and the read in slot 9 wins the pick in core
+       cycle t. Had slot 9's fields (about 80 flops behind two or three
+       gates) loaded at edge t+1 under the grant, the gates' enables would
+       lie in the picker loop and would have to arrive 100 to 150 ps before
+       the loop's other ends, most of the 157 ps that release 1.1 left at
+       SS. Registering the enable instead would load the slot one edge late
+       and change the function. In release 1.1's RTL the fields load while
+       the entry's free flag, a flop, is set, so the case does not arise
+       there.
+     - medium
+     - A group is gated only when its enable is a flop or a few levels of
+       logic on flops. A group whose load follows the grant or the line
+       match of the same cycle stays ungated with the loop's state
+       (specification, Register clock gating).
+     - gating slack by unit at placement and in sign-off; equivalence of
+       the gated layout with release 1.1's synthesized netlist
+       (``make gating-proof``), which fails on a late load
+   * - G2
+     - Removing about one hold mux for each gated flop takes about
+       1,000 um2 of cells out, so utilization in the released outline would
+       fall from 52% to about 49 or 50%, against the specification's 52% and
+       the floorplan check. The gates also move ``clk_core`` insertion from
+       267 ps to about 300 ps, so the latency report changes, although every
+       figure of release 1.1 was to be held.
+     - medium
+     - The outline is derived again at the first gated synthesis by the
+       floorplan rule, within the specification's die area. Release 1.2 is
+       held to the targets and the power target, and its latency report is
+       issued anew.
+     - the floorplan check at 52% on the new outline; the clock report;
+       the reissued latency report and the top check

@@ -350,6 +350,120 @@ makes those single cycles true by using the phase.
 
 No path needs a multicycle or false-path exception.
 
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Registers that load under an enable take their clock through a gate of their
+own, so they take no edge while they hold and need no hold mux in front of
+their flops. A gated group is a set of at least 8 flops in one clock domain
+that load under one enable, which is off in some cycles. Each group has its
+own ``mps_clock_gate`` in the unit that owns the registers, and the gate takes
+the clock of its flops' domain.
+
+The gate's enable is the group's load condition, ORed with every synchronous
+reset or flush term that writes the group, because a closed gate would keep
+the old value through the reset. Behind the gate the register keeps its reset
+priority, so its next value in every open cycle is the one that the ungated
+register would load. The test enable of every register gate is ``scan_en``, so
+all flops shift in the shift mode and the functional enables still act in
+capture. The divider gates keep ``scan_mode`` as before.
+
+An enable must come from a flop or from a few levels of logic on flops, and
+never from the grant or the line match of the same cycle. The gate checks its
+enable at its own clock pin, which the tree reaches earlier than the flops
+behind it by the gate's delay and at most one level of buffers. At SS the
+gate's enable setup is 45 to 60 ps and the gate and its buffer add 35 to
+70 ps, so with 5% OCV and the core's 33 ps of uncertainty the enable of a
+``clk_core`` gate has about 950 ps of the 1,111 ps period from the launching
+flop's clock, about 100 ps less than a data path into the same flops. The
+picker loop already uses all but about 150 ps of its budget, so the loop's
+state cannot be gated. An enable launched on ``clk_core`` into a ``clk_h`` or
+``clk_dfi`` gate is a crossing and keeps the crossing's single core period,
+as data does.
+
+These registers are never gated:
+
+* the picker loop's state (per-pair busy bits, per-die limit bits, bus-cycle
+  bits, window valid bits, age matrices and partition timers), and every
+  register whose load follows the grant or the match of the same cycle, such
+  as the line match's successor fields, because their enables would lie in
+  the loop;
+* registers that capture from an input port or drive an output port, because
+  the port budgets count from the mean clock arrival at the block's
+  registers, and a gate would move their arrival away from that mean;
+* the divider counter and the reset synchronizers, which must run whatever
+  the rest of the block does;
+* registers that load in every cycle of their clock, where a gate saves
+  nothing.
+
+The gated groups are these. The units page gives each group's enable, its
+source and depth, and the reset terms in it, and lists every register with a
+load enable that stays ungated, with its class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - flops behind them
+     - groups
+     - enable
+   * - ``u_line_match``
+     - 131
+     - 4,229 of 6,323
+     - each queued line address (128 of 32 flops), the write's read-count
+       capture, the host-link events, the forward counter
+     - the decode register's slot and queue, ``new_write``, ``h_edge``
+   * - ``u_read_window``, ``u_write_window``
+     - 64 each
+     - 2,496 of 3,184 and 2,624 of 3,312
+     - each entry's insertion fields, and each entry's age count
+     - the entry's free flag, and the age step
+   * - ``u_read_queue``
+     - 1
+     - 30 of 573
+     - return events and queued count
+     - ``h_edge``
+   * - ``u_host_link`` (``clk_h``)
+     - 73
+     - 1,232 of 2,990
+     - each forwarding entry, each return place's tag, the reserved-opcode
+       counter
+     - the push from core registers, a registered error
+   * - ``u_csr`` (``clk_h``)
+     - 4
+     - 32 of 119
+     - ``T_READ``, ``T_WRITE``, ``T_WTR``, ``AGE_LIMIT``
+     - a stored write to the register, or the host reset
+   * - ``u_media_port`` (``clk_dfi``)
+     - 1
+     - 32 of 1,233
+     - the dropped-return counter
+     - a registered drop, or the host reset
+   * - ``u_write_buffer`` (``clk_h``)
+     - 1
+     - 256 of 277
+     - the fetched line's low-half staging register
+     - ``h_phase0`` and the fetch valid register
+   * - block
+     - 339
+     - 10,931 of 20,237 (54.0%)
+     -
+     -
+
+``u_write_queue``, ``u_read_buffer``, ``u_picker``, ``u_partition_state`` and
+``u_clocks`` have no gated group. Counts are those of the first gated
+synthesis.
+
+Gates are nodes of their clock's tree, and no clock is declared at a
+register gate. Each gate is placed at its flops, and a group whose flops
+spread over more than one leaf is split by copies of its gate, so that at
+most one level of buffers lies below a gate. The tree builder balances the
+gated and ungated sinks of each clock together, so the insertion caps, the
+skew and the offsets of this section hold for every sink. A gate adds about
+30 to 40 ps at its leaves. The clock-gating check of every gate comes from
+the cell's Liberty and is signed off as gating slack at every corner.
+
 Pipeline
 --------
 
