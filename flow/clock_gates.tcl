@@ -156,28 +156,28 @@ proc report_gate_levels { { limit 1 } } {
   return [llength $over]
 }
 
-# Split the flops of a spread gate in halves across their longer side
-# until each part spans at most the given distance, x plus y, in database
-# units. Entries are {x y iterm}.
-proc split_by_span { entries limit } {
+# Split the flops of a gate in halves across their longer side until each
+# part spans at most the given distance, x plus y, in database units, and
+# holds at most the given number of flops. Entries are {x y iterm}.
+proc split_by_span { entries limit most } {
   set xs [lmap entry $entries { lindex $entry 0 }]
   set ys [lmap entry $entries { lindex $entry 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if { $width + $height <= $limit || [llength $entries] < 2 } {
+  if { ($width + $height <= $limit && [llength $entries] <= $most) || [llength $entries] < 2 } {
     return [list $entries]
   }
   set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $entries]
   set cut [expr {[llength $sorted] / 2}]
-  return [concat [split_by_span [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-    [split_by_span [lrange $sorted $cut end] $limit]]
+  return [concat [split_by_span [lrange $sorted 0 [expr {$cut - 1}]] $limit $most] \
+    [split_by_span [lrange $sorted $cut end] $limit $most]]
 }
 
-# Give a gate whose flops spread wider than GATE_SPLIT_SPAN_UM a copy for
-# each part, with the same clock, enable and test enable, placed at the
-# centroid of its part. A gate reaches flops within about 70 um without a
-# buffer below it; beyond 100 um the tree put two or three levels there.
-proc split_spread_gates { limit_um } {
+# Give a gate whose flops spread wider than GATE_SPLIT_SPAN_UM, or number
+# more than GATE_SPLIT_FLOPS, a copy for each part, with the same clock,
+# enable and test enable, placed at the centroid of its part, so that the
+# tree needs at most one level of buffers below each gate.
+proc split_spread_gates { limit_um most } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -199,7 +199,7 @@ proc split_spread_gates { limit_um } {
     if { [llength $entries] < 2 } {
       continue
     }
-    set parts [split_by_span $entries $limit]
+    set parts [split_by_span $entries $limit $most]
     if { [llength $parts] < 2 } {
       continue
     }
@@ -234,7 +234,7 @@ proc split_spread_gates { limit_um } {
       incr index
     }
   }
-  puts [format "Clock gates: %d gates with flops spread over more than %s um split, %d copies added" \
-    $split $limit_um $copies]
+  puts [format "Clock gates: %d gates with flops spread over more than %s um or more than %d flops split, %d copies added" \
+    $split $limit_um $most $copies]
   return $copies
 }

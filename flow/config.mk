@@ -80,9 +80,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 60 -repair_clock_nets -sink_clustering_enable
 # Register clock gates are nodes of their clock's tree, which the tree
 # builder balances with the ungated sinks. Before the tree, a gate whose
-# flops span more than this, in x plus y, gets a copy for each part, so
-# that at most one level of buffers lies below a gate.
-export GATE_SPLIT_SPAN_UM     = 60
+# flops span more than GATE_SPLIT_SPAN_UM, in x plus y, or number more than
+# GATE_SPLIT_FLOPS gets a copy for each part, so that at most one level of
+# buffers lies below a gate. On a trial of the gated RTL in progress (commits
+# 9968fc3 and 4b9968c), 60 um alone left four gates of 546 with two levels
+# (19 to 128 flops over 46 to 56 um); 50 um and 64 flops left none, with 292
+# copies of 339 gates.
+export GATE_SPLIT_SPAN_UM     = 50
+export GATE_SPLIT_FLOPS       = 64
 # Order of the clock leaves along each scan chain after the tree: met (in
 # the order the chain first meets them) or arrival (latest clock first, so
 # no flop is clocked after the one that feeds it). On the gated stand-in,

@@ -22,4 +22,4 @@ puts "Clock tree: [llength $::macro_clocks] macro clock pins set aside"
 # Split register clock gates whose flops lie far apart, so that the tree
 # needs at most one level of buffers below each gate
 source [file join [file dirname [info script]] clock_gates.tcl]
-split_spread_gates $::env(GATE_SPLIT_SPAN_UM)
+split_spread_gates $::env(GATE_SPLIT_SPAN_UM) $::env(GATE_SPLIT_FLOPS)
