@@ -1,9 +1,10 @@
-Layout flow for register clock gating (release 1.2): the stand-in runs
-=======================================================================
+Layout flow for register clock gating (release 1.2): stand-in and trial runs
+=============================================================================
 
-**Every figure on this page belongs to a stand-in netlist, not to the
-design.** Release 1.2's gated RTL (Trieste-MPS specification, Register clock
-gating) had not landed when the flow for it was written. To try the flow's
+**Every figure on this page belongs to a stand-in netlist or to a trial of
+the gated RTL in progress, not to the design.** Release 1.2's gated RTL
+(Trieste-MPS specification, Register clock gating) had not landed when the
+flow for it was written. To try the flow's
 mechanics, release 1.1's RTL was synthesized with synthesis's own inference
 of clock gates on ``ICGx4_ASAP7_75t_L`` (at least 8 bits a gate). Inference
 gates what the plan keeps ungated (the picker loop's state, the port
@@ -25,7 +26,11 @@ Runs
     The same, up to the tree, with ``SCAN_LEAF_ORDER=arrival``.
 ``rel11-cts``
     Release 1.1's own layout at the same stage, the tree stage database of
-    run ``release-9b7e057``, read for comparison only.
+    run ``release-9b7e057``, read for comparison only; its base layout's
+    final report gives the routed release 1.1 figures below.
+``rtl-trial-0003d10``
+    The gated RTL in progress, at the flow of commit 0003d10 (see the trial's
+    section).
 
 Stand-in netlist
 ----------------
@@ -332,20 +337,173 @@ routed netlist stand on ungated leaves among 4,917 ``clk_core``, 3,140
 ``clk_h`` and 1,235 ``clk_dfi`` registers; the 10,988 registers behind the
 858 gates are never probed.
 
+Trial of the gated RTL in progress
+----------------------------------
+
+Run ``rtl-trial-0003d10`` took the gated RTL as it stood on the two RTL
+branches at commits 9968fc3 (line match, windows, read queue) and 4b9968c
+(host link, CSR, media port, line buffers), both on release 1.1, with their
+one shared file (the top's ``scan_en`` connections) merged without a
+conflict. The locked testbench passed all 12 runs in Verilator on it
+(14.401 GB/s, idle read latency 8 cycles). The trial ran in a copy of the
+repository in the build folder, not merged into this branch: synthesis,
+``make outline``, ``SPARE_CLUSTERS`` 43, and the flow of commit 0003d10 up to
+``make final`` with ``NUM_CORES=4``. Its figures are the RTL's at those
+commits, which were still changing; they are not release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - trial
+   * - cells, registers (synthesis)
+     - 91,423, 20,237
+     - 74,396, 20,237
+   * - standard-cell area (synthesis)
+     - 12,839.3 um2
+     - 11,599.7 um2
+   * - register gates, flops behind them
+     - 0
+     - 339, 10,931 (54.0%): ``u_line_match`` 131, ``u_host_link`` 73,
+       each window 64, ``u_csr`` 4, ``u_media_port``, ``u_read_queue`` and
+       ``u_write_buffer`` 1
+   * - outline
+     - 504 rows of 5,058 sites, die 38,955 um2
+     - 488 rows of 4,912 sites, die 269.568 x 136.08 um = 36,682.8 um2
+   * - gates and copies after the split, levels below them
+     -
+     - 631: 287 with none, 344 with one
+   * - hold buffers at the tree and at global routing
+     - 3,238 + 1,225
+     - 5,178 + 1,556
+   * - routed setup / hold (layout tool, functional mode, before the ECO stage)
+     - +147.9 / +8.2 ps
+     - +104.4 / +6.9 ps, no slew, load, fanout or router miss
+   * - wire
+     - 854,928 um
+     - 819,131 um
+   * - power after the tree, default activity, less the memories
+     - 81.7 mW
+     - 62.4 mW (-24%)
+
+The floorplan check passed 58 of 58 (52.0%, aspect 2.013). Every pin stands
+on release 1.1's edge in release 1.1's order. The spare lattice is 9 x 5 at
+29.47 x 26.35 um with 43 clusters, and the spare check passes with that plan
+(largest reach 29.8 um). The feed points come to 18 VDD and 21 VSS: on this
+die the east column of VDD points and the north row of VSS points no longer
+fit the core. The gates moved 22.5 um on the mean to their flops'
+centroids, 137 um at most; the widest gate's flops span 203 um.
+
+After the tree, at SS and FF from the routed layout's extraction (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS min / mean / max, skew
+     - of it gated (count)
+     - FF min / mean / max, skew
+   * - ``clk_core``
+     - 268.3 / 283.4 / 306.8, 38.5
+     - 9,379 of 15,649
+     - 164.5 / 174.0 / 187.7, 23.3
+   * - ``clk_h``
+     - 271.4 / 295.2 / 314.3, 42.9
+     - 1,520 of 3,396
+     - 163.1 / 178.9 / 193.8, 30.7
+   * - ``clk_dfi``
+     - 275.6 / 286.9 / 303.7, 28.1
+     - 32 of 1,235
+     - 164.4 / 172.4 / 184.5, 20.1
+
+Offsets 11.8, 3.5 and -8.3 ps at SS. Slack by clock (setup / hold, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``clk_core``
+     - ``clk_h``
+     - ``clk_dfi``
+     - shift
+     - picker loop
+   * - placement, ideal clocks, before hold repair
+     - -20.7 / -10.0 (15 ends, -98.7 total)
+     - +241.6 / -13.6
+     - +352.2 / +2.6
+     - (not timed)
+     - +77.5
+   * - after the tree and repair
+     - +29.1 / +5.9
+     - +247.9 / +7.6
+     - +213.5 / +9.3
+     - +1,095.4 / +5.9
+     - +37.1
+
+Gating slack, setup at the slow corner / hold at the fast one (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - placement
+     - after the tree (gates with copies)
+   * - ``u_line_match``
+     - +315.3 / +88.4
+     - +209.1 / +90.7 (157)
+   * - ``u_host_link``
+     - +381.1 / +60.4
+     - +401.7 / +76.8 (73)
+   * - ``u_read_window``
+     - +616.8 / +62.9
+     - +490.0 / +81.8 (213)
+   * - ``u_write_window``
+     - +568.5 / +60.6
+     - +505.3 / +78.9 (176)
+   * - ``u_read_queue``
+     - +835.3 / +81.8
+     - +752.0 / +94.8 (3)
+   * - ``u_csr``, ``u_media_port``, ``u_write_buffer``
+     - +1,507.8 / +74.3
+     - +1,411.0 / +92.8 (9)
+   * - divider gates
+     - +395.2 / +73.0
+     - +155.2 / +172.1
+
+The worst register-gate enable is a line match address group's, from the
+allocation slot register: 209 ps after the tree, against the plan's 100 to
+150 ps that a gate's enable gives up to a data path.
+
+On the routed trial: ``make scan-shift`` passed 16 of 16 chains;
+``make netlist-clock-phase`` with the layout tool's SPEF in place of the
+sign-off's passed both runs, its probes on ungated leaves (the observed pins
+rose 284 to 321 ps after the core edge); ``tests/cases/clock_probes_cases.sh``
+5 of 5 and ``tests/cases/clock_report_cases.sh`` 6 of 6, the gated cases on
+``u_csr.u_gate_age_limit.u_icg`` and its flops.
+
+Before the tree's repair, 857 input-port ends were under the hold margin
+(release 1.1: 627), mostly ``media_rddata`` into the media port and
+``axil_awaddr`` into the CSR, both ungated; the port budgets count from the
+mean arrival of all registers, which the gated sinks moved.
+
 Open
 ----
 
-* The real RTL: every figure above is the stand-in's. Once the gated RTL
-  lands, ``make outline`` derives the outline, ``SPARE_CLUSTERS`` takes the
-  count that the spare step reports, the feed point lists of the sign-off
-  configuration are pasted anew from ``flow/feed_points.py``, and the
-  specification's spare plan (46 clusters) follows.
+* The released RTL: the figures above are the stand-in's and a trial's.
+  Once the gated RTL lands, ``make outline`` derives the outline and is
+  committed, ``SPARE_CLUSTERS`` takes the count that the spare step reports
+  (43 on both outlines tried), the feed point lists of the sign-off
+  configuration are pasted anew from ``flow/feed_points.py`` and the IR drop
+  judged with the fewer points, and the specification's spare plan (46
+  clusters) follows.
 * The gate copies before the tree (``GATE_SPLIT_SPAN_UM``) are cells that the
   RTL does not hold: the equivalence of the gated layout with release 1.1's
   netlist must prove them as copies of their gate.
-* Hold buffers rose by 45% on the stand-in. Part of it is inference gating
-  port registers; part is the gated leaves along the chains, where
-  ``SCAN_LEAF_ORDER=arrival`` helps at the cost of chain length.
-* Not run: the sign-off on the stand-in (so neither its port-register rule
-  nor its gating slack), the netlist clock-phase simulation, the scan shift
-  simulation and the equivalence check.
+* Hold buffers rose by about half (stand-in 6,460, trial 6,734, release
+  1.1 4,463): more input-port ends (the ports' registers now lie later
+  against the mean of all registers) and the gated leaves along the chains,
+  where ``SCAN_LEAF_ORDER=arrival`` helps at the cost of chain length.
+* Not run on either: the sign-off (so neither its port-register rule nor
+  its gating slack), the ECO stage and the equivalence check. The stand-in's
+  scan shift passed 16 of 16 chains too.
