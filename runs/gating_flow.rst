@@ -483,9 +483,10 @@ rose 284 to 321 ps after the core edge); ``tests/cases/clock_probes_cases.sh``
 ``u_csr.u_gate_age_limit.u_icg`` and its flops.
 
 Before the tree's repair, 857 input-port ends were under the hold margin
-(release 1.1: 627), mostly ``media_rddata`` into the media port and
-``axil_awaddr`` into the CSR, both ungated; the port budgets count from the
-mean arrival of all registers, which the gated sinks moved.
+(release 1.1: 627), the worst ``media_rddata`` into the media port and
+``axil_awaddr`` into the CSR, both into ungated registers. Why they rose was
+not traced; the port budgets count from the mean arrival of all registers,
+which now holds the gated sinks.
 
 Open
 ----
@@ -501,9 +502,9 @@ Open
   RTL does not hold: the equivalence of the gated layout with release 1.1's
   netlist must prove them as copies of their gate.
 * Hold buffers rose by about half (stand-in 6,460, trial 6,734, release
-  1.1 4,463): more input-port ends (the ports' registers now lie later
-  against the mean of all registers) and the gated leaves along the chains,
-  where ``SCAN_LEAF_ORDER=arrival`` helps at the cost of chain length.
+  1.1 4,463): more input-port ends, whose cause was not traced, and the
+  gated leaves along the chains, where ``SCAN_LEAF_ORDER=arrival`` helps at
+  the cost of chain length.
 * Not run on either: the sign-off (so neither its port-register rule nor
   its gating slack), the ECO stage and the equivalence check. The stand-in's
   scan shift passed 16 of 16 chains too.
