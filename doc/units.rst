@@ -277,6 +277,159 @@ The two macros of a queue have one port. Entry writes take the cycles after
 phases 0 and 2, tag look-ups for ``ret_push`` the cycles after phases 1 and
 3, and refills take what is left.
 
+Clock gating of the line match
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_line_match`` clocks 4,229 of its 6,323 flops through 131 register gates,
+by the rules of the specification (Register clock gating). Each group is an
+``mps_clock_gate`` instance ``u_gate_NAME`` with ``scan_en`` on its test
+enable, and its registers take their new value on the gated clock with no
+hold condition, so synthesis drops their hold muxes. The gate's enable is the
+group's load condition of release 1.1 with every reset term that writes the
+group, so each register holds the value of release 1.1 in every cycle. No
+enable follows the registered pick or the match result of its cycle (design
+review, G1). The gated blocks write the registers under their release 1.1
+names, one element of an array in each generate block, so the flops keep
+their names through synthesis. The flop counts and the cell levels from the
+launching flops' outputs to each gate's enable, here and for the queues and
+windows below, are from the synthesis of commit d09b74c (``make synth``,
+77,124 cells against release 1.1's 91,423).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (gate)
+     - flops
+     - enable
+     - enable source
+     - reset and flush terms in the enable
+   * - ``read_addr`` of slot s (``g_addr[s].u_gate_read_addr``, 64 gates)
+     - 32 each, 2,048
+     - the decode register holds a read that enters the read queue in slot
+       s: ``alloc_valid``, not ``req_flush``, not ``alloc_write``,
+       ``alloc_slot`` = s
+     - logic on flops (decode register, ``req_flush``), a 6-bit slot decode and
+       three qualifiers in the RTL, 6 cell levels in the synthesized netlist
+     - none; no reset or flush writes a line address
+   * - ``write_addr`` of slot s (``g_addr[s].u_gate_write_addr``, 64 gates)
+     - 32 each, 2,048
+     - the decode register holds a write in slot s: ``new_write`` and
+       ``alloc_slot`` = s
+     - logic on flops (decode register, ``req_flush``), a 6-bit slot decode and
+       three qualifiers in the RTL, 4 to 8 cell levels in the synthesized
+       netlist
+     - none
+   * - ``count_vector``, ``count_slot`` (``u_gate_count``)
+     - 70
+     - ``new_write``: the decode register holds a write and no flush runs
+       (the match result is the group's data, not its enable)
+     - logic on flops, an AND of three flops in the RTL; synthesis shares it
+       with the slot decode, 7 cell levels
+     - none
+   * - ``wslot_alloc_valid``, ``wslot_alloc``, ``fwd_push_valid``,
+       ``fwd_push_tag``, ``fwd_push_slot``, ``core_accept_ok``
+       (``u_gate_host_events``)
+     - 31
+     - ``h_edge``: a phase 0 or phase 2 cycle
+     - logic on the phase counter, the inverted output of ``phase[0]``, 0 cell
+       levels
+     - none; ``req_flush`` is a data term of two of them
+   * - ``forward_count`` (``u_gate_forward_count``)
+     - 32
+     - ``h_edge`` and (``h_reset`` or ``forwarded``)
+     - logic on flops (phase counter, ``h_reset`` of the ``clk_h`` reset
+       synchronizer, ``forwarded``), 2 cell levels
+     - ``h_reset``
+
+Registers with a load enable that stay on ``clk_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - class and reason
+   * - ``read_successor``, ``write_successor``
+     - 6 a slot, 768
+     - they load on ``new_write`` and ``read_link[s]`` or ``youngest[s]``,
+       the address match of the same cycle (design review, G1); also fewer
+       than 8 flops under one enable
+   * - ``pending``
+     - 4 a slot, 256
+     - fewer than 8 flops under one enable; the count also rises on the
+       match result ``youngest[s]``
+   * - ``read_wait``
+     - 7 a slot, 448
+     - fewer than 8 flops under one enable
+   * - ``read_valid``, ``read_linked``, ``write_valid``, ``write_linked``,
+       ``write_wait``, ``complete``
+     - 1 a slot, 384
+     - fewer than 8 flops under one enable; the valid bits also clear on
+       the registered pick
+
+The decode register (``alloc_valid``, ``alloc_write``, ``alloc_slot``,
+``decode_tag``, ``decode_addr``), the match register (``insert_*``,
+``release_*``, ``forwarded``, ``forwarded_source``), the pick bookkeeping
+(``read_done``, ``write_done`` and their targets), ``count_first``,
+``count_second``, ``count_part`` and ``write_ready`` load in every core
+cycle and stay ungated. The line match has no block port.
+
+Clock gating of the queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_read_queue`` clocks 30 of its 573 flops through one register gate.
+``u_write_queue`` has no group that qualifies: its return-event registers
+drive nothing, so synthesis removes them, and the 7 flops of
+``queued_status`` that are left under ``h_edge`` are fewer than 8. The
+parameter ``WRITE_QUEUE`` chooses between the two forms
+(``g_status_gate`` and ``g_status_hold``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (gate)
+     - flops
+     - enable
+     - enable source
+     - reset and flush terms in the enable
+   * - ``ret_push_valid``, ``ret_push_slot``, ``ret_push_tag``,
+       ``queued_status`` (``g_status_gate.u_gate_status``, read queue only)
+     - 30
+     - ``h_edge``: a phase 0 or phase 2 cycle
+     - logic on the phase counter, the inverted output of ``phase[0]``, 0 cell
+       levels
+     - none; the flush is a data term of ``ret_push_valid``
+
+Registers with a load enable that stay on ``clk_core``, in each queue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - class and reason
+   * - ``list_slot`` (arrival list)
+     - 6 an entry, 384
+     - fewer than 8 flops under one enable (``append`` and ``list_tail`` =
+       the entry)
+   * - ``list_head``, ``list_tail``, ``refill_slot``, ``lookup_slot`` (read
+       queue)
+     - 6 each
+     - fewer than 8 flops under one enable
+   * - ``queued_status`` (write queue)
+     - 7
+     - fewer than 8 flops under ``h_edge`` once the unloaded return events
+       are removed
+   * - ``used``, ``sent``, ``lookup_pending``
+     - 1 a slot, or 1
+     - fewer than 8 flops under one enable
+
+The refill registers ``refill_addr`` (32 flops) and ``refill_ready_slot``
+load in every core cycle from the macros' output and from ``refill_slot``,
+as do ``window_count``, ``list_count``, ``used_count``, ``queued`` and the
+event registers, so they stay ungated: a gate on the refill would change
+their value in the other cycles. The queues have no block port.
+
 Picker loop
 ~~~~~~~~~~~
 
@@ -375,6 +528,64 @@ and the registered pick. A read granted in that phase 2 cycle also clears the
 next group's write bit when ``READ_LATENCY`` is 3, because its data cycle is
 then that group's write data cycle. No other grant can reach a data cycle of
 the next group.
+
+Clock gating of the windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each window clocks its entry fields and age counts through 64 register
+gates, by the rules of the specification (Register clock gating): 2,496 of
+the read window's 3,184 flops and 2,624 of the write window's 3,312. The
+fields of an entry load while its free flag is set. The flag is a flop, so
+the enable is taken straight from it, and the grant reaches the fields only
+through the flag one cycle later (design review, G1). The gates have
+``scan_en`` on their test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (gate)
+     - flops
+     - enable
+     - enable source
+     - reset and flush terms in the enable
+   * - fields of entry i: ``entry_pair``, ``entry_slot``, ``entry_addr``,
+       and in the write window ``entry_die`` (``g_entry[i].u_gate_fields``,
+       32 gates)
+     - 70 each, 2,240 (read); 74 each, 2,368 (write)
+     - ``entry_free[i]``: the entry is empty
+     - flop, 1 cell level (the flop gives only its inverted output)
+     - none; the flush sets ``entry_free``, which opens the gate from the
+       next cycle, as the fields loaded in release 1.1
+   * - age count of entry i: ``age_left`` (``g_age[i].u_gate_age``, 32
+       gates)
+     - 8 each, 256
+     - ``entry_free[i]`` or ``age_step``; at a step the count goes down by
+       one unless it is zero, so it keeps the value that it held ungated
+     - logic on flops (``entry_free``, ``age_step`` of the picker), 2 cell
+       levels
+     - none
+
+Registers with a load enable that stay on ``clk_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - class and reason
+   * - ``entry_valid``, ``entry_free``
+     - 1 an entry
+     - the picker loop's state (window valid bits), loaded on the grant
+   * - ``older_upper`` (age matrix)
+     - 496
+     - the picker loop's state; each bit loads under an enable of its own
+       from the insertion
+   * - ``age_done``
+     - 1 an entry
+     - fewer than 8 flops under one enable
+
+The busy copy, ``entry_ok`` and ``aged_pairs`` load in every core cycle and
+stay ungated. The windows have no block port.
 
 Timing of the partition state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
