@@ -111,12 +111,10 @@ sources.VDD = [
   ["M9", 8.8, 8.8], ["M9", 8.8, 52], ["M9", 8.8, 95.2], ["M9", 52, 8.8], ["M9", 52, 52], ["M9", 52, 95.2],
   ["M9", 95.2, 8.8], ["M9", 95.2, 52], ["M9", 95.2, 95.2], ["M9", 138.4, 8.8], ["M9", 138.4, 52], ["M9", 138.4, 95.2],
   ["M9", 181.6, 8.8], ["M9", 181.6, 52], ["M9", 181.6, 95.2], ["M9", 224.8, 8.8], ["M9", 224.8, 52], ["M9", 224.8, 95.2],
-  ["M9", 268, 8.8], ["M9", 268, 52], ["M9", 268, 95.2],
 ]
 sources.VSS = [
-  ["M9", 6.16, 6.16], ["M9", 6.16, 49.36], ["M9", 6.16, 92.56], ["M9", 6.16, 135.76], ["M9", 49.36, 6.16], ["M9", 49.36, 49.36],
-  ["M9", 49.36, 92.56], ["M9", 49.36, 135.76], ["M9", 92.56, 6.16], ["M9", 92.56, 49.36], ["M9", 92.56, 92.56], ["M9", 92.56, 135.76],
-  ["M9", 135.76, 6.16], ["M9", 135.76, 49.36], ["M9", 135.76, 92.56], ["M9", 135.76, 135.76], ["M9", 178.96, 6.16], ["M9", 178.96, 49.36],
-  ["M9", 178.96, 92.56], ["M9", 178.96, 135.76], ["M9", 222.16, 6.16], ["M9", 222.16, 49.36], ["M9", 222.16, 92.56], ["M9", 222.16, 135.76],
-  ["M9", 265.36, 6.16], ["M9", 265.36, 49.36], ["M9", 265.36, 92.56], ["M9", 265.36, 135.76],
+  ["M9", 6.16, 6.16], ["M9", 6.16, 49.36], ["M9", 6.16, 92.56], ["M9", 49.36, 6.16], ["M9", 49.36, 49.36], ["M9", 49.36, 92.56],
+  ["M9", 92.56, 6.16], ["M9", 92.56, 49.36], ["M9", 92.56, 92.56], ["M9", 135.76, 6.16], ["M9", 135.76, 49.36], ["M9", 135.76, 92.56],
+  ["M9", 178.96, 6.16], ["M9", 178.96, 49.36], ["M9", 178.96, 92.56], ["M9", 222.16, 6.16], ["M9", 222.16, 49.36], ["M9", 222.16, 92.56],
+  ["M9", 265.36, 6.16], ["M9", 265.36, 49.36], ["M9", 265.36, 92.56],
 ]
