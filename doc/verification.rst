@@ -949,6 +949,9 @@ What is not checked
   by sign-off and are not part of these runs.
 * The mutants listed under Surviving mutants change nothing that a run can see
   at the ports.
+* ``OPCODE_ERROR_COUNT`` is not read after ``rst_h_n``, so a counter that
+  keeps its count through the host reset passes every run (see Verification
+  of register clock gating).
 
 Surviving mutants
 -----------------
@@ -992,3 +995,152 @@ reason given below.
        the slot later is accepted at the earliest when ``host_cmd_ready``
        returns, and loads its own count two cycles after its line match,
        while its readiness is still held low.
+
+Verification of register clock gating (release 1.2)
+---------------------------------------------------
+
+Release 1.2 clocks 10,931 of the 20,237 flops through 339 register gates
+(Trieste-MPS specification, Register clock gating). The function at every
+port must stay that of release 1.1. Four checks stand behind that. Their
+figures are in the run record Register clock gating in the RTL (release 1.2)
+and in run ``signoff-6613cd6``.
+
+The locked bench on the RTL and on the netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench is release 1.1's, locked, and ``signoff lock`` checks that it is
+unchanged. It reaches nothing inside the block, so it judges the gated
+design by the same rules as release 1.1. ``mps_clock_gate`` holds the kit's
+integrated clock gate, and the RTL runs simulate it from the kit's cell
+models, so a gate that opens in the wrong cycle loses or repeats a load in
+the RTL runs as well as in the netlist runs. Sign-off runs the twelve runs on
+the RTL and on the synthesized and final netlists from random starts, and
+judges coverage and its own mutants.
+
+On each part of the gated RTL, with release 1.1's other units, all twelve
+runs passed in both simulators (runs ``rtla-d09b74c`` and ``rtlb-b094f70``),
+with 14.401 GB/s and an idle read latency of 8 cycles. The sign-off's
+coverage check on the line match side reached 99.89% of lines and 99.72% of
+branches (the case default of the register block again), and on the host
+link side 100% of both. The host link side's synthesized netlist also
+passed all twelve runs in the other simulator from a random start.
+
+On the merged RTL of commit 6613cd6 (run ``signoff-6613cd6``, SIGNOFF PASS)
+all twelve runs passed on the RTL, and gatesim passed 24 of 24: the twelve
+runs on the synthesized and on the final netlist, each from three random
+starts and from all ones. Coverage reached 100% of lines (936 of 936) and of
+branches (357 of 357). The sign-off's mutants caught 29 of the 30 drawn over
+all modules and 18 of the 20 in control logic. The three survivors are the
+ones described under Surviving mutants, at their new lines
+(``rtl/mps_host_link.sv:491`` and ``:212``, ``rtl/mps_line_match.sv:276``).
+Three of the drawn mutants fell in the gating and were caught: the test
+enable of a return place's gate inverted (``random_2``), the enable of the
+``T_WTR`` gate stuck at 0 (``registers``) and the slot decode of a write
+address gate's enable stuck at 1 (``random_2``).
+
+Mutants of the new enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``rtlb-b094f70`` made 13 mutants by hand of the enables in the host link,
+the CSR, the media port and the write buffer: a reset term left out, a slot
+or entry decode left out, a flush term left out, a gate always open. The
+bench caught 8. The five survivors follow, with the reason for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it survives
+   * - ``hl_opcode_no_reset``, the reserved-opcode counter's gate without
+       the host reset
+     - **A port sees it, and the bench does not test it.** The counter keeps
+       its count through ``rst_h_n``, where the interface requires 0, and no
+       run reads ``OPCODE_ERROR_COUNT`` after a host reset that follows
+       reserved commands. It is a listed miss (What is not checked). The
+       test that catches it sends reserved commands, asserts ``rst_h_n`` and
+       reads the counter as 0 after the release, then 1 after one more
+       reserved command; it needs a bench of its own, since the bench's
+       files are locked and it holds the twelve runs that sign-off allows.
+   * - ``hl_forward_no_flush``, the forwarding entry's gate without the flush
+       and host reset terms
+     - The extra load comes only in a cycle of the clear, which also clears
+       every entry's used and waiting bits and the line being read. An
+       entry's tag and slot are read only while it waits, and it waits again
+       only after a push, which loads them at the same edge.
+   * - ``hl_return_no_flush``, the return place's gate without the flush and
+       host reset terms
+     - The same for the return list: the clear empties it at the same edge,
+       and a place is read only after a push has loaded its tag.
+   * - ``wb_fetch_low_no_phase``, the low-half staging gate without
+       ``h_phase0``
+     - The register loads once more at the ``clk_dfi`` edge at which the
+       media port samples it, so the port takes the value loaded before, and
+       the next sample follows the next fetch's load.
+   * - ``wb_fetch_low_no_valid``, the low-half staging gate without the
+       fetch valid register
+     - The register also loads without a fetch, but the media port samples
+       it only in the ``clk_dfi`` cycle after a fetch, whose own load comes
+       first. A fetch never meets the flush, since picked writes send their
+       data within the drain.
+
+The equivalence tool refused each of the five against release 1.1's
+synthesized netlist (exit 2, the mutated registers' next states named as
+differing), so the gating proof below fails on every one of them, the four
+that no port sees included. On the line match, window and queue side no
+mutant ran on the bench; its control, the window age gate without its
+``age_step`` term, was refused in the same way.
+
+The gating proof
+~~~~~~~~~~~~~~~~
+
+``make gating-proof`` builds release 1.1's synthesized netlist from commit
+9b7e057 (``make release-1.1-netlist``) and runs the sign-off's equivalence
+check alone, in its own configuration ``signoff/trieste_mps_gating_proof.toml``,
+on the gated layout that ``make signoff`` builds. The configuration takes the
+main configuration's limits and shared settings and names release 1.1's
+netlist as the one to compare with. The final netlist must then have the same
+ports, outputs, next state of every register, clock and edge of every
+register, resets and macro inputs as release 1.1. The register gates and the
+copies that the flow adds are proved as enables of their flops, so a gate
+that opens one cycle late (design review, G1), stays shut through a reset,
+or opens in a cycle where release 1.1 held its value fails the proof, whether
+a port would show it or not. An undecided point fails it too.
+
+On run ``gating-proof-6613cd6`` it passed 6 of 6 items in 118 s: 990 of 990
+outputs, 20,238 of 20,238 next states, 20,237 clocks and edges, 20,237
+resets and sets and 1,208 of 1,208 macro inputs, with no undecided point and
+770 register gates and copies in the final netlist. It compares the
+functional mode only, with ``scan_en`` and ``scan_mode`` at 0, and leaves the
+16 ``scan_out`` bits out; the scan chains are checked by the flow's scan
+shift and the sign-off.
+
+Clock phase on the netlist with gated leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist clock-phase check (Clocks in phase on the final netlist) needs a
+pin that rises at every edge of its clock, and a register behind a register
+gate does not rise while its gate is shut. Its probes therefore stand on
+ungated leaves only. The trace does not pass through register gates, their
+registers are counted apart, and a probe forced onto a gated leaf is refused
+on both sides of the check, which ``make clock-probes-selftest`` shows. The
+registers behind the gates are not watched by this check; their clocks and
+edges are covered by the gating proof, and their insertion and skew by the
+clock report, which counts gated and ungated sinks together and apart.
+
+On run ``signoff-6613cd6`` the trace found 6,270 ``clk_core``, 1,876
+``clk_h`` and 1,203 ``clk_dfi`` register clock pins on ungated leaves, and
+9,379, 1,520 and 32 behind 688, 81 and 1 register gates and copies, never
+probed. Both runs passed. In the annotated run the eleven watched pins rose
+284 to 312 ps after the core edge at the port, within 28 ps of each other,
+and no timing check failed. On the layout trial of the gated RTL (run
+``rtl-trial-0003d10``, with the layout tool's parasitics) both runs had
+passed too, with the pins rising 284 to 321 ps after the edge.
+
+Not covered for the gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The bench drives ``scan_en`` low throughout, so it never opens a gate
+  through its test enable; the shift mode is covered only by the scan shift.
+* No hand mutants of the line match, window and queue enables ran on the
+  bench.
+* ``OPCODE_ERROR_COUNT`` after ``rst_h_n``, as above.
