@@ -169,3 +169,37 @@ release-9b7e057,exceptions,pass,1842.5
 release-9b7e057,clocks,pass,1843.0
 release-9b7e057,constrained,pass,1843.4
 release-9b7e057,sdc,pass,1844.4
+signoff-6613cd6,frozen,n/a,0.0
+signoff-6613cd6,rebuilt,n/a,0.0
+signoff-6613cd6,levels,n/a,0.0
+signoff-6613cd6,goals,pass,0.0
+signoff-6613cd6,faults,n/a,0.0
+signoff-6613cd6,record,n/a,0.0
+signoff-6613cd6,lock,pass,0.1
+signoff-6613cd6,antenna,n/a,18.8
+signoff-6613cd6,placement,pass,33.2
+signoff-6613cd6,design,pass,34.2
+signoff-6613cd6,size,pass,36.3
+signoff-6613cd6,structure,pass,46.4
+signoff-6613cd6,grid,pass,55.7
+signoff-6613cd6,crossings,pass,162.3
+signoff-6613cd6,macros,pass,272.4
+signoff-6613cd6,lvs,pass,313.1
+signoff-6613cd6,equiv,pass,464.4
+signoff-6613cd6,parasitics,pass,526.2
+signoff-6613cd6,electrical,pass,526.2
+signoff-6613cd6,corners,pass,529.6
+signoff-6613cd6,slack,pass,529.9
+signoff-6613cd6,coverage,pass,742.1
+signoff-6613cd6,bench,pass,834.3
+signoff-6613cd6,rtl,pass,913.7
+signoff-6613cd6,gatesim,pass,1029.2
+signoff-6613cd6,routing,pass,1170.1
+signoff-6613cd6,power,pass,1195.5
+signoff-6613cd6,ir,pass,1318.3
+signoff-6613cd6,mutants,pass,1367.5
+signoff-6613cd6,drc,pass,1371.0
+signoff-6613cd6,exceptions,pass,2021.4
+signoff-6613cd6,clocks,pass,2021.8
+signoff-6613cd6,constrained,pass,2021.8
+signoff-6613cd6,sdc,pass,2022.9

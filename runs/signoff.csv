@@ -1,19 +1,19 @@
 name,figure,value
 trieste_mps,bench_gbps,14.401
 trieste_mps,bench_idle_read_latency_cycles,8
-trieste_mps,cell_area_um2,15518.6
-trieste_mps,core_area_um2,37167.8
-trieste_mps,die_area_um2,38954.3
+trieste_mps,cell_area_um2,14769.2
+trieste_mps,core_area_um2,34949.1
+trieste_mps,die_area_um2,36682.8
 trieste_mps,excepted_endpoints,24
 trieste_mps,exceptions,8
-trieste_mps,hold_slack_ns,0.005776
+trieste_mps,hold_slack_ns,0.009853
 trieste_mps,max_delays_ns,1.111
 trieste_mps,period_ns,1.111
-trieste_mps,power_mw,75.1591
-trieste_mps,setup_slack_ns,0.15744
-trieste_mps,synth_cells,91415
-trieste_mps,timed_endpoints,85314
-trieste_mps,wire_length_um,854958
+trieste_mps,power_mw,64.3452
+trieste_mps,setup_slack_ns,0.060218
+trieste_mps,synth_cells,74388
+trieste_mps,timed_endpoints,86854
+trieste_mps,wire_length_um,828067
 trieste_mps-metal_eco,bench_gbps,14.401
 trieste_mps-metal_eco,bench_idle_read_latency_cycles,8
 trieste_mps-metal_eco,cell_area_um2,15518.6
