@@ -418,6 +418,19 @@ SPARE_PLAN     := --clusters $(SPARE_CLUSTERS) --reach-um $(SPARE_REACH_UM)
 
 .PHONY: spare-check spare-check-selftest
 
+# Gating slack of the register and divider gates, by unit, from a sign-off run
+GATING_RUN ?= $(BUILD)/signoff/$(DESIGN)
+
+.PHONY: gating-slack gating-slack-selftest
+
+gating-slack:
+	@mkdir -p $(OWN)
+	@python3 scripts/gating_slack.py $(GATING_RUN) > $(OWN)/gating_slack.txt; status=$$?; \
+	cat $(OWN)/gating_slack.txt; exit $$status
+
+gating-slack-selftest:
+	tests/cases/gating_slack_cases.sh $(GATING_RUN) $(BUILD)/selftest/gating_slack
+
 spare-check:
 	@mkdir -p $(OWN)
 	@python3 scripts/spare_check.py $(SPARE_DEF) --lef $(SPARE_LEFS) $(SPARE_PLAN) > $(OWN)/spare_check.txt; status=$$?; \
