@@ -248,8 +248,10 @@ another layout). Every instance named ``spare_*`` counts as a spare, and its
 name gives its cluster (``spare_r2c0_nand2_1`` is the second NAND of cluster
 ``r2c0``). The check fails when:
 
-* a kind's total differs from its count per cluster times 46, a cluster lacks
-  a cell of the plan or holds one too many, or there are not 46 clusters,
+* a kind's total differs from its count per cluster times the plan's cluster
+  count (``SPARE_CLUSTERS`` in ``flow/config.mk``, 43 on release 1.2's
+  outline), a cluster lacks a cell of the plan or holds one too many, or the
+  clusters are not as many as the plan's,
 * a spare is unplaced or named outside that pattern,
 * a spare input is unconnected or on a net with no driver (a cell output or
   an input port),
@@ -258,12 +260,32 @@ name gives its cluster (``spare_r2c0_nand2_1`` is the second NAND of cluster
 * the largest distance, in x plus y between cell centres, from a register of
   ``u_picker``, ``u_partition_state``, ``u_read_window``, ``u_write_window``,
   ``u_csr``, ``u_host_link`` or ``u_media_port`` to the nearest spare of any
-  kind exceeds 30 um.
+  kind exceeds ``SPARE_REACH_UM`` (30 um).
 
 It prints the counts by kind, and a table of the largest distance by unit and
 kind, into ``build/own/spare_check.txt``. The check does not judge whether a
 spare can be routed to in metal alone, and does not time a fix. It reads
 positions and connections only.
+
+Gating slack and power by group
+-------------------------------
+
+Two scripts read a finished sign-off run and print what the sign-off does
+not sum up. ``make gating-slack`` (``scripts/gating_slack.py``) takes the
+timing tables of the functional mode at SS, TT and FF and prints, for each
+unit, the worst setup and hold slack of the enables of its clock gates and
+the path of the worst setup. It fails on a negative enable slack, a missing
+corner, a slack line it cannot parse, or a corner without any enable check.
+``make gating-slack-selftest`` gives it five bad copies of a run's tables
+(``tests/cases/gating_slack_cases.sh``).
+
+``scripts/power_groups.py`` splits the sign-off's power on the workload into
+the clock network, registers, other logic and SRAMs by Liberty cell and by
+clock-net membership, and fails unless its groups add up to the sign-off's
+``power_mw`` within 0.01 mW. ``tests/cases/power_groups_cases.sh`` gives it
+nine bad copies of a run. Neither is part of ``make signoff``, since each
+reads a run that it has already judged. The run records name the runs they
+were used on.
 
 Self-tests
 ----------
