@@ -701,7 +701,11 @@ Floorplan
 ---------
 
 The die is a 2:1 rectangle with the long edges north and south, sized at the
-first synthesis for 52% utilization of standard cells and macros. The figures
+first synthesis for 52% utilization of standard cells and macros. Register
+clock gating removed most hold muxes, so the outline was derived again by
+the same rule at the first gated synthesis (``make outline``): 488 rows of
+4,912 sites, a core of 265.248 x 131.76 um in a die of 269.568 x 136.08 um.
+The pins keep their edges and order. The figures
 below are the planning estimate. The measured ones are in the runs record.
 
 .. list-table::
@@ -775,39 +779,41 @@ such change, all in LVT like the rest of the block.
      - serves
    * - ``INVx2``
      - 2
-     - 92
+     - 86
      - an inversion, or a pair as a small delay
    * - ``NAND2x1``, ``NOR2x1``
      - 2 each
-     - 92 each
+     - 86 each
      - a changed condition
    * - ``AOI21x1``, ``OAI21x1``
      - 1 each
-     - 46 each
+     - 43 each
      - a term added to a condition
    * - ``AO22x1``
      - 1
-     - 46
+     - 43
      - a 2:1 mux, with one of the inverters on its select
    * - ``BUFx4``
      - 1
-     - 46
+     - 43
      - a hold or slew fix
    * - ``SDFHx1``
      - 1
-     - 46
+     - 43
      - a new state bit
    * - ``TIELOx1``
      - 1
-     - 46
+     - 43
      - ties the cluster's inputs low
    * - ``TIEHIx1``
      - 1
-     - 46
+     - 43
      - a constant 1 for a fix, output open
 
-A cluster is 13 cells, 5.13 um of one row and 1.39 um2. The 46 clusters hold
-598 cells, about 0.6% of the placed cells and 0.4% of the standard-cell area.
+A cluster is 13 cells, 5.13 um of one row and 1.39 um2. On release 1.2's
+outline the 43 clusters hold 559 cells, about 0.7% of the cells at
+placement and 0.4% of the standard-cell area (release 1.1's outline had 46
+clusters and 598 cells).
 Only cells that the flow already uses are taken, so no ``*xp*`` or ``*x1p*``
 cell and no flop of another threshold.
 
@@ -824,13 +830,13 @@ spares is set at 30 um (``SPARE_REACH_UM`` in the flow settings).
 
 The clusters lie on a regular lattice over the core, with the fewest columns
 and rows that keep every point of a lattice cell within the reach of its
-centre: 10 columns and 5 rows, a pitch of 27.31 x 27.22 um, so the farthest
-point of a cell is 27.3 um from its centre and 2.7 um are left for the
-legalizer. A cluster goes to the free row spot nearest its lattice point
-within its own lattice cell, clear of the SRAMs and their halos. Four lattice
-cells lie wholly on the line buffer SRAMs and get no cluster. Four clusters
-stand 7.4 um south of their lattice points, under the line buffers, and two
-stand 0.7 um off theirs, between the queue memories.
+centre. On release 1.2's core that is 9 columns and 5 rows, a pitch of
+29.47 x 26.35 um, so the farthest point of a cell is 27.9 um from its centre
+and 2.1 um are left for the legalizer. A cluster goes to the free row spot
+nearest its lattice point within its own lattice cell, clear of the SRAMs and
+their halos. Two lattice cells (r4c0 and r4c8) lie wholly on the line buffer
+SRAMs and get no cluster. The flow states the cluster count that the lattice
+gives (``SPARE_CLUSTERS``), and stops when an outline gives another.
 
 Every input of a spare is tied to its cluster's ``TIELOx1``, and every output
 is left open. The spare flop has ``D``, ``SI`` and ``SE`` tied low and its
