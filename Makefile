@@ -558,3 +558,70 @@ bench-selftest:
 model:
 	$(MAKE) -C model model
 	$(MAKE) -C model reference
+
+# ---------------------------------------------------------------------------
+# Reserved-opcode counter through a host reset
+#
+# A bench of its own (tests/bench/opcode_reset_tb.sv) on the locked bench's package and
+# drivers: reserved commands, OPCODE_ERROR_COUNT, rst_h_n alone, the counter read as 0 after
+# it and as 1 after one more reserved command. opcode-reset-test runs it on the RTL of
+# design.json in each simulator and passes when every run passes. opcode-reset-test-selftest
+# runs it on a copy of the RTL with tests/cases/opcode_no_reset.patch applied (the counter's
+# gate without its host reset term) and passes when every run fails on the counter read
+# after rst_h_n. The simulators' commands are in tools/opcode.mk; the one that compiles
+# ahead builds each variant once, in several minutes.
+
+OPCODE_DIR    := $(abspath $(BUILD))/opcode
+OPCODE_CELLS  := $(abspath $(BUILD))/tb/cells/seq_cells_lvt.v
+OPCODE_PATCH  := tests/cases/opcode_no_reset.patch
+OPCODE_BENCH  := tests/bench/opcode_reset.f
+OPCODE_CONFIG := signoff/trieste_mps.common.toml
+OPCODE_INPUTS := design.json $(OPCODE_CONFIG) $(OPCODE_BENCH) $(OPCODE_CELLS) $(shell cat $(OPCODE_BENCH))
+
+include tools/opcode.mk
+
+# File list of a variant: the RTL of design.json under the prefix given, the macro models
+# that the sign-off configuration names, the kit's cells and the test's bench files
+OPCODE_FILE_LIST = python3 -c 'import json, sys, tomllib; prefix = sys.argv[1]; d = json.load(open("design.json")); \
+  models = [f for m in tomllib.load(open("$(OPCODE_CONFIG)", "rb")).get("macro", []) for f in m.get("model", [])]; \
+  bench = [l.strip() for l in open("$(OPCODE_BENCH)") if l.strip()]; \
+  print("\n".join([prefix + f for f in d["files"]] + models + ["$(OPCODE_CELLS)"] + bench))'
+
+# Run variant $(1) in every simulator, each run judged as $(2) (pass, or fail on the counter)
+OPCODE_RUNS = passed=0; failed=0; \
+  $(foreach sim,$(OPCODE_SIMULATORS),if tests/bench/opcode_reset_run.sh "$(sim) $(1)" $(2) $(OPCODE_DIR)/$(1)/$(sim).log \
+    $(call OPCODE_RUN_$(sim),$(OPCODE_DIR)/$(1)/files.f,$(OPCODE_DIR)/$(1)); \
+    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi;)
+
+.PHONY: opcode-reset-test opcode-reset-test-selftest
+
+$(OPCODE_CELLS):
+	$(MAKE) --no-print-directory -f tools/sim.mk $@
+
+$(OPCODE_DIR)/rtl/files.f: $(OPCODE_INPUTS) $(RTL_FILES)
+	@mkdir -p $(@D)
+	$(OPCODE_FILE_LIST) "" > $@
+
+# The copy of the RTL with the mutant; a patch that does not apply stops the self-test
+$(OPCODE_DIR)/mutant/files.f: $(OPCODE_INPUTS) $(RTL_FILES) $(OPCODE_PATCH)
+	@rm -rf $(@D)/src
+	@mkdir -p $(@D)/src
+	@for f in $(RTL_FILES); do mkdir -p $(@D)/src/$$(dirname $$f) && cp $$f $(@D)/src/$$f || exit 1; done
+	patch -p1 --batch --forward -d $(@D)/src < $(OPCODE_PATCH)
+	$(OPCODE_FILE_LIST) $(@D)/src/ > $@
+
+$(OPCODE_DIR)/%/$(OPCODE_TOP): $(OPCODE_DIR)/%/files.f
+	@echo "building the test on the $* variant, log in $(@D)/build.log"
+	@start=$$(date +%s); \
+	$(call OPCODE_BUILD,$<,$(@D)) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }; \
+	echo "built in $$(( $$(date +%s) - start )) s"
+
+opcode-reset-test: $(OPCODE_DIR)/rtl/files.f $(OPCODE_DIR)/rtl/$(OPCODE_TOP)
+	@$(call OPCODE_RUNS,rtl,pass) \
+	echo "opcode reset test on the RTL: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+opcode-reset-test-selftest: $(OPCODE_DIR)/mutant/files.f $(OPCODE_DIR)/mutant/$(OPCODE_TOP)
+	@$(call OPCODE_RUNS,mutant,fail) \
+	echo "opcode reset test self-test, the test failing on the mutant: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
