@@ -950,8 +950,9 @@ What is not checked
 * The mutants listed under Surviving mutants change nothing that a run can see
   at the ports.
 * ``OPCODE_ERROR_COUNT`` is not read after ``rst_h_n``, so a counter that
-  keeps its count through the host reset passes every run (see Verification
-  of register clock gating).
+  keeps its count through the host reset passes every run. The
+  reserved-opcode reset test, a bench of its own outside sign-off, checks it
+  (see Verification of register clock gating).
 
 Surviving mutants
 -----------------
@@ -1044,7 +1045,8 @@ Mutants of the new enables
 Run ``rtlb-b094f70`` made 13 mutants by hand of the enables in the host link,
 the CSR, the media port and the write buffer: a reset term left out, a slot
 or entry decode left out, a flush term left out, a gate always open. The
-bench caught 8. The five survivors follow, with the reason for each.
+bench caught 8. The five survivors of the bench follow, with the reason for
+each; the first is caught by the reserved-opcode reset test below.
 
 .. list-table::
    :header-rows: 1
@@ -1056,11 +1058,9 @@ bench caught 8. The five survivors follow, with the reason for each.
      - **A port sees it, and the bench does not test it.** The counter keeps
        its count through ``rst_h_n``, where the interface requires 0, and no
        run reads ``OPCODE_ERROR_COUNT`` after a host reset that follows
-       reserved commands. It is a listed miss (What is not checked). The
-       test that catches it sends reserved commands, asserts ``rst_h_n`` and
-       reads the counter as 0 after the release, then 1 after one more
-       reserved command; it needs a bench of its own, since the bench's
-       files are locked and it holds the twelve runs that sign-off allows.
+       reserved commands. It is a listed miss of the bench (What is not
+       checked). The reserved-opcode reset test, a bench of its own, catches
+       it in both simulators (run ``opcode-0921509``, below).
    * - ``hl_forward_no_flush``, the forwarding entry's gate without the flush
        and host reset terms
      - The extra load comes only in a cycle of the clear, which also clears
@@ -1082,6 +1082,50 @@ bench caught 8. The five survivors follow, with the reason for each.
        it only in the ``clk_dfi`` cycle after a fetch, whose own load comes
        first. A fetch never meets the flush, since picked writes send their
        data within the drain.
+
+The reserved-opcode counter through a host reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's files are locked and it holds the twelve runs that sign-off
+allows, so the case that ``hl_opcode_no_reset`` shows at the ports has a
+bench of its own, ``tests/bench/opcode_reset_tb.sv``, written from the
+interface (Registers, Resets at the ports, Host link). It instantiates
+``trieste_mps`` and reuses the locked bench's package, host and AXI4-Lite
+drivers, media model and ``div_sync`` assertion unchanged, as its file list
+``tests/bench/opcode_reset.f`` names them. It powers up with one
+``div_sync`` pulse under all three resets, reads ``OPCODE_ERROR_COUNT`` as 0,
+sends five commands with the reserved opcodes 11 and 00 by turns, with junk in
+bits 63:50, and reads the counter as 5 once all are taken, with no command
+queued in ``QUEUE_STATUS``. It then holds ``rst_h_n`` alone low for 8 core
+cycles, waits for ``host_cmd_ready`` and reads the counter as 0, which the
+interface requires of every counter after ``rst_h_n``. It waits for
+``QUEUE_STATUS`` bit 24 to fall, writes ``T_READ``, ``T_WRITE`` and ``T_WTR``
+again as the interface asks before the first command after the reset, sends
+one more reserved command and reads the counter as 1. Throughout it checks
+that the block sends no media command, never raises ``host_wdata_ready``
+(a reserved command owes no beats) or ``host_rdata_valid``, and holds
+``host_cmd_ready`` low under ``rst_h_n``; the reused drivers and media model
+add their own checks of the outputs. The interface gives no latency for the
+counter, so each read comes 8 ``clk_h`` cycles after the last command taken,
+a margin of the bench's own. A run ends with ``opcode reset test: N passed,
+N failed`` and ``OPCODE RESET TEST PASS``, or ``OPCODE RESET TEST FAIL`` and a
+non-zero exit.
+
+``make opcode-reset-test`` runs it on the RTL of ``design.json`` in Verilator
+and in the other simulator and passes when both pass.
+``make opcode-reset-test-selftest`` copies that RTL into the build folder,
+applies ``tests/cases/opcode_no_reset.patch`` (the counter's gate enable
+without its ``h_reset`` term, the mutant ``hl_opcode_no_reset``) and passes
+only when both simulators fail the test with an error on the counter read
+after ``rst_h_n``; a patch that does not apply stops it.
+
+On run ``opcode-0921509`` (commit 0921509, from an empty build folder) the
+test passed on the RTL in both simulators, 11 of 11 checks each, and failed
+on the patched copy in both, with 2 errors each: ``OPCODE_ERROR_COUNT`` read
+5 after ``rst_h_n`` where 0 was expected, and 6 after the next reserved
+command where 1 was. A run simulates 313 core cycles (348 ns) and took 0.01
+to 0.12 s; the Verilator build of each variant took 24 s with 4 threads, and
+each make target 25 s in all. Sign-off and CI do not run this test.
 
 The equivalence tool refused each of the five against release 1.1's
 synthesized netlist (exit 2, the mutated registers' next states named as
@@ -1143,4 +1187,6 @@ Not covered for the gating
   through its test enable; the shift mode is covered only by the scan shift.
 * No hand mutants of the line match, window and queue enables ran on the
   bench.
-* ``OPCODE_ERROR_COUNT`` after ``rst_h_n``, as above.
+* ``OPCODE_ERROR_COUNT`` after ``rst_h_n`` is not read by the locked bench;
+  the reserved-opcode reset test checks it, but sign-off and CI do not run
+  that test.

@@ -56,6 +56,11 @@ Runs
 ``gating-proof-6613cd6``
     ``make gating-proof`` on the gated layout of commit 6613cd6, the layout
     that ``make signoff`` builds.
+``opcode-0921509``
+    ``make opcode-reset-test`` and ``make opcode-reset-test-selftest`` at
+    commit 0921509 (whose RTL is that of 6613cd6), from an empty build
+    folder: the reserved-opcode reset test on the RTL and on a copy with the
+    mutant ``hl_opcode_no_reset``, in both simulators.
 
 Synthesis before and after
 --------------------------
@@ -236,7 +241,9 @@ Hand mutants of the new enables
 
 Run ``rtlb-b094f70`` changed one enable at a time in the host link, the CSR,
 the media port and the write buffer and ran the locked bench on each
-mutant. 8 of 13 were caught. Each of the 5 survivors was then synthesized
+mutant. 8 of 13 were caught. A ninth, ``hl_opcode_no_reset``, is caught by
+the reserved-opcode reset test, a bench of its own (run ``opcode-0921509``,
+below). Each of the 5 survivors of the locked bench was then synthesized
 and compared with release 1.1's synthesized netlist by the equivalence tool
 (registers paired, gates as enables, ``scan_en`` and ``scan_mode`` at 0).
 It refused every one, exit 2, and named the mutated group's next states as
@@ -268,7 +275,8 @@ for the return places and 256 for each write buffer mutant.
    * - ``hl_opcode_no_reset``
      - reserved-opcode counter gate without the host reset (the registered
        reserved opcode alone)
-     - survives; **a port sees it**
+     - survives the locked bench; **a port sees it**; caught by the
+       reserved-opcode reset test
      - After ``rst_h_n`` the counter keeps the count from before the reset,
        unless a reserved opcode was registered at the reset's first edge,
        where the interface (Resets at the ports) requires counters at 0.
@@ -277,7 +285,8 @@ for the return places and 256 for each write buffer mutant.
        ``FORWARD_COUNT`` and ``DROP_COUNT`` after ``rst_h_n``, and the
        reserved commands of the reset runs come only in their random
        traffic, whose counters are not compared. A listed miss of the
-       testbench, see below.
+       testbench; ``make opcode-reset-test-selftest`` fails the test on it,
+       see below.
    * - ``hl_opcode_always``
      - counter gate always open
      - caught
@@ -352,9 +361,36 @@ follows reserved commands. The test that catches it sends reserved commands,
 checks their count, asserts ``rst_h_n``, and after the release reads
 ``OPCODE_ERROR_COUNT`` as 0, then sends one more reserved command and reads 1.
 The bench's files are locked and it holds the twelve runs that sign-off
-allows, so the case needs a bench of its own in new files; it is not written.
-The released RTL is not affected: its counter gate opens for the host reset,
-and the gating proof shows the counter loading as in release 1.1.
+allows, so the case has a bench of its own, ``tests/bench/opcode_reset_tb.sv``
+on the locked bench's package and drivers (verification page, The
+reserved-opcode counter through a host reset), with five reserved commands
+before the reset and ``rst_h_n`` alone held low for 8 core cycles.
+
+Run ``opcode-0921509``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - variant
+     - Verilator
+     - the other simulator
+   * - ``make opcode-reset-test``
+     - RTL of ``design.json``
+     - PASS, 11 of 11 checks, 0.01 s
+     - PASS, 11 of 11 checks, 0.09 s
+   * - ``make opcode-reset-test-selftest``
+     - the same RTL with ``tests/cases/opcode_no_reset.patch`` (the
+       counter's gate without ``h_reset``)
+     - FAIL as required, 2 errors, 0.02 s
+     - FAIL as required, 2 errors, 0.12 s
+
+On the patched copy both errors are the counter's: 5 read after ``rst_h_n``
+where 0 was expected, and 6 after the next reserved command where 1 was. Each
+run simulates 313 core cycles (348 ns). The Verilator build of each variant
+took 24 s with 4 threads, and each target 25 s in all. Sign-off and CI do not
+run the test. The released RTL is not affected: its counter gate opens for the
+host reset, and the gating proof shows the counter loading as in release 1.1.
 
 Equivalence trials
 ------------------
@@ -439,7 +475,8 @@ Not run
 
 * No hand mutants of the enables of the line match, the windows or the read
   queue on the bench; that side's one control ran in the equivalence check.
-* The test that catches ``hl_opcode_no_reset`` (above).
+* The reserved-opcode reset test in sign-off or CI; it runs only through its
+  own make targets (above).
 * The bench on the synthesized netlist of the line match side alone, and
   its sign-off's ``mutants`` and ``gatesim`` checks on either part alone.
 * The bench, coverage, mutants and netlist runs of the merged RTL are run
