@@ -40,6 +40,8 @@ step four_state_selftest make xcheck-selftest
 step scan_shift make scan-shift
 step scan_shift_selftest make scan-shift-selftest
 step threshold_share make vt-share
+step opcode_reset make opcode-reset-test
+step opcode_reset_selftest make opcode-reset-test-selftest
 
 echo "failed steps: ${failed_names[*]:-none}"
 echo "$passed passed, $failed failed"
