@@ -1125,7 +1125,8 @@ on the patched copy in both, with 2 errors each: ``OPCODE_ERROR_COUNT`` read
 5 after ``rst_h_n`` where 0 was expected, and 6 after the next reserved
 command where 1 was. A run simulates 313 core cycles (348 ns) and took 0.01
 to 0.12 s; the Verilator build of each variant took 24 s with 4 threads, and
-each make target 25 s in all. Sign-off and CI do not run this test.
+each make target 25 s in all. CI runs the test and its self-test; the
+sign-off command does not.
 
 The equivalence tool refused each of the five against release 1.1's
 synthesized netlist (exit 2, the mutated registers' next states named as
@@ -1188,5 +1189,5 @@ Not covered for the gating
 * No hand mutants of the line match, window and queue enables ran on the
   bench.
 * ``OPCODE_ERROR_COUNT`` after ``rst_h_n`` is not read by the locked bench;
-  the reserved-opcode reset test checks it, but sign-off and CI do not run
-  that test.
+  the reserved-opcode reset test checks it in CI, outside the sign-off
+  command.

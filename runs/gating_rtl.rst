@@ -388,8 +388,8 @@ Run ``opcode-0921509``:
 On the patched copy both errors are the counter's: 5 read after ``rst_h_n``
 where 0 was expected, and 6 after the next reserved command where 1 was. Each
 run simulates 313 core cycles (348 ns). The Verilator build of each variant
-took 24 s with 4 threads, and each target 25 s in all. Sign-off and CI do not
-run the test. The released RTL is not affected: its counter gate opens for the
+took 24 s with 4 threads, and each target 25 s in all. CI runs the test and
+its self-test; the sign-off command does not. The released RTL is not affected: its counter gate opens for the
 host reset, and the gating proof shows the counter loading as in release 1.1.
 
 Equivalence trials
@@ -475,8 +475,8 @@ Not run
 
 * No hand mutants of the enables of the line match, the windows or the read
   queue on the bench; that side's one control ran in the equivalence check.
-* The reserved-opcode reset test in sign-off or CI; it runs only through its
-  own make targets (above).
+* The reserved-opcode reset test in the sign-off command; it runs in CI and
+  through its own make targets (above).
 * The bench on the synthesized netlist of the line match side alone, and
   its sign-off's ``mutants`` and ``gatesim`` checks on either part alone.
 * The bench, coverage, mutants and netlist runs of the merged RTL are run
