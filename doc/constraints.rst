@@ -253,16 +253,18 @@ path within one clock is listed, with the comment above it as its reason. Only
 one that spans two clocks fails. The worst path of a pair includes port paths,
 whose clock is that of the port's delay.
 
-Results of run signoff-0bcd151
+Results of run signoff-6613cd6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from the signed-off layout with the spare cells (run
-``signoff-0bcd151``), as ``make signoff`` wrote them. The timer uses one
-``clk_core`` period (1111 ps) between ``clk_core`` and either divided clock,
-in both directions, one ``clk_h`` period (2222 ps) between ``clk_h`` and
-``clk_dfi``, and the clock's own period within one clock. Every hold check
-compares the same edge at launch and capture (0 ps). The endpoints of each pair are the same for setup and hold and at both
-corners.
+These figures come from the signed-off layout of release 1.2, with register
+clock gating (run ``signoff-6613cd6``), as ``make signoff`` wrote them. The
+timer uses one ``clk_core`` period (1111 ps) between ``clk_core`` and either
+divided clock, in both directions, one ``clk_h`` period (2222 ps) between
+``clk_h`` and ``clk_dfi``, and the clock's own period within one clock. Every
+hold check compares the same edge at launch and capture (0 ps). The endpoints
+of each pair are the same for setup and hold and at both corners. No clock is
+declared at a register clock gate, so a register behind one counts to the
+clock of its tree, and the pairs are the nine of release 1.1.
 
 .. list-table:: Functional mode, slack in ps
    :header-rows: 1
@@ -277,113 +279,119 @@ corners.
      - hold, FF
    * - ``clk_core``
      - ``clk_core``
-     - 31280
+     - 31968
      - 1111
-     - 157.4
-     - 362.5
-     - 33.2
-     - 10.2
+     - 60.2
+     - 343.0
+     - 32.4
+     - 10.0
    * - ``clk_core``
      - ``clk_h``
-     - 2666
+     - 2738
      - 1111
-     - 280.7
-     - 374.5
-     - 37.1
-     - 16.1
+     - 196.0
+     - 369.7
+     - 43.5
+     - 21.8
    * - ``clk_core``
      - ``clk_dfi``
      - 684
      - 1111
-     - 181.1
-     - 304.7
-     - 80.9
-     - 25.1
+     - 190.7
+     - 312.1
+     - 58.8
+     - 19.5
    * - ``clk_h``
      - ``clk_core``
-     - 1331
+     - 1332
      - 1111
-     - 214.0
-     - 635.1
-     - 54.1
-     - 21.1
+     - 214.8
+     - 607.2
+     - 48.1
+     - 17.8
    * - ``clk_h``
      - ``clk_h``
-     - 7640
+     - 6521
      - 2222
-     - 393.6
-     - 717.7
-     - 34.9
-     - 9.7
+     - 221.1
+     - 637.2
+     - 33.0
+     - 9.9
    * - ``clk_h``
      - ``clk_dfi``
-     - 545
+     - 546
      - 2222
-     - 1493.5
-     - 1736.5
-     - 66.3
-     - 22.3
+     - 1345.2
+     - 1702.4
+     - 54.4
+     - 22.2
    * - ``clk_dfi``
      - ``clk_core``
      - 1
      - 1111
-     - 868.2
-     - 970.0
-     - 99.4
-     - 40.5
+     - 844.3
+     - 962.6
+     - 111.4
+     - 44.0
    * - ``clk_dfi``
      - ``clk_h``
      - 579
      - 2222
-     - 1682.9
-     - 1890.9
-     - 65.8
-     - 21.1
+     - 1613.1
+     - 1869.8
+     - 81.6
+     - 17.4
    * - ``clk_dfi``
      - ``clk_dfi``
-     - 2972
+     - 2973
      - 4444
-     - 1884.7
-     - 2214.7
-     - 36.0
-     - 11.8
+     - 1650.6
+     - 2104.1
+     - 34.1
+     - 11.5
 
-In ``shift`` the one clock ``clk_core`` carries all 42659 endpoints with
-10000 ps. Its worst setup slack is 4033.8 ps at SS and 4362.8 ps at FF, and its
-worst hold slack 33.2 ps at SS and 5.8 ps at FF.
+In ``shift`` the one clock ``clk_core`` carries all 43429 endpoints with
+10000 ps. Its worst setup slack is 3802.4 ps at SS and 4264.2 ps at FF, from
+``media_rddata_tag[2]`` to ``u_media_port.drop_q``, and its worst hold slack
+32.4 ps at SS and 9.9 ps at FF.
 
 The worst setup path of the functional mode at SS stays within ``clk_core``,
-from ``u_read_window.busy[8]`` to ``u_picker.slot_addr[119]`` with 157.4 ps to
-spare. The worst crossing is a port path, from ``scan_in[15]``, whose delay is
-on ``clk_core``, to the scan input of ``u_media_port.drop_count[29]`` on
-``clk_dfi``, with one core period and 181.1 ps to spare. Between registers the
-worst crossing runs from ``u_csr.t_wtr[0]`` on ``clk_h`` to
-``u_partition_state.recovery_load_above[7]`` on ``clk_core`` with 214.0 ps to
-spare. The one ``clk_dfi`` to ``clk_core`` endpoint is
-``u_clocks.dfi_reset_seen_q``, behind the ``clk_dfi`` reset synchronizer. The
-nine pairs hold 47698 endpoints against the 42643 clocked endpoints of the
-timer, because 5055 endpoints are reached from more than one clock. The only
-path exceptions are the bound and the dropped removal check of the raw resets.
-Each covers the six clear pins of the reset synchronizers, which no clock
-launches, so no pair lost an endpoint to them. The report reads, at SS in
-``func``:
+in the picker loop from ``u_write_window.entry_free[1]`` to
+``u_write_window.entry_free[27]`` with 60.2 ps to spare (release 1.1, run
+``signoff-0bcd151``: 157.4 ps). The worst crossing between registers runs
+from ``u_clocks.req_flush`` on ``clk_core`` to
+``u_host_link.return_waiting[15]`` on ``clk_h`` with one core period and
+196.0 ps to spare. The worst port path into another clock runs from
+``scan_in[15]``, whose delay is on ``clk_core``, to the scan input of
+``u_media_port.drop_count[14]`` on ``clk_dfi``, with 190.7 ps to spare. The
+one ``clk_dfi`` to ``clk_core`` endpoint is ``u_clocks.dfi_reset_seen_q``,
+behind the ``clk_dfi`` reset synchronizer. The ``clk_h`` to ``clk_dfi`` pair
+ends at the enable of the media port's register clock gate
+(``u_media_port.u_gate_drop_count``), from the ``clk_h`` reset synchronizer,
+with 1345.2 ps to spare: an enable into a gate is timed as a crossing like
+any data. The nine pairs hold 47342 endpoints against the 43413 clocked
+endpoints of the timer, because 3929 endpoints are reached from more than one
+clock. The only path exceptions are the bound and the dropped removal check
+of the raw resets. Each covers the six clear pins of the reset synchronizers,
+which no clock launches, so no pair lost an endpoint to them. The report
+reads, at SS in ``func``:
 
 .. code-block:: text
 
-   setup: 42649 path ends = clk_core 31341 + clk_h 8162 + clk_dfi 3140 (by capturing clock) + 6 without a launching clock + 0 other
-          the pairs hold 47698, so 5055 endpoints are reached from more than one clock
-   registers: 20291 clock pins, 0 without a clock; 0 endpoints without a check
+   setup: 43419 path ends = clk_core 32029 + clk_h 8243 + clk_dfi 3141 (by capturing clock) + 6 without a launching clock + 0 other
+          the pairs hold 47342, so 3929 endpoints are reached from more than one clock
+   registers: 20288 clock pins, 0 without a clock; 0 endpoints without a check
      func.sdc:80  set_max_delay -ignore_clock_latency 1111 -from $resets
          covers    6 endpoints (max), such as u_clocks.u_sync_core.second_q$_DFF_PN0_/RESETN
          clocks    - -> - (6) (launch -> capture, - for none)
-         slack     setup 1102.6 ps
+         slack     setup 1099.3 ps
          verdict   not between two clocks
    func SS: PASS, 0 misses
 
 The worst slack of each capturing clock equals that of the sign-off's own
 setup and hold reports of the same run, to the reports' 0.1 ps, in both modes
-and at both corners. So does the slack of the reset bound (1102.6 ps at SS and
-1108.4 ps at FF).
+and at both corners. So does the slack of the reset bound (1099.3 ps at SS and
+1106.5 ps at FF).
 
 ``make crossing-table-selftest`` times copies of ``constraints/func.sdc`` at
 FF, one with a false path from ``clk_h`` to ``clk_core`` and one with a setup
@@ -394,5 +402,5 @@ the self-test passes 4 of 4 cases, as it did on the frozen design's layout
 (run ``signoff-08726ae``).
 The false path covers every ``clk_h`` to ``clk_core`` endpoint and leaves
 them untimed, the multicycle paths cover the 545 ``clk_h`` to ``clk_dfi``
-endpoints, and the missing SPEF stops the session with exit 2. Run
-``signoff-0bcd151`` did not include the self-test.
+endpoints, and the missing SPEF stops the session with exit 2. Runs
+``signoff-0bcd151`` and ``signoff-6613cd6`` did not include the self-test.
