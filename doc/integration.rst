@@ -3,7 +3,9 @@ Integration notes
 
 ``trieste_mps`` is one flat hard block. You place four of them, one per media
 channel, behind the controller's CXL port. This page lists what the chip must
-do for the block and what the block gives the chip.
+do for the block and what the block gives the chip. It describes release 1.2,
+with register clock gating, and its figures come from the layout and
+sign-off of run ``signoff-6613cd6`` unless another run is named.
 
 Clock and divider alignment
 ---------------------------
@@ -33,7 +35,7 @@ each clock at the slow and fast corners, the insertion delay from the
 between the clocks' mean arrivals. Balance the neighbours' clocks to those
 figures. ``make handoff`` writes it with ``make clock-report`` from the final
 layout and the sign-off's SPEF of each corner, the parasitics that the timing
-views carry. On the layout of run ``signoff-0bcd151`` it reads, in ps:
+views carry. On the layout of run ``signoff-6613cd6`` it reads, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -45,38 +47,78 @@ views carry. On the layout of run ``signoff-0bcd151`` it reads, in ps:
      - FF min / mean / max
      - FF skew
    * - ``clk_core``
-     - 15,652 and 4 SRAMs
-     - 249.9 / 257.1 / 266.8
-     - 16.9
-     - 153.6 / 159.0 / 167.1
-     - 13.4
+     - 15,649 and 4 SRAMs
+     - 260.9 / 276.6 / 292.9
+     - 32.0
+     - 158.1 / 169.2 / 180.2
+     - 22.1
    * - ``clk_h``
      - 3,396 and 4 SRAMs
-     - 250.5 / 260.7 / 278.0
-     - 27.5
-     - 152.8 / 158.5 / 168.9
-     - 16.0
+     - 259.6 / 282.4 / 305.1
+     - 45.5
+     - 160.4 / 175.8 / 194.0
+     - 33.6
    * - ``clk_dfi``
      - 1,235
-     - 260.0 / 266.9 / 272.1
-     - 12.2
-     - 158.0 / 166.0 / 171.0
-     - 13.0
+     - 264.2 / 277.6 / 291.3
+     - 27.2
+     - 160.9 / 171.5 / 181.4
+     - 20.5
 
-The mean arrivals of ``clk_h`` and ``clk_dfi`` lie 3.6 ps and 9.8 ps after
-that of ``clk_core`` at SS. At FF ``clk_h`` lies 0.5 ps before it and
-``clk_dfi`` 7.0 ps after it. The ``clk_core`` registers include the 46 spare
-flops, and one of them (``spare_r4c1_flop_0``) is the latest ``clk_core``
-sink at both corners, so it sets that clock's largest arrival and skew. The
-SRAM clock pins arrive at 251.9 to 253.1 ps (``clk_core``) and 265.7 to
-269.6 ps (``clk_h``) at SS, and at 149.9 to 153.3 ps and 159.2 to 161.2 ps at
-FF.
+The mean arrivals of ``clk_h`` and ``clk_dfi`` lie 5.8 ps and 1.0 ps after
+that of ``clk_core`` at SS, so ``clk_dfi`` lies 4.8 ps before ``clk_h``. At
+FF they lie 6.7 ps and 2.3 ps after it. The limits are 350 ps of insertion at
+SS on ``clk_core`` and 420 ps on the divided clocks, 80 ps of skew and 40 ps
+of offset. The ``clk_core`` registers include the 43 spare flops. The latest
+``clk_core`` sink is ``u_picker.pick_partition[4]`` at both corners. The
+SRAM clock pins arrive at 276.0 to 284.0 ps (``clk_core``) and 254.9 to
+314.2 ps (``clk_h``) at SS, and at 161.1 to 165.6 ps and 161.7 to 192.8 ps at
+FF. The ``clk_h`` SRAMs thus reach 4.7 ps before the earliest and 9.1 ps
+after the latest ``clk_h`` register at SS (``u_write_buffer.u_sram_high``
+earliest, ``u_read_buffer.u_sram_low`` latest). They are estimates, as every
+SRAM figure (Not run or not checked).
 
-The offsets moved on the layout with spares. On release 1.0's layout they
-were 13.1 ps and 1.1 ps at SS with the sign-off's parasitics. Release 1.0's
-own report read the layout tool's extraction instead, which gave 11.7 ps and
-0.5 ps and put every arrival 2.5 to 7.6 ps earlier. Balance the neighbours
-again to the figures above when you take release 1.1.
+Release 1.2 moved the clocks. Release 1.1's report (run ``signoff-0bcd151``)
+read mean arrivals of 257.1, 260.7 and 266.9 ps at SS, skews of 16.9, 27.5
+and 12.2 ps, and offsets of 3.6 ps and 9.8 ps. Release 1.2's means lie 19.5,
+21.7 and 10.7 ps later, and its skews are 15.1, 18.0 and 15.0 ps larger.
+Balance the neighbours again to the figures above when you take release 1.2.
+
+Clock tree
+----------
+
+Release 1.2 gates the clock of every group of at least 8 flops in one clock
+domain that loads under one enable, except the classes that the specification
+keeps ungated (Trieste-MPS specification, Register clock gating): 339 register
+clock gates in the RTL hold 10,931 of the 20,237 flops. The layout splits a
+gate whose flops spread over more than 50 um (x plus y) or number more than 64
+into copies, which gives 770 register gates in the layout: 688 on
+``clk_core``, 81 on ``clk_h`` and one on ``clk_dfi``. Behind them lie 9,379 of
+the 15,649 ``clk_core`` registers, 1,520 of the 3,396 ``clk_h`` registers and
+32 of the 1,235 ``clk_dfi`` registers.
+
+* The gates are nodes of their clock's tree. No clock is declared at a
+  register gate, so the block's constraints hold the three clocks of Clock
+  and divider alignment and no other, and the top needs no constraint for the
+  gates.
+* The tree builder balances the gated and ungated sinks of each clock
+  together. The insertion, skew and offsets above count both, and the
+  latency report gives each clock's gated and ungated registers in rows of
+  their own beside the whole. At SS the gated ``clk_core`` registers arrive at
+  274.3 ps on the mean and the ungated ones at 280.1 ps (skews 28.8 and
+  25.8 ps); on ``clk_h`` 281.4 and 283.2 ps.
+* At most one level of buffers lies below a gate: 316 of the 770 gates drive
+  their flops directly and 454 through one buffer level.
+* No register at a port is gated, so the port registers take every edge of
+  their clock. The port budgets still count from the mean arrival of all of a
+  clock's registers, gated ones included (Port reference arrivals).
+* The test enable of every register gate is ``scan_en``, so every gate is
+  open in the shift mode. The divider gates keep ``scan_mode``.
+
+The enable of every gate is signed off as gating slack at SS, TT and FF.
+The least register-gate enable slack of run ``signoff-6613cd6`` is 191.2 ps
+of setup at SS (``u_line_match``) and 63.5 ps of hold at FF
+(``u_write_window``).
 
 Resets
 ------
@@ -142,10 +184,20 @@ buffer pair and bits 511:256 above the east one.
 Pins
 ----
 
+The die is 269.568 x 136.080 um (36,682.8 um2), with the core of 488 rows of
+4,912 sites (265.248 x 131.760 um) 2.16 um inside every edge. Release 1.1's die
+was 277.452 x 140.4 um. Release 1.2 keeps every signal pin on release 1.1's
+edge and in release 1.1's order along it (flow guide, Floorplan), but the
+smaller outline moved the pins: a top that reaches release 1.1's pins must be
+wired anew.
+
 Signal pins sit on M4 and M6 along the west edge and on M5 and M7 along the
-north and south edges, at least two tracks apart. The east edge has no pin.
-Each group keeps to its span of the edge, so that the top's wiring to a
-neighbour stays short. Counts are of the final layout (DEF ``PINS``).
+north and south edges, at least two tracks apart (0.096 um on M4 and M5,
+0.128 um on M6 and M7). The east edge has no pin. Each group keeps to its
+span of the edge, so that the top's wiring to a neighbour stays short. Counts
+and spans are of the final layout of run ``signoff-6613cd6`` (DEF ``PINS``),
+in um from the die's lower-left corner: x along the north and south edges, y
+along the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -157,80 +209,124 @@ neighbour stays short. Counts are of the final layout (DEF ``PINS``).
      - pins
    * - ``media_wrdata[255:0]``, ``media_rddata[255:0]``
      - north
-     - above the west SRAM of each buffer pair
+     - above the west SRAM of each buffer pair: x 10.908 to 35.388 (write)
+       and 184.956 to 209.436 (read)
      - M5
      - 512
    * - ``media_wrdata[511:256]``, ``media_rddata[511:256]``
      - north
-     - above the east SRAM of each buffer pair
+     - above the east SRAM of each buffer pair: x 60.156 to 84.636 (write)
+       and 234.204 to 258.684 (read)
      - M5
      - 512
    * - ``media_cmd_*``, ``media_rddata_tag``, ``media_rddata_valid``,
        ``media_wrdata_valid``
      - north
-     - the gap between the buffer pairs
+     - the gap between the buffer pairs, x 84.688 to 172.368
      - M5, M7
      - 168
    * - ``host_wdata``, ``host_wdata_*``
      - south
-     - under the write buffer half
+     - under the write buffer half, x 2.172 to 84.636
      - M5, M7
      - 259
    * - ``host_rdata``, ``host_rdata_*``
      - south
-     - under the read buffer half
+     - under the read buffer's west SRAM, x 184.912 to 218.844
      - M5, M7
      - 275
    * - ``host_cmd``, ``host_cmd_*``
      - south
-     - the centre
+     - the centre, x 84.688 to 184.860
      - M5, M7
      - 66
    * - ``axil_*``
      - west
-     - above the middle
+     - above the middle, y 72.060 to 78.876
      - M4, M6
      - 106
    * - ``clk_core``, ``div_sync``
      - west
-     - the middle, 1 um apart
+     - the middle, y 68.028 and 67.020
      - M4
      - 2
    * - ``rst_*``, ``scan_*``
      - west
-     - below the middle
+     - below the middle, y 0.732 to 63.996
      - M4, M6
      - 37
+
+Against release 1.1, the write-side media data and the host write data stand
+where they stood, since the write buffer pair kept its place in the
+north-west corner. The north pins lie 4.32 um lower with the north edge. The
+read-side media data and the host read data moved up to 7.9 um west with the
+read buffer pair, the media commands up to 57.0 um west and the host commands
+up to 30.3 um west into the narrower gap. On the west edge ``clk_core`` and
+``div_sync`` lie 2.16 um lower, the reset and scan pins moved by up to
+15.7 um within their span, and the AXI4-Lite pins, which spread from y 74.3
+to 139.6 um in release 1.1, now lie within 6.8 um above the middle. Of the
+1,937 signal pins, 1,656 kept their layer; the others took the other layer of
+their edge.
 
 Power
 -----
 
 ``VDD`` and ``VSS`` are M9 pins: vertical straps 1.6 um wide, one pair every
-21.6 um across the whole core height, ``VSS`` 2.64 um west of ``VDD``. Under
-them, M8 straps (1.6 um, every 10.8 um) and M7, M6 and M5 straps every 5.4 um
-carry the supply down to the M1 and M2 rails, and the SRAMs' M4 supply pins
-take M5 straps of their own (M5 and M6 every 1.35 and 1.08 um over the queue
-SRAMs). Connect the chip's supply to the M9 straps, by bumps or by the chip's
-own M9 straps in the same positions. The sign-off fed the grid at 21 ``VDD``
-and 28 ``VSS`` points on every second strap pair, 43.2 um apart, which stand
-for the bumps. Feed it at least that densely.
+21.6 um across the whole core height (y 2.151 to 133.929 um), ``VSS`` 2.64 um
+west of ``VDD``. On release 1.2's die the 12 ``VDD`` straps stand at
+x = 8.8 + 21.6 k um (8.8 to 246.4 um) and the 13 ``VSS`` straps at
+x = 6.16 + 21.6 k um (6.16 to 265.36 um); the easternmost ``VSS`` strap has
+no ``VDD`` beside it.
+Under them, M8 straps (1.6 um, every 10.8 um) and M7, M6 and M5 straps every
+5.4 um carry the supply down to the M1 and M2 rails, and the SRAMs' M4 supply
+pins take M5 straps of their own (M5 and M6 every 1.35 and 1.08 um over the
+queue SRAMs). Connect the chip's supply to the M9 straps, by bumps or by the
+chip's own M9 straps in the same positions.
+
+The sign-off fed the grid at 18 ``VDD`` and 21 ``VSS`` points on every second
+strap pair, 43.2 um apart in x and y, which stand for the bumps. Feed it at
+least that densely. In um from the die's lower-left corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - x
+     - y
+     - points
+   * - ``VDD``
+     - 8.8, 52.0, 95.2, 138.4, 181.6, 224.8
+     - 8.8, 52.0, 95.2
+     - 18
+   * - ``VSS``
+     - 6.16, 49.36, 92.56, 135.76, 178.96, 222.16, 265.36
+     - 6.16, 49.36, 92.56
+     - 21
+
+On release 1.1's die the same lattice gave 21 ``VDD`` and 28 ``VSS`` points.
+The smaller die has no room for the east column of ``VDD`` points and the
+north row of ``VSS`` points inside the core.
 
 The block's static IR-drop limit is 3% per rail, counted from those feed points
 at the typical corner with the specification's SRAM power. The chip's drop
 from its supply to the feed points adds to it, so the chip must keep its own
 share of the total outside these 3%. The whole sign-off of run
-``signoff-0bcd151`` read::
+``signoff-6613cd6`` read::
 
-   drop/VDD 2.6226 % (at most 3), 18.4 mV at u_read_queue.u_sram_low.u_macro (115.411, 80.592)
-   drop/VSS 2.0884 % (at most 3), 14.6 mV at u_read_queue.u_sram_high.u_macro (115.411, 66.192)
+   drop/VDD 2.2613 % (at most 3), 15.8 mV at u_write_queue.u_sram_low.u_macro (158.099, 76.272)
+   drop/VSS 2.5137 % (at most 3), 17.6 mV at u_write_queue.u_sram_low.u_macro (158.099, 75.888)
+
+The worst drop, 2.51% on ``VSS``, lies at a write queue memory east of the
+die's centre. Release 1.1 (run ``signoff-0bcd151``) read 2.62% on ``VDD`` and
+2.09% on ``VSS``, at the read queue memories.
 
 Blockages
 ---------
 
-The LEF abstract blocks M1 to M9 over the whole die. Signals use M1 to M7, and
-M8 and M9 carry the power grid, so the top may route nothing over the block.
-Route around it, and reach the pins from outside the die edge on the pins'
-layers.
+The LEF abstract blocks M1 to M9 over the whole die, 269.568 x 136.080 um in
+release 1.2. Signals use M2 to M7 (M1 serves pin access only), and M8 and M9
+carry the power grid, so the top may route nothing over the block. Route
+around it, and reach the pins from outside the die edge on the pins' layers.
 
 Floorplan
 ---------
@@ -238,28 +334,38 @@ Floorplan
 .. figure:: placement.png
    :alt: Placed standard cells of trieste_mps coloured by unit, with the eight SRAMs outlined
 
-   Placed cells of run ``signoff-0bcd151`` by unit, with the spare clusters in
-   black (``make placement-picture``)
+   Placed cells of run ``signoff-6613cd6`` by unit, with the 43 spare clusters
+   in black (``make placement-picture``)
 
 The write and read buffers each put their pair of SRAMs in a north corner, the
 write buffer in the north-west and the read buffer in the north-east, and the
-media port fills the 16 um channel between each pair along the north edge. The
-write buffer's own logic sits at the south end of its channel. In the west
-half the write window lies north of the read window. It reaches from the north
-edge, east of the write buffer SRAMs, down to the middle of the die, and the
-read window fills the south-west part of the core along the south edge. The
-two read queue SRAMs stand at the east side of the write window, and the two
-write queue SRAMs at the west side of the line match, on either side of the
-die's centre. The line match fills most of the east half, from the north edge
-between the write window and the read buffer down to the host link, and under
-the read buffer SRAMs to the east edge. The host link sits along the
-south-east edge, in a strip beside the write buffer at the west end of the
-write window, and in a block at the south-west corner of the read buffer's low
-SRAM. The partition state takes the west edge south of the middle, and the
-CSRs, the picker and the clock unit sit in a small group above it, next to the
-AXI4-Lite pins. The write queue's logic lies between the two halves and in a
-patch inside the line match, and the read queue's logic at the south edge
-below the centre.
+media port fills the 16 um channel between each pair along the north edge. It
+also holds the north edge just east of the write buffer pair and just west of
+the read buffer pair, at both ends of the media command pins. The write
+buffer's own logic sits at the south end of its channel. Between the pairs, the
+read queue's and the write queue's logic stand along the north edge, under the
+media command pins, with the picker's slot registers beside the write buffer
+pair.
+
+In the west half the units lie in bands from north to south. The partition
+state takes the west edge from the write buffer SRAMs down to the south edge,
+and the read window the band east of it, from under the write buffer's high
+SRAM down to the host link, with a patch in the gap east of the write buffer
+pair. The write window fills the band east of that, from the north gap down to
+the south edge. The two read queue SRAMs stand inside the write window, and the
+two write queue SRAMs at the west side of the line match, 32 um apart on
+either side of the die's centre, where the divider gates sit. The line match
+fills most of the east half, from the north edge west of the read buffer pair
+down to the host link, and under the read buffer SRAMs to the east edge. The
+host link sits along the south edge, under the read window in the west and
+from the centre to the line match's south-east corner in the east, and in a
+block at the south-west corner of the read buffer's low SRAM. The CSRs sit at
+the west edge next to the AXI4-Lite pins, and the clock unit's reset
+synchronizers below them, near the reset pins. The picker's counters stand at
+the west edge too, its issued-read flags inside the line match and its bus
+ring at the south edge. The write queue's logic has a second patch inside the
+line match.
+
 Synthesis leaves most logic cells without a hierarchical name, so the picture
 gives each of them the unit that most of the cells on its nets belong to.
 
@@ -267,21 +373,33 @@ Test
 ----
 
 In the shift mode, hold ``scan_mode`` and ``scan_en`` high and run
-``clk_core`` at up to 100 MHz. The divider gates are then open, so the whole
-block shifts on ``clk_core``. The 16 chains run from ``scan_in[k]`` to
+``clk_core`` at up to 100 MHz. The divider gates are then open, and so are
+the register clock gates, whose test enable is ``scan_en``, so every chain
+shifts on ``clk_core``. The 16 chains run from ``scan_in[k]`` to
 ``scan_out[k]``. Hold ``scan_mode`` and ``scan_en`` low in the functional
 mode. Time the shift mode at your top with the shift views (Hand-off views).
 
 Spare cells
 -----------
 
-The block carries 598 spare cells in 46 clusters for fixes in metal alone.
+The block carries 559 spare cells in 43 clusters for fixes in metal alone,
+0.61% of the 90,957 placed cells and 0.40% of the cell area (59.6 um2).
 Every cluster holds the same 13 LVT cells: two ``INVx2``, two ``NAND2x1``, two
 ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``BUFx4`` and
 ``SDFHx1``, a ``TIELOx1`` that ties all their inputs low and a spare
-``TIEHIx1``. The clusters lie on a lattice of 27.3 um, so every register of
-the control units has a spare of each kind within 30 um (x plus y). The
-specification (Floorplan, Spare cells) gives the plan.
+``TIEHIx1``. The specification (Floorplan, Spare cells) gives the plan. On
+release 1.2's core the clusters lie on a lattice of 9 columns and 5 rows,
+29.47 x 26.35 um, so every register of the control units has a spare of each
+kind within 30 um (x plus y): the spare check of run ``signoff-6613cd6`` found
+29.7 um at most, from a host link register to a spare flop. Lattice cells
+``r4c0`` and ``r4c8`` lie on the line buffer SRAMs and have no cluster.
+Release 1.1 had 598 spares in 46 clusters on a 10 x 5 lattice. The names
+follow the lattice, so a cluster name of release 1.1 does not point to the
+same place in release 1.2.
+
+The clusters by region, as the final DEF of run ``signoff-6613cd6`` places
+them (the units are those of the cells within 15 um, x plus y, of each
+cluster):
 
 .. list-table::
    :header-rows: 1
@@ -291,25 +409,35 @@ specification (Floorplan, Spare cells) gives the plan.
      - lies among
      - spares
    * - north, under the media port
-     - 16: ``r3c0`` to ``r3c9``, ``r4c1``, ``r4c3`` to ``r4c6``, ``r4c8``
+     - 16: ``r3c0`` to ``r3c8``, ``r4c1`` to ``r4c7``
      - the media port in both buffer channels (``r3c1``, ``r4c1``,
-       ``r3c8``, ``r4c8``) and along the north edge, the write window and
-       the line match; four clusters stand just south of the line buffer
-       SRAMs
+       ``r3c7``, ``r4c7``; ``r3c1`` among the write buffer's own logic) and
+       beside the buffer pairs along the north edge (``r4c2``, ``r4c6``),
+       the picker's slot registers and the queues' logic between the pairs
+       (``r4c3`` to ``r4c5``), the windows (``r3c2`` to ``r3c4``), the line
+       match (``r3c5``, ``r3c8``), the host link (``r3c6``) and the
+       partition state (``r3c0``); four clusters (``r3c0``, ``r3c2``,
+       ``r3c6``, ``r3c8``) stand just south of the line buffer SRAMs
      - 32 each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, 16 of each other
        kind
    * - centre, among the windows
-     - 20: ``r1c0`` to ``r2c9``
-     - the read and write windows in the west half, the partition state,
-       CSR and picker at the west edge (``r1c0``, ``r2c0``), the line match
-       in the east half, and two clusters between the queue memories
-     - 40 each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, 20 of each other
+     - 18: ``r1c0`` to ``r2c8``
+     - the partition state and the CSRs at the west edge (``r1c0``,
+       ``r2c0``, ``r2c1``), the read window (``r1c1``, ``r1c2``, ``r2c2``),
+       the write window (``r1c3``, ``r1c4``, ``r2c3``, ``r2c4``), and the
+       line match in the east half (``r1c5`` to ``r1c8``, ``r2c5`` to
+       ``r2c8``) with the write queue's patch (``r1c6``); ``r2c3`` stands
+       between the read queue memories and ``r2c5`` between the write queue
+       memories
+     - 36 each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, 18 of each other
        kind
    * - south, by the host link
-     - 10: ``r0c0`` to ``r0c9``
-     - the read window and the partition state in the west, the queues'
-       logic at ``r0c5``, and the host link from ``r0c6`` to the east edge
-     - 20 each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, 10 of each other
+     - 9: ``r0c0`` to ``r0c8``
+     - the partition state at the south-west corner (``r0c0``), the host
+       link (``r0c1``, ``r0c4`` to ``r0c7``), the read window (``r0c2``),
+       the write window (``r0c3``) and the line match at the south-east
+       corner (``r0c8``)
+     - 18 each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, 9 of each other
        kind
 
 A spare is named ``spare_<cluster>_<kind>_<index>``, such as
@@ -411,7 +539,7 @@ The shift views time the ports as ``constraints/shift.sdc`` does, with
 with half the 10 ns period outside the block. ``make handoff`` checks with
 ``scripts/view_arcs.py`` that every ``scan_in`` port has setup and hold arcs
 and every ``scan_out`` port a clock-to-output arc to ``clk_core`` in both
-shift views, and stops otherwise. On the layout of run ``signoff-0bcd151``
+shift views, and stops otherwise. On the layout of run ``signoff-6613cd6``
 the shift views hold these arcs (ports with arcs of all ports):
 
 .. list-table::
@@ -459,13 +587,15 @@ then adds between nothing and its delay from an ideal ramp at the pin. The
 block's own timing, with its driving cell on the wire's resistance, lies in
 between. Release 1.1's views took the whole wire delay into their hold arcs,
 and read up to 6.1 ps more hold slack at a top than the block on the host
-inputs, whose port nets are the longest (Checking the views at a top, Hold of
+inputs, whose port nets were the longest (Checking the views at a top, Hold of
 the views port by port). With no early wire delay the hold arcs read no more
 slack than the block, and the late wire delay stays in the setup arcs. The
 clock-to-output arcs are written at nominal delay, which no derate reaches,
 and read a few tenths of a ps more hold at a top than the block: add 0.5 ps of
 hold margin at every output, as the minimum output delays under Port
-reference arrivals do.
+reference arrivals do, and 0.7 ps at the scan outputs with release 1.2's
+shift views, where ``scan_out[11]`` reads 0.65 ps more (Results of release
+1.2's views).
 
 The SRAMs (``fakeram7_64x256`` in the write and read buffers,
 ``fakeram7_64x28`` in the write and read queues) have a typical Liberty view
@@ -490,7 +620,8 @@ the report reads the output figures off the worst output path of each side.
 ``clk_core`` has no output figure in the functional mode, since that mode
 holds ``scan_out`` low. ``make handoff`` times the hand-off netlist with the
 hand-off SPEF and the constraints of each mode, one session for each mode and
-corner. The report of run ``signoff-0bcd151`` reads, in ps:
+corner. The report of the hand-off set of run ``signoff-6613cd6`` reads, in
+ps:
 
 .. list-table::
    :header-rows: 1
@@ -506,67 +637,75 @@ corner. The report of run ``signoff-0bcd151`` reads, in ps:
    * - ``func``
      - SS
      - ``clk_core``
-     - 278.0
-     - 237.0
+     - 297.8
+     - 256.3
      - \-
      - \-
-     - ``u_write_queue.used[52]$_DFFE_PP_``
+     - ``u_read_queue.list_slot[49][3]$_DFFE_PP_``
    * - ``func``
      - SS
      - ``clk_h``
-     - 281.0
-     - 241.1
-     - 264.2
-     - 257.8
-     - ``u_host_link.host_rdata[11]$_DFFE_PP_``
+     - 306.6
+     - 258.9
+     - 290.4
+     - 275.2
+     - ``u_host_link.return_tag[34][9]$_DFF_P_``
    * - ``func``
      - SS
      - ``clk_dfi``
-     - 288.0
-     - 246.4
-     - 270.5
-     - 263.9
-     - ``u_media_port.mp_rd_data[166]$_DFF_P_``
+     - 298.9
+     - 259.7
+     - 282.4
+     - 276.1
+     - ``u_media_port.media_cmd_addr[8]$_DFF_P_``
    * - ``func``
      - FF
      - ``clk_core``
-     - 170.8
-     - 147.6
+     - 181.4
+     - 157.3
      - \-
      - \-
-     - ``u_line_match.read_wait[41][1]$_DFFE_PP_``
+     - ``u_picker.slot_tag[3]$_DFFE_PP_``
    * - ``func``
      - FF
      - ``clk_h``
-     - 170.6
-     - 146.8
-     - 161.3
-     - 156.1
-     - ``u_host_link.write_slots[21][5]$_DFFE_PP_``
+     - 189.1
+     - 163.0
+     - 179.7
+     - 172.4
+     - ``u_host_link.return_tag[9][15]$_DFF_P_``
    * - ``func``
      - FF
      - ``clk_dfi``
-     - 178.0
-     - 154.4
-     - 167.9
-     - 164.5
-     - ``u_media_port.media_wrdata[36]$_DFF_P_``
+     - 183.3
+     - 159.9
+     - 174.0
+     - 169.3
+     - ``u_media_port.mp_rd_data[454]$_DFF_P_``
    * - ``shift``
      - SS
      - ``clk_core``
-     - 279.1
-     - 238.3
-     - 279.1
-     - 238.3
-     - ``u_read_window.entry_addr[453]$_DFFE_PP_``
+     - 299.7
+     - 256.5
+     - 299.7
+     - 256.5
+     - ``u_read_window.older_upper[81]$_DFFE_PP_``
    * - ``shift``
      - FF
      - ``clk_core``
-     - 171.2
-     - 147.9
-     - 171.2
-     - 147.9
-     - ``u_line_match.read_wait[1][1]$_DFFE_PP_``
+     - 182.9
+     - 158.3
+     - 182.9
+     - 158.3
+     - ``u_write_queue.list_slot[33][2]$_DFFE_PP_``
+
+The reference register is the one nearest the mean arrival of all of its
+clock's registers, gated and ungated (Clock tree), so it may lie behind a
+register clock gate, as both ``clk_h`` references of the functional mode do;
+the port registers themselves are ungated. The figures lie 4.8 to 26.2 ps
+later than release 1.1's (run ``signoff-0bcd151``), as the insertion does: the
+input max of ``clk_core`` at SS in the functional mode, for example, was
+278.0 ps there.
 
 Set the port delays of your top from these figures and the budgets under
 Ports and budgets:
@@ -584,15 +723,16 @@ Ports and budgets:
      - input min
      - \- output min - 0.5
 
-At SS the media inputs, for example, get a maximum delay of 1780 + 288.0 =
-2068.0 ps, and the media outputs a minimum delay of -263.9 - 0.5 = -264.4 ps.
-The 0.5 ps is the hold margin that the views' clock-to-output arcs need (Hand-off
-views). The block also takes clock reconvergence credit on the clock path
-that the reference register shares with the capturing register, which a view
-can't carry. Your top therefore reads up to that credit less slack than the
-block on the ports of ``clk_h`` and ``clk_dfi`` (about 16 to 18 ps at SS and
-9 to 10 ps at FF, see Checking the views at a top), and none on the
-``clk_core`` ports.
+At SS the media inputs, for example, get a maximum delay of 1780 + 298.9 =
+2078.9 ps, and the media outputs a minimum delay of -276.1 - 0.5 = -276.6 ps.
+The 0.5 ps is the hold margin that the views' clock-to-output arcs need
+(Hand-off views); take 0.7 ps at the scan outputs in the shift mode with
+release 1.2's views (Results of release 1.2's views). The block also takes
+clock reconvergence credit on the clock path that the reference register
+shares with the capturing register, which a view can't carry. Your top
+therefore reads up to that credit less slack than the block on the ports of
+``clk_h`` and ``clk_dfi`` (about 16.5 to 17 ps at SS and 9.5 to 11 ps at FF,
+see Checking the views at a top), and none on the ``clk_core`` ports.
 
 Checking the views at a top
 ---------------------------
@@ -636,7 +776,7 @@ slack at the top than in the block timed without clock reconvergence credit.
 The 25 ps limit covers the credit that the top can't take and the view's own
 error. The port rule holds every data port of each mode and corner to the
 block, 7,476 comparisons in all. It leaves the credit out of the block, since
-the credit hides up to 17.5 ps of a view's error in the functional mode, and it
+the credit hides about 17 ps of a view's error in the functional mode, and it
 compares port by port, since a group's worst port at the top need not be its
 worst in the block: at FF in the shift mode, release 1.1's view read 5.4 ps
 more hold on ``host_wdata[131]`` than the block, while the worst hold of the
@@ -651,9 +791,37 @@ comparison passes at -13.2 ps behind the credit while the port rule fails
 (4.92 ps at ``media_rddata[62]``), and on a missing or incomplete latency or
 port reference report.
 
-On the release 1.1 layout (the build of run ``release-9b7e057``), with the
-views of commit 906e11e, run ``views-906e11e`` passes and reads, in ps
-(difference is top less block, hold at the outputs with the 0.5 ps margin):
+The self-test figures come from release 1.1's layout (run
+``views-906e11e``); the self-test did not run on release 1.2's hand-off set.
+
+Results of release 1.2's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-check`` on the hand-off set of run ``signoff-6613cd6`` **fails**,
+with 2 misses among 32 group rows and 7,476 port comparisons:
+
+* The host inputs' setup in the functional mode at SS differs by -33.9 ps,
+  over the 25 ps limit. About 16.5 ps of it is the credit that the top can't
+  take, as in the other groups of ``clk_h``. The rest is one port,
+  ``host_rdata_ready``, whose setup arc in the slow views is 17.9 ps larger
+  than the block's own path from the pin to ``u_host_link.host_rdata[67]``
+  (550.4 ps at the top's slews against 532.5 ps, in the shift mode). The
+  check's sessions, read again port by port for setup, give 3849.1 ps at the
+  top and 3866.9 ps in the block for that port in the shift mode at SS,
+  while every other host input agrees within 2 ps. The view is pessimistic
+  there, so a top that meets setup with it meets it in the block, but the
+  error is the view's, and its cause was not traced.
+* ``scan_out[11]`` reads 0.15 ps more hold slack at the top than in the
+  block in the shift mode at SS, with the 0.5 ps output margin already
+  applied, so its clock-to-output arc reads 0.65 ps more hold than the
+  block. No other output exceeds the margin.
+
+Both misses stand as found; the views were not changed for them. Until they
+are, time your top with these views as the table below reads, and add 0.7 ps
+of hold margin, not 0.5 ps, at the scan outputs in the shift mode.
+
+In ps (difference is top less block, hold at the outputs with the 0.5 ps
+margin):
 
 .. list-table::
    :header-rows: 1
@@ -670,385 +838,333 @@ views of commit 906e11e, run ``views-906e11e`` passes and reads, in ps
    * - media inputs
      - ``func``
      - SS
-     - 1866.3
-     - 1884.7
-     - -18.4
-     - 48.3
-     - 66.4
-     - -18.2
+     - 1633.7
+     - 1650.6
+     - -16.9
+     - 85.2
+     - 101.9
+     - -16.8
    * - media outputs
      - ``func``
      - SS
-     - 2209.0
-     - 2227.0
-     - -18.0
-     - 87.4
-     - 105.2
-     - -17.8
-   * - host inputs
-     - ``func``
-     - SS
-     - 372.3
-     - 393.6
-     - -21.4
-     - 44.6
-     - 67.7
-     - -23.1
-   * - host outputs
-     - ``func``
-     - SS
-     - 772.2
-     - 789.5
-     - -17.2
-     - 85.6
-     - 102.7
-     - -17.1
-   * - AXI4-Lite inputs
-     - ``func``
-     - SS
-     - 550.3
-     - 567.4
-     - -17.1
-     - 61.8
-     - 78.8
+     - 2202.3
+     - 2219.3
      - -17.0
+     - 73.5
+     - 90.2
+     - -16.7
+   * - host inputs
+     - ``func``
+     - SS
+     - 187.2
+     - 221.1
+     - -33.9
+     - 91.0
+     - 107.5
+     - -16.5
+   * - host outputs
+     - ``func``
+     - SS
+     - 718.4
+     - 735.6
+     - -17.2
+     - 76.2
+     - 92.8
+     - -16.5
+   * - AXI4-Lite inputs
+     - ``func``
+     - SS
+     - 443.4
+     - 459.9
+     - -16.6
+     - 111.3
+     - 128.1
+     - -16.8
    * - AXI4-Lite outputs
      - ``func``
      - SS
-     - 748.2
-     - 765.5
-     - -17.3
-     - 91.7
-     - 108.8
-     - -17.1
+     - 739.4
+     - 756.6
+     - -17.2
+     - 99.4
+     - 115.9
+     - -16.5
    * - ``div_sync``
      - ``func``
      - SS
-     - 192.3
-     - 192.9
-     - -0.5
-     - 59.3
-     - 61.1
-     - -1.8
+     - 160.6
+     - 165.7
+     - -5.1
+     - 65.8
+     - 73.5
+     - -7.7
    * - scan inputs
      - ``shift``
      - SS
-     - 4408.8
-     - 4409.0
-     - -0.2
-     - 38.1
-     - 38.4
-     - -0.3
-   * - scan outputs
-     - ``shift``
-     - SS
-     - 4055.2
-     - 4055.3
-     - -0.2
-     - 144.1
-     - 144.4
-     - -0.3
-   * - media inputs
-     - ``shift``
-     - SS
-     - 4044.2
-     - 4045.2
-     - -0.9
-     - 40.2
-     - 40.8
-     - -0.6
-   * - media outputs
-     - ``shift``
-     - SS
-     - 4386.6
-     - 4387.0
-     - -0.4
-     - 113.0
-     - 113.4
-     - -0.4
-   * - host inputs
-     - ``shift``
-     - SS
-     - 4029.2
-     - 4033.8
-     - -4.6
-     - 41.8
-     - 48.1
-     - -6.4
-   * - host outputs
-     - ``shift``
-     - SS
-     - 4442.1
-     - 4442.6
-     - -0.4
-     - 105.1
-     - 105.5
-     - -0.4
-   * - AXI4-Lite inputs
-     - ``shift``
-     - SS
-     - 4317.2
-     - 4317.6
-     - -0.4
-     - 59.0
-     - 59.3
-     - -0.2
-   * - AXI4-Lite outputs
-     - ``shift``
-     - SS
-     - 4528.1
-     - 4528.6
-     - -0.5
-     - 111.2
-     - 111.6
-     - -0.4
-   * - ``div_sync``
-     - ``shift``
-     - SS
-     - 4313.2
-     - 4313.8
-     - -0.5
-     - 60.6
-     - 62.3
-     - -1.7
-   * - media inputs
-     - ``func``
-     - FF
-     - 2203.9
-     - 2214.7
-     - -10.8
-     - 11.4
-     - 22.3
-     - -10.9
-   * - media outputs
-     - ``func``
-     - FF
-     - 2377.1
-     - 2387.4
-     - -10.3
-     - 39.2
-     - 49.8
-     - -10.6
-   * - host inputs
-     - ``func``
-     - FF
-     - 708.1
-     - 717.7
-     - -9.6
-     - 11.9
-     - 21.6
-     - -9.7
-   * - host outputs
-     - ``func``
-     - FF
-     - 918.1
-     - 927.7
-     - -9.6
-     - 38.3
-     - 48.1
-     - -9.8
-   * - AXI4-Lite inputs
-     - ``func``
-     - FF
-     - 733.4
-     - 742.9
-     - -9.5
-     - 24.1
-     - 33.6
-     - -9.5
-   * - AXI4-Lite outputs
-     - ``func``
-     - FF
-     - 845.9
-     - 855.5
-     - -9.6
-     - 38.9
-     - 48.7
-     - -9.8
-   * - ``div_sync``
-     - ``func``
-     - FF
-     - 361.9
-     - 362.5
-     - -0.5
-     - 18.3
-     - 20.1
-     - -1.8
-   * - scan inputs
-     - ``shift``
-     - FF
-     - 4550.2
-     - 4550.4
-     - -0.2
-     - 16.2
-     - 16.4
-     - -0.2
-   * - scan outputs
-     - ``shift``
-     - FF
-     - 4381.6
-     - 4381.6
+     - 4436.8
+     - 4436.8
      - 0.0
-     - 71.8
-     - 72.2
+     - 43.3
+     - 43.6
+     - -0.3
+   * - scan outputs
+     - ``shift``
+     - SS
+     - 4337.7
+     - 4338.4
+     - -0.7
+     - 149.9
+     - 150.3
+     - -0.4
+   * - media inputs
+     - ``shift``
+     - SS
+     - 3801.9
+     - 3802.4
+     - -0.5
+     - 82.0
+     - 82.2
+     - -0.3
+   * - media outputs
+     - ``shift``
+     - SS
+     - 4388.6
+     - 4389.1
+     - -0.5
+     - 93.1
+     - 93.3
+     - -0.3
+   * - host inputs
+     - ``shift``
+     - SS
+     - 3849.1
+     - 3866.9
+     - -17.7
+     - 88.6
+     - 88.8
+     - -0.2
+   * - host outputs
+     - ``shift``
+     - SS
+     - 4382.7
+     - 4383.6
+     - -0.9
+     - 95.0
+     - 95.2
+     - -0.3
+   * - AXI4-Lite inputs
+     - ``shift``
+     - SS
+     - 4215.2
+     - 4215.7
+     - -0.4
+     - 108.9
+     - 109.4
+     - -0.5
+   * - AXI4-Lite outputs
+     - ``shift``
+     - SS
+     - 4513.7
+     - 4514.6
+     - -0.9
+     - 118.1
+     - 118.4
+     - -0.3
+   * - ``div_sync``
+     - ``shift``
+     - SS
+     - 4280.6
+     - 4285.8
+     - -5.2
+     - 66.0
+     - 73.7
+     - -7.7
+   * - media inputs
+     - ``func``
+     - FF
+     - 2094.1
+     - 2104.1
+     - -10.0
+     - 31.4
+     - 41.0
+     - -9.6
+   * - media outputs
+     - ``func``
+     - FF
+     - 2371.2
+     - 2380.8
+     - -9.6
+     - 29.6
+     - 39.5
+     - -9.9
+   * - host inputs
+     - ``func``
+     - FF
+     - 625.9
+     - 637.2
+     - -11.4
+     - 30.9
+     - 40.4
+     - -9.5
+   * - host outputs
+     - ``func``
+     - FF
+     - 888.1
+     - 897.9
+     - -9.8
+     - 29.8
+     - 39.7
+     - -9.9
+   * - AXI4-Lite inputs
+     - ``func``
+     - FF
+     - 698.4
+     - 708.1
+     - -9.7
+     - 36.4
+     - 46.2
+     - -9.8
+   * - AXI4-Lite outputs
+     - ``func``
+     - FF
+     - 833.4
+     - 843.2
+     - -9.8
+     - 47.0
+     - 56.9
+     - -10.0
+   * - ``div_sync``
+     - ``func``
+     - FF
+     - 337.9
+     - 343.0
+     - -5.1
+     - 27.2
+     - 35.1
+     - -7.9
+   * - scan inputs
+     - ``shift``
+     - FF
+     - 4570.9
+     - 4571.1
+     - -0.2
+     - 23.3
+     - 23.8
+     - -0.5
+   * - scan outputs
+     - ``shift``
+     - FF
+     - 4501.4
+     - 4501.8
+     - -0.4
+     - 75.6
+     - 76.0
      - -0.4
    * - media inputs
      - ``shift``
      - FF
-     - 4379.7
-     - 4380.4
+     - 4263.5
+     - 4264.2
      - -0.7
-     - 5.0
-     - 5.8
-     - -0.8
+     - 29.8
+     - 30.1
+     - -0.2
    * - media outputs
      - ``shift``
      - FF
+     - 4549.1
      - 4549.4
-     - 4549.6
-     - -0.2
-     - 55.8
-     - 56.3
+     - -0.3
+     - 40.6
+     - 41.1
      - -0.5
    * - host inputs
      - ``shift``
      - FF
-     - 4362.5
-     - 4362.8
-     - -0.3
-     - 13.0
-     - 13.4
-     - -0.4
+     - 4287.1
+     - 4289.0
+     - -1.9
+     - 26.2
+     - 26.3
+     - -0.2
    * - host outputs
      - ``shift``
      - FF
-     - 4583.0
-     - 4583.2
-     - -0.2
-     - 46.5
-     - 47.0
-     - -0.5
+     - 4546.3
+     - 4546.7
+     - -0.4
+     - 43.9
+     - 44.3
+     - -0.4
    * - AXI4-Lite inputs
      - ``shift``
      - FF
-     - 4497.8
-     - 4498.1
-     - -0.2
-     - 25.2
-     - 25.5
-     - -0.2
+     - 4469.6
+     - 4469.9
+     - -0.3
+     - 31.7
+     - 32.2
+     - -0.4
    * - AXI4-Lite outputs
      - ``shift``
      - FF
-     - 4620.8
-     - 4621.0
-     - -0.2
-     - 47.1
-     - 47.6
+     - 4601.6
+     - 4602.0
+     - -0.4
+     - 61.0
+     - 61.6
      - -0.5
    * - ``div_sync``
      - ``shift``
      - FF
-     - 4483.5
-     - 4484.1
-     - -0.5
-     - 18.6
-     - 20.4
-     - -1.8
+     - 4458.4
+     - 4463.4
+     - -5.0
+     - 28.2
+     - 36.0
+     - -7.8
 
-In the functional mode the largest difference is -23.1 ps, on the host
-inputs' hold at SS, and leaves 1.9 ps of the limit (release 1.1's views left
-4.1 ps, with -20.9 ps on the host inputs' setup at SS). Of it, 16 to 18 ps at
-SS and 9 to 11 ps at FF is the credit that the top can't take, as in the other
-groups of the divided clocks, and up to 6.4 ps is the pessimism that the views
-now keep on the hold of the host inputs (below). In the shift mode, without
-the credit, no group reads more setup or hold slack at the top than in the
-block: the host inputs read 6.4 ps less hold and 4.6 ps less setup at SS,
-``div_sync`` 1.7 to 1.8 ps less hold at both corners, and every other group
-agrees within 0.9 ps.
+In the functional mode the groups of the divided clocks read 16.5 to 17.2 ps
+less at the top than in the block at SS and 9.5 to 11.4 ps less at FF, the
+credit that the top can't take, except the host inputs' setup at SS
+(-33.9 ps, above). ``div_sync``, on ``clk_core`` with no credit, reads 5.0 to
+5.2 ps less setup and 7.7 to 7.9 ps less hold at both corners in both modes.
+The hold is the price of the views' bound on its port net of 18.8 fF (Hold of
+the views port by port); the setup difference was not traced. In the
+shift mode, without the credit, no group reads more setup or hold slack at
+the top than in the block: the host inputs read 17.7 ps less setup at SS
+(``host_rdata_ready``), ``div_sync`` as above, and every other group agrees
+within 2 ps.
 
-On the layout of run ``signoff-08726ae``, before the views took the sign-off's
-parasitics and the budgets the derated reference arrivals, the check read four
-differences over 25 ps. Both columns come from that run:
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - before
-     - after
-   * - scan setup at SS (functional mode)
-     - 45.1
-     - scan inputs 0.2 (shift mode)
-   * - scan setup at FF (functional mode)
-     - 76.8
-     - scan inputs 0.0 (shift mode)
-   * - ``div_sync`` hold at SS
-     - 28.7
-     - 5.4
-   * - media input setup at SS
-     - -25.3
-     - -17.8
+Release 1.1's views on release 1.1's layout (run ``views-906e11e``) passed
+with a largest difference of -23.1 ps (host inputs' hold in the functional
+mode at SS), and release 1.1 as released (run ``release-9b7e057``) with
+-20.9 ps. Before the views took the sign-off's parasitics and the budgets the
+derated reference arrivals (run ``signoff-08726ae``, release 1.0's layout),
+the check read four differences over 25 ps, up to 76.8 ps.
 
 Hold of the views port by port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1's views read about 7 ps more hold slack and 4 ps less setup slack
-at a top than the block's own timing on the host inputs at SS. The cause is
-the port net, not the clock. A view describes a port as a pin capacitance,
-the whole capacitance of the port net, and times the block from an ideal ramp
-at the pin, so its hold arcs took the net's wire delay as an ideal ramp sees
-it, and the slew that the wire makes of that ramp. The top's driver sees the
-same capacitance lumped at the pin. The block's own timing puts its driving
-cell on the net's resistance instead, which gives a delay between the two.
-For ``host_wdata[197]`` in the shift mode at SS (17.5 fF of wire from the
-south edge to its port buffer):
+Release 1.1's views, as released, read up to about 7 ps more hold slack at a
+top than the block's own timing on the host inputs, whose port nets were the
+longest. A view describes a port as a pin capacitance, the whole capacitance
+of the port net, and times the block from an ideal ramp at the pin, so its
+hold arcs took the net's wire delay as an ideal ramp sees it. The top's
+driver sees the same capacitance lumped at the pin, and the block's own
+timing puts its driving cell on the net's resistance, which gives a delay
+between the two. The hand-off therefore writes every view with no early wire
+delay on the port nets (Hand-off views), so the hold arcs take the least
+delay that the net can have behind the top's lumped driver, and the top check
+derates its driving cells as the block does. Release 1.2's views are written
+so. The outputs' clock-to-output arcs are written at nominal delay, which no
+derate of the hand-off reaches, hence the 0.5 ps of margin in the minimum
+output delays. The views have no TT corner, so none is checked.
 
-* Block: the driving cell reaches the port buffer 35.9 ps after the input
-  delay, with a slew of 81.5 ps there and no further wire delay, the buffer
-  takes 46.8 ps and the register's input 27.8 ps more. The capturing clock
-  arrives 277.2 ps after the pin (late), hold and uncertainty add 18.1 ps, and
-  the hold slack is 48.1 ps, the sign-off's own figure for that register in
-  run ``release-9b7e057``.
-* Top with release 1.1's view: the driver into the lumped 17.9 fF takes
-  28.6 ps (27.2 ps with the block's derate), with a slew of 56.9 ps at the
-  pin, and the view's hold arc reads 196.6 ps there: within the table's
-  interpolation, a late clock of 277.7 ps from the pin and 8.1 ps of hold,
-  less 89.4 ps from the pin to the register, of which 11.9 ps is the wire
-  delay of the ideal ramp, which reaches the buffer with 96.5 ps of slew
-  (buffer 49.3 ps). The data thus arrives 7.3 ps later at the top than in
-  the block, and the top read 55.3 ps of hold slack, 7.2 ps more than the
-  block.
-
-The clock side agrees: the view's late clock from the pin is within 0.5 ps of
-the block's, both take the block's 5% derates into the hold arc, the view
-uses the late clock for hold as the block does, and no credit applies to an
-input in the shift mode. Of the 7.2 ps, 1.7 ps came from the top check itself,
-which derated the view but not its own driving cells, while the block's
-timing derates its driving cell. The error follows the length of the port
-net: ``host_wdata[131]`` (20.3 fF) read 7.9 ps more hold at the top,
-``host_wdata[3]`` (11.5 fF) 6.5 ps, ``media_rddata[486]`` (9.3 fF) 3.1 ps,
-``div_sync`` (7.6 fF) 1.3 ps and ``host_cmd[48]`` (2.3 fF) 0.6 ps.
-
-The hand-off now writes every view with no early wire delay on the port nets
-(Hand-off views), so the hold arcs take the least delay that the net can have
-behind the top's lumped driver, and the top check derates its driving cells.
-In the shift mode at SS, ``host_wdata[131]``, ``host_wdata[197]`` and
-``host_wdata[3]`` then read 68.4, 41.8 and 87.5 ps of hold at the top against
-72.7, 48.1 and 91.0 ps in the block, and ``host_cmd[48]`` 68.1 against
-68.3 ps. The outputs' clock-to-output arcs are written at nominal delay, which
-no derate of the hand-off reaches, and read 0.13 to 0.28 ps more hold at the
-top than the block (0.22 ps on the media outputs, 0.25 ps on the host
-outputs, 0.24 ps on the AXI4-Lite outputs and 0.28 ps on the scan outputs, at
-most over both modes and corners): that is the 0.5 ps of margin in the
-minimum output delays. The views have no TT corner, so none is checked.
-
-The table gives, for each group, mode and corner, the largest hold excess of
-a port (hold slack at the top less the block's without credit, port by port,
-with the output margin) and the group's hold difference of the table above.
-Both columns of release 1.1's views come from the same check, run on the
-hand-off set of run ``release-9b7e057`` (run ``views-906e11e-1.1``); the new
-views are those of run ``views-906e11e``. In ps:
+The table gives, for each group, mode and corner of release 1.2's views, the
+ports compared, those without a hold path (the inputs without an arc, Hand-off
+views), and the largest hold excess of a port: its hold slack at the top less
+the block's without credit, with the output margin. In ps:
 
 .. list-table::
    :header-rows: 1
@@ -1056,250 +1172,249 @@ views are those of run ``views-906e11e``. In ps:
    * - group
      - mode
      - corner
-     - port excess, release 1.1 views
-     - port excess, new views
-     - group hold difference, release 1.1 views
-     - group hold difference, new views
+     - ports
+     - without a hold path
+     - largest excess
+     - at port
    * - media inputs
      - ``func``
      - SS
-     - 2.01
-     - -0.08
-     - -16.4
-     - -18.2
+     - 519
+     - 0
+     - -0.13
+     - ``media_rddata[263]``
    * - media outputs
      - ``func``
      - SS
-     - -0.28
-     - -0.28
-     - -17.8
-     - -17.8
-   * - host inputs
-     - ``func``
-     - SS
-     - 6.06
-     - -0.13
-     - -11.3
-     - -23.1
-   * - host outputs
-     - ``func``
-     - SS
-     - -0.26
-     - -0.26
-     - -17.1
-     - -17.1
-   * - AXI4-Lite inputs
-     - ``func``
-     - SS
-     - -0.07
-     - -0.24
-     - -16.9
-     - -17.0
-   * - AXI4-Lite outputs
-     - ``func``
-     - SS
-     - -0.26
-     - -0.26
-     - -17.1
-     - -17.1
-   * - ``div_sync``
-     - ``func``
-     - SS
-     - 0.25
-     - -1.74
-     - 0.2
-     - -1.8
-   * - scan inputs
-     - ``shift``
-     - SS
-     - -0.01
-     - -0.07
-     - -0.2
-     - -0.3
-   * - scan outputs
-     - ``shift``
-     - SS
-     - -0.22
-     - -0.22
-     - -0.3
-     - -0.3
-   * - media inputs
-     - ``shift``
-     - SS
-     - 2.03
+     - 673
+     - 0
      - -0.06
-     - 1.1
-     - -0.6
+     - ``media_wrdata[373]``
+   * - host inputs
+     - ``func``
+     - SS
+     - 309
+     - 15
+     - -0.22
+     - ``host_wdata[23]``
+   * - host outputs
+     - ``func``
+     - SS
+     - 276
+     - 0
+     - -0.13
+     - ``host_rdata[26]``
+   * - AXI4-Lite inputs
+     - ``func``
+     - SS
+     - 34
+     - 31
+     - -0.30
+     - ``axil_wvalid``
+   * - AXI4-Lite outputs
+     - ``func``
+     - SS
+     - 41
+     - 0
+     - -0.29
+     - ``axil_awready``
+   * - ``div_sync``
+     - ``func``
+     - SS
+     - 1
+     - 0
+     - -7.72
+     - ``div_sync``
+   * - scan inputs
+     - ``shift``
+     - SS
+     - 16
+     - 0
+     - -0.08
+     - ``scan_in[11]``
+   * - scan outputs
+     - ``shift``
+     - SS
+     - 16
+     - 0
+     - 0.15
+     - ``scan_out[11]``
+   * - media inputs
+     - ``shift``
+     - SS
+     - 519
+     - 0
+     - -0.12
+     - ``media_rddata[263]``
    * - media outputs
      - ``shift``
      - SS
-     - -0.30
-     - -0.30
-     - -0.4
-     - -0.4
+     - 673
+     - 0
+     - -0.12
+     - ``media_wrdata[373]``
    * - host inputs
      - ``shift``
      - SS
-     - 6.08
-     - -0.12
-     - 5.5
-     - -6.4
+     - 309
+     - 15
+     - -0.14
+     - ``host_wdata[23]``
    * - host outputs
      - ``shift``
      - SS
-     - -0.33
-     - -0.33
-     - -0.4
-     - -0.4
+     - 276
+     - 0
+     - -0.13
+     - ``host_rdata[26]``
    * - AXI4-Lite inputs
      - ``shift``
      - SS
-     - -0.05
+     - 34
+     - 31
      - -0.23
-     - -0.2
-     - -0.2
+     - ``axil_rready``
    * - AXI4-Lite outputs
      - ``shift``
      - SS
-     - -0.33
-     - -0.33
-     - -0.4
-     - -0.4
+     - 41
+     - 0
+     - -0.29
+     - ``axil_awready``
    * - ``div_sync``
      - ``shift``
      - SS
-     - 0.26
-     - -1.73
-     - 0.3
-     - -1.7
+     - 1
+     - 0
+     - -7.65
+     - ``div_sync``
    * - media inputs
      - ``func``
      - FF
-     - 2.13
-     - -0.02
-     - -9.1
-     - -10.9
+     - 519
+     - 0
+     - -0.14
+     - ``media_rddata[271]``
    * - media outputs
      - ``func``
      - FF
-     - -0.37
-     - -0.37
-     - -10.6
-     - -10.6
+     - 673
+     - 0
+     - -0.30
+     - ``media_wrdata[35]``
    * - host inputs
      - ``func``
      - FF
-     - 5.41
+     - 309
+     - 15
      - -0.09
-     - -9.7
-     - -9.7
+     - ``host_rdata_ready``
    * - host outputs
      - ``func``
      - FF
-     - -0.26
-     - -0.26
-     - -9.8
-     - -9.8
+     - 276
+     - 0
+     - -0.36
+     - ``host_rdata[81]``
    * - AXI4-Lite inputs
      - ``func``
      - FF
-     - 0.01
-     - -0.19
-     - -9.5
-     - -9.5
+     - 34
+     - 31
+     - -0.09
+     - ``axil_bready``
    * - AXI4-Lite outputs
      - ``func``
      - FF
-     - -0.32
-     - -0.32
-     - -9.8
-     - -9.8
+     - 41
+     - 0
+     - -0.43
+     - ``axil_rdata[28]``
    * - ``div_sync``
      - ``func``
      - FF
-     - 0.29
-     - -1.76
-     - 0.3
-     - -1.8
+     - 1
+     - 0
+     - -7.85
+     - ``div_sync``
    * - scan inputs
      - ``shift``
      - FF
-     - -0.05
-     - -0.14
-     - -0.1
-     - -0.2
+     - 16
+     - 0
+     - -0.15
+     - ``scan_in[5]``
    * - scan outputs
      - ``shift``
      - FF
-     - -0.33
-     - -0.33
-     - -0.4
-     - -0.4
+     - 16
+     - 0
+     - -0.23
+     - ``scan_out[3]``
    * - media inputs
      - ``shift``
      - FF
-     - 2.11
-     - -0.04
-     - 1.0
-     - -0.8
+     - 519
+     - 0
+     - -0.11
+     - ``media_rddata[271]``
    * - media outputs
      - ``shift``
      - FF
-     - -0.33
-     - -0.33
-     - -0.5
-     - -0.5
+     - 673
+     - 0
+     - -0.27
+     - ``media_wrdata[35]``
    * - host inputs
      - ``shift``
      - FF
-     - 5.37
-     - -0.13
-     - -0.4
-     - -0.4
+     - 309
+     - 15
+     - -0.14
+     - ``host_cmd[49]``
    * - host outputs
      - ``shift``
      - FF
-     - -0.25
-     - -0.25
-     - -0.5
-     - -0.5
+     - 276
+     - 0
+     - -0.32
+     - ``host_rdata[81]``
    * - AXI4-Lite inputs
      - ``shift``
      - FF
-     - -0.03
-     - -0.23
-     - -0.2
-     - -0.2
+     - 34
+     - 31
+     - -0.15
+     - ``axil_bready``
    * - AXI4-Lite outputs
      - ``shift``
      - FF
-     - -0.31
-     - -0.31
-     - -0.5
-     - -0.5
+     - 41
+     - 0
+     - -0.39
+     - ``axil_rdata[28]``
    * - ``div_sync``
      - ``shift``
      - FF
-     - 0.29
-     - -1.75
-     - 0.3
-     - -1.8
+     - 1
+     - 0
+     - -7.82
+     - ``div_sync``
 
-On release 1.1's views the check fails on 13 rows, every input group but the
-scan inputs. With the new views the largest excess of a port is -0.02 ps
-(media inputs in the functional mode at FF), and no port reads more hold at
-the top than in the block. The bound costs hold at the top on the inputs with
-long port nets: the host inputs read up to 7.7 ps less hold there than in the
-block (``host_wdata[176]`` at FF), the media inputs 2.1 ps and ``div_sync``
-1.8 ps.
-Setup is unchanged on the inputs' data side, and the clock pin's net, which
-now takes no early wire delay either, costs the inputs' setup arcs up to
-0.2 ps.
+No input reads more hold at the top than in the block: the largest input
+excess is -0.08 ps (``scan_in[11]`` in the shift mode at SS). The one miss is
+``scan_out[11]`` (above); every other output stays 0.06 ps or more inside the
+margin. The bound costs hold at the top on the inputs with long port nets:
+``div_sync`` reads up to 7.9 ps less hold there than in the block (at FF in
+the functional mode), the AXI4-Lite inputs up to 6.4 ps (``axil_arvalid`` at
+SS), and the media and host inputs about 2 ps. Release 1.1's host inputs,
+with longer port nets, lost up to 7.7 ps.
 
 With release 1.1's own hand-off views, time your top with at least these
 margins on hold: 6.1 ps on the host inputs, 2.2 ps on the media inputs,
 0.3 ps on ``div_sync`` and 0.1 ps on the AXI4-Lite inputs, and 0.5 ps at
-every output, as the minimum output delays above.
+every output, as the minimum output delays above. These are the largest
+excesses that the check found on that set (run ``views-906e11e-1.1``).
 
 Metal-only ECOs
 ---------------
@@ -1339,17 +1454,27 @@ over.
 Not run or not checked
 ----------------------
 
-* The design-rule deck ran on 84 of the die's 420 windows, which the sign-off
-  draws at random, and ASAP7 has no LVS deck: the GDS's metal and vias were
-  traced to the cells' pins, with no device extracted.
+* The design-rule deck ran on 76 of the die's 378 windows in run
+  ``signoff-6613cd6``, which the sign-off draws at random, and ASAP7 has no
+  LVS deck: the GDS's metal and vias were traced to the cells' pins, with no
+  device extracted.
 * The SRAMs have typical views only. Every path at an SRAM, its clock pin's
   load, its power and the latency report's SRAM rows are estimates.
 * No crosstalk, electromigration or dynamic IR-drop analysis was run.
+* The top check of release 1.2's hand-off set fails with two misses, the
+  host inputs' setup in the functional mode at SS (-33.9 ps against the
+  25 ps limit, a pessimistic setup arc of ``host_rdata_ready`` whose cause
+  was not traced) and ``scan_out[11]``'s hold in the shift mode at SS
+  (0.15 ps over the output margin). Both stand as misses (Results of release
+  1.2's views). ``make top-check-selftest`` did not run on that set.
 * The top-level check compares the views with the block's timing in
   OpenROAD from the sign-off's parasitics, not with the sign-off's own
   timing report, and no other timer has read the views.
-* The netlist clock phase check runs at SS only, on three registers of each
-  tree, with the resets asserted.
+* The netlist clock phase check runs at SS only, with the resets asserted, on
+  11 register clock pins of the three trees, all on ungated leaves, since the
+  locked bench expects its probe clocks to rise on every edge. The 10,931
+  registers behind the register clock gates are never probed; the gating
+  proof and the gating slack stand for them.
 * ``make handoff`` writes the views of the released layout only. The views of
   a metal-only ECO variant are not yet made by a target of their own.
 * The views' hold arcs are bounds for a top whose timer charges a port net's
