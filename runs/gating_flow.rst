@@ -482,6 +482,41 @@ rose 284 to 321 ps after the core edge); ``tests/cases/clock_probes_cases.sh``
 5 of 5 and ``tests/cases/clock_report_cases.sh`` 6 of 6, the gated cases on
 ``u_csr.u_gate_age_limit.u_icg`` and its flops.
 
+The ECO stage (``make eco``) then repaired the routed trial on extracted
+wires. Its own report after the stage: functional mode setup +104.4 ps at
+the slow corner and hold +9.5 ps at the fast one, shift mode setup
++1,098.7 ps and hold +9.5 ps, no pin over a slew or load limit. ``make eco`` then stopped at ``feed-points``, as
+it must on a new die with the old lists.
+
+The sign-off's timing groups ran on the trial's ECO layout (``signoff run
+signoff/trieste_mps.toml --only slack,clocks -j 4``, 31 minutes; SIGNOFF
+PARTIAL, as ``--only`` gives):
+
+::
+
+   PASS  slack        42 of 42 items passed, 366 s
+   PASS  clocks       16 of 16 items passed, 1836 s
+   figures: period_ns=1.111 setup_slack_ns=0.11627 hold_slack_ns=0.009458
+
+Setup is +116.3 ps (functional mode at SS, ``u_picker.pick_valid`` to
+``u_picker.write_count[30]``) and hold +9.5 ps (both modes at FF, a scan
+link in the read window), with every check of the clock gates' enables
+among them. The registers on port paths stand within 17.5 ps of their
+clock's mean in the functional mode (``u_host_link.hold_data[35]`` on
+``clk_h`` at SS) and within 27.5 ps in shift, against the sign-off's 30 ps;
+the largest clock slew is 47.6 ps, the sign-off's latency figure 298 ps and
+its skew figure 44.3 ps.
+
+``make equivalence`` (the placed netlist, before the gate copies, against
+the RTL) passed on the trial: EQUIVALENT, exit 0. The same job on the routed
+netlist, which holds the copies, gave no answer (exit 2, "no relation
+between the registers was found"), also with the job keys that let paired
+registers take copies of clock gates and read library clock gates as
+enables; the copies were among its 335 registers without a partner. That
+job was written for the placed netlist, and the run was not traced further.
+The sign-off's own equivalence checks state that they handle cloned clock
+gates, proved as enables.
+
 Before the tree's repair, 857 input-port ends were under the hold margin
 (release 1.1: 627), the worst ``media_rddata`` into the media port and
 ``axil_awaddr`` into the CSR, both into ungated registers. Why they rose was
@@ -498,13 +533,15 @@ Open
   configuration are pasted anew from ``flow/feed_points.py`` and the IR drop
   judged with the fewer points, and the specification's spare plan (46
   clusters) follows.
-* The gate copies before the tree (``GATE_SPLIT_SPAN_UM``) are cells that the
-  RTL does not hold: the equivalence of the gated layout with release 1.1's
-  netlist must prove them as copies of their gate.
+* The gate copies before the tree (``GATE_SPLIT_SPAN_UM``,
+  ``GATE_SPLIT_FLOPS``) are cells that the RTL does not hold: the
+  equivalence of the gated layout with release 1.1's netlist must prove them
+  as copies of their gate. The project's own equivalence job gave no answer
+  on the routed trial netlist (see the trial's section).
 * Hold buffers rose by about half (stand-in 6,460, trial 6,734, release
   1.1 4,463): more input-port ends, whose cause was not traced, and the
   gated leaves along the chains, where ``SCAN_LEAF_ORDER=arrival`` helps at
   the cost of chain length.
-* Not run on either: the sign-off (so neither its port-register rule nor
-  its gating slack), the ECO stage and the equivalence check. The stand-in's
-  scan shift passed 16 of 16 chains too.
+* Not run: the whole sign-off on either netlist (the trial ran the slack
+  and clocks groups only, above), and any sign-off or ECO stage on the
+  stand-in. The stand-in's scan shift passed 16 of 16 chains too.
