@@ -302,7 +302,7 @@ gating-proof: $(RELEASE_1_1_NETLIST)
 
 # Floorplan and scan targets on the placed design
 CHECK_ENV = DESIGN_DEF=$(RESULTS)/3_place.def SYNTH_NETLIST=$(abspath $(NETLIST)) \
-  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=$(abspath flow/config.mk)
+  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=$(abspath flow/config.mk) PIN_ORDER=$(abspath flow/pin_order.txt)
 
 check-floorplan: $(RESULTS)/3_place.def
 	$(CHECK_ENV) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

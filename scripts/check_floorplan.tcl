@@ -355,6 +355,40 @@ proc check { } {
   }
   result [expr {[llength $misplaced] == 0 && $counted > 0}] "pin sides by interface" \
     "$counted pins, [llength $misplaced] off their edge [lrange $misplaced 0 4]"
+
+  # Pin order along each edge, as flow/pin_order.txt gives it
+  set reference [dict create]
+  set file [open $::env(PIN_ORDER)]
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^\s*(#|$)} $line] } {
+      continue
+    }
+    lassign $line edge name
+    dict lappend reference $edge $name
+  }
+  close $file
+  set out_of_order {}
+  foreach edge {left right top bottom} {
+    set placed {}
+    dict for {name x} $::pin_x {
+      set y [dict get $::pin_y $name]
+      set at [expr {$y > $die_y1 - 0.5 ? "top" : ($y < 0.5 ? "bottom" : ($x < 0.5 ? "left" : "right"))}]
+      if { $at eq $edge } {
+        lappend placed [list [expr {$edge in {top bottom} ? $x : $y}] $name]
+      }
+    }
+    set names [lmap entry [lsort -real -index 0 $placed] { lindex $entry 1 }]
+    set wanted [expr {[dict exists $reference $edge] ? [dict get $reference $edge] : {}}]
+    if { $names ne $wanted } {
+      set index 0
+      while { $index < [llength $names] && [lindex $names $index] eq [lindex $wanted $index] } {
+        incr index
+      }
+      lappend out_of_order "$edge edge from [lindex $names $index] (expected [lindex $wanted $index])"
+    }
+  }
+  result [expr {[llength $out_of_order] == 0 && [dict size $reference] > 0}] "pin order of [file tail $::env(PIN_ORDER)]" \
+    "[dict size $reference] edges listed, [llength $out_of_order] out of order [join $out_of_order {, }]"
   result [expr {[llength $bad_layers] == 0}] "pin layers M4 to M7" "[llength $bad_layers] elsewhere [lrange $bad_layers 0 4]"
 
   # Media data above their buffers
@@ -532,7 +566,7 @@ proc check { } {
   result [expr {[llength $loose] == 0}] "clock gates tested by scan_en" "[llength $loose] not [lrange $loose 0 3]"
 }
 
-foreach name {DESIGN_DEF SYNTH_NETLIST PLATFORM_DIR FLOW_CONFIG} {
+foreach name {DESIGN_DEF SYNTH_NETLIST PLATFORM_DIR FLOW_CONFIG PIN_ORDER} {
   if { ![info exists ::env($name)] || ($name != "PLATFORM_DIR" && ![file exists $::env($name)]) } {
     puts "ERROR: $name is not given or does not exist"
     exit 2

@@ -10,6 +10,7 @@ failed=0
 run_check() {
   DESIGN_DEF=$1 SYNTH_NETLIST=${SYNTH_NETLIST:-build/synth/trieste_mps.v} \
   PLATFORM_DIR=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7} FLOW_CONFIG=${FLOW_CONFIG:-flow/config.mk} \
+  PIN_ORDER=${PIN_ORDER:-flow/pin_order.txt} \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > "$2" 2>&1
 }
 
@@ -38,6 +39,16 @@ else
   expect "turned write buffer is not upright" $status 1 "FAIL  64x256 upright" "$work_dir/moved_macro.log"
 fi
 
+# Swap two neighbouring host command pins on the south edge
+echo "case  two pins swapped"
+if python3 tests/cases/swap_pins.py "$placed_def" "$work_dir/swapped_pins.def" 'host_cmd[0]' 'host_cmd[1]'; then
+  run_check "$work_dir/swapped_pins.def" "$work_dir/swapped_pins.log"
+  expect "two pins swapped" $? 1 "FAIL  pin order of pin_order.txt .*bottom edge" "$work_dir/swapped_pins.log"
+else
+  echo "wrong two pins swapped: the copy could not be made"
+  failed=$((failed + 1))
+fi
+
 # Leave out the design
 echo "case  missing design"
 run_check "$work_dir/no_such.def" "$work_dir/missing.log"
@@ -55,6 +66,6 @@ else
   failed=$((failed + 1))
 fi
 
-passed=$((4 - failed))
+passed=$((5 - failed))
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
