@@ -3,7 +3,7 @@
 # Every splice below is a buffer or a pair of inversions, so the logic is
 # unchanged and equivalence must prove it. Each cluster uses one spare of
 # every kind. The nets come from make metal-eco-candidates on release 1.2's
-# layout, with at least 450 ps of setup and 30 ps of hold slack in every
+# layout, with at least 415 ps of setup and 30 ps of hold slack in every
 # scene. Release 1.1's proof used clusters r4c1, r2c4 and r0c8 of its own
 # lattice, and stays in that release's commit.
 

@@ -203,3 +203,71 @@ signoff-6613cd6,exceptions,pass,2021.4
 signoff-6613cd6,clocks,pass,2021.8
 signoff-6613cd6,constrained,pass,2021.8
 signoff-6613cd6,sdc,pass,2022.9
+metal-eco-51b9100,rebuilt,n/a,0.0
+metal-eco-51b9100,levels,n/a,0.0
+metal-eco-51b9100,goals,pass,0.0
+metal-eco-51b9100,faults,n/a,0.0
+metal-eco-51b9100,record,n/a,0.0
+metal-eco-51b9100,lock,pass,0.1
+metal-eco-51b9100,antenna,n/a,24.1
+metal-eco-51b9100,placement,pass,43.6
+metal-eco-51b9100,design,pass,57.3
+metal-eco-51b9100,size,pass,60.5
+metal-eco-51b9100,grid,pass,63.7
+metal-eco-51b9100,structure,pass,74.8
+metal-eco-51b9100,frozen,pass,224.6
+metal-eco-51b9100,equiv,pass,265.0
+metal-eco-51b9100,parasitics,pass,281.1
+metal-eco-51b9100,electrical,pass,282.0
+metal-eco-51b9100,corners,pass,285.2
+metal-eco-51b9100,slack,pass,287.8
+metal-eco-51b9100,crossings,pass,331.5
+metal-eco-51b9100,lvs,pass,404.0
+metal-eco-51b9100,coverage,pass,440.3
+metal-eco-51b9100,bench,pass,461.4
+metal-eco-51b9100,power,pass,974.2
+metal-eco-51b9100,macros,pass,977.1
+metal-eco-51b9100,routing,pass,1184.9
+metal-eco-51b9100,gatesim,pass,1326.9
+metal-eco-51b9100,ir,pass,1334.7
+metal-eco-51b9100,drc,pass,1337.2
+metal-eco-51b9100,mutants,pass,1346.8
+metal-eco-51b9100,rtl,pass,1444.0
+metal-eco-51b9100,exceptions,pass,1860.7
+metal-eco-51b9100,clocks,pass,1861.6
+metal-eco-51b9100,constrained,pass,1862.1
+metal-eco-51b9100,sdc,pass,1863.4
+release-51b9100,frozen,n/a,0.0
+release-51b9100,rebuilt,n/a,0.0
+release-51b9100,levels,n/a,0.0
+release-51b9100,goals,pass,0.0
+release-51b9100,faults,n/a,0.0
+release-51b9100,record,pass,0.0
+release-51b9100,lock,pass,0.1
+release-51b9100,antenna,n/a,21.6
+release-51b9100,design,pass,37.1
+release-51b9100,placement,pass,40.1
+release-51b9100,size,pass,53.5
+release-51b9100,grid,pass,62.0
+release-51b9100,structure,pass,63.7
+release-51b9100,equiv,pass,184.0
+release-51b9100,crossings,pass,190.2
+release-51b9100,lvs,pass,281.0
+release-51b9100,coverage,pass,460.0
+release-51b9100,bench,pass,508.1
+release-51b9100,electrical,pass,509.4
+release-51b9100,parasitics,pass,511.8
+release-51b9100,corners,pass,514.6
+release-51b9100,slack,pass,516.1
+release-51b9100,macros,pass,741.8
+release-51b9100,rtl,pass,991.3
+release-51b9100,power,pass,1058.3
+release-51b9100,gatesim,pass,1258.8
+release-51b9100,ir,pass,1259.8
+release-51b9100,routing,pass,1293.3
+release-51b9100,mutants,pass,1345.9
+release-51b9100,drc,pass,1353.4
+release-51b9100,exceptions,pass,1950.1
+release-51b9100,clocks,pass,1951.5
+release-51b9100,constrained,pass,1951.6
+release-51b9100,sdc,pass,1952.9

@@ -8,9 +8,13 @@ one, and ``frozen`` must find the base layers, pins, ports and outline of the
 start layout unchanged. The proof layout is a check of the spares and is not
 released.
 
-The start layout was the ``eco`` variant of the spare-cell flow (46 clusters
-of 13 cells on a 27.3 um lattice), built from the spare-cell branch before it
-was merged, with the same synthesized netlist as release 1.0. You repeat the
+The sections up to the trace are those of release 1.1's proof, whose change
+file stays in commit 9b7e057. Its start layout was the ``eco`` variant of the
+spare-cell flow (46 clusters of 13 cells on a 27.3 um lattice), built from the
+spare-cell branch before it was merged, with the same synthesized netlist as
+release 1.0. The proof was repeated on release 1.2's layout with a change
+file of its own, which ``eco/proof_spares.tcl`` now holds (last section but
+one). You repeat the
 run with::
 
    make metal-eco ECO_CHANGE=eco/proof_spares.tcl NUM_CORES=4
@@ -242,6 +246,52 @@ same three cells as the only netlist difference::
 On a later proof, ``cells_added`` is expected to equal the count on this
 line of the stage's report; a difference, or any change in
 ``base_layers``, is a finding to trace.
+
+Proof on release 1.2's layout
+-----------------------------
+
+Release 1.2's layout (register clock gating, 43 spare clusters on a
+9 x 5 lattice) got a change file of its own from ``make
+metal-eco-candidates`` on clusters r4c1 (north, under the media port's write
+data registers), r2c4 (centre, beside the divider and the windows) and r0c7
+(south, among the host link's and the line match's registers). Each cluster
+takes the same five splices and a flop as before, on nets with at least
+415 ps of setup slack before the change. ``make metal-eco`` ran on the working tree's ``eco``
+layout, whose final DEF is byte for byte that of runs ``signoff-6613cd6`` and
+``release-51b9100``:
+
+::
+
+   Cells connected: 50
+   Cells with no net at the start and a net now: 3 of 43 (spare_r0c7_tiehi_0, spare_r2c4_tiehi_0, spare_r4c1_tiehi_0); same cells, kinds and places, first connections
+   Nets rerouted: 48 changed by the file, 3 moved by the router (_029422_, net3499, port_buffer_scan_mode_net); router violations: 0
+   slow        setup     39.7     39.7  hold    32.6    32.6
+   fast        setup    315.5    315.5  hold     9.8     9.8
+   Whole stage with the final report and the GDS: 50 s
+
+The changed nets kept at least 402 ps of setup slack after the change (the
+spare flop's data net in r0c7 the least). Run
+``metal-eco-51b9100``, ``signoff run signoff/trieste_mps_metal_eco.toml
+--record -j 8`` on the variant, judged it whole:
+
+::
+
+   PASS  frozen       4 of 4 items passed, 225 s
+   PASS  equiv        6 of 6 items passed
+   PASS  clocks       16 of 16 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS trieste_mps-metal_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` found 0 changes in the base layers, pins, outline and ports, and
+counted ``cells_added`` 3, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` 0, and ``nets_rerouted`` 51. The 3 added cells are the three
+tie-high spares on the stage's line, as the trace below the previous section
+predicts, and the 51 rerouted nets are the stage's 48 and the 3 that the
+router moved. Equivalence proved 990 of 990 outputs, 20,238 registers and
+1,208 macro inputs against the synthesized netlist. The variant's timing
+equals the start layout's (setup 0.060218 ns, hold 0.009853 ns); its power
+reads 64.346 mW against 64.345 mW. The variant's rows of ``runs/signoff.csv``
+were renewed with its figures. The proof layout is not released.
 
 Not checked
 -----------

@@ -56,3 +56,5 @@ signoff-0bcd151,0bcd151,signoff,0.157,0.000,0.006,,0,
 metal-eco-0bcd151,0bcd151,signoff,0.157,0.000,0.006,,0,
 release-9b7e057,9b7e057,signoff,0.157,0.000,0.006,,0,
 signoff-6613cd6,6613cd6,signoff,0.060,0.000,0.010,,0,
+release-51b9100,51b9100,signoff,0.060,0.000,0.010,,0,
+metal-eco-51b9100,51b9100,signoff,0.060,0.000,0.010,,0,

@@ -16,16 +16,16 @@ trieste_mps,timed_endpoints,86854
 trieste_mps,wire_length_um,828067
 trieste_mps-metal_eco,bench_gbps,14.401
 trieste_mps-metal_eco,bench_idle_read_latency_cycles,8
-trieste_mps-metal_eco,cell_area_um2,15518.6
-trieste_mps-metal_eco,core_area_um2,37167.8
-trieste_mps-metal_eco,die_area_um2,38954.3
+trieste_mps-metal_eco,cell_area_um2,14769.2
+trieste_mps-metal_eco,core_area_um2,34949.1
+trieste_mps-metal_eco,die_area_um2,36682.8
 trieste_mps-metal_eco,excepted_endpoints,24
 trieste_mps-metal_eco,exceptions,8
-trieste_mps-metal_eco,hold_slack_ns,0.005776
+trieste_mps-metal_eco,hold_slack_ns,0.009853
 trieste_mps-metal_eco,max_delays_ns,1.111
 trieste_mps-metal_eco,period_ns,1.111
-trieste_mps-metal_eco,power_mw,75.16
-trieste_mps-metal_eco,setup_slack_ns,0.15744
-trieste_mps-metal_eco,synth_cells,91415
-trieste_mps-metal_eco,timed_endpoints,85320
-trieste_mps-metal_eco,wire_length_um,855112
+trieste_mps-metal_eco,power_mw,64.3461
+trieste_mps-metal_eco,setup_slack_ns,0.060218
+trieste_mps-metal_eco,synth_cells,74388
+trieste_mps-metal_eco,timed_endpoints,86860
+trieste_mps-metal_eco,wire_length_um,828206
