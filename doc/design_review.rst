@@ -203,9 +203,11 @@ gave G1 and G2.
        logic on flops. A group whose load follows the grant or the line
        match of the same cycle stays ungated with the loop's state
        (specification, Register clock gating).
-     - gating slack by unit at placement and in sign-off; equivalence of
-       the gated layout with release 1.1's synthesized netlist
-       (``make gating-proof``), which fails on a late load
+     - gating slack by unit at placement and in sign-off (run
+       ``signoff-6613cd6``, worst setup +191 ps among the register gates);
+       equivalence of the gated layout with release 1.1's synthesized
+       netlist (``make gating-proof``, run ``gating-proof-6613cd6``), which
+       fails on a late load
    * - G2
      - Removing about one hold mux for each gated flop takes about
        1,000 um2 of cells out, so utilization in the released outline would
@@ -219,4 +221,5 @@ gave G1 and G2.
        held to the targets and the power target, and its latency report is
        issued anew.
      - the floorplan check at 52% on the new outline; the clock report;
-       the reissued latency report and the top check
+       the reissued latency report and the top check (runs
+       ``signoff-6613cd6`` and ``release-51b9100``)

@@ -173,6 +173,44 @@ The worst setup path is the picker loop (``u_write_window.entry_free[1]`` to
 ``entry_free[27]``), which lost 97 ps on the smaller die with the gates among
 its flops. Release 1.2 meets timing with 60 ps to spare there.
 
+Judged at placement
+-------------------
+
+The gating was judged before routing on the flow's stage reports of the
+same run: the placed design with the scan chains stitched, the gates at
+their flops, 5% OCV and the constraints' uncertainties, at SS (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``clk_core`` setup / hold
+     - ``clk_h``
+     - ``clk_dfi``
+     - ``shift``
+     - picker loop
+   * - detailed placement, ideal clocks, before hold repair
+     - +49.1 / -17.4
+     - +229.1 / -14.0
+     - +353.1 / +2.5
+     - (not timed)
+     - +75.6
+   * - after the tree and its repair
+     - +35.8 / +6.4
+     - +198.4 / +6.0
+     - +222.4 / +9.6
+     - +1,095.2 / +6.0
+     - +44.9
+
+The tree builder reported a latency of 276.9 to 302.5 ps over the leaves,
+with the gated and ungated sinks of each clock together, and no gate with
+more than one buffer level below it. The power estimate after the tree
+(``4_1_cts_power.rpt``, SS, the layout tool's default activity, not the
+workload's) read 83.8 mW with the memories' 18.5 mW, against 100.2 mW for
+release 1.1's tree stage read the same way (``runs/gating_flow.rst``), so the
+layout was routed. The sign-off's figure on the workload is the one the
+target counts from (above).
+
 Gating slack
 ------------
 
