@@ -6,7 +6,7 @@ EQUIVALENCE := eqcheck
 NUM_CORES   ?= 8
 
 # Synthesis
-$(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+$(NETLIST): $(RTL_FILES) $(FUNC_SDC) $(GRADE_SDC) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_NAME=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT_DIR=$(abspath $(SYNTH_DIR)) \
 	SYNTH_THREADS=$(NUM_CORES) SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(FUNC_SDC)) \

@@ -44,6 +44,10 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
   }
 }
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
+# An SDC error is only a warning in synthesis, so refuse a run without a grade
+if {![info exists ::env(GRADE)]} {
+  error "GRADE is not set: synthesis would run without a clock"
+}
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Keep the instantiated clock gates as placed in the source
