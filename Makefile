@@ -4,7 +4,21 @@ DESIGN       := trieste_mps
 FLOW_HOME    ?= /opt/orfs/flow
 export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-BUILD        := build
+
+# Speed grade: 900 (the main product) or 1000, each with its own sign-off
+# level and build folder. The constraints and the flow take it from the
+# environment.
+GRADE ?= 900
+export GRADE
+ifeq ($(GRADE),900)
+LEVEL := $(DESIGN)
+BUILD := build
+else ifeq ($(GRADE),1000)
+LEVEL := $(DESIGN)_$(GRADE)
+BUILD := build/grade_$(GRADE)
+else
+$(error GRADE must be 900 or 1000)
+endif
 SYNTH_DIR    := $(BUILD)/synth
 WORK_HOME    := $(abspath $(BUILD)/flow)
 RESULTS      := $(WORK_HOME)/results/asap7/$(DESIGN)/base
@@ -16,6 +30,7 @@ NETLIST      := $(SYNTH_DIR)/$(DESIGN).v
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FUNC_SDC  ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
+GRADE_SDC := constraints/grades.sdc
 
 LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
 MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_64x28.lib
@@ -36,9 +51,9 @@ synth: $(NETLIST)
 # Stages of the layout
 # A stage runs again when its netlist, constraints or settings change in
 # content. Each stage keeps its database in $(RESULTS).
-FLOORPLAN_INPUTS := flow/config.mk flow/outline.mk flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/macro_plan.tcl flow/macros.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/grade_$(GRADE).mk flow/outline_$(GRADE).mk flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/macro_plan.tcl flow/macros.tcl \
   flow/scan_swap.tcl flow/clock_cells.tcl flow/pdn.tcl flow/write_floorplan_def.tcl flow/parasitics.tcl
-PLACE_INPUTS     := flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl \
+PLACE_INPUTS     := flow/global_place_post.tcl flow/loop_region.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl \
   flow/spares.tcl flow/write_place_def.tcl flow/clock_slack.tcl flow/clock_gates.tcl
 CTS_INPUTS       := flow/cts_pre.tcl flow/cts_post.tcl flow/hold_classes.tcl flow/scan_restitch.tcl flow/clock_slack.tcl flow/modes.tcl constraints/shift.sdc \
   flow/clock_gates.tcl
@@ -58,9 +73,10 @@ endef
 
 stage-inputs: $(NETLIST)
 	@mkdir -p $(RESULTS)
-	@if ! cmp -s $(NETLIST) $(RESULTS)/1_2_yosys.v || ! cmp -s $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc; then \
+	@if ! cmp -s $(NETLIST) $(RESULTS)/1_2_yosys.v || ! cmp -s $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc \
+	  || ! cmp -s $(GRADE_SDC) $(RESULTS)/grades.sdc; then \
 	  echo "netlist or constraints changed"; \
-	  cp $(NETLIST) $(RESULTS)/1_2_yosys.v; cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc; \
+	  cp $(NETLIST) $(RESULTS)/1_2_yosys.v; cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc; cp $(GRADE_SDC) $(RESULTS)/grades.sdc; \
 	  rm -f $(RESULTS)/1_synth.odb; fi
 	$(call refresh,floorplan,$(FLOORPLAN_INPUTS),2_1_floorplan.odb)
 	$(call refresh,place,$(PLACE_INPUTS),3_1_place_gp_skip_io.odb)
@@ -90,11 +106,11 @@ $(RESULTS)/3_place.v $(RESULTS)/3_place.def: place
 # checks them against the locked die area and writes them into OUTLINE_MK.
 # With CORE_ROWS= CORE_SITES= on the command line the stages run on the
 # derived outline without writing it.
-OUTLINE_MK ?= flow/outline.mk
+OUTLINE_MK ?= flow/outline_$(GRADE).mk
 
 .PHONY: outline
 outline: floorplan
-	python3 flow/outline.py $(REPORTS)/2_floorplan_size.rpt --limits signoff/trieste_mps.limits.toml \
+	python3 flow/outline.py $(REPORTS)/2_floorplan_size.rpt --limits signoff/$(LEVEL).limits.toml \
 	  --write $(OUTLINE_MK)
 
 # ECO on the routed design, as a variant of its own
@@ -159,7 +175,7 @@ metal-eco-selftest:
 
 # Hold the IR feed points of the sign-off to the straps of the final layout
 feed-points: $(ECO_RESULTS)/6_final.gds
-	python3 flow/feed_points.py $(ECO_RESULTS)/6_final.def --check signoff/trieste_mps.common.toml
+	python3 flow/feed_points.py $(ECO_RESULTS)/6_final.def --check signoff/grade_$(GRADE).toml
 
 # Views for integrating the block, each mode and corner in a session of
 # its own. The views, the latency report and the hand-off SPEF carry the
@@ -167,10 +183,10 @@ feed-points: $(ECO_RESULTS)/6_final.gds
 # report gives the clock arrivals that the port budgets count from, in each
 # mode and corner.
 HANDOFF          := $(BUILD)/handoff
-HANDOFF_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+HANDOFF_SPEF_DIR ?= $(BUILD)/signoff/$(LEVEL)/parasitics
 HANDOFF_THREADS  ?= 2
 SCAN_CHAINS      := 16
-HANDOFF_FILES    := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _slow.lib _fast.lib _shift_slow.lib \
+HANDOFF_FILES    := $(addprefix $(HANDOFF)/$(LEVEL),.gds .lef .v _slow.lib _fast.lib _shift_slow.lib \
   _shift_fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc _clock_latency.txt _port_reference.txt)
 
 handoff: eco
@@ -181,47 +197,48 @@ handoff: eco
 	    { echo "handoff: $(HANDOFF_SPEF_DIR)/$$spef.spef is older than the layout, run make signoff again"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work
-	cp $(HANDOFF_SPEF_DIR)/SS.spef $(HANDOFF)/$(DESIGN)_slow.spef
-	cp $(HANDOFF_SPEF_DIR)/FF.spef $(HANDOFF)/$(DESIGN)_fast.spef
+	cp $(HANDOFF_SPEF_DIR)/SS.spef $(HANDOFF)/$(LEVEL)_slow.spef
+	cp $(HANDOFF_SPEF_DIR)/FF.spef $(HANDOFF)/$(LEVEL)_fast.spef
 	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF)/work/func_model.sdc
 	grep -v set_driving_cell $(SHIFT_SDC) > $(HANDOFF)/work/shift_model.sdc
+	cp $(GRADE_SDC) $(HANDOFF)/work/grades.sdc
 	for mode in func shift; do for corner in slow fast; do \
-	  view=$(DESIGN)_$$corner.lib; test $$mode = func || view=$(DESIGN)_$${mode}_$$corner.lib; \
+	  view=$(LEVEL)_$$corner.lib; test $$mode = func || view=$(LEVEL)_$${mode}_$$corner.lib; \
 	  $(ECO_MAKE) run NUM_CORES=$(HANDOFF_THREADS) RUN_SCRIPT=$(abspath flow/handoff.tcl) \
 	    RUN_LOG_NAME_STEM=8_handoff_$${mode}_$$corner CORNERS=$$corner HANDOFF_MODE=$$mode \
-	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SOURCE=$(ECO_RESULTS)/6_final.odb \
+	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_NAME=$(LEVEL) HANDOFF_SOURCE=$(ECO_RESULTS)/6_final.odb \
 	    HANDOFF_MODEL_SDC=$(abspath $(HANDOFF)/work/$${mode}_model.sdc) \
-	    HANDOFF_SPEF=$(abspath $(HANDOFF)/$(DESIGN)_$$corner.spef) \
+	    HANDOFF_SPEF=$(abspath $(HANDOFF)/$(LEVEL)_$$corner.spef) \
 	    HANDOFF_VIEW=$(abspath $(HANDOFF))/$$view || exit 1; \
 	  test -s $(HANDOFF)/$$view || { echo "handoff: no $$view written"; exit 1; }; \
 	done; done
 	@for corner in slow fast; do \
-	  python3 scripts/view_arcs.py $(HANDOFF)/$(DESIGN)_shift_$$corner.lib \
+	  python3 scripts/view_arcs.py $(HANDOFF)/$(LEVEL)_shift_$$corner.lib \
 	    --require scan_in=$(SCAN_CHAINS) --require scan_out=$(SCAN_CHAINS) > $(HANDOFF)/work/arcs_shift_$$corner.txt; \
 	  status=$$?; tail -1 $(HANDOFF)/work/arcs_shift_$$corner.txt; \
 	  test $$status -eq 0 || { grep '^FAIL\|^ERROR' $(HANDOFF)/work/arcs_shift_$$corner.txt; exit 1; }; \
 	done
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/$(LEVEL).gds
 	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO_RESULTS)/6_final.def \
 	  CLOCK_SPEF_DIR=$(HANDOFF_SPEF_DIR) OWN=$(HANDOFF)/work
-	cp $(HANDOFF)/work/clock_report.txt $(HANDOFF)/$(DESIGN)_clock_latency.txt
+	cp $(HANDOFF)/work/clock_report.txt $(HANDOFF)/$(LEVEL)_clock_latency.txt
 	@echo "handoff: port reference arrivals, logs in $(HANDOFF)/work"
 	@status=0; for mode in func shift; do for view in slow:SS fast:FF; do \
 	  corner=$${view#*:}; \
 	  MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	  BLOCK_NETLIST=$(HANDOFF)/$(DESIGN).v BLOCK_SPEF=$(HANDOFF)/$(DESIGN)_$${view%:*}.spef \
+	  BLOCK_NETLIST=$(HANDOFF)/$(LEVEL).v BLOCK_SPEF=$(HANDOFF)/$(LEVEL)_$${view%:*}.spef \
 	  REFERENCE_OUT=$(HANDOFF)/work/reference_$${mode}_$$corner.txt \
 	    openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/port_reference.tcl \
 	    > $(HANDOFF)/work/reference_$${mode}_$$corner.log 2>&1 \
 	    || { grep '^ERROR' $(HANDOFF)/work/reference_$${mode}_$$corner.log; status=1; }; \
 	done; done; test $$status -eq 0
-	@{ echo "Port reference arrivals of $(DESIGN) in ps, from $(DESIGN).v and the hand-off SPEF"; echo; \
+	@{ echo "Port reference arrivals of $(LEVEL) in ps, from $(LEVEL).v and the hand-off SPEF"; echo; \
 	  printf '%-6s %-6s %-9s %10s %10s %10s %10s  %s\n' mode corner clock "input max" "input min" \
 	    "output max" "output min" register; \
 	  cat $(HANDOFF)/work/reference_func_SS.txt $(HANDOFF)/work/reference_func_FF.txt \
 	    $(HANDOFF)/work/reference_shift_SS.txt $(HANDOFF)/work/reference_shift_FF.txt; \
-	} > $(HANDOFF)/$(DESIGN)_port_reference.txt
-	@cat $(HANDOFF)/$(DESIGN)_port_reference.txt
+	} > $(HANDOFF)/$(LEVEL)_port_reference.txt
+	@cat $(HANDOFF)/$(LEVEL)_port_reference.txt
 	@for file in $(HANDOFF_FILES); do \
 	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done
@@ -233,7 +250,7 @@ handoff: eco
 # without clock reconvergence credit. Run it after handoff.
 TOP_CHECK         := $(BUILD)/top_check
 TOP_CHECK_NETLIST ?= $(ECO_RESULTS)/6_final.v
-TOP_CHECK_SPEF    ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+TOP_CHECK_SPEF    ?= $(BUILD)/signoff/$(LEVEL)/parasitics
 TOP_CHECK_THREADS ?= 2
 
 .PHONY: top-check top-check-selftest
@@ -243,7 +260,7 @@ top-check:
 	  run=$${side}_$${mode}_$$corner; \
 	  echo "top check: $$side in $$mode at $$corner, log in $(TOP_CHECK)/$$run.log"; \
 	  TOP_CHECK_SIDE=$$side TOP_CHECK_MODE=$$mode CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
-	  HANDOFF_DIR=$(HANDOFF) BLOCK_NETLIST=$(TOP_CHECK_NETLIST) BLOCK_SPEF=$(TOP_CHECK_SPEF)/$$corner.spef \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=$(LEVEL) BLOCK_NETLIST=$(TOP_CHECK_NETLIST) BLOCK_SPEF=$(TOP_CHECK_SPEF)/$$corner.spef \
 	  FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) TOP_CHECK_OUT=$(TOP_CHECK)/$$run.tsv \
 	    openroad -no_init -no_splash -threads $(TOP_CHECK_THREADS) -exit scripts/top_check.tcl \
 	    > $(TOP_CHECK)/$$run.log 2>&1 || { grep '^ERROR' $(TOP_CHECK)/$$run.log; status=1; }; \
@@ -251,7 +268,7 @@ top-check:
 	python3 scripts/top_check_table.py $(TOP_CHECK) --report $(TOP_CHECK)/top_check.txt && test $$status -eq 0
 
 top-check-selftest:
-	PLATFORM_DIR=$(PLATFORM_DIR) tests/cases/top_check_cases.sh $(HANDOFF) $(TOP_CHECK) $(TOP_CHECK)/selftest
+	PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_NAME=$(LEVEL) tests/cases/top_check_cases.sh $(HANDOFF) $(TOP_CHECK) $(TOP_CHECK)/selftest
 
 # Whole sign-off of the final layout, then the project's own checks
 # The sign-off command stands on a line of its own, without $(MAKE), so
@@ -259,7 +276,7 @@ top-check-selftest:
 # line fails once every check has run.
 OWN_CHECKS      := clock-report vt-share scan-shift xcheck check-floorplan check-clock-phase \
   netlist-clock-phase
-SIGNOFF_FAILED  := $(BUILD)/signoff/$(DESIGN).failed
+SIGNOFF_FAILED  := $(BUILD)/signoff/$(LEVEL).failed
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS    ?=
 # Name of the run in the check times (build/signoff/check_times.txt)
@@ -267,13 +284,13 @@ SIGNOFF_RUN     ?= signoff-$(shell git rev-parse --short HEAD 2>/dev/null || ech
 
 signoff: eco
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/trieste_mps.toml --out $(BUILD)/signoff/$(DESIGN) -j 8 $(SIGNOFF_ARGS) || echo sign-off >> $(SIGNOFF_FAILED)
-	@python3 scripts/check_times.py $(BUILD)/signoff/$(DESIGN)/report.json --run $(SIGNOFF_RUN) \
+	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff/$(LEVEL) -j 8 $(SIGNOFF_ARGS) || echo sign-off >> $(SIGNOFF_FAILED)
+	@python3 scripts/check_times.py $(BUILD)/signoff/$(LEVEL)/report.json --run $(SIGNOFF_RUN) \
 	  > $(BUILD)/signoff/check_times.txt || echo check-times >> $(SIGNOFF_FAILED); cat $(BUILD)/signoff/check_times.txt
 	@for check in $(OWN_CHECKS); do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check CLOCK_DEF=$(ECO_RESULTS)/6_final.def \
-	    CLOCK_SPEF_DIR=$(BUILD)/signoff/$(DESIGN)/parasitics VT_DESIGN=$(ECO_RESULTS)/6_final.v SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    CLOCK_SPEF_DIR=$(BUILD)/signoff/$(LEVEL)/parasitics VT_DESIGN=$(ECO_RESULTS)/6_final.v SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
 	    || echo $$check >> $(SIGNOFF_FAILED); \
 	done
 	@if test -e $(SIGNOFF_FAILED); then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
@@ -387,7 +404,7 @@ clock-report-selftest:
 
 # Paths among the clocks in both modes at SS and FF, with the sign-off's parasitics
 CROSSING_NETLIST ?= $(ECO_RESULTS)/6_final.v
-CROSSING_SPEF    ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+CROSSING_SPEF    ?= $(BUILD)/signoff/$(LEVEL)/parasitics
 CROSSING_TABLE   ?= $(BUILD)/crossings/crossing_table.txt
 CROSSING_THREADS ?= 2
 CROSSING_JOBS    ?= 2
@@ -412,14 +429,14 @@ SPARE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 OWN_CHECKS += spare-check
 # The plan that flow/config.mk states, clusters on the outline and their
 # reach, unless make's command line gives it as it gives the flow
-SPARE_CLUSTERS ?= $(shell sed -n 's/^export SPARE_CLUSTERS *= *//p' flow/config.mk)
-SPARE_REACH_UM ?= $(shell sed -n 's/^export SPARE_REACH_UM *= *//p' flow/config.mk)
+SPARE_CLUSTERS ?= $(shell sed -n 's/^export SPARE_CLUSTERS *= *//p' flow/grade_$(GRADE).mk)
+SPARE_REACH_UM ?= $(shell sed -n 's/^export SPARE_REACH_UM *= *//p' flow/grade_$(GRADE).mk)
 SPARE_PLAN     := --clusters $(SPARE_CLUSTERS) --reach-um $(SPARE_REACH_UM)
 
 .PHONY: spare-check spare-check-selftest
 
 # Gating slack of the register and divider gates, by unit, from a sign-off run
-GATING_RUN ?= $(BUILD)/signoff/$(DESIGN)
+GATING_RUN ?= $(BUILD)/signoff/$(LEVEL)
 
 .PHONY: gating-slack gating-slack-selftest
 
@@ -490,7 +507,7 @@ xcheck-selftest: $(XCHECK_FILES)
 PHASE         := $(BUILD)/phase
 PHASE_NETLIST ?= $(ECO_RESULTS)/6_final.v
 PHASE_DEF     ?= $(basename $(PHASE_NETLIST)).def
-PHASE_SPEF    ?= $(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef
+PHASE_SPEF    ?= $(BUILD)/signoff/$(LEVEL)/parasitics/SS.spef
 PHASE_SDF     := $(PHASE)/$(DESIGN)_SS.sdf
 PHASE_FILES   := $(PHASE)/files.f
 
@@ -533,13 +550,21 @@ netlist-clock-phase-selftest: netlist-clock-phase-inputs
 # ---------------------------------------------------------------------------
 # Landing checks and models
 
-SIGNOFF_CONFIG := signoff/trieste_mps.toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 .PHONY: ci early check-clock-phase bench-selftest model
 
 # The checks that CI runs on every landing
 ci:
 	bash scripts/ci.sh
+
+# Design file of the 1000 MHz grade against design.json, and its bad copies
+.PHONY: grade-design grade-design-selftest
+grade-design:
+	python3 scripts/grade_design.py 1000 --check
+
+grade-design-selftest:
+	tests/cases/grade_design_cases.sh $(BUILD)/selftest/grade_design
 
 # Constraints and taps of the placed design, in every mode and corner
 early: $(RESULTS)/3_place.def

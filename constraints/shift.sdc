@@ -1,5 +1,7 @@
 # Trieste-MPS scan shift mode
 
+source [file join [file dirname [info script]] grades.sdc]
+
 # Core clock
 # Declare clk_core alone. scan_mode opens both divider gates, so the clk_h and clk_dfi trees carry
 # clk_core itself.
@@ -42,7 +44,7 @@ set_output_delay {*}$outside -min 0 $outputs
 set resets [get_ports {rst_core_n rst_h_n rst_dfi_n}]
 # Bound each raw reset to one functional core period from its pin to the clear pins of its synchronizer,
 # ignoring clock latency. The synchronizer takes any release time, so only the wire length needs a limit.
-set_max_delay -ignore_clock_latency 1111 -from $resets
+set_max_delay -ignore_clock_latency $core_period -from $resets
 # Drop the removal check for the same reason. A release next to a clock edge only delays the
 # synchronized reset by one cycle.
 set_false_path -hold -from $resets

@@ -35,8 +35,9 @@ if { [lsearch -exact $scene_names shift_slow] >= 0 && [lsearch -exact $scene_nam
     [expr {[llength $hold] ? [format %.1f [get_property [lindex $hold 0] slack]] : "none"}]]
 }
 
-# Picker loop: the pair busy copies of the windows and the bus bits of the picker, back to themselves
-set busy [get_cells -quiet {u_read_window.busy* u_write_window.busy* u_picker.*bus_free*}]
+# Picker loop: the windows' entry bits and pair busy copies and the bus bits of the picker, back to themselves
+set busy [get_cells -quiet {u_read_window.busy* u_write_window.busy* u_picker.*bus_free* \
+  u_read_window.entry_valid* u_write_window.entry_valid* u_read_window.entry_free* u_write_window.entry_free*}]
 set busy_flops {}
 foreach cell $busy {
   if { [get_property $cell is_sequential] } {

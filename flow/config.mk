@@ -37,9 +37,9 @@ export PDN_TCL             = $(FLOW_DIR)pdn.tcl
 export CORE_UTILIZATION_TARGET = 52
 export CORE_ASPECT             = 2
 export CORE_MARGIN_UM          = 2.16
-# CORE_ROWS and CORE_SITES freeze the outline; 'make outline' derives them
-# anew from the floorplan report of a new synthesis
-include $(FLOW_DIR)outline.mk
+# Settings of the speed grade, with the outline that CORE_ROWS and
+# CORE_SITES freeze
+include $(FLOW_DIR)grade_$(GRADE).mk
 export MACRO_PLACE_HALO        = 2.16 2.16
 export MACRO_ROWS_HALO_X       = 1.08
 export MACRO_ROWS_HALO_Y       = 1.08
@@ -57,14 +57,6 @@ export IO_PLACER_V           = M5
 # Placement
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)global_place_post.tcl
-# Spare clusters lie on a lattice that keeps every point of the core
-# within this distance, in x plus y, of a cluster
-export SPARE_REACH_UM        = 30
-# Clusters that the lattice lays on the outline, which the spare check holds
-# the layout to; the step stops if the lattice gives another count, so set
-# it anew with a new outline (release 1.1's 277.5 x 140.4 um die: 46,
-# release 1.2's 269.6 x 136.1 um die: 43)
-export SPARE_CLUSTERS        = 43
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)write_place_def.tcl
 export TNS_END_PERCENT       = 100
 

@@ -42,7 +42,7 @@ set derived_rows $rows
 set derived_sites $sites
 puts [format "Floorplan: the synthesized area asks for %d rows of %d sites" $rows $sites]
 
-# Keep the outline that flow/outline.mk holds, when one is given; an empty
+# Keep the outline that the grade's outline file holds, when one is given; an empty
 # value on make's command line lets the derived outline stand
 set frozen 0
 if { [info exists ::env(CORE_ROWS)] && [info exists ::env(CORE_SITES)]

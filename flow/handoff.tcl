@@ -12,7 +12,7 @@ if { [lsearch -exact {func shift} $view_mode] < 0 } {
   error "HANDOFF_MODE must be func or shift, not '$view_mode'"
 }
 set out $::env(HANDOFF_DIR)
-set design $::env(DESIGN_NAME)
+set design $::env(HANDOFF_NAME)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HANDOFF_SOURCE)
 source $::env(LAYER_PARASITICS_FILE)

@@ -5,7 +5,7 @@ Reads 2_floorplan_size.rpt, which the floorplan writes at every run with the
 rows and sites that the floorplan rule gives for the synthesized area (52% of
 cell and macro area, 2:1, height in multiples of eight rows, width in whole
 sites), holds the die that they make to the locked die area, and writes the
-settings CORE_ROWS and CORE_SITES that freeze the outline (flow/outline.mk).
+settings CORE_ROWS and CORE_SITES that freeze the outline (flow/outline_GRADE.mk).
 """
 
 import argparse
@@ -94,7 +94,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="2_floorplan_size.rpt of the floorplan stage")
     parser.add_argument("--limits", required=True, help="locked limits with the die_area_um2 goal")
-    parser.add_argument("--write", help="settings file to write, such as flow/outline.mk")
+    parser.add_argument("--write", help="settings file to write, such as flow/outline_900.mk")
     parser.add_argument("--check", help="settings file that must hold the same outline")
     arguments = parser.parse_args()
     try:

@@ -27,6 +27,9 @@ step() {
 }
 
 step signoff_function signoff run signoff/trieste_mps.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function -j 8
+step signoff_bench_1000 signoff run signoff/trieste_mps_1000.toml --only lock,design,bench --out build/ci/signoff_bench_1000 -j 8
+step grade_design make grade-design
+step grade_design_selftest make grade-design-selftest
 step synthesis make synth
 step placement make place
 step equivalence make equivalence

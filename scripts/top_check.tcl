@@ -1,21 +1,25 @@
 # Port timing of the block at the top
 
 source [file dirname [info script]]/block_timing.tcl
+source [file join [file dirname [info script]] .. constraints grades.sdc]
 
+# The module, and the name of the grade's hand-off files
 set design trieste_mps
+need_env {HANDOFF_NAME}
+set handoff_name $::env(HANDOFF_NAME)
 set clocks {func {clk_core clk_h clk_dfi} shift {clk_core}}
 
 # Port groups with the mode they are compared in, the clock and the budget in ps.
 # The scan ports are compared in the shift mode alone, where every chain runs
 # on clk_core, since the functional mode holds scan_out low. The top reads the
 # views of the mode that it times.
-set groups {
-  media_inputs  func  clk_dfi  1780 {-from {input media_*}}
-  media_outputs func  clk_dfi  1780 {-to {output media_*}}
-  host_inputs   func  clk_h    1110 {-from {input host_*}}
-  host_outputs  func  clk_h    1110 {-to {output host_*}}
-  axil_inputs   func  clk_h    1220 {-from {input axil_*}}
-  axil_outputs  func  clk_h    1220 {-to {output axil_*}}
+set groups [subst {
+  media_inputs  func  clk_dfi  $media_budget {-from {input media_*}}
+  media_outputs func  clk_dfi  $media_budget {-to {output media_*}}
+  host_inputs   func  clk_h    $host_budget {-from {input host_*}}
+  host_outputs  func  clk_h    $host_budget {-to {output host_*}}
+  axil_inputs   func  clk_h    $axil_budget {-from {input axil_*}}
+  axil_outputs  func  clk_h    $axil_budget {-to {output axil_*}}
   div_sync      func  clk_core 500  {-from {input div_sync}}
   scan_inputs   shift clk_core 5000 {-from {input scan_in*}}
   scan_outputs  shift clk_core 5000 {-to {output scan_out*}}
@@ -26,7 +30,7 @@ set groups {
   axil_inputs   shift clk_core 5000 {-from {input axil_*}}
   axil_outputs  shift clk_core 5000 {-to {output axil_*}}
   div_sync      shift clk_core 5000 {-from {input div_sync}}
-}
+}]
 
 # Hold margin in ps that the integration notes ask the top to add at every
 # output. The views' clock-to-output arcs are written at nominal delay from an
@@ -123,12 +127,12 @@ proc load_top { corner mode work } {
   set handoff $::env(HANDOFF_DIR)
   set platform $::env(PLATFORM_DIR)
   read_lef [need_file $platform/lef/asap7_tech_1x_201209.lef]
-  read_lef [need_file $handoff/$::design.lef]
+  read_lef [need_file $handoff/$::handoff_name.lef]
   read_liberty [need_file $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz]
-  read_liberty [need_file $handoff/${::design}_$view.lib]
-  set means [mean_arrivals [need_file $handoff/${::design}_clock_latency.txt] $corner]
-  set references [reference_arrivals [need_file $handoff/${::design}_port_reference.txt] $mode $corner]
-  write_top [need_file $handoff/$::design.v] $work/${::design}_top.v
+  read_liberty [need_file $handoff/${::handoff_name}_$view.lib]
+  set means [mean_arrivals [need_file $handoff/${::handoff_name}_clock_latency.txt] $corner]
+  set references [reference_arrivals [need_file $handoff/${::handoff_name}_port_reference.txt] $mode $corner]
+  write_top [need_file $handoff/$::handoff_name.v] $work/${::design}_top.v
   read_verilog $work/${::design}_top.v
   link_design ${::design}_top
 
@@ -137,13 +141,14 @@ proc load_top { corner mode work } {
     # block's dividers take from it. The view times every port against the
     # clk_core pin, so a path between two of these names is an artefact of
     # the view and is cut by the groups.
-    create_clock -name clk_core -period 1111 [get_ports clk_core]
-    create_clock -name clk_h -period 2222 -waveform {0 555.5} -add [get_ports clk_core]
-    create_clock -name clk_dfi -period 4444 -waveform {0 555.5} -add [get_ports clk_core]
+    set high [expr {$::core_period / 2.0}]
+    create_clock -name clk_core -period $::core_period [get_ports clk_core]
+    create_clock -name clk_h -period [expr {2 * $::core_period}] -waveform [list 0 $high] -add [get_ports clk_core]
+    create_clock -name clk_dfi -period [expr {4 * $::core_period}] -waveform [list 0 $high] -add [get_ports clk_core]
     set_clock_groups -logically_exclusive -group clk_core -group clk_h -group clk_dfi
-    set_clock_uncertainty -setup 33 [get_clocks clk_core]
-    set_clock_uncertainty -setup 67 [get_clocks clk_h]
-    set_clock_uncertainty -setup 133 [get_clocks clk_dfi]
+    set_clock_uncertainty -setup $::core_setup_uncertainty [get_clocks clk_core]
+    set_clock_uncertainty -setup $::h_setup_uncertainty [get_clocks clk_h]
+    set_clock_uncertainty -setup $::dfi_setup_uncertainty [get_clocks clk_dfi]
     set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_h clk_dfi}]
     set_case_analysis 0 [get_ports {scan_mode scan_en}]
   } else {

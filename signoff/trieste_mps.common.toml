@@ -1,7 +1,5 @@
 # Trieste-MPS sign-off settings of every layout
 
-design = "design.json"
-
 # Time-outs: every tool's time-out is multiplied by 3. The timing audit of
 # each mode and corner runs in one thread and checks the block's 1,869 ports
 # one by one. In run release-c1446c0 the audit of func at SS took 25.9
@@ -12,23 +10,8 @@ design = "design.json"
 # machine's audit (about 78 minutes) more than twice its time.
 patience = 3
 
-# Modes, the main one first
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# Port budgets that the project sets, in ns like the limits: the scan ports in both modes, and every data port in shift.
-# Each takes half the clk_core period outside the block.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
-
+# Port budgets in shift, in ns like the limits: every data and scan port takes half the shift period outside
+# the block
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "div_sync", "axil_*", "host_*", "media_*"]
 modes = ["shift"]
@@ -96,25 +79,3 @@ scheme = "reset"
 from = ["rst_core_n", "rst_h_n", "rst_dfi_n"]
 modes = ["shift"]
 reason = "the same synchronizers take the resets in shift, since they stay out of the scan chains and no test path bypasses them"
-
-# IR drop in the functional mode, at the typical corner
-[power]
-mode = "func"
-# Feed points stand for the package bumps. They sit on the M9 straps of the power grid, on every second
-# strap pair, so 43.2 um apart in x and y. With the core's lower-left corner at (m, m), m = 2.16 um, they
-# are, for every k and j that keep the point inside the core:
-#   VDD  ["M9", m + 6.64 + 43.2 k, m + 6.64 + 43.2 j]
-#   VSS  ["M9", m + 4.00 + 43.2 k, m + 4.00 + 43.2 j]
-# The lists below are written by flow/feed_points.py from the final DEF, which also checks that every point
-# lies on a strap of its own net. Run it again whenever the floorplan changes the die.
-sources.VDD = [
-  ["M9", 8.8, 8.8], ["M9", 8.8, 52], ["M9", 8.8, 95.2], ["M9", 52, 8.8], ["M9", 52, 52], ["M9", 52, 95.2],
-  ["M9", 95.2, 8.8], ["M9", 95.2, 52], ["M9", 95.2, 95.2], ["M9", 138.4, 8.8], ["M9", 138.4, 52], ["M9", 138.4, 95.2],
-  ["M9", 181.6, 8.8], ["M9", 181.6, 52], ["M9", 181.6, 95.2], ["M9", 224.8, 8.8], ["M9", 224.8, 52], ["M9", 224.8, 95.2],
-]
-sources.VSS = [
-  ["M9", 6.16, 6.16], ["M9", 6.16, 49.36], ["M9", 6.16, 92.56], ["M9", 49.36, 6.16], ["M9", 49.36, 49.36], ["M9", 49.36, 92.56],
-  ["M9", 92.56, 6.16], ["M9", 92.56, 49.36], ["M9", 92.56, 92.56], ["M9", 135.76, 6.16], ["M9", 135.76, 49.36], ["M9", 135.76, 92.56],
-  ["M9", 178.96, 6.16], ["M9", 178.96, 49.36], ["M9", 178.96, 92.56], ["M9", 222.16, 6.16], ["M9", 222.16, 49.36], ["M9", 222.16, 92.56],
-  ["M9", 265.36, 6.16], ["M9", 265.36, 49.36], ["M9", 265.36, 92.56],
-]

@@ -1,4 +1,4 @@
-include = ["signoff/trieste_mps.limits.toml", "signoff/trieste_mps.common.toml"]
+include = ["signoff/trieste_mps.limits.toml", "signoff/trieste_mps.common.toml", "signoff/grade_900.toml"]
 name = "trieste_mps-metal_eco"
 
 # A functional fix is proved against the synthesized netlist of the changed

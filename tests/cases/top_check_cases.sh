@@ -5,6 +5,7 @@ set -u
 handoff_dir=$1
 check_dir=$2
 work_dir=$3
+prefix=${HANDOFF_NAME:?HANDOFF_NAME names the hand-off files}
 mkdir -p "$work_dir"
 failed=0
 passed=0
@@ -31,7 +32,7 @@ expect() {
 link_views() {
   local views=$1
   rm -rf "$views" && mkdir -p "$views"
-  for file in "$handoff_dir"/trieste_mps*.*; do
+  for file in "$handoff_dir"/"$prefix"*.*; do
     ln -s "$(realpath "$file")" "$views/"
   done
 }
@@ -49,7 +50,7 @@ done
 # Give the top the fast view at the slow corner
 echo "case  fast Liberty view read at SS"
 link_views "$work_dir/swapped"
-ln -sf "$(realpath "$handoff_dir/trieste_mps_fast.lib")" "$work_dir/swapped/trieste_mps_slow.lib"
+ln -sf "$(realpath "$handoff_dir/${prefix}_fast.lib")" "$work_dir/swapped/${prefix}_slow.lib"
 run_top "$work_dir/swapped" func "$work_dir/swapped_func.log"
 run_top "$work_dir/swapped" shift "$work_dir/swapped_shift.log"
 python3 scripts/top_check_table.py "$work_dir" > "$work_dir/swapped_table.log" 2>&1
@@ -59,7 +60,7 @@ grep '^FAIL' "$work_dir/swapped_table.log" | head -4
 # Give the top the fast shift view at the slow corner
 echo "case  fast shift view read at SS"
 link_views "$work_dir/fast_shift"
-ln -sf "$(realpath "$handoff_dir/trieste_mps_shift_fast.lib")" "$work_dir/fast_shift/trieste_mps_shift_slow.lib"
+ln -sf "$(realpath "$handoff_dir/${prefix}_shift_fast.lib")" "$work_dir/fast_shift/${prefix}_shift_slow.lib"
 cp "$check_dir/top_func_SS.tsv" "$check_dir/top_func_SS_ports.tsv" "$work_dir/"
 run_top "$work_dir/fast_shift" shift "$work_dir/fast_shift.log"
 python3 scripts/top_check_table.py "$work_dir" > "$work_dir/fast_shift_table.log" 2>&1
@@ -69,8 +70,8 @@ grep '^FAIL' "$work_dir/fast_shift_table.log" | head -4
 # Give the functional view in place of the shift view, which has no arc to scan_out
 echo "case  functional view as the shift view at SS"
 link_views "$work_dir/func_as_shift"
-ln -sf "$(realpath "$handoff_dir/trieste_mps_slow.lib")" "$work_dir/func_as_shift/trieste_mps_shift_slow.lib"
-python3 scripts/view_arcs.py "$work_dir/func_as_shift/trieste_mps_shift_slow.lib" \
+ln -sf "$(realpath "$handoff_dir/${prefix}_slow.lib")" "$work_dir/func_as_shift/${prefix}_shift_slow.lib"
+python3 scripts/view_arcs.py "$work_dir/func_as_shift/${prefix}_shift_slow.lib" \
   --require scan_in=16 --require scan_out=16 > "$work_dir/func_as_shift_arcs.log" 2>&1
 expect "view arcs of the functional view" $? 1 "^FAIL  scan_out: 0 of 16 ports" "$work_dir/func_as_shift_arcs.log"
 run_top "$work_dir/func_as_shift" shift "$work_dir/func_as_shift.log"
@@ -80,9 +81,9 @@ expect "top check of the functional view in shift" $? 2 "ERROR: no timed path -t
 # Move the media clock's launch reference 50 ps late, as a stale report would
 echo "case  media input reference 50 ps late at SS"
 link_views "$work_dir/late_reference"
-rm "$work_dir/late_reference/trieste_mps_port_reference.txt"
+rm "$work_dir/late_reference/${prefix}_port_reference.txt"
 awk '$1 == "func" && $2 == "SS" && $3 == "clk_dfi" { $4 = sprintf("%.1f", $4 + 50) } { print }' \
-  "$handoff_dir/trieste_mps_port_reference.txt" > "$work_dir/late_reference/trieste_mps_port_reference.txt"
+  "$handoff_dir/${prefix}_port_reference.txt" > "$work_dir/late_reference/${prefix}_port_reference.txt"
 run_top "$work_dir/late_reference" func "$work_dir/late_reference_func.log"
 run_top "$work_dir/late_reference" shift "$work_dir/late_reference_shift.log"
 python3 scripts/top_check_table.py "$work_dir" > "$work_dir/late_reference_table.log" 2>&1
@@ -93,9 +94,9 @@ grep '^FAIL' "$work_dir/late_reference_table.log" | head -4
 # that the top reads more hold slack on them than the block has
 echo "case  host input hold arcs 2 ps low in the slow shift view"
 link_views "$work_dir/optimistic_host"
-rm "$work_dir/optimistic_host/trieste_mps_shift_slow.lib"
-python3 tests/cases/optimistic_view.py "$handoff_dir/trieste_mps_shift_slow.lib" \
-  "$work_dir/optimistic_host/trieste_mps_shift_slow.lib" --pins 'host_.*' --delta 2
+rm "$work_dir/optimistic_host/${prefix}_shift_slow.lib"
+python3 tests/cases/optimistic_view.py "$handoff_dir/${prefix}_shift_slow.lib" \
+  "$work_dir/optimistic_host/${prefix}_shift_slow.lib" --pins 'host_.*' --delta 2
 cp "$check_dir/top_func_SS.tsv" "$check_dir/top_func_SS_ports.tsv" "$work_dir/"
 run_top "$work_dir/optimistic_host" shift "$work_dir/optimistic_host.log"
 python3 scripts/top_check_table.py "$work_dir" > "$work_dir/optimistic_host_table.log" 2>&1
@@ -108,9 +109,9 @@ grep '^FAIL' "$work_dir/optimistic_host_table.log" | head -4
 # that in the comparison of the groups, but not port by port.
 echo "case  media input hold arcs 5 ps low in the slow functional view"
 link_views "$work_dir/optimistic_media"
-rm "$work_dir/optimistic_media/trieste_mps_slow.lib"
-python3 tests/cases/optimistic_view.py "$handoff_dir/trieste_mps_slow.lib" \
-  "$work_dir/optimistic_media/trieste_mps_slow.lib" --pins 'media_.*' --delta 5
+rm "$work_dir/optimistic_media/${prefix}_slow.lib"
+python3 tests/cases/optimistic_view.py "$handoff_dir/${prefix}_slow.lib" \
+  "$work_dir/optimistic_media/${prefix}_slow.lib" --pins 'media_.*' --delta 5
 cp "$check_dir/top_shift_SS.tsv" "$check_dir/top_shift_SS_ports.tsv" "$work_dir/"
 run_top "$work_dir/optimistic_media" func "$work_dir/optimistic_media.log"
 python3 scripts/top_check_table.py "$work_dir" > "$work_dir/optimistic_media_table.log" 2>&1
@@ -126,30 +127,30 @@ grep '^media_inputs   func   SS ' "$work_dir/optimistic_media_table.log"
 # Leave out the latency report
 echo "case  no latency report"
 link_views "$work_dir/no_latency"
-rm "$work_dir/no_latency/trieste_mps_clock_latency.txt"
+rm "$work_dir/no_latency/${prefix}_clock_latency.txt"
 run_top "$work_dir/no_latency" func "$work_dir/no_latency.log"
-expect "no latency report" $? 2 "ERROR: cannot read .*trieste_mps_clock_latency.txt" "$work_dir/no_latency.log"
+expect "no latency report" $? 2 "ERROR: cannot read .*${prefix}_clock_latency.txt" "$work_dir/no_latency.log"
 
 # Drop the clk_dfi rows from the latency report
 echo "case  latency report without clk_dfi at SS"
 link_views "$work_dir/short_latency"
-rm "$work_dir/short_latency/trieste_mps_clock_latency.txt"
-grep -v '^clk_dfi  registers' "$handoff_dir/trieste_mps_clock_latency.txt" > "$work_dir/short_latency/trieste_mps_clock_latency.txt"
+rm "$work_dir/short_latency/${prefix}_clock_latency.txt"
+grep -v '^clk_dfi  registers' "$handoff_dir/${prefix}_clock_latency.txt" > "$work_dir/short_latency/${prefix}_clock_latency.txt"
 run_top "$work_dir/short_latency" func "$work_dir/short_latency.log"
 expect "latency report without clk_dfi" $? 2 "ERROR: no mean arrival of clk_dfi at SS" "$work_dir/short_latency.log"
 
 # Leave out the port reference report
 echo "case  no port reference report"
 link_views "$work_dir/no_reference"
-rm "$work_dir/no_reference/trieste_mps_port_reference.txt"
+rm "$work_dir/no_reference/${prefix}_port_reference.txt"
 run_top "$work_dir/no_reference" func "$work_dir/no_reference.log"
-expect "no port reference report" $? 2 "ERROR: cannot read .*trieste_mps_port_reference.txt" "$work_dir/no_reference.log"
+expect "no port reference report" $? 2 "ERROR: cannot read .*${prefix}_port_reference.txt" "$work_dir/no_reference.log"
 
 # Drop the shift-mode rows from the port reference report
 echo "case  port reference report without the shift mode"
 link_views "$work_dir/no_shift_reference"
-rm "$work_dir/no_shift_reference/trieste_mps_port_reference.txt"
-grep -v '^shift ' "$handoff_dir/trieste_mps_port_reference.txt" > "$work_dir/no_shift_reference/trieste_mps_port_reference.txt"
+rm "$work_dir/no_shift_reference/${prefix}_port_reference.txt"
+grep -v '^shift ' "$handoff_dir/${prefix}_port_reference.txt" > "$work_dir/no_shift_reference/${prefix}_port_reference.txt"
 run_top "$work_dir/no_shift_reference" shift "$work_dir/no_shift_reference.log"
 expect "port reference report without the shift mode" $? 2 "ERROR: no reference arrival of clk_core in shift at SS" \
   "$work_dir/no_shift_reference.log"
