@@ -625,3 +625,65 @@ opcode-reset-test-selftest: $(OPCODE_DIR)/mutant/files.f $(OPCODE_DIR)/mutant/$(
 	@$(call OPCODE_RUNS,mutant,fail) \
 	echo "opcode reset test self-test, the test failing on the mutant: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Oldest-eligible pick
+#
+# A bench of its own (tests/bench/pick_order_tb.sv) on the locked bench's package and
+# drivers that judges every pick on the media port against the oldest eligible command of its
+# queue. pick-order-test runs it on the RTL of design.json in each simulator at both core
+# periods and passes when every run passes. pick-order-test-selftest runs it on a copy of the
+# RTL with tests/cases/pick_by_group.patch applied (the picker takes the first group of window
+# entries with an eligible entry) and passes when every run fails on a pick-order check. The
+# simulators' commands are in tools/pick.mk.
+
+PICK_DIR     := $(abspath $(BUILD))/pick
+PICK_PATCH   := tests/cases/pick_by_group.patch
+PICK_BENCH   := tests/bench/pick_order.f
+PICK_PERIODS := 1.111 1.000
+PICK_INPUTS  := design.json $(OPCODE_CONFIG) $(PICK_BENCH) $(OPCODE_CELLS) $(shell cat $(PICK_BENCH))
+
+include tools/pick.mk
+
+# File list of a variant, made as the opcode test's is
+PICK_FILE_LIST = python3 -c 'import json, sys, tomllib; prefix = sys.argv[1]; d = json.load(open("design.json")); \
+  models = [f for m in tomllib.load(open("$(OPCODE_CONFIG)", "rb")).get("macro", []) for f in m.get("model", [])]; \
+  bench = [l.strip() for l in open("$(PICK_BENCH)") if l.strip()]; \
+  print("\n".join([prefix + f for f in d["files"]] + models + ["$(OPCODE_CELLS)"] + bench))'
+
+# Run variant $(1) in every simulator at every period, each run judged as $(2)
+PICK_RUNS = passed=0; failed=0; \
+  $(foreach sim,$(PICK_SIMULATORS),$(foreach period,$(PICK_PERIODS), \
+    if tests/bench/pick_order_run.sh "$(sim) $(period) ns $(1)" $(2) $(PICK_DIR)/$(1)/$(sim)_$(period).log \
+      $(call PICK_RUN_$(sim),$(PICK_DIR)/$(1)/files.f,$(PICK_DIR)/$(1),$(period)); \
+    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi;))
+
+.PHONY: pick-order-test pick-order-test-selftest
+
+$(PICK_DIR)/rtl/files.f: $(PICK_INPUTS) $(RTL_FILES)
+	@mkdir -p $(@D)
+	$(PICK_FILE_LIST) "" > $@
+
+# The copy of the RTL with the mutant; a patch that does not apply stops the self-test
+$(PICK_DIR)/mutant/files.f: $(PICK_INPUTS) $(RTL_FILES) $(PICK_PATCH)
+	@rm -rf $(@D)/src
+	@mkdir -p $(@D)/src
+	@for f in $(RTL_FILES); do mkdir -p $(@D)/src/$$(dirname $$f) && cp $$f $(@D)/src/$$f || exit 1; done
+	patch -p1 --batch --forward -d $(@D)/src < $(PICK_PATCH)
+	$(PICK_FILE_LIST) $(@D)/src/ > $@
+
+$(PICK_DIR)/%/$(PICK_TOP): $(PICK_DIR)/%/files.f
+	@echo "building the test on the $* variant, log in $(@D)/build.log"
+	@start=$$(date +%s); \
+	$(call PICK_BUILD,$<,$(@D)) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }; \
+	echo "built in $$(( $$(date +%s) - start )) s"
+
+pick-order-test: $(PICK_DIR)/rtl/files.f $(PICK_DIR)/rtl/$(PICK_TOP)
+	@$(call PICK_RUNS,rtl,pass) \
+	echo "pick order test on the RTL: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+pick-order-test-selftest: $(PICK_DIR)/mutant/files.f $(PICK_DIR)/mutant/$(PICK_TOP)
+	@$(call PICK_RUNS,mutant,fail) \
+	echo "pick order test self-test, the test failing on the mutant: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
