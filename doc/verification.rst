@@ -1191,3 +1191,116 @@ Not covered for the gating
 * ``OPCODE_ERROR_COUNT`` after ``rst_h_n`` is not read by the locked bench;
   the reserved-opcode reset test checks it in CI, outside the sign-off
   command.
+
+Oldest-eligible issue
+---------------------
+
+The specification's picking rule takes the oldest eligible read, or the
+oldest eligible write when no read is eligible or the picker is in
+write-first mode. The locked bench checks every media rule but never which of
+several eligible commands is issued, so the rule has a bench of its own,
+``tests/bench/pick_order_tb.sv``, written from the specification (Picking,
+Partition rules, Media bus, Resets) and the interface. Like the
+reserved-opcode test it reuses the locked bench's package, drivers, media
+model and ``div_sync`` assertion unchanged, and it reaches nothing inside the
+block.
+
+Each media slot gives the core cycle of its pick, the slot time less five.
+The bench keeps every accepted command and every pick, and for each cycle it
+judges every queued command eligible, not eligible or undecided, by its
+window entry, tile pair, partition recovery, line completeness, older
+commands of its line and die count, and the data cycle and write-first mode
+of that cycle. A pick fails when an older command of its queue is eligible
+(pick order), when a read is picked in write-first mode while a write is
+eligible, or a write outside it while a read is (pick choice). A cycle
+without a pick fails when a command is eligible (idle). A pick that depends
+on an undecided command is counted as unchecked. A command is undecided in
+these cases, which the ports do not settle:
+
+* it may have waited in the arrival list, because an older command of its
+  queue did or 32 older ones held entries;
+* it is a write whose second beat came after that of every write picked so
+  far, since beats reach the write buffer in command order but no delay to
+  the line-complete bit is specified;
+* it is a write within 3 cycles of a pick of its line, or the write-first
+  mode is judged within 8 cycles of an accepted write;
+* after a reset, the flush's busy times are undecided until the first pick
+  and its recovery times until the first read pick.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it sets up
+   * - ``two_reads``
+     - read A to die 3 and then read B to die 0, both held by the flush's
+       recovery after ``rst_core_n`` and eligible in the same cycle: A must
+       be issued first
+   * - ``read_fill``
+     - 32 reads, one to each tile pair with die 3's last, and 8 younger reads
+       to die 0, all behind the same recovery; each younger read takes the
+       entry of an early pick and sits beside older reads in later entries
+   * - ``write_fill``
+     - the same with writes behind the flush's busy time, ``T_WRITE`` 2, every
+       line complete before the first pick
+   * - ``random_0`` to ``random_2``
+     - 300 reads and writes each over all 64 partitions, half of them to six
+       chosen ones, writes to four lines a partition, beats delayed up to 12
+       ``clk_h`` cycles; register defaults, then random times, latency, die
+       limit and watermark
+
+``AGE_LIMIT`` is 0 throughout. You run it with ``make pick-order-test``, in
+both simulators at 1.111 and 1.000 ns (``+period_ns``). Each run prints a line
+per case and ends with ``pick order test: N picks checked, N picks
+unchecked, N failures``. ``make pick-order-test-selftest`` applies
+``tests/cases/pick_by_group.patch`` to a copy of the RTL, a picker that takes
+the first group of eight window entries with an eligible entry whatever the
+age of the others, and passes only when every run fails on a pick-order
+check.
+
+Run ``pick-order-4583759`` (commit 4583759, from an empty build folder for the
+test) gave these figures. A run simulates about 10,900 core cycles in under
+1 s, and each target took under 30 s with the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - simulator
+     - picks checked
+     - unchecked
+     - failures
+   * - RTL, 1.111 and 1.000 ns
+     - Verilator
+     - 980
+     - 2
+     - 0
+   * - RTL, 1.111 and 1.000 ns
+     - the other simulator
+     - 982
+     - 0
+     - 0
+   * - mutant, 1.111 and 1.000 ns
+     - Verilator
+     - 982
+     - 0
+     - 112, all pick order
+   * - mutant, 1.111 and 1.000 ns
+     - the other simulator
+     - 982
+     - 0
+     - 137, all pick order
+
+The two simulators draw different random traffic from the same seed. On the
+mutant the first failures are in ``read_fill`` and ``write_fill``, where the
+eight younger commands to die 0 leave before the older ones to dies 1 to 3.
+A picker ordered by die instead, tried by hand, failed ``two_reads`` too. By
+hand on the same commit, seeds 2 to 40 with six random rounds each passed on
+the RTL in Verilator at 1.000 ns, 72,546 picks checked and 852 unchecked. The
+RTL never failed the check.
+
+Not covered: aging and the reserved pairs, the even-cycle rule (the bench does
+not see the block's numbering of data cycles, though it holds every read of a
+cycle alike), forwarded reads and write after read (reads and writes never
+share a line), resets under traffic and ``rst_h_n``, and the netlists. CI and
+the sign-off command do not run the test.
