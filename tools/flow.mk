@@ -5,6 +5,12 @@ LAYOUT_EXE  := /usr/local/bin/laypnr
 EQUIVALENCE := eqcheck
 NUM_CORES   ?= 8
 
+# Hold repair options of the ECO stage
+# laypnr's repair_timing -hold also pads ends that meet the hold margin
+# narrowly (RSZ-9495), by up to 0.6 % of the area. -hold_missed_only keeps
+# it to the ends under the margin, which the hold class reports count.
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 # Synthesis
 $(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
