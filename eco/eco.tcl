@@ -91,9 +91,11 @@ source $flow_dir/hold_classes.tcl
 report_hold_classes 7_eco
 
 # Repair hold in both modes, then setup, without rebuilding logic, so
-# that only new and resized cells change
+# that only new and resized cells change. HOLD_REPAIR_ARGS comes from the
+# tool's make include and keeps hold repair to the ends under the margin,
+# because the router's repair otherwise pads ends that meet it narrowly.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning \
-  -skip_buffer_removal -verbose
+  -skip_buffer_removal -verbose {*}$::env(HOLD_REPAIR_ARGS)
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 keep_port_buffers
 
