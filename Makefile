@@ -117,7 +117,7 @@ outline: floorplan
 ECO_RESULTS     := $(WORK_HOME)/results/asap7/$(DESIGN)/eco
 ECO_REPORTS     := $(WORK_HOME)/reports/asap7/$(DESIGN)/eco
 ECO_SLEW_MARGIN := 5
-ECO_INPUTS      := eco/eco.tcl flow/hold_classes.tcl flow/modes.tcl flow/mode_pins.tcl flow/port_buffers.tcl
+ECO_INPUTS      := eco/eco.tcl flow/hold_classes.tcl flow/modes.tcl flow/mode_pins.tcl flow/port_buffers.tcl tools/flow.mk
 
 eco: final
 	$(MAKE) --no-print-directory feed-points

@@ -45,6 +45,8 @@ step scan_shift_selftest make scan-shift-selftest
 step threshold_share make vt-share
 step opcode_reset make opcode-reset-test
 step opcode_reset_selftest make opcode-reset-test-selftest
+step pick_order make pick-order-test
+step pick_order_selftest make pick-order-test-selftest
 
 echo "failed steps: ${failed_names[*]:-none}"
 echo "$passed passed, $failed failed"
