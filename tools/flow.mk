@@ -32,6 +32,9 @@ LAYOUT_MAKE    = $(call layout_make,base)
 ECO_MAKE       = $(call layout_make,eco)
 METAL_ECO_MAKE = $(call layout_make,metal_eco)
 
+# Timing settings of the hand-off views, read by flow/handoff.tcl
+export HANDOFF_TIMING_TCL := $(abspath tools/handoff_timing.tcl)
+
 # Equivalence of the placed netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder,
 # so it runs in the real build folder with the inputs one level down.
