@@ -28,6 +28,14 @@ set_propagated_clock [all_clocks]
 # Read the sign-off's parasitics of this corner
 read_spef $::env(HANDOFF_SPEF)
 
+# Apply the layout tool's own timing settings for the views. They make the
+# tool time every cell as the sign-off does, and without them a view can
+# read paths that the sign-off does not see.
+if { ![info exists ::env(HANDOFF_TIMING_TCL)] || ![file readable $::env(HANDOFF_TIMING_TCL)] } {
+  error "HANDOFF_TIMING_TCL names no readable file of timing settings for the views"
+}
+source $::env(HANDOFF_TIMING_TCL)
+
 # Take no early wire delay on the nets of the ports. A top charges the whole
 # capacitance of a port net, the view's pin capacitance, to its own driver,
 # and the wire then adds between nothing and its delay from an ideal ramp at
