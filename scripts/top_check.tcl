@@ -29,10 +29,11 @@ set groups {
 }
 
 # Hold margin in ps that the integration notes ask the top to add at every
-# output. The views' clock-to-output arcs are written at nominal delay from an
-# ideal ramp at the clock pin, which no derate of the hand-off reaches, and
-# they read a few tenths of a ps more hold at the top than the block does.
-set output_hold_margin 0.5
+# output. The top's derate reaches the views' clock-to-output arcs, which are
+# written at nominal delay, but the arcs start from an ideal ramp at the clock
+# pin and come from the layout tool's delay calculation, and they read up to
+# 0.65 ps more hold at the top than the block does (scan_out[11]).
+set output_hold_margin 1.0
 
 proc group_ports { direction pattern } {
   return [get_ports -quiet -filter "direction == $direction" $pattern]
