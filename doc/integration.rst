@@ -590,12 +590,18 @@ and read up to 6.1 ps more hold slack at a top than the block on the host
 inputs, whose port nets were the longest (Checking the views at a top, Hold of
 the views port by port). With no early wire delay the hold arcs read no more
 slack than the block, and the late wire delay stays in the setup arcs. The
-clock-to-output arcs are written at nominal delay, which no derate reaches,
-and read a few tenths of a ps more hold at a top than the block: add 0.5 ps of
-hold margin at every output, as the minimum output delays under Port
-reference arrivals do, and 0.7 ps at the scan outputs with release 1.2's
-shift views, where ``scan_out[11]`` reads 0.65 ps more (Results of release
-1.2's views).
+clock-to-output arcs are written at nominal delay, and your top's derate of
+the instance gives them the block's derate. They still start from an ideal
+ramp at the clock pin, so they read up to 0.65 ps more hold at a top than the
+block (``scan_out[11]`` in the shift mode at SS): add 1.0 ps of hold margin
+at every output, as the minimum output delays under Port reference arrivals
+do. That margin covers release 1.2's views too.
+
+The views time the inputs of a gate that share one net one by one, as the
+sign-off does. Release 1.2's views timed them as switching together, which
+made the setup arc of ``host_rdata_ready`` 17.9 ps larger than the block's
+path, and made the AXI4-Lite inputs read up to 6.4 ps less hold at a top
+than the block (Results of the views for release 1.3).
 
 The SRAMs (``fakeram7_64x256`` in the write and read buffers,
 ``fakeram7_64x28`` in the write and read queues) have a typical Liberty view
@@ -721,13 +727,12 @@ Ports and budgets:
      - budget - output max
    * - minimum
      - input min
-     - \- output min - 0.5
+     - \- output min - 1.0
 
 At SS the media inputs, for example, get a maximum delay of 1780 + 298.9 =
-2078.9 ps, and the media outputs a minimum delay of -276.1 - 0.5 = -276.6 ps.
-The 0.5 ps is the hold margin that the views' clock-to-output arcs need
-(Hand-off views); take 0.7 ps at the scan outputs in the shift mode with
-release 1.2's views (Results of release 1.2's views). The block also takes
+2078.9 ps, and the media outputs a minimum delay of -276.1 - 1.0 = -277.1 ps.
+The 1.0 ps is the hold margin that the views' clock-to-output arcs need
+(Hand-off views). The block also takes
 clock reconvergence credit on the clock path that the reference register
 shares with the capturing register, which a view can't carry. Your top
 therefore reads up to that credit less slack than the block on the ports of
@@ -742,7 +747,7 @@ that wires every port straight through, and compares the worst setup and hold
 slack of each port group with the block's own. The top is timed at SS with the
 slow views and at FF with the fast ones, one corner and mode a session, and
 reads the view of the mode that it times. It counts
-the budgets from the port reference report, with the 0.5 ps of hold margin at
+the budgets from the port reference report, with the 1.0 ps of hold margin at
 the outputs, keeps the block's uncertainty, driving cell and load, and derates
 the whole top by the block's 5%: the view's delay arcs as described under
 Hand-off views, and the driving cells at the ports, whose delay the block's
@@ -816,9 +821,10 @@ with 2 misses among 32 group rows and 7,476 port comparisons:
   applied, so its clock-to-output arc reads 0.65 ps more hold than the
   block. No other output exceeds the margin.
 
-Both misses stand as found; the views were not changed for them. Until they
-are, time your top with these views as the table below reads, and add 0.7 ps
-of hold margin, not 0.5 ps, at the scan outputs in the shift mode.
+Both misses stand for release 1.2's views as released. The views written for
+release 1.3 remove the first, and the 1.0 ps output margin covers the second
+(Results of the views for release 1.3). With release 1.2's views, time your
+top as the table below reads, with 1.0 ps of hold margin at every output.
 
 In ps (difference is top less block, hold at the outputs with the 0.5 ps
 margin):
@@ -1143,6 +1149,44 @@ mode at SS), and release 1.1 as released (run ``release-9b7e057``) with
 derated reference arrivals (run ``signoff-08726ae``, release 1.0's layout),
 the check read four differences over 25 ps, up to 76.8 ps.
 
+Results of the views for release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views were written anew on release 1.2's layout and sign-off SPEF, with
+the inputs of a gate on one net timed one by one, and checked with 1.0 ps of
+output margin (run ``views-ffaa00a``). ``make top-check`` **passes** with 0
+misses among 32 group rows and 7,476 port comparisons, and ``make
+top-check-selftest`` passes 11 of 11 cases. The rows that moved from the
+table above, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - release 1.2's views
+     - views for release 1.3
+   * - host inputs' setup, ``func``, SS / FF
+     - -33.9 / -11.4
+     - -16.5 / -9.7
+   * - host inputs' setup, ``shift``, SS / FF
+     - -17.7 / -1.9
+     - -0.3 / -0.3
+   * - hold of ``axil_arvalid`` at SS, top less block
+     - -6.4
+     - -0.35
+   * - largest hold excess of an output
+     - 0.15 (0.5 ps margin)
+     - -0.35 (1.0 ps margin)
+   * - largest hold excess of an input
+     - -0.08
+     - -0.07
+
+Every other row moved by 0.5 ps or less, and the output hold rows by the
+added 0.5 ps of margin. The largest differences are now -17.2 ps in the
+functional mode (media outputs' hold at SS, the credit) and -7.8 ps in the
+shift mode (``div_sync`` hold at FF). The other files of the hand-off set are
+release 1.2's, byte for byte but for the layout's path in the latency report.
+
 Hold of the views port by port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1158,7 +1202,7 @@ delay on the port nets (Hand-off views), so the hold arcs take the least
 delay that the net can have behind the top's lumped driver, and the top check
 derates its driving cells as the block does. Release 1.2's views are written
 so. The outputs' clock-to-output arcs are written at nominal delay, which no
-derate of the hand-off reaches, hence the 0.5 ps of margin in the minimum
+derate of the hand-off reaches, hence the 1.0 ps of margin in the minimum
 output delays. The views have no TT corner, so none is checked.
 
 The table gives, for each group, mode and corner of release 1.2's views, the
@@ -1412,7 +1456,7 @@ with longer port nets, lost up to 7.7 ps.
 
 With release 1.1's own hand-off views, time your top with at least these
 margins on hold: 6.1 ps on the host inputs, 2.2 ps on the media inputs,
-0.3 ps on ``div_sync`` and 0.1 ps on the AXI4-Lite inputs, and 0.5 ps at
+0.3 ps on ``div_sync`` and 0.1 ps on the AXI4-Lite inputs, and 1.0 ps at
 every output, as the minimum output delays above. These are the largest
 excesses that the check found on that set (run ``views-906e11e-1.1``).
 
@@ -1463,10 +1507,11 @@ Not run or not checked
 * No crosstalk, electromigration or dynamic IR-drop analysis was run.
 * The top check of release 1.2's hand-off set fails with two misses, the
   host inputs' setup in the functional mode at SS (-33.9 ps against the
-  25 ps limit, a pessimistic setup arc of ``host_rdata_ready`` whose cause
-  was not traced) and ``scan_out[11]``'s hold in the shift mode at SS
-  (0.15 ps over the output margin). Both stand as misses (Results of release
-  1.2's views). ``make top-check-selftest`` did not run on that set.
+  25 ps limit) and ``scan_out[11]``'s hold in the shift mode at SS (0.15 ps
+  over the 0.5 ps output margin of that check). The views for release 1.3
+  pass (Results of the views for release 1.3).
+* The 1.0 ps output margin is measured on this layout only. The views' own
+  ``div_sync`` setup difference of 5 ps is not traced.
 * The top-level check compares the views with the block's timing in
   OpenROAD from the sign-off's parasitics, not with the sign-off's own
   timing report, and no other timer has read the views.
@@ -1483,4 +1528,4 @@ Not run or not checked
   (``BUFx4_ASAP7_75t_R``) at every input only. The wire's slew at the port
   buffer still comes from an ideal ramp at the pin in the views, and the
   clock-to-output arcs keep the clock pin's net at nominal delay, hence the
-  0.5 ps output margin.
+  1.0 ps output margin.
