@@ -31,6 +31,9 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FUNC_SDC  ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 GRADE_SDC := constraints/grades.sdc
+# Design file of the grade, whose clock period every bench run of the grade takes
+DESIGN_FILE := $(if $(filter 900,$(GRADE)),design.json,design_$(GRADE).json)
+PERIOD_NS   := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 
 LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
 MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_64x28.lib
@@ -456,6 +459,27 @@ spare-check:
 spare-check-selftest:
 	SPARE_PLAN="$(SPARE_PLAN)" tests/cases/spare_check_cases.sh $(SPARE_DEF) $(OWN)/spare_selftest $(SPARE_LEFS)
 
+# Setup slack of the picker loop at SS with the sign-off's parasitics,
+# against the margin that the spare reach and the 1000 MHz grade count on
+LOOP_MARGIN_PS ?= 40
+LOOP_NETLIST   ?= $(ECO_RESULTS)/6_final.v
+LOOP_SPEF      ?= $(BUILD)/signoff/$(LEVEL)/parasitics/SS.spef
+OWN_CHECKS     += loop-slack
+OWN_CHECKS     += gating-slack
+
+.PHONY: loop-slack loop-slack-selftest
+
+loop-slack:
+	@mkdir -p $(OWN)/loop
+	@LOOP_MARGIN_PS=$(LOOP_MARGIN_PS) LOOP_REPORT=$(OWN)/loop_slack.txt LOOP_WORK=$(OWN)/loop PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FUNC_SDC=$(FUNC_SDC) BLOCK_NETLIST=$(LOOP_NETLIST) BLOCK_SPEF=$(LOOP_SPEF) \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/loop_slack.tcl > $(OWN)/loop/loop_slack.log 2>&1; \
+	status=$$?; grep '^ERROR' $(OWN)/loop/loop_slack.log; cat $(OWN)/loop_slack.txt 2>/dev/null; \
+	test $$status -eq 0 && grep -q '^loop slack: .*: pass$$' $(OWN)/loop_slack.txt
+
+loop-slack-selftest:
+	tests/cases/loop_slack_cases.sh $(LOOP_NETLIST) $(LOOP_SPEF) $(OWN)/loop_selftest
+
 # Threshold share of the standard cells
 vt-share:
 	@mkdir -p $(OWN)
@@ -532,8 +556,8 @@ netlist-clock-phase-inputs: $(OWN_CELLS)
 	@printf '%s\n' +incdir+$(PHASE) $(SCAN_MODELS) $(PHASE_NETLIST) tb/clocks/netlist_phase_tb.sv > $(PHASE_FILES)
 
 netlist-clock-phase: netlist-clock-phase-inputs
-	@$(PHASE_ENV) scripts/netlist_phase.sh $(PHASE_FILES) $(PHASE_SDF) $(PHASE)/annotated.log; annotated=$$?; \
-	$(PHASE_ENV) scripts/netlist_phase.sh $(PHASE_FILES) none $(PHASE)/zero_delay.log; zero=$$?; \
+	@$(PHASE_ENV) scripts/netlist_phase.sh $(PHASE_FILES) $(PHASE_SDF) $(PHASE)/annotated.log +period_ns=$(PERIOD_NS); annotated=$$?; \
+	$(PHASE_ENV) scripts/netlist_phase.sh $(PHASE_FILES) none $(PHASE)/zero_delay.log +period_ns=$(PERIOD_NS); zero=$$?; \
 	if [ $$annotated -eq 0 ] && [ $$zero -eq 0 ]; then echo "netlist clock phase: 2 passed, 0 failed"; \
 	else echo "netlist clock phase: FAIL (annotated exit $$annotated, zero-delay exit $$zero)"; exit 1; fi
 
