@@ -339,13 +339,16 @@ picture:
 	  PICTURE=$(abspath $(BUILD)/flow/picture/layout.png) \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
 
+# Pictures of the 900 MHz grade are doc/*.png, those of another grade carry its name
+PICTURE_SUFFIX := $(if $(filter 900,$(GRADE)),,_$(GRADE))
+
 # Picture of the placed cells by unit, with the SRAMs
 PLACEMENT_DEF  ?= $(RESULTS)/3_place.def
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: placement-picture
 placement-picture:
-	$(KLAYOUT_PYTHON) flow/placement_picture.py $(PLACEMENT_DEF) --out doc/placement.png \
+	$(KLAYOUT_PYTHON) flow/placement_picture.py $(PLACEMENT_DEF) --out doc/placement$(PICTURE_SUFFIX).png \
 	  --lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 

@@ -11,8 +11,15 @@ constraints hold no false path, clock group or multicycle path between the
 clocks, and the RTL is written to need none.
 
 The constraints are in ps and fF, the units of the ASAP7 libraries. Each mode
-has one self-contained file, ``constraints/func.sdc`` and
-``constraints/shift.sdc``.
+has one file, ``constraints/func.sdc`` and ``constraints/shift.sdc``, and both
+read the speed grade's numbers from ``constraints/grades.sdc``: the core
+period and the budgets of the media port, host link and AXI4-Lite ports, in
+one table. The grade is taken from the environment variable ``GRADE`` (900 or
+1000), which make exports and each mode of the sign-off configurations sets,
+and the constraints stop with an error without it. The tables below give the
+900 MHz grade. At 1000 MHz the periods are 1000, 2000 and 4000 ps, the setup
+uncertainties 30, 60 and 120 ps, and the budgets as the specification's
+speed grades table states them (Clocking, Speed grades).
 
 Clocks
 ------

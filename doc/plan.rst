@@ -326,6 +326,73 @@ domains. The divided clocks are undefined until the first pulse.
 In the shift mode ``scan_mode`` forces both gates open, so the divided trees
 carry ``clk_core`` itself.
 
+Speed grades
+~~~~~~~~~~~~
+
+The block is built in two speed grades from the same RTL, testbench and flow.
+The 900 MHz grade above is the main product. The 1000 MHz grade serves a
+channel whose media run at 2.0 GT/s, so the spine delivers 1,000 MHz. The
+flow takes the grade as its one input (``GRADE=900`` or ``GRADE=1000`` on
+``make``), and each grade has its own sign-off level, design file, outline,
+layout and hand-off set. Both grades have the same ports, modes, clock names,
+pin edges and pin order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz grade
+     - 1000 MHz grade
+   * - sign-off level
+     - ``trieste_mps``
+     - ``trieste_mps_1000``
+   * - ``clk_core`` / ``clk_h`` / ``clk_dfi`` period
+     - 1.111 / 2.222 / 4.444 ns
+     - 1.000 / 2.000 / 4.000 ns
+   * - setup uncertainty (3% of the period), hold
+     - 33 / 67 / 133 ps, 10 ps
+     - 30 / 60 / 120 ps, 10 ps
+   * - media port budget (40% of ``clk_dfi``)
+     - 1.78 ns
+     - 1.60 ns
+   * - host link budget (50% of ``clk_h``)
+     - 1.11 ns
+     - 1.00 ns
+   * - AXI4-Lite budget (55% of ``clk_h``)
+     - 1.22 ns
+     - 1.10 ns
+   * - ``div_sync``
+     - 0.50 ns
+     - 0.50 ns
+   * - scan ports in ``func`` (half the core period)
+     - 0.555 ns
+     - 0.50 ns
+   * - raw resets to their synchronizers
+     - 1.111 ns
+     - 1.000 ns
+   * - media bandwidth (one line per ``clk_dfi`` cycle)
+     - 14.4 GB/s
+     - 16.0 GB/s
+   * - design file
+     - ``design.json``
+     - ``design_1000.json``
+
+The port budgets keep the share of their clock's period that the 900 MHz
+grade gives them, rounded as the limits state them. ``div_sync`` keeps its
+0.50 ns, which is an absolute delay outside the block, so its path from the
+west pin to the divider gate enables has 111 ps less at 1000 MHz. Shift mode
+is the same in both grades (10 ns on ``clk_core``, 5.0 ns at every data and
+scan port). The insertion caps (350 ps on ``clk_core``, 420 ps on the
+divided clocks), the skew within a clock (80 ps) and the offsets between
+the clocks' mean arrivals (40 ps) are absolute in both grades, because the
+neighbours' clocks come from the same spine. The idle read latency bound
+stays 12 core cycles, and the planned path is 8 core cycles in both grades,
+so an idle read takes 8.0 ns at 1000 MHz against 8.9 ns at 900 MHz.
+
+The grade's numbers stand in one table in the constraints
+(``constraints/grades.sdc``): the core period and the three port budgets.
+Every other figure of both modes follows from them.
+
 Crossings between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -759,6 +826,11 @@ uncertainty and 80 ps of skew, about 800 ps of the 1,111 ps period remain for
 logic and wire. That allows at most 18 levels, of which at most 5 are buffers,
 in LVT or SLVT cells. RVT cells cannot close this loop. A window of 48 adds
 about two levels.
+
+At 1000 MHz, with 30 ps of uncertainty, about 690 ps remain, or about 16
+levels. Synthesis at that period maps the loop with faster cells, so the
+same RTL closes the loop in both grades. The 1000 MHz grade keeps at least
+40 ps of setup on the loop at sign-off (``make loop-slack``).
 
 Spare cells
 ~~~~~~~~~~~
