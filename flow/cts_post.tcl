@@ -64,7 +64,26 @@ foreach entry $::macro_clocks {
     }
   }
 
-  # Climb the tree from the leaf by the given number of buffers
+  # Climb the tree from the leaf by the given number of buffers, and note
+  # the nets above the leaves of the nearest registers as other sources
+  set nearest [lsort -integer -index 1 [lmap leaf [dict get $leaves $root_name] {
+    lassign $leaf net x y
+    list $net [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  }]]
+  set candidates {}
+  foreach entry [lrange $nearest 0 2] {
+    set net [lindex $entry 0]
+    for { set level 0 } { $level < 8 } { incr level } {
+      if { [lsearch -exact $candidates [$net getName]] < 0 } {
+        lappend candidates [$net getName]
+      }
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" || ![regexp {^(BUF|CKBUF)} [[[$driver getInst] getMaster] getName]] } {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
   set source $best
   for { set level 0 } { $level < $::env(MACRO_CLOCK_LEVELS) } { incr level } {
     set driver [$source getFirstOutput]
@@ -91,6 +110,7 @@ foreach entry $::macro_clocks {
   set y [expr {$pin_y - 2 * $row_height}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  dict set ::macro_sources [$buffer getName] [list $name $root_name $candidates]
   puts [format "Clock tree: %s on %s through %s" $name [$source getName] [$buffer getName]]
 }
 
@@ -102,6 +122,107 @@ report_gate_levels
 # clock arrival, and the shift mode gets its own hold repair
 source [file join [file dirname [info script]] modes.tcl]
 time_both_modes
+estimate_parasitics -placement
+
+# Move each memory's clock buffer to the source that brings the memory's
+# clock nearest the mean arrival of its clock's registers. The fixed climb
+# above the nearest leaf put the read buffer's memories 17 ps after the
+# clk_h mean at FF once the register gates had reshaped the tree, and their
+# write data from mp_rd_data then took 2,900 hold buffers.
+proc clock_arrival { inst pin_name } {
+  set name [regsub -all {([][])} "[string map {\\ ""} [$inst getName]]/$pin_name" {\\\1}]
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] != 1 } {
+    error "no pin $name in the timer"
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if { ![string is double -strict $arrival] } {
+    error "no clock arrival at $name"
+  }
+  return $arrival
+}
+
+proc tree_root { net } {
+  for { set depth 0 } { $depth < 128 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return $net
+    }
+    set inst [$driver getInst]
+    if { [is_register_gate $inst] } {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [is_tree_repeater $inst] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return $net
+    }
+  }
+  return $net
+}
+
+source [file join [file dirname [info script]] clock_gates.tcl]
+
+# Mean arrival of the registers below each root
+set arrivals {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" || [is_clock_gate $inst] } {
+    continue
+  }
+  dict lappend arrivals [[tree_root [$clock_pin getNet]] getName] [clock_arrival $inst CLK]
+}
+
+# Time each memory on every candidate source, one candidate of each
+# memory at a time. The clock's root net is a candidate too: on release
+# 1.2's layout every net below it left the read buffer's memories 20 ps
+# or more after the clk_h mean.
+set rounds 0
+set chosen {}
+dict for {buffer_name entry} $::macro_sources {
+  lassign $entry macro_name root_name candidates
+  if { ![dict exists $arrivals $root_name] } {
+    error "no register below $root_name, the clock of $macro_name"
+  }
+  set values [dict get $arrivals $root_name]
+  dict set targets $buffer_name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set buffer [$block findInst $buffer_name]
+  dict set firsts $buffer_name [list [[[$buffer findITerm A] getNet] getName] [clock_arrival [$block findInst $macro_name] clk]]
+  set rounds [expr {max($rounds, [llength $candidates])}]
+}
+for { set round 0 } { $round < $rounds } { incr round } {
+  dict for {buffer_name entry} $::macro_sources {
+    set candidates [lindex $entry 2]
+    if { $round < [llength $candidates] } {
+      set input [[$block findInst $buffer_name] findITerm A]
+      $input disconnect
+      $input connect [$block findNet [lindex $candidates $round]]
+    }
+  }
+  estimate_parasitics -placement
+  dict for {buffer_name entry} $::macro_sources {
+    lassign $entry macro_name root_name candidates
+    if { $round >= [llength $candidates] } {
+      continue
+    }
+    set arrival [clock_arrival [$block findInst $macro_name] clk]
+    set gap [expr {abs($arrival - [dict get $targets $buffer_name])}]
+    if { ![dict exists $chosen $buffer_name] || $gap < [lindex [dict get $chosen $buffer_name] 1] } {
+      dict set chosen $buffer_name [list [lindex $candidates $round] $gap $arrival]
+    }
+  }
+}
+
+# Keep the source nearest the mean
+dict for {buffer_name entry} $chosen {
+  lassign $entry net_name gap arrival
+  set input [[$block findInst $buffer_name] findITerm A]
+  $input disconnect
+  $input connect [$block findNet $net_name]
+  lassign [dict get $firsts $buffer_name] first_net first_arrival
+  puts [format "Clock tree: %s on %s, clock %.1f ps against the mean %.1f ps (%.1f ps on %s)" \
+    [lindex [dict get $::macro_sources $buffer_name] 0] $net_name $arrival [dict get $targets $buffer_name] \
+    $first_arrival $first_net]
+}
 estimate_parasitics -placement
 
 # Order the scan chains by clock leaf, then estimate the new links
