@@ -91,11 +91,15 @@ export GATE_SPLIT_SPAN_UM     = 50
 export GATE_SPLIT_FLOPS       = 64
 # Order of the clock leaves along each scan chain after the tree: met (in
 # the order the chain first meets them) or arrival (latest clock first, so
-# no flop is clocked after the one that feeds it). On the gated stand-in,
-# arrival took the shift ends under the hold margin from 198 to 51 and the
-# hold buffers of the tree stage from 4,630 to 4,482, for 40% more chain
-# length (99 against 71 mm from flop to flop).
-export SCAN_LEAF_ORDER        = met
+# no flop is clocked after the one that feeds it). The register gates make
+# each chain cross about four times as many leaves (1,942 leaf changes on
+# release 1.2's layout, 549 on release 1.1's), and in the order met every
+# change from an early gated leaf to a later one needs hold buffers. On
+# release 1.2's layout, arrival took the scan SI ends under the hold margin
+# after the tree from 168 to 28 and the hold buffers of the tree and global
+# routing from 7,263 to 6,223, for 45% more chain length (116 against
+# 80 mm from flop to flop).
+export SCAN_LEAF_ORDER        = arrival
 export HOLD_SLACK_MARGIN      = 5
 export MACRO_CLOCK_BUFFER     = BUFx4_ASAP7_75t_L
 export MACRO_CLOCK_LEVELS     = 2
