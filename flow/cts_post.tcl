@@ -110,7 +110,9 @@ foreach entry $::macro_clocks {
   set y [expr {$pin_y - 2 * $row_height}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  dict set ::macro_sources [$buffer getName] [list $name $root_name $candidates]
+  dict set ::macro_sources [$buffer getName] [list $name $root_name [concat {*}[lmap net_name $candidates {
+    list [list $net_name $x $y] [list $net_name driver]
+  }]]]
   puts [format "Clock tree: %s on %s through %s" $name [$source getName] [$buffer getName]]
 }
 
@@ -125,7 +127,7 @@ time_both_modes
 estimate_parasitics -placement
 
 # Move each memory's clock buffer to the source that brings the memory's
-# clock nearest the mean arrival of its clock's registers. The fixed climb
+# clock nearest the clock of the registers that feed it. The fixed climb
 # above the nearest leaf put the read buffer's memories 17 ps after the
 # clk_h mean at FF once the register gates had reshaped the tree, and their
 # write data from mp_rd_data then took 2,900 hold buffers.
@@ -162,68 +164,123 @@ proc tree_root { net } {
 
 source [file join [file dirname [info script]] clock_gates.tcl]
 
-# Mean arrival of the registers below each root
-set arrivals {}
+# Sort the registers by the root of their tree
+set root_registers {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" || [is_clock_gate $inst] } {
     continue
   }
-  dict lappend arrivals [[tree_root [$clock_pin getNet]] getName] [clock_arrival $inst CLK]
+  dict lappend root_registers [[tree_root [$clock_pin getNet]] getName] $inst
 }
 
-# Time each memory on every candidate source, one candidate of each
-# memory at a time. The clock's root net is a candidate too: on release
-# 1.2's layout every net below it left the read buffer's memories 20 ps
-# or more after the clk_h mean.
-set rounds 0
-set chosen {}
-dict for {buffer_name entry} $::macro_sources {
-  lassign $entry macro_name root_name candidates
-  if { ![dict exists $arrivals $root_name] } {
-    error "no register below $root_name, the clock of $macro_name"
+proc mean_arrival { insts } {
+  set total 0.0
+  foreach inst $insts {
+    set total [expr {$total + [clock_arrival $inst CLK]}]
   }
-  set values [dict get $arrivals $root_name]
-  dict set targets $buffer_name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set buffer [$block findInst $buffer_name]
-  dict set firsts $buffer_name [list [[[$buffer findITerm A] getNet] getName] [clock_arrival [$block findInst $macro_name] clk]]
-  set rounds [expr {max($rounds, [llength $candidates])}]
+  return [expr {$total / [llength $insts]}]
 }
-for { set round 0 } { $round < $rounds } { incr round } {
-  dict for {buffer_name entry} $::macro_sources {
-    set candidates [lindex $entry 2]
-    if { $round < [llength $candidates] } {
-      set input [[$block findInst $buffer_name] findITerm A]
-      $input disconnect
-      $input connect [$block findNet [lindex $candidates $round]]
+
+# Put a memory's clock buffer on a candidate: a net and a place, beside
+# the memory's pin or beside the net's driver, where the buffer then
+# drives the long wire itself
+proc hang_macro_buffer { buffer candidate } {
+  set block [ord::get_db_block]
+  lassign $candidate net_name x y
+  set net [$block findNet $net_name]
+  if { $x eq "driver" } {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  $buffer setLocation $x $y
+}
+
+# Find the registers that drive a memory's inputs, through at most eight
+# cells
+proc macro_feeders { macro } {
+  set found {}
+  set pending {}
+  set seen {}
+  foreach iterm [$macro getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getMTerm] getName] ne "clk" } {
+      lappend pending [list [$iterm getNet] 0]
     }
   }
-  estimate_parasitics -placement
-  dict for {buffer_name entry} $::macro_sources {
-    lassign $entry macro_name root_name candidates
-    if { $round >= [llength $candidates] } {
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending item]
+    lassign $item net depth
+    if { [dict exists $seen [$net getName]] } {
       continue
     }
-    set arrival [clock_arrival [$block findInst $macro_name] clk]
-    set gap [expr {abs($arrival - [dict get $targets $buffer_name])}]
-    if { ![dict exists $chosen $buffer_name] || $gap < [lindex [dict get $chosen $buffer_name] 1] } {
-      dict set chosen $buffer_name [list [lindex $candidates $round] $gap $arrival]
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    if { [$inst findITerm CLK] != "NULL" && ![is_clock_gate $inst] } {
+      dict set found [$inst getName] $inst
+      continue
+    }
+    if { $depth >= 8 || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+        lappend pending [list [$input getNet] [expr {$depth + 1}]]
+      }
     }
   }
+  return [dict values $found]
 }
 
-# Keep the source nearest the mean
-dict for {buffer_name entry} $chosen {
-  lassign $entry net_name gap arrival
-  set input [[$block findInst $buffer_name] findITerm A]
-  $input disconnect
-  $input connect [$block findNet $net_name]
-  lassign [dict get $firsts $buffer_name] first_net first_arrival
-  puts [format "Clock tree: %s on %s, clock %.1f ps against the mean %.1f ps (%.1f ps on %s)" \
-    [lindex [dict get $::macro_sources $buffer_name] 0] $net_name $arrival [dict get $targets $buffer_name] \
-    $first_arrival $first_net]
+# Time each memory on every candidate, one memory at a time. Keep the
+# candidate that brings the memory's clock nearest the mean clock of the
+# registers that feed its inputs, counting as well how far it moves the
+# mean of the memory's own clock. The read buffer's memories are on clk_h
+# but take their write data from mp_rd_data on clk_dfi, whose mean came
+# 13 ps before clk_h's at SS. A long wire on a net high in the tree delays
+# every register below it, so the clock's root net is left out: on
+# release 1.2's layout a buffer there made clk_h 9 ps later and, once
+# routed, the read buffer's memories 70 ps early at SS.
+dict for {buffer_name entry} $::macro_sources {
+  lassign $entry macro_name root_name candidates
+  if { ![dict exists $root_registers $root_name] } {
+    error "no register below $root_name, the clock of $macro_name"
+  }
+  set buffer [$block findInst $buffer_name]
+  set macro [$block findInst $macro_name]
+  set feeders [macro_feeders $macro]
+  if { [llength $feeders] == 0 } {
+    set feeders [dict get $root_registers $root_name]
+  }
+  set target [mean_arrival $feeders]
+  set clock_mean [mean_arrival [dict get $root_registers $root_name]]
+  set first_net [[[$buffer findITerm A] getNet] getName]
+  set first_arrival [clock_arrival $macro clk]
+  set best [list [list $first_net {*}[$buffer getLocation]] [expr {abs($first_arrival - $target)}]]
+  foreach candidate $candidates {
+    if { [lindex $candidate 0] eq $root_name } {
+      continue
+    }
+    hang_macro_buffer $buffer $candidate
+    estimate_parasitics -placement
+    set cost [expr {abs([clock_arrival $macro clk] - $target)
+                    + abs([mean_arrival [dict get $root_registers $root_name]] - $clock_mean)}]
+    if { $cost < [lindex $best 1] } {
+      set best [list $candidate $cost]
+    }
+  }
+  lassign $best candidate cost
+  hang_macro_buffer $buffer $candidate
+  estimate_parasitics -placement
+  puts [format "Clock tree: %s on %s%s, clock %.1f ps against its feeders' mean %.1f ps (%.1f ps on %s)" \
+    $macro_name [lindex $candidate 0] [expr {[lindex $candidate 1] eq "driver" ? " at its driver" : ""}] \
+    [clock_arrival $macro clk] $target $first_arrival $first_net]
 }
-estimate_parasitics -placement
 
 # Order the scan chains by clock leaf, then estimate the new links
 source [file join [file dirname [info script]] scan_restitch.tcl]
