@@ -31,6 +31,9 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FUNC_SDC  ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 GRADE_SDC := constraints/grades.sdc
+# Suffix of the grade's run names and pictures, empty for the 900 MHz grade
+GRADE_SUFFIX := $(if $(filter 900,$(GRADE)),,_$(GRADE))
+
 # Design file of the grade, whose clock period every bench run of the grade takes
 DESIGN_FILE := $(if $(filter 900,$(GRADE)),design.json,design_$(GRADE).json)
 PERIOD_NS   := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
@@ -283,7 +286,7 @@ SIGNOFF_FAILED  := $(BUILD)/signoff/$(LEVEL).failed
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS    ?=
 # Name of the run in the check times (build/signoff/check_times.txt)
-SIGNOFF_RUN     ?= signoff-$(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
+SIGNOFF_RUN     ?= signoff$(GRADE_SUFFIX:_%=-%)-$(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
 
 signoff: eco
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
@@ -339,16 +342,13 @@ picture:
 	  PICTURE=$(abspath $(BUILD)/flow/picture/layout.png) \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
 
-# Pictures of the 900 MHz grade are doc/*.png, those of another grade carry its name
-PICTURE_SUFFIX := $(if $(filter 900,$(GRADE)),,_$(GRADE))
-
 # Picture of the placed cells by unit, with the SRAMs
 PLACEMENT_DEF  ?= $(RESULTS)/3_place.def
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: placement-picture
 placement-picture:
-	$(KLAYOUT_PYTHON) flow/placement_picture.py $(PLACEMENT_DEF) --out doc/placement$(PICTURE_SUFFIX).png \
+	$(KLAYOUT_PYTHON) flow/placement_picture.py $(PLACEMENT_DEF) --out doc/placement$(GRADE_SUFFIX).png \
 	  --lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 

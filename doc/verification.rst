@@ -947,6 +947,12 @@ What is not checked
   dropping is not checked. Data returned after the flush is counted.
 * Line coverage, branch coverage, mutants and the runs on netlists are judged
   by sign-off and are not part of these runs.
+* The locked bench never checks that a pick is the oldest eligible command
+  of its queue. Every media rule and line order it checks holds as well for a
+  picker that takes the eligible commands in another order, so a change of
+  the picker that broke the picking rule would pass all 12 runs. The
+  oldest-eligible pick test below checks the rule at the ports, in CI and
+  outside the sign-off command.
 * The mutants listed under Surviving mutants change nothing that a run can see
   at the ports.
 * ``OPCODE_ERROR_COUNT`` is not read after ``rst_h_n``, so a counter that
