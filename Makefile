@@ -477,7 +477,7 @@ loop-slack:
 	@LOOP_MARGIN_PS=$(LOOP_MARGIN_PS) LOOP_REPORT=$(OWN)/loop_slack.txt LOOP_WORK=$(OWN)/loop PLATFORM_DIR=$(PLATFORM_DIR) \
 	  FUNC_SDC=$(FUNC_SDC) BLOCK_NETLIST=$(LOOP_NETLIST) BLOCK_SPEF=$(LOOP_SPEF) \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/loop_slack.tcl > $(OWN)/loop/loop_slack.log 2>&1; \
-	status=$$?; grep '^ERROR' $(OWN)/loop/loop_slack.log; cat $(OWN)/loop_slack.txt 2>/dev/null; \
+	status=$$?; grep -i '^error' $(OWN)/loop/loop_slack.log; cat $(OWN)/loop_slack.txt 2>/dev/null; \
 	test $$status -eq 0 && grep -q '^loop slack: .*: pass$$' $(OWN)/loop_slack.txt
 
 loop-slack-selftest:

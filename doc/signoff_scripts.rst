@@ -58,9 +58,21 @@ register, a line it cannot parse). A check that could not run never passes.
        spare of each kind (specification, Spare cells)
      - the planned population, nothing floating or loaded, at most 30 um
      - ``spare-check-selftest``
+   * - ``loop-slack``
+     - setup slack at SS with the sign-off's parasitics among the picker
+       loop's registers (the windows' entry bits and busy copies, the
+       picker's bus bits), and into ``entry_valid`` and ``entry_free``
+     - at least 40 ps (``LOOP_MARGIN_PS``)
+     - ``loop-slack-selftest``
+   * - ``gating-slack``
+     - the worst setup and hold slack of the clock-gate enables of each unit
+       (below)
+     - no enable below zero
+     - ``gating-slack-selftest``
 
 ``make signoff`` runs all of these after the sign-off command, with
-``check-floorplan`` and ``check-clock-phase``. ``make own-checks`` runs the
+``check-floorplan`` and ``check-clock-phase``, in either grade
+(``GRADE=1000`` reads ``build/grade_1000``). ``make own-checks`` runs the
 first four alone, and ``make own-selftests`` the self-tests of the first
 five and of the spare check. The crossing table's self-test needs the sign-off's parasitics and runs
 on its own. ``make bench-selftest`` shows the testbench's ``div_sync``
@@ -271,7 +283,8 @@ Gating slack and power by group
 -------------------------------
 
 Two scripts read a finished sign-off run and print what the sign-off does
-not sum up. ``make gating-slack`` (``scripts/gating_slack.py``) takes the
+not sum up. ``make gating-slack`` (``scripts/gating_slack.py``), an own
+check of ``make signoff`` since release 1.3, takes the
 timing tables of the functional mode at SS, TT and FF and prints, for each
 unit, the worst setup and hold slack of the enables of its clock gates and
 the path of the worst setup. It fails on a negative enable slack, a missing
@@ -283,8 +296,8 @@ corner, a slack line it cannot parse, or a corner without any enable check.
 the clock network, registers, other logic and SRAMs by Liberty cell and by
 clock-net membership, and fails unless its groups add up to the sign-off's
 ``power_mw`` within 0.01 mW. ``tests/cases/power_groups_cases.sh`` gives it
-nine bad copies of a run. Neither is part of ``make signoff``, since each
-reads a run that it has already judged. The run records name the runs they
+nine bad copies of a run. It is not part of ``make signoff``, since it
+judges no limit. The run records name the runs they
 were used on.
 
 Self-tests
@@ -317,6 +330,9 @@ on each of them with the expected message.
      - a run that releases the resets without the ``div_sync`` pulse, so the
        divided clocks stay unknown
      - exit 1, ``host_cmd_ready`` never known
+   * - ``loop-slack-selftest``
+     - a margin of 1,000 ps; a missing SPEF
+     - exit 1 with FAIL; exit 1 with "cannot read"
    * - ``spare-check-selftest``
      - copies of the final DEF (``tests/cases/spare_def_edit.py``) with a
        spare NAND input taken off its tie, a cluster's tie-low output taken

@@ -10,15 +10,16 @@ failed=0
 
 # Expect the check to fail with a message in its log
 refuse() {
-  local name=$1 pattern=$2
+  local name=$1 pattern=$2 slug
   shift 2
-  if make --no-print-directory loop-slack OWN="$work_dir/$name" "$@" > "$work_dir/$name.log" 2>&1; then
+  slug=${name// /_}
+  if make --no-print-directory loop-slack OWN="$work_dir/$slug" "$@" > "$work_dir/$slug.log" 2>&1; then
     echo "wrong $name: the check passed"
     failed=$((failed + 1))
-  elif grep -q -- "$pattern" "$work_dir/$name.log"; then
+  elif grep -q -- "$pattern" "$work_dir/$slug.log"; then
     echo "ok    $name"
   else
-    echo "wrong $name: no '$pattern' in $work_dir/$name.log"
+    echo "wrong $name: no '$pattern' in $work_dir/$slug.log"
     failed=$((failed + 1))
   fi
 }
