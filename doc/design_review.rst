@@ -11,7 +11,9 @@ the signed-off design (RTL a56d9e8) found S5 to S7, which changed the
 specification and the RTL after the freeze. Each got a test that failed on
 the frozen RTL and passes on the changed one. Register clock gating, added
 for release 1.2, was reviewed in the same way before its RTL was written, and
-gave G1 and G2.
+gave G1 and G2. The 1000 MHz speed grade of release 1.3 was reviewed from the
+requirements, the plan and release 1.2's records before its design work, and
+gave F1 to F5.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +225,56 @@ gave G1 and G2.
      - the floorplan check at 52% on the new outline; the clock report;
        the reissued latency report and the top check (runs
        ``signoff-6613cd6`` and ``release-51b9100``)
+   * - F1
+     - The flow's placement report of the picker loop covered the busy copies
+       and bus bits but not ``entry_free``, the worst path of release 1.2 at
+       sign-off, and read 27 ps better than the worst ``clk_core`` path. A
+       rule that started an RTL change of the loop only when the loop was
+       more than 5% short would have left a loop at about -59 ps alone.
+     - high
+     - Each step of the loop's closure is judged on the worst setup slack of
+       all ``clk_core`` endpoints at placement, the loop report includes the
+       windows' ``entry_valid`` and ``entry_free`` bits, and a negative
+       placed slack after the region and SLVT steps starts the RTL change.
+       The grade keeps at least 40 ps on the loop at sign-off.
+     - placed slack by clock and the loop steps in run
+       ``trial-1000-68872e2`` (``runs/grade_1000_trial.rst``); ``make
+       loop-slack`` in the grade's sign-off (run ``signoff-1000-ca8b1cd``)
+   * - F2
+     - A change of the loop that picked among group winners by group order
+       instead of age would pass all 12 runs of the locked bench, because the
+       bench never checks which eligible command is issued.
+     - medium
+     - A change of the loop is proved against release 1.2's netlist where
+       the registers correspond, and a bench of its own checks each pick
+       against the oldest-eligible rule. The missing check is listed as a
+       weakness of the locked bench.
+     - ``make pick-order-test`` on the RTL at 1.111 and 1.000 ns, and its
+       self-test on a copy that picks by entry group (run
+       ``pick-order-4583759``); the RTL was not changed, so no equivalence
+       run was needed
+   * - F3
+     - The plan promised the same pin places on a die that the grade's own
+       synthesis may widen.
+     - medium
+     - The grades share each pin's edge and order only, and the integration
+       notes tell a top to take each grade's LEF pin coordinates.
+     - the floorplan check's pin-order item on the grade's layout (run
+       ``signoff-1000-ca8b1cd``)
+   * - F4
+     - The spare reach of 30 um rests on 75 ps of setup margin, which the
+       grade did not plan.
+     - low
+     - The grade derives its reach from the same formula and its own margin,
+       or the integration notes state that a fix needs base-layer changes.
+     - the spare check of the grade's layout and the reach in the
+       integration notes (Speed grades), run ``signoff-1000-ca8b1cd``
+   * - F5
+     - The locked bench fails the workload only below 14.4 GB/s, so a
+       1000 MHz build that left one bus cycle in ten empty would pass.
+     - low
+     - The grade has its own design file at 1.000 ns, its sign-off holds
+       ``bench_gbps`` at 16.0 or more, and CI runs the grade's bench at that
+       period.
+     - the goal in run ``signoff-1000-ca8b1cd`` (16.0 GB/s); CI step
+       ``signoff_bench_1000``

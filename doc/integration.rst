@@ -3,9 +3,112 @@ Integration notes
 
 ``trieste_mps`` is one flat hard block. You place four of them, one per media
 channel, behind the controller's CXL port. This page lists what the chip must
-do for the block and what the block gives the chip. It describes release 1.2,
-with register clock gating, and its figures come from the layout and
-sign-off of run ``signoff-6613cd6`` unless another run is named.
+do for the block and what the block gives the chip. It describes release 1.3,
+with two speed grades. Its figures of the 900 MHz grade come from the layout
+and sign-off of run ``signoff-6613cd6`` (release 1.2) unless another run is
+named.
+
+Speed grades
+------------
+
+The block comes in two speed grades, built from the same RTL by the same flow
+with the grade as its one input. Each grade is a hard block of its own, with
+its own layout, sign-off and hand-off set. Take the grade whose clock your
+spine delivers, and take every file of the hand-off set from that grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz grade
+     - 1000 MHz grade
+   * - spine clock on ``clk_core``
+     - 900 MHz (1.111 ns)
+     - 1000 MHz (1.000 ns)
+   * - media rate, ``clk_dfi``
+     - 1.8 GT/s, 225 MHz
+     - 2.0 GT/s, 250 MHz
+   * - sign-off level
+     - ``trieste_mps``
+     - ``trieste_mps_1000``
+   * - build
+     - ``make signoff`` then ``make handoff``
+     - ``make signoff GRADE=1000`` then ``make handoff GRADE=1000``
+   * - hand-off folder and file names
+     - ``build/handoff/trieste_mps*``
+     - ``build/grade_1000/handoff/trieste_mps_1000*``
+   * - die
+     - 269.568 x 136.080 um
+     - 270.108 x 136.080 um
+   * - insertion at SS, ``clk_core`` / ``clk_h`` / ``clk_dfi``
+     - 291 / 298 / 287 ps (run ``signoff-89c4db8``)
+     - 296 / 306 / 293 ps (run ``signoff-1000-ca8b1cd``)
+
+Both grades define the cell ``trieste_mps`` with the same ports, so a top
+instantiates either under the same name. Their LEF abstracts, timing views,
+netlists and SPEF differ, and the two grades must not be mixed in one view
+set.
+
+The pins of both grades lie on the same edges in the same order
+(``flow/pin_order.txt``), but their coordinates differ, because the pin placer
+spreads them over each die, and the 1000 MHz die is 0.54 um wider. Take the
+pin places from the grade's own LEF. The floorplan check holds the edge and
+order of every pin in each grade.
+
+At the top the grades differ in the clock periods, the port budgets (the
+specification's speed grades table), the clock latency report and the port
+reference arrivals. ``div_sync`` keeps its 0.50 ns budget in both grades.
+Shift mode is the same in both. The rest of this page gives the 900 MHz
+grade's figures unless it names the other grade. The 1000 MHz grade's
+figures are in its run record (``runs/signoff_1000.rst``).
+
+Release 1.3's figures of both grades, from the record runs
+``signoff-89c4db8`` (900 MHz) and ``signoff-1000-ca8b1cd`` (1000 MHz), on the
+layouts that the release runs rebuilt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz
+     - 1000 MHz
+   * - worst setup at SS, hold at FF
+     - +74.6 ps, +8.2 ps
+     - +37.3 ps, +9.4 ps
+   * - picker loop setup at SS (``make loop-slack``)
+     - +85.5 ps
+     - +64.3 ps
+   * - skew within ``clk_core`` / ``clk_h`` / ``clk_dfi`` at SS
+     - 31.5 / 43.1 / 24.0 ps
+     - 32.3 / 31.8 / 24.1 ps
+   * - offsets of ``clk_h`` and ``clk_dfi`` from ``clk_core`` at SS
+     - +0.4 / -1.3 ps
+     - +8.1 / +3.3 ps
+   * - static IR drop
+     - 2.51%
+     - 2.63%
+   * - spares, farthest control-unit register from a spare
+     - 559 in 43 clusters, 29.1 um
+     - 559 in 43 clusters, 28.1 um
+
+The tree of release 1.3 hangs each SRAM's clock where it meets the mean clock
+of the registers that feed the SRAM, so the latency report and the port
+reference arrivals of the 900 MHz grade differ from release 1.2's. Take both
+reports from the hand-off set of your grade. The tables of this page that
+name run ``signoff-6613cd6`` give release 1.2's layout, whose pins, spares
+and power grid release 1.3 keeps.
+
+Spare reach in the 1000 MHz grade. The specification's formula for the delay
+that a fix adds at a distance d from its spare (Spare cells) gives 11 um for
+the grade's least setup margin (+37.3 ps, ``u_read_queue.used[63]`` to
+``u_line_match.wslot_alloc[1]``) and 25 um for the picker loop's margin
+(+64.3 ps), against the 30 um that the spare lattice is laid out for (28.1 um
+at most on this layout). A metal-only fix in this grade keeps setup only
+where the path has enough slack for its distance from the spare. A fix in
+the picker loop's control logic farther than 25 um from its spare, or in
+any path at the grade's least margin farther than 11 um, needs base-layer
+changes in this grade. In the 900 MHz grade the least margin of +74.6 ps
+gives 30 um, as the plan assumes.
 
 Clock and divider alignment
 ---------------------------

@@ -772,7 +772,10 @@ first synthesis for 52% utilization of standard cells and macros. Register
 clock gating removed most hold muxes, so the outline was derived again by
 the same rule at the first gated synthesis (``make outline``): 488 rows of
 4,912 sites, a core of 265.248 x 131.76 um in a die of 269.568 x 136.08 um.
-The pins keep their edges and order. The figures
+The pins keep their edges and order. The 1000 MHz grade's outline comes from its own first
+synthesis by the same rule: 488 rows of 4,922 sites, a core of 265.788 x
+131.76 um in a die of 270.108 x 136.08 um, with the pins on the same edges in
+the same order. The figures
 below are the planning estimate. The measured ones are in the runs record.
 
 .. list-table::
@@ -899,6 +902,9 @@ of the parasitics settings (32 ohm and 0.173 fF per um) and an x1 gate at SS
 which is 75 ps at d = 30 um. The block met setup at the ECO stage of release
 1.0 by 75 ps, so a fix anywhere can count on that much, and the reach of the
 spares is set at 30 um (``SPARE_REACH_UM`` in the flow settings).
+The 1000 MHz grade keeps the same lattice. Its margin is its own: with the
+least setup margin of its sign-off the formula gives a shorter reach, which
+the integration notes state with the figures of the grade's run.
 
 The clusters lie on a regular lattice over the core, with the fewest columns
 and rows that keep every point of a lattice cell within the reach of its
