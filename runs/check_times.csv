@@ -271,3 +271,71 @@ release-51b9100,exceptions,pass,1950.1
 release-51b9100,clocks,pass,1951.5
 release-51b9100,constrained,pass,1951.6
 release-51b9100,sdc,pass,1952.9
+signoff-89c4db8,frozen,n/a,0.0
+signoff-89c4db8,rebuilt,n/a,0.0
+signoff-89c4db8,levels,n/a,0.0
+signoff-89c4db8,goals,pass,0.0
+signoff-89c4db8,faults,n/a,0.0
+signoff-89c4db8,record,n/a,0.0
+signoff-89c4db8,lock,pass,0.1
+signoff-89c4db8,antenna,n/a,11.1
+signoff-89c4db8,placement,pass,22.7
+signoff-89c4db8,size,pass,22.9
+signoff-89c4db8,structure,pass,25.1
+signoff-89c4db8,grid,pass,40.3
+signoff-89c4db8,design,pass,46.7
+signoff-89c4db8,crossings,pass,104.1
+signoff-89c4db8,equiv,pass,168.0
+signoff-89c4db8,coverage,pass,177.2
+signoff-89c4db8,bench,pass,179.2
+signoff-89c4db8,lvs,pass,223.3
+signoff-89c4db8,parasitics,pass,315.6
+signoff-89c4db8,electrical,pass,315.6
+signoff-89c4db8,corners,pass,317.0
+signoff-89c4db8,slack,pass,318.1
+signoff-89c4db8,macros,pass,401.9
+signoff-89c4db8,power,pass,596.0
+signoff-89c4db8,rtl,pass,623.9
+signoff-89c4db8,gatesim,pass,726.2
+signoff-89c4db8,ir,pass,820.9
+signoff-89c4db8,routing,pass,868.1
+signoff-89c4db8,mutants,pass,898.1
+signoff-89c4db8,drc,pass,899.6
+signoff-89c4db8,clocks,pass,1268.4
+signoff-89c4db8,exceptions,pass,1268.4
+signoff-89c4db8,constrained,pass,1268.5
+signoff-89c4db8,sdc,pass,1269.3
+signoff-1000-ca8b1cd,frozen,n/a,0.0
+signoff-1000-ca8b1cd,rebuilt,n/a,0.0
+signoff-1000-ca8b1cd,levels,n/a,0.0
+signoff-1000-ca8b1cd,goals,pass,0.0
+signoff-1000-ca8b1cd,faults,n/a,0.0
+signoff-1000-ca8b1cd,record,n/a,0.0
+signoff-1000-ca8b1cd,lock,pass,0.1
+signoff-1000-ca8b1cd,antenna,n/a,15.2
+signoff-1000-ca8b1cd,size,pass,25.2
+signoff-1000-ca8b1cd,placement,pass,25.8
+signoff-1000-ca8b1cd,structure,pass,29.3
+signoff-1000-ca8b1cd,grid,pass,46.9
+signoff-1000-ca8b1cd,design,pass,52.1
+signoff-1000-ca8b1cd,crossings,pass,104.8
+signoff-1000-ca8b1cd,coverage,pass,209.3
+signoff-1000-ca8b1cd,lvs,pass,223.2
+signoff-1000-ca8b1cd,bench,pass,231.3
+signoff-1000-ca8b1cd,equiv,pass,232.0
+signoff-1000-ca8b1cd,parasitics,pass,306.7
+signoff-1000-ca8b1cd,electrical,pass,307.3
+signoff-1000-ca8b1cd,corners,pass,308.2
+signoff-1000-ca8b1cd,slack,pass,308.4
+signoff-1000-ca8b1cd,macros,pass,319.6
+signoff-1000-ca8b1cd,rtl,pass,587.4
+signoff-1000-ca8b1cd,power,pass,659.1
+signoff-1000-ca8b1cd,routing,pass,744.5
+signoff-1000-ca8b1cd,ir,pass,812.3
+signoff-1000-ca8b1cd,gatesim,pass,860.6
+signoff-1000-ca8b1cd,drc,pass,879.0
+signoff-1000-ca8b1cd,mutants,pass,882.2
+signoff-1000-ca8b1cd,exceptions,pass,1409.4
+signoff-1000-ca8b1cd,clocks,pass,1409.9
+signoff-1000-ca8b1cd,constrained,pass,1410.0
+signoff-1000-ca8b1cd,sdc,pass,1411.0

@@ -58,3 +58,8 @@ release-9b7e057,9b7e057,signoff,0.157,0.000,0.006,,0,
 signoff-6613cd6,6613cd6,signoff,0.060,0.000,0.010,,0,
 release-51b9100,51b9100,signoff,0.060,0.000,0.010,,0,
 metal-eco-51b9100,51b9100,signoff,0.060,0.000,0.010,,0,
+trial-1000-68872e2,68872e2,place_dp,0.0447,0.000,-0.0159,,,
+trial-1000-68872e2,68872e2,cts,0.0281,0.000,0.0080,,,
+signoff-1000-0efb15e,0efb15e,signoff,0.0763,0.000,0.0081,,0,
+signoff-89c4db8,89c4db8,signoff,0.0746,0.000,0.0082,,0,
+signoff-1000-ca8b1cd,ca8b1cd,signoff,0.0373,0.000,0.0094,,0,
