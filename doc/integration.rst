@@ -90,6 +90,18 @@ layouts that the release runs rebuilt:
    * - spares, farthest control-unit register from a spare
      - 559 in 43 clusters, 29.1 um
      - 559 in 43 clusters, 28.1 um
+   * - top check of the views (``make top-check``)
+     - pass, 0 misses, largest group difference -23.0 ps (``div_sync`` hold
+       at FF)
+     - fail, 7 input hold comparisons 0.01 to 0.09 ps over, largest group
+       difference -17.5 ps (``media_*`` inputs' hold at SS)
+
+In the 1000 MHz grade the views' hold arcs of seven inputs read 0.01 to
+0.09 ps more hold than the block's own timing (``media_rddata_tag[3]`` in
+both modes at SS, ``host_rdata_ready``, ``scan_in[2]``, ``scan_in[5]`` and
+``media_rddata[279]``), which the top check counts as misses. Add 0.1 ps of
+hold margin at every input of that grade, beside the 1.0 ps at every
+output.
 
 The tree of release 1.3 hangs each SRAM's clock where it meets the mean clock
 of the registers that feed the SRAM, so the latency report and the port
