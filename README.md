@@ -1,14 +1,208 @@
 # Trieste-MPS
 
 Trieste-MPS is the media partition scheduler of one channel of a crosspoint
-memory-expansion controller: a flat ASAP7 block at 900 MHz with on-block 2:1
-and 4:1 clock dividers, two 64-entry command queues, a write and a read line
-buffer on eight SRAM macros, and a 1:4 DFI-style media port that moves one
-64-byte line per 225 MHz cycle (14.4 GB/s). Every core cycle its picker issues
-the oldest command that the media's partition rules allow. Registers that
-hold their value take no clock edge: 339 clock gates clock 54% of its flops.
+memory-expansion controller: a flat ASAP7 block with on-block 2:1 and 4:1
+clock dividers, two 64-entry command queues, a write and a read line buffer on
+eight SRAM macros, and a 1:4 DFI-style media port that moves one 64-byte line
+per media cycle. Every core cycle its picker issues the oldest command that
+the media's partition rules allow. Registers that hold their value take no
+clock edge: 339 clock gates clock 54% of its flops. The block comes in two
+speed grades from the same RTL: 900 MHz, the main product, which moves
+14.4 GB/s at the media port, and 1000 MHz, which moves 16.0 GB/s.
 
-![Layout of trieste_mps](doc/layout.png)
+![Layout of trieste_mps, 900 MHz grade](doc/layout.png)
+
+## Release 1.3
+
+Release 1.3 is commit 761b0ae. A clean clone of it, with an empty build folder,
+ran `make signoff SIGNOFF_ARGS=--release`, `make handoff` and `make
+top-check` for the 900 MHz grade and then the same with `GRADE=1000` (runs
+`release-761b0ae` and `release-1000-761b0ae`, recorded in
+[runs/release_1.3.rst](runs/release_1.3.rst)). Both grades
+gave **SIGNOFF PASS** with the release bars, 29 checks passed in `func` and
+`shift` at SS, TT and FF (the record's 17 figures among them), all 11
+project checks passed on the same layout, and each hand-off set has 13
+files. The top check passed on the 900 MHz grade's views and failed on seven input hold comparisons, by 0.01 to
+0.09 ps, on
+the 1000 MHz grade's (Status, Open). Every figure below equals the release
+runs', whose layouts are byte for byte those of the record runs. CI
+(`.ci/run` with an empty `HOME`, clean clone of d409e74) passed 21 of 21
+steps in 1,227 s.
+
+Release 1.3 adds the 1000 MHz speed grade and closes release 1.2's open items
+on hold repair and the views. The RTL, the testbench (locked as release 1.1
+left it), the specification's rules and the 900 MHz grade's locked limits are
+those of release 1.2.
+
+Changed since 1.2:
+
+- The speed grade is one input of the flow. `GRADE=1000` on make builds the
+  1000 MHz grade into `build/grade_1000`: the sign-off level
+  `trieste_mps_1000` with its own locked limits (1.000 / 2.000 / 4.000 ns,
+  port budgets 1.60 ns media, 1.00 ns host, 1.10 ns AXI4-Lite, 0.50 ns
+  `div_sync`), the design file `design_1000.json` at 1.000 ns, an outline
+  from its own synthesis (488 rows x 4,922 sites, a die of 270.108 x
+  136.080 um) and its own hand-off set `trieste_mps_1000*`. Both grades read
+  the period and budgets from one table (`constraints/grades.sdc`), and the
+  900 MHz constraints read back equal to release 1.2's. Synthesis at
+  1,000 ps closed the picker loop without an RTL change (+44.7 ps on the
+  worst `clk_core` path at placement); the loop region and SLVT on the loop
+  were tried and not kept ([runs/grade_1000_trial.rst](runs/grade_1000_trial.rst)).
+- Hold repair: each SRAM's clock buffer hangs where the memory's clock meets
+  the mean clock of its feeders, the scan chains follow the clock leaves
+  latest first, and the ECO stage repairs only ends under its margin (it had
+  padded ends that already met it). The 900 MHz grade's hold buffers fell
+  from 7,480 to 5,760 and its setup rose from +60 to +75 ps
+  ([runs/hold_classes_1.2.rst](runs/hold_classes_1.2.rst),
+  [runs/eco_hold_repair.rst](runs/eco_hold_repair.rst)).
+- Views: the hand-off session times the inputs of a gate on one net one by
+  one, as the sign-off does. That removed the 17.9 ps setup error of
+  `host_rdata_ready` and 6 ps of hold error on the AXI4-Lite inputs. The
+  views' clock-to-output arcs read up to 0.65 ps more hold than the block,
+  from the clock pin's ideal ramp, so the top check counts 1.0 ps of output
+  hold margin and the integration notes ask the top for it
+  ([runs/view_hold.rst](runs/view_hold.rst)).
+- New checks: `make loop-slack` holds the picker loop to 40 ps of setup,
+  gating slack is an own check of `make signoff`, and `make
+  pick-order-test` checks every pick against the oldest-eligible rule,
+  which the locked bench does not check.
+- The 900 MHz layout moved after placement (tree, hold repair, scan order),
+  so its record was renewed in run `signoff-89c4db8`, and its latency report
+  and port reference arrivals are new ([runs/signoff_1.3.rst](runs/signoff_1.3.rst)).
+
+Signed off: both grades of the block `trieste_mps` from RTL to GDS in both
+modes, the 900 MHz grade in run `signoff-89c4db8` and the 1000 MHz grade in
+run `signoff-1000-ca8b1cd` (figures below), each again in the release run on
+the same layout, and each grade's hand-off set from `make handoff`: GDS, LEF
+abstract, routed netlist with the spares, Liberty of `func` and `shift` at SS
+and FF, the sign-off's SPEF at both corners, the SDC of both modes, the
+per-clock latency report and the port reference arrivals. The [integration
+notes](doc/integration.rst) say which files belong to which grade.
+
+Open: the items under Status below.
+
+To rebuild release 1.2: `git checkout 51b9100`, link `build/` to an empty
+folder, then `make signoff SIGNOFF_ARGS=--release`, `make handoff` and `make
+top-check`.
+
+## Targets and results
+
+Figures of the record runs: `signoff-89c4db8` (900 MHz, commit 89c4db8) and
+`signoff-1000-ca8b1cd` (1000 MHz, commit ca8b1cd, the same design and flow),
+each the whole `make signoff SIGNOFF_ARGS=--record` of its grade, built from
+an empty layout folder and followed by the project's own checks on the same
+layout ([runs/signoff_1.3.rst](runs/signoff_1.3.rst), figures in
+`runs/signoff.csv`). The release runs rebuilt both layouts and matched these
+figures (Release 1.3). SRAM timing and power rest on the macros'
+typical-only views, so figures that involve them are estimates.
+
+| target | limit (900 / 1000 MHz) | 900 MHz | 1000 MHz | judged by |
+|---|---|---|---|---|
+| setup, `func` at SS (all three clocks) | >= 0 | +74.6 ps (+302 ps at FF) | +37.3 ps (+250 ps at FF) | sign-off slack |
+| hold, `func` and `shift` at SS, TT and FF | >= 0 | +8.2 ps (FF), +24.3 ps (SS) | +9.4 ps (FF), +27.6 ps (SS) | sign-off slack |
+| setup, `shift` at SS (100 MHz) | >= 0 | +1.10 ns | +0.99 ns | sign-off slack |
+| picker loop setup at SS | >= 40 ps (1000 MHz plan) | +85.5 ps | +64.3 ps | `make loop-slack` |
+| gating (clock-gate enables), SS, TT and FF | >= 0 | setup +174.3 ps (dividers), hold +60.8 ps | setup +86.3 ps (dividers), hold +64.1 ps | sign-off slack, `make gating-slack` |
+| sustained workload | >= 14.4 / 16.0 GB/s | 14.401 GB/s | 16.0 GB/s | bench `workload`, sign-off goal |
+| idle read latency | <= 12 core cycles | 8 | 8 | bench `latency`, sign-off goal |
+| power less the SRAMs, workload | <= 25.0 mW | 20.35 mW (64.25 with the SRAMs' estimate) | 21.64 mW (67.19) | sign-off power, `scripts/power_groups.py` |
+| insertion delay at SS, `clk_core` | <= 350 ps | 291 ps | 296 ps | `make clock-report` (sign-off SPEF) |
+| insertion delay at SS, `clk_h` / `clk_dfi` | <= 420 ps | 298 / 287 ps | 306 / 293 ps | `make clock-report` |
+| skew within each clock at SS, gated and ungated sinks | <= 80 ps | 31.5 / 43.1 / 24.0 ps | 32.3 / 31.8 / 24.1 ps | `make clock-report` |
+| offset between mean arrivals at SS | <= 40 ps | 1.7 ps | 8.1 ps | `make clock-report` |
+| clocks in phase after `div_sync` | first core edge | yes, RTL and final netlist | yes, RTL and final netlist at 1.000 ns | `make check-clock-phase`, `make netlist-clock-phase` |
+| every path among the three clocks timed | no exception between clocks | 9 pairs in `func`, one clock in `shift`, SS and FF | the same at the grade's periods | `make crossing-table` |
+| SLVT share of cells | <= 32% | 2.9% | 3.3% | `make vt-share` |
+| static IR drop per rail | <= 3% | 2.51% (17.6 mV) | 2.63% (18.4 mV) | sign-off ir |
+| die area | <= 38,955 um2 | 36,683 um2 (269.568 x 136.08 um) | 36,756 um2 (270.108 x 136.08 um) | sign-off goals |
+| utilization at the floorplan, pins | 52%, edges and order | 52.0%, 59 items | 52.0%, 59 items | `make check-floorplan` |
+| synthesized cells | <= 150,000 | 74,388 (89,013 placed) | 74,635 (87,732 placed) | sign-off size |
+| hold buffers | release 1.1's 4,503 (aim) | 5,760 | 4,707 | `scripts/hold_trace.py` |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | sign-off routing |
+| DRC, LVS | clean | clean | clean | sign-off drc, lvs |
+| scan | 16 chains | 16 chains, shifted | 16 chains, shifted | `make scan-shift` |
+| control outputs known after reset | no X | 13 of 13 | 13 of 13 | `make xcheck` |
+| spare cells | within 30 um of every control-unit register | 559, farthest 29.1 um | 559, farthest 28.1 um | `make spare-check` |
+| coverage | >= 90% lines and branches | 100% / 100% | 100% / 100% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
+| oldest-eligible pick | every decided pick | 980 to 982 picks checked, 0 failures | the same at 1.000 ns | `make pick-order-test` (run `pick-order-4583759`) |
+| top check of the views | within 25 ps, hold margin | pass, 0 misses, largest -23.0 ps | 7 input hold misses of 0.01 to 0.09 ps (Status), largest -17.5 ps | `make top-check` |
+
+## Status
+
+The RTL was frozen at commit a56d9e8 and signed off in run `signoff-08726ae`.
+A reading of that design found three faults (design review S5 to S7), which
+changed the specification and the RTL (release 1.0). Release 1.1 added spare
+cells, the metal-only ECO stage and views of both modes. Release 1.2 added
+register clock gating (design review G1 and G2). Release 1.3 adds the
+1000 MHz speed grade, reviewed before its design work (design review F1 to
+F5).
+
+Closed:
+
+- Every rule of the specification at the ports, in the locked testbench's 12
+  runs on the RTL and on both netlists of each grade, at each grade's period,
+  with 100% line and branch coverage and 29 of 30 and 18 of 20 mutants
+  caught. A bench of its own checks every pick against the oldest-eligible
+  rule, and fails on a picker that takes its entries by group.
+- Both grades: setup, hold and gating slack in `func` and `shift` at SS, TT
+  and FF on the extracted layout, port budgets, clock slew, electrical
+  rules, crossings, equivalence of the final netlist with the RTL,
+  placement, routing with no router violation, the power grid, IR drop, the
+  goals (die area, 14.4 and 16.0 GB/s, latency 8), DRC and LVS.
+- The picker loop at 1000 MHz, with 64.3 ps at sign-off and the RTL
+  unchanged.
+- The power target in both grades: 20.35 and 21.64 mW less the SRAMs,
+  against 25.0 mW.
+- The project's own checks in both grades: clock insertion, skew and offsets
+  with gated and ungated sinks, the clocks in phase after `div_sync` in the
+  RTL and on the grade's final netlist, the timing of every pair of clocks,
+  SLVT share, the floorplan at 52% with the pin order, a scan shift through
+  all 16 chains, a four-state reset run, the spare cells, the loop slack and
+  the gating slack.
+- Release 1.2's top check misses: the views now time the shared inputs of a
+  gate as the sign-off does, and the output margin is 1.0 ps.
+- Release 1.2's hold buffers: each class is counted with its cause, and two
+  causes are fixed. The ECO stage's extra buffers came from the router's
+  padding of ends that already met the margin, which the stage no longer
+  asks for.
+
+Open:
+
+- Hold buffers stay above release 1.1's 4,503: 5,760 at 900 MHz and 4,707 at
+  1000 MHz. The input-port class is not fixed (the port registers sit on
+  leaves up to 12.6 ps after the register that their budgets count from),
+  and the SRAM class is reduced only; why the two grades differ by 18% is
+  not traced.
+- The 1000 MHz grade's setup margin is +37.3 ps, on a path from the read
+  queue to the line match that the hold fixes cost 39 ps (cause not
+  traced). With it the spare reach is 11 um at the least margin and 25 um on
+  the picker loop, so a metal-only fix farther from its spare needs
+  base-layer changes in that grade (integration notes).
+- The DRC deck ran on the windows that the sign-off command draws, and the
+  SRAM macros are black boxes with a typical timing view only, so their
+  timing, power and DRC figures are estimates.
+- The top check of the 1000 MHz grade's views fails on seven input hold
+  comparisons, where the views read 0.01 to 0.09 ps more hold than the
+  block's own timing. The integration notes ask the top for 0.1 ps of hold
+  margin at every input of that grade; the check's limit is unchanged.
+- Three mutants of the sign-off's draw survive, as in release 1.1; none is
+  proved harmless.
+- The oldest-eligible test leaves aging, reserved pairs, the even-cycle rule,
+  forwarded reads and resets under traffic out, and runs on the RTL only.
+- The picker model holds three lines to stay within its time limit.
+- The metal-only ECO stage repairs no timing, and its proof was not repeated
+  on release 1.3's layouts. `make handoff` writes the views of the released
+  layouts only.
+- A flow change of release 1.2's session that freed the shift-mode test
+  enables only where the timer leaves registers untimed was lost with its
+  branch and is not in this release.
+
+The whole sign-off commands are `signoff run signoff/trieste_mps.toml` and
+`signoff run signoff/trieste_mps_1000.toml`; `make signoff` (with `GRADE=1000`
+for the faster grade) rebuilds everything from a clean checkout first and
+then runs the project's own checks. Nothing stands in `signoff/pending` or
+`tb/pending`. The run records are in [runs/](runs/).
 
 ## Release 1.2
 
@@ -83,7 +277,9 @@ modes, the new per-clock latency report and the port reference arrivals,
 with the top check's two misses listed under Status. The
 [integration notes](doc/integration.rst) say how to use them.
 
-Open: the items under Status below.
+Its open items are listed in its record; release 1.3 closed the top check's
+two misses, traced the hold buffers and the ECO stage's padding, and keeps
+the rest (Status).
 
 To rebuild release 1.1: `git checkout 9b7e057`, link `build/` to an empty
 folder, then `make signoff SIGNOFF_ARGS=--release`, `make handoff` and `make
@@ -174,148 +370,23 @@ top-check`. On a machine slower than this one, first add the line
 `patience = 3` under `design = ...` in `signoff/trieste_mps.toml`, as commit
 1d1d8e3 does.
 
-## Targets and results
-
-Figures of run `signoff-6613cd6`: the whole `make signoff` of commit 6613cd6
-(the gated RTL, its outline and flow), built from a clean clone (synthesis,
-the layout flow and the ECO stage), judged by `signoff run` with `--record`
-and followed by the project's own checks on the same layout. The run is
-recorded in [runs/signoff_gating.rst](runs/signoff_gating.rst) and its figures
-in `runs/signoff.csv`. SRAM timing and power rest on the macros' typical-only
-views, so figures that involve them are estimates.
-
-| target | limit | measured | judged by |
-|---|---|---|---|
-| setup, `func` at SS (all three clocks) | >= 0 | +60 ps (+312 ps at FF) | sign-off slack |
-| hold, `func` and `shift` at SS, TT and FF | >= 0 | +9.9 ps (`func` and `shift` at FF), +32 ps (SS) | sign-off slack |
-| gating (clock-gate enables), SS, TT and FF | >= 0 | setup +166 ps at SS, hold +64 ps at FF, worst by unit in the record | sign-off slack, `make gating-slack` |
-| setup, `shift` at SS (100 MHz) | >= 0 | +1.10 ns | sign-off slack |
-| sustained workload | >= 14.4 GB/s | 14.401 GB/s | bench `workload` |
-| idle read latency | <= 12 core cycles | 8 | bench `latency` |
-| power less the SRAMs, workload | <= 25.00 mW (release 1.1 less 20%) | 20.44 mW (64.35 mW with the SRAMs' estimate) | sign-off power, `scripts/power_groups.py` |
-| insertion delay at SS, `clk_core` | <= 350 ps | 293 ps (mean 277) | `make clock-report` (sign-off SPEF) |
-| insertion delay at SS, `clk_h` / `clk_dfi` | <= 420 ps | 305 / 291 ps | `make clock-report` |
-| skew within each clock at SS, gated and ungated sinks | <= 80 ps | 32 / 46 / 27 ps | `make clock-report` |
-| offset between mean arrivals at SS | <= 40 ps (plan) | 5.8 ps | `make clock-report` |
-| clocks in phase after `div_sync` | first core edge | yes, at all four phases, in the RTL and on the final netlist with SDF delays, probes on ungated leaves | `make check-clock-phase`, `make netlist-clock-phase` |
-| every path among the three clocks timed | no exception between clocks | 9 pairs timed in `func`, one clock in `shift`, at SS and FF | `make crossing-table` |
-| SLVT share of cells | <= 32% | 2.5% | `make vt-share` |
-| static IR drop per rail | <= 3% | 2.51% (17.6 mV) | sign-off ir |
-| die area | <= 38,955 um2 | 36,683 um2 (269.568 x 136.08 um) | sign-off goals |
-| utilization at the floorplan | 52% | 52.0%, core 265.2 x 131.8 um | `make check-floorplan` |
-| synthesized cells | <= 150,000 (1.5 x planned) | 74,388 (90,957 placed, 559 of them spares) | sign-off size |
-| signal layers | M1 to M7 | M2 to M7, M8/M9 power only | sign-off routing |
-| DRC, LVS | clean | clean | sign-off drc, lvs |
-| scan | 16 chains, each in one clock tree | 16 chains of 1,131 to 1,301 flops through gated and ungated leaves; 43 spare flops off the chains | `make scan-shift` |
-| control outputs known after reset | no X | 13 of 13 known | `make xcheck` |
-| equal to release 1.1 | every register, gates as enables | 20,238 registers, 990 outputs, 1,208 macro inputs proved | `make gating-proof` (sign-off equiv) |
-| spare cells | each kind within 30 um of every control-unit register (plan) | 559 in 43 clusters, farthest 29.7 um, no floating input, no loaded output | `make spare-check` |
-| metal-only ECO | base layers unchanged, logic proved | proof change on 30 spares of the 1.2 layout: SIGNOFF PASS with `frozen` and equivalence (run `metal-eco-51b9100`) | variant's sign-off |
-| coverage | >= 90% lines and branches | 100% / 100% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
-
-## Status
-
-The RTL was frozen at commit a56d9e8 and signed off in run `signoff-08726ae`.
-A reading of that design found three faults (design review S5 to S7), which
-changed the specification and the RTL (release 1.0). Release 1.1 added spare
-cells, the metal-only ECO stage and views of both modes. Release 1.2 adds
-register clock gating, which was reviewed before its RTL (design review G1
-and G2): no enable follows the grant or the line match of the same cycle, and
-the outline was derived anew so that the floorplan keeps 52% utilization.
-
-Closed:
-
-- Every rule of the specification at the ports, in the locked testbench's 12
-  runs on the gated RTL and on both netlists from random starts, with 100%
-  line and branch coverage and 29 of 30 and 18 of 20 mutants caught. A
-  testbench assertion fails any `div_sync` pulse out of phase, and `make
-  bench-selftest` shows it failing.
-- The gated design equals release 1.1: the sign-off's equivalence check
-  proves the final netlist against release 1.1's synthesized netlist with the
-  gates as enables. Of 13 hand mutants of the new enables, the bench catches
-  8 and the equivalence tool refuses the other 5 against release 1.1's
-  netlist ([runs/gating_rtl.rst](runs/gating_rtl.rst)). One of those five,
-  the reserved-opcode counter kept through `rst_h_n`, is a behaviour that a
-  port shows and the locked bench does not test: `make opcode-reset-test`, a
-  bench of its own on the locked bench's drivers, catches it, and CI runs it.
-- The message model, the picker model and the reference model follow the
-  RTL's rules, with 14 broken variants caught.
-- Setup, hold and gating slack in `func` and `shift` at SS, TT and FF on the
-  extracted layout, port budgets, clock slew, electrical rules, crossings,
-  equivalence of the final netlist with the RTL, placement, routing with no
-  router violation, the power grid, 2.51% static IR drop, the die-area goal,
-  DRC and LVS.
-- The power target: 34.6% below release 1.1 less the SRAMs, on the same
-  workload and activity method. The sign-off's power figure takes each net's
-  simulated activity, gated clock nets included, so it measures the gating
-  (release 1.1's record shows this on the divider gates).
-- The project's own checks: clock insertion, skew and offsets per clock with
-  gated and ungated sinks, the clocks in phase after `div_sync` in the RTL and
-  on the final netlist, the timing of every pair of clocks in both modes, SLVT
-  share, the floorplan and scan targets at 52% on the new outline, a scan
-  shift through all 16 chains, a four-state run with no unknown control output
-  after reset, and the spare cells.
-- Hand-off views whose inputs' hold is no more optimistic than the block's own
-  timing at any port, mode and corner (the host inputs read up to 6 ps too
-  much in release 1.1), with a top check that compares every port and fails
-  on an optimistic view (`make top-check-selftest`).
-- The metal-only ECO stage on the new layout, and the `frozen` check's count
-  of added cells, traced to the spare tie-high cells that the proof connects
-  for the first time.
-
-The whole sign-off run `signoff-6613cd6` gave **SIGNOFF PASS** in both modes,
-and every project check passed on the same layout. Nothing stands in
-`signoff/pending` or `tb/pending`.
-
-Open:
-
-- Hold buffers rose from 4,503 to 7,480, most of the new ones at input ports
-  and scan inputs. The port budgets count from each clock's mean arrival,
-  which the earlier gated sinks pull ahead of the ungated port registers by
-  3 to 6 ps, so input hold paths have that much less. That explains part of
-  the rise; the rest is not traced. Setup margin fell from +157 to +60 ps, on
-  the picker loop.
-- The DRC deck ran on 76 of the die's 378 windows, drawn by the sign-off
-  command, and the SRAM macros are black boxes with a typical timing view
-  only, so their timing, power and DRC figures are estimates.
-- Three mutants of the sign-off's draw survive, as in release 1.1. The
-  verification page gives, for each, the reason no port sees it; none is
-  proved.
-- The top check of release 1.2's hand-off set fails on two points (run
-  `release-51b9100`, integration notes). The slow functional view's setup arc of
-  `host_rdata_ready` is 17.9 ps larger than the block's own path, so the host
-  inputs' group reads 33.9 ps less setup slack at the top than in the block,
-  against the check's 25 ps; the error is on the safe side and its cause is
-  not traced. And `scan_out[11]` reads 0.15 ps more hold at the top than in
-  the block beyond the 0.5 ps output margin that the top must keep, because
-  the views' clock-to-output arcs carry no derate; the integration notes ask
-  the top for 0.7 ps at the scan outputs. Every other port agrees, and every
-  input's hold view is now no more optimistic than the block.
-- Hold repair in the ECO stage inserted buffers with no end under its margin;
-  the cause is not known (hold classes record).
-- The picker model holds three lines to stay within its time limit.
-- The metal-only ECO stage repairs no timing, and the router may move a
-  neighbour's wires, which the stage reports. `make handoff` writes the views
-  of the released layout only, not of a variant.
-
-The whole sign-off command is `signoff run signoff/trieste_mps.toml`; `make
-signoff` rebuilds everything from a clean checkout first and then runs the
-project's own checks. The run records are in [runs/](runs/).
-
 ## Floorplan
 
 ![Placed cells of trieste_mps by unit, with the eight SRAMs and the spare clusters](doc/placement.png)
 
-The placed cells of run `signoff-6613cd6`, coloured by unit, with the 43 spare
-clusters as black marks (`make placement-picture`). The write buffer's and the
-read buffer's SRAMs stand at the north-west and north-east corners with the
-media port's registers beside them under its data pins, the partition state
-and the read window lie in the west, the write window in the centre-west
-around the queues' small SRAMs, the line match fills most of the east half,
-and the host link runs along the south edge and up beside the read buffer.
-The integration notes describe the pins, the power grid, the spares by region
-and the hand-off views.
+The placed cells of the 900 MHz grade, coloured by unit, with the 43 spare
+clusters as black marks (`make placement-picture`); placement is the same in
+release 1.2 and in run `signoff-89c4db8`. The write buffer's and the read
+buffer's SRAMs stand at the north-west and north-east corners with the media
+port's registers beside them under its data pins, the partition state and
+the read window lie in the west, the write window in the centre-west around
+the queues' small SRAMs, the line match fills most of the east half, and the
+host link runs along the south edge and up beside the read buffer. The
+1000 MHz grade's pictures are [doc/placement_1000.png](doc/placement_1000.png)
+and [doc/layout_1000.png](doc/layout_1000.png): its read window lies in the
+south-west and its write window in the centre. The integration notes
+describe the pins, the power grid, the spares by region and the hand-off
+views.
 
 ## Using the repository
 
@@ -324,19 +395,22 @@ open tools on this machine's kind (Verilator, Yosys, OpenROAD, KLayout), the
 synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), and the sign-off command `signoff`,
 which judges the design. Only a `signoff` verdict of SIGNOFF PASS counts as
-signed off.
+signed off. Every target takes `GRADE=1000` for the faster grade, which
+builds in `build/grade_1000`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: bench, mutants, synthesis, placement, equivalence, early constraints, floorplan, clock-phase and bench self-tests, the reserved-opcode reset test |
+| `make ci` | the landing checks: bench of both grades, mutants, synthesis, placement, equivalence, early constraints, floorplan, clock-phase and bench self-tests, the reserved-opcode and oldest-eligible tests |
 | `make synth`, `make place`, `make final` | synthesis, layout through placement, layout to GDS |
 | `make eco` | the scripted ECO stage on the routed database |
-| `make signoff` | a clean rebuild to GDS, the whole sign-off run and the project's own checks |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty per mode and corner, netlist, the sign-off's SPEF, SDC, the clock latency and the port reference arrivals in `build/handoff` |
+| `make signoff` | a clean rebuild to GDS, the whole sign-off run and the project's 11 own checks |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty per mode and corner, netlist, the sign-off's SPEF, SDC, the clock latency and the port reference arrivals in `build/handoff` (`build/grade_1000/handoff`) |
 | `make top-check` | after `make handoff`: the hand-off views timed under a top against the block's own timing |
+| `make loop-slack` | after `make signoff`: the picker loop's setup at SS against 40 ps |
+| `make pick-order-test` | the oldest-eligible pick test on the RTL at both periods, in both simulators |
 | `make spare-check` | the spare cells of the final layout: count by kind, ties, open outputs, reach from the control units |
 | `make metal-eco ECO_CHANGE=eco/FILE.tcl` | after `make signoff`: a metal-only change of the signed-off layout, as a variant with its own sign-off configuration (`signoff/trieste_mps_metal_eco.toml`) |
-| `make outline` | derives the outline from a new synthesis by the floorplan rule into `flow/outline.mk` |
+| `make outline` | derives the outline from a new synthesis by the floorplan rule into `flow/outline_GRADE.mk` |
 | `make gating-proof` | after `make signoff`: the sign-off's equivalence check of the layout against release 1.1's synthesized netlist (`make release-1.1-netlist`) |
 | `make gating-slack` | after `make signoff`: the worst clock-gate enable path by unit at SS, TT and FF |
 | `make model` | the model checks and the reference model (needs rumur) |
@@ -345,12 +419,12 @@ The test command, which CI runs, is `make ci`.
 
 ## Documents
 
-- [Specification](doc/plan.rst), with the clocking, resets and floorplan
+- [Specification](doc/plan.rst), with the clocking, speed grades, resets and floorplan
 - [Interface](doc/interface.rst): ports, registers and outcomes
 - [Units](doc/units.rst)
 - [Constraints](doc/constraints.rst)
 - [Verification](doc/verification.rst) and [models](doc/models.rst)
-- [Design review](doc/design_review.rst), with S5 to S7 found after the freeze and G1, G2 for the clock gating
+- [Design review](doc/design_review.rst), with S5 to S7 found after the freeze, G1 and G2 for the clock gating, F1 to F5 for the 1000 MHz grade
 - [Integration notes](doc/integration.rst)
 - [The project's own sign-off scripts](doc/signoff_scripts.rst)
 - Runs: [runs/](runs/)
