@@ -137,7 +137,11 @@ Open
 ----
 
 * The repair's surplus in the ECO stage (216 buffers with no end under the
-  margin in run ``hold-0e43a64``) is unexplained.
+  margin in run ``hold-0e43a64``) was unexplained here. Release 1.3 traced
+  it on release 1.2's layout to the router's padding of ends that already
+  meet the margin, and the stage no longer asks for it (record ECO-stage
+  hold repair, ``runs/eco_hold_repair.rst``). The same cause fits this run,
+  but its log was not kept.
 * Both runs are on the frozen RTL. The signed-off layout of the changed RTL
   (run ``signoff-d1a0421``) repeats the class reports, and its figures are in
   the record Closure of the changed RTL: 5,802 hold buffers, 183 of them on

@@ -166,6 +166,24 @@ not traced. The least gating slack is
 +86.3 ps at the divider gates' enables from ``div_sync``, beside the plan's
 expected 55 ps.
 
+The 1000 MHz grade's clock report at SS, from the sign-off's SPEF (its tree
+has 743 register gates after the split, against 770 at 900 MHz)::
+
+   clock    sinks     count      min     mean      max     skew  result
+   clk_core registers 15649    263.3    279.4    295.6     32.3  PASS
+   clk_core macros        4    272.7    280.9    287.4     14.7  PASS
+   clk_h    registers  3396    274.6    287.4    306.4     31.8  PASS
+   clk_h    macros        4    287.0    291.0    294.7      7.7  PASS
+   clk_dfi  registers  1235    269.0    282.7    293.2     24.1  PASS
+   offset   clk_h   - clk_core      8.1 ps  PASS
+   offset   clk_dfi - clk_core      3.3 ps  PASS
+
+and its worst setup paths of ``func`` at SS (``timing/func/SS/setup.rpt``)::
+
+   0.0373 u_read_queue.used[63]$_DFFE_PP_ -> u_line_match.wslot_alloc[1]$_DFF_P_
+   0.0431 u_read_queue.used[63]$_DFFE_PP_ -> u_line_match.alloc_slot[1]$_DFF_P_
+   0.0492 u_write_window.busy[10]$_DFF_P_ -> u_picker.slot_tag[2]$_DFFE_PP_
+
 Not run or not checked
 ----------------------
 
