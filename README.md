@@ -214,12 +214,12 @@ release bars, 29 checks passed in `func` and `shift` at SS, TT and FF (the
 record's 17 figures among them), all 9 project checks passed on the same
 layout, and the hand-off set has 13 files. The top check of the views failed
 on two of its points, a pessimistic setup view of one host input and 0.15 ps
-of hold on one scan output beyond the output margin (Status, Open). Every
-figure below equals the release run's, whose layout is byte for byte that of
-run `signoff-6613cd6`. Later commits add records, documents, a test of the
+of hold on one scan output beyond the output margin, both closed in release
+1.3. Every figure of its record equals the release run's, whose layout is
+byte for byte that of run `signoff-6613cd6`. Later commits add records, documents, a test of the
 reserved-opcode counter with its CI steps, and a pin-order item of the
 floorplan check; the design, the flow and the constraints are those of
-51b9100.
+51b9100. Its figures are in [runs/signoff_gating.rst](runs/signoff_gating.rst).
 
 Release 1.2 adds register clock gating to release 1.1 (specification,
 Register clock gating). The function at every port, the testbench (now locked
@@ -269,12 +269,12 @@ Changed since 1.1:
   ([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)).
 
 Signed off: the block `trieste_mps` from RTL to GDS at 900 MHz in both modes,
-with register clock gating, in run `signoff-6613cd6` (figures below) and
+with register clock gating, in run `signoff-6613cd6` and
 again in the release run on the same layout, and the hand-off set of `make
 handoff`: GDS, LEF abstract, routed netlist with the spares, Liberty of `func`
 and `shift` at SS and FF, the sign-off's SPEF at both corners, the SDC of both
 modes, the new per-clock latency report and the port reference arrivals,
-with the top check's two misses listed under Status. The
+with the top check's two misses. The
 [integration notes](doc/integration.rst) say how to use them.
 
 Its open items are listed in its record; release 1.3 closed the top check's
