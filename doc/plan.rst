@@ -831,8 +831,9 @@ in LVT or SLVT cells. RVT cells cannot close this loop. A window of 48 adds
 about two levels.
 
 At 1000 MHz, with 30 ps of uncertainty, about 690 ps remain, or about 16
-levels. Synthesis at that period maps the loop with faster cells, so the
-same RTL closes the loop in both grades. The 1000 MHz grade keeps at least
+levels. Synthesized at that period, the loop's worst path takes about
+90 ps less than in the 900 MHz grade (runs ``signoff-89c4db8`` and
+``signoff-1000-ca8b1cd``), so the same RTL closes the loop in both grades. The 1000 MHz grade keeps at least
 40 ps of setup on the loop at sign-off (``make loop-slack``).
 
 Spare cells

@@ -97,8 +97,10 @@ uncertainty and ideal clocks, beside the plan's expectation from release
 At placement the clocks are ideal, so the port paths read the full budget
 and more slack than behind the tree. The plan's figures were scaled from
 the sign-off of release 1.2, whose netlist was synthesized for 1,111 ps.
-Synthesis at 1,000 ps maps the loop with faster cells: the picker loop is no
-longer the worst ``clk_core`` path, and the worst is the write window's
+Synthesized for 1,000 ps, the netlist's loop is shorter (at sign-off its
+worst path takes about 90 ps less than the 900 MHz grade's, record of
+release 1.3's sign-offs). The picker loop is no longer the worst ``clk_core``
+path, and the worst is the write window's
 aged-pair lookup (``entry_slot`` selects a ready bit of ``condition_next``).
 After the tree the flow reads +28.1 ps for ``clk_core`` and +36.5 ps on the
 loop, and the ECO stage +72.7 ps setup and +8.2 ps hold on the extracted
