@@ -12,10 +12,10 @@ NUM_CORES   ?= 8
 export HOLD_REPAIR_ARGS := -hold_missed_only
 
 # Synthesis
-$(NETLIST): $(RTL_FILES) $(FUNC_SDC) $(GRADE_SDC) tools/synth.tcl
+$(NETLIST): $(RTL_FILES) $(FUNC_SDC) $(GRADE_SDC) $(SYNTH_MARGIN_SDC) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_NAME=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT_DIR=$(abspath $(SYNTH_DIR)) \
-	SYNTH_THREADS=$(NUM_CORES) SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(FUNC_SDC)) \
+	SYNTH_THREADS=$(NUM_CORES) SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(FUNC_SDC)) SYNTH_MARGIN_SDC=$(abspath $(SYNTH_MARGIN_SDC)) \
 	$(SYNTHESIS) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack) ' $(SYNTH_DIR)/synth.log

@@ -19,11 +19,13 @@ read_liberty {*}$cell_libs
 # Macros last, so they never set the units
 read_liberty $lib_dir/fakeram7_64x256.lib $lib_dir/fakeram7_64x28.lib
 
-# Keep out cells with no scan twin, the weak drives and the flops of other thresholds
+# Keep out cells with no scan twin, the delay cells and the flops of other thresholds
+# The small drives (xp33, xp5 and the like) map cones with time to spare at
+# two thirds of the x1 area; timing keeps x1 and larger on the rest.
 set_dont_use [list \
   DFFHQx4_ASAP7_75t_* \
   *x1p*_ASAP7* \
-  *xp*_ASAP7* \
+  HB*_ASAP7* \
   SDF* \
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL \
   ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL \
@@ -49,12 +51,13 @@ if {![info exists ::env(GRADE)]} {
   error "GRADE is not set: synthesis would run without a clock"
 }
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+read_sdc -read_dir [file dirname $::env(SYNTH_MARGIN_SDC)] $::env(SYNTH_MARGIN_SDC)
 
 # Keep the instantiated clock gates as placed in the source
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 file delete -force $out_dir/stages
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 report_results
 report_cell_usage
