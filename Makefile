@@ -31,6 +31,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FUNC_SDC  ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 GRADE_SDC := constraints/grades.sdc
+SYNTH_MARGIN_SDC := constraints/synthesis.sdc
 # Suffix of the grade's run names and pictures, empty for the 900 MHz grade
 GRADE_SUFFIX := $(if $(filter 900,$(GRADE)),,_$(GRADE))
 
@@ -41,7 +42,7 @@ PERIOD_NS   := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_F
 LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
 MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_64x28.lib
 SLOW_LIBS   = $(sort $(wildcard $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*))))
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_* \
+DONT_USE_CELLS := *x1p*_ASAP7* HB*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_* \
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL
 
 empty :=
@@ -61,7 +62,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/grade_$(GRADE).mk flow/outline_$(GRADE).
   flow/scan_swap.tcl flow/clock_cells.tcl flow/pdn.tcl flow/write_floorplan_def.tcl flow/parasitics.tcl
 PLACE_INPUTS     := flow/global_place_post.tcl flow/loop_region.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl \
   flow/spares.tcl flow/write_place_def.tcl flow/clock_slack.tcl flow/clock_gates.tcl
-CTS_INPUTS       := flow/cts_pre.tcl flow/cts_post.tcl flow/hold_classes.tcl flow/scan_restitch.tcl flow/clock_slack.tcl flow/modes.tcl constraints/shift.sdc \
+CTS_INPUTS       := flow/cts_pre.tcl flow/cts_post.tcl flow/area_recovery.tcl flow/hold_classes.tcl flow/scan_restitch.tcl flow/clock_slack.tcl flow/modes.tcl constraints/shift.sdc \
   flow/clock_gates.tcl
 ROUTE_INPUTS     := flow/global_route.tcl flow/hold_classes.tcl flow/global_route_post.tcl flow/modes.tcl flow/mode_pins.tcl \
   flow/port_buffers.tcl

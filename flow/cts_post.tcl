@@ -290,7 +290,14 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] hold_classes.tcl]
 report_hold_classes 4_cts
 
-repair_timing_helper
+# Repair setup, shrink the cells whose paths keep the grade's margin, then
+# repair slew and hold behind the smaller cells. The margin is the one that
+# the spare reach rests on at 900 MHz, and the picker loop's at 1000 MHz.
+repair_timing_helper -setup
+source [file join [file dirname [info script]] area_recovery.tcl]
+recover_area [dict get {900 75 1000 40} $::env(GRADE)]
+repair_design_helper
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

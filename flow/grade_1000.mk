@@ -5,7 +5,7 @@ include $(FLOW_DIR)outline_1000.mk
 
 # Spare clusters on the same lattice rule as the 900 MHz grade
 export SPARE_REACH_UM = 30
-export SPARE_CLUSTERS = 43
+export SPARE_CLUSTERS = 41
 
 # Picker loop region, built before the full global placement (LOOP_REGION=1)
 LOOP_REGION ?= 0

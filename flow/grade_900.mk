@@ -9,5 +9,6 @@ export SPARE_REACH_UM = 30
 # Clusters that the lattice lays on the outline, which the spare check holds
 # the layout to; the step stops if the lattice gives another count, so set
 # it anew with a new outline (release 1.1's 277.5 x 140.4 um die: 46,
-# release 1.2's 269.6 x 136.1 um die: 43)
-export SPARE_CLUSTERS = 43
+# release 1.2's 269.6 x 136.1 um die: 43, release 1.4's 258.5 x 131.8 um
+# die: 41)
+export SPARE_CLUSTERS = 41
