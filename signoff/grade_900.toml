@@ -39,5 +39,4 @@ sources.VSS = [
   ["M9", 6.16, 6.16], ["M9", 6.16, 49.36], ["M9", 6.16, 92.56], ["M9", 49.36, 6.16], ["M9", 49.36, 49.36], ["M9", 49.36, 92.56],
   ["M9", 92.56, 6.16], ["M9", 92.56, 49.36], ["M9", 92.56, 92.56], ["M9", 135.76, 6.16], ["M9", 135.76, 49.36], ["M9", 135.76, 92.56],
   ["M9", 178.96, 6.16], ["M9", 178.96, 49.36], ["M9", 178.96, 92.56], ["M9", 222.16, 6.16], ["M9", 222.16, 49.36], ["M9", 222.16, 92.56],
-  ["M9", 265.36, 6.16], ["M9", 265.36, 49.36], ["M9", 265.36, 92.56],
 ]
