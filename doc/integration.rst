@@ -60,7 +60,12 @@ specification's speed grades table), the clock latency report and the port
 reference arrivals. ``div_sync`` keeps its 0.50 ns budget in both grades.
 Shift mode is the same in both. The rest of this page gives the 900 MHz
 grade's figures unless it names the other grade. The 1000 MHz grade's
-figures are in its run record (``runs/signoff_1000.rst``).
+figures are in its run record (``runs/signoff_1.3.rst``).
+
+.. figure:: layout_1000.png
+   :alt: Routed layout of trieste_mps, 1000 MHz grade
+
+   Routed layout of the 1000 MHz grade, from run ``signoff-1000-ca8b1cd``
 
 Release 1.3's figures of both grades, from the record runs
 ``signoff-89c4db8`` (900 MHz) and ``signoff-1000-ca8b1cd`` (1000 MHz), on the

@@ -806,6 +806,33 @@ trunk. Media data pins are placed above the macro that holds their half of the
 line. Signals route on M1 to M7. M8 and M9 carry only the power mesh, which
 reaches the macros' M4 supply pins through M5 straps.
 
+In the placement of the 900 MHz grade the write buffer's and the read
+buffer's SRAMs stand at the north-west and north-east corners, with the media
+port's registers beside them under its data pins. The partition state and the read window lie in the
+west, and the write window in the centre-west around the queues' small SRAMs.
+The line match fills most of the east half, and the host link runs along the
+south edge and up beside the read buffer. The integration notes (Floorplan)
+describe the placement unit by unit.
+
+.. figure:: placement.png
+   :alt: Placed cells of trieste_mps, 900 MHz grade, coloured by unit
+
+   Placed cells of the 900 MHz grade by unit, with the eight SRAMs and the 43
+   spare clusters as black marks. ``make placement-picture`` drew it from run
+   ``signoff-6613cd6`` (release 1.2). Run ``signoff-89c4db8`` of release 1.3
+   keeps that placement, since its changes act after placement.
+
+In the 1000 MHz grade the read window lies in the south-west and the write
+window in the centre.
+
+.. figure:: placement_1000.png
+   :alt: Placed cells of trieste_mps, 1000 MHz grade, coloured by unit
+
+   Placed cells of the 1000 MHz grade by unit, drawn from the placement of
+   the trial run ``trial-1000-68872e2``. It was not drawn again from the record run
+   ``signoff-1000-ca8b1cd``, whose synthesis gave 74,635 cells against the
+   trial's 74,643, so that run's placement can differ in detail.
+
 Clock tree
 ~~~~~~~~~~
 

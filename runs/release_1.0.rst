@@ -77,3 +77,33 @@ Not run
   c1446c0, whose changes since 587b521 are documents.
 * The design-rule deck ran on 84 of the die's 420 windows, which the sign-off
   draws at random.
+
+Release notes
+-------------
+
+The RTL was frozen at commit a56d9e8 and signed off in run
+``signoff-08726ae``. A reading of that design found three faults (design
+review S5 to S7), which changed the specification and the RTL, and release
+1.0 is the design with them fixed. It has no spare cells and no shift-mode
+views.
+
+Repeat on a second machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean checkout of commit 84169fe (the same design and flow as c1446c0),
+built with an empty build folder on another machine of this kind, ran ``make
+signoff SIGNOFF_ARGS=--release`` and got **SIGNOFF FAIL**. Its layout equalled
+the release's to the last digit (setup 0.090927 ns, hold 0.009748 ns, 91,415
+cells, 38,954 um2, 14.401 GB/s, 75.05 mW), and 24 checks and every own check
+passed. The sign-off's timing audit of ``func`` at SS had not finished after
+its 60-minute time-out, so ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` failed and the record lacked four figures. That machine ran
+every check about three times slower than the release machine (mutants
+3,439 s, against 1,069 s in run ``signoff-08726ae`` and 1,511 s in run
+``release-c1446c0``). The time-out was the only failure.
+
+Commit 1d1d8e3 sets the sign-off's patience for this design (each time-out
+three times as long, with the reason in the configuration), and no check is
+relaxed. To rebuild release 1.0 on a machine slower than the release machine,
+first add the line ``patience = 3`` under ``design = ...`` in
+``signoff/trieste_mps.toml``, as commit 1d1d8e3 does.

@@ -92,3 +92,55 @@ Landing checks
 ``make ci`` through ``.ci/run``, with an empty ``HOME``, in a clean clone of
 commit 538551e (documents and records after 9b7e057) while this run went on:
 14 of 14 steps passed, 1,800 s in all.
+
+Release notes
+-------------
+
+Release 1.1 adds to release 1.0 what chip integration needs for tape-out,
+which is spare cells with a metal-only ECO stage and hand-off views of both
+modes. The RTL, the specification's rules, the testbench, the locked limits
+and the die's outline are those of release 1.0.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Spare cells. There are 598 in 46 clusters of 13 LVT cells, with two each
+  of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, one each of ``AOI21x1``,
+  ``OAI21x1``, ``AO22x1``, ``BUFx4`` and ``SDFHx1``, a tie-low cell for their
+  inputs and a spare tie-high cell. The flow places them on a 27.3 um lattice
+  so that every register of the control units has a spare of each kind
+  within 30 um, and ``make spare-check`` counts and measures them
+  (specification, Floorplan, Spare cells).
+* A metal-only ECO stage. ``make metal-eco ECO_CHANGE=eco/FILE.tcl`` connects
+  spares on the signed-off routed database with metal and vias alone, and
+  writes a variant with a sign-off configuration of its own, whose
+  ``frozen`` check holds the base layers, pins, ports and outline. A neutral
+  proof change connected 30 spares of every kind in three regions
+  (``runs/metal_eco_proof.rst``). The proof layout is not released.
+* Hand-off views of both modes. Liberty views of ``shift`` at SS and FF stand
+  beside those of ``func``, the top check compares every port group in both
+  modes, and the clock latency report is timed with the sign-off's
+  parasitics (``runs/handoff_views.rst``).
+* The sign-off's patience is set for this design, and ``make signoff`` writes
+  each check's time.
+* The layout moved around the spares, so the clock arrivals at the ports
+  moved too. At SS ``clk_h`` now lies 3.6 ps and ``clk_dfi`` 9.8 ps after
+  ``clk_core``, against 13.1 and 1.1 ps on release 1.0's layout timed with
+  the sign-off's parasitics (its own report, from the layout tool's
+  extraction, read 11.7 and 0.5 ps). A top balanced to release 1.0 must take
+  the new latency report.
+
+Signed off
+~~~~~~~~~~
+
+The block ``trieste_mps`` is signed off from RTL to GDS at 900 MHz in both
+modes, with the spares, in run ``signoff-0bcd151``, together with the
+hand-off set above. The integration notes say how to use it, where the
+spares are and how to request a metal-only ECO.
+
+Open items
+~~~~~~~~~~
+
+The open items were release 1.0's, less what release 1.1 closed. Release 1.2
+closed the host input view's hold error and traced the ``frozen`` check's
+count of added cells.

@@ -147,3 +147,67 @@ Not run
   its path reaches no clock gate's enable (a timing query of the block found
   none).
 * DRC ran on the windows that the sign-off draws, 76 of 378.
+
+Release notes
+-------------
+
+Release 1.2 adds register clock gating to release 1.1 (specification,
+Register clock gating). The function at every port, the testbench (locked as
+release 1.1 left it), the specification's rules and the locked limits are
+those of release 1.1. The commits after 51b9100 also add a pin-order item to
+the floorplan check. The record run's figures are in
+``runs/signoff_gating.rst``.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Register clock gating. Every group of at least 8 flops in one clock domain
+  that loads under one enable from flops takes its clock through a gate of
+  its own. Such groups are in the line match, both windows, the read queue,
+  the CSR, the host link, the media port and the write buffer (339 gates,
+  10,931 of 20,237 flops). The picker loop's state, the port registers, the
+  divider counter, the reset synchronizers and the registers that load every
+  cycle stay ungated, and the specification gives the reason for each class.
+  The hold muxes of the gated flops are gone, and the 91,415 synthesized
+  cells became 74,388.
+* Power. The block's power less the SRAMs' share fell from 31.25 mW to
+  20.44 mW on the workload, 34.6% below release 1.1 against a target of 20%.
+  The registers took 9.91 mW (19.91 mW before), the clock network 6.70 mW
+  (7.92 mW) and other logic 3.82 mW (3.42 mW). The whole block takes
+  64.35 mW, of which the SRAMs' estimate is 43.91 mW
+  (``runs/power_release_1.1.rst``).
+* Outline. It was derived anew from the first gated synthesis by the
+  floorplan rule, a die of 269.568 x 136.08 um (36,683 um2, against
+  38,954 um2 in release 1.1) around a core of 265.248 x 131.76 um at 52.0%.
+  Every pin keeps release 1.1's edge and order. The spare lattice holds 43
+  clusters (559 cells) on the new core.
+* Clock tree. The gates are nodes of their clock's tree, placed at their
+  flops and copied where the flops spread (770 gates with the copies), with
+  at most one buffer level below each. Insertion at SS is 293, 305 and
+  291 ps on ``clk_core``, ``clk_h`` and ``clk_dfi`` (267, 278 and 272 ps in
+  release 1.1), so a top must take the new latency report.
+* Equivalence with release 1.1. The sign-off's equivalence check proves the
+  gated layout's final netlist equal to release 1.1's synthesized netlist,
+  with the gates as enables (``make gating-proof``, 20,238 registers, nothing
+  undecided, ``runs/gating_rtl.rst``). ``make release-1.1-netlist``
+  synthesizes release 1.1's tree from git for this proof without changing
+  the working tree.
+* Hand-off views. No input's hold view is more optimistic than the block's
+  own timing, the outputs keep a hold margin that the top must take, and the
+  top check compares hold port by port and fails on an optimistic view
+  (``runs/view_hold.rst``).
+
+Signed off
+~~~~~~~~~~
+
+The block ``trieste_mps`` is signed off from RTL to GDS at 900 MHz in both
+modes, with register clock gating, in run ``signoff-6613cd6`` and again in
+the release run on the same layout, together with the hand-off set above and
+the top check's two misses.
+
+After the release
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 closed the top check's two misses (the ``host_rdata_ready`` setup
+arc among them), traced the hold buffers and the ECO stage's padding, and
+keeps the other open items (``runs/release_1.3.rst``).
