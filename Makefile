@@ -740,3 +740,19 @@ pick-order-test-selftest: $(PICK_DIR)/mutant/files.f $(PICK_DIR)/mutant/$(PICK_T
 	@$(call PICK_RUNS,mutant,fail) \
 	echo "pick order test self-test, the test failing on the mutant: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Worst setup at SS by endpoint class on a stage's database: register data
+# by clock pair, gate enables, div_sync, ports by interface and the picker
+# loop. CLASS_STAGE=3_place times ideal clocks, 4_cts and later the tree.
+CLASS_STAGE ?= 3_place
+CLASS_DB    ?= $(RESULTS)/$(CLASS_STAGE).odb
+CLASS_NAME  ?= $(CLASS_STAGE)
+.PHONY: endpoint-classes
+endpoint-classes:
+	@mkdir -p $(BUILD)/classes
+	CLASS_DB=$(CLASS_DB) CLASS_SDC=$(CLASS_DB:.odb=.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CLASS_PARASITICS=$(abspath flow/parasitics.tcl) CLASS_REPORT=$(BUILD)/classes/$(CLASS_NAME).txt \
+	  CLASS_CLOCKS=$(if $(filter 3_place,$(CLASS_STAGE)),ideal,propagated) \
+	  $(LAYOUT_EXE) -no_init -threads 2 -exit scripts/endpoint_classes.tcl > $(BUILD)/classes/$(CLASS_NAME).log 2>&1 \
+	  || { tail -20 $(BUILD)/classes/$(CLASS_NAME).log; exit 1; }
+	@cat $(BUILD)/classes/$(CLASS_NAME).txt
