@@ -575,6 +575,29 @@ netlist-clock-phase-selftest: netlist-clock-phase-inputs
 	@$(PHASE_ENV) tests/cases/netlist_phase_cases.sh $(PHASE_NETLIST) $(PHASE_FILES) $(PHASE_SDF) $(PHASE)/selftest
 
 # ---------------------------------------------------------------------------
+# Area census
+
+CENSUS       := $(BUILD)/census
+CENSUS_SYNTH ?= $(NETLIST)
+CENSUS_FINAL ?= $(ECO_RESULTS)/6_final.v
+CENSUS_LIBS   = $(SLOW_LIBS) $(MACRO_LIBS)
+
+.PHONY: cell-census cell-census-selftest
+
+# Cells by kind and inverters by their neighbours, synthesized and final
+cell-census:
+	@mkdir -p $(CENSUS)
+	python3 scripts/cell_census.py $(CENSUS_SYNTH) --liberty $(CENSUS_LIBS) --chains $(CENSUS)/synth_chains.txt \
+	  > $(CENSUS)/synth.txt
+	python3 scripts/cell_census.py $(CENSUS_FINAL) --liberty $(CENSUS_LIBS) --chains $(CENSUS)/final_chains.txt \
+	  > $(CENSUS)/final.txt
+	@grep -E '^  (standard cells|all cells)' $(CENSUS)/synth.txt $(CENSUS)/final.txt
+	@echo "census written to $(CENSUS)/synth.txt and $(CENSUS)/final.txt"
+
+cell-census-selftest:
+	tests/cases/cell_census_cases.sh $(CENSUS)/selftest $(CENSUS_LIBS)
+
+# ---------------------------------------------------------------------------
 # Landing checks and models
 
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
