@@ -575,14 +575,14 @@ netlist-clock-phase-selftest: netlist-clock-phase-inputs
 	@$(PHASE_ENV) tests/cases/netlist_phase_cases.sh $(PHASE_NETLIST) $(PHASE_FILES) $(PHASE_SDF) $(PHASE)/selftest
 
 # ---------------------------------------------------------------------------
-# Area census
+# Area census and register polarity
 
 CENSUS       := $(BUILD)/census
 CENSUS_SYNTH ?= $(NETLIST)
 CENSUS_FINAL ?= $(ECO_RESULTS)/6_final.v
 CENSUS_LIBS   = $(SLOW_LIBS) $(MACRO_LIBS)
 
-.PHONY: cell-census cell-census-selftest
+.PHONY: cell-census cell-census-selftest polarity-defs complement-registers-selftest
 
 # Cells by kind and inverters by their neighbours, synthesized and final
 cell-census:
@@ -596,6 +596,38 @@ cell-census:
 
 cell-census-selftest:
 	tests/cases/cell_census_cases.sh $(CENSUS)/selftest $(CENSUS_LIBS)
+
+# Unplaced DEFs of a netlist and of its copy with one unit's registers
+# complemented, on the grade's die, for the sign-off's logic checks
+# (signoff/trieste_mps_polarity_probe.toml)
+POLARITY           := $(BUILD)/polarity
+POLARITY_NETLIST   ?= $(NETLIST)
+POLARITY_REGISTERS ?= u_csr.*
+# The die is the outline's core of rows (0.27 um) and sites (0.054 um) with
+# the 2.16 um margin of flow/config.mk
+OUTLINE_ROWS       := $(shell sed -n 's/^export CORE_ROWS *= *//p' flow/outline_$(GRADE).mk)
+OUTLINE_SITES      := $(shell sed -n 's/^export CORE_SITES *= *//p' flow/outline_$(GRADE).mk)
+POLARITY_DIE       := $(shell awk 'BEGIN { printf "0 0 %.3f %.3f", $(OUTLINE_SITES) * 0.054 + 4.32, $(OUTLINE_ROWS) * 0.27 + 4.32 }')
+POLARITY_CORE      := $(shell awk 'BEGIN { printf "2.16 2.16 %.3f %.3f", $(OUTLINE_SITES) * 0.054 + 2.16, $(OUTLINE_ROWS) * 0.27 + 2.16 }')
+
+polarity-defs: $(POLARITY)/control.def $(POLARITY)/probe.def
+
+$(POLARITY)/control.v: $(POLARITY_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(POLARITY)/probe.v: $(POLARITY)/control.v scripts/complement_registers.py scripts/cell_census.py
+	python3 scripts/complement_registers.py $< --liberty $(CENSUS_LIBS) --registers '$(POLARITY_REGISTERS)' --out $@
+
+complement-registers-selftest:
+	tests/cases/complement_registers_cases.sh $(POLARITY)/selftest $(CENSUS_LIBS)
+
+$(POLARITY)/%.def: $(POLARITY)/%.v flow/netlist_def.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) LIBERTY_FILES="$(CENSUS_LIBS)" DESIGN_NAME=$(DESIGN) NETLIST=$< DEF=$@ \
+	  DIE_AREA="$(POLARITY_DIE)" CORE_AREA="$(POLARITY_CORE)" \
+	  $(LAYOUT_EXE) -no_init -no_splash -threads 4 -exit flow/netlist_def.tcl > $(@:.def=_def.log) 2>&1 \
+	  || { tail -20 $(@:.def=_def.log); exit 1; }
+	@grep '^netlist_def:' $(@:.def=_def.log)
 
 # ---------------------------------------------------------------------------
 # Landing checks and models
