@@ -73,3 +73,49 @@ equivalence: $(RESULTS)/3_place.v
 	  "report_json: report.json" > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml > check.log 2>&1; status=$$?; tail -5 check.log; \
 	  test $$status -eq 0 || { echo "equivalence: exit $$status"; exit 1; }
+
+# Equivalence of the polarity probe with its unchanged netlist
+# Registers pair by name and may hold their partner's complement, which the
+# checker allows only with plain clock and clear controls.
+POLARITY_EQ_DIR    ?= $(realpath $(BUILD))/polarity/equivalence
+POLARITY_CANDIDATE ?= $(BUILD)/polarity/probe.v
+
+.PHONY: polarity-equivalence polarity-equivalence-selftest
+polarity-equivalence: $(BUILD)/polarity/control.v $(POLARITY_CANDIDATE)
+	rm -rf $(POLARITY_EQ_DIR) && mkdir -p $(POLARITY_EQ_DIR)/inputs
+	cp $(BUILD)/polarity/control.v $(POLARITY_EQ_DIR)/inputs/control.v
+	cp $(POLARITY_CANDIDATE) $(POLARITY_EQ_DIR)/inputs/probe.v
+	printf '%s\n' \
+	  "input_paths: ['inputs/control.v', 'inputs/probe.v']" \
+	  "verilog_design1_top: '$(DESIGN)'" \
+	  "verilog_design2_top: '$(DESIGN)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))]" \
+	  "registers: paired" \
+	  "mode: strict" \
+	  "polarity: either" \
+	  "controls: plain" \
+	  "clock: ['clk_core']" \
+	  "constants: {scan_en: 0, scan_mode: 0}" \
+	  "control_rule: off" \
+	  "budget_wall_s: 1800" \
+	  "threads: 4" \
+	  "report_json: report.json" > $(POLARITY_EQ_DIR)/job.yaml
+	@cd $(POLARITY_EQ_DIR) && $(EQUIVALENCE) --config job.yaml > check.log 2>&1; status=$$?; \
+	  grep -o 'Verdict: [^:]*' check.log; \
+	  python3 -c 'import json, sys; r = json.load(open(sys.argv[1])).get("registers"); \
+	    r and print("registers paired %d, of them complemented %d" % (r["paired"], r["turned_count"]))' report.json; \
+	  test $$status -eq 0 || { echo "polarity equivalence: exit $$status"; exit 1; }
+
+# The probe with a buffer in place of one register's inverter behind QN,
+# which the checker must find not equivalent
+POLARITY_BROKEN := $(BUILD)/polarity/selftest/probe_buffer.v
+
+polarity-equivalence-selftest: $(BUILD)/polarity/probe.v
+	@mkdir -p $(dir $(POLARITY_BROKEN))
+	sed 's/INVx1_ASAP7_75t_R complement_inv_qn_0 /BUFx2_ASAP7_75t_R complement_inv_qn_0 /' $< > $(POLARITY_BROKEN)
+	@grep -q 'BUFx2_ASAP7_75t_R complement_inv_qn_0 ' $(POLARITY_BROKEN)
+	@eq_dir=$(realpath $(BUILD))/polarity/selftest/equivalence; \
+	$(MAKE) --no-print-directory polarity-equivalence POLARITY_CANDIDATE=$(POLARITY_BROKEN) POLARITY_EQ_DIR=$$eq_dir; \
+	if grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $$eq_dir/check.log; then \
+	  echo "polarity equivalence self-test: the broken probe is rejected, 1 passed, 0 failed"; \
+	else echo "polarity equivalence self-test: the broken probe was not rejected, 0 passed, 1 failed"; exit 1; fi
