@@ -62,3 +62,4 @@ synthesize -effort high -stages $out_dir/stages
 report_results
 report_cell_usage
 write_netlist $out_dir/$top.v
+write_register_record $out_dir/$top.registers.tsv
