@@ -53,7 +53,18 @@ comma := ,
 
 include tools/flow.mk
 
-synth: $(NETLIST)
+# Registers that store their complement, read from the synthesis register
+# record, for scan dumps and metal-only fixes
+COMPLEMENTED := $(SYNTH_DIR)/$(DESIGN)_complemented_registers.txt
+
+synth: $(NETLIST) $(COMPLEMENTED)
+
+$(COMPLEMENTED): $(NETLIST) scripts/complemented_registers.py
+	python3 scripts/complemented_registers.py $(SYNTH_DIR)/$(DESIGN).registers.tsv --out $@
+
+.PHONY: complemented-registers-selftest
+complemented-registers-selftest:
+	tests/cases/complemented_registers_cases.sh $(BUILD)/selftest/complemented
 
 # Stages of the layout
 # A stage runs again when its netlist, constraints or settings change in
@@ -194,9 +205,10 @@ HANDOFF_SPEF_DIR ?= $(BUILD)/signoff/$(LEVEL)/parasitics
 HANDOFF_THREADS  ?= 2
 SCAN_CHAINS      := 16
 HANDOFF_FILES    := $(addprefix $(HANDOFF)/$(LEVEL),.gds .lef .v _slow.lib _fast.lib _shift_slow.lib \
-  _shift_fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc _clock_latency.txt _port_reference.txt)
+  _shift_fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc _clock_latency.txt _port_reference.txt \
+  _complemented_registers.txt)
 
-handoff: eco
+handoff: eco $(COMPLEMENTED)
 	@for spef in SS FF; do \
 	  test -s $(HANDOFF_SPEF_DIR)/$$spef.spef || \
 	    { echo "handoff: no $(HANDOFF_SPEF_DIR)/$$spef.spef, run make signoff first"; exit 1; }; \
@@ -226,6 +238,7 @@ handoff: eco
 	  test $$status -eq 0 || { grep '^FAIL\|^ERROR' $(HANDOFF)/work/arcs_shift_$$corner.txt; exit 1; }; \
 	done
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(COMPLEMENTED) $(HANDOFF)/$(LEVEL)_complemented_registers.txt
 	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO_RESULTS)/6_final.def \
 	  CLOCK_SPEF_DIR=$(HANDOFF_SPEF_DIR) OWN=$(HANDOFF)/work
 	cp $(HANDOFF)/work/clock_report.txt $(HANDOFF)/$(LEVEL)_clock_latency.txt

@@ -31,6 +31,8 @@ step signoff_bench_1000 signoff run signoff/trieste_mps_1000.toml --only lock,de
 step grade_design make grade-design
 step grade_design_selftest make grade-design-selftest
 step synthesis make synth
+step complemented_registers_selftest make complemented-registers-selftest
+step cell_census_selftest make cell-census-selftest
 step placement make place
 step equivalence make equivalence
 step early_constraints make early
