@@ -958,3 +958,80 @@ The spare flops stay out of the scan chains. A chain through a spare would
 change the lengths and order of the 16 chains, which are hand-off items, and
 a spare is later used as a functional flop whose scan connection is a choice
 of the ECO that uses it.
+
+Area
+~~~~
+
+Release 1.4 makes both grades smaller with the same RTL and targets. The
+flops take half of the standard-cell area and all of them carry function and
+scan, so the area comes from the sizes of the logic.
+
+Synthesis may use the kit's small drives (``xp33``, ``xp5``, ``xp67``), which
+cover a cone at about two thirds of the x1 area. The delay cells (``HB*``)
+stay barred. Synthesis spends all the time to spare on area, so each grade's
+core register paths are held inside the clock at synthesis by the margin
+that the grade must keep at sign-off (``constraints/synthesis.sdc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - synthesis margin on ``clk_core``
+     - reason
+   * - 900 MHz
+     - 75 ps
+     - the setup margin from which the spare reach of 30 um is derived
+       (Spare cells)
+   * - 1000 MHz
+     - 40 ps
+     - the picker loop's margin, which is larger than the margin of the
+       grade's own reach
+
+The other clock pairs and the ports keep the functional constraints. The
+register and divider gate enables and ``div_sync`` see ideal clocks at
+synthesis, where their slack means nothing (the divider gates lose about
+250 ps to the tree), so they are sized only after the tree.
+
+After the tree, with propagated clocks, the layout shrinks each logic cell
+whose worst path keeps the same margin (75 ps or 40 ps), between the setup
+repair and the hold repair, and then repairs slew and hold behind the smaller
+cells. A cell whose path falls under the margin gets its old size back. The
+repair at global routing and the ECO stage size only where their own hold
+repair follows, and the metal-only ECO stage never sizes. Flops, clock
+gates, clock cells, port buffers, spares and ``dont_touch`` cells keep their
+sizes.
+
+Every register stores the value of its RTL register. A complemented register
+(one whose flop stores the inverse, so that the inverter behind ``QN`` moves
+into its ``D`` cone) is not used, because the sign-off's equivalence and RTL
+checks pair registers by value and fail on it (run record
+``runs/polarity_probe.rst``). The flow still writes the list of complemented
+registers beside the netlist and into the hand-off set, from the synthesis
+register record, and it is empty.
+
+The outline of each grade is derived from its own synthesis with these
+levers by the floorplan rule (52% of cell and macro area, 2:1, rows in
+multiples of eight, whole sites):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - standard cells at synthesis
+     - rows x sites
+     - core
+     - die
+   * - 900 MHz
+     - 10,267.0 um2
+     - 472 x 4,707
+     - 254.178 x 127.440 um
+     - 258.498 x 131.760 um (34,060 um2)
+   * - 1000 MHz
+     - 10,290.3 um2
+     - 472 x 4,713
+     - 254.502 x 127.440 um
+     - 258.822 x 131.760 um (34,102 um2)
+
+The pins keep their edges and order at new coordinates, the power grid keeps
+its layers and pitch, and the spare lattice is laid on the new core, which
+gives 41 clusters (9 x 5 at 28.24 x 25.49 um).

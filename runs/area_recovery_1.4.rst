@@ -207,3 +207,58 @@ through 17 cells, most of them small drives, to ``u_write_window.busy[13]``
 (+24.2 ps); the repair after the tree takes it to +55.9 ps. Both gate
 enable classes lose about 200 ps to the tree, as the plan foresaw, and stay
 positive.
+
+Recovery after the tree
+-----------------------
+
+``flow/area_recovery.tcl`` runs after the tree between the setup repair and
+the hold repair. It takes every logic cell that is not a flop, clock gate,
+clock cell, port buffer, spare or ``dont_touch`` cell, reads the worst setup
+slack at its output over every scene, and gives a cell with at least 60 ps
+over the margin the smallest size of its function and threshold, one with 20
+to 60 ps over the next smaller size. It then times the design and gives the
+old size back to every changed cell on a path under the margin, until none is
+left. A repair of slew and the hold repair follow. On the 900 MHz build of
+commit a40282a (margin 75 ps):
+
+.. code-block:: text
+
+   Area recovery: 57028 cells may shrink, margin 75.0 ps
+   Area recovery: 3496 cells shrunk
+   Area recovery: round 1 put back 221 cells
+   Area recovery: round 2 put back 52 cells
+   Area recovery: round 3 put back 16 cells
+   Area recovery: round 4 put back 1 cells
+   Area recovery: round 5 put back 0 cells
+   Area recovery: 3206 cells kept smaller, area 19515.0 -> 19380.7 um2 (-134.3)
+
+At 1000 MHz (margin 40 ps) 2,946 cells stayed smaller, -91.3 um2. The lever
+was judged after the hold repair of the tree stage by running the same stage
+without it on the same placement (standard cells less taps and endcaps,
+hold buffers by class from ``scripts/hold_trace.py`` on the stage's DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 900 MHz, after the tree
+     - without recovery
+     - with recovery
+   * - standard-cell area
+     - 13,080.8 um2
+     - 12,964.3 um2 (-116.5)
+   * - hold buffers
+     - 2,856
+     - 2,819
+   * - of them input ``media_*`` / SRAM pins
+     - 1,008 / 1,653
+     - 1,000 / 1,622
+   * - worst ``clk_core`` setup / picker loop (flow's report)
+     - +89.3 / +120.9 ps
+     - +55.9 / +84.6 ps
+
+The net gain after the hold repair is 116.5 um2 with 37 fewer hold buffers,
+so the lever is kept. The flow's own timing after the tree reads under the
+margin on a few ``clk_core`` paths with the lever (+55.9 ps), because the
+repair of slew and the hold buffers that follow it take time from paths
+that the recovery left at the margin; the extracted sign-off reads +136.7 ps
+on the same design (below).
