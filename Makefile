@@ -353,6 +353,24 @@ placement-picture:
 	  --lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 
+# Cells, spread, pins and nets of each unit in a placed DEF, into
+# $(BUILD)/placement, with the units of UNIT_DETAIL broken down by register
+UNIT_DEF    ?= $(RESULTS)/3_place.def
+UNIT_NAME   ?= $(basename $(notdir $(UNIT_DEF)))
+UNIT_DETAIL ?= u_host_link u_picker
+UNIT_LEFS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+
+.PHONY: unit-placement unit-placement-selftest
+unit-placement:
+	@mkdir -p $(BUILD)/placement
+	python3 scripts/unit_placement.py $(UNIT_DEF) --lef $(UNIT_LEFS) --macros 8 \
+	  $(addprefix --detail ,$(UNIT_DETAIL)) --report $(BUILD)/placement/$(UNIT_NAME).txt \
+	  --json $(BUILD)/placement/$(UNIT_NAME).json
+
+unit-placement-selftest:
+	tests/cases/unit_placement_cases.sh $(BUILD)/selftest/unit_placement
+
 clean:
 	rm -rf $(WORK_HOME) $(SYNTH_DIR)
 
