@@ -60,7 +60,7 @@ synth: $(NETLIST)
 # content. Each stage keeps its database in $(RESULTS).
 FLOORPLAN_INPUTS := flow/config.mk flow/grade_$(GRADE).mk flow/outline_$(GRADE).mk flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/macro_plan.tcl flow/macros.tcl \
   flow/scan_swap.tcl flow/clock_cells.tcl flow/pdn.tcl flow/write_floorplan_def.tcl flow/parasitics.tcl
-PLACE_INPUTS     := flow/global_place_post.tcl flow/loop_region.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl \
+PLACE_INPUTS     := flow/global_place_post.tcl flow/loop_region.tcl flow/picker_region.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl \
   flow/spares.tcl flow/write_place_def.tcl flow/clock_slack.tcl flow/clock_gates.tcl
 CTS_INPUTS       := flow/cts_pre.tcl flow/cts_post.tcl flow/area_recovery.tcl flow/hold_classes.tcl flow/scan_restitch.tcl flow/clock_slack.tcl flow/modes.tcl constraints/shift.sdc \
   flow/clock_gates.tcl

@@ -12,3 +12,8 @@ export SPARE_REACH_UM = 30
 # release 1.2's 269.6 x 136.1 um die: 43, release 1.4's 258.5 x 131.8 um
 # die: 41)
 export SPARE_CLUSTERS = 41
+
+# Picker control region, built before the full global placement (PICKER_REGION=1)
+PICKER_REGION ?= 0
+export PICKER_REGION_DENSITY = 0.5
+export PRE_GLOBAL_PLACE_TCL = $(if $(filter 1,$(PICKER_REGION)),$(FLOW_DIR)picker_region.tcl)
