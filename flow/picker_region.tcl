@@ -2,8 +2,8 @@
 
 # The picker's bus ring, bus bits, registered pick and settings copies
 # decide every cycle which window entries may be granted, but the issue
-# counters and the CSR's settings pull them to the west edge, up to 75 um
-# from the windows' busy copies. They are held in one region between the
+# counters and the CSR's settings pull them to the west edge, 60 to 110 um
+# (x plus y) from the windows' busy copies. They are held in one region between the
 # two windows' busy copies. The issue counters, slot registers and
 # issued-read flags stay with the units that read them.
 set block [ord::get_db_block]
