@@ -806,32 +806,438 @@ trunk. Media data pins are placed above the macro that holds their half of the
 line. Signals route on M1 to M7. M8 and M9 carry only the power mesh, which
 reaches the macros' M4 supply pins through M5 straps.
 
-In the placement of the 900 MHz grade the write buffer's and the read
-buffer's SRAMs stand at the north-west and north-east corners, with the media
-port's registers beside them under its data pins. The partition state and the read window lie in the
-west, and the write window in the centre-west around the queues' small SRAMs.
-The line match fills most of the east half, and the host link runs along the
-south edge and up beside the read buffer. The integration notes (Floorplan)
-describe the placement unit by unit.
+Placement by unit
+~~~~~~~~~~~~~~~~~
+
+Release 1.4's cores are 472 rows high, of 4,707 sites in the 900 MHz grade
+(254.178 x 127.44 um in a die of 258.498 x 131.76 um) and of 4,713 sites in
+the 1000 MHz grade (254.502 um wide). The tables below give the placement of
+each grade at commit e03bf28 by unit, as ``make unit-placement`` writes it
+into ``build/placement`` (``build/grade_1000/placement`` with
+``GRADE=1000``). Centres and boxes are in um from the die's lower-left
+corner, and the box holds 80% of the unit's cells. A ninth of the core is
+84.7 x 42.5 um. The last column counts the nets that join the unit to
+another unit, to an SRAM or to the pins of an edge, with scan and clock pins
+left out. Synthesis leaves most logic cells without a hierarchical name, so
+each of them counts to the unit that most cells on its nets belong to, as in
+the pictures below. Cells that no named cell reaches, mostly the scan enable
+tree and the scan output gates, count as other.
+
+.. list-table:: Units of the 900 MHz grade
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - centre
+     - box of 80%
+     - largest ninths
+     - nets to
+   * - ``u_line_match``
+     - 22,838
+     - 184, 61
+     - 135 to 240, 27 to 106
+     - east 35%, centre 26%, south-east 21%
+     - write window 621, write queue 399, read queue 320
+   * - ``u_read_window``
+     - 12,933
+     - 62, 58
+     - 32 to 107, 34 to 94
+     - west 60%, south-west 26%
+     - write window 219, partition state 170, picker 144
+   * - ``u_write_window``
+     - 11,926
+     - 107, 46
+     - 84 to 128, 12 to 108
+     - south 48%, centre 33%
+     - line match 621, read window 219, picker 134
+   * - ``u_host_link``
+     - 11,889
+     - 141, 44
+     - 48 to 190, 7 to 88
+     - south 44%, south-east 17%, west 16%
+     - south pins 549, write buffer 543, write buffer high SRAM 512
+   * - ``u_partition_state``
+     - 7,527
+     - 40, 20
+     - 18 to 65, 5 to 36
+     - south-west 100%
+     - read window 170, picker 73, CSR 61
+   * - ``u_media_port``
+     - 5,118
+     - 122, 113
+     - 37 to 220, 81 to 128
+     - north-east 32%, north 31%, north-west 29%
+     - north pins 1,192, host link 306, write buffer 280
+   * - ``u_write_queue``
+     - 2,463
+     - 200, 30
+     - 134 to 236, 5 to 56
+     - south-east 56%, east 33%
+     - line match 399, read queue 44, write window 34
+   * - ``u_read_queue``
+     - 2,373
+     - 193, 27
+     - 128 to 213, 5 to 54
+     - south-east 60%, east 24%
+     - line match 320, host link 106, write queue 44
+   * - ``u_picker``
+     - 1,704
+     - 83, 73
+     - 8 to 208, 32 to 120
+     - west 46%, north 24%, east 18%
+     - media port 255, line match 199, read window 144
+   * - other
+     - 997
+     - 132, 56
+     - 28 to 232, 8 to 113
+     - south-east 16%
+     - write window 29, line match 27, host link 22
+   * - ``u_write_buffer``
+     - 711
+     - 117, 86
+     - 35 to 194, 58 to 117
+     - east 35%, north-west 27%, centre 18%
+     - host link 543, media port 280, write buffer low SRAM 258
+   * - ``u_csr``
+     - 629
+     - 11, 63
+     - 3 to 22, 45 to 79
+     - west 94%
+     - picker 79, west pins 75, partition state 61
+   * - ``u_clocks``
+     - 159
+     - 87, 70
+     - 4 to 131, 52 to 80
+     - centre 74%, west 20%
+     - host link 29, picker 19, line match 13
+   * - ``u_read_buffer``
+     - 56
+     - 203, 61
+     - 196 to 206, 48 to 78
+     - east 100%
+     - picker 22, media port 9, read queue 8
+
+.. list-table:: Units of the 1000 MHz grade
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - centre
+     - box of 80%
+     - largest ninths
+     - nets to
+   * - ``u_line_match``
+     - 22,846
+     - 199, 43
+     - 142 to 244, 8 to 75
+     - south-east 44%, east 38%
+     - write window 875, write queue 372, read queue 326
+   * - ``u_read_window``
+     - 13,170
+     - 68, 56
+     - 44 to 113, 21 to 108
+     - west 47%, south-west 39%
+     - write window 227, partition state 154, picker 133
+   * - ``u_write_window``
+     - 11,909
+     - 108, 59
+     - 85 to 136, 25 to 98
+     - centre 48%, south 30%
+     - line match 875, read window 227, picker 117
+   * - ``u_host_link``
+     - 11,880
+     - 128, 33
+     - 49 to 173, 4 to 86
+     - south 52%, south-west 22%, centre 15%
+     - south pins 545, write buffer 530, write buffer high SRAM 511
+   * - ``u_partition_state``
+     - 7,780
+     - 27, 50
+     - 15 to 39, 22 to 76
+     - west 62%, south-west 38%
+     - read window 154, picker 71, CSR 59
+   * - ``u_media_port``
+     - 5,093
+     - 122, 113
+     - 37 to 220, 81 to 129
+     - north-east 32%, north-west 30%, north 30%
+     - north pins 1,192, host link 301, write buffer 275
+   * - ``u_write_queue``
+     - 2,398
+     - 154, 86
+     - 135 to 194, 39 to 122
+     - north 58%, south-east 16%, east 16%
+     - line match 372, read queue 43, picker 31
+   * - ``u_read_queue``
+     - 2,260
+     - 162, 81
+     - 125 to 215, 39 to 110
+     - north 61%
+     - line match 326, host link 68, write queue 43
+   * - ``u_picker``
+     - 1,726
+     - 85, 61
+     - 6 to 216, 12 to 122
+     - south-west 35%, north 25%, east 19%
+     - media port 263, line match 210, read window 133
+   * - other
+     - 985
+     - 132, 55
+     - 22 to 235, 7 to 115
+     - south-east 16%, north 15%
+     - line match 30, write window 26, west pins 17
+   * - ``u_write_buffer``
+     - 682
+     - 113, 88
+     - 38 to 178, 45 to 120
+     - centre 32%, north-west 29%
+     - host link 530, media port 275, write buffer low SRAM 262
+   * - ``u_csr``
+     - 642
+     - 8, 61
+     - 3 to 16, 44 to 79
+     - west 94%
+     - west pins 75, picker 67, partition state 59
+   * - ``u_clocks``
+     - 159
+     - 46, 48
+     - 3 to 128, 32 to 76
+     - south-west 55%, west 22%, centre 20%
+     - picker 24, host link 11, partition state 11
+   * - ``u_read_buffer``
+     - 58
+     - 200, 68
+     - 148 to 214, 59 to 82
+     - east 84%
+     - picker 20, read queue 8, media port 6
+
+The SRAMs stand where the macro plan puts them, and the other units arrange
+themselves around them and the pins:
+
+* The media port holds the north edge, whose 1,192 pins are all its own. Its
+  data registers stand in the channels beside the line buffers' SRAMs, each
+  half of a line next to its SRAM, and its command registers in the gap
+  between the pairs, beside the picker's slot registers (255 nets). Only its
+  dropped-return counter (153 cells) stands at the west edge, by the CSR
+  that reads it.
+* The write buffer's logic is mostly the staging register of the fetched
+  line's low half, in the channel beside its low SRAM's pins, and the
+  selects on both low SRAMs' outputs.
+* The line match, the largest unit, has no pins. Its nets go to the write
+  window (621 in the 900 MHz grade, 875 in the 1000 MHz grade), the write
+  queue (399 and 372), the read queue (320 and 326) and the host link (229
+  and 200), so it takes the east half between the host link's band at the
+  south edge and the read buffer's SRAMs.
+* The write window stands between the line match and the read window (219
+  nets), and the read window at the west between the write window and the
+  partition state (170 nets).
+* The partition state reads the CSR's timing settings (61 nets) and loads
+  the read window's busy and recovery bits, so it stands at the west end
+  beside both. It fills the south-west ninth in the 900 MHz grade and lies
+  along the west edge in the 1000 MHz grade.
+* Each queue's used and sent flags, which the line match reads, stand inside
+  the line match, and its refill logic beside its SRAMs. Its arrival list,
+  about 1,200 cells with a few dozen nets to other units, goes where room is
+  left. That is the south-east corner in the 900 MHz grade, and the gap
+  under the media command pins in the 1000 MHz grade, as in release 1.3.
+* The CSR stands at the west edge with the AXI4-Lite pins (75 nets). The
+  clock unit's divider gates are fixed at the die centre, and most of its
+  other cells stand between them and the west edge.
+
+Host link
+^^^^^^^^^
+
+Release 1.3's placement of the 900 MHz grade put host link cells north of
+the centre and at the west edge, while all the host link's pins are on the
+south edge. Its nets explain this. Besides its 549 nets to the south pins,
+the host link has 1,024 nets to the line buffers' SRAMs and 543 to the write
+buffer's logic, because every host data beat is written to or read from an
+SRAM at the north edge. Its parts stand as the table shows. The cells are
+those of the 900 MHz grade, and release 1.3's centres come from its final
+layout, where cells stand within a few um of their placed positions. In
+release 1.3 the cells north of the centre were the return line's and those
+at the west edge the opcode error counter's. In the 900 MHz grade of
+release 1.4 the write staging stands north of the centre too.
+
+.. list-table:: Parts of the host link, centres in um
+   :header-rows: 1
+
+   * - part
+     - cells
+     - 900 MHz
+     - 1000 MHz
+     - release 1.3, 900 MHz
+   * - write staging (``stage_a_data``, ``stage_b_data``)
+     - 2,461
+     - 65, 81
+     - 60, 10
+     - 59, 10
+   * - return line (``hold_data``, ``host_rdata``)
+     - 2,291
+     - 180, 68
+     - 169, 77
+     - 188, 80
+   * - tag and command port registers (``host_rdata_tag``, ``hl_cmd_*``)
+     - 203
+     - 153, 7
+     - 151, 7
+     - 174, 5
+   * - opcode error counter
+     - 162
+     - 16, 55
+     - 12, 39
+     - 12, 45
+   * - return list, forwarding queue, write slot list, line complete bits
+     - 6,772
+     - 158, 23
+     - 141, 27
+     - 179, 17
+
+The return list, the forwarding queue and the write slot list stand along
+the south edge, between the command pins and the units whose events they
+take and give, the line match (229 nets) and the read queue (106 nets).
+
+The return line reads a line's high half into ``hold_data`` and its low
+half into ``host_rdata``, from the read buffer's SRAMs for a return and from
+the write buffer's SRAMs for a forwarded read. Each of the four SRAMs has
+256 nets to it, against 256 nets to the south pins, so the return line
+stands north of the centre. ``hold_data`` lies just below the read buffer's
+low SRAM and ``host_rdata`` between it and the host read data pins, at
+y 23 to 79 um in the 900 MHz grade.
+
+The write staging holds a beat in stage A, the port register, and a second
+beat in stage B, and both feed the write buffer's two SRAMs through one
+select. Each bit has one net from its pin and one net to both SRAMs, so its
+wire from pin to SRAM has the same length wherever the staging stands on the
+way. The 900 MHz grade places it under and beside the write buffer's SRAMs
+(y 70 to 101 um), because the partition state fills the south-west ninth
+under the host write data pins. The 1000 MHz grade and release 1.3 place it
+at the south edge.
+
+The opcode error counter stands at the west edge by the CSR, which reads it.
+
+Every part of the host link therefore stands on its own data path. Of the
+host port registers, which the floorplan puts along the south edge, the
+command and tag registers stand there in both grades and the write staging
+in the 1000 MHz grade only, while the return line stands where its SRAMs
+pull it. No host link path is short at placement. In the 900 MHz grade the
+worst keep 382 ps from the host inputs, 440 ps into the return line, 503 ps
+into the write staging and 675 ps to the host outputs, and in the 1000 MHz
+grade 324, 349, 340 and 611 ps. A region that held the data port registers
+at the south edge would move the 256-bit wire to the SRAMs' side of the
+registers without shortening it, so none was tried.
+
+Picker
+^^^^^^
+
+The picker's eligibility and oldest-first logic reads the window entries'
+flops, so the rule above counts most of it to the windows. The picker's own
+cells are its registers and the logic beside them, and they stand in five
+groups:
+
+.. list-table:: Parts of the picker, centres in um
+   :header-rows: 1
+
+   * - part
+     - cells
+     - 900 MHz
+     - 1000 MHz
+     - release 1.3, 900 MHz
+   * - slot registers (``slot_addr``, ``slot_tag``, ``slot_valid``, ``slot_write``)
+     - 435
+     - 110, 111
+     - 110, 117
+     - 101, 121
+   * - issued-read flags (``read_issued``)
+     - 296
+     - 206, 59
+     - 214, 55
+     - 222, 59
+   * - issue counters (``read_count``, ``write_count``)
+     - 345
+     - 11, 62
+     - 7, 43
+     - 7, 45
+   * - registered partition and slot (``pick_partition``, ``pick_slot``)
+     - 181
+     - 86, 50
+     - 101, 67
+     - 96, 78
+   * - bus ring, bus bits, registered pick bits, settings copies
+     - 447
+     - 30, 62
+     - 34, 24
+     - 78, 27
+
+Four groups stand with the units that read them. The slot registers stand
+beside the media port's command registers in the north gap, the issued-read
+flags in the east between the line match and the media port's read data
+check, the issue counters by the CSR, and the registered partition and slot
+between the windows, the partition state and the line match, whose busy
+copies, timers and links they load.
+
+The fifth group stands against its data flow. Its bus bits gate the grant
+of every window entry in every cycle and are updated from the grant, and
+its ring is loaded from the registered pick. Its other nets go to the issue
+counters, which the registered pick's valid and write bits increment, and
+to the CSR's read latency and write watermark. These pull it to the west
+edge in the 900 MHz grade, 60 to 110 um (x plus y) from the windows' busy
+copies, and into the south-west corner in the 1000 MHz grade, about 70 um
+from them. Release 1.3 placed it between the windows.
+
+The group's paths have room at placement. In the 900 MHz grade they keep
+260 ps into the bus bits, 314 ps out of them and 346 ps into the ring, and in
+the 1000 MHz grade 209, 233 and 247 ps. The worst ``clk_core`` path of the
+900 MHz grade (+24.2 ps) runs from the registered partition (x 44 um)
+through the partition state's busy logic to the write window's busy copies
+(x 91 um) and does not pass the group. The worst of the 1000 MHz grade
+(+54.6 ps) runs from a write window busy copy to a slot register in the
+north gap.
+
+``flow/picker_region.tcl`` holds the group (80 registers and 404 cells) in
+one region between the two windows' busy copies. It was tried once, on the
+900 MHz grade at placement, and it cost placed slack, so it is off
+(``PICKER_REGION = 0``):
+
+.. list-table:: Placement of the 900 MHz grade with the picker region
+   :header-rows: 1
+
+   * - figure
+     - without the region
+     - with the region
+   * - worst setup, ``clk_core``
+     - +24.2 ps
+     - -50.9 ps (4 ends failing)
+   * - picker loop
+     - +103.5 ps
+     - +59.6 ps
+   * - worst setup, ``clk_h`` and ``clk_dfi``
+     - +293.0 and +325.0 ps
+     - +264.4 and +247.2 ps
+   * - design area after detailed placement
+     - 19,131 um2 (59%)
+     - 19,156 um2 (59%)
+
+The region takes its centre from a placement for wire length alone, which
+put both windows' busy copies at the die centre (118, 70 um), about 45 um
+east and 40 um north of where the full placement puts them. The region drew
+the windows towards the centre, and the path from the read window to the
+slot registers failed. A region at the busy copies' places in the full
+placement was not tried. Since every path of the group keeps more than
+200 ps, such a region could gain no placed slack either.
 
 .. figure:: placement.png
    :alt: Placed cells of trieste_mps, 900 MHz grade, coloured by unit
 
-   Placed cells of the 900 MHz grade by unit, with the eight SRAMs and the 43
-   spare clusters as black marks. ``make placement-picture`` drew it from run
-   ``signoff-6613cd6`` (release 1.2). Run ``signoff-89c4db8`` of release 1.3
-   keeps that placement, since its changes act after placement.
-
-In the 1000 MHz grade the read window lies in the south-west and the write
-window in the centre.
+   Placed cells of the 900 MHz grade by unit, with the eight SRAMs and the 41
+   spare clusters as black marks. ``make placement-picture`` drew it from the
+   placement of commit e03bf28.
 
 .. figure:: placement_1000.png
    :alt: Placed cells of trieste_mps, 1000 MHz grade, coloured by unit
 
-   Placed cells of the 1000 MHz grade by unit, drawn from the placement of
-   the trial run ``trial-1000-68872e2``. It was not drawn again from the record run
-   ``signoff-1000-ca8b1cd``, whose synthesis gave 74,635 cells against the
-   trial's 74,643, so that run's placement can differ in detail.
+   Placed cells of the 1000 MHz grade by unit, drawn the same way from the
+   placement of commit e03bf28.
 
 Clock tree
 ~~~~~~~~~~
