@@ -9,9 +9,9 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-# Pins that tie a cell to far parts of the design: the scan chains are
-# stitched by location after global placement, and the clock reaches
-# every register
+# Leave out pins that tie a cell to far parts of the design. The scan chains
+# are stitched by location after global placement, and the clock reaches
+# every register.
 IGNORED_PINS = {"SI", "SE", "CLK", "clk"}
 # Largest net that passes a unit name on to an unnamed cell
 LARGEST_NET = 32
@@ -108,7 +108,7 @@ def read_def(path, masters):
         raise Unreadable("no rectangular DIEAREA")
     die = [int(value) / scale for value in die.groups()]
 
-    # Core from the rows
+    # Take the core from the rows
     rows = re.findall(r"^\s*ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
     if len(rows) < 2:
         raise Unreadable("fewer than two ROW lines, no core")
@@ -117,7 +117,7 @@ def read_def(path, masters):
     core = [min(int(row[0]) for row in rows) / scale, heights[0] / scale,
             max(int(row[0]) + int(row[2]) * int(row[4]) for row in rows) / scale, (heights[-1] + pitch) / scale]
 
-    # Components with their centres
+    # Read the components with their centres
     components = {}
     unplaced_physical = set()
     for statement in section(text, "COMPONENTS"):
@@ -139,7 +139,7 @@ def read_def(path, masters):
         components[name] = (master, kind, int(place.group(1)) / scale + width / 2,
                             int(place.group(2)) / scale + height / 2, place.group(3))
 
-    # Signal pins by edge
+    # Sort the signal pins by edge
     pins = {}
     for statement in section(text, "PINS"):
         words = statement.split()
@@ -155,7 +155,7 @@ def read_def(path, masters):
         gaps = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
         pins[words[1]] = (min(gaps, key=gaps.get), x, y)
 
-    # Signal nets, members only
+    # Read the signal nets' members
     nets = []
     for statement in section(text, "NETS"):
         head = re.split(r"\s\+\s", statement, maxsplit=1)[0]
@@ -260,7 +260,7 @@ def analyse(design, details):
     cells = {name for name, (_m, kind, *_r) in components.items() if kind == "cell"}
     macros = {name for name, (_m, kind, *_r) in components.items() if kind == "macro"}
 
-    # Units of the standard cells
+    # Name the unit of every standard cell
     named = {name: unit_of(name) for name in cells}
     units = spread_names(cells, vote_nets(design), named)
     units = {name: unit or OTHER for name, unit in units.items()}
@@ -272,7 +272,7 @@ def analyse(design, details):
             return macro_label(instance)
         return units.get(instance)
 
-    # Cells, centres and ninths of each unit
+    # Describe each unit's cells
     members = defaultdict(list)
     for name in cells:
         members[units[name]].append(components[name][2:4])
@@ -283,7 +283,7 @@ def analyse(design, details):
                                        "y": round(components[name][3], 1), "orient": components[name][4]}
                    for name in macros}
 
-    # Nets between groups, and what each unit's nets reach
+    # Count the nets between groups
     weights = Counter()
     internal = Counter()
     pin_edges = defaultdict(Counter)
@@ -337,7 +337,7 @@ def analyse(design, details):
     for label, entry in macro_table.items():
         entry["pins"] = dict(pin_edges[label])
 
-    # Parts of the named units, by register or instance name
+    # Break the detailed units down by register
     parts = {}
     for unit in details:
         inside = {name for name in cells if units[name] == unit}
