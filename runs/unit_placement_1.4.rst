@@ -264,6 +264,11 @@ fields to the slot registers, which had kept +99.6 ps::
 
   -50.9  u_read_window.entry_pair[862]$_DFF_P_/QN (75,33) -> u_picker.slot_tag[7]$_DFFE_PP_/D (129,118)
 
+A first start of the run stopped in the hook before any placement, because
+the cells have no place yet when it runs and it found no busy copy. The hook
+then took its centre from a placement for wire length alone, as the loop
+region does, and the run above is the only placement made with it.
+
 The trial cost placed slack, so the region is off (``PICKER_REGION = 0`` in
 ``flow/grade_900.mk``). With it off, the placement of the branch equals
 ``place-e03bf28`` byte for byte.
