@@ -71,7 +71,7 @@ complemented-registers-selftest:
 # content. Each stage keeps its database in $(RESULTS).
 FLOORPLAN_INPUTS := flow/config.mk flow/grade_$(GRADE).mk flow/outline_$(GRADE).mk flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/macro_plan.tcl flow/macros.tcl \
   flow/scan_swap.tcl flow/clock_cells.tcl flow/pdn.tcl flow/write_floorplan_def.tcl flow/parasitics.tcl
-PLACE_INPUTS     := flow/global_place_post.tcl flow/loop_region.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl \
+PLACE_INPUTS     := flow/global_place_post.tcl flow/loop_region.tcl flow/picker_region.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl \
   flow/spares.tcl flow/write_place_def.tcl flow/clock_slack.tcl flow/clock_gates.tcl
 CTS_INPUTS       := flow/cts_pre.tcl flow/cts_post.tcl flow/area_recovery.tcl flow/hold_classes.tcl flow/scan_restitch.tcl flow/clock_slack.tcl flow/modes.tcl constraints/shift.sdc \
   flow/clock_gates.tcl
@@ -365,6 +365,24 @@ placement-picture:
 	$(KLAYOUT_PYTHON) flow/placement_picture.py $(PLACEMENT_DEF) --out doc/placement$(GRADE_SUFFIX).png \
 	  --lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+
+# Cells, spread, pins and nets of each unit in a placed DEF, into
+# $(BUILD)/placement, with the units of UNIT_DETAIL broken down by register
+UNIT_DEF    ?= $(RESULTS)/3_place.def
+UNIT_NAME   ?= $(basename $(notdir $(UNIT_DEF)))
+UNIT_DETAIL ?= u_host_link u_picker
+UNIT_LEFS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+
+.PHONY: unit-placement unit-placement-selftest
+unit-placement:
+	@mkdir -p $(BUILD)/placement
+	python3 scripts/unit_placement.py $(UNIT_DEF) --lef $(UNIT_LEFS) --macros 8 \
+	  $(addprefix --detail ,$(UNIT_DETAIL)) --report $(BUILD)/placement/$(UNIT_NAME).txt \
+	  --json $(BUILD)/placement/$(UNIT_NAME).json
+
+unit-placement-selftest:
+	tests/cases/unit_placement_cases.sh $(BUILD)/selftest/unit_placement
 
 clean:
 	rm -rf $(WORK_HOME) $(SYNTH_DIR)
