@@ -33,6 +33,7 @@ step grade_design_selftest make grade-design-selftest
 step synthesis make synth
 step complemented_registers_selftest make complemented-registers-selftest
 step cell_census_selftest make cell-census-selftest
+step unit_placement_selftest make unit-placement-selftest
 step placement make place
 step equivalence make equivalence
 step early_constraints make early
