@@ -495,8 +495,9 @@ spare-check-selftest:
 	SPARE_PLAN="$(SPARE_PLAN)" tests/cases/spare_check_cases.sh $(SPARE_DEF) $(OWN)/spare_selftest $(SPARE_LEFS)
 
 # Setup slack of the picker loop at SS with the sign-off's parasitics,
-# against the margin that the spare reach and the 1000 MHz grade count on
-LOOP_MARGIN_PS ?= 40
+# against the grade's margin: the 75 ps that the 30 um spare reach rests on
+# at 900 MHz, the loop's own 40 ps at 1000 MHz
+LOOP_MARGIN_PS ?= $(if $(filter 900,$(GRADE)),75,40)
 LOOP_NETLIST   ?= $(ECO_RESULTS)/6_final.v
 LOOP_SPEF      ?= $(BUILD)/signoff/$(LEVEL)/parasitics/SS.spef
 OWN_CHECKS     += loop-slack
