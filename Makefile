@@ -63,7 +63,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/grade_$(GRADE).mk flow/outline_$(GRADE).
 PLACE_INPUTS     := flow/global_place_post.tcl flow/loop_region.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl \
   flow/spares.tcl flow/write_place_def.tcl flow/clock_slack.tcl flow/clock_gates.tcl
 CTS_INPUTS       := flow/cts_pre.tcl flow/cts_post.tcl flow/area_recovery.tcl flow/hold_classes.tcl flow/scan_restitch.tcl flow/clock_slack.tcl flow/modes.tcl constraints/shift.sdc \
-  flow/clock_gates.tcl
+  flow/clock_gates.tcl flow/port_leaves.tcl
 ROUTE_INPUTS     := flow/global_route.tcl flow/hold_classes.tcl flow/global_route_post.tcl flow/modes.tcl flow/mode_pins.tcl \
   flow/port_buffers.tcl
 FINAL_INPUTS     := flow/final_report.tcl

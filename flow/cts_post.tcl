@@ -126,8 +126,21 @@ source [file join [file dirname [info script]] modes.tcl]
 time_both_modes
 estimate_parasitics -placement
 
+# Hang the port registers that need hold buffers on early leaves. A region
+# of 80 um (x plus y) shares one trunk buffer. The clock report allows 80 ps
+# of skew at SS, about 48 ps at the fast corner where these moves are
+# timed (the tree's delay at SS is about 1.65 times that at FF). Routing
+# brings the early leaves further ahead, so no port register or memory is
+# led more than 40 ps ahead of the latest other one of its clock.
+source [file join [file dirname [info script]] port_leaves.tcl]
+set ::port_trunk_buffer BUFx12f_ASAP7_75t_L
+set ::port_trunk_span_um 80
+set ::lead_spread_ps 40
+hang_port_leaves $::env(HOLD_SLACK_MARGIN) $::lead_spread_ps
+
 # Move each memory's clock buffer to the source that brings the memory's
-# clock nearest the clock of the registers that feed it. The fixed climb
+# clock nearest the clock of the registers that feed it, or ahead of it by
+# the memory's lead. The fixed climb
 # above the nearest leaf put the read buffer's memories 17 ps after the
 # clk_h mean at FF once the register gates had reshaped the tree, and their
 # write data from mp_rd_data then took 2,900 hold buffers.
@@ -137,11 +150,29 @@ proc clock_arrival { inst pin_name } {
   if { [llength $pin] != 1 } {
     error "no pin $name in the timer"
   }
-  set arrival [get_property $pin arrival_max_rise]
-  if { ![string is double -strict $arrival] } {
+  with_output_to_variable text [list report_arrival -scene fast -digits 4 $pin]
+  if { ![regexp {\((clk_\w+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late] } {
     error "no clock arrival at $name"
   }
-  return $arrival
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Worst hold slack of a memory's inputs at the fast corner in both modes,
+# and the share of its inputs under the margin
+proc macro_hold_slack { macro margin } {
+  set name [string map {\\ ""} [$macro getName]]
+  set pins [get_pins -quiet -of_objects [get_cells $name] -filter "direction == input && name != clk"]
+  set worst ""
+  set missing [dict create]
+  foreach scene {fast shift_fast} {
+    foreach end [find_timing_paths -path_delay min -scenes $scene -to $pins -slack_max $margin \
+                   -group_path_count [llength $pins] -endpoint_path_count 1] {
+      set slack [get_property $end slack]
+      set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+      dict set missing [get_full_name [get_property $end endpoint]] 1
+    }
+  }
+  return [list [expr {$worst eq "" ? $margin : $worst}] [expr {double([dict size $missing]) / [llength $pins]}]]
 }
 
 proc tree_root { net } {
@@ -237,15 +268,45 @@ proc macro_feeders { macro } {
   return [dict values $found]
 }
 
-# Time each memory on every candidate, one memory at a time. Keep the
-# candidate that brings the memory's clock nearest the mean clock of the
-# registers that feed its inputs, counting as well how far it moves the
-# mean of the memory's own clock. The read buffer's memories are on clk_h
-# but take their write data from mp_rd_data on clk_dfi, whose mean came
-# 13 ps before clk_h's at SS. A long wire on a net high in the tree delays
-# every register below it, so the clock's root net is left out: on
-# release 1.2's layout a buffer there made clk_h 9 ps later and, once
-# routed, the read buffer's memories 70 ps early at SS.
+# Distance of a memory's clock from its target, with the shift of its own
+# clock's mean, and a penalty where it runs too far ahead of another memory
+# of its clock
+proc macro_cost { macro target clock_registers clock_mean neighbours } {
+  set arrival [clock_arrival $macro clk]
+  set cost [expr {abs($arrival - $target) + abs([mean_arrival $clock_registers] - $clock_mean)}]
+  foreach other $neighbours {
+    if { [clock_arrival $other clk] - $arrival > $::lead_spread_ps } {
+      set cost [expr {$cost + 1000}]
+    }
+  }
+  return $cost
+}
+
+# The trunk from the clk_core pin to the divider gates at the centre
+set trunk_nets {}
+set net [[[$block findInst [lindex $::divider_gates 0]] findITerm CLK] getNet]
+while { [set driver [$net getFirstOutput]] != "NULL" && [is_tree_repeater [$driver getInst]] } {
+  set net [[[$driver getInst] findITerm A] getNet]
+  lappend trunk_nets [$net getName]
+}
+
+# Time each memory on every candidate, one memory at a time, at the fast
+# corner. A memory with more than a tenth of its inputs under the hold
+# margin is led ahead of the mean clock of the registers that feed it by
+# what clears its worst input: its clock must come earlier by the
+# shortfall over 1.05, the late derate of its own clock path. The read
+# buffer's memories take their write data from mp_rd_data with no logic
+# between, and the memories' hold time of 50 ps outweighs the flop's clock
+# to output. Another memory keeps the candidate nearest its feeders' mean,
+# and repair pads its few short inputs. Both count as well how far the
+# move shifts the mean of the memory's own clock, and no candidate may
+# bring a memory more than lead_spread_ps ahead of the latest other memory
+# of its clock. A long wire on a net high in the tree delays every
+# register below it, so the clock's root net is left out: on release 1.2's
+# layout a buffer there made clk_h 9 ps later and, once routed, the read
+# buffer's memories 70 ps early at SS. The clk_core trunk is left out too:
+# a queue memory hung from it at the trunk's driver was 21 ps ahead of the
+# next memory at the fast corner before routing and 78 ps after.
 dict for {buffer_name entry} $::macro_sources {
   lassign $entry macro_name root_name candidates
   if { ![dict exists $root_registers $root_name] } {
@@ -257,19 +318,28 @@ dict for {buffer_name entry} $::macro_sources {
   if { [llength $feeders] == 0 } {
     set feeders [dict get $root_registers $root_name]
   }
-  set target [mean_arrival $feeders]
+  set feeder_mean [mean_arrival $feeders]
   set clock_mean [mean_arrival [dict get $root_registers $root_name]]
   set first_net [[[$buffer findITerm A] getNet] getName]
   set first_arrival [clock_arrival $macro clk]
-  set best [list [list $first_net {*}[$buffer getLocation]] [expr {abs($first_arrival - $target)}]]
+  lassign [macro_hold_slack $macro $::env(HOLD_SLACK_MARGIN)] worst share
+  set shortfall [expr {$::env(HOLD_SLACK_MARGIN) - $worst}]
+  set target [expr {$shortfall > 0 && $share > 0.1 ? $first_arrival - $shortfall / 1.05 : $feeder_mean}]
+  set neighbours {}
+  foreach other $::macro_clocks {
+    if { [lindex $other 1] eq $root_name && [lindex $other 0] ne $macro_name } {
+      lappend neighbours [$block findInst [lindex $other 0]]
+    }
+  }
+  set best [list [list $first_net {*}[$buffer getLocation]] \
+    [macro_cost $macro $target [dict get $root_registers $root_name] $clock_mean $neighbours]]
   foreach candidate $candidates {
-    if { [lindex $candidate 0] eq $root_name } {
+    if { [lindex $candidate 0] eq $root_name || [lindex $candidate 0] in $trunk_nets } {
       continue
     }
     hang_macro_buffer $buffer $candidate
     estimate_parasitics -placement
-    set cost [expr {abs([clock_arrival $macro clk] - $target)
-                    + abs([mean_arrival [dict get $root_registers $root_name]] - $clock_mean)}]
+    set cost [macro_cost $macro $target [dict get $root_registers $root_name] $clock_mean $neighbours]
     if { $cost < [lindex $best 1] } {
       set best [list $candidate $cost]
     }
@@ -277,9 +347,9 @@ dict for {buffer_name entry} $::macro_sources {
   lassign $best candidate cost
   hang_macro_buffer $buffer $candidate
   estimate_parasitics -placement
-  puts [format "Clock tree: %s on %s%s, clock %.1f ps against its feeders' mean %.1f ps (%.1f ps on %s)" \
+  puts [format "Clock tree: %s on %s%s, clock %.1f ps at the fast corner against its feeders' mean %.1f ps and a target of %.1f ps (%.1f ps on %s)" \
     $macro_name [lindex $candidate 0] [expr {[lindex $candidate 1] eq "driver" ? " at its driver" : ""}] \
-    [clock_arrival $macro clk] $target $first_arrival $first_net]
+    [clock_arrival $macro clk] $feeder_mean $target $first_arrival $first_net]
 }
 
 # Order the scan chains by clock leaf, then estimate the new links
