@@ -8,8 +8,13 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
 
-# Repair timing in both modes
+# Repair timing in both modes. The constraints pick the registers that the
+# port budgets count from by their clock arrivals, so the tree's wires are
+# estimated first: without them the media port's reference came 7 ps before
+# the clk_dfi mean at the fast corner, and repair padded every media input
+# for it.
 source [file join [file dirname [info script]] modes.tcl]
+estimate_parasitics -placement
 time_both_modes
 
 # Class the hold ends ahead of the stage's timing repair
