@@ -38,6 +38,8 @@ import tomllib
 from collections import Counter, defaultdict
 from pathlib import Path
 
+ROUNDING_W = 1e-12
+
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlist_model as nm  # noqa: E402
 
@@ -93,8 +95,11 @@ def read_table(path):
             values = [float(field) for field in fields[2:]]
         except ValueError:
             raise nm.Unreadable(f"{path}:{number}: a power figure is not a number: '{line[:80]}'") from None
-        if any(math.isnan(value) or value < 0 for value in values):
+        # The power analysis leaves rounding residue of about 1e-16 W below
+        # zero on cells that barely switch; read it as zero, refuse the rest
+        if any(math.isnan(value) or value < -ROUNDING_W for value in values):
             raise nm.Unreadable(f"{path}:{number}: a power figure is negative or not a number: '{line[:80]}'")
+        values = [max(value, 0.0) for value in values]
         if abs(sum(values[:3]) - values[3]) > 1e-9 + 1e-6 * values[3]:
             raise nm.Unreadable(f"{path}:{number}: total is not internal + switching + leakage: '{line[:80]}'")
         if fields[0] in rows:

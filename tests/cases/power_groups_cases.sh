@@ -55,6 +55,13 @@ awk -F'\t' 'BEGIN { OFS = "\t" } NR == 5000 { NF = 5 } { print }' "$run/power/in
 groups "$case_dir" > "$work_dir/short_line.log" 2>&1
 expect "unparsed power line" $? 2 "^ERROR .*fields, wanted 6" "$work_dir/short_line.log"
 
+echo "case  a power figure below zero by more than rounding"
+case_dir=$(copy_run negative)
+rm "$case_dir/power/instances.tsv"
+awk -F'\t' 'BEGIN { OFS = "\t" } NR == 5000 { $3 = -1e-6; $6 = $3 + $4 + $5 } { print }' "$run/power/instances.tsv" > "$case_dir/power/instances.tsv"
+groups "$case_dir" > "$work_dir/negative.log" 2>&1
+expect "negative power figure" $? 2 "^ERROR .*negative" "$work_dir/negative.log"
+
 echo "case  a power figure that is not a number"
 case_dir=$(copy_run not_number)
 rm "$case_dir/power/instances.tsv"
