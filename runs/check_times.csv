@@ -339,3 +339,71 @@ signoff-1000-ca8b1cd,exceptions,pass,1409.4
 signoff-1000-ca8b1cd,clocks,pass,1409.9
 signoff-1000-ca8b1cd,constrained,pass,1410.0
 signoff-1000-ca8b1cd,sdc,pass,1411.0
+signoff-e03bf28,frozen,n/a,0.0
+signoff-e03bf28,rebuilt,n/a,0.0
+signoff-e03bf28,levels,n/a,0.0
+signoff-e03bf28,goals,pass,0.0
+signoff-e03bf28,faults,n/a,0.0
+signoff-e03bf28,record,n/a,0.0
+signoff-e03bf28,lock,pass,0.2
+signoff-e03bf28,antenna,n/a,15.6
+signoff-e03bf28,placement,pass,27.0
+signoff-e03bf28,design,pass,29.0
+signoff-e03bf28,size,pass,38.9
+signoff-e03bf28,grid,pass,47.8
+signoff-e03bf28,structure,pass,48.0
+signoff-e03bf28,equiv,pass,104.2
+signoff-e03bf28,crossings,pass,117.2
+signoff-e03bf28,lvs,pass,223.9
+signoff-e03bf28,parasitics,pass,336.3
+signoff-e03bf28,electrical,pass,336.3
+signoff-e03bf28,corners,pass,340.6
+signoff-e03bf28,slack,pass,341.4
+signoff-e03bf28,bench,pass,428.1
+signoff-e03bf28,coverage,pass,433.2
+signoff-e03bf28,macros,pass,433.7
+signoff-e03bf28,rtl,pass,741.1
+signoff-e03bf28,power,pass,853.0
+signoff-e03bf28,routing,pass,876.2
+signoff-e03bf28,gatesim,pass,938.4
+signoff-e03bf28,ir,pass,966.4
+signoff-e03bf28,drc,pass,1021.3
+signoff-e03bf28,mutants,pass,1029.3
+signoff-e03bf28,exceptions,pass,1648.5
+signoff-e03bf28,clocks,pass,1649.2
+signoff-e03bf28,constrained,pass,1649.4
+signoff-e03bf28,sdc,pass,1650.4
+signoff-1000-a06bfcd,frozen,n/a,0.0
+signoff-1000-a06bfcd,rebuilt,n/a,0.0
+signoff-1000-a06bfcd,levels,n/a,0.0
+signoff-1000-a06bfcd,goals,pass,0.0
+signoff-1000-a06bfcd,faults,n/a,0.0
+signoff-1000-a06bfcd,record,n/a,0.0
+signoff-1000-a06bfcd,lock,pass,0.1
+signoff-1000-a06bfcd,antenna,n/a,14.8
+signoff-1000-a06bfcd,design,pass,29.8
+signoff-1000-a06bfcd,placement,pass,30.1
+signoff-1000-a06bfcd,size,pass,38.0
+signoff-1000-a06bfcd,structure,pass,45.9
+signoff-1000-a06bfcd,grid,pass,47.5
+signoff-1000-a06bfcd,equiv,pass,141.3
+signoff-1000-a06bfcd,lvs,pass,164.9
+signoff-1000-a06bfcd,crossings,pass,200.6
+signoff-1000-a06bfcd,coverage,pass,428.0
+signoff-1000-a06bfcd,bench,pass,431.1
+signoff-1000-a06bfcd,macros,pass,522.6
+signoff-1000-a06bfcd,parasitics,pass,618.7
+signoff-1000-a06bfcd,electrical,pass,619.6
+signoff-1000-a06bfcd,corners,pass,622.4
+signoff-1000-a06bfcd,slack,pass,622.4
+signoff-1000-a06bfcd,power,pass,672.1
+signoff-1000-a06bfcd,routing,pass,907.8
+signoff-1000-a06bfcd,ir,pass,958.2
+signoff-1000-a06bfcd,drc,pass,992.0
+signoff-1000-a06bfcd,gatesim,pass,993.3
+signoff-1000-a06bfcd,mutants,pass,1005.5
+signoff-1000-a06bfcd,rtl,pass,1050.8
+signoff-1000-a06bfcd,exceptions,pass,1632.1
+signoff-1000-a06bfcd,constrained,pass,1632.6
+signoff-1000-a06bfcd,clocks,pass,1632.7
+signoff-1000-a06bfcd,sdc,pass,1633.4

@@ -65,3 +65,5 @@ signoff-89c4db8,89c4db8,signoff,0.0746,0.000,0.0082,,0,
 signoff-1000-ca8b1cd,ca8b1cd,signoff,0.0373,0.000,0.0094,,0,
 place-e03bf28,e03bf28,place_dp,0.0242,0.000,-0.0100,,,19131
 picker-region-c0f33ea,c0f33ea,place_dp,-0.0509,-0.2025,-0.0100,,,19156
+signoff-e03bf28,e03bf28,signoff,0.1367,0.000,0.0047,,0,
+signoff-1000-a06bfcd,a06bfcd,signoff,0.0892,0.000,0.0082,,0,
