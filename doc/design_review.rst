@@ -13,7 +13,8 @@ the frozen RTL and passes on the changed one. Register clock gating, added
 for release 1.2, was reviewed in the same way before its RTL was written, and
 gave G1 and G2. The 1000 MHz speed grade of release 1.3 was reviewed from the
 requirements, the plan and release 1.2's records before its design work, and
-gave F1 to F5.
+gave F1 to F5. Release 1.4's area recovery was reviewed from the
+requirements and the plan before its design work, and gave A1 to A6.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +279,64 @@ gave F1 to F5.
        period.
      - the goal in run ``signoff-1000-ca8b1cd`` (16.0 GB/s); CI step
        ``signoff_bench_1000``
+   * - A1
+     - Sizing down on ideal clocks takes the divider and register gate
+       enables below zero once the tree is built: at placement the path from
+       ``div_sync`` to the divider gates reads about 578 ps less the gate's
+       setup instead of the tree-corrected 166 ps.
+     - high
+     - Cells shrink only after the tree with propagated clocks, between the
+       setup and the hold repair. Synthesis holds only the core's register
+       paths to a margin, and leaves the gate enables and ``div_sync`` to
+       the repairs after the tree (specification, Area).
+     - endpoint classes at placement and after the tree (``make
+       endpoint-classes``, ``runs/area_recovery_1.4.rst``: divider gates
+       +168.5 ps and +59.0 ps after the tree); the netlist clock-phase
+       check and gating slack in runs ``signoff-e03bf28`` and
+       ``signoff-1000-a06bfcd`` (divider gates +178.4 and +92.1 ps)
+   * - A2
+     - Sizing down after the last hold repair, or in the metal-only stage,
+       breaks hold at FF or the metal-only rule.
+     - high
+     - The recovery stage runs before the tree stage's hold repair, the
+       repairs at global routing and in the ECO stage size only ahead of
+       their own hold repair, and the metal-only stage never sizes.
+     - hold at FF in both record runs (+8.0 and +8.2 ps); the metal-only
+       proof's ``frozen`` check on both layouts
+       (``runs/metal_eco_proof.rst``)
+   * - A3
+     - Complementing a register on a direct link only moves its inverter
+       and takes a delay from a hold path that is already padded.
+     - high
+     - Polarity is probed first with the sign-off's logic checks, and not
+       used where they fail. Every lever is judged after the tree, with the
+       hold buffers by class and the net area.
+     - run ``polarity_probe`` (``runs/polarity_probe.rst``: the sign-off's
+       equiv and rtl fail on 119 complemented registers, so no register is
+       complemented); the post-tree table of the recovery lever
+       (-116.5 um2 net, 37 fewer hold buffers)
+   * - A4
+     - A 40 ps loop target at 900 MHz is below the 75 ps margin behind the
+       30 um spare reach.
+     - medium
+     - The 900 MHz grade keeps 75 ps on the loop and sizes no path below
+       75 ps; the 1000 MHz grade keeps 40 ps and derives its reach again.
+     - ``make loop-slack`` at 75 and 40 ps (+137.4 and +90.3 ps) and the
+       spare check of each grade in the record runs; the reach of each
+       grade in ``runs/signoff_1.4.rst``
+   * - A5
+     - Two targets were not measurable as written: 13,766 um2 admits less
+       than 5%, and the 1000 MHz grade had no synthesized baseline.
+     - low
+     - The limit is 13,765 um2, the 1000 MHz baseline is its own synthesis
+       of release 1.3, and every lever is judged after the tree as well.
+     - the census of release 1.3 (``runs/area_census_1.3.rst``) and the
+       table of both grades in ``runs/signoff_1.4.rst`` (13,135.2 um2 at
+       1000 MHz)
+   * - A6
+     - The plan's scan chain length did not match the flop count.
+     - low
+     - The plan states about 1,265 flops a chain, within one clock tree
+       each.
+     - ``make scan-shift`` in both record runs: 16 chains, longest 1,301
+       flops, mean 1,264.4
