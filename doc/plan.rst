@@ -756,7 +756,7 @@ Test
 
 Full scan uses 16 chains of about equal length, each within one clock tree,
 from ``scan_in[k]`` to ``scan_out[k]``, stitched by location after the first
-placement. The 20,237 scan flops give about 1,265 flops a chain: twelve
+placement. The 20,231 scanned flops give about 1,265 flops a chain: twelve
 chains in ``clk_core``, three in ``clk_h`` and one in ``clk_dfi``, so a
 chain's length follows its clock's share of the flops. The reset synchronizers' flops are not scanned. In the RTL,
 ``scan_out`` is tied low and ``scan_in`` is unused. Clock gates have their test
