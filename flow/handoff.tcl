@@ -60,6 +60,35 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set_timing_derate -early -net_delay 0.0 $port_nets
 puts "Hand-off: no early wire delay on [llength $port_nets] port nets"
 
+# Lump the nets of the data inputs on the early side. The derate above takes
+# the wire's delay away but keeps the slew that the wire makes of the ideal
+# ramp at the pin, so the hold arcs timed the first cell slower than a top's
+# driver makes it (up to 0.5 ps of hold at media_rddata_tag[3] of the 1000 MHz
+# grade). The late side keeps the extracted wire.
+set lumped 0
+foreach port [all_inputs -no_clocks] {
+  set pin [sta::get_port_pin $port]
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  set caps {}
+  foreach edge {rise fall} {
+    set pi [sta::find_pi_elmore $pin $edge min]
+    if { [llength $pi] != 3 } {
+      error "no early parasitics on the net of input [get_full_name $port]"
+    }
+    lassign $pi near resistance far
+    lappend caps [sta::capacitance_sta_ui [expr {$near + $far}]]
+  }
+  sta::set_pi_model -min $pin [tcl::mathfunc::min {*}$caps] 0 0
+  foreach load $loads {
+    sta::set_elmore -min $pin $load 0
+  }
+  incr lumped
+}
+puts "Hand-off: $lumped input port nets lumped on the early side"
+
 # Write the timing view of this mode and corner
 set view [file rootname [file tail $::env(HANDOFF_VIEW)]]
 write_timing_model -corner $view_corner -library_name $view $::env(HANDOFF_VIEW)
