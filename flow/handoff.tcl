@@ -60,12 +60,15 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set_timing_derate -early -net_delay 0.0 $port_nets
 puts "Hand-off: no early wire delay on [llength $port_nets] port nets"
 
-# Lump the nets of the data inputs on the early side. The derate above takes
-# the wire's delay away but keeps the slew that the wire makes of the ideal
-# ramp at the pin, so the hold arcs timed the first cell slower than a top's
-# driver makes it (up to 0.5 ps of hold at media_rddata_tag[3] of the 1000 MHz
-# grade). The late side keeps the extracted wire.
+# Lump the short nets of the data inputs on the early side. The derate above
+# takes the wire's delay away but keeps the slew that the wire makes of the
+# ideal ramp at the pin, so the hold arcs timed the first cell slower than a
+# top's driver makes it, by up to 0.5 ps at media_rddata_tag[3] (1000 MHz).
+# From 2 ps of wire delay the delay taken away outweighs the slew, and a
+# lumped net cost up to 14 ps of hold at a top, so such nets keep their wire.
+set lump_wire_limit 2.0
 set lumped 0
+set kept 0
 foreach port [all_inputs -no_clocks] {
   set pin [sta::get_port_pin $port]
   set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
@@ -73,6 +76,7 @@ foreach port [all_inputs -no_clocks] {
     continue
   }
   set caps {}
+  set wire 0
   foreach edge {rise fall} {
     set pi [sta::find_pi_elmore $pin $edge min]
     if { [llength $pi] != 3 } {
@@ -80,6 +84,17 @@ foreach port [all_inputs -no_clocks] {
     }
     lassign $pi near resistance far
     lappend caps [sta::capacitance_sta_ui [expr {$near + $far}]]
+    foreach load $loads {
+      set elmore [sta::find_elmore $pin $load $edge min]
+      if { ![string is double -strict $elmore] } {
+        error "no early wire delay from input [get_full_name $port] to [get_full_name $load]"
+      }
+      set wire [expr {max($wire, [sta::time_sta_ui $elmore])}]
+    }
+  }
+  if { $wire >= $lump_wire_limit } {
+    incr kept
+    continue
   }
   sta::set_pi_model -min $pin [tcl::mathfunc::min {*}$caps] 0 0
   foreach load $loads {
@@ -87,7 +102,7 @@ foreach port [all_inputs -no_clocks] {
   }
   incr lumped
 }
-puts "Hand-off: $lumped input port nets lumped on the early side"
+puts "Hand-off: $lumped input port nets lumped on the early side, $kept with $lump_wire_limit ps of wire or more kept"
 
 # Write the timing view of this mode and corner
 set view [file rootname [file tail $::env(HANDOFF_VIEW)]]
