@@ -15,14 +15,16 @@ proc write_references { } {
   set out $::env(REFERENCE_OUT)
   load_block $corner $::env(SDC) $mode [file rootname $out]_libs
 
-  # Write one row for each clock
+  # Write one row for each clock. The figures keep 0.001 ps, since a top sets
+  # its port delays from them and a minimum input delay rounded to 0.1 ps read
+  # up to 0.05 ps more hold at the top than in the block.
   set rows {}
   dict for {clock figures} [port_references] {
     set row [format "%-6s %-6s %-9s" $mode $corner $clock]
     foreach key {input_max input_min output_max output_min} {
       set value [dict get $figures $key]
       if { $value != "-" } {
-        set value [format %.1f $value]
+        set value [format %.3f $value]
       }
       append row [format " %10s" $value]
     }
