@@ -90,18 +90,18 @@ layouts that the release runs rebuilt:
    * - spares, farthest control-unit register from a spare
      - 559 in 43 clusters, 29.1 um
      - 559 in 43 clusters, 28.1 um
-   * - top check of the views (``make top-check``)
+   * - top check of the views (``make top-check``), run ``views-3a3433f``
      - pass, 0 misses, largest group difference -23.0 ps (``div_sync`` hold
        at FF)
-     - fail, 7 input hold comparisons 0.01 to 0.09 ps over, largest group
-       difference -17.5 ps (``media_*`` inputs' hold at SS)
+     - fail, 1 input hold comparison 0.02 ps over (``scan_in[5]``), largest
+       group difference -17.6 ps (host inputs' hold at SS)
 
-In the 1000 MHz grade the views' hold arcs of seven inputs read 0.01 to
-0.09 ps more hold than the block's own timing (``media_rddata_tag[3]`` in
-both modes at SS, ``host_rdata_ready``, ``scan_in[2]``, ``scan_in[5]`` and
-``media_rddata[279]``), which the top check counts as misses. Add 0.1 ps of
-hold margin at every input of that grade, beside the 1.0 ps at every
-output.
+Release 1.3's views of the 1000 MHz grade read 0.01 to 0.09 ps more hold
+than the block at seven inputs. The views written since lump the short input
+nets on the early side, and the port reference report gives its arrivals to
+0.001 ps, which leaves ``scan_in[5]`` 0.016 ps over in that grade (Input hold
+margin). Add 0.1 ps of hold margin at every input of either grade, beside the
+1.0 ps at every output.
 
 The tree of release 1.3 hangs each SRAM's clock where it meets the mean clock
 of the registers that feed the SRAM, so the latency report and the port
@@ -704,8 +704,20 @@ between. Release 1.1's views took the whole wire delay into their hold arcs,
 and read up to 6.1 ps more hold slack at a top than the block on the host
 inputs, whose port nets were the longest (Checking the views at a top, Hold of
 the views port by port). With no early wire delay the hold arcs read no more
-slack than the block, and the late wire delay stays in the setup arcs. The
-clock-to-output arcs are written at nominal delay, and your top's derate of
+slack than the block, and the late wire delay stays in the setup arcs.
+
+The wire still turns the ideal ramp at the pin into a slower edge at the
+first cell, which no derate reaches. On a short port net that edge made the
+first cell slower in the hold arcs than behind your driver, and the arcs read
+up to 0.09 ps more hold than the block (release 1.3's views of the
+1000 MHz grade). The views therefore lump every input net with less than
+2 ps of wire delay to its loads on the early side, so its first cell takes the
+slew that your timer gives at the pin. The longer nets keep the extracted
+wire, since on those the wire delay taken away outweighs the slower edge, and
+a lumped net would cost up to 14 ps of hold at your top. The views' early pin
+capacitance of a lumped input is the smaller of its rise and fall values.
+
+The clock-to-output arcs are written at nominal delay, and your top's derate of
 the instance gives them the block's derate. They still start from an ideal
 ramp at the clock pin, so they read up to 0.65 ps more hold at a top than the
 block (``scan_out[11]`` in the shift mode at SS): add 1.0 ps of hold margin
@@ -841,13 +853,16 @@ Ports and budgets:
      - budget + input max
      - budget - output max
    * - minimum
-     - input min
+     - input min - 0.1
      - \- output min - 1.0
 
 At SS the media inputs, for example, get a maximum delay of 1780 + 298.9 =
 2078.9 ps, and the media outputs a minimum delay of -276.1 - 1.0 = -277.1 ps.
 The 1.0 ps is the hold margin that the views' clock-to-output arcs need
-(Hand-off views). The block also takes
+(Hand-off views), and the 0.1 ps the one that their input hold arcs need
+(Input hold margin). The report that ``make handoff`` writes now gives the
+arrivals to 0.001 ps, since a minimum input delay rounded to 0.1 ps can read
+up to 0.05 ps more hold at your top than in the block. The block also takes
 clock reconvergence credit on the clock path that the reference register
 shares with the capturing register, which a view can't carry. Your top
 therefore reads up to that credit less slack than the block on the ports of
@@ -1575,6 +1590,62 @@ margins on hold: 6.1 ps on the host inputs, 2.2 ps on the media inputs,
 every output, as the minimum output delays above. These are the largest
 excesses that the check found on that set (run ``views-906e11e-1.1``).
 
+Input hold margin
+~~~~~~~~~~~~~~~~~
+
+Release 1.3's top check of the 1000 MHz grade found seven input hold
+comparisons 0.01 to 0.09 ps over, the largest at ``media_rddata_tag[3]`` in
+both modes at SS. Split along the path, each came from two sources. The port
+net turned the ideal ramp at the pin into an edge 0.2 to 1.3 ps slower at the
+first cell than the block's driver gives it there, which made the view's data
+path 0.14 to 0.58 ps slower, while taking away the early wire delay won back
+only 0.07 to 0.36 ps. The port reference report rounded the minimum input
+delay by -0.015 to +0.034 ps. The views of run ``views-3a3433f`` lump the
+short input nets (Hand-off views), and the report keeps 0.001 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz, release 1.3
+     - 900 MHz, ``views-3a3433f``
+     - 1000 MHz, release 1.3
+     - 1000 MHz, ``views-3a3433f``
+   * - largest input hold excess, ps
+     - -0.03 (``scan_in[2]``)
+     - -0.11 (``scan_in[2]``)
+     - 0.09 (``media_rddata_tag[3]``)
+     - 0.02 (``scan_in[5]``)
+   * - input comparisons over
+     - 0
+     - 0
+     - 7
+     - 1
+   * - largest group difference, ps
+     - -23.0 (``div_sync`` hold, FF)
+     - -23.0 (``div_sync`` hold, FF)
+     - -17.5 (media and host inputs' hold, SS)
+     - -17.6 (host inputs' hold, SS)
+   * - ``make top-check``
+     - pass
+     - pass
+     - fail
+     - fail
+
+The one remaining miss, ``scan_in[5]`` in the shift mode at FF, reads
+0.016 ps more hold at the top than the block. Behind its pin the view's path
+is 0.14 ps slower than the sign-off's timing of the block: 0.05 ps at the port
+buffer, 0.04 ps of it the layout tool's own delay calculation at the same
+slew, 0.06 ps on the slew buffer and its long net to the register, and
+0.02 ps in the register's hold, the clock and the table. Its port net of
+1.0 fF wins back only 0.12 ps. That bound is about 0.07 ps on the shortest
+port nets (``scan_in[2]``), and the view's path read up to 0.14 ps slow on
+the seven ports traced, so an input may read up to about 0.07 ps more hold at
+your top than in the block. Set the minimum input delays of your top 0.1 ps
+below the input min of the port reference report, at every input of either
+grade. The top check compares without that margin, so it still fails on
+``scan_in[5]`` of the 1000 MHz grade.
+
 Metal-only ECOs
 ---------------
 
@@ -1640,7 +1711,12 @@ Not run or not checked
 * The views' hold arcs are bounds for a top whose timer charges a port net's
   capacitance to its driver as one load, as OpenROAD does; the top check
   compared them with the block under the block's own driver
-  (``BUFx4_ASAP7_75t_R``) at every input only. The wire's slew at the port
-  buffer still comes from an ideal ramp at the pin in the views, and the
-  clock-to-output arcs keep the clock pin's net at nominal delay, hence the
-  1.0 ps output margin.
+  (``BUFx4_ASAP7_75t_R``) at every input only. The input nets with 2 ps of
+  wire delay or more still give the first cell the slew of an ideal ramp
+  through the wire. The 2 ps limit rests on the layouts of release 1.3, on
+  which no such input read more hold at the top than the block (at most
+  -0.31 ps). The clock-to-output arcs keep the clock pin's net at nominal
+  delay, hence the 1.0 ps output margin.
+* The 0.1 ps input margin rests on seven traced ports of the 1000 MHz grade.
+  The top check of that grade fails on ``scan_in[5]`` by 0.016 ps, inside
+  the margin.
