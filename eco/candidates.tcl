@@ -91,21 +91,63 @@ foreach entry [lrange [lsort -real -index 0 $found] 0 [expr {$::env(SPARE_NETS) 
   puts [format "  %-24s %-22s setup %7.1f hold %6.1f at %5.1f um  %s" $net $master $setup $hold $distance $loads]
 }
 
-# Data nets of the flops that share each spare flop's clock net
+# Data nets of nearby flops on each spare flop's clock, nearest first
+# The spare flop's leaf can reach tens of um from the cluster, and a data
+# net taken from a far flop loses its setup slack on the way to the spare.
+# The list therefore takes the flops near the spare whose clock pin and
+# worst launch have the spare's clock, on its leaf or another.
+proc pin_clocks { pin } {
+  return [lsort [lmap clock [get_property [get_pins $pin] clocks] { get_name $clock }]]
+}
+
+proc start_clock { name } {
+  foreach path [find_timing_paths -through [get_nets $name] -path_delay max] {
+    return [get_name [get_property $path startpoint_clock]]
+  }
+  return ""
+}
+
 foreach name $spares {
-  set clock [[$block findInst $name] findITerm CLK]
+  set spare [$block findInst $name]
+  set clock [$spare findITerm CLK]
   if { $clock == "NULL" || [$clock getNet] == "NULL" } {
     continue
   }
-  puts "Data nets on the clock net [[$clock getNet] getName] of $name:"
-  set shown 0
-  foreach sink [[$clock getNet] getITerms] {
-    set flop [$sink getInst]
-    set data [$flop findITerm D]
-    if { [string match spare_* [$flop getName]] || $data == "NULL" || [$data getNet] == "NULL" || $shown >= 5 } {
+  set spare_clocks [pin_clocks $name/CLK]
+  lassign [$spare getLocation] spare_x spare_y
+  set flops {}
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $spare_x) + abs($y - $spare_y)) / double($unit)}]
+    if { $distance > $::env(SPARE_RADIUS_UM) || [string match spare_* [$inst getName]] } {
       continue
     }
-    puts [format "  %-24s into %-44s hold %6.1f" [[$data getNet] getName] [$flop getName] [worst [[$data getNet] getName] min]]
-    incr shown
+    set data [$inst findITerm D]
+    set flop_clock [$inst findITerm CLK]
+    if { $data == "NULL" || $flop_clock == "NULL" || [$data getNet] == "NULL" || [$flop_clock getNet] == "NULL" } {
+      continue
+    }
+    lappend flops [list $distance $inst [$data getNet] [$flop_clock getNet]]
+  }
+  puts "Data nets of flops on $spare_clocks within $::env(SPARE_RADIUS_UM) um of $name with\
+    $::env(SPARE_SETUP_PS) ps of setup and $::env(SPARE_HOLD_PS) ps of hold slack, nearest first:"
+  set shown {}
+  foreach entry [lsort -real -index 0 $flops] {
+    lassign $entry distance flop net leaf
+    if { [$net getName] in $shown || [pin_clocks [$flop getName]/CLK] != $spare_clocks || [start_clock [$net getName]] ni $spare_clocks } {
+      continue
+    }
+    set setup [worst [$net getName] max]
+    set hold [worst [$net getName] min]
+    if { $setup == "" || $hold == "" || $setup < $::env(SPARE_SETUP_PS) || $hold < $::env(SPARE_HOLD_PS) } {
+      continue
+    }
+    set where [expr {$leaf == [$clock getNet] ? "same leaf" : [$leaf getName]}]
+    puts [format "  %-24s into %-44s setup %7.1f hold %6.1f at %5.1f um  %s" [$net getName] [$flop getName] \
+      $setup $hold $distance $where]
+    lappend shown [$net getName]
+    if { [llength $shown] >= 5 } {
+      break
+    }
   }
 }
