@@ -153,7 +153,7 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_INPUTS)
 METAL_ECO_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/metal_eco
 METAL_ECO_REPORTS := $(WORK_HOME)/reports/asap7/$(DESIGN)/metal_eco
 METAL_ECO_SOURCE  ?= $(ECO_RESULTS)/6_final.odb
-ECO_CHANGE        ?= eco/proof_spares.tcl
+ECO_CHANGE        ?= eco/proof_spares_$(GRADE).tcl
 
 .PHONY: metal-eco
 metal-eco:

@@ -13,13 +13,17 @@ file stays in commit 9b7e057. Its start layout was the ``eco`` variant of the
 spare-cell flow (46 clusters of 13 cells on a 27.3 um lattice), built from the
 spare-cell branch before it was merged, with the same synthesized netlist as
 release 1.0. The proof was repeated on release 1.2's layout with a change
-file of its own, which ``eco/proof_spares.tcl`` now holds (last section but
-one). You repeat the
-run with::
+file of its own, which stays in commit 3202e9a, and on release 1.4's layouts
+of both grades with a change file per grade, ``eco/proof_spares_900.tcl``
+and ``eco/proof_spares_1000.tcl``, which ``make metal-eco`` applies by
+default. You repeat the run of a grade with::
 
-   make metal-eco ECO_CHANGE=eco/proof_spares.tcl NUM_CORES=4
+   make metal-eco NUM_CORES=4
    signoff run signoff/trieste_mps_metal_eco.toml --only frozen,equiv,routing,slack,electrical \
-     --out build/so_partial_proof -j 4
+     --out build/so_partial_900 -j 4
+
+and with ``GRADE=1000`` and ``signoff/trieste_mps_1000_metal_eco.toml`` for
+the 1000 MHz grade.
 
 The whole sign-off of the variant is recorded below (run ``metal-eco-0bcd151``).
 
