@@ -91,20 +91,12 @@ foreach entry [lrange [lsort -real -index 0 $found] 0 [expr {$::env(SPARE_NETS) 
   puts [format "  %-24s %-22s setup %7.1f hold %6.1f at %5.1f um  %s" $net $master $setup $hold $distance $loads]
 }
 
-# Data nets of nearby flops on each spare flop's clock, nearest first
+# Data nets of the flops near each spare flop, nearest first
 # The spare flop's leaf can reach tens of um from the cluster, and a data
-# net taken from a far flop loses its setup slack on the way to the spare.
-# The list therefore takes the flops near the spare whose clock pin and
-# worst launch have the spare's clock, on its leaf or another.
+# net taken from a far flop then crosses that distance, so the list takes
+# the flops near the spare and names the clock of each.
 proc pin_clocks { pin } {
-  return [lsort [lmap clock [get_property [get_pins $pin] clocks] { get_name $clock }]]
-}
-
-proc start_clock { name } {
-  foreach path [find_timing_paths -through [get_nets $name] -path_delay max] {
-    return [get_name [get_property $path startpoint_clock]]
-  }
-  return ""
+  return [join [lsort [lmap clock [get_property [get_pins $pin] clocks] { get_name $clock }]] ,]
 }
 
 foreach name $spares {
@@ -113,7 +105,6 @@ foreach name $spares {
   if { $clock == "NULL" || [$clock getNet] == "NULL" } {
     continue
   }
-  set spare_clocks [pin_clocks $name/CLK]
   lassign [$spare getLocation] spare_x spare_y
   set flops {}
   foreach inst [$block getInsts] {
@@ -129,12 +120,12 @@ foreach name $spares {
     }
     lappend flops [list $distance $inst [$data getNet] [$flop_clock getNet]]
   }
-  puts "Data nets of flops on $spare_clocks within $::env(SPARE_RADIUS_UM) um of $name with\
+  puts "Data nets of flops within $::env(SPARE_RADIUS_UM) um of $name (on [pin_clocks $name/CLK]) with\
     $::env(SPARE_SETUP_PS) ps of setup and $::env(SPARE_HOLD_PS) ps of hold slack, nearest first:"
   set shown {}
   foreach entry [lsort -real -index 0 $flops] {
     lassign $entry distance flop net leaf
-    if { [$net getName] in $shown || [pin_clocks [$flop getName]/CLK] != $spare_clocks || [start_clock [$net getName]] ni $spare_clocks } {
+    if { [$net getName] in $shown } {
       continue
     }
     set setup [worst [$net getName] max]
@@ -142,11 +133,14 @@ foreach name $spares {
     if { $setup == "" || $hold == "" || $setup < $::env(SPARE_SETUP_PS) || $hold < $::env(SPARE_HOLD_PS) } {
       continue
     }
-    set where [expr {$leaf == [$clock getNet] ? "same leaf" : [$leaf getName]}]
-    puts [format "  %-24s into %-44s setup %7.1f hold %6.1f at %5.1f um  %s" [$net getName] [$flop getName] \
-      $setup $hold $distance $where]
+    set driver [lsearch -inline -regexp [lmap iterm [$net getITerms] {
+      expr {[$iterm isOutputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]}
+    }] .]
+    set where [expr {$leaf == [$clock getNet] ? "same leaf" : [pin_clocks [$flop getName]/CLK]}]
+    puts [format "  %-24s %-22s into %-44s setup %7.1f hold %6.1f at %5.1f um  %s" [$net getName] $driver \
+      [$flop getName] $setup $hold $distance $where]
     lappend shown [$net getName]
-    if { [llength $shown] >= 5 } {
+    if { [llength $shown] >= 10 } {
       break
     }
   }
