@@ -24,7 +24,7 @@ eco_tie spare_r4c1_ao22_0/B1 low
 eco_tie spare_r4c1_ao22_0/B2 low
 eco_splice_buffer spare_r4c1_ao22_0/A1 net17054 {u_media_port.media_wrdata\[147\]$_DFF_P_/D}
 
-eco_connect spare_r4c1_flop_0/D _041372_
+eco_connect spare_r4c1_flop_0/D _055329_
 
 # Splice the centre cluster by the write window and the line match (r2c4)
 eco_splice_buffer spare_r2c4_buf_0/A _025488_ {u_write_queue.sent_check$_DFF_P_/D}
