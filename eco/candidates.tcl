@@ -92,9 +92,10 @@ foreach entry [lrange [lsort -real -index 0 $found] 0 [expr {$::env(SPARE_NETS) 
 }
 
 # Data nets of the flops near each spare flop, nearest first
-# The spare flop's leaf can reach tens of um from the cluster, and a data
-# net taken from a far flop then crosses that distance, so the list takes
-# the flops near the spare and names the clock of each.
+# The spare flop's leaf can reach tens of um from the cluster, so the list
+# takes the flops near the spare, those on its own clock first. A path
+# that ends at a clk_h or clk_dfi flop can have two or four clk_core periods
+# there but has one to the spare, so its slack is no guide for the spare.
 proc pin_clocks { pin } {
   return [join [lsort [lmap clock [get_property [get_pins $pin] clocks] { get_name $clock }]] ,]
 }
@@ -105,12 +106,13 @@ foreach name $spares {
   if { $clock == "NULL" || [$clock getNet] == "NULL" } {
     continue
   }
+  set spare_clock [pin_clocks $name/CLK]
   lassign [$spare getLocation] spare_x spare_y
   set flops {}
   foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set distance [expr {(abs($x - $spare_x) + abs($y - $spare_y)) / double($unit)}]
-    if { $distance > $::env(SPARE_RADIUS_UM) || [string match spare_* [$inst getName]] } {
+    if { $distance > $::env(SPARE_RADIUS_UM) || [string match spare_* [$inst getName]] || [[$inst getMaster] isBlock] } {
       continue
     }
     set data [$inst findITerm D]
@@ -118,30 +120,33 @@ foreach name $spares {
     if { $data == "NULL" || $flop_clock == "NULL" || [$data getNet] == "NULL" || [$flop_clock getNet] == "NULL" } {
       continue
     }
-    lappend flops [list $distance $inst [$data getNet] [$flop_clock getNet]]
+    lappend flops [list $distance $inst [$data getNet] [$flop_clock getNet] [pin_clocks [$inst getName]/CLK]]
   }
-  puts "Data nets of flops within $::env(SPARE_RADIUS_UM) um of $name (on [pin_clocks $name/CLK]) with\
-    $::env(SPARE_SETUP_PS) ps of setup and $::env(SPARE_HOLD_PS) ps of hold slack, nearest first:"
-  set shown {}
-  foreach entry [lsort -real -index 0 $flops] {
-    lassign $entry distance flop net leaf
-    if { [$net getName] in $shown } {
-      continue
-    }
-    set setup [worst [$net getName] max]
-    set hold [worst [$net getName] min]
-    if { $setup == "" || $hold == "" || $setup < $::env(SPARE_SETUP_PS) || $hold < $::env(SPARE_HOLD_PS) } {
-      continue
-    }
-    set driver [lsearch -inline -regexp [lmap iterm [$net getITerms] {
-      expr {[$iterm isOutputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]}
-    }] .]
-    set where [expr {$leaf == [$clock getNet] ? "same leaf" : [pin_clocks [$flop getName]/CLK]}]
-    puts [format "  %-24s %-22s into %-44s setup %7.1f hold %6.1f at %5.1f um  %s" [$net getName] $driver \
-      [$flop getName] $setup $hold $distance $where]
-    lappend shown [$net getName]
-    if { [llength $shown] >= 10 } {
-      break
+  puts "Data nets of flops within $::env(SPARE_RADIUS_UM) um of $name (on $spare_clock) with\
+    $::env(SPARE_SETUP_PS) ps of setup and $::env(SPARE_HOLD_PS) ps of hold slack, its own clock first:"
+  foreach own {1 0} {
+    set shown {}
+    foreach entry [lsort -real -index 0 $flops] {
+      lassign $entry distance flop net leaf flop_clock
+      if { ($flop_clock == $spare_clock) != $own || [$net getName] in $shown
+           || [lsearch -exact [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] isBlock }] 1] >= 0 } {
+        continue
+      }
+      set setup [worst [$net getName] max]
+      set hold [worst [$net getName] min]
+      if { $setup == "" || $hold == "" || $setup < $::env(SPARE_SETUP_PS) || $hold < $::env(SPARE_HOLD_PS) } {
+        continue
+      }
+      set driver [lsearch -inline -regexp [lmap iterm [$net getITerms] {
+        expr {[$iterm isOutputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]}
+      }] .]
+      set where [expr {$leaf == [$clock getNet] ? "same leaf" : $flop_clock}]
+      puts [format "  %-24s %-22s into %-44s setup %7.1f hold %6.1f at %5.1f um  %s" [$net getName] $driver \
+        [$flop getName] $setup $hold $distance $where]
+      lappend shown [$net getName]
+      if { [llength $shown] >= 5 } {
+        break
+      }
     }
   }
 }
