@@ -60,6 +60,21 @@ set centre_x [expr {$sum_x / [llength $spares]}]
 set centre_y [expr {$sum_y / [llength $spares]}]
 puts [format "Centre %.2f %.2f um" [expr {double($centre_x) / $unit}] [expr {double($centre_y) / $unit}]]
 
+# Port buffers' inputs carry the hand-off timing of the ports, so leave them out
+proc feeds_port { net } {
+  foreach load [$net getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    foreach iterm [[$load getInst] getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [llength [[$iterm getNet] getBTerms]] > 0 } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Keep the nets of nearby cells with slack to spare, nearest first
 set found {}
 foreach inst [$block getInsts] {
@@ -73,7 +88,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? [pin_name $load] : [continue]} }]
-    if { [llength $loads] == 0 || [llength $loads] > 4 || [lsearch -regexp $loads {/(SI|CLK)$}] >= 0 } {
+    if { [llength $loads] == 0 || [llength $loads] > 4 || [lsearch -regexp $loads {/(SI|CLK)$}] >= 0 || [feeds_port $net] } {
       continue
     }
     set setup [worst [$net getName] max]
