@@ -45,7 +45,7 @@ eco_tie spare_r2c4_ao22_0/B1 low
 eco_tie spare_r2c4_ao22_0/B2 low
 eco_splice_buffer spare_r2c4_ao22_0/A1 _026268_ _106141_/A1
 
-eco_connect spare_r2c4_flop_0/D _020274_
+eco_connect spare_r2c4_flop_0/D _046982_
 
 # Splice the south cluster by the host link (r0c6)
 eco_splice_buffer spare_r0c6_buf_0/A _035407_ {u_host_link.hold_tag\[1\]$_DFFE_PP_/D}
