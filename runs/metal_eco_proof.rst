@@ -25,7 +25,8 @@ default. You repeat the run of a grade with::
 and with ``GRADE=1000`` and ``signoff/trieste_mps_1000_metal_eco.toml`` for
 the 1000 MHz grade.
 
-The whole sign-off of the variant is recorded below (run ``metal-eco-0bcd151``).
+The whole sign-offs of release 1.1's and 1.2's variants are recorded below
+(runs ``metal-eco-0bcd151`` and ``metal-eco-51b9100``).
 
 Change
 ------
@@ -297,9 +298,495 @@ equals the start layout's (setup 0.060218 ns, hold 0.009853 ns); its power
 reads 64.346 mW against 64.345 mW. The variant's rows of ``runs/signoff.csv``
 were renewed with its figures. The proof layout is not released.
 
+Proof on release 1.4's layouts
+------------------------------
+
+Release 1.4's smaller outlines hold 41 clusters on a 9 x 5 lattice with a
+pitch of 28.24 x 25.49 um, so the spares moved with the outline and release
+1.2's change file names nets that are gone. Each grade has its own change
+file, written from ``make metal-eco-candidates`` on the same three clusters
+in both grades. Each cluster takes the same five splices and a flop as
+release 1.1's table above, so a grade connects 30 spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - region
+     - 900 MHz grade, nets beside it
+     - 1000 MHz grade, nets beside it
+   * - ``r4c1``
+     - north, under the media port
+     - the media port's write data registers (``clk_dfi``)
+     - the media port's write data registers (``clk_dfi``)
+   * - ``r2c4``
+     - centre
+     - the line match's ``write_ready`` registers and the write queue
+     - the write window and the write queue, 2 um from the ``clk_h``
+       divider gate
+   * - ``r0c6``
+     - south
+     - the host link's ``hold_tag`` registers (``clk_h``)
+     - the line match's logic and ``decode_addr`` registers
+
+The start layouts are the ``eco`` variants' final DEFs that the whole
+sign-offs ``signoff-e03bf28`` (900 MHz) and ``signoff-1000-a06bfcd``
+(1000 MHz) passed, copied with the synthesized netlists that those runs
+read. Their SHA-256 sums begin with ``62c55d3d`` and ``8e22d49f``, and the
+netlists' with ``3b87c94d`` and ``be54128d``. Any rebuild of a layout, such
+as a hold repair, renames the nets, so you must then run the candidates
+again on the same clusters and renew the nets and loads of the change file
+before ``make metal-eco``. Nothing else needs to change.
+
+Nets
+~~~~
+
+The nets of the 900 MHz grade were taken with ``SPARE_SETUP_PS=400``. The
+1000 MHz grade has about 350 ps of setup slack on the media port's nets
+beside ``r4c1``, so its nets were taken with ``SPARE_SETUP_PS=300``. The
+slack before is the candidates' figure, the slack after is the stage's,
+both the worst through the net over the four scenes of the stage and with
+the same extraction. The loads of each net are in the change file.
+
+.. list-table:: 900 MHz grade (ps)
+   :header-rows: 1
+
+   * - cluster
+     - spares
+     - net
+     - setup before
+     - setup after
+     - hold before
+     - hold after
+   * - ``r4c1``
+     - ``buf_0``
+     - ``net17024``
+     - 529.9
+     - 496.6
+     - 36.2
+     - 51.1
+   * -
+     - ``inv_0``, ``inv_1``
+     - ``net16962``
+     - 533.2
+     - 515.5
+     - 35.1
+     - 42.5
+   * -
+     - ``nand2_0``, ``nor2_0``
+     - ``net17486``
+     - 538.8
+     - 500.4
+     - 36.3
+     - 52.8
+   * -
+     - ``aoi21_0``, ``oai21_0``
+     - ``net17585``
+     - 535.8
+     - 504.6
+     - 41.1
+     - 54.8
+   * -
+     - ``ao22_0``
+     - ``net17054``
+     - 546.6
+     - 517.4
+     - 33.5
+     - 47.0
+   * -
+     - ``flop_0``
+     - ``_055329_``
+     - 412.0
+     - 406.2
+     - 169.0
+     - 172.2
+   * - ``r2c4``
+     - ``buf_0``
+     - ``_025488_``
+     - 741.6
+     - 717.3
+     - 64.9
+     - 73.8
+   * -
+     - ``inv_0``, ``inv_1``
+     - ``net6015``
+     - 441.0
+     - 381.7
+     - 75.9
+     - 99.8
+   * -
+     - ``nand2_0``, ``nor2_0``
+     - ``_027527_``
+     - 595.5
+     - 528.5
+     - 117.6
+     - 153.7
+   * -
+     - ``aoi21_0``, ``oai21_0``
+     - ``net6176``
+     - 480.8
+     - 413.9
+     - 73.5
+     - 96.0
+   * -
+     - ``ao22_0``
+     - ``_026268_``
+     - 720.4
+     - 659.8
+     - 60.4
+     - 85.9
+   * -
+     - ``flop_0``
+     - ``_046982_``
+     - 530.8
+     - 506.1
+     - 51.9
+     - 55.5
+   * - ``r0c6``
+     - ``buf_0``
+     - ``_035407_``
+     - 598.0
+     - 523.6
+     - 45.8
+     - 69.9
+   * -
+     - ``inv_0``, ``inv_1``
+     - ``_035413_``
+     - 598.2
+     - 514.6
+     - 44.2
+     - 69.3
+   * -
+     - ``nand2_0``, ``nor2_0``
+     - ``_045435_``
+     - 593.8
+     - 480.5
+     - 35.2
+     - 73.1
+   * -
+     - ``aoi21_0``, ``oai21_0``
+     - ``_035406_``
+     - 594.2
+     - 506.9
+     - 36.5
+     - 61.5
+   * -
+     - ``ao22_0``
+     - ``_045441_``
+     - 597.0
+     - 529.5
+     - 34.9
+     - 59.3
+   * -
+     - ``flop_0``
+     - ``net8700``
+     - 682.6
+     - 662.5
+     - 93.5
+     - 99.0
+
+.. list-table:: 1000 MHz grade (ps)
+   :header-rows: 1
+
+   * - cluster
+     - spares
+     - net
+     - setup before
+     - setup after
+     - hold before
+     - hold after
+   * - ``r4c1``
+     - ``buf_0``
+     - ``_053527_``
+     - 342.4
+     - 288.5
+     - 48.0
+     - 67.8
+   * -
+     - ``inv_0``, ``inv_1``
+     - ``_053504_``
+     - 346.7
+     - 302.6
+     - 42.6
+     - 56.6
+   * -
+     - ``nand2_0``, ``nor2_0``
+     - ``_053515_``
+     - 350.5
+     - 277.4
+     - 48.3
+     - 75.2
+   * -
+     - ``aoi21_0``, ``oai21_0``
+     - ``_053521_``
+     - 351.1
+     - 290.7
+     - 46.8
+     - 69.1
+   * -
+     - ``ao22_0``
+     - ``_055875_``
+     - 351.6
+     - 304.1
+     - 45.2
+     - 62.6
+   * -
+     - ``flop_0``
+     - ``_053806_``
+     - 348.9
+     - 314.7
+     - 51.2
+     - 64.4
+   * - ``r2c4``
+     - ``buf_0``
+     - ``_034126_``
+     - 621.4
+     - 620.9
+     - 83.0
+     - 86.6
+   * -
+     - ``inv_0``, ``inv_1``
+     - ``_027070_``
+     - 553.5
+     - 513.2
+     - 91.8
+     - 107.6
+   * -
+     - ``nand2_0``, ``nor2_0``
+     - ``net3558``
+     - 569.7
+     - 556.2
+     - 104.5
+     - 101.0
+   * -
+     - ``aoi21_0``, ``oai21_0``
+     - ``_026439_``
+     - 699.6
+     - 513.9
+     - 58.9
+     - 96.7
+   * -
+     - ``ao22_0``
+     - ``_026688_``
+     - 520.1
+     - 442.1
+     - 67.5
+     - 140.8
+   * -
+     - ``flop_0``
+     - ``net17282``
+     - 361.8
+     - 360.2
+     - 98.9
+     - 99.1
+   * - ``r0c6``
+     - ``buf_0``
+     - ``_027429_``
+     - 420.9
+     - 388.6
+     - 92.8
+     - 109.7
+   * -
+     - ``inv_0``, ``inv_1``
+     - ``_026456_``
+     - 426.2
+     - 386.0
+     - 98.3
+     - 114.6
+   * -
+     - ``nand2_0``, ``nor2_0``
+     - ``_025516_``
+     - 406.5
+     - 350.8
+     - 102.7
+     - 123.9
+   * -
+     - ``aoi21_0``, ``oai21_0``
+     - ``_026455_``
+     - 423.5
+     - 373.3
+     - 100.9
+     - 122.7
+   * -
+     - ``ao22_0``
+     - ``_026482_``
+     - 411.6
+     - 375.8
+     - 95.9
+     - 111.8
+   * -
+     - ``flop_0``
+     - ``_028547_``
+     - 682.7
+     - 662.5
+     - 58.4
+     - 61.0
+
+The spare flops could not all follow release 1.2's rule of a data net from
+the spare's own leaf. In both grades ``r4c1`` stands among ``clk_dfi``
+registers, and the nearest ``clk_core`` flops are 39 um (900 MHz) and 33 um
+(1000 MHz) from its spare flop. The first 900 MHz change file fed
+``spare_r4c1_flop_0`` from a sink of its leaf 44 um away, which cut the
+stage's worst SS setup slack from 116.5 to 96.7 ps. The second took a
+``clk_core`` read window register's net at 39 um, driven by an
+``OAI322xp33``, and the partial sign-off then failed ``electrical``::
+
+   fail slew/func/SS: 3 pins over; worst spare_r4c1_flop_0/D 0.339 ns (at most 0.32), u_read_window.age_left[28][3]$_DFF_P_/D 0.3389 ns (at most 0.32)
+
+Both grades' ``r4c1`` flops now take a media port register's data net beside
+them. ``clk_dfi`` is generated from ``clk_core``, so that path is timed in one
+``clk_core`` period and the slack after holds at the spare. The 900 MHz
+``r2c4`` flop first took an SRAM output (``_020274_``) and now takes a net of
+its own leaf, and the ``r0c6`` flop takes a ``clk_core`` net 14.5 um away
+(``SPARE_RADIUS_UM=20``), because the flops within 10 um are ``clk_h``
+registers. The candidates' flop list now gives the driver, the clock and the
+distance, puts the spare's own clock first and leaves out SRAM nets and port
+buffers' inputs.
+
+Results
+~~~~~~~
+
+The stage's report (``7_metal_eco.rpt`` of each grade)::
+
+   900 MHz
+   Cells connected: 46
+   Cells with no net at the start and a net now: 3 of 41 (spare_r0c6_tiehi_0, spare_r2c4_tiehi_0, spare_r4c1_tiehi_0); same cells, kinds and places, first connections
+   Nets rerouted: 48 changed by the file, 0 moved by the router; router violations: 0
+     slow        setup    116.5    116.5  hold    16.3    16.3
+     fast        setup    308.6    308.6  hold     7.5     7.5
+   Whole stage with the final report and the GDS: 33 s
+
+   1000 MHz
+   Cells connected: 46
+   Cells with no net at the start and a net now: 3 of 41 (spare_r0c6_tiehi_0, spare_r2c4_tiehi_0, spare_r4c1_tiehi_0); same cells, kinds and places, first connections
+   Nets rerouted: 48 changed by the file, 0 moved by the router; router violations: 0
+     slow        setup     69.3     69.3  hold    31.2    31.2
+     fast        setup    252.4    251.8  hold     8.2     8.2
+   Whole stage with the final report and the GDS: 26 s
+
+The 46 cells are the 30 spares and the 16 cells whose inputs moved onto
+spliced nets. The ``COMPONENTS`` sections of each variant's DEF and its start DEF are
+byte-identical (188,559 components at 900 MHz, 188,064 at 1000 MHz).
+
+The partial sign-offs, one at a time with ``-j 4``, gave::
+
+   build/so_partial_900
+   PASS  frozen       4 of 4 items passed, 107 s
+   PASS  equiv        6 of 6 items passed, 152 s
+   PASS  electrical   13 of 13 items passed, 302 s
+   PASS  slack        42 of 42 items passed, 303 s
+   PASS  routing      5 of 5 items passed, 360 s
+   SIGNOFF PARTIAL trieste_mps-metal_eco (not signed off): 5 passed; not run: lock, design, bench, ...
+
+   build/so_partial_1000
+   PASS  frozen       4 of 4 items passed, 94 s
+   PASS  equiv        6 of 6 items passed, 129 s
+   PASS  electrical   13 of 13 items passed, 267 s
+   PASS  slack        42 of 42 items passed, 268 s
+   PASS  routing      5 of 5 items passed, 342 s
+   SIGNOFF PARTIAL trieste_mps_1000-metal_eco (not signed off): 5 passed; not run: lock, design, bench, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz
+     - 1000 MHz
+   * - ``frozen``: ``base_layers``, ``pins``, ``outline``, ``ports``
+     - 0 changes each
+     - 0 changes each
+   * - ``cells_added`` / ``removed`` / ``resized`` / ``moved``
+     - 3 / 0 / 0 / 0
+     - 3 / 0 / 0 / 0
+   * - ``nets_rerouted``
+     - 48
+     - 48
+   * - ``equiv``: outputs, registers' next states, macro inputs
+     - 990, 20,238 and 1,208, all equal
+     - 990, 20,238 and 1,208, all equal
+   * - router violations
+     - 0
+     - 0
+   * - wire length, start / variant (um)
+     - 792,983 / 793,153
+     - 759,721 / 759,870
+
+``cells_added`` is 3 in each grade, the three spare TIEHI cells that the
+stage names as first connected. Their outputs are open in the start layout
+and the splices' tied inputs now hang on them, as the trace of run
+``metal-eco-0bcd151`` above explains. No cell was added. The 48 rerouted
+nets are exactly the stage's 48.
+
+The sign-off's worst slack, from the whole sign-off of the start layout and
+the partial run of the variant (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz start
+     - 900 MHz variant
+     - 1000 MHz start
+     - 1000 MHz variant
+   * - setup, ``func`` at SS / TT / FF
+     - 0.1367 / 0.2765 / 0.3211
+     - 0.1367 / 0.2765 / 0.3207
+     - 0.0892 / 0.1973 / 0.2520
+     - 0.0892 / 0.1960 / 0.2512
+   * - hold, ``func`` at SS / TT / FF
+     - 0.0047 / 0.0069 / 0.0080
+     - 0.0047 / 0.0069 / 0.0076
+     - 0.0321 / 0.0195 / 0.0082
+     - 0.0321 / 0.0195 / 0.0082
+   * - setup, ``shift`` at SS / TT / FF
+     - 0.9764 / 1.0224 / 1.0465
+     - 0.9764 / 1.0224 / 1.0465
+     - 0.9832 / 0.9908 / 0.9935
+     - 0.9832 / 0.9908 / 0.9935
+   * - hold, ``shift`` at SS / TT / FF
+     - 0.0048 / 0.0078 / 0.0070
+     - 0.0058 / 0.0079 / 0.0073
+     - 0.0321 / 0.0195 / 0.0082
+     - 0.0321 / 0.0195 / 0.0082
+
+The worst SS setup slack of both grades did not move. The other changes are
+at most 1.3 ps, on paths that the change file does not touch. The 1000 MHz
+TT and FF setup paths end at ``u_clocks.u_gate_h.u_icg/ENA`` (from
+``div_sync``), 2 um from cluster ``r2c4``, so the new wires' coupling there
+is the likely cause. Five of the six 900 MHz hold paths end at
+``u_host_link.return_tag[10][2]`` (from ``scan_in[13]``), 26 um from
+``r0c6``, and were not traced. Their slack also moved between the three
+900 MHz variants that were run (4.667, 4.589 and 4.671 ps at SS).
+
+``make metal-eco-selftest NUM_CORES=4`` on the 900 MHz start layout passed
+6 of 6 cases.
+
+The whole sign-off of each variant is run by the lead (``signoff run
+signoff/trieste_mps_metal_eco.toml --record -j 8``, and the same with
+``signoff/trieste_mps_1000_metal_eco.toml``) and is not recorded here yet.
+Its verdicts and figures belong in this section once they exist.
+
+You repeat the proof of a grade with::
+
+   make metal-eco-candidates SPARE_CLUSTER=r4c1 SPARE_SETUP_PS=400 NUM_CORES=4
+   make metal-eco-candidates SPARE_CLUSTER=r2c4 SPARE_SETUP_PS=400 NUM_CORES=4
+   make metal-eco-candidates SPARE_CLUSTER=r0c6 SPARE_SETUP_PS=400 SPARE_RADIUS_UM=20 NUM_CORES=4
+   make metal-eco NUM_CORES=4
+   signoff run signoff/trieste_mps_metal_eco.toml --only frozen,equiv,routing,slack,electrical \
+     --out build/so_partial_900 -j 4
+   make metal-eco-selftest NUM_CORES=4
+
+and for the 1000 MHz grade with ``GRADE=1000``, ``SPARE_SETUP_PS=300``
+(radius 10 um for all three clusters), ``--out build/so_partial_1000`` and
+``signoff/trieste_mps_1000_metal_eco.toml``. The self-test was not run on
+the 1000 MHz grade.
+
 Not checked
 -----------
 
 * ``make handoff`` writes no views of the variant.
 * The stage repairs no timing and does not stop on lost slack; the change
   file's nets were chosen with slack to spare.
+* The stage reports no slew. A long wire from a weak driver to a spare can
+  miss the slew limit, which only the sign-off's ``electrical`` check finds
+  (release 1.4's second 900 MHz change file).
