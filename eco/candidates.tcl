@@ -60,6 +60,21 @@ set centre_x [expr {$sum_x / [llength $spares]}]
 set centre_y [expr {$sum_y / [llength $spares]}]
 puts [format "Centre %.2f %.2f um" [expr {double($centre_x) / $unit}] [expr {double($centre_y) / $unit}]]
 
+# Port buffers' inputs carry the hand-off timing of the ports, so leave them out
+proc feeds_port { net } {
+  foreach load [$net getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    foreach iterm [[$load getInst] getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [llength [[$iterm getNet] getBTerms]] > 0 } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Keep the nets of nearby cells with slack to spare, nearest first
 set found {}
 foreach inst [$block getInsts] {
@@ -73,7 +88,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? [pin_name $load] : [continue]} }]
-    if { [llength $loads] == 0 || [llength $loads] > 4 || [lsearch -regexp $loads {/(SI|CLK)$}] >= 0 } {
+    if { [llength $loads] == 0 || [llength $loads] > 4 || [lsearch -regexp $loads {/(SI|CLK)$}] >= 0 || [feeds_port $net] } {
       continue
     }
     set setup [worst [$net getName] max]
@@ -91,21 +106,62 @@ foreach entry [lrange [lsort -real -index 0 $found] 0 [expr {$::env(SPARE_NETS) 
   puts [format "  %-24s %-22s setup %7.1f hold %6.1f at %5.1f um  %s" $net $master $setup $hold $distance $loads]
 }
 
-# Data nets of the flops that share each spare flop's clock net
+# Data nets of the flops near each spare flop, nearest first
+# The spare flop's leaf can reach tens of um from the cluster, so the list
+# takes the flops near the spare, those on its own clock first. A path
+# that ends at a clk_h or clk_dfi flop can have two or four clk_core periods
+# there but has one to the spare, so its slack is no guide for the spare.
+proc pin_clocks { pin } {
+  return [join [lsort [lmap clock [get_property [get_pins $pin] clocks] { get_name $clock }]] ,]
+}
+
 foreach name $spares {
-  set clock [[$block findInst $name] findITerm CLK]
+  set spare [$block findInst $name]
+  set clock [$spare findITerm CLK]
   if { $clock == "NULL" || [$clock getNet] == "NULL" } {
     continue
   }
-  puts "Data nets on the clock net [[$clock getNet] getName] of $name:"
-  set shown 0
-  foreach sink [[$clock getNet] getITerms] {
-    set flop [$sink getInst]
-    set data [$flop findITerm D]
-    if { [string match spare_* [$flop getName]] || $data == "NULL" || [$data getNet] == "NULL" || $shown >= 5 } {
+  set spare_clock [pin_clocks $name/CLK]
+  lassign [$spare getLocation] spare_x spare_y
+  set flops {}
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $spare_x) + abs($y - $spare_y)) / double($unit)}]
+    if { $distance > $::env(SPARE_RADIUS_UM) || [string match spare_* [$inst getName]] || [[$inst getMaster] isBlock] } {
       continue
     }
-    puts [format "  %-24s into %-44s hold %6.1f" [[$data getNet] getName] [$flop getName] [worst [[$data getNet] getName] min]]
-    incr shown
+    set data [$inst findITerm D]
+    set flop_clock [$inst findITerm CLK]
+    if { $data == "NULL" || $flop_clock == "NULL" || [$data getNet] == "NULL" || [$flop_clock getNet] == "NULL" } {
+      continue
+    }
+    lappend flops [list $distance $inst [$data getNet] [$flop_clock getNet] [pin_clocks [$inst getName]/CLK]]
+  }
+  puts "Data nets of flops within $::env(SPARE_RADIUS_UM) um of $name (on $spare_clock) with\
+    $::env(SPARE_SETUP_PS) ps of setup and $::env(SPARE_HOLD_PS) ps of hold slack, its own clock first:"
+  foreach own {1 0} {
+    set shown {}
+    foreach entry [lsort -real -index 0 $flops] {
+      lassign $entry distance flop net leaf flop_clock
+      if { ($flop_clock == $spare_clock) != $own || [$net getName] in $shown
+           || [lsearch -exact [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] isBlock }] 1] >= 0 } {
+        continue
+      }
+      set setup [worst [$net getName] max]
+      set hold [worst [$net getName] min]
+      if { $setup == "" || $hold == "" || $setup < $::env(SPARE_SETUP_PS) || $hold < $::env(SPARE_HOLD_PS) } {
+        continue
+      }
+      set driver [lsearch -inline -regexp [lmap iterm [$net getITerms] {
+        expr {[$iterm isOutputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]}
+      }] .]
+      set where [expr {$leaf == [$clock getNet] ? "same leaf" : $flop_clock}]
+      puts [format "  %-24s %-22s into %-44s setup %7.1f hold %6.1f at %5.1f um  %s" [$net getName] $driver \
+        [$flop getName] $setup $hold $distance $where]
+      lappend shown [$net getName]
+      if { [llength $shown] >= 5 } {
+        break
+      }
+    }
   }
 }
