@@ -3,10 +3,11 @@ Integration notes
 
 ``trieste_mps`` is one flat hard block. You place four of them, one per media
 channel, behind the controller's CXL port. This page lists what the chip must
-do for the block and what the block gives the chip. It describes release 1.3,
-with two speed grades. Its figures of the 900 MHz grade come from the layout
-and sign-off of run ``signoff-6613cd6`` (release 1.2) unless another run is
-named.
+do for the block and what the block gives the chip. It describes release 1.4,
+with two speed grades. Its figures come from the layouts and sign-offs of the
+record runs ``signoff-e03bf28`` (900 MHz) and ``signoff-1000-a06bfcd``
+(1000 MHz), and from the hand-off sets that ``make handoff`` wrote from those
+layouts, unless another run is named.
 
 Speed grades
 ------------
@@ -38,11 +39,14 @@ spine delivers, and take every file of the hand-off set from that grade.
      - ``build/handoff/trieste_mps*``
      - ``build/grade_1000/handoff/trieste_mps_1000*``
    * - die
-     - 269.568 x 136.080 um
-     - 270.108 x 136.080 um
-   * - insertion at SS, ``clk_core`` / ``clk_h`` / ``clk_dfi``
-     - 291 / 298 / 287 ps (run ``signoff-89c4db8``)
-     - 296 / 306 / 293 ps (run ``signoff-1000-ca8b1cd``)
+     - 258.498 x 131.760 um (34,060 um2)
+     - 258.822 x 131.760 um (34,102 um2)
+   * - core
+     - 472 rows of 4,707 sites, 254.178 x 127.440 um
+     - 472 rows of 4,713 sites, 254.502 x 127.440 um
+   * - insertion at SS, ``clk_core`` / ``clk_h`` / ``clk_dfi`` (latest register)
+     - 290.8 / 294.0 / 294.3 ps
+     - 283.2 / 289.5 / 276.1 ps
 
 Both grades define the cell ``trieste_mps`` with the same ports, so a top
 instantiates either under the same name. Their LEF abstracts, timing views,
@@ -51,81 +55,78 @@ set.
 
 The pins of both grades lie on the same edges in the same order
 (``flow/pin_order.txt``), but their coordinates differ, because the pin placer
-spreads them over each die, and the 1000 MHz die is 0.54 um wider. Take the
-pin places from the grade's own LEF. The floorplan check holds the edge and
-order of every pin in each grade.
+spreads them over each die, and the 1000 MHz die is 0.324 um wider. Take the
+pin places from the grade's own LEF (Pins). The floorplan check holds the edge
+and order of every pin in each grade.
 
 At the top the grades differ in the clock periods, the port budgets (the
 specification's speed grades table), the clock latency report and the port
 reference arrivals. ``div_sync`` keeps its 0.50 ns budget in both grades.
-Shift mode is the same in both. The rest of this page gives the 900 MHz
-grade's figures unless it names the other grade. The 1000 MHz grade's
-figures are in its run record (``runs/signoff_1.3.rst``).
+Shift mode is the same in both. Where this page gives one grade's figure
+only, it is the 900 MHz grade's. The 1000 MHz grade's other figures are in
+its run record (``runs/signoff_1.4.rst``).
 
 .. figure:: layout_1000.png
    :alt: Routed layout of trieste_mps, 1000 MHz grade
 
-   Routed layout of the 1000 MHz grade, from run ``signoff-1000-ca8b1cd``
+   Routed layout of the 1000 MHz grade, from run ``signoff-1000-a06bfcd``
 
-Release 1.3's figures of both grades, from the record runs
-``signoff-89c4db8`` (900 MHz) and ``signoff-1000-ca8b1cd`` (1000 MHz), on the
-layouts that the release runs rebuilt:
+Release 1.4's figures of both grades:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - 900 MHz
-     - 1000 MHz
-   * - worst setup at SS, hold at FF
-     - +74.6 ps, +8.2 ps
-     - +37.3 ps, +9.4 ps
+     - 900 MHz (``signoff-e03bf28``)
+     - 1000 MHz (``signoff-1000-a06bfcd``)
+   * - worst setup at SS, worst hold
+     - +136.7 ps, +4.7 ps (SS)
+     - +89.2 ps, +8.2 ps (FF)
    * - picker loop setup at SS (``make loop-slack``)
-     - +85.5 ps
-     - +64.3 ps
+     - +137.4 ps
+     - +90.3 ps
    * - skew within ``clk_core`` / ``clk_h`` / ``clk_dfi`` at SS
-     - 31.5 / 43.1 / 24.0 ps
-     - 32.3 / 31.8 / 24.1 ps
+     - 31.6 / 38.9 / 28.5 ps
+     - 33.1 / 42.8 / 23.0 ps
    * - offsets of ``clk_h`` and ``clk_dfi`` from ``clk_core`` at SS
-     - +0.4 / -1.3 ps
-     - +8.1 / +3.3 ps
+     - +1.2 / +5.3 ps
+     - +5.2 / +0.8 ps
    * - static IR drop
-     - 2.51%
-     - 2.63%
+     - 2.29%
+     - 2.41%
    * - spares, farthest control-unit register from a spare
-     - 559 in 43 clusters, 29.1 um
-     - 559 in 43 clusters, 28.1 um
-   * - top check of the views (``make top-check``), run ``views-3a3433f``
-     - pass, 0 misses, largest group difference -23.0 ps (``div_sync`` hold
-       at FF)
-     - fail, 1 input hold comparison 0.02 ps over (``scan_in[5]``), largest
-       group difference -17.6 ps (host inputs' hold at SS)
+     - 533 in 41 clusters, 29.3 um
+     - 533 in 41 clusters, 29.9 um
+   * - spare reach at the least setup margin
+     - 30 um
+     - 30 um
+   * - top check of the views (``make top-check``)
+     - fail with 1 miss (``scan_in[6]`` hold 0.118 ps over, 0.018 ps
+       beyond the 0.1 ps input margin), largest group difference -19.1 ps
+       (host inputs' hold at SS)
+     - fail with 1 miss (``scan_out[15]`` hold 0.315 ps beyond the 1.0 ps
+       output margin), largest group difference -19.9 ps (media inputs'
+       hold at SS)
 
-Release 1.3's views of the 1000 MHz grade read 0.01 to 0.09 ps more hold
-than the block at seven inputs. The views written since lump the short input
-nets on the early side, and the port reference report gives its arrivals to
-0.001 ps, which leaves ``scan_in[5]`` 0.016 ps over in that grade (Input hold
-margin). Add 0.1 ps of hold margin at every input of either grade, beside the
-1.0 ps at every output.
+Add 0.1 ps of hold margin at every input of either grade, beside the 1.0 ps
+at every output (Input hold margin, Port reference arrivals). Release 1.4's
+top checks find one port in each grade beyond those margins (Results on
+release 1.4's views).
 
-The tree of release 1.3 hangs each SRAM's clock where it meets the mean clock
-of the registers that feed the SRAM, so the latency report and the port
-reference arrivals of the 900 MHz grade differ from release 1.2's. Take both
-reports from the hand-off set of your grade. The tables of this page that
-name run ``signoff-6613cd6`` give release 1.2's layout, whose pins, spares
-and power grid release 1.3 keeps.
+Release 1.4 lays both grades out anew on smaller outlines, with the same RTL
+and ports. Every figure of the latency report and the port reference report
+moved, so balance the neighbours' clocks again and set the port delays again
+from the hand-off set of your grade. Release 1.3's dies were 269.568 x
+136.080 um (900 MHz) and 270.108 x 136.080 um (1000 MHz), and a top that
+reaches release 1.3's pins must be wired anew.
 
-Spare reach in the 1000 MHz grade. The specification's formula for the delay
-that a fix adds at a distance d from its spare (Spare cells) gives 11 um for
-the grade's least setup margin (+37.3 ps, ``u_read_queue.used[63]`` to
-``u_line_match.wslot_alloc[1]``) and 25 um for the picker loop's margin
-(+64.3 ps), against the 30 um that the spare lattice is laid out for (28.1 um
-at most on this layout). A metal-only fix in this grade keeps setup only
-where the path has enough slack for its distance from the spare. A fix in
-the picker loop's control logic farther than 25 um from its spare, or in
-any path at the grade's least margin farther than 11 um, needs base-layer
-changes in this grade. In the 900 MHz grade the least margin of +74.6 ps
-gives 30 um, as the plan assumes.
+Both grades now reach the 30 um that the spare lattice is laid out for. The
+specification's formula for the delay that a fix adds at a distance d from
+its spare (Spare cells) gives 57 um for the 900 MHz grade's least setup
+margin (+136.7 ps) and 37 um for the 1000 MHz grade's (+89.2 ps, a picker
+loop path from ``u_read_window.busy[30]`` to ``u_picker.slot_addr[51]``).
+The flow keeps the reach at 30 um in both, so a metal-only fix within 30 um
+of its spare keeps setup on any path of either grade. Release 1.3's 1000 MHz grade reached 11 um only.
 
 Clock and divider alignment
 ---------------------------
@@ -149,73 +150,165 @@ unless the pulse is in phase with the counter (the core cycle before a
 to three core cycles against the neighbours, port transfers of that moment are
 lost, and the block must be reset in all three domains.
 
-The per-clock latency report (``trieste_mps_clock_latency.txt``) gives, for
-each clock at the slow and fast corners, the insertion delay from the
-``clk_core`` pin to the registers, the skew within the clock and the offset
-between the clocks' mean arrivals. Balance the neighbours' clocks to those
-figures. ``make handoff`` writes it with ``make clock-report`` from the final
-layout and the sign-off's SPEF of each corner, the parasitics that the timing
-views carry. On the layout of run ``signoff-6613cd6`` it reads, in ps:
+The per-clock latency report (``trieste_mps_clock_latency.txt``, or
+``trieste_mps_1000_clock_latency.txt``) gives, for each clock at the slow and
+fast corners, the insertion delay from the ``clk_core`` pin to the registers
+and to the SRAM clock pins, the skew within the clock and the offset between
+the clocks' mean arrivals. Balance the neighbours' clocks to those figures.
+``make handoff`` writes it with ``make clock-report`` from the final layout
+and the sign-off's SPEF of each corner, the parasitics that the timing views
+carry. The reports of release 1.4's hand-off sets read, in ps:
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - registers
+   * - grade
+     - clock
+     - sinks
      - SS min / mean / max
      - SS skew
      - FF min / mean / max
      - FF skew
-   * - ``clk_core``
-     - 15,649 and 4 SRAMs
-     - 260.9 / 276.6 / 292.9
-     - 32.0
-     - 158.1 / 169.2 / 180.2
+   * - 900 MHz
+     - ``clk_core``
+     - 15,647 registers
+     - 259.2 / 274.4 / 290.8
+     - 31.6
+     - 155.0 / 166.8 / 177.1
      - 22.1
-   * - ``clk_h``
-     - 3,396 and 4 SRAMs
-     - 259.6 / 282.4 / 305.1
-     - 45.5
-     - 160.4 / 175.8 / 194.0
-     - 33.6
-   * - ``clk_dfi``
-     - 1,235
-     - 264.2 / 277.6 / 291.3
-     - 27.2
-     - 160.9 / 171.5 / 181.4
-     - 20.5
+   * -
+     - ``clk_core``
+     - 4 SRAMs
+     - 260.5 / 271.3 / 283.3
+     - 22.8
+     - 152.0 / 159.6 / 167.8
+     - 15.8
+   * -
+     - ``clk_h``
+     - 3,396 registers
+     - 255.1 / 275.6 / 294.0
+     - 38.9
+     - 154.8 / 166.4 / 180.4
+     - 25.7
+   * -
+     - ``clk_h``
+     - 4 SRAMs
+     - 266.5 / 280.0 / 288.3
+     - 21.8
+     - 161.8 / 169.0 / 172.3
+     - 10.5
+   * -
+     - ``clk_dfi``
+     - 1,235 registers
+     - 265.8 / 279.7 / 294.3
+     - 28.5
+     - 159.9 / 171.2 / 182.6
+     - 22.8
+   * - 1000 MHz
+     - ``clk_core``
+     - 15,647 registers
+     - 250.1 / 262.4 / 283.2
+     - 33.1
+     - 149.1 / 159.5 / 172.2
+     - 23.1
+   * -
+     - ``clk_core``
+     - 4 SRAMs
+     - 267.5 / 269.5 / 271.6
+     - 4.1
+     - 157.8 / 159.0 / 160.0
+     - 2.2
+   * -
+     - ``clk_h``
+     - 3,396 registers
+     - 246.6 / 267.6 / 289.5
+     - 42.8
+     - 149.7 / 162.0 / 176.2
+     - 26.5
+   * -
+     - ``clk_h``
+     - 4 SRAMs
+     - 271.1 / 275.4 / 280.0
+     - 8.8
+     - 165.4 / 165.9 / 166.1
+     - 0.7
+   * -
+     - ``clk_dfi``
+     - 1,235 registers
+     - 253.1 / 263.1 / 276.1
+     - 23.0
+     - 155.0 / 160.6 / 169.8
+     - 14.8
 
-The mean arrivals of ``clk_h`` and ``clk_dfi`` lie 5.8 ps and 1.0 ps after
-that of ``clk_core`` at SS, so ``clk_dfi`` lies 4.8 ps before ``clk_h``. At
-FF they lie 6.7 ps and 2.3 ps after it. The limits are 350 ps of insertion at
-SS on ``clk_core`` and 420 ps on the divided clocks, 80 ps of skew and 40 ps
-of offset. The ``clk_core`` registers include the 43 spare flops. The latest
-``clk_core`` sink is ``u_picker.pick_partition[4]`` at both corners. The
-SRAM clock pins arrive at 276.0 to 284.0 ps (``clk_core``) and 254.9 to
-314.2 ps (``clk_h``) at SS, and at 161.1 to 165.6 ps and 161.7 to 192.8 ps at
-FF. The ``clk_h`` SRAMs thus reach 4.7 ps before the earliest and 9.1 ps
-after the latest ``clk_h`` register at SS (``u_write_buffer.u_sram_high``
-earliest, ``u_read_buffer.u_sram_low`` latest). They are estimates, as every
-SRAM figure (Not run or not checked).
+The offsets between the mean register arrivals are, in ps:
 
-Release 1.2 moved the clocks. Release 1.1's report (run ``signoff-0bcd151``)
-read mean arrivals of 257.1, 260.7 and 266.9 ps at SS, skews of 16.9, 27.5
-and 12.2 ps, and offsets of 3.6 ps and 9.8 ps. Release 1.2's means lie 19.5,
-21.7 and 10.7 ps later, and its skews are 15.1, 18.0 and 15.0 ps larger.
-Balance the neighbours again to the figures above when you take release 1.2.
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - 900 MHz, SS
+     - 900 MHz, FF
+     - 1000 MHz, SS
+     - 1000 MHz, FF
+   * - ``clk_h`` less ``clk_core``
+     - 1.2
+     - -0.3
+     - 5.2
+     - 2.5
+   * - ``clk_dfi`` less ``clk_core``
+     - 5.3
+     - 4.4
+     - 0.8
+     - 1.1
+   * - ``clk_dfi`` less ``clk_h``
+     - 4.1
+     - 4.7
+     - -4.4
+     - -1.4
+
+The limits are 350 ps of insertion at SS on ``clk_core`` and 420 ps on the
+divided clocks, 80 ps of skew and 40 ps of offset, and both grades pass them
+at both corners. The ``clk_core`` registers include the 41 spare flops. The
+latest ``clk_core`` register is ``u_write_window.entry_addr[261]`` in the
+900 MHz grade and ``u_read_window.entry_ok[22]`` in the 1000 MHz grade, at
+both corners. The SRAM clock pins arrive within the span of their clock's
+registers, except the 900 MHz grade's ``u_write_queue.u_sram_low`` at FF,
+3.0 ps before the earliest ``clk_core`` register. The SRAM figures are
+estimates, as every SRAM figure is (Not run or not checked).
+
+Release 1.4 moved the clocks of both grades. Release 1.3's latest registers
+arrived at 291, 298 and 287 ps at SS in the 900 MHz grade and 296, 306 and
+293 ps in the 1000 MHz grade. Balance the neighbours again to the figures
+above when you take release 1.4.
 
 Clock tree
 ----------
 
-Release 1.2 gates the clock of every group of at least 8 flops in one clock
+The block gates the clock of every group of at least 8 flops in one clock
 domain that loads under one enable, except the classes that the specification
 keeps ungated (Trieste-MPS specification, Register clock gating): 339 register
 clock gates in the RTL hold 10,931 of the 20,237 flops. The layout splits a
 gate whose flops spread over more than 50 um (x plus y) or number more than 64
-into copies, which gives 770 register gates in the layout: 688 on
-``clk_core``, 81 on ``clk_h`` and one on ``clk_dfi``. Behind them lie 9,379 of
-the 15,649 ``clk_core`` registers, 1,520 of the 3,396 ``clk_h`` registers and
-32 of the 1,235 ``clk_dfi`` registers.
+into copies. Behind the gates lie 9,379 of the 15,647 ``clk_core`` registers,
+1,520 of the 3,396 ``clk_h`` registers and 32 of the 1,235 ``clk_dfi``
+registers in both grades. The copies differ by grade, counted in the routed
+netlists of the hand-off sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register clock gates
+     - 900 MHz
+     - 1000 MHz
+   * - in the layout
+     - 765
+     - 711
+   * - on ``clk_core`` / ``clk_h`` / ``clk_dfi``
+     - 683 / 81 / 1
+     - 629 / 81 / 1
+   * - driving their flops directly / through one buffer level
+     - 484 / 281
+     - 280 / 431
 
 * The gates are nodes of their clock's tree. No clock is declared at a
   register gate, so the block's constraints hold the three clocks of Clock
@@ -225,20 +318,21 @@ the 15,649 ``clk_core`` registers, 1,520 of the 3,396 ``clk_h`` registers and
   together. The insertion, skew and offsets above count both, and the
   latency report gives each clock's gated and ungated registers in rows of
   their own beside the whole. At SS the gated ``clk_core`` registers arrive at
-  274.3 ps on the mean and the ungated ones at 280.1 ps (skews 28.8 and
-  25.8 ps); on ``clk_h`` 281.4 and 283.2 ps.
-* At most one level of buffers lies below a gate: 316 of the 770 gates drive
-  their flops directly and 454 through one buffer level.
+  273.9 ps on the mean and the ungated ones at 275.0 ps in the 900 MHz grade
+  (skews 31.6 and 28.1 ps), and at 261.3 and 264.0 ps in the 1000 MHz grade.
+  On ``clk_h`` they arrive at 273.6 and 277.2 ps, and at 261.4 and 272.6 ps.
 * No register at a port is gated, so the port registers take every edge of
   their clock. The port budgets still count from the mean arrival of all of a
   clock's registers, gated ones included (Port reference arrivals).
 * The test enable of every register gate is ``scan_en``, so every gate is
   open in the shift mode. The divider gates keep ``scan_mode``.
 
-The enable of every gate is signed off as gating slack at SS, TT and FF.
-The least register-gate enable slack of run ``signoff-6613cd6`` is 191.2 ps
-of setup at SS (``u_line_match``) and 63.5 ps of hold at FF
-(``u_write_window``).
+The enable of every gate is signed off as gating slack at SS, TT and FF. The
+least register-gate enable slack is 188.7 ps of setup at SS
+(``u_line_match``) and 69.8 ps of hold at FF (``u_read_window``) in the
+900 MHz grade, and 172.6 ps (``u_line_match``) and 62.6 ps
+(``u_write_window``) in the 1000 MHz grade. The divider gates' enables from
+``div_sync`` keep 178.4 ps and 92.1 ps of setup at SS.
 
 Resets
 ------
@@ -304,108 +398,127 @@ buffer pair and bits 511:256 above the east one.
 Pins
 ----
 
-The die is 269.568 x 136.080 um (36,682.8 um2), with the core of 488 rows of
-4,912 sites (265.248 x 131.760 um) 2.16 um inside every edge. Release 1.1's die
-was 277.452 x 140.4 um. Release 1.2 keeps every signal pin on release 1.1's
-edge and in release 1.1's order along it (flow guide, Floorplan), but the
-smaller outline moved the pins: a top that reaches release 1.1's pins must be
-wired anew.
+The die is 258.498 x 131.760 um in the 900 MHz grade and 258.822 x
+131.760 um in the 1000 MHz grade, with the core of 472 rows (4,707 and 4,713
+sites, 254.178 and 254.502 x 127.440 um) 2.16 um inside every edge. Release
+1.4 keeps every signal pin on release 1.3's edge and in its order along it,
+but the smaller outlines moved the pins. The north pins lie 4.32 um lower
+with the north edge, and a top that reaches release 1.3's pins must be wired
+anew.
 
 Signal pins sit on M4 and M6 along the west edge and on M5 and M7 along the
 north and south edges, at least two tracks apart (0.096 um on M4 and M5,
 0.128 um on M6 and M7). The east edge has no pin. Each group keeps to its
-span of the edge, so that the top's wiring to a neighbour stays short. Counts
-and spans are of the final layout of run ``signoff-6613cd6`` (DEF ``PINS``),
-in um from the die's lower-left corner: x along the north and south edges, y
-along the west edge.
+part of the edge, so that the top's wiring to a neighbour stays short. The
+table gives the pin centres of each group in um from the die's lower-left
+corner, x along the north and south edges and y along the west edge, and
+splits a span where it has a gap wider than 10 um. It was written by
+``scripts/pin_spans.py`` from the LEF abstracts of release 1.4's hand-off
+sets (``build/handoff/trieste_mps.lef`` and
+``build/grade_1000/handoff/trieste_mps_1000.lef``)::
+
+   python3 scripts/pin_spans.py "900 MHz span=build/handoff/trieste_mps.lef" \
+     "1000 MHz span=build/grade_1000/handoff/trieste_mps_1000.lef"
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - edge
-     - span
+     - place
      - layers
      - pins
+     - 900 MHz span
+     - 1000 MHz span
    * - ``media_wrdata[255:0]``, ``media_rddata[255:0]``
      - north
-     - above the west SRAM of each buffer pair: x 10.908 to 35.388 (write)
-       and 184.956 to 209.436 (read)
+     - above the west SRAM of each buffer pair
      - M5
      - 512
+     - x 10.908 to 35.388 (write) and 173.916 to 198.396 (read)
+     - x 10.908 to 35.388 (write) and 174.204 to 198.684 (read)
    * - ``media_wrdata[511:256]``, ``media_rddata[511:256]``
      - north
-     - above the east SRAM of each buffer pair: x 60.156 to 84.636 (write)
-       and 234.204 to 258.684 (read)
+     - above the east SRAM of each buffer pair
      - M5
      - 512
-   * - ``media_cmd_*``, ``media_rddata_tag``, ``media_rddata_valid``,
-       ``media_wrdata_valid``
+     - x 60.156 to 84.636 (write) and 223.164 to 247.644 (read)
+     - x 60.156 to 84.636 (write) and 223.452 to 247.932 (read)
+   * - ``media_cmd_*``, ``media_rddata_tag``, ``media_rddata_valid``, ``media_wrdata_valid``
      - north
-     - the gap between the buffer pairs, x 84.688 to 172.368
+     - the gap between the buffer pairs
      - M5, M7
      - 168
+     - x 84.688 to 86.172, 108.624 to 136.144, 152.796, 162.876
+     - x 92.316 to 129.180, 154.704
    * - ``host_wdata``, ``host_wdata_*``
      - south
-     - under the write buffer half, x 2.172 to 84.636
+     - under the write buffer
      - M5, M7
      - 259
+     - x 2.172, 70.524 to 84.636
+     - x 2.172, 70.524 to 84.636
    * - ``host_rdata``, ``host_rdata_*``
      - south
-     - under the read buffer's west SRAM, x 184.912 to 218.844
+     - under the read buffer
      - M5, M7
      - 275
+     - x 173.904 to 195.408
+     - x 178.384 to 196.092, 211.280 to 218.064
    * - ``host_cmd``, ``host_cmd_*``
      - south
-     - the centre, x 84.688 to 184.860
+     - the centre
      - M5, M7
      - 66
+     - x 84.688 to 97.404, 117.852 to 152.272, 172.764 to 173.520
+     - x 84.688 to 90.320, 102.096, 115.644 to 142.416, 173.340 to 174.160
    * - ``axil_*``
      - west
-     - above the middle, y 72.060 to 78.876
+     - above the middle and at the north end
      - M4, M6
      - 106
+     - y 69.948 to 77.648, 128.220 to 131.004
+     - y 69.948 to 76.572, 128.220 to 131.004
    * - ``clk_core``, ``div_sync``
      - west
-     - the middle, y 68.028 and 67.020
+     - the middle
      - M4
      - 2
+     - y 64.860 to 65.868
+     - y 64.860 to 65.868
    * - ``rst_*``, ``scan_*``
      - west
-     - below the middle, y 0.732 to 63.996
+     - below the middle and at the south end
      - M4, M6
      - 37
+     - y 0.732 to 1.404, 15.696, 60.540 to 61.788
+     - y 0.732 to 1.488, 56.912 to 61.788
 
-Against release 1.1, the write-side media data and the host write data stand
-where they stood, since the write buffer pair kept its place in the
-north-west corner. The north pins lie 4.32 um lower with the north edge. The
-read-side media data and the host read data moved up to 7.9 um west with the
-read buffer pair, the media commands up to 57.0 um west and the host commands
-up to 30.3 um west into the narrower gap. On the west edge ``clk_core`` and
-``div_sync`` lie 2.16 um lower, the reset and scan pins moved by up to
-15.7 um within their span, and the AXI4-Lite pins, which spread from y 74.3
-to 139.6 um in release 1.1, now lie within 6.8 um above the middle. Of the
-1,937 signal pins, 1,656 kept their layer; the others took the other layer of
-their edge.
+Each group uses the same layers in both grades, although the number of its
+pins on each layer differs slightly. On the west edge the AXI4-Lite
+pins now reach the north end, and ``scan_in[1]`` to ``scan_in[9]`` and
+``scan_in[13]`` to ``scan_in[15]`` stand at the south end, with
+``scan_in[12]`` beside them in the 1000 MHz grade and alone at y 15.696 um
+in the 900 MHz grade.
 
 Power
 -----
 
 ``VDD`` and ``VSS`` are M9 pins: vertical straps 1.6 um wide, one pair every
-21.6 um across the whole core height (y 2.151 to 133.929 um), ``VSS`` 2.64 um
-west of ``VDD``. On release 1.2's die the 12 ``VDD`` straps stand at
-x = 8.8 + 21.6 k um (8.8 to 246.4 um) and the 13 ``VSS`` straps at
-x = 6.16 + 21.6 k um (6.16 to 265.36 um); the easternmost ``VSS`` strap has
-no ``VDD`` beside it.
-Under them, M8 straps (1.6 um, every 10.8 um) and M7, M6 and M5 straps every
-5.4 um carry the supply down to the M1 and M2 rails, and the SRAMs' M4 supply
-pins take M5 straps of their own (M5 and M6 every 1.35 and 1.08 um over the
-queue SRAMs). Connect the chip's supply to the M9 straps, by bumps or by the
-chip's own M9 straps in the same positions.
+21.6 um across the whole core height (y 2.151 to 129.609 um), ``VSS`` 2.64 um
+west of ``VDD``. In both grades the 12 ``VDD`` straps stand at x = 8.8 +
+21.6 k um (8.8 to 246.4 um) and the 12 ``VSS`` straps at x = 6.16 + 21.6 k um
+(6.16 to 243.76 um). Under them, M8 straps (1.6 um, every 10.8 um) and M7, M6
+and M5 straps every 5.4 um carry the supply down to the M1 and M2 rails, and
+the SRAMs' M4 supply pins take M5 straps of their own (M5 and M6 every 1.35
+and 1.08 um over the queue SRAMs). Connect the chip's supply to the M9
+straps, by bumps or by the chip's own M9 straps in the same positions.
 
-The sign-off fed the grid at 18 ``VDD`` and 21 ``VSS`` points on every second
-strap pair, 43.2 um apart in x and y, which stand for the bumps. Feed it at
-least that densely. In um from the die's lower-left corner:
+The sign-off fed the grid at 18 ``VDD`` and 18 ``VSS`` points on every second
+strap pair, 43.2 um apart in x and y, which stand for the bumps
+(``signoff/grade_900.toml`` and ``signoff/grade_1000.toml``, the same points
+in both grades). Feed it at least that densely. In um from the die's
+lower-left corner:
 
 .. list-table::
    :header-rows: 1
@@ -419,75 +532,53 @@ least that densely. In um from the die's lower-left corner:
      - 8.8, 52.0, 95.2
      - 18
    * - ``VSS``
-     - 6.16, 49.36, 92.56, 135.76, 178.96, 222.16, 265.36
+     - 6.16, 49.36, 92.56, 135.76, 178.96, 222.16
      - 6.16, 49.36, 92.56
-     - 21
+     - 18
 
-On release 1.1's die the same lattice gave 21 ``VDD`` and 28 ``VSS`` points.
-The smaller die has no room for the east column of ``VDD`` points and the
-north row of ``VSS`` points inside the core.
+Release 1.3's wider cores had room for a seventh column of ``VSS`` points at
+x = 265.36 um, which gave 21 ``VSS`` points.
 
 The block's static IR-drop limit is 3% per rail, counted from those feed points
 at the typical corner with the specification's SRAM power. The chip's drop
 from its supply to the feed points adds to it, so the chip must keep its own
-share of the total outside these 3%. The whole sign-off of run
-``signoff-6613cd6`` read::
+share of the total outside these 3%. The whole sign-offs of the record runs
+read::
 
-   drop/VDD 2.2613 % (at most 3), 15.8 mV at u_write_queue.u_sram_low.u_macro (158.099, 76.272)
-   drop/VSS 2.5137 % (at most 3), 17.6 mV at u_write_queue.u_sram_low.u_macro (158.099, 75.888)
+   signoff-e03bf28 (900 MHz)
+   drop/VDD 2.2189 % (at most 3), 15.5 mV at u_write_queue.u_sram_low.u_macro (152.564, 71.952)
+   drop/VSS 2.2866 % (at most 3), 16 mV at u_write_queue.u_sram_low.u_macro (152.564, 71.568)
 
-The worst drop, 2.51% on ``VSS``, lies at a write queue memory east of the
-die's centre. Release 1.1 (run ``signoff-0bcd151``) read 2.62% on ``VDD`` and
-2.09% on ``VSS``, at the read queue memories.
+   signoff-1000-a06bfcd (1000 MHz)
+   drop/VDD 2.3501 % (at most 3), 16.5 mV at u_write_queue.u_sram_low.u_macro (152.726, 71.952)
+   drop/VSS 2.4124 % (at most 3), 16.9 mV at u_write_queue.u_sram_low.u_macro (152.726, 71.568)
+
+The worst drop, 2.29% and 2.41% on ``VSS``, lies at a write queue memory east
+of the die's centre in both grades. Release 1.3 read 2.51% and 2.63%.
 
 Blockages
 ---------
 
-The LEF abstract blocks M1 to M9 over the whole die, 269.568 x 136.080 um in
-release 1.2. Signals use M2 to M7 (M1 serves pin access only), and M8 and M9
-carry the power grid, so the top may route nothing over the block. Route
-around it, and reach the pins from outside the die edge on the pins' layers.
+The LEF abstract blocks M1 to M9 over the whole die, 258.498 x 131.760 um in
+the 900 MHz grade and 258.822 x 131.760 um in the 1000 MHz grade. Signals use
+M2 to M7 (M1 serves pin access only), and M8 and M9 carry the power grid, so
+the top may route nothing over the block. Route around it, and reach the pins
+from outside the die edge on the pins' layers.
 
 Floorplan
 ---------
 
-.. figure:: placement.png
-   :alt: Placed standard cells of trieste_mps coloured by unit, with the eight SRAMs outlined
+Both grades keep the macro plan. The write buffer's pair of SRAMs stands in
+the north-west corner (x 2.160 to 84.660 um) and the read buffer's in the
+north-east corner (x 173.838 to 256.338 um at 900 MHz, 174.162 to
+256.662 um at 1000 MHz), both from y 82.800 um to the top of the core. The
+media port fills the 16 um channel between each pair along the north edge.
+The four queue SRAMs stand near the die's centre, where the divider gates
+sit.
 
-   Placed cells of run ``signoff-6613cd6`` by unit, with the 43 spare clusters
-   in black (``make placement-picture``)
-
-The write and read buffers each put their pair of SRAMs in a north corner, the
-write buffer in the north-west and the read buffer in the north-east, and the
-media port fills the 16 um channel between each pair along the north edge. It
-also holds the north edge just east of the write buffer pair and just west of
-the read buffer pair, at both ends of the media command pins. The write
-buffer's own logic sits at the south end of its channel. Between the pairs, the
-read queue's and the write queue's logic stand along the north edge, under the
-media command pins, with the picker's slot registers beside the write buffer
-pair.
-
-In the west half the units lie in bands from north to south. The partition
-state takes the west edge from the write buffer SRAMs down to the south edge,
-and the read window the band east of it, from under the write buffer's high
-SRAM down to the host link, with a patch in the gap east of the write buffer
-pair. The write window fills the band east of that, from the north gap down to
-the south edge. The two read queue SRAMs stand inside the write window, and the
-two write queue SRAMs at the west side of the line match, 32 um apart on
-either side of the die's centre, where the divider gates sit. The line match
-fills most of the east half, from the north edge west of the read buffer pair
-down to the host link, and under the read buffer SRAMs to the east edge. The
-host link sits along the south edge, under the read window in the west and
-from the centre to the line match's south-east corner in the east, and in a
-block at the south-west corner of the read buffer's low SRAM. The CSRs sit at
-the west edge next to the AXI4-Lite pins, and the clock unit's reset
-synchronizers below them, near the reset pins. The picker's counters stand at
-the west edge too, its issued-read flags inside the line match and its bus
-ring at the south edge. The write queue's logic has a second patch inside the
-line match.
-
-Synthesis leaves most logic cells without a hierarchical name, so the picture
-gives each of them the unit that most of the cells on its nets belong to.
+Release 1.4's placement of the standard cells differs between the grades.
+The specification gives it unit by unit, with pictures of both grades
+(Floorplan, Placement by unit).
 
 Test
 ----
@@ -502,63 +593,85 @@ mode. Time the shift mode at your top with the shift views (Hand-off views).
 Spare cells
 -----------
 
-The block carries 559 spare cells in 43 clusters for fixes in metal alone,
-0.61% of the 90,957 placed cells and 0.40% of the cell area (59.6 um2).
-Every cluster holds the same 13 LVT cells: two ``INVx2``, two ``NAND2x1``, two
-``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``BUFx4`` and
-``SDFHx1``, a ``TIELOx1`` that ties all their inputs low and a spare
-``TIEHIx1``. The specification (Floorplan, Spare cells) gives the plan. On
-release 1.2's core the clusters lie on a lattice of 9 columns and 5 rows,
-29.47 x 26.35 um, so every register of the control units has a spare of each
-kind within 30 um (x plus y): the spare check of run ``signoff-6613cd6`` found
-29.7 um at most, from a host link register to a spare flop. Lattice cells
-``r4c0`` and ``r4c8`` lie on the line buffer SRAMs and have no cluster.
-Release 1.1 had 598 spares in 46 clusters on a 10 x 5 lattice. The names
-follow the lattice, so a cluster name of release 1.1 does not point to the
-same place in release 1.2.
+The block carries 533 spare cells in 41 clusters for fixes in metal alone,
+0.61% of the placed cells (87,219 at 900 MHz, 87,140 at 1000 MHz) and 0.43%
+of the cell area (56.8 um2). Every cluster holds the same 13 LVT cells: two
+``INVx2``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``,
+``OAI21x1``, ``AO22x1``, ``BUFx4`` and ``SDFHx1``, a ``TIELOx1`` that ties
+all their inputs low and a spare ``TIEHIx1``. The specification (Floorplan,
+Spare cells) gives the plan. On release 1.4's cores the clusters of both
+grades lie on a lattice of 9 columns and 5 rows, 28.24 x 25.49 um, so every
+register of the control units has a spare of each kind within 30 um (x plus
+y). The spare checks of the record runs found 29.3 um at most in the 900 MHz
+grade (a media port register to a spare ``INVx2``) and 29.9 um in the
+1000 MHz grade (a media port register to a spare ``TIEHIx1``). Lattice cells
+``r4c0``, ``r4c2``, ``r4c6`` and ``r4c8`` lie on the line buffer SRAMs and
+have no cluster. Release 1.3 had 559 spares in 43 clusters on a wider
+lattice. The names follow the lattice, so a cluster name of release 1.3 does
+not point to the same place in release 1.4, and the two grades place a
+cluster of the same name among different units.
 
-The clusters by region, as the final DEF of run ``signoff-6613cd6`` places
-them (the units are those of the cells within 15 um, x plus y, of each
-cluster):
+The table gives the clusters by region, as the final DEFs of the record runs
+place them. The units are those of the cells within 15 um (x plus y) of each
+cluster, named as in the placement pictures. ``scripts/spare_neighbours.py``
+lists them for each cluster from a final DEF and the LEFs that ``make
+unit-placement`` reads::
+
+   python3 scripts/spare_neighbours.py build/flow/results/asap7/trieste_mps/eco/6_final.def \
+     --lef $PLATFORM_DIR/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef \
+     $PLATFORM_DIR/lef/fakeram7_64x256.lef $PLATFORM_DIR/lef/fakeram7_64x28.lef
 
 .. list-table::
    :header-rows: 1
 
    * - region
      - clusters
-     - lies among
      - spares
-   * - north, under the media port
-     - 16: ``r3c0`` to ``r3c8``, ``r4c1`` to ``r4c7``
-     - the media port in both buffer channels (``r3c1``, ``r4c1``,
-       ``r3c7``, ``r4c7``; ``r3c1`` among the write buffer's own logic) and
-       beside the buffer pairs along the north edge (``r4c2``, ``r4c6``),
-       the picker's slot registers and the queues' logic between the pairs
-       (``r4c3`` to ``r4c5``), the windows (``r3c2`` to ``r3c4``), the line
-       match (``r3c5``, ``r3c8``), the host link (``r3c6``) and the
-       partition state (``r3c0``); four clusters (``r3c0``, ``r3c2``,
-       ``r3c6``, ``r3c8``) stand just south of the line buffer SRAMs
-     - 32 each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, 16 of each other
+     - 900 MHz, lies among
+     - 1000 MHz, lies among
+   * - north
+     - 14: ``r3c0`` to ``r3c8``, ``r4c1``, ``r4c3`` to ``r4c5``, ``r4c7``
+     - 28 each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, 14 of each other
        kind
-   * - centre, among the windows
+     - the media port in both buffer channels (``r3c7``, ``r4c1``,
+       ``r4c7``) and at the west edge with the CSR (``r3c0``), the host
+       link's write staging and return line (``r3c1``, ``r3c2``,
+       ``r3c6``), the windows (``r3c3``, ``r3c4``, ``r4c3``) with the
+       picker's slot registers and the media port's command registers in
+       the north gap (``r4c3``, ``r4c4``), and the line match (``r3c5``,
+       ``r3c8``, ``r4c5``)
+     - the media port in both buffer channels (``r3c7``, ``r4c1``,
+       ``r4c7``, and ``r3c1`` with the read window and the write buffer),
+       the partition state (``r3c0``), the windows (``r3c2`` to ``r3c4``,
+       ``r4c3``), the queues' arrival lists in the north gap (``r4c4``,
+       ``r4c5``), the read queue and the host link (``r3c5``), and the line
+       match (``r3c8``, and ``r3c6`` with the host link)
+   * - centre
      - 18: ``r1c0`` to ``r2c8``
-     - the partition state and the CSRs at the west edge (``r1c0``,
-       ``r2c0``, ``r2c1``), the read window (``r1c1``, ``r1c2``, ``r2c2``),
-       the write window (``r1c3``, ``r1c4``, ``r2c3``, ``r2c4``), and the
-       line match in the east half (``r1c5`` to ``r1c8``, ``r2c5`` to
-       ``r2c8``) with the write queue's patch (``r1c6``); ``r2c3`` stands
-       between the read queue memories and ``r2c5`` between the write queue
-       memories
      - 36 each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, 18 of each other
        kind
-   * - south, by the host link
+     - the partition state, the CSR and the picker's counters at the west
+       edge (``r1c0``, ``r2c0``), the read window (``r1c1``, ``r1c2``,
+       ``r2c1`` to ``r2c3``), the write window (``r1c3``, ``r1c4``,
+       ``r2c4``, the last beside the line match), and the line match in the
+       east half (``r1c6`` to ``r1c8``, ``r2c5`` to ``r2c8``, and ``r1c5``
+       with the host link)
+     - the partition state at the west edge (``r1c0``, ``r2c0``), the read
+       window (``r1c1``, ``r1c2``, ``r2c1``, ``r2c2``), the write window
+       (``r1c3``, ``r2c3``, ``r2c4``), the host link (``r1c4``, ``r1c5``),
+       and the line match in the east half (``r1c6`` to ``r1c8``, ``r2c5``
+       to ``r2c8``) with the queues' flags (``r1c6``, ``r1c7``)
+   * - south
      - 9: ``r0c0`` to ``r0c8``
-     - the partition state at the south-west corner (``r0c0``), the host
-       link (``r0c1``, ``r0c4`` to ``r0c7``), the read window (``r0c2``),
-       the write window (``r0c3``) and the line match at the south-east
-       corner (``r0c8``)
      - 18 each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, 9 of each other
        kind
+     - the partition state in the south-west (``r0c0`` to ``r0c2``), the
+       write window (``r0c3``), the host link (``r0c4`` to ``r0c6``) and
+       the queues at the south-east corner (``r0c7``, ``r0c8``)
+     - the partition state and the picker's bus ring at the south-west
+       corner (``r0c0``), the host link (``r0c1`` to ``r0c5``, with the
+       read window in ``r0c1`` and ``r0c2`` and the write window in
+       ``r0c3``), and the line match (``r0c6`` to ``r0c8``)
 
 A spare is named ``spare_<cluster>_<kind>_<index>``, such as
 ``spare_r0c7_nand2_1``, and its cluster's tie net is
@@ -575,8 +688,10 @@ Hand-off views
 
 ``make handoff`` writes the GDS, the LEF abstract, the routed netlist, a
 Liberty timing view for each mode and corner, the SPEF of each corner, the SDC
-of each mode, the clock latency report and the port reference report into
-``build/handoff``. Run it after ``make signoff``, since the views and both
+of each mode, the clock latency report, the port reference report and the
+list of complemented registers into ``build/handoff``, 14 files in all
+(``build/grade_1000/handoff`` with ``GRADE=1000``, each name beginning with
+``trieste_mps_1000``). Run it after ``make signoff``, since the views and both
 reports are timed with the sign-off's extracted parasitics and the hand-off
 SPEF files are copies of them. ``HANDOFF_SPEF_DIR`` names their folder (by
 default ``build/signoff/trieste_mps/parasitics``, with ``SS.spef`` for the
@@ -642,9 +757,29 @@ message when either file is missing or older than the final layout.
      - SS and FF
      - sign-off SPEF
      - clock arrivals that the port budgets count from, in both modes
+   * - ``trieste_mps_complemented_registers.txt``
+     - all
+     - none
+     - registers whose flop stores the inverse of the RTL register, empty in
+       release 1.4
 
 No hand-off file rests on the layout tool's own extraction. ASAP7 has one set
 of extraction rules, so both SPEF files carry the same parasitics.
+
+A complemented register is one whose flop stores the inverse of its RTL
+register, with the inverter that would follow ``QN`` moved in front of
+``D``. The list gives each such flop with its RTL register, from the
+synthesis register record. In a scan dump the bit that the chain shifts out
+of a complemented register is the inverse of the RTL register, so invert it
+before you compare the dump with a simulation of the RTL. A metal-only fix
+that reads or loads such a register takes its inverse. The flop's ``QN``
+then gives the RTL value where an ordinary register's ``QN`` gives its
+inverse, and a fix that loads the register must drive the inverse of the
+RTL's next value into ``D``. In release 1.4 the list of both grades is empty (its header
+reads 0 of 20,237 kept registers), so every flop stores its RTL register.
+Complemented registers are not used because the sign-off's equivalence and
+RTL checks pair registers by value and do not prove a netlist that holds
+them (``runs/polarity_probe.rst``).
 
 The functional views keep the names of release 1.0, so that a top which reads
 them needs no change, and the shift views add the mode to the name. Every
@@ -659,8 +794,8 @@ The shift views time the ports as ``constraints/shift.sdc`` does, with
 with half the 10 ns period outside the block. ``make handoff`` checks with
 ``scripts/view_arcs.py`` that every ``scan_in`` port has setup and hold arcs
 and every ``scan_out`` port a clock-to-output arc to ``clk_core`` in both
-shift views, and stops otherwise. On the layout of run ``signoff-6613cd6``
-the shift views hold these arcs (ports with arcs of all ports):
+shift views, and stops otherwise. The views of both grades in release 1.4
+hold these arcs (ports with arcs of all ports):
 
 .. list-table::
    :header-rows: 1
@@ -724,16 +859,18 @@ capacitance of a lumped input is the smaller of its rise and fall values.
 
 The clock-to-output arcs are written at nominal delay, and your top's derate of
 the instance gives them the block's derate. They still start from an ideal
-ramp at the clock pin, so they read up to 0.65 ps more hold at a top than the
-block (``scan_out[11]`` in the shift mode at SS): add 1.0 ps of hold margin
-at every output, as the minimum output delays under Port reference arrivals
-do. That margin covers release 1.2's views too.
+ramp at the clock pin, so they read more hold at a top than the block, up to
+0.65 ps on release 1.2's layout (``scan_out[11]`` in the shift mode at SS).
+Add 1.0 ps of hold margin at every output, as the minimum output delays under
+Port reference arrivals do. On release 1.4's views that margin covers every
+output but ``scan_out[15]`` of the 1000 MHz grade, whose arc reads 1.315 ps
+more hold than the block (Results on release 1.4's views).
 
 The views time the inputs of a gate that share one net one by one, as the
 sign-off does. Release 1.2's views timed them as switching together, which
 made the setup arc of ``host_rdata_ready`` 17.9 ps larger than the block's
 path, and made the AXI4-Lite inputs read up to 6.4 ps less hold at a top
-than the block (Results of the views for release 1.3).
+than the block.
 
 The SRAMs (``fakeram7_64x256`` in the write and read buffers,
 ``fakeram7_64x28`` in the write and read queues) have a typical Liberty view
@@ -758,13 +895,13 @@ the report reads the output figures off the worst output path of each side.
 ``clk_core`` has no output figure in the functional mode, since that mode
 holds ``scan_out`` low. ``make handoff`` times the hand-off netlist with the
 hand-off SPEF and the constraints of each mode, one session for each mode and
-corner. The report of the hand-off set of run ``signoff-6613cd6`` reads, in
-ps:
+corner. The reports of release 1.4's hand-off sets read, in ps:
 
 .. list-table::
    :header-rows: 1
 
-   * - mode
+   * - grade
+     - mode
      - corner
      - clock
      - input max
@@ -772,78 +909,158 @@ ps:
      - output max
      - output min
      - register
-   * - ``func``
+   * - 900 MHz
+     - ``func``
      - SS
      - ``clk_core``
-     - 297.8
-     - 256.3
+     - 295.445
+     - 254.012
      - \-
      - \-
-     - ``u_read_queue.list_slot[49][3]$_DFFE_PP_``
-   * - ``func``
+     - ``u_write_queue.sent[47]$_DFFE_PP_``
+   * -
+     - ``func``
      - SS
      - ``clk_h``
-     - 306.6
-     - 258.9
-     - 290.4
-     - 275.2
-     - ``u_host_link.return_tag[34][9]$_DFF_P_``
-   * - ``func``
+     - 297.832
+     - 254.087
+     - 281.934
+     - 269.985
+     - ``u_host_link.return_tag[49][3]$_DFF_P_``
+   * -
+     - ``func``
      - SS
      - ``clk_dfi``
-     - 298.9
-     - 259.7
-     - 282.4
-     - 276.1
-     - ``u_media_port.media_cmd_addr[8]$_DFF_P_``
-   * - ``func``
+     - 299.782
+     - 260.141
+     - 283.596
+     - 276.328
+     - ``u_media_port.mp_rd_data[321]$_DFF_P_``
+   * -
+     - ``func``
      - FF
      - ``clk_core``
-     - 181.4
-     - 157.3
+     - 178.501
+     - 155.382
      - \-
      - \-
-     - ``u_picker.slot_tag[3]$_DFFE_PP_``
-   * - ``func``
+     - ``u_line_match.read_wait[18][6]$_DFFE_PP_``
+   * -
+     - ``func``
      - FF
      - ``clk_h``
-     - 189.1
-     - 163.0
-     - 179.7
-     - 172.4
-     - ``u_host_link.return_tag[9][15]$_DFF_P_``
-   * - ``func``
+     - 178.017
+     - 155.218
+     - 168.662
+     - 164.572
+     - ``u_host_link.stage_b_data[149]$_DFFE_PP_``
+   * -
+     - ``func``
      - FF
      - ``clk_dfi``
-     - 183.3
-     - 159.9
-     - 174.0
-     - 169.3
-     - ``u_media_port.mp_rd_data[454]$_DFF_P_``
-   * - ``shift``
+     - 182.955
+     - 159.705
+     - 173.522
+     - 169.138
+     - ``u_media_port.mp_rd_data[212]$_DFF_P_``
+   * -
+     - ``shift``
      - SS
      - ``clk_core``
-     - 299.7
-     - 256.5
-     - 299.7
-     - 256.5
-     - ``u_read_window.older_upper[81]$_DFFE_PP_``
-   * - ``shift``
+     - 296.433
+     - 254.076
+     - 296.433
+     - 254.076
+     - ``u_csr.axil_rdata[11]$_DFFE_PP_``
+   * -
+     - ``shift``
      - FF
      - ``clk_core``
-     - 182.9
-     - 158.3
-     - 182.9
-     - 158.3
-     - ``u_write_queue.list_slot[33][2]$_DFFE_PP_``
+     - 179.091
+     - 155.219
+     - 179.091
+     - 155.219
+     - ``u_host_link.opcode_error_count[31]$_DFF_P_``
+   * - 1000 MHz
+     - ``func``
+     - SS
+     - ``clk_core``
+     - 285.704
+     - 239.895
+     - \-
+     - \-
+     - ``u_read_window.entry_addr[425]$_DFF_P_``
+   * -
+     - ``func``
+     - SS
+     - ``clk_h``
+     - 289.731
+     - 246.203
+     - 274.726
+     - 261.208
+     - ``u_host_link.forward_tag[5][8]$_DFF_P_``
+   * -
+     - ``func``
+     - SS
+     - ``clk_dfi``
+     - 284.039
+     - 242.954
+     - 265.728
+     - 261.266
+     - ``u_media_port.media_wrdata[188]$_DFF_P_``
+   * -
+     - ``func``
+     - FF
+     - ``clk_core``
+     - 171.416
+     - 147.975
+     - \-
+     - \-
+     - ``u_read_window.entry_pair[138]$_DFF_P_``
+   * -
+     - ``func``
+     - FF
+     - ``clk_h``
+     - 173.581
+     - 150.807
+     - 164.870
+     - 159.518
+     - ``u_host_link.stage_a_data[131]$_DFFE_PP_``
+   * -
+     - ``func``
+     - FF
+     - ``clk_dfi``
+     - 172.441
+     - 149.134
+     - 162.257
+     - 159.319
+     - ``u_media_port.media_wrdata[154]$_DFF_P_``
+   * -
+     - ``shift``
+     - SS
+     - ``clk_core``
+     - 285.400
+     - 242.016
+     - 285.400
+     - 242.016
+     - ``u_line_match.write_successor[57][3]$_DFFE_PP_``
+   * -
+     - ``shift``
+     - FF
+     - ``clk_core``
+     - 172.396
+     - 147.964
+     - 172.396
+     - 147.964
+     - ``u_line_match.read_successor[36][2]$_DFFE_PP_``
 
 The reference register is the one nearest the mean arrival of all of its
 clock's registers, gated and ungated (Clock tree), so it may lie behind a
-register clock gate, as both ``clk_h`` references of the functional mode do;
-the port registers themselves are ungated. The figures lie 4.8 to 26.2 ps
-later than release 1.1's (run ``signoff-0bcd151``), as the insertion does: the
-input max of ``clk_core`` at SS in the functional mode, for example, was
-278.0 ps there.
+register clock gate, as five of the sixteen references above do (in the
+900 MHz grade ``u_host_link.return_tag[49][3]`` and
+``u_host_link.opcode_error_count[31]``). The port registers themselves are
+ungated. The figures differ from release 1.3's, as the insertion does, so
+set the port delays again when you take release 1.4.
 
 Set the port delays of your top from these figures and the budgets under
 Ports and budgets:
@@ -861,17 +1078,17 @@ Ports and budgets:
      - input min - 0.1
      - \- output min - 1.0
 
-At SS the media inputs, for example, get a maximum delay of 1780 + 298.9 =
-2078.9 ps, and the media outputs a minimum delay of -276.1 - 1.0 = -277.1 ps.
-The 1.0 ps is the hold margin that the views' clock-to-output arcs need
-(Hand-off views), and the 0.1 ps the one that their input hold arcs need
-(Input hold margin). The report that ``make handoff`` writes now gives the
+At SS the media inputs of the 900 MHz grade, for example, get a maximum
+delay of 1780 + 299.782 = 2079.782 ps, and the media outputs a minimum delay
+of -276.328 - 1.0 = -277.328 ps. The 1.0 ps is the hold margin that the
+views' clock-to-output arcs need (Hand-off views), and the 0.1 ps the one
+that their input hold arcs need (Input hold margin). The report gives the
 arrivals to 0.001 ps, since a minimum input delay rounded to 0.1 ps can read
 up to 0.05 ps more hold at your top than in the block. The block also takes
 clock reconvergence credit on the clock path that the reference register
 shares with the capturing register, which a view can't carry. Your top
 therefore reads up to that credit less slack than the block on the ports of
-``clk_h`` and ``clk_dfi`` (about 16.5 to 17 ps at SS and 9.5 to 11 ps at FF,
+``clk_h`` and ``clk_dfi`` (about 15 to 20 ps at SS and 9 to 12 ps at FF,
 see Checking the views at a top), and none on the ``clk_core`` ports.
 
 Checking the views at a top
@@ -932,37 +1149,62 @@ comparison passes at -13.2 ps behind the credit while the port rule fails
 port reference report.
 
 The self-test figures come from release 1.1's layout (run
-``views-906e11e``); the self-test did not run on release 1.2's hand-off set.
+``views-906e11e``). The self-test passed 11 of 11 cases on both grades'
+views of release 1.3's layouts (run ``views-3a3433f``), and did not run on
+release 1.4's views.
 
-Results of release 1.2's views
+Results on release 1.4's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make top-check`` on the hand-off set of run ``signoff-6613cd6`` **fails**,
-with 2 misses among 32 group rows and 7,476 port comparisons:
+``make top-check`` on the hand-off sets of release 1.4 **fails** in both
+grades, with 1 miss each among 32 group rows and 7,476 port hold
+comparisons. No group differs by more than 25 ps and no slack at the top is
+negative. Both misses are port hold comparisons.
 
-* The host inputs' setup in the functional mode at SS differs by -33.9 ps,
-  over the 25 ps limit. About 16.5 ps of it is the credit that the top can't
-  take, as in the other groups of ``clk_h``. The rest is one port,
-  ``host_rdata_ready``, whose setup arc in the slow views is 17.9 ps larger
-  than the block's own path from the pin to ``u_host_link.host_rdata[67]``
-  (550.4 ps at the top's slews against 532.5 ps, in the shift mode). The
-  check's sessions, read again port by port for setup, give 3849.1 ps at the
-  top and 3866.9 ps in the block for that port in the shift mode at SS,
-  while every other host input agrees within 2 ps. The view is pessimistic
-  there, so a top that meets setup with it meets it in the block, but the
-  error is the view's, and its cause was not traced.
-* ``scan_out[11]`` reads 0.15 ps more hold slack at the top than in the
-  block in the shift mode at SS, with the 0.5 ps output margin already
-  applied, so its clock-to-output arc reads 0.65 ps more hold than the
-  block. No other output exceeds the margin.
+.. list-table::
+   :header-rows: 1
 
-Both misses stand for release 1.2's views as released. The views written for
-release 1.3 remove the first, and the 1.0 ps output margin covers the second
-(Results of the views for release 1.3). With release 1.2's views, time your
-top as the table below reads, with 1.0 ps of hold margin at every output.
+   * - grade
+     - port
+     - mode, corner
+     - hold at the top less the block's
+     - margin asked of the top
+     - short by
+   * - 900 MHz
+     - ``scan_in[6]``
+     - ``shift``, SS
+     - 0.118 ps (79.883 against 79.765 ps)
+     - 0.1 ps at every input
+     - 0.018 ps
+   * - 1000 MHz
+     - ``scan_out[15]``
+     - ``shift``, SS
+     - 0.315 ps with the 1.0 ps margin applied, so 1.315 ps for the view's
+       arc (322.937 against 322.622 ps)
+     - 1.0 ps at every output
+     - 0.315 ps
 
-In ps (difference is top less block, hold at the outputs with the 0.5 ps
-margin):
+The check lists the largest port of each group row as its miss. In the
+900 MHz grade six scan inputs read more hold at the top than in the block in
+the shift mode at SS, ``scan_in[6]`` (0.118 ps), ``scan_in[7]`` (0.074 ps),
+``scan_in[8]`` (0.049 ps), ``scan_in[3]`` (0.038 ps), ``scan_in[1]``
+(0.013 ps) and ``scan_in[2]`` (0.012 ps). Every other input of both grades
+reads less hold at the top than in the block, by 0.004 ps or more (900 MHz)
+and 0.077 ps or more (1000 MHz). Every other output stays inside the 1.0 ps
+margin, by 0.063 ps or more (900 MHz, ``scan_out[11]``) and 0.099 ps or more
+(1000 MHz, ``scan_out[1]``). Neither miss was traced. At these two ports a
+top needs at least 0.118 ps (``scan_in[6]``, 900 MHz) and 1.315 ps
+(``scan_out[15]``, 1000 MHz) of hold margin to read no more hold than the
+block. Both misses are in the shift mode, where those ports keep 79.8 ps
+and 322.6 ps of hold slack in the block.
+
+The largest group differences are -19.1 ps in the functional mode and
+-3.2 ps in the shift mode in the 900 MHz grade (host inputs' hold at SS
+both), and -19.9 ps and -1.5 ps in the 1000 MHz grade (media inputs' hold at
+SS both), against the 25 ps limit. The table gives, for both grades in ps,
+the differences (top less block) of each group's worst setup and hold and
+the largest hold excess of a port (Hold of the views port by port), with the
+output margin at the outputs.
 
 .. list-table::
    :header-rows: 1
@@ -970,357 +1212,312 @@ margin):
    * - group
      - mode
      - corner
-     - top setup
-     - block setup
-     - difference
-     - top hold
-     - block hold
-     - difference
+     - 900 MHz setup
+     - 900 MHz hold
+     - 900 MHz port excess
+     - 1000 MHz setup
+     - 1000 MHz hold
+     - 1000 MHz port excess
    * - media inputs
      - ``func``
      - SS
-     - 1633.7
-     - 1650.6
-     - -16.9
-     - 85.2
-     - 101.9
-     - -16.8
+     - -16.5
+     - -16.3
+     - -0.04
+     - -18.9
+     - -19.9
+     - -0.31
    * - media outputs
      - ``func``
      - SS
-     - 2202.3
-     - 2219.3
-     - -17.0
-     - 73.5
-     - 90.2
+     - -16.5
+     - -17.2
+     - -0.91
+     - -18.8
+     - -19.1
+     - -0.75
+   * - host inputs
+     - ``func``
+     - SS
+     - -16.1
+     - -19.1
+     - -0.05
+     - -14.9
+     - -15.4
+     - -0.22
+   * - host outputs
+     - ``func``
+     - SS
+     - -16.4
      - -16.7
-   * - host inputs
-     - ``func``
-     - SS
-     - 187.2
-     - 221.1
-     - -33.9
-     - 91.0
-     - 107.5
-     - -16.5
-   * - host outputs
-     - ``func``
-     - SS
-     - 718.4
-     - 735.6
-     - -17.2
-     - 76.2
-     - 92.8
-     - -16.5
+     - -0.71
+     - -15.5
+     - -16.0
+     - -0.64
    * - AXI4-Lite inputs
      - ``func``
      - SS
-     - 443.4
-     - 459.9
-     - -16.6
-     - 111.3
-     - 128.1
+     - -18.6
      - -16.8
+     - -0.16
+     - -15.0
+     - -16.1
+     - -0.31
    * - AXI4-Lite outputs
      - ``func``
      - SS
-     - 739.4
-     - 756.6
-     - -17.2
-     - 99.4
-     - 115.9
      - -16.5
+     - -16.8
+     - -0.90
+     - -15.6
+     - -15.8
+     - -0.75
    * - ``div_sync``
      - ``func``
      - SS
-     - 160.6
-     - 165.7
-     - -5.1
-     - 65.8
-     - 73.5
-     - -7.7
+     - -0.3
+     - -1.0
+     - -0.99
+     - -0.1
+     - -0.4
+     - -0.38
    * - scan inputs
      - ``shift``
      - SS
-     - 4436.8
-     - 4436.8
-     - 0.0
-     - 43.3
-     - 43.6
+     - -0.1
      - -0.3
-   * - scan outputs
-     - ``shift``
-     - SS
-     - 4337.7
-     - 4338.4
-     - -0.7
-     - 149.9
-     - 150.3
-     - -0.4
-   * - media inputs
-     - ``shift``
-     - SS
-     - 3801.9
-     - 3802.4
-     - -0.5
-     - 82.0
-     - 82.2
-     - -0.3
-   * - media outputs
-     - ``shift``
-     - SS
-     - 4388.6
-     - 4389.1
-     - -0.5
-     - 93.1
-     - 93.3
-     - -0.3
-   * - host inputs
-     - ``shift``
-     - SS
-     - 3849.1
-     - 3866.9
-     - -17.7
-     - 88.6
-     - 88.8
+     - 0.12
      - -0.2
-   * - host outputs
-     - ``shift``
-     - SS
-     - 4382.7
-     - 4383.6
-     - -0.9
-     - 95.0
-     - 95.2
-     - -0.3
-   * - AXI4-Lite inputs
-     - ``shift``
-     - SS
-     - 4215.2
-     - 4215.7
-     - -0.4
-     - 108.9
-     - 109.4
-     - -0.5
-   * - AXI4-Lite outputs
-     - ``shift``
-     - SS
-     - 4513.7
-     - 4514.6
-     - -0.9
-     - 118.1
-     - 118.4
-     - -0.3
-   * - ``div_sync``
-     - ``shift``
-     - SS
-     - 4280.6
-     - 4285.8
-     - -5.2
-     - 66.0
-     - 73.7
-     - -7.7
-   * - media inputs
-     - ``func``
-     - FF
-     - 2094.1
-     - 2104.1
-     - -10.0
-     - 31.4
-     - 41.0
-     - -9.6
-   * - media outputs
-     - ``func``
-     - FF
-     - 2371.2
-     - 2380.8
-     - -9.6
-     - 29.6
-     - 39.5
-     - -9.9
-   * - host inputs
-     - ``func``
-     - FF
-     - 625.9
-     - 637.2
-     - -11.4
-     - 30.9
-     - 40.4
-     - -9.5
-   * - host outputs
-     - ``func``
-     - FF
-     - 888.1
-     - 897.9
-     - -9.8
-     - 29.8
-     - 39.7
-     - -9.9
-   * - AXI4-Lite inputs
-     - ``func``
-     - FF
-     - 698.4
-     - 708.1
-     - -9.7
-     - 36.4
-     - 46.2
-     - -9.8
-   * - AXI4-Lite outputs
-     - ``func``
-     - FF
-     - 833.4
-     - 843.2
-     - -9.8
-     - 47.0
-     - 56.9
-     - -10.0
-   * - ``div_sync``
-     - ``func``
-     - FF
-     - 337.9
-     - 343.0
-     - -5.1
-     - 27.2
-     - 35.1
-     - -7.9
-   * - scan inputs
-     - ``shift``
-     - FF
-     - 4570.9
-     - 4571.1
      - -0.2
-     - 23.3
-     - 23.8
-     - -0.5
-   * - scan outputs
-     - ``shift``
-     - FF
-     - 4501.4
-     - 4501.8
-     - -0.4
-     - 75.6
-     - 76.0
-     - -0.4
-   * - media inputs
-     - ``shift``
-     - FF
-     - 4263.5
-     - 4264.2
-     - -0.7
-     - 29.8
-     - 30.1
-     - -0.2
-   * - media outputs
-     - ``shift``
-     - FF
-     - 4549.1
-     - 4549.4
-     - -0.3
-     - 40.6
-     - 41.1
-     - -0.5
-   * - host inputs
-     - ``shift``
-     - FF
-     - 4287.1
-     - 4289.0
-     - -1.9
-     - 26.2
-     - 26.3
-     - -0.2
-   * - host outputs
-     - ``shift``
-     - FF
-     - 4546.3
-     - 4546.7
-     - -0.4
-     - 43.9
-     - 44.3
-     - -0.4
-   * - AXI4-Lite inputs
-     - ``shift``
-     - FF
-     - 4469.6
-     - 4469.9
-     - -0.3
-     - 31.7
-     - 32.2
-     - -0.4
-   * - AXI4-Lite outputs
-     - ``shift``
-     - FF
-     - 4601.6
-     - 4602.0
-     - -0.4
-     - 61.0
-     - 61.6
-     - -0.5
-   * - ``div_sync``
-     - ``shift``
-     - FF
-     - 4458.4
-     - 4463.4
-     - -5.0
-     - 28.2
-     - 36.0
-     - -7.8
-
-In the functional mode the groups of the divided clocks read 16.5 to 17.2 ps
-less at the top than in the block at SS and 9.5 to 11.4 ps less at FF, the
-credit that the top can't take, except the host inputs' setup at SS
-(-33.9 ps, above). ``div_sync``, on ``clk_core`` with no credit, reads 5.0 to
-5.2 ps less setup and 7.7 to 7.9 ps less hold at both corners in both modes.
-The hold is the price of the views' bound on its port net of 18.8 fF (Hold of
-the views port by port); the setup difference was not traced. In the
-shift mode, without the credit, no group reads more setup or hold slack at
-the top than in the block: the host inputs read 17.7 ps less setup at SS
-(``host_rdata_ready``), ``div_sync`` as above, and every other group agrees
-within 2 ps.
-
-Release 1.1's views on release 1.1's layout (run ``views-906e11e``) passed
-with a largest difference of -23.1 ps (host inputs' hold in the functional
-mode at SS), and release 1.1 as released (run ``release-9b7e057``) with
--20.9 ps. Before the views took the sign-off's parasitics and the budgets the
-derated reference arrivals (run ``signoff-08726ae``, release 1.0's layout),
-the check read four differences over 25 ps, up to 76.8 ps.
-
-Results of the views for release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The views were written anew on release 1.2's layout and sign-off SPEF, with
-the inputs of a gate on one net timed one by one, and checked with 1.0 ps of
-output margin (run ``views-ffaa00a``). ``make top-check`` **passes** with 0
-misses among 32 group rows and 7,476 port comparisons, and ``make
-top-check-selftest`` passes 11 of 11 cases. The rows that moved from the
-table above, in ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - row
-     - release 1.2's views
-     - views for release 1.3
-   * - host inputs' setup, ``func``, SS / FF
-     - -33.9 / -11.4
-     - -16.5 / -9.7
-   * - host inputs' setup, ``shift``, SS / FF
-     - -17.7 / -1.9
-     - -0.3 / -0.3
-   * - hold of ``axil_arvalid`` at SS, top less block
-     - -6.4
-     - -0.35
-   * - largest hold excess of an output
-     - 0.15 (0.5 ps margin)
-     - -0.35 (1.0 ps margin)
-   * - largest hold excess of an input
      - -0.08
-     - -0.07
+   * - scan outputs
+     - ``shift``
+     - SS
+     - -0.2
+     - -1.0
+     - -0.06
+     - -0.9
+     - -0.9
+     - 0.31
+   * - media inputs
+     - ``shift``
+     - SS
+     - -0.3
+     - -0.1
+     - -0.03
+     - -0.6
+     - -1.5
+     - -0.31
+   * - media outputs
+     - ``shift``
+     - SS
+     - -0.3
+     - -1.0
+     - -0.91
+     - -0.5
+     - -0.8
+     - -0.75
+   * - host inputs
+     - ``shift``
+     - SS
+     - -0.2
+     - -3.2
+     - -0.05
+     - 0.1
+     - -0.4
+     - -0.22
+   * - host outputs
+     - ``shift``
+     - SS
+     - -0.5
+     - -0.8
+     - -0.71
+     - -0.5
+     - -1.0
+     - -0.64
+   * - AXI4-Lite inputs
+     - ``shift``
+     - SS
+     - -2.7
+     - -0.9
+     - -0.16
+     - 0.0
+     - -1.1
+     - -0.31
+   * - AXI4-Lite outputs
+     - ``shift``
+     - SS
+     - -0.6
+     - -0.9
+     - -0.90
+     - -0.6
+     - -0.8
+     - -0.75
+   * - ``div_sync``
+     - ``shift``
+     - SS
+     - -0.3
+     - -1.0
+     - -0.99
+     - -0.2
+     - -0.4
+     - -0.38
+   * - media inputs
+     - ``func``
+     - FF
+     - -9.7
+     - -10.2
+     - -0.09
+     - -10.5
+     - -11.5
+     - -0.21
+   * - media outputs
+     - ``func``
+     - FF
+     - -9.6
+     - -10.5
+     - -0.96
+     - -10.6
+     - -11.0
+     - -0.82
+   * - host inputs
+     - ``func``
+     - FF
+     - -9.7
+     - -10.3
+     - -0.04
+     - -8.8
+     - -9.9
+     - -0.12
+   * - host outputs
+     - ``func``
+     - FF
+     - -9.5
+     - -10.6
+     - -0.97
+     - -8.9
+     - -9.8
+     - -0.80
+   * - AXI4-Lite inputs
+     - ``func``
+     - FF
+     - -12.1
+     - -10.4
+     - -0.12
+     - -8.8
+     - -10.0
+     - -0.24
+   * - AXI4-Lite outputs
+     - ``func``
+     - FF
+     - -9.6
+     - -10.5
+     - -1.00
+     - -9.0
+     - -9.6
+     - -0.82
+   * - ``div_sync``
+     - ``func``
+     - FF
+     - -0.4
+     - -1.3
+     - -1.27
+     - -0.2
+     - -0.4
+     - -0.43
+   * - scan inputs
+     - ``shift``
+     - FF
+     - -0.2
+     - -0.1
+     - -0.03
+     - -0.2
+     - -0.3
+     - -0.14
+   * - scan outputs
+     - ``shift``
+     - FF
+     - -0.1
+     - -1.1
+     - -0.70
+     - -0.1
+     - -0.9
+     - -0.55
+   * - media inputs
+     - ``shift``
+     - FF
+     - -0.2
+     - -0.8
+     - -0.09
+     - -0.3
+     - -1.3
+     - -0.21
+   * - media outputs
+     - ``shift``
+     - FF
+     - -0.2
+     - -1.0
+     - -0.96
+     - -0.4
+     - -0.9
+     - -0.81
+   * - host inputs
+     - ``shift``
+     - FF
+     - -0.3
+     - -1.0
+     - -0.04
+     - -0.1
+     - -1.2
+     - -0.12
+   * - host outputs
+     - ``shift``
+     - FF
+     - -0.2
+     - -1.2
+     - -0.97
+     - -0.2
+     - -1.0
+     - -0.81
+   * - AXI4-Lite inputs
+     - ``shift``
+     - FF
+     - -2.8
+     - -1.1
+     - -0.12
+     - 0.0
+     - -1.2
+     - -0.24
+   * - AXI4-Lite outputs
+     - ``shift``
+     - FF
+     - -0.3
+     - -1.1
+     - -1.00
+     - -0.2
+     - -0.9
+     - -0.82
+   * - ``div_sync``
+     - ``shift``
+     - FF
+     - -0.3
+     - -1.3
+     - -1.27
+     - -0.2
+     - -0.4
+     - -0.43
 
-Every other row moved by 0.5 ps or less, and the output hold rows by the
-added 0.5 ps of margin. The largest differences are now -17.2 ps in the
-functional mode (media outputs' hold at SS, the credit) and -7.8 ps in the
-shift mode (``div_sync`` hold at FF). The other files of the hand-off set are
-release 1.2's, byte for byte but for the layout's path in the latency report.
+In the functional mode the groups of the divided clocks read 14.9 to
+19.9 ps less at the top than in the block at SS and 8.8 to 12.1 ps less at
+FF, the credit that the top can't take. ``div_sync``, on ``clk_core`` with
+no credit, reads at most 1.3 ps less, where release 1.3's 900 MHz views
+read 23.0 ps less hold at FF. In the shift mode, without the credit, every
+group agrees within 3.2 ps (900 MHz) and 1.5 ps (1000 MHz). The AXI4-Lite
+inputs' setup in the shift mode (-2.7 ps at SS and -2.8 ps at FF in the
+900 MHz grade) was not traced. The groups compare the same ports in both
+grades: 519 media inputs, 673 media outputs, 309 host inputs (15 without a
+hold path), 276 host outputs, 34 AXI4-Lite inputs (31 without a hold path),
+41 AXI4-Lite outputs, ``div_sync``, and 16 scan inputs and 16 scan outputs.
 
 Hold of the views port by port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1335,321 +1532,52 @@ timing puts its driving cell on the net's resistance, which gives a delay
 between the two. The hand-off therefore writes every view with no early wire
 delay on the port nets (Hand-off views), so the hold arcs take the least
 delay that the net can have behind the top's lumped driver, and the top check
-derates its driving cells as the block does. Release 1.2's views are written
-so. The outputs' clock-to-output arcs are written at nominal delay, which no
-derate of the hand-off reaches, hence the 1.0 ps of margin in the minimum
-output delays. The views have no TT corner, so none is checked.
+derates its driving cells as the block does. The outputs' clock-to-output
+arcs are written at nominal delay, which no derate of the hand-off reaches,
+hence the 1.0 ps of margin in the minimum output delays. The views have no
+TT corner, so none is checked.
 
-The table gives, for each group, mode and corner of release 1.2's views, the
-ports compared, those without a hold path (the inputs without an arc, Hand-off
-views), and the largest hold excess of a port: its hold slack at the top less
-the block's without credit, with the output margin. In ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - mode
-     - corner
-     - ports
-     - without a hold path
-     - largest excess
-     - at port
-   * - media inputs
-     - ``func``
-     - SS
-     - 519
-     - 0
-     - -0.13
-     - ``media_rddata[263]``
-   * - media outputs
-     - ``func``
-     - SS
-     - 673
-     - 0
-     - -0.06
-     - ``media_wrdata[373]``
-   * - host inputs
-     - ``func``
-     - SS
-     - 309
-     - 15
-     - -0.22
-     - ``host_wdata[23]``
-   * - host outputs
-     - ``func``
-     - SS
-     - 276
-     - 0
-     - -0.13
-     - ``host_rdata[26]``
-   * - AXI4-Lite inputs
-     - ``func``
-     - SS
-     - 34
-     - 31
-     - -0.30
-     - ``axil_wvalid``
-   * - AXI4-Lite outputs
-     - ``func``
-     - SS
-     - 41
-     - 0
-     - -0.29
-     - ``axil_awready``
-   * - ``div_sync``
-     - ``func``
-     - SS
-     - 1
-     - 0
-     - -7.72
-     - ``div_sync``
-   * - scan inputs
-     - ``shift``
-     - SS
-     - 16
-     - 0
-     - -0.08
-     - ``scan_in[11]``
-   * - scan outputs
-     - ``shift``
-     - SS
-     - 16
-     - 0
-     - 0.15
-     - ``scan_out[11]``
-   * - media inputs
-     - ``shift``
-     - SS
-     - 519
-     - 0
-     - -0.12
-     - ``media_rddata[263]``
-   * - media outputs
-     - ``shift``
-     - SS
-     - 673
-     - 0
-     - -0.12
-     - ``media_wrdata[373]``
-   * - host inputs
-     - ``shift``
-     - SS
-     - 309
-     - 15
-     - -0.14
-     - ``host_wdata[23]``
-   * - host outputs
-     - ``shift``
-     - SS
-     - 276
-     - 0
-     - -0.13
-     - ``host_rdata[26]``
-   * - AXI4-Lite inputs
-     - ``shift``
-     - SS
-     - 34
-     - 31
-     - -0.23
-     - ``axil_rready``
-   * - AXI4-Lite outputs
-     - ``shift``
-     - SS
-     - 41
-     - 0
-     - -0.29
-     - ``axil_awready``
-   * - ``div_sync``
-     - ``shift``
-     - SS
-     - 1
-     - 0
-     - -7.65
-     - ``div_sync``
-   * - media inputs
-     - ``func``
-     - FF
-     - 519
-     - 0
-     - -0.14
-     - ``media_rddata[271]``
-   * - media outputs
-     - ``func``
-     - FF
-     - 673
-     - 0
-     - -0.30
-     - ``media_wrdata[35]``
-   * - host inputs
-     - ``func``
-     - FF
-     - 309
-     - 15
-     - -0.09
-     - ``host_rdata_ready``
-   * - host outputs
-     - ``func``
-     - FF
-     - 276
-     - 0
-     - -0.36
-     - ``host_rdata[81]``
-   * - AXI4-Lite inputs
-     - ``func``
-     - FF
-     - 34
-     - 31
-     - -0.09
-     - ``axil_bready``
-   * - AXI4-Lite outputs
-     - ``func``
-     - FF
-     - 41
-     - 0
-     - -0.43
-     - ``axil_rdata[28]``
-   * - ``div_sync``
-     - ``func``
-     - FF
-     - 1
-     - 0
-     - -7.85
-     - ``div_sync``
-   * - scan inputs
-     - ``shift``
-     - FF
-     - 16
-     - 0
-     - -0.15
-     - ``scan_in[5]``
-   * - scan outputs
-     - ``shift``
-     - FF
-     - 16
-     - 0
-     - -0.23
-     - ``scan_out[3]``
-   * - media inputs
-     - ``shift``
-     - FF
-     - 519
-     - 0
-     - -0.11
-     - ``media_rddata[271]``
-   * - media outputs
-     - ``shift``
-     - FF
-     - 673
-     - 0
-     - -0.27
-     - ``media_wrdata[35]``
-   * - host inputs
-     - ``shift``
-     - FF
-     - 309
-     - 15
-     - -0.14
-     - ``host_cmd[49]``
-   * - host outputs
-     - ``shift``
-     - FF
-     - 276
-     - 0
-     - -0.32
-     - ``host_rdata[81]``
-   * - AXI4-Lite inputs
-     - ``shift``
-     - FF
-     - 34
-     - 31
-     - -0.15
-     - ``axil_bready``
-   * - AXI4-Lite outputs
-     - ``shift``
-     - FF
-     - 41
-     - 0
-     - -0.39
-     - ``axil_rdata[28]``
-   * - ``div_sync``
-     - ``shift``
-     - FF
-     - 1
-     - 0
-     - -7.82
-     - ``div_sync``
-
-No input reads more hold at the top than in the block: the largest input
-excess is -0.08 ps (``scan_in[11]`` in the shift mode at SS). The one miss is
-``scan_out[11]`` (above); every other output stays 0.06 ps or more inside the
-margin. The bound costs hold at the top on the inputs with long port nets:
-``div_sync`` reads up to 7.9 ps less hold there than in the block (at FF in
-the functional mode), the AXI4-Lite inputs up to 6.4 ps (``axil_arvalid`` at
-SS), and the media and host inputs about 2 ps. Release 1.1's host inputs,
-with longer port nets, lost up to 7.7 ps.
-
-With release 1.1's own hand-off views, time your top with at least these
-margins on hold: 6.1 ps on the host inputs, 2.2 ps on the media inputs,
-0.3 ps on ``div_sync`` and 0.1 ps on the AXI4-Lite inputs, and 1.0 ps at
-every output, as the minimum output delays above. These are the largest
-excesses that the check found on that set (run ``views-906e11e-1.1``).
+The port rule compares every data port of each mode and corner, and the
+table above gives each group's largest hold excess, the port's hold slack at
+the top less the block's without credit, with the output margin at the
+outputs. The bound costs hold at the top on the inputs with long port nets.
+In release 1.4's views they read up to 13.9 ps less hold there than in the
+block in the 900 MHz grade (``host_wdata[234]`` at FF, with
+``host_wdata[240]`` and ``host_wdata[43]`` next) and up to 4.2 ps less in
+the 1000 MHz grade (``media_rddata_tag[4]`` at FF). Your top pays that hold
+on its own side of those ports.
 
 Input hold margin
 ~~~~~~~~~~~~~~~~~
 
 Release 1.3's top check of the 1000 MHz grade found seven input hold
-comparisons 0.01 to 0.09 ps over, the largest at ``media_rddata_tag[3]`` in
-both modes at SS. Split along the path, each came from two sources. The port
-net turned the ideal ramp at the pin into an edge 0.2 to 1.3 ps slower at the
-first cell than the block's driver gives it there, which made the view's data
-path 0.14 to 0.58 ps slower, while taking away the early wire delay won back
-only 0.07 to 0.36 ps. The port reference report rounded the minimum input
-delay by -0.015 to +0.034 ps. The views of run ``views-3a3433f`` lump the
-short input nets (Hand-off views), and the report keeps 0.001 ps.
+comparisons 0.01 to 0.09 ps over. Split along the path, each came from two
+sources. The port net turned the ideal ramp at the pin into an edge 0.2 to
+1.3 ps slower at the first cell than the block's driver gives it there,
+which made the view's data path 0.14 to 0.58 ps slower, while taking away
+the early wire delay won back only 0.07 to 0.36 ps. The port reference
+report rounded the minimum input delay by -0.015 to +0.034 ps. The views
+since lump the short input nets (Hand-off views), and the report keeps
+0.001 ps (``runs/view_input_hold.rst``, run ``views-3a3433f``).
 
-.. list-table::
-   :header-rows: 1
+That left ``scan_in[5]`` of release 1.3's 1000 MHz grade 0.016 ps over.
+Behind its pin the view's path was 0.14 ps slower than the sign-off's timing
+of the block, partly from the layout tool's own delay calculation at the
+same slew, and its port net of 1.0 fF won back only 0.12 ps. That bound is
+about 0.07 ps on the shortest port nets, and the view's path read up to
+0.14 ps slow on the seven ports traced, so an input may read up to about
+0.07 ps more hold at your top than in the block. Set the minimum input
+delays of your top 0.1 ps below the input min of the port reference report,
+at every input of either grade. The top check compares without that margin.
 
-   * - figure
-     - 900 MHz, release 1.3
-     - 900 MHz, ``views-3a3433f``
-     - 1000 MHz, release 1.3
-     - 1000 MHz, ``views-3a3433f``
-   * - largest input hold excess, ps
-     - -0.03 (``scan_in[2]``)
-     - -0.11 (``scan_in[2]``)
-     - 0.09 (``media_rddata_tag[3]``)
-     - 0.02 (``scan_in[5]``)
-   * - input comparisons over
-     - 0
-     - 0
-     - 7
-     - 1
-   * - largest group difference, ps
-     - -23.0 (``div_sync`` hold, FF)
-     - -23.0 (``div_sync`` hold, FF)
-     - -17.5 (media and host inputs' hold, SS)
-     - -17.6 (host inputs' hold, SS)
-   * - ``make top-check``
-     - pass
-     - pass
-     - fail
-     - fail
-
-The one remaining miss, ``scan_in[5]`` in the shift mode at FF, reads
-0.016 ps more hold at the top than the block. Behind its pin the view's path
-is 0.14 ps slower than the sign-off's timing of the block: 0.05 ps at the port
-buffer, 0.04 ps of it the layout tool's own delay calculation at the same
-slew, 0.06 ps on the slew buffer and its long net to the register, and
-0.02 ps in the register's hold, the clock and the table. Its port net of
-1.0 fF wins back only 0.12 ps. That bound is about 0.07 ps on the shortest
-port nets (``scan_in[2]``), and the view's path read up to 0.14 ps slow on
-the seven ports traced, so an input may read up to about 0.07 ps more hold at
-your top than in the block. Set the minimum input delays of your top 0.1 ps
-below the input min of the port reference report, at every input of either
-grade. The top check compares without that margin, so it still fails on
-``scan_in[5]`` of the 1000 MHz grade.
+On release 1.4's views the largest input hold excess is 0.118 ps in the
+900 MHz grade (``scan_in[6]`` in the shift mode at SS), over the 0.1 ps
+margin by 0.018 ps, and -0.077 ps in the 1000 MHz grade (``scan_in[4]``).
+Six scan inputs of the 900 MHz grade read more hold at the top than in the
+block, and ``scan_in[6]`` more than the 0.07 ps that release 1.3's trace
+gave as the bound. The 0.1 ps margin therefore covers every input of release
+1.4 but ``scan_in[6]`` of the 900 MHz grade (Results on release 1.4's
+views), and its basis has not been traced on release 1.4's layouts.
 
 Metal-only ECOs
 ---------------
@@ -1664,9 +1592,10 @@ the metal and vias and the views that rest on them change.
 To request such an ECO, give the block's team:
 
 * the release whose layout the fix applies to,
+* the grade,
 * the change, as a change of the RTL or as gates and nets of that release's
-  routed netlist (``trieste_mps.v`` of the hand-off set), with the ports or
-  registers that it concerns,
+  routed netlist (``trieste_mps.v`` or ``trieste_mps_1000.v`` of the
+  hand-off set), with the ports or registers that it concerns,
 * the test that shows the fault, where your top or the chip's verification
   found it.
 
@@ -1675,7 +1604,11 @@ Metal-only ECO) and runs ``make metal-eco`` on the signed-off layout. The
 stage connects the spares and cells that the file names, routes only the nets
 that changed and writes a variant of the layout beside the released one. It
 stops, and writes nothing, when the file would add, remove, move or resize a
-cell, leave a net with two drivers or none, or leave an input open.
+cell, leave a net with two drivers or none, or leave an input open. The stage
+never sizes a cell and repairs no timing, so a fix that needs a stronger
+driver takes a spare ``BUFx4`` or goes into the base layers. A fix that reads
+or loads a complemented register takes its inverse (Hand-off views), though
+release 1.4 has none.
 
 The variant is then signed off with its own configuration, which judges
 everything that the block's sign-off judges and in addition holds the variant
@@ -1686,42 +1619,96 @@ netlist of the changed RTL, or to the released one where the change is meant
 to be neutral. Only a variant whose sign-off gives SIGNOFF PASS is handed
 over.
 
+A fix reaches the spares of the 41 clusters on release 1.4's lattice (Spare
+cells). Its added wire and gate cost about 75 ps of setup at 30 um from the
+spare, which both grades' least setup margins cover (Speed grades). Each
+layout rebuild renames the nets, so a change file names the nets of the
+release that it applies to.
+
+The stage was proven on release 1.4's layouts of both grades
+(``runs/metal_eco_proof.rst``). A change file per grade
+(``eco/proof_spares_900.tcl`` and ``eco/proof_spares_1000.tcl``) connects
+30 spares of every kind in clusters ``r4c1``, ``r2c4`` and ``r0c6``, in a
+change that leaves the logic as it is. The stage connected 46 cells and
+rerouted the 48 nets of the change in each grade, with no router violation
+and no other net moved by the router. The partial sign-offs
+``so_partial_900`` and ``so_partial_1000`` passed ``frozen``, ``equiv``,
+``routing``, ``slack`` and ``electrical``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz
+     - 1000 MHz
+   * - ``frozen``: base layers, pins, outline, ports
+     - 0 changes each
+     - 0 changes each
+   * - cells added / removed / resized / moved
+     - 3 / 0 / 0 / 0
+     - 3 / 0 / 0 / 0
+   * - nets rerouted
+     - 48
+     - 48
+   * - ``equiv``: outputs, registers' next states, macro inputs
+     - 990, 20,238 and 1,208, all equal
+     - 990, 20,238 and 1,208, all equal
+   * - worst setup at SS, start layout / variant
+     - 0.1367 / 0.1367 ns
+     - 0.0892 / 0.0892 ns
+
+The 3 cells added are the three spare ``TIEHIx1`` cells whose outputs the
+change connects for the first time, and no cell was added to the layout.
+The stage never sized a cell (0 resized). The
+whole sign-offs of the two variants are runs ``metal-eco-900-4178cb2`` and
+``metal-eco-1000-4178cb2``, with ``signoff/trieste_mps_metal_eco.toml`` and
+``signoff/trieste_mps_1000_metal_eco.toml``.
+
 Not run or not checked
 ----------------------
 
-* The design-rule deck ran on 76 of the die's 378 windows in run
-  ``signoff-6613cd6``, which the sign-off draws at random, and ASAP7 has no
-  LVS deck: the GDS's metal and vias were traced to the cells' pins, with no
-  device extracted.
+* The design-rule deck ran on 73 of the die's 364 windows in each of the
+  record runs ``signoff-e03bf28`` and ``signoff-1000-a06bfcd``, which the
+  sign-off draws at random, and ASAP7 has no LVS deck: the GDS's metal and
+  vias were traced to the cells' pins, with no device extracted.
 * The SRAMs have typical views only. Every path at an SRAM, its clock pin's
   load, its power and the latency report's SRAM rows are estimates.
 * No crosstalk, electromigration or dynamic IR-drop analysis was run.
-* The top check of release 1.2's hand-off set fails with two misses, the
-  host inputs' setup in the functional mode at SS (-33.9 ps against the
-  25 ps limit) and ``scan_out[11]``'s hold in the shift mode at SS (0.15 ps
-  over the 0.5 ps output margin of that check). The views for release 1.3
-  pass (Results of the views for release 1.3).
-* The 1.0 ps output margin is measured on this layout only. The views' own
-  ``div_sync`` setup difference of 5 ps is not traced.
+* The top checks of release 1.4's hand-off sets fail with one miss in each
+  grade. ``scan_in[6]`` of the 900 MHz grade reads 0.118 ps more hold at the
+  top than the block, 0.018 ps beyond the 0.1 ps input margin, and
+  ``scan_out[15]`` of the 1000 MHz grade reads 0.315 ps beyond the 1.0 ps
+  output margin, both in the shift mode at SS. Neither was traced.
+* The self-test of the top check did not run on release 1.4's views.
+* The 1.0 ps output margin was derived on release 1.2's layout and does not
+  cover ``scan_out[15]`` of release 1.4's 1000 MHz grade. The AXI4-Lite
+  inputs' setup difference of 2.7 to 2.8 ps in the shift mode of the 900 MHz
+  grade is not traced.
 * The top-level check compares the views with the block's timing in
   OpenROAD from the sign-off's parasitics, not with the sign-off's own
   timing report, and no other timer has read the views.
 * The netlist clock phase check runs at SS only, with the resets asserted, on
-  11 register clock pins of the three trees, all on ungated leaves, since the
-  locked bench expects its probe clocks to rise on every edge. The 10,931
-  registers behind the register clock gates are never probed; the gating
-  proof and the gating slack stand for them.
+  9 register clock pins of the three trees in each grade, all on ungated
+  leaves, since the locked bench expects its probe clocks to rise on every
+  edge. The 10,931 registers behind the register clock gates are never
+  probed. The gating proof and the gating slack stand for them.
 * ``make handoff`` writes the views of the released layout only. The views of
   a metal-only ECO variant are not yet made by a target of their own.
 * The views' hold arcs are bounds for a top whose timer charges a port net's
-  capacitance to its driver as one load, as OpenROAD does; the top check
+  capacitance to its driver as one load, as OpenROAD does. The top check
   compared them with the block under the block's own driver
   (``BUFx4_ASAP7_75t_R``) at every input only. The input nets with 2 ps of
   wire delay or more still give the first cell the slew of an ideal ramp
-  through the wire. The 2 ps limit rests on the layouts of release 1.3, on
-  which no such input read more hold at the top than the block (at most
-  -0.31 ps). The clock-to-output arcs keep the clock pin's net at nominal
-  delay, hence the 1.0 ps output margin.
-* The 0.1 ps input margin rests on seven traced ports of the 1000 MHz grade.
-  The top check of that grade fails on ``scan_in[5]`` by 0.016 ps, inside
-  the margin.
+  through the wire. The 2 ps limit rests on the layouts of release 1.3, and
+  on release 1.4's views no input with a long net read more hold at the top
+  than the block. The clock-to-output arcs keep the clock pin's net at
+  nominal delay, hence the output margin.
+* The 0.1 ps input margin rests on seven traced ports of release 1.3's
+  1000 MHz grade. It does not cover ``scan_in[6]`` of release 1.4's 900 MHz
+  grade, and the six scan inputs of that grade that read more hold at the
+  top were not traced.
+* Complemented registers are not used, because the sign-off's equivalence and
+  RTL checks do not prove them (``runs/polarity_probe.rst``). The list of
+  complemented registers in the hand-off set is empty in both grades.
+* The metal-only ECO stage's self-test ran on the 900 MHz grade's start
+  layout only (6 of 6 cases), not on the 1000 MHz grade.
