@@ -111,7 +111,12 @@ Release 1.4's figures of both grades:
 Add 0.1 ps of hold margin at every input of either grade, beside the 1.0 ps
 at every output (Input hold margin, Port reference arrivals). Release 1.4's
 top checks find one port in each grade beyond those margins (Results on
-release 1.4's views).
+release 1.4's views), both scan ports in the shift mode, so with release
+1.4's views also add 0.2 ps at every ``scan_in`` and 1.4 ps at every
+``scan_out`` in the shift mode. These cover ``scan_in[6]`` (0.118 ps) and
+``scan_out[15]`` (1.315 ps) with the same rounding as the general margins.
+Their cause was not traced on release 1.4's layouts, and the top check
+itself keeps the 0.1 and 1.0 ps margins, so it lists both as misses.
 
 Release 1.4 lays both grades out anew on smaller outlines, with the same RTL
 and ports. Every figure of the latency report and the port reference report
