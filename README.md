@@ -11,88 +11,100 @@ block comes in two speed grades from the same RTL. The 900 MHz grade is the
 main product and moves 14.4 GB/s at the media port, and the 1000 MHz grade
 moves 16.0 GB/s.
 
+Release 1.4 makes both grades about 9% smaller than release 1.3 with the
+same RTL and targets: synthesis maps cones with time to spare onto the kit's
+small drives, and the layout shrinks logic after the clock tree where every
+path keeps the grade's margin.
+
 ![Routed layout of trieste_mps, 900 MHz grade](doc/layout.png)
 
-The 900 MHz grade's routed layout, from run `signoff-89c4db8`.
+The 900 MHz grade's routed layout, from run `signoff-e03bf28`.
 
 ## Targets and results
 
-The figures come from the record runs `signoff-89c4db8` (900 MHz) and
-`signoff-1000-ca8b1cd` (1000 MHz, the same design and flow). Each is the whole
-`make signoff SIGNOFF_ARGS=--record` of its grade from an empty layout folder,
-followed by the own checks on the same layout
-([runs/signoff_1.3.rst](runs/signoff_1.3.rst),
-[runs/signoff.csv](runs/signoff.csv)). The release runs rebuilt both layouts
-byte for byte ([runs/release_1.3.rst](runs/release_1.3.rst)). Figures that
+The figures come from the record runs `signoff-e03bf28` (900 MHz) and
+`signoff-1000-a06bfcd` (1000 MHz, the same design and flow). Each is the whole
+`make signoff SIGNOFF_ARGS=--record` of its grade, followed by the own checks
+on the same layout ([runs/signoff_1.4.rst](runs/signoff_1.4.rst),
+[runs/signoff.csv](runs/signoff.csv)), with the area levers of
+[runs/area_recovery_1.4.rst](runs/area_recovery_1.4.rst). Figures that
 involve the SRAMs are estimates from the macros' typical-only views.
 
 | target | limit (900 / 1000 MHz) | 900 MHz | 1000 MHz | judged by |
 |---|---|---|---|---|
-| setup, `func` at SS (all three clocks) | >= 0 | +74.6 ps (+302 ps at FF) | +37.3 ps (+250 ps at FF) | sign-off slack |
-| hold, `func` and `shift` at SS, TT and FF | >= 0 | +8.2 ps (FF), +24.3 ps (SS) | +9.4 ps (FF), +27.6 ps (SS) | sign-off slack |
-| setup, `shift` at SS (100 MHz) | >= 0 | +1.10 ns | +0.99 ns | sign-off slack |
-| picker loop setup at SS | >= 40 ps (1000 MHz plan) | +85.5 ps | +64.3 ps | `make loop-slack` |
-| gating (clock-gate enables), SS, TT and FF | >= 0 | setup +174.3 ps (dividers), hold +60.8 ps | setup +86.3 ps (dividers), hold +64.1 ps | sign-off slack, `make gating-slack` |
+| setup, `func` at SS (all three clocks) | >= 0 | +136.7 ps (+321 ps at FF) | +89.2 ps (+252 ps at FF) | sign-off slack |
+| hold, `func` and `shift` at SS, TT and FF | >= 0 | +4.7 ps (SS), +8.0 ps (FF) | +8.2 ps (FF), +32.1 ps (SS) | sign-off slack |
+| setup, `shift` at SS (100 MHz) | >= 0 | +0.98 ns | +0.98 ns | sign-off slack |
+| picker loop setup at SS | >= 75 / 40 ps | +137.4 ps | +90.3 ps | `make loop-slack` |
+| gating (clock-gate enables), SS, TT and FF | >= 0 | setup +178.4 ps (dividers), hold +69.8 ps | setup +92.1 ps (dividers), hold +62.6 ps | sign-off slack, `make gating-slack` |
+| final cell area | <= 13,844 / 13,765 um2 (release 1.3 less 5%) | 13,172.9 um2 (-9.6%) | 13,135.2 um2 (-9.3%) | sign-off `cell_area_um2` |
+| synthesized standard-cell area | 4% under release 1.3's 11,599.7 / 11,634.6 um2 | 10,267.0 um2 (-11.5%) | 10,290.3 um2 (-11.6%) | synthesis report, `make cell-census` |
+| die area | smaller than release 1.3's 36,683 / 36,756 um2, <= 38,955 um2 | 34,060 um2 (258.498 x 131.76 um) | 34,102 um2 (258.822 x 131.76 um) | sign-off goals |
 | sustained workload | >= 14.4 / 16.0 GB/s | 14.401 GB/s | 16.0 GB/s | bench `workload`, sign-off goal |
 | idle read latency | <= 12 core cycles | 8 | 8 | bench `latency`, sign-off goal |
-| power less the SRAMs, workload | <= 25.0 mW | 20.35 mW (64.25 with the SRAMs' estimate) | 21.64 mW (67.19) | sign-off power, `scripts/power_groups.py` |
-| insertion delay at SS, `clk_core` / `clk_h` / `clk_dfi` | <= 350 / 420 / 420 ps | 291 / 298 / 287 ps | 296 / 306 / 293 ps | `make clock-report` (sign-off SPEF) |
-| skew within each clock at SS, gated and ungated sinks | <= 80 ps | 31.5 / 43.1 / 24.0 ps | 32.3 / 31.8 / 24.1 ps | `make clock-report` |
-| offset between mean arrivals at SS | <= 40 ps | 1.7 ps | 8.1 ps | `make clock-report` |
+| power less the SRAMs, workload | <= 25.0 mW, and not above release 1.3's 20.35 / 21.64 mW | 18.66 mW (62.55 with the SRAMs' estimate) | 20.41 mW (65.95) | sign-off power, `scripts/power_groups.py` |
+| insertion delay at SS, `clk_core` / `clk_h` / `clk_dfi` | <= 350 / 420 / 420 ps | 291 / 294 / 294 ps | 283 / 290 / 276 ps | `make clock-report` (sign-off SPEF) |
+| skew within each clock at SS, gated and ungated sinks | <= 80 ps | 31.6 / 38.9 / 28.5 ps | 33.1 / 42.8 / 23.0 ps | `make clock-report` |
+| offset between mean arrivals at SS | <= 40 ps | 5.3 ps | 5.2 ps | `make clock-report` |
 | clocks in phase after `div_sync` | first core edge | yes, RTL and final netlist | yes, RTL and final netlist at 1.000 ns | `make check-clock-phase`, `make netlist-clock-phase` |
 | every path among the three clocks timed | no exception between clocks | 9 pairs in `func`, one clock in `shift`, SS and FF | the same at the grade's periods | `make crossing-table` |
-| SLVT share of cells | <= 32% | 2.9% | 3.3% | `make vt-share` |
-| static IR drop per rail | <= 3% | 2.51% (17.6 mV) | 2.63% (18.4 mV) | sign-off ir |
-| die area | <= 38,955 um2 | 36,683 um2 (269.568 x 136.08 um) | 36,756 um2 (270.108 x 136.08 um) | sign-off goals |
-| utilization at the floorplan, pins | 52%, edges and order | 52.0%, 59 items | 52.0%, 59 items | `make check-floorplan` |
-| synthesized cells | <= 150,000 | 74,388 (89,013 placed) | 74,635 (87,732 placed) | sign-off size |
-| hold buffers | release 1.1's 4,503 (aim) | 5,760 | 4,707 | `scripts/hold_trace.py` |
+| SLVT share of cells | <= 32% | 2.3% | 3.1% | `make vt-share` |
+| static IR drop per rail | <= 3% | 2.29% (16.0 mV) | 2.41% (16.9 mV) | sign-off ir |
+| utilization at the floorplan, pins | 52%, edges and order | 52.0%, pins on their edges in order | 52.0%, the same | `make check-floorplan` |
+| synthesized cells | <= 150,000 | 72,616 (87,219 placed) | 72,977 (87,140 placed) | sign-off size |
+| hold buffers | release 1.1's 4,503 (aim) | 4,481 | 3,950 | `scripts/hold_trace.py` |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | sign-off routing |
 | DRC, LVS | clean | clean | clean | sign-off drc, lvs |
 | scan | 16 chains | 16 chains, shifted | 16 chains, shifted | `make scan-shift` |
 | control outputs known after reset | no X | 13 of 13 | 13 of 13 | `make xcheck` |
-| spare cells | within 30 um of every control-unit register | 559, farthest 29.1 um | 559, farthest 28.1 um | `make spare-check` |
+| spare cells | within 30 um of every control-unit register | 533, farthest 29.3 um | 533, farthest 29.9 um | `make spare-check` |
 | coverage | >= 90% lines and branches | 100% / 100% | 100% / 100% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
 | oldest-eligible pick | every decided pick | 980 to 982 picks checked, 0 failures | the same at 1.000 ns | `make pick-order-test` (run `pick-order-4583759`) |
-| top check of the views | within 25 ps, hold margin | pass, 0 misses, largest -23.0 ps | 7 input hold misses of 0.01 to 0.09 ps (Status), largest -17.5 ps | `make top-check` |
+| top check of the views | within 25 ps, hold margin | 1 miss (`scan_in[6]`, 0.118 ps), largest -19.1 ps | 1 miss (`scan_out[15]`, 0.315 ps over the output margin), largest -19.9 ps | `make top-check` |
 
 ## Status
 
-Release 1.3 signs off both grades from RTL to GDS in both modes, with each
-grade's hand-off set. The release record
-([runs/release_1.3.rst](runs/release_1.3.rst), Release notes) gives every
-item below in full.
+Release 1.4 signs off both grades from RTL to GDS in both modes, smaller
+than release 1.3 in cell area, synthesized area and die, with each grade's
+hand-off set. The records named below give every item in full.
 
 Closed:
 
 - Every rule of the specification at the ports, on the RTL and both netlists
   of each grade, and the oldest-eligible pick in a bench of its own.
 - The whole sign-off of both grades and the project's 11 own checks.
-- The picker loop at 1000 MHz with the RTL unchanged, and the power target in
-  both grades.
-- Release 1.2's two top-check misses, and the causes of its hold buffers, two
-  of them fixed.
+- The area targets of both grades, by small drives in synthesis with a
+  margin on the core's register paths, and logic shrunk after the tree
+  ([runs/area_recovery_1.4.rst](runs/area_recovery_1.4.rst)).
+- Hold buffers at or under release 1.1's 4,503 in both grades, with the
+  causes of the remaining classes and the 18% gap of release 1.3 traced
+  ([runs/hold_classes_1.4.rst](runs/hold_classes_1.4.rst)).
+- The 1000 MHz grade's setup margin (+89.2 ps), so both grades' spares reach
+  30 um at their least margin.
+- Release 1.3's seven input hold misses of the 1000 MHz views, traced to the
+  first cell's slew and the reference report's rounding and fixed
+  ([runs/view_input_hold.rst](runs/view_input_hold.rst)).
 
 Open:
 
-- Hold buffers stay above release 1.1's 4,503. The input-port class is not
-  fixed, the SRAM class is only reduced, and the grades' 18% difference is
-  not traced.
-- The 1000 MHz grade lost 39 ps of setup to the hold fixes (cause not
-  traced), so a metal-only fix there reaches 11 um from its spare at the
-  least margin and 25 um on the picker loop.
+- Register polarity is not used: the sign-off's equiv and rtl checks fail on
+  complemented registers ([runs/polarity_probe.rst](runs/polarity_probe.rst)).
+- The tree change that moved port registers and memories ahead of their
+  references cut the 900 MHz grade's hold buffers to 4,020 but took the
+  1000 MHz grade's setup under its margin, so it is not in the flow.
+- The top check lists one miss a grade, both scan ports in the shift mode
+  and untraced; the integration notes ask the top for 0.2 ps at the scan
+  inputs and 1.4 ps at the scan outputs.
+- The metal-only ECO proof on release 1.4's layouts (Releases).
 - DRC ran on the sign-off's windows only, and the SRAMs' timing, power and
   DRC figures are estimates from black boxes.
-- The 1000 MHz top check misses seven input hold comparisons by 0.01 to
-  0.09 ps, so the top is asked for 0.1 ps of input hold margin.
 - Three mutants of the sign-off's draw survive, none proved harmless.
 - The oldest-eligible test runs on the RTL only and leaves aging, reserved
   pairs, the even-cycle rule, forwarded reads and resets under traffic out.
 - The picker model holds three lines to stay within its time limit.
-- The metal-only ECO stage repairs no timing, and its proof was not repeated
-  on release 1.3's layouts. `make handoff` writes views of the released
-  layouts only.
+- The metal-only ECO stage repairs no timing. `make handoff` writes views of
+  the released layouts only.
 - Release 1.2's change that freed the shift-mode test enables was lost with
   its branch.
 
@@ -114,10 +126,12 @@ the machine's sign-off command `signoff`, which judges the design. Only a
 | `make signoff` | a clean rebuild to GDS, the whole sign-off run and the project's 11 own checks |
 | `make handoff` | after `make signoff`: the hand-off set in `build/handoff` (`build/grade_1000/handoff`) |
 | `make top-check` | after `make handoff`: the hand-off views timed under a top against the block's own timing |
-| `make loop-slack` | after `make signoff`: the picker loop's setup at SS against 40 ps |
+| `make loop-slack` | after `make signoff`: the picker loop's setup at SS against the grade's margin (75 / 40 ps) |
+| `make endpoint-classes CLASS_STAGE=3_place` | worst setup by endpoint class on a stage's database (`4_cts` for the built tree) |
+| `make cell-census`, `make unit-placement` | cells and inverters by kind, and the placement by unit, of the grade's netlists and DEF |
 | `make pick-order-test` | the oldest-eligible pick test on the RTL at both periods, in both simulators |
 | `make spare-check` | the spare cells of the final layout |
-| `make metal-eco ECO_CHANGE=eco/FILE.tcl` | after `make signoff`: a metal-only change, as a variant with its own sign-off |
+| `make metal-eco` | after `make signoff`: a metal-only change (`ECO_CHANGE`, by default the grade's proof `eco/proof_spares_GRADE.tcl`), as a variant with its own sign-off (`signoff/trieste_mps_metal_eco.toml`, `signoff/trieste_mps_1000_metal_eco.toml`) |
 | `make outline` | the outline from a new synthesis by the floorplan rule, into `flow/outline_GRADE.mk` |
 | `make gating-proof` | after `make signoff`: equivalence of the layout with release 1.1's synthesized netlist |
 | `make gating-slack` | after `make signoff`: the worst clock-gate enable path by unit |
