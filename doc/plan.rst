@@ -769,16 +769,16 @@ pipeline are model-checked (see the models' page).
 Floorplan
 ---------
 
-The die is a 2:1 rectangle with the long edges north and south, sized at the
-first synthesis for 52% utilization of standard cells and macros. Register
-clock gating removed most hold muxes, so the outline was derived again by
-the same rule at the first gated synthesis (``make outline``): 488 rows of
-4,912 sites, a core of 265.248 x 131.76 um in a die of 269.568 x 136.08 um.
-The pins keep their edges and order. The 1000 MHz grade's outline comes from its own first
-synthesis by the same rule: 488 rows of 4,922 sites, a core of 265.788 x
-131.76 um in a die of 270.108 x 136.08 um, with the pins on the same edges in
-the same order. The figures
-below are the planning estimate. The measured ones are in the runs record.
+The die is a 2:1 rectangle with the long edges north and south, sized from
+the grade's synthesis for 52% utilization of standard cells and macros
+(``make outline``). Each grade's outline is derived from its own synthesis,
+and the pins keep their edges and order on either die. Release 1.4's
+outlines, from the synthesis with the area levers, are 472 rows of 4,707
+sites (die 258.498 x 131.76 um) at 900 MHz and 472 rows of 4,713 sites
+(258.822 x 131.76 um) at 1000 MHz (Area). Release 1.3's were 488 rows of
+4,912 and 4,922 sites. The figures below are the planning estimate, which
+release 1.4's synthesis meets (10,267 um2 of standard cells at 900 MHz).
+The measured ones are in the runs record.
 
 .. list-table::
    :header-rows: 1
