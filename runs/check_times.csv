@@ -407,3 +407,71 @@ signoff-1000-a06bfcd,exceptions,pass,1632.1
 signoff-1000-a06bfcd,constrained,pass,1632.6
 signoff-1000-a06bfcd,clocks,pass,1632.7
 signoff-1000-a06bfcd,sdc,pass,1633.4
+release-4178cb2,frozen,n/a,0.0
+release-4178cb2,rebuilt,n/a,0.0
+release-4178cb2,levels,n/a,0.0
+release-4178cb2,goals,pass,0.0
+release-4178cb2,faults,n/a,0.0
+release-4178cb2,record,pass,0.0
+release-4178cb2,lock,pass,0.1
+release-4178cb2,antenna,n/a,17.0
+release-4178cb2,design,pass,30.0
+release-4178cb2,placement,pass,31.5
+release-4178cb2,size,pass,33.9
+release-4178cb2,structure,pass,44.3
+release-4178cb2,grid,pass,49.4
+release-4178cb2,crossings,pass,117.1
+release-4178cb2,equiv,pass,182.8
+release-4178cb2,bench,pass,200.8
+release-4178cb2,lvs,pass,252.6
+release-4178cb2,coverage,pass,317.1
+release-4178cb2,electrical,pass,331.2
+release-4178cb2,parasitics,pass,331.3
+release-4178cb2,corners,pass,333.7
+release-4178cb2,slack,pass,333.7
+release-4178cb2,macros,pass,470.4
+release-4178cb2,rtl,pass,544.1
+release-4178cb2,power,pass,570.3
+release-4178cb2,routing,pass,692.0
+release-4178cb2,ir,pass,794.3
+release-4178cb2,gatesim,pass,890.5
+release-4178cb2,drc,pass,943.2
+release-4178cb2,mutants,pass,944.8
+release-4178cb2,exceptions,pass,1601.4
+release-4178cb2,clocks,pass,1602.4
+release-4178cb2,constrained,pass,1602.4
+release-4178cb2,sdc,pass,1603.5
+release-1000-4178cb2,frozen,n/a,0.0
+release-1000-4178cb2,rebuilt,n/a,0.0
+release-1000-4178cb2,levels,n/a,0.0
+release-1000-4178cb2,goals,pass,0.0
+release-1000-4178cb2,faults,n/a,0.0
+release-1000-4178cb2,record,pass,0.0
+release-1000-4178cb2,lock,pass,0.1
+release-1000-4178cb2,antenna,n/a,14.6
+release-1000-4178cb2,size,pass,26.6
+release-1000-4178cb2,placement,pass,27.7
+release-1000-4178cb2,structure,pass,28.7
+release-1000-4178cb2,design,pass,43.0
+release-1000-4178cb2,grid,pass,43.6
+release-1000-4178cb2,crossings,pass,82.9
+release-1000-4178cb2,equiv,pass,161.7
+release-1000-4178cb2,coverage,pass,216.6
+release-1000-4178cb2,lvs,pass,244.4
+release-1000-4178cb2,parasitics,pass,358.5
+release-1000-4178cb2,electrical,pass,359.5
+release-1000-4178cb2,corners,pass,360.3
+release-1000-4178cb2,slack,pass,361.2
+release-1000-4178cb2,bench,pass,409.8
+release-1000-4178cb2,power,pass,534.4
+release-1000-4178cb2,routing,pass,665.8
+release-1000-4178cb2,macros,pass,677.2
+release-1000-4178cb2,ir,pass,755.5
+release-1000-4178cb2,rtl,pass,793.0
+release-1000-4178cb2,gatesim,pass,800.7
+release-1000-4178cb2,mutants,pass,830.6
+release-1000-4178cb2,drc,pass,834.7
+release-1000-4178cb2,constrained,pass,1492.9
+release-1000-4178cb2,exceptions,pass,1492.9
+release-1000-4178cb2,clocks,pass,1493.0
+release-1000-4178cb2,sdc,pass,1493.5

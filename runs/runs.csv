@@ -67,3 +67,5 @@ place-e03bf28,e03bf28,place_dp,0.0242,0.000,-0.0100,,,19131
 picker-region-c0f33ea,c0f33ea,place_dp,-0.0509,-0.2025,-0.0100,,,19156
 signoff-e03bf28,e03bf28,signoff,0.1367,0.000,0.0047,,0,
 signoff-1000-a06bfcd,a06bfcd,signoff,0.0892,0.000,0.0082,,0,
+release-4178cb2,4178cb2,signoff,0.1367,0.000,0.0047,,0,
+release-1000-4178cb2,4178cb2,signoff,0.0892,0.000,0.0082,,0,

@@ -27,7 +27,9 @@ The figures come from the record runs `signoff-e03bf28` (900 MHz) and
 `make signoff SIGNOFF_ARGS=--record` of its grade, followed by the own checks
 on the same layout ([runs/signoff_1.4.rst](runs/signoff_1.4.rst),
 [runs/signoff.csv](runs/signoff.csv)), with the area levers of
-[runs/area_recovery_1.4.rst](runs/area_recovery_1.4.rst). Figures that
+[runs/area_recovery_1.4.rst](runs/area_recovery_1.4.rst). The release runs
+rebuilt both layouts byte for byte from a clean clone of commit 4178cb2 and
+matched every figure ([runs/release_1.4.rst](runs/release_1.4.rst)). Figures that
 involve the SRAMs are estimates from the macros' typical-only views.
 
 | target | limit (900 / 1000 MHz) | 900 MHz | 1000 MHz | judged by |
@@ -151,6 +153,7 @@ top-check`.
 
 | release | commit | release run | record | adds | to rebuild |
 |---|---|---|---|---|---|
+| 1.4 | 4178cb2 | `release-4178cb2`, `release-1000-4178cb2` | [release_1.4](runs/release_1.4.rst) | both grades 9% smaller in cell area (small drives, synthesis margins, recovery after the tree), dies of 34,060 and 34,102 um2, the 1000 MHz grade's margin back to +89 ps | the three commands, then again with `GRADE=1000` |
 | 1.3 | 761b0ae | `release-761b0ae`, `release-1000-761b0ae` | [release_1.3](runs/release_1.3.rst) | the 1000 MHz grade, fewer hold buffers, views timed as the sign-off times | the three commands, then again with `GRADE=1000` |
 | 1.2 | 51b9100 | `release-51b9100` | [release_1.2](runs/release_1.2.rst) | register clock gating, 34.6% less power without the SRAMs | the three commands |
 | 1.1 | 9b7e057 | `release-9b7e057` | [release_1.1](runs/release_1.1.rst) | spare cells, the metal-only ECO stage, shift-mode views | the three commands (`make release-1.1-netlist` gives only its netlist) |
