@@ -1665,9 +1665,10 @@ and no other net moved by the router. The partial sign-offs
 The 3 cells added are the three spare ``TIEHIx1`` cells whose outputs the
 change connects for the first time, and no cell was added to the layout.
 The stage never sized a cell (0 resized). The
-whole sign-offs of the two variants are runs ``metal-eco-900-4178cb2`` and
-``metal-eco-1000-4178cb2``, with ``signoff/trieste_mps_metal_eco.toml`` and
-``signoff/trieste_mps_1000_metal_eco.toml``.
+whole sign-offs of the two variants, runs ``metal-eco-dbbf3e0`` and
+``metal-eco-1000-dbbf3e0`` with ``signoff/trieste_mps_metal_eco.toml`` and
+``signoff/trieste_mps_1000_metal_eco.toml``, gave SIGNOFF PASS with
+``frozen`` and equivalence (``runs/metal_eco_proof.rst``).
 
 Not run or not checked
 ----------------------

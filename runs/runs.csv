@@ -69,3 +69,5 @@ signoff-e03bf28,e03bf28,signoff,0.1367,0.000,0.0047,,0,
 signoff-1000-a06bfcd,a06bfcd,signoff,0.0892,0.000,0.0082,,0,
 release-4178cb2,4178cb2,signoff,0.1367,0.000,0.0047,,0,
 release-1000-4178cb2,4178cb2,signoff,0.0892,0.000,0.0082,,0,
+metal-eco-dbbf3e0,dbbf3e0,signoff,0.1367,0.000,0.0047,,0,
+metal-eco-1000-dbbf3e0,dbbf3e0,signoff,0.0892,0.000,0.0082,,0,

@@ -16,19 +16,19 @@ trieste_mps,timed_endpoints,86844
 trieste_mps,wire_length_um,792983
 trieste_mps-metal_eco,bench_gbps,14.401
 trieste_mps-metal_eco,bench_idle_read_latency_cycles,8
-trieste_mps-metal_eco,cell_area_um2,14769.2
-trieste_mps-metal_eco,core_area_um2,34949.1
-trieste_mps-metal_eco,die_area_um2,36682.8
+trieste_mps-metal_eco,cell_area_um2,13172.9
+trieste_mps-metal_eco,core_area_um2,32392.4
+trieste_mps-metal_eco,die_area_um2,34059.7
 trieste_mps-metal_eco,excepted_endpoints,24
 trieste_mps-metal_eco,exceptions,8
-trieste_mps-metal_eco,hold_slack_ns,0.009853
+trieste_mps-metal_eco,hold_slack_ns,0.004671
 trieste_mps-metal_eco,max_delays_ns,1.111
 trieste_mps-metal_eco,period_ns,1.111
-trieste_mps-metal_eco,power_mw,64.3461
-trieste_mps-metal_eco,setup_slack_ns,0.060218
-trieste_mps-metal_eco,synth_cells,74388
-trieste_mps-metal_eco,timed_endpoints,86860
-trieste_mps-metal_eco,wire_length_um,828206
+trieste_mps-metal_eco,power_mw,62.5535
+trieste_mps-metal_eco,setup_slack_ns,0.136661
+trieste_mps-metal_eco,synth_cells,72616
+trieste_mps-metal_eco,timed_endpoints,86850
+trieste_mps-metal_eco,wire_length_um,793153
 trieste_mps_1000,bench_gbps,16
 trieste_mps_1000,bench_idle_read_latency_cycles,8
 trieste_mps_1000,cell_area_um2,13135.2
@@ -44,3 +44,18 @@ trieste_mps_1000,setup_slack_ns,0.089177
 trieste_mps_1000,synth_cells,72977
 trieste_mps_1000,timed_endpoints,86736
 trieste_mps_1000,wire_length_um,759721
+trieste_mps_1000-metal_eco,bench_gbps,16
+trieste_mps_1000-metal_eco,bench_idle_read_latency_cycles,8
+trieste_mps_1000-metal_eco,cell_area_um2,13135.2
+trieste_mps_1000-metal_eco,core_area_um2,32433.7
+trieste_mps_1000-metal_eco,die_area_um2,34102.4
+trieste_mps_1000-metal_eco,excepted_endpoints,24
+trieste_mps_1000-metal_eco,exceptions,8
+trieste_mps_1000-metal_eco,hold_slack_ns,0.008182
+trieste_mps_1000-metal_eco,max_delays_ns,1
+trieste_mps_1000-metal_eco,period_ns,1
+trieste_mps_1000-metal_eco,power_mw,65.9549
+trieste_mps_1000-metal_eco,setup_slack_ns,0.089177
+trieste_mps_1000-metal_eco,synth_cells,72977
+trieste_mps_1000-metal_eco,timed_endpoints,86742
+trieste_mps_1000-metal_eco,wire_length_um,759870

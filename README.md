@@ -84,6 +84,9 @@ Closed:
   ([runs/hold_classes_1.4.rst](runs/hold_classes_1.4.rst)).
 - The 1000 MHz grade's setup margin (+89.2 ps), so both grades' spares reach
   30 um at their least margin.
+- The metal-only proof on both grades' release 1.4 layouts: SIGNOFF PASS
+  with `frozen` and equivalence (runs `metal-eco-dbbf3e0` and
+  `metal-eco-1000-dbbf3e0`, [runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)).
 - Release 1.3's seven input hold misses of the 1000 MHz views, traced to the
   first cell's slew and the reference report's rounding and fixed
   ([runs/view_input_hold.rst](runs/view_input_hold.rst)).
@@ -98,7 +101,6 @@ Open:
 - The top check lists one miss a grade, both scan ports in the shift mode
   and untraced; the integration notes ask the top for 0.2 ps at the scan
   inputs and 1.4 ps at the scan outputs.
-- The metal-only ECO proof on release 1.4's layouts (Releases).
 - DRC ran on the sign-off's windows only, and the SRAMs' timing, power and
   DRC figures are estimates from black boxes.
 - Three mutants of the sign-off's draw survive, none proved harmless.
