@@ -262,3 +262,44 @@ margin on a few ``clk_core`` paths with the lever (+55.9 ps), because the
 repair of slew and the hold buffers that follow it take time from paths
 that the recovery left at the margin; the extracted sign-off reads +136.7 ps
 on the same design (below).
+
+Routing and the final layouts
+-----------------------------
+
+The smaller die holds the same nets on 8% fewer routing resources. Global
+routing's final congestion report (``5_1_grt.log`` of the base variant,
+all layers M2 to M7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - resources
+     - usage
+     - overflow (H / V / total)
+   * - 1.3, 900 MHz
+     - 4,322,233
+     - 33.68%
+     - 7 / 1 / 55
+   * - 1.4, 900 MHz
+     - 3,977,282
+     - 34.33%
+     - 5 / 1 / 50
+   * - 1.3, 1000 MHz
+     - 4,332,820
+     - 33.50%
+     - 8 / 0 / 80
+   * - 1.4, 1000 MHz
+     - 3,986,462
+     - 33.01%
+     - 5 / 2 / 43
+
+M4 and M6 carry the most (42.8% and 41.1% at 900 MHz), as in release 1.3,
+and the detailed router left no violation in either grade. The wire length
+fell from 854 to 793 mm (900 MHz) and from 843 to 760 mm (1000 MHz). The
+placement pictures of both grades, read unit by unit against the data flow,
+are in the specification (Floorplan, Placement by unit) with the record
+``runs/unit_placement_1.4.rst``. The whole sign-offs of both layouts and
+their figures beside release 1.3 are in ``runs/signoff_1.4.rst``: the final
+cell area fell by 9.6% (900 MHz) and 9.3% (1000 MHz), and power less the
+SRAMs by 1.69 and 1.23 mW.
