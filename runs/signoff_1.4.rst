@@ -232,3 +232,26 @@ logic, sets it. Release 1.3's 1000 MHz grade lost 39 ps on
 fixes, for a cause that was not traced. That path is not among
 the paths of release 1.4's setup report at SS, and the grade's least margin
 (+89.2 ps) no longer limits the spare reach, so it was not traced further.
+
+Excerpts of the setup reports at SS (``timing/func/SS/setup.rpt`` of each
+run), the worst path's ends and totals:
+
+::
+
+   Startpoint: u_write_window.entry_pair[541]$_DFF_P_
+   Endpoint: u_write_window.busy[9]$_DFF_P_
+                    0.0407    0.0009    0.3004 ^ u_write_window.entry_pair[541]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                        1.1948   data arrival time
+                    0.0225    0.0006    1.3663 ^ u_write_window.busy[9]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                             -0.0330    1.3333   clock uncertainty
+                              0.0167    1.3500   clock reconvergence pessimism
+                             -0.0185    1.3315   library setup time
+                                        0.1367   slack (MET)
+
+   Startpoint: u_read_window.busy[30]$_DFF_P_
+   Endpoint: u_picker.slot_addr[51]$_DFFE_PP_
+                    0.0328    0.0011    0.3057 ^ u_read_window.busy[30]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_L)
+                    0.0284    0.0017    1.2416 ^ u_picker.slot_addr[51]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                             -0.0300    1.2116   clock uncertainty
+                              0.0150    1.2266   clock reconvergence pessimism
+                                        0.0892   slack (MET)
