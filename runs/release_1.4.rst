@@ -100,3 +100,11 @@ Metal-only proof
 
 The proof of the spares ran on the record layouts, which these release runs
 rebuilt byte for byte (``runs/metal_eco_proof.rst``, Release 1.4).
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone of commit 9937fe2, with an empty ``HOME``,
+passed 24 of 24 steps in 1,202 s of step time, the new self-tests of the
+complemented-register list, the cell census and the unit placement report
+among them.

@@ -145,7 +145,7 @@ The sign-off itself is `signoff run signoff/trieste_mps.toml` or `signoff run
 signoff/trieste_mps_1000.toml`, which `make signoff` runs after its rebuild.
 Nothing stands in `signoff/pending` or `tb/pending`.
 
-The test command, which CI runs through `.ci/run`, is `make ci`.
+The test command, which CI runs through `.ci/run`, is `make ci`. It passed 24 of 24 steps on a clean clone of commit 9937fe2 with an empty `HOME` (Release 1.4 record).
 
 ## Releases
 
