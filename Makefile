@@ -20,6 +20,32 @@ else
 $(error GRADE must be 900 or 1000)
 endif
 SYNTH_DIR    := $(BUILD)/synth
+
+# Outline: wide (the main product, both grades) or tall, the 900 MHz
+# grade's netlist in a 1:2 outline, signed off as its own level and built
+# in its own folder
+OUTLINE ?= wide
+export OUTLINE
+ifeq ($(OUTLINE),tall)
+ifneq ($(GRADE),900)
+$(error OUTLINE=tall takes the 900 MHz grade only)
+endif
+LEVEL := $(DESIGN)_tall
+BUILD := build/tall
+else ifneq ($(OUTLINE),wide)
+$(error OUTLINE must be wide or tall)
+endif
+
+# Settings that follow the outline: layout, pin order and sign-off
+ifeq ($(OUTLINE),tall)
+LAYOUT_SETTINGS  := flow/tall.mk flow/outline_tall.mk
+PIN_ORDER_FILE   := flow/pin_order_tall.txt
+SIGNOFF_SETTINGS := signoff/tall.toml
+else
+LAYOUT_SETTINGS  := flow/grade_$(GRADE).mk flow/outline_$(GRADE).mk
+PIN_ORDER_FILE   := flow/pin_order.txt
+SIGNOFF_SETTINGS := signoff/grade_$(GRADE).toml
+endif
 WORK_HOME    := $(abspath $(BUILD)/flow)
 RESULTS      := $(WORK_HOME)/results/asap7/$(DESIGN)/base
 REPORTS      := $(WORK_HOME)/reports/asap7/$(DESIGN)/base
@@ -33,7 +59,7 @@ SHIFT_SDC ?= constraints/shift.sdc
 GRADE_SDC := constraints/grades.sdc
 SYNTH_MARGIN_SDC := constraints/synthesis.sdc
 # Suffix of the grade's run names and pictures, empty for the 900 MHz grade
-GRADE_SUFFIX := $(if $(filter 900,$(GRADE)),,_$(GRADE))
+GRADE_SUFFIX := $(if $(filter 900,$(GRADE)),,_$(GRADE))$(if $(filter tall,$(OUTLINE)),_tall)
 
 # Design file of the grade, whose clock period every bench run of the grade takes
 DESIGN_FILE := $(if $(filter 900,$(GRADE)),design.json,design_$(GRADE).json)
@@ -49,7 +75,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: synth floorplan place cts route final gds eco metal-eco feed-points handoff signoff equivalence check-floorplan check-floorplan-selftest picture clean
+.PHONY: synth floorplan place cts grt route final gds eco metal-eco feed-points handoff signoff equivalence check-floorplan check-floorplan-selftest picture clean
 
 include tools/flow.mk
 
@@ -69,7 +95,7 @@ complemented-registers-selftest:
 # Stages of the layout
 # A stage runs again when its netlist, constraints or settings change in
 # content. Each stage keeps its database in $(RESULTS).
-FLOORPLAN_INPUTS := flow/config.mk flow/grade_$(GRADE).mk flow/outline_$(GRADE).mk flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/macro_plan.tcl flow/macros.tcl \
+FLOORPLAN_INPUTS := flow/config.mk $(LAYOUT_SETTINGS) flow/floorplan.tcl flow/pins.tcl $(PIN_ORDER_FILE) flow/macro_plan.tcl flow/macros.tcl \
   flow/scan_swap.tcl flow/clock_cells.tcl flow/pdn.tcl flow/write_floorplan_def.tcl flow/parasitics.tcl
 PLACE_INPUTS     := flow/global_place_post.tcl flow/loop_region.tcl flow/picker_region.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl \
   flow/spares.tcl flow/write_place_def.tcl flow/clock_slack.tcl flow/clock_gates.tcl
@@ -114,6 +140,10 @@ cts: stage-inputs
 route: stage-inputs
 	$(LAYOUT_MAKE) route
 
+# Global route alone, to judge a layout before detailed routing
+grt: stage-inputs
+	$(LAYOUT_MAKE) grt
+
 final gds: stage-inputs
 	$(LAYOUT_MAKE) finish
 
@@ -124,12 +154,12 @@ $(RESULTS)/3_place.v $(RESULTS)/3_place.def: place
 # checks them against the locked die area and writes them into OUTLINE_MK.
 # With CORE_ROWS= CORE_SITES= on the command line the stages run on the
 # derived outline without writing it.
-OUTLINE_MK ?= flow/outline_$(GRADE).mk
+OUTLINE_MK ?= $(lastword $(LAYOUT_SETTINGS))
 
 .PHONY: outline
 outline: floorplan
 	python3 flow/outline.py $(REPORTS)/2_floorplan_size.rpt --limits signoff/$(LEVEL).limits.toml \
-	  --write $(OUTLINE_MK)
+	  --name $(LEVEL) --write $(OUTLINE_MK)
 
 # ECO on the routed design, as a variant of its own
 ECO_RESULTS     := $(WORK_HOME)/results/asap7/$(DESIGN)/eco
@@ -153,7 +183,7 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_INPUTS)
 METAL_ECO_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/metal_eco
 METAL_ECO_REPORTS := $(WORK_HOME)/reports/asap7/$(DESIGN)/metal_eco
 METAL_ECO_SOURCE  ?= $(ECO_RESULTS)/6_final.odb
-ECO_CHANGE        ?= eco/proof_spares_$(GRADE).tcl
+ECO_CHANGE        ?= eco/proof_spares_$(if $(filter tall,$(OUTLINE)),tall,$(GRADE)).tcl
 
 .PHONY: metal-eco
 metal-eco:
@@ -193,7 +223,7 @@ metal-eco-selftest:
 
 # Hold the IR feed points of the sign-off to the straps of the final layout
 feed-points: $(ECO_RESULTS)/6_final.gds
-	python3 flow/feed_points.py $(ECO_RESULTS)/6_final.def --check signoff/grade_$(GRADE).toml
+	python3 flow/feed_points.py $(ECO_RESULTS)/6_final.def --check $(SIGNOFF_SETTINGS)
 
 # Views for integrating the block, each mode and corner in a session of
 # its own. The views, the latency report and the hand-off SPEF carry the
@@ -339,13 +369,13 @@ gating-proof: $(RELEASE_1_1_NETLIST)
 
 # Floorplan and scan targets on the placed design
 CHECK_ENV = DESIGN_DEF=$(RESULTS)/3_place.def SYNTH_NETLIST=$(abspath $(NETLIST)) \
-  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=$(abspath flow/config.mk) PIN_ORDER=$(abspath flow/pin_order.txt)
+  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=$(abspath flow/config.mk) PIN_ORDER=$(abspath $(PIN_ORDER_FILE))
 
 check-floorplan: $(RESULTS)/3_place.def
 	$(CHECK_ENV) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan-selftest: $(RESULTS)/3_place.def
-	tests/cases/moved_macro.sh $(RESULTS)/3_place.def $(BUILD)/flow/selftest
+	$(if $(filter tall,$(OUTLINE)),tests/cases/moved_pin_tall.sh,tests/cases/moved_macro.sh) $(RESULTS)/3_place.def $(BUILD)/flow/selftest
 
 # Picture of the layout
 LAYOUT_DEF ?= $(firstword $(wildcard $(RESULTS)/6_final.def $(RESULTS)/3_place.def))
@@ -467,7 +497,7 @@ SPARE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 OWN_CHECKS += spare-check
 # The plan that flow/config.mk states, clusters on the outline and their
 # reach, unless make's command line gives it as it gives the flow
-SPARE_CLUSTERS ?= $(shell sed -n 's/^export SPARE_CLUSTERS *= *//p' flow/grade_$(GRADE).mk)
+SPARE_CLUSTERS ?= $(lastword $(shell sed -n 's/^export SPARE_CLUSTERS *= *//p' $(LAYOUT_SETTINGS)))
 SPARE_REACH_UM ?= $(shell sed -n 's/^export SPARE_REACH_UM *= *//p' flow/grade_$(GRADE).mk)
 SPARE_PLAN     := --clusters $(SPARE_CLUSTERS) --reach-um $(SPARE_REACH_UM)
 
@@ -638,8 +668,8 @@ POLARITY_NETLIST   ?= $(NETLIST)
 POLARITY_REGISTERS ?= u_csr.*
 # The die is the outline's core of rows (0.27 um) and sites (0.054 um) with
 # the 2.16 um margin of flow/config.mk
-OUTLINE_ROWS       := $(shell sed -n 's/^export CORE_ROWS *= *//p' flow/outline_$(GRADE).mk)
-OUTLINE_SITES      := $(shell sed -n 's/^export CORE_SITES *= *//p' flow/outline_$(GRADE).mk)
+OUTLINE_ROWS       := $(shell sed -n 's/^export CORE_ROWS *= *//p' $(lastword $(LAYOUT_SETTINGS)))
+OUTLINE_SITES      := $(shell sed -n 's/^export CORE_SITES *= *//p' $(lastword $(LAYOUT_SETTINGS)))
 POLARITY_DIE       := $(shell awk 'BEGIN { printf "0 0 %.3f %.3f", $(OUTLINE_SITES) * 0.054 + 4.32, $(OUTLINE_ROWS) * 0.27 + 4.32 }')
 POLARITY_CORE      := $(shell awk 'BEGIN { printf "2.16 2.16 %.3f %.3f", $(OUTLINE_SITES) * 0.054 + 2.16, $(OUTLINE_ROWS) * 0.27 + 2.16 }')
 

@@ -40,6 +40,10 @@ export CORE_MARGIN_UM          = 2.16
 # Settings of the speed grade, with the outline that CORE_ROWS and
 # CORE_SITES freeze
 include $(FLOW_DIR)grade_$(GRADE).mk
+# The tall derivative's outline, pins and spares
+ifeq ($(OUTLINE),tall)
+include $(FLOW_DIR)tall.mk
+endif
 export MACRO_PLACE_HALO        = 2.16 2.16
 export MACRO_ROWS_HALO_X       = 1.08
 export MACRO_ROWS_HALO_Y       = 1.08

@@ -208,9 +208,16 @@ proc check { } {
       [expr {100 * $utilization}] $core_w $core_h $cell_area $macro_area [expr {100 * $target}]]
 
   # Aspect
-  set aspect [expr {$core_w / $core_h}]
-  result [expr {abs($aspect - 2.0) <= 0.04}] "core aspect 2:1" [format "%.3f" $aspect]
-  result [expr {$core_w > $core_h}] "long edges north and south" [format "%.1f wide, %.1f high" $core_w $core_h]
+  set tall [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "tall"}]
+  if { $tall } {
+    set aspect [expr {$core_h / $core_w}]
+    result [expr {abs($aspect - 2.0) <= 0.04}] "core aspect 1:2" [format "%.3f" $aspect]
+    result [expr {$core_h > $core_w}] "long edges east and west" [format "%.1f wide, %.1f high" $core_w $core_h]
+  } else {
+    set aspect [expr {$core_w / $core_h}]
+    result [expr {abs($aspect - 2.0) <= 0.04}] "core aspect 2:1" [format "%.3f" $aspect]
+    result [expr {$core_w > $core_h}] "long edges north and south" [format "%.1f wide, %.1f high" $core_w $core_h]
+  }
 
   # Macros
   set macros {}
@@ -233,54 +240,102 @@ proc check { } {
     }
   }
 
-  set pairs {
-    u_write_buffer west
-    u_read_buffer  east
-  }
-  set channel [setting MACRO_CHANNEL_UM]
-  foreach {unit corner} $pairs {
-    set low $unit.u_sram_low.u_macro
-    set high $unit.u_sram_high.u_macro
-    if { ![dict exists $macros $low] || ![dict exists $macros $high] } {
-      result 0 "$unit pair" "macros missing"
-      continue
-    }
-    lassign [dict get $macros $low] low_x0 low_y0 low_x1 low_y1 low_orientation
-    lassign [dict get $macros $high] high_x0 high_y0 high_x1 high_y1 high_orientation
-    set north [expr {abs($low_y1 - $core_y1) < 0.05 && abs($high_y1 - $core_y1) < 0.05}]
-    if { $corner == "west" } {
-      set flush [expr {abs($low_x0 - $core_x0) < 0.05}]
-    } else {
-      set flush [expr {abs($high_x1 - $core_x1) < 0.05}]
-    }
-    result [expr {$north && $flush}] "$unit pair in north-$corner corner" \
-      [format "low %.2f-%.2f, high %.2f-%.2f, tops %.2f %.2f, core top %.2f" \
-        $low_x0 $low_x1 $high_x0 $high_x1 $low_y1 $high_y1 $core_y1]
-    set gap [expr {$high_x0 - $low_x1}]
-    result [expr {abs($gap - $channel) <= 1.0}] "$unit channel" [format "%.2f um, planned %.1f" $gap $channel]
-    result [expr {$low_orientation == "MY" && $high_orientation == "R0"}] "$unit pins face the channel" \
-      "low $low_orientation, high $high_orientation"
-  }
-
-  set buffer_bottom $core_y1
-  dict for {name entry} $macros {
-    if { [lindex $entry 5] == "fakeram7_64x256" } {
-      set buffer_bottom [expr {min($buffer_bottom, [lindex $entry 1])}]
-    }
-  }
-  foreach unit {u_read_queue u_write_queue} {
-    foreach half {low high} {
-      set name $unit.u_sram_$half.u_macro
-      if { ![dict exists $macros $name] } {
-        result 0 "$name in the centre" "missing"
+  if { $tall } {
+    # Line buffers in one column flush with the east edge, pins facing west
+    set channel [setting MACRO_CHANNEL_UM]
+    foreach {unit end} {u_write_buffer north u_read_buffer south} {
+      set low $unit.u_sram_low.u_macro
+      set high $unit.u_sram_high.u_macro
+      if { ![dict exists $macros $low] || ![dict exists $macros $high] } {
+        result 0 "$unit pair" "macros missing"
         continue
       }
-      lassign [dict get $macros $name] x0 y0 x1 y1 orientation
-      set centre_x [expr {($x0 + $x1) / 2.0}]
-      set central [expr {$centre_x > $core_x0 + $core_w / 3.0 && $centre_x < $core_x1 - $core_w / 3.0 && $y1 <= $buffer_bottom}]
-      set facing [expr {($unit == "u_read_queue" && $orientation == "MY") || ($unit == "u_write_queue" && $orientation == "R0")}]
-      result [expr {$central && $facing}] "$name in the centre" [format "x %.1f-%.1f, top %.1f, %s" $x0 $x1 $y1 $orientation]
+      lassign [dict get $macros $low] low_x0 low_y0 low_x1 low_y1 low_orientation
+      lassign [dict get $macros $high] high_x0 high_y0 high_x1 high_y1 high_orientation
+      set east [expr {abs($low_x1 - $core_x1) < 0.05 && abs($high_x1 - $core_x1) < 0.05}]
+      if { $end == "north" } {
+        set flush [expr {abs($low_y1 - $core_y1) < 0.05 && abs($low_y0 - $high_y1) < 0.05}]
+      } else {
+        set flush [expr {abs($high_y0 - $core_y0) < 0.05 && abs($high_y1 - $low_y0) < 0.05}]
+      }
+      result [expr {$east && $flush}] "$unit pair at the $end end of the east column" \
+        [format "low %.2f-%.2f, high %.2f-%.2f, east edges %.2f %.2f, core %.2f-%.2f" \
+          $low_y0 $low_y1 $high_y0 $high_y1 $low_x1 $high_x1 $core_y0 $core_y1]
+      result [expr {$low_orientation == "R0" && $high_orientation == "R0"}] "$unit pins face west" \
+        "low $low_orientation, high $high_orientation"
     }
+
+    set column_x $core_x1
+    dict for {name entry} $macros {
+      if { [lindex $entry 5] == "fakeram7_64x256" } {
+        set column_x [expr {min($column_x, [lindex $entry 0])}]
+      }
+    }
+    foreach unit {u_read_queue u_write_queue} {
+      foreach half {low high} {
+        set name $unit.u_sram_$half.u_macro
+        if { ![dict exists $macros $name] } {
+          result 0 "$name in the centre" "missing"
+          continue
+        }
+        lassign [dict get $macros $name] x0 y0 x1 y1 orientation
+        set centre_y [expr {($y0 + $y1) / 2.0}]
+        set central [expr {$centre_y > $core_y0 + $core_h / 3.0 && $centre_y < $core_y1 - $core_h / 3.0 && $x1 <= $column_x - $channel}]
+        set facing [expr {($unit == "u_read_queue" && $orientation == "MY") || ($unit == "u_write_queue" && $orientation == "R0")}]
+        result [expr {$central && $facing}] "$name in the centre" [format "y %.1f-%.1f, east end %.1f, %s" $y0 $y1 $x1 $orientation]
+      }
+    }
+  } else {
+    set pairs {
+      u_write_buffer west
+      u_read_buffer  east
+    }
+    set channel [setting MACRO_CHANNEL_UM]
+    foreach {unit corner} $pairs {
+      set low $unit.u_sram_low.u_macro
+      set high $unit.u_sram_high.u_macro
+      if { ![dict exists $macros $low] || ![dict exists $macros $high] } {
+        result 0 "$unit pair" "macros missing"
+        continue
+      }
+      lassign [dict get $macros $low] low_x0 low_y0 low_x1 low_y1 low_orientation
+      lassign [dict get $macros $high] high_x0 high_y0 high_x1 high_y1 high_orientation
+      set north [expr {abs($low_y1 - $core_y1) < 0.05 && abs($high_y1 - $core_y1) < 0.05}]
+      if { $corner == "west" } {
+        set flush [expr {abs($low_x0 - $core_x0) < 0.05}]
+      } else {
+        set flush [expr {abs($high_x1 - $core_x1) < 0.05}]
+      }
+      result [expr {$north && $flush}] "$unit pair in north-$corner corner" \
+        [format "low %.2f-%.2f, high %.2f-%.2f, tops %.2f %.2f, core top %.2f" \
+          $low_x0 $low_x1 $high_x0 $high_x1 $low_y1 $high_y1 $core_y1]
+      set gap [expr {$high_x0 - $low_x1}]
+      result [expr {abs($gap - $channel) <= 1.0}] "$unit channel" [format "%.2f um, planned %.1f" $gap $channel]
+      result [expr {$low_orientation == "MY" && $high_orientation == "R0"}] "$unit pins face the channel" \
+        "low $low_orientation, high $high_orientation"
+    }
+
+    set buffer_bottom $core_y1
+    dict for {name entry} $macros {
+      if { [lindex $entry 5] == "fakeram7_64x256" } {
+        set buffer_bottom [expr {min($buffer_bottom, [lindex $entry 1])}]
+      }
+    }
+    foreach unit {u_read_queue u_write_queue} {
+      foreach half {low high} {
+        set name $unit.u_sram_$half.u_macro
+        if { ![dict exists $macros $name] } {
+          result 0 "$name in the centre" "missing"
+          continue
+        }
+        lassign [dict get $macros $name] x0 y0 x1 y1 orientation
+        set centre_x [expr {($x0 + $x1) / 2.0}]
+        set central [expr {$centre_x > $core_x0 + $core_w / 3.0 && $centre_x < $core_x1 - $core_w / 3.0 && $y1 <= $buffer_bottom}]
+        set facing [expr {($unit == "u_read_queue" && $orientation == "MY") || ($unit == "u_write_queue" && $orientation == "R0")}]
+        result [expr {$central && $facing}] "$name in the centre" [format "x %.1f-%.1f, top %.1f, %s" $x0 $x1 $y1 $orientation]
+      }
+    }
+
   }
 
   # Keep-outs around the macros
@@ -309,14 +364,26 @@ proc check { } {
   result [expr {$intruders == 0}] "macro keep-outs" "$intruders cells within $halo_x x $halo_y um $example"
 
   # Pin sides by interface
-  set rules {
-    media_* top
-    host_*  bottom
-    axil_*  left
-    clk_core left
-    div_sync left
-    rst_*   left
-    scan_*  left
+  if { $tall } {
+    set rules {
+      media_* right
+      host_*  left
+      axil_*  top
+      clk_core top
+      div_sync top
+      rst_*   top
+      scan_*  top
+    }
+  } else {
+    set rules {
+      media_* top
+      host_*  bottom
+      axil_*  left
+      clk_core left
+      div_sync left
+      rst_*   left
+      scan_*  left
+    }
   }
   set misplaced {}
   set counted 0
@@ -391,44 +458,87 @@ proc check { } {
     "[dict size $reference] edges listed, [llength $out_of_order] out of order [join $out_of_order {, }]"
   result [expr {[llength $bad_layers] == 0}] "pin layers M4 to M7" "[llength $bad_layers] elsewhere [lrange $bad_layers 0 4]"
 
-  # Media data above their buffers
-  foreach {bus first last macro} {
-    media_wrdata 0 255 u_write_buffer.u_sram_low.u_macro
-    media_wrdata 256 511 u_write_buffer.u_sram_high.u_macro
-    media_rddata 0 255 u_read_buffer.u_sram_low.u_macro
-    media_rddata 256 511 u_read_buffer.u_sram_high.u_macro
-  } {
-    if { ![dict exists $macros $macro] } {
-      result 0 "$bus\[$last:$first\] above its macro" "macro missing"
-      continue
-    }
-    lassign [dict get $macros $macro] mx0 my0 mx1 my1
-    set outside 0
-    for { set i $first } { $i <= $last } { incr i } {
-      set name "$bus\[$i\]"
-      if { ![dict exists $::pin_x $name] || [dict get $::pin_x $name] < $mx0 || [dict get $::pin_x $name] > $mx1 } {
-        incr outside
+  if { $tall } {
+    # Media data beside their buffers
+    foreach {bus first last macro} {
+      media_wrdata 0 255 u_write_buffer.u_sram_low.u_macro
+      media_wrdata 256 511 u_write_buffer.u_sram_high.u_macro
+      media_rddata 0 255 u_read_buffer.u_sram_low.u_macro
+      media_rddata 256 511 u_read_buffer.u_sram_high.u_macro
+    } {
+      if { ![dict exists $macros $macro] } {
+        result 0 "$bus\[$last:$first\] beside its macro" "macro missing"
+        continue
       }
+      lassign [dict get $macros $macro] mx0 my0 mx1 my1
+      set outside 0
+      for { set i $first } { $i <= $last } { incr i } {
+        set name "$bus\[$i\]"
+        if { ![dict exists $::pin_y $name] || [dict get $::pin_y $name] < $my0 || [dict get $::pin_y $name] > $my1 } {
+          incr outside
+        }
+      }
+      result [expr {$outside == 0}] "$bus\[$last:$first\] beside its macro" "$outside pins outside [format %.1f-%.1f $my0 $my1]"
     }
-    result [expr {$outside == 0}] "$bus\[$last:$first\] above its macro" "$outside pins outside [format %.1f-%.1f $mx0 $mx1]"
-  }
 
-  # Host buses under their halves
-  set west_end [lindex [dict get $macros u_write_buffer.u_sram_high.u_macro] 2]
-  set east_start [lindex [dict get $macros u_read_buffer.u_sram_low.u_macro] 0]
-  set wrong 0
-  dict for {name x} $::pin_x {
-    if { [string match host_wdata* $name] && $x > $west_end } { incr wrong }
-    if { [string match host_rdata* $name] && $x < $east_start } { incr wrong }
-    if { [string match host_cmd* $name] && ($x < $west_end || $x > $east_start) } { incr wrong }
-  }
-  result [expr {$wrong == 0}] "host pins under their halves" "$wrong pins outside"
+    # Host buses beside their halves
+    set north_start [lindex [dict get $macros u_write_buffer.u_sram_high.u_macro] 1]
+    set south_end [lindex [dict get $macros u_read_buffer.u_sram_low.u_macro] 3]
+    set wrong 0
+    dict for {name y} $::pin_y {
+      if { [string match host_wdata* $name] && $y < $north_start } { incr wrong }
+      if { [string match host_rdata* $name] && $y > $south_end } { incr wrong }
+      if { [string match host_cmd* $name] && ($y < $south_end || $y > $north_start) } { incr wrong }
+    }
+    result [expr {$wrong == 0}] "host pins beside their halves" "$wrong pins outside"
 
-  if { [dict exists $::pin_y clk_core] } {
-    set offset [expr {abs([dict get $::pin_y clk_core] - $die_y1 / 2.0)}]
-    result [expr {$offset < 0.05 * $die_y1}] "clk_core in the middle of west" [format "%.1f um from the middle" $offset]
+    if { [dict exists $::pin_x clk_core] } {
+      set offset [expr {abs([dict get $::pin_x clk_core] - $die_x1 / 2.0)}]
+      result [expr {$offset < 0.05 * $die_x1}] "clk_core in the middle of north" [format "%.1f um from the middle" $offset]
+    } else {
+      result 0 "clk_core in the middle of north" "no pin"
+    }
   } else {
-    result 0 "clk_core in the middle of west" "no pin"
+    # Media data above their buffers
+    foreach {bus first last macro} {
+      media_wrdata 0 255 u_write_buffer.u_sram_low.u_macro
+      media_wrdata 256 511 u_write_buffer.u_sram_high.u_macro
+      media_rddata 0 255 u_read_buffer.u_sram_low.u_macro
+      media_rddata 256 511 u_read_buffer.u_sram_high.u_macro
+    } {
+      if { ![dict exists $macros $macro] } {
+        result 0 "$bus\[$last:$first\] above its macro" "macro missing"
+        continue
+      }
+      lassign [dict get $macros $macro] mx0 my0 mx1 my1
+      set outside 0
+      for { set i $first } { $i <= $last } { incr i } {
+        set name "$bus\[$i\]"
+        if { ![dict exists $::pin_x $name] || [dict get $::pin_x $name] < $mx0 || [dict get $::pin_x $name] > $mx1 } {
+          incr outside
+        }
+      }
+      result [expr {$outside == 0}] "$bus\[$last:$first\] above its macro" "$outside pins outside [format %.1f-%.1f $mx0 $mx1]"
+    }
+
+    # Host buses under their halves
+    set west_end [lindex [dict get $macros u_write_buffer.u_sram_high.u_macro] 2]
+    set east_start [lindex [dict get $macros u_read_buffer.u_sram_low.u_macro] 0]
+    set wrong 0
+    dict for {name x} $::pin_x {
+      if { [string match host_wdata* $name] && $x > $west_end } { incr wrong }
+      if { [string match host_rdata* $name] && $x < $east_start } { incr wrong }
+      if { [string match host_cmd* $name] && ($x < $west_end || $x > $east_start) } { incr wrong }
+    }
+    result [expr {$wrong == 0}] "host pins under their halves" "$wrong pins outside"
+
+    if { [dict exists $::pin_y clk_core] } {
+      set offset [expr {abs([dict get $::pin_y clk_core] - $die_y1 / 2.0)}]
+      result [expr {$offset < 0.05 * $die_y1}] "clk_core in the middle of west" [format "%.1f um from the middle" $offset]
+    } else {
+      result 0 "clk_core in the middle of west" "no pin"
+    }
+
   }
 
   # Routing layers
