@@ -374,6 +374,14 @@ CHECK_ENV = DESIGN_DEF=$(RESULTS)/3_place.def SYNTH_NETLIST=$(abspath $(NETLIST)
 check-floorplan: $(RESULTS)/3_place.def
 	$(CHECK_ENV) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# Tall pin order against the wide order turned, and its bad copies
+.PHONY: tall-pin-order tall-pin-order-selftest
+tall-pin-order:
+	python3 flow/turn_pin_order.py flow/pin_order.txt --check flow/pin_order_tall.txt
+
+tall-pin-order-selftest:
+	tests/cases/turn_pin_order_cases.sh $(BUILD)/selftest/turn_pin_order
+
 check-floorplan-selftest: $(RESULTS)/3_place.def
 	$(if $(filter tall,$(OUTLINE)),tests/cases/moved_pin_tall.sh,tests/cases/moved_macro.sh) $(RESULTS)/3_place.def $(BUILD)/flow/selftest
 

@@ -39,6 +39,11 @@ step equivalence make equivalence
 step early_constraints make early
 step floorplan make check-floorplan
 step floorplan_selftest make check-floorplan-selftest
+step tall_pin_order make tall-pin-order
+step tall_pin_order_selftest make tall-pin-order-selftest
+step tall_placement make place OUTLINE=tall
+step tall_floorplan make check-floorplan OUTLINE=tall
+step tall_floorplan_selftest make check-floorplan-selftest OUTLINE=tall
 step clock_phase make check-clock-phase
 step bench_selftest make bench-selftest
 step four_state make xcheck
