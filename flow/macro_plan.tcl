@@ -85,9 +85,12 @@ proc tall_macro_plan { } {
     lappend plan [list u_read_buffer.u_sram_low.u_macro   $west_x $core_y0 MY]
     lappend plan [list u_read_buffer.u_sram_high.u_macro  $column_x $core_y0 R0]
   } else {
+    # Keep the two macros of a pair one eight-row step apart, because
+    # abutted, the router leaves spacing faults on M4 beside the corner pins
+    set gap [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
     lappend plan [list u_write_buffer.u_sram_low.u_macro  $column_x [expr {$core_y1 - $buffer_h}] R0]
-    lappend plan [list u_write_buffer.u_sram_high.u_macro $column_x [expr {$core_y1 - 2 * $buffer_h}] R0]
-    lappend plan [list u_read_buffer.u_sram_low.u_macro   $column_x [expr {$core_y0 + $buffer_h}] R0]
+    lappend plan [list u_write_buffer.u_sram_high.u_macro $column_x [expr {$core_y1 - 2 * $buffer_h - $gap}] R0]
+    lappend plan [list u_read_buffer.u_sram_low.u_macro   $column_x [expr {$core_y0 + $buffer_h + $gap}] R0]
     lappend plan [list u_read_buffer.u_sram_high.u_macro  $column_x $core_y0 R0]
   }
 

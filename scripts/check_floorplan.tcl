@@ -254,13 +254,15 @@ proc check { } {
       lassign [dict get $macros $high] high_x0 high_y0 high_x1 high_y1 high_orientation
       set east [expr {abs($low_x1 - $core_x1) < 0.05 && abs($high_x1 - $core_x1) < 0.05}]
       if { $end == "north" } {
-        set flush [expr {abs($low_y1 - $core_y1) < 0.05 && abs($low_y0 - $high_y1) < 0.05}]
+        set gap [expr {$low_y0 - $high_y1}]
+        set flush [expr {abs($low_y1 - $core_y1) < 0.05 && $gap > -0.05 && $gap < 2.2}]
       } else {
-        set flush [expr {abs($high_y0 - $core_y0) < 0.05 && abs($high_y1 - $low_y0) < 0.05}]
+        set gap [expr {$low_y0 - $high_y1}]
+        set flush [expr {abs($high_y0 - $core_y0) < 0.05 && $gap > -0.05 && $gap < 2.2}]
       }
       result [expr {$east && $flush}] "$unit pair at the $end end of the east column" \
-        [format "low %.2f-%.2f, high %.2f-%.2f, east edges %.2f %.2f, core %.2f-%.2f" \
-          $low_y0 $low_y1 $high_y0 $high_y1 $low_x1 $high_x1 $core_y0 $core_y1]
+        [format "low %.2f-%.2f, high %.2f-%.2f, gap %.2f, east edges %.2f %.2f, core %.2f-%.2f" \
+          $low_y0 $low_y1 $high_y0 $high_y1 $gap $low_x1 $high_x1 $core_y0 $core_y1]
       result [expr {$low_orientation == "R0" && $high_orientation == "R0"}] "$unit pins face west" \
         "low $low_orientation, high $high_orientation"
     }
