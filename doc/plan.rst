@@ -1443,3 +1443,227 @@ multiples of eight, whole sites):
 The pins keep their edges and order at new coordinates, the power grid keeps
 its layers and pitch, and the spare lattice is laid on the new core, which
 gives 41 clusters (9 x 5 at 28.24 x 25.49 um).
+
+Tall derivative
+---------------
+
+The block is a hard macro that a top can mirror but not turn by 90 degrees,
+because its rows, its layers' preferred directions and the 64x256 macros' M4
+pins along a vertical edge stay fixed. Where a channel's media PHY lies on an
+east or west edge of the controller's die, the wide block can't face it.
+The tall derivative ``trieste_mps_tall`` is the 900 MHz grade in a 1:2
+outline with the long edges east and west. It has the same RTL, the same
+synthesized netlist and the same constraints, and every target of the 900
+MHz grade holds for it at the same limits. Only the floorplan, the pins, the
+macro plan, the power grid's extent, the spare lattice and the layout stages
+that follow them differ. You build it with ``OUTLINE=tall``, in
+``build/tall``.
+
+The outline clause of the wide block (2:1, media port north, host link
+south, register bus, clock and sync west) binds the wide block in both
+grades and stays as it is. The derivative's rule below is its own, and the
+floorplan check takes each outline's edges and order.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline comes from the same rule as the wide one: 52% of cell and macro
+area at the floorplan, an aspect of 1:2, the height in multiples of eight
+rows and the width in whole sites. No exact 1:2 core is at 52% on that grid
+(944 rows by 2,360 sites give 51.85%, 936 rows by 2,340 give 52.74%), so
+utilization governs and the aspect follows from the rounding, as in the wide
+outline. With release 1.4's netlist the rule gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - wide, 900 MHz
+     - tall
+   * - rows x sites
+     - 472 x 4,707
+     - 944 x 2,353
+   * - core
+     - 254.178 x 127.440 um
+     - 127.062 x 254.880 um (1:2.006)
+   * - die
+     - 258.498 x 131.760 um (34,060 um2)
+     - 131.382 x 259.200 um (34,054 um2)
+   * - utilization at the floorplan
+     - 52.0%
+     - 52.01%
+
+The pins are the wide block's turned by 90 degrees clockwise, and
+``flow/turn_pin_order.py`` generates the tall pin order
+(``flow/pin_order_tall.txt``) from the wide one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - wide edge and order
+     - tall edge and order
+     - pins
+     - layers
+   * - media port
+     - north, west to east
+     - east, north to south
+     - 1,192
+     - M4, M6
+   * - host link
+     - south, west to east
+     - west, north to south
+     - 600
+     - M4, M6
+   * - register bus, clock, resets, ``div_sync``, scan
+     - west, south to north
+     - north, west to east
+     - 145
+     - M5, M7
+
+Media data pins stand on the east edge beside the macro that holds their half
+of the line, the media command and control pins in the gap between the
+pairs. Host write data stands on the west edge across from the write buffer,
+host read return across from the read buffer, and the host command pins
+between them. ``clk_core`` and ``div_sync`` are at the middle of the north
+edge, the register bus east of them and the resets and scan ports west of
+them. A top that faces a PHY on a west die edge places the derivative
+mirrored about its vertical axis (MY), which keeps every layer's direction
+and keeps the north pins on the north edge. The integration notes give the
+pin table in both orientations.
+
+Macro plan
+~~~~~~~~~~
+
+The four 64x256 macros stand in one column flush with the east core edge,
+in R0 with their pins facing west, the write buffer's pair at the north end
+and the read buffer's pair at the south end. The column takes 187.2 um of the
+254.9 um core height. The two macros of each pair stand one eight-row step
+(2.16 um) apart, because with the macros abutted the router left two M4
+spacing faults beside their corner pins. The media command registers take
+the gap of about 63 um between the pairs at the middle of the east edge, and
+the line data registers the strip of about 16 um west of the column.
+
+Media data wires reach the east pins across the macros on M6, the only
+horizontal signal layer above the macros' obstructions on M1 to M4, where
+the wide outline crosses its macros on the vertical M5 and M7. Over each
+macro's 46.8 um, M6 has about 600 free tracks for 256 data wires. The
+queue macros form two short columns in the middle of the logic west of the
+column, with their pins facing the logic between them. The trial of this
+plan against facing pairs is recorded in ``runs/tall_trial.rst``: the pairs
+took 82.5 um of the core width at both ends, cost 52 ps of global-route
+slack and congested six times as many gcell edges, so the column was kept.
+
+Clock, power and spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk_core`` pin is at the middle of the north edge, and a buffered
+trunk of about 130 um carries it to the divider gates at the die centre,
+where all three trees start, as the wide outline's trunk runs from the west
+edge. ``div_sync`` enters beside the clock pin and reaches the divider gate
+enables within the same 300 ps. The insertion, skew and offset targets are
+the wide grade's.
+
+The power grid keeps its layers, pitches and strap offsets on the new core,
+and the feed points are regenerated on every second strap pair (18 for each
+rail). The spare lattice laid on the tall core is 5 x 9 cells of 25.41 x
+28.32 um for the same 30 um reach, which gives 39 clusters after the lattice
+cells that have no row with room beside the macros. Scan keeps 16 chains,
+each within one clock tree.
+
+Placement by unit
+~~~~~~~~~~~~~~~~~
+
+.. figure:: placement_tall.png
+   :width: 40%
+
+   Placement of the tall derivative by unit (``make placement-picture
+   OUTLINE=tall``), north up.
+
+Units of the tall derivative at placement (``make unit-placement
+OUTLINE=tall``, commit 45c9681). Centres and boxes are in um from the die's
+lower-left corner, and the box holds 80% of the unit's cells. A ninth of the
+core is 42.4 x 85.0 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - centre
+     - box of 80%
+     - nets to
+   * - ``u_line_match``
+     - 22,532
+     - 55, 65
+     - 28 to 82, 14 to 114
+     - write window 392, write queue 356, read queue 290, host link 256
+   * - ``u_read_window``
+     - 12,873
+     - 70, 199
+     - 47 to 90, 140 to 236
+     - write window 217, partition state 156, picker 109
+   * - ``u_write_window``
+     - 12,161
+     - 54, 155
+     - 30 to 105, 123 to 188
+     - line match 392, read window 217, picker 131
+   * - ``u_host_link``
+     - 11,658
+     - 31, 106
+     - 5 to 93, 40 to 192
+     - west pins 544, write buffer 543, write buffer's SRAMs 768, media port 313
+   * - ``u_partition_state``
+     - 7,504
+     - 29, 223
+     - 13 to 47, 202 to 242
+     - read window 156, picker 78, CSR 64
+   * - ``u_media_port``
+     - 4,585
+     - 101, 138
+     - 84 to 127, 30 to 232
+     - east pins 1,192, host link 313, write buffer 273, picker 257
+   * - ``u_write_queue``
+     - 2,467
+     - 27, 129
+     - 6 to 47, 67 to 171
+     - line match 356, read queue 38, host link 30
+   * - ``u_read_queue``
+     - 2,274
+     - 25, 118
+     - 5 to 51, 44 to 151
+     - line match 290, host link 103, write queue 38
+   * - ``u_picker``
+     - 1,675
+     - 75, 162
+     - 48 to 117, 49 to 251
+     - media port 257, line match 177, write window 131, read window 109
+   * - ``u_csr``
+     - 616
+     - 67, 249
+     - 50 to 81, 239 to 257
+     - north pins 76, picker 78, partition state 64
+
+The units arrange themselves around the column and the pins much as they do
+in the wide outline, turned:
+
+* The media port holds the east edge and the strip west of the column, with
+  its data registers beside the macro that holds their half of a line, and
+  its command registers in the gap between the pairs, beside the picker's
+  slot registers (257 nets).
+* The host link lies along the west edge with its 544 pins, and reaches
+  across the core to the line buffers' SRAMs (768 nets to the write
+  buffer's pair, 256 to the read buffer's high SRAM) and the write buffer's
+  logic (543 nets). Its read return part stands in the south-west beside the
+  read buffer's pair, its write part in the west middle.
+* The line match, the largest unit, has no pins. Its nets go to the write
+  window, both queues and the host link, so it fills the south half between
+  the host link's band and the read buffer's pair.
+* The queues and their macros stand west of the centre, between the line
+  match to the south and the host link to the west.
+* The write window stands north of the line match and the queues, the read
+  window north of it beside the write buffer's pair, and the partition state
+  in the north-west corner beside the read window (156 nets) and the CSR
+  (64 nets).
+* The CSR stands at the north edge with the register bus pins (76 nets), and
+  the divider gates at the die centre at the end of the clock trunk.
