@@ -289,6 +289,7 @@ handoff: eco $(COMPLEMENTED)
 	    $(HANDOFF)/work/reference_shift_SS.txt $(HANDOFF)/work/reference_shift_FF.txt; \
 	} > $(HANDOFF)/$(LEVEL)_port_reference.txt
 	@cat $(HANDOFF)/$(LEVEL)_port_reference.txt
+	$(MAKE) --no-print-directory view-names view-equivalence view-xor
 	@for file in $(HANDOFF_FILES); do \
 	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done
@@ -319,6 +320,39 @@ top-check:
 
 top-check-selftest:
 	PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_NAME=$(LEVEL) tests/cases/top_check_cases.sh $(HANDOFF) $(TOP_CHECK) $(TOP_CHECK)/selftest
+
+# Block names of the hand-off views
+# The wide sets of both grades name the block trieste_mps and the tall set
+# trieste_mps_tall. Every cell of the GDS that is neither a kit cell nor an
+# SRAM takes the block's name as a prefix, so that the GDS of a wide and a
+# tall block merge without a clash. The renamed views are checked against
+# the signed-off netlist and GDS.
+VIEW_NAME   := $(if $(filter trieste_mps_tall,$(LEVEL)),trieste_mps_tall,$(DESIGN))
+VIEW_PREFIX := $(VIEW_NAME)_
+KIT_GDS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SRAM_CELLS  := fakeram7_64x256 fakeram7_64x28
+VIEW_XOR_REFERENCE ?= $(ECO_RESULTS)/6_final.gds
+VIEW_XOR_SELFTEST  := $(BUILD)/views/xor_selftest
+
+.PHONY: view-names view-xor view-xor-selftest gds-names-selftest
+view-names:
+	python3 scripts/rename_views.py $(HANDOFF) --level $(LEVEL) --name $(VIEW_NAME) --design $(DESIGN)
+	$(KLAYOUT_PYTHON) scripts/rename_gds.py $(HANDOFF)/$(LEVEL).gds --name $(VIEW_NAME) --prefix $(VIEW_PREFIX) \
+	  --kit-gds $(KIT_GDS) --keep $(SRAM_CELLS)
+
+view-xor:
+	@mkdir -p $(HANDOFF)/work
+	$(KLAYOUT_PYTHON) scripts/gds_xor.py $(VIEW_XOR_REFERENCE) $(HANDOFF)/$(LEVEL).gds --threads $(HANDOFF_THREADS) \
+	  --report $(HANDOFF)/work/gds_xor.txt > $(HANDOFF)/work/gds_xor.log 2>&1; status=$$?; \
+	  tail -3 $(HANDOFF)/work/gds_xor.log; test $$status -eq 0
+
+view-xor-selftest:
+	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) tests/cases/gds_xor_cases.sh $(VIEW_XOR_REFERENCE) $(HANDOFF)/$(LEVEL).gds $(VIEW_XOR_SELFTEST)
+
+gds-names-selftest:
+	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) tests/cases/gds_names_cases.sh $(BUILD)/views/gds_names_selftest
+
+include tools/views.mk
 
 # Whole sign-off of the final layout, then the project's own checks
 # The sign-off command stands on a line of its own, without $(MAKE), so
