@@ -305,7 +305,7 @@ TOP_CHECK_SPEF    ?= $(BUILD)/signoff/$(LEVEL)/parasitics
 TOP_CHECK_THREADS ?= 2
 
 .PHONY: top-check top-check-selftest
-top-check:
+top-check: $(if $(TOP_PAIR_WIDE)$(TOP_PAIR_TALL),top-pair)
 	@mkdir -p $(TOP_CHECK) && rm -f $(TOP_CHECK)/*.tsv
 	@status=0; for corner in SS FF; do for mode in func shift; do for side in block top; do \
 	  run=$${side}_$${mode}_$$corner; \
@@ -334,7 +334,7 @@ SRAM_CELLS  := fakeram7_64x256 fakeram7_64x28
 VIEW_XOR_REFERENCE ?= $(ECO_RESULTS)/6_final.gds
 VIEW_XOR_SELFTEST  := $(BUILD)/views/xor_selftest
 
-.PHONY: view-names view-xor view-xor-selftest gds-names-selftest
+.PHONY: view-names view-xor view-xor-selftest gds-names-selftest top-pair top-pair-selftest
 view-names:
 	python3 scripts/rename_views.py $(HANDOFF) --level $(LEVEL) --name $(VIEW_NAME) --design $(DESIGN)
 	$(KLAYOUT_PYTHON) scripts/rename_gds.py $(HANDOFF)/$(LEVEL).gds --name $(VIEW_NAME) --prefix $(VIEW_PREFIX) \
@@ -353,6 +353,22 @@ gds-names-selftest:
 	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) tests/cases/gds_names_cases.sh $(BUILD)/views/gds_names_selftest
 
 include tools/views.mk
+
+# A wide and a tall hand-off set read into one top: both abstracts and
+# timing views, both netlists and the GDS merge
+TOP_PAIR ?= $(BUILD)/top_pair
+
+top-pair:
+	@test -n "$(TOP_PAIR_WIDE)" && test -n "$(TOP_PAIR_TALL)" || \
+	  { echo "top-pair: give both TOP_PAIR_WIDE and TOP_PAIR_TALL"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) KIT_GDS="$(KIT_GDS)" SRAM_CELLS="$(SRAM_CELLS)" \
+	  scripts/top_pair.sh $(TOP_PAIR_WIDE) $(TOP_PAIR_TALL) $(TOP_PAIR)
+
+top-pair-selftest:
+	@test -n "$(TOP_PAIR_WIDE)" && test -n "$(TOP_PAIR_TALL)" || \
+	  { echo "top-pair-selftest: give both TOP_PAIR_WIDE and TOP_PAIR_TALL"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) KIT_GDS="$(KIT_GDS)" SRAM_CELLS="$(SRAM_CELLS)" \
+	  tests/cases/top_pair_cases.sh $(TOP_PAIR_WIDE) $(TOP_PAIR_TALL) $(TOP_PAIR)/selftest
 
 # Whole sign-off of the final layout, then the project's own checks
 # The sign-off command stands on a line of its own, without $(MAKE), so
