@@ -327,7 +327,7 @@ top-check-selftest:
 # SRAM takes the block's name as a prefix, so that the GDS of a wide and a
 # tall block merge without a clash. The renamed views are checked against
 # the signed-off netlist and GDS.
-VIEW_NAME   := $(if $(filter trieste_mps_tall,$(LEVEL)),trieste_mps_tall,$(DESIGN))
+VIEW_NAME   := $(DESIGN)$(if $(filter tall,$(OUTLINE)),_tall)
 VIEW_PREFIX := $(VIEW_NAME)_
 KIT_GDS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SRAM_CELLS  := fakeram7_64x256 fakeram7_64x28

@@ -43,13 +43,18 @@ proc group_ports { direction pattern } {
   return [get_ports -quiet -filter "direction == $direction" $pattern]
 }
 
-# Copy the block's ports from the head of its netlist into a top that only wires them through
+# Copy the block's name and ports from the head of its netlist into a top
+# that only wires them through. The name is the set's own, which the tall
+# set changes from the design's.
 proc write_top { netlist path } {
+  set block ""
   set ports {}
   set declarations {}
   set file [open $netlist]
   while { [gets $file line] >= 0 } {
-    if { [regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $line -> direction range name] } {
+    if { $block == "" } {
+      regexp {^\s*module\s+(\S+)\s*\(} $line -> block
+    } elseif { [regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $line -> direction range name] } {
       lappend ports $name
       lappend declarations "  $direction $range$name;"
     } elseif { [regexp {^\s*wire\s} $line] } {
@@ -57,18 +62,18 @@ proc write_top { netlist path } {
     }
   }
   close $file
-  if { [llength $ports] == 0 } {
-    error "no ports in $netlist"
+  if { $block == "" || [llength $ports] == 0 } {
+    error "no module with ports in $netlist"
   }
   set out [open $path w]
   puts $out "module ${::design}_top ([join $ports {, }]);"
   puts $out [join $declarations "\n"]
-  puts $out "  $::design u_block ("
+  puts $out "  $block u_block ("
   puts $out [join [lmap name $ports { string cat "    .$name\($name\)" }] ",\n"]
   puts $out "  );"
   puts $out "endmodule"
   close $out
-  puts "wrote $path, [llength $ports] ports"
+  puts "wrote $path, block $block, [llength $ports] ports"
 }
 
 # Mean register arrival of each clock at this corner, from the hand-off latency report
