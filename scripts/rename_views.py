@@ -37,8 +37,8 @@ def rename_lines(lines, patterns, old, new):
 
 
 def rename_file(path, patterns, old, new, head_lines):
-    """Rewrite one view in place. Only the first head_lines lines are
-    searched when head_lines is set, and the rest is copied as it is."""
+    """Write a renamed copy of one view beside it. Only the first head_lines
+    lines are searched when head_lines is set, and the rest is copied as it is."""
     temporary = path + ".rename"
     if old == new:
         with open(path, newline="") as source:
@@ -46,7 +46,7 @@ def rename_file(path, patterns, old, new, head_lines):
         _, counts, already = rename_lines(lines, patterns, old, new)
         problems = [f"{count} lines of /{pattern}/, wanted {wanted}"
                     for (pattern, wanted), count in zip(patterns, counts) if count != wanted]
-        return problems, 0
+        return problems, 0, None
     with open(path, newline="") as source, open(temporary, "w", newline="") as target:
         if head_lines:
             head = [source.readline() for _ in range(head_lines)]
@@ -64,11 +64,7 @@ def rename_file(path, patterns, old, new, head_lines):
     for (pattern, wanted), count, done in zip(patterns, counts, already):
         if count + done != wanted:
             problems.append(f"{count + done} lines of /{pattern}/, wanted {wanted}")
-    if problems:
-        os.remove(temporary)
-        return problems, 0
-    os.replace(temporary, path)
-    return [], sum(counts)
+    return problems, sum(counts), temporary
 
 
 def main():
@@ -84,6 +80,7 @@ def main():
     suffixes = [".v", ".lef", "_slow.lib", "_fast.lib", "_shift_slow.lib", "_shift_fast.lib",
                 "_slow.spef", "_fast.spef", "_func.sdc", "_shift.sdc"]
     failed = 0
+    written = []
     for suffix in suffixes:
         path = os.path.join(args.handoff, args.level + suffix)
         kind = "." + suffix.rsplit(".", 1)[1]
@@ -94,7 +91,9 @@ def main():
 
         # Rename, reading the SPEF's header only
         head_lines = 50 if kind == ".spef" else 0
-        problems, renamed = rename_file(path, patterns[kind], args.design, args.name, head_lines)
+        problems, renamed, temporary = rename_file(path, patterns[kind], args.design, args.name, head_lines)
+        if temporary:
+            written.append((temporary, path))
         if problems:
             for problem in problems:
                 print(f"ERROR: {os.path.basename(path)}: {problem}")
@@ -104,7 +103,15 @@ def main():
         else:
             print(f"kept    {os.path.basename(path)}: named {args.name}")
 
-    print(f"views named {args.name}: {len(suffixes) - failed} passed, {failed} failed")
+    # Replace the views only when every one of them passed, so that a
+    # refused set is left as it was written
+    for temporary, path in written:
+        if failed:
+            os.remove(temporary)
+        else:
+            os.replace(temporary, path)
+    print(f"views named {args.name}: {len(suffixes) - failed} passed, {failed} failed"
+          + (", no view changed" if failed else ""))
     return 1 if failed else 0
 
 
