@@ -334,7 +334,7 @@ SRAM_CELLS  := fakeram7_64x256 fakeram7_64x28
 VIEW_XOR_REFERENCE ?= $(ECO_RESULTS)/6_final.gds
 VIEW_XOR_SELFTEST  := $(BUILD)/views/xor_selftest
 
-.PHONY: view-names view-xor view-xor-selftest gds-names-selftest top-pair top-pair-selftest
+.PHONY: view-names view-xor view-xor-selftest gds-names-selftest handoff-names-selftest top-pair top-pair-selftest
 view-names:
 	python3 scripts/rename_views.py $(HANDOFF) --level $(LEVEL) --name $(VIEW_NAME) --design $(DESIGN)
 	$(KLAYOUT_PYTHON) scripts/rename_gds.py $(HANDOFF)/$(LEVEL).gds --name $(VIEW_NAME) --prefix $(VIEW_PREFIX) \
@@ -351,6 +351,11 @@ view-xor-selftest:
 
 gds-names-selftest:
 	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) tests/cases/gds_names_cases.sh $(BUILD)/views/gds_names_selftest
+
+# Naming and the two-block read on small wide and tall sets, without a layout
+handoff-names-selftest:
+	PLATFORM_DIR=$(PLATFORM_DIR) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) KIT_GDS="$(KIT_GDS)" \
+	  tests/cases/handoff_names_cases.sh $(BUILD)/views/handoff_names_selftest
 
 include tools/views.mk
 

@@ -36,8 +36,9 @@ step cell_census_selftest make cell-census-selftest
 step unit_placement_selftest make unit-placement-selftest
 step placement make place
 step equivalence make equivalence
-step view_equivalence_selftest make view-equivalence-selftest VIEW_EQ_GOLDEN=build/flow/results/asap7/trieste_mps/base/3_place.v
+step view_equivalence_selftest make view-equivalence-selftest VIEW_EQ_GOLDEN=tests/cases/handoff_small.v
 step gds_names_selftest make gds-names-selftest
+step handoff_names_selftest make handoff-names-selftest
 step early_constraints make early
 step floorplan make check-floorplan
 step floorplan_selftest make check-floorplan-selftest

@@ -23,8 +23,8 @@ expect() {
 
 wide_level=$(basename "$(ls "$wide_dir"/*.lef)" .lef)
 tall_level=$(basename "$(ls "$tall_dir"/*.lef)" .lef)
-wide_name=$(sed -n '1s/^module \([^ (]*\).*/\1/p' "$wide_dir/$wide_level.v")
-tall_name=$(sed -n '1s/^module \([^ (]*\).*/\1/p' "$tall_dir/$tall_level.v")
+wide_name=$(sed -n 's/^module \([^ (]*\).*/\1/p' "$wide_dir/$wide_level.v" | head -n 1)
+tall_name=$(sed -n 's/^module \([^ (]*\).*/\1/p' "$tall_dir/$tall_level.v" | head -n 1)
 echo "sets  $wide_level ($wide_name) and $tall_level ($tall_name)"
 
 # Read the pair as given
