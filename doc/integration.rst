@@ -887,6 +887,141 @@ report and for the load of the SRAM clock pins on the tree. No port path passes
 through an SRAM, so the port arcs of the views rest on the SRAMs' view only
 through that load.
 
+Hand-off names
+--------------
+
+A controller can hold wide and tall channels side by side, so each outline's
+hand-off set gives the block a name of its own. The wide sets of both speed
+grades name it ``trieste_mps`` and the tall derivative's set names it
+``trieste_mps_tall``. The derivative is laid out and signed off as design
+``trieste_mps`` from the same synthesized netlist, and ``make handoff``
+renames its views once they are written. The file names follow the sign-off
+level as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - command
+     - folder and file names
+     - block name
+     - prefix of the block's own GDS cells
+   * - 900 MHz, wide
+     - ``make handoff``
+     - ``build/handoff/trieste_mps*``
+     - ``trieste_mps``
+     - ``trieste_mps_``
+   * - 1000 MHz, wide
+     - ``make handoff GRADE=1000``
+     - ``build/grade_1000/handoff/trieste_mps_1000*``
+     - ``trieste_mps``
+     - ``trieste_mps_``
+   * - tall, 900 MHz
+     - ``make handoff OUTLINE=tall``
+     - ``build/tall/handoff/trieste_mps_tall*``
+     - ``trieste_mps_tall``
+     - ``trieste_mps_tall_``
+
+The block name stands in the netlist's module, the LEF macro (``MACRO``,
+``FOREIGN`` and ``END``), the cell of all four Liberty views, the ``*DESIGN``
+line of both SPEF files, the ``current_design`` of both SDC files and the GDS
+top cell. The Liberty libraries are named after the level (for example
+``trieste_mps_tall_slow``), so the libraries of two sets never share a name
+either. The latency and port reference reports keep their titles.
+
+Every cell that a block's GDS defines beyond the kit's standard cells and the
+SRAM macros (``fakeram7_64x256``, ``fakeram7_64x28``) takes the block name and
+an underscore as a prefix, in every set. These are the via cells that the GDS
+writer makes from the router's vias and from the power grid's via arrays
+(``VIA_VIA12`` becomes ``trieste_mps_tall_VIA_VIA12``). The kit's cell names
+are read from its GDS libraries of the three threshold voltages, so a cell
+added to the kit keeps its name without a change to the rename. The rename
+prints how many cells it kept and how many it prefixed, by name pattern. A
+GDS merge of a wide and a tall block therefore shares only kit cells and
+macros, which both define alike.
+
+Never merge the 900 MHz and the 1000 MHz sets into one layout. Both name the
+block ``trieste_mps`` with different contents, since a chip takes one grade.
+
+Checks of the names
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` renames the views last, after the port reference report has
+been timed from the netlist as written. The rename refuses a set in which any
+view does not name the design exactly where it should, and then leaves every
+view as it was written. Two checks follow, and the target fails when either
+fails. A third reads a wide and a tall set together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - compares
+     - self-test
+   * - netlist equivalence
+     - ``make view-equivalence``, run by ``make handoff``
+     - the set's netlist with the signed-off one (``eco/6_final.v``), with
+       the registers paired by name from the first frame and scan included
+     - ``make view-equivalence-selftest``: a renamed copy must be proved
+       equal and the same copy with one ``AND2x2`` made an ``OR2x2`` must be
+       refused
+   * - GDS XOR
+     - ``make view-xor``, run by ``make handoff``
+     - every layer of the set's GDS with the signed-off GDS
+       (``eco/6_final.gds``) in tiles of 40 um, and the top cell's labels.
+       Every XOR must be empty
+     - ``make view-xor-selftest``: one shape of the top cell on M3 moved by
+       0.1 um, and removed, must each give a difference
+   * - two-block read
+     - ``make top-pair``, run by ``make top-check`` when ``TOP_PAIR_WIDE``
+       and ``TOP_PAIR_TALL`` are given
+     - a wide and a tall set under a generated top (``pair_top``) that
+       instantiates one of each, shares their inputs and gives each its own
+       outputs: both LEF abstracts and all eight Liberty views, both
+       netlists linked as modules with the kit, and the GDS merge with every
+       cell of both blocks kept
+     - ``make top-pair-selftest``: the tall set given the wide block's name
+       in every view must fail in all three reads
+
+The self-tests of the netlist equivalence and the GDS XOR need the signed-off
+layout, and so does ``make top-pair-selftest``, which needs both sets. Two
+further self-tests run without a layout, and CI runs both, with the
+equivalence self-test on a small netlist (``tests/cases/handoff_small.v``):
+
+* ``make gds-names-selftest`` renames, compares and merges a small layout
+  with a kit cell, a macro and two via cells. A moved and a removed wire must
+  give an XOR difference, and the merge must fail on a shared top cell and on
+  a kit cell defined two ways.
+* ``make handoff-names-selftest`` writes a small wide and tall set around
+  that netlist, names each as ``make handoff`` does, and runs the two-block
+  read on the pair and on the tall set given the wide name. A set whose
+  abstract names another block must be refused and left as written.
+
+Reading a wide and a tall block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-check OUTLINE=tall`` times the derivative's renamed views. The
+generated top instantiates the block by the module name in the set's own
+netlist. To read a pair as well, give both hand-off folders:
+
+.. code-block:: sh
+
+   make top-check OUTLINE=tall TOP_PAIR_WIDE=build/handoff TOP_PAIR_TALL=build/tall/handoff
+   make top-pair-selftest TOP_PAIR_WIDE=build/handoff TOP_PAIR_TALL=build/tall/handoff
+
+The two-block read fails when a LEF macro or Liberty cell of either block
+comes from more than its own set, when an instance links to the other set's
+cell, when both netlists name the block alike, when a name other than a kit
+cell or macro is defined by both GDS files, when a kit cell or macro is
+defined two ways, and when the merge, read back, lacks or has changed any
+cell of either block. The check counts these definitions itself, because a
+top read alone does not show a shared name. OpenROAD reads a second LEF macro
+of a name that it already holds without a message and links the instance to
+the first one. Its timer keeps a second Liberty cell of the same name under
+another library, and when two libraries share a name it warns that the
+library already exists and links both instances to the first.
+
 Port reference arrivals
 -----------------------
 
