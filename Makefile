@@ -289,6 +289,7 @@ handoff: eco $(COMPLEMENTED)
 	    $(HANDOFF)/work/reference_shift_SS.txt $(HANDOFF)/work/reference_shift_FF.txt; \
 	} > $(HANDOFF)/$(LEVEL)_port_reference.txt
 	@cat $(HANDOFF)/$(LEVEL)_port_reference.txt
+	$(MAKE) --no-print-directory view-names view-equivalence view-xor
 	@for file in $(HANDOFF_FILES); do \
 	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done
@@ -304,7 +305,7 @@ TOP_CHECK_SPEF    ?= $(BUILD)/signoff/$(LEVEL)/parasitics
 TOP_CHECK_THREADS ?= 2
 
 .PHONY: top-check top-check-selftest
-top-check:
+top-check: $(if $(TOP_PAIR_WIDE)$(TOP_PAIR_TALL),top-pair)
 	@mkdir -p $(TOP_CHECK) && rm -f $(TOP_CHECK)/*.tsv
 	@status=0; for corner in SS FF; do for mode in func shift; do for side in block top; do \
 	  run=$${side}_$${mode}_$$corner; \
@@ -319,6 +320,60 @@ top-check:
 
 top-check-selftest:
 	PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_NAME=$(LEVEL) tests/cases/top_check_cases.sh $(HANDOFF) $(TOP_CHECK) $(TOP_CHECK)/selftest
+
+# Block names of the hand-off views
+# The wide sets of both grades name the block trieste_mps and the tall set
+# trieste_mps_tall. Every cell of the GDS that is neither a kit cell nor an
+# SRAM takes the block's name as a prefix, so that the GDS of a wide and a
+# tall block merge without a clash. The renamed views are checked against
+# the signed-off netlist and GDS.
+VIEW_NAME   := $(DESIGN)$(if $(filter tall,$(OUTLINE)),_tall)
+VIEW_PREFIX := $(VIEW_NAME)_
+KIT_GDS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SRAM_CELLS  := fakeram7_64x256 fakeram7_64x28
+VIEW_XOR_REFERENCE ?= $(ECO_RESULTS)/6_final.gds
+VIEW_XOR_SELFTEST  := $(BUILD)/views/xor_selftest
+
+.PHONY: view-names view-xor view-xor-selftest gds-names-selftest handoff-names-selftest top-pair top-pair-selftest
+view-names:
+	python3 scripts/rename_views.py $(HANDOFF) --level $(LEVEL) --name $(VIEW_NAME) --design $(DESIGN)
+	$(KLAYOUT_PYTHON) scripts/rename_gds.py $(HANDOFF)/$(LEVEL).gds --name $(VIEW_NAME) --prefix $(VIEW_PREFIX) \
+	  --kit-gds $(KIT_GDS) --keep $(SRAM_CELLS)
+
+view-xor:
+	@mkdir -p $(HANDOFF)/work
+	$(KLAYOUT_PYTHON) scripts/gds_xor.py $(VIEW_XOR_REFERENCE) $(HANDOFF)/$(LEVEL).gds --threads $(HANDOFF_THREADS) \
+	  --report $(HANDOFF)/work/gds_xor.txt > $(HANDOFF)/work/gds_xor.log 2>&1; status=$$?; \
+	  tail -3 $(HANDOFF)/work/gds_xor.log; test $$status -eq 0
+
+view-xor-selftest:
+	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) tests/cases/gds_xor_cases.sh $(VIEW_XOR_REFERENCE) $(HANDOFF)/$(LEVEL).gds $(VIEW_XOR_SELFTEST)
+
+gds-names-selftest:
+	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) tests/cases/gds_names_cases.sh $(BUILD)/views/gds_names_selftest
+
+# Naming and the two-block read on small wide and tall sets, without a layout
+handoff-names-selftest:
+	PLATFORM_DIR=$(PLATFORM_DIR) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) KIT_GDS="$(KIT_GDS)" \
+	  tests/cases/handoff_names_cases.sh $(BUILD)/views/handoff_names_selftest
+
+include tools/views.mk
+
+# A wide and a tall hand-off set read into one top: both abstracts and
+# timing views, both netlists and the GDS merge
+TOP_PAIR ?= $(BUILD)/top_pair
+
+top-pair:
+	@test -n "$(TOP_PAIR_WIDE)" && test -n "$(TOP_PAIR_TALL)" || \
+	  { echo "top-pair: give both TOP_PAIR_WIDE and TOP_PAIR_TALL"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) KIT_GDS="$(KIT_GDS)" SRAM_CELLS="$(SRAM_CELLS)" \
+	  scripts/top_pair.sh $(TOP_PAIR_WIDE) $(TOP_PAIR_TALL) $(TOP_PAIR)
+
+top-pair-selftest:
+	@test -n "$(TOP_PAIR_WIDE)" && test -n "$(TOP_PAIR_TALL)" || \
+	  { echo "top-pair-selftest: give both TOP_PAIR_WIDE and TOP_PAIR_TALL"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) KIT_GDS="$(KIT_GDS)" SRAM_CELLS="$(SRAM_CELLS)" \
+	  tests/cases/top_pair_cases.sh $(TOP_PAIR_WIDE) $(TOP_PAIR_TALL) $(TOP_PAIR)/selftest
 
 # Whole sign-off of the final layout, then the project's own checks
 # The sign-off command stands on a line of its own, without $(MAKE), so
