@@ -475,3 +475,37 @@ release-1000-4178cb2,constrained,pass,1492.9
 release-1000-4178cb2,exceptions,pass,1492.9
 release-1000-4178cb2,clocks,pass,1493.0
 release-1000-4178cb2,sdc,pass,1493.5
+signoff-tall-45c9681,frozen,n/a,0.0
+signoff-tall-45c9681,rebuilt,n/a,0.0
+signoff-tall-45c9681,levels,n/a,0.0
+signoff-tall-45c9681,goals,pass,0.0
+signoff-tall-45c9681,faults,n/a,0.0
+signoff-tall-45c9681,record,n/a,0.0
+signoff-tall-45c9681,lock,pass,0.2
+signoff-tall-45c9681,antenna,n/a,19.0
+signoff-tall-45c9681,placement,pass,32.0
+signoff-tall-45c9681,design,pass,35.3
+signoff-tall-45c9681,size,pass,38.5
+signoff-tall-45c9681,structure,pass,53.6
+signoff-tall-45c9681,grid,pass,54.5
+signoff-tall-45c9681,crossings,pass,132.3
+signoff-tall-45c9681,equiv,pass,239.4
+signoff-tall-45c9681,lvs,pass,418.6
+signoff-tall-45c9681,electrical,pass,433.7
+signoff-tall-45c9681,parasitics,pass,437.6
+signoff-tall-45c9681,corners,pass,442.9
+signoff-tall-45c9681,slack,pass,443.0
+signoff-tall-45c9681,coverage,pass,547.5
+signoff-tall-45c9681,macros,pass,721.8
+signoff-tall-45c9681,bench,pass,874.7
+signoff-tall-45c9681,routing,pass,1112.0
+signoff-tall-45c9681,rtl,pass,1316.1
+signoff-tall-45c9681,power,pass,1320.9
+signoff-tall-45c9681,gatesim,pass,1337.0
+signoff-tall-45c9681,ir,pass,1544.6
+signoff-tall-45c9681,drc,pass,1623.3
+signoff-tall-45c9681,mutants,pass,1629.9
+signoff-tall-45c9681,exceptions,pass,2315.1
+signoff-tall-45c9681,constrained,pass,2316.3
+signoff-tall-45c9681,clocks,pass,2316.4
+signoff-tall-45c9681,sdc,pass,2317.7
