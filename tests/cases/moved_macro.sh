@@ -49,6 +49,16 @@ else
   failed=$((failed + 1))
 fi
 
+# Move a media data pin from the north edge to the south edge, in a host pin's place
+echo "case  media pin on the south edge"
+if python3 tests/cases/swap_pins.py "$placed_def" "$work_dir/moved_pin.def" 'media_wrdata[0]' 'host_wdata[0]'; then
+  run_check "$work_dir/moved_pin.def" "$work_dir/moved_pin.log"
+  expect "media pin on the south edge" $? 1 "FAIL  pin sides by interface .*media_wrdata\[0\] on bottom" "$work_dir/moved_pin.log"
+else
+  echo "wrong media pin on the south edge: the copy could not be made"
+  failed=$((failed + 1))
+fi
+
 # Leave out the design
 echo "case  missing design"
 run_check "$work_dir/no_such.def" "$work_dir/missing.log"
@@ -66,6 +76,6 @@ else
   failed=$((failed + 1))
 fi
 
-passed=$((5 - failed))
+passed=$((6 - failed))
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
