@@ -14,7 +14,9 @@ for release 1.2, was reviewed in the same way before its RTL was written, and
 gave G1 and G2. The 1000 MHz speed grade of release 1.3 was reviewed from the
 requirements, the plan and release 1.2's records before its design work, and
 gave F1 to F5. Release 1.4's area recovery was reviewed from the
-requirements and the plan before its design work, and gave A1 to A6.
+requirements and the plan before its design work, and gave A1 to A6. The
+tall derivative of release 1.5 was reviewed from the requirements, the plan
+and the kit's LEF files before its design work, and gave T1 to T3.
 
 .. list-table::
    :header-rows: 1
@@ -340,3 +342,41 @@ requirements and the plan before its design work, and gave A1 to A6.
        each.
      - ``make scan-shift`` in both record runs: 16 chains, longest 1,301
        flops, mean 1,264.4
+   * - T1
+     - Both blocks' views carry the name ``trieste_mps``, so a top with a
+       wide and a tall channel reads two different ``MACRO trieste_mps``
+       definitions, and its netlist and GDS merge keep only one.
+     - high
+     - The hand-off writer names the derivative ``trieste_mps_tall`` in the
+       netlist's module, the LEF macro, the Liberty cell, the GDS top cell
+       and the SPEF design. Every other cell that a block's GDS defines
+       beyond the kit's cells and the SRAMs takes the block's name as a
+       prefix. The renamed netlist is proved equal to the signed-off one,
+       the renamed GDS is compared with the signed-off GDS by an XOR of
+       every layer, and the top check reads both blocks into one top.
+     - ``make handoff OUTLINE=tall`` (equivalence and XOR of the renamed
+       set), ``make top-check OUTLINE=tall`` with ``TOP_PAIR_WIDE`` and
+       ``TOP_PAIR_TALL`` (the two-block read), ``make top-pair-selftest``
+       and ``make handoff-names-selftest`` (a pair that shares a name fails),
+       ``runs/handoff_names.rst``, ``runs/release_1.5.rst``
+   * - T2
+     - The derivative's outline and pin edges contradict the outline clause
+       as the plan stated it, and the floorplan check enforces that clause.
+     - high
+     - The clause binds the wide block in both grades, which stays as it
+       is. The derivative has its own rule in the specification (Tall
+       derivative), and the floorplan check takes each outline's edges and
+       order.
+     - both wide layouts rebuilt byte for byte with the derivative's flow
+       (``runs/signoff_tall.rst``); ``make check-floorplan`` with each
+       outline's rule in the record runs; ``make check-floorplan-selftest``
+       on both outlines, each failing on a layout with a media pin moved to
+       another edge
+   * - T3
+     - 52% and an exact 1:2 core can't both hold at whole sites and
+       eight-row multiples.
+     - low
+     - Utilization governs and the aspect follows from the rounding, as in
+       the wide outline.
+     - the floorplan check of run ``signoff-tall-45c9681``: 52.0% at the
+       floorplan and an aspect of 1:2.006 (944 rows of 2,353 sites)
