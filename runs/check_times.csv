@@ -509,3 +509,37 @@ signoff-tall-45c9681,exceptions,pass,2315.1
 signoff-tall-45c9681,constrained,pass,2316.3
 signoff-tall-45c9681,clocks,pass,2316.4
 signoff-tall-45c9681,sdc,pass,2317.7
+metal-eco-tall-deb74db,rebuilt,n/a,0.0
+metal-eco-tall-deb74db,levels,n/a,0.0
+metal-eco-tall-deb74db,goals,pass,0.0
+metal-eco-tall-deb74db,faults,n/a,0.0
+metal-eco-tall-deb74db,record,n/a,0.0
+metal-eco-tall-deb74db,lock,pass,0.2
+metal-eco-tall-deb74db,antenna,n/a,33.0
+metal-eco-tall-deb74db,placement,pass,58.5
+metal-eco-tall-deb74db,grid,pass,80.9
+metal-eco-tall-deb74db,size,pass,83.6
+metal-eco-tall-deb74db,design,pass,86.7
+metal-eco-tall-deb74db,structure,pass,107.0
+metal-eco-tall-deb74db,frozen,pass,312.5
+metal-eco-tall-deb74db,equiv,pass,343.4
+metal-eco-tall-deb74db,parasitics,pass,355.4
+metal-eco-tall-deb74db,electrical,pass,355.6
+metal-eco-tall-deb74db,slack,pass,377.0
+metal-eco-tall-deb74db,corners,pass,393.0
+metal-eco-tall-deb74db,crossings,pass,563.6
+metal-eco-tall-deb74db,macros,pass,586.2
+metal-eco-tall-deb74db,lvs,pass,624.1
+metal-eco-tall-deb74db,coverage,pass,683.2
+metal-eco-tall-deb74db,bench,pass,1277.6
+metal-eco-tall-deb74db,power,pass,1461.6
+metal-eco-tall-deb74db,routing,pass,1564.1
+metal-eco-tall-deb74db,ir,pass,1781.1
+metal-eco-tall-deb74db,rtl,pass,1972.8
+metal-eco-tall-deb74db,gatesim,pass,2007.2
+metal-eco-tall-deb74db,drc,pass,2069.6
+metal-eco-tall-deb74db,mutants,pass,2099.5
+metal-eco-tall-deb74db,exceptions,pass,2459.5
+metal-eco-tall-deb74db,clocks,pass,2460.4
+metal-eco-tall-deb74db,constrained,pass,2460.4
+metal-eco-tall-deb74db,sdc,pass,2462.6

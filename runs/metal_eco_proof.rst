@@ -26,7 +26,9 @@ and with ``GRADE=1000`` and ``signoff/trieste_mps_1000_metal_eco.toml`` for
 the 1000 MHz grade.
 
 The whole sign-offs of release 1.1's and 1.2's variants are recorded below
-(runs ``metal-eco-0bcd151`` and ``metal-eco-51b9100``).
+(runs ``metal-eco-0bcd151`` and ``metal-eco-51b9100``), and so is the tall
+derivative's proof of release 1.5 (``eco/proof_spares_tall.tcl``, run
+``metal-eco-tall-deb74db``).
 
 Change
 ------
@@ -816,6 +818,68 @@ and for the 1000 MHz grade with ``GRADE=1000``, ``SPARE_SETUP_PS=300``
 (radius 10 um for all three clusters), ``--out build/so_partial_1000`` and
 ``signoff/trieste_mps_1000_metal_eco.toml``. The self-test was not run on
 the 1000 MHz grade.
+
+Proof on the tall derivative
+----------------------------
+
+The tall derivative's layout (run ``signoff-tall-45c9681``) holds 39
+clusters on a 5 x 9 lattice. Its change file ``eco/proof_spares_tall.tcl``,
+which ``make metal-eco OUTLINE=tall`` applies by default, uses one spare of
+every kind in a north cluster by the partition state and the read window
+(``r8c2``), a centre cluster by the windows and the queue macros (``r4c2``)
+and a south cluster by the line match and the read buffer (``r0c2``), on
+nets that ``make metal-eco-candidates OUTLINE=tall SPARE_SETUP_PS=400``
+listed with at least 400 ps of setup and 30 ps of hold slack. The stage
+(``make metal-eco OUTLINE=tall NUM_CORES=4``) connected 45 cells and
+rerouted 48 nets with no router violation in 65 s, and its own timing did
+not move::
+
+   Worst slack before and after, ps
+     slow        setup     85.2     85.2  hold    34.9    34.9
+     fast        setup    310.3    310.3  hold    11.2    11.2
+
+The whole sign-off of the variant, ``signoff run
+signoff/trieste_mps_tall_metal_eco.toml --record`` (run
+``metal-eco-tall-deb74db``), passed::
+
+   PASS  frozen       4 of 4 items passed, 312 s
+   PASS  equiv        6 of 6 items passed, 343 s
+   PASS  slack        42 of 42 items passed, 377 s
+   PASS  drc          3 of 3 items passed, 2070 s
+   SIGNOFF PASS trieste_mps_tall-metal_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - start (``signoff-tall-45c9681``)
+     - variant (``metal-eco-tall-deb74db``)
+   * - ``frozen``: base layers, pins, outline, ports
+     - 
+     - 0 changes each
+   * - ``cells_added``, ``nets_rerouted``
+     - 
+     - 3 (the spare ``TIEHIx1`` cells), 48
+   * - ``equiv``: outputs, registers' next states, macro inputs
+     - 
+     - 990, 20,238 and 1,208, all equal
+   * - setup, ``func`` at SS / TT / FF (ps)
+     - +112.4 / +260.4 / +318.8
+     - +112.4 / +261.1 / +320.0
+   * - hold, ``func`` at SS / TT / FF (ps)
+     - +34.4 / +18.6 / +9.9
+     - +34.4 / +18.6 / +9.9
+   * - wire length (um)
+     - 813,097
+     - 813,177
+   * - static IR drop
+     - 2.16%
+     - 2.16%
+
+As on the wide layouts, the three ``cells_added`` are the spare tie cells
+that the change connects for the first time. The worst SS setup and every
+hold slack stayed where they were. The metal-only self-test was not run on
+the tall layout.
 
 Not checked
 -----------

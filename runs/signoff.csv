@@ -74,3 +74,18 @@ trieste_mps_tall,setup_slack_ns,0.112441
 trieste_mps_tall,synth_cells,72616
 trieste_mps_tall,timed_endpoints,86798
 trieste_mps_tall,wire_length_um,813097
+trieste_mps_tall-metal_eco,bench_gbps,14.401
+trieste_mps_tall-metal_eco,bench_idle_read_latency_cycles,8
+trieste_mps_tall-metal_eco,cell_area_um2,13140.3
+trieste_mps_tall-metal_eco,core_area_um2,32385.6
+trieste_mps_tall-metal_eco,die_area_um2,34054.2
+trieste_mps_tall-metal_eco,excepted_endpoints,24
+trieste_mps_tall-metal_eco,exceptions,8
+trieste_mps_tall-metal_eco,hold_slack_ns,0.009929
+trieste_mps_tall-metal_eco,max_delays_ns,1.111
+trieste_mps_tall-metal_eco,period_ns,1.111
+trieste_mps_tall-metal_eco,power_mw,62.4321
+trieste_mps_tall-metal_eco,setup_slack_ns,0.112411
+trieste_mps_tall-metal_eco,synth_cells,72616
+trieste_mps_tall-metal_eco,timed_endpoints,86804
+trieste_mps_tall-metal_eco,wire_length_um,813177
