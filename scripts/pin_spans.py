@@ -40,6 +40,32 @@ GROUPS = [
 ]
 
 
+# Places of the groups on the tall outline (R0), in the order of GROUPS
+TALL_PLACES = [
+    "beside the low SRAM of each buffer pair",
+    "beside the high SRAM of each buffer pair",
+    "the gap between the buffer pairs",
+    "across from the write buffer",
+    "across from the read buffer",
+    "the middle",
+    "east of the clock pin",
+    "the middle",
+    "west of the clock pin",
+]
+
+MIRROR_EDGE = {"west": "east", "east": "west", "north": "north", "south": "south"}
+
+
+def mirror(pins, width):
+    """Pins of the block placed mirrored about its vertical axis (MY)."""
+    mirrored = {}
+    for name, (edge, layer, position) in pins.items():
+        if edge in ("north", "south"):
+            position = width - position
+        mirrored[name] = (MIRROR_EDGE[edge], layer, position)
+    return mirrored
+
+
 def read_lef(path):
     """Signal pins as {name: (edge, layer, position)} and the die size."""
     pins = {}
@@ -109,15 +135,23 @@ def describe(pins, parts):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("lef", nargs="+", help="LEF abstract of each grade, as LABEL=PATH")
+    parser.add_argument("lef", nargs="+",
+                        help="LEF abstract of each grade, as LABEL=PATH, or LABEL=PATH@MY for the block mirrored")
+    parser.add_argument("--outline", choices=("wide", "tall"), default="wide", help="outline whose places to print")
     args = parser.parse_args()
 
     grades = []
+    mirrored = False
     for item in args.lef:
         label, _, path = item.partition("=")
+        path, _, orientation = path.partition("@")
+        if orientation not in ("", "MY"):
+            sys.exit(f"pin_spans: unknown orientation {orientation}")
         pins, width, height = read_lef(path)
         print(f"pin_spans: {path}: {len(pins)} signal pins, die {width} x {height} um", file=sys.stderr)
-        grades.append((label, pins))
+        grades.append((label, mirror(pins, width) if orientation else pins))
+        mirrored = mirrored or bool(orientation)
+    places = TALL_PLACES if args.outline == "tall" else [place for _, place, _ in GROUPS]
 
     # Check that every pin is in exactly one group
     for label, pins in grades:
@@ -136,13 +170,16 @@ def main():
     print("     - pins")
     for label, _ in grades:
         print(f"     - {label}")
-    for group, place, parts in GROUPS:
+    for (group, _, parts), place in zip(GROUPS, places):
         rows = [describe(pins, parts) for _, pins in grades]
         edge, layers, count, _ = rows[0]
-        if any(row[:3] != rows[0][:3] for row in rows):
-            sys.exit(f"pin_spans: {group} differs in edge, layers or count between the LEFs")
+        if any(row[1:3] != rows[0][1:3] for row in rows):
+            sys.exit(f"pin_spans: {group} differs in layers or count between the LEFs")
+        edges = sorted({row[0] for row in rows}, key=[row[0] for row in rows].index)
+        if len(edges) > 1 and not mirrored:
+            sys.exit(f"pin_spans: {group} differs in edge between the LEFs")
         print(f"   * - {group}")
-        print(f"     - {edge}")
+        print(f"     - {' / '.join(edges)}")
         print(f"     - {place}")
         print(f"     - {', '.join(layers)}")
         print(f"     - {count}")
