@@ -133,6 +133,233 @@ loop path from ``u_read_window.busy[30]`` to ``u_picker.slot_addr[51]``).
 The flow keeps the reach at 30 um in both, so a metal-only fix within 30 um
 of its spare keeps setup on any path of either grade. Release 1.3's 1000 MHz grade reached 11 um only.
 
+Tall derivative
+---------------
+
+``trieste_mps_tall`` is the 900 MHz grade in a 1:2 outline with its long
+edges east and west, for a channel whose media PHY lies on an east or west
+edge of your die. It has the 900 MHz grade's RTL, synthesized netlist,
+constraints, ports, clocks and port budgets, so everything on this page
+holds for it as for the 900 MHz grade except what this section says. Its
+figures come from the record run ``signoff-tall-45c9681``
+(``runs/signoff_tall.rst``) and from the hand-off set that ``make handoff
+OUTLINE=tall`` wrote from that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - wide, 900 MHz
+     - tall
+   * - block name in every view, sign-off level
+     - ``trieste_mps``, ``trieste_mps``
+     - ``trieste_mps_tall``, ``trieste_mps_tall``
+   * - build
+     - ``make signoff`` then ``make handoff``
+     - ``make signoff OUTLINE=tall`` then ``make handoff OUTLINE=tall``
+   * - hand-off folder and file names
+     - ``build/handoff/trieste_mps*``
+     - ``build/tall/handoff/trieste_mps_tall*``
+   * - die
+     - 258.498 x 131.760 um
+     - 131.382 x 259.200 um
+   * - core, 2.16 um inside every edge
+     - 472 rows of 4,707 sites
+     - 944 rows of 2,353 sites, 127.062 x 254.880 um
+   * - media port, host link, other pins
+     - north, south, west edge
+     - east, west, north edge
+   * - insertion at SS, ``clk_core`` / ``clk_h`` / ``clk_dfi`` (latest register)
+     - 290.8 / 294.0 / 294.3 ps
+     - 307.8 / 314.1 / 315.6 ps
+   * - skew within each clock at SS
+     - 31.6 / 38.9 / 28.5 ps
+     - 29.1 / 35.8 / 27.8 ps
+   * - offsets of ``clk_h`` and ``clk_dfi`` from ``clk_core`` at SS
+     - +1.2 / +5.3 ps
+     - +3.1 / +6.6 ps
+   * - worst setup at SS, worst hold
+     - +136.7 ps, +4.7 ps (SS)
+     - +112.4 ps, +9.9 ps (FF)
+   * - static IR drop
+     - 2.29%
+     - 2.16%
+   * - spares, farthest control-unit register from a spare
+     - 533 in 41 clusters, 29.3 um
+     - 507 in 39 clusters, 28.2 um
+
+The block's hand-off names, and how to read a wide and a tall block into one
+top, are given in Hand-off names.
+
+Placing the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Place the derivative in R0 where the PHY is on the east side of the block,
+and mirrored about its vertical axis (MY) where the PHY is on the west side.
+MY keeps every layer's direction and keeps the register bus, clock, reset
+and scan pins on the north edge, in the reverse order. Never turn it by 90
+degrees. The pins keep the wide block's order, turned clockwise: the media
+port's pins run north to south on the east edge in the wide north edge's
+west-to-east order, the host link's run north to south on the west edge in
+the wide south edge's order, and the north edge holds the wide west edge's
+south-to-north order from west to east (``flow/pin_order_tall.txt``, which
+``flow/turn_pin_order.py`` generates from the wide order).
+
+The table gives the pin centres in um from the die's lower-left corner of the
+block as placed, y along the east and west edges and x along the north edge,
+in R0 and in MY. It was written by ``scripts/pin_spans.py`` from the LEF
+abstract of the hand-off set::
+
+   python3 scripts/pin_spans.py --outline tall "R0 span=build/tall/handoff/trieste_mps_tall.lef" \
+     "MY span=build/tall/handoff/trieste_mps_tall.lef@MY"
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - place
+     - layers
+     - pins
+     - R0 span
+     - MY span
+   * - ``media_wrdata[255:0]``, ``media_rddata[255:0]``
+     - east / west
+     - beside the low SRAM of each buffer pair
+     - M4
+     - 512
+     - y 210.300 to 234.780 (write) and 73.404 to 97.884 (read)
+     - y 210.300 to 234.780 (write) and 73.404 to 97.884 (read)
+   * - ``media_wrdata[511:256]``, ``media_rddata[511:256]``
+     - east / west
+     - beside the high SRAM of each buffer pair
+     - M4
+     - 512
+     - y 161.340 to 185.820 (write) and 24.444 to 48.924 (read)
+     - y 161.340 to 185.820 (write) and 24.444 to 48.924 (read)
+   * - ``media_cmd_*``, ``media_rddata_tag``, ``media_rddata_valid``, ``media_wrdata_valid``
+     - east / west
+     - the gap between the buffer pairs
+     - M4, M6
+     - 168
+     - y 97.980 to 104.412, 121.788 to 161.244
+     - y 97.980 to 104.412, 121.788 to 161.244
+   * - ``host_wdata``, ``host_wdata_*``
+     - west / east
+     - across from the write buffer
+     - M4, M6
+     - 259
+     - y 161.340 to 190.544, 256.956
+     - y 161.340 to 190.544, 256.956
+   * - ``host_rdata``, ``host_rdata_*``
+     - west / east
+     - across from the read buffer
+     - M4, M6
+     - 275
+     - y 58.960 to 62.928, 73.788 to 97.884
+     - y 58.960 to 62.928, 73.788 to 97.884
+   * - ``host_cmd``, ``host_cmd_*``
+     - west / east
+     - the middle
+     - M4, M6
+     - 66
+     - y 97.980 to 115.260, 160.976 to 161.244
+     - y 97.980 to 115.260, 160.976 to 161.244
+   * - ``axil_*``
+     - north
+     - east of the clock pin
+     - M5, M7
+     - 106
+     - x 69.712 to 80.124, 128.208 to 130.620
+     - x 0.762 to 3.174, 51.258 to 61.670
+   * - ``clk_core``, ``div_sync``
+     - north
+     - the middle
+     - M5
+     - 2
+     - x 64.668 to 65.676
+     - x 65.706 to 66.714
+   * - ``rst_*``, ``scan_*``
+     - north
+     - west of the clock pin
+     - M5, M7
+     - 37
+     - x 0.732 to 1.596, 49.404, 60.444 to 61.648
+     - x 69.734 to 70.938, 81.978, 129.786 to 130.650
+
+The edge column gives the edge in R0 and then in MY. Pins on the east and
+west edges are on M4 and M6, at least two tracks apart, and pins on the north
+edge on M5 and M7. The south edge has no pin. The place column reads for R0.
+In MY the register bus stands west of the clock pin and the resets and scan
+ports east of it.
+
+Power, blockages and the floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the wide block's layers, widths, pitches and offsets from the
+core's corner. ``VDD`` and ``VSS`` are vertical M9 straps 1.6 um wide across
+the core height (y 2.151 to 257.049 um): 6 ``VDD`` straps at x = 8.8 +
+21.6 k um (8.8 to 116.8 um) and 6 ``VSS`` straps at x = 6.16 + 21.6 k um
+(6.16 to 114.16 um). The sign-off fed the grid at 18 ``VDD`` and 18 ``VSS``
+points on every second strap pair, 43.2 um apart (``signoff/tall.toml``):
+``VDD`` at x 8.8, 52.0 and 95.2 um and y 8.8 + 43.2 k um (8.8 to 224.8 um),
+``VSS`` at x 6.16, 49.36 and 92.56 um and y 6.16 to 222.16 um. The static drop
+was 2.16% on ``VDD`` and 2.12% on ``VSS``, worst at the queue memories. Feed
+the grid at least that densely.
+
+The LEF abstract blocks M1 to M9 over the whole die, as the wide block's
+does. The four line buffer SRAMs stand in one column flush with the east core
+edge (x 95.972 to 129.222 um), the write buffer's pair at the north end
+(y 161.28 to 257.04 um) and the read buffer's at the south end (y 2.16 to
+97.92 um), with the media command registers in the gap between them. The
+queue SRAMs stand in the middle of the core. The specification gives the
+placement by unit (Tall derivative).
+
+Clock, latency and port references
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` and ``div_sync`` enter at the middle of the north edge. A trunk
+of about 130 um reaches the divider gates at the die centre, where all three
+trees start. The latency report of the hand-off set
+(``trieste_mps_tall_clock_latency.txt``) reads at SS::
+
+   clock    sinks     count      min     mean      max     skew  result
+   clk_core registers 15645    278.7    293.9    307.8     29.1  PASS
+   clk_core macros        4    274.5    298.3    308.6     34.1  PASS
+   clk_h    registers  3396    278.4    297.0    314.1     35.8  PASS
+   clk_h    macros        4    293.8    299.9    304.0     10.2  PASS
+   clk_dfi  registers  1235    287.8    300.6    315.6     27.8  PASS
+
+   offset   clk_h   - clk_core      3.1 ps  PASS
+   offset   clk_dfi - clk_core      6.6 ps  PASS
+
+The latest registers of each clock are clocked 17 to 21 ps later than in the
+wide block, so balance the neighbours of a tall channel to its own report. The port reference report
+(``trieste_mps_tall_port_reference.txt``) reads, in ps:
+
+::
+
+   mode   corner clock      input max  input min output max output min
+   func   SS     clk_core     317.911    270.867          -          -
+   func   SS     clk_h        321.456    273.363    306.544    288.274
+   func   SS     clk_dfi      321.634    280.084    301.287    300.432
+   func   FF     clk_core     191.700    164.182          -          -
+   func   FF     clk_h        191.970    167.676    183.328    176.318
+   func   FF     clk_dfi      190.893    167.622    179.568    178.946
+   shift  SS     clk_core     319.783    270.795    319.783    270.795
+   shift  FF     clk_core     192.203    164.469    192.203    164.469
+
+What differs from the wide block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The outline, the pin edges and every pin coordinate. The order along each
+  group is the wide order turned.
+* The names in every view (``trieste_mps_tall``) and the prefix of its own
+  GDS cells, so that a top can hold both.
+* The clock arrivals, port references, straps, feed points, spare clusters
+  (39) and the metal-only proof file (``eco/proof_spares_tall.tcl``).
+* The 900 MHz grade only. There is no tall 1000 MHz block.
+
 Clock and divider alignment
 ---------------------------
 
