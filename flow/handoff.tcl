@@ -60,16 +60,21 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set_timing_derate -early -net_delay 0.0 $port_nets
 puts "Hand-off: no early wire delay on [llength $port_nets] port nets"
 
-# Lump the short nets of the data inputs on the early side. The derate above
-# takes the wire's delay away but keeps the slew that the wire makes of the
-# ideal ramp at the pin, so the hold arcs timed the first cell slower than a
-# top's driver makes it, by up to 0.5 ps at media_rddata_tag[3] (1000 MHz).
+# Lump the short input nets on the early side. The derate above takes the
+# wire's delay away but keeps the slew that the wire makes of the ideal ramp
+# at the pin, so the hold arcs timed the first cell slower than a top's
+# driver makes it, by up to 0.5 ps at media_rddata_tag[3] (1000 MHz).
 # From 2 ps of wire delay the delay taken away outweighs the slew, and a
 # lumped net cost up to 14 ps of hold at a top, so such nets keep their wire.
+# The clock port is lumped too. The clock-to-output arcs are written at
+# nominal delay, which the derate above does not reach, and through the
+# clock net's wire and slower edge they read up to 0.4 ps more hold at a top
+# than the block (scan_out[15], 1000 MHz). The late side keeps the wire, so
+# the hold arcs of the inputs do not move.
 set lump_wire_limit 2.0
 set lumped 0
 set kept 0
-foreach port [all_inputs -no_clocks] {
+foreach port [all_inputs] {
   set pin [sta::get_port_pin $port]
   set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
   if { [llength $loads] == 0 } {
