@@ -227,7 +227,8 @@ feed-points: $(ECO_RESULTS)/6_final.gds
 
 # Views for integrating the block, each mode and corner in a session of
 # its own. The views, the latency report and the hand-off SPEF carry the
-# sign-off's parasitics, so run handoff after signoff. The port reference
+# sign-off's parasitics, so run handoff after signoff. Each view takes the
+# delays behind its port cells from the timer that the sign-off runs. The port reference
 # report gives the clock arrivals that the port budgets count from, in each
 # mode and corner.
 HANDOFF          := $(BUILD)/handoff
@@ -253,13 +254,23 @@ handoff: eco $(COMPLEMENTED)
 	cp $(GRADE_SDC) $(HANDOFF)/work/grades.sdc
 	for mode in func shift; do for corner in slow fast; do \
 	  view=$(LEVEL)_$$corner.lib; test $$mode = func || view=$(LEVEL)_$${mode}_$$corner.lib; \
+	  sdf=$(abspath $(HANDOFF))/work/delays_$${mode}_$$corner.sdf; \
+	  echo "handoff: sign-off delays of $$mode at $$corner, log in $(HANDOFF)/work/delays_$${mode}_$$corner.log"; \
+	  CORNER=$$(test $$corner = slow && echo SS || echo FF) HANDOFF_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) \
+	  HANDOFF_MODEL_SDC=$(HANDOFF)/work/$${mode}_model.sdc HANDOFF_SDF=$$sdf \
+	  BLOCK_NETLIST=$(ECO_RESULTS)/6_final.v BLOCK_SPEF=$(HANDOFF)/$(LEVEL)_$$corner.spef \
+	    openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_delays.tcl \
+	    > $(HANDOFF)/work/delays_$${mode}_$$corner.log 2>&1 \
+	    || { grep '^ERROR' $(HANDOFF)/work/delays_$${mode}_$$corner.log; exit 1; }; \
+	  tail -1 $(HANDOFF)/work/delays_$${mode}_$$corner.log; \
 	  $(ECO_MAKE) run NUM_CORES=$(HANDOFF_THREADS) RUN_SCRIPT=$(abspath flow/handoff.tcl) \
 	    RUN_LOG_NAME_STEM=8_handoff_$${mode}_$$corner CORNERS=$$corner HANDOFF_MODE=$$mode \
 	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_NAME=$(LEVEL) HANDOFF_SOURCE=$(ECO_RESULTS)/6_final.odb \
 	    HANDOFF_MODEL_SDC=$(abspath $(HANDOFF)/work/$${mode}_model.sdc) \
 	    HANDOFF_SPEF=$(abspath $(HANDOFF)/$(LEVEL)_$$corner.spef) \
-	    HANDOFF_VIEW=$(abspath $(HANDOFF))/$$view || exit 1; \
+	    HANDOFF_SDF=$$sdf HANDOFF_VIEW=$(abspath $(HANDOFF))/$$view || exit 1; \
 	  test -s $(HANDOFF)/$$view || { echo "handoff: no $$view written"; exit 1; }; \
+	  rm -f $$sdf; \
 	done; done
 	@for corner in slow fast; do \
 	  python3 scripts/view_arcs.py $(HANDOFF)/$(LEVEL)_shift_$$corner.lib \

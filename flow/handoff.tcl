@@ -109,6 +109,18 @@ foreach port [all_inputs] {
 }
 puts "Hand-off: $lumped input port nets lumped on the early side, $kept with $lump_wire_limit ps of wire or more kept"
 
+# Read the sign-off timer's delays of every cell and net behind the port
+# cells. The layout tool's own delay calculation finds other effective
+# capacitances than the sign-off's timer (0.4% more behind the port buffer
+# of scan_in[6]), which made the scan paths' data slower and the clock tree
+# faster than in the block, and the hold arc of scan_in[6] (900 MHz)
+# 0.28 ps short. The port
+# cells and nets keep the tool's own calculation, which follows the slews
+# that a top gives the pins.
+read_sdf $::env(HANDOFF_SDF)
+report_annotated_delay
+puts "Hand-off: delays of [file tail $::env(HANDOFF_SDF)] read"
+
 # Write the timing view of this mode and corner
 set view [file rootname [file tail $::env(HANDOFF_VIEW)]]
 write_timing_model -corner $view_corner -library_name $view $::env(HANDOFF_VIEW)
