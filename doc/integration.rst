@@ -100,23 +100,21 @@ Release 1.4's figures of both grades:
    * - spare reach at the least setup margin
      - 30 um
      - 30 um
-   * - top check of the views (``make top-check``)
-     - fail with 1 miss (``scan_in[6]`` hold 0.118 ps over, 0.018 ps
-       beyond the 0.1 ps input margin), largest group difference -19.1 ps
-       (host inputs' hold at SS)
-     - fail with 1 miss (``scan_out[15]`` hold 0.315 ps beyond the 1.0 ps
-       output margin), largest group difference -19.9 ps (media inputs'
-       hold at SS)
+   * - top check of the views (``make top-check``, run ``views-c0abee0``)
+     - pass, largest port hold excess -0.06 ps, largest group difference
+       -19.8 ps (host inputs' hold at SS)
+     - pass, largest port hold excess -0.20 ps, largest group difference
+       -19.9 ps (media inputs' hold at SS)
 
 Add 0.1 ps of hold margin at every input of either grade, beside the 1.0 ps
-at every output (Input hold margin, Port reference arrivals). Release 1.4's
-top checks find one port in each grade beyond those margins (Results on
-release 1.4's views), both scan ports in the shift mode, so with release
-1.4's views also add 0.2 ps at every ``scan_in`` and 1.4 ps at every
-``scan_out`` in the shift mode. These cover ``scan_in[6]`` (0.118 ps) and
-``scan_out[15]`` (1.315 ps) with the same rounding as the general margins.
-Their cause was not traced on release 1.4's layouts, and the top check
-itself keeps the 0.1 and 1.0 ps margins, so it lists both as misses.
+at every output (Input hold margin, Port reference arrivals). The views
+that ``make handoff`` now writes of release 1.4's layouts need no other
+margin, and the top check passes on both grades (Results on release 1.4's
+views). The views first handed over with release 1.4 read more hold at a
+top than the block at ``scan_in[6]`` of the 900 MHz grade (0.118 ps) and at
+``scan_out[15]`` of the 1000 MHz grade (1.315 ps), so a top that still
+reads those views must add 0.2 ps at every ``scan_in`` and 1.4 ps at every
+``scan_out`` in the shift mode. Take the new views in their place.
 
 Release 1.4 lays both grades out anew on smaller outlines, with the same RTL
 and ports. Every figure of the latency report and the port reference report
@@ -862,14 +860,27 @@ wire, since on those the wire delay taken away outweighs the slower edge, and
 a lumped net would cost up to 14 ps of hold at your top. The views' early pin
 capacitance of a lumped input is the smaller of its rise and fall values.
 
-The clock-to-output arcs are written at nominal delay, and your top's derate of
-the instance gives them the block's derate. They still start from an ideal
-ramp at the clock pin, so they read more hold at a top than the block, up to
-0.65 ps on release 1.2's layout (``scan_out[11]`` in the shift mode at SS).
-Add 1.0 ps of hold margin at every output, as the minimum output delays under
-Port reference arrivals do. On release 1.4's views that margin covers every
-output but ``scan_out[15]`` of the 1000 MHz grade, whose arc reads 1.315 ps
-more hold than the block (Results on release 1.4's views).
+The clock port's net is lumped on the early side too, so the
+clock-to-output arcs start the tree from the slew that your driver gives
+the ``clk_core`` pin. Before that, the wire slowed the ideal ramp down to
+the first clock buffer, and ``scan_out[15]`` of release 1.4's 1000 MHz grade
+read 1.315 ps more hold at a top than the block. The late side keeps the
+wire, so the hold arcs of the inputs do not move. The clock-to-output arcs
+are written at nominal delay, and your top's derate of the instance gives
+them the block's derate. They still start from an ideal ramp at the pin, so
+add 1.0 ps of hold margin at every output, as the minimum output delays
+under Port reference arrivals do.
+
+Every delay behind the port cells (the buffer on each port and the first
+clock buffer) is the sign-off timer's. The layout tool that writes the
+views finds slightly other effective capacitances on long nets, which made
+the data of the scan paths slower and the clock tree faster than in the
+block, and ``scan_in[6]`` of release 1.4's 900 MHz grade read 0.118 ps more
+hold at a top than the block (``runs/view_scan_ports.rst``). ``make
+handoff`` therefore times each mode and corner in OpenROAD as the block's
+own timing does, and the view session reads those delays before it writes
+the view. The port cells and port nets keep the layout tool's own
+calculation, so the arcs follow the slews that your top gives the pins.
 
 The views time the inputs of a gate that share one net one by one, as the
 sign-off does. Release 1.2's views timed them as switching together, which
@@ -1161,52 +1172,39 @@ release 1.4's views.
 Results on release 1.4's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make top-check`` on the hand-off sets of release 1.4 **fails** in both
-grades, with 1 miss each among 32 group rows and 7,476 port hold
-comparisons. No group differs by more than 25 ps and no slack at the top is
-negative. Both misses are port hold comparisons.
+``make top-check`` on the hand-off sets that ``make handoff`` writes of
+release 1.4's layouts **passes** in both grades (run ``views-c0abee0``), with
+no miss among 32 group rows and 7,476 port hold comparisons. No group
+differs by more than 25 ps, no slack at the top is negative, and no port
+reads more hold at the top than the block.
 
-.. list-table::
-   :header-rows: 1
+The views first handed over with release 1.4 failed with one port each,
+both in the shift mode at SS: ``scan_in[6]`` of the 900 MHz grade read
+0.118 ps more hold at the top than the block (79.883 against 79.765 ps),
+and ``scan_out[15]`` of the 1000 MHz grade 0.315 ps more beyond the 1.0 ps
+output margin (322.937 against 322.622 ps). ``runs/view_scan_ports.rst``
+traces both. The output came from the slower edge that the clock port's
+net made of the ideal ramp at the pin, and the input from the layout tool's
+own delay calculation on the long nets of its scan path. The views now lump
+the clock port's net on the early side and take the sign-off timer's
+delays behind the port cells (Hand-off views). ``scan_in[6]`` then reads
+0.171 ps less hold at the top than the block, and ``scan_out[15]``
+1.877 ps less with the margin.
 
-   * - grade
-     - port
-     - mode, corner
-     - hold at the top less the block's
-     - margin asked of the top
-     - short by
-   * - 900 MHz
-     - ``scan_in[6]``
-     - ``shift``, SS
-     - 0.118 ps (79.883 against 79.765 ps)
-     - 0.1 ps at every input
-     - 0.018 ps
-   * - 1000 MHz
-     - ``scan_out[15]``
-     - ``shift``, SS
-     - 0.315 ps with the 1.0 ps margin applied, so 1.315 ps for the view's
-       arc (322.937 against 322.622 ps)
-     - 1.0 ps at every output
-     - 0.315 ps
+Every input of both grades now reads less hold at the top than in the block
+without credit, by 0.06 ps or more (900 MHz, ``host_wdata[223]`` at FF) and
+0.20 ps or more (1000 MHz, ``scan_in[15]`` at FF). Every output stays inside
+the 1.0 ps margin by 1.02 ps or more in the other groups and by 1.59 ps
+or more at the scan outputs. The scan outputs' clock-to-output arcs read
+1.4 to 1.8 ps less hold and up to 8.0 ps less setup at a top than the block
+since the views take the sign-off timer's delays, which only lowers what
+your top reads, and its cause has not been traced.
 
-The check lists the largest port of each group row as its miss. In the
-900 MHz grade six scan inputs read more hold at the top than in the block in
-the shift mode at SS, ``scan_in[6]`` (0.118 ps), ``scan_in[7]`` (0.074 ps),
-``scan_in[8]`` (0.049 ps), ``scan_in[3]`` (0.038 ps), ``scan_in[1]``
-(0.013 ps) and ``scan_in[2]`` (0.012 ps). Every other input of both grades
-reads less hold at the top than in the block, by 0.004 ps or more (900 MHz)
-and 0.077 ps or more (1000 MHz). Every other output stays inside the 1.0 ps
-margin, by 0.063 ps or more (900 MHz, ``scan_out[11]``) and 0.099 ps or more
-(1000 MHz, ``scan_out[1]``). Neither miss was traced. At these two ports a
-top needs at least 0.118 ps (``scan_in[6]``, 900 MHz) and 1.315 ps
-(``scan_out[15]``, 1000 MHz) of hold margin to read no more hold than the
-block. Both misses are in the shift mode, where those ports keep 79.8 ps
-and 322.6 ps of hold slack in the block.
-
-The largest group differences are -19.1 ps in the functional mode and
--3.2 ps in the shift mode in the 900 MHz grade (host inputs' hold at SS
-both), and -19.9 ps and -1.5 ps in the 1000 MHz grade (media inputs' hold at
-SS both), against the 25 ps limit. The table gives, for both grades in ps,
+The largest group differences are -19.8 ps in the functional mode (host
+inputs' hold at SS) and -8.0 ps in the shift mode (scan outputs' setup at
+SS) in the 900 MHz grade, and -19.9 ps (media inputs' hold at SS) and
+-7.6 ps (scan outputs' setup at SS) in the 1000 MHz grade, against the 25 ps
+limit. The table gives, for both grades in ps,
 the differences (top less block) of each group's worst setup and hold and
 the largest hold excess of a port (Hold of the views port by port), with the
 output margin at the outputs.
@@ -1226,300 +1224,301 @@ output margin at the outputs.
    * - media inputs
      - ``func``
      - SS
-     - -16.5
-     - -16.3
-     - -0.04
+     - -16.6
+     - -16.4
+     - -0.11
      - -18.9
      - -19.9
-     - -0.31
+     - -0.30
    * - media outputs
      - ``func``
      - SS
-     - -16.5
-     - -17.2
-     - -0.91
-     - -18.8
-     - -19.1
-     - -0.75
+     - -16.6
+     - -17.3
+     - -1.02
+     - -18.9
+     - -19.5
+     - -1.11
    * - host inputs
      - ``func``
      - SS
-     - -16.1
-     - -19.1
-     - -0.05
-     - -14.9
-     - -15.4
-     - -0.22
+     - -19.7
+     - -19.8
+     - -0.15
+     - -15.3
+     - -15.5
+     - -0.26
    * - host outputs
      - ``func``
      - SS
+     - -16.3
+     - -17.0
+     - -1.02
+     - -15.3
      - -16.4
-     - -16.7
-     - -0.71
-     - -15.5
-     - -16.0
-     - -0.64
+     - -1.11
    * - AXI4-Lite inputs
      - ``func``
      - SS
-     - -18.6
-     - -16.8
-     - -0.16
-     - -15.0
-     - -16.1
-     - -0.31
+     - -18.1
+     - -16.9
+     - -0.14
+     - -15.2
+     - -16.2
+     - -0.28
    * - AXI4-Lite outputs
      - ``func``
      - SS
      - -16.5
-     - -16.8
-     - -0.90
-     - -15.6
-     - -15.8
-     - -0.75
+     - -17.0
+     - -1.09
+     - -15.5
+     - -16.2
+     - -1.17
    * - ``div_sync``
      - ``func``
      - SS
-     - -0.3
-     - -1.0
-     - -0.99
-     - -0.1
      - -0.4
-     - -0.38
+     - -1.2
+     - -1.18
+     - -0.3
+     - -0.5
+     - -0.47
    * - scan inputs
      - ``shift``
      - SS
+     - -0.2
      - -0.1
+     - -0.12
+     - -0.2
      - -0.3
-     - 0.12
-     - -0.2
-     - -0.2
-     - -0.08
+     - -0.25
    * - scan outputs
      - ``shift``
      - SS
-     - -0.2
-     - -1.0
-     - -0.06
-     - -0.9
-     - -0.9
-     - 0.31
+     - -8.0
+     - -1.7
+     - -1.59
+     - -7.6
+     - -1.9
+     - -1.73
    * - media inputs
      - ``shift``
      - SS
-     - -0.3
-     - -0.1
-     - -0.03
+     - -0.4
+     - -0.2
+     - -0.11
      - -0.6
-     - -1.5
-     - -0.31
+     - -1.6
+     - -0.30
    * - media outputs
      - ``shift``
      - SS
-     - -0.3
-     - -1.0
-     - -0.91
-     - -0.5
-     - -0.8
-     - -0.75
+     - -0.4
+     - -1.1
+     - -1.02
+     - -0.6
+     - -1.2
+     - -1.11
    * - host inputs
      - ``shift``
      - SS
-     - -0.2
-     - -3.2
-     - -0.05
-     - 0.1
-     - -0.4
-     - -0.22
+     - -3.8
+     - -3.9
+     - -0.15
+     - -0.3
+     - -0.5
+     - -0.26
    * - host outputs
      - ``shift``
      - SS
-     - -0.5
-     - -0.8
-     - -0.71
-     - -0.5
-     - -1.0
-     - -0.64
+     - -0.4
+     - -1.1
+     - -1.02
+     - -0.3
+     - -1.4
+     - -1.11
    * - AXI4-Lite inputs
      - ``shift``
      - SS
-     - -2.7
-     - -0.9
-     - -0.16
-     - 0.0
-     - -1.1
-     - -0.31
+     - -2.2
+     - -1.0
+     - -0.14
+     - -0.2
+     - -1.2
+     - -0.28
    * - AXI4-Lite outputs
      - ``shift``
      - SS
      - -0.6
-     - -0.9
-     - -0.90
-     - -0.6
-     - -0.8
-     - -0.75
+     - -1.1
+     - -1.09
+     - -0.5
+     - -1.2
+     - -1.17
    * - ``div_sync``
      - ``shift``
      - SS
-     - -0.3
-     - -1.0
-     - -0.99
-     - -0.2
      - -0.4
-     - -0.38
+     - -1.2
+     - -1.18
+     - -0.3
+     - -0.5
+     - -0.47
    * - media inputs
      - ``func``
      - FF
      - -9.7
      - -10.2
-     - -0.09
-     - -10.5
-     - -11.5
-     - -0.21
+     - -0.14
+     - -10.7
+     - -11.6
+     - -0.25
    * - media outputs
      - ``func``
      - FF
-     - -9.6
-     - -10.5
-     - -0.96
+     - -9.7
      - -10.6
-     - -11.0
-     - -0.82
+     - -1.08
+     - -10.5
+     - -11.5
+     - -1.21
    * - host inputs
      - ``func``
      - FF
-     - -9.7
-     - -10.3
-     - -0.04
-     - -8.8
-     - -9.9
-     - -0.12
+     - -10.1
+     - -10.4
+     - -0.06
+     - -9.0
+     - -10.2
+     - -0.21
    * - host outputs
      - ``func``
      - FF
-     - -9.5
-     - -10.6
-     - -0.97
+     - -9.6
+     - -10.7
+     - -1.07
      - -8.9
-     - -9.8
-     - -0.80
+     - -10.1
+     - -1.23
    * - AXI4-Lite inputs
      - ``func``
      - FF
-     - -12.1
-     - -10.4
-     - -0.12
-     - -8.8
+     - -12.0
+     - -10.6
+     - -0.15
+     - -9.0
      - -10.0
-     - -0.24
+     - -0.21
    * - AXI4-Lite outputs
      - ``func``
      - FF
-     - -9.6
-     - -10.5
-     - -1.00
-     - -9.0
-     - -9.6
-     - -0.82
+     - -9.7
+     - -10.6
+     - -1.12
+     - -8.9
+     - -10.0
+     - -1.22
    * - ``div_sync``
      - ``func``
      - FF
+     - -0.5
+     - -1.2
+     - -1.16
      - -0.4
-     - -1.3
-     - -1.27
-     - -0.2
      - -0.4
-     - -0.43
+     - -0.38
    * - scan inputs
      - ``shift``
      - FF
-     - -0.2
      - -0.1
-     - -0.03
-     - -0.2
+     - -0.1
+     - -0.13
      - -0.3
-     - -0.14
+     - -0.2
+     - -0.20
    * - scan outputs
      - ``shift``
      - FF
-     - -0.1
-     - -1.1
-     - -0.70
-     - -0.1
-     - -0.9
-     - -0.55
+     - -3.4
+     - -1.8
+     - -1.62
+     - -3.4
+     - -1.9
+     - -1.79
    * - media inputs
      - ``shift``
      - FF
      - -0.2
      - -0.8
-     - -0.09
-     - -0.3
-     - -1.3
-     - -0.21
+     - -0.14
+     - -0.5
+     - -1.4
+     - -0.25
    * - media outputs
      - ``shift``
      - FF
      - -0.2
-     - -1.0
-     - -0.96
-     - -0.4
-     - -0.9
-     - -0.81
+     - -1.1
+     - -1.08
+     - -0.3
+     - -1.3
+     - -1.21
    * - host inputs
      - ``shift``
      - FF
+     - -0.7
+     - -1.1
+     - -0.06
      - -0.3
-     - -1.0
-     - -0.04
-     - -0.1
-     - -1.2
-     - -0.12
+     - -1.4
+     - -0.21
    * - host outputs
      - ``shift``
      - FF
      - -0.2
-     - -1.2
-     - -0.97
+     - -1.3
+     - -1.07
      - -0.2
-     - -1.0
-     - -0.81
+     - -1.4
+     - -1.23
    * - AXI4-Lite inputs
      - ``shift``
      - FF
-     - -2.8
-     - -1.1
-     - -0.12
-     - 0.0
+     - -2.6
      - -1.2
-     - -0.24
+     - -0.15
+     - -0.3
+     - -1.3
+     - -0.21
    * - AXI4-Lite outputs
      - ``shift``
      - FF
      - -0.3
-     - -1.1
-     - -1.00
+     - -1.2
+     - -1.12
      - -0.2
-     - -0.9
-     - -0.82
+     - -1.3
+     - -1.22
    * - ``div_sync``
      - ``shift``
      - FF
-     - -0.3
-     - -1.3
-     - -1.27
-     - -0.2
+     - -0.5
+     - -1.2
+     - -1.16
      - -0.4
-     - -0.43
+     - -0.4
+     - -0.38
 
-In the functional mode the groups of the divided clocks read 14.9 to
-19.9 ps less at the top than in the block at SS and 8.8 to 12.1 ps less at
+In the functional mode the groups of the divided clocks read 15.2 to
+19.9 ps less at the top than in the block at SS and 8.9 to 12.0 ps less at
 FF, the credit that the top can't take. ``div_sync``, on ``clk_core`` with
-no credit, reads at most 1.3 ps less, where release 1.3's 900 MHz views
+no credit, reads at most 1.2 ps less, where release 1.3's 900 MHz views
 read 23.0 ps less hold at FF. In the shift mode, without the credit, every
-group agrees within 3.2 ps (900 MHz) and 1.5 ps (1000 MHz). The AXI4-Lite
-inputs' setup in the shift mode (-2.7 ps at SS and -2.8 ps at FF in the
-900 MHz grade) was not traced. The groups compare the same ports in both
+group but the scan outputs agrees within 3.9 ps (900 MHz) and 1.6 ps
+(1000 MHz), and the scan outputs' setup reads 8.0 and 7.6 ps less at SS.
+The AXI4-Lite inputs' setup in the shift mode (-2.2 ps at SS and -2.6 ps at
+FF in the 900 MHz grade) was not traced. The groups compare the same ports in both
 grades: 519 media inputs, 673 media outputs, 309 host inputs (15 without a
 hold path), 276 host outputs, 34 AXI4-Lite inputs (31 without a hold path),
 41 AXI4-Lite outputs, ``div_sync``, and 16 scan inputs and 16 scan outputs.
@@ -1575,14 +1574,15 @@ about 0.07 ps on the shortest port nets, and the view's path read up to
 delays of your top 0.1 ps below the input min of the port reference report,
 at every input of either grade. The top check compares without that margin.
 
-On release 1.4's views the largest input hold excess is 0.118 ps in the
-900 MHz grade (``scan_in[6]`` in the shift mode at SS), over the 0.1 ps
-margin by 0.018 ps, and -0.077 ps in the 1000 MHz grade (``scan_in[4]``).
-Six scan inputs of the 900 MHz grade read more hold at the top than in the
-block, and ``scan_in[6]`` more than the 0.07 ps that release 1.3's trace
-gave as the bound. The 0.1 ps margin therefore covers every input of release
-1.4 but ``scan_in[6]`` of the 900 MHz grade (Results on release 1.4's
-views), and its basis has not been traced on release 1.4's layouts.
+On the views first handed over with release 1.4 the largest input hold
+excess was 0.118 ps (``scan_in[6]`` of the 900 MHz grade in the shift mode
+at SS), beyond the 0.1 ps margin. It came from the layout tool's own delay
+calculation on the long nets of that scan path, 0.28 ps on the view's arc,
+which the views now replace by the sign-off timer's delays behind the port
+cells (Hand-off views, ``runs/view_scan_ports.rst``). On the views of run
+``views-c0abee0`` every input reads less hold at the top than the block, by
+0.06 ps or more. The port cells keep the layout tool's calculation, which
+read 0.03 ps slow behind ``scan_in[6]``, so the 0.1 ps margin stays.
 
 Metal-only ECOs
 ---------------
@@ -1680,16 +1680,18 @@ Not run or not checked
 * The SRAMs have typical views only. Every path at an SRAM, its clock pin's
   load, its power and the latency report's SRAM rows are estimates.
 * No crosstalk, electromigration or dynamic IR-drop analysis was run.
-* The top checks of release 1.4's hand-off sets fail with one miss in each
-  grade. ``scan_in[6]`` of the 900 MHz grade reads 0.118 ps more hold at the
-  top than the block, 0.018 ps beyond the 0.1 ps input margin, and
-  ``scan_out[15]`` of the 1000 MHz grade reads 0.315 ps beyond the 1.0 ps
-  output margin, both in the shift mode at SS. Neither was traced.
+* The views first handed over with release 1.4 fail the top check at
+  ``scan_in[6]`` (900 MHz) and ``scan_out[15]`` (1000 MHz). The views that
+  ``make handoff`` now writes pass it, and a top still on the first views
+  must add the margins under Speed grades.
 * The self-test of the top check did not run on release 1.4's views.
-* The 1.0 ps output margin was derived on release 1.2's layout and does not
-  cover ``scan_out[15]`` of release 1.4's 1000 MHz grade. The AXI4-Lite
-  inputs' setup difference of 2.7 to 2.8 ps in the shift mode of the 900 MHz
-  grade is not traced.
+* Since the views take the sign-off timer's delays, the scan outputs read
+  1.4 to 1.8 ps less hold and up to 8.0 ps less setup at a top than the
+  block, which was not traced. The AXI4-Lite inputs' setup difference of 2.2
+  to 2.6 ps in the shift mode of the 900 MHz grade is not traced either.
+* The layout tool annotates the sign-off timer's delays with a warning on
+  the arcs whose early delay lies above the late one (152 to 565 a view),
+  which it times in order. Those arcs were not compared one by one.
 * The top-level check compares the views with the block's timing in
   OpenROAD from the sign-off's parasitics, not with the sign-off's own
   timing report, and no other timer has read the views.
@@ -1710,9 +1712,9 @@ Not run or not checked
   than the block. The clock-to-output arcs keep the clock pin's net at
   nominal delay, hence the output margin.
 * The 0.1 ps input margin rests on seven traced ports of release 1.3's
-  1000 MHz grade. It does not cover ``scan_in[6]`` of release 1.4's 900 MHz
-  grade, and the six scan inputs of that grade that read more hold at the
-  top were not traced.
+  1000 MHz grade and on ``scan_in[6]`` of release 1.4's 900 MHz grade. The
+  five other scan inputs of that grade that read more hold at the top on
+  the first views were not traced one by one.
 * Complemented registers are not used, because the sign-off's equivalence and
   RTL checks do not prove them (``runs/polarity_probe.rst``). The list of
   complemented registers in the hand-off set is empty in both grades.

@@ -63,7 +63,7 @@ involve the SRAMs are estimates from the macros' typical-only views.
 | coverage | >= 90% lines and branches | 100% / 100% | 100% / 100% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
 | oldest-eligible pick | every decided pick | 980 to 982 picks checked, 0 failures | the same at 1.000 ns | `make pick-order-test` (run `pick-order-4583759`) |
-| top check of the views | within 25 ps, hold margin | 1 miss (`scan_in[6]`, 0.118 ps), largest -19.1 ps | 1 miss (`scan_out[15]`, 0.315 ps over the output margin), largest -19.9 ps | `make top-check` |
+| top check of the views | within 25 ps, hold margin | pass (run `views-c0abee0`), largest -19.8 ps | pass (run `views-c0abee0`), largest -19.9 ps | `make top-check` |
 
 ## Status
 
@@ -98,9 +98,11 @@ Open:
 - The tree change that moved port registers and memories ahead of their
   references cut the 900 MHz grade's hold buffers to 4,020 but took the
   1000 MHz grade's setup under its margin, so it is not in the flow.
-- The top check lists one miss a grade, both scan ports in the shift mode
-  and untraced; the integration notes ask the top for 0.2 ps at the scan
-  inputs and 1.4 ps at the scan outputs.
+- The views now lump the clock port's net and take the sign-off timer's
+  delays behind the port cells, and the top check passes on both grades
+  ([runs/view_scan_ports.rst](runs/view_scan_ports.rst)). The scan outputs
+  then read up to 1.8 ps less hold and 8.0 ps less setup at a top than the
+  block, which is not traced.
 - DRC ran on the sign-off's windows only, and the SRAMs' timing, power and
   DRC figures are estimates from black boxes.
 - Three mutants of the sign-off's draw survive, none proved harmless.
