@@ -3,11 +3,13 @@ Integration notes
 
 ``trieste_mps`` is one flat hard block. You place four of them, one per media
 channel, behind the controller's CXL port. This page lists what the chip must
-do for the block and what the block gives the chip. It describes release 1.4,
-with two speed grades. Its figures come from the layouts and sign-offs of the
-record runs ``signoff-e03bf28`` (900 MHz) and ``signoff-1000-a06bfcd``
-(1000 MHz), and from the hand-off sets that ``make handoff`` wrote from those
-layouts, unless another run is named.
+do for the block and what the block gives the chip. It describes release 1.5,
+with two speed grades of the wide block and the tall derivative
+``trieste_mps_tall`` (Tall derivative). The wide layouts are release 1.4's,
+rebuilt byte for byte. Its figures come from the layouts and sign-offs of the
+record runs ``signoff-e03bf28`` (900 MHz), ``signoff-1000-a06bfcd``
+(1000 MHz) and ``signoff-tall-45c9681`` (tall), and from the hand-off sets
+that ``make handoff`` wrote from those layouts, unless another run is named.
 
 Speed grades
 ------------
