@@ -932,6 +932,34 @@ pick-order-test-selftest: $(PICK_DIR)/mutant/files.f $(PICK_DIR)/mutant/$(PICK_T
 	echo "pick order test self-test, the test failing on the mutant: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# ---------------------------------------------------------------------------
+# Clock unit rules for the unit proofs
+#
+# clock-rules-proof proves on the clock unit, under the block's reset and div_sync rules, that
+# clk_h sees h_reset at its first edge, that h_phase0 alternates outside h_reset, and that the
+# phase counts up by one at every core edge but one that clk_h takes under h_reset.
+# clock-rules-proof-selftest drops the reset hold or allows a pulse out of phase with the host
+# domain released, and passes when the proof is refused in each set-up.
+
+MUTANT_DIR      := $(abspath $(BUILD))/mutants
+
+# Run the clock unit proof as task $(1), judged by the verdict $(2)
+CLOCK_RULES_RUN = rm -rf $(MUTANT_DIR)/clock_rules_$(1); mkdir -p $(MUTANT_DIR); \
+  (cd tests/formal && sby -f clock_rules.sby $(1) -d $(MUTANT_DIR)/clock_rules_$(1)) > $(MUTANT_DIR)/clock_rules_$(1).log 2>&1; \
+  verdict=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $(MUTANT_DIR)/clock_rules_$(1).log); \
+  echo "clock rules, task $(1): $${verdict:-no verdict}, expected $(2), log in $(MUTANT_DIR)/clock_rules_$(1).log"; \
+  [ "$$verdict" = "$(2)" ]
+
+.PHONY: clock-rules-proof clock-rules-proof-selftest
+
+clock-rules-proof:
+	@$(call CLOCK_RULES_RUN,proof,PASS)
+
+clock-rules-proof-selftest:
+	@$(call CLOCK_RULES_RUN,unheld,FAIL)
+	@$(call CLOCK_RULES_RUN,loose_phase0,FAIL)
+	@$(call CLOCK_RULES_RUN,loose_jump,FAIL)
+
 # Worst setup at SS by endpoint class on a stage's database: register data
 # by clock pair, gate enables, div_sync, ports by interface and the picker
 # loop. CLASS_STAGE=3_place times ideal clocks, 4_cts and later the tree.
