@@ -933,15 +933,39 @@ pick-order-test-selftest: $(PICK_DIR)/mutant/files.f $(PICK_DIR)/mutant/$(PICK_T
 	[ $$failed -eq 0 ]
 
 # ---------------------------------------------------------------------------
-# Clock unit rules for the unit proofs
+# Surviving mutants of the sign-off's draw
 #
-# clock-rules-proof proves on the clock unit, under the block's reset and div_sync rules, that
-# clk_h sees h_reset at its first edge, that h_phase0 alternates outside h_reset, and that the
-# phase counts up by one at every core edge but one that clk_h takes under h_reset.
-# clock-rules-proof-selftest drops the reset hold or allows a pulse out of phase with the host
-# domain released, and passes when the proof is refused in each set-up.
+# mutant-proofs proves each survivor (tests/cases/mutant_*.patch) equal to the unchanged RTL
+# at its unit's ports under the unit's input rules (tests/formal/*_rules.sv), after
+# clock-rules-proof has proved those rules on the clock unit. An entry is
+# unit:patch:rules:lemma; an entry with a lemma is proved by induction with the lemma and every
+# other register of both copies asserted equal, one without by pdr. mutant-proofs-selftest runs
+# the same set-ups on a visible change at each mutant's place, and the clock unit proof on three
+# looser set-ups, and passes when every one is refused with a counterexample. An undecided proof
+# or a time-out fails either target.
 
 MUTANT_DIR      := $(abspath $(BUILD))/mutants
+MUTANT_TIMEOUT  ?= 3600
+MUTANT_PROOFS   := mps_host_link:read_tag_toggle:host_link:- \
+  mps_host_link:write_slot_push:host_link:write_slot \
+  mps_line_match:count_first_flush:line_match:-
+MUTANT_CONTROLS := mps_host_link:read_tag_stored:host_link:- \
+  mps_host_link:write_slot_never:host_link:write_slot \
+  mps_line_match:count_first_stuck:line_match:-
+
+# Prove every entry of $(1), each expected to $(2) (pass, or fail)
+MUTANT_RUNS = passed=0; failed=0; \
+  for entry in $(1); do \
+    set -- $$(echo $$entry | tr : ' '); unit=$$1; name=$$2; rules=$$3; lemma=$$4; \
+    options=""; \
+    if [ "$$lemma" != "-" ]; then \
+      options="--lemma tests/formal/$${lemma}_lemma.sv --equal-registers --engine induction"; \
+    fi; \
+    if python3 scripts/mutant_proof.py --unit $$unit --patch tests/cases/mutant_$$name.patch \
+         --rules tests/formal/$${rules}_rules.sv $$options --expect $(2) --timeout $(MUTANT_TIMEOUT) \
+         --out $(MUTANT_DIR)/$$name; \
+    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+  done;
 
 # Run the clock unit proof as task $(1), judged by the verdict $(2)
 CLOCK_RULES_RUN = rm -rf $(MUTANT_DIR)/clock_rules_$(1); mkdir -p $(MUTANT_DIR); \
@@ -950,7 +974,7 @@ CLOCK_RULES_RUN = rm -rf $(MUTANT_DIR)/clock_rules_$(1); mkdir -p $(MUTANT_DIR);
   echo "clock rules, task $(1): $${verdict:-no verdict}, expected $(2), log in $(MUTANT_DIR)/clock_rules_$(1).log"; \
   [ "$$verdict" = "$(2)" ]
 
-.PHONY: clock-rules-proof clock-rules-proof-selftest
+.PHONY: mutant-proofs mutant-proofs-selftest clock-rules-proof clock-rules-proof-selftest
 
 clock-rules-proof:
 	@$(call CLOCK_RULES_RUN,proof,PASS)
@@ -959,6 +983,16 @@ clock-rules-proof-selftest:
 	@$(call CLOCK_RULES_RUN,unheld,FAIL)
 	@$(call CLOCK_RULES_RUN,loose_phase0,FAIL)
 	@$(call CLOCK_RULES_RUN,loose_jump,FAIL)
+
+mutant-proofs: clock-rules-proof
+	@$(call MUTANT_RUNS,$(MUTANT_PROOFS),pass) \
+	echo "mutant proofs: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+mutant-proofs-selftest: clock-rules-proof-selftest
+	@$(call MUTANT_RUNS,$(MUTANT_CONTROLS),fail) \
+	echo "mutant proofs self-test, each visible change refused: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Worst setup at SS by endpoint class on a stage's database: register data
 # by clock pair, gate enables, div_sync, ports by interface and the picker
