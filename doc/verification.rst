@@ -953,8 +953,8 @@ What is not checked
   the picker that broke the picking rule would pass all 12 runs. The
   oldest-eligible pick test below checks the rule at the ports, in CI and
   outside the sign-off command.
-* The mutants listed under Surviving mutants change nothing that a run can see
-  at the ports.
+* The mutants listed under Surviving mutants change nothing at the ports,
+  which their equivalence proofs show, so no run can kill them.
 * ``OPCODE_ERROR_COUNT`` is not read after ``rst_h_n``, so a counter that
   keeps its count through the host reset passes every run. The
   reserved-opcode reset test, a bench of its own outside sign-off, checks it
@@ -964,10 +964,13 @@ Surviving mutants
 -----------------
 
 Three mutants that sign-off draws survived every run on the frozen RTL, and
-the same three survive on the RTL that follows the changed specification. Each
-was looked at again for a behaviour that the specification requires and that
-the change would break. None was found, so each stays a survivor, for the
-reason given below.
+the same three survive on the RTL that follows the changed specification. No
+port sees any of them, so no test can kill them. Instead, an equivalence
+proof of each mutated unit against the unchanged unit shows that every output
+of the unit stays the same in every cycle, under the input rules listed below.
+Because the rest of the block is the same in both, no port of the block sees
+the mutant either. The table gives each mutant with the reason that no port
+sees it. The proofs and their self-tests are described after it.
 
 .. list-table::
    :header-rows: 1
@@ -1002,6 +1005,143 @@ reason given below.
        the slot later is accepted at the earliest when ``host_cmd_ready``
        returns, and loads its own count two cycles after its line match,
        while its readiness is still held low.
+
+Equivalence proofs of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mutant is written as a patch of its unit's RTL
+(``tests/cases/mutant_*.patch``). ``scripts/mutant_proof.py`` builds a miter of
+the unchanged unit and the patched copy with shared inputs, and asserts that
+every output is equal in both copies in every cycle. The kit's clock gates are
+read as the enables of the registers behind them, since a gated register takes
+an edge exactly when the gate's enable was high before it. Both copies start in
+the same unknown state, because they stand for one block after power-up. A
+register that only one copy holds starts at an unknown value of its own.
+
+The read tag and read wait count mutants are proved by pdr after the
+registers that both copies share are merged. The write slot mutant needs the
+fact that a slot written during a clear is never read before it is written
+again. Its proof is therefore a k-induction over two steps, in which a lemma
+(``tests/formal/write_slot_lemma.sv``) and the equality of every other
+register of the two copies are proved together with the outputs. The lemma
+only adds assertions, so a wrong lemma fails the proof and cannot make it pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - unit
+     - patch
+     - method
+     - result
+   * - ``read_tag[3]`` inverted at the register's output
+     - host link
+     - ``mutant_read_tag_toggle.patch``
+     - pdr
+     - equivalent, 19 s
+   * - ``clear_requests`` stuck at 0 in ``write_slot_push``
+     - host link
+     - ``mutant_write_slot_push.patch``
+     - k-induction with the write slot lemma
+     - equivalent, 311 s
+   * - ``count_first`` set during a flush
+     - line match
+     - ``mutant_count_first_flush.patch``
+     - pdr
+     - equivalent, 833 s
+
+The times are those of ``make mutant-proofs`` in run ``mutants-4e7bbbb``, on
+the same files as commit 4896e04 (run record Surviving mutants of the
+sign-off's draw). A time-out, an unknown
+result or a counterexample fails the target, and a mutant whose proof fails in
+this way stays a listed survivor.
+
+Every input of a unit is free in every cycle, except for the rules below. Each
+rule holds at the block's ports for the reason given. The rules of the host
+link and the line match are proved on the clock unit (``make
+clock-rules-proof``), which in turn assumes only the block's own port rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - assumed in
+     - why it holds at the block's ports
+   * - ``scan_en`` low, and ``scan_mode`` low in the clock unit
+     - every proof
+     - Both ports are held low in the ``func`` mode. The shift mode moves scan
+       data only and is checked by the scan shift test.
+   * - ``h_reset`` asserted at the first ``clk_h`` edge
+     - host link
+     - Proved on the clock unit. All three resets are asserted from power-up
+       until the first ``div_sync`` pulse, and the host reset synchronizer
+       asserts ``h_reset`` at once.
+   * - outside ``h_reset``, ``h_phase0`` alternates at every ``clk_h`` edge
+     - host link
+     - Proved on the clock unit under the ``div_sync`` rule.
+   * - the phase counts up by one at every core edge, except in a cycle in
+       which ``h_reset`` is asserted and ``hl_cmd_valid`` is low
+     - line match
+     - Proved on the clock unit, which shows that the phase jumps only at a
+       ``clk_h`` edge taken under ``h_reset``. The host link's port register
+       clears ``hl_cmd_valid`` at that edge.
+   * - all three resets asserted from power-up until the first ``div_sync``
+       pulse
+     - clock unit
+     - The specification's power-up rule (Clocks).
+   * - ``div_sync`` pulsed only while all three resets are asserted, or in
+       counter phase 3
+     - clock unit
+     - The specification's ``div_sync`` rule, which the bench's ``div_sync``
+       assertion checks in every run.
+   * - ``div_sync`` and the resets change while ``clk_core`` is low
+     - clock unit
+     - ``div_sync`` is timed to ``clk_core``. A reset that is asserted while
+       the clock is high reaches the same registers at the same edge.
+
+Self-tests of the proofs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mutant-proofs-selftest`` runs each proof's set-up on a control, a
+change at the same place that a port does see, and passes only when every
+control is refused with a counterexample. It also runs the clock unit proof
+on three looser set-ups, each of which must fail the rule named in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - set-up
+     - visible change
+     - result
+   * - read tag
+     - ``read_tag[3]`` inverted after the register, which keeps its own value
+       (``mutant_read_tag_stored.patch``)
+     - refused, counterexample in frame 6
+   * - write slot
+     - no write slot ever pushed (``mutant_write_slot_never.patch``)
+     - refused by the register equality in step 2, and by the ports alone in frame 8
+   * - read wait count
+     - ``count_first`` always set (``mutant_count_first_stuck.patch``)
+     - refused, counterexample in frame 2
+   * - clock unit, resets not held at power-up
+     - the first ``clk_h`` edge may come without ``h_reset``
+     - refused
+   * - clock unit, a pulse allowed under ``rst_core_n`` alone
+     - ``h_phase0`` repeats outside ``h_reset``
+     - refused
+   * - clock unit, the same pulse
+     - the phase jumps with the host domain running
+     - refused
+
+Open points of the proofs:
+
+* The proofs are on the RTL. The netlists are held to the RTL by the
+  sign-off's equivalence check.
+* The clock gate is modelled by its function (a latch and an AND), not by its
+  timing, which the sign-off's timing of the gate enables covers.
+* The read wait count proof takes about 14 minutes and the
+  write slot proof about 5, so only the read tag proof is
+  short enough for CI.
 
 Verification of register clock gating (release 1.2)
 ---------------------------------------------------
