@@ -18,12 +18,14 @@ path keeps the grade's margin.
 
 ![Routed layout of trieste_mps, 900 MHz grade](doc/layout.png)
 
-The 900 MHz grade's routed layout, from run `signoff-e03bf28`.
+The 900 MHz grade's routed layout, from run `signoff-e03bf28`. The tall
+derivative's layout is [doc/layout_tall.png](doc/layout_tall.png).
 
 ## Targets and results
 
-The figures come from the record runs `signoff-e03bf28` (900 MHz) and
-`signoff-1000-a06bfcd` (1000 MHz, the same design and flow). Each is the whole
+The figures come from the record runs `signoff-e03bf28` (900 MHz),
+`signoff-1000-a06bfcd` (1000 MHz, the same design and flow) and
+`signoff-tall-45c9681` (the tall derivative, [runs/signoff_tall.rst](runs/signoff_tall.rst)). Each is the whole
 `make signoff SIGNOFF_ARGS=--record` of its grade, followed by the own checks
 on the same layout ([runs/signoff_1.4.rst](runs/signoff_1.4.rst),
 [runs/signoff.csv](runs/signoff.csv)), with the area levers of
@@ -32,64 +34,73 @@ rebuilt both layouts byte for byte from a clean clone of commit 4178cb2 and
 matched every figure ([runs/release_1.4.rst](runs/release_1.4.rst)). Figures that
 involve the SRAMs are estimates from the macros' typical-only views.
 
-| target | limit (900 / 1000 MHz) | 900 MHz | 1000 MHz | judged by |
-|---|---|---|---|---|
-| setup, `func` at SS (all three clocks) | >= 0 | +136.7 ps (+321 ps at FF) | +89.2 ps (+252 ps at FF) | sign-off slack |
-| hold, `func` and `shift` at SS, TT and FF | >= 0 | +4.7 ps (SS), +8.0 ps (FF) | +8.2 ps (FF), +32.1 ps (SS) | sign-off slack |
-| setup, `shift` at SS (100 MHz) | >= 0 | +0.98 ns | +0.98 ns | sign-off slack |
-| picker loop setup at SS | >= 75 / 40 ps | +137.4 ps | +90.3 ps | `make loop-slack` |
-| gating (clock-gate enables), SS, TT and FF | >= 0 | setup +178.4 ps (dividers), hold +69.8 ps | setup +92.1 ps (dividers), hold +62.6 ps | sign-off slack, `make gating-slack` |
-| final cell area | <= 13,844 / 13,765 um2 (release 1.3 less 5%) | 13,172.9 um2 (-9.6%) | 13,135.2 um2 (-9.3%) | sign-off `cell_area_um2` |
-| synthesized standard-cell area | 4% under release 1.3's 11,599.7 / 11,634.6 um2 | 10,267.0 um2 (-11.5%) | 10,290.3 um2 (-11.6%) | synthesis report, `make cell-census` |
-| die area | smaller than release 1.3's 36,683 / 36,756 um2, <= 38,955 um2 | 34,060 um2 (258.498 x 131.76 um) | 34,102 um2 (258.822 x 131.76 um) | sign-off goals |
-| sustained workload | >= 14.4 / 16.0 GB/s | 14.401 GB/s | 16.0 GB/s | bench `workload`, sign-off goal |
-| idle read latency | <= 12 core cycles | 8 | 8 | bench `latency`, sign-off goal |
-| power less the SRAMs, workload | <= 25.0 mW, and not above release 1.3's 20.35 / 21.64 mW | 18.66 mW (62.55 with the SRAMs' estimate) | 20.41 mW (65.95) | sign-off power, `scripts/power_groups.py` |
-| insertion delay at SS, `clk_core` / `clk_h` / `clk_dfi` | <= 350 / 420 / 420 ps | 291 / 294 / 294 ps | 283 / 290 / 276 ps | `make clock-report` (sign-off SPEF) |
-| skew within each clock at SS, gated and ungated sinks | <= 80 ps | 31.6 / 38.9 / 28.5 ps | 33.1 / 42.8 / 23.0 ps | `make clock-report` |
-| offset between mean arrivals at SS | <= 40 ps | 5.3 ps | 5.2 ps | `make clock-report` |
-| clocks in phase after `div_sync` | first core edge | yes, RTL and final netlist | yes, RTL and final netlist at 1.000 ns | `make check-clock-phase`, `make netlist-clock-phase` |
-| every path among the three clocks timed | no exception between clocks | 9 pairs in `func`, one clock in `shift`, SS and FF | the same at the grade's periods | `make crossing-table` |
-| SLVT share of cells | <= 32% | 2.3% | 3.1% | `make vt-share` |
-| static IR drop per rail | <= 3% | 2.29% (16.0 mV) | 2.41% (16.9 mV) | sign-off ir |
-| utilization at the floorplan, pins | 52%, edges and order | 52.0%, pins on their edges in order | 52.0%, the same | `make check-floorplan` |
-| synthesized cells | <= 150,000 | 72,616 (87,219 placed) | 72,977 (87,140 placed) | sign-off size |
-| hold buffers | release 1.1's 4,503 (aim) | 4,481 | 3,950 | `scripts/hold_trace.py` |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | sign-off routing |
-| DRC, LVS | clean | clean | clean | sign-off drc, lvs |
-| scan | 16 chains | 16 chains, shifted | 16 chains, shifted | `make scan-shift` |
-| control outputs known after reset | no X | 13 of 13 | 13 of 13 | `make xcheck` |
-| spare cells | within 30 um of every control-unit register | 533, farthest 29.3 um | 533, farthest 29.9 um | `make spare-check` |
-| coverage | >= 90% lines and branches | 100% / 100% | 100% / 100% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
-| oldest-eligible pick | every decided pick | 980 to 982 picks checked, 0 failures | the same at 1.000 ns | `make pick-order-test` (run `pick-order-4583759`) |
-| top check of the views | within 25 ps, hold margin | pass (run `views-c0abee0`), largest -19.8 ps | pass (run `views-c0abee0`), largest -19.9 ps | `make top-check` |
+| target | limit (900 / 1000 MHz) | 900 MHz | 1000 MHz | tall (900 MHz) | judged by |
+|---|---|---|---|---|---|
+| setup, `func` at SS (all three clocks) | >= 0 | +136.7 ps (+321 ps at FF) | +89.2 ps (+252 ps at FF) | +112.4 ps (+319 ps at FF), band >= 75 ps | sign-off slack |
+| hold, `func` and `shift` at SS, TT and FF | >= 0 | +4.7 ps (SS), +8.0 ps (FF) | +8.2 ps (FF), +32.1 ps (SS) | +9.9 ps (FF), +34.4 ps (SS) | sign-off slack |
+| setup, `shift` at SS (100 MHz) | >= 0 | +0.98 ns | +0.98 ns | +0.98 ns | sign-off slack |
+| picker loop setup at SS | >= 75 / 40 ps | +137.4 ps | +90.3 ps | +142.2 ps | `make loop-slack` |
+| gating (clock-gate enables), SS, TT and FF | >= 0 | setup +178.4 ps (dividers), hold +69.8 ps | setup +92.1 ps (dividers), hold +62.6 ps | setup +143.9 ps (dividers), hold +63.3 ps | sign-off slack, `make gating-slack` |
+| final cell area | <= 13,844 / 13,765 um2 (release 1.3 less 5%) | 13,172.9 um2 (-9.6%) | 13,135.2 um2 (-9.3%) | 13,140.3 um2 (band <= 13,568) | sign-off `cell_area_um2` |
+| synthesized standard-cell area | 4% under release 1.3's 11,599.7 / 11,634.6 um2 | 10,267.0 um2 (-11.5%) | 10,290.3 um2 (-11.6%) | the 900 MHz netlist | synthesis report, `make cell-census` |
+| die area | smaller than release 1.3's 36,683 / 36,756 um2, <= 38,955 um2 | 34,060 um2 (258.498 x 131.76 um) | 34,102 um2 (258.822 x 131.76 um) | 34,054 um2 (131.382 x 259.2 um) | sign-off goals |
+| sustained workload | >= 14.4 / 16.0 GB/s | 14.401 GB/s | 16.0 GB/s | 14.401 GB/s | bench `workload`, sign-off goal |
+| idle read latency | <= 12 core cycles | 8 | 8 | 8 | bench `latency`, sign-off goal |
+| power less the SRAMs, workload | <= 25.0 mW, and not above release 1.3's 20.35 / 21.64 mW | 18.66 mW (62.55 with the SRAMs' estimate) | 20.41 mW (65.95) | 18.55 mW (band <= 19.59; 62.43 with the SRAMs) | sign-off power, `scripts/power_groups.py` |
+| insertion delay at SS, `clk_core` / `clk_h` / `clk_dfi` | <= 350 / 420 / 420 ps | 291 / 294 / 294 ps | 283 / 290 / 276 ps | 308 / 314 / 316 ps | `make clock-report` (sign-off SPEF) |
+| skew within each clock at SS, gated and ungated sinks | <= 80 ps | 31.6 / 38.9 / 28.5 ps | 33.1 / 42.8 / 23.0 ps | 29.1 / 35.8 / 27.8 ps | `make clock-report` |
+| offset between mean arrivals at SS | <= 40 ps | 5.3 ps | 5.2 ps | 6.6 ps | `make clock-report` |
+| clocks in phase after `div_sync` | first core edge | yes, RTL and final netlist | yes, RTL and final netlist at 1.000 ns | yes, RTL and final netlist | `make check-clock-phase`, `make netlist-clock-phase` |
+| every path among the three clocks timed | no exception between clocks | 9 pairs in `func`, one clock in `shift`, SS and FF | the same at the grade's periods | as the 900 MHz grade | `make crossing-table` |
+| SLVT share of cells | <= 32% | 2.3% | 3.1% | 3.0% | `make vt-share` |
+| static IR drop per rail | <= 3% | 2.29% (16.0 mV) | 2.41% (16.9 mV) | 2.16% (15.1 mV) | sign-off ir |
+| utilization at the floorplan, pins | 52%, edges and order | 52.0%, pins on their edges in order | 52.0%, the same | 52.0%, aspect 1:2.006, pins on the turned edges in order | `make check-floorplan` |
+| synthesized cells | <= 150,000 | 72,616 (87,219 placed) | 72,977 (87,140 placed) | 72,616 (86,630 placed) | sign-off size |
+| hold buffers | release 1.1's 4,503 (aim) | 4,481 | 3,950 | 4,119 | `scripts/hold_trace.py` |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off routing |
+| DRC, LVS | clean | clean | clean | clean | sign-off drc, lvs |
+| scan | 16 chains | 16 chains, shifted | 16 chains, shifted | 16 chains, shifted | `make scan-shift` |
+| control outputs known after reset | no X | 13 of 13 | 13 of 13 | 13 of 13 | `make xcheck` |
+| spare cells | within 30 um of every control-unit register | 533, farthest 29.3 um | 533, farthest 29.9 um | 507, farthest 28.2 um | `make spare-check` |
+| coverage | >= 90% lines and branches | 100% / 100% | 100% / 100% | 100% / 100% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off mutants; the 3 survivors proved invisible at the ports (`make mutant-proofs`) |
+| oldest-eligible pick | every decided pick | 980 to 982 picks checked, 0 failures | the same at 1.000 ns | the 900 MHz RTL | `make pick-order-test` (run `pick-order-4583759`) |
+| top check of the views | within 25 ps, hold margin | pass, largest -19.8 ps, 0 hold misses | pass, largest -19.9 ps, 0 hold misses | pass, largest -21.4 ps, 0 hold misses; two-block read 3 of 3 | `make top-check` |
+| wire length | tall: <= 832 mm (wide's 793 mm plus 5%) | 793 mm | 760 mm | 813 mm | sign-off `wire_length_um` |
 
 ## Status
 
-Release 1.4 signs off both grades from RTL to GDS in both modes, smaller
-than release 1.3 in cell area, synthesized area and die, with each grade's
-hand-off set. The records named below give every item in full.
+Release 1.5 signs off the tall derivative from RTL to GDS in both modes,
+beside release 1.4's two wide grades, which its flow rebuilds byte for byte.
+The records named below give every item in full.
 
 Closed:
 
+- The tall derivative: whole sign-off and the 11 own checks (run
+  `signoff-tall-45c9681`), every target of the 900 MHz grade and every band
+  of the derivative (cell area, wire, power, setup and loop margins, hold
+  buffers), with the comparison to the wide layout
+  ([runs/signoff_tall.rst](runs/signoff_tall.rst)) and the trial of its
+  macro plan at placement and global route
+  ([runs/tall_trial.rst](runs/tall_trial.rst)).
+- Its metal-only proof: SIGNOFF PASS with `frozen` and equivalence (run
+  `metal-eco-tall-deb74db`, [runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)).
+- Its hand-off names: `trieste_mps_tall` in every view, the block's own GDS
+  cells prefixed, the renamed netlist proved equal and the renamed GDS equal
+  by XOR, and a wide and a tall block read into one top
+  ([runs/handoff_names.rst](runs/handoff_names.rst)).
+- Both wide grades rebuilt with the derivative's flow to release 1.4's final
+  DEFs (MD5 `67158de2...` and `ae35574a...`).
+- Release 1.4's two top-check misses (`scan_in[6]`, `scan_out[15]`), traced
+  to the layout tool's delay calculation and the clock port's slower edge
+  and fixed in the views: the top check passes on all three sets
+  ([runs/view_scan_ports.rst](runs/view_scan_ports.rst)).
+- The three surviving mutants of the sign-off's draw, each proved invisible
+  at the ports by equivalence of the mutated unit with the unchanged one,
+  with every assumption stated (`make mutant-proofs`, self-test on three
+  visible changes, [runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 - Every rule of the specification at the ports, on the RTL and both netlists
   of each grade, and the oldest-eligible pick in a bench of its own.
-- The whole sign-off of both grades and the project's 11 own checks.
-- The area targets of both grades, by small drives in synthesis with a
-  margin on the core's register paths, and logic shrunk after the tree
-  ([runs/area_recovery_1.4.rst](runs/area_recovery_1.4.rst)).
-- Hold buffers at or under release 1.1's 4,503 in both grades, with the
-  causes of the remaining classes and the 18% gap of release 1.3 traced
-  ([runs/hold_classes_1.4.rst](runs/hold_classes_1.4.rst)).
-- The 1000 MHz grade's setup margin (+89.2 ps), so both grades' spares reach
-  30 um at their least margin.
-- The metal-only proof on both grades' release 1.4 layouts: SIGNOFF PASS
-  with `frozen` and equivalence (runs `metal-eco-dbbf3e0` and
-  `metal-eco-1000-dbbf3e0`, [runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)).
-- Release 1.3's seven input hold misses of the 1000 MHz views, traced to the
-  first cell's slew and the reference report's rounding and fixed
-  ([runs/view_input_hold.rst](runs/view_input_hold.rst)).
 
 Open:
 
@@ -98,19 +109,28 @@ Open:
 - The tree change that moved port registers and memories ahead of their
   references cut the 900 MHz grade's hold buffers to 4,020 but took the
   1000 MHz grade's setup under its margin, so it is not in the flow.
-- The views now lump the clock port's net and take the sign-off timer's
-  delays behind the port cells, and the top check passes on both grades
-  ([runs/view_scan_ports.rst](runs/view_scan_ports.rst)). The scan outputs
-  then read up to 1.8 ps less hold and 8.0 ps less setup at a top than the
-  block, which is not traced.
+- With the new views the scan outputs read up to 1.8 ps less hold and 8.0 ps
+  less setup at a top than in the block, and in 152 to 565 arcs a view the
+  delays behind the port cells are larger early than late. Neither is traced
+  ([runs/view_scan_ports.rst](runs/view_scan_ports.rst)).
+- The tall derivative's clocks arrive 17 to 21 ps later than the wide
+  block's, its host inputs take 453 more hold buffers and its worst path
+  (+112.4 ps, a flush request from the clock unit to the host link) was not
+  compared with the wide layout; all are inside their limits and bands and
+  untraced ([runs/signoff_tall.rst](runs/signoff_tall.rst)).
+- The mutant proofs cover the RTL only, and two of them take 6 and 15
+  minutes, so CI runs only the clock unit's rules and the read tag proof.
+- The two-block read compares the kit cells of both blocks with each other,
+  not with the kit, and the GDS rename takes a cell that already carries the
+  prefix as renamed ([runs/handoff_names.rst](runs/handoff_names.rst)).
 - DRC ran on the sign-off's windows only, and the SRAMs' timing, power and
   DRC figures are estimates from black boxes.
-- Three mutants of the sign-off's draw survive, none proved harmless.
 - The oldest-eligible test runs on the RTL only and leaves aging, reserved
   pairs, the even-cycle rule, forwarded reads and resets under traffic out.
 - The picker model holds three lines to stay within its time limit.
-- The metal-only ECO stage repairs no timing. `make handoff` writes views of
-  the released layouts only.
+- The metal-only ECO stage repairs no timing, and its self-test was not run
+  on the tall layout. `make handoff` writes views of the released layouts
+  only.
 - Release 1.2's change that freed the shift-mode test enables was lost with
   its branch.
 
@@ -122,7 +142,9 @@ synthesis, layout, simulation and equivalence tools that
 [tools/README.rst](tools/README.rst) names with their versions and steps, and
 the machine's sign-off command `signoff`, which judges the design. Only a
 `signoff` verdict of SIGNOFF PASS counts as signed off. Every target takes
-`GRADE=1000` for the faster grade, which builds in `build/grade_1000`.
+`GRADE=1000` for the faster grade, which builds in `build/grade_1000`, or
+`OUTLINE=tall` for the tall derivative, which builds in `build/tall` from the
+900 MHz grade's synthesized netlist (`build/synth`).
 
 | command | what it does |
 |---|---|
@@ -130,21 +152,24 @@ the machine's sign-off command `signoff`, which judges the design. Only a
 | `make synth`, `make place`, `make final` | synthesis, layout through placement, layout to GDS |
 | `make eco` | the scripted ECO stage on the routed database |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off run and the project's 11 own checks |
-| `make handoff` | after `make signoff`: the hand-off set in `build/handoff` (`build/grade_1000/handoff`) |
-| `make top-check` | after `make handoff`: the hand-off views timed under a top against the block's own timing |
+| `make handoff` | after `make signoff`: the hand-off set in `build/handoff` (`build/grade_1000/handoff`, `build/tall/handoff`), named and proved equal to the layout |
+| `make top-check` | after `make handoff`: the hand-off views timed under a top against the block's own timing; with `TOP_PAIR_WIDE=build/handoff TOP_PAIR_TALL=build/tall/handoff` it first reads a wide and a tall block into one top |
+| `make tall-pin-order` | the tall pin order checked against the wide order turned (`--check`), or written anew |
 | `make loop-slack` | after `make signoff`: the picker loop's setup at SS against the grade's margin (75 / 40 ps) |
 | `make endpoint-classes CLASS_STAGE=3_place` | worst setup by endpoint class on a stage's database (`4_cts` for the built tree) |
 | `make cell-census`, `make unit-placement` | cells and inverters by kind, and the placement by unit, of the grade's netlists and DEF |
 | `make pick-order-test` | the oldest-eligible pick test on the RTL at both periods, in both simulators |
 | `make spare-check` | the spare cells of the final layout |
-| `make metal-eco` | after `make signoff`: a metal-only change (`ECO_CHANGE`, by default the grade's proof `eco/proof_spares_GRADE.tcl`), as a variant with its own sign-off (`signoff/trieste_mps_metal_eco.toml`, `signoff/trieste_mps_1000_metal_eco.toml`) |
-| `make outline` | the outline from a new synthesis by the floorplan rule, into `flow/outline_GRADE.mk` |
+| `make metal-eco` | after `make signoff`: a metal-only change (`ECO_CHANGE`, by default the grade's proof `eco/proof_spares_GRADE.tcl` or `eco/proof_spares_tall.tcl`), as a variant with its own sign-off (`signoff/trieste_mps_metal_eco.toml`, `signoff/trieste_mps_1000_metal_eco.toml`, `signoff/trieste_mps_tall_metal_eco.toml`) |
+| `make outline` | the outline from a new synthesis by the floorplan rule, into `flow/outline_GRADE.mk` (`flow/outline_tall.mk`) |
 | `make gating-proof` | after `make signoff`: equivalence of the layout with release 1.1's synthesized netlist |
 | `make gating-slack` | after `make signoff`: the worst clock-gate enable path by unit |
+| `make mutant-proofs`, `make mutant-proofs-selftest` | the equivalence proofs of the three surviving mutants (about 20 minutes), and the same set-ups refusing three visible changes |
 | `make model` | the model checks and the reference model (needs rumur) |
 
 The sign-off itself is `signoff run signoff/trieste_mps.toml` or `signoff run
-signoff/trieste_mps_1000.toml`, which `make signoff` runs after its rebuild.
+signoff/trieste_mps_1000.toml`, or `signoff run signoff/trieste_mps_tall.toml`
+for the derivative, which `make signoff` runs after its rebuild.
 Nothing stands in `signoff/pending` or `tb/pending`.
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It passed 24 of 24 steps on a clean clone of commit 9937fe2 with an empty `HOME` (Release 1.4 record).
