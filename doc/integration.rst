@@ -349,6 +349,24 @@ wide block, so balance the neighbours of a tall channel to its own report. The p
    shift  SS     clk_core     319.783    270.795    319.783    270.795
    shift  FF     clk_core     192.203    164.469    192.203    164.469
 
+Top check of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-check OUTLINE=tall TOP_PAIR_WIDE=build/handoff
+TOP_PAIR_TALL=build/tall/handoff`` first read the 900 MHz wide set and the
+tall set into one top (LEF and Liberty, netlists, GDS merge with all 401
+names of both blocks kept: ``top pair: 3 passed, 0 failed``), and then timed
+the tall views against the block. It passed with no miss among 32 group rows
+and 7,476 port hold comparisons. Every port reads less hold at the top than
+in the block without credit, by 0.13 ps or more at the inputs and inside the
+1.0 ps output margin at every output. The largest group differences are
+-21.4 ps in the functional mode (media outputs' hold at SS) and -15.8 ps in
+the shift mode (``div_sync`` hold at FF), against the 25 ps limit. Both
+lower what your top reads. ``make top-pair-selftest`` on the same two sets
+passed 6 of 6 cases, the tall set given the wide block's name failing in
+each of the three reads. Add the same 0.1 ps input and 1.0 ps output hold
+margins as for the wide block.
+
 What differs from the wide block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
