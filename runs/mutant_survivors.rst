@@ -74,6 +74,25 @@ assertions alone (``scripts/mutant_proof.py`` without ``--lemma`` and
 ``--equal-registers``) was refused by pdr in frame 8 after 161 s, so the ports
 do see it.
 
+Repeat on the merged tree
+-------------------------
+
+``make mutant-proofs`` and ``make mutant-proofs-selftest`` ran again on the
+main tree at the merge commit 73e8eb2 (run ``mutants-73e8eb2``), one proof
+after another, beside layout runs:
+
+::
+
+   clock rules, task proof: PASS, expected PASS
+   mutant_read_tag_toggle (mps_host_link): PASS in 6.7 s (17 s in all), equivalent as required
+   mutant_write_slot_push (mps_host_link): PASS in 330.5 s (332 s in all), engine_0 (smtbmc yices) decided, equivalent as required
+   mutant_count_first_flush (mps_line_match): PASS in 862.4 s (889 s in all), equivalent as required
+   mutant proofs: 3 passed, 0 failed
+   mutant_read_tag_stored (mps_host_link): FAIL in 10.0 s (20 s in all), counterexample in frame 6, refused as required
+   mutant_write_slot_never (mps_host_link): FAIL in 44.8 s (46 s in all), engine_0 (smtbmc yices) decided
+   mutant_count_first_stuck (mps_line_match): FAIL in 99.4 s (125 s in all), counterexample in frame 2, refused as required
+   mutant proofs self-test, each visible change refused: 3 passed, 0 failed
+
 Earlier set-ups
 ---------------
 
