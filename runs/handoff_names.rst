@@ -113,13 +113,57 @@ netlist.
      - none
      - small sets, 9 cases
 
+Real sets
+---------
+
+``make handoff``, ``make handoff GRADE=1000`` and ``make handoff
+OUTLINE=tall`` then ran on the working tree at commit 73e8eb2 with the
+view fixes merged, on the wide layouts rebuilt byte for byte and the tall
+record layout (run ``signoff-tall-45c9681``), and each wrote 14 files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - views named
+     - GDS cells kept / prefixed
+     - view equivalence
+     - GDS XOR, 46 layers and labels
+   * - 900 MHz
+     - ``trieste_mps``, 10 of 10
+     - 328 / 19
+     - 85,627 compare points, 0 differences
+     - 0 with a difference
+   * - 1000 MHz
+     - ``trieste_mps``, 10 of 10
+     - 333 / 19
+     - 85,465 compare points, 0 differences
+     - 0 with a difference
+   * - tall
+     - ``trieste_mps_tall``, 10 of 10
+     - 333 / 19
+     - 85,550 compare points, 0 differences
+     - 0 with a difference
+
+The 19 prefixed cells are the 6 single vias, 3 signal via arrays and 10 power
+grid via arrays of each layout. ``make top-check OUTLINE=tall
+TOP_PAIR_WIDE=build/handoff TOP_PAIR_TALL=build/tall/handoff`` read the
+900 MHz and the tall set into one top (``top pair: 3 passed, 0 failed``,
+the merge holding both blocks' 401 names and the top) and passed its top
+check, and ``make top-pair-selftest`` on the same sets passed 6 of 6::
+
+   FAIL  cell trieste_mps is defined by both blocks and is neither kit cell nor macro
+   FAIL  tall block: 0 cells missing, 1 changed, of 353
+   FAIL  tall cell trieste_mps is changed in the merge
+   6 passed, 0 failed
+
+The release run repeats the sets and the top check from a clean clone
+(``runs/release_1.5.rst``).
+
 Unchecked
 ---------
 
-``make view-xor-selftest`` and ``make top-pair-selftest`` need the signed-off
-GDS and both sets, and did not run. The rename, the equivalence and the XOR
-of real sets, the number of via cells prefixed in each, and the top check of
-the tall views are left to the release run. The whole CI script did not run,
+``make view-xor-selftest`` did not run on a real set. The whole CI script did not run,
 because its first steps are sign-off runs at 8 threads. Its three name steps
 ran one by one as above.
 
