@@ -117,7 +117,7 @@ Real sets
 ---------
 
 ``make handoff``, ``make handoff GRADE=1000`` and ``make handoff
-OUTLINE=tall`` then ran on the working tree at commit 73e8eb2 with the
+OUTLINE=tall`` then ran on the working tree at commit 6305edb with the
 view fixes merged, on the wide layouts rebuilt byte for byte and the tall
 record layout (run ``signoff-tall-45c9681``), and each wrote 14 files:
 
