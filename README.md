@@ -178,10 +178,12 @@ The test command, which CI runs through `.ci/run`, is `make ci`. It passed 24 of
 
 To rebuild a release, check out its commit, link `build/` to an empty folder
 and run `make signoff SIGNOFF_ARGS=--release`, `make handoff` and `make
-top-check`.
+top-check`. Release 1.4 stays buildable from commit 4178cb2 in the same way,
+once for each grade.
 
 | release | commit | release run | record | adds | to rebuild |
 |---|---|---|---|---|---|
+| 1.5 | 8a6a78f | `release-tall-8a6a78f`; both wide grades rebuilt to 1.4's DEFs | [release_1.5](runs/release_1.5.rst) | the tall derivative `trieste_mps_tall`, views named by block, view fixes that clear 1.4's top-check misses, proofs of the three surviving mutants | the three commands with `OUTLINE=tall`, then `make eco`, `make handoff` and `make top-check` for each wide grade after `signoff run ... --only parasitics` (see the record) |
 | 1.4 | 4178cb2 | `release-4178cb2`, `release-1000-4178cb2` | [release_1.4](runs/release_1.4.rst) | both grades 9% smaller in cell area (small drives, synthesis margins, recovery after the tree), dies of 34,060 and 34,102 um2, the 1000 MHz grade's margin back to +89 ps | the three commands, then again with `GRADE=1000` |
 | 1.3 | 761b0ae | `release-761b0ae`, `release-1000-761b0ae` | [release_1.3](runs/release_1.3.rst) | the 1000 MHz grade, fewer hold buffers, views timed as the sign-off times | the three commands, then again with `GRADE=1000` |
 | 1.2 | 51b9100 | `release-51b9100` | [release_1.2](runs/release_1.2.rst) | register clock gating, 34.6% less power without the SRAMs | the three commands |
