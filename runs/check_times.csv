@@ -543,3 +543,37 @@ metal-eco-tall-deb74db,exceptions,pass,2459.5
 metal-eco-tall-deb74db,clocks,pass,2460.4
 metal-eco-tall-deb74db,constrained,pass,2460.4
 metal-eco-tall-deb74db,sdc,pass,2462.6
+release-tall-8a6a78f,frozen,n/a,0.0
+release-tall-8a6a78f,rebuilt,n/a,0.0
+release-tall-8a6a78f,levels,n/a,0.0
+release-tall-8a6a78f,goals,pass,0.0
+release-tall-8a6a78f,faults,n/a,0.0
+release-tall-8a6a78f,record,pass,0.0
+release-tall-8a6a78f,lock,pass,0.3
+release-tall-8a6a78f,antenna,n/a,27.9
+release-tall-8a6a78f,placement,pass,41.7
+release-tall-8a6a78f,size,pass,52.9
+release-tall-8a6a78f,grid,pass,65.1
+release-tall-8a6a78f,design,pass,67.6
+release-tall-8a6a78f,structure,pass,68.1
+release-tall-8a6a78f,equiv,pass,264.6
+release-tall-8a6a78f,electrical,pass,289.0
+release-tall-8a6a78f,parasitics,pass,290.6
+release-tall-8a6a78f,slack,pass,301.2
+release-tall-8a6a78f,corners,pass,303.3
+release-tall-8a6a78f,lvs,pass,334.5
+release-tall-8a6a78f,macros,pass,567.0
+release-tall-8a6a78f,coverage,pass,567.5
+release-tall-8a6a78f,crossings,pass,595.6
+release-tall-8a6a78f,power,pass,745.3
+release-tall-8a6a78f,bench,pass,762.3
+release-tall-8a6a78f,rtl,pass,1182.9
+release-tall-8a6a78f,ir,pass,1267.5
+release-tall-8a6a78f,routing,pass,1400.3
+release-tall-8a6a78f,gatesim,pass,1411.4
+release-tall-8a6a78f,drc,pass,1450.9
+release-tall-8a6a78f,mutants,pass,1475.7
+release-tall-8a6a78f,exceptions,pass,1962.0
+release-tall-8a6a78f,clocks,pass,1963.0
+release-tall-8a6a78f,constrained,pass,1963.2
+release-tall-8a6a78f,sdc,pass,1964.4

@@ -30,8 +30,11 @@ The figures come from the record runs `signoff-e03bf28` (900 MHz),
 on the same layout ([runs/signoff_1.4.rst](runs/signoff_1.4.rst),
 [runs/signoff.csv](runs/signoff.csv)), with the area levers of
 [runs/area_recovery_1.4.rst](runs/area_recovery_1.4.rst). The release runs
-rebuilt both layouts byte for byte from a clean clone of commit 4178cb2 and
-matched every figure ([runs/release_1.4.rst](runs/release_1.4.rst)). Figures that
+rebuilt both wide layouts byte for byte from a clean clone of commit 4178cb2 and
+matched every figure ([runs/release_1.4.rst](runs/release_1.4.rst)), and
+release 1.5's run (`release-tall-8a6a78f`, a clean clone of commit 8a6a78f)
+rebuilt all three layouts byte for byte and matched every figure of the
+derivative ([runs/release_1.5.rst](runs/release_1.5.rst)). Figures that
 involve the SRAMs are estimates from the macros' typical-only views.
 
 | target | limit (900 / 1000 MHz) | 900 MHz | 1000 MHz | tall (900 MHz) | judged by |
@@ -172,7 +175,7 @@ signoff/trieste_mps_1000.toml`, or `signoff run signoff/trieste_mps_tall.toml`
 for the derivative, which `make signoff` runs after its rebuild.
 Nothing stands in `signoff/pending` or `tb/pending`.
 
-The test command, which CI runs through `.ci/run`, is `make ci`. It passed 24 of 24 steps on a clean clone of commit 9937fe2 with an empty `HOME` (Release 1.4 record).
+The test command, which CI runs through `.ci/run`, is `make ci`. It passed 34 of 34 steps on a clean clone of commit c8de81d with an empty `HOME` ([runs/release_1.5.rst](runs/release_1.5.rst)).
 
 ## Releases
 
@@ -193,13 +196,14 @@ once for each grade.
 ## Documents
 
 - [Specification](doc/plan.rst), with the clocking, speed grades, resets,
-  floorplan and placement pictures
+  floorplan, the tall derivative's rule and placement pictures
 - [Interface](doc/interface.rst), with the ports, registers and outcomes
 - [Units](doc/units.rst)
 - [Constraints](doc/constraints.rst)
 - [Verification](doc/verification.rst) and [models](doc/models.rst)
 - [Design review](doc/design_review.rst), with S5 to S7 found after the
-  freeze, G1 and G2 for the clock gating, and F1 to F5 for the 1000 MHz grade
+  freeze, G1 and G2 for the clock gating, F1 to F5 for the 1000 MHz grade,
+  A1 to A6 for the area recovery and T1 to T3 for the tall derivative
 - [Integration notes](doc/integration.rst)
 - [The project's own sign-off scripts](doc/signoff_scripts.rst)
 - Run records in [runs/](runs/)
