@@ -92,32 +92,32 @@ module mps_clocks (
     .reset   (dfi_reset)
   );
 
+  // Sample every synchronized reset
+  // The synchronizers assert at any time, so each one enters the sequence through a single flop, and
+  // every register below sees an assertion at the same core edge.
+  logic core_reset_seen_q;
+  logic h_reset_seen_q;
+  logic dfi_reset_seen_q;
+
+  always_ff @(posedge clk_core) begin
+    core_reset_seen_q <= core_reset;
+    h_reset_seen_q <= h_reset;
+    dfi_reset_seen_q <= dfi_reset;
+  end
+
   // Stretch the core reset
   logic [1:0] stretch_q;
   logic       core_reset_long;
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (core_reset_seen_q) begin
       stretch_q <= 2'd3;
     end else if (stretch_q != 2'd0) begin
       stretch_q <= stretch_q - 2'd1;
     end
   end
 
-  assign core_reset_long = core_reset | (stretch_q != 2'd0);
-
-  // Sample the divided resets
-  logic h_reset_seen_q;
-  logic dfi_reset_seen_q;
-
-  always_ff @(posedge clk_core) begin
-    if (!phase_q[0]) begin
-      h_reset_seen_q <= h_reset;
-    end
-    if (phase_q == 2'd0) begin
-      dfi_reset_seen_q <= dfi_reset;
-    end
-  end
+  assign core_reset_long = core_reset_seen_q | (stretch_q != 2'd0);
 
   // Reset sequence
   logic            any_reset;
@@ -130,9 +130,10 @@ module mps_clocks (
 
   // The flush starts and ends only after a phase 0 or phase 2 cycle, so every clk_h register sees each change once.
   // Every state names its next state, and an unknown state at power-up falls into the drain.
+  // The drain counts the stop cycle, in which the sampled reset already holds the picks, as its first.
   always_comb begin
     state_next = DRAIN;
-    count_next = DRAIN_CYCLES - 7'd1;
+    count_next = DRAIN_CYCLES - 7'd2;
     case (state_q)
       RUN: begin
         if (!any_reset) begin
@@ -169,13 +170,22 @@ module mps_clocks (
     endcase
   end
 
+  // Sequence registers
+  logic stop_q;
+  logic hold_q;
+
   always_ff @(posedge clk_core) begin
     state_q <= state_next;
     count_q <= count_next;
-    req_stop <= (state_next == DRAIN) || (state_next == FLUSH);
+    stop_q <= (state_next == DRAIN) || (state_next == FLUSH);
     req_flush <= (state_next == FLUSH);
-    pick_hold <= (state_next != RUN);
+    hold_q <= (state_next != RUN);
     resetting <= (state_next == FLUSH) || (state_next == HOLD);
   end
+
+  // Stop from the sampled resets
+  // They act in the cycle after the assertion, one cycle before the sequence's own registers follow.
+  assign req_stop = stop_q | any_reset;
+  assign pick_hold = hold_q | any_reset;
 
 endmodule

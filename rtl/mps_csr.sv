@@ -82,6 +82,17 @@ module mps_csr (
   logic        write_response_next;
   logic        read_response_next;
 
+  // Readies, low at once under the host reset
+  // The ready registers follow h_reset only at the next edge, and the synchronizer asserts at any time,
+  // so without the gate a transfer offered then would be taken by logic in reset.
+  logic awready_q;
+  logic wready_q;
+  logic arready_q;
+
+  assign axil_awready = awready_q & ~h_reset;
+  assign axil_wready = wready_q & ~h_reset;
+  assign axil_arready = arready_q & ~h_reset;
+
   assign write_address_taken = axil_awvalid & axil_awready;
   assign write_data_taken = axil_wvalid & axil_wready;
   assign read_address_taken = axil_arvalid & axil_arready;
@@ -100,16 +111,16 @@ module mps_csr (
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
       read_address_held <= 1'b0;
-      axil_awready <= 1'b0;
-      axil_wready <= 1'b0;
-      axil_arready <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      arready_q <= 1'b0;
     end else begin
       write_address_held <= write_address_next;
       write_data_held <= write_data_next;
       read_address_held <= read_address_next;
-      axil_awready <= ~write_address_next & ~write_response_next;
-      axil_wready <= ~write_data_next & ~write_response_next;
-      axil_arready <= ~read_address_next & ~read_response_next;
+      awready_q <= ~write_address_next & ~write_response_next;
+      wready_q <= ~write_data_next & ~write_response_next;
+      arready_q <= ~read_address_next & ~read_response_next;
     end
     if (write_address_taken) begin
       write_address <= axil_awaddr[11:2];

@@ -65,20 +65,29 @@ module mps_host_link (
   logic       write_taken;
   logic       opcode_error_q;
 
+  // Readies, low at once under the host reset
+  // The ready registers follow h_reset only at the next edge, and the synchronizer asserts at any time,
+  // so without the gate a transfer offered then would be taken by logic in reset.
+  logic cmd_ready_q;
+  logic wdata_ready_q;
+
+  assign host_cmd_ready = cmd_ready_q & ~h_reset;
+  assign host_wdata_ready = wdata_ready_q & ~h_reset;
+
   assign opcode = host_cmd[49:48];
   assign command_taken = host_cmd_valid & host_cmd_ready;
   assign write_taken = command_taken & (opcode == OPCODE_WRITE);
 
   // Port register, reserved opcodes stop here
-  // The stop clears host_cmd_ready directly, because core_accept_ok follows it only after a phase 0 or 2
+  // The stop clears the command ready directly, because core_accept_ok follows it only after a phase 0 or 2
   // cycle and would let the ready fall one clk_h edge late.
   always_ff @(posedge clk_h) begin
     if (h_reset) begin
-      host_cmd_ready <= 1'b0;
+      cmd_ready_q <= 1'b0;
       hl_cmd_valid <= 1'b0;
       opcode_error_q <= 1'b0;
     end else begin
-      host_cmd_ready <= core_accept_ok & ~req_stop;
+      cmd_ready_q <= core_accept_ok & ~req_stop;
       hl_cmd_valid <= command_taken & (opcode[1] ^ opcode[0]);
       opcode_error_q <= command_taken & (opcode[1] ~^ opcode[0]);
     end
@@ -194,9 +203,9 @@ module mps_host_link (
   // Ready while beats are owed and one entry will be free
   always_ff @(posedge clk_h) begin
     if (h_reset) begin
-      host_wdata_ready <= 1'b0;
+      wdata_ready_q <= 1'b0;
     end else begin
-      host_wdata_ready <= (owed_next != 8'd0) & ~(stage_a_next & stage_b_next & ~req_flush);
+      wdata_ready_q <= (owed_next != 8'd0) & ~(stage_a_next & stage_b_next & ~req_flush);
     end
   end
 

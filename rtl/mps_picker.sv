@@ -40,6 +40,7 @@ module mps_picker #(
   output logic [WINDOW_DEPTH-1:0]                   write_grant_entry,
   output logic [31:0]                               grant_pair,
   output logic [3:0]                                grant_write_die,
+  output logic [63:0]                               read_turn,
 
   output logic                                      pick_valid,
   output logic                                      pick_write,
@@ -217,6 +218,22 @@ module mps_picker #(
     pick_slot <= pick_slot_next;
     pick_partition <= pick_addr[5:0];
     pick_port <= pick_port_next;
+  end
+
+  // Turn of each partition's aged reads against the aged writes to its pair
+  // A write hands both partitions of its pair to their reads, and a read hands its partition back, so
+  // neither kind holds a pair for good while both are aged. The turn is set from the registered pick, off
+  // the loop, and reaches the eligibility before a pair busy for 3 cycles or more takes its next command.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 64; p++) begin
+      if (flush) begin
+        read_turn[p] <= 1'b0;
+      end else if (pick_valid && pick_write && pick_partition[5:1] == 5'(p / 2)) begin
+        read_turn[p] <= 1'b1;
+      end else if (pick_valid && !pick_write && pick_partition == 6'(p)) begin
+        read_turn[p] <= 1'b0;
+      end
+    end
   end
 
   // Slot registers

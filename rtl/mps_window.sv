@@ -24,6 +24,8 @@ module mps_window #(
   input  logic [7:0]                         age_limit,
   input  logic                               age_step,
   input  logic [31:0]                        other_aged_pairs,
+  input  logic [63:0]                        other_aged_partitions,
+  input  logic [63:0]                        read_turn,
 
   output logic [WINDOW_DEPTH-1:0]            entry_valid,
   output logic [WINDOW_DEPTH-1:0]            entry_ok,
@@ -33,7 +35,8 @@ module mps_window #(
   output logic [WINDOW_DEPTH-1:0][31:0]      entry_addr,
   output logic [WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] entry_older,
   output logic [31:0]                        busy,
-  output logic [31:0]                        aged_pairs
+  output logic [31:0]                        aged_pairs,
+  output logic [63:0]                        aged_partitions
 );
 
   // Free entry for the insertion
@@ -147,6 +150,25 @@ module mps_window #(
     end
   end
 
+  // Close pairs by turn
+  // Where aged reads and ready aged writes wait for one pair, each partition's turn closes the pair to one kind.
+  // A reserved pair is closed to its unaged commands anyway, so the aged ones can be closed for the whole
+  // pair through the write busy copy and for one partition through the read conditions.
+  logic [63:0] read_closed;
+  logic [31:0] write_closed;
+  logic [63:0] condition_open;
+
+  for (genvar p = 0; p < 64; p++) begin : g_read_closed
+    assign read_closed[p] = READ_WINDOW & other_aged_pairs[p/2] & !read_turn[p];
+  end
+
+  for (genvar q = 0; q < 32; q++) begin : g_write_closed
+    assign write_closed[q] = !READ_WINDOW & ((other_aged_partitions[2*q] & read_turn[2*q])
+                                             | (other_aged_partitions[2*q+1] & read_turn[2*q+1]));
+  end
+
+  assign condition_open = condition_next & ~read_closed;
+
   // Pair busy copy
   // The write copy also blocks the pairs of a die at its write limit, so write eligibility needs no die term.
   if (READ_WINDOW) begin : g_read_busy
@@ -157,7 +179,7 @@ module mps_window #(
     always_ff @(posedge clk) begin
       for (int q = 0; q < 32; q++) begin
         busy[q] <= busy_next[q] | grant_pair[q] | die_full_next[q/8]
-                   | (grant_write_die[q/8] & die_edge_next[q/8]);
+                   | (grant_write_die[q/8] & die_edge_next[q/8]) | write_closed[q];
       end
     end
   end
@@ -209,7 +231,7 @@ module mps_window #(
 
   always_comb begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      entry_condition[i] = condition_next[READ_WINDOW ? entry_addr[i][5:0] : entry_slot[i]];
+      entry_condition[i] = condition_open[READ_WINDOW ? entry_addr[i][5:0] : entry_slot[i]];
     end
   end
 
@@ -221,30 +243,51 @@ module mps_window #(
   assign entry_holds_pair = entry_valid & entry_aged
                           & (READ_WINDOW ? {WINDOW_DEPTH{1'b1}} : entry_condition);
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 32; q++) begin
-      logic hit;
-      hit = 1'b0;
-      for (int i = 0; i < WINDOW_DEPTH; i++) begin
-        hit = hit | (entry_holds_pair[i] & entry_pair[i][q]);
+  // The read window keeps its aged partitions, which the turn of each partition needs.
+  if (READ_WINDOW) begin : g_aged_partitions
+    always_ff @(posedge clk) begin
+      for (int q = 0; q < 32; q++) begin
+        logic even_hit;
+        logic odd_hit;
+        even_hit = 1'b0;
+        odd_hit = 1'b0;
+        for (int i = 0; i < WINDOW_DEPTH; i++) begin
+          even_hit = even_hit | (entry_holds_pair[i] & entry_pair[i][q] & !entry_addr[i][0]);
+          odd_hit = odd_hit | (entry_holds_pair[i] & entry_pair[i][q] & entry_addr[i][0]);
+        end
+        aged_partitions[2*q] <= even_hit;
+        aged_partitions[2*q+1] <= odd_hit;
       end
-      aged_pairs[q] <= hit;
     end
+
+    for (genvar q = 0; q < 32; q++) begin : g_pair
+      assign aged_pairs[q] = aged_partitions[2*q] | aged_partitions[2*q+1];
+    end
+  end else begin : g_aged_pairs
+    always_ff @(posedge clk) begin
+      for (int q = 0; q < 32; q++) begin
+        logic hit;
+        hit = 1'b0;
+        for (int i = 0; i < WINDOW_DEPTH; i++) begin
+          hit = hit | (entry_holds_pair[i] & entry_pair[i][q]);
+        end
+        aged_pairs[q] <= hit;
+      end
+    end
+
+    assign aged_partitions = '0;
   end
 
-  // Reserve and close pairs
-  // A pair with a waiting aged write is closed to every read, aged reads included.
+  // Reserve pairs
   logic [31:0] reserved;
-  logic [31:0] closed;
 
   assign reserved = aged_pairs | other_aged_pairs;
-  assign closed = READ_WINDOW ? other_aged_pairs : 32'd0;
 
   // Entry conditions, one cycle ahead
   logic insert_condition;
   logic insert_blocked;
 
-  assign insert_condition = condition_next[insert_index];
+  assign insert_condition = condition_open[insert_index];
   assign insert_blocked = |(insert_pair & reserved);
 
   always_ff @(posedge clk) begin
@@ -253,7 +296,6 @@ module mps_window #(
         entry_ok[i] <= insert_condition & !insert_blocked;
       end else begin
         entry_ok[i] <= entry_condition[i]
-                       & !(|(entry_pair[i] & closed))
                        & !(|(entry_pair[i] & reserved) & !entry_aged[i]);
       end
     end

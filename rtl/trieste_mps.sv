@@ -183,6 +183,8 @@ module trieste_mps #(
   logic [WINDOW_DEPTH-1:0]                   read_grant_entry;
   logic [WINDOW_DEPTH-1:0]                   write_grant_entry;
   logic [31:0]                               grant_pair;
+  logic [63:0]                               read_turn;
+  logic [63:0]                               read_aged_partitions;
   logic [3:0]                                grant_write_die;
   logic                                      pick_valid;
   logic                                      pick_write;
@@ -409,6 +411,8 @@ module trieste_mps #(
     .age_limit        (age_limit),
     .age_step         (age_step),
     .other_aged_pairs (write_aged_pairs),
+    .other_aged_partitions ('0),
+    .read_turn        (read_turn),
     .entry_valid      (read_valid),
     .entry_ok         (read_ok),
     .entry_pair       (read_pair),
@@ -417,7 +421,8 @@ module trieste_mps #(
     .entry_addr       (read_addr),
     .entry_older      (read_older),
     .busy             (read_busy),
-    .aged_pairs       (read_aged_pairs)
+    .aged_pairs       (read_aged_pairs),
+    .aged_partitions  (read_aged_partitions)
   );
 
   mps_window #(
@@ -440,6 +445,8 @@ module trieste_mps #(
     .age_limit        (age_limit),
     .age_step         (age_step),
     .other_aged_pairs (read_aged_pairs),
+    .other_aged_partitions (read_aged_partitions),
+    .read_turn        (read_turn),
     .entry_valid      (write_valid),
     .entry_ok         (write_ok),
     .entry_pair       (write_pair),
@@ -448,7 +455,8 @@ module trieste_mps #(
     .entry_addr       (write_addr),
     .entry_older      (write_older),
     .busy             (write_busy),
-    .aged_pairs       (write_aged_pairs)
+    .aged_pairs       (write_aged_pairs),
+    .aged_partitions  ()
   );
 
   mps_partition_state u_partition_state (
@@ -503,6 +511,7 @@ module trieste_mps #(
     .write_grant_entry (write_grant_entry),
     .grant_pair        (grant_pair),
     .grant_write_die   (grant_write_die),
+    .read_turn         (read_turn),
     .pick_valid        (pick_valid),
     .pick_write        (pick_write),
     .pick_slot         (pick_slot),
