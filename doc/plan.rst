@@ -181,50 +181,83 @@ A write in the window is eligible when
 A window entry ages in steps of 16 core cycles, counted by one free-running
 divider, so an entry counts as aged between ``AGE_LIMIT`` x 16 and
 (``AGE_LIMIT`` + 1) x 16 core cycles after it entered its window. A tile pair
-is reserved while an aged read or an aged write to it waits. An aged write
-counts only once it is ready (its line complete and no older command to its
-line queued), because an aged write that waits for an older read of its own
-line must not close the pair to that read. While a ready aged write to a pair
-waits, only the aged writes to that pair are eligible. While only aged reads to
-a pair wait, only those reads are eligible. Aged writes go first because a
-stream of reads to a pair ages too when ``AGE_LIMIT`` is short, and would
-otherwise still win every cycle below the watermark. ``AGE_LIMIT`` of 0 turns
-aging off.
+is reserved while an aged read or an aged write to it waits, and a reserved
+pair takes only aged commands. An aged write counts only once it is ready (its
+line complete and no older command to its line queued), because an aged write
+that waits for an older read of its own line must not close the pair to that
+read. ``AGE_LIMIT`` of 0 turns aging off.
+
+Where aged reads and ready aged writes wait for one pair, the two kinds take
+turns. Each partition has a turn bit. A write pick sets the bits of both
+partitions of its pair, and a read pick clears the bit of its own partition.
+An aged read is eligible only while its partition has the turn, and the aged
+writes to a pair only while no aged read of a partition with the turn waits
+for it. So after a write the waiting reads of each partition go first, one
+read per partition, and the writes follow. A read of a partition that a stream
+of writes keeps in recovery then waits for one recovery time, and a write that
+a stream of reads keeps off its pair waits for at most one read of each
+partition. The flush clears every turn bit. The bits follow the registered
+pick, so a pick acts on the picks from the third core cycle after it, before
+the pair can take its next command when ``T_READ`` and ``T_WRITE`` are 3 or
+more.
 
 Aging orders the commands of one tile pair, and a ready aged write also
 changes the choice between reads and writes. The picker is in write-first mode
 while the write queue holds more queued writes than ``WRITE_WATERMARK``, or
-while a ready aged write waits in the write window. The second condition is
-taken from the registered pairs of ready aged writes and acts one core cycle
-after them. Without it, below the watermark, reads to other tile pairs could
-keep every bus cycle busy and hold off a write for as long as they came.
+while a ready aged write waits in the write window, also while its pair is
+closed to it by a read's turn. The second condition is taken from the
+registered pairs of ready aged writes and acts one core cycle after them.
+Without it, below the watermark, reads to other tile pairs could keep every
+bus cycle busy and hold off a write for as long as they came.
 
 The picker takes the oldest eligible read. It takes the oldest eligible write
 instead when no read is eligible, or when it is in write-first mode. It picks
 nothing when neither queue has an eligible entry.
 
-Write wait bound. Let a write be ready and in its window from core cycle t,
-with ``AGE_LIMIT`` not 0 and no older write in the write window. It is picked
-no later than cycle
+Wait bounds. The bounds below hold with ``AGE_LIMIT`` not 0 and ``T_READ``
+and ``T_WRITE`` of 3 or more. Let a write be ready and in its window from core
+cycle t, with no older write in the write window. It is picked no later than
+cycle
 
-   t + (``AGE_LIMIT`` + 1) x 16 + max(``T_READ``, ``T_WRITE``,
+   t + (``AGE_LIMIT`` + 1) x 16 + (``T_WRITE`` + ``T_WTR``)
+   + 2 x (``T_READ`` + 16) + max(``T_READ``, ``T_WRITE``,
    4 x ``READ_LATENCY``) + ``T_WRITE`` + 16,
 
 whatever reads are queued. It is aged by the first term. From then on its pair
-is reserved for it, so the pair turns idle within the larger of ``T_READ`` and
+takes aged commands only, and at most one read of each of its partitions goes
+before it, each within the recovery that earlier writes left and its own
+``T_READ``. The pair then turns idle within the larger of ``T_READ`` and
 ``T_WRITE``; reads claim only even data cycles, and the data cycles that reads
 claimed before lie at most ``4 x READ_LATENCY`` core cycles ahead; writes to
 its die picked meanwhile free a place within ``T_WRITE``; and it is the oldest
 eligible write once these have passed. The last 16 cycles cover the registered
-aging bits, the mode register and two pick groups. Each older write in the
-window can add ``T_WRITE`` + 8 core cycles to the bound. With ``AGE_LIMIT``
-of 0, the watermark alone bounds the write queue.
+aging bits, the mode register and two pick groups, and each read's 16 its
+registered bits and a pick group with an even data cycle. Each older write in
+the window can add ``T_WRITE`` + 8 core cycles to the bound.
+
+Let a read be in its window from core cycle t, with no older read in the read
+window and no write to another tile pair older than the writes to its own. It
+is picked no later than cycle
+
+   t + (``AGE_LIMIT`` + 1) x 16 + 2 x (``T_WRITE`` + ``T_WTR`` + ``T_READ``
+   + 16) + max(``T_READ``, ``T_WRITE``, 4 x ``READ_LATENCY``) + ``T_WRITE``
+   + 16,
+
+whatever writes are queued. Once it is aged, at most one write to its pair
+goes before it, after at most one read of the other partition, which has the
+terms of the write bound. The write gives its partition the turn and restarts
+its recovery, so the read then waits for ``T_WRITE`` + ``T_WTR``, for at most
+one more read of the other partition and for a pick group with a free data
+cycle. With the register defaults and ``AGE_LIMIT`` of 8 the bound is 688
+core cycles. Each older write to another tile pair can add ``T_WRITE`` + 8
+core cycles, as for a write. With ``AGE_LIMIT`` of 0, the watermark alone
+bounds the write queue and nothing bounds a read's wait.
 
 The even-cycle rule keeps reads from claiming every future bus cycle while the
 write queue is above the watermark. Without it, with a long read latency and a
 steady stream of reads, each write would find its data cycle already claimed
 by a read picked ``READ_LATENCY - 2`` cycles earlier, and the write queue would
-never drain. With it, half the bus cycles stay open to writes. The aging rule
+never drain. With it, half the bus cycles stay open to writes. The aging rule with its turns
 bounds how long a stream of writes to one partition can hold off a read of it,
 since each write restarts the partition's recovery time. It also bounds how
 long a stream of reads to one tile pair can hold off a write to it. Below the
@@ -404,7 +437,9 @@ makes those single cycles true by using the phase.
 
 * Core logic takes a value from a ``clk_h`` register only in phases 0 and 2,
   and from a ``clk_dfi`` register only in phase 0, which are the first core
-  cycles after those registers change.
+  cycles after those registers change. The synchronized resets are the
+  exception: the reset sequence samples them at every core edge, because they
+  assert at any time.
 * Core logic changes a register that a ``clk_h`` register reads only at the end
   of phases 0 and 2, so each value is seen exactly once.
 * Core registers that ``clk_dfi`` logic reads are written at most once per
@@ -660,15 +695,16 @@ free.
 Host link credits
 ~~~~~~~~~~~~~~~~~
 
-``host_cmd_ready`` is a register. It is set when each queue has at least three
-free slots and the forwarding queue at least three free entries, counted in the
-core and passed to the ``clk_h`` logic, and the block is out of reset and not
-flushing. The margin of three covers the commands between the port register and
-the slot allocation, so neither queue fills before ``host_cmd_ready`` falls.
+``host_cmd_ready`` is a register, gated by the synchronized ``rst_h_n``. It
+is set when each queue has at least three free slots and the forwarding queue
+at least three free entries, counted in the core and passed to the ``clk_h``
+logic, and the block is out of reset and not flushing. The margin of three
+covers the commands between the port register and the slot allocation, so
+neither queue fills before ``host_cmd_ready`` falls.
 
-``host_wdata_ready`` is a register, set while write beats are owed for accepted
-commands and the beat staging has room. A beat is taken into the write buffer
-at the host-side edge of its half.
+``host_wdata_ready`` is a register, gated in the same way, set while write
+beats are owed for accepted commands and the beat staging has room. A beat is
+taken into the write buffer at the host-side edge of its half.
 
 Resets
 ------
@@ -676,19 +712,37 @@ Resets
 Each clock domain has its own asynchronous active-low reset, ``rst_core_n``,
 ``rst_h_n`` and ``rst_dfi_n``. Each goes through a two-flop synchronizer with
 asynchronous assertion into its domain and is used there as a synchronous
-reset, because ASAP7 has no scan flop with an asynchronous reset. The
-synchronized ``clk_core`` reset is stretched to at least four core cycles, so
-every domain sees even a short pulse for at least one ``clk_dfi`` cycle. The
-synchronized resets are ordinary timed paths between the clocks.
+reset, because ASAP7 has no scan flop with an asynchronous reset. A
+synchronized reset asserts as soon as its raw reset falls and releases at the
+second edge of its clock after the raw reset rises. The release is an ordinary
+timed path into every register that the reset clears, in its own domain and
+between the clocks. The assertion is not timed, so it reaches the logic in
+only two ways:
+
+* The reset sequence takes each of the three synchronized resets through one
+  flop of its own, sampled at every core edge, and reads only those flops.
+  Every register of the sequence therefore sees an assertion at the same core
+  edge. An assertion within the flop's setup time of an edge is taken at that
+  edge or the next.
+* The ready outputs of the ``clk_h`` ports are gated by the synchronized
+  ``rst_h_n``, so they fall as soon as it asserts (see below).
+
+Other registers that a synchronized reset clears may see its assertion one
+edge apart. Each of them is held cleared until the release, so none keeps a
+value from that edge. The sampled ``clk_core`` reset is stretched to at least
+four core cycles, so every domain sees even a short pulse for at least one
+``clk_dfi`` cycle.
 
 Any reset starts the same sequence, counted in core cycles.
 
 #. Stop. The picker picks nothing from the cycle after the synchronized reset
-   asserts, and ``host_cmd_ready`` falls at the next ``clk_h`` edge.
-#. Drain. For 20 core cycles, every write already picked still sends its
-   data on ``media_wrdata`` in its data cycle. Read data that arrives is still
-   accepted.
-#. Flush. From the end of the drain until every reset has been released, and
+   asserts, whatever the reset and the phase, and ``host_cmd_ready`` falls at
+   the next ``clk_h`` edge.
+#. Drain. For 20 core cycles from the stop cycle, every write already picked
+   still sends its data on ``media_wrdata`` in its data cycle. Read data that
+   arrives is still accepted.
+#. Flush. From the end of the drain until every synchronized reset has been
+   released, and
    for at least four core cycles, the request state of all three domains is
    cleared: both queues and windows, the arrival lists, slot allocation, line
    match entries and links, the forwarding queue and its counts, the line
@@ -749,7 +803,12 @@ Each port accepts nothing while the logic behind it is in reset.
 ``host_cmd_ready`` is low from the stop to the end of the flush,
 ``host_wdata_ready`` and the AXI4-Lite ready signals are low while ``rst_h_n``
 is asserted or its synchronized reset is active, and ``media_rddata`` is ignored
-during the flush.
+during the flush. The five ready outputs of the ``clk_h`` ports
+(``host_cmd_ready``, ``host_wdata_ready``, ``axil_awready``, ``axil_wready``
+and ``axil_arready``) are registers gated by the synchronized ``rst_h_n``, so
+they fall as soon as ``rst_h_n`` falls and no transfer takes place at the
+next ``clk_h`` edge. This fall is asynchronous and not a timed path. The other
+outputs of the ``clk_h`` ports fall at the next ``clk_h`` edge.
 
 Test
 ----
