@@ -190,9 +190,10 @@ read. ``AGE_LIMIT`` of 0 turns aging off.
 Where aged reads and ready aged writes wait for one pair, the two kinds take
 turns. Each partition has a turn bit. A write pick sets the bits of both
 partitions of its pair, and a read pick clears the bit of its own partition.
-An aged read is eligible only while its partition has the turn, and the aged
-writes to a pair only while no aged read of a partition with the turn waits
-for it. So after a write the waiting reads of each partition go first, one
+While a ready aged write waits for a pair, an aged read of the pair is
+eligible only while its partition has the turn, and the aged writes to a pair
+are eligible only while no aged read of a partition with the turn waits for
+it. So after a write the waiting reads of each partition go first, one
 read per partition, and the writes follow. A read of a partition that a stream
 of writes keeps in recovery then waits for one recovery time, and a write that
 a stream of reads keeps off its pair waits for at most one read of each
@@ -221,7 +222,7 @@ cycle
 
    t + (``AGE_LIMIT`` + 1) x 16 + (``T_WRITE`` + ``T_WTR``)
    + 2 x (``T_READ`` + 16) + max(``T_READ``, ``T_WRITE``,
-   4 x ``READ_LATENCY``) + ``T_WRITE`` + 16,
+   4 x ``READ_LATENCY``) + ``T_WRITE`` + 16 + 8 x (``WINDOW_DEPTH`` - 1),
 
 whatever reads are queued. It is aged by the first term. From then on its pair
 takes aged commands only, and at most one read of each of its partitions goes
@@ -232,8 +233,12 @@ claimed before lie at most ``4 x READ_LATENCY`` core cycles ahead; writes to
 its die picked meanwhile free a place within ``T_WRITE``; and it is the oldest
 eligible write once these have passed. The last 16 cycles cover the registered
 aging bits, the mode register and two pick groups, and each read's 16 its
-registered bits and a pick group with an even data cycle. Each older write in
-the window can add ``T_WRITE`` + 8 core cycles to the bound.
+registered bits and a pick group with an even data cycle. Each older read in
+the read window can take one of those pick groups first, since the waiting
+write keeps the picker in write-first mode, which the last term counts as 8
+core cycles for each of the ``WINDOW_DEPTH`` - 1 other entries (248 at a
+window of 32). Each older write in the window can add ``T_WRITE`` + 8 core
+cycles to the bound.
 
 Let a read be in its window from core cycle t, with no older read in the read
 window and no write to another tile pair older than the writes to its own. It
@@ -241,15 +246,16 @@ is picked no later than cycle
 
    t + (``AGE_LIMIT`` + 1) x 16 + 2 x (``T_WRITE`` + ``T_WTR`` + ``T_READ``
    + 16) + max(``T_READ``, ``T_WRITE``, 4 x ``READ_LATENCY``) + ``T_WRITE``
-   + 16,
+   + 16 + 8 x (``WINDOW_DEPTH`` - 1),
 
 whatever writes are queued. Once it is aged, at most one write to its pair
 goes before it, after at most one read of the other partition, which has the
 terms of the write bound. The write gives its partition the turn and restarts
 its recovery, so the read then waits for ``T_WRITE`` + ``T_WTR``, for at most
 one more read of the other partition and for a pick group with a free data
-cycle. With the register defaults and ``AGE_LIMIT`` of 8 the bound is 688
-core cycles. Each older write to another tile pair can add ``T_WRITE`` + 8
+cycle. The last term counts the older reads that the read of the other
+partition may wait behind, as for a write. With the register defaults, a
+window of 32 and ``AGE_LIMIT`` of 8 the bound is 936 core cycles. Each older write to another tile pair can add ``T_WRITE`` + 8
 core cycles, as for a write. With ``AGE_LIMIT`` of 0, the watermark alone
 bounds the write queue and nothing bounds a read's wait.
 
@@ -439,7 +445,9 @@ makes those single cycles true by using the phase.
   and from a ``clk_dfi`` register only in phase 0, which are the first core
   cycles after those registers change. The synchronized resets are the
   exception: the reset sequence samples them at every core edge, because they
-  assert at any time.
+  assert at any time. The stop that follows can therefore start at any core
+  edge. It is a level of at least 20 core cycles, so every ``clk_h`` and
+  ``clk_dfi`` register sees it.
 * Core logic changes a register that a ``clk_h`` register reads only at the end
   of phases 0 and 2, so each value is seen exactly once.
 * Core registers that ``clk_dfi`` logic reads are written at most once per
@@ -723,7 +731,11 @@ only two ways:
   flop of its own, sampled at every core edge, and reads only those flops.
   Every register of the sequence therefore sees an assertion at the same core
   edge. An assertion within the flop's setup time of an edge is taken at that
-  edge or the next.
+  edge or the next. Such an assertion can also leave the flop metastable for
+  the rest of that edge's cycle, where its paths into the picker have only
+  their slack to settle in. The one flop narrows that exposure without
+  removing it. A second flop would remove it but stop the picks one cycle
+  later than the stop below allows.
 * The ready outputs of the ``clk_h`` ports are gated by the synchronized
   ``rst_h_n``, so they fall as soon as it asserts (see below).
 
@@ -736,8 +748,9 @@ four core cycles, so every domain sees even a short pulse for at least one
 Any reset starts the same sequence, counted in core cycles.
 
 #. Stop. The picker picks nothing from the cycle after the synchronized reset
-   asserts, whatever the reset and the phase, and ``host_cmd_ready`` falls at
-   the next ``clk_h`` edge.
+   asserts, whatever the reset and the phase. After ``rst_core_n`` or
+   ``rst_dfi_n``, ``host_cmd_ready`` falls at the next ``clk_h`` edge. After
+   ``rst_h_n`` it falls at once with the other ready outputs (below).
 #. Drain. For 20 core cycles from the stop cycle, every write already picked
    still sends its data on ``media_wrdata`` in its data cycle. Read data that
    arrives is still accepted.
@@ -800,15 +813,21 @@ Beyond that sequence:
 * The divider counter is never reset.
 
 Each port accepts nothing while the logic behind it is in reset.
-``host_cmd_ready`` is low from the stop to the end of the flush,
-``host_wdata_ready`` and the AXI4-Lite ready signals are low while ``rst_h_n``
-is asserted or its synchronized reset is active, and ``media_rddata`` is ignored
-during the flush. The five ready outputs of the ``clk_h`` ports
+``host_cmd_ready`` is low from the first ``clk_h`` edge after the stop to the
+end of the flush. A command that the link takes between a ``rst_core_n`` or
+``rst_dfi_n`` assertion and that edge is lost with the flush, like every
+request accepted before the flush. ``host_wdata_ready`` and the AXI4-Lite
+ready signals are low while ``rst_h_n`` is asserted or its synchronized
+reset is active, and ``media_rddata`` is ignored during the flush. The five ready outputs of the ``clk_h`` ports
 (``host_cmd_ready``, ``host_wdata_ready``, ``axil_awready``, ``axil_wready``
 and ``axil_arready``) are registers gated by the synchronized ``rst_h_n``, so
-they fall as soon as ``rst_h_n`` falls and no transfer takes place at the
-next ``clk_h`` edge. This fall is asynchronous and not a timed path. The other
-outputs of the ``clk_h`` ports fall at the next ``clk_h`` edge.
+they fall as soon as ``rst_h_n`` falls, after the delay of the synchronizer's
+clear and one gate. This fall is asynchronous and not a timed path. At a
+``clk_h`` edge that comes within that delay of the fall a transfer is
+undefined, and the reset discards whatever the block took. Both partners of
+each ``clk_h`` link, the transaction layer's link logic and the AXI4-Lite
+master, must therefore share ``rst_h_n``. The other outputs of the ``clk_h``
+ports fall at the next ``clk_h`` edge.
 
 Test
 ----
