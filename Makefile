@@ -933,6 +933,79 @@ pick-order-test-selftest: $(PICK_DIR)/mutant/files.f $(PICK_DIR)/mutant/$(PICK_T
 	[ $$failed -eq 0 ]
 
 # ---------------------------------------------------------------------------
+# Reset tests
+#
+# reset-tests runs three benches of tests/bench on the RTL of design.json: the clock unit's
+# reset sequence as generic gates whose flops see their inputs late (clock race), the stop
+# at the ports after each reset (reset stop) and the port readies under rst_h_n (reset ready).
+# reset-tests-selftest runs the same benches on copies of the RTL with the release 1.5 clock
+# unit (tests/cases/clocks_reset_unsampled.patch) and readies
+# (tests/cases/readies_registered.patch), and passes when every run fails for its reason.
+
+RESET_DIR     := $(abspath $(BUILD))/reset
+RESET_BENCHES := tests/bench/clock_race.f tests/bench/reset_stop.f tests/bench/reset_ready.f
+RESET_INPUTS  := design.json $(OPCODE_CONFIG) $(OPCODE_CELLS) tools/clock_gates.tcl $(RESET_BENCHES) \
+  $(foreach list,$(RESET_BENCHES),$(shell cat $(list)))
+
+include tools/reset.mk
+
+# File list of bench $(2) on the RTL under prefix $(1), made as the opcode test's is
+RESET_FILE_LIST = python3 -c 'import json, sys, tomllib; prefix = sys.argv[1]; d = json.load(open("design.json")); \
+  models = [f for m in tomllib.load(open("$(OPCODE_CONFIG)", "rb")).get("macro", []) for f in m.get("model", [])]; \
+  bench = [l.strip() for l in open(sys.argv[2]) if l.strip()]; \
+  print("\n".join([prefix + f for f in d["files"]] + models + ["$(OPCODE_CELLS)"] + bench))'
+
+# Copy of the RTL with patch $(2) under $(1)/src; a patch that does not apply stops the target
+RESET_COPY = rm -rf $(1)/src && mkdir -p $(1)/src && \
+  for f in $(RTL_FILES); do mkdir -p $(1)/src/$$(dirname $$f) && cp $$f $(1)/src/$$f || exit 1; done && \
+  patch -p1 --batch --forward -d $(1)/src < $(2)
+
+# Netlist and file lists of variant $(1), whose RTL lies under prefix $(2)
+RESET_LISTS = cd $(CURDIR) && mkdir -p $(RESET_DIR)/$(1) && \
+  echo "synthesizing the $(1) clock unit to generic gates" && \
+  $(call RESET_CLOCK_GATES,$(2),$(RESET_DIR)/$(1)/clocks.gates.v) > $(RESET_DIR)/$(1)/clock_gates.log 2>&1 && \
+  printf '%s\n' $(RESET_DIR)/$(1)/clocks.gates.v $(2)rtl/mps_clock_gate.sv $(OPCODE_CELLS) $$(cat tests/bench/clock_race.f) \
+    > $(RESET_DIR)/$(1)/race.f && \
+  $(RESET_FILE_LIST) "$(2)" tests/bench/reset_stop.f > $(RESET_DIR)/$(1)/stop.f && \
+  $(RESET_FILE_LIST) "$(2)" tests/bench/reset_ready.f > $(RESET_DIR)/$(1)/ready.f
+
+# Run each test TEST:VARIANT of $(1), judged as $(2)
+RESET_RUNS = passed=0; failed=0; \
+  for entry in $(1); do \
+    test=$${entry%%:*}; variant=$${entry\#*:}; \
+    case $$test in race) top=clock_race_tb ;; stop) top=reset_stop_tb ;; *) top=reset_ready_tb ;; esac; \
+    if tests/bench/reset_run.sh $$test "$$variant" $(2) $(RESET_DIR)/$$variant/$$test.log \
+      $(call RESET_RUN,$$top,$(RESET_DIR)/$$variant/$$test.f); \
+    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+  done;
+
+.PHONY: reset-tests reset-tests-selftest
+
+$(RESET_DIR)/rtl/lists.done: $(RESET_INPUTS) $(RTL_FILES)
+	@$(call RESET_LISTS,rtl,) || { tail -20 $(RESET_DIR)/rtl/clock_gates.log; exit 1; }
+	@touch $@
+
+$(RESET_DIR)/clocks/lists.done: $(RESET_INPUTS) $(RTL_FILES) tests/cases/clocks_reset_unsampled.patch
+	@$(call RESET_COPY,$(RESET_DIR)/clocks,tests/cases/clocks_reset_unsampled.patch)
+	@$(call RESET_LISTS,clocks,$(RESET_DIR)/clocks/src/) || { tail -20 $(RESET_DIR)/clocks/clock_gates.log; exit 1; }
+	@touch $@
+
+$(RESET_DIR)/readies/lists.done: $(RESET_INPUTS) $(RTL_FILES) tests/cases/readies_registered.patch
+	@$(call RESET_COPY,$(RESET_DIR)/readies,tests/cases/readies_registered.patch)
+	@$(call RESET_LISTS,readies,$(RESET_DIR)/readies/src/) || { tail -20 $(RESET_DIR)/readies/clock_gates.log; exit 1; }
+	@touch $@
+
+reset-tests: $(RESET_DIR)/rtl/lists.done
+	@$(call RESET_RUNS,race:rtl stop:rtl ready:rtl,pass) \
+	echo "reset tests on the RTL: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+reset-tests-selftest: $(RESET_DIR)/clocks/lists.done $(RESET_DIR)/readies/lists.done
+	@$(call RESET_RUNS,race:clocks stop:clocks ready:readies,fail) \
+	echo "reset tests self-test, each test failing on its patch: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
 # Surviving mutants of the sign-off's draw
 #
 # mutant-proofs proves each survivor (tests/cases/mutant_*.patch) equal to the unchanged RTL

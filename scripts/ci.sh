@@ -56,6 +56,8 @@ step scan_shift_selftest make scan-shift-selftest
 step threshold_share make vt-share
 step opcode_reset make opcode-reset-test
 step opcode_reset_selftest make opcode-reset-test-selftest
+step reset_tests make reset-tests
+step reset_tests_selftest make reset-tests-selftest
 step pick_order make pick-order-test
 step pick_order_selftest make pick-order-test-selftest
 step clock_rules_proof make clock-rules-proof clock-rules-proof-selftest

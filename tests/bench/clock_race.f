@@ -1,0 +1,2 @@
+tests/bench/generic_cells.sv
+tests/bench/clock_race_tb.sv
