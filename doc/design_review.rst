@@ -16,7 +16,12 @@ requirements, the plan and release 1.2's records before its design work, and
 gave F1 to F5. Release 1.4's area recovery was reviewed from the
 requirements and the plan before its design work, and gave A1 to A6. The
 tall derivative of release 1.5 was reviewed from the requirements, the plan
-and the kit's LEF files before its design work, and gave T1 to T3.
+and the kit's LEF files before its design work, and gave T1 to T3. A reading
+of release 1.5 at its ports and of its reset sequence found S8 to S11, which
+changed the specification and the RTL of every layout. Each got a test that
+fails on release 1.5's RTL and passes on the changed one. The changed plan
+was reviewed from the requirements and the specification alone, and gave M1
+to M6.
 
 .. list-table::
    :header-rows: 1
@@ -380,3 +385,108 @@ and the kit's LEF files before its design work, and gave T1 to T3.
        the wide outline.
      - the floorplan check of run ``signoff-tall-45c9681``: 52.0% at the
        floorplan and an aspect of 1:2.006 (944 rows of 2,353 sites)
+   * - S8
+     - Registers at their defaults but ``AGE_LIMIT`` 8, 50 writes to
+       partition P kept queued and one read of P: a write to P was picked
+       every 97 core cycles and the read not in 20,000. Each write waited
+       past its aging time, so a ready aged write always closed P's pair to
+       the read, and each restarted P's recovery of 128 cycles.
+     - high
+     - Aged reads and ready aged writes of one pair take turns by a turn bit
+       per partition, set for both partitions by a write pick and cleared by
+       a read pick of the partition. The specification states a read wait
+       bound beside the write bound (Picking).
+     - ``make aging-test`` (the case at ``AGE_LIMIT`` 8 and 64, both window
+       depths, and the mirror case of S4), its self-test on the release 1.5
+       rule; picker model and reference model
+   * - S9
+     - The clock unit took the asynchronously asserting synchronized resets
+       into the next-state logic of the sequence. With the count flops
+       seeing ``rst_core_n`` 60 ps later than the state flops, the flush
+       started 4 core cycles after the reset instead of 22, and two write
+       commands already sent got no data.
+     - high
+     - Each synchronized reset enters the sequence through one flop sampled
+       at every core edge, and only those flops feed it. The drain counts the
+       stop cycle as its first (specification, Resets).
+     - ``make reset-tests`` (clock race, 1,008 cases of late flop inputs) and
+       its self-test on the release 1.5 clock unit
+   * - S10
+     - With the picker picking in most cycles, ``rst_h_n`` asserted in a
+       phase 1 cycle let picks through one and two cycles later, and after
+       ``rst_dfi_n`` ``host_cmd_ready`` stayed high and a new line was offered
+       about 5 core cycles on. The divided resets were sampled only in some
+       phases and stopped the picks a cycle after that.
+     - high
+     - The sampled resets stop picks and requests in the cycle after the
+       assertion, for every reset and phase.
+     - ``make reset-tests`` (reset stop, 36 cases) and its self-test
+   * - S11
+     - An AXI4-Lite write offered just after a ``clk_h`` edge with ``rst_h_n``
+       falling 0.3 ns later was taken at the next edge by registers in reset
+       and never answered. All five ready outputs were high at that edge in 8
+       of 8 cases.
+     - high
+     - The five ready outputs are gated by the synchronized ``rst_h_n`` and
+       fall at once.
+     - ``make reset-tests`` (reset ready, 31 cases) and its self-test
+   * - M1
+     - As first written, an aged read was eligible only while its partition
+       had the turn, whether or not a write waited. A read and then a write
+       to one line, the read aged without a turn: the write is not ready
+       behind the read, so no write pick ever gives the turn, and the pair
+       is closed to both. After every flush, which clears the turns, aged
+       reads behind the flush's busy time would be closed too.
+     - high
+     - The turn closes a pair to an aged read only while a ready aged write
+       waits for the pair, as the RTL built it. The text was corrected.
+     - ``make aging-test``; picker model
+   * - M2
+     - Neither wait bound counted the older reads that take the even pick
+       groups while a waiting write keeps the picker in write-first mode.
+       With ``AGE_LIMIT`` 1, times of 3 and 20 older reads, a write bounded
+       at t + 104 went at t + 163.
+     - medium
+     - Both bounds add 8 core cycles for each of the ``WINDOW_DEPTH`` - 1
+       other entries (248 at a window of 32).
+     - ``make aging-test`` measures the waits against the corrected bounds
+   * - M3
+     - ``rst_core_n`` falling just before a ``clk_h`` edge: ``host_cmd_ready``
+       falls only at the ``clk_h`` edge after the stop, so commands taken at
+       the edges between are lost with the flush, against the plan's "low
+       from the stop".
+     - medium
+     - No change to the block. The host link is not in reset under
+       ``rst_core_n`` or ``rst_dfi_n``, and requests accepted before the
+       flush are lost, which the transaction layer must expect with any
+       reset. The specification now says that ``host_cmd_ready`` is low from
+       the first ``clk_h`` edge after the stop and that such commands are
+       lost.
+     - ``make reset-tests`` (reset stop checks the ready from that edge)
+   * - M4
+     - ``rst_h_n`` falling 100 ps before a ``clk_h`` edge: the gated readies
+       are still high at that edge, so the transaction layer counts a
+       transfer that the block may drop.
+     - medium
+     - The specification calls a transfer at that edge undefined and asks
+       both partners of each ``clk_h`` link, the AXI4-Lite master included,
+       to share ``rst_h_n``.
+     - none; the fall is not a timed path
+   * - M5
+     - An assertion within the sampling flop's setup window can leave it
+       metastable, and its paths into the picker have only their slack to
+       settle in, so the pick registers could disagree.
+     - medium
+     - Kept at one flop, because a second one would stop the picks a cycle
+       later than the stop rule allows. The specification states the
+       residual exposure (Resets).
+     - none
+   * - M6
+     - The stop step named one fall of ``host_cmd_ready`` for every reset,
+       the crossing rules did not cover a stop that starts at any core edge,
+       and ``T_WRITE`` of 2 lets a second write go before the turn acts.
+     - low
+     - The stop names the fall for each reset, the crossing rules call the
+       stop a level of at least 20 core cycles, and the wait bounds hold for
+       ``T_READ`` and ``T_WRITE`` of 3 or more.
+     - none

@@ -1450,3 +1450,74 @@ not see the block's numbering of data cycles, though it holds every read of a
 cycle alike), forwarded reads and write after read (reads and writes never
 share a line), resets under traffic and ``rst_h_n``, and the netlists. CI and
 the sign-off command do not run the test.
+
+Reset tests
+-----------
+
+Three benches of their own check the reset rules that the locked bench
+cannot reach: the reset sequence when its registers see an assertion at
+different edges, the stop at the ports for every reset and phase, and the
+ready outputs under ``rst_h_n``. ``make reset-tests`` runs them on the RTL of
+``design.json`` in the simulator, and ``make reset-tests-selftest`` runs them
+on copies of the RTL with the release 1.5 behaviour put back by a patch, on
+which each must fail for its own reason. CI runs both.
+
+Clock race. The clock unit is synthesized alone to generic gates and
+simulated with the bench's own models of those cells
+(``tests/bench/clock_race_tb.sv``, ``tests/bench/generic_cells.sv``). Every
+flop starts at a random value, and the flops whose instance name matches one
+of 14 patterns (none, all, the state, count, stop, flush, hold, resetting,
+stretch, sampling and synchronizer flops, and the inverses of three of them)
+see their D input 60 ps late. Each reset is asserted in a core cycle of each
+phase, 5, 25, 45, 80, 400 and 1000 ps before the cycle's end, and held for 12
+or 40 cycles, 1,008 cases in all. Sampled 20 ps before each edge, the test
+requires ``pick_hold`` and ``req_stop`` to rise together in the stop cycle,
+``req_flush`` and ``resetting`` to rise at the first cycle at or after the
+stop cycle plus 20 that follows a phase 0 or 2 cycle, a flush of at least 4
+cycles that ends after a phase 0 or 2 cycle and not before the release, no
+stop in the hold, a hold of exactly 96 cycles and the bench's own phase
+count. The stop cycle is the cycle after the assertion, or the one after that
+when the sampling flop is delayed and the assertion comes within 60 ps of the
+edge, which the specification allows (Resets). The whole sequence must then
+move with it. Its self-test patch ``tests/cases/clocks_reset_unsampled.patch``
+puts back the clock unit of release 1.5.
+
+Reset stop (``tests/bench/reset_stop_tb.sv``) reuses the locked bench's
+package, host and AXI4-Lite drivers, media model and ``div_sync`` assertion.
+Reads to random partitions keep the picker picking once per ``clk_dfi``
+cycle. Each reset is asserted in a core cycle c of each phase, at 10, 50 and
+90% of the cycle, and held for 8 cycles, 36 cases. No read may be picked from
+cycle c+1 until ``host_cmd_ready`` returns (the pick cycle is the slot time
+less five), ``host_cmd_ready`` must be low at every ``clk_h`` sample from the
+second ``clk_h`` edge after the stop cycle to c+25, and no new line may start
+on ``host_rdata`` from the first ``clk_h`` edge after the stop. Every case
+had a pick in the 8 cycles before the assertion. Its self-test uses the same
+patch, on which ``rst_h_n`` fails 6 of 12 cases (picks at c+1 or c+2 in
+phases 1 and 2) and ``rst_dfi_n`` 12 of 12 (``host_cmd_ready`` high and a new
+line 4 or 5 core cycles after the assertion).
+
+Reset ready (``tests/bench/reset_ready_tb.sv``) has its own host and
+AXI4-Lite masters. At every ``clk_h`` edge while ``rst_h_n`` is low, and up to
+the second ``clk_h`` edge after its release, all five ready outputs must be
+low and no handshake may take place. Sixteen cases offer an AXI4-Lite write
+or read of ``WRITE_WATERMARK`` 50 ps after a ``clk_h`` edge of each phase,
+with ``rst_h_n`` falling 0.3, 0.8, 1.3 or 1.9 ns later, and hold the access
+through the reset. It must complete with OKAY within 400 core cycles of the
+release, and a read must then give the written value or the default. Two
+cases offer an access in the first ``clk_h`` cycle after the release. Twelve
+cases owe four write beats with every master offering and let ``rst_h_n``
+fall in either core cycle of a ``clk_h`` cycle of each phase, at 20, 60 or
+90%. Its self-test patch ``tests/cases/readies_registered.patch`` puts back
+the registered readies of release 1.5, on which 30 of 31 cases fail with
+readies high and handshakes taken under the reset and write responses
+missing.
+
+On run ``reset-tests-0dc19db`` (commit 0dc19db) the three benches passed
+1,008, 36 and 31 cases on the RTL in 1.0, 1.5 and 0.2 s, and each failed on
+its patch. On the mended RTL 144 clock race cases stopped one cycle late, all
+with the sampling flop delayed and the assertion within 60 ps of the edge.
+The benches run in the simulator only, not in Verilator. The clock race
+test matches its delay patterns on register names, so a pattern that matches
+no name behaves like the empty one. With the read backlog the stop test sees
+picks mostly in the first cycle of each group, so a late pick in phases 0 to
+2 is caught only where a pick falls there.

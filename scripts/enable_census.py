@@ -464,7 +464,7 @@ RTL_READING = {
     "u_host_link.stage_a_valid": ("none", "stage_a_valid <= stage_a_next in every cycle out of the flush"),
     "u_host_link.stage_b_valid": ("none", "stage_b_valid <= stage_b_next in every cycle out of the flush"),
     "u_host_link.write_slot_count": ("none", "count + push - pop in every cycle out of the flush"),
-    "u_host_link.host_wdata_ready": ("none", "assigned in every cycle out of reset"),
+    "u_host_link.wdata_ready_q": ("none", "assigned in every cycle out of reset"),
     "u_picker.read_bus_free": ("none", "assigned in both arms of 'if (phase == 2)'"),
     "u_picker.write_bus_free": ("none", "assigned in both arms of 'if (phase == 2)'"),
     "u_picker.write_first": ("none", "assigned in both arms of 'if (take_write)'"),
