@@ -933,6 +933,73 @@ pick-order-test-selftest: $(PICK_DIR)/mutant/files.f $(PICK_DIR)/mutant/$(PICK_T
 	[ $$failed -eq 0 ]
 
 # ---------------------------------------------------------------------------
+# Aged read and write waits
+#
+# A bench of its own (tests/bench/aging_tb.sv) on the locked bench's package and drivers that
+# measures at the ports how long an aged read waits behind writes to its partition and how long
+# a ready write waits behind aged reads to its tile pair, against the specification's wait
+# bounds. aging-test runs it on the RTL of design.json in each simulator at both window depths
+# and passes when every run passes. aging-test-selftest runs it on a copy of the RTL with
+# tests/cases/aging_without_turn.patch applied (the read window closed wherever a ready aged
+# write waits, with no turn) and passes when every run fails on the read bound. The simulators'
+# commands are in tools/aging.mk.
+
+AGING_DIR    := $(abspath $(BUILD))/aging
+AGING_PATCH  := tests/cases/aging_without_turn.patch
+AGING_BENCH  := tests/bench/aging.f
+AGING_DEPTHS := 32 16
+AGING_INPUTS := design.json $(OPCODE_CONFIG) $(AGING_BENCH) $(OPCODE_CELLS) $(shell cat $(AGING_BENCH))
+
+include tools/aging.mk
+
+# File list of a variant, made as the opcode test's is
+AGING_FILE_LIST = python3 -c 'import json, sys, tomllib; prefix = sys.argv[1]; d = json.load(open("design.json")); \
+  models = [f for m in tomllib.load(open("$(OPCODE_CONFIG)", "rb")).get("macro", []) for f in m.get("model", [])]; \
+  bench = [l.strip() for l in open("$(AGING_BENCH)") if l.strip()]; \
+  print("\n".join([prefix + f for f in d["files"]] + models + ["$(OPCODE_CELLS)"] + bench))'
+
+# Run variant $(1) in every simulator at every depth, each run judged as $(2)
+AGING_RUNS = passed=0; failed=0; \
+  $(foreach sim,$(AGING_SIMULATORS),$(foreach depth,$(AGING_DEPTHS), \
+    if tests/bench/aging_run.sh "$(sim) depth $(depth) $(1)" $(2) $(AGING_DIR)/$(1)/$(sim)_$(depth).log \
+      $(call AGING_RUN_$(sim),$(AGING_DIR)/$(1)/files.f,$(AGING_DIR)/$(1),$(depth)); \
+    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi;))
+
+.PHONY: aging-test aging-test-selftest
+
+$(AGING_DIR)/rtl/files.f: $(AGING_INPUTS) $(RTL_FILES)
+	@mkdir -p $(@D)
+	$(AGING_FILE_LIST) "" > $@
+
+# The copy of the RTL with the old rule; a patch that does not apply stops the self-test
+$(AGING_DIR)/mutant/files.f: $(AGING_INPUTS) $(RTL_FILES) $(AGING_PATCH)
+	@rm -rf $(@D)/src
+	@mkdir -p $(@D)/src
+	@for f in $(RTL_FILES); do mkdir -p $(@D)/src/$$(dirname $$f) && cp $$f $(@D)/src/$$f || exit 1; done
+	patch -p1 --batch --forward -d $(@D)/src < $(AGING_PATCH)
+	$(AGING_FILE_LIST) $(@D)/src/ > $@
+
+# Build the ahead-compiled bench of a variant at every depth
+$(AGING_DIR)/%/built: $(AGING_DIR)/%/files.f
+	@for depth in $(AGING_DEPTHS); do \
+	  echo "building the test on the $* variant at WINDOW_DEPTH $$depth, log in $(@D)/$$depth/build.log"; \
+	  mkdir -p $(@D)/$$depth; start=$$(date +%s); \
+	  $(call AGING_BUILD,$<,$(@D),$$depth) > $(@D)/$$depth/build.log 2>&1 || { tail -30 $(@D)/$$depth/build.log; exit 1; }; \
+	  echo "built in $$(( $$(date +%s) - start )) s"; \
+	done
+	@touch $@
+
+aging-test: $(AGING_DIR)/rtl/files.f $(AGING_DIR)/rtl/built
+	@$(call AGING_RUNS,rtl,pass) \
+	echo "aging test on the RTL: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+aging-test-selftest: $(AGING_DIR)/mutant/files.f $(AGING_DIR)/mutant/built
+	@$(call AGING_RUNS,mutant,fail) \
+	echo "aging test self-test, the test failing on the old rule: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
 # Surviving mutants of the sign-off's draw
 #
 # mutant-proofs proves each survivor (tests/cases/mutant_*.patch) equal to the unchanged RTL

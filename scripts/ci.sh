@@ -58,6 +58,8 @@ step opcode_reset make opcode-reset-test
 step opcode_reset_selftest make opcode-reset-test-selftest
 step pick_order make pick-order-test
 step pick_order_selftest make pick-order-test-selftest
+step aging make aging-test
+step aging_selftest make aging-test-selftest
 step clock_rules_proof make clock-rules-proof clock-rules-proof-selftest
 step read_tag_proof make mutant-proofs MUTANT_PROOFS=mps_host_link:read_tag_toggle:host_link:-
 
