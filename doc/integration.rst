@@ -396,9 +396,12 @@ against those divided clocks at the block's registers.
 
 Never pulse ``div_sync`` again while any domain of the block is out of reset,
 unless the pulse is in phase with the counter (the core cycle before a
-``clk_dfi`` edge). A pulse out of phase moves ``clk_h`` and ``clk_dfi`` by one
-to three core cycles against the neighbours, port transfers of that moment are
-lost, and the block must be reset in all three domains.
+``clk_dfi`` edge). A pulse with all three resets asserted must come no earlier
+than 24 core cycles after the resets assert, once the drain has ended,
+because writes picked before the resets still send their data in the drain
+(see the specification, Resets). A pulse out of phase moves ``clk_h`` and
+``clk_dfi`` by one to three core cycles against the neighbours, port transfers
+of that moment are lost, and the block must be reset in all three domains.
 
 The per-clock latency report (``trieste_mps_clock_latency.txt``, or
 ``trieste_mps_1000_clock_latency.txt``) gives, for each clock at the slow and
@@ -593,7 +596,9 @@ requests in flight in the block (see the specification, Resets). The chip must
 therefore:
 
 * share ``rst_h_n`` with the transaction layer's link logic on the host link,
-  since ``rst_h_n`` resets the block's side of the link at once;
+  and with the AXI4-Lite master as well, since ``rst_h_n`` resets the block's
+  side of both at once and a register access whose response is pending then
+  gets none;
 * reset the transaction layer's request tracking with any of the three resets,
   since requests accepted and not completed before a flush are lost;
 * wait for ``host_cmd_ready`` after a reset, which returns once the block has

@@ -314,15 +314,25 @@ same cycle act as if the read came first.
 Registers
 ---------
 
-The registers are on ``clk_h``. Only ``rst_h_n`` resets them. Change timing
-registers only while no command is queued and no reset sequence runs
-(``QUEUE_STATUS`` bit 24 low). A written value takes effect within
-two core cycles.
+The registers are on ``clk_h``. Only ``rst_h_n`` resets them. A written value
+is stored at the ``clk_h`` edge two core cycles after the edge at which the
+slave has taken both the address and the data, which is the edge at which
+``axil_bvalid`` rises. Every pick made two or more core cycles after that edge
+uses it, and a new ``READ_LATENCY`` reaches the check of read data cycles from
+the first pick group that starts after that (specification, Pick to slot).
+
+Change ``T_READ``, ``T_WRITE``, ``T_WTR`` and ``READ_LATENCY`` only while no
+command is queued and no flush or hold runs (``QUEUE_STATUS`` bit 24 low).
+``DIE_WRITE_LIMIT``, ``WRITE_WATERMARK`` and ``AGE_LIMIT`` may change at any
+time. An entry ages by the ``AGE_LIMIT`` in force when it entered its window.
+One that entered while it was 0 counts as aged as soon as it is not 0, but not
+before the first age step after it entered.
 
 After ``rst_h_n`` the registers hold their defaults while the media keeps the
-times that it was programmed with. Write ``T_READ``, ``T_WRITE`` and ``T_WTR``
-again, once ``QUEUE_STATUS`` bit 24 is low, before the first command after that
-reset. The block protects only the commands picked before the reset.
+times that it was programmed with. Once ``QUEUE_STATUS`` bit 24 is low, and
+before the first command after that reset, write again every register that is
+not to keep its default, ``READ_LATENCY`` included unless the media's read
+latency is 8. The block protects only the commands picked before the reset.
 
 .. list-table::
    :header-rows: 1
@@ -389,8 +399,8 @@ reset. The block protects only the commands picked before the reset.
      - RO
      - 6:0, 14:8, 19:16, 24
      - 0
-     - queued reads, queued writes, forwarding queue entries, flushing or
-       holding after a reset
+     - queued reads, queued writes, forwarding queue entries, and bit 24 set
+       from the start of the flush to the end of the hold
    * - 0x024
      - ``READ_COUNT``
      - RO
@@ -408,7 +418,8 @@ reset. The block protects only the commands picked before the reset.
      - RO
      - 31:0
      - 0
-     - reads served from the write buffer, wrapping
+     - reads forwarded to the write buffer, counted at the line match,
+       wrapping
    * - 0x030
      - ``OPCODE_ERROR_COUNT``
      - RO
@@ -422,7 +433,9 @@ reset. The block protects only the commands picked before the reset.
      - 0
      - media read data dropped for a tag not issued, wrapping
 
-Unused bits read as 0. A write to a field stores only its bits.
+Unused bits read as 0. A write to a field stores only its bits. The clamps of
+``READ_LATENCY`` and ``DIE_WRITE_LIMIT`` act on the field's bits, so 0x20
+written to ``READ_LATENCY`` is stored as 3.
 
 Resets at the ports
 -------------------

@@ -416,16 +416,17 @@ model gives these figures.
 A read accepted into an idle block reaches its slot 8 core cycles after the
 ``clk_h`` edge that accepted it, in both arrival phases.
 
-The least pick distances that the model sees are one core cycle longer than the
-rules, because the timers are loaded at the bookkeeping, one cycle after the
-grant, with ``T - 1``.
+The block picks at exactly the distances of the rules (Trieste-MPS
+specification, Partition state). Only the reference model picks later,
+because it loads its timers at the bookkeeping, one cycle after the grant,
+with ``T - 1``. The least distances that the model sees are:
 
 .. list-table::
    :header-rows: 1
 
    * - between
-     - rule (core cycles)
-     - least distance seen
+     - rule and block (core cycles)
+     - model
    * - a read and the next command to its tile pair
      - 24
      - 25

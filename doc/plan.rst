@@ -74,7 +74,8 @@ line that receives the media's data. The slot index is the tag on the media
 port.
 
 * A read slot is taken when the read is accepted and freed when the second
-  beat of its line has been handed to the host.
+  beat of its line has been handed to the host. A forwarded read frees its
+  read slot at its line match.
 * A write slot is taken when the write is accepted and freed when its line has
   been sent on the media port and no forwarded read still has to read it.
 
@@ -139,8 +140,8 @@ enforces them between pick cycles, which is the same thing.
      - writes to one die whose busy times overlap
      - at most ``DIE_WRITE_LIMIT`` at any cycle
 
-A write counts against its die's limit from its pick until ``T_WRITE``
-cycles later.
+A write counts against its die's limit from its pick until
+max(``T_WRITE``, 2) cycles later.
 
 Media bus
 ~~~~~~~~~
@@ -197,9 +198,9 @@ read per partition, and the writes follow. A read of a partition that a stream
 of writes keeps in recovery then waits for one recovery time, and a write that
 a stream of reads keeps off its pair waits for at most one read of each
 partition. The flush clears every turn bit. The bits follow the registered
-pick, so a pick acts on the picks from the third core cycle after it, before
-the pair can take its next command when ``T_READ`` and ``T_WRITE`` are 3 or
-more.
+pick with the delay given in the table below, so they are in force by the
+time the pair can take its next command when ``T_READ`` and ``T_WRITE`` are 3
+or more.
 
 Aging orders the commands of one tile pair, and a ready aged write also
 changes the choice between reads and writes. The picker is in write-first mode
@@ -278,6 +279,36 @@ cycle. In particular:
 * The line match treats the command whose pick is processed in its cycle as no
   longer queued, and every command granted later as still queued.
 
+The state that these rules read follows its events with the delays below. A
+command is picked in the first core cycle in which it is eligible and the
+picker's choice, and it is never held back to a later cycle of its pick
+group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - until
+     - core cycles
+   * - the ``clk_h`` edge that takes a write's second beat, while no older
+       beat waits to be written
+     - the first cycle in which the write counts its line as complete
+     - Exactly 5 when the edge starts a ``clk_h`` phase 1 cycle and exactly 7
+       when it is a ``clk_dfi`` edge. Each forwarded read that holds the host
+       side of the write buffer while the beat waits adds 4.
+   * - a pick from a full window whose queue holds more entries
+     - the first cycle in which the next entry from the arrival list is in
+       the window and can be picked
+     - At least 5. Each cycle in which the queue's macros take a new
+       command's entry or a tag look-up adds 1, up to 1 in all for the write
+       queue and 3 for the read queue.
+   * - the pick of an older read or write to a write's line
+     - the first cycle in which the write no longer waits for that command
+     - Exactly 5.
+   * - a pick
+     - the first cycle in which its change of the turn bits acts on picks
+     - Exactly 3.
+
 Throughput
 ~~~~~~~~~~
 
@@ -300,8 +331,8 @@ this with the bench's traffic (see the runs record).
 
 The write queue fills while reads take every bus cycle, until it passes the
 watermark of 40. Above it, writes take the odd bus cycles and the queue drains.
-The queue level settles near the watermark and stays below the 61 entries at
-which ``host_cmd_ready`` falls.
+The queue level settles near the watermark. ``host_cmd_ready`` falls only
+when fewer than three slots of a queue are free.
 
 Clocking
 --------
@@ -350,8 +381,12 @@ the counter, so a reset of one domain never moves the divided clocks against
 the neighbours' clocks.
 
 ``div_sync`` must be pulsed after power-up, while all three resets are
-asserted, and never again while any domain is out of reset unless the counter
-is already in phase 3. A pulse out of phase with traffic running shifts the
+asserted. It may be pulsed again while all three resets are asserted, and no
+earlier than 24 core cycles after the resets assert, once the drain has
+ended, because writes picked before a reset send their data during the drain
+in ``clk_dfi`` cycles that the pulse would move. It must never be pulsed
+while any domain is out of reset unless the counter is already in phase 3.
+A pulse out of phase with traffic running shifts the
 divided clocks against the neighbours' clocks, so the port transfers of that
 moment are lost or corrupted. The block must then be reset in all three
 domains. The divided clocks are undefined until the first pulse.
