@@ -196,19 +196,29 @@ Exceptions
      - ``rst_core_n``, ``rst_h_n`` and ``rst_dfi_n`` reach only the clear pins
        of their two-flop synchronizers. The bound keeps each raw reset net
        short and buffered, since the synchronizer accepts a release at any
-       time.
+       time. The timer does not propagate through the synchronizers'
+       clear-to-output arcs, so the bound covers only the raw nets to the
+       clear pins.
    * - ``set_false_path -hold -from`` the three resets
      - both
      - A release next to a clock edge can only delay the synchronized reset by
        one cycle, so removal is not checked.
 
-The synchronized resets are used as synchronous resets inside their domains
-and cross to the other domains as ordinary timed paths. Sign-off lists the raw
-resets as crossings of the reset scheme in ``func``, and again in ``shift`` in
-an entry of its own. The synchronizers have no scan twin, so they stay out of
-the chains, and no test path bypasses them. If a later change adds a reset
-bypass for test, the ``shift`` entry must become an entry of the scheme
-``other`` with that reason.
+The synchronized resets are used as synchronous resets inside their domains.
+Their release leaves each synchronizer's second flop at an edge of its clock
+and is timed as an ordinary path into every register that the reset clears,
+in its own domain and in the other domains. Their assertion is not timed. It
+reaches the reset sequence only through one sampling flop per reset, clocked
+at every core edge (``u_clocks.core_reset_seen_q``, ``h_reset_seen_q`` and
+``dfi_reset_seen_q``), and the ready outputs of the ``clk_h`` ports only
+through their gates. Any other register that a reset clears may see the
+assertion one edge late and is held cleared until the release.
+
+Sign-off lists the raw resets as crossings of the reset scheme in ``func``, and
+again in ``shift`` in an entry of its own. The synchronizers have no scan twin,
+so they stay out of the chains, and no test path bypasses them. If a later
+change adds a reset bypass for test, the ``shift`` entry must become an entry
+of the scheme ``other`` with that reason.
 
 Paths between the clocks
 ------------------------

@@ -22,12 +22,14 @@ Ports
 -----
 
 All data and handshake ports are registered at the block boundary on their
-own clock. An output payload is zero in every cycle in which its valid signal
-is low: ``media_cmd_write``, ``media_cmd_addr`` and ``media_cmd_tag`` of an
-empty slot, ``media_wrdata``, ``host_rdata``, ``host_rdata_tag`` and
-``host_rdata_last``, ``axil_bresp``, ``axil_rdata`` and ``axil_rresp``. Budgets count from the mean clock arrival at the block's registers,
-minimum delays are 0, every port is driven by ``BUFx4_ASAP7_75t_R`` and every
-output carries 5 fF.
+own clock, and the ready outputs of the ``clk_h`` ports then pass a gate of
+the synchronized ``rst_h_n`` (see Resets at the ports). An output payload is
+zero in every cycle in which its valid signal is low: ``media_cmd_write``,
+``media_cmd_addr`` and ``media_cmd_tag`` of an empty slot, ``media_wrdata``,
+``host_rdata``, ``host_rdata_tag`` and ``host_rdata_last``, ``axil_bresp``,
+``axil_rdata`` and ``axil_rresp``. Budgets count from the mean clock arrival
+at the block's registers, minimum delays are 0, every port is driven by
+``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +223,8 @@ Host link
 Every transfer on the host link is a valid/ready handshake at a ``clk_h``
 edge: it takes place at the edge where both are high. A valid signal with its
 payload stays high and unchanged until its transfer. A ready signal may change
-at any edge. The block's ready and valid outputs are registers.
+at any edge. The block's valid and ready outputs are registers, the readies
+behind their reset gate.
 
 Commands. The command format is given in the specification (Requests). The
 block sets ``host_cmd_ready`` when each queue has at least three free slots and
@@ -232,8 +235,8 @@ write or a reserved opcode.
 Write beats. Each accepted write owes two beats, which come in command order,
 the second with ``host_wdata_last`` high. The first beat of a write may be
 transferred in the ``clk_h`` cycle after its command or later, never before,
-because ``host_wdata_ready`` is a register that is high only while beats are
-owed. A beat whose
+because ``host_wdata_ready`` comes from a register that is set only while
+beats are owed. A beat whose
 ``host_wdata_last`` does not match its position (first or second of its write)
 is taken in its position and the flag is ignored.
 
@@ -269,6 +272,9 @@ Outcomes where requests meet:
      - order is free; a forwarded read only waits for its own line
    * - read returns from the media and forwarded reads on ``host_rdata``
      - order is free; the block alternates when both wait
+
+How long a queued read or write can wait to be picked is bounded in the
+specification (Picking).
 
 Media port
 ----------
@@ -450,9 +456,13 @@ The effect of each reset is given in the specification (Resets). At the ports:
      - AXI4-Lite and registers
      - media port
    * - ``rst_h_n``
-     - all outputs low at once; owed beats cleared; ``host_cmd_ready`` low
-       until the flush ends, high again by the second ``clk_h`` edge after it
-     - outputs low, registers to defaults, counters to 0
+     - ``host_cmd_ready`` and ``host_wdata_ready`` low at once, the other
+       outputs at the next ``clk_h`` edge; owed beats cleared;
+       ``host_cmd_ready`` low until the flush ends, high again by the second
+       ``clk_h`` edge after it
+     - ``axil_awready``, ``axil_wready`` and ``axil_arready`` low at once,
+       the other outputs at the next ``clk_h`` edge; registers to defaults,
+       counters to 0
      - writes picked before it still send their data; nothing else is issued
        until the hold ends
    * - ``rst_core_n`` or ``rst_dfi_n``
@@ -462,7 +472,17 @@ The effect of each reset is given in the specification (Resets). At the ports:
      - unchanged, and accessible
      - as for ``rst_h_n``
 
-After any reset the block issues no media command until the hold has passed:
-96 core cycles after the flush ends. The first command that it
-then accepts may arrive in the first ``clk_h`` cycle in which ``host_cmd_ready``
-is high.
+The five ready outputs are gated by the synchronized ``rst_h_n``, which
+asserts as soon as ``rst_h_n`` falls. They fall at once, without a clock
+edge, so no transfer takes place at the next ``clk_h`` edge. This fall is
+asynchronous and not a timed path.
+
+Any reset stops the picker from the core cycle after the first core edge that
+follows its assertion (the stop cycle), whatever the reset and the clock
+phase. An assertion
+within a setup time of that edge may be taken one edge later. Writes picked
+before the stop still send their data during the drain, which lasts 20 core
+cycles from the stop cycle. After any reset the block issues no media command
+until the hold has passed: 96 core cycles after the flush ends. The first
+command that it then accepts may arrive in the first ``clk_h`` cycle in which
+``host_cmd_ready`` is high.

@@ -46,7 +46,7 @@ windows and the picker.
      - ``mps_picker``
      - ``clk_core``
      - eligibility, oldest eligible per queue, read or write choice, ring,
-       slot registers, issued bits, issue counters, age step
+       turn bits, slot registers, issued bits, issue counters, age step
    * - ``u_media_port``
      - ``mps_media_port``
      - ``clk_dfi``
@@ -93,20 +93,30 @@ Clocks and resets (``u_clocks``)
      - high in the ``clk_h`` cycle that starts at a ``clk_dfi`` edge
    * - ``h_reset``
      - ``clk_h``
-     - synchronized ``rst_h_n``, active high
+     - synchronized ``rst_h_n``, active high; asserts at once and gates the
+       ready outputs of the ``clk_h`` ports
    * - ``req_stop``
      - core
-     - from the stop to the end of the flush: pick nothing, accept no
+     - from the stop cycle to the end of the flush: pick nothing, accept no
        command, offer no new read line
    * - ``req_flush``
      - core
      - clear request state in every domain (at least four core cycles)
    * - ``pick_hold``
      - core
-     - stop, flush or the hold after it: pick nothing
+     - from the stop cycle to the end of the hold: pick nothing
    * - ``resetting``
      - core
      - flush or hold, for ``QUEUE_STATUS``
+
+Each synchronized reset enters the sequence through one flop of its own,
+clocked at every core edge: ``core_reset_seen_q``, ``h_reset_seen_q`` and
+``dfi_reset_seen_q``. The sequence reads only these flops, so all its
+registers see an assertion at the same edge. The stop cycle is the cycle
+after that edge. In it the sampled resets, with the core reset stretched to
+at least four cycles, drive ``req_stop`` and ``pick_hold`` directly, one
+cycle before the sequence's own registers (``stop_q``, ``hold_q``) follow,
+and the drain counts it as its first cycle.
 
 The hold lasts 96 core cycles whatever ``READ_LATENCY`` holds, so ``u_clocks``
 reads no register.
@@ -155,9 +165,12 @@ Host link and core
      - event
      - a read line's second beat was handed over: free the slot
 
-The host link clears ``host_cmd_ready`` at the first ``clk_h`` edge after
-``req_stop`` rises, since ``core_accept_ok`` follows the stop only after a
-phase 0 or phase 2 cycle. It offers no new line on ``host_rdata`` while
+The host link clears ``cmd_ready_q``, the register behind ``host_cmd_ready``,
+at the first ``clk_h`` edge after ``req_stop`` rises, since
+``core_accept_ok`` follows the stop only after a phase 0 or phase 2 cycle.
+``cmd_ready_q`` and ``wdata_ready_q`` reach their ports through an AND with
+the inverted ``h_reset``, so both readies fall as soon as the synchronized
+host reset asserts. The host link offers no new line on ``host_rdata`` while
 ``req_stop`` is high.
 A line chosen but not yet offered goes back to its list, which the flush then
 clears. A line offered before the stop finishes with its own data but sends no
@@ -362,11 +375,12 @@ Kept ungated, of the registers with a load condition:
      - every cycle
      - each bit is set and cleared under its own index
    * - ``owed_beats``, ``write_slot_count``, ``forward_count``, ``fwd_free``,
-       the done events, ``host_cmd_ready``, ``host_wdata_ready``,
+       the done events, ``cmd_ready_q``, ``wdata_ready_q``,
        ``hl_cmd_valid``, ``opcode_error_q``, ``ready_seen``
      - 42
      - every cycle
-     - load at every ``clk_h`` edge (the ready flags also drive ports)
+     - load at every ``clk_h`` edge (the ready registers also drive ports,
+       through their ``h_reset`` gate)
    * - ``stage_a_valid``, ``stage_b_valid``, ``read_valid``, ``hold_valid``,
        ``hold_fresh``, ``last_forward``, ``out_stale``
      - 7
@@ -381,7 +395,10 @@ Clock gating. The four timing registers of eight bits have a gate each on
 loads the register's default, or for a stored write to its address (address
 and data both held, byte 0 strobed), which loads the written byte. The
 narrower ``READ_LATENCY``, ``DIE_WRITE_LIMIT`` and ``WRITE_WATERMARK`` keep
-their hold mux.
+their hold mux. The ready registers ``awready_q``, ``wready_q`` and
+``arready_q`` reach their ports through an AND with the inverted ``h_reset``,
+so the AXI4-Lite readies fall as soon as the synchronized host reset
+asserts.
 
 .. list-table::
    :header-rows: 1
@@ -430,10 +447,11 @@ Kept ungated:
      - capture ``axil_awaddr``, ``axil_wdata``, ``axil_wstrb`` and
        ``axil_araddr`` on their handshakes
    * - ``axil_rdata``, ``axil_rresp``, ``axil_rvalid``, ``axil_bresp``,
-       ``axil_bvalid`` and the ready flags
+       ``axil_bvalid`` and the ready registers
      - 41
      - port
-     - drive the AXI4-Lite outputs
+     - drive the AXI4-Lite outputs, the readies through their ``h_reset``
+       gate
    * - ``read_latency``, ``die_write_limit``, ``write_watermark``
      - 5, 3, 6
      - small
@@ -740,6 +758,15 @@ Picker loop
        picker)
      - pairs with an aged read, or an aged write whose ``write_ready`` bit is
        set, in the window, registered
+   * - ``read_aged_partitions[63:0]``
+     - read window, write window
+     - partitions with an aged read in the window, registered; the read
+       window's ``aged_pairs`` is the OR of each pair's two bits
+   * - ``read_turn[63:0]``
+     - picker, both windows
+     - the turn bit of each partition, 64 flops set from the registered pick:
+       a write sets both bits of its pair, a read clears the bit of its
+       partition, and the flush clears all
    * - ``age_step``
      - picker, both windows
      - one core cycle in 16, from the count of ``clk_dfi`` cycles
@@ -756,9 +783,11 @@ tile pair one-hot, for writes the die one-hot, an age count and one readiness
 bit (``entry_ok``) that is registered one cycle ahead. For a read it is the
 partition's recovered bit, and for a write its ``write_ready`` bit. A write's
 bit is cleared while the pair is reserved and the write itself is not aged. A
-read's bit is cleared while ``write_aged_pairs`` holds the pair, and while
-``read_aged_pairs`` holds it and the read itself is not aged. The age matrix
-gives, for each pair of entries, which one came first.
+read's bit is cleared while the pair is reserved and the read itself is not
+aged, and while ``write_aged_pairs`` holds the pair and the read's partition
+lacks the turn. The turn closes reads through the recovered bits before they
+enter ``entry_ok``, and writes through the write window's busy copy. The age
+matrix gives, for each pair of entries, which one came first.
 
 An entry's age count is loaded with ``AGE_LIMIT`` while the entry is free and
 counts down at each ``age_step``. The step after it reaches zero marks the
@@ -778,8 +807,9 @@ masks are registered, so the picker loop does not see them.
 The loop state is the two busy copies, the window valid bits, the two bus
 bits of the pick group and the write-first flag. Each busy copy is loaded from
 ``busy_next`` and the grant's pair, and the write window's copy also marks the
-pairs of a die that is full or that this grant fills. Write eligibility
-therefore needs no die term.
+pairs of a die that is full or that this grant fills, and the pairs where an
+aged read of a partition with the turn waits (``read_aged_partitions`` and
+``read_turn``). Write eligibility therefore needs no die or turn term.
 
 The read bus bit only says that the group's read data cycle is free. The
 even-cycle rule is applied at the grant from a parity flag of that cycle,
@@ -861,8 +891,9 @@ Registers with a load enable that stay on ``clk_core``:
      - 1 an entry
      - fewer than 8 flops under one enable
 
-The busy copy, ``entry_ok`` and ``aged_pairs`` load in every core cycle and
-stay ungated. The windows have no block port.
+The busy copy, ``entry_ok`` and ``aged_pairs`` (in the read window
+``aged_partitions``) load in every core cycle and stay ungated. The windows
+have no block port.
 
 Timing of the partition state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
