@@ -256,17 +256,19 @@ its recovery, so the read then waits for ``T_WRITE`` + ``T_WTR``, for at most
 one more read of the other partition and for a pick group with a free data
 cycle. The last term counts the older reads that the read of the other
 partition may wait behind, as for a write. With the register defaults, a
-window of 32 and ``AGE_LIMIT`` of 8 the bound is 936 core cycles. Each older write to another tile pair can add ``T_WRITE`` + 8
-core cycles, as for a write. With ``AGE_LIMIT`` of 0, the watermark alone
-bounds the write queue and nothing bounds a read's wait.
+window of 32 and ``AGE_LIMIT`` of 8 the bound is 936 core cycles. Each older
+write to another tile pair can add ``T_WRITE`` + 8 core cycles, as for a
+write. With ``AGE_LIMIT`` of 0, the watermark alone bounds the write queue and
+nothing bounds a read's wait.
 
 The even-cycle rule keeps reads from claiming every future bus cycle while the
 write queue is above the watermark. Without it, with a long read latency and a
 steady stream of reads, each write would find its data cycle already claimed
 by a read picked ``READ_LATENCY - 2`` cycles earlier, and the write queue would
-never drain. With it, half the bus cycles stay open to writes. The aging rule with its turns
-bounds how long a stream of writes to one partition can hold off a read of it,
-since each write restarts the partition's recovery time. It also bounds how
+never drain. With it, half the bus cycles stay open to writes. The aging
+rule with its turns bounds how long a stream of writes to one partition can
+hold off a read of it, since each write restarts the partition's recovery
+time. It also bounds how
 long a stream of reads to one tile pair can hold off a write to it. Below the
 watermark such reads win every cycle in which the pair is idle, and above it
 the pair may turn idle only in pick groups whose write data cycle the previous
