@@ -474,13 +474,16 @@ The effect of each reset is given in the specification (Resets). At the ports:
 
 The five ready outputs are gated by the synchronized ``rst_h_n``, which
 asserts as soon as ``rst_h_n`` falls. They fall at once, without a clock
-edge, so no transfer takes place at the next ``clk_h`` edge. This fall is
-asynchronous and not a timed path.
+edge, after the delay of the synchronizer's clear and one gate. This fall is
+asynchronous and not a timed path, so a transfer at a ``clk_h`` edge that
+comes within that delay of the fall is undefined, and the reset discards what
+the block took. Both partners of each ``clk_h`` link, the transaction layer's
+link logic and the AXI4-Lite master, must share ``rst_h_n``.
 
-Any reset stops the picker from the core cycle after the first core edge that
-follows its assertion (the stop cycle), whatever the reset and the clock
-phase. An assertion
-within a setup time of that edge may be taken one edge later. Writes picked
+Any reset stops the picker from the core cycle that starts at the first core
+edge after its assertion (the stop cycle), whatever the reset and the clock
+phase. An assertion within a setup time of that edge may be taken one edge
+later. Writes picked
 before the stop still send their data during the drain, which lasts 20 core
 cycles from the stop cycle. After any reset the block issues no media command
 until the hold has passed: 96 core cycles after the flush ends. The first
