@@ -449,7 +449,9 @@ to M6.
      - medium
      - Both bounds add 8 core cycles for each of the ``WINDOW_DEPTH`` - 1
        other entries (248 at a window of 32).
-     - ``make aging-test`` measures the waits against the corrected bounds
+     - ``make aging-test`` (a write behind the pair's turn-holding reads and
+       18 older reads waited 225 and 231 core cycles against 125 under the
+       first bound, within the corrected 373)
    * - M3
      - ``rst_core_n`` falling just before a ``clk_h`` edge: ``host_cmd_ready``
        falls only at the ``clk_h`` edge after the stop, so commands taken at

@@ -1521,3 +1521,72 @@ test matches its delay patterns on register names, so a pattern that matches
 no name behaves like the empty one. With the read backlog the stop test sees
 picks mostly in the first cycle of each group, so a late pick in phases 0 to
 2 is caught only where a pick falls there.
+
+Aged wait test
+--------------
+
+The wait bounds of the specification (Picking) have a bench of their own,
+``tests/bench/aging_tb.sv``, which reuses the locked bench's package, drivers,
+media model and ``div_sync`` assertion like the pick-order test. ``make
+aging-test`` runs it in Verilator and in the other simulator at
+``WINDOW_DEPTH`` 32 and 16. A read's wait is measured from its acceptance to
+its slot time and must stay within the read bound plus 8 cycles: the 3 in
+which an idle read reaches its window (the idle read latency of 8 less the 5
+from pick to slot) and the 5 from pick to slot. A write's wait is measured
+from its second beat to its slot time and must stay within the write bound
+plus 5, since the ports do not show when its line counts as complete.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it sets up
+   * - ``read_behind_50_writes_age_8``
+     - ``AGE_LIMIT`` 8, a stream of writes to partition 41 kept 50 deep, and
+       one read of another line of 41 sent 3,000 core cycles in
+   * - ``read_behind_16_writes_age_64``
+     - the same with ``AGE_LIMIT`` 64 and 16 writes, below the watermark
+   * - ``writes_behind_reads_age_8`` and ``_age_2``, with and without
+       ``_spread_3``
+     - writes to a tile pair behind a stream of reads to both of its
+       partitions, the case of review entry S4, with and without reads to
+       other pairs
+   * - ``write_behind_turn``
+     - the pair's reads, aged with the turn, behind older reads to other
+       pairs while a write of the pair waits in write-first mode, at the
+       defaults and with ``T_READ``, ``T_WRITE`` and ``READ_LATENCY`` 3,
+       ``T_WTR`` 0 and ``AGE_LIMIT`` 2
+
+``make aging-test-selftest`` applies ``tests/cases/aging_without_turn.patch``,
+which puts back the rule of release 1.5 (a ready aged write closes its pair to
+every read, no turn), and passes only when every run fails on the read bound.
+
+Run ``aging-5a0d1c5`` gave these waits, the same in both simulators except
+where two figures are given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - depth 32: wait / bound
+     - depth 16: wait / bound
+   * - read behind 50 writes, ``AGE_LIMIT`` 8
+     - 204 / 944
+     - 204 / 816
+   * - read behind 16 writes, ``AGE_LIMIT`` 64
+     - 1,082 / 1,840
+     - 1,082 / 1,712
+   * - writes behind reads, ``AGE_LIMIT`` 8 and 2
+     - at most 166 / 685 and 150 / 589
+     - the same waits, bounds 120 lower
+   * - write behind the turn, short times
+     - 225 (Verilator), 231 / 373
+     - 81 to 87 / 245
+
+On the patched copy the read was not on the media 1,888 and 3,680 core
+cycles after its acceptance, twice its bound, in every run. Before the
+bounds counted the older reads (review entry M2), the last case waited 225
+and 231 cycles against a bound of 125 at a depth of 32, which confirmed that
+finding. The read cases do not push the read bound, and no search for a case
+that exceeds it was made. The writes of the stream are 96 core cycles apart
+at the media.

@@ -373,14 +373,14 @@ module aging_tb #(
   // the read window and no write to another tile pair ahead of the writes to its own
   function automatic longint read_bound();
     return (age_limit + 1) * 16 + 2 * (t_write + t_wtr + t_read + 16)
-           + largest(t_read, t_write, 4 * read_latency) + t_write + 16;
+           + largest(t_read, t_write, 4 * read_latency) + t_write + 16 + 8 * (WINDOW_DEPTH - 1);
   endfunction
 
   // Wait of a ready write from the cycle in which it is ready and in its window to its pick, with
   // no older write in the write window
   function automatic longint write_bound();
     return (age_limit + 1) * 16 + (t_write + t_wtr) + 2 * (t_read + 16)
-           + largest(t_read, t_write, 4 * read_latency) + t_write + 16;
+           + largest(t_read, t_write, 4 * read_latency) + t_write + 16 + 8 * (WINDOW_DEPTH - 1);
   endfunction
 
   //--------------------------------------------------------------------------------------------
@@ -717,7 +717,7 @@ module aging_tb #(
   // waiting beyond the read window, and a write W0 to Q follows them. W0 ages first and gives both
   // partitions the turn. A write W to Q, sent once W0 is on the media, ages while the reads of Q,
   // aged with the turn, still wait behind older reads, and write-first mode leaves the reads only
-  // even data cycles. The bound of W counts nothing for those older reads.
+  // even data cycles, which the last term of the bound counts.
   task automatic write_behind_turn(int limit, int read_time, int write_time, int recovery, int latency);
     string     name;
     bit [31:0] status;
