@@ -1561,7 +1561,7 @@ plus 5, since the ports do not show when its line counts as complete.
 which puts back the rule of release 1.5 (a ready aged write closes its pair to
 every read, no turn), and passes only when every run fails on the read bound.
 
-Run ``aging-5a0d1c5`` gave these waits, the same in both simulators except
+Run ``aging-c45b58d`` (commit c45b58d) gave these waits, the same in both simulators except
 where two figures are given.
 
 .. list-table::
