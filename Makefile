@@ -1011,14 +1011,17 @@ reset-tests-selftest: $(RESET_DIR)/clocks/lists.done $(RESET_DIR)/readies/lists.
 # A bench of its own (tests/bench/aging_tb.sv) on the locked bench's package and drivers that
 # measures at the ports how long an aged read waits behind writes to its partition and how long
 # a ready write waits behind aged reads to its tile pair, against the specification's wait
-# bounds. aging-test runs it on the RTL of design.json in each simulator at both window depths
-# and passes when every run passes. aging-test-selftest runs it on a copy of the RTL with
-# tests/cases/aging_without_turn.patch applied (the read window closed wherever a ready aged
-# write waits, with no turn) and passes when every run fails on the read bound. The simulators'
-# commands are in tools/aging.mk.
+# bounds, and whether fresh reads to other tile pairs pass aged reads at the idle read latency.
+# aging-test runs it on the RTL of design.json in each simulator at both window depths and
+# passes when every run passes. aging-test-selftest runs it on two patched copies of the RTL and
+# passes when every run fails for its reason: tests/cases/aging_without_turn.patch (the read
+# window closed wherever a ready aged write waits, with no turn) on the read bound, and
+# tests/cases/aged_partition_stuck.patch (read entry 6 counted as holding pair 11 while it holds
+# an aged read) on the fresh read check. The simulators' commands are in tools/aging.mk.
 
 AGING_DIR    := $(abspath $(BUILD))/aging
 AGING_PATCH  := tests/cases/aging_without_turn.patch
+AGING_STUCK  := tests/cases/aged_partition_stuck.patch
 AGING_BENCH  := tests/bench/aging.f
 AGING_DEPTHS := 32 16
 AGING_INPUTS := design.json $(OPCODE_CONFIG) $(AGING_BENCH) $(OPCODE_CELLS) $(shell cat $(AGING_BENCH))
@@ -1044,13 +1047,20 @@ $(AGING_DIR)/rtl/files.f: $(AGING_INPUTS) $(RTL_FILES)
 	@mkdir -p $(@D)
 	$(AGING_FILE_LIST) "" > $@
 
-# The copy of the RTL with the old rule; a patch that does not apply stops the self-test
+# Copy of the RTL under $(1)/src with patch $(2); a patch that does not apply stops the self-test
+AGING_COPY = rm -rf $(1)/src && mkdir -p $(1)/src && \
+  for f in $(RTL_FILES); do mkdir -p $(1)/src/$$(dirname $$f) && cp $$f $(1)/src/$$f || exit 1; done && \
+  patch -p1 --batch --forward -d $(1)/src < $(2) && \
+  $(AGING_FILE_LIST) $(1)/src/ > $(1)/files.f
+
+# The copy with the old rule, and the copy with the stuck pair bit
 $(AGING_DIR)/mutant/files.f: $(AGING_INPUTS) $(RTL_FILES) $(AGING_PATCH)
-	@rm -rf $(@D)/src
-	@mkdir -p $(@D)/src
-	@for f in $(RTL_FILES); do mkdir -p $(@D)/src/$$(dirname $$f) && cp $$f $(@D)/src/$$f || exit 1; done
-	patch -p1 --batch --forward -d $(@D)/src < $(AGING_PATCH)
-	$(AGING_FILE_LIST) $(@D)/src/ > $@
+	@mkdir -p $(@D)
+	$(call AGING_COPY,$(@D),$(AGING_PATCH))
+
+$(AGING_DIR)/stuck/files.f: $(AGING_INPUTS) $(RTL_FILES) $(AGING_STUCK)
+	@mkdir -p $(@D)
+	$(call AGING_COPY,$(@D),$(AGING_STUCK))
 
 # Build the ahead-compiled bench of a variant at every depth
 $(AGING_DIR)/%/built: $(AGING_DIR)/%/files.f
@@ -1067,9 +1077,12 @@ aging-test: $(AGING_DIR)/rtl/files.f $(AGING_DIR)/rtl/built
 	echo "aging test on the RTL: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-aging-test-selftest: $(AGING_DIR)/mutant/files.f $(AGING_DIR)/mutant/built
-	@$(call AGING_RUNS,mutant,fail) \
-	echo "aging test self-test, the test failing on the old rule: $$passed passed, $$failed failed"; \
+aging-test-selftest: $(AGING_DIR)/mutant/built $(AGING_DIR)/stuck/built
+	@$(call AGING_RUNS,mutant,fail=read_bound) \
+	total_passed=$$passed; total_failed=$$failed; \
+	$(call AGING_RUNS,stuck,fail=fresh_read) \
+	passed=$$((passed + total_passed)); failed=$$((failed + total_failed)); \
+	echo "aging test self-test, the test failing on the old rule and on the stuck pair bit: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # ---------------------------------------------------------------------------

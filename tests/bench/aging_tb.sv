@@ -225,6 +225,7 @@ module aging_tb #(
   int waits_checked       = 0;
   int read_bound_failures  = 0;
   int write_bound_failures = 0;
+  int fresh_read_failures  = 0;
 
   function automatic string describe(int index);
     command_t c;
@@ -390,8 +391,9 @@ module aging_tb #(
     if (!completed)
       fail("the run did not complete");
     $display("aging test: %0d waits checked, %0d failures", waits_checked, errors);
-    $display("failures by kind: %0d read bound, %0d write bound, %0d other", read_bound_failures,
-             write_bound_failures, errors - read_bound_failures - write_bound_failures);
+    $display("failures by kind: %0d read bound, %0d write bound, %0d fresh read, %0d other", read_bound_failures,
+             write_bound_failures, fresh_read_failures,
+             errors - read_bound_failures - write_bound_failures - fresh_read_failures);
     if (errors == 0) begin
       $display("AGING TEST PASS");
       $finish;
@@ -756,6 +758,162 @@ module aging_tb #(
     wait_drained(name);
   endtask
 
+  // Fresh reads beside aged reads of one partition
+  // T_READ is longer than a sweep of fresh reads, so the aged reads leave one per T_READ once
+  // their partition has recovered and never share a pick group with a fresh read.
+  localparam int IDLE_LATENCY = 8;
+  localparam int FRESH_LIMIT  = 1;
+  localparam int FRESH_READ   = 192;
+  localparam int FRESH_WRITE  = 255;
+  localparam int FRESH_WTR    = 255;
+  localparam int FRESH_WAIT   = 4000;
+
+  // Send a read to every tile pair but busy_pair, one idle clk_h cycle apart, and check that each
+  // is on the media at the idle read latency. Each enters a free window entry as the only eligible
+  // read, and the previous one was picked a pick group earlier, so the pipeline's 8 cycles hold
+  // exactly, as with empty queues.
+  task automatic sweep_fresh_reads(string name, string phase, int busy_pair, output longint first_accepted,
+                                   output longint last_slot);
+    bit [31:0] addresses[$];
+    int        index;
+    int        prompt;
+    longint    waited;
+    longint    longest;
+
+    // Queue the reads
+    for (int pair = 0; pair < 32; pair++) begin
+      if (pair == busy_pair)
+        continue;
+      addresses.push_back(new_line(pair / 8, 2 * (pair % 8) + pair % 2));
+      send(OP_READ, addresses[$]);
+      host_queue[$].gap_before = 1;
+    end
+
+    // Check each wait
+    first_accepted = -1;
+    last_slot      = -1;
+    prompt         = 0;
+    longest        = 0;
+    foreach (addresses[i]) begin
+      wait_accepted(addresses[i], index);
+      if (index < 0)
+        continue;
+      if (first_accepted < 0)
+        first_accepted = commands[index].accepted;
+      wait_issued(index, commands[index].accepted + FRESH_WAIT);
+      waits_checked++;
+      waited = commands[index].slot_time - commands[index].accepted;
+      if (commands[index].slot_time < 0) begin
+        fresh_read_failures++;
+        fail($sformatf("fresh read: %s: %s of tile pair %0d not on the media %0d core cycles after its acceptance, idle latency %0d",
+                       name, describe(index), pair_of(addresses[i]), FRESH_WAIT, IDLE_LATENCY));
+        continue;
+      end
+      if (waited != IDLE_LATENCY) begin
+        fresh_read_failures++;
+        fail($sformatf("fresh read: %s: %s of tile pair %0d waited %0d core cycles to its slot time, idle latency %0d",
+                       name, describe(index), pair_of(addresses[i]), waited, IDLE_LATENCY));
+      end else begin
+        prompt++;
+      end
+      if (waited > longest)
+        longest = waited;
+      if (commands[index].slot_time > last_slot)
+        last_slot = commands[index].slot_time;
+    end
+    $display("case %s: %s: %0d of %0d fresh reads waited the idle latency of %0d core cycles, longest wait %0d",
+             name, phase, prompt, addresses.size(), IDLE_LATENCY, longest);
+  endtask
+
+  // A write to partition P and then reads of P that fill the read window but one entry wait for P's
+  // recovery and age. Fresh reads to every other tile pair take the free entry one at a time and
+  // must each be picked at once. A last read of P then takes that entry, and once P has recovered
+  // and its oldest read is on the media, fresh reads take the entry that read left while the last
+  // read waits aged. Every entry has held an aged read of P during a sweep.
+  task automatic fresh_reads_beside_aged(int die, int partition);
+    string     name;
+    bit [31:0] address;
+    bit [31:0] addresses[$];
+    bit [31:0] status;
+    int        pair;
+    int        write_index;
+    int        first_index;
+    int        last_index;
+    longint    recovered;
+    longint    sweep_start;
+    longint    first_accepted;
+    longint    last_slot;
+    name = $sformatf("fresh_reads_beside_aged_partition_%0d", 16 * die + partition);
+    note($sformatf("case %s", name));
+    set_registers(FRESH_LIMIT, FRESH_READ, FRESH_WRITE, FRESH_WTR, 8);
+    pair = 8 * die + partition / 2;
+
+    // Start P's recovery
+    address = new_line(die, partition);
+    send(OP_WRITE, address);
+    wait_accepted(address, write_index);
+    if (write_index < 0)
+      return;
+    wait_issued(write_index, commands[write_index].accepted + 100);
+    if (commands[write_index].slot_time < 0) begin
+      fail($sformatf("bench fault: %s: %s not on the media", name, describe(write_index)));
+      wait_drained(name);
+      return;
+    end
+    recovered = commands[write_index].slot_time + t_write + t_wtr;
+
+    // Fill the read window but one entry
+    for (int i = 0; i < WINDOW_DEPTH - 1; i++) begin
+      addresses.push_back(new_line(die, partition));
+      send(OP_READ, addresses[$]);
+    end
+    wait_accepted(addresses[0], first_index);
+    wait_accepted(addresses[$], last_index);
+    if (first_index < 0 || last_index < 0) begin
+      wait_drained(name);
+      return;
+    end
+
+    // Let the last read age
+    core_cycles(ENTRY_DELAY + (FRESH_LIMIT + 1) * 16 + 2);
+    reg_read(REG_QUEUE_STATUS, status);
+    if (status[6:0] != WINDOW_DEPTH - 1)
+      fail($sformatf("bench fault: %s: %0d reads queued, expected %0d", name, status[6:0], WINDOW_DEPTH - 1));
+
+    // Sweep while every read of P waits
+    sweep_fresh_reads(name, "recovery", pair, first_accepted, last_slot);
+    if (issued_between(0, pair, commands[write_index].slot_time, edge_count) != 0 || last_slot >= recovered)
+      fail($sformatf("bench fault: %s: partition %0d recovered before the first sweep ended", name, 16 * die + partition));
+
+    // Fill the last entry and wait for P's oldest read
+    address = new_line(die, partition);
+    send(OP_READ, address);
+    wait_accepted(address, last_index);
+    if (last_index < 0) begin
+      wait_drained(name);
+      return;
+    end
+    wait_issued(first_index, recovered + 100);
+    if (commands[first_index].slot_time < 0) begin
+      fail($sformatf("bench fault: %s: %s not on the media after the recovery", name, describe(first_index)));
+      wait_drained(name);
+      return;
+    end
+
+    // Sweep while the last read of P waits aged
+    sweep_start = last_slot;
+    sweep_fresh_reads(name, "drain", pair, first_accepted, last_slot);
+    if (first_accepted + IDLE_LATENCY < sweep_start + t_read)
+      fail($sformatf("bench fault: %s: the second sweep began within T_READ of the first", name));
+    if (commands[last_index].accepted + ENTRY_DELAY + (FRESH_LIMIT + 1) * 16 + 2 > first_accepted)
+      fail($sformatf("bench fault: %s: the last read of partition %0d was not aged when the second sweep began",
+                     name, 16 * die + partition));
+    if (issued_between(0, pair, commands[first_index].slot_time, last_slot) != 1)
+      fail($sformatf("bench fault: %s: %0d reads of partition %0d on the media during the second sweep, expected 1",
+                     name, issued_between(0, pair, commands[first_index].slot_time, last_slot), 16 * die + partition));
+    wait_drained(name);
+  endtask
+
   initial begin
     trace = $test$plusargs("trace");
     $display("aging test, WINDOW_DEPTH %0d, clk_core period %0.3f ns", WINDOW_DEPTH, period_ns);
@@ -768,6 +926,10 @@ module aging_tb #(
     writes_behind_reads(2, 3);
     write_behind_turn(2, 3, 3, 0, 3);
     write_behind_turn(8, 24, 96, 32, 8);
+    fresh_reads_beside_aged(0, 8);
+    fresh_reads_beside_aged(0, 9);
+    fresh_reads_beside_aged(2, 10);
+    fresh_reads_beside_aged(2, 11);
     finish(1);
   end
 
