@@ -964,8 +964,8 @@ Surviving mutants
 -----------------
 
 Three mutants that sign-off draws survived every run on the frozen RTL, and
-the same three survive on the RTL that follows the changed specification. No
-port sees any of them, so no test can kill them. Instead, an equivalence
+the same three survive on every later RTL, with the line numbers of the
+current one below. No port sees any of them, so no test can kill them. Instead, an equivalence
 proof of each mutated unit against the unchanged unit shows that every output
 of the unit stays the same in every cycle, under the input rules listed below.
 Because the rest of the block is the same in both, no port of the block sees
@@ -977,7 +977,7 @@ sees it. The proofs and their self-tests are described after it.
 
    * - mutant (sign-off's text)
      - why no port sees it
-   * - ``rtl/mps_host_link.sv:450``, ``u_host_link.read_tag[3]`` inverted at
+   * - ``rtl/mps_host_link.sv:500``, ``u_host_link.read_tag[3]`` inverted at
        the register's output
      - The inverted output feeds both the register's own hold path and the
        hold register that takes the tag, so the stored bit toggles at every
@@ -988,7 +988,7 @@ sees it. The proofs and their self-tests are described after it.
        a ``div_sync`` pulse out of phase can put two unmarked edges between
        them, and the specification forbids that pulse (the ``div_sync``
        assertion fails such a run).
-   * - ``rtl/mps_host_link.sv:201``, ``clear_requests`` stuck at 0 in
+   * - ``rtl/mps_host_link.sv:221``, ``clear_requests`` stuck at 0 in
        ``~clear_requests`` of ``write_slot_push``
      - A write slot allocated during a flush, or while ``rst_h_n`` is
        asserted, is then still pushed onto the list of slots that owe write
@@ -996,7 +996,7 @@ sees it. The proofs and their self-tests are described after it.
        cycle, and the line complete bits take the clear first. The list is
        then empty, and every entry that a beat reads later is written again
        by a push after the clear.
-   * - ``rtl/mps_line_match.sv:230``, bit 0 of the constant inverted in
+   * - ``rtl/mps_line_match.sv:276``, bit 0 of the constant inverted in
        ``if (req_flush)``, which sets ``count_first`` during a flush
      - Two cycles after the flush ends, the line match loads the read wait
        count of the slot of the last write accepted before the flush, from
@@ -1005,6 +1005,18 @@ sees it. The proofs and their self-tests are described after it.
        the slot later is accepted at the earliest when ``host_cmd_ready``
        returns, and loads its own count two cycles after its line match,
        while its readiness is still held low.
+
+A fourth survivor came with the turn rule of release 1.6 (run
+``signoff-0dc19db``): ``rtl/mps_window.sv:255``, ``u_read_window.entry_pair[203]``
+stuck at 1 in ``entry_holds_pair[i] & entry_pair[i][q]`` of the aged
+partition bits. Read entry 6 then counts as holding tile pair 11 whenever it
+holds an aged read, so pair 11 is reserved and its unaged commands wait. The
+ports see it, but the locked bench never sends a command to an idle pair
+beside an aged read in that entry. The aged wait test's case
+``fresh_reads_beside_aged_partition_N`` kills it (see Aged wait test), and
+its self-test runs on the patch ``tests/cases/aged_partition_stuck.patch``,
+which makes exactly this mutant. The sign-off's draw still counts it as a
+survivor, since its check runs the locked bench only.
 
 Equivalence proofs of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1551,6 +1563,13 @@ plus 5, since the ports do not show when its line counts as complete.
      - writes to a tile pair behind a stream of reads to both of its
        partitions, the case of review entry S4, with and without reads to
        other pairs
+   * - ``fresh_reads_beside_aged_partition_8``, ``_9``, ``_42``, ``_43``
+     - ``WINDOW_DEPTH`` - 1 reads of one partition held by its recovery
+       (``T_WRITE`` and ``T_WTR`` 255) and aged (``AGE_LIMIT`` 1), and fresh
+       reads to each of the 31 other tile pairs taking the free entry one at
+       a time: each must reach the media exactly 8 core cycles after its
+       acceptance, the idle read latency; a second sweep covers the entry
+       that the first left free
    * - ``write_behind_turn``
      - the pair's reads, aged with the turn, behind older reads to other
        pairs while a write of the pair waits in write-first mode, at the
@@ -1560,6 +1579,14 @@ plus 5, since the ports do not show when its line counts as complete.
 ``make aging-test-selftest`` applies ``tests/cases/aging_without_turn.patch``,
 which puts back the rule of release 1.5 (a ready aged write closes its pair to
 every read, no turn), and passes only when every run fails on the read bound.
+It also applies ``tests/cases/aged_partition_stuck.patch`` (read entry 6
+counted as holding pair 11 in the even partitions' aged bits) and passes only
+when every run fails on a fresh read. On that copy the reads to pair 11 waited
+28 core cycles (40 in the other simulator) in every run, and the reads behind
+them up to 68. Fresh writes beside aged reads are not checked, because no
+exact idle write latency is specified and long write times clash with the
+sweep. The second sweep relies on the entry that the first left free being
+the one that the last read takes, which the specification does not state.
 
 Run ``aging-c45b58d`` (commit c45b58d) gave these waits, the same in both simulators except
 where two figures are given.
@@ -1582,6 +1609,10 @@ where two figures are given.
    * - write behind the turn, short times
      - 225 (Verilator), 231 / 373
      - 81 to 87 / 245
+
+Run ``aging-2bb103f`` (commit 2bb103f) repeated these waits and added the
+fresh reads: in all 32 sweeps, 31 of 31 fresh reads waited exactly 8 core
+cycles.
 
 On the patched copy the read was not on the media 1,888 and 3,680 core
 cycles after its acceptance, twice its bound, in every run. Before the
