@@ -11,7 +11,7 @@ PYTHON := python3
 
 MODELS := messages picker picker-pair
 MESSAGES_FAULTS := 1 2 3 4 5 6 7
-PICKER_FAULTS := 1 2 3 4 5 6 7
+PICKER_FAULTS := 1 2 3 4 5 6 7 8 9
 VARIANTS := $(MESSAGES_FAULTS:%=messages-fault%) $(PICKER_FAULTS:%=picker-fault%)
 
 .PHONY: model selftest reference clean

@@ -21,6 +21,8 @@ const
   --   5  T_WRITE of 1, where the registered recovery bit lags the grant
   --   6  a ready aged write below the watermark does not put the picker in write-first mode
   --   7  an aged write reserves its tile pair before it is ready
+  --   8  a ready aged write closes its pair to every read, whatever the turns
+  --   9  a read pick leaves its partition's turn set
   FAULT : 0;
 
   -- register values
@@ -40,14 +42,16 @@ const
   STARVE_LIMIT : RING;
   IDLE_LIMIT : 4;
 
-  -- Write wait bound in core cycles, with an age step of one clk_dfi cycle in place of
-  -- 16 core cycles. The wait is counted in clk_dfi cycles, to within one of them.
+  -- Wait bounds in core cycles, with an age step of one clk_dfi cycle in place of
+  -- 16 core cycles and every other term as the specification gives it. Each wait is
+  -- counted in clk_dfi cycles, to within one of them.
   AGE_STEP : 4;
   LONGEST_CLAIM : 4 * READ_LATENCY;
-  WAIT_BOUND : (AGE_LIMIT + 1) * AGE_STEP
-               + (LONGEST_CLAIM > LONGEST_BUSY ? LONGEST_CLAIM : LONGEST_BUSY)
-               + T_WRITE + 16;
-  WAIT_EDGES : (WAIT_BOUND + 3) / 4;
+  PAIR_CLEAR : (LONGEST_CLAIM > LONGEST_BUSY ? LONGEST_CLAIM : LONGEST_BUSY) + T_WRITE + 16;
+  WRITE_WAIT_BOUND : (AGE_LIMIT + 1) * AGE_STEP + RECOVERY + 2 * (T_READ + 16) + PAIR_CLEAR;
+  READ_WAIT_BOUND : (AGE_LIMIT + 1) * AGE_STEP + 2 * (RECOVERY + T_READ + 16) + PAIR_CLEAR;
+  WRITE_WAIT_EDGES : (WRITE_WAIT_BOUND + 3) / 4;
+  READ_WAIT_EDGES : (READ_WAIT_BOUND + 3) / 4;
 
 type
   Phase : 0..3;
@@ -109,6 +113,7 @@ var
   recovery_timer : array [Partition] of Timer;
   write_running : array [Partition] of boolean;
   ring : array [Offset] of boolean;
+  turn : array [Partition] of boolean;
 
   -- flops read by the picker loop
   busy : array [Pair] of boolean;
@@ -116,8 +121,10 @@ var
   read_bus_free : boolean;
   write_bus_free : boolean;
   recovered : array [Partition] of boolean;
-  read_aged : array [Pair] of boolean;
+  read_aged : array [Partition] of boolean;
   write_aged : array [Pair] of boolean;
+  read_closed : array [Partition] of boolean;
+  write_closed : array [Pair] of boolean;
   aged_write_waits : boolean;
   ready : array [WriteSlot] of boolean;
 
@@ -144,7 +151,8 @@ var
   write_since : array [Partition] of WriteSince;
   starve : 0..STARVE_LIMIT;
   idle_wait : 0..IDLE_LIMIT;
-  head_wait : 0..WAIT_EDGES;
+  head_wait : 0..WRITE_WAIT_EDGES;
+  read_wait : 0..READ_WAIT_EDGES;
 
 -- Helpers
 
@@ -177,6 +185,41 @@ end;
 function write_is_aged(w : WriteSlot) : boolean;
 begin
   return AGE_LIMIT != 0 & writes[w].age > AGE_LIMIT;
+end;
+
+-- A pair with one line never holds a ready aged write beside a queued read, since a write
+-- waits for the older reads of its line and a younger read is forwarded. Its turns could
+-- not matter, so they are left out, and so are those of a partition without lines.
+function keeps_turn(p : Partition) : boolean;
+var n : 0..LINES;
+begin
+  n := 0;
+  for l : Line do
+    if pair_of(partition_of(l)) = pair_of(p) then n := n + 1; end;
+  end;
+  return n > 1 & exists l : Line do partition_of(l) = p endexists;
+end;
+
+function pair_read_aged(q : Pair) : boolean;
+begin
+  return exists p : Partition do pair_of(p) = q & read_aged[p] endexists;
+end;
+
+function reserved(q : Pair) : boolean;
+begin
+  return pair_read_aged(q) | write_aged[q];
+end;
+
+-- No write to another tile pair ahead of the writes to this one
+function writes_in_pair_order(q : Pair) : boolean;
+begin
+  return forall i : 0..WRITE_SLOTS - 1 do
+           forall j : 0..WRITE_SLOTS - 1 do
+             !(i < j & j < write_count & j < WINDOW
+               & pair_of(write_partition(write_list[i])) != q
+               & pair_of(write_partition(write_list[j])) = q)
+           endforall
+         endforall;
 end;
 
 -- Line complete and no older command to its line queued
@@ -312,13 +355,16 @@ begin
     write_running[p] := false;
     recovered[p] := true;
     write_since[p] := RECOVERY;
+    turn[p] := false;
+    read_aged[p] := false;
+    read_closed[p] := false;
   end;
   undefine youngest_write;
   for i : Offset do ring[i] := false; bus_used[i] := false; end;
   for q : Pair do
     busy[q] := false;
-    read_aged[q] := false;
     write_aged[q] := false;
+    write_closed[q] := false;
     pair_since[q] := LONGEST_BUSY;
     pair_kind[q] := READ;
   end;
@@ -340,6 +386,7 @@ begin
   starve := 0;
   idle_wait := 0;
   head_wait := 0;
+  read_wait := 0;
 end;
 
 -- One core cycle
@@ -366,6 +413,7 @@ var write_pick : -1..WRITE_SLOTS - 1;
 var above : boolean;
 var write_first : boolean;
 var head_ready : boolean;
+var read_head : boolean;
 var even : boolean;
 var eligible : boolean;
 var grant_kind : Kind;
@@ -399,6 +447,10 @@ begin
     next_ready[w] := write_ready(w);
   end;
   head_ready := write_count > 0 & write_ready(write_list[0]);
+  read_head := read_count > 0;
+  if read_head then
+    read_head := writes_in_pair_order(pair_of(read_partition(read_list[0])));
+  end;
 
   ---------------------------------------------------------------- pick
 
@@ -415,8 +467,8 @@ begin
                   & recovered[read_partition(slot)]
                   & read_bus_free
                   & (!write_first | even | FAULT = 4)
-                  & !write_aged[pair_of(read_partition(slot))]
-                  & (!read_aged[pair_of(read_partition(slot))] | read_is_aged(slot));
+                  & !read_closed[read_partition(slot)]
+                  & (!reserved(pair_of(read_partition(slot))) | read_is_aged(slot));
       if eligible then read_pick := slot; end;
     end;
   end;
@@ -430,8 +482,8 @@ begin
                   & !busy[pair_of(write_partition(slot))]
                   & !die_full
                   & write_bus_free
-                  & (!read_aged[pair_of(write_partition(slot))] & !write_aged[pair_of(write_partition(slot))]
-                     | write_is_aged(slot));
+                  & !write_closed[pair_of(write_partition(slot))]
+                  & (!reserved(pair_of(write_partition(slot))) | write_is_aged(slot));
       if eligible then write_pick := slot; end;
     end;
   end;
@@ -510,8 +562,16 @@ begin
   if !head_ready | grant_slot >= 0 & grant_kind = WRITE & grant_slot = write_list[0] then
     head_wait := 0;
   elsif phase = 3 then
-    assert head_wait < WAIT_EDGES "ready write waits past the write wait bound";
+    assert head_wait < WRITE_WAIT_EDGES "ready write waits past the write wait bound";
     head_wait := head_wait + 1;
+  end;
+
+  -- so is the read at the head of its window, whatever writes come to its pair
+  if !read_head | grant_slot >= 0 & grant_kind = READ & grant_slot = read_list[0] then
+    read_wait := 0;
+  elsif phase = 3 then
+    assert read_wait < READ_WAIT_EDGES "read waits past the read wait bound";
+    read_wait := read_wait + 1;
   end;
 
   ---------------------------------------------------------------- line match, from the state at the start of the cycle
@@ -641,14 +701,12 @@ begin
   -- the mode follows the registered pairs of ready aged writes one cycle later
   aged_write_waits := exists q : Pair do write_aged[q] endexists;
 
-  for q : Pair do
-    read_aged[q] := false;
-    write_aged[q] := false;
-  end;
+  for p : Partition do read_aged[p] := false; end;
+  for q : Pair do write_aged[q] := false; end;
   for i := 0 to READ_SLOTS - 1 do
     if i < read_count & i < WINDOW then
       if read_is_aged(read_list[i]) then
-        read_aged[pair_of(read_partition(read_list[i]))] := true;
+        read_aged[read_partition(read_list[i])] := true;
       end;
     end;
   end;
@@ -783,6 +841,38 @@ begin
     end;
   end;
 
+  ---------------------------------------------------------------- turns
+
+  -- Close pairs by turn, from the aged bits just registered and the turns of this cycle.
+  -- Each closing bit also needs an aged command in the window that it could hold back,
+  -- because the pair is reserved for the others anyway.
+  for p : Partition do
+    read_closed[p] := write_aged[pair_of(p)] & (!turn[p] | FAULT = 8)
+                      & exists i : 0..READ_SLOTS - 1 do
+                          i < read_count & i < WINDOW & read_partition(read_list[i]) = p
+                          & read_is_aged(read_list[i])
+                        endexists;
+  end;
+  for q : Pair do
+    write_closed[q] := FAULT != 8
+                       & (exists p : Partition do pair_of(p) = q & read_aged[p] & turn[p] endexists)
+                       & exists i : 0..WRITE_SLOTS - 1 do
+                           i < write_count & i < WINDOW & pair_of(write_partition(write_list[i])) = q
+                           & write_is_aged(write_list[i]) & ready[write_list[i]]
+                         endexists;
+  end;
+
+  -- pass the turns from the registered pick
+  if !isundefined(registered_pick.kind) then
+    if registered_pick.kind = WRITE then
+      for p : Partition do
+        if pair_of(p) = pair_of(registered_pick.partition) & keeps_turn(p) then turn[p] := true; end;
+      end;
+    elsif FAULT != 9 then
+      turn[registered_pick.partition] := false;
+    end;
+  end;
+
   ---------------------------------------------------------------- register the pick and advance time
 
   undefine registered_pick;
@@ -856,13 +946,23 @@ cover "a read is picked above the watermark"
   !isundefined(registered_pick.kind) & registered_pick.kind = READ & queued_writes() > WRITE_WATERMARK;
 
 cover "a tile pair is reserved for an aged read"
-  exists q : Pair do read_aged[q] endexists;
+  exists p : Partition do read_aged[p] endexists;
 
 cover "a tile pair is reserved for a ready aged write"
   exists q : Pair do write_aged[q] endexists;
 
 cover "an aged read and a ready aged write wait for one tile pair"
-  exists q : Pair do read_aged[q] & write_aged[q] endexists;
+  exists q : Pair do pair_read_aged(q) & write_aged[q] endexists;
+
+cover "an aged read with the turn closes its pair to a ready aged write"
+  exists q : Pair do write_closed[q] & write_aged[q] endexists;
+
+cover "an aged read without the turn waits for a ready aged write"
+  exists p : Partition do read_closed[p] & read_aged[p] endexists;
+
+cover "an aged read is picked while a ready aged write waits for its pair"
+  !isundefined(registered_pick.kind) & registered_pick.kind = READ
+  & write_aged[pair_of(registered_pick.partition)];
 
 cover "an aged write waits for an older read of its line"
   exists i : 0..WRITE_SLOTS - 1 do
@@ -873,7 +973,7 @@ cover "a ready aged write below the watermark holds reads to even data cycles"
   aged_write_waits & queued_writes() <= WRITE_WATERMARK & read_count > 0 & read_bus_free
   & (parity + slot_offset(phase) + READ_LATENCY) % 2 = 1
   & !busy[pair_of(read_partition(read_list[0]))] & recovered[read_partition(read_list[0])]
-  & !write_aged[pair_of(read_partition(read_list[0]))];
+  & !read_closed[read_partition(read_list[0])] & !write_aged[pair_of(read_partition(read_list[0]))];
 
 cover "the die limit holds back a ready write"
   die_full & exists w : WriteSlot do ready[w] endexists;
