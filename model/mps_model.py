@@ -63,14 +63,17 @@ class Entry:
         self.forwards = 0
         self.age = 0
         self.slot_time = None
+        self.window_time = None
         self.sent = False
 
 
 class Scheduler:
-    def __init__(self, registers, traffic, aged_write_first=True, flush_loads="longest"):
+    def __init__(self, registers, traffic, aged_write_first=True, flush_loads="longest", turns="on"):
         self.registers = registers
         self.traffic = traffic
         self.aged_write_first = aged_write_first
+        # "off" is the earlier rule without turns, and "held" a broken one in which reads keep the turn
+        self.turns = turns
         self.flush_loads = flush_loads
         self.cycle = 0
 
@@ -94,9 +97,12 @@ class Scheduler:
         self.write_running = [False] * 64
         self.busy = [False] * 32
         self.recovered = [True] * 64
-        self.read_aged = [False] * 32
+        self.read_aged = [False] * 64
         self.write_aged = [False] * 32
         self.aged_write_waits = False
+        self.turn = [False] * 64
+        self.read_closed = [False] * 64
+        self.write_closed = [False] * 32
         self.die_full = [False] * 4
         self.ready = [False] * QUEUE_SLOTS
         self.ring = [False] * RING_CYCLES
@@ -158,6 +164,9 @@ class Scheduler:
     def aged(self, entry):
         return bool(self.registers.age_limit) and entry.age > self.registers.age_limit
 
+    def reserved(self, pair):
+        return self.read_aged[2 * pair] or self.read_aged[2 * pair + 1] or self.write_aged[pair]
+
     def read_eligible(self, entry, write_first):
         if self.busy[entry.pair] or not self.recovered[entry.partition]:
             return False
@@ -165,15 +174,16 @@ class Scheduler:
             return False
         if write_first and self.data_dfi(self.cycle, False) % 2:
             return False
-        if self.write_aged[entry.pair]:
+        # the earlier rule closes a pair to every read while a ready aged write waits
+        if self.read_closed[entry.partition] if self.turns != "off" else self.write_aged[entry.pair]:
             return False
-        return self.aged(entry) or not self.read_aged[entry.pair]
+        return self.aged(entry) or not self.reserved(entry.pair)
 
     def write_eligible(self, entry):
-        reserved = self.read_aged[entry.pair] or self.write_aged[entry.pair]
         return (self.ready[entry.slot] and not self.busy[entry.pair]
                 and not self.die_full[entry.die] and self.write_bus_free
-                and (self.aged(entry) or not reserved))
+                and not self.write_closed[entry.pair]
+                and (self.aged(entry) or not self.reserved(entry.pair)))
 
     def choose(self):
         if self.reset_stage is not None:
@@ -245,13 +255,19 @@ class Scheduler:
                 pick.successor.write_wait = False
         pick.successor = None
         pick.queued = False
+
+        # a write gives its pair's partitions the turn, and a read takes its own back
+        if pick.write:
+            self.turn[2 * pick.pair] = self.turn[2 * pick.pair + 1] = True
+        elif self.turns != "held":
+            self.turn[pick.partition] = False
         index = self.data_dfi(self.cycle - 1, pick.write) % RING_CYCLES
         assert not self.ring[index], "ring cycle claimed twice"
         self.ring[index] = True
 
     # Flops for the next cycle
 
-    def precompute(self, grant, ready, recovery):
+    def precompute(self, grant, ready, recovery, turn):
         """Busy, die and bus bits from the next timers and ring, the rest from the cycle's start."""
         registers = self.registers
         for pair in range(32):
@@ -269,14 +285,21 @@ class Scheduler:
 
         # the mode follows the registered pairs of ready aged writes one cycle later
         self.aged_write_waits = any(self.write_aged)
-        self.read_aged = [False] * 32
+
+        self.read_aged = [False] * 64
         self.write_aged = [False] * 32
         for entry in self.read_window:
             if self.aged(entry):
-                self.read_aged[entry.pair] = True
+                self.read_aged[entry.partition] = True
         for entry in self.write_window:
             if self.aged(entry) and ready[entry.slot]:
                 self.write_aged[entry.pair] = True
+
+        # close pairs by turn, from these aged bits and the turns at the start of the cycle
+        if self.turns != "off":
+            self.read_closed = [self.write_aged[partition >> 1] and not turn[partition] for partition in range(64)]
+            self.write_closed = [self.read_aged[2 * pair] and turn[2 * pair]
+                                 or self.read_aged[2 * pair + 1] and turn[2 * pair + 1] for pair in range(32)]
 
         self.ready = ready
 
@@ -400,9 +423,12 @@ class Scheduler:
         self.events = []
         self.ring = [False] * RING_CYCLES
         self.ready = [False] * QUEUE_SLOTS
-        self.read_aged = [False] * 32
+        self.read_aged = [False] * 64
         self.write_aged = [False] * 32
         self.aged_write_waits = False
+        self.turn = [False] * 64
+        self.read_closed = [False] * 64
+        self.write_closed = [False] * 32
 
         # the longest times, because a host reset leaves the registers at their defaults
         if self.flush_loads == "longest":
@@ -432,6 +458,7 @@ class Scheduler:
                  and entry.read_waits == 0 and not entry.write_wait
                  for entry in self.write_slots]
         recovery = self.recovery_timer
+        turn = self.turn[:]
 
         # count the timers down and book the registered pick
         self.busy_timer = [max(timer - 1, 0) for timer in self.busy_timer]
@@ -442,7 +469,7 @@ class Scheduler:
             self.book(self.registered_pick)
         next_insert = self.apply_match(result)
 
-        self.precompute(grant, ready, recovery)
+        self.precompute(grant, ready, recovery, turn)
 
         # the grant leaves its window, which refills from its arrival list
         if grant is not None:
@@ -452,6 +479,7 @@ class Scheduler:
                                  (self.write_window, self.write_arrivals)):
             while arrivals and len(window) < registers.window_depth:
                 window.append(arrivals.popleft())
+                window[-1].window_time = self.cycle + 1
         if self.cycle % AGE_TICK == AGE_TICK - 1:
             for entry in self.read_window + self.write_window:
                 entry.age += 1
@@ -465,6 +493,7 @@ class Scheduler:
                 arrivals.append(entry)
             else:
                 window.append(entry)
+                entry.window_time = self.cycle + 1
         self.insert_stage = next_insert
         self.match_stage, self.decode_stage = self.decode_stage, None
 
@@ -558,6 +587,33 @@ class OtherPairs:
         return False, (self.sent << 6) | (2 + self.sent % 62)
 
 
+class CrowdedPartition:
+    """Commands of one kind to partition 0 kept at a queued level, and a few of the other kind after the first fill."""
+
+    def __init__(self, write, level, others):
+        self.write = write
+        self.level = level
+        self.others = others
+        self.scheduler = None
+        self.sent = 0
+        self.last = None
+
+    def waiting(self):
+        slots = self.scheduler.write_slots if self.write else self.scheduler.read_slots
+        return sum(1 for entry in slots if entry is not None and entry.slot_time is None)
+
+    def offering(self, cycle):
+        return self.sent >= self.level and self.others > 0 or self.waiting() < self.level
+
+    def take(self):
+        if self.sent >= self.level and self.others > 0:
+            self.others -= 1
+            self.last = (1 << 20) + (self.others << 6)
+            return not self.write, self.last
+        self.sent += 1
+        return self.write, self.sent << 6
+
+
 class AfterReset:
     """A write to partition 0; once resumed, a write to partition 1 and a read of partition 0."""
 
@@ -584,10 +640,42 @@ def hot_pair(registers, cycles):
     return None
 
 
+def pair_clear(registers):
+    return max(registers.t_read, registers.t_write, 4 * registers.read_latency) + registers.t_write + 16
+
+
 def write_bound(registers):
+    return ((registers.age_limit + 1) * AGE_TICK + registers.t_write + registers.t_wtr
+            + 2 * (registers.t_read + 16) + pair_clear(registers))
+
+
+def read_bound(registers):
     return ((registers.age_limit + 1) * AGE_TICK
-            + max(registers.t_read, registers.t_write, 4 * registers.read_latency)
-            + registers.t_write + 16)
+            + 2 * (registers.t_write + registers.t_wtr + registers.t_read + 16) + pair_clear(registers))
+
+
+def crowded_partition(registers, write_stream, others, cycles, turns="on", level=50):
+    """Core cycles that the last of the other commands waits, from its window (and readiness), or None."""
+    traffic = CrowdedPartition(write_stream, level, others)
+    scheduler = Scheduler(registers, traffic, turns=turns)
+    traffic.scheduler = scheduler
+    single = None
+    ready_at = None
+    while scheduler.cycle < cycles:
+        scheduler.step()
+        if single is None and traffic.others == 0:
+            slots = scheduler.read_slots if write_stream else scheduler.write_slots
+            single = next((entry for entry in slots if entry is not None and entry.address == traffic.last), None)
+        if single is None:
+            continue
+        if single.slot_time is not None:
+            check_picks(scheduler.picks, registers)
+            return single.slot_time - 5 - ready_at
+        if ready_at is None and single.window_time is not None and single.window_time <= scheduler.cycle:
+            if not single.write or single.complete and single.read_waits == 0 and not single.write_wait:
+                ready_at = scheduler.cycle
+    check_picks(scheduler.picks, registers)
+    return None
 
 
 def write_behind_other_pairs(registers, cycles, aged_write_first=True):
@@ -768,11 +856,31 @@ def main():
             else "not picked in 40000 core cycles"
         print(f"  {label} write-first mode for a ready aged write: {outcome}")
 
+    # commands against a crowd of the other kind to their partition, with a short AGE_LIMIT
+    failed = False
+    crowded = replace(registers, age_limit=8)
+    cases = (
+        ("one read of partition 0 behind 50 queued writes to it", True, 1, "read", read_bound(crowded),
+         "after it entered its window"),
+        ("two writes to partition 0 behind 50 queued reads of it", False, 2, "later write", write_bound(crowded),
+         "after it turned ready in its window"),
+    )
+    for title, write_stream, others, subject, bound, since in cases:
+        print(f"{title}, AGE_LIMIT={crowded.age_limit}, {subject} bound {bound} core cycles")
+        # the broken rule that each case must show starving
+        broken = ("earlier rule", "off") if write_stream else ("turn held by reads", "held")
+        for label, turns, within in (("turns", "on", True), broken + (False,)):
+            wait = crowded_partition(crowded, write_stream, others, 20000, turns=turns)
+            outcome = f"picked {wait} core cycles {since}" if wait is not None else "not picked in 20000 core cycles"
+            if within != (wait is not None and wait <= bound):
+                outcome += ", FAILED, " + ("over the bound" if within else "the bound check would pass")
+                failed = True
+            print(f"  {label}: {subject} {outcome}")
+
     # a reset right after a write, with media times that the defaults fall short of
     media = replace(registers, t_write=200, t_wtr=40)
     loads = "the longest times" if arguments.flush_loads == "longest" else "the register values"
     print(f"reset after a write, media T_WRITE={media.t_write}, T_WTR={media.t_wtr}, flush loads {loads}")
-    failed = False
     for label, host in (("core reset", False), ("host reset", True)):
         try:
             written, flush_end, later = write_then_reset(media, host, arguments.flush_loads)
