@@ -30,6 +30,7 @@ module mps_picker #(
   input  logic [WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] write_older,
   input  logic [31:0]                               write_busy,
   input  logic [31:0]                               write_aged_pairs,
+  input  logic [31:0]                               write_turn_closed,
 
   input  logic                                      read_sets_busy,
 
@@ -135,7 +136,9 @@ module mps_picker #(
   logic write_first_after_write;
   logic write_first_otherwise;
 
-  assign aged_write_waiting = |write_aged_pairs;
+  // An aged write whose pair a read's turn closes cannot go, so it leaves the mode alone and the odd
+  // bus cycles to reads.
+  assign aged_write_waiting = |(write_aged_pairs & ~write_turn_closed);
   assign write_first_after_write = (write_queued_next > watermark_above) | aged_write_waiting;
   assign write_first_otherwise = (write_queued_next > {1'b0, watermark}) | aged_write_waiting;
 

@@ -36,7 +36,8 @@ module mps_window #(
   output logic [WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] entry_older,
   output logic [31:0]                        busy,
   output logic [31:0]                        aged_pairs,
-  output logic [63:0]                        aged_partitions
+  output logic [63:0]                        aged_partitions,
+  output logic [31:0]                        turn_closed
 );
 
   // Free entry for the insertion
@@ -168,6 +169,7 @@ module mps_window #(
   end
 
   assign condition_open = condition_next & ~read_closed;
+  assign turn_closed = write_closed;
 
   // Pair busy copy
   // The write copy also blocks the pairs of a die at its write limit, so write eligibility needs no die term.

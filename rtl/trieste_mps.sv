@@ -185,6 +185,7 @@ module trieste_mps #(
   logic [31:0]                               grant_pair;
   logic [63:0]                               read_turn;
   logic [63:0]                               read_aged_partitions;
+  logic [31:0]                               write_turn_closed;
   logic [3:0]                                grant_write_die;
   logic                                      pick_valid;
   logic                                      pick_write;
@@ -422,7 +423,8 @@ module trieste_mps #(
     .entry_older      (read_older),
     .busy             (read_busy),
     .aged_pairs       (read_aged_pairs),
-    .aged_partitions  (read_aged_partitions)
+    .aged_partitions  (read_aged_partitions),
+    .turn_closed      ()
   );
 
   mps_window #(
@@ -456,7 +458,8 @@ module trieste_mps #(
     .entry_older      (write_older),
     .busy             (write_busy),
     .aged_pairs       (write_aged_pairs),
-    .aged_partitions  ()
+    .aged_partitions  (),
+    .turn_closed      (write_turn_closed)
   );
 
   mps_partition_state u_partition_state (
@@ -504,6 +507,7 @@ module trieste_mps #(
     .write_older       (write_older),
     .write_busy        (write_busy),
     .write_aged_pairs  (write_aged_pairs),
+    .write_turn_closed (write_turn_closed),
     .read_sets_busy    (read_sets_busy),
     .rb_arrived_valid  (rb_arrived_valid),
     .rb_arrived_slot   (rb_arrived_slot),
