@@ -21,7 +21,7 @@ of release 1.5 at its ports and of its reset sequence found S8 to S11, which
 changed the specification and the RTL of every layout. Each got a test that
 fails on release 1.5's RTL and passes on the changed one. The changed plan
 was reviewed from the requirements and the specification alone, and gave M1
-to M6.
+to M6. The reference model then found M7.
 
 .. list-table::
    :header-rows: 1
@@ -492,3 +492,14 @@ to M6.
        stop a level of at least 20 core cycles, and the wait bounds hold for
        ``T_READ`` and ``T_WRITE`` of 3 or more.
      - none
+   * - M7
+     - With ``AGE_LIMIT`` 8 under the sustained workload, a ready aged write
+       whose pair a read's turn closed still held the picker in write-first
+       mode, so reads left the odd bus cycles empty that no write could take.
+       Bus use fell from 94.4% to 88.2%. Found by the reference model after
+       M1 to M6 were settled.
+     - medium
+     - Write-first mode comes only from ready aged writes whose pair no turn
+       closes. Bus use is 93.9% at ``AGE_LIMIT`` 8 and 98.5% at 16 (98.6%
+       before the turns), and unchanged at the default of 64.
+     - reference model (``make -C model reference``), picker model

@@ -206,9 +206,11 @@ or more.
 Aging orders the commands of one tile pair, and a ready aged write also
 changes the choice between reads and writes. The picker is in write-first mode
 while the write queue holds more queued writes than ``WRITE_WATERMARK``, or
-while a ready aged write waits in the write window, also while its pair is
-closed to it by a read's turn. The second condition is taken from the
-registered pairs of ready aged writes and acts one core cycle after them.
+while a ready aged write waits in the write window whose pair no read's turn
+closes to it. A write that a turn holds back could not take the odd bus
+cycles that the mode keeps from reads. The second condition is taken from the
+registered pairs of ready aged writes and of closed pairs, and acts one core
+cycle after them.
 Without it, below the watermark, reads to other tile pairs could keep every
 bus cycle busy and hold off a write for as long as they came.
 
@@ -235,10 +237,10 @@ its die picked meanwhile free a place within ``T_WRITE``; and it is the oldest
 eligible write once these have passed. The last 16 cycles cover the registered
 aging bits, the mode register and two pick groups, and each read's 16 its
 registered bits and a pick group with an even data cycle. Each older read in
-the read window can take one of those pick groups first, since the waiting
-write keeps the picker in write-first mode, which the last term counts as 8
-core cycles for each of the ``WINDOW_DEPTH`` - 1 other entries (248 at a
-window of 32). Each older write in the window can add ``T_WRITE`` + 8 core
+the read window can take one of those pick groups first, and in write-first
+mode, above the watermark or for another aged write, reads take only every
+second group. The last term counts that as 8 core cycles for each of the
+``WINDOW_DEPTH`` - 1 other entries (248 at a window of 32). Each older write in the window can add ``T_WRITE`` + 8 core
 cycles to the bound.
 
 Let a read be in its window from core cycle t, with no older read in the read
