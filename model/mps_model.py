@@ -283,8 +283,8 @@ class Scheduler:
 
         self.recovered = [timer == 0 for timer in recovery]
 
-        # the mode follows the registered pairs of ready aged writes one cycle later
-        self.aged_write_waits = any(self.write_aged)
+        # the mode follows the registered pairs of ready aged writes that no read's turn closes, one cycle later
+        self.aged_write_waits = any(aged and not closed for aged, closed in zip(self.write_aged, self.write_closed))
 
         self.read_aged = [False] * 64
         self.write_aged = [False] * 32

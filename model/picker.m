@@ -698,8 +698,8 @@ begin
   if grant_slot >= 0 then busy[pair_of(grant_partition)] := true; end;
   die_full := running_count + (grant_slot >= 0 & grant_kind = WRITE ? 1 : 0) >= DIE_WRITE_LIMIT;
 
-  -- the mode follows the registered pairs of ready aged writes one cycle later
-  aged_write_waits := exists q : Pair do write_aged[q] endexists;
+  -- the mode follows the registered pairs of ready aged writes that no read's turn closes, one cycle later
+  aged_write_waits := exists q : Pair do write_aged[q] & !write_closed[q] endexists;
 
   for p : Partition do read_aged[p] := false; end;
   for q : Pair do write_aged[q] := false; end;
@@ -845,7 +845,8 @@ begin
 
   -- Close pairs by turn, from the aged bits just registered and the turns of this cycle.
   -- Each closing bit also needs an aged command in the window that it could hold back,
-  -- because the pair is reserved for the others anyway.
+  -- because the pair is reserved for the others anyway. The write bit also stays set with
+  -- its pair's registered aged bit, so the mode sees the picker's own closing term.
   for p : Partition do
     read_closed[p] := write_aged[pair_of(p)] & (!turn[p] | FAULT = 8)
                       & exists i : 0..READ_SLOTS - 1 do
@@ -856,10 +857,11 @@ begin
   for q : Pair do
     write_closed[q] := FAULT != 8
                        & (exists p : Partition do pair_of(p) = q & read_aged[p] & turn[p] endexists)
-                       & exists i : 0..WRITE_SLOTS - 1 do
-                           i < write_count & i < WINDOW & pair_of(write_partition(write_list[i])) = q
-                           & write_is_aged(write_list[i]) & ready[write_list[i]]
-                         endexists;
+                       & (write_aged[q]
+                          | exists i : 0..WRITE_SLOTS - 1 do
+                              i < write_count & i < WINDOW & pair_of(write_partition(write_list[i])) = q
+                              & write_is_aged(write_list[i]) & ready[write_list[i]]
+                            endexists);
   end;
 
   -- pass the turns from the registered pick
