@@ -13,6 +13,10 @@ const
   WINDOW : 2;
   FORWARD_ENTRIES : 1;
 
+  -- Writes go to two lines only, to keep every run within the time limit. Line 1 takes
+  -- reads only, and with SPLIT_PAIR line 2 does instead.
+  READ_ONLY_LINE : (SPLIT_PAIR ? 2 : 1);
+
   -- Selects a deliberately broken variant for the self-test (0 is the design).
   --   1  the line match still counts the registered pick as queued
   --   2  a read grant at a group boundary does not clear the next group's write bit
@@ -160,6 +164,11 @@ function partition_of(l : Line) : Partition;
 begin
   if SPLIT_PAIR then return l; end;
   return (l = 2 ? 2 : 0);
+end;
+
+function takes_writes(l : Line) : boolean;
+begin
+  return l != READ_ONLY_LINE;
 end;
 
 function pair_of(p : Partition) : Pair;
@@ -400,7 +409,8 @@ rule "core cycle"
   (arrival = 0 | (phase = 0 | phase = 2)
      & (arrival <= LINES
           ? (exists r : ReadSlot do reads[r].state = FREE endexists) & total_forwards() < FORWARD_ENTRIES
-          : exists w : WriteSlot do writes[w].state = FREE endexists))
+          : (exists w : WriteSlot do writes[w].state = FREE endexists)
+            & takes_writes(arrival - LINES - 1)))
   & (event = 0
      | (phase = 0 | phase = 2) & event <= WRITE_SLOTS
          & (writes[event - 1].state = TAKEN | writes[event - 1].state = QUEUED)
