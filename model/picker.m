@@ -13,6 +13,10 @@ const
   WINDOW : 2;
   FORWARD_ENTRIES : 1;
 
+  -- Writes go to two lines only, to keep every run within the time limit. Line 1 takes
+  -- reads only, and with SPLIT_PAIR line 2 does instead.
+  READ_ONLY_LINE : (SPLIT_PAIR ? 2 : 1);
+
   -- Selects a deliberately broken variant for the self-test (0 is the design).
   --   1  the line match still counts the registered pick as queued
   --   2  a read grant at a group boundary does not clear the next group's write bit
@@ -160,6 +164,11 @@ function partition_of(l : Line) : Partition;
 begin
   if SPLIT_PAIR then return l; end;
   return (l = 2 ? 2 : 0);
+end;
+
+function takes_writes(l : Line) : boolean;
+begin
+  return l != READ_ONLY_LINE;
 end;
 
 function pair_of(p : Partition) : Pair;
@@ -400,7 +409,8 @@ rule "core cycle"
   (arrival = 0 | (phase = 0 | phase = 2)
      & (arrival <= LINES
           ? (exists r : ReadSlot do reads[r].state = FREE endexists) & total_forwards() < FORWARD_ENTRIES
-          : exists w : WriteSlot do writes[w].state = FREE endexists))
+          : (exists w : WriteSlot do writes[w].state = FREE endexists)
+            & takes_writes(arrival - LINES - 1)))
   & (event = 0
      | (phase = 0 | phase = 2) & event <= WRITE_SLOTS
          & (writes[event - 1].state = TAKEN | writes[event - 1].state = QUEUED)
@@ -698,8 +708,8 @@ begin
   if grant_slot >= 0 then busy[pair_of(grant_partition)] := true; end;
   die_full := running_count + (grant_slot >= 0 & grant_kind = WRITE ? 1 : 0) >= DIE_WRITE_LIMIT;
 
-  -- the mode follows the registered pairs of ready aged writes one cycle later
-  aged_write_waits := exists q : Pair do write_aged[q] endexists;
+  -- the mode follows the registered pairs of ready aged writes that no read's turn closes, one cycle later
+  aged_write_waits := exists q : Pair do write_aged[q] & !write_closed[q] endexists;
 
   for p : Partition do read_aged[p] := false; end;
   for q : Pair do write_aged[q] := false; end;
@@ -845,7 +855,8 @@ begin
 
   -- Close pairs by turn, from the aged bits just registered and the turns of this cycle.
   -- Each closing bit also needs an aged command in the window that it could hold back,
-  -- because the pair is reserved for the others anyway.
+  -- because the pair is reserved for the others anyway. The write bit also stays set with
+  -- its pair's registered aged bit, so the mode sees the picker's own closing term.
   for p : Partition do
     read_closed[p] := write_aged[pair_of(p)] & (!turn[p] | FAULT = 8)
                       & exists i : 0..READ_SLOTS - 1 do
@@ -856,10 +867,11 @@ begin
   for q : Pair do
     write_closed[q] := FAULT != 8
                        & (exists p : Partition do pair_of(p) = q & read_aged[p] & turn[p] endexists)
-                       & exists i : 0..WRITE_SLOTS - 1 do
-                           i < write_count & i < WINDOW & pair_of(write_partition(write_list[i])) = q
-                           & write_is_aged(write_list[i]) & ready[write_list[i]]
-                         endexists;
+                       & (write_aged[q]
+                          | exists i : 0..WRITE_SLOTS - 1 do
+                              i < write_count & i < WINDOW & pair_of(write_partition(write_list[i])) = q
+                              & write_is_aged(write_list[i]) & ready[write_list[i]]
+                            endexists);
   end;
 
   -- pass the turns from the registered pick
