@@ -1581,15 +1581,16 @@ which puts back the rule of release 1.5 (a ready aged write closes its pair to
 every read, no turn), and passes only when every run fails on the read bound.
 It also applies ``tests/cases/aged_partition_stuck.patch`` (read entry 6
 counted as holding pair 11 in the even partitions' aged bits) and passes only
-when every run fails on a fresh read. On that copy the reads to pair 11 waited
-28 core cycles (40 in the other simulator) in every run, and the reads behind
-them up to 68. Fresh writes beside aged reads are not checked, because no
+when every run fails on a fresh read. On that copy every run of run
+``aging-1ee40fa`` failed 40 fresh read checks, the reads to pair 11 waiting
+well past the idle latency of 8. Fresh writes beside aged reads are not checked, because no
 exact idle write latency is specified and long write times clash with the
 sweep. The second sweep relies on the entry that the first left free being
 the one that the last read takes, which the specification does not state.
 
-Run ``aging-c45b58d`` (commit c45b58d) gave these waits, the same in both simulators except
-where two figures are given.
+Run ``aging-1ee40fa`` (commit 1ee40fa) gave these waits, the same in both
+simulators except where two figures are given. The bounds differ between the
+depths by the older-read term.
 
 .. list-table::
    :header-rows: 1
@@ -1601,23 +1602,29 @@ where two figures are given.
      - 204 / 944
      - 204 / 816
    * - read behind 16 writes, ``AGE_LIMIT`` 64
-     - 1,082 / 1,840
-     - 1,082 / 1,712
-   * - writes behind reads, ``AGE_LIMIT`` 8 and 2
-     - at most 166 / 685 and 150 / 589
-     - the same waits, bounds 120 lower
+     - 1,078 / 1,840
+     - 1,078 / 1,712
+   * - writes behind reads, ``AGE_LIMIT`` 8, with and without spread
+     - at most 170 / 813
+     - at most 170 / 685
+   * - writes behind reads, ``AGE_LIMIT`` 2, with and without spread
+     - at most 150 / 717
+     - at most 150 / 589
+   * - write behind the turn, register defaults
+     - at most 176 / 813
+     - at most 176 / 685
    * - write behind the turn, short times
-     - 225 (Verilator), 231 / 373
-     - 81 to 87 / 245
-
-Run ``aging-2bb103f`` (commit 2bb103f) repeated these waits and added the
-fresh reads: in all 32 sweeps, 31 of 31 fresh reads waited exactly 8 core
-cycles.
+     - 142 and 148 / 373
+     - 78 and 84 / 245
+   * - fresh reads beside aged reads, 8 sweeps
+     - 31 of 31 at 8 in every sweep
+     - 31 of 31 at 8 in every sweep
 
 On the patched copy the read was not on the media 1,888 and 3,680 core
 cycles after its acceptance, twice its bound, in every run. Before the
-bounds counted the older reads (review entry M2), the last case waited 225
-and 231 cycles against a bound of 125 at a depth of 32, which confirmed that
-finding. The read cases do not push the read bound, and no search for a case
+bounds counted the older reads (review entry M2), and before write-first mode
+left out the writes that a turn closes (M7), the write behind the turn with
+short times waited 225 and 231 cycles against a bound of 125 at a depth of
+32, which confirmed M2. The read cases do not push the read bound, and no search for a case
 that exceeds it was made. The writes of the stream are 96 core cycles apart
 at the media.
