@@ -1007,7 +1007,7 @@ sees it. The proofs and their self-tests are described after it.
        while its readiness is still held low.
 
 A fourth survivor came with the turn rule of release 1.6 (run
-``signoff-0dc19db``): ``rtl/mps_window.sv:255``, ``u_read_window.entry_pair[203]``
+``signoff-1ee40fa``): ``rtl/mps_window.sv:257``, ``u_read_window.entry_pair[203]``
 stuck at 1 in ``entry_holds_pair[i] & entry_pair[i][q]`` of the aged
 partition bits. Read entry 6 then counts as holding tile pair 11 whenever it
 holds an aged read, so pair 11 is reserved and its unaged commands wait. The
