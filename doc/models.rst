@@ -29,7 +29,7 @@ Everything is built in ``build/model/``.
      - checks every deliberately broken variant and fails if any of them passes
    * - ``make -C model reference``
      - runs the reference model, prints its figures, and fails if a pick
-       breaks a rule
+       breaks a rule or a wait fails its check
 
 The verifiers are compiled with ``-O2 -mcx16`` and run on ``THREADS`` threads,
 four unless you set it (``make -C model model THREADS=3``). Each model keeps
@@ -132,24 +132,40 @@ read in the same phases. The model holds the read and write windows in age
 order, the command pipeline (decode, match, insert), the registered pick and
 its bookkeeping one cycle after the grant, the busy and recovery timers, the
 die count, the reservation ring and its two bus bits per pick group, the
-watermark with the even-cycle rule, and aging. The line match works from the
-state at the start of its cycle and treats the registered pick as no longer
-queued.
+watermark with the even-cycle rule, aging with its turns, and the write-first
+mode. The line match works from the state at the start of its cycle and treats
+the registered pick as no longer queued.
 
 Reads and writes age alike in their windows. An aged read, or an aged write
-that is ready, reserves its tile pair. A pair with a ready aged write is
-closed to every read, and takes only its aged writes. A pair with aged reads
-alone takes only those reads. The picker is in write-first mode while the
-write queue is above the watermark or a ready aged write waits. In that mode
-it takes a write whenever one is eligible and lets reads claim only even data
-cycles.
+that is ready, reserves its tile pair, and a reserved pair takes only aged
+commands. Where aged reads and ready aged writes wait for one pair, they take
+turns. Each partition has a turn bit, which a write pick sets for both
+partitions of its pair and a read pick clears for its own partition. An aged
+read is closed while its partition lacks the turn and a ready aged write waits
+for its pair. The aged writes to a pair are closed while an aged read of a
+partition with the turn waits for it. The picker is in write-first mode while
+the write queue is above the watermark, or while a ready aged write waits whose
+pair no read's turn closes. In that mode it takes a write whenever one is
+eligible and lets reads claim only even data cycles.
 
 The flops of the picker loop are built as the specification gives them. The
 busy, die and bus bits are computed one cycle ahead from the timers, counts and
 ring as the bookkeeping of that cycle leaves them, and updated from the grant.
-Recovery, write readiness and the pairs of aged reads and of ready aged writes
-are registered from the state of the cycle before. The mode bit for a ready
-aged write is registered from those pairs, so it acts one cycle after them.
+Recovery, write readiness, the aged reads of each partition and the ready aged
+writes of each pair are registered from the state of the cycle before. The
+closing bits are registered from those aged bits and the turns of the same
+cycle, and the turns follow the registered pick. A pick in core cycle g
+therefore acts on the picks of cycle g + 3 and later, as in the picker. The
+mode bit is registered from the pairs of ready aged writes less the pairs
+closed to writes, and acts one cycle after them. Each closing bit is set only
+while an aged command that it can hold back is in the window.
+
+The model keeps turn bits only for the partitions that can meet a ready aged
+write and a queued read (``keeps_turn``), which are the partitions with a line
+in a pair with two or more lines. A pair with one line never holds both,
+because a write waits for the older reads of its line and a younger read is
+forwarded. In both placements only the partitions of pair 0 that hold a line
+have turn bits.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +175,8 @@ aged write is registered from those pairs, so it acts one cycle after them.
    * - lines
      - 3, with lines 0 and 1 in partition 0 and line 2 in partition 2
        (``picker``), or line l in partition l (``picker-pair``)
+   * - lines that take writes
+     - 0 and 2 (``picker``), 0 and 1 (``picker-pair``)
    * - tile pairs, dies
      - 2 (partitions 0 and 1, and partition 2), 1
    * - read slots, write slots, window
@@ -189,35 +207,73 @@ for
   window holds ready work, so no count, readiness bit or reservation sticks,
 * a write picked within 6 ``clk_dfi`` cycles while the write queue is above the
   watermark and a write in the window is ready, under any stream of reads,
-* the write wait bound: a ready write at the head of its window is picked
-  within the bound of the specification, whatever reads come.
+* the write wait bound, for a ready write at the head of its window, whatever
+  reads come,
+* the read wait bound, for the read at the head of its window, whatever writes
+  come.
 
-With the model's registers and age step the write wait bound is
-(1 + 1) x 4 + max(2, 3, 4 x 3) + 3 + 16 = 39 core cycles. The wait is counted
-in the ``clk_dfi`` cycles that end while the write waits, so the check fails
-on every wait of 44 core cycles or more and on none of 40 or fewer.
+Both wait bounds take the terms of the specification (Trieste-MPS
+specification, Picking) with the model's registers and an age step of 4 core
+cycles. The model leaves out the last term, 8 x (``WINDOW_DEPTH`` - 1), which
+would add 8 core cycles at its window of 2, so its checks are stricter than the
+specification. The write wait bound is
 
-Cover statements show that each case the checks are for is reached, for
-instance a write waiting on a read link, an aged read and a ready aged write
-reserving their pair together, an aged write waiting for an older read of its
-own line, the die limit holding back a ready write, and a ready aged write
-below the watermark holding a read to an even data cycle.
+   (1 + 1) x 4 + (3 + 1) + 2 x (2 + 16) + max(2, 3, 4 x 3) + 3 + 16 = 79
 
-The model has three lines, one fewer than before writes aged, to stay within
-the time limit. The ``picker`` placement keeps two lines of one partition,
-which a read needs to follow a write to its partition at once. The
-``picker-pair`` placement uses both partitions of pair 0 instead. The model
-leaves out the arrival list (the window holds the whole queue), resets, the
-host side of the slots (a read slot is freed at its bookkeeping, and a write
-slot once its forwarded reads are done) and more than one die. Its read
-latency is odd, so the case in which a write is held off by reads to its own
-tile pair is shown with the reference model instead (see below).
+core cycles, and the read wait bound is
+
+   (1 + 1) x 4 + 2 x (3 + 1 + 2 + 16) + max(2, 3, 4 x 3) + 3 + 16 = 83
+
+core cycles. Each wait is counted in the ``clk_dfi`` cycles that end while the
+command waits, to within one of them. The write check therefore fails on every
+wait of 84 core cycles or more and on none of 80 or fewer (20 ``clk_dfi``
+edges), and the read check fails on every wait of 88 or more and on none of 84
+or fewer (21 edges). The read wait is counted only while no write to another
+tile pair is ahead of the writes to the read's own pair in the write window,
+which is the condition of the read bound. The specification gives the bounds
+for ``T_READ`` and ``T_WRITE`` of 3 or more, and the model passes them with its
+``T_READ`` of 2 as well.
+
+Cover statements show that each case the checks are for is reached. There are
+16 of them, for instance a write waiting on a read link, an aged read and a
+ready aged write waiting for one pair, an aged read with the turn closing its
+pair to a ready aged write, an aged read without the turn waiting for one, an
+aged read picked while a ready aged write waits for its pair, an aged write
+waiting for an older read of its own line, the die limit holding back a ready
+write, and a ready aged write below the watermark holding a read to an even
+data cycle.
+
+The model has three lines, one fewer than before writes aged, and writes go to
+two of them, to keep every run within the time limit. Before writes were
+limited to two lines, the ``picker`` placement had 15.7 million states, and
+the ``picker-pair`` placement had about 25 million and ran for more than
+300 s. Every cover is still reached in both placements.
+
+In the ``picker`` placement line 1 takes reads only, so every write to pair 0
+goes to line 0. Two unlinked writes to one partition never occur, so at most
+one write to each tile pair is ready at a time, and ready writes to one pair
+never compete. The placement still covers a read of line 1 right after a write
+to line 0 (recovery), read-to-write and write-to-write links, the die limit,
+forwarding, and the write-first mode across the two pairs.
+
+In the ``picker-pair`` placement line 2 takes reads only, so no write goes to
+pair 1, and the turns of pair 0 never meet a write to another tile pair. This
+placement does not cover a write to another pair picked while pair 0 is closed
+to writes, nor the die limit and the order between writes to two pairs. The
+``picker`` placement covers those.
+
+The model also leaves out the arrival list (the window holds the whole queue),
+resets, the host side of the slots (a read slot is freed at its bookkeeping,
+and a write slot once its forwarded reads are done) and more than one die. Its
+read latency is odd, so the case in which a write is held off by reads to its
+own tile pair is shown with the reference model instead (see below).
 
 Results
 -------
 
-These figures come from ``make -C model model THREADS=3`` on commit
-``c4a0986``. Every check passed and every cover was reached.
+These figures come from the runs of commit ``cd21bc8``, made with
+``make -C model model`` and ``make -C model selftest`` on four threads while
+the machine was loaded. Every check passed and every cover was reached.
 
 .. list-table::
    :header-rows: 1
@@ -227,18 +283,13 @@ These figures come from ``make -C model model THREADS=3`` on commit
      - run time
    * - ``messages``
      - 14,386,666
-     - 159 s
+     - 190 s
    * - ``picker``
-     - 15,129,490
-     - 164 s
+     - 6,486,704
+     - 78 s
    * - ``picker-pair``
-     - 13,715,963
-     - 141 s
-
-The write wait bound has room in the model. With the count lowered from 10 to
-5 ``clk_dfi`` cycles, the ``picker`` run still passes, so no ready write waits
-more than 23 core cycles. With 3 it fails. The run with ``READ_LATENCY`` of 4,
-made before writes aged, has not been repeated.
+     - 6,201,108
+     - 73 s
 
 Self-test
 ---------
@@ -277,7 +328,7 @@ picker variants use the ``picker`` placement.
      - read sent before the media's programmed times have passed
    * - ``picker-fault1``
      - the line match counts the registered pick as queued
-     - forwarded from a freed write slot
+     - forwarded from a freed write slot, or write-wait counts match the links
    * - ``picker-fault2``
      - at a group boundary a read grant does not clear the next group's write
        bit
@@ -298,9 +349,20 @@ picker variants use the ``picker`` placement.
    * - ``picker-fault7``
      - an aged write reserves its tile pair before it is ready
      - queued command never picked
+   * - ``picker-fault8``
+     - a ready aged write closes its pair to every read and no turns are
+       kept (the rule of release 1.5)
+     - read waits past the read wait bound
+   * - ``picker-fault9``
+     - a read pick leaves its partition's turn set
+     - ready write waits past the write wait bound
 
-Every variant fails within 2 seconds except three picker variants whose
-errors lie deep in the state space.
+The first error that the verifier reports for ``picker-fault1`` varies
+between runs on four threads, and either of the two in the table can appear.
+The message variants fail within 458 to 552,028 states and 2 s, and
+``picker-fault1``, ``-fault2``, ``-fault3`` and ``-fault5`` within 450 to
+72,076 states and 1 s. The other picker variants fail deep in the state
+space.
 
 .. list-table::
    :header-rows: 1
@@ -309,14 +371,20 @@ errors lie deep in the state space.
      - states
      - run time
    * - ``picker-fault4``
-     - 12,371,669
-     - 124 s
+     - 4,735,876
+     - 55 s
    * - ``picker-fault6``
-     - 14,569,954
-     - 150 s
+     - 6,724,030
+     - 81 s
    * - ``picker-fault7``
-     - 18,129,181
-     - 179 s
+     - 11,266,223
+     - 132 s
+   * - ``picker-fault8``
+     - 9,975,732
+     - 123 s
+   * - ``picker-fault9``
+     - 8,705,224
+     - 104 s
 
 ``messages-fault7`` fails after a host reset that comes right after a write.
 The flush loads the default times of 1 tick, and a read of the partition
@@ -333,26 +401,30 @@ Reference model
 specification: both queues of 64 slots, the windows of ``WINDOW_DEPTH`` with
 their arrival lists, the command pipeline, the line match with forwarding and
 links, the 64 partition timers, the tile pairs, the die counts, the ring, the
-watermark with the even-cycle rule, aging of reads and writes with the
-write-first mode, the pick-to-slot mapping and the reset sequence. The
-picker's flops follow the picker model. The host link is modelled at its ports
-(one command per ``clk_h`` cycle, write beats at one per ``clk_h`` cycle, one
-returned line per two ``clk_h`` cycles). The host side latencies that the
-specification leaves to the design are fixed. A line counts as complete 4 core
-cycles after its second beat, a read slot is freed 8 core cycles after its line
-starts to return, and a write slot 2 core cycles after its data cycle.
+watermark with the even-cycle rule, aging of reads and writes with the turns
+and the write-first mode, the pick-to-slot mapping and the reset sequence. The
+picker's flops, the turns and the mode follow the picker model. The host link
+is modelled at its ports (one command per ``clk_h`` cycle, write beats at one
+per ``clk_h`` cycle, one returned line per two ``clk_h`` cycles). The host side
+latencies that the specification leaves to the design are fixed. A line counts
+as complete 4 core cycles after its second beat, a read slot is freed 8 core
+cycles after its line starts to return, and a write slot 2 core cycles after
+its data cycle.
 
 A reset stops the picker, drains for 20 core cycles, flushes for 4, and holds
-for 96. The flush clears the request state and loads every busy timer for 255
-core cycles and every recovery timer for 510. A host reset also returns the
-registers to their defaults.
+for 96. The flush clears the request state and the turn bits, and loads every
+busy timer for 255 core cycles and every recovery timer for 510. A host reset
+also returns the registers to their defaults.
 
 Every run checks its picks against the busy, recovery, die and bus rules and
-against the order of same-line commands. The sustained workload is two reads to
-one write, uniform over the 64 partitions, at the register defaults, with the
-host offering a command in every ``clk_h`` cycle. Measurement starts 1,000
-``clk_dfi`` cycles after ``host_cmd_ready`` first falls and lasts 8,000
-``clk_dfi`` cycles (seed 1).
+against the order of same-line commands. The wait bounds that the model prints
+and compares against leave out the term 8 x (``WINDOW_DEPTH`` - 1) of the
+specification, as the picker model does, so they are 248 core cycles tighter
+at a window of 32. The sustained workload is two reads to one write, uniform
+over the 64 partitions, at the register defaults, with the host offering a
+command in every ``clk_h`` cycle. Measurement starts 1,000 ``clk_dfi`` cycles
+after ``host_cmd_ready`` first falls and lasts 8,000 ``clk_dfi`` cycles
+(seed 1).
 
 .. list-table::
    :header-rows: 1
@@ -384,34 +456,48 @@ every ``clk_dfi`` cycle carries a line with windows of 32 and 48, and a window
 of 16 loses 2 to 6 cycles in 8,000. The write queue peaks between 54 and 58
 entries.
 
-A short ``AGE_LIMIT`` costs bandwidth, because aged writes then put the
-picker in write-first mode well below the watermark. With a window of 32,
-seed 1 and only ``AGE_LIMIT`` changed (``--age-limit 8 --windows 32``), the
-model gives these figures.
+A short ``AGE_LIMIT`` costs bandwidth, because aged writes then put the picker
+in write-first mode well below the watermark. The turns first made this worse.
+A ready aged write whose pair a read's turn closed still held the picker in
+write-first mode, so reads left odd bus cycles empty that no write could take.
+Write-first mode now comes only from ready aged writes whose pair no turn
+closes (design review, M7), which recovers the loss. With a window of 32, seed
+1 and only ``AGE_LIMIT`` changed (``--age-limit 8 --windows 32``), the model
+gives these figures. The GB/s and queued writes are those of the current rule.
 
 .. list-table::
    :header-rows: 1
 
    * - ``AGE_LIMIT``
-     - media bus use
+     - bus use before the turns
+     - bus use with turns and the earlier mode
+     - bus use now
      - GB/s
      - queued writes, mean and largest
    * - 8
      - 94.41%
-     - 13.60
-     - 10.9, 32
+     - 88.16%
+     - 93.90%
+     - 13.52
+     - 11.8, 31
    * - 16
      - 98.55%
-     - 14.19
-     - 20.6, 46
+     - 96.86%
+     - 98.47%
+     - 14.18
+     - 20.7, 47
    * - 24
      - 99.76%
-     - 14.37
-     - 31.7, 53
+     - 99.26%
+     - 99.94%
+     - 14.39
+     - 31.8, 50
    * - 32
      - 100.00%
+     - 100.00%
+     - 100.00%
      - 14.40
-     - 40.6, 56
+     - 41.0, 56
 
 A read accepted into an idle block reaches its slot 8 core cycles after the
 ``clk_h`` edge that accepted it, in both arrival phases.
@@ -440,11 +526,10 @@ with ``T - 1``. The least distances that the model sees are:
 Writes held off by reads
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Aging bounds how long reads can hold off a write. Under the earlier rules, a
-write behind a steady stream of reads to its own tile pair waited without end
-with ``T_READ`` of 23 and a watermark of 0, and with ``T_READ`` of 24 and a
-watermark of 40. Now the write ages, closes the pair to the reads, and is
-picked.
+Aging bounds how long reads can hold off a write. Under the rules before
+aging, a write behind a steady stream of reads to its own tile pair waited
+without end with ``T_READ`` of 23 and a watermark of 0, and with ``T_READ`` of
+24 and a watermark of 40. Now the write ages, reserves its pair, and is picked.
 
 .. list-table::
    :header-rows: 1
@@ -467,10 +552,68 @@ picked.
      - 1,056
 
 A write below the watermark behind reads to the other 31 tile pairs, which fill
-every bus cycle, is picked 1,060 core cycles after it turned ready in its
-window. The bound of the specification is 1,248 core cycles at the register
-defaults. Without the write-first mode for a ready aged write, the model does
-not pick that write in 40,000 core cycles.
+every bus cycle, is picked well within the model's write bound. Without the
+write-first mode for a ready aged write, the model does not pick that write in
+40,000 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``AGE_LIMIT``
+     - write picked after it turned ready (core cycles)
+     - model's write bound
+   * - 8
+     - 164
+     - 560
+   * - 16
+     - 292
+     - 688
+   * - 24
+     - 420
+     - 816
+   * - 32
+     - 548
+     - 944
+   * - 64
+     - 1,060
+     - 1,456
+
+Crowded partitions
+~~~~~~~~~~~~~~~~~~
+
+With ``AGE_LIMIT`` of 8, the model runs one read of partition 0 behind 50
+queued writes to it, and two writes to partition 0 behind 50 queued reads of
+it. Each case also runs under a broken rule, which must starve its command.
+The ``turns`` argument of the scheduler selects the rule (``"off"`` for the
+rule of release 1.5, ``"held"`` for reads that keep the turn). The command
+exits with status 1 if a wait passes its bound or a broken rule picks its
+command within the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - rule
+     - picked after (core cycles)
+     - model's bound
+   * - one read behind 50 writes, from its window entry
+     - turns
+     - 234
+     - 688
+   * - one read behind 50 writes, from its window entry
+     - no turns (``"off"``)
+     - not picked in 20,000
+     - 688
+   * - the later of two writes behind 50 reads, from its readiness
+     - turns
+     - 296 (300 with the earlier write-first mode)
+     - 560
+   * - the later of two writes behind 50 reads, from its readiness
+     - reads keep the turn (``"held"``)
+     - not picked in 20,000
+     - 560
+
+The specification's read bound for the first case is 936 core cycles.
 
 Resets
 ~~~~~~
@@ -502,3 +645,22 @@ that loads the register values at the flush. Its core reset case passes,
 since the registers still hold the media's times (write 200 and read 401 core
 cycles after the flush), and its host reset case fails with "tile pair busy
 rule broken", so the command exits with status 1.
+
+Known gaps
+----------
+
+The self-test runs the picker variants in the ``picker`` placement only, and
+only that placement catches variants 8 and 9 with a check. In the
+``picker-pair`` placement variant 9 passes (4,434,848 states). Variant 8 breaks
+no check there either (6,260,826 states), and the verifier reports an error
+only because the cover of an aged read with the turn closing its pair is not
+reached.
+
+The picker model does not tell the current write-first mode from the earlier
+one, in which every ready aged write held the picker in the mode. No cover or
+broken variant separates the two, and only the reference model's bus use at a
+short ``AGE_LIMIT`` shows the difference.
+
+The message model takes 190 s of its time limit of 300 s on a loaded machine,
+so it has the least margin of the three runs. How much room the wait bounds
+leave in the current picker model has not been measured.
