@@ -47,8 +47,9 @@ const
   IDLE_LIMIT : 4;
 
   -- Wait bounds in core cycles, with an age step of one clk_dfi cycle in place of
-  -- 16 core cycles and every other term as the specification gives it. Each wait is
-  -- counted in clk_dfi cycles, to within one of them.
+  -- 16 core cycles and without the older-read term, which leaves the checks 8 core cycles
+  -- stricter than the specification's for the model's one other read. Each wait is counted
+  -- in clk_dfi cycles, to within one of them.
   AGE_STEP : 4;
   LONGEST_CLAIM : 4 * READ_LATENCY;
   PAIR_CLEAR : (LONGEST_CLAIM > LONGEST_BUSY ? LONGEST_CLAIM : LONGEST_BUSY) + T_WRITE + 16;
