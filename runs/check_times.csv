@@ -577,3 +577,71 @@ release-tall-8a6a78f,exceptions,pass,1962.0
 release-tall-8a6a78f,clocks,pass,1963.0
 release-tall-8a6a78f,constrained,pass,1963.2
 release-tall-8a6a78f,sdc,pass,1964.4
+signoff-1ee40fa,frozen,n/a,0.0
+signoff-1ee40fa,rebuilt,n/a,0.0
+signoff-1ee40fa,levels,n/a,0.0
+signoff-1ee40fa,goals,pass,0.0
+signoff-1ee40fa,faults,n/a,0.0
+signoff-1ee40fa,record,n/a,0.0
+signoff-1ee40fa,lock,pass,0.3
+signoff-1ee40fa,antenna,n/a,30.1
+signoff-1ee40fa,placement,pass,50.9
+signoff-1ee40fa,design,pass,52.4
+signoff-1ee40fa,size,pass,55.6
+signoff-1ee40fa,structure,pass,73.2
+signoff-1ee40fa,grid,pass,94.2
+signoff-1ee40fa,crossings,pass,163.3
+signoff-1ee40fa,equiv,pass,291.5
+signoff-1ee40fa,lvs,pass,475.4
+signoff-1ee40fa,electrical,pass,671.1
+signoff-1ee40fa,parasitics,pass,672.8
+signoff-1ee40fa,corners,pass,677.2
+signoff-1ee40fa,slack,pass,677.2
+signoff-1ee40fa,coverage,pass,713.8
+signoff-1ee40fa,macros,pass,795.0
+signoff-1ee40fa,bench,pass,796.1
+signoff-1ee40fa,rtl,pass,1084.8
+signoff-1ee40fa,routing,pass,1154.0
+signoff-1ee40fa,power,pass,1160.2
+signoff-1ee40fa,ir,pass,1322.5
+signoff-1ee40fa,gatesim,pass,1363.9
+signoff-1ee40fa,drc,pass,1499.9
+signoff-1ee40fa,mutants,pass,1530.1
+signoff-1ee40fa,exceptions,pass,2346.6
+signoff-1ee40fa,constrained,pass,2347.1
+signoff-1ee40fa,clocks,pass,2347.2
+signoff-1ee40fa,sdc,pass,2348.4
+signoff-1000-1ee40fa,frozen,n/a,0.0
+signoff-1000-1ee40fa,rebuilt,n/a,0.0
+signoff-1000-1ee40fa,levels,n/a,0.0
+signoff-1000-1ee40fa,goals,pass,0.0
+signoff-1000-1ee40fa,faults,n/a,0.0
+signoff-1000-1ee40fa,record,n/a,0.0
+signoff-1000-1ee40fa,lock,pass,0.1
+signoff-1000-1ee40fa,antenna,n/a,18.6
+signoff-1000-1ee40fa,placement,pass,33.0
+signoff-1000-1ee40fa,size,pass,38.5
+signoff-1000-1ee40fa,structure,pass,48.2
+signoff-1000-1ee40fa,design,pass,53.1
+signoff-1000-1ee40fa,grid,pass,55.8
+signoff-1000-1ee40fa,crossings,pass,94.0
+signoff-1000-1ee40fa,equiv,pass,169.4
+signoff-1000-1ee40fa,lvs,pass,205.7
+signoff-1000-1ee40fa,coverage,pass,391.8
+signoff-1000-1ee40fa,bench,pass,409.9
+signoff-1000-1ee40fa,electrical,pass,427.9
+signoff-1000-1ee40fa,parasitics,pass,429.3
+signoff-1000-1ee40fa,corners,pass,432.4
+signoff-1000-1ee40fa,slack,pass,432.4
+signoff-1000-1ee40fa,macros,pass,693.5
+signoff-1000-1ee40fa,rtl,pass,1007.9
+signoff-1000-1ee40fa,routing,pass,1008.5
+signoff-1000-1ee40fa,power,pass,1009.9
+signoff-1000-1ee40fa,gatesim,pass,1128.9
+signoff-1000-1ee40fa,ir,pass,1183.9
+signoff-1000-1ee40fa,drc,pass,1217.0
+signoff-1000-1ee40fa,mutants,pass,1242.6
+signoff-1000-1ee40fa,exceptions,pass,1964.0
+signoff-1000-1ee40fa,clocks,pass,1964.5
+signoff-1000-1ee40fa,constrained,pass,1964.5
+signoff-1000-1ee40fa,sdc,pass,1965.7

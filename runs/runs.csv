@@ -71,3 +71,8 @@ release-4178cb2,4178cb2,signoff,0.1367,0.000,0.0047,,0,
 release-1000-4178cb2,4178cb2,signoff,0.0892,0.000,0.0082,,0,
 metal-eco-dbbf3e0,dbbf3e0,signoff,0.1367,0.000,0.0047,,0,
 metal-eco-1000-dbbf3e0,dbbf3e0,signoff,0.0892,0.000,0.0082,,0,
+flow-eb197f8,eb197f8,eco,0.1120,0.000,0.0083,,0,
+flow-1000-eb197f8,eb197f8,eco,0.0351,0.000,0.0089,,0,
+signoff-0dc19db,0dc19db,signoff,0.1165,0.000,0.0078,,0,13215.5
+signoff-1ee40fa,1ee40fa,signoff,0.1387,0.000,0.0088,,0,13377.3
+signoff-1000-1ee40fa,1ee40fa,signoff,0.0652,0.000,0.0090,,0,13417.9

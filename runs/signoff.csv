@@ -1,19 +1,19 @@
 name,figure,value
 trieste_mps,bench_gbps,14.401
 trieste_mps,bench_idle_read_latency_cycles,8
-trieste_mps,cell_area_um2,13172.9
+trieste_mps,cell_area_um2,13377.3
 trieste_mps,core_area_um2,32392.4
 trieste_mps,die_area_um2,34059.7
 trieste_mps,excepted_endpoints,24
 trieste_mps,exceptions,8
-trieste_mps,hold_slack_ns,0.004703
+trieste_mps,hold_slack_ns,0.008843
 trieste_mps,max_delays_ns,1.111
 trieste_mps,period_ns,1.111
-trieste_mps,power_mw,62.5514
-trieste_mps,setup_slack_ns,0.136661
-trieste_mps,synth_cells,72616
-trieste_mps,timed_endpoints,86844
-trieste_mps,wire_length_um,792983
+trieste_mps,power_mw,63.3248
+trieste_mps,setup_slack_ns,0.138742
+trieste_mps,synth_cells,73077
+trieste_mps,timed_endpoints,87272
+trieste_mps,wire_length_um,809689
 trieste_mps-metal_eco,bench_gbps,14.401
 trieste_mps-metal_eco,bench_idle_read_latency_cycles,8
 trieste_mps-metal_eco,cell_area_um2,13172.9
@@ -31,19 +31,19 @@ trieste_mps-metal_eco,timed_endpoints,86850
 trieste_mps-metal_eco,wire_length_um,793153
 trieste_mps_1000,bench_gbps,16
 trieste_mps_1000,bench_idle_read_latency_cycles,8
-trieste_mps_1000,cell_area_um2,13135.2
+trieste_mps_1000,cell_area_um2,13417.9
 trieste_mps_1000,core_area_um2,32433.7
 trieste_mps_1000,die_area_um2,34102.4
 trieste_mps_1000,excepted_endpoints,24
 trieste_mps_1000,exceptions,8
-trieste_mps_1000,hold_slack_ns,0.008182
+trieste_mps_1000,hold_slack_ns,0.008956
 trieste_mps_1000,max_delays_ns,1
 trieste_mps_1000,period_ns,1
-trieste_mps_1000,power_mw,65.9528
-trieste_mps_1000,setup_slack_ns,0.089177
-trieste_mps_1000,synth_cells,72977
-trieste_mps_1000,timed_endpoints,86736
-trieste_mps_1000,wire_length_um,759721
+trieste_mps_1000,power_mw,66.9656
+trieste_mps_1000,setup_slack_ns,0.065182
+trieste_mps_1000,synth_cells,73037
+trieste_mps_1000,timed_endpoints,87448
+trieste_mps_1000,wire_length_um,815213
 trieste_mps_1000-metal_eco,bench_gbps,16
 trieste_mps_1000-metal_eco,bench_idle_read_latency_cycles,8
 trieste_mps_1000-metal_eco,cell_area_um2,13135.2
