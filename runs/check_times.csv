@@ -645,3 +645,37 @@ signoff-1000-1ee40fa,exceptions,pass,1964.0
 signoff-1000-1ee40fa,clocks,pass,1964.5
 signoff-1000-1ee40fa,constrained,pass,1964.5
 signoff-1000-1ee40fa,sdc,pass,1965.7
+signoff-tall-1ee40fa,frozen,n/a,0.0
+signoff-tall-1ee40fa,rebuilt,n/a,0.0
+signoff-tall-1ee40fa,levels,n/a,0.0
+signoff-tall-1ee40fa,goals,pass,0.0
+signoff-tall-1ee40fa,faults,n/a,0.0
+signoff-tall-1ee40fa,record,n/a,0.0
+signoff-tall-1ee40fa,lock,pass,0.1
+signoff-tall-1ee40fa,antenna,n/a,18.8
+signoff-tall-1ee40fa,placement,pass,32.6
+signoff-tall-1ee40fa,size,pass,38.0
+signoff-tall-1ee40fa,structure,pass,47.2
+signoff-tall-1ee40fa,grid,pass,57.6
+signoff-tall-1ee40fa,design,pass,77.1
+signoff-tall-1ee40fa,crossings,pass,100.6
+signoff-tall-1ee40fa,lvs,pass,255.8
+signoff-tall-1ee40fa,parasitics,pass,259.8
+signoff-tall-1ee40fa,electrical,pass,260.1
+signoff-tall-1ee40fa,equiv,pass,260.2
+signoff-tall-1ee40fa,corners,pass,262.4
+signoff-tall-1ee40fa,slack,pass,262.4
+signoff-tall-1ee40fa,bench,pass,613.7
+signoff-tall-1ee40fa,coverage,pass,613.8
+signoff-tall-1ee40fa,macros,pass,613.9
+signoff-tall-1ee40fa,power,pass,950.7
+signoff-tall-1ee40fa,rtl,pass,1027.1
+signoff-tall-1ee40fa,ir,pass,1107.0
+signoff-tall-1ee40fa,routing,pass,1116.2
+signoff-tall-1ee40fa,gatesim,pass,1156.9
+signoff-tall-1ee40fa,drc,pass,1250.4
+signoff-tall-1ee40fa,mutants,pass,1278.3
+signoff-tall-1ee40fa,exceptions,pass,2122.0
+signoff-tall-1ee40fa,constrained,pass,2122.6
+signoff-tall-1ee40fa,clocks,pass,2122.7
+signoff-tall-1ee40fa,sdc,pass,2123.9

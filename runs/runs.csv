@@ -76,3 +76,4 @@ flow-1000-eb197f8,eb197f8,eco,0.0351,0.000,0.0089,,0,
 signoff-0dc19db,0dc19db,signoff,0.1165,0.000,0.0078,,0,13215.5
 signoff-1ee40fa,1ee40fa,signoff,0.1387,0.000,0.0088,,0,13377.3
 signoff-1000-1ee40fa,1ee40fa,signoff,0.0652,0.000,0.0090,,0,13417.9
+signoff-tall-1ee40fa,1ee40fa,signoff,0.1151,0.000,0.0085,,0,13382.4

@@ -61,19 +61,19 @@ trieste_mps_1000-metal_eco,timed_endpoints,86742
 trieste_mps_1000-metal_eco,wire_length_um,759870
 trieste_mps_tall,bench_gbps,14.401
 trieste_mps_tall,bench_idle_read_latency_cycles,8
-trieste_mps_tall,cell_area_um2,13140.3
+trieste_mps_tall,cell_area_um2,13382.4
 trieste_mps_tall,core_area_um2,32385.6
 trieste_mps_tall,die_area_um2,34054.2
 trieste_mps_tall,excepted_endpoints,24
 trieste_mps_tall,exceptions,8
-trieste_mps_tall,hold_slack_ns,0.00993
+trieste_mps_tall,hold_slack_ns,0.008528
 trieste_mps_tall,max_delays_ns,1.111
 trieste_mps_tall,period_ns,1.111
-trieste_mps_tall,power_mw,62.4316
-trieste_mps_tall,setup_slack_ns,0.112441
-trieste_mps_tall,synth_cells,72616
-trieste_mps_tall,timed_endpoints,86798
-trieste_mps_tall,wire_length_um,813097
+trieste_mps_tall,power_mw,62.9986
+trieste_mps_tall,setup_slack_ns,0.115063
+trieste_mps_tall,synth_cells,73077
+trieste_mps_tall,timed_endpoints,87188
+trieste_mps_tall,wire_length_um,831698
 trieste_mps_tall-metal_eco,bench_gbps,14.401
 trieste_mps_tall-metal_eco,bench_idle_read_latency_cycles,8
 trieste_mps_tall-metal_eco,cell_area_um2,13140.3

@@ -17,7 +17,8 @@ project's 11 own checks:
   the 900 MHz grade's synthesized netlist.
 
 The final DEFs have the MD5 sums ``87efcccbd41aa239c5077ad47438d31d`` (900
-MHz) and ``a25f9edb40b0df4a9f948f15610e5331`` (1000 MHz). Later commits
+MHz), ``a25f9edb40b0df4a9f948f15610e5331`` (1000 MHz) and
+``b83668d59fd37a95074275e55a047b2f`` (tall). Later commits
 change documents, tests and models only.
 
 Cause and fix
@@ -57,9 +58,14 @@ Verdicts
    SIGNOFF PASS trieste_mps_1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    signoff: the sign-off and 11 own checks passed
 
+   PASS  drc          3 of 3 items passed, 1250 s
+   PASS  mutants      2 of 2 items passed, 1278 s
+   SIGNOFF PASS trieste_mps_tall: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: the sign-off and 11 own checks passed
+
 ``record`` was not applicable, since each run renewed its rows of
 ``runs/signoff.csv``. The mutant draw left 28 of 30 and 18 of 20 caught in
-both grades. Three survivors are the ones proved invisible before, at new
+every layout. Three survivors are the ones proved invisible before, at new
 line numbers. The fourth, a stuck aged-partition bit of read entry 6, is
 seen at the ports and is killed by the aged wait test outside the sign-off
 (verification page, Surviving mutants).
@@ -175,6 +181,89 @@ less 5% (13,844 and 13,765 um2). The 1000 MHz grade's power less the SRAMs,
 482 and 1,616 and the 1000 MHz setup margin fell by 24 ps, to the
 ``div_sync`` path that has 111 ps less at that grade. Neither change was
 traced further.
+
+The tall derivative
+-------------------
+
+The bands are the wide 900 MHz layout's figures of run ``signoff-1ee40fa``
+with the margins that ``runs/signoff_tall.rst`` set against release 1.4's
+wide layout: cell area plus 3%, power plus 5%, wire plus 5%, setup and loop
+at least 75 ps, hold buffers at most 4,503 (the aim).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.5, tall (``signoff-tall-45c9681``)
+     - 1.6, tall (``signoff-tall-1ee40fa``)
+     - band
+   * - final cell area
+     - 13,140.3 um2
+     - 13,382.4 um2
+     - at most 13,778 um2
+   * - placed cells
+     - 86,630
+     - 89,391
+     -
+   * - hold buffers
+     - 4,119
+     - 5,523
+     - at most 4,503 (aim), missed
+   * - power less the SRAMs, workload
+     - 18.55 mW
+     - 19.11 mW (clock 6.62, registers 9.64, other 2.85)
+     - at most 20.41 mW
+   * - static IR drop
+     - 2.16%
+     - 2.16%
+     - at most 3%
+   * - SLVT share
+     - 3.0%
+     - 1.9%
+     - at most 32%
+   * - insertion at SS, ``clk_core`` / ``clk_h`` / ``clk_dfi``
+     - 307.8 / 314.1 / 315.6 ps
+     - 306.0 / 304.8 / 309.5 ps
+     - at most 350 / 420 / 420 ps
+   * - skew at SS
+     - 29.1 / 35.8 / 27.8 ps
+     - 34.2 / 21.2 / 16.6 ps
+     - at most 80 ps
+   * - offsets at SS, ``clk_h`` and ``clk_dfi`` from ``clk_core``
+     - +3.1 / +6.6 ps
+     - -2.1 / +5.8 ps
+     - at most 40 ps
+   * - setup at SS / FF, ``func``
+     - +112.4 / +318.8 ps
+     - +115.1 / +288.7 ps
+     - at least 75 ps at SS
+   * - hold, worst corner
+     - +9.9 ps (FF)
+     - +8.5 ps (FF)
+     - at least 0
+   * - picker loop
+     - +142.2 ps
+     - +132.9 ps
+     - at least 75 ps
+   * - gating slack, setup / hold (worst unit)
+     - +143.9 / +63.3 ps
+     - +125.5 (dividers) / +55.7 ps (write window)
+     - at least 0
+   * - wire length
+     - 813 mm
+     - 832 mm
+     - at most 850 mm
+   * - spares, farthest control register
+     - 507, 28.2 um
+     - 507, 27.9 um
+     - at most 30 um
+   * - utilization at the floorplan, aspect
+     - 52.0%, 1:2.006
+     - 52.3%, 1:2.006
+     - 52% +- 1
+
+Every figure lies inside its band but the hold buffers, which miss the aim
+in every layout of this release.
 
 Not checked
 -----------
