@@ -933,8 +933,8 @@ What is not checked
   recovery cases of ``ordering``, not in random traffic. Read slots above 60
   and write slots above 61 are not checked.
 * In a stream of reads that age, the wait of each read is bounded only by the
-  window and is not checked. A read behind writes that age as well is not
-  exercised. That a write which has not aged leaves its tile pair open is not
+  window and is not checked by the locked bench. A read behind writes that
+  age is exercised by the aged wait test, not by the locked bench. That a write which has not aged leaves its tile pair open is not
   checked entry by entry, as it is for reads.
 * The order of returns between the media and the forwarding queue, and
   whether the two beats of a line go out on consecutive ``clk_h`` cycles, are
