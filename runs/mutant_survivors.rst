@@ -117,3 +117,16 @@ Not covered
 * The proofs cover the RTL only.
 * The read wait count proof and the write slot proof are too long for CI.
   Only ``make clock-rules-proof`` and the read tag proof take under a minute.
+
+Proofs on release 1.6's RTL
+---------------------------
+
+The mends of release 1.6 changed ``mps_host_link`` (the gated readies) and
+left ``mps_line_match`` as it was, and the sign-off's draw on the new RTL
+(run ``signoff-1ee40fa``) left the same three survivors at new line numbers.
+``make mutant-proofs`` on commit be942e0, whose RTL is 1ee40fa's, proved all
+three again: the clock unit's rules and the read tag toggle within seconds,
+``write_slot_push`` in 215 s and ``count_first_flush`` in 720 s, each
+equivalent as required. The self-test of the proofs was not rerun. The
+fourth survivor of that draw is seen at the ports and is killed by the aged
+wait test (verification page, Surviving mutants).

@@ -71,7 +71,7 @@ are estimates from the macros' typical-only views.
 | coverage | >= 90% lines and branches | 100% / 100% | 100% / 100% | 100% / 100% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off mutants; 3 survivors proved invisible at the ports (`make mutant-proofs`), the fourth killed by `make aging-test` |
 | oldest-eligible pick | every decided pick | 980 to 982 picks checked, 0 failures | the same at 1.000 ns | the 900 MHz RTL | `make pick-order-test` (CI of commit 7a4a82e) |
-| top check of the views | within 25 ps, hold margin | pass, largest -21.5 ps, 0 hold misses | pass, largest -21.5 ps, 0 hold misses | TALLTOP | `make top-check` |
+| top check of the views | within 25 ps, hold margin | pass, largest -21.5 ps, 0 hold misses | pass, largest -21.5 ps, 0 hold misses | pass, largest -21.3 ps, 0 hold misses; two-block read 3 of 3 | `make top-check` |
 | wire length | tall: wide's plus 5% (850 mm) | 810 mm | 815 mm | 832 mm | sign-off `wire_length_um` |
 
 ## Status
