@@ -265,6 +265,24 @@ at least 75 ps, hold buffers at most 4,503 (the aim).
 Every figure lies inside its band but the hold buffers, which miss the aim
 in every layout of this release.
 
+Hand-off sets and top checks
+----------------------------
+
+``make handoff`` wrote 14 files for each layout in the clones of the record
+runs, named ``trieste_mps``, ``trieste_mps_1000`` and ``trieste_mps_tall``.
+In each, the renamed netlist was proved equal to the signed-off one (85,941,
+86,339 and 85,941 compare points, 0 differences) and the renamed GDS matched
+the signed-off GDS in all 46 layers and the labels. ``make top-check`` then
+timed each set under a top against the block's own timing, and for the tall
+set first read a wide and a tall block into one top:
+
+::
+
+   top check: PASS, 32 rows, 7476 port hold comparisons, 0 misses   (900 MHz, largest -21.5 ps, media outputs' hold at SS)
+   top check: PASS, 32 rows, 7476 port hold comparisons, 0 misses   (1000 MHz, largest -21.5 ps, media outputs' hold at SS)
+   top pair: 3 passed, 0 failed
+   top check: PASS, 32 rows, 7476 port hold comparisons, 0 misses   (tall, largest -21.3 ps, media outputs' hold at SS)
+
 Not checked
 -----------
 
