@@ -270,7 +270,7 @@ Hand-off sets and top checks
 
 ``make handoff`` wrote 14 files for each layout in the clones of the record
 runs, named ``trieste_mps``, ``trieste_mps_1000`` and ``trieste_mps_tall``.
-In each, the renamed netlist was proved equal to the signed-off one (85,941,
+In each, the renamed netlist was proved equal to the signed-off one (86,075,
 86,339 and 85,941 compare points, 0 differences) and the renamed GDS matched
 the signed-off GDS in all 46 layers and the labels. ``make top-check`` then
 timed each set under a top against the block's own timing, and for the tall
