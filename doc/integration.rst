@@ -3,13 +3,13 @@ Integration notes
 
 ``trieste_mps`` is one flat hard block. You place four of them, one per media
 channel, behind the controller's CXL port. This page lists what the chip must
-do for the block and what the block gives the chip. It describes release 1.5,
+do for the block and what the block gives the chip. It describes release 1.6,
 with two speed grades of the wide block and the tall derivative
-``trieste_mps_tall`` (Tall derivative). The wide layouts are release 1.4's,
-rebuilt byte for byte. Its figures come from the layouts and sign-offs of the
-record runs ``signoff-e03bf28`` (900 MHz), ``signoff-1000-a06bfcd``
-(1000 MHz) and ``signoff-tall-45c9681`` (tall), and from the hand-off sets
-that ``make handoff`` wrote from those layouts, unless another run is named.
+``trieste_mps_tall`` (Tall derivative). Its figures come from the layouts and
+sign-offs of the record runs ``signoff-1ee40fa`` (900 MHz),
+``signoff-1000-1ee40fa`` (1000 MHz) and ``signoff-tall-1ee40fa`` (tall), and
+from the hand-off sets that ``make handoff`` wrote from those layouts, unless
+another run is named.
 
 Speed grades
 ------------
@@ -47,8 +47,8 @@ spine delivers, and take every file of the hand-off set from that grade.
      - 472 rows of 4,707 sites, 254.178 x 127.440 um
      - 472 rows of 4,713 sites, 254.502 x 127.440 um
    * - insertion at SS, ``clk_core`` / ``clk_h`` / ``clk_dfi`` (latest register)
-     - 290.8 / 294.0 / 294.3 ps
-     - 283.2 / 289.5 / 276.1 ps
+     - 307.6 / 312.9 / 305.4 ps
+     - 291.1 / 296.9 / 281.7 ps
 
 Both grades define the cell ``trieste_mps`` with the same ports, so a top
 instantiates either under the same name. Their LEF abstracts, timing views,
@@ -66,72 +66,72 @@ specification's speed grades table), the clock latency report and the port
 reference arrivals. ``div_sync`` keeps its 0.50 ns budget in both grades.
 Shift mode is the same in both. Where this page gives one grade's figure
 only, it is the 900 MHz grade's. The 1000 MHz grade's other figures are in
-its run record (``runs/signoff_1.4.rst``).
+its run record (``runs/signoff_1.6.rst``).
 
 .. figure:: layout_1000.png
    :alt: Routed layout of trieste_mps, 1000 MHz grade
 
-   Routed layout of the 1000 MHz grade, from run ``signoff-1000-a06bfcd``
+   Routed layout of the 1000 MHz grade, from run ``signoff-1000-1ee40fa``
 
-Release 1.4's figures of both grades:
+Release 1.6's figures of both grades:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - 900 MHz (``signoff-e03bf28``)
-     - 1000 MHz (``signoff-1000-a06bfcd``)
+     - 900 MHz (``signoff-1ee40fa``)
+     - 1000 MHz (``signoff-1000-1ee40fa``)
    * - worst setup at SS, worst hold
-     - +136.7 ps, +4.7 ps (SS)
-     - +89.2 ps, +8.2 ps (FF)
+     - +138.7 ps, +8.8 ps (FF)
+     - +65.2 ps (``div_sync`` to the ``clk_h`` divider gate), +9.0 ps (FF)
    * - picker loop setup at SS (``make loop-slack``)
-     - +137.4 ps
-     - +90.3 ps
+     - +157.0 ps
+     - +76.3 ps
    * - skew within ``clk_core`` / ``clk_h`` / ``clk_dfi`` at SS
-     - 31.6 / 38.9 / 28.5 ps
-     - 33.1 / 42.8 / 23.0 ps
+     - 29.6 / 28.0 / 19.8 ps
+     - 33.8 / 39.3 / 15.8 ps
    * - offsets of ``clk_h`` and ``clk_dfi`` from ``clk_core`` at SS
-     - +1.2 / +5.3 ps
-     - +5.2 / +0.8 ps
+     - +3.4 / +2.5 ps
+     - +3.1 / +0.7 ps
    * - static IR drop
-     - 2.29%
-     - 2.41%
+     - 2.30%
+     - 2.43%
    * - spares, farthest control-unit register from a spare
-     - 533 in 41 clusters, 29.3 um
-     - 533 in 41 clusters, 29.9 um
+     - 533 in 41 clusters, 29.6 um
+     - 533 in 41 clusters, 29.1 um
    * - spare reach at the least setup margin
      - 30 um
-     - 30 um
-   * - top check of the views (``make top-check``, run ``views-c0abee0``)
-     - pass, largest port hold excess -0.06 ps, largest group difference
-       -19.8 ps (host inputs' hold at SS)
-     - pass, largest port hold excess -0.20 ps, largest group difference
-       -19.9 ps (media inputs' hold at SS)
+     - 25 um on the ``div_sync`` path, 30 um on every other path
+   * - top check of the views (``make top-check``)
+     - pass, largest port hold excess -0.14 ps, largest group difference
+       -21.5 ps (media outputs' hold at SS)
+     - pass, largest port hold excess -0.19 ps, largest group difference
+       -21.5 ps (media outputs' hold at SS)
 
 Add 0.1 ps of hold margin at every input of either grade, beside the 1.0 ps
 at every output (Input hold margin, Port reference arrivals). The views
-that ``make handoff`` now writes of release 1.4's layouts need no other
-margin, and the top check passes on both grades (Results on release 1.4's
-views). The views first handed over with release 1.4 read more hold at a
-top than the block at ``scan_in[6]`` of the 900 MHz grade (0.118 ps) and at
-``scan_out[15]`` of the 1000 MHz grade (1.315 ps), so a top that still
-reads those views must add 0.2 ps at every ``scan_in`` and 1.4 ps at every
-``scan_out`` in the shift mode. Take the new views in their place.
+that ``make handoff`` writes of release 1.6's layouts need no other margin,
+and the top check passes on both grades (Results on release 1.6's views).
 
-Release 1.4 lays both grades out anew on smaller outlines, with the same RTL
-and ports. Every figure of the latency report and the port reference report
-moved, so balance the neighbours' clocks again and set the port delays again
-from the hand-off set of your grade. Release 1.3's dies were 269.568 x
-136.080 um (900 MHz) and 270.108 x 136.080 um (1000 MHz), and a top that
-reaches release 1.3's pins must be wired anew.
+Release 1.6 rebuilds every layout from the mended RTL, with release 1.5's
+flow, outlines, pin edges and pin order. The dies and cores are
+unchanged, but every figure of the latency report and the port reference
+report moved, and so did some pins of the media command, host read, host
+command, AXI4-Lite, reset and scan groups (Pins). Balance the neighbours'
+clocks again, set the port delays again and take the pin places from the
+hand-off set of your grade. The views of release 1.5 must not be mixed with
+release 1.6's.
 
-Both grades now reach the 30 um that the spare lattice is laid out for. The
-specification's formula for the delay that a fix adds at a distance d from
-its spare (Spare cells) gives 57 um for the 900 MHz grade's least setup
-margin (+136.7 ps) and 37 um for the 1000 MHz grade's (+89.2 ps, a picker
-loop path from ``u_read_window.busy[30]`` to ``u_picker.slot_addr[51]``).
-The flow keeps the reach at 30 um in both, so a metal-only fix within 30 um
-of its spare keeps setup on any path of either grade. Release 1.3's 1000 MHz grade reached 11 um only.
+The specification's formula for the delay that a fix adds at a distance d
+from its spare (Spare cells) gives 58 um for the 900 MHz grade's least setup
+margin (+138.7 ps), so a metal-only fix within the lattice's 30 um of its
+spare keeps setup on any path of that grade. The 1000 MHz grade's least
+margin (+65.2 ps) lies on the path from the ``div_sync`` pin to the enable
+of the ``clk_h`` divider gate, where the formula gives 25 um. Every other
+path of that grade keeps at least the picker loop's +76.3 ps (from
+``u_write_window.busy[23]`` to ``u_write_window.busy[3]``), which gives
+30 um. A fix on the 1000 MHz grade's ``div_sync`` path must therefore take a
+spare within 25 um.
 
 Tall derivative
 ---------------
@@ -141,7 +141,7 @@ edges east and west, for a channel whose media PHY lies on an east or west
 edge of your die. It has the 900 MHz grade's RTL, synthesized netlist,
 constraints, ports, clocks and port budgets, so everything on this page
 holds for it as for the 900 MHz grade except what this section says. Its
-figures come from the record run ``signoff-tall-45c9681``
+figures come from the record run ``signoff-tall-1ee40fa``
 (``runs/signoff_tall.rst``) and from the hand-off set that ``make handoff
 OUTLINE=tall`` wrote from that layout.
 
@@ -170,23 +170,23 @@ OUTLINE=tall`` wrote from that layout.
      - north, south, west edge
      - east, west, north edge
    * - insertion at SS, ``clk_core`` / ``clk_h`` / ``clk_dfi`` (latest register)
-     - 290.8 / 294.0 / 294.3 ps
-     - 307.8 / 314.1 / 315.6 ps
+     - 307.6 / 312.9 / 305.4 ps
+     - 306.0 / 304.8 / 309.5 ps
    * - skew within each clock at SS
-     - 31.6 / 38.9 / 28.5 ps
-     - 29.1 / 35.8 / 27.8 ps
+     - 29.6 / 28.0 / 19.8 ps
+     - 34.2 / 21.2 / 16.6 ps
    * - offsets of ``clk_h`` and ``clk_dfi`` from ``clk_core`` at SS
-     - +1.2 / +5.3 ps
-     - +3.1 / +6.6 ps
+     - +3.4 / +2.5 ps
+     - -2.1 / +5.8 ps
    * - worst setup at SS, worst hold
-     - +136.7 ps, +4.7 ps (SS)
-     - +112.4 ps, +9.9 ps (FF)
+     - +138.7 ps, +8.8 ps (FF)
+     - +115.1 ps, +8.5 ps (FF)
    * - static IR drop
-     - 2.29%
+     - 2.30%
      - 2.16%
    * - spares, farthest control-unit register from a spare
-     - 533 in 41 clusters, 29.3 um
-     - 507 in 39 clusters, 28.2 um
+     - 533 in 41 clusters, 29.6 um
+     - 507 in 39 clusters, 27.9 um
 
 The block's hand-off names, and how to read a wide and a tall block into one
 top, are given in Hand-off names.
@@ -242,36 +242,36 @@ abstract of the hand-off set::
      - the gap between the buffer pairs
      - M4, M6
      - 168
-     - y 97.980 to 104.412, 121.788 to 161.244
-     - y 97.980 to 104.412, 121.788 to 161.244
+     - y 97.980 to 98.268, 131.100 to 161.244
+     - y 97.980 to 98.268, 131.100 to 161.244
    * - ``host_wdata``, ``host_wdata_*``
      - west / east
      - across from the write buffer
      - M4, M6
      - 259
-     - y 161.340 to 190.544, 256.956
-     - y 161.340 to 190.544, 256.956
+     - y 161.340 to 161.436, 177.852 to 230.556
+     - y 161.340 to 161.436, 177.852 to 230.556
    * - ``host_rdata``, ``host_rdata_*``
      - west / east
      - across from the read buffer
      - M4, M6
      - 275
-     - y 58.960 to 62.928, 73.788 to 97.884
-     - y 58.960 to 62.928, 73.788 to 97.884
+     - y 74.064 to 97.884
+     - y 74.064 to 97.884
    * - ``host_cmd``, ``host_cmd_*``
      - west / east
      - the middle
      - M4, M6
      - 66
-     - y 97.980 to 115.260, 160.976 to 161.244
-     - y 97.980 to 115.260, 160.976 to 161.244
+     - y 97.980 to 108.156, 160.976 to 161.244
+     - y 97.980 to 108.156, 160.976 to 161.244
    * - ``axil_*``
      - north
      - east of the clock pin
      - M5, M7
      - 106
-     - x 69.712 to 80.124, 128.208 to 130.620
-     - x 0.762 to 3.174, 51.258 to 61.670
+     - x 69.712 to 74.940, 128.208 to 130.620
+     - x 0.762 to 3.174, 56.442 to 61.670
    * - ``clk_core``, ``div_sync``
      - north
      - the middle
@@ -284,8 +284,8 @@ abstract of the hand-off set::
      - west of the clock pin
      - M5, M7
      - 37
-     - x 0.732 to 1.596, 49.404, 60.444 to 61.648
-     - x 69.734 to 70.938, 81.978, 129.786 to 130.650
+     - x 0.732 to 1.500, 49.232, 60.444 to 61.648
+     - x 69.734 to 70.938, 82.150, 129.882 to 130.650
 
 The edge column gives the edge in R0 and then in MY. Pins on the east and
 west edges are on M4 and M6, at least two tracks apart, and pins on the north
@@ -304,7 +304,7 @@ the core height (y 2.151 to 257.049 um): 6 ``VDD`` straps at x = 8.8 +
 points on every second strap pair, 43.2 um apart (``signoff/tall.toml``):
 ``VDD`` at x 8.8, 52.0 and 95.2 um and y 8.8 + 43.2 k um (8.8 to 224.8 um),
 ``VSS`` at x 6.16, 49.36 and 92.56 um and y 6.16 to 222.16 um. The static drop
-was 2.16% on ``VDD`` and 2.12% on ``VSS``, worst at the queue memories. Feed
+was 2.16% on ``VDD`` and 2.14% on ``VSS``, worst at the queue memories. Feed
 the grid at least that densely.
 
 The LEF abstract blocks M1 to M9 over the whole die, as the wide block's
@@ -324,30 +324,37 @@ trees start. The latency report of the hand-off set
 (``trieste_mps_tall_clock_latency.txt``) reads at SS::
 
    clock    sinks     count      min     mean      max     skew  result
-   clk_core registers 15645    278.7    293.9    307.8     29.1  PASS
-   clk_core macros        4    274.5    298.3    308.6     34.1  PASS
-   clk_h    registers  3396    278.4    297.0    314.1     35.8  PASS
-   clk_h    macros        4    293.8    299.9    304.0     10.2  PASS
-   clk_dfi  registers  1235    287.8    300.6    315.6     27.8  PASS
+   clk_core registers 15742    271.8    294.1    306.0     34.2  PASS
+   clk_core macros        4    269.7    289.5    304.7     34.9  PASS
+   clk_h    registers  3396    283.6    292.0    304.8     21.2  PASS
+   clk_h    macros        4    263.3    287.2    299.3     36.0  PASS
+   clk_dfi  registers  1235    292.9    299.9    309.5     16.6  PASS
 
-   offset   clk_h   - clk_core      3.1 ps  PASS
-   offset   clk_dfi - clk_core      6.6 ps  PASS
+   offset   clk_h   - clk_core     -2.1 ps  PASS
+   offset   clk_dfi - clk_core      5.8 ps  PASS
+   offset   clk_dfi - clk_h        7.9 ps  PASS
 
-The latest registers of each clock are clocked 17 to 21 ps later than in the
-wide block, so balance the neighbours of a tall channel to its own report. The port reference report
-(``trieste_mps_tall_port_reference.txt``) reads, in ps:
+The latest registers of ``clk_core`` and ``clk_h`` are clocked 2 and 8 ps
+earlier than in the wide block, and those of ``clk_dfi`` 4 ps later, so
+balance the neighbours of a tall channel to its own report. Unlike the wide
+block's, two SRAM clock pins arrive before the earliest register of their
+clock: ``u_read_buffer.u_sram_low`` 20.3 ps before the earliest ``clk_h``
+register and ``u_read_queue.u_sram_low`` 2.1 ps before the earliest
+``clk_core`` register at SS. Like every SRAM figure, these are estimates.
+The port reference report (``trieste_mps_tall_port_reference.txt``) reads,
+in ps:
 
 ::
 
    mode   corner clock      input max  input min output max output min
-   func   SS     clk_core     317.911    270.867          -          -
-   func   SS     clk_h        321.456    273.363    306.544    288.274
-   func   SS     clk_dfi      321.634    280.084    301.287    300.432
-   func   FF     clk_core     191.700    164.182          -          -
-   func   FF     clk_h        191.970    167.676    183.328    176.318
-   func   FF     clk_dfi      190.893    167.622    179.568    178.946
-   shift  SS     clk_core     319.783    270.795    319.783    270.795
-   shift  FF     clk_core     192.203    164.469    192.203    164.469
+   func   SS     clk_core     316.340    272.643          -          -
+   func   SS     clk_h        314.098    270.732    297.150    287.681
+   func   SS     clk_dfi      322.300    278.190    302.123    298.367
+   func   FF     clk_core     188.768    164.366          -          -
+   func   FF     clk_h        190.740    165.324    181.018    175.046
+   func   FF     clk_dfi      197.443    172.197    185.443    184.197
+   shift  SS     clk_core     316.359    272.637    316.359    272.637
+   shift  FF     clk_core     189.431    165.192    189.431    165.192
 
 Top check of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -358,13 +365,16 @@ tall set into one top (LEF and Liberty, netlists, GDS merge with all 401
 names of both blocks kept: ``top pair: 3 passed, 0 failed``), and then timed
 the tall views against the block. It passed with no miss among 32 group rows
 and 7,476 port hold comparisons. Every port reads less hold at the top than
-in the block without credit, by 0.13 ps or more at the inputs and inside the
-1.0 ps output margin at every output. The largest group differences are
--21.4 ps in the functional mode (media outputs' hold at SS) and -15.8 ps in
-the shift mode (``div_sync`` hold at FF), against the 25 ps limit. Both
-lower what your top reads. ``make top-pair-selftest`` on the same two sets
-passed 6 of 6 cases, the tall set given the wide block's name failing in
-each of the three reads. Add the same 0.1 ps input and 1.0 ps output hold
+in the block without credit, by 0.23 ps or more at the inputs and inside the
+1.0 ps output margin by 1.06 ps or more at every output. The largest group
+differences are -21.3 ps in the functional mode (media outputs' hold at SS)
+and -4.7 ps in the shift mode (scan outputs' hold at SS and FF), against the
+25 ps limit. Both lower what your top reads. In the shift mode at FF the top
+reads 1.2 ps more setup than the block on the host inputs and 0.9 ps more on
+the scan outputs, against more than 4 ns of slack. ``make
+top-pair-selftest`` passed 6 of 6 cases on release 1.5's two sets, the tall
+set given the wide block's name failing in each of the three reads, and was
+not run on release 1.6's. Add the same 0.1 ps input and 1.0 ps output hold
 margins as for the wide block.
 
 What differs from the wide block
@@ -410,7 +420,7 @@ and to the SRAM clock pins, the skew within the clock and the offset between
 the clocks' mean arrivals. Balance the neighbours' clocks to those figures.
 ``make handoff`` writes it with ``make clock-report`` from the final layout
 and the sign-off's SPEF of each corner, the parasitics that the timing views
-carry. The reports of release 1.4's hand-off sets read, in ps:
+carry. The reports of release 1.6's wide hand-off sets read, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -424,74 +434,74 @@ carry. The reports of release 1.4's hand-off sets read, in ps:
      - FF skew
    * - 900 MHz
      - ``clk_core``
-     - 15,647 registers
-     - 259.2 / 274.4 / 290.8
-     - 31.6
-     - 155.0 / 166.8 / 177.1
-     - 22.1
+     - 15,744 registers
+     - 278.1 / 292.5 / 307.6
+     - 29.6
+     - 168.0 / 176.4 / 183.8
+     - 15.9
    * -
      - ``clk_core``
      - 4 SRAMs
-     - 260.5 / 271.3 / 283.3
-     - 22.8
-     - 152.0 / 159.6 / 167.8
-     - 15.8
+     - 298.5 / 300.3 / 302.4
+     - 3.9
+     - 174.5 / 176.6 / 180.8
+     - 6.3
    * -
      - ``clk_h``
      - 3,396 registers
-     - 255.1 / 275.6 / 294.0
-     - 38.9
-     - 154.8 / 166.4 / 180.4
-     - 25.7
+     - 285.0 / 295.9 / 312.9
+     - 28.0
+     - 173.4 / 179.3 / 191.4
+     - 17.9
    * -
      - ``clk_h``
      - 4 SRAMs
-     - 266.5 / 280.0 / 288.3
-     - 21.8
-     - 161.8 / 169.0 / 172.3
-     - 10.5
+     - 291.2 / 298.4 / 305.6
+     - 14.4
+     - 177.6 / 180.1 / 182.5
+     - 4.9
    * -
      - ``clk_dfi``
      - 1,235 registers
-     - 265.8 / 279.7 / 294.3
-     - 28.5
-     - 159.9 / 171.2 / 182.6
-     - 22.8
+     - 285.6 / 294.9 / 305.4
+     - 19.8
+     - 168.4 / 177.0 / 186.5
+     - 18.0
    * - 1000 MHz
      - ``clk_core``
-     - 15,647 registers
-     - 250.1 / 262.4 / 283.2
-     - 33.1
-     - 149.1 / 159.5 / 172.2
-     - 23.1
+     - 15,744 registers
+     - 257.3 / 273.0 / 291.1
+     - 33.8
+     - 154.7 / 166.2 / 178.0
+     - 23.3
    * -
      - ``clk_core``
      - 4 SRAMs
-     - 267.5 / 269.5 / 271.6
-     - 4.1
-     - 157.8 / 159.0 / 160.0
-     - 2.2
+     - 263.6 / 276.7 / 283.7
+     - 20.2
+     - 158.4 / 164.6 / 168.4
+     - 10.0
    * -
      - ``clk_h``
      - 3,396 registers
-     - 246.6 / 267.6 / 289.5
-     - 42.8
-     - 149.7 / 162.0 / 176.2
-     - 26.5
+     - 257.5 / 276.1 / 296.9
+     - 39.3
+     - 157.9 / 170.4 / 184.8
+     - 26.9
    * -
      - ``clk_h``
      - 4 SRAMs
-     - 271.1 / 275.4 / 280.0
-     - 8.8
-     - 165.4 / 165.9 / 166.1
-     - 0.7
+     - 281.7 / 287.5 / 293.1
+     - 11.4
+     - 171.8 / 177.0 / 181.9
+     - 10.1
    * -
      - ``clk_dfi``
      - 1,235 registers
-     - 253.1 / 263.1 / 276.1
-     - 23.0
-     - 155.0 / 160.6 / 169.8
-     - 14.8
+     - 266.0 / 273.7 / 281.7
+     - 15.8
+     - 157.7 / 166.2 / 172.3
+     - 14.5
 
 The offsets between the mean register arrivals are, in ps:
 
@@ -504,35 +514,34 @@ The offsets between the mean register arrivals are, in ps:
      - 1000 MHz, SS
      - 1000 MHz, FF
    * - ``clk_h`` less ``clk_core``
-     - 1.2
-     - -0.3
-     - 5.2
-     - 2.5
+     - 3.4
+     - 2.9
+     - 3.1
+     - 4.2
    * - ``clk_dfi`` less ``clk_core``
-     - 5.3
-     - 4.4
-     - 0.8
-     - 1.1
+     - 2.5
+     - 0.5
+     - 0.7
+     - 0.0
    * - ``clk_dfi`` less ``clk_h``
-     - 4.1
-     - 4.7
-     - -4.4
-     - -1.4
+     - -1.0
+     - -2.4
+     - -2.4
+     - -4.1
 
 The limits are 350 ps of insertion at SS on ``clk_core`` and 420 ps on the
 divided clocks, 80 ps of skew and 40 ps of offset, and both grades pass them
 at both corners. The ``clk_core`` registers include the 41 spare flops. The
-latest ``clk_core`` register is ``u_write_window.entry_addr[261]`` in the
-900 MHz grade and ``u_read_window.entry_ok[22]`` in the 1000 MHz grade, at
-both corners. The SRAM clock pins arrive within the span of their clock's
-registers, except the 900 MHz grade's ``u_write_queue.u_sram_low`` at FF,
-3.0 ps before the earliest ``clk_core`` register. The SRAM figures are
-estimates, as every SRAM figure is (Not run or not checked).
+latest ``clk_core`` register is ``u_line_match.write_valid[57]`` in the
+900 MHz grade and ``u_picker.ring[21]`` in the 1000 MHz grade, at both
+corners. The SRAM clock pins arrive within the span of their clock's
+registers in both grades. The SRAM figures are estimates, as every SRAM
+figure is (Not run or not checked).
 
-Release 1.4 moved the clocks of both grades. Release 1.3's latest registers
-arrived at 291, 298 and 287 ps at SS in the 900 MHz grade and 296, 306 and
-293 ps in the 1000 MHz grade. Balance the neighbours again to the figures
-above when you take release 1.4.
+Release 1.6 moved the clocks of every layout. Release 1.5's latest registers
+arrived at 290.8, 294.0 and 294.3 ps at SS in the 900 MHz grade and at
+283.2, 289.5 and 276.1 ps in the 1000 MHz grade. Balance the neighbours again
+to the figures above when you take release 1.6.
 
 Clock tree
 ----------
@@ -540,9 +549,9 @@ Clock tree
 The block gates the clock of every group of at least 8 flops in one clock
 domain that loads under one enable, except the classes that the specification
 keeps ungated (Trieste-MPS specification, Register clock gating): 339 register
-clock gates in the RTL hold 10,931 of the 20,237 flops. The layout splits a
+clock gates in the RTL hold 10,931 of the 20,334 flops. The layout splits a
 gate whose flops spread over more than 50 um (x plus y) or number more than 64
-into copies. Behind the gates lie 9,379 of the 15,647 ``clk_core`` registers,
+into copies. Behind the gates lie 9,379 of the 15,744 ``clk_core`` registers,
 1,520 of the 3,396 ``clk_h`` registers and 32 of the 1,235 ``clk_dfi``
 registers in both grades. The copies differ by grade, counted in the routed
 netlists of the hand-off sets:
@@ -554,14 +563,14 @@ netlists of the hand-off sets:
      - 900 MHz
      - 1000 MHz
    * - in the layout
-     - 765
-     - 711
+     - 785
+     - 873
    * - on ``clk_core`` / ``clk_h`` / ``clk_dfi``
-     - 683 / 81 / 1
-     - 629 / 81 / 1
-   * - driving their flops directly / through one buffer level
-     - 484 / 281
-     - 280 / 431
+     - 703 / 81 / 1
+     - 791 / 81 / 1
+   * - driving their flops directly / through one buffer level / through two
+     - 324 / 461 / 0
+     - 408 / 464 / 1
 
 * The gates are nodes of their clock's tree. No clock is declared at a
   register gate, so the block's constraints hold the three clocks of Clock
@@ -571,9 +580,9 @@ netlists of the hand-off sets:
   together. The insertion, skew and offsets above count both, and the
   latency report gives each clock's gated and ungated registers in rows of
   their own beside the whole. At SS the gated ``clk_core`` registers arrive at
-  273.9 ps on the mean and the ungated ones at 275.0 ps in the 900 MHz grade
-  (skews 31.6 and 28.1 ps), and at 261.3 and 264.0 ps in the 1000 MHz grade.
-  On ``clk_h`` they arrive at 273.6 and 277.2 ps, and at 261.4 and 272.6 ps.
+  289.7 ps on the mean and the ungated ones at 296.5 ps in the 900 MHz grade
+  (skews 26.4 and 29.6 ps), and at 271.4 and 275.3 ps in the 1000 MHz grade.
+  On ``clk_h`` they arrive at 293.9 and 297.5 ps, and at 278.8 and 273.9 ps.
 * No register at a port is gated, so the port registers take every edge of
   their clock. The port budgets still count from the mean arrival of all of a
   clock's registers, gated ones included (Port reference arrivals).
@@ -581,26 +590,36 @@ netlists of the hand-off sets:
   open in the shift mode. The divider gates keep ``scan_mode``.
 
 The enable of every gate is signed off as gating slack at SS, TT and FF. The
-least register-gate enable slack is 188.7 ps of setup at SS
-(``u_line_match``) and 69.8 ps of hold at FF (``u_read_window``) in the
-900 MHz grade, and 172.6 ps (``u_line_match``) and 62.6 ps
-(``u_write_window``) in the 1000 MHz grade. The divider gates' enables from
-``div_sync`` keep 178.4 ps and 92.1 ps of setup at SS.
+least register-gate enable slack is 197.0 ps of setup at SS
+(``u_line_match``) and 65.8 ps of hold at FF (``u_write_window``) in the
+900 MHz grade, and 158.8 ps (``u_line_match``) and 70.8 ps
+(``u_read_window``) in the 1000 MHz grade. The divider gates' enables from
+``div_sync`` keep 141.2 ps and 65.2 ps of setup at SS.
 
 Resets
 ------
 
 Each of ``rst_core_n``, ``rst_h_n`` and ``rst_dfi_n`` is asynchronous and
-active low, and may be asserted alone. A reset of any domain flushes all
-requests in flight in the block (see the specification, Resets). The chip must
-therefore:
+active low, and may be asserted alone. Any reset stops the picker from the
+core cycle after its assertion, whatever the reset and the clock phase, and
+flushes all requests in flight in the block (see the specification, Resets,
+and the interface, Resets at the ports).
 
-* share ``rst_h_n`` with the transaction layer's link logic on the host link,
-  and with the AXI4-Lite master as well, since ``rst_h_n`` resets the block's
-  side of both at once and a register access whose response is pending then
-  gets none;
+When ``rst_h_n`` falls, the five ready outputs of the ``clk_h`` ports
+(``host_cmd_ready``, ``host_wdata_ready``, ``axil_awready``, ``axil_wready``
+and ``axil_arready``) fall at once, without a clock edge. The fall is
+asynchronous and not a timed path, so a transfer at a ``clk_h`` edge that
+comes within it is undefined, and the reset discards whatever the block took.
+The chip must therefore:
+
+* share ``rst_h_n`` with both partners of each ``clk_h`` link, the
+  transaction layer's link logic and the AXI4-Lite master, since ``rst_h_n``
+  resets the block's side of both at once and a register access whose
+  response is pending then gets none;
 * reset the transaction layer's request tracking with any of the three resets,
-  since requests accepted and not completed before a flush are lost;
+  since requests accepted and not completed before a flush are lost, a
+  command taken between a ``rst_core_n`` or ``rst_dfi_n`` assertion and the
+  fall of ``host_cmd_ready`` at the next ``clk_h`` edge among them;
 * wait for ``host_cmd_ready`` after a reset, which returns once the block has
   drained and flushed.
 
@@ -655,11 +674,10 @@ Pins
 
 The die is 258.498 x 131.760 um in the 900 MHz grade and 258.822 x
 131.760 um in the 1000 MHz grade, with the core of 472 rows (4,707 and 4,713
-sites, 254.178 and 254.502 x 127.440 um) 2.16 um inside every edge. Release
-1.4 keeps every signal pin on release 1.3's edge and in its order along it,
-but the smaller outlines moved the pins. The north pins lie 4.32 um lower
-with the north edge, and a top that reaches release 1.3's pins must be wired
-anew.
+sites, 254.178 and 254.502 x 127.440 um) 2.16 um inside every edge. Every
+signal pin keeps release 1.5's edge and its order along it, but the pin
+placer spread some groups differently on release 1.6's layouts, so a top
+that reaches release 1.5's pins must be wired anew to the table below.
 
 Signal pins sit on M4 and M6 along the west edge and on M5 and M7 along the
 north and south edges, at least two tracks apart (0.096 um on M4 and M5,
@@ -668,7 +686,7 @@ part of the edge, so that the top's wiring to a neighbour stays short. The
 table gives the pin centres of each group in um from the die's lower-left
 corner, x along the north and south edges and y along the west edge, and
 splits a span where it has a gap wider than 10 um. It was written by
-``scripts/pin_spans.py`` from the LEF abstracts of release 1.4's hand-off
+``scripts/pin_spans.py`` from the LEF abstracts of release 1.6's hand-off
 sets (``build/handoff/trieste_mps.lef`` and
 ``build/grade_1000/handoff/trieste_mps_1000.lef``)::
 
@@ -704,8 +722,8 @@ sets (``build/handoff/trieste_mps.lef`` and
      - the gap between the buffer pairs
      - M5, M7
      - 168
-     - x 84.688 to 86.172, 108.624 to 136.144, 152.796, 162.876
-     - x 92.316 to 129.180, 154.704
+     - x 84.688 to 123.728, 164.508
+     - x 90.780 to 124.092, 171.132
    * - ``host_wdata``, ``host_wdata_*``
      - south
      - under the write buffer
@@ -718,22 +736,22 @@ sets (``build/handoff/trieste_mps.lef`` and
      - under the read buffer
      - M5, M7
      - 275
-     - x 173.904 to 195.408
-     - x 178.384 to 196.092, 211.280 to 218.064
+     - x 175.164 to 208.668
+     - x 176.464 to 194.076, 226.332 to 230.480
    * - ``host_cmd``, ``host_cmd_*``
      - south
      - the centre
      - M5, M7
      - 66
-     - x 84.688 to 97.404, 117.852 to 152.272, 172.764 to 173.520
-     - x 84.688 to 90.320, 102.096, 115.644 to 142.416, 173.340 to 174.160
+     - x 84.688 to 114.640, 127.568 to 154.044, 169.596 to 173.148
+     - x 84.688 to 91.356, 109.020, 124.668 to 124.752, 136.016 to 152.220, 168.636 to 174.160
    * - ``axil_*``
      - west
      - above the middle and at the north end
      - M4, M6
      - 106
-     - y 69.948 to 77.648, 128.220 to 131.004
-     - y 69.948 to 76.572, 128.220 to 131.004
+     - y 69.948 to 75.088, 128.220 to 131.004
+     - y 69.948 to 77.392, 128.220 to 131.004
    * - ``clk_core``, ``div_sync``
      - west
      - the middle
@@ -746,15 +764,17 @@ sets (``build/handoff/trieste_mps.lef`` and
      - below the middle and at the south end
      - M4, M6
      - 37
-     - y 0.732 to 1.404, 15.696, 60.540 to 61.788
-     - y 0.732 to 1.488, 56.912 to 61.788
+     - y 0.732 to 1.500, 15.696, 39.120 to 39.324, 57.180 to 61.788
+     - y 0.732 to 1.500, 27.984, 57.372 to 61.788
 
 Each group uses the same layers in both grades, although the number of its
-pins on each layer differs slightly. On the west edge the AXI4-Lite
-pins now reach the north end, and ``scan_in[1]`` to ``scan_in[9]`` and
-``scan_in[13]`` to ``scan_in[15]`` stand at the south end, with
-``scan_in[12]`` beside them in the 1000 MHz grade and alone at y 15.696 um
-in the 900 MHz grade.
+pins on each layer differs slightly. On the west edge the AXI4-Lite pins
+reach the north end, and ``scan_in[1]`` to ``scan_in[9]`` and ``scan_in[11]``
+to ``scan_in[15]`` stand at the south end. ``scan_in[10]`` stands alone, at
+y 15.696 um in the 900 MHz grade and 27.984 um in the 1000 MHz grade. In the
+900 MHz grade ``scan_in[0]``, ``scan_en`` and ``rst_core_n`` stand together
+at y 39.1 to 39.3 um, and in the 1000 MHz grade they join the other resets
+and the scan outputs below the clock pin.
 
 Power
 -----
@@ -791,25 +811,22 @@ lower-left corner:
      - 6.16, 49.36, 92.56
      - 18
 
-Release 1.3's wider cores had room for a seventh column of ``VSS`` points at
-x = 265.36 um, which gave 21 ``VSS`` points.
-
 The block's static IR-drop limit is 3% per rail, counted from those feed points
 at the typical corner with the specification's SRAM power. The chip's drop
 from its supply to the feed points adds to it, so the chip must keep its own
 share of the total outside these 3%. The whole sign-offs of the record runs
 read::
 
-   signoff-e03bf28 (900 MHz)
-   drop/VDD 2.2189 % (at most 3), 15.5 mV at u_write_queue.u_sram_low.u_macro (152.564, 71.952)
-   drop/VSS 2.2866 % (at most 3), 16 mV at u_write_queue.u_sram_low.u_macro (152.564, 71.568)
+   signoff-1ee40fa (900 MHz)
+   drop/VDD 2.2264 % (at most 3), 15.6 mV at u_write_queue.u_sram_low.u_macro (152.564, 71.952)
+   drop/VSS 2.2951 % (at most 3), 16.1 mV at u_write_queue.u_sram_low.u_macro (152.564, 71.568)
 
-   signoff-1000-a06bfcd (1000 MHz)
-   drop/VDD 2.3501 % (at most 3), 16.5 mV at u_write_queue.u_sram_low.u_macro (152.726, 71.952)
-   drop/VSS 2.4124 % (at most 3), 16.9 mV at u_write_queue.u_sram_low.u_macro (152.726, 71.568)
+   signoff-1000-1ee40fa (1000 MHz)
+   drop/VDD 2.3659 % (at most 3), 16.6 mV at u_write_queue.u_sram_low.u_macro (152.726, 71.952)
+   drop/VSS 2.4286 % (at most 3), 17 mV at u_write_queue.u_sram_low.u_macro (152.726, 71.568)
 
-The worst drop, 2.29% and 2.41% on ``VSS``, lies at a write queue memory east
-of the die's centre in both grades. Release 1.3 read 2.51% and 2.63%.
+The worst drop, 2.30% and 2.43% on ``VSS``, lies at a write queue memory east
+of the die's centre in both grades.
 
 Blockages
 ---------
@@ -831,7 +848,7 @@ media port fills the 16 um channel between each pair along the north edge.
 The four queue SRAMs stand near the die's centre, where the divider gates
 sit.
 
-Release 1.4's placement of the standard cells differs between the grades.
+Release 1.6's placement of the standard cells differs between the grades.
 The specification gives it unit by unit, with pictures of both grades
 (Floorplan, Placement by unit).
 
@@ -849,22 +866,19 @@ Spare cells
 -----------
 
 The block carries 533 spare cells in 41 clusters for fixes in metal alone,
-0.61% of the placed cells (87,219 at 900 MHz, 87,140 at 1000 MHz) and 0.43%
+0.60% of the placed cells (88,812 at 900 MHz, 89,501 at 1000 MHz) and 0.42%
 of the cell area (56.8 um2). Every cluster holds the same 13 LVT cells: two
 ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``,
 ``OAI21x1``, ``AO22x1``, ``BUFx4`` and ``SDFHx1``, a ``TIELOx1`` that ties
 all their inputs low and a spare ``TIEHIx1``. The specification (Floorplan,
-Spare cells) gives the plan. On release 1.4's cores the clusters of both
-grades lie on a lattice of 9 columns and 5 rows, 28.24 x 25.49 um, so every
-register of the control units has a spare of each kind within 30 um (x plus
-y). The spare checks of the record runs found 29.3 um at most in the 900 MHz
-grade (a media port register to a spare ``INVx2``) and 29.9 um in the
-1000 MHz grade (a media port register to a spare ``TIEHIx1``). Lattice cells
-``r4c0``, ``r4c2``, ``r4c6`` and ``r4c8`` lie on the line buffer SRAMs and
-have no cluster. Release 1.3 had 559 spares in 43 clusters on a wider
-lattice. The names follow the lattice, so a cluster name of release 1.3 does
-not point to the same place in release 1.4, and the two grades place a
-cluster of the same name among different units.
+Spare cells) gives the plan. On the cores of both grades the clusters lie on
+a lattice of 9 columns and 5 rows, 28.24 x 25.49 um, so every register of the
+control units has a spare of each kind within 30 um (x plus y). The spare
+checks of the record runs found 29.6 um at most in the 900 MHz grade and
+29.1 um in the 1000 MHz grade, each from a media port register to a spare
+``INVx2``. Lattice cells ``r4c0``, ``r4c2``, ``r4c6`` and ``r4c8`` lie on
+the line buffer SRAMs and have no cluster. The names follow the lattice, and
+the two grades place a cluster of the same name among different units.
 
 The table gives the clusters by region, as the final DEFs of the record runs
 place them. The units are those of the cells within 15 um (x plus y) of each
@@ -889,44 +903,47 @@ unit-placement`` reads::
      - 28 each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, 14 of each other
        kind
      - the media port in both buffer channels (``r3c7``, ``r4c1``,
-       ``r4c7``) and at the west edge with the CSR (``r3c0``), the host
-       link's write staging and return line (``r3c1``, ``r3c2``,
-       ``r3c6``), the windows (``r3c3``, ``r3c4``, ``r4c3``) with the
-       picker's slot registers and the media port's command registers in
-       the north gap (``r4c3``, ``r4c4``), and the line match (``r3c5``,
+       ``r4c7``) and at the west edge with the read window and the write
+       buffer (``r3c0``), the host link (``r3c2``, and ``r3c6`` with the
+       write buffer), the windows (``r3c1``, ``r3c3``, ``r3c4``, ``r4c3``,
+       ``r4c4``) with the picker's registers and the media port's command
+       registers in the north gap (``r4c3``), and the line match (``r3c5``,
        ``r3c8``, ``r4c5``)
      - the media port in both buffer channels (``r3c7``, ``r4c1``,
-       ``r4c7``, and ``r3c1`` with the read window and the write buffer),
-       the partition state (``r3c0``), the windows (``r3c2`` to ``r3c4``,
-       ``r4c3``), the queues' arrival lists in the north gap (``r4c4``,
-       ``r4c5``), the read queue and the host link (``r3c5``), and the line
-       match (``r3c8``, and ``r3c6`` with the host link)
+       ``r4c7``) and at the west edge with the read window and the CSR
+       (``r3c0``), the host link (``r3c2``, ``r3c6``, and ``r3c1`` with the
+       media port and the write buffer), the windows (``r3c3``, ``r3c4``,
+       ``r4c3``, ``r4c4``) with the picker's registers and the media port's
+       command registers in the north gap (``r4c3``, ``r4c4``), and the line
+       match (``r3c5``, ``r3c8``, ``r4c5``)
    * - centre
      - 18: ``r1c0`` to ``r2c8``
      - 36 each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, 18 of each other
        kind
-     - the partition state, the CSR and the picker's counters at the west
-       edge (``r1c0``, ``r2c0``), the read window (``r1c1``, ``r1c2``,
-       ``r2c1`` to ``r2c3``), the write window (``r1c3``, ``r1c4``,
-       ``r2c4``, the last beside the line match), and the line match in the
-       east half (``r1c6`` to ``r1c8``, ``r2c5`` to ``r2c8``, and ``r1c5``
-       with the host link)
-     - the partition state at the west edge (``r1c0``, ``r2c0``), the read
-       window (``r1c1``, ``r1c2``, ``r2c1``, ``r2c2``), the write window
-       (``r1c3``, ``r2c3``, ``r2c4``), the host link (``r1c4``, ``r1c5``),
-       and the line match in the east half (``r1c6`` to ``r1c8``, ``r2c5``
-       to ``r2c8``) with the queues' flags (``r1c6``, ``r1c7``)
+     - the partition state and the CSR at the west edge (``r1c0``), the
+       read window (``r1c1``, ``r1c2``, ``r2c1``, and ``r2c0`` with the
+       picker's counters and the CSR), the host link beside the read window
+       (``r2c2``), the write window (``r1c3``, ``r1c4``, ``r2c3``,
+       ``r2c4``), and the line match in the east half (``r1c5`` to
+       ``r1c8``, ``r2c5`` to ``r2c8``, with the write queue in ``r1c6`` and
+       the host link in ``r2c6``)
+     - the read window with the CSR, the partition state and the picker at
+       the west edge (``r1c0``, ``r2c0``), the read window (``r1c1``,
+       ``r1c2``, ``r2c1``, and ``r2c2`` with the host link), the write window
+       (``r1c3``, ``r1c4``, ``r2c3``, ``r2c4``), and the line match in the
+       east half (``r1c5`` to ``r1c8``, ``r2c5`` to ``r2c8``, with the write
+       queue in ``r1c6`` and the host link in ``r2c6``)
    * - south
      - 9: ``r0c0`` to ``r0c8``
      - 18 each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, 9 of each other
        kind
+     - the partition state in the south-west (``r0c0`` to ``r0c2``, with the
+       host link in ``r0c2``), the write window (``r0c3``), the queues
+       (``r0c4``, and ``r0c5`` with the host link), and the host link at the
+       south-east corner (``r0c6`` to ``r0c8``)
      - the partition state in the south-west (``r0c0`` to ``r0c2``), the
-       write window (``r0c3``), the host link (``r0c4`` to ``r0c6``) and
-       the queues at the south-east corner (``r0c7``, ``r0c8``)
-     - the partition state and the picker's bus ring at the south-west
-       corner (``r0c0``), the host link (``r0c1`` to ``r0c5``, with the
-       read window in ``r0c1`` and ``r0c2`` and the write window in
-       ``r0c3``), and the line match (``r0c6`` to ``r0c8``)
+       write window (``r0c3``), the queues (``r0c4``), and the host link
+       (``r0c5`` to ``r0c8``)
 
 A spare is named ``spare_<cluster>_<kind>_<index>``, such as
 ``spare_r0c7_nand2_1``, and its cluster's tie net is
@@ -1016,7 +1033,7 @@ message when either file is missing or older than the final layout.
      - all
      - none
      - registers whose flop stores the inverse of the RTL register, empty in
-       release 1.4
+       release 1.6
 
 No hand-off file rests on the layout tool's own extraction. ASAP7 has one set
 of extraction rules, so both SPEF files carry the same parasitics.
@@ -1030,8 +1047,8 @@ before you compare the dump with a simulation of the RTL. A metal-only fix
 that reads or loads such a register takes its inverse. The flop's ``QN``
 then gives the RTL value where an ordinary register's ``QN`` gives its
 inverse, and a fix that loads the register must drive the inverse of the
-RTL's next value into ``D``. In release 1.4 the list of both grades is empty (its header
-reads 0 of 20,237 kept registers), so every flop stores its RTL register.
+RTL's next value into ``D``. In release 1.6 the list of both grades is empty
+(its header reads 0 of 20,334 kept registers), so every flop stores its RTL register.
 Complemented registers are not used because the sign-off's equivalence and
 RTL checks pair registers by value and do not prove a netlist that holds
 them (``runs/polarity_probe.rst``).
@@ -1049,7 +1066,7 @@ The shift views time the ports as ``constraints/shift.sdc`` does, with
 with half the 10 ns period outside the block. ``make handoff`` checks with
 ``scripts/view_arcs.py`` that every ``scan_in`` port has setup and hold arcs
 and every ``scan_out`` port a clock-to-output arc to ``clk_core`` in both
-shift views, and stops otherwise. The views of both grades in release 1.4
+shift views, and stops otherwise. The views of both grades in release 1.6
 hold these arcs (ports with arcs of all ports):
 
 .. list-table::
@@ -1298,7 +1315,7 @@ the report reads the output figures off the worst output path of each side.
 ``clk_core`` has no output figure in the functional mode, since that mode
 holds ``scan_out`` low. ``make handoff`` times the hand-off netlist with the
 hand-off SPEF and the constraints of each mode, one session for each mode and
-corner. The reports of release 1.4's hand-off sets read, in ps:
+corner. The reports of release 1.6's wide hand-off sets read, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1316,154 +1333,155 @@ corner. The reports of release 1.4's hand-off sets read, in ps:
      - ``func``
      - SS
      - ``clk_core``
-     - 295.445
-     - 254.012
+     - 315.031
+     - 270.718
      - \-
      - \-
-     - ``u_write_queue.sent[47]$_DFFE_PP_``
+     - ``u_write_queue.list_slot[60][5]$_DFFE_PP_``
    * -
      - ``func``
      - SS
      - ``clk_h``
-     - 297.832
-     - 254.087
-     - 281.934
-     - 269.985
-     - ``u_host_link.return_tag[49][3]$_DFF_P_``
+     - 319.383
+     - 273.191
+     - 304.983
+     - 287.591
+     - ``u_host_link.host_rdata[214]$_DFFE_PP_``
    * -
      - ``func``
      - SS
      - ``clk_dfi``
-     - 299.782
-     - 260.141
-     - 283.596
-     - 276.328
-     - ``u_media_port.mp_rd_data[321]$_DFF_P_``
+     - 316.566
+     - 274.132
+     - 296.297
+     - 294.401
+     - ``u_media_port.media_wrdata[327]$_DFF_P_``
    * -
      - ``func``
      - FF
      - ``clk_core``
-     - 178.501
-     - 155.382
+     - 189.612
+     - 163.668
      - \-
      - \-
-     - ``u_line_match.read_wait[18][6]$_DFFE_PP_``
+     - ``u_line_match.read_addr[43][21]$_DFF_P_``
    * -
      - ``func``
      - FF
      - ``clk_h``
-     - 178.017
-     - 155.218
-     - 168.662
-     - 164.572
-     - ``u_host_link.stage_b_data[149]$_DFFE_PP_``
+     - 191.509
+     - 167.551
+     - 183.178
+     - 175.882
+     - ``u_host_link.stage_b_data[159]$_DFFE_PP_``
    * -
      - ``func``
      - FF
      - ``clk_dfi``
-     - 182.955
-     - 159.705
-     - 173.522
-     - 169.138
-     - ``u_media_port.mp_rd_data[212]$_DFF_P_``
+     - 188.830
+     - 165.424
+     - 177.598
+     - 176.656
+     - ``u_media_port.mp_rd_valid$_DFF_P_``
    * -
      - ``shift``
      - SS
      - ``clk_core``
-     - 296.433
-     - 254.076
-     - 296.433
-     - 254.076
-     - ``u_csr.axil_rdata[11]$_DFFE_PP_``
+     - 317.321
+     - 269.855
+     - 317.321
+     - 269.855
+     - ``u_write_window.entry_addr[717]$_DFF_P_``
    * -
      - ``shift``
      - FF
      - ``clk_core``
-     - 179.091
-     - 155.219
-     - 179.091
-     - 155.219
-     - ``u_host_link.opcode_error_count[31]$_DFF_P_``
+     - 190.388
+     - 163.917
+     - 190.388
+     - 163.917
+     - ``u_read_window.entry_addr[222]$_DFF_P_``
    * - 1000 MHz
      - ``func``
      - SS
      - ``clk_core``
-     - 285.704
-     - 239.895
+     - 295.802
+     - 251.001
      - \-
      - \-
-     - ``u_read_window.entry_addr[425]$_DFF_P_``
+     - ``u_write_queue.refill_ready_slot[2]$_DFF_P_``
    * -
      - ``func``
      - SS
      - ``clk_h``
-     - 289.731
-     - 246.203
-     - 274.726
-     - 261.208
-     - ``u_host_link.forward_tag[5][8]$_DFF_P_``
+     - 298.944
+     - 253.992
+     - 284.533
+     - 268.403
+     - ``u_host_link.return_tag[33][0]$_DFF_P_``
    * -
      - ``func``
      - SS
      - ``clk_dfi``
-     - 284.039
-     - 242.954
-     - 265.728
-     - 261.266
-     - ``u_media_port.media_wrdata[188]$_DFF_P_``
+     - 295.289
+     - 252.811
+     - 274.912
+     - 273.188
+     - ``u_media_port.media_wrdata[364]$_DFF_P_``
    * -
      - ``func``
      - FF
      - ``clk_core``
-     - 171.416
-     - 147.975
+     - 179.134
+     - 153.704
      - \-
      - \-
-     - ``u_read_window.entry_pair[138]$_DFF_P_``
+     - ``u_read_window.age_left[0][6]$_DFF_P_``
    * -
      - ``func``
      - FF
      - ``clk_h``
-     - 173.581
-     - 150.807
-     - 164.870
-     - 159.518
-     - ``u_host_link.stage_a_data[131]$_DFFE_PP_``
+     - 183.319
+     - 157.820
+     - 174.811
+     - 166.329
+     - ``u_host_link.return_tag[32][4]$_DFF_P_``
    * -
      - ``func``
      - FF
      - ``clk_dfi``
-     - 172.441
-     - 149.134
-     - 162.257
-     - 159.319
-     - ``u_media_port.media_wrdata[154]$_DFF_P_``
+     - 178.481
+     - 154.371
+     - 167.254
+     - 165.598
+     - ``u_media_port.media_wrdata[478]$_DFF_P_``
    * -
      - ``shift``
      - SS
      - ``clk_core``
-     - 285.400
-     - 242.016
-     - 285.400
-     - 242.016
-     - ``u_line_match.write_successor[57][3]$_DFFE_PP_``
+     - 295.265
+     - 252.638
+     - 295.265
+     - 252.638
+     - ``u_write_queue.list_head[0]$_DFFE_PP_``
    * -
      - ``shift``
      - FF
      - ``clk_core``
-     - 172.396
-     - 147.964
-     - 172.396
-     - 147.964
-     - ``u_line_match.read_successor[36][2]$_DFFE_PP_``
+     - 180.114
+     - 154.109
+     - 180.114
+     - 154.109
+     - ``u_read_window.age_left[28][7]$_DFF_P_``
 
 The reference register is the one nearest the mean arrival of all of its
 clock's registers, gated and ungated (Clock tree), so it may lie behind a
-register clock gate, as five of the sixteen references above do (in the
-900 MHz grade ``u_host_link.return_tag[49][3]`` and
-``u_host_link.opcode_error_count[31]``). The port registers themselves are
-ungated. The figures differ from release 1.3's, as the insertion does, so
-set the port delays again when you take release 1.4.
+register clock gate, as seven of the sixteen references above do (in the
+900 MHz grade ``u_line_match.read_addr[43][21]``,
+``u_write_window.entry_addr[717]`` and ``u_read_window.entry_addr[222]``).
+The port registers themselves are ungated. The figures differ from release
+1.5's, as the insertion does, so set the port delays again when you take
+release 1.6.
 
 Set the port delays of your top from these figures and the budgets under
 Ports and budgets:
@@ -1482,8 +1500,8 @@ Ports and budgets:
      - \- output min - 1.0
 
 At SS the media inputs of the 900 MHz grade, for example, get a maximum
-delay of 1780 + 299.782 = 2079.782 ps, and the media outputs a minimum delay
-of -276.328 - 1.0 = -277.328 ps. The 1.0 ps is the hold margin that the
+delay of 1780 + 316.566 = 2096.566 ps, and the media outputs a minimum delay
+of -294.401 - 1.0 = -295.401 ps. The 1.0 ps is the hold margin that the
 views' clock-to-output arcs need (Hand-off views), and the 0.1 ps the one
 that their input hold arcs need (Input hold margin). The report gives the
 arrivals to 0.001 ps, since a minimum input delay rounded to 0.1 ps can read
@@ -1491,8 +1509,11 @@ up to 0.05 ps more hold at your top than in the block. The block also takes
 clock reconvergence credit on the clock path that the reference register
 shares with the capturing register, which a view can't carry. Your top
 therefore reads up to that credit less slack than the block on the ports of
-``clk_h`` and ``clk_dfi`` (about 15 to 20 ps at SS and 9 to 12 ps at FF,
-see Checking the views at a top), and none on the ``clk_core`` ports.
+``clk_h`` and ``clk_dfi`` (about 15 to 22 ps at SS and 9 to 13 ps at FF,
+see Checking the views at a top). On ``div_sync``, the one ``clk_core`` port
+of the functional mode, the 900 MHz grade's top reads at most 0.3 ps less,
+but the 1000 MHz grade's reads 12.8 ps less hold and up to 6.1 ps less
+setup (Results on release 1.6's views).
 
 Checking the views at a top
 ---------------------------
@@ -1554,43 +1575,31 @@ port reference report.
 The self-test figures come from release 1.1's layout (run
 ``views-906e11e``). The self-test passed 11 of 11 cases on both grades'
 views of release 1.3's layouts (run ``views-3a3433f``), and did not run on
-release 1.4's views.
+release 1.6's views.
 
-Results on release 1.4's views
+Results on release 1.6's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make top-check`` on the hand-off sets that ``make handoff`` writes of
-release 1.4's layouts **passes** in both grades (run ``views-c0abee0``), with
-no miss among 32 group rows and 7,476 port hold comparisons. No group
-differs by more than 25 ps, no slack at the top is negative, and no port
-reads more hold at the top than the block.
+``make top-check`` on the hand-off sets that ``make handoff`` wrote of
+release 1.6's wide layouts **passes** in both grades, with no miss among 32
+group rows and 7,476 port hold comparisons. No group differs by more than
+25 ps, no slack at the top is negative, and no port reads more hold at the
+top than the block.
 
-The views first handed over with release 1.4 failed with one port each,
-both in the shift mode at SS: ``scan_in[6]`` of the 900 MHz grade read
-0.118 ps more hold at the top than the block (79.883 against 79.765 ps),
-and ``scan_out[15]`` of the 1000 MHz grade 0.315 ps more beyond the 1.0 ps
-output margin (322.937 against 322.622 ps). ``runs/view_scan_ports.rst``
-traces both. The output came from the slower edge that the clock port's
-net made of the ideal ramp at the pin, and the input from the layout tool's
-own delay calculation on the long nets of its scan path. The views now lump
-the clock port's net on the early side and take the sign-off timer's
-delays behind the port cells (Hand-off views). ``scan_in[6]`` then reads
-0.171 ps less hold at the top than the block, and ``scan_out[15]``
-1.877 ps less with the margin.
+Every input of both grades reads less hold at the top than in the block
+without credit, by 0.14 ps or more (900 MHz, ``media_rddata_valid`` at FF)
+and 0.19 ps or more (1000 MHz, ``scan_in[6]`` at FF). Every output stays
+inside the 1.0 ps margin by 1.14 ps (900 MHz) and 1.04 ps (1000 MHz) or more
+in the other groups and by 1.74 ps or more at the scan outputs. The scan
+outputs' clock-to-output arcs read 1.8 to 1.9 ps less hold and up to 7.8 ps
+less setup at a top than the block since the views take the sign-off
+timer's delays, which only lowers what your top reads, and its cause has not
+been traced.
 
-Every input of both grades now reads less hold at the top than in the block
-without credit, by 0.06 ps or more (900 MHz, ``host_wdata[223]`` at FF) and
-0.20 ps or more (1000 MHz, ``scan_in[15]`` at FF). Every output stays inside
-the 1.0 ps margin by 1.02 ps or more in the other groups and by 1.59 ps
-or more at the scan outputs. The scan outputs' clock-to-output arcs read
-1.4 to 1.8 ps less hold and up to 8.0 ps less setup at a top than the block
-since the views take the sign-off timer's delays, which only lowers what
-your top reads, and its cause has not been traced.
-
-The largest group differences are -19.8 ps in the functional mode (host
-inputs' hold at SS) and -8.0 ps in the shift mode (scan outputs' setup at
-SS) in the 900 MHz grade, and -19.9 ps (media inputs' hold at SS) and
--7.6 ps (scan outputs' setup at SS) in the 1000 MHz grade, against the 25 ps
+The largest group differences are -21.5 ps in the functional mode (media
+outputs' hold at SS) and -7.8 ps in the shift mode (scan outputs' setup at
+SS) in the 900 MHz grade, and -21.5 ps (media outputs' hold at SS) and
+-12.8 ps (``div_sync`` hold at SS) in the 1000 MHz grade, against the 25 ps
 limit. The table gives, for both grades in ps,
 the differences (top less block) of each group's worst setup and hold and
 the largest hold excess of a port (Hold of the views port by port), with the
@@ -1611,302 +1620,305 @@ output margin at the outputs.
    * - media inputs
      - ``func``
      - SS
-     - -16.6
-     - -16.4
-     - -0.11
-     - -18.9
-     - -19.9
-     - -0.30
+     - -20.6
+     - -20.6
+     - -0.26
+     - -20.7
+     - -20.7
+     - -0.32
    * - media outputs
      - ``func``
      - SS
-     - -16.6
-     - -17.3
-     - -1.02
-     - -18.9
-     - -19.5
-     - -1.11
+     - -20.8
+     - -21.5
+     - -1.14
+     - -21.1
+     - -21.5
+     - -1.09
    * - host inputs
      - ``func``
      - SS
-     - -19.7
-     - -19.8
-     - -0.15
-     - -15.3
-     - -15.5
-     - -0.26
+     - -14.6
+     - -15.9
+     - -0.24
+     - -14.6
+     - -17.5
+     - -0.30
    * - host outputs
      - ``func``
      - SS
-     - -16.3
-     - -17.0
-     - -1.02
+     - -14.9
+     - -15.6
+     - -1.14
      - -15.3
-     - -16.4
-     - -1.11
+     - -15.6
+     - -1.04
    * - AXI4-Lite inputs
      - ``func``
      - SS
-     - -18.1
-     - -16.9
-     - -0.14
-     - -15.2
-     - -16.2
-     - -0.28
+     - -14.6
+     - -15.8
+     - -0.27
+     - -15.4
+     - -15.6
+     - -0.31
    * - AXI4-Lite outputs
      - ``func``
      - SS
-     - -16.5
-     - -17.0
-     - -1.09
-     - -15.5
-     - -16.2
+     - -14.7
+     - -15.6
+     - -1.20
+     - -14.9
+     - -15.6
      - -1.17
    * - ``div_sync``
      - ``func``
      - SS
-     - -0.4
-     - -1.2
-     - -1.18
+     - -0.2
      - -0.3
-     - -0.5
-     - -0.47
+     - -0.31
+     - -4.9
+     - -12.8
+     - -12.75
    * - scan inputs
      - ``shift``
      - SS
-     - -0.2
      - -0.1
-     - -0.12
+     - -0.3
+     - -0.22
      - -0.2
      - -0.3
-     - -0.25
+     - -0.26
    * - scan outputs
      - ``shift``
      - SS
-     - -8.0
-     - -1.7
-     - -1.59
-     - -7.6
-     - -1.9
-     - -1.73
+     - -7.8
+     - -1.8
+     - -1.74
+     - -7.7
+     - -1.8
+     - -1.75
    * - media inputs
      - ``shift``
      - SS
+     - -0.3
+     - -0.3
+     - -0.26
      - -0.4
-     - -0.2
-     - -0.11
-     - -0.6
-     - -1.6
-     - -0.30
+     - -0.3
+     - -0.32
    * - media outputs
      - ``shift``
      - SS
-     - -0.4
-     - -1.1
-     - -1.02
-     - -0.6
+     - -0.5
      - -1.2
-     - -1.11
+     - -1.14
+     - -0.7
+     - -1.2
+     - -1.09
    * - host inputs
      - ``shift``
      - SS
-     - -3.8
-     - -3.9
-     - -0.15
-     - -0.3
-     - -0.5
-     - -0.26
+     - -0.2
+     - -1.5
+     - -0.24
+     - -0.2
+     - -3.1
+     - -0.30
    * - host outputs
      - ``shift``
      - SS
-     - -0.4
-     - -1.1
-     - -1.02
-     - -0.3
-     - -1.4
-     - -1.11
+     - -0.5
+     - -1.2
+     - -1.14
+     - -0.9
+     - -1.2
+     - -1.04
    * - AXI4-Lite inputs
      - ``shift``
      - SS
-     - -2.2
-     - -1.0
-     - -0.14
      - -0.2
+     - -1.4
+     - -0.27
+     - -1.0
      - -1.2
-     - -0.28
+     - -0.31
    * - AXI4-Lite outputs
      - ``shift``
      - SS
-     - -0.6
-     - -1.1
-     - -1.09
+     - -0.3
+     - -1.2
+     - -1.20
      - -0.5
      - -1.2
      - -1.17
    * - ``div_sync``
      - ``shift``
      - SS
-     - -0.4
-     - -1.2
-     - -1.18
+     - -0.2
      - -0.3
-     - -0.5
-     - -0.47
+     - -0.31
+     - -4.9
+     - -12.8
+     - -12.75
    * - media inputs
      - ``func``
      - FF
-     - -9.7
-     - -10.2
-     - -0.14
-     - -10.7
      - -11.6
-     - -0.25
+     - -11.6
+     - -0.14
+     - -11.6
+     - -12.3
+     - -0.20
    * - media outputs
      - ``func``
      - FF
-     - -9.7
-     - -10.6
-     - -1.08
-     - -10.5
+     - -11.4
+     - -12.7
+     - -1.18
      - -11.5
-     - -1.21
+     - -12.5
+     - -1.17
    * - host inputs
      - ``func``
      - FF
-     - -10.1
-     - -10.4
-     - -0.06
-     - -9.0
-     - -10.2
+     - -8.9
+     - -9.4
+     - -0.19
+     - -8.8
+     - -11.4
      - -0.21
    * - host outputs
      - ``func``
      - FF
+     - -8.6
      - -9.6
-     - -10.7
-     - -1.07
+     - -1.19
      - -8.9
-     - -10.1
-     - -1.23
+     - -9.9
+     - -1.16
    * - AXI4-Lite inputs
      - ``func``
      - FF
-     - -12.0
-     - -10.6
-     - -0.15
-     - -9.0
-     - -10.0
-     - -0.21
+     - -8.6
+     - -9.5
+     - -0.19
+     - -9.3
+     - -9.7
+     - -0.22
    * - AXI4-Lite outputs
      - ``func``
      - FF
+     - -8.5
+     - -9.8
+     - -1.23
+     - -8.7
      - -9.7
-     - -10.6
-     - -1.12
-     - -8.9
-     - -10.0
-     - -1.22
+     - -1.23
    * - ``div_sync``
      - ``func``
      - FF
-     - -0.5
-     - -1.2
-     - -1.16
-     - -0.4
-     - -0.4
-     - -0.38
+     - -0.3
+     - -0.2
+     - -0.23
+     - -6.1
+     - -12.7
+     - -12.71
    * - scan inputs
      - ``shift``
      - FF
-     - -0.1
-     - -0.1
-     - -0.13
      - -0.3
      - -0.2
      - -0.20
+     - -0.3
+     - -0.2
+     - -0.19
    * - scan outputs
      - ``shift``
      - FF
-     - -3.4
-     - -1.8
-     - -1.62
-     - -3.4
+     - -3.6
      - -1.9
-     - -1.79
+     - -1.78
+     - -3.6
+     - -1.9
+     - -1.80
    * - media inputs
      - ``shift``
      - FF
-     - -0.2
-     - -0.8
+     - -0.3
+     - -0.3
      - -0.14
-     - -0.5
-     - -1.4
-     - -0.25
+     - -0.4
+     - -1.0
+     - -0.20
    * - media outputs
      - ``shift``
      - FF
      - -0.2
-     - -1.1
-     - -1.08
+     - -1.4
+     - -1.18
      - -0.3
-     - -1.3
-     - -1.21
+     - -1.2
+     - -1.17
    * - host inputs
      - ``shift``
      - FF
-     - -0.7
+     - -0.6
      - -1.1
-     - -0.06
+     - -0.19
      - -0.3
-     - -1.4
+     - -2.9
      - -0.21
    * - host outputs
      - ``shift``
      - FF
-     - -0.2
-     - -1.3
-     - -1.07
-     - -0.2
+     - -0.3
+     - -1.2
+     - -1.19
+     - -0.4
      - -1.4
-     - -1.23
+     - -1.17
    * - AXI4-Lite inputs
      - ``shift``
      - FF
-     - -2.6
-     - -1.2
-     - -0.15
      - -0.3
-     - -1.3
-     - -0.21
+     - -1.2
+     - -0.19
+     - -0.8
+     - -1.2
+     - -0.22
    * - AXI4-Lite outputs
      - ``shift``
      - FF
-     - -0.3
-     - -1.2
-     - -1.12
      - -0.2
-     - -1.3
-     - -1.22
+     - -1.4
+     - -1.23
+     - -0.2
+     - -1.2
+     - -1.23
    * - ``div_sync``
      - ``shift``
      - FF
-     - -0.5
-     - -1.2
-     - -1.16
-     - -0.4
-     - -0.4
-     - -0.38
+     - -0.3
+     - -0.2
+     - -0.23
+     - -6.1
+     - -12.7
+     - -12.71
 
-In the functional mode the groups of the divided clocks read 15.2 to
-19.9 ps less at the top than in the block at SS and 8.9 to 12.0 ps less at
+In the functional mode the groups of the divided clocks read 14.6 to
+21.5 ps less at the top than in the block at SS and 8.5 to 12.7 ps less at
 FF, the credit that the top can't take. ``div_sync``, on ``clk_core`` with
-no credit, reads at most 1.2 ps less, where release 1.3's 900 MHz views
-read 23.0 ps less hold at FF. In the shift mode, without the credit, every
-group but the scan outputs agrees within 3.9 ps (900 MHz) and 1.6 ps
-(1000 MHz), and the scan outputs' setup reads 8.0 and 7.6 ps less at SS.
-The AXI4-Lite inputs' setup in the shift mode (-2.2 ps at SS and -2.6 ps at
-FF in the 900 MHz grade) was not traced. The groups compare the same ports in both
-grades: 519 media inputs, 673 media outputs, 309 host inputs (15 without a
+no credit, reads at most 0.3 ps less in the 900 MHz grade. In the 1000 MHz
+grade it reads 12.7 to 12.8 ps less hold and 4.9 to 6.1 ps less setup in
+both modes and at both corners. Its pin reaches its input buffer at the die
+centre over about 124 um of wire, where the 900 MHz grade's buffer stands at
+the pin, and the views take no early wire delay on a port net (Hold of the
+views port by port). The setup difference was not traced. Both only lower
+what your top reads. In the shift mode, without the credit, every group but the
+scan outputs and the 1000 MHz grade's ``div_sync`` agrees within 1.5 ps
+(900 MHz) and 3.1 ps (1000 MHz, the host inputs' hold at SS), and the scan
+outputs' setup reads 7.8 and 7.7 ps less at SS. The groups compare the same ports in both grades: 519 media inputs, 673 media outputs, 309 host inputs (15 without a
 hold path), 276 host outputs, 34 AXI4-Lite inputs (31 without a hold path),
 41 AXI4-Lite outputs, ``div_sync``, and 16 scan inputs and 16 scan outputs.
 
@@ -1932,11 +1944,11 @@ The port rule compares every data port of each mode and corner, and the
 table above gives each group's largest hold excess, the port's hold slack at
 the top less the block's without credit, with the output margin at the
 outputs. The bound costs hold at the top on the inputs with long port nets.
-In release 1.4's views they read up to 13.9 ps less hold there than in the
-block in the 900 MHz grade (``host_wdata[234]`` at FF, with
-``host_wdata[240]`` and ``host_wdata[43]`` next) and up to 4.2 ps less in
-the 1000 MHz grade (``media_rddata_tag[4]`` at FF). Your top pays that hold
-on its own side of those ports.
+In release 1.6's views they read up to 5.1 ps less hold there than in the
+block in the 900 MHz grade (``host_wdata[170]`` at FF, with
+``host_wdata[215]`` next) and up to 12.8 ps less in the 1000 MHz grade
+(``div_sync``, then ``host_wdata[250]`` with 10.5 ps at FF). Your top pays
+that hold on its own side of those ports.
 
 Input hold margin
 ~~~~~~~~~~~~~~~~~
@@ -1966,9 +1978,9 @@ excess was 0.118 ps (``scan_in[6]`` of the 900 MHz grade in the shift mode
 at SS), beyond the 0.1 ps margin. It came from the layout tool's own delay
 calculation on the long nets of that scan path, 0.28 ps on the view's arc,
 which the views now replace by the sign-off timer's delays behind the port
-cells (Hand-off views, ``runs/view_scan_ports.rst``). On the views of run
-``views-c0abee0`` every input reads less hold at the top than the block, by
-0.06 ps or more. The port cells keep the layout tool's calculation, which
+cells (Hand-off views, ``runs/view_scan_ports.rst``). On release 1.6's views
+every input of the three layouts reads less hold at the top than the block,
+by 0.14 ps or more. The port cells keep the layout tool's calculation, which
 read 0.03 ps slow behind ``scan_in[6]``, so the 0.1 ps margin stays.
 
 Metal-only ECOs
@@ -2000,7 +2012,7 @@ cell, leave a net with two drivers or none, or leave an input open. The stage
 never sizes a cell and repairs no timing, so a fix that needs a stronger
 driver takes a spare ``BUFx4`` or goes into the base layers. A fix that reads
 or loads a complemented register takes its inverse (Hand-off views), though
-release 1.4 has none.
+release 1.6 has none.
 
 The variant is then signed off with its own configuration, which judges
 everything that the block's sign-off judges and in addition holds the variant
@@ -2011,14 +2023,17 @@ netlist of the changed RTL, or to the released one where the change is meant
 to be neutral. Only a variant whose sign-off gives SIGNOFF PASS is handed
 over.
 
-A fix reaches the spares of the 41 clusters on release 1.4's lattice (Spare
+A fix reaches the spares of the 41 clusters on the wide lattice (Spare
 cells). Its added wire and gate cost about 75 ps of setup at 30 um from the
-spare, which both grades' least setup margins cover (Speed grades). Each
-layout rebuild renames the nets, so a change file names the nets of the
-release that it applies to.
+spare, which the 900 MHz grade's least setup margin covers. The 1000 MHz
+grade's covers it on every path but the one from ``div_sync``, where a fix
+must stay within 25 um (Speed grades). Each layout rebuild renames the nets,
+so a change file names the nets of the release that it applies to.
 
-The stage was proven on release 1.4's layouts of both grades
-(``runs/metal_eco_proof.rst``). A change file per grade
+The stage was proven on release 1.4's layouts of both grades, which release
+1.5 kept, and on release 1.5's tall layout (``runs/metal_eco_proof.rst``).
+It was not run on release 1.6's layouts, whose nets the proof files do not
+name. On the wide layouts a change file per grade
 (``eco/proof_spares_900.tcl`` and ``eco/proof_spares_1000.tcl``) connects
 30 spares of every kind in clusters ``r4c1``, ``r2c4`` and ``r0c6``, in a
 change that leaves the logic as it is. The stage connected 46 cells and
@@ -2061,23 +2076,30 @@ Not run or not checked
 ----------------------
 
 * The design-rule deck ran on 73 of the die's 364 windows in each of the
-  record runs ``signoff-e03bf28`` and ``signoff-1000-a06bfcd``, which the
-  sign-off draws at random, and ASAP7 has no LVS deck: the GDS's metal and
+  record runs ``signoff-1ee40fa``, ``signoff-1000-1ee40fa`` and
+  ``signoff-tall-1ee40fa``, which the sign-off draws at random, and ASAP7 has no LVS deck: the GDS's metal and
   vias were traced to the cells' pins, with no device extracted.
 * The SRAMs have typical views only. Every path at an SRAM, its clock pin's
   load, its power and the latency report's SRAM rows are estimates.
 * No crosstalk, electromigration or dynamic IR-drop analysis was run.
-* The views first handed over with release 1.4 fail the top check at
-  ``scan_in[6]`` (900 MHz) and ``scan_out[15]`` (1000 MHz). The views that
-  ``make handoff`` now writes pass it, and a top still on the first views
-  must add the margins under Speed grades.
-* The self-test of the top check did not run on release 1.4's views.
+* The fall of the ``clk_h`` readies under ``rst_h_n`` is asynchronous and no
+  timed path bounds it, so no run measures it (Resets).
+* The self-test of the top check did not run on release 1.6's views, and
+  the self-test of the two-block read did not run on release 1.6's sets.
+* The tall views read 4.7 ps less hold on the scan outputs at a top than the
+  block, against 1.8 to 1.9 ps in the wide grades, and 1.2 ps more setup on
+  the host inputs and 0.9 ps more on the scan outputs in the shift mode at
+  FF. Neither was traced.
 * Since the views take the sign-off timer's delays, the scan outputs read
-  1.4 to 1.8 ps less hold and up to 8.0 ps less setup at a top than the
-  block, which was not traced. The AXI4-Lite inputs' setup difference of 2.2
-  to 2.6 ps in the shift mode of the 900 MHz grade is not traced either.
+  1.8 to 1.9 ps less hold and up to 7.8 ps less setup at a top than the
+  block, which was not traced. The 4.9 to 6.1 ps less setup of the 1000 MHz
+  grade's ``div_sync`` at the top is not traced either.
+* The 1000 MHz grade's ``div_sync`` pin drives a port net of about 124 um to
+  an input buffer at the die centre, where the 900 MHz grade's port buffer
+  stands at the pin. Why the layout placed it so was not traced.
+* The metal-only proofs were not run on release 1.6's layouts.
 * The layout tool annotates the sign-off timer's delays with a warning on
-  the arcs whose early delay lies above the late one (152 to 565 a view),
+  the arcs whose early delay lies above the late one (172 to 525 a view),
   which it times in order. Those arcs were not compared one by one.
 * The top-level check compares the views with the block's timing in
   OpenROAD from the sign-off's parasitics, not with the sign-off's own
@@ -2095,7 +2117,7 @@ Not run or not checked
   (``BUFx4_ASAP7_75t_R``) at every input only. The input nets with 2 ps of
   wire delay or more still give the first cell the slew of an ideal ramp
   through the wire. The 2 ps limit rests on the layouts of release 1.3, and
-  on release 1.4's views no input with a long net read more hold at the top
+  on release 1.6's views no input with a long net read more hold at the top
   than the block. The clock-to-output arcs keep the clock pin's net at
   nominal delay, hence the output margin.
 * The 0.1 ps input margin rests on seven traced ports of release 1.3's
