@@ -111,7 +111,13 @@ Open:
   5,566 at 1000 MHz and 5,523 in the tall derivative, against 4,481, 3,950
   and 4,119 before. The rise was not traced.
 - The 1000 MHz grade's setup margin fell from +89.2 to +65.2 ps, on the
-  `div_sync` path to the divider gate, not traced.
+  `div_sync` path to the divider gate, whose input buffer the layout placed
+  at the die's centre. Not traced. By the specification's spare formula that
+  path allows a spare only 25 um away, below the 30 um lattice; every other
+  path allows 30 um. At a top the same input reads 12.8 ps less hold than in
+  the block ([doc/integration.rst](doc/integration.rst)).
+- Pin coordinates moved against release 1.5 in every layout (edges and order
+  are kept), so a top wired to 1.5's pins must be rewired.
 - The fall of the readies under `rst_h_n` is asynchronous and no timed path
   bounds it. A transfer at a `clk_h` edge that comes within that fall is
   undefined, and the link partners must share `rst_h_n`. The reset
