@@ -933,6 +933,69 @@ pick-order-test-selftest: $(PICK_DIR)/mutant/files.f $(PICK_DIR)/mutant/$(PICK_T
 	[ $$failed -eq 0 ]
 
 # ---------------------------------------------------------------------------
+# Write completion
+#
+# A bench of its own (tests/bench/write_complete_tb.sv) on the locked bench's package and
+# drivers that checks the specification's delay from a write's second beat to the line's
+# completion at the media port, with four beats owed, over a sweep of offsets from the reset.
+# write-complete-test runs it on the RTL of design.json in each simulator at both core periods
+# and passes when every run passes. write-complete-test-selftest runs it on a copy of the RTL
+# with tests/cases/mutant_write_slot_count.patch applied (the host link's count of write slots
+# adds two in every clk_h cycle) and passes when every run fails on a write completion check.
+# The simulators' commands are in tools/complete.mk.
+
+WCOMP_DIR     := $(abspath $(BUILD))/write_complete
+WCOMP_PATCH   := tests/cases/mutant_write_slot_count.patch
+WCOMP_BENCH   := tests/bench/write_complete.f
+WCOMP_PERIODS := 1.111 1.000
+WCOMP_INPUTS  := design.json $(OPCODE_CONFIG) $(WCOMP_BENCH) $(OPCODE_CELLS) $(shell cat $(WCOMP_BENCH))
+
+include tools/complete.mk
+
+# File list of a variant, made as the opcode test's is
+WCOMP_FILE_LIST = python3 -c 'import json, sys, tomllib; prefix = sys.argv[1]; d = json.load(open("design.json")); \
+  models = [f for m in tomllib.load(open("$(OPCODE_CONFIG)", "rb")).get("macro", []) for f in m.get("model", [])]; \
+  bench = [l.strip() for l in open("$(WCOMP_BENCH)") if l.strip()]; \
+  print("\n".join([prefix + f for f in d["files"]] + models + ["$(OPCODE_CELLS)"] + bench))'
+
+# Run variant $(1) in every simulator at every period, each run judged as $(2)
+WCOMP_RUNS = passed=0; failed=0; \
+  $(foreach sim,$(WCOMP_SIMULATORS),$(foreach period,$(WCOMP_PERIODS), \
+    if tests/bench/write_complete_run.sh "$(sim) $(period) ns $(1)" $(2) $(WCOMP_DIR)/$(1)/$(sim)_$(period).log \
+      $(call WCOMP_RUN_$(sim),$(WCOMP_DIR)/$(1)/files.f,$(WCOMP_DIR)/$(1),$(period)); \
+    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi;))
+
+.PHONY: write-complete-test write-complete-test-selftest
+
+$(WCOMP_DIR)/rtl/files.f: $(WCOMP_INPUTS) $(RTL_FILES)
+	@mkdir -p $(@D)
+	$(WCOMP_FILE_LIST) "" > $@
+
+# The copy of the RTL with the mutant; a patch that does not apply stops the self-test
+$(WCOMP_DIR)/mutant/files.f: $(WCOMP_INPUTS) $(RTL_FILES) $(WCOMP_PATCH)
+	@rm -rf $(@D)/src
+	@mkdir -p $(@D)/src
+	@for f in $(RTL_FILES); do mkdir -p $(@D)/src/$$(dirname $$f) && cp $$f $(@D)/src/$$f || exit 1; done
+	patch -p1 --batch --forward -d $(@D)/src < $(WCOMP_PATCH)
+	$(WCOMP_FILE_LIST) $(@D)/src/ > $@
+
+$(WCOMP_DIR)/%/$(WCOMP_TOP): $(WCOMP_DIR)/%/files.f
+	@echo "building the test on the $* variant, log in $(@D)/build.log"
+	@start=$$(date +%s); \
+	$(call WCOMP_BUILD,$<,$(@D)) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }; \
+	echo "built in $$(( $$(date +%s) - start )) s"
+
+write-complete-test: $(WCOMP_DIR)/rtl/files.f $(WCOMP_DIR)/rtl/$(WCOMP_TOP)
+	@$(call WCOMP_RUNS,rtl,pass) \
+	echo "write completion test on the RTL: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+write-complete-test-selftest: $(WCOMP_DIR)/mutant/files.f $(WCOMP_DIR)/mutant/$(WCOMP_TOP)
+	@$(call WCOMP_RUNS,mutant,fail) \
+	echo "write completion test self-test, the test failing on the mutant: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
 # Reset tests
 #
 # reset-tests runs three benches of tests/bench on the RTL of design.json: the clock unit's

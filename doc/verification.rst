@@ -959,6 +959,10 @@ What is not checked
   keeps its count through the host reset passes every run. The
   reserved-opcode reset test, a bench of its own outside sign-off, checks it
   (see Verification of register clock gating).
+* No run checks the delay from a write's second beat to its line's
+  completion, so a fault that holds a beat in the write staging for a few
+  cycles passes every run. The write completion test, a bench of its own
+  outside sign-off, checks it (see Write completion test).
 
 Surviving mutants
 -----------------
@@ -1017,6 +1021,11 @@ beside an aged read in that entry. The aged wait test's case
 its self-test runs on the patch ``tests/cases/aged_partition_stuck.patch``,
 which makes exactly this mutant. The sign-off's draw still counts it as a
 survivor, since its check runs the locked bench only.
+
+A mutant outside the sign-off's draw, ``rtl/mps_host_link.sv:237``, the
+write slot count adding two in every ``clk_h`` cycle, is seen at the ports
+as a line completed late and is not seen by the locked bench. The write
+completion test kills it (see Write completion test).
 
 Equivalence proofs of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1628,3 +1637,80 @@ short times waited 225 and 231 cycles against a bound of 125 at a depth of
 32, which confirmed M2. The read cases do not push the read bound, and no search for a case
 that exceeds it was made. The writes of the stream are 96 core cycles apart
 at the media.
+
+Write completion test
+---------------------
+
+The specification's table of delays (Picking) gives the delay from the
+``clk_h`` edge that takes a write's second beat, while no older beat waits to
+be written, to the first cycle in which the write counts its line as
+complete: exactly 5 core cycles when the edge starts a ``clk_h`` phase 1
+cycle and exactly 7 when it is a ``clk_dfi`` edge. The locked bench checks no
+such delay: it checks the data and the media rules, which hold as well when a
+line completes a few cycles late, so a fault that only holds a write beat in
+the staging passes all 12 runs. The write completion test,
+``tests/bench/write_complete_tb.sv``, checks the delay at the ports. It
+reuses the locked bench's package, drivers, media model and ``div_sync``
+assertion like the pick-order test, and reaches nothing inside the block.
+``make write-complete-test`` runs it in Verilator and in the other simulator
+at core periods of 1.111 and 1.000 ns.
+
+A command is picked in the first core cycle in which it is eligible, and its
+slot time is its pick plus five. When the line's completion is the last of a
+write's eligibility conditions to be met, its slot time therefore comes
+exactly 10 or 12 core cycles after the edge that takes its second beat. The
+bench sets that up in rounds. Each round sends two writes, W1 and W2, to
+different dies and tile pairs, back to back with nothing else queued, so the
+block owes four beats at once. W1's first beat is offered 8 or 9 ``clk_h``
+cycles after its command, so that both commands are long in their windows
+and the beat is taken at a ``clk_dfi`` edge. W1 is then the oldest write,
+its tile pair idle and recovered, its die below ``DIE_WRITE_LIMIT`` and its
+data cycle free, and W2 is the same once W1 is picked a ``clk_dfi`` cycle
+before it. Both writes must reach the media and both lines must land with
+the data of their beats.
+
+Whether an older beat still waits is taken from the ports by the rule of the
+specification (Host link credits) that a beat goes into the write buffer at
+the host-side edge of its half, one beat at a time in order. The table's 5
+and 7 place the second half's host-side edges at ``clk_dfi`` edges, and so
+the first half's at the edges that start phase 1 cycles. The bench places
+each beat at the first such edge of its half after its transfer and after
+the beat before it, and checks a write only when its first beat is placed
+no later than the edge that takes its second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - beats
+     - checked
+   * - A, 256 rounds
+     - all four back to back; W1's and W2's second beats at phase 1 edges
+     - W1 and W2, 10 core cycles each
+   * - B, 64 rounds
+     - one idle ``clk_h`` cycle between W1's beats, its second beat at a
+       ``clk_dfi`` edge; W2's first beat then still waits when its second is
+       taken
+     - W1 only, 12 core cycles
+
+Rounds start 101 ``clk_h`` cycles apart, an odd number, so sweep A places
+W1's first beat at every ``clk_dfi`` edge modulo 256 ``clk_h`` cycles from
+the reset. A fault that shows only at some values of a count of ``clk_h``
+cycles whose period divides 256 therefore meets each of those values in some
+round. The first round starts 300 core cycles after
+``host_cmd_ready`` returns from the power-up reset, past the 255 in which the
+flush keeps every tile pair busy.
+
+``make write-complete-test-selftest`` applies
+``tests/cases/mutant_write_slot_count.patch``, in which the host link's count
+of write slots that owe beats adds two in every ``clk_h`` cycle
+(``{6'd1, write_slot_push}`` for ``{6'd0, write_slot_push}`` in
+``rtl/mps_host_link.sv``, line 237). The count then passes through 0 at some
+edges while slots are owed, and a beat that waits on it is held for two
+``clk_h`` cycles. The locked bench's 12 runs pass on that copy. The
+self-test passes only when every run fails on a write completion check.
+
+The test leaves out forwarded reads, which the table says add 4 cycles
+each while they hold the host side of the write buffer, beats offered with
+longer or random gaps, writes behind other traffic, resets during the
+rounds, and the window depth of 16. W2 is not checked in sweep B.

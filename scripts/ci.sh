@@ -62,6 +62,8 @@ step pick_order make pick-order-test
 step pick_order_selftest make pick-order-test-selftest
 step aging make aging-test
 step aging_selftest make aging-test-selftest
+step write_complete make write-complete-test
+step write_complete_selftest make write-complete-test-selftest
 step clock_rules_proof make clock-rules-proof clock-rules-proof-selftest
 step read_tag_proof make mutant-proofs MUTANT_PROOFS=mps_host_link:read_tag_toggle:host_link:-
 
