@@ -1710,6 +1710,14 @@ edges while slots are owed, and a beat that waits on it is held for two
 ``clk_h`` cycles. The locked bench's 12 runs pass on that copy. The
 self-test passes only when every run fails on a write completion check.
 
+In CI on a clean clone of commit 093243c (run record Write completion
+test) both simulators gave the same figures at both periods: 576 delays
+checked in 320 rounds, 512 of 10 core cycles after a phase 1 edge and 64 of
+12 after a ``clk_dfi`` edge, no failure, 3 to 4 s a run. On the patched copy
+every run failed the same 8 W1 delays of sweep A, rounds 44, 63, 108, 127,
+172, 191, 236 and 255, each 14 core cycles against 10: two rounds in every
+64, so a sweep of fewer than 45 rounds would not see the fault.
+
 The test leaves out forwarded reads, which the table says add 4 cycles
 each while they hold the host side of the write buffer, beats offered with
 longer or random gaps, writes behind other traffic, resets during the

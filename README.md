@@ -70,6 +70,7 @@ are estimates from the macros' typical-only views.
 | spare cells | within 30 um of every control-unit register | 533, farthest 29.6 um | 533, farthest 29.1 um | 507, farthest 27.9 um | `make spare-check` |
 | coverage | >= 90% lines and branches | 100% / 100% | 100% / 100% | 100% / 100% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off mutants; 3 survivors proved invisible at the ports (`make mutant-proofs`), the fourth killed by `make aging-test` |
+| write completion after the second beat | the specification's 5 / 7 core cycles, so slot time 10 / 12 | 576 of 576 delays exact | the same at 1.000 ns | the 900 MHz RTL | `make write-complete-test` (CI of commit 093243c, [runs/write_complete.rst](runs/write_complete.rst)) |
 | oldest-eligible pick | every decided pick | 980 to 982 picks checked, 0 failures | the same at 1.000 ns | the 900 MHz RTL | `make pick-order-test` (CI of commit 7a4a82e) |
 | top check of the views | within 25 ps, hold margin | pass, largest -21.5 ps, 0 hold misses | pass, largest -21.5 ps, 0 hold misses | pass, largest -21.3 ps, 0 hold misses; two-block read 3 of 3 | `make top-check` |
 | wire length | tall: wide's plus 5% (850 mm) | 810 mm | 815 mm | 832 mm | sign-off `wire_length_um` |
@@ -104,6 +105,11 @@ Closed:
 - The document gaps and errors that a reader of the interface and the
   specification met, among them the wait bound of a read and the
   delays behind the picking rules.
+- A one-line fault of the host link's write slot count, which the locked
+  bench's 12 runs do not see and the ports show as a line completed 4 core
+  cycles late, is killed by the write completion test (`make
+  write-complete-test`; its self-test runs on that fault). The RTL is
+  unchanged.
 
 Open:
 
@@ -131,6 +137,9 @@ Open:
   two lines that take writes is listed on the models page.
 - The aged wait test does not push the read bound, and fresh writes beside
   aged reads are not checked.
+- The write completion test runs on the RTL only and leaves out forwarded
+  reads, longer or random gaps between beats, writes behind other traffic,
+  resets during its rounds and the window depth of 16.
 - The metal-only proofs (`eco/proof_spares_*.tcl`) were run on release 1.5's
   layouts and not on these; they run at commit 8a6a78f
   ([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)). The metal-only ECO
@@ -180,6 +189,7 @@ the machine's sign-off command `signoff`, which judges the design. Only a
 | `make cell-census`, `make unit-placement` | cells and inverters by kind, and the placement by unit, of the grade's netlists and DEF |
 | `make pick-order-test` | the oldest-eligible pick test on the RTL at both periods, in both simulators |
 | `make aging-test`, `make aging-test-selftest` | the aged wait test against the read and write wait bounds at both window depths, and its runs on the release 1.5 rule and on a stuck aged-partition bit |
+| `make write-complete-test`, `make write-complete-test-selftest` | the write completion test against the specification's delay from a write's second beat to its line's completion, at both periods in both simulators, and its run on a write slot count that adds two in every `clk_h` cycle |
 | `make reset-tests`, `make reset-tests-selftest` | the clock race, reset stop and reset ready tests, and their runs on release 1.5's clock unit and readies |
 | `make spare-check` | the spare cells of the final layout |
 | `make metal-eco` | after `make signoff`: a metal-only change (`ECO_CHANGE`, by default the grade's proof `eco/proof_spares_GRADE.tcl` or `eco/proof_spares_tall.tcl`), as a variant with its own sign-off (`signoff/trieste_mps_metal_eco.toml`, `signoff/trieste_mps_1000_metal_eco.toml`, `signoff/trieste_mps_tall_metal_eco.toml`) |
@@ -194,7 +204,7 @@ signoff/trieste_mps_1000.toml`, or `signoff run signoff/trieste_mps_tall.toml`
 for the derivative, which `make signoff` runs after its rebuild.
 Nothing stands in `signoff/pending` or `tb/pending`.
 
-The test command, which CI runs through `.ci/run`, is `make ci`. It passed 38 of 38 steps in 2,285 s on a clean clone of commit 7a4a82e with an empty `HOME`.
+The test command, which CI runs through `.ci/run`, is `make ci`. It passed 40 of 40 steps in 2,373 s on a clean clone of commit 093243c with an empty `HOME`.
 
 ## Releases
 
